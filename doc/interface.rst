@@ -1,0 +1,471 @@
+Holbaek-SCH interface
+=====================
+
+Holbaek-SCH takes bonded packet streams on one 32-bit AXI4-Stream, gives every
+packet a sequence number for its stream, sends it to the carrier that will
+finish it first, and packs it there into DVB-S2 short-FECFRAME baseband frames.
+This document specifies what is seen at the ports and in the registers of the
+top level ``holbaek_sch`` and of the carrier partition ``holbaek_carrier``. The
+testbench and the reference model are written from it.
+
+All logic runs on ``clk`` (7.44 ns). Every stream follows AXI4-Stream rules: a
+beat moves on a rising edge where ``tvalid`` and ``tready`` are both high, and a
+sender that raises ``tvalid`` keeps the beat unchanged until it moves. In every
+multi-byte lane, ``tdata[7:0]`` is the earliest byte. Multi-byte fields inside
+frames and replies are sent most significant byte first.
+
+Sizes
+-----
+
+========================  =======  ==============================================
+Name                      Value    Meaning
+========================  =======  ==============================================
+``NUM_STREAMS``           16       tracked streams (accepted range 8 to 32)
+carriers                  4        ``u_carrier0`` to ``u_carrier3``
+stream ID width           5        ``tuser[4:0]`` at every setting
+sequence number width     16       per stream, wraps
+cost                      u8.6     cycles per 32-bit word, 14 bits
+finish time F             u20.8    cycles, 28 bits, saturates at 0
+outstanding bytes W       16 bits  bytes charged and not yet credited
+skew bound                16 bits  cycles
+========================  =======  ==============================================
+
+``NUM_STREAMS`` is a package constant (``holbaek_pkg``), so the top and all four
+partitions always agree on it.
+
+Top-level ports
+---------------
+
+===================  =====  =====  ==============================================
+Port                 Dir    Width  Description
+===================  =====  =====  ==============================================
+clk                  in     1      functional clock, 134.4 MHz; scan shift clock
+rst_n                in     1      asynchronous reset, active low
+scan_en              in     1      scan shift enable, 0 in functional mode
+test_mode            in     1      bypasses the reset synchronizer, 0 in
+                                   functional mode
+scan_in              in     10     scan chain inputs
+scan_out             out    10     scan chain outputs
+s_axis_tdata         in     32     ingress data
+s_axis_tkeep         in     4      byte enables, bit i for ``tdata[8i+7:8i]``
+s_axis_tuser         in     6      [4:0] stream ID, [5] configuration flag
+s_axis_tlast         in     1      last beat of a packet
+s_axis_tvalid        in     1
+s_axis_tready        out    1      from a flop
+m_status_tdata       out    8      read replies
+m_status_tlast       out    1      last byte of a reply
+m_status_tvalid      out    1
+m_status_tready      in     1
+m_frameC_tdata       out    16     frame bytes of carrier C (C = 0 to 3)
+m_frameC_tkeep       out    2      11, or 01 on a last beat with one byte
+m_frameC_tuser       out    5      ModCod of the frame, constant for the frame
+m_frameC_tlast       out    1      last beat of a frame
+m_frameC_tvalid      out    1
+m_frameC_tready      in     1
+===================  =====  =====  ==============================================
+
+Scan chains 0 and 1 run through the top's own flops, and chains 2C+2 and 2C+3
+through carrier C. The RTL connects the carriers' scan ports to the top's and
+ties the top's own scan outputs low. Chains are stitched after placement.
+
+Ingress
+-------
+
+A packet is the beats up to and including the one with ``tlast``. The first
+beat's ``tuser`` decides the packet, and ``tuser`` is ignored on later beats.
+With ``tuser[5]`` = 0 the packet is data for stream ``tuser[4:0]``. With
+``tuser[5]`` = 1 it is a configuration packet (see Configuration).
+
+Every beat but the last carries four bytes. The last beat carries the bytes of
+lanes 0 to k, where k is the highest set bit of ``tkeep``. A beat whose
+``tkeep`` is not 1111 (a beat before the last) or not one of 0001, 0011, 0111
+and 1111 (the last beat) is a keep error. It is counted in ``KEEP_ERRORS`` and
+is carried as the rule above says: four bytes before the last beat, lanes 0 to
+k on the last beat (one byte when ``tkeep`` is 0000). Bytes in holes are carried
+as they arrive. A packet can have any length from one byte.
+
+A data packet is dropped, whole and at full rate, when its stream ID is
+``NUM_STREAMS`` or more or when its stream's carrier mask is zero. Dropped
+packets are counted in ``DROPPED`` and take no sequence number.
+
+``s_axis_tready`` comes from a flop and can fall in any cycle. It is low while
+the block is in reset and while any of these holds for the packet at the select
+stage: the packet's first word finds no eligible carrier in its stream's mask,
+the chosen queue bank or its descriptor FIFO is full, or (configuration
+packets) the reply FIFO is full. Every stream waits together. An accepted beat
+is never lost.
+
+Sequence tags
+-------------
+
+Every accepted data packet takes its stream's next sequence number, starting
+from 0 after reset and wrapping at 65,536. The counter and the stream's mask
+are read and written back in one cycle (the select stage), so back-to-back
+packets of one stream take consecutive numbers, and a mask write takes effect
+for the first packet of that stream whose first word reaches the select stage
+after the write.
+
+The 24-bit tag is ``{flags[2:0], stream[4:0], sequence[15:0]}``. The flags are
+zero. In a frame the tag is followed by a 16-bit segment field, so every packet
+starts with a 5-byte packet header:
+
+====  =========================================================================
+Byte  Content
+====  =========================================================================
+0     ``{flags[2:0], stream[4:0]}``
+1     ``sequence[15:8]``
+2     ``sequence[7:0]``
+3     ``{more, length[14:8]}``
+4     ``length[7:0]``
+====  =========================================================================
+
+``length`` is the number of the packet's payload bytes that follow in this
+frame. ``more`` is 1 when the packet continues in the next frame of the same
+carrier. The segment field is written when the packet ends or the frame
+closes, whichever comes first, so a packet can be forwarded before its end has
+arrived.
+
+Carrier choice
+--------------
+
+The selector keeps, for every carrier c, a finish time F[c] and the
+outstanding bytes W[c]. Each cycle:
+
+* the bytes accepted for c are charged: 5 at a packet's first word plus the
+  word's bytes, the word's bytes on later words;
+* the bytes that c reports on ``credit`` are taken off;
+* F[c] gains cost/4 for each byte charged and loses cost/4 for each byte
+  credited, where each byte uses the cost of the setting it belongs to;
+* F[c] is set to zero in every cycle where W[c] becomes zero.
+
+Because charges and credits are exact multiples of 1/256 cycle, F[c] is the
+cost-weighted sum of the bytes still to be sent.
+
+At every frame close, the carrier reports the frame's header and padding bytes
+on ``overhead_*``. W[c] takes them at once, and F[c] takes them at the frame's
+cost through a short multiplier pipeline. Carrier c is not eligible from the
+cycle after the report until the charge has landed.
+
+A carrier is active when the mask of some stream below ``NUM_STREAMS`` holds
+it. Carrier c is eligible when it is active, when no overhead charge, rebuild
+or early close holds it, and when F[c] is at most the lowest F of the active
+carriers plus skew[c]. Eligibility is registered, so it lags one cycle.
+
+A data packet whose first word is at the select stage takes, among the
+eligible carriers in its stream's mask, the one with the lowest F as updated in
+the previous cycle. Ties go to the lower carrier number. The choice holds for
+the whole packet. When no carrier in the mask is eligible, the packet waits
+with ``s_axis_tready`` low.
+
+A skew bound shorter than two frame times of its carrier throttles that
+carrier, because its F rises by a whole frame's overhead at each early close.
+
+Settings and ModCod changes
+---------------------------
+
+A carrier's ModCod and cost form one setting. Writing ``COST`` stages a cost.
+Writing ``MODCOD`` makes the staged cost and the written ModCod the carrier's
+pending setting, which replaces any earlier pending one. The top passes the
+ModCod to the partition on ``modcod_valid``.
+
+The partition applies a pending setting when it opens its next frame (places
+the frame's first byte), provided that every byte of frames older than the
+current setting has been credited. Otherwise it opens the frame at the
+current setting and tries again at the next one. The partition never applies a
+setting within 8 cycles after an ``overhead_valid``. On applying it, the
+partition toggles its setting bit and pulses ``setting_switch`` with
+``switch_old_bytes``, the bytes of frames at the previous setting that are not
+yet credited after the credit of that cycle.
+
+The top then keeps the old cost for credits and overhead whose setting bit is
+the old one, charges new bytes at the new cost, and rebuilds F[c]:
+
+    F[c] = (old · cost_old + (W'[c] − old) · cost_new) / 4
+
+where old is ``switch_old_bytes`` and W'[c] is W[c] after the charges and
+credits of the switch cycle. Charges and credits of the cycles that the rebuild
+takes are added to the result, each at its own cost. The carrier is not
+eligible during the rebuild.
+
+Early close
+-----------
+
+A frame also closes early, padded, when the drain would otherwise idle. The
+partition raises ``close_request`` when its open frame holds at least one data
+byte and the frames ahead of it have at most 64 beats left to send. From the
+next cycle the top makes the carrier ineligible, so no new packet is chosen
+for it. The top raises ``close_ready`` once every word of every packet already
+chosen for the carrier has been presented on ``q_*``. The partition closes the
+frame when ``close_ready`` is high and it has packed every word it received,
+and drops ``close_request``. A frame that fills up before that closes as usual
+and also drops ``close_request``. ``close_ready`` falls when ``close_request``
+falls.
+
+Frames
+------
+
+A frame is exactly Kbch/8 bytes for its ModCod: the 10-byte baseband header,
+the data field and zero padding. It leaves on ``m_frameC_*`` in 16-bit beats,
+two bytes a beat, with ``tlast`` on the last beat and ``tkeep`` = 01 there
+when Kbch/8 is odd. ``tuser`` holds the frame's ModCod on every beat.
+
+The ModCods and their Kbch, by code rate:
+
+===========  =====================  ======  ======  ==========
+Code rate    ModCods                Kbch    Kbch/8  max data
+===========  =====================  ======  ======  ==========
+1/4          1                      3072    384     374
+1/3          2                      5232    654     644
+2/5          3                      6312    789     779
+1/2          4                      7032    879     869
+3/5          5, 12                  9552    1194    1184
+2/3          6, 13, 18              10632   1329    1319
+3/4          7, 14, 19, 24          11712   1464    1454
+4/5          8, 20, 25              12432   1554    1544
+5/6          9, 15, 21, 26          13152   1644    1634
+8/9          10, 16, 22, 27         14232   1779    1769
+===========  =====================  ======  ======  ==========
+
+ModCods 0, 11, 17, 23 and 28 to 31 have no short frame. A write of one is
+ignored and counted in ``CONFIG_ERRORS``.
+
+Baseband header
+~~~~~~~~~~~~~~~
+
+=====  ========  ===========================================================
+Byte   Field     Value
+=====  ========  ===========================================================
+0      MATYPE-1  0x60: generic continuous, single input stream, ACM,
+                 roll-off 0.35
+1      MATYPE-2  0x00
+2-3    UPL       0x0000
+4-5    DFL       data field length in bits
+6      SYNC      0x00
+7-8    SYNCD     bits from the start of the data field to the first packet
+                 header that starts in this frame, 0xFFFF if none
+9      CRC-8     over bytes 0 to 8
+=====  ========  ===========================================================
+
+The CRC-8 uses the DVB-S2 polynomial x^8 + x^7 + x^6 + x^4 + x^2 + 1 (0xD5),
+starts from 0, takes each byte most significant bit first, and has no final
+inversion.
+
+Data field
+~~~~~~~~~~
+
+The data field holds, in order:
+
+1. when the previous frame of this carrier ended with ``more`` = 1, the rest of
+   that packet, up to the byte before SYNCD (or up to DFL when SYNCD is
+   0xFFFF);
+2. packets, each a 5-byte packet header and ``length`` payload bytes.
+
+A new packet starts in a frame only when at least 6 bytes of the data field
+are left, so that its header and one payload byte fit. Otherwise the frame
+closes and the rest is padding. A packet that does not fit takes every byte
+that is left, gets ``more`` = 1, and continues at the start of the next frame.
+A continuation that fills a whole data field gives SYNCD = 0xFFFF and
+continues again.
+
+A receiver restores packets from this alone. Example (ModCod 7, 1454 data
+bytes): stream 3 sends a 1,600-byte packet with sequence number 9. The first
+frame holds the header 03 00 09 85 A9 (``more`` = 1, length 1449) and 1,449
+payload bytes; SYNCD is 0. The next frame starts with the other 151 bytes,
+then the next packet's header, so its SYNCD is 151 x 8 = 1208.
+
+Frame closes
+~~~~~~~~~~~~
+
+A frame closes when its data field is full, when the next packet cannot start
+in it, or by an early close. At the close the partition pulses
+``overhead_valid`` with ``overhead_bytes`` = 10 + padding and the frame's
+setting bit. Closed frames are sent in order. A partition holds two frame
+buffers: one fills while the other drains.
+
+Credits
+~~~~~~~
+
+``credit`` gives, one cycle after each beat moves on ``m_frame_*``, the bytes
+that the beat carried (2, or 1 on a last beat with ``tkeep`` = 01), and
+``credit_setting`` gives that frame's setting bit. Every byte of the frame
+(header, data and padding) is credited once.
+
+Carrier partition ports
+-----------------------
+
+=====================  =====  =====  ============================================
+Port                   Dir    Width  Description
+=====================  =====  =====  ============================================
+clk                    in     1      from the top's clock tree
+rst_n                  in     1      synchronized reset from the top
+scan_en                in     1
+test_mode              in     1
+scan_in                in     2
+scan_out               out    2      tied low in the RTL
+q_valid                in     1      a queue word is presented
+q_data                 in     32     word bytes, lane 0 first
+q_nbytes               in     3      bytes in the word, 1 to 4
+q_sop                  in     1      first word of a packet
+q_eop                  in     1      last word of a packet
+q_tag                  in     24     the packet's tag, valid with ``q_sop``
+q_stall                out    1      from a flop: launch no more queue reads
+credit                 out    2      bytes sent, see Credits
+credit_setting         out    1      setting bit of the credited bytes
+overhead_valid         out    1      one cycle at each frame close
+overhead_bytes         out    12     header and padding bytes of the frame
+overhead_setting       out    1      setting bit of that frame
+modcod_valid           in     1      one cycle: a new pending ModCod
+modcod_value           in     5
+setting_switch         out    1      one cycle: a pending setting took effect
+switch_old_bytes       out    13     see Settings and ModCod changes
+close_request          out    1      see Early close
+close_ready            in     1
+cfg_rd_valid           in     1      one cycle: a read-back request
+cfg_rd_addr            in     10
+cfg_rd_ack             out    1      one cycle: the answer
+cfg_rd_data            out    32
+m_frame_tdata          out    16
+m_frame_tkeep          out    2
+m_frame_tuser          out    5
+m_frame_tlast          out    1
+m_frame_tvalid         out    1
+m_frame_tready         in     1
+=====================  =====  =====  ============================================
+
+There is one ``q_valid`` word per cycle at most. ``q_stall`` rises when the
+partition's input FIFO has fewer than 8 free words. In a cycle where the top
+sees ``q_stall`` high it starts no bank read. Words already started still
+arrive, at most 3 of them, and are accepted. The top issues one read-back
+request at a time to each partition, and the partition answers each exactly
+once. A read-back of the tag log waits for a cycle in which no tag is written.
+
+Configuration
+-------------
+
+Every beat of a configuration packet is one command:
+
+========  ===================================================================
+Bits      Field
+========  ===================================================================
+31:30     operation: 00 none, 01 write, 10 read, 11 reserved
+29:16     register address
+15:0      write data
+========  ===================================================================
+
+Commands take effect in order, in the select stage. A read sends a 6-byte
+reply on ``m_status_*``: ``{10, address[13:8]}``, ``address[7:0]``, then the
+32-bit value, most significant byte first, with ``tlast`` on the sixth byte.
+A read of an address that holds no register replies with first byte
+``{11, address[13:8]}`` and value 0. Replies leave in command order. Writes
+send no reply. A reserved operation, a write to an address that holds no
+writable register, an invalid ModCod and a configuration beat whose ``tkeep``
+is not 1111 are counted in ``CONFIG_ERRORS`` and otherwise ignored.
+
+Top registers
+~~~~~~~~~~~~~
+
+=================  ======  ====  ====================================  ==========
+Address            Name    Acc.  Fields                                Reset
+=================  ======  ====  ====================================  ==========
+0x0000             ID      R     0x48420001                            
+0x0001             STREAMS R     ``NUM_STREAMS``                       
+0x0002             DROPPED R     dropped data packets                  0
+0x0003             KEEP_   R     beats with a keep error               0
+                   ERRORS
+0x0004             CONFIG_ R     configuration errors                  0
+                   ERRORS
+0x0010 + 4c        MODCOD  RW    write [4:0] ModCod (commits the       7
+                                 staged cost); read [4:0] active
+                                 ModCod, [12:8] pending ModCod,
+                                 [15] pending
+0x0011 + 4c        COST    RW    write [13:0] staged cost; read        0x0080
+                                 [13:0] staged, [29:16] active
+0x0012 + 4c        SKEW    RW    [15:0] skew bound in cycles, at once  0xFFFF
+0x0013 + 4c        FINISH  R     [27:0] F[c]                           0
+0x0030 + c         OUTSTD  R     [15:0] W[c]                           0
+0x0100 + s         MASK    RW    [3:0] carrier mask of stream s        0
+0x0200 + s         SEQ     R     [15:0] next sequence number           0
+0x0300 + s         PKTS    R     accepted packets of stream s          0
+=================  ======  ====  ====================================  ==========
+
+Counters are 32 bits and wrap. Reads of carrier registers (below) go to
+partition c and reply when it answers.
+
+Carrier registers
+~~~~~~~~~~~~~~~~~
+
+Top address 0x1000 + 0x400 c + a, where a is ``cfg_rd_addr``:
+
+============  =========  ====================================================
+a             Name       Fields
+============  =========  ====================================================
+0x000 + s     SPKTS      packets of stream s packed (a fragment counts once)
+0x040 + s     SBYTES     payload bytes of stream s packed
+0x080         FRAMES     frames closed
+0x081         LOGLOST    tag writes that overwrote a tag of the same frame
+0x100 + i     LOG        [15:0] tag log entry i
+0x200 + 2f    FRAMEA     frame f ago (f = 0 to 3, 0 the newest closed):
+                         [7:0] first tag slot, [30] valid, [31] overwritten
+0x201 + 2f    FRAMEB     [15:0] tags in the frame, [20:16] ModCod
+============  =========  ====================================================
+
+The tag log is a ring of 128 tag slots. Slot k holds entries 2k
+(``tag[23:8]``) and 2k+1 (``{tag[7:0], frame[7:0]}``, the low byte of the
+frame count). Both entries of a slot are written in the same cycle through the
+two ports of the log memory, so a tag can be logged every cycle and the log
+never stalls the packer. A frame is marked overwritten once any of its slots
+has been taken by a later tag. Addresses that hold no register read as 0.
+
+Resets
+------
+
+The block has one clock domain and one reset. ``rst_n`` low clears every flop
+at once: configuration returns to the reset values above, counters, F and W to
+zero, queues and frames are emptied, and the partitions drop their frames
+without finishing them. SRAM contents are not cleared and are never read before
+they are written. ``rst_n`` is released through a two-flop synchronizer, so the
+logic leaves reset on the second rising edge after ``rst_n`` rises.
+
+While in reset, ``s_axis_tready``, ``m_status_tvalid`` and every
+``m_frameC_tvalid`` are low, so no port accepts or offers a transfer. In the
+first cycle after reset ends, ``s_axis_tready`` may rise, and a beat offered
+then is taken exactly as in any other cycle.
+
+In test mode the synchronizer is bypassed and ``rst_n`` acts directly.
+
+Ordering where requests meet
+----------------------------
+
+================================  ==============================================
+Requests                          Outcome
+================================  ==============================================
+two configuration writes to one   the later command wins; commands never
+register                          reorder
+a write and a read of one         the read sees the write when it comes later
+register                          in the packet, and the old value when earlier
+a mask write and a packet of      the packet uses the new mask when its first
+that stream                       word reaches the select stage after the
+                                  write; the ingress order decides
+a sequence read and a packet      a read after the packet's first word sees the
+of that stream                    incremented value
+a MODCOD write and a frame        the setting applies at the first frame that
+close                             opens after the partition has seen
+                                  ``modcod_valid``; a frame that is already
+                                  open keeps its setting
+two MODCOD writes before the      only the later one is applied
+switch
+a queue write and a read of one   the read is started in the cycle after the
+bank address                      write, never in the same cycle
+an overhead charge and credits    both land; the charge adds in the cycle its
+                                  pipeline ends, credits in their own cycle
+a tag write and a tag-log read    the read waits for a cycle without a tag write
+a counter update and its read     the read returns the value before the update
+                                  of the same cycle
+================================  ==============================================
+
+Reorder window
+--------------
+
+The receiver keeps up to 64 packets per stream. With every active carrier's
+skew bound at most two frame times, a packet reaches the receiver before
+packet n+64 of its stream, where n is its own sequence number.
