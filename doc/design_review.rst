@@ -1,0 +1,230 @@
+Holbaek-SCH design review
+=========================
+
+The plan was checked before design work by working concrete cases through it
+and recomputing its budgets against the specification's limits. Every finding
+below came with a failing case, and the plan was changed as its row states.
+Where the 5-byte packet header of *Holbaek-SCH interface* changes a figure of a
+case, the figure is given for the header as it now stands.
+
+Names in code font, such as ``workload``, are runs of the top-level
+testbench. The result column is filled in from those runs and from the flow's
+checks, none of which has been run yet.
+
+Plan findings
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 16 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - R1
+     - The sequence counter was read at parse and written at select. Two
+       back-to-back one-word packets of one stream both read n, so both
+       carried n and none carried n + 1. A mask write followed at once by a
+       packet of that stream raced in the same way.
+     - serious
+     - Counter and mask are read and written back in the select stage, where
+       configuration writes also land.
+     - ``back_to_back``
+     - not run yet
+   * - R2
+     - Every ready input was to end at a flop, and the kit has no enable
+       flop. A sender that learns tready a cycle late sends a beat twice when
+       tready rises, or loses one when it falls.
+     - serious
+     - A tready input may drive the advance of its own output stage (the hold
+       or load select and the read pointer), within its edge's port budget.
+     - ``random_ready``, with random tready on the four frame ports and the
+       status port and a scoreboard that counts every beat once
+     - not run yet
+   * - R3
+     - F left out a frame's header and padding. A one-byte packet on an idle
+       carrier closes a padded 8/9 frame of 890 beats, about 880 of them
+       padding, while F reads 3 cycles. The next packets on other carriers
+       then arrive hundreds of cycles ahead of it, past the reorder window.
+     - serious
+     - The partition reports each frame's header and padding bytes at its
+       close. The top charges them to F through a short multiplier pipeline,
+       and the carrier is not eligible until the charge lands. Credits count
+       every byte sent.
+     - ``sparse``, with short packets on carriers at very different ModCods
+       and the receiver model checking the reorder window
+     - not run yet
+   * - R4
+     - Charges counted words and credits counted bytes. A 13-byte packet was
+       charged 5 words and credited 4.25, so F crept up by 0.75 word for each
+       packet, and a carrier carrying only its own stream's traffic could stop
+       all ingress.
+     - serious
+     - Both count bytes. The packet header's 5 bytes and the tkeep bytes are
+       charged, ``credit`` returns the bytes of each beat, and the top keeps
+       the outstanding bytes W[c] and clears F[c] when W[c] reaches zero.
+     - ``odd_lengths``, with odd-length packets on one carrier over many
+       frames and an assertion that F and W return to zero when it empties
+     - not run yet
+   * - R5
+     - F was to be cleared from the partition's idle flag, which lags the
+       charge by about six cycles, so F was wiped while the first words were
+       still in the queue.
+     - serious
+     - The partition has no idle port for this. The top decides from its own
+       W[c].
+     - ``odd_lengths``, and an assertion that F[c] is zero only when W[c] is
+       zero (with a cost above zero)
+     - not run yet
+   * - R6
+     - Cost took effect at once while ModCod took effect at the next frame.
+       After a fade from cost 3 to 6, credits took off 6 per word for words
+       sent at the old rate, and the faded carrier looked empty about 1,800
+       cycles early.
+     - serious
+     - ModCod and cost form one setting, applied at the carrier's next frame.
+       The partition signals the switch with the bytes still in frames at the
+       old setting, and the top rebuilds F from both parts at their own costs
+       while the carrier is ineligible.
+     - ``config_change``, with a ModCod and cost change on one carrier under
+       full load and the receiver model checking the reorder window across it
+     - not run yet
+   * - R7
+     - Eligibility was taken against the lowest F of all carriers. With
+       carriers 2 and 3 idle, a stream masked to carriers 0 and 1 was held to
+       a few words, which stalled every stream behind it.
+     - serious
+     - The lowest F is taken over the active carriers, those that some
+       stream's mask holds. The specification states that a skew bound under
+       two frame times throttles its carrier.
+     - ``two_carriers``, with masks on two carriers only at full ingress rate
+     - not run yet
+   * - R8
+     - The 256x16 tag log holds 128 tags, while one 8/9 frame can start 294
+       one-byte packets.
+     - serious
+     - The log is a ring of the last 128 tags, with each frame's first slot
+       and an overwrite flag in flops and a count of lost tags. It never
+       stalls the packer, and read-back marks a frame whose tags were
+       overwritten.
+     - ``taglog``, reading the log back after frames of one-byte packets and
+       after frames of long packets
+     - not run yet
+   * - R9
+     - A 32-bit tag and the 80-bit header made one-word packets need 2.05
+       words a cycle of drain, more than four 16-bit carriers give, and the
+       drain margin was not derived.
+     - serious
+     - One word per cycle is claimed for packet mixes whose overhead the four
+       carriers' drain covers, as derived in *Holbaek-SCH plan*, Throughput.
+       With the 5-byte packet header that is every packet of 5 bytes or more
+       at full modulator rate. The workload's drain rates are derived from its
+       packet mix with 10% margin.
+     - ``workload`` (figure ``ingress_words_per_cycle``) and
+       ``full_rate_small``
+     - not run yet
+   * - R10
+     - The skew split of 0.25 + 0.25 + 0.2 ns used the whole 0.7 ns before
+       the allowed 0.25 ns port spread and an optional 0.2 ns early SRAM clock
+       were counted, which gave up to 0.9 ns.
+     - serious
+     - There is no early SRAM clock, since the read path has slack without
+       it. The skew is split as *Holbaek-SCH plan* gives (Clocking, Skew),
+       with 0.2 ns kept as margin.
+     - the flat clock arrival table at both corners after the first full
+       pass (``scripts/clock_arrival.py``, run by ``make signoff``)
+     - not run yet
+   * - R11
+     - The descriptor FIFO was not part of tready, so a run of two-word
+       packets could overflow it while the bank was nearly empty.
+     - minor
+     - A full descriptor FIFO lowers tready, and its 16 entries let 64-byte
+       packets fill the bank.
+     - ``stalled_carrier``, with back-to-back short packets into a stalled
+       carrier
+     - not run yet
+   * - R12
+     - The clock pin at the centre of the south edge lay under carrier 3, and
+       the east edge had no top-owned room for the 104 frame port buffers and
+       their antenna diodes.
+     - minor
+     - A 50 um top-owned strip along the south edge carries the clock root
+       and trunk, and a 30 um strip along the east edge holds the port
+       buffers.
+     - the floorplan check in CI (``scripts/check_floorplan.py``, keep-outs
+       and pin sides) and the early sign-off run in CI
+     - not run yet
+   * - R13
+     - The insertion figure of about 3.5 ns was not derived. A 5.4 mm path on
+       thin metal with stock buffer spacing could reach 3.8 to 4.9 ns against
+       the 5.1 ns limit.
+     - minor
+     - Insertion is split between the top and a partition as
+       *Holbaek-SCH plan* gives (Clocking, Clock tree), with the top's trunk
+       on Metal5 and TopMetal1 under a wide rule with repeaters, and a
+       partition trunk from its west port to its centre.
+     - the flat clock arrival table at both corners after the first full
+       pass (``scripts/clock_arrival.py``, run by ``make signoff``)
+     - not run yet
+
+Hold into the SRAM inputs was noted and is not a fault. It takes one or two
+delay cells per input, well inside the hold buffer limit (*Holbaek-SCH plan*,
+Hold budget).
+
+The runs ``bad_inputs`` and ``reset`` cover the specification's rules for
+keep errors, dropped packets, configuration errors and reset in mid-traffic,
+and answer no finding above.
+
+Cases settled by the specification
+----------------------------------
+
+These cases are settled by *Holbaek-SCH interface* rather than by the plan.
+Each row gives the outcome that the specification now fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 32 20 12 12
+
+   * - Case
+     - Outcome in the specification
+     - Covered by
+     - Status
+     - Result
+   * - A receiver could not find packet boundaries inside a frame, because a
+       tag held no length.
+     - Every packet starts with the 5-byte packet header, whose segment field
+       gives the packet's payload bytes in this frame and a more flag for a
+       packet that continues in the next.
+     - the receiver model in every bench run, and the model's test that two
+       packet sequences collide without the segment field
+     - the specification's fix
+     - not run yet
+   * - The modulator was not told which ModCod a frame uses.
+     - ``m_frameC_tuser`` carries the frame's ModCod, constant over the frame.
+     - ``config_change``
+     - the specification's fix
+     - not run yet
+   * - After a ModCod change, credits for the old frame were taken off at the
+       new cost.
+     - ``credit_setting`` and ``overhead_setting`` carry the frame's setting
+       bit, and the top keeps one cost for each setting bit.
+     - ``config_change`` and the selector model
+     - the specification's fix
+     - not run yet
+   * - An early close delayed packets that were chosen without counting its
+       padding.
+     - The ``close_request`` and ``close_ready`` handshake makes the carrier
+       ineligible and lets every packet already chosen join the frame before
+       it closes.
+     - ``sparse`` and the message model
+     - the specification's fix
+     - not run yet
+   * - The tag log needed two writes per tag, while tags can come every cycle.
+     - Both entries of a slot are written in one cycle through the two ports,
+       and read-back uses port B only in cycles without a tag write.
+     - ``taglog``
+     - the specification's fix
+     - not run yet

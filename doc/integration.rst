@@ -1,0 +1,268 @@
+Holbaek-SCH integration notes
+=============================
+
+Holbaek-SCH reaches chip integration as one block, the top ``holbaek_sch``,
+which holds four copies of the hardened carrier partition ``holbaek_carrier``
+and the four queue SRAMs. It takes packets on a 32-bit AXI4-Stream on its west
+edge, answers configuration reads on an 8-bit status stream beside it, and
+drives one 16-bit frame stream per carrier out of its east edge to the
+modulator front ends. It runs on one clock and has one reset.
+
+Ports and registers are specified in *Holbaek-SCH interface*, and the
+floorplan and clocking in *Holbaek-SCH plan*. These notes give what the chip
+receives and what it must provide. None of the hand-off views has been built
+yet, and the make targets that write them are not in place.
+
+Hand-off views
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 14 40 20
+
+   * - View
+     - Level
+     - Content
+     - State
+   * - abstract LEF
+     - partition
+     - outline, pins on the west and east edges, obstructions on Metal1 to
+       Metal5 and TopMetal1, TopMetal1 supply pins
+     - not built yet
+   * - Liberty timing model
+     - partition
+     - one file per corner (slow, typical, fast), with the clock insertion
+       from the clock port to the registers in every arc
+     - not built yet
+   * - port budgets
+     - partition
+     - constraints that hold the partition to the budgets below, in both
+       modes
+     - not built yet
+   * - assembled GDS
+     - top
+     - the top with the four partitions and all 16 SRAMs merged
+     - not built yet
+   * - netlists
+     - both
+     - synthesized and routed, with scan stitched in the routed one
+     - not built yet
+   * - SPEF
+     - both
+     - extracted parasitics per level, at the slow (max RC) and fast (min RC)
+       corners
+     - not built yet
+   * - SDC
+     - both
+     - one file per mode, ``func`` and ``shift``
+     - not built yet
+   * - flat clock arrival table
+     - both
+     - the clock arrival at each of the 4 partition clock ports and the 24
+       SRAM clock pins, at the slow and the fast corner, with the port spread
+       and the skew over all sinks
+     - not built yet
+
+The partition's Liberty model is written one corner at a time, from
+constraints that put no driving cell on the clock port, so that the port's
+drive is not counted into the insertion a second time.
+
+The flat clock arrival table is written by ``scripts/clock_arrival.py``, which
+``make signoff`` runs on the flat timing of both levels with extracted
+parasitics. The sign-off command counts skew over one level's own registers
+only, so this table is where skew across the hierarchy and the spread of the
+partition clock ports are measured. A sink with no arrival fails the table.
+
+Placing the partitions
+----------------------
+
+The four copies share one netlist and one layout, and all are placed in R0.
+None is mirrored, so every copy has its feeds on its west edge and its frame
+stream on its east edge. They stack north to south along the east side of
+the die, ``u_carrier0`` northmost, with plain 30 um channels between them. The
+frame stream of ``u_carrierC`` leaves the die on ``m_frameC_*`` pins in line
+with it, through port buffers in the east strip.
+
+The partition's abstract carries no antenna data. The top therefore places an
+antenna diode (sg13g2_antennanp) beside each partition input and beside each
+gate that a partition output drives. The top routes over the partitions on
+TopMetal2 for its supply straps only, and its signals run in the channels, the
+strips and its own region.
+
+Clock
+-----
+
+``clk`` enters at the centre of the south edge. A root buffer beside the pin
+drives the top's trunk west in the south strip and north in the spine channel
+beside the partitions' west edges. The top balances each partition port's
+arrival plus the partition's insertion, taken from its Liberty model, against
+its own flops and SRAMs. The insertion and skew budgets are given in
+*Holbaek-SCH plan*, Clocking.
+
+The same pin carries the 25 MHz scan shift clock in the ``shift`` mode. The
+block has no clock mux, so the chip's clock control selects between the
+functional clock and the tester's shift clock, and must do so without a
+glitch. The block never sees both clocks at once and has no crossing between
+them.
+
+Scan
+----
+
+The block has ten scan chains, with their ``scan_in`` and ``scan_out`` pins on
+the south edge. The chains are stitched after placement, and the RTL ties the
+scan outputs low until then. No chain crosses a partition boundary, since each
+partition stitches its own two chains between its west-edge scan pins, and the
+top routes them to the south pins.
+
+=====  ==========================  =======================
+Chain  Pins                        Flops
+=====  ==========================  =======================
+0, 1   ``scan_in[1:0]``,           the top's own
+       ``scan_out[1:0]``
+2, 3   ``scan_in[3:2]``,           ``u_carrier0``
+       ``scan_out[3:2]``
+4, 5   ``scan_in[5:4]``,           ``u_carrier1``
+       ``scan_out[5:4]``
+6, 7   ``scan_in[7:6]``,           ``u_carrier2``
+       ``scan_out[7:6]``
+8, 9   ``scan_in[9:8]``,           ``u_carrier3``
+       ``scan_out[9:8]``
+=====  ==========================  =======================
+
+Every flop is on a chain but the two of the reset synchronizer. The clock
+gates take ``scan_en`` as their test enable, so every gated register shifts.
+The chain lengths are known once the chains are stitched.
+
+Reset
+-----
+
+``rst_n`` is asynchronous and active low, and the chip may assert it at any
+time. The block clears every flop at once and releases through a two-flop
+synchronizer in the top, whose output resets the four partitions too. The
+logic leaves reset on the second rising edge of ``clk`` after ``rst_n`` rises,
+so the clock must run for the release. SRAM contents are not cleared and are
+never read before they are written.
+
+While in reset, ``s_axis_tready``, ``m_status_tvalid`` and every
+``m_frameC_tvalid`` are low. A frame that is being sent when reset asserts is
+dropped without its last beat, so a modulator front end must be reset with
+the block or discard a frame whose ``tvalid`` falls before ``tlast``. In test
+mode the synchronizer is bypassed and the tester drives reset directly.
+
+Supplies and IR drop
+--------------------
+
+The block has one supply pair, ``VDD`` and ``VSS``. Each partition's supply
+pins are its vertical TopMetal1 straps, and the SRAMs' ``VDDARRAY!`` joins
+``VDD`` inside the block. The top's horizontal TopMetal2 straps run over the
+whole die and tie down to the partitions' TopMetal1 pins at every crossing.
+The top's TopMetal2 straps are the block's supply pins, and the chip's grid
+connects to them.
+
+The 3% static drop limit per rail runs from the block's TopMetal2 pins to the
+cells, split between the top and the partitions as *Holbaek-SCH plan*, Power
+grid and IR drop gives. Any drop upstream of the block's pins, in the chip's
+grid, pads and package, is outside that limit.
+
+Port budgets
+------------
+
+Each budget is the delay outside a level, against the mean clock arrival at
+the registers on that port's paths. Every port ends at a flop, with no logic
+between, except a tready input, which drives the advance of its own output
+stage in the cycle of the transfer.
+
+Top
+~~~
+
+These budgets are the specification's limits, in the ``func`` mode. Every
+port is driven by an sg13g2_buf_4 and loaded with 10 fF.
+
+=====================================  =====  =============  ===========
+Ports                                  Edge   Delay          Time inside
+=====================================  =====  =============  ===========
+``s_axis_*`` inputs                    west   3.0 ns         4.22 ns
+``m_status_tready``                    west   3.0 ns         4.22 ns
+``s_axis_tready``, ``m_status_*``      west   3.0 ns         4.22 ns
+outputs
+``m_frameC_*`` outputs                 east   3.35 ns        3.87 ns
+``m_frameC_tready``                    east   3.7 ns         3.52 ns
+``scan_in``, ``scan_out`` (``shift``)  south  10 ns (25%)    29.78 ns
+=====================================  =====  =============  ===========
+
+The time inside is the period less the delay and the 0.22 ns setup
+uncertainty. For ``m_frameC_tready`` it is 7.44 - 3.7 - 0.22 = 3.52 ns, and
+it must cover the east strip's input buffer, the wire into the partition and
+the select of the output register and read pointer.
+
+Partition
+~~~~~~~~~
+
+These budgets are the starting split and are not locked. After the first full
+pass they are set again from flat timing, so that each boundary path's slack
+is divided between the two levels.
+
+=========================================  =====  =======  ===========
+Ports                                      Dir    Delay    Time inside
+=========================================  =====  =======  ===========
+``q_*``, ``modcod_*``, ``cfg_rd_valid``,   in     3.0 ns   4.22 ns
+``cfg_rd_addr``, ``close_ready``,
+``rst_n``
+``credit``, ``credit_setting``,            out    5.0 ns   2.22 ns
+``overhead_*``, ``setting_switch``,
+``switch_old_bytes``
+``q_stall``, ``close_request``,            out    4.0 ns   3.22 ns
+``cfg_rd_ack``, ``cfg_rd_data``
+``m_frame_tready``                         in     3.95 ns  3.27 ns
+``m_frame_*`` outputs                      out    3.6 ns   3.62 ns
+``scan_in``, ``scan_out`` (``shift``)      both   10 ns    29.78 ns
+=========================================  =====  =======  ===========
+
+The accounting outputs leave the partition with the least time because they
+feed the top's finish-time loop, which needs most of its cycle. They come
+from flops beside the west edge, so 2.22 ns covers the clock-to-output and
+the pin wire with more than 1.5 ns to spare. On the east ports the partition's
+budgets are the top's plus about 0.25 ns for the east strip's buffers. The
+minimum delay is zero on every partition port, and hold across the boundary is
+met flat.
+
+What the chip must provide
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Item
+     - Requirement
+   * - functional clock
+     - 134.4 MHz on ``clk``, a quarter of the 537.6 MS/s DAC clock that the
+       modulator back ends share. The modulator front ends take the frame
+       streams on this clock or its phase at the block's boundary.
+   * - shift clock
+     - 25 MHz from the tester, on the same ``clk`` pin through the chip's
+       clock control, never together with the functional clock.
+   * - mode pins
+     - ``scan_en`` = 0 and ``test_mode`` = 0 in functional operation, both 1
+       while shifting.
+   * - reset
+     - ``rst_n``, asynchronous and active low, with ``clk`` running for the
+       release.
+   * - SRAM BIST
+     - Nothing. The BIST inputs of all 16 SRAMs are held inactive inside the
+       block, so the chip has no memory BIST access to them.
+   * - modulators
+     - One front end per carrier on ``m_frameC_*``, at most 2 bytes per cycle,
+       with ``m_frameC_tready`` inside the east budget.
+   * - configuration
+     - Configuration packets on the ingress stream and a reader of the status
+       stream (*Holbaek-SCH interface*, Configuration).
+
+Not built yet
+-------------
+
+The hand-off views, the make targets that write them and the checks
+``scripts/clock_arrival.py`` and ``scripts/check_floorplan.py`` are not built
+yet, and no layout has been run, so no figure in these notes has been
+measured. The partition budgets above and the chain lengths wait for the first
+full pass.

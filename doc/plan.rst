@@ -1,0 +1,750 @@
+Holbaek-SCH plan
+================
+
+Holbaek-SCH spreads up to 16 bonded packet streams over four DVB-S2 carriers.
+Every packet takes a sequence number for its stream, goes to the carrier that
+will finish sending it first, and is packed there into short-FECFRAME baseband
+frames. The block is built in IHP SG13G2 with one functional clock of
+134.4 MHz (7.44 ns). It has two levels, the top ``holbaek_sch`` and the
+hardened carrier partition ``holbaek_carrier``, which is placed four times as
+``u_carrier0`` to ``u_carrier3`` from one netlist and one layout, all in R0.
+
+What is seen at the ports and in the registers is specified in *Holbaek-SCH
+interface*. This plan gives the structure behind it, the clocking and the
+floorplan, and derives the main sizes and margins. Figures marked *estimate*
+rest on planned cell counts or on hand calculation from the kit's views, and
+are replaced by measured figures (see Measured figures) as runs come in.
+
+Units and sizes
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 28 12
+
+   * - Level
+     - Units
+     - SRAMs
+     - Planned cells
+   * - ``holbaek_sch``
+     - ingress parser, sequence tagger, carrier selector, packet queue,
+       configuration decoder, reset synchronizer and scan control
+     - 4 x RM_IHPSG13_2P_256x32_c2_bm_bist, one queue bank per carrier
+     - 14,000
+   * - ``holbaek_carrier``
+     - input stage, packer, baseband header with CRC-8, frame store, drain,
+       tag log, per-stream counters
+     - 2 x RM_IHPSG13_1P_256x64_c2_bm_bist (frame buffers),
+       1 x RM_IHPSG13_2P_256x16_c2_bm_bist (tag log)
+     - 15,000 each
+
+The block holds 16 SRAMs and about 74,000 cells. ``NUM_STREAMS`` (planned 16,
+accepted 8 to 32) sets the per-stream state, which is most of the size at both
+levels: sequence counters, masks and packet counters in the top, packet and
+byte counters in every carrier. It is counted at the first synthesis and then
+set within its range to bring the total nearest 74,000. Throughput does not
+depend on it.
+
+SRAMs, clock gates and synchronizers sit behind the wrappers in
+``rtl/common``. The wrappers tie every BIST input inactive, ``A_DLY`` and
+``B_DLY`` to 1 as the kit's datasheets require, and the bit masks to all ones
+where a port never writes part of a word.
+
+Targets
+~~~~~~~
+
+These are the specification's limits, and the margins in this plan are taken
+against them.
+
+==========================================================  ===================
+Target                                                      Limit
+==========================================================  ===================
+first word at the west pins to its first frame buffer       11 cycles
+write, without contention
+sustained ingress while the four carriers drain             1 word per cycle
+insertion, clock pin to any flop or SRAM clock pin          5.1 ns
+skew over all flops and all SRAM clock pins                 0.7 ns
+spread of the four partition clock port arrivals, per       0.25 ns
+corner
+hold buffers, in each partition and in the top              under 10% of cell
+                                                            area
+partition utilization (cells and macros over the core)      52%
+plain channels between partitions                           40 um
+static IR drop, per rail                                    3%
+setup and hold uncertainty                                  0.22 ns, 0.05 ns
+on-chip variation derate, early and late                    5%
+==========================================================  ===================
+
+Setup is met at the slow corner (1.08 V, 125 C), and hold at the slow and the
+fast corners. The skew limit covers the 24 functional clock pins of the 16
+SRAMs, since each two-port macro has both ``A_CLK`` and ``B_CLK``.
+
+Pipeline and latency
+--------------------
+
+Edges are counted from the one that captures a packet's first word at the west
+pins.
+
+====  =======  ==============================================================
+Edge  Level    Stage
+====  =======  ==============================================================
+1     top      ingress register with a two-entry skid buffer, so that
+               ``s_axis_tready`` comes from a flop
+2     top      parse of the stream ID, the configuration flag and the byte
+               count from tkeep
+3     top      select, where the mask and sequence counter are read and
+               written back, the carrier is chosen and its finish time charged
+4     top      queue bank write on port A
+5     top      queue bank read on port B (cut-through)
+6     top      read data captured by flops at the bank's pins, which drive the
+               partition's ``q_*`` inputs
+7     carrier  input register at the partition's west edge
+8     carrier  packer, which inserts the packet header and aligns bytes into
+               64-bit words
+9     carrier  first frame buffer write
+====  =======  ==============================================================
+
+The path uses 9 of the 11 cycles and keeps two for timing fixes. Configuration
+writes land in the select stage too, so a packet sees every command that
+arrived ahead of it, and two back-to-back packets of one stream take
+consecutive sequence numbers.
+
+Every SRAM output is registered by flops placed at its pins with no logic
+between. The reason is the kit's clock-to-output at the slow corner, 5.03 to
+5.32 ns of the 7.44 ns period for the three macros (kit datasheets, Timing
+Characteristics).
+
+Data path
+---------
+
+Queue
+~~~~~
+
+All streams share one queue of four banks, one per carrier. A bank holds 256
+words of 4 bytes, so 1,024 bytes. The carrier chosen at a packet's first word
+fixes the bank for the whole packet. Each bank has its own write and read
+pointers and a descriptor FIFO in flops (stream, sequence number, end
+position, bytes of the last word). The FIFO has 16 entries, so that 64-byte
+packets can fill the whole bank (1,024 / 64 = 16). ``s_axis_tready`` falls when
+the chosen bank or its descriptor FIFO is full, which holds every stream.
+
+A word is written on port A and read on port B no earlier than the next
+cycle. The macro has no conflict handling between its ports (kit datasheet for
+RM_IHPSG13_2P_256x32_c2_bm_bist, Introduction), so a read of the address being
+written in the same cycle is never started.
+
+Each partition has an input FIFO of 16 words behind its input register. It
+raises ``q_stall`` from a flop when fewer than 8 words are free. At most 3
+words already started in the top still arrive after that, so 5 words of the
+threshold are margin.
+
+Packet headers and frames
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The packer puts a 5-byte packet header (tag and segment field) ahead of every
+packet and aligns bytes into 64-bit words. The segment field is written with a
+byte-masked write when the packet ends or the frame closes, so a packet is
+forwarded before its end has arrived. The layout of the header, the frame and
+the baseband header is given in *Holbaek-SCH interface*, sections Sequence
+tags and Frames.
+
+The 80-bit baseband header with its CRC-8 is built in registers at the frame
+close and sent ahead of the data field, so the frame buffers hold only data
+fields. The largest data field is 1,769 bytes (ModCods with rate 8/9), which
+takes 222 of a buffer's 256 words. One buffer fills while the other drains.
+A packet that does not fit is fragmented, and its continuation opens the next
+frame without a new header.
+
+A frame closes when its data field is full, when the next packet cannot start
+in it (fewer than 6 bytes left), or by an early close. The early close uses
+the ``close_request`` and ``close_ready`` handshake (*Holbaek-SCH interface*,
+Early close), so every packet chosen for the carrier joins the frame before
+the padding is counted.
+
+Tag log
+~~~~~~~
+
+The tag log is a ring of 128 slots in the 256x16 two-port macro. Slot k holds
+entries 2k and 2k+1, which are written in the same cycle, one through each
+port, so a tag can be logged every cycle. Read-back uses port B in a cycle
+without a tag write. Each frame's first slot and an overwrite flag are kept in
+flops for the last four frames. A ring is needed because one 8/9 frame can
+start 294 one-byte packets (1,769 / 6), more than the 128 slots.
+
+Drain and credits
+~~~~~~~~~~~~~~~~~
+
+A frame leaves in 16-bit beats. One cycle after each beat moves, the partition
+returns the beat's bytes on ``credit`` with the frame's setting bit on
+``credit_setting``. At every close it reports the frame's header and padding
+bytes on ``overhead_bytes``. The only logic allowed between a port and a flop
+is the advance of an output stage by its own tready, because a valid/ready
+sender must see tready in the cycle of the transfer.
+
+Finish-time loop
+----------------
+
+The selector keeps a finish time F[c] and the outstanding bytes W[c] for each
+carrier, updated every cycle by the rules of *Holbaek-SCH interface*, section
+Carrier choice. A packet whose first word is at the select stage takes the
+eligible carrier in its stream's mask with the lowest F from the previous
+cycle, so back-to-back one-word packets each see the charge of the one before.
+
+Units
+~~~~~
+
+The cost is kept as an unsigned u8.6 number of cycles per 32-bit word, and
+we charge it by the byte at cost/4. One LSB of cost is 1/64 cycle per word,
+which is 1/256 cycle per byte, so a byte charged or credited at cost c moves F
+by exactly c LSBs of its u20.8 value. Overhead and the rebuild after a setting
+switch are integer products of bytes and costs in the same unit. Charges and
+credits are therefore exact, and F is the cost-weighted sum of the bytes still
+to be sent, with no rounding at all. Clearing F when W reaches zero guards the
+state against a fault and is never needed for drift.
+
+The cost's own resolution is a rate error, not a drift. A modulator that takes
+1.5 bytes per cycle has a true cost of 2.667 cycles per word, which is written
+as 171/64 = 2.672 (0.2% high). Charges and credits use the same value, so F
+stays consistent and only its estimate of time is 0.2% long.
+
+Worked example. Carrier 1 runs at full modulator rate, 2 bytes per cycle, so
+its cost is 2.0 cycles per word (0x0080, the reset value). A 13-byte packet is
+charged 5 + 13 = 18 bytes, 18 x 128 = 2,304 LSBs, which is 9.0 cycles. It
+leaves in 9 beats of 2 bytes, each credited 2 x 128 LSBs, and F is back where
+it started. At a cost of 173/64, the same packet is charged 18 x 173 = 3,114
+LSBs and credited 9 x 346 = 3,114.
+
+Widths
+~~~~~~
+
+W is bounded by the bytes a carrier can hold between the select stage and the
+modulator. Each figure counts payload bytes plus 5 per packet, and each closed
+frame counts whole.
+
+=====================================================  ========
+Where                                                  Bytes
+=====================================================  ========
+queue bank, 1,024 payload bytes in up to 16 packets    1,104
+word between select and bank write                     9
+words in flight between bank and partition (3)         27
+input FIFO, 16 one-word packets                        144
+packer registers                                       16
+two frame buffers, two 8/9 frames of 1,779 bytes       3,558
+total, largest W[c]                                    4,858
+=====================================================  ========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 36 12 18
+
+   * - Quantity
+     - Largest value
+     - Bits needed
+     - Width in the specification
+   * - cost, u8.6 cycles per word
+     - 16,383 / 64 = 255.98
+     - 14
+     - 14
+   * - W[c], bytes
+     - 4,858
+     - 13
+     - 16
+   * - F[c], u20.8 cycles
+     - 4,858 x 16,383 = 79.6 M LSBs, 310,893 cycles
+     - 19 + 8
+     - 20 + 8
+   * - ``overhead_bytes``
+     - 10 + 1,768 padding = 1,778
+     - 11
+     - 12
+   * - ``switch_old_bytes``
+     - 3,558 (two frames at the old setting)
+     - 12
+     - 13
+   * - skew bound, cycles
+     - 65,535
+     - 16
+     - 16
+   * - charge in one cycle
+     - 9 bytes x 16,383 = 147,447 LSBs
+     - 18
+     - internal
+   * - credit in one cycle
+     - 2 bytes x 16,383 = 32,766 LSBs
+     - 15
+     - internal
+   * - overhead charge
+     - 1,778 x 16,383 = 29.1 M LSBs
+     - 25
+     - internal
+   * - lowest F plus skew, for the eligibility compare
+     - 310,893 + 65,535 = 376,428 cycles
+     - 19 + 8
+     - internal
+
+F cannot reach the top of its range, so it needs no upper clamp. It is
+clipped at zero. In correct operation F never reaches the clip while W is
+above zero, because every credited byte was charged earlier, with one timing
+condition. A frame's overhead is charged through a short multiplier pipeline,
+while its header leaves in the frame's first beats. A frame holds at least 6
+charged data bytes, which cover its first three credits, so the overhead
+charge must land no later than the frame's fourth credit. Verification holds
+that F is never clipped while W is above zero.
+
+The skew bound holds two frame times of the largest frame only for a cost up
+to 65,535 x 4 / (2 x 1,779) = 73.7 cycles per word, which is a carrier at 1/37
+of full modulator rate. A slower carrier is throttled even at the largest
+bound, in the same way as any carrier whose bound is set below two of its
+frame times.
+
+Eligibility
+~~~~~~~~~~~
+
+A carrier is active when the mask of some stream below ``NUM_STREAMS`` holds
+it, and the lowest F is taken over the active carriers only. Carrier c is
+eligible when F[c] is at most that lowest F plus skew[c] and no overhead
+charge, rebuild or early close holds it. Eligibility is registered, so it lags
+one cycle, while the choice always uses F from the previous cycle.
+
+The loop from F through the four-way minimum, the comparison against the
+eligible set, the choice, the charge select and the adders back to F is the
+top's hardest path, and it must close in one cycle. Credits enter at the final
+adders, late in it, and the eligibility compare sits outside it behind its own
+register.
+
+Configuration and the setting switch
+------------------------------------
+
+Configuration packets carry one command per beat, which takes effect in the
+select stage (register map in *Holbaek-SCH interface*, Configuration). A
+carrier's ModCod and cost form one setting. A ``COST`` write stages a cost,
+and a ``MODCOD`` write makes the staged cost and the new ModCod the pending
+setting, which the top passes on ``modcod_valid``.
+
+The partition applies the pending setting when it opens its next frame,
+provided every byte of frames older than the current setting has been
+credited, and never within 8 cycles after an ``overhead_valid``. It then
+toggles its setting bit and reports ``switch_old_bytes``. Because at most two
+settings are in flight, the top keeps one cost per setting bit, and credits
+and overhead are taken off at the cost of the bit they carry. The top then
+rebuilds F[c] by the formula in *Holbaek-SCH interface*, Settings and ModCod
+changes, and holds the carrier ineligible while it does.
+
+Worked example. Carrier 2 fades from cost 2.0 (128) to cost 4.0 (256). At the
+switch, W'[c] is 2,300 bytes, of which ``switch_old_bytes`` gives 2,000 in
+frames built at the old ModCod. The other 300 are in the queue and will be
+sent at the new ModCod. The rebuild gives 2,000 x 128 + 300 x 256 = 332,800
+LSBs, so F[c] = 1,300 cycles. Before the fix, crediting the 2,000 old bytes at
+the new cost would have taken off 1,000 cycles too many.
+
+A mask write takes effect at the stream's next packet, and a skew write at
+once.
+
+Throughput
+----------
+
+Ingress sustains one word per cycle (32 bits at 134.4 MHz, 4.3 Gb/s) for any
+packet mix whose bytes, with their overhead, the four carriers can drain. At
+full modulator rate each carrier takes 2 bytes per cycle, so the four take 8.
+
+A packet of L bytes enters in ceil(L/4) cycles and puts L + 5 bytes into a
+frame. Each frame adds its 10-byte header and at most 5 bytes of padding while
+traffic is sustained, because a new packet starts whenever 6 bytes are left.
+The overhead factor is largest for the smallest frame, 384 / (384 - 15) =
+1.041 at ModCod 1, and 1,779 / 1,764 = 1.009 at rate 8/9.
+
+=======  ======  ==============  ====================  ===================
+L bytes  Cycles  Bytes a cycle   With ModCod 1 frames  With 8/9 frames
+=======  ======  ==============  ====================  ===================
+1        1       6.00            6.24                  6.05
+2        1       7.00            7.29                  7.06
+3        1       8.00            8.33 (too many)       8.07 (too many)
+4        1       9.00            9.37 (too many)       9.08 (too many)
+5        2       5.00            5.20                  5.04
+8        2       6.50            6.76                  6.56
+12       3       5.67            5.90                  5.72
+64       16      4.31            4.49                  4.35
+1,500    375     4.01            4.18                  4.05
+=======  ======  ==============  ====================  ===================
+
+Over L of 5 and more the worst case is L = 8, at 6.76 bytes per cycle, 15%
+under the drain. Every packet of 5 bytes or more is therefore carried at one
+word per cycle at full modulator rate, at any ModCod. Packets of 3 and 4 bytes
+need more than 8 bytes a cycle and cannot be sustained alone, although a mix
+that holds them can be, as long as its average stays under 8. Packets of 1
+and 2 bytes happen to fit.
+
+The claim also assumes that the streams' masks let the selector use all four
+carriers, and that no skew bound throttles a carrier. The workload's
+modulators take data at unequal rates, derived from its packet mix so that
+their sum covers the offered bytes with overhead by at least 10%. The run
+``full_rate_small`` offers 5-byte packets with all four modulators at full
+rate.
+
+Clocking
+--------
+
+Modes and reset
+~~~~~~~~~~~~~~~
+
+=====  =========  ====  ==============  ================================
+Mode   SDC clock  Port  Period          Case analysis
+=====  =========  ====  ==============  ================================
+func   clk        clk   7.44 ns         scan_en = 0, test_mode = 0
+shift  scan_clk   clk   40 ns (25 MHz)  scan_en = 1, test_mode = 1
+=====  =========  ====  ==============  ================================
+
+The functional clock is a quarter of the 537.6 MS/s DAC clock. The tester's
+shift clock reaches the same pin through the chip's clock control, so the
+block never sees both clocks at once and has no crossing between them. Both
+modes use the same tree.
+
+``rst_n`` asserts asynchronously and is released through the two-flop
+synchronizer in the top, whose output also drives the partitions' ``rst_n``
+ports. In test mode the synchronizer is bypassed. Full scan covers every flop
+but the synchronizer's, and the clock gates (sg13g2_slgcp_1) take ``scan_en``
+as their test enable.
+
+Clock tree
+~~~~~~~~~~
+
+One tree starts at ``clk`` at the centre of the south edge. A root buffer
+beside the pin drives a trunk west in the south strip on Metal5 and north in
+the spine channel on TopMetal1, both with a double-width, double-spacing rule
+and repeaters. The spine channel runs next to the partitions' west edges and
+holds no SRAM, so the trunk does not cross the queue banks, which block Metal1
+to Metal4. The trunk feeds the four partition clock ports, the top's flops
+and the eight clock pins of the queue banks.
+
+Each partition builds its own tree from its west clock port. It runs on a
+trunk to the partition's centre and then branches, and its Liberty model
+carries that insertion. The top balances each port's arrival plus the
+partition's insertion against its own sinks. The kit's Liberty sets a fanout
+limit of 8, which binds the tree too, so leaves drive at most 8 sinks.
+
+The insertion estimate below uses sg13g2_buf_8 at the slow corner (0.18 ns
+per 500 um stage on the double-width rule), the derived floorplan (see
+Floorplan) and about 3,000 flops in a partition (*estimate*).
+
+============================================  ==========  ======  ===========
+Segment                                       Length      Budget  Estimate
+============================================  ==========  ======  ===========
+pin, root buffer                                                  0.15 ns
+south strip, pin to spine                     515 um              0.18 ns
+spine, north to carrier 0's port              1,950 um            0.69 ns
+balancing stage at the port                                       0.20 ns
+**pin to any partition port**                             2.0 ns  **1.22 ns**
+partition trunk, west port to centre          1,070 um            0.38 ns
+four levels of fanout 8, with their spans                         0.90 ns
+**partition port to any sink**                            2.4 ns  **1.28 ns**
+**pin to any sink**                                       5.1 ns  **2.50 ns**
+============================================  ==========  ======  ===========
+
+The ports nearer the pin are delayed to carrier 0's arrival, and a tree
+builder's detours add more, so we plan for about 3.5 ns. The two budgets add
+up to 4.4 ns and leave 0.7 ns under the limit for the top's own sinks, which
+sit within 0.1 ns of the partitions' window.
+
+Skew
+~~~~
+
+The partitions' sinks lie in a window as wide as the port spread plus a
+partition's own skew. The top's sinks lie within 0.1 ns of that window on
+either side.
+
+==============================================  =======
+Share                                           Budget
+==============================================  =======
+inside a partition, flops and SRAM clock pins   0.2 ns
+spread of the four port arrivals                0.1 ns
+top sinks before the window                     0.1 ns
+top sinks after the window                      0.1 ns
+margin for corner tracking between the trees    0.2 ns
+**total**                                       0.7 ns
+==============================================  =======
+
+The port spread is planned at 0.1 ns against its own limit of 0.25 ns. Skew is
+measured flat, over both levels, in the clock arrival table (see *Holbaek-SCH
+integration notes*, Hand-off views).
+
+SRAM clocks
+~~~~~~~~~~~
+
+SRAM clock pins are ordinary sinks with no early offset. The read path has
+enough slack without one.
+
+===================================================================  ========
+Read path, 2P 256x32 port B to its capture flop, slow corner         Time
+===================================================================  ========
+period                                                               7.44 ns
+setup uncertainty                                                    -0.22 ns
+clock to ``B_DOUT``, 5.34 ns at 0.19 ns clock slew and 10 fF, +5%    -5.61 ns
+capture flop setup (sg13g2_sdfrbp_1)                                 -0.30 ns
+wire from pin to flop                                                -0.02 ns
+skew between the SRAM pin and its capture flop                       -0.05 ns
+**slack** (*estimate*)                                               1.24 ns
+===================================================================  ========
+
+The frame buffer and the tag log are faster by 0.1 to 0.2 ns.
+
+Partition boundary
+~~~~~~~~~~~~~~~~~~
+
+The queue words cross into a partition with no spare cycle, from the capture
+flops at the bank's pins (edge 6) to the partition's input register (edge 7).
+On these inputs an early partition clock costs setup and a late one costs
+hold. On the partition's outputs (``credit``, ``overhead_*``, ``q_stall``) the
+trade is reversed. Carrier 0, farthest from the pin, and carrier 3, nearest,
+sit on opposite sides of it, which is why the port arrivals are balanced to
+0.1 ns at each corner. The port budgets are given in *Holbaek-SCH integration
+notes*, Port budgets.
+
+Hold budget
+-----------
+
+The SRAMs need long hold times on their inputs, from the kit's Liberty views
+at small slews.
+
+==============================  ===============  ===============
+Hold time of the SRAM input     Slow corner      Fast corner
+==============================  ===============  ===============
+data (``*_DIN``)                0.81 to 1.05 ns  0.32 to 0.41 ns
+address (``*_ADDR``)            0.85 ns          0.34 ns
+enables (``*_MEN`` and others)  0.37 to 0.41 ns  0.18 to 0.19 ns
+==============================  ===============  ===============
+
+A launching flop gives about 0.34 ns (slow) and 0.13 ns (fast) of
+clock-to-output, so a data input needs about 0.8 ns more at the slow corner
+and 0.3 ns at the fast one. One sg13g2_dlygate4sd3_1 gives 0.54 to 0.66 ns
+slow and 0.24 to 0.32 ns fast, so each SRAM input needs one or two delay
+cells. Inputs tied to a constant need none, and a byte enable that drives 8
+mask pins needs cells only on its net.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Count (*estimate*)
+     - Partition
+     - Top
+     - Limit
+   * - SRAM input nets that switch
+     - 218
+     - 200
+     -
+   * - delay cells, one or two a net at 16.3 um2
+     - 3,560 to 7,120 um2
+     - 3,270 to 6,530 um2
+     -
+   * - cell area at 22 um2 a cell
+     - 330,000 um2
+     - 308,000 um2
+     -
+   * - SRAM hold cells, share of cell area
+     - 1.1 to 2.2%
+     - 1.1 to 2.1%
+     - 10%
+   * - with one more cell on each of about 100 inputs from the top
+     - up to 2.7%
+     -
+     - 10%
+
+The partition's inputs from the top are counted because a partition clock
+that arrives late costs hold on them (see Partition boundary).
+
+The fast corner pairs the standard cells' view at -40 C with the SRAMs' view
+at -55 C, the only fast views that the kit has for them.
+
+Floorplan
+---------
+
+The die is a rectangle about 1.5 wide to 1 tall. The four partitions stack
+north to south along the east side, carrier 0 northmost. Each takes its feeds
+from the top on its west side and drives its frame stream straight out of the
+east edge. The top logic and the queue banks sit in the west.
+
+Outline
+~~~~~~~
+
+The partition outline is set at RTL freeze so that cells and macros fill 52%
+of the core. We keep its height at 515 um, so that the stack of four, the
+channels and the south strip fill the die height, and compute its width from
+the synthesized area.
+
+=================================================  ===========================
+Partition area                                     Value
+=================================================  ===========================
+macros, from the kit's LEF views                   2 x 93,180.5 + 57,520.6 =
+                                                   243,882 um2
+standard cells, 15,000 x 22 um2 (*estimate*)       330,000 um2
+core at 52%                                        1,103,600 um2
+width at a height of 515 um                        2,143 um
+the first outline, 2,400 x 515 um, would give      46.4%
+=================================================  ===========================
+
+The 22 um2 a cell takes a fifth of the cells as scan flops (sg13g2_sdfrbp_1,
+68.9 um2) and the rest at about 10 um2. At RTL freeze the synthesized area
+replaces it.
+
+Die
+~~~
+
+==============  =======================  ====================================
+Object          Size                     Place
+==============  =======================  ====================================
+die             about 3,345 x 2,230 um   1.5 wide to 1 tall
+partition       2,143 x 515 um           east side, carrier 0 northmost
+                (*estimate*)
+channels        30 um                    between partitions, plain, no cells
+east strip      30 um wide               top-owned, between the partitions
+                                         and the east edge, for the 104
+                                         ``m_frame*`` port buffers and their
+                                         antenna diodes
+south strip     50 um tall               top-owned, under carrier 3, for the
+                                         clock root buffer and trunk
+north margin    30 um                    above carrier 0
+top region      about 1,170 um wide      west of the partitions, full height,
+                (*estimate*)             with the spine channel along its
+                                         east side
+==============  =======================  ====================================
+
+The height is 50 + 4 x 515 + 3 x 30 + 30 = 2,230 um. The first estimate, a
+900 um top region beside a 2,400 um partition, would have left 5 um at each
+side of a 3,340 um die. With the derived width the top region takes what the
+partition gives back, and its cells and banks fill about 27% of it
+(4 x 96,266.6 um2 of banks and 308,000 um2 of cells over 1,170 x 2,230 um).
+
+Macros
+~~~~~~
+
+Every macro has its signal pins on Metal2 along its south edge in R0, and its
+supplies (``VDD!``, ``VDDARRAY!``, ``VSS!``) on upright Metal4 stripes. It
+blocks Metal1 to Metal4. Orientations are chosen so that pins face the logic
+that uses them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 18 44 18
+
+   * - Macro
+     - Size (um)
+     - Place
+     - Orientation
+   * - queue bank c (top)
+     - 702.83 x 136.97
+     - in carrier c's band, against the west side, with its capture flops and
+       write logic in the rows below its pins
+     - R0, pins south
+   * - north frame buffer
+     - 784.48 x 118.78
+     - partition's north edge, east of the tag log
+     - R0, pins south
+   * - south frame buffer
+     - 784.48 x 118.78
+     - partition's south edge, under the north one
+     - MX (DEF FS), pins north
+   * - tag log
+     - 419.95 x 136.97
+     - partition's north edge, near the west end
+     - R0, pins south
+
+Stacking the frame buffers one above the other gives the packer and the drain
+equal wires to both. The band between them is 277 um tall (515 - 2 x 118.78).
+
+Pins
+~~~~
+
+=====  ========================================  ==========================
+Edge   Top pins                                  Partition pins
+=====  ========================================  ==========================
+west   ``s_axis_*``, ``m_status_*`` (56)         ``clk`` near the middle,
+                                                 ``rst_n``, ``q_*``,
+                                                 ``credit*``,
+                                                 ``overhead_*``,
+                                                 ``modcod_*``,
+                                                 ``setting_switch``,
+                                                 ``switch_old_bytes``,
+                                                 ``close_*``, ``cfg_rd_*``,
+                                                 scan (154 in all)
+east   ``m_frame0_*`` to ``m_frame3_*``, each    ``m_frame_*`` (26)
+       in line with its partition (104)
+south  ``clk`` at the centre, ``rst_n``,
+       ``scan_en``, ``test_mode``, ``scan_in``,
+       ``scan_out`` (24)
+=====  ========================================  ==========================
+
+The partitions route on Metal1 to Metal5 and TopMetal1. The top adds
+TopMetal2, which it uses over the partitions for its supply straps only.
+
+Power grid and IR drop
+----------------------
+
+A partition's grid has Metal1 rails, horizontal Metal5 straps that cross the
+SRAMs' Metal4 supply stripes, and vertical TopMetal1 straps, which are its
+supply pins. ``VDDARRAY!`` joins ``VDD``. The top has Metal1 rails, Metal5
+straps over the queue banks and TopMetal1 straps in its own region, clear of
+the spine channel. Its horizontal TopMetal2 straps run over the whole die and
+tie down to the partitions' TopMetal1 pins. The grid stays
+within the technology's DC current limits.
+
+A cell in a partition sees the drop of the top's grid down to the partition's
+pins plus the drop inside the partition, so the two levels share the limit.
+
+==========================================  ========  ==========
+Level                                       Share     At 1.2 V
+==========================================  ========  ==========
+top, from its pins to the partitions' pins  2.0%      24 mV
+partition, from its pins to the cells       1.0%      12 mV
+**total per rail**                          3.0%      36 mV
+==========================================  ========  ==========
+
+The top takes the larger share because it carries the current of all four
+partitions over the long TopMetal2 spans. Each level is checked from its own
+pins, at the power of the workload's activity.
+
+Sizes and margins
+-----------------
+
+=================================  ==============  ==============  ==========
+Figure                             Limit           Plan            Margin
+=================================  ==============  ==============  ==========
+latency, first word to first       11 cycles       9 cycles        2 cycles
+write
+drain needed, packets of 5 bytes   8 bytes a       6.76            15%
+or more                            cycle
+insertion (*estimate*)             5.1 ns          2.5 ns, plan    1.6 ns
+                                                   3.5 ns
+skew                               0.7 ns          0.5 ns          0.2 ns
+port arrival spread                0.25 ns         0.1 ns          0.15 ns
+SRAM read path slack (*estimate*)                  1.24 ns
+hold cells, partition              10%             up to 2.7%      7.3%
+(*estimate*)
+partition utilization              52%             52%             set at RTL
+                                                                   freeze
+W[c]                               16 bits         4,858 bytes     13x
+F[c]                               2^20 cycles     310,893 cycles  3.4x
+IR drop per rail                   3%              1.0% + 2.0%     split in
+                                                                   full
+=================================  ==============  ==============  ==========
+
+Measured figures
+----------------
+
+These are filled in from the named runs as they complete. No run has been made
+yet.
+
+=====================================  ==========  ===========  ============
+Figure                                 Estimate    Measured     Run
+=====================================  ==========  ===========  ============
+cells, partition                       15,000      not run yet  to be named
+cells, top                             14,000      not run yet  to be named
+partition outline at 52%               2,143 x     not run yet  to be named
+                                       515 um
+insertion, slow corner                 2.5 ns      not run yet  to be named
+skew, flat over both levels            0.5 ns      not run yet  to be named
+port arrival spread, each corner       0.1 ns      not run yet  to be named
+hold cell area, partition and top      up to 2.7%  not run yet  to be named
+static IR drop, partition and top      1.0%, 2.0%  not run yet  to be named
+``ingress_words_per_cycle``            1.0         not run yet  to be named
+SRAM read path slack, slow corner      1.24 ns     not run yet  to be named
+=====================================  ==========  ===========  ============
