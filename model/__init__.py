@@ -1,0 +1,1 @@
+"""Holbaek-SCH reference model."""

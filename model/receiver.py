@@ -1,0 +1,205 @@
+"""Receiver: packets back from one carrier's frames, and per-stream order."""
+
+from dataclasses import dataclass
+
+from .frames import (
+    HEADER_BYTES,
+    KBCH,
+    MATYPE1,
+    MIN_START_BYTES,
+    NO_SYNC,
+    PACKET_HEADER_BYTES,
+    crc8,
+    data_capacity,
+    frame_length,
+    split_packet_header,
+)
+
+NUM_STREAMS = 16
+REORDER_WINDOW = 64
+
+
+class FrameError(ValueError):
+    pass
+
+
+@dataclass
+class Packet:
+    stream: int
+    sequence: int
+    payload: bytes
+    frame: int = 0
+    end: int = 0
+
+
+def frames_from_beats(beats):
+    """Cuts (tdata, tkeep, tuser, tlast) beats into (modcod, frame bytes) at tlast."""
+    frames = []
+    data = bytearray()
+    modcod = None
+    for tdata, tkeep, tuser, tlast in beats:
+        if modcod is None:
+            modcod = tuser
+            if modcod not in KBCH:
+                raise FrameError(f"tuser {modcod} is no ModCod with a short frame")
+        elif tuser != modcod:
+            raise FrameError(f"tuser changed from {modcod} to {tuser} inside a frame")
+        if tkeep == 0b11:
+            data += bytes([tdata & 0xFF, tdata >> 8])
+        elif tkeep == 0b01 and tlast:
+            data.append(tdata & 0xFF)
+        else:
+            raise FrameError(f"tkeep {tkeep:02b} on a {'last' if tlast else 'middle'} beat")
+        if len(data) > frame_length(modcod):
+            raise FrameError(f"frame longer than {frame_length(modcod)} bytes")
+        if tlast:
+            if len(data) != frame_length(modcod):
+                raise FrameError(f"frame of {len(data)} bytes at ModCod {modcod}, expected {frame_length(modcod)}")
+            frames.append((modcod, bytes(data)))
+            data = bytearray()
+            modcod = None
+    if modcod is not None:
+        raise FrameError("beats end inside a frame")
+    return frames
+
+
+def check_baseband_header(data, modcod):
+    if modcod not in KBCH:
+        raise FrameError(f"ModCod {modcod} has no short frame")
+    if len(data) != frame_length(modcod):
+        raise FrameError(f"frame of {len(data)} bytes at ModCod {modcod}, expected {frame_length(modcod)}")
+    if data[0] != MATYPE1:
+        raise FrameError(f"MATYPE-1 is {data[0]:#04x}")
+    if data[1] != 0:
+        raise FrameError(f"MATYPE-2 is {data[1]:#04x}")
+    if data[2] != 0 or data[3] != 0:
+        raise FrameError(f"UPL is {data[2]:02x}{data[3]:02x}")
+    if data[6] != 0:
+        raise FrameError(f"SYNC is {data[6]:#04x}")
+    if crc8(data[:9]) != data[9]:
+        raise FrameError(f"CRC-8 is {data[9]:#04x}, expected {crc8(data[:9]):#04x}")
+    dfl = (data[4] << 8) | data[5]
+    syncd = (data[7] << 8) | data[8]
+    if dfl % 8 or not 8 <= dfl <= data_capacity(modcod) * 8:
+        raise FrameError(f"DFL {dfl} out of range for ModCod {modcod}")
+    if syncd != NO_SYNC and (syncd % 8 or syncd >= dfl):
+        raise FrameError(f"SYNCD {syncd} with DFL {dfl}")
+    if any(data[HEADER_BYTES + dfl // 8:]):
+        raise FrameError("padding is not zero")
+    return dfl, syncd
+
+
+class CarrierReceiver:
+    """Restores packets from the frames of one carrier, in the order they were sent.
+
+    A continuation that exactly fills a data field cannot tell whether its packet
+    ends there, so that packet is completed by the next frame (SYNCD 0) or by
+    finish().
+    """
+
+    def __init__(self, num_streams=NUM_STREAMS):
+        self.num_streams = num_streams
+        self.partial = None
+        self.may_end = False
+        self.frames = 0
+
+    def _complete(self, packets, end):
+        stream, sequence, payload = self.partial
+        packets.append(Packet(stream, sequence, bytes(payload), self.frames, end))
+        self.partial = None
+        self.may_end = False
+
+    def take(self, data, modcod):
+        dfl, syncd = check_baseband_header(data, modcod)
+        field = data[HEADER_BYTES:HEADER_BYTES + dfl // 8]
+        capacity = data_capacity(modcod)
+        packets = []
+        position = 0
+
+        # continuation of the previous frame's last packet
+        if self.partial is not None and syncd == 0:
+            if not self.may_end:
+                raise FrameError("SYNCD 0 while a packet continues from the previous frame")
+            self._complete(packets, HEADER_BYTES)
+        elif self.partial is not None:
+            position = len(field) if syncd == NO_SYNC else syncd // 8
+            self.partial[2] += field[:position]
+            if syncd != NO_SYNC or len(field) < capacity:
+                self._complete(packets, HEADER_BYTES + position)
+            else:
+                self.may_end = True
+        elif syncd != 0:
+            raise FrameError(f"SYNCD {syncd} but no packet continues from the previous frame")
+
+        # packets that start here
+        while position < len(field):
+            if len(field) - position < MIN_START_BYTES:
+                raise FrameError(f"{len(field) - position} bytes left before DFL, too few for a packet")
+            tag, more, length = split_packet_header(field[position:position + PACKET_HEADER_BYTES])
+            flags = tag >> 21
+            stream = (tag >> 16) & 0x1F
+            if flags:
+                raise FrameError(f"packet header flags {flags:03b}")
+            if stream >= self.num_streams:
+                raise FrameError(f"stream {stream} is not below {self.num_streams}")
+            if length == 0:
+                raise FrameError("segment length 0")
+            start = position + PACKET_HEADER_BYTES
+            end = start + length
+            if end > len(field):
+                raise FrameError(f"segment of {length} bytes runs past DFL")
+            if more and (end != len(field) or len(field) != capacity):
+                raise FrameError("more = 1 on a segment that does not fill the data field")
+            if more:
+                self.partial = [stream, tag & 0xFFFF, bytearray(field[start:end])]
+                self.may_end = False
+            else:
+                packets.append(Packet(stream, tag & 0xFFFF, bytes(field[start:end]), self.frames, HEADER_BYTES + end))
+            position = end
+
+        self.frames += 1
+        return packets
+
+    def take_beats(self, beats):
+        packets = []
+        for modcod, data in frames_from_beats(beats):
+            packets += self.take(data, modcod)
+        return packets
+
+    def finish(self):
+        packets = []
+        if self.partial is not None:
+            if not self.may_end:
+                raise FrameError("frames end inside a packet")
+            self._complete(packets, 0)
+        return packets
+
+
+class StreamOrder:
+    """Restores each stream's order and checks the reorder window."""
+
+    def __init__(self, num_streams=NUM_STREAMS, window=REORDER_WINDOW):
+        self.window = window
+        self.expected = [0] * num_streams
+        self.held = [dict() for _ in range(num_streams)]
+        self.released = [[] for _ in range(num_streams)]
+
+    def add(self, packet):
+        stream = packet.stream
+        offset = (packet.sequence - self.expected[stream]) & 0xFFFF
+        if packet.sequence in self.held[stream]:
+            raise FrameError(f"stream {stream} sequence {packet.sequence} received twice")
+        if offset >= self.window:
+            raise FrameError(
+                f"stream {stream} sequence {packet.sequence} outside the window at {self.expected[stream]}"
+            )
+        self.held[stream][packet.sequence] = packet
+        released = []
+        while self.expected[stream] in self.held[stream]:
+            released.append(self.held[stream].pop(self.expected[stream]))
+            self.expected[stream] = (self.expected[stream] + 1) & 0xFFFF
+        self.released[stream] += released
+        return released
+
+    def waiting(self):
+        return sum(len(held) for held in self.held)
