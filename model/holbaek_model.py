@@ -8,7 +8,7 @@ from .carrier import COUNTER_MASK, Carrier
 from .frames import KBCH, PACKET_HEADER_BYTES, make_tag
 from .selector import CARRIERS, COST_RESET, Selector
 
-NUM_STREAMS = 16
+NUM_STREAMS = 24
 BANK_WORDS = 256
 DESCRIPTOR_DEPTH = 16
 VALID_LAST_KEEPS = (0b0001, 0b0011, 0b0111, 0b1111)
@@ -102,7 +102,7 @@ class Holbaek:
         self.staged_cost = [COST_RESET] * CARRIERS
         self.active_modcod = [config.MODCOD_RESET] * CARRIERS
         self.pending = [None] * CARRIERS
-        self.pending_modcod = [0] * CARRIERS
+        self.pending_modcod = [config.MODCOD_RESET] * CARRIERS
         self.replies = []
         self.accepted = []
         self.switches = []

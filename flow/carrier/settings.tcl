@@ -1,0 +1,74 @@
+# Layout settings of the carrier partition, by stage
+
+set design holbaek_carrier
+
+# Floorplan
+# Standard cells and macros fill 52% of the core. The core keeps the plan's
+# shape of 2,400 by 515 um.
+set utilization 0.52
+set core_aspect [expr {2400.0 / 515.0}]
+set site CoreSite
+set core_margin_x 4.80
+set core_margin_y 3.78
+
+# Macros
+# One frame buffer on each long edge, pins facing the middle, both centred at
+# the same x so that the packer and the drain see the two alike. The tag log
+# sits on the north edge, east of the input stage.
+set frame_buffer_master RM_IHPSG13_1P_256x64_c2_bm_bist
+set tag_log_master RM_IHPSG13_2P_256x16_c2_bm_bist
+set frame_buffer_centre 0.58
+set tag_log_offset 150.0
+set macro_halo_x 10.0
+set macro_halo_y 20.0
+
+# Room for hold delay cells in front of the SRAM pins
+set hold_band_depth 15.0
+set hold_band_density 50
+
+# Room for the clock trunk from the west port to the core's centre
+set trunk_half_width 8.0
+set trunk_density 50
+
+# Pins
+# All feeds from the top and all answers to it are on the west edge, below
+# the tag log. The frame stream leaves on the east edge.
+set west_pin_layer Metal3
+set east_pin_layer Metal3
+set clock_pin_layer Metal5
+set west_pin_margin 20.0
+set east_pins {m_frame_*}
+
+# Power grid
+# Metal1 rails, TopMetal1 straps that are the partition's supply pins, and
+# Metal5 straps over each SRAM crossing its Metal4 supply pins.
+set rail_width 0.44
+set strap_layer TopMetal1
+set strap_width 3.0
+set strap_pitch 90.0
+set strap_offset 20.0
+set macro_strap_layer Metal5
+set macro_strap_width 2.0
+set macro_strap_spacing 8.0
+set macro_strap_pitch 20.0
+set macro_strap_offset 4.0
+
+# Routing layers
+# Metal1 carries the rails and cell pins, so signals start on Metal2.
+set min_routing_layer Metal2
+set max_routing_layer TopMetal1
+
+# Placement
+set placement_density 0.55
+
+# Scan
+# Each plain flop becomes its scan twin with the same drive.
+set scan_twins {
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+    sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+}
+set clock_gate_master sg13g2_slgcp_1
+set scan_chains 2
+set scan_column_width 20.0

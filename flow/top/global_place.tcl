@@ -1,0 +1,10 @@
+# Global placement
+
+source flow/top/load.tcl
+
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+global_placement -density $placement_density -timing_driven -routability_driven
+
+check_stage global_place 0
+
+write_db $::env(FLOW_OUTPUT)

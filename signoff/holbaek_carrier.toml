@@ -1,0 +1,79 @@
+include = "signoff/holbaek_carrier.limits.toml"
+design = "designs/holbaek_carrier.json"
+patience = 3
+
+[files]
+synth = "build/carrier/synth.v"
+def = "build/carrier/detail_place.def"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/holbaek_carrier_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/holbaek_carrier_shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
+
+# The grid's via rules are the kit's technology LEF's
+[platform]
+lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
+gds = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds"]
+
+# Port budgets of the partition, rebudgeted from flat timing
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 10.0
+
+[[timing.port]]
+name = ["q_valid", "q_data*", "q_nbytes*", "q_sop", "q_eop", "q_tag*", "modcod_*", "cfg_rd_valid", "cfg_rd_addr*", "close_ready"]
+modes = ["func"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["rst_n", "scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = ["credit*", "overhead_*", "setting_switch", "switch_old_bytes*"]
+modes = ["func"]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "q_stall"
+modes = ["func"]
+output_ns = [0.0, 3.5]
+
+[[timing.port]]
+name = ["close_request", "cfg_rd_ack", "cfg_rd_data*", "scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "m_frame_tready"
+modes = ["func"]
+input_ns = [0.0, 3.9]
+
+[[timing.port]]
+name = "m_frame*"
+modes = ["func"]
+output_ns = [0.0, 3.55]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0.0, 25.0]
+output_pct = [0.0, 25.0]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"

@@ -1,0 +1,53 @@
+include = "signoff/holbaek_sch.limits.toml"
+design = "designs/holbaek_sch.json"
+patience = 4
+
+[files]
+synth = "build/top/synth.v"
+def = "build/top/detail_place.def"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/holbaek_sch_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/holbaek_sch_shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
+
+[[macro]]
+name = "holbaek_carrier"
+lef = "build/carrier/views/holbaek_carrier.lef"
+lib = { slow = "build/carrier/views/holbaek_carrier_slow_1p08V_125C.lib", typical = "build/carrier/views/holbaek_carrier_typ_1p20V_25C.lib", fast = "build/carrier/views/holbaek_carrier_fast_1p32V_m40C.lib" }
+
+# The grid's via rules are the kit's technology LEF's
+[platform]
+lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
+gds = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds"]
+
+# Scan pins in functional mode, and functional pins while shifting
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_pct = [0.0, 25.0]
+output_pct = [0.0, 25.0]
+
+[[timing.port]]
+name = ["s_axis_*", "m_status_*", "m_frame*"]
+modes = ["shift"]
+input_pct = [0.0, 25.0]
+output_pct = [0.0, 25.0]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
