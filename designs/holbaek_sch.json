@@ -68,6 +68,7 @@
   "spec": "doc/interface.rst",
   "model": "model/holbaek_model.py",
   "macros": [
+    "holbaek_carrier",
     "RM_IHPSG13_2P_256x32_c2_bm_bist",
     "RM_IHPSG13_1P_256x64_c2_bm_bist",
     "RM_IHPSG13_2P_256x16_c2_bm_bist"

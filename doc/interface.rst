@@ -20,7 +20,7 @@ Sizes
 ========================  =======  ==============================================
 Name                      Value    Meaning
 ========================  =======  ==============================================
-``NUM_STREAMS``           16       tracked streams (accepted range 8 to 32)
+``NUM_STREAMS``           24       tracked streams (accepted range 8 to 32)
 carriers                  4        ``u_carrier0`` to ``u_carrier3``
 stream ID width           5        ``tuser[4:0]`` at every setting
 sequence number width     16       per stream, wraps
@@ -82,7 +82,8 @@ lanes 0 to k, where k is the highest set bit of ``tkeep``. A beat whose
 and 1111 (the last beat) is a keep error. It is counted in ``KEEP_ERRORS`` and
 is carried as the rule above says: four bytes before the last beat, lanes 0 to
 k on the last beat (one byte when ``tkeep`` is 0000). Bytes in holes are carried
-as they arrive. A packet can have any length from one byte.
+as they arrive. A packet can have any length from one byte. Keep errors are
+counted in every packet, configuration and dropped packets included.
 
 A data packet is dropped, whole and at full rate, when its stream ID is
 ``NUM_STREAMS`` or more or when its stream's carrier mask is zero. Dropped
@@ -90,10 +91,10 @@ packets are counted in ``DROPPED`` and take no sequence number.
 
 ``s_axis_tready`` comes from a flop and can fall in any cycle. It is low while
 the block is in reset and while any of these holds for the packet at the select
-stage: the packet's first word finds no eligible carrier in its stream's mask,
-the chosen queue bank or its descriptor FIFO is full, or (configuration
-packets) the reply FIFO is full. Every stream waits together. An accepted beat
-is never lost.
+stage: the packet's first word finds no eligible carrier with queue room in
+its stream's mask, a later word's queue bank is full, or (a read command of a
+configuration packet) the 4-reply FIFO is full. Every stream waits together.
+An accepted beat is never lost.
 
 Sequence tags
 -------------
@@ -139,12 +140,16 @@ outstanding bytes W[c]. Each cycle:
 * F[c] is set to zero in every cycle where W[c] becomes zero.
 
 Because charges and credits are exact multiples of 1/256 cycle, F[c] is the
-cost-weighted sum of the bytes still to be sent.
+cost-weighted sum of the bytes still to be sent. A frame's header bytes can be
+credited before its overhead charge lands. F[c] is then carried negative
+inside the selector for those few cycles and reads back as 0, so the sum stays
+exact. F[c] also stops at 2^28 - 1, which no W reaches at a cost below 0x1000.
 
 At every frame close, the carrier reports the frame's header and padding bytes
 on ``overhead_*``. W[c] takes them at once, and F[c] takes them at the frame's
 cost through a short multiplier pipeline. Carrier c is not eligible from the
-cycle after the report until the charge has landed.
+cycle after the report until the charge has landed. The four carriers share
+one multiplier, so a charge lands 4 to about 8 cycles after its report.
 
 A carrier is active when the mask of some stream below ``NUM_STREAMS`` holds
 it. Carrier c is eligible when it is active, when no overhead charge, rebuild
@@ -152,13 +157,19 @@ or early close holds it, and when F[c] is at most the lowest F of the active
 carriers plus skew[c]. Eligibility is registered, so it lags one cycle.
 
 A data packet whose first word is at the select stage takes, among the
-eligible carriers in its stream's mask, the one with the lowest F as updated in
-the previous cycle. Ties go to the lower carrier number. The choice holds for
-the whole packet. When no carrier in the mask is eligible, the packet waits
-with ``s_axis_tready`` low.
+eligible carriers in its stream's mask whose queue bank and descriptor FIFO
+both have room, the one with the lowest F as updated in the previous cycle.
+Ties go to the lower carrier number. The choice holds for the whole packet.
+When no carrier in the mask qualifies, the packet waits with
+``s_axis_tready`` low. Passing over a full bank keeps one stalled partition
+(both frame buffers busy) from holding every stream: with 5-byte packets its
+16 descriptors fill in 32 cycles.
 
 A skew bound shorter than two frame times of its carrier throttles that
 carrier, because its F rises by a whole frame's overhead at each early close.
+The 16-bit bound covers two frame times of the longest frame only up to a cost
+of about 73 cycles a word, so slower carriers are always throttled by it.
+A cost of 0 makes a carrier free: its F stays 0 while W counts its bytes.
 
 Settings and ModCod changes
 ---------------------------
@@ -166,16 +177,23 @@ Settings and ModCod changes
 A carrier's ModCod and cost form one setting. Writing ``COST`` stages a cost.
 Writing ``MODCOD`` makes the staged cost and the written ModCod the carrier's
 pending setting, which replaces any earlier pending one. The top passes the
-ModCod to the partition on ``modcod_valid``.
+ModCod to the partition on ``modcod_valid``. A MODCOD read shows the new
+pending setting from the next command on. A MODCOD write with an invalid
+ModCod changes neither the staged cost nor the pending setting. A write of the
+ModCod already active still makes a new setting, which switches as any other.
 
 The partition applies a pending setting when it opens its next frame (places
 the frame's first byte), provided that every byte of frames older than the
 current setting has been credited. Otherwise it opens the frame at the
 current setting and tries again at the next one. The partition never applies a
-setting within 8 cycles after an ``overhead_valid``. On applying it, the
-partition toggles its setting bit and pulses ``setting_switch`` with
-``switch_old_bytes``, the bytes of frames at the previous setting that are not
-yet credited after the credit of that cycle.
+setting within 8 cycles after an ``overhead_valid``, and applies it only in a
+cycle in which its frame-stream output register is empty, so that no credit
+comes in the switch cycle. A frame that could take the pending setting waits
+for both (at most 8 cycles and one beat), which leaves a gap of at least one
+cycle on ``m_frame_*`` at every switch. On applying it, the partition toggles
+its setting bit and pulses ``setting_switch`` with ``switch_old_bytes``, the
+bytes of frames at the previous setting that are not yet credited. After a
+switch, MODCOD[12:8] keeps the last pending ModCod and MODCOD[15] is clear.
 
 The top then keeps the old cost for credits and overhead whose setting bit is
 the old one, charges new bytes at the new cost, and rebuilds F[c]:
@@ -261,11 +279,14 @@ The data field holds, in order:
 2. packets, each a 5-byte packet header and ``length`` payload bytes.
 
 A new packet starts in a frame only when at least 6 bytes of the data field
-are left, so that its header and one payload byte fit. Otherwise the frame
-closes and the rest is padding. A packet that does not fit takes every byte
+are left, so that its header and one payload byte fit. A frame therefore closes
+as soon as a packet ends with fewer than 6 bytes left, and the rest is
+padding. DFL counts the data field without the padding. A packet that does not fit takes every byte
 that is left, gets ``more`` = 1, and continues at the start of the next frame.
 A continuation that fills a whole data field gives SYNCD = 0xFFFF and
-continues again.
+continues again. A continuation that ends exactly at the end of a data field
+looks the same, so the receiver learns that the packet has ended only from the
+next frame of that carrier, whose SYNCD is then 0.
 
 A receiver restores packets from this alone. Example (ModCod 7, 1454 data
 bytes): stream 3 sends a 1,600-byte packet with sequence number 9. The first
@@ -333,7 +354,7 @@ m_frame_tready         in     1
 =====================  =====  =====  ============================================
 
 There is one ``q_valid`` word per cycle at most. ``q_stall`` rises when the
-partition's input FIFO has fewer than 8 free words. In a cycle where the top
+partition's 16-word input FIFO has fewer than 8 free words. In a cycle where the top
 sees ``q_stall`` high it starts no bank read. Words already started still
 arrive, at most 3 of them, and are accepted. The top issues one read-back
 request at a time to each partition, and the partition answers each exactly
@@ -355,8 +376,11 @@ Bits      Field
 Commands take effect in order, in the select stage. A read sends a 6-byte
 reply on ``m_status_*``: ``{10, address[13:8]}``, ``address[7:0]``, then the
 32-bit value, most significant byte first, with ``tlast`` on the sixth byte.
-A read of an address that holds no register replies with first byte
-``{11, address[13:8]}`` and value 0. Replies leave in command order. Writes
+A read of an address in the top's map that holds no register, or of 0x2000
+and above, replies with first byte ``{11, address[13:8]}`` and value 0. The
+stream registers (MASK, SEQ, PKTS) of a stream at or above ``NUM_STREAMS``
+hold no register. Every address from 0x1000 to 0x1FFF is a carrier address
+and replies with first byte ``{10, address[13:8]}``. Replies leave in command order. Writes
 send no reply. A reserved operation, a write to an address that holds no
 writable register, an invalid ModCod and a configuration beat whose ``tkeep``
 is not 1111 are counted in ``CONFIG_ERRORS`` and otherwise ignored.
@@ -364,29 +388,27 @@ is not 1111 are counted in ``CONFIG_ERRORS`` and otherwise ignored.
 Top registers
 ~~~~~~~~~~~~~
 
-=================  ======  ====  ====================================  ==========
-Address            Name    Acc.  Fields                                Reset
-=================  ======  ====  ====================================  ==========
-0x0000             ID      R     0x48420001                            
-0x0001             STREAMS R     ``NUM_STREAMS``                       
-0x0002             DROPPED R     dropped data packets                  0
-0x0003             KEEP_   R     beats with a keep error               0
-                   ERRORS
-0x0004             CONFIG_ R     configuration errors                  0
-                   ERRORS
-0x0010 + 4c        MODCOD  RW    write [4:0] ModCod (commits the       7
-                                 staged cost); read [4:0] active
-                                 ModCod, [12:8] pending ModCod,
-                                 [15] pending
-0x0011 + 4c        COST    RW    write [13:0] staged cost; read        0x0080
-                                 [13:0] staged, [29:16] active
-0x0012 + 4c        SKEW    RW    [15:0] skew bound in cycles, at once  0xFFFF
-0x0013 + 4c        FINISH  R     [27:0] F[c]                           0
-0x0030 + c         OUTSTD  R     [15:0] W[c]                           0
-0x0100 + s         MASK    RW    [3:0] carrier mask of stream s        0
-0x0200 + s         SEQ     R     [15:0] next sequence number           0
-0x0300 + s         PKTS    R     accepted packets of stream s          0
-=================  ======  ====  ====================================  ==========
+============  ==============  ====  ======================================  ===========
+Address       Name            Acc.  Fields                                  Reset
+============  ==============  ====  ======================================  ===========
+0x0000        ID              R     0x48420001                              0x48420001
+0x0001        STREAMS         R     ``NUM_STREAMS``                         24
+0x0002        DROPPED         R     dropped data packets                    0
+0x0003        KEEP_ERRORS     R     beats with a keep error                 0
+0x0004        CONFIG_ERRORS   R     configuration errors                    0
+0x0010 + 4c   MODCOD          RW    write [4:0] ModCod (commits the         0x0707
+                                    staged cost); read [4:0] active
+                                    ModCod, [12:8] pending ModCod,
+                                    [15] pending
+0x0011 + 4c   COST            RW    write [13:0] staged cost; read          0x00800080
+                                    [13:0] staged, [29:16] active
+0x0012 + 4c   SKEW            RW    [15:0] skew bound in cycles, at once    0xFFFF
+0x0013 + 4c   FINISH          R     [27:0] F[c]                             0
+0x0030 + c    OUTSTD          R     [15:0] W[c]                             0
+0x0100 + s    MASK            RW    [3:0] carrier mask of stream s          0
+0x0200 + s    SEQ             R     [15:0] next sequence number             0
+0x0300 + s    PKTS            R     accepted packets of stream s            0
+============  ==============  ====  ======================================  ===========
 
 Counters are 32 bits and wrap. Reads of carrier registers (below) go to
 partition c and reply when it answers.
@@ -405,7 +427,7 @@ a             Name       Fields
 0x081         LOGLOST    tag writes that overwrote a tag of the same frame
 0x100 + i     LOG        [15:0] tag log entry i
 0x200 + 2f    FRAMEA     frame f ago (f = 0 to 3, 0 the newest closed):
-                         [7:0] first tag slot, [30] valid, [31] overwritten
+                         [6:0] first tag slot, [30] valid, [31] overwritten
 0x201 + 2f    FRAMEB     [15:0] tags in the frame, [20:16] ModCod
 ============  =========  ====================================================
 
@@ -414,7 +436,12 @@ The tag log is a ring of 128 tag slots. Slot k holds entries 2k
 frame count). Both entries of a slot are written in the same cycle through the
 two ports of the log memory, so a tag can be logged every cycle and the log
 never stalls the packer. A frame is marked overwritten once any of its slots
-has been taken by a later tag. Addresses that hold no register read as 0.
+has been taken by a later tag. A frame with no tags gives the slot that the
+next tag will take and is never marked overwritten. The frame byte of an entry
+is the number of the frame the tag was packed in, counted from 0 after reset.
+An entry not written since reset reads an undefined value. Carrier addresses
+that hold no register read as 0. Counter read-back can miss an update still in
+the counter pipeline (up to 3 cycles old).
 
 Resets
 ------
@@ -466,6 +493,11 @@ a counter update and its read     the read returns the value before the update
 Reorder window
 --------------
 
-The receiver keeps up to 64 packets per stream. With every active carrier's
-skew bound at most two frame times, a packet reaches the receiver before
-packet n+64 of its stream, where n is its own sequence number.
+Each stream's packets can leave on different carriers, so they reach the
+receiver out of order by up to the finish-time difference that the skew bounds
+allow. The receiver keeps up to 64 packets per stream. With every active
+carrier's skew bound at most 64 cycles, a packet reaches the receiver before
+packet n+64 of its stream, where n is its own sequence number. With bounds of
+two frame times or more, a stream of very short packets can exceed that
+window while its fastest carrier is held by an overhead charge or an early
+close, so the bounds must be chosen for the receiver's window.

@@ -458,8 +458,10 @@ module sch_finish
   logic [NUM_CARRIERS-1:0] winner;
   logic [NUM_CARRIERS-1:0] charged;
 
+  // A carrier whose bank or descriptor FIFO is full is passed over, so that one
+  // stalled partition does not hold every stream while others have room.
   always_comb begin
-    candidate = word_mask & eligible;
+    candidate = word_mask & eligible & room_first;
     for (int i = 0; i < NUM_CARRIERS; i++) begin
       winner[i] = candidate[i] & (&(prefer[i] | ~candidate));
       if (word_first) begin
