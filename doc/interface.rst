@@ -20,7 +20,7 @@ Sizes
 ========================  =======  ==============================================
 Name                      Value    Meaning
 ========================  =======  ==============================================
-``NUM_STREAMS``           24       tracked streams (accepted range 8 to 32)
+``NUM_STREAMS``           32       tracked streams (accepted range 8 to 32)
 carriers                  4        ``u_carrier0`` to ``u_carrier3``
 stream ID width           5        ``tuser[4:0]`` at every setting
 sequence number width     16       per stream, wraps
@@ -31,7 +31,9 @@ skew bound                16 bits  cycles
 ========================  =======  ==============================================
 
 ``NUM_STREAMS`` is a package constant (``holbaek_pkg``), so the top and all four
-partitions always agree on it.
+partitions always agree on it. At 32 every 5-bit stream ID is a tracked
+stream, so the drop of an ID at or above ``NUM_STREAMS`` applies only to
+smaller settings.
 
 Top-level ports
 ---------------
@@ -392,7 +394,7 @@ Top registers
 Address       Name            Acc.  Fields                                  Reset
 ============  ==============  ====  ======================================  ===========
 0x0000        ID              R     0x48420001                              0x48420001
-0x0001        STREAMS         R     ``NUM_STREAMS``                         24
+0x0001        STREAMS         R     ``NUM_STREAMS``                         32
 0x0002        DROPPED         R     dropped data packets                    0
 0x0003        KEEP_ERRORS     R     beats with a keep error                 0
 0x0004        CONFIG_ERRORS   R     configuration errors                    0

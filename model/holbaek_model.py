@@ -8,7 +8,7 @@ from .carrier import COUNTER_MASK, Carrier
 from .frames import KBCH, PACKET_HEADER_BYTES, make_tag
 from .selector import CARRIERS, COST_RESET, Selector
 
-NUM_STREAMS = 24
+NUM_STREAMS = 32
 BANK_WORDS = 256
 DESCRIPTOR_DEPTH = 16
 VALID_LAST_KEEPS = (0b0001, 0b0011, 0b0111, 0b1111)

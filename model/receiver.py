@@ -15,7 +15,7 @@ from .frames import (
     split_packet_header,
 )
 
-NUM_STREAMS = 24
+NUM_STREAMS = 32
 REORDER_WINDOW = 64
 
 

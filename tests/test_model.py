@@ -461,7 +461,7 @@ def test_tag_log_unwritten_slot_is_unknown():
 # configuration
 HAND_REPLIES = [
     (config.read(0x0000), "800048420001"),
-    (config.read(0x0001), "800100000018"),
+    (config.read(0x0001), "800100000020"),
     (config.read(0x0011), "801100800080"),
     (config.write(0x0011, 0x1234), None),
     (config.read(0x0011), "801100801234"),
@@ -500,7 +500,7 @@ def test_config_partial_keep_beats():
     ]
     model.send(beats)
     model.run()
-    assert [reply.data.hex() for reply in model.replies] == ["800100000018", "800400000002"]
+    assert [reply.data.hex() for reply in model.replies] == ["800100000020", "800400000002"]
     assert model.keep_errors == 1
 
 

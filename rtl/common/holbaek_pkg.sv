@@ -1,7 +1,7 @@
 package holbaek_pkg;
 
   // Sizing
-  localparam int NUM_STREAMS = 24;
+  localparam int NUM_STREAMS = 32;
   localparam int NUM_CARRIERS = 4;
   localparam int STREAM_BITS = 5;
   localparam int SEQ_BITS = 16;
