@@ -15,6 +15,7 @@ include flow/carrier.mk
 include flow/top.mk
 include tb/bench.mk
 include murphi/model.mk
+include scripts/checks.mk
 
 # Python checks and the model's vectors
 ci-model:

@@ -1,0 +1,93 @@
+# Flat timing, clock targets, hold buffers and channels on both levels' final layouts
+
+CHECKS_CLOCK := $(BUILD)/checks_clock
+
+# Final layouts
+CARRIER_FINAL_DEF ?= $(BUILD)/carrier/final.def
+TOP_FINAL_DEF ?= $(BUILD)/top/final.def
+
+# Netlists and extracted parasitics
+# Each level's netlist is the one that sign-off wrote from the layout that it
+# extracted, so that its names match the parasitics even while the flow
+# rebuilds the level. Any of these can point at the flow's own files.
+CARRIER_SIGNOFF ?= $(BUILD)/signoff_carrier
+TOP_SIGNOFF ?= $(BUILD)/signoff_top
+CARRIER_FINAL_NETLIST ?= $(CARRIER_SIGNOFF)/layout/final.v
+TOP_FINAL_NETLIST ?= $(TOP_SIGNOFF)/layout/final.v
+CARRIER_PARASITICS ?= $(CARRIER_SIGNOFF)/parasitics
+TOP_PARASITICS ?= $(TOP_SIGNOFF)/parasitics
+
+# Flat timing
+# The layout tool times the flat design in seconds. FLAT_TIMER=sta runs the
+# same check in OpenSTA, which takes minutes.
+FLAT_TIMER ?= $(LAYOUT)
+FLAT_TIMEOUT ?= 1200
+CARRIER_INSTANCES := u_carrier0 u_carrier1 u_carrier2 u_carrier3
+FLAT_MACROS = $(top_MACROS) $(carrier_MACROS)
+
+FLAT_ENV = THREADS='$(TOOL_THREADS)' \
+    FLAT_OUT='$(CHECKS_CLOCK)/flat' FLAT_TIMEOUT='$(FLAT_TIMEOUT)' \
+    FLAT_TOP='$(top_TOP)' FLAT_TOP_NETLIST='$(TOP_FINAL_NETLIST)' \
+    FLAT_PARTITION='$(carrier_TOP)' FLAT_PARTITION_NETLIST='$(CARRIER_FINAL_NETLIST)' \
+    FLAT_PARTITION_INSTANCES='$(CARRIER_INSTANCES)' FLAT_PARTITION_CLOCK_PORT=clk \
+    FLAT_SDC_FUNC=constraints/holbaek_sch_func.sdc FLAT_SDC_SHIFT=constraints/holbaek_sch_shift.sdc \
+    FLAT_CORNER_SLOW='$(CORNER_SLOW)' FLAT_CORNER_FAST='$(CORNER_FAST)' \
+    FLAT_LIBERTY_SLOW='$(call kit_cell_lib,$(CORNER_SLOW)) $(call kit_sram_lib,$(FLAT_MACROS),$(CORNER_SLOW))' \
+    FLAT_LIBERTY_FAST='$(call kit_cell_lib,$(CORNER_FAST)) $(call kit_sram_lib,$(FLAT_MACROS),$(CORNER_SRAM_FAST))' \
+    FLAT_TOP_SPEF_SLOW='$(TOP_PARASITICS)/$(CORNER_SLOW).spef' \
+    FLAT_TOP_SPEF_FAST='$(TOP_PARASITICS)/$(CORNER_FAST).spef' \
+    FLAT_PARTITION_SPEF_SLOW='$(CARRIER_PARASITICS)/$(CORNER_SLOW).spef' \
+    FLAT_PARTITION_SPEF_FAST='$(CARRIER_PARASITICS)/$(CORNER_FAST).spef'
+
+# Clock arrival table
+# Four queue banks with A_CLK and B_CLK, and in each partition two frame
+# buffers with A_CLK and the tag log with A_CLK and B_CLK
+CLOCK_ARRIVAL_CSV ?= $(CHECKS_CLOCK)/clock_arrival.csv
+SRAM_CLOCK_PINS := 24
+
+# Cell sizes
+CHECKS_LEF = $(KIT_TECH_LEF) $(KIT_CELL_LEF) $(call kit_sram_lef,$(FLAT_MACROS)) $(CARRIER_LEF)
+
+# Checks
+FLAT_TIMING = $(FLAT_ENV) $(FLAT_TIMER) -exit scripts/flat_timing.tcl
+
+# The arrival check reads the functional sessions that the flat timing check
+# left, whatever their slack.
+CLOCK_ARRIVAL = python3 scripts/clock_arrival.py --flat $(CHECKS_CLOCK)/flat --mode func \
+    --partitions $(words $(CARRIER_INSTANCES)) --sram-pins $(SRAM_CLOCK_PINS) --csv $(CLOCK_ARRIVAL_CSV)
+
+HOLD_SHARE = python3 scripts/hold_share.py --def carrier=$(CARRIER_FINAL_DEF) --def top=$(TOP_FINAL_DEF) \
+    --lef $(CHECKS_LEF)
+
+CHANNELS = python3 scripts/check_channels.py --carrier-def $(CARRIER_FINAL_DEF) --top-def $(TOP_FINAL_DEF) \
+    --partition $(carrier_TOP) --partitions $(words $(CARRIER_INSTANCES)) --lef $(CHECKS_LEF)
+
+.PHONY: flat-timing clock-arrival hold-share channels checks-clock test-checks-clock
+
+flat-timing:
+	@mkdir -p $(CHECKS_CLOCK)
+	$(FLAT_TIMING)
+
+clock-arrival:
+	$(CLOCK_ARRIVAL)
+
+hold-share:
+	$(HOLD_SHARE)
+
+channels:
+	$(CHANNELS)
+
+# Every check runs, also after one has failed, and the target fails if any did.
+checks-clock:
+	@mkdir -p $(CHECKS_CLOCK)
+	@failed=; \
+	$(FLAT_TIMING) || failed="$$failed flat-timing"; \
+	$(CLOCK_ARRIVAL) || failed="$$failed clock-arrival"; \
+	$(HOLD_SHARE) || failed="$$failed hold-share"; \
+	$(CHANNELS) || failed="$$failed channels"; \
+	if [ -n "$$failed" ]; then echo "checks-clock failed:$$failed"; exit 1; fi
+
+test-checks-clock:
+	FLAT_TIMER='$(FLAT_TIMER)' python3 -m pytest -q tests/test_checks_clock.py
+
+test: test-checks-clock
