@@ -1,0 +1,103 @@
+# Top-level testbench and latency test
+
+BENCH_DIR := $(BUILD)/bench
+BENCH_SEED ?= 1
+BENCH_PERIOD ?= 7.44
+BENCH_RUNS := workload random_ready back_to_back config_change two_carriers sparse \
+              taglog bad_inputs reset odd_lengths stalled_carrier full_rate_small
+
+# Design sources, in the order of the design's own list
+RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('designs/holbaek_sch.json'))['files']))")
+
+# PDK simulation models: SRAMs (functional) and the clock gate cell
+SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+KIT_MODELS := $(SRAM_MODELS)/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
+              $(SRAM_MODELS)/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
+              $(SRAM_MODELS)/RM_IHPSG13_2P_256x16_c2_bm_bist.v \
+              $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+              $(SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+              $(CELL_MODELS)/sg13g2_udp.v \
+              $(CELL_MODELS)/sg13g2_stdcell.v
+
+BENCH_FILES := tb/holbaek_tb.sv
+BENCH_BINARY := $(BENCH_DIR)/obj/Vholbaek_tb
+
+VERILATOR ?= verilator
+VERILATOR_FLAGS := --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style \
+                   --timescale 1ns/1ps -DFUNCTIONAL
+
+.PHONY: bench bench-build bench-four-state latency
+
+# A build cut short leaves precompiled headers that the next one cannot read
+$(BENCH_BINARY): $(RTL_FILES) $(BENCH_FILES)
+	@test -n "$(RTL_FILES)" || { echo "no design sources in designs/holbaek_sch.json"; exit 1; }
+	@rm -rf $(BENCH_DIR)/obj
+	@mkdir -p $(BENCH_DIR)
+	$(VERILATOR) $(VERILATOR_FLAGS) --top-module holbaek_tb --Mdir $(BENCH_DIR)/obj \
+	  $(RTL_FILES) $(KIT_MODELS) $(BENCH_FILES) > $(BENCH_DIR)/build.log 2>&1 \
+	  || { tail -40 $(BENCH_DIR)/build.log; exit 1; }
+
+bench-build: $(BENCH_BINARY)
+
+# Every run from the project root; a run passes when its last line ahead of the
+# simulator's own report is BENCH PASS
+bench: $(BENCH_BINARY)
+	@pass=0; fail=0; total=0; \
+	for run in $(BENCH_RUNS); do \
+	  t0=$$(date +%s.%N); \
+	  $(BENCH_BINARY) +test=$$run +seed=$(BENCH_SEED) +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/$$run.log 2>&1; \
+	  seconds=$$(awk -v a=$$t0 -v b=$$(date +%s.%N) 'BEGIN { printf "%.2f", b - a }'); \
+	  total=$$(awk -v a=$$total -v b=$$seconds 'BEGIN { printf "%.2f", a + b }'); \
+	  if [ "$$(grep -v "^- " $(BENCH_DIR)/$$run.log | tail -n 1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $(BENCH_DIR)/$$run.log; then \
+	    pass=$$((pass + 1)); verdict=pass; \
+	  else \
+	    fail=$$((fail + 1)); verdict=FAIL; \
+	  fi; \
+	  printf "%-16s %-4s %6s s\n" $$run $$verdict $$seconds; \
+	done; \
+	echo "all runs $$total s"; \
+	echo "$$pass passed, $$fail failed"; \
+	test $$fail -eq 0
+
+# The four-state simulator's command line comes from tools/tools.mk as
+# $(call four_state_sim,FILE_LIST,TOP,SEED)
+$(BENCH_DIR)/bench.f: $(RTL_FILES) $(BENCH_FILES)
+	@mkdir -p $(BENCH_DIR)
+	@printf "+define+FUNCTIONAL\n" > $@
+	@for f in $(RTL_FILES) $(KIT_MODELS) $(BENCH_FILES); do echo $$f >> $@; done
+
+bench-four-state: $(BENCH_DIR)/bench.f
+	@test -n "$(call four_state_sim,x,y,z)" || { echo "four_state_sim is not defined (tools/tools.mk)"; exit 1; }
+	@pass=0; fail=0; \
+	for run in $(BENCH_RUNS); do \
+	  $(call four_state_sim,$(BENCH_DIR)/bench.f,holbaek_tb,$(BENCH_SEED)) +test=$$run +period_ns=$(BENCH_PERIOD) \
+	    > $(BENCH_DIR)/$$run.four_state.log 2>&1; \
+	  status=$$?; \
+	  if [ $$status -eq 0 ] && grep -q "^BENCH PASS" $(BENCH_DIR)/$$run.four_state.log \
+	     && ! grep -q "BENCH FAIL" $(BENCH_DIR)/$$run.four_state.log; then \
+	    pass=$$((pass + 1)); echo "$$run pass"; \
+	  else \
+	    fail=$$((fail + 1)); echo "$$run FAIL"; \
+	  fi; \
+	done; \
+	echo "$$pass passed, $$fail failed"; \
+	test $$fail -eq 0
+
+# Pins to first frame buffer write, without contention; LATENCY_LIMIT=5 shows it failing
+LATENCY_DIR := $(BUILD)/latency
+LATENCY_LIMIT ?= 11
+LATENCY_BINARY := $(LATENCY_DIR)/obj/Vlatency_tb
+
+$(LATENCY_BINARY): $(RTL_FILES) tests/latency/latency_tb.sv
+	@test -n "$(RTL_FILES)" || { echo "no design sources in designs/holbaek_sch.json"; exit 1; }
+	@rm -rf $(LATENCY_DIR)/obj
+	@mkdir -p $(LATENCY_DIR)
+	$(VERILATOR) $(VERILATOR_FLAGS) --top-module latency_tb --Mdir $(LATENCY_DIR)/obj \
+	  $(RTL_FILES) $(KIT_MODELS) tests/latency/latency_tb.sv > $(LATENCY_DIR)/build.log 2>&1 \
+	  || { tail -40 $(LATENCY_DIR)/build.log; exit 1; }
+
+latency: $(LATENCY_BINARY)
+	@$(LATENCY_BINARY) +limit=$(LATENCY_LIMIT) +period_ns=$(BENCH_PERIOD) > $(LATENCY_DIR)/latency.log 2>&1; \
+	grep -v "^- " $(LATENCY_DIR)/latency.log | grep -v "^\[" ; \
+	grep -q "^LATENCY PASS" $(LATENCY_DIR)/latency.log

@@ -1,0 +1,2247 @@
+// Self-checking top-level testbench of holbaek_sch
+`timescale 1ns/1ps
+
+module holbaek_tb;
+  import holbaek_pkg::*;
+
+  localparam int CARRIERS = NUM_CARRIERS;
+  localparam int WINDOW = 64;
+  localparam int WINDOW_SKEW = 64;
+  localparam int LOG_SLOTS = 128;
+  localparam int STALL_LIMIT = 6000;
+
+  // Frame port tready patterns
+  localparam int READY_ALWAYS = 0;
+  localparam int READY_RANDOM = 1;
+  localparam int READY_RATE = 2;
+  localparam int READY_STALL = 3;
+  localparam int READY_BY_MODCOD = 4;
+
+  // Ingress packet kinds
+  localparam int KIND_DROPPED = 0;
+  localparam int KIND_DATA = 1;
+  localparam int KIND_CONFIG = 2;
+
+  // Packet options
+  localparam int OPTION_HOLES = 1;
+  localparam int OPTION_USER_NOISE = 2;
+  localparam int OPTION_INNER_GAPS = 4;
+  localparam int OPTION_MEASURED = 8;
+
+  // Register addresses
+  localparam int ADDRESS_ID = 'h0000;
+  localparam int ADDRESS_STREAMS = 'h0001;
+  localparam int ADDRESS_DROPPED = 'h0002;
+  localparam int ADDRESS_KEEP_ERRORS = 'h0003;
+  localparam int ADDRESS_CONFIG_ERRORS = 'h0004;
+  localparam int CARRIER_FRAMES = 'h080;
+  localparam int CARRIER_LOG_LOST = 'h081;
+  localparam int CARRIER_LOG = 'h100;
+  localparam int CARRIER_FRAME_A = 'h200;
+  localparam int CARRIER_FRAME_B = 'h201;
+
+  function automatic int address_modcod(int c);
+    return 'h10 + 4 * c;
+  endfunction
+
+  function automatic int address_cost(int c);
+    return 'h11 + 4 * c;
+  endfunction
+
+  function automatic int address_skew(int c);
+    return 'h12 + 4 * c;
+  endfunction
+
+  function automatic int address_finish(int c);
+    return 'h13 + 4 * c;
+  endfunction
+
+  function automatic int address_outstanding(int c);
+    return 'h30 + c;
+  endfunction
+
+  function automatic int address_mask(int s);
+    return 'h100 + s;
+  endfunction
+
+  function automatic int address_sequence(int s);
+    return 'h200 + s;
+  endfunction
+
+  function automatic int address_packets(int s);
+    return 'h300 + s;
+  endfunction
+
+  function automatic int address_carrier(int c, int a);
+    return 'h1000 + 'h400 * c + a;
+  endfunction
+
+  // Run selection
+  string test_name = "";
+  int unsigned seed = 1;
+  real period_ns = 7.44;
+
+  // Clock
+  logic clk = 1'b0;
+  logic rst_n = 1'b1;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // Ports
+  logic [31:0]            s_axis_tdata = '0;
+  logic [3:0]             s_axis_tkeep = '0;
+  logic [5:0]             s_axis_tuser = '0;
+  logic                   s_axis_tlast = 1'b0;
+  logic                   s_axis_tvalid = 1'b0;
+  logic                   s_axis_tready;
+  logic [7:0]             m_status_tdata;
+  logic                   m_status_tlast;
+  logic                   m_status_tvalid;
+  logic                   m_status_tready = 1'b0;
+  logic [SCAN_CHAINS-1:0] scan_out;
+  logic [15:0]            frame_tdata [CARRIERS];
+  logic [1:0]             frame_tkeep [CARRIERS];
+  logic [4:0]             frame_tuser [CARRIERS];
+  logic                   frame_tlast [CARRIERS];
+  logic                   frame_tvalid [CARRIERS];
+  logic                   frame_tready [CARRIERS] = '{default: 1'b0};
+
+  holbaek_sch dut (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .scan_en         (1'b0),
+    .test_mode       (1'b0),
+    .scan_in         ({SCAN_CHAINS{1'b0}}),
+    .scan_out        (scan_out),
+    .s_axis_tdata    (s_axis_tdata),
+    .s_axis_tkeep    (s_axis_tkeep),
+    .s_axis_tuser    (s_axis_tuser),
+    .s_axis_tlast    (s_axis_tlast),
+    .s_axis_tvalid   (s_axis_tvalid),
+    .s_axis_tready   (s_axis_tready),
+    .m_status_tdata  (m_status_tdata),
+    .m_status_tlast  (m_status_tlast),
+    .m_status_tvalid (m_status_tvalid),
+    .m_status_tready (m_status_tready),
+    .m_frame0_tdata  (frame_tdata[0]),
+    .m_frame0_tkeep  (frame_tkeep[0]),
+    .m_frame0_tuser  (frame_tuser[0]),
+    .m_frame0_tlast  (frame_tlast[0]),
+    .m_frame0_tvalid (frame_tvalid[0]),
+    .m_frame0_tready (frame_tready[0]),
+    .m_frame1_tdata  (frame_tdata[1]),
+    .m_frame1_tkeep  (frame_tkeep[1]),
+    .m_frame1_tuser  (frame_tuser[1]),
+    .m_frame1_tlast  (frame_tlast[1]),
+    .m_frame1_tvalid (frame_tvalid[1]),
+    .m_frame1_tready (frame_tready[1]),
+    .m_frame2_tdata  (frame_tdata[2]),
+    .m_frame2_tkeep  (frame_tkeep[2]),
+    .m_frame2_tuser  (frame_tuser[2]),
+    .m_frame2_tlast  (frame_tlast[2]),
+    .m_frame2_tvalid (frame_tvalid[2]),
+    .m_frame2_tready (frame_tready[2]),
+    .m_frame3_tdata  (frame_tdata[3]),
+    .m_frame3_tkeep  (frame_tkeep[3]),
+    .m_frame3_tuser  (frame_tuser[3]),
+    .m_frame3_tlast  (frame_tlast[3]),
+    .m_frame3_tvalid (frame_tvalid[3]),
+    .m_frame3_tready (frame_tready[3])
+  );
+
+  // Errors and time
+  longint cycle = 0;
+  int error_count = 0;
+
+  function automatic void report_error(string message);
+    error_count++;
+    if (error_count <= 40) begin
+      $display("ERROR cycle %0d: %s", cycle, message);
+    end
+  endfunction
+
+  // Stimulus and port tready draw from separate generators, so that the order in which
+  // a simulator wakes the two processes changes neither
+  int unsigned random_state = 32'h2545_f491;
+  int unsigned port_random_state = 32'h6c07_8965;
+
+  function automatic int unsigned random32();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  function automatic bit port_chance(int percent);
+    if (percent >= 100) return 1'b1;
+    port_random_state ^= port_random_state << 13;
+    port_random_state ^= port_random_state >> 17;
+    port_random_state ^= port_random_state << 5;
+    return (port_random_state % 100) < percent;
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    return low + int'(random32() % (high - low + 1));
+  endfunction
+
+  function automatic bit chance(int percent);
+    return (random32() % 100) < percent;
+  endfunction
+
+  // Short frames
+  function automatic int frame_bytes(int modcod);
+    case (modcod)
+      1: return 384;
+      2: return 654;
+      3: return 789;
+      4: return 879;
+      5, 12: return 1194;
+      6, 13, 18: return 1329;
+      7, 14, 19, 24: return 1464;
+      8, 20, 25: return 1554;
+      9, 15, 21, 26: return 1644;
+      10, 16, 22, 27: return 1779;
+      default: return 0;
+    endcase
+  endfunction
+
+  function automatic int data_capacity(int modcod);
+    return frame_bytes(modcod) - 10;
+  endfunction
+
+  // Bits per symbol times code rate, for modulator rates
+  function automatic real spectral_efficiency(int modcod);
+    real rate;
+    real bits;
+    case (frame_bytes(modcod))
+      384: rate = 1.0 / 4.0;
+      654: rate = 1.0 / 3.0;
+      789: rate = 2.0 / 5.0;
+      879: rate = 1.0 / 2.0;
+      1194: rate = 3.0 / 5.0;
+      1329: rate = 2.0 / 3.0;
+      1464: rate = 3.0 / 4.0;
+      1554: rate = 4.0 / 5.0;
+      1644: rate = 5.0 / 6.0;
+      1779: rate = 8.0 / 9.0;
+      default: rate = 0.0;
+    endcase
+    if (modcod <= 11) bits = 2.0;
+    else if (modcod <= 17) bits = 3.0;
+    else if (modcod <= 23) bits = 4.0;
+    else bits = 5.0;
+    return bits * rate;
+  endfunction
+
+  // Cost in cycles per word (u8.6) for a drain rate in bytes per cycle
+  function automatic int cost_for_rate(real bytes_per_cycle);
+    return int'(256.0 / bytes_per_cycle);
+  endfunction
+
+  // Two frame times, the shortest skew bound that does not throttle a carrier
+  function automatic int skew_for_rate(int modcod, real bytes_per_cycle);
+    int skew;
+    skew = int'($floor(2.0 * frame_bytes(modcod) / bytes_per_cycle));
+    return (skew > 'hFFFF) ? 'hFFFF : skew;
+  endfunction
+
+  // Baseband header CRC-8
+  function automatic logic [7:0] crc8_byte(logic [7:0] crc, logic [7:0] data);
+    crc = crc ^ data;
+    for (int i = 0; i < 8; i++) begin
+      crc = crc[7] ? ((crc << 1) ^ 8'hD5) : (crc << 1);
+    end
+    return crc;
+  endfunction
+
+  function automatic logic [7:0] crc8(logic [71:0] header);
+    logic [7:0] crc = 8'h00;
+    for (int i = 8; i >= 0; i--) begin
+      crc = crc8_byte(crc, header[8*i +: 8]);
+    end
+    return crc;
+  endfunction
+
+  // Packets and replies
+  class Packet;
+    int stream;
+    int sequence_number;
+    bit [3:0] mask;
+    bit window;
+    bit complete;
+    longint accepted_cycle;
+    logic [7:0] payload[$];
+  endclass
+
+  class Reply;
+    int address;
+    bit hole;
+    bit [31:0] value;
+    bit [31:0] care;
+  endclass
+
+  typedef struct packed {
+    logic [31:0] data;
+    logic [3:0]  keep;
+    logic [5:0]  user;
+    logic        last;
+    logic        measured;
+    logic [15:0] gap;
+  } beat_t;
+
+  // Register model, in ingress order
+  bit [3:0]    model_mask [32];
+  int          model_sequence [32];
+  int unsigned model_packets [32];
+  int unsigned model_dropped;
+  int unsigned model_keep_errors;
+  int unsigned model_config_errors;
+  int          model_skew [CARRIERS];
+  int          model_cost_staged [CARRIERS];
+  int          model_cost_active [CARRIERS];
+  int          model_modcod_active [CARRIERS];
+  int          pending_modcod [CARRIERS][$];
+  int          pending_cost [CARRIERS][$];
+  int          frames_pending [CARRIERS];
+  int          modcod_written [CARRIERS];
+  int          switches [CARRIERS];
+
+  // Scoreboard
+  Packet  expected [int];
+  longint arrival [int];
+  bit     window_member [int];
+  int     expected_carrier [int];
+  Reply   replies [$];
+  bit     window_on = 1'b0;
+  bit     settled = 1'b0;
+  int     delivered = 0;
+  int     lost_at_reset = 0;
+
+  // Ingress driver
+  beat_t  send_queue [$];
+  beat_t  send_beat;
+  int     send_idle = 0;
+  bit     send_gap_done = 1'b0;
+  longint measured_valid = 0;
+  longint measured_accepted = 0;
+  int     stall_run = 0;
+  longint stall_starts [$];
+  int     stall_lengths [$];
+  int     stall_keys [$];
+  int     stall_last_keys [$];
+  int     stall_carrier [int];
+  int     recent_keys [$];
+
+  // Ingress monitor
+  bit     ingress_in_packet = 1'b0;
+  int     ingress_kind = KIND_DROPPED;
+  Packet  ingress_packet;
+  bit     capture_replies = 1'b0;
+  logic [7:0] captured [$];
+
+  // Status sink
+  int         status_ready_percent = 100;
+  logic [7:0] status_bytes [$];
+  bit         status_hold = 1'b0;
+  logic [8:0] status_held;
+
+  // Frame sinks
+  int          ready_mode [CARRIERS];
+  int          ready_percent [CARRIERS];
+  int unsigned ready_rate [CARRIERS];
+  int unsigned ready_accumulator [CARRIERS];
+  int unsigned modcod_rate [32];
+  int          ready_modcod [CARRIERS];
+  bit          frame_hold [CARRIERS];
+  logic [23:0] frame_held [CARRIERS];
+  longint      frame_beats [CARRIERS];
+  longint      last_frame_beat = 0;
+
+  // Receivers
+  logic [7:0]  frame_data [CARRIERS][$];
+  longint      frame_when [CARRIERS][$];
+  int          frame_modcod [CARRIERS];
+  bit          fragment_open [CARRIERS];
+  bit          fragment_done [CARRIERS];
+  int          fragment_stream [CARRIERS];
+  int          fragment_sequence [CARRIERS];
+  logic [7:0]  fragment_data [CARRIERS][$];
+  longint      fragment_when [CARRIERS];
+  int          last_sequence [CARRIERS][32];
+  int unsigned carrier_frames [CARRIERS];
+  int unsigned carrier_packets [CARRIERS][32];
+  int unsigned carrier_bytes [CARRIERS][32];
+  int unsigned carrier_log_lost [CARRIERS];
+  bit [31:0]   tag_log [CARRIERS][$];
+  int          frame_first_tag [CARRIERS][$];
+  int          frame_tag_count [CARRIERS][$];
+  int          frame_tag_modcod [CARRIERS][$];
+  longint      frame_end [CARRIERS][$];
+  int          frame_fill [CARRIERS][$];
+
+  // Watchdog
+  longint cycle_limit = 400000;
+  longint last_progress = 0;
+  bit     watchdog_hold = 1'b0;
+
+  // Reset, as the block sees it behind its synchronizer
+  logic reset_stage1 = 1'b0;
+  logic reset_stage2 = 1'b0;
+  bit   reset_seen = 1'b0;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_stage1 <= 1'b0;
+      reset_stage2 <= 1'b0;
+    end else begin
+      reset_stage1 <= 1'b1;
+      reset_stage2 <= reset_stage1;
+    end
+  end
+
+  // Model reset
+  task automatic model_reset();
+    for (int s = 0; s < 32; s++) begin
+      model_mask[s] = 4'h0;
+      model_sequence[s] = 0;
+      model_packets[s] = 0;
+    end
+    model_dropped = 0;
+    model_keep_errors = 0;
+    model_config_errors = 0;
+    for (int c = 0; c < CARRIERS; c++) begin
+      model_skew[c] = 'hFFFF;
+      model_cost_staged[c] = 'h80;
+      model_cost_active[c] = 'h80;
+      model_modcod_active[c] = 7;
+      pending_modcod[c].delete();
+      pending_cost[c].delete();
+      frames_pending[c] = 0;
+      switches[c] = 0;
+      modcod_written[c] = 7;
+    end
+  endtask
+
+  task automatic receiver_reset();
+    for (int c = 0; c < CARRIERS; c++) begin
+      frame_data[c].delete();
+      frame_when[c].delete();
+      fragment_open[c] = 1'b0;
+      fragment_done[c] = 1'b0;
+      fragment_data[c].delete();
+      carrier_frames[c] = 0;
+      carrier_log_lost[c] = 0;
+      tag_log[c].delete();
+      frame_first_tag[c].delete();
+      frame_tag_count[c].delete();
+      frame_tag_modcod[c].delete();
+      frame_end[c].delete();
+      frame_fill[c].delete();
+      frame_hold[c] = 1'b0;
+      for (int s = 0; s < 32; s++) begin
+        last_sequence[c][s] = -1;
+        carrier_packets[c][s] = 0;
+        carrier_bytes[c][s] = 0;
+      end
+    end
+  endtask
+
+  // Everything in flight is lost, and every stream restarts from sequence 0
+  task automatic bench_reset();
+    int cut = 0;
+    for (int c = 0; c < CARRIERS; c++) if (frame_data[c].size() > 0) cut++;
+    $display("reset at cycle %0d: %0d frames cut short, %0d packets and %0d replies in flight",
+             cycle, cut, expected.num(), replies.size());
+    check_window();
+    lost_at_reset += expected.num();
+    expected.delete();
+    arrival.delete();
+    window_member.delete();
+    expected_carrier.delete();
+    replies.delete();
+    status_bytes.delete();
+    status_hold = 1'b0;
+    send_queue.delete();
+    send_idle = 0;
+    send_gap_done = 1'b0;
+    s_axis_tvalid = 1'b0;
+    ingress_in_packet = 1'b0;
+    model_reset();
+    receiver_reset();
+  endtask
+
+  // Port rules around reset
+  task automatic check_reset_ports();
+    if (!reset_seen) return;
+    if (!rst_n || !reset_stage2) begin
+      if (s_axis_tready !== 1'b0) report_error("s_axis_tready is not low while the block is in reset");
+      if (m_status_tvalid !== 1'b0) report_error("m_status_tvalid is not low while the block is in reset");
+      for (int c = 0; c < CARRIERS; c++) begin
+        if (frame_tvalid[c] !== 1'b0) report_error($sformatf("m_frame%0d_tvalid is not low while the block is in reset", c));
+      end
+    end else begin
+      if ($isunknown(s_axis_tready)) report_error("s_axis_tready is unknown after reset");
+      if ($isunknown(m_status_tvalid)) report_error("m_status_tvalid is unknown after reset");
+      for (int c = 0; c < CARRIERS; c++) begin
+        if ($isunknown(frame_tvalid[c])) report_error($sformatf("m_frame%0d_tvalid is unknown after reset", c));
+      end
+    end
+  endtask
+
+  always @(negedge clk) begin
+    if (reset_seen && !rst_n) begin
+      if (s_axis_tready !== 1'b0) report_error("s_axis_tready is not low with rst_n low");
+      if (m_status_tvalid !== 1'b0) report_error("m_status_tvalid is not low with rst_n low");
+      for (int c = 0; c < CARRIERS; c++) begin
+        if (frame_tvalid[c] !== 1'b0) report_error($sformatf("m_frame%0d_tvalid is not low with rst_n low", c));
+      end
+    end
+  end
+
+  // Configuration commands
+  function automatic bit [31:0] command_write(int address, int data);
+    return {2'b01, address[13:0], data[15:0]};
+  endfunction
+
+  function automatic bit [31:0] command_read(int address);
+    return {2'b10, address[13:0], 16'h0000};
+  endfunction
+
+  function automatic bit top_register(int address);
+    if (address <= ADDRESS_CONFIG_ERRORS) return 1'b1;
+    if (address >= 'h10 && address < 'h10 + 4 * CARRIERS) return 1'b1;
+    if (address >= 'h30 && address < 'h30 + CARRIERS) return 1'b1;
+    if (address >= 'h100 && address < 'h100 + NUM_STREAMS) return 1'b1;
+    if (address >= 'h200 && address < 'h200 + NUM_STREAMS) return 1'b1;
+    if (address >= 'h300 && address < 'h300 + NUM_STREAMS) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  task automatic config_write(int address, int data);
+    int c;
+    if (address >= 'h10 && address < 'h10 + 4 * CARRIERS) begin
+      c = (address - 'h10) / 4;
+      case ((address - 'h10) % 4)
+        0: begin
+          if (frame_bytes(data & 'h1F) == 0) begin
+            model_config_errors++;
+          end else begin
+            pending_modcod[c].push_back(data & 'h1F);
+            pending_cost[c].push_back(model_cost_staged[c]);
+            frames_pending[c] = 0;
+            modcod_written[c] = data & 'h1F;
+          end
+        end
+        1: model_cost_staged[c] = data & 'h3FFF;
+        2: model_skew[c] = data & 'hFFFF;
+        default: model_config_errors++;
+      endcase
+    end else if (address >= 'h100 && address < 'h100 + NUM_STREAMS) begin
+      model_mask[address - 'h100] = data[3:0];
+    end else begin
+      model_config_errors++;
+    end
+  endtask
+
+  // Carrier register values from the receiver, valid once the carrier is empty. Returns
+  // 0 for an address that holds no register, which reads 0 at any time.
+  function automatic bit carrier_register(int c, int a, output bit [31:0] value, output bit [31:0] care);
+    int total;
+    int slot;
+    int index;
+    int frame;
+    bit [31:0] tag;
+    value = 0;
+    care = 32'hFFFF_FFFF;
+    total = tag_log[c].size();
+    if (a < NUM_STREAMS) begin
+      value = carrier_packets[c][a];
+    end else if (a >= 'h40 && a < 'h40 + NUM_STREAMS) begin
+      value = carrier_bytes[c][a - 'h40];
+    end else if (a == CARRIER_FRAMES) begin
+      value = carrier_frames[c];
+    end else if (a == CARRIER_LOG_LOST) begin
+      value = carrier_log_lost[c];
+    end else if (a >= CARRIER_LOG && a < CARRIER_LOG + 2 * LOG_SLOTS) begin
+      slot = (a - CARRIER_LOG) / 2;
+      if (total <= slot) begin
+        // never written since reset
+        care = 0;
+      end else begin
+        index = slot + LOG_SLOTS * ((total - 1 - slot) / LOG_SLOTS);
+        tag = tag_log[c][index];
+        if ((a - CARRIER_LOG) % 2 == 0) value = {16'h0000, 3'b000, tag[28:24], tag[23:16]};
+        else value = {16'h0000, tag[15:8], tag[7:0]};
+        care = 32'h0000_FFFF;
+      end
+    end else if (a >= CARRIER_FRAME_A && a < CARRIER_FRAME_A + 8) begin
+      frame = carrier_frames[c] - 1 - (a - CARRIER_FRAME_A) / 2;
+      if (frame < 0) begin
+        care = ((a - CARRIER_FRAME_A) % 2 == 0) ? 32'hC000_0000 : 32'h0000_0000;
+      end else if ((a - CARRIER_FRAME_A) % 2 == 0) begin
+        value[6:0] = frame_first_tag[c][frame] % LOG_SLOTS;
+        value[30] = 1'b1;
+        value[31] = frame_tag_count[c][frame] > 0 && total > frame_first_tag[c][frame] + LOG_SLOTS;
+        care = 32'hC000_007F;
+      end else begin
+        value[15:0] = frame_tag_count[c][frame];
+        value[20:16] = frame_tag_modcod[c][frame];
+        care = 32'h001F_FFFF;
+      end
+    end else begin
+      return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  task automatic config_read(int address);
+    Reply reply = new();
+    int c;
+    reply.address = address;
+    reply.hole = 1'b0;
+    reply.value = 0;
+    reply.care = 32'hFFFF_FFFF;
+    if (address >= 'h1000 && address < 'h1000 + 'h400 * CARRIERS) begin
+      c = (address - 'h1000) / 'h400;
+      if (carrier_register(c, (address - 'h1000) % 'h400, reply.value, reply.care) && !settled) reply.care = 0;
+    end else if (!top_register(address)) begin
+      reply.hole = 1'b1;
+    end else if (address == ADDRESS_ID) begin
+      reply.value = 32'h4842_0001;
+    end else if (address == ADDRESS_STREAMS) begin
+      reply.value = NUM_STREAMS;
+    end else if (address == ADDRESS_DROPPED) begin
+      reply.value = model_dropped;
+    end else if (address == ADDRESS_KEEP_ERRORS) begin
+      reply.value = model_keep_errors;
+    end else if (address == ADDRESS_CONFIG_ERRORS) begin
+      reply.value = model_config_errors;
+    end else if (address >= 'h10 && address < 'h10 + 4 * CARRIERS) begin
+      c = (address - 'h10) / 4;
+      case ((address - 'h10) % 4)
+        0: begin
+          reply.value[4:0] = model_modcod_active[c];
+          reply.value[12:8] = modcod_written[c];
+          reply.value[15] = pending_modcod[c].size() > 0;
+          reply.care = settled ? 32'h0000_9F1F : 32'h0000_1F00;
+        end
+        1: begin
+          reply.value[13:0] = model_cost_staged[c];
+          reply.value[29:16] = model_cost_active[c];
+          reply.care = settled ? 32'h3FFF_3FFF : 32'h0000_3FFF;
+        end
+        2: begin
+          reply.value = model_skew[c];
+          reply.care = 32'h0000_FFFF;
+        end
+        default: reply.care = settled ? 32'h0FFF_FFFF : 32'h0000_0000;
+      endcase
+    end else if (address >= 'h30 && address < 'h30 + CARRIERS) begin
+      reply.care = settled ? 32'h0000_FFFF : 32'h0000_0000;
+    end else if (address >= 'h100 && address < 'h200) begin
+      reply.value = model_mask[address - 'h100];
+      reply.care = 32'h0000_000F;
+    end else if (address >= 'h200 && address < 'h300) begin
+      reply.value = model_sequence[address - 'h200];
+      reply.care = 32'h0000_FFFF;
+    end else begin
+      reply.value = model_packets[address - 'h300];
+    end
+    replies.push_back(reply);
+  endtask
+
+  task automatic config_beat(logic [31:0] data, logic [3:0] keep);
+    if (keep != 4'hF) begin
+      model_config_errors++;
+      return;
+    end
+    case (data[31:30])
+      2'b00: ;
+      2'b01: config_write(data[29:16], data[15:0]);
+      2'b10: config_read(data[29:16]);
+      default: model_config_errors++;
+    endcase
+  endtask
+
+  function automatic int carried_bytes(logic [3:0] keep, logic last);
+    if (!last || keep[3]) return 4;
+    if (keep[2]) return 3;
+    if (keep[1]) return 2;
+    return 1;
+  endfunction
+
+  // Ingress monitor: every accepted beat, in order
+  task automatic ingress_accept(beat_t beat);
+    int stream;
+    int key;
+    if (!ingress_in_packet) begin
+      ingress_in_packet = 1'b1;
+      stream = beat.user[4:0];
+      if (beat.user[5]) begin
+        ingress_kind = KIND_CONFIG;
+      end else if (stream >= NUM_STREAMS || model_mask[stream] == 4'h0) begin
+        ingress_kind = KIND_DROPPED;
+        model_dropped++;
+      end else begin
+        ingress_kind = KIND_DATA;
+        ingress_packet = new();
+        ingress_packet.stream = stream;
+        ingress_packet.sequence_number = model_sequence[stream];
+        ingress_packet.mask = model_mask[stream];
+        ingress_packet.window = window_on;
+        ingress_packet.complete = 1'b0;
+        ingress_packet.accepted_cycle = cycle;
+        key = stream * 65536 + model_sequence[stream];
+        expected[key] = ingress_packet;
+        if (window_on) window_member[key] = 1'b1;
+        model_sequence[stream] = (model_sequence[stream] + 1) % 65536;
+        model_packets[stream]++;
+      end
+    end
+    if (!beat.last && beat.keep != 4'hF) model_keep_errors++;
+    if (beat.last && !(beat.keep inside {4'h1, 4'h3, 4'h7, 4'hF})) model_keep_errors++;
+    if (ingress_kind == KIND_CONFIG) begin
+      config_beat(beat.data, beat.keep);
+    end else begin
+      if (ingress_kind == KIND_DATA) begin
+        for (int i = 0; i < carried_bytes(beat.keep, beat.last); i++) begin
+          ingress_packet.payload.push_back(beat.data[8*i +: 8]);
+        end
+        if (beat.last) ingress_packet.complete = 1'b1;
+      end
+    end
+    if (beat.last) ingress_in_packet = 1'b0;
+  endtask
+
+  // Ingress driver
+  task automatic ingress_step();
+    bit accepted;
+    accepted = s_axis_tvalid && s_axis_tready;
+    if (s_axis_tvalid && send_beat.measured) begin
+      measured_valid++;
+      if (accepted) measured_accepted++;
+    end
+    if (s_axis_tvalid && !s_axis_tready) begin
+      stall_run++;
+    end else begin
+      if (stall_run > 0 && send_beat.measured && stall_starts.size() < 20) begin
+        stall_starts.push_back(cycle - stall_run);
+        stall_lengths.push_back(stall_run);
+        stall_keys.push_back(recent_keys.size() > 0 ? recent_keys[0] : -1);
+        stall_last_keys.push_back(recent_keys.size() > 0 ? recent_keys[$] : -1);
+        foreach (recent_keys[k]) if (recent_keys[k] >= 0) stall_carrier[recent_keys[k]] = -1;
+      end
+      stall_run = 0;
+    end
+    if (accepted) begin
+      ingress_accept(send_beat);
+      last_progress = cycle;
+      recent_keys.push_back((ingress_kind == KIND_DATA) ? ingress_packet.stream * 65536 + ingress_packet.sequence_number : -1);
+      if (recent_keys.size() > 3) void'(recent_keys.pop_front());
+    end
+    if (!s_axis_tvalid || s_axis_tready) begin
+      if (send_idle > 0) begin
+        send_idle--;
+        s_axis_tvalid <= 1'b0;
+      end else if (send_queue.size() > 0 && reset_stage1) begin
+        if (send_queue[0].gap > 0 && !send_gap_done) begin
+          send_idle = send_queue[0].gap - 1;
+          send_gap_done = 1'b1;
+          s_axis_tvalid <= 1'b0;
+        end else begin
+          send_beat = send_queue.pop_front();
+          send_gap_done = 1'b0;
+          s_axis_tdata <= send_beat.data;
+          s_axis_tkeep <= send_beat.keep;
+          s_axis_tuser <= send_beat.user;
+          s_axis_tlast <= send_beat.last;
+          s_axis_tvalid <= 1'b1;
+        end
+      end else begin
+        s_axis_tvalid <= 1'b0;
+      end
+    end
+  endtask
+
+  // Status sink
+  task automatic check_reply();
+    Reply reply;
+    bit [31:0] value;
+    logic [7:0] first;
+    if (replies.size() == 0) begin
+      report_error($sformatf("unexpected status reply %02x %02x", status_bytes[0], status_bytes[1]));
+      return;
+    end
+    reply = replies.pop_front();
+    first = {reply.hole ? 2'b11 : 2'b10, reply.address[13:8]};
+    value = {status_bytes[2], status_bytes[3], status_bytes[4], status_bytes[5]};
+    if (status_bytes[0] !== first || status_bytes[1] !== reply.address[7:0]) begin
+      report_error($sformatf("reply header %02x %02x, expected %02x %02x for address 0x%04x",
+                             status_bytes[0], status_bytes[1], first, reply.address[7:0], reply.address));
+    end
+    if (reply.hole && value !== 32'h0) begin
+      report_error($sformatf("reply to unmapped address 0x%04x holds 0x%08x", reply.address, value));
+    end
+    if (!reply.hole && ((value ^ reply.value) & reply.care) !== 32'h0) begin
+      report_error($sformatf("read of 0x%04x gave 0x%08x, expected 0x%08x (compared bits 0x%08x)",
+                             reply.address, value, reply.value, reply.care));
+    end
+  endtask
+
+  task automatic status_step();
+    if (status_hold) begin
+      if (m_status_tvalid !== 1'b1 || {m_status_tlast, m_status_tdata} !== status_held) begin
+        report_error("m_status beat changed or withdrawn before it was taken");
+      end
+    end
+    if (m_status_tvalid && m_status_tready) begin
+      last_progress = cycle;
+      if ($isunknown({m_status_tlast, m_status_tdata})) report_error("m_status beat with unknown bits");
+      status_bytes.push_back(m_status_tdata);
+      if (capture_replies) captured.push_back(m_status_tdata);
+      if (m_status_tlast !== (status_bytes.size() == 6)) begin
+        report_error($sformatf("m_status_tlast is %0b on reply byte %0d", m_status_tlast, status_bytes.size()));
+      end
+      if (status_bytes.size() == 6) begin
+        check_reply();
+        status_bytes.delete();
+      end else if (m_status_tlast) begin
+        status_bytes.delete();
+      end
+    end
+    status_hold = m_status_tvalid && !m_status_tready;
+    status_held = {m_status_tlast, m_status_tdata};
+    m_status_tready <= port_chance(status_ready_percent);
+  endtask
+
+  // Frame sinks
+  task automatic frame_ready_step(int c);
+    bit ready;
+    int unsigned rate;
+    if (frame_tvalid[c]) ready_modcod[c] = frame_tuser[c];
+    case (ready_mode[c])
+      READY_ALWAYS: ready = 1'b1;
+      READY_RANDOM: ready = port_chance(ready_percent[c]);
+      READY_STALL: ready = 1'b0;
+      default: begin
+        rate = (ready_mode[c] == READY_RATE) ? ready_rate[c] : modcod_rate[ready_modcod[c]];
+        ready_accumulator[c] += rate;
+        ready = ready_accumulator[c] >= 65536;
+        if (ready) ready_accumulator[c] -= 65536;
+      end
+    endcase
+    frame_tready[c] <= ready;
+  endtask
+
+  task automatic frame_step(int c);
+    if (frame_hold[c]) begin
+      if (frame_tvalid[c] !== 1'b1 ||
+          {frame_tdata[c], frame_tkeep[c], frame_tuser[c], frame_tlast[c]} !== frame_held[c]) begin
+        report_error($sformatf("m_frame%0d beat changed or withdrawn before it was taken", c));
+      end
+    end
+    if (frame_tvalid[c] && frame_tready[c]) begin
+      last_progress = cycle;
+      if ($isunknown({frame_tdata[c], frame_tkeep[c], frame_tuser[c], frame_tlast[c]})) begin
+        report_error($sformatf("m_frame%0d beat with unknown bits", c));
+      end
+      last_frame_beat = cycle;
+      frame_beats[c]++;
+      if (frame_data[c].size() == 0) begin
+        frame_modcod[c] = frame_tuser[c];
+      end else if (frame_tuser[c] != frame_modcod[c]) begin
+        report_error($sformatf("m_frame%0d_tuser changed from %0d to %0d inside a frame", c, frame_modcod[c], frame_tuser[c]));
+      end
+      if (!frame_tlast[c] && frame_tkeep[c] != 2'b11) begin
+        report_error($sformatf("m_frame%0d_tkeep is %02b on a beat before the last", c, frame_tkeep[c]));
+      end
+      if (frame_tlast[c] && !(frame_tkeep[c] inside {2'b11, 2'b01})) begin
+        report_error($sformatf("m_frame%0d_tkeep is %02b on a last beat", c, frame_tkeep[c]));
+      end
+      frame_data[c].push_back(frame_tdata[c][7:0]);
+      frame_when[c].push_back(cycle);
+      if (frame_tkeep[c][1]) begin
+        frame_data[c].push_back(frame_tdata[c][15:8]);
+        frame_when[c].push_back(cycle);
+      end
+      if (frame_tlast[c]) begin
+        process_frame(c);
+        frame_data[c].delete();
+        frame_when[c].delete();
+      end else if (frame_data[c].size() > 1780) begin
+        report_error($sformatf("m_frame%0d frame runs past 1779 bytes without tlast", c));
+        frame_data[c].delete();
+        frame_when[c].delete();
+      end
+    end
+    frame_hold[c] = frame_tvalid[c] && !frame_tready[c];
+    frame_held[c] = {frame_tdata[c], frame_tkeep[c], frame_tuser[c], frame_tlast[c]};
+    frame_ready_step(c);
+  endtask
+
+  // ModCod of a frame against the settings written for its carrier. Two frames can be open
+  // when a setting is written and a third may be put off, so the fourth must carry it.
+  task automatic check_frame_modcod(int c, int modcod);
+    int found = -1;
+    for (int i = pending_modcod[c].size() - 1; i >= 0; i--) begin
+      if (pending_modcod[c][i] == modcod) begin
+        found = i;
+        break;
+      end
+    end
+    if (found >= 0) begin
+      if (modcod != model_modcod_active[c]) switches[c]++;
+      model_modcod_active[c] = modcod;
+      model_cost_active[c] = pending_cost[c][found];
+      for (int i = 0; i <= found; i++) begin
+        void'(pending_modcod[c].pop_front());
+        void'(pending_cost[c].pop_front());
+      end
+    end else if (modcod != model_modcod_active[c]) begin
+      report_error($sformatf("carrier %0d sent a frame at ModCod %0d, its setting is %0d", c, modcod, model_modcod_active[c]));
+    end else if (pending_modcod[c].size() > 0) begin
+      frames_pending[c]++;
+      if (frames_pending[c] == 4) begin
+        report_error($sformatf("carrier %0d sent 4 frames at ModCod %0d after ModCod %0d was written", c, modcod, pending_modcod[c][$]));
+      end
+    end
+  endtask
+
+  // Scoreboard
+  task automatic deliver(int c, int stream, int sequence_number, longint when);
+    int key = stream * 65536 + sequence_number;
+    Packet packet;
+    if (!expected.exists(key)) begin
+      report_error($sformatf("carrier %0d delivered stream %0d sequence %0d, which was never accepted or came before",
+                             c, stream, sequence_number));
+      return;
+    end
+    packet = expected[key];
+    if (!packet.complete) begin
+      report_error($sformatf("stream %0d sequence %0d ended on carrier %0d before its last word was accepted", stream, sequence_number, c));
+    end
+    if (!packet.mask[c]) begin
+      report_error($sformatf("stream %0d sequence %0d went to carrier %0d outside its mask %04b", stream, sequence_number, c, packet.mask));
+    end
+    if (packet.payload.size() != fragment_data[c].size()) begin
+      report_error($sformatf("stream %0d sequence %0d has %0d payload bytes on carrier %0d, %0d were sent",
+                             stream, sequence_number, fragment_data[c].size(), c, packet.payload.size()));
+    end else begin
+      for (int i = 0; i < packet.payload.size(); i++) begin
+        if (packet.payload[i] !== fragment_data[c][i]) begin
+          report_error($sformatf("stream %0d sequence %0d payload byte %0d is %02x, %02x was sent",
+                                 stream, sequence_number, i, fragment_data[c][i], packet.payload[i]));
+          break;
+        end
+      end
+    end
+    if (expected_carrier.exists(key) && expected_carrier[key] != c) begin
+      report_error($sformatf("stream %0d sequence %0d went to carrier %0d, the earliest finish from idle is carrier %0d",
+                             stream, sequence_number, c, expected_carrier[key]));
+    end
+    if (window_member.exists(key)) arrival[key] = when;
+    if (stall_carrier.exists(key)) stall_carrier[key] = c;
+    expected.delete(key);
+    delivered++;
+  endtask
+
+  // A continuation that fills its frame ends only when the packet is whole
+  task automatic try_complete(int c);
+    int key = fragment_stream[c] * 65536 + fragment_sequence[c];
+    if (expected.exists(key) && expected[key].complete && expected[key].payload.size() == fragment_data[c].size()) begin
+      deliver(c, fragment_stream[c], fragment_sequence[c], fragment_when[c]);
+      fragment_done[c] = 1'b1;
+    end
+  endtask
+
+  task automatic append_fragment(int c, int first, int count);
+    for (int i = 0; i < count; i++) begin
+      fragment_data[c].push_back(frame_data[c][first + i]);
+    end
+    if (count > 0) fragment_when[c] = frame_when[c][first + count - 1];
+    if (fragment_stream[c] < 32) carrier_bytes[c][fragment_stream[c]] += count;
+  endtask
+
+  // One frame: length, baseband header, padding and data field
+  task automatic process_frame(int c);
+    int modcod = frame_modcod[c];
+    int total = frame_data[c].size();
+    int capacity;
+    int data_length;
+    int syncd;
+    int position;
+    int continuation;
+    int stream;
+    int sequence_number;
+    int length;
+    bit more;
+    int first_tag;
+    int tags;
+    logic [71:0] header;
+
+    if (frame_bytes(modcod) == 0) begin
+      report_error($sformatf("carrier %0d sent a frame at ModCod %0d, which has no short frame", c, modcod));
+      return;
+    end
+    if (total != frame_bytes(modcod)) begin
+      report_error($sformatf("carrier %0d frame at ModCod %0d has %0d bytes, expected %0d", c, modcod, total, frame_bytes(modcod)));
+      fragment_open[c] = 1'b0;
+      return;
+    end
+    check_frame_modcod(c, modcod);
+    capacity = data_capacity(modcod);
+
+    // Baseband header
+    for (int i = 0; i < 9; i++) header[8*(8-i) +: 8] = frame_data[c][i];
+    if (frame_data[c][0] !== 8'h60 || frame_data[c][1] !== 8'h00) begin
+      report_error($sformatf("carrier %0d MATYPE %02x %02x, expected 60 00", c, frame_data[c][0], frame_data[c][1]));
+    end
+    if (frame_data[c][2] !== 8'h00 || frame_data[c][3] !== 8'h00) report_error($sformatf("carrier %0d UPL is not 0", c));
+    if (frame_data[c][6] !== 8'h00) report_error($sformatf("carrier %0d SYNC is %02x", c, frame_data[c][6]));
+    if (frame_data[c][9] !== crc8(header)) begin
+      report_error($sformatf("carrier %0d header CRC %02x, expected %02x", c, frame_data[c][9], crc8(header)));
+    end
+    data_length = {frame_data[c][4], frame_data[c][5]};
+    syncd = {frame_data[c][7], frame_data[c][8]};
+    if (data_length % 8 != 0 || data_length == 0 || data_length / 8 > capacity) begin
+      report_error($sformatf("carrier %0d DFL %0d bits in a frame of %0d data bytes", c, data_length, capacity));
+      fragment_open[c] = 1'b0;
+      return;
+    end
+    data_length = data_length / 8;
+
+    // Padding
+    for (int i = 10 + data_length; i < total; i++) begin
+      if (frame_data[c][i] !== 8'h00) begin
+        report_error($sformatf("carrier %0d padding byte %0d of the frame is %02x", c, i, frame_data[c][i]));
+        break;
+      end
+    end
+
+    // Continuation
+    position = 0;
+    if (fragment_open[c]) begin
+      if (syncd == 'hFFFF) begin
+        continuation = data_length;
+      end else if (syncd % 8 != 0 || syncd / 8 >= data_length) begin
+        report_error($sformatf("carrier %0d SYNCD %0d in a data field of %0d bytes", c, syncd, data_length));
+        continuation = data_length;
+      end else begin
+        continuation = syncd / 8;
+      end
+      if (fragment_done[c] && continuation > 0) begin
+        report_error($sformatf("carrier %0d continues stream %0d sequence %0d past its end by %0d bytes",
+                               c, fragment_stream[c], fragment_sequence[c], continuation));
+      end else begin
+        append_fragment(c, 10, continuation);
+      end
+      position = continuation;
+      if (syncd != 'hFFFF) begin
+        if (!fragment_done[c]) deliver(c, fragment_stream[c], fragment_sequence[c], fragment_when[c]);
+        fragment_open[c] = 1'b0;
+      end else if (!fragment_done[c]) begin
+        try_complete(c);
+      end
+    end else if (syncd != 0) begin
+      report_error($sformatf("carrier %0d SYNCD 0x%04x with no packet continuing into the frame", c, syncd));
+      position = data_length;
+    end
+
+    // Packets
+    first_tag = tag_log[c].size();
+    tags = 0;
+    while (position < data_length) begin
+      if (position + 6 > capacity) begin
+        report_error($sformatf("carrier %0d packet header at data byte %0d, fewer than 6 bytes left", c, position));
+      end
+      if (position + 5 > data_length) begin
+        report_error($sformatf("carrier %0d data field ends inside a packet header", c));
+        break;
+      end
+      if (frame_data[c][10 + position][7:5] != 3'b000) begin
+        report_error($sformatf("carrier %0d packet header flags %03b", c, frame_data[c][10 + position][7:5]));
+      end
+      stream = frame_data[c][10 + position][4:0];
+      sequence_number = {frame_data[c][11 + position], frame_data[c][12 + position]};
+      more = frame_data[c][13 + position][7];
+      length = {frame_data[c][13 + position][6:0], frame_data[c][14 + position]};
+      if (length == 0 || position + 5 + length > data_length) begin
+        report_error($sformatf("carrier %0d segment of %0d bytes at data byte %0d of %0d", c, length, position, data_length));
+        break;
+      end
+      if (last_sequence[c][stream] >= 0 && sequence_number <= last_sequence[c][stream]) begin
+        report_error($sformatf("carrier %0d sent stream %0d sequence %0d after %0d", c, stream, sequence_number, last_sequence[c][stream]));
+      end
+      last_sequence[c][stream] = sequence_number;
+      tag_log[c].push_back({3'b000, stream[4:0], sequence_number[15:0], carrier_frames[c][7:0]});
+      tags++;
+      carrier_packets[c][stream]++;
+      fragment_stream[c] = stream;
+      fragment_sequence[c] = sequence_number;
+      fragment_data[c].delete();
+      fragment_done[c] = 1'b0;
+      append_fragment(c, 15 + position, length);
+      position += 5 + length;
+      if (more) begin
+        if (position != data_length || data_length != capacity) begin
+          report_error($sformatf("carrier %0d more = 1 on a segment that does not fill its frame (stream %0d sequence %0d)",
+                                 c, stream, sequence_number));
+        end
+        fragment_open[c] = 1'b1;
+        try_complete(c);
+        if (fragment_done[c]) begin
+          report_error($sformatf("carrier %0d more = 1 on stream %0d sequence %0d, which ends in the frame", c, stream, sequence_number));
+        end
+      end else begin
+        deliver(c, stream, sequence_number, fragment_when[c]);
+      end
+    end
+
+    // Tag log
+    frame_first_tag[c].push_back(first_tag);
+    frame_tag_count[c].push_back(tags);
+    frame_tag_modcod[c].push_back(modcod);
+    frame_end[c].push_back(cycle);
+    frame_fill[c].push_back(data_length);
+    if (tags > LOG_SLOTS) carrier_log_lost[c] += tags - LOG_SLOTS;
+    carrier_frames[c]++;
+  endtask
+
+  // Packet n of a stream arrives no later than its packet n + 64
+  task automatic check_window();
+    int first;
+    int later;
+    int misses = 0;
+    int pairs = 0;
+    for (int s = 0; s < NUM_STREAMS; s++) begin
+      for (int n = 0; n + WINDOW < model_sequence[s]; n++) begin
+        first = s * 65536 + n;
+        later = first + WINDOW;
+        if (window_member.exists(first) && window_member.exists(later) && arrival.exists(first) && arrival.exists(later)) begin
+          pairs++;
+          if (arrival[first] > arrival[later]) begin
+            misses++;
+            if (misses <= 5) begin
+              report_error($sformatf("stream %0d sequence %0d arrived at cycle %0d, after sequence %0d at cycle %0d",
+                                     s, n, arrival[first], n + WINDOW, arrival[later]));
+            end
+          end
+        end
+      end
+    end
+    if (pairs > 0) $display("reorder window: %0d packet pairs 64 apart checked, %0d out of order", pairs, misses);
+  endtask
+
+  // Progress and cycle watchdog
+  task automatic watchdog_step();
+    bit busy;
+    busy = send_queue.size() > 0 || s_axis_tvalid || expected.num() > 0 || replies.size() > 0;
+    if (!busy || watchdog_hold) last_progress = cycle;
+    if (cycle - last_progress > STALL_LIMIT) begin
+      report_error($sformatf("no progress for %0d cycles: %0d beats queued, %0d packets and %0d replies outstanding",
+                             STALL_LIMIT, send_queue.size(), expected.num(), replies.size()));
+      $display("BENCH FAIL: run %s hung", test_name);
+      $error("watchdog");
+      $finish;
+    end
+  endtask
+
+  // Every cycle
+  always @(posedge clk) begin
+    cycle++;
+    check_reset_ports();
+    if (rst_n) begin
+      ingress_step();
+      status_step();
+      for (int c = 0; c < CARRIERS; c++) begin
+        frame_step(c);
+      end
+      watchdog_step();
+    end
+  end
+
+  // The select stage holds one of the last three beats taken before a hold
+  function automatic string stall_packet(int key);
+    if (key < 0) return "a configuration or dropped packet";
+    return $sformatf("stream %0d sequence %0d (sent on carrier %0d)", key / 65536, key % 65536, stall_carrier[key]);
+  endfunction
+
+  // The next two frames of a carrier that holds one of those packets
+  task automatic report_frames_after(int key, longint start);
+    int c;
+    int shown = 0;
+    if (key < 0 || stall_carrier[key] < 0) return;
+    c = stall_carrier[key];
+    for (int f = 0; f < frame_end[c].size() && shown < 2; f++) begin
+      if (frame_end[c][f] > start) begin
+        $display("    carrier %0d frame ending at cycle %0d carried %0d of %0d data bytes",
+                 c, frame_end[c][f], frame_fill[c][f], data_capacity(frame_tag_modcod[c][f]));
+        shown++;
+      end
+    end
+  endtask
+
+  task automatic report_stalls();
+    foreach (stall_starts[i]) begin
+      $display("  ingress held for %0d cycles from cycle %0d, behind %s to %s", stall_lengths[i], stall_starts[i],
+               stall_packet(stall_keys[i]), stall_packet(stall_last_keys[i]));
+      report_frames_after(stall_keys[i], stall_starts[i]);
+      if (stall_last_keys[i] >= 0 && stall_keys[i] >= 0 && stall_carrier[stall_last_keys[i]] != stall_carrier[stall_keys[i]]) begin
+        report_frames_after(stall_last_keys[i], stall_starts[i]);
+      end
+    end
+  endtask
+
+  // Stimulus
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic queue_beat(logic [31:0] data, logic [3:0] keep, logic [5:0] user, logic last, bit measured, int gap);
+    beat_t beat;
+    beat.data = data;
+    beat.keep = keep;
+    beat.user = user;
+    beat.last = last;
+    beat.measured = measured;
+    beat.gap = gap;
+    send_queue.push_back(beat);
+  endtask
+
+  task automatic queue_config(bit [31:0] commands[$], int gap = 0, bit measured = 1'b0);
+    for (int i = 0; i < commands.size(); i++) begin
+      queue_beat(commands[i], 4'hF, 6'b100000, i == commands.size() - 1, measured, (i == 0) ? gap : 0);
+    end
+  endtask
+
+  // Last-beat keep with the same highest lane but a hole below it
+  function automatic logic [3:0] holey_keep(int lanes);
+    case (lanes)
+      1: return 4'b0000;
+      2: return 4'b0010;
+      3: return chance(50) ? 4'b0101 : 4'b0100;
+      default: return chance(50) ? 4'b1011 : 4'b1000;
+    endcase
+  endfunction
+
+  task automatic queue_packet(int stream, int length, int gap = 0, int options = 0);
+    int beats = (length + 3) / 4;
+    int lanes;
+    logic [3:0] keep;
+    logic [5:0] user;
+    bit last;
+    int beat_gap;
+    for (int b = 0; b < beats; b++) begin
+      last = (b == beats - 1);
+      lanes = last ? length - 4 * b : 4;
+      keep = (lanes == 4) ? 4'hF : ((4'h1 << lanes) - 4'h1);
+      if ((options & OPTION_HOLES) && chance(30)) begin
+        keep = last ? holey_keep(lanes) : 4'(random32() % 15);
+      end
+      user = {1'b0, stream[4:0]};
+      if (b > 0 && (options & OPTION_USER_NOISE)) user = 6'(random32());
+      beat_gap = (b == 0) ? gap : 0;
+      if (b > 0 && (options & OPTION_INNER_GAPS) && chance(15)) beat_gap = random_range(1, 3);
+      queue_beat(random32(), keep, user, last, (options & OPTION_MEASURED) != 0, beat_gap);
+    end
+  endtask
+
+  task automatic wait_sent(int limit = 200000);
+    longint start = cycle;
+    while (send_queue.size() > 0 || s_axis_tvalid || send_idle > 0) begin
+      @(posedge clk);
+      if (cycle - start > limit) begin
+        report_error("ingress queue did not empty");
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_replies(int limit = 20000);
+    longint start = cycle;
+    while (replies.size() > 0) begin
+      @(posedge clk);
+      if (cycle - start > limit) begin
+        report_error($sformatf("%0d status replies never came", replies.size()));
+        replies.delete();
+        return;
+      end
+    end
+  endtask
+
+  // Every packet delivered, every reply back and the drain quiet
+  task automatic wait_settled(int limit = 60000);
+    longint start = cycle;
+    Packet packet;
+    int shown = 0;
+    wait_sent(limit);
+    while (expected.num() > 0 || replies.size() > 0 || cycle - last_frame_beat < 64) begin
+      @(posedge clk);
+      if (cycle - start > limit || (expected.num() > 0 && cycle - last_frame_beat > 3000)) begin
+        report_error($sformatf("%0d packets were never delivered", expected.num()));
+        foreach (expected[key]) begin
+          packet = expected[key];
+          $display("  missing: stream %0d sequence %0d, %0d bytes, accepted at cycle %0d",
+                   packet.stream, packet.sequence_number, packet.payload.size(), packet.accepted_cycle);
+          shown++;
+          if (shown == 10) break;
+        end
+        expected.delete();
+        replies.delete();
+        return;
+      end
+    end
+    wait_cycles(16);
+  endtask
+
+  // Read-back of every counter and setting, once the block is empty
+  task automatic audit();
+    bit [31:0] commands[$];
+    wait_settled();
+    settled = 1'b1;
+    commands.push_back(command_read(ADDRESS_ID));
+    commands.push_back(command_read(ADDRESS_STREAMS));
+    commands.push_back(command_read(ADDRESS_DROPPED));
+    commands.push_back(command_read(ADDRESS_KEEP_ERRORS));
+    commands.push_back(command_read(ADDRESS_CONFIG_ERRORS));
+    for (int c = 0; c < CARRIERS; c++) begin
+      commands.push_back(command_read(address_modcod(c)));
+      commands.push_back(command_read(address_cost(c)));
+      commands.push_back(command_read(address_skew(c)));
+      commands.push_back(command_read(address_finish(c)));
+      commands.push_back(command_read(address_outstanding(c)));
+    end
+    for (int s = 0; s < NUM_STREAMS; s++) begin
+      commands.push_back(command_read(address_mask(s)));
+      commands.push_back(command_read(address_sequence(s)));
+      commands.push_back(command_read(address_packets(s)));
+    end
+    for (int c = 0; c < CARRIERS; c++) begin
+      for (int s = 0; s < NUM_STREAMS; s++) begin
+        commands.push_back(command_read(address_carrier(c, s)));
+        commands.push_back(command_read(address_carrier(c, 'h40 + s)));
+      end
+      commands.push_back(command_read(address_carrier(c, CARRIER_FRAMES)));
+      commands.push_back(command_read(address_carrier(c, CARRIER_LOG_LOST)));
+      for (int f = 0; f < 4; f++) begin
+        commands.push_back(command_read(address_carrier(c, CARRIER_FRAME_A + 2 * f)));
+        commands.push_back(command_read(address_carrier(c, CARRIER_FRAME_B + 2 * f)));
+      end
+    end
+    queue_config(commands);
+    wait_sent();
+    settled = 1'b0;
+    wait_replies();
+  endtask
+
+  // Carrier settings and stream masks in one configuration packet
+  int          plan_modcod [CARRIERS];
+  int          plan_cost [CARRIERS];
+  int          plan_skew [CARRIERS];
+  bit [3:0]    plan_mask [32];
+
+  task automatic plan_defaults();
+    for (int c = 0; c < CARRIERS; c++) begin
+      plan_modcod[c] = 7;
+      plan_cost[c] = 'h80;
+      plan_skew[c] = 'hFFFF;
+      ready_mode[c] = READY_ALWAYS;
+    end
+    for (int s = 0; s < 32; s++) plan_mask[s] = 4'hF;
+  endtask
+
+  task automatic send_plan();
+    bit [31:0] commands[$];
+    for (int c = 0; c < CARRIERS; c++) begin
+      commands.push_back(command_write(address_cost(c), plan_cost[c]));
+      commands.push_back(command_write(address_modcod(c), plan_modcod[c]));
+      commands.push_back(command_write(address_skew(c), plan_skew[c]));
+    end
+    for (int s = 0; s < NUM_STREAMS; s++) begin
+      commands.push_back(command_write(address_mask(s), plan_mask[s]));
+    end
+    queue_config(commands);
+    wait_sent();
+  endtask
+
+  // Full-rate modulators, at 2 cycles a word and a skew bound of two frame times
+  task automatic plan_full_rate(int m0, int m1, int m2, int m3);
+    plan_modcod[0] = m0;
+    plan_modcod[1] = m1;
+    plan_modcod[2] = m2;
+    plan_modcod[3] = m3;
+    for (int c = 0; c < CARRIERS; c++) begin
+      plan_cost[c] = cost_for_rate(2.0);
+      plan_skew[c] = skew_for_rate(plan_modcod[c], 2.0);
+      ready_mode[c] = READY_ALWAYS;
+    end
+  endtask
+
+  // Skew bounds short enough for the receiver's window, at the cost of throttling
+  task automatic plan_window_skews();
+    for (int c = 0; c < CARRIERS; c++) plan_skew[c] = WINDOW_SKEW;
+  endtask
+
+  // Reset in mid-cycle, held for some cycles
+  task automatic apply_reset(int cycles);
+    #(period_ns * 0.3);
+    rst_n = 1'b0;
+    reset_seen = 1'b1;
+    bench_reset();
+    repeat (cycles) @(posedge clk);
+    #(period_ns * 0.4);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic start_run();
+    model_reset();
+    receiver_reset();
+    for (int c = 0; c < CARRIERS; c++) begin
+      ready_mode[c] = READY_ALWAYS;
+      ready_percent[c] = 100;
+      ready_accumulator[c] = 0;
+      ready_modcod[c] = 7;
+      frame_beats[c] = 0;
+    end
+    for (int m = 0; m < 32; m++) modcod_rate[m] = 65536;
+    #1;
+    apply_reset(5);
+    wait_cycles(4);
+  endtask
+
+  // CRC-8 against fixed headers and the model's vectors
+  task automatic check_crc_vectors();
+    logic [95:0] vectors [0:511];
+    int count = 0;
+    if (crc8(72'h60_00_00_00_2D_70_00_00_00) != 8'hDA) report_error("bench CRC-8 fails the header 60 00 00 00 2D 70 00 00 00");
+    if (crc8(72'h60_00_00_00_2D_70_00_04_B8) != 8'hC6) report_error("bench CRC-8 fails the header 60 00 00 00 2D 70 00 04 B8");
+    if (crc8(72'h60_00_00_00_0B_D0_00_00_00) != 8'h05) report_error("bench CRC-8 fails the header 60 00 00 00 0B D0 00 00 00");
+    if (crc8(72'hFF_FF_FF_FF_FF_FF_FF_FF_FF) != 8'h2D) report_error("bench CRC-8 fails the all-ones header");
+    for (int i = 0; i < 512; i++) vectors[i] = '1;
+    $readmemh("tests/cases/crc8.hex", vectors);
+    for (int i = 0; i < 512 && vectors[i] !== '1; i++) begin
+      count++;
+      if (crc8(vectors[i][79:8]) != vectors[i][7:0]) begin
+        report_error($sformatf("bench CRC-8 gives %02x for %018x, the model %02x", crc8(vectors[i][79:8]), vectors[i][79:8], vectors[i][7:0]));
+      end
+    end
+    if (count == 0) report_error("tests/cases/crc8.hex is missing or holds no vector");
+    $display("CRC-8 vectors checked: %0d", count);
+  endtask
+
+  // The model's configuration packet, run right after reset
+  task automatic run_model_commands();
+    logic [63:0] commands_file [0:1023];
+    logic [15:0] replies_file [0:8191];
+    bit [31:0] commands[$];
+    int count = 0;
+    for (int i = 0; i < 1024; i++) commands_file[i] = '1;
+    for (int i = 0; i < 8192; i++) replies_file[i] = '1;
+    $readmemh("tests/cases/config_commands.hex", commands_file);
+    $readmemh("tests/cases/config_replies.hex", replies_file);
+    for (int i = 0; i < 1024 && commands_file[i] !== '1; i++) commands.push_back(commands_file[i][31:0]);
+    if (commands.size() == 0) begin
+      report_error("tests/cases/config_commands.hex is missing or holds no command");
+      return;
+    end
+    settled = 1'b1;
+    captured.delete();
+    capture_replies = 1'b1;
+    queue_config(commands);
+    wait_sent();
+    settled = 1'b0;
+    wait_replies();
+    capture_replies = 1'b0;
+    for (int i = 0; i < 8192 && replies_file[i] !== '1; i++) count++;
+    if (captured.size() != count) report_error($sformatf("%0d reply bytes came, the model has %0d", captured.size(), count));
+    for (int i = 0; i + 6 <= count && i + 6 <= captured.size(); i += 6) begin
+      for (int k = 0; k < 6; k++) begin
+        if (captured[i + k] !== replies_file[i + k][7:0]) begin
+          report_error($sformatf("reply %0d is %02x %02x %02x %02x %02x %02x, the model's %02x %02x %02x %02x %02x %02x", i / 6,
+                                 captured[i], captured[i + 1], captured[i + 2], captured[i + 3], captured[i + 4], captured[i + 5],
+                                 replies_file[i][7:0], replies_file[i + 1][7:0], replies_file[i + 2][7:0],
+                                 replies_file[i + 3][7:0], replies_file[i + 4][7:0], replies_file[i + 5][7:0]));
+          break;
+        end
+      end
+    end
+    $display("model commands: %0d, reply bytes: %0d", commands.size(), count);
+  endtask
+
+  function automatic int random_stream();
+    return random_range(0, NUM_STREAMS - 1);
+  endfunction
+
+  // In the bad-input run the lower half of the streams is mapped and the upper half is not
+  localparam int MAPPED_STREAMS = NUM_STREAMS / 2;
+
+  function automatic int mapped_stream();
+    return random_range(0, MAPPED_STREAMS - 1);
+  endfunction
+
+  // A stream that drops: unmapped, or beyond NUM_STREAMS where there is room for one
+  function automatic int dropped_stream();
+    if (NUM_STREAMS < 32 && chance(50)) return random_range(NUM_STREAMS, 31);
+    return random_range(MAPPED_STREAMS, NUM_STREAMS - 1);
+  endfunction
+
+  // Packet sizes of a mixed gateway load
+  function automatic int mixed_length();
+    int pick = random_range(0, 99);
+    if (pick < 5) return random_range(5, 39);
+    if (pick < 35) return random_range(40, 100);
+    if (pick < 60) return random_range(101, 400);
+    if (pick < 85) return random_range(401, 1000);
+    return random_range(1001, 1500);
+  endfunction
+
+  // 1. Sustained workload
+  task automatic test_workload();
+    int lengths[$];
+    int streams[$];
+    real weight [CARRIERS];
+    real rate [CARRIERS];
+    real offered;
+    real needed;
+    real supplied;
+    longint words = 0;
+    longint bytes = 0;
+    int frames;
+    int smallest;
+    real ratio;
+
+    start_run();
+    plan_defaults();
+    plan_modcod[0] = 13;
+    plan_modcod[1] = 7;
+    plan_modcod[2] = 10;
+    plan_modcod[3] = 4;
+    weight[0] = 0.34;
+    weight[1] = 0.28;
+    weight[2] = 0.22;
+    weight[3] = 0.16;
+
+    // Packet mix
+    while (words < 14000) begin
+      lengths.push_back(mixed_length());
+      streams.push_back(random_stream());
+      words += (lengths[$] + 3) / 4;
+      bytes += lengths[$];
+    end
+
+    // Drain rates from the mix, 12% above what it needs
+    smallest = 1779;
+    for (int c = 0; c < CARRIERS; c++) begin
+      if (data_capacity(plan_modcod[c]) < smallest) smallest = data_capacity(plan_modcod[c]);
+    end
+    frames = int'((bytes + 5 * lengths.size()) / smallest) + 1;
+    offered = real'(bytes) / real'(words);
+    needed = real'(bytes + 5 * lengths.size() + 15 * frames) / real'(words);
+    supplied = 0.0;
+    for (int c = 0; c < CARRIERS; c++) begin
+      rate[c] = 1.12 * needed * weight[c];
+      ready_mode[c] = READY_RATE;
+      ready_rate[c] = int'(rate[c] / 2.0 * 65536.0);
+      rate[c] = real'(ready_rate[c]) * 2.0 / 65536.0;
+      supplied += rate[c];
+      plan_cost[c] = cost_for_rate(rate[c]);
+      plan_skew[c] = skew_for_rate(plan_modcod[c], rate[c]);
+      $display("carrier %0d: ModCod %0d, %0.3f bytes a cycle, cost %0d, skew %0d", c, plan_modcod[c], rate[c], plan_cost[c], plan_skew[c]);
+    end
+    $display("workload: %0d packets, %0d words, %0.3f payload and %0.3f total bytes a cycle offered, %0.3f drained (%0.1f%% above)",
+             lengths.size(), words, offered, needed, supplied, 100.0 * (supplied / needed - 1.0));
+    if (supplied < 1.1 * needed) report_error("workload drain rates cover the offered bytes by less than 10%");
+    send_plan();
+
+    // Warm-up, while every carrier takes its first setting
+    for (int i = 0; i < 8; i++) queue_packet(random_stream(), mixed_length());
+
+    // Measured window
+    measured_valid = 0;
+    measured_accepted = 0;
+    for (int i = 0; i < lengths.size(); i++) begin
+      queue_packet(streams[i], lengths[i], 0, OPTION_MEASURED);
+      if (i % 150 == 149) begin
+        bit [31:0] commands[$];
+        commands.push_back(command_read(address_sequence(streams[i])));
+        commands.push_back(command_read(address_packets(streams[i])));
+        queue_config(commands, 0, 1'b1);
+      end
+    end
+    wait_sent();
+    ratio = real'(measured_accepted) / real'(measured_valid);
+    $display("FIGURE ingress_words_per_cycle %0.4f", ratio);
+    $display("workload: %0d words accepted in %0d cycles with tvalid high", measured_accepted, measured_valid);
+    if (measured_accepted < measured_valid) report_error("ingress took fewer than one word per cycle in the workload");
+    audit();
+    report_stalls();
+  endtask
+
+  // 2. Random tready on every output port
+  task automatic test_random_ready();
+    int percent [CARRIERS];
+    real rate;
+    bit [31:0] commands[$];
+    start_run();
+    plan_defaults();
+    plan_modcod[0] = 6;
+    plan_modcod[1] = 15;
+    plan_modcod[2] = 21;
+    plan_modcod[3] = 25;
+    percent[0] = 90;
+    percent[1] = 60;
+    percent[2] = 75;
+    percent[3] = 45;
+    for (int c = 0; c < CARRIERS; c++) begin
+      rate = 2.0 * percent[c] / 100.0;
+      ready_mode[c] = READY_RANDOM;
+      ready_percent[c] = percent[c];
+      plan_cost[c] = cost_for_rate(rate);
+      plan_skew[c] = skew_for_rate(plan_modcod[c], rate);
+    end
+    status_ready_percent = 50;
+    for (int s = 0; s < NUM_STREAMS; s++) begin
+      case (s % 4)
+        0: plan_mask[s] = 4'hF;
+        1: plan_mask[s] = 4'h3;
+        2: plan_mask[s] = 4'hC;
+        default: plan_mask[s] = 4'h1 << ((s / 4) % 4);
+      endcase
+    end
+    send_plan();
+    for (int i = 0; i < 360; i++) begin
+      queue_packet(random_stream(), chance(60) ? random_range(1, 64) : random_range(65, 400),
+                   chance(30) ? random_range(1, 5) : 0, OPTION_USER_NOISE | OPTION_INNER_GAPS);
+      if (i % 25 == 24) begin
+        commands.delete();
+        commands.push_back(command_read(ADDRESS_DROPPED));
+        commands.push_back(command_read(address_sequence(random_stream())));
+        commands.push_back(command_read(address_packets(random_stream())));
+        commands.push_back(command_read(address_finish(random_range(0, 3))));
+        commands.push_back(command_read(address_carrier(random_range(0, 3), CARRIER_FRAMES)));
+        queue_config(commands, random_range(0, 2));
+      end
+    end
+    audit();
+  endtask
+
+  // 3. Back-to-back one-word packets, and masks written just ahead of a packet
+  task automatic test_back_to_back();
+    bit [31:0] commands[$];
+    bit [3:0] masks[$] = '{4'h2, 4'h0, 4'h8, 4'h1, 4'h0, 4'hC, 4'h4, 4'h0, 4'hF, 4'h2};
+    start_run();
+    plan_defaults();
+    plan_full_rate(7, 7, 7, 7);
+    plan_window_skews();
+    plan_mask[5] = 4'h0;
+    plan_mask[6] = 4'h1;
+    send_plan();
+    window_on = 1'b1;
+
+    // One stream, one word a packet
+    for (int i = 0; i < 300; i++) queue_packet(0, random_range(1, 4));
+
+    // Mask write, then at once a packet of that stream
+    foreach (masks[i]) begin
+      commands.delete();
+      commands.push_back(command_write(address_mask(5), masks[i]));
+      queue_config(commands);
+      queue_packet(5, random_range(1, 4));
+      commands.delete();
+      commands.push_back(command_read(address_sequence(5)));
+      commands.push_back(command_read(address_packets(5)));
+      commands.push_back(command_read(ADDRESS_DROPPED));
+      queue_config(commands);
+      commands.delete();
+      commands.push_back(command_write(address_mask(6), masks[(i + 3) % masks.size()]));
+      commands.push_back(command_read(address_mask(6)));
+      queue_config(commands);
+      queue_packet(6, random_range(1, 8));
+      queue_packet(6, random_range(1, 4));
+      for (int k = 0; k < 8; k++) queue_packet(random_range(0, 1), random_range(1, 4));
+    end
+
+    // From idle every F is zero, so back-to-back packets take the carriers of their mask in order
+    expect_carriers(1, 4'hF);
+    expect_carriers(2, 4'hA);
+    expect_carriers(3, 4'h6);
+    expect_carriers(4, 4'h8);
+
+    // Two streams alternating
+    for (int i = 0; i < 300; i++) queue_packet(i % 2, random_range(1, 4));
+    audit();
+  endtask
+
+  task automatic expect_carriers(int stream, bit [3:0] mask);
+    bit [31:0] commands[$];
+    int next = 0;
+    commands.push_back(command_write(address_mask(stream), mask));
+    queue_config(commands);
+    wait_settled();
+    for (int c = 0; c < CARRIERS; c++) begin
+      if (mask[c]) begin
+        expected_carrier[stream * 65536 + model_sequence[stream] + next] = c;
+        queue_packet(stream, random_range(1, 4));
+        next++;
+      end
+    end
+    wait_settled();
+  endtask
+
+  // 4. Settings changed under full load
+  task automatic test_config_change();
+    bit [31:0] commands[$];
+    real fraction;
+    int words = 0;
+    int step = 0;
+    start_run();
+    plan_defaults();
+    plan_modcod[0] = 13;
+    plan_modcod[1] = 7;
+    plan_modcod[2] = 10;
+    plan_modcod[3] = 14;
+
+    // Modulators follow the ModCod of the frame they send
+    for (int m = 1; m < 32; m++) begin
+      fraction = spectral_efficiency(m) / 2.5;
+      if (fraction > 1.0) fraction = 1.0;
+      modcod_rate[m] = int'(fraction * 65536.0);
+    end
+    for (int c = 0; c < CARRIERS; c++) begin
+      ready_mode[c] = READY_BY_MODCOD;
+      plan_cost[c] = cost_for_rate(modcod_rate[plan_modcod[c]] * 2.0 / 65536.0);
+    end
+    plan_window_skews();
+    plan_mask[1] = 4'h3;
+    plan_mask[2] = 4'hC;
+    send_plan();
+    window_on = 1'b1;
+
+    // Three streams, so that each has packets 64 apart
+    while (words < 16000) begin
+      int length = chance(75) ? random_range(8, 200) : random_range(201, 900);
+      queue_packet(random_range(0, 2), length);
+      words += (length + 3) / 4;
+      commands.delete();
+      if (step == 0 && words > 2000) begin
+        // carrier 1 fades from 3/4 to 1/2
+        commands.push_back(command_write(address_cost(1), cost_for_rate(modcod_rate[4] * 2.0 / 65536.0)));
+        commands.push_back(command_write(address_modcod(1), 4));
+        commands.push_back(command_read(address_modcod(1)));
+        commands.push_back(command_read(address_cost(1)));
+        step++;
+      end else if (step == 1 && words > 5000) begin
+        commands.push_back(command_write(address_mask(1), 4'h5));
+        commands.push_back(command_write(address_mask(2), 4'hE));
+        commands.push_back(command_read(address_mask(2)));
+        step++;
+      end else if (step == 2 && words > 7500) begin
+        commands.push_back(command_write(address_skew(0), WINDOW_SKEW * 3 / 4));
+        commands.push_back(command_write(address_skew(3), WINDOW_SKEW / 2));
+        commands.push_back(command_read(address_skew(0)));
+        step++;
+      end else if (step == 3 && words > 9000) begin
+        // two settings back to back, of which the later one must take effect
+        commands.push_back(command_write(address_skew(2), WINDOW_SKEW - 8));
+        commands.push_back(command_write(address_cost(2), cost_for_rate(modcod_rate[5] * 2.0 / 65536.0)));
+        commands.push_back(command_write(address_modcod(2), 5));
+        commands.push_back(command_write(address_cost(2), cost_for_rate(modcod_rate[8] * 2.0 / 65536.0)));
+        commands.push_back(command_write(address_modcod(2), 8));
+        step++;
+      end else if (step == 4 && words > 12000) begin
+        commands.push_back(command_write(address_cost(1), cost_for_rate(modcod_rate[9] * 2.0 / 65536.0)));
+        commands.push_back(command_write(address_modcod(1), 9));
+        commands.push_back(command_write(address_skew(3), WINDOW_SKEW));
+        step++;
+      end
+      if (commands.size() > 0) queue_config(commands);
+    end
+    audit();
+    for (int c = 0; c < CARRIERS; c++) begin
+      $display("carrier %0d: %0d ModCod switches, now at ModCod %0d", c, switches[c], model_modcod_active[c]);
+    end
+    if (switches[1] < 2 || switches[2] < 2) report_error("carriers 1 and 2 did not take every ModCod written under load");
+  endtask
+
+  // 5. Two active carriers at full ingress rate
+  task automatic test_two_carriers();
+    int words = 0;
+    int length;
+    longint start;
+    longint beats [2];
+    real share;
+    start_run();
+    plan_defaults();
+    plan_full_rate(7, 10, 4, 13);
+    for (int s = 0; s < NUM_STREAMS; s++) plan_mask[s] = 4'h1 + (s % 3);
+    plan_mask[0] = 4'h3;
+    send_plan();
+    while (words < 10000) begin
+      length = random_range(40, 1500);
+      queue_packet(random_stream(), length);
+      words += (length + 3) / 4;
+    end
+
+    // Drain busy while ingress is backed up
+    wait_cycles(400);
+    start = cycle;
+    beats[0] = frame_beats[0];
+    beats[1] = frame_beats[1];
+    while (send_queue.size() > 200) @(posedge clk);
+    for (int c = 0; c < 2; c++) begin
+      share = real'(frame_beats[c] - beats[c]) / real'(cycle - start);
+      $display("carrier %0d busy %0.3f of %0d cycles", c, share, cycle - start);
+      if (share < 0.9) report_error($sformatf("carrier %0d drained only %0.3f of the cycles with ingress backed up", c, share));
+    end
+    audit();
+    for (int c = 2; c < CARRIERS; c++) begin
+      if (frame_beats[c] != 0) report_error($sformatf("carrier %0d sent %0d beats with no stream mapped to it", c, frame_beats[c]));
+    end
+  endtask
+
+  // 6. Sparse short packets closing padded frames
+  task automatic test_sparse();
+    int pick;
+    start_run();
+    plan_defaults();
+    plan_full_rate(1, 22, 2, 27);
+    plan_window_skews();
+    plan_mask[1] = 4'h3;
+    plan_mask[2] = 4'h9;
+    send_plan();
+    window_on = 1'b1;
+
+    // Three streams, so that each has packets 64 apart
+    for (int i = 0; i < 260; i++) begin
+      pick = random_range(0, 99);
+      queue_packet(random_range(0, 2), random_range(1, 24),
+                   (pick < 70) ? random_range(5, 40) : ((pick < 88) ? random_range(100, 400) : 0));
+    end
+    audit();
+  endtask
+
+  // Read back tag log entries and the frame table of one carrier
+  task automatic read_tag_log(int c, int first_slot, int slots);
+    bit [31:0] commands[$];
+    settled = 1'b1;
+    commands.push_back(command_read(address_carrier(c, CARRIER_FRAMES)));
+    commands.push_back(command_read(address_carrier(c, CARRIER_LOG_LOST)));
+    for (int f = 0; f < 4; f++) begin
+      commands.push_back(command_read(address_carrier(c, CARRIER_FRAME_A + 2 * f)));
+      commands.push_back(command_read(address_carrier(c, CARRIER_FRAME_B + 2 * f)));
+    end
+    for (int k = 0; k < slots; k++) begin
+      commands.push_back(command_read(address_carrier(c, CARRIER_LOG + 2 * ((first_slot + k) % LOG_SLOTS))));
+      commands.push_back(command_read(address_carrier(c, CARRIER_LOG + 2 * ((first_slot + k) % LOG_SLOTS) + 1)));
+    end
+    queue_config(commands);
+    wait_sent();
+    settled = 1'b0;
+    wait_replies();
+  endtask
+
+  // 7. Tag log after frames of one-byte packets and of long packets
+  task automatic test_taglog();
+    int most;
+    int tags;
+    start_run();
+    plan_defaults();
+    plan_full_rate(27, 19, 7, 7);
+    for (int s = 0; s < NUM_STREAMS; s++) plan_mask[s] = (s < 4) ? 4'h1 : 4'h2;
+    send_plan();
+
+    // One-byte packets, about 294 tags a frame
+    for (int i = 0; i < 720; i++) queue_packet(i % 4, 1);
+    wait_settled();
+    most = 0;
+    for (int f = 0; f < frame_tag_count[0].size(); f++) begin
+      if (frame_tag_count[0][f] > most) most = frame_tag_count[0][f];
+    end
+    $display("carrier 0: %0d frames, up to %0d tags a frame", carrier_frames[0], most);
+    if (most <= LOG_SLOTS) report_error("no frame held more than 128 tags");
+    read_tag_log(0, 0, LOG_SLOTS);
+
+    // Long packets, a few tags a frame
+    for (int i = 0; i < 10; i++) queue_packet(i % 4, random_range(300, 1400));
+    for (int i = 0; i < 8; i++) queue_packet(4 + i % 2, random_range(200, 1400));
+    wait_settled();
+    tags = tag_log[0].size();
+    read_tag_log(0, tags - 16, 16);
+    tags = tag_log[1].size();
+    read_tag_log(1, 0, tags);
+    audit();
+  endtask
+
+  // 8. Bad inputs
+  task automatic test_bad_inputs();
+    bit [31:0] commands[$];
+    int pick;
+    start_run();
+    run_model_commands();
+    plan_defaults();
+    plan_full_rate(12, 18, 20, 24);
+    for (int s = 0; s < NUM_STREAMS; s++) plan_mask[s] = (s < MAPPED_STREAMS) ? 4'h1 + (s % 15) : 4'h0;
+    send_plan();
+
+    for (int i = 0; i < 300; i++) begin
+      pick = random_range(0, 99);
+      if (pick < 45) begin
+        queue_packet(mapped_stream(), random_range(1, 200), 0, OPTION_HOLES | OPTION_USER_NOISE);
+      end else if (pick < 70) begin
+        queue_packet(dropped_stream(), random_range(1, 200), 0, OPTION_HOLES);
+      end else if (pick < 80) begin
+        // dropped one-word packets back to back
+        for (int k = 0; k < 12; k++) queue_packet(chance(50) ? dropped_stream() : mapped_stream(), random_range(1, 4));
+      end else begin
+        commands.delete();
+        case (random_range(0, 8))
+          0: commands.push_back({2'b11, 14'(random32()), 16'(random32())});
+          1: commands.push_back({2'b00, 14'(random32()), 16'(random32())});
+          2: commands.push_back(command_write(ADDRESS_ID, 'h1234));
+          3: commands.push_back(command_write(address_finish(random_range(0, 3)), 5));
+          4: commands.push_back(command_write(address_carrier(random_range(0, 3), CARRIER_FRAMES), 1));
+          5: begin
+            commands.push_back(command_write(address_modcod(random_range(0, 3)), 0));
+            commands.push_back(command_write(address_modcod(random_range(0, 3)), 11));
+            commands.push_back(command_write(address_modcod(random_range(0, 3)), 17));
+            commands.push_back(command_write(address_modcod(random_range(0, 3)), 23));
+            commands.push_back(command_write(address_modcod(random_range(0, 3)), random_range(28, 31)));
+          end
+          6: begin
+            commands.push_back(command_write('h0005, 1));
+            commands.push_back(command_write(address_mask(NUM_STREAMS + random_range(0, 32 - NUM_STREAMS)), 4'hF));
+            commands.push_back(command_write('h2000 + random_range(0, 'h1FFF), 1));
+            commands.push_back(command_write(address_sequence(random_range(0, NUM_STREAMS - 1)), 9));
+            commands.push_back(command_write(address_outstanding(random_range(0, 3)), 9));
+          end
+          7: begin
+            commands.push_back(command_read('h0005));
+            commands.push_back(command_read('h000F));
+            commands.push_back(command_read('h0020));
+            commands.push_back(command_read('h0034));
+            commands.push_back(command_read(address_mask(NUM_STREAMS)));
+            commands.push_back(command_read(address_sequence(31)));
+            commands.push_back(command_read(address_packets(NUM_STREAMS)));
+            commands.push_back(command_read('h0400));
+            commands.push_back(command_read('h2000 + random_range(0, 'h1FFF)));
+            commands.push_back(command_read(address_carrier(random_range(0, 3), 'h03F)));
+            commands.push_back(command_read(address_carrier(random_range(0, 3), 'h07F)));
+            commands.push_back(command_read(address_carrier(random_range(0, 3), 'h082)));
+            commands.push_back(command_read(address_carrier(random_range(0, 3), 'h208)));
+            commands.push_back(command_read(address_carrier(random_range(0, 3), 'h3FF)));
+          end
+          default: begin
+            commands.push_back(command_read(ADDRESS_DROPPED));
+            commands.push_back(command_read(ADDRESS_KEEP_ERRORS));
+            commands.push_back(command_read(ADDRESS_CONFIG_ERRORS));
+          end
+        endcase
+        queue_config(commands);
+      end
+      if (i % 60 == 30) begin
+        // a short last beat voids its command
+        queue_beat(command_read(ADDRESS_DROPPED), 4'hF, 6'b100000, 1'b0, 1'b0, 0);
+        queue_beat(command_write(address_mask(1), 4'h0), 4'h7, 6'b100000, 1'b1, 1'b0, 0);
+        commands.delete();
+        commands.push_back(command_read(address_mask(1)));
+        commands.push_back(command_read(ADDRESS_CONFIG_ERRORS));
+        queue_config(commands);
+        queue_beat(command_read(ADDRESS_ID), 4'h3, 6'b100000, 1'b1, 1'b0, 0);
+
+        // keep errors in configuration packets void their commands too
+        queue_beat(command_read(ADDRESS_ID), 4'h7, 6'b100000, 1'b0, 1'b0, 0);
+        queue_beat(command_write(address_mask(2), 4'h0), 4'h5, 6'b100000, 1'b1, 1'b0, 0);
+        commands.delete();
+        commands.push_back(command_read(address_mask(2)));
+        commands.push_back(command_read(ADDRESS_KEEP_ERRORS));
+        commands.push_back(command_read(ADDRESS_CONFIG_ERRORS));
+        queue_config(commands);
+      end
+    end
+    // Dropped packets take one word a cycle
+    wait_settled();
+    measured_valid = 0;
+    measured_accepted = 0;
+    for (int i = 0; i < 200; i++) queue_packet(dropped_stream(), random_range(1, 12), 0, OPTION_MEASURED | OPTION_HOLES);
+    wait_sent();
+    $display("dropped packets: %0d words in %0d cycles", measured_accepted, measured_valid);
+    if (measured_accepted < measured_valid) report_error("ingress took dropped packets at less than one word a cycle");
+    audit();
+  endtask
+
+  // Reset values of every register after a reset with nothing in flight
+  task automatic read_reset_values(bit with_carriers);
+    bit [31:0] commands[$];
+    if (with_carriers) begin
+      for (int c = 0; c < CARRIERS; c++) begin
+        commands.push_back(command_read(address_carrier(c, CARRIER_FRAMES)));
+        commands.push_back(command_read(address_carrier(c, CARRIER_LOG_LOST)));
+        commands.push_back(command_read(address_carrier(c, 0)));
+        commands.push_back(command_read(address_carrier(c, 'h40)));
+        commands.push_back(command_read(address_carrier(c, CARRIER_FRAME_A)));
+      end
+    end
+    for (int a = 0; a <= ADDRESS_CONFIG_ERRORS; a++) commands.push_back(command_read(a));
+    for (int c = 0; c < CARRIERS; c++) begin
+      commands.push_back(command_read(address_modcod(c)));
+      commands.push_back(command_read(address_cost(c)));
+      commands.push_back(command_read(address_skew(c)));
+      commands.push_back(command_read(address_finish(c)));
+      commands.push_back(command_read(address_outstanding(c)));
+    end
+    for (int s = 0; s < NUM_STREAMS; s++) begin
+      commands.push_back(command_read(address_mask(s)));
+      commands.push_back(command_read(address_sequence(s)));
+      commands.push_back(command_read(address_packets(s)));
+    end
+    queue_config(commands);
+  endtask
+
+  // A beat is offered in the first cycle after reset ends
+  task automatic check_first_access();
+    @(posedge reset_stage2);
+    #(period_ns * 0.25);
+    if (s_axis_tvalid !== 1'b1) report_error("no beat offered in the first cycle after reset");
+  endtask
+
+  task automatic reset_traffic(int packets);
+    for (int i = 0; i < packets; i++) begin
+      queue_packet(random_stream(), chance(30) ? random_range(1, 60) : random_range(200, 1500), chance(20) ? random_range(1, 4) : 0);
+      if (i % 10 == 5) begin
+        bit [31:0] commands[$];
+        commands.push_back(command_read(address_sequence(random_stream())));
+        commands.push_back(command_read(address_carrier(random_range(0, 3), CARRIER_FRAMES)));
+        queue_config(commands);
+      end
+    end
+  endtask
+
+  // 9. Reset alone in mid-traffic
+  task automatic test_reset();
+    start_run();
+    plan_defaults();
+    plan_full_rate(8, 26, 5, 14);
+    ready_mode[1] = READY_RANDOM;
+    ready_percent[1] = 70;
+    ready_mode[3] = READY_RATE;
+    ready_rate[3] = 32768;
+    status_ready_percent = 60;
+    send_plan();
+    reset_traffic(40);
+    wait_cycles(2500);
+    if (send_queue.size() == 0) report_error("traffic ended before the first reset");
+
+    // The first beat after the first reset reads the reset values, and data follow at once
+    apply_reset(3);
+    settled = 1'b1;
+    read_reset_values(1'b0);
+    check_first_access();
+    send_plan();
+    settled = 1'b0;
+    reset_traffic(30);
+    wait_cycles(1800);
+    if (send_queue.size() == 0) report_error("traffic ended before the second reset");
+
+    // Second reset, with carrier 2 stalled in mid-frame and every register read back
+    ready_mode[2] = READY_STALL;
+    wait_cycles(200);
+    apply_reset(4);
+    ready_mode[2] = READY_ALWAYS;
+    settled = 1'b1;
+    read_reset_values(1'b1);
+    check_first_access();
+    wait_sent();
+    settled = 1'b0;
+    wait_replies();
+    send_plan();
+    reset_traffic(20);
+    audit();
+  endtask
+
+  // 10. Odd-length packets on one carrier
+  task automatic test_odd_lengths();
+    int lengths[$] = '{1, 3, 5, 7, 9, 11, 13, 15, 17, 21, 33, 63, 65, 127, 255, 257, 511, 999};
+    bit [31:0] commands[$];
+    real rate = 1.4;
+    start_run();
+    plan_defaults();
+    plan_modcod[2] = 3;
+    plan_cost[2] = cost_for_rate(rate);
+    plan_skew[2] = skew_for_rate(3, rate);
+    ready_mode[2] = READY_RATE;
+    ready_rate[2] = int'(rate / 2.0 * 65536.0);
+    for (int s = 0; s < NUM_STREAMS; s++) plan_mask[s] = 4'h4;
+    send_plan();
+    for (int phase = 0; phase < 2; phase++) begin
+      for (int i = 0; i < 70; i++) begin
+        queue_packet(random_stream(), lengths[random_range(0, lengths.size() - 1)], chance(20) ? random_range(1, 30) : 0);
+        if (i % 20 == 10) begin
+          commands.delete();
+          commands.push_back(command_read(address_finish(2)));
+          commands.push_back(command_read(address_outstanding(2)));
+          queue_config(commands);
+        end
+      end
+      wait_settled();
+      settled = 1'b1;
+      commands.delete();
+      for (int c = 0; c < CARRIERS; c++) begin
+        commands.push_back(command_read(address_finish(c)));
+        commands.push_back(command_read(address_outstanding(c)));
+      end
+      commands.push_back(command_read(address_carrier(2, CARRIER_FRAMES)));
+      queue_config(commands);
+      wait_sent();
+      settled = 1'b0;
+      wait_replies();
+      $display("odd lengths: carrier 2 has sent %0d frames", carrier_frames[2]);
+
+      // carrier 2 moves to 1/2, another odd frame length
+      commands.delete();
+      commands.push_back(command_write(address_cost(2), cost_for_rate(rate)));
+      commands.push_back(command_write(address_modcod(2), 4));
+      commands.push_back(command_write(address_skew(2), skew_for_rate(3, rate)));
+      if (phase == 0) queue_config(commands);
+    end
+    if (carrier_frames[2] < 10) report_error($sformatf("odd lengths filled only %0d frames", carrier_frames[2]));
+    audit();
+  endtask
+
+  // Ingress stays held, with no beat taken, for 1000 cycles
+  task automatic wait_stall(string what);
+    longint start = cycle;
+    while (stall_run < 200 && cycle - start < 20000 && (send_queue.size() > 0 || s_axis_tvalid)) @(posedge clk);
+    watchdog_hold = 1'b1;
+    wait_cycles(1000);
+    watchdog_hold = 1'b0;
+    if (stall_run < 1200) report_error($sformatf("%s held ingress for only %0d cycles", what, stall_run));
+    else $display("%s held ingress from cycle %0d", what, cycle - stall_run);
+  endtask
+
+  // 11. Short packets into a stalled carrier
+  task automatic test_stalled_carrier();
+    bit [31:0] commands[$];
+    int longest;
+    start_run();
+    plan_defaults();
+    plan_full_rate(16, 9, 12, 7);
+    plan_skew[3] = 'hFFFF;
+    for (int s = 0; s < NUM_STREAMS; s++) plan_mask[s] = (s < 4) ? 4'h8 : 4'h7;
+    send_plan();
+
+    // Short packets fill the descriptor FIFO
+    ready_mode[3] = READY_STALL;
+    for (int i = 0; i < 700; i++) queue_packet(chance(80) ? random_range(0, 3) : random_range(4, NUM_STREAMS - 1), random_range(1, 5));
+    wait_stall("carrier 3 with short packets");
+    ready_mode[3] = READY_ALWAYS;
+    wait_settled();
+
+    // 64-byte packets fill the queue bank
+    ready_mode[3] = READY_STALL;
+    for (int i = 0; i < 160; i++) queue_packet(chance(85) ? random_range(0, 3) : random_range(4, NUM_STREAMS - 1), 64);
+    wait_stall("carrier 3 with 64-byte packets");
+    ready_mode[3] = READY_ALWAYS;
+    wait_settled();
+
+    // At cost 0 the stalled carrier always has the lowest F, so its queue fills, and then
+    // streams mapped to every carrier must pass over it. Packets of 64 bytes or less fill
+    // the descriptor FIFO no later than the bank, so none is caught halfway into it.
+    commands.delete();
+    commands.push_back(command_write(address_cost(3), 0));
+    commands.push_back(command_write(address_modcod(3), plan_modcod[3]));
+    for (int s = 0; s < NUM_STREAMS; s++) commands.push_back(command_write(address_mask(s), 4'hF));
+    queue_config(commands);
+    wait_sent();
+    ready_mode[3] = READY_STALL;
+    for (int i = 0; i < 900; i++) queue_packet(random_stream(), random_range(5, 64));
+    longest = 0;
+    while ((send_queue.size() > 0 || s_axis_tvalid) && stall_run < 500) begin
+      @(posedge clk);
+      if (stall_run > longest) longest = stall_run;
+    end
+    wait_cycles(200);
+    $display("carrier 3 stalled, streams on every carrier: ingress held at most %0d cycles, %0d packets wait for carrier 3",
+             longest, expected.num());
+    if (longest >= 500) report_error("a stalled carrier held streams mapped to other carriers");
+    if (expected.num() < 16) report_error("the stalled carrier never filled its descriptor FIFO");
+    ready_mode[3] = READY_ALWAYS;
+    audit();
+  endtask
+
+  // 12. Two-word packets at full modulator rate
+  task automatic test_full_rate_small();
+    real ratio;
+    start_run();
+    plan_defaults();
+    plan_full_rate(7, 10, 4, 13);
+    send_plan();
+
+    // Warm-up, while every carrier takes its first setting
+    for (int i = 0; i < 100; i++) queue_packet(random_stream(), 5);
+
+    measured_valid = 0;
+    measured_accepted = 0;
+    for (int i = 0; i < 4000; i++) queue_packet(random_stream(), 5, 0, OPTION_MEASURED);
+    wait_sent();
+    ratio = real'(measured_accepted) / real'(measured_valid);
+    $display("full rate, 5-byte packets: %0.4f words a cycle (%0d words in %0d cycles)", ratio, measured_accepted, measured_valid);
+    if (measured_accepted < measured_valid) report_error("ingress took fewer than one word per cycle with 5-byte packets");
+    audit();
+    report_stalls();
+  endtask
+
+  // Run
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    random_state = 32'h2545_f491 ^ (seed * 32'h9E37_79B9);
+    port_random_state = 32'h6c07_8965 ^ (seed * 32'h85EB_CA6B);
+    if (random_state == 0) random_state = 1;
+    if (port_random_state == 0) port_random_state = 1;
+    $display("test %s, seed %0d, clock period %0.3f ns", test_name, seed, period_ns);
+    check_crc_vectors();
+    case (test_name)
+      "workload": test_workload();
+      "random_ready": test_random_ready();
+      "back_to_back": test_back_to_back();
+      "config_change": test_config_change();
+      "two_carriers": test_two_carriers();
+      "sparse": test_sparse();
+      "taglog": test_taglog();
+      "bad_inputs": test_bad_inputs();
+      "reset": test_reset();
+      "odd_lengths": test_odd_lengths();
+      "stalled_carrier": test_stalled_carrier();
+      "full_rate_small": test_full_rate_small();
+      default: report_error($sformatf("unknown run '%s'", test_name));
+    endcase
+    check_window();
+    $display("delivered %0d packets, %0d lost to resets, %0d cycles", delivered, lost_at_reset, cycle);
+    $display("FIGURE cycles %0d", cycle);
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors", error_count);
+      $error("bench run %s failed", test_name);
+    end
+    $finish;
+  end
+
+  // Cycle limit
+  always @(posedge clk) begin
+    if (cycle > cycle_limit) begin
+      $display("BENCH FAIL: run exceeded %0d cycles", cycle_limit);
+      $error("watchdog");
+      $finish;
+    end
+    if (error_count > 200) begin
+      $display("BENCH FAIL: stopped after %0d errors", error_count);
+      $error("too many errors");
+      $finish;
+    end
+  end
+
+endmodule
