@@ -70,7 +70,8 @@
   "model": "model/holbaek_model.py",
   "macros": [
     "RM_IHPSG13_1P_256x64_c2_bm_bist",
-    "RM_IHPSG13_2P_256x16_c2_bm_bist"
+    "RM_IHPSG13_2P_256x16_c2_bm_bist",
+    "RM_IHPSG13_2P_256x32_c2_bm_bist"
   ],
   "platform": "ihp-sg13g2",
   "flow": {

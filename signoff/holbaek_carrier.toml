@@ -4,7 +4,8 @@ patience = 3
 
 [files]
 synth = "build/carrier/synth.v"
-def = "build/carrier/detail_place.def"
+def = "build/carrier/final.def"
+gds = "build/carrier/final.gds"
 
 [[mode]]
 name = "func"
@@ -19,6 +20,10 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
+
+# The top's queue banks, which the partition's bench simulates around it
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
 # The grid's via rules are the kit's technology LEF's
 [platform]
@@ -77,3 +82,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the partition has no reset synchronizer to bypass: its rst_n comes from the top's synchronizer, whose bypass test_mode selects in the top, and the partition's port list in the interface specification keeps the port unread"
