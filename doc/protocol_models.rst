@@ -1,0 +1,453 @@
+Protocol models
+===============
+
+Holbaek-SCH keeps each stream's packets in order across four carriers that run
+at different rates. The selector charges every packet to the carrier with the
+lowest finish time F, the partitions pack packets into frames and report
+credits, overhead and setting switches back, and the receiver restores each
+stream's order from the sequence numbers. We model-checked this protocol with
+rumur in two small Murphi models, written from the Holbaek-SCH interface
+specification before the selector's RTL was final.
+
+``murphi/holbaek_messages.m`` holds the messages between the streams, the
+selector, two carriers and the receiver. ``murphi/holbaek_selector.m`` holds
+the selector pipeline cycle by cycle, with two carrier partitions as its
+environment. Both are checked at the smallest size at which requests collide.
+
+Running the models
+------------------
+
+``make model`` installs nothing. It needs the Debian package rumur and gcc,
+runs every check below on 4 threads and fails when any check fails, crashes,
+or runs past 300 seconds. Each check compiles a copy of a model with some
+constants changed, in ``build/murphi/``, and writes its log and a line of
+``build/murphi/summary.txt``. A check marked *pass* must end with no error.
+A check marked *counterexample* runs the interface as written where we propose
+a change, an earlier text of it, or a latency beyond the chosen one, and must
+end with the counterexample recorded below. It fails when that counterexample
+is no longer found, so a changed model cannot hide a fault that the
+specification still has. ``MODEL_CHECKS`` runs a subset by name, and
+``MESSAGES_MODEL`` and ``SELECTOR_MODEL`` point at other model files.
+
+The verifiers are generated with stuttering deadlock detection and compiled
+with ``gcc -std=c11 -O2 -mcx16``. Fields that carry no information in a state
+(empty queue entries, the payload of an invalid message, a closed frame's
+segments) are undefined, so that such states are counted once.
+
+Message model
+-------------
+
+Every rule of the message model is one tick, in which every unit takes the
+messages that the others sent in the previous tick. A tick is one beat time
+of the faster carrier. The source offers one word a tick, or pauses, or sends
+a MODCOD write. Everything else is deterministic, so the interleavings come
+from the source alone.
+
+The model holds:
+
+* Two streams that emit packets with sequence numbers, one word (1 byte) or two
+  words (4 and 1 bytes) long.
+* The select stage, which gives each packet its stream's next sequence number,
+  charges 5 bytes plus the word's bytes to the carrier with the lowest F among
+  the eligible carriers in the stream's mask whose queue bank has room, and
+  keeps the choice for the whole packet.
+* A queue bank per carrier and the partition's input FIFO, with ``q_stall``.
+* The packer, which writes the 5-byte packet header with its segment length
+  and ``more`` flag, fragments a packet that does not fit, closes a frame when
+  it is full, when no packet can start in it, or early through the
+  ``close_request`` and ``close_ready`` handshake.
+* Two frame buffers per partition, one filling while the other drains.
+* Credits, overhead reports with their setting bit, the overhead charge, the
+  eligibility holds and the skew bound over the active carriers. F is carried
+  below zero while a charge is pending and compared as zero.
+* MODCOD writes, ``modcod_valid``, the switch at the next frame open, which
+  waits for the hold after ``overhead_valid``, with ``switch_old_bytes``, and
+  the rebuild of F with the cost per setting bit.
+* A receiver per carrier that restores packets from the segment lengths and
+  ``more`` flags alone, and a reorder stage per stream.
+
+Every message is checked on arrival. A queue word that starts a packet inside
+another, a word outside a packet, a word into a full FIFO, a credit for bytes
+never charged, a credit at an old setting with none outstanding, an overhead
+report while a charge is in the multiplier or at a setting other than the
+current one, a setting switch without a pending setting, ``close_ready``
+without a ``close_request``, and a continuation or a packet header that the
+receiver does not expect are all errors.
+
+=========================  =================================  ======================
+Item                       Model                              Block
+=========================  =================================  ======================
+streams                    2                                  32
+carriers                   2                                  4
+packets per stream         3 (2 in the settings check)        any
+MODCOD writes              0 (2 in the settings check)        any
+baseband header            2 bytes                            10 bytes
+data field                 12 bytes (ModCod A), 10 bytes (B)  374 to 1769 bytes
+drain                      1 beat a tick (A), 1 beat in 2     up to 1 beat a cycle
+                           ticks (B)
+cost                       1 (A) and 2 (B) half ticks a byte  u8.6 a word
+skew                       28 and 48, two frame times         16 bits, 64 cycles for
+                                                              the 64-packet window
+F, W                       7 bits, 6 bits                     28 bits, 16 bits
+queue bank, input FIFO     2 words each                       256 words, 16 words
+early close threshold      2 bytes ahead                      64 beats ahead
+switch hold                2 ticks after ``overhead_valid``   8 cycles
+=========================  =================================  ======================
+
+Carrier 0 starts at ModCod A and carrier 1 at ModCod B. Stream 0 may use both
+carriers. Stream 1 uses both in the ``order`` check and carrier 1 alone in
+``order_mask``.
+
+The message model checks:
+
+* Data. Every packet reaches the receiver once, with its length, and an idle
+  system has delivered every packet it accepted.
+* Order. A packet held by the reorder stage waits less than 40 ticks for the
+  earlier packets of its stream (see the first counterexample).
+* Ownership. Every word of a packet goes to the carrier chosen at its first
+  word, and an early close never cuts a packet.
+* F is zero exactly when W is zero, outside an overhead charge.
+* No deadlock. Every state either makes progress or is the finished state.
+
+The source is bounded, and every counter in the model saturates, so a stuck
+system reaches a state that every rule leaves unchanged, which rumur reports
+as a deadlock. Only the finished state (every packet delivered, nothing in
+flight) is exempt. The ``pauses`` check lets the source pause inside a packet
+and drops the wait bound, which such a pause extends without limit (see the
+second counterexample).
+
+The message model leaves out the tag log and its read-back, the per-stream
+counters, CRC-8, DFL and SYNCD (the receiver parses by the segment lengths),
+sequence number wrap, dropped packets and keep errors, COST writes apart from
+a MODCOD write (each ModCod has one cost), mask and skew writes at run time,
+tready patterns on the frame ports, the gap on ``m_frame_*`` at a setting
+switch, a continuation that fills a whole data field, and the exact pipeline
+latencies, which are one tick per message. Carriers 2 and 3 and streams beyond
+two are left out to keep each run inside the time limit, which the settings
+check with two packets a stream already uses for over a minute.
+
+Selector model
+--------------
+
+The selector model is the top's finish-time loop cycle by cycle. It holds
+F, W and the cost per setting bit for each carrier, the choice at the select
+stage from the previous cycle's F, eligibility registered one cycle late, the
+overhead multiplier that the carriers share with its hold, the three-stage
+rebuild after a setting switch with its hold, the early-close hold and
+``close_ready``, the queue bank with its cut-through read, the read register
+and the flops that drive ``q_*``, and ``q_stall``. F is carried below zero
+while a charge is pending and reads back as zero. The model has only the
+stalls and bypasses that the interface states. ``s_axis_tready`` falls when
+no eligible carrier in the mask has queue room or a later word's bank is
+full, and a queue word can be read in the cycle after it is written.
+
+The partitions are the environment. Each packs one word a cycle into a
+13-byte data field, fragments a packet that does not fit, closes a frame when
+it is full, as soon as a packet ends with fewer than 6 bytes left, or early
+through the handshake, and drains two frame buffers at a fixed rate. It
+applies a pending setting at the next frame open, after the hold following
+``overhead_valid`` and in a cycle without a beat, which leaves a one-cycle gap
+in the drain.
+
+=========================  =================================================
+Item                       Model
+=========================  =================================================
+streams                    2 (stream 0 on both carriers, stream 1 on carrier 0)
+carriers                   2, carrier 1 drains at half rate
+packets                    3 in all, of one word (1 byte) or two (4 and 1)
+MODCOD writes              2, cost 1 or 2 per byte
+baseband header            10 bytes
+data field                 13 bytes, so that frames are odd and end with a
+                           1-byte credit
+overhead multiplier        shared, 4 stages, one report a cycle, lands 4 or 5
+                           cycles after the report
+rebuild                    3 stages
+switch hold                8 cycles
+queue bank, input FIFO     2 words, 4 words
+early close threshold      4 bytes ahead
+skew                       12
+F, W                       8 bits, 7 bits
+=========================  =================================================
+
+The selector model checks:
+
+* F equals the cost-weighted outstanding bytes whenever no overhead charge
+  and no rebuild is pending, where the weights are computed from the bytes
+  in the partition's frames and credits and the top's cost table.
+* F is zero exactly when W is zero whenever no overhead charge is pending.
+* W never underflows, and a credit never exceeds W.
+* The stale-choice rule. A choice never uses an F that misses an overhead
+  charge or a rebuild reported in an earlier cycle, and a carrier is never
+  chosen in the cycle after ``close_request`` was seen.
+* An early close happens only after every packet chosen for the carrier has
+  reached the partition.
+* The top costs a new setting exactly as the partition applied it.
+* No deadlock, as in the message model.
+
+The selector model leaves out frame contents, the receiver and sequence
+numbers, random tready on the frame ports, mask and skew writes, the reply
+FIFO, and carriers 2 and 3.
+
+Decisions
+---------
+
+Where the interface leaves a choice open, the models decide as follows.
+
+* The shared overhead multiplier has four stages and takes one report a
+  cycle, the lower carrier first. A report in cycle r lands in F at the end of
+  cycle r+4, or r+5 when the other carrier's report goes first. The carrier is
+  ineligible from r+1 up to the landing cycle. Releasing it one cycle earlier
+  breaks the stale-choice rule (``early_release``).
+* The rebuild has three stages of its own and does not use the shared
+  multiplier. Charges, credits and landed overhead charges of those cycles
+  collect in a delta register that is added to the product at the end. The
+  carrier is ineligible for the three cycles.
+* F is compared with the skew bound and between carriers as read back, never
+  below zero. Only the accumulator carries the negative value.
+* The hold after ``overhead_valid`` must last until the charge has landed, or
+  the rebuild counts it a second time. A hold of 2 cycles fails
+  (``switch_hold``). The interface's 8 cycles are enough only while every
+  charge lands within 8 cycles of its report.
+* F is set to zero in every cycle in which W is zero after that cycle's
+  charges and credits.
+* ``close_ready`` rises only when every word chosen for the carrier was
+  presented on ``q_*`` in an earlier cycle, so the partition already holds the
+  last word when it sees ``close_ready``. The partition acts on
+  ``close_ready`` only while its own ``close_request`` is high.
+* The message model closes a frame in which no packet can start in the tick
+  after the packet's last word, so that a frame never opens and closes in one
+  tick, which the block's frame sizes also rule out. The selector model closes
+  it at once, as the interface states.
+* "Every byte of frames older than the current setting has been credited"
+  counts bytes whose beat has moved. A frame can open only in a buffer whose
+  previous frame has left, so this condition always holds when a frame opens,
+  and the interface's fallback (open at the current setting and try again) is
+  never taken. Both models assert this.
+* ``q_stall`` is high while the input FIFO holds a word. At most three words
+  arrive after it rises.
+* A partition never closes a frame in the cycle it opens it, so an overhead
+  report never reaches the top before the ``setting_switch`` of its frame.
+* The wait bound of the order check is derived, not fitted. It is the larger
+  carrier's skew (24 ticks), plus the longest charged packet at the slower
+  cost (10 ticks), plus the baseband header at that cost (2 ticks), plus the
+  choice-to-close delay of an idle carrier (4 ticks), which is 40 ticks. The
+  longest wait found is 33 ticks.
+
+Results
+-------
+
+The figures are from one ``make model`` run on 4 threads. A counterexample run
+stops at its first error, and with 4 threads its state count varies from run
+to run, so only its order of magnitude is given.
+
+==============  ==============================================  ==============  ==========  ======
+Check           Configuration                                   Result          States      Time
+==============  ==============================================  ==============  ==========  ======
+order           messages, stream 1 on both carriers             pass            6,259,359   34 s
+order_mask      messages, stream 1 on carrier 1 only            pass            2,165,978   12 s
+pauses          messages, source pauses inside packets          pass            9,501,911   59 s
+settings        messages, 2 packets a stream, 2 MODCOD writes   pass            11,175,281  73 s
+window          messages, 64-packet window as written           counterexample  about 10^5  1 s
+switch_cost     messages, top's pending setting as written      counterexample  about 10^3  0 s
+switch_open     messages, switch in the hold (earlier text)     counterexample  about 10^4  0 s
+selector        selector                                        pass            2,451,653   21 s
+selector_cost   selector, top's pending setting as written      counterexample  about 10^4  1 s
+saturated       selector, F saturating at zero (earlier text)   counterexample  about 10^5  1 s
+early_release   selector, overhead hold one cycle short         counterexample  about 10^4  0 s
+switch_hold     selector, switch hold of 2 cycles               counterexample  about 10^5  1 s
+==============  ==============================================  ==============  ==========  ======
+
+Compiling the twelve verifiers takes most of the 8.5 minutes that ``make model``
+runs. The selector model with 4 packets was run once by hand and passed with
+21,114,309 states in 218 s, which is too close to the limit on a loaded
+machine to be part of ``make model``.
+
+To see ``make model`` fail on a bad input, we ran it on copies of both models
+in which a credit is dropped: the message model sends no credit for the last
+beat of a frame, and the selector model does not take a 1-byte credit off W.
+``make model`` exited with an error. The ``order`` check reported a deadlock
+(W never returns to zero, so the system never finishes), and the ``selector``
+check reported that F no longer equals the cost-weighted outstanding bytes.
+With a time limit of 3 seconds, the ``selector`` check was reported as a
+time-out and ``make model`` failed as well.
+
+Counterexamples
+---------------
+
+Traces are shortened to the events that matter. Ticks and cycles count from
+the start state. The interface changed while the models were written, so some
+counterexamples were found against an earlier text, and each section says
+which.
+
+Packets overtaken beyond the window (``window``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The interface (Reorder window) says that with every skew bound at most 64
+cycles a packet reaches the receiver before packet n+64 of its stream. At the
+model's scale this is a window of 2 packets with skew bounds of 2 ticks, the
+time in which the source can send two one-word packets. One trace that the
+model finds is this. Carrier 0 raises ``close_request`` in tick 11 and is held, so stream
+0's packet 0 goes to the slow carrier 1 in tick 13, whose F equals carrier 0's
+and is well inside the bound. Packets 1 and 2 go to carrier 0 in ticks 14 and
+16. Both are 6 bytes, which carrier 0 sends in 3 ticks and carrier 1 in 6, and
+both reach the receiver before packet 0.
+
+An earlier text made the same claim for skew bounds of two frame times. The
+model (skew bounds of 28 and 48) found stream 1's packet 0 on the idle carrier
+1, packet 1 sent after it while carrier 0 was held for an early close, and
+packet 2 on carrier 0 delivered in tick 16 before either.
+
+This is a fault in the interface. The skew bound limits how far a carrier's F
+may run ahead when it takes a packet, but not how long that packet's own bytes
+take at its carrier's cost. A long packet on a slow carrier is overtaken by
+every short packet that the faster carriers send while it drains, so the
+number of packets that overtake is the time involved divided by the shortest
+packet time, and no count holds for every mix of lengths and rates. At the
+block's sizes a 1,500-byte packet on a carrier at 16 cycles a word takes about
+6,000 cycles, in which a carrier at full rate sends over a thousand 4-byte
+packets. The holds for an overhead charge or an early close add the skew
+bound to that time, as the interface already notes.
+
+We propose to state the window in time. A packet that is overtaken by later
+packets of its stream reaches the receiver at most skew[c] + (B + 10) x
+cost[c]/4 + D cycles after the first of them, where c is its carrier, B its
+charged bytes and D the delay from a choice to the close of an early-closed
+frame on an idle carrier. The receiver then sizes its per-stream buffer for
+the packets that can arrive in that time. The model checks this bound
+(``order``, ``order_mask``, ``settings``) and passes.
+
+Proposed bench case: carriers at ModCod 1 and ModCod 10 with skew bounds of 64
+cycles, one stream masked to both, a 1,500-byte packet followed by one-word
+packets of the same stream, and an early close on the fast carrier just before
+the long packet's choice. The receiver model records each packet's wait and
+the largest overtaking count, and checks the wait against the bound above.
+
+A pause inside a packet holds the early close
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With pauses allowed, the wait check fails. Stream 1's packet 0 sits in
+carrier 0's open frame, which has raised ``close_request``, and its packet 1
+has gone to carrier 1 and arrived. In tick 21 packet 2 is chosen for carrier 0
+and the source pauses after its first word. ``close_ready`` waits for every
+word chosen for the carrier, so the frame stays open for as long as the
+source pauses, and the receiver holds packet 1 for that long.
+
+This is the handshake working as specified. The wait bound holds for sources
+that send each packet without pauses, and a pause inside a packet adds its
+length to the wait of every packet in the same open frame. The ``pauses``
+check keeps pauses and checks data and deadlock without the wait bound.
+
+Proposed bench case: one stream on two carriers, a packet left in the idle
+carrier A's open frame, the next packet on carrier B, and then a two-word
+packet chosen for A with a pause of 1,000 cycles after its first word. The
+check is that nothing is lost, that A's early close follows the last word, and
+that the receiver's wait for the first packet is the pause plus the usual
+delay.
+
+Top and partition disagree on the new setting (``switch_cost``, ``selector_cost``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A MODCOD write (ModCod A, cost 1) goes to carrier 0 in tick 1, and a packet
+follows. In tick 4 the partition opens a frame and applies ModCod A. In tick 5
+a second MODCOD write (ModCod B, cost 2) reaches the select stage, in the same
+tick as ``setting_switch``. The top takes its pending setting, which is now
+the second write, and rebuilds F at cost 2 for frames that run at cost 1. The
+partition still holds ModCod B as pending and later reports a second switch
+for which the top has nothing pending. The selector model finds the same race
+at cycle level.
+
+This is a fault in the interface, which does not say which pending setting
+``setting_switch`` belongs to when a write crosses it, and clears MODCOD[15]
+at every switch. Because both directions have fixed latencies, the top can
+tell. We propose that the top keep the pending setting as the partition held
+it, which is the top's own pending setting two cycles earlier, and use that
+cost at ``setting_switch``. A write in those two cycles stays pending at both
+ends. The fix needs no new port, and both models pass with it.
+
+Proposed bench case: two MODCOD writes to one carrier in consecutive
+configuration beats, with the carrier's next frame open timed on each of the
+four cycles around the second write. The check compares COST, MODCOD and
+FINISH with the reference model after each switch.
+
+Setting applied late after a close (``switch_open``, earlier text)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An earlier text let the partition open a frame at the current setting when
+the hold after ``overhead_valid`` had not passed. The model found this trace.
+Stream 1's two-word packet fills carrier 0's frame to 10 of 12 bytes, and
+stream 0's packet 1 is chosen for carrier 0 in tick 4. The frame closes in
+tick 5 because no packet can start, and a MODCOD write for carrier 0 is at the
+select stage in the same tick. In tick 6 the partition opens a frame inside
+the hold, at the old setting. This contradicted the table in Ordering where
+requests meet, and under steady traffic in which every frame opens within 8
+cycles of the previous close the setting was postponed at every frame.
+
+The interface now has the frame wait for the hold, which both models follow,
+and they pass. The check stays with the earlier behaviour to show that the
+models catch it.
+
+Proposed bench case: a MODCOD write to a carrier under full load with
+1,449-byte packets, so that every frame ends with ``more`` = 1 and the next
+frame opens at once. The check is that the frame opened after
+``modcod_valid`` carries the new ModCod on ``m_frameC_tuser``.
+
+Header credits before the overhead charge (``saturated``, earlier text)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An earlier text had F saturate at zero. The selector model finds this trace.
+A one-byte packet goes to the idle carrier 0, which charges 6 bytes. The frame
+closes early in cycle 9 with 6 data bytes and 17 bytes of header and padding.
+The drain starts at once, and the header's credits take F from 6 to 0 by
+cycle 13 while the charge is still in the multiplier. The next credit takes F
+below zero, where it saturated, so when the charge lands in cycle 14 F reads
+17 against 15 cost-weighted bytes, and it stays 2 too high until W returns to
+zero. With a charge that lands 4 to 8 cycles after its report, any frame with
+fewer than about 16 data bytes does this.
+
+The interface now carries F below zero for those cycles and reads it back as
+zero, which the selector model follows, and it passes. The check stays with
+saturation to show that the model catches it.
+
+Proposed bench case: one-byte packets, each on an idle carrier, so that each
+frame closes early with one packet. The reference model checks FINISH after
+every charge, and an assertion in the bench checks that F is not zero while W
+is nonzero once the charge has landed.
+
+Overhead at the new setting with the switch (found while writing the model)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first version of the message model closed a frame in which no packet
+could start in the same tick as its packet. A one-byte packet then opened a
+frame at a new setting and closed it at once, and the top took the frame's
+overhead report, at the new setting bit, in the same tick as the
+``setting_switch`` and before it. The model was changed to close such a frame
+one tick later, because at the block's sizes a frame cannot open and close in
+one cycle. The RTL relies on this ordering.
+
+Proposed bench case: an assertion that ``overhead_valid`` for a frame never
+comes in or before the cycle of that frame's ``setting_switch``.
+
+Latency limits (``early_release``, ``switch_hold``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+These two checks change a latency that the interface leaves open and confirm
+that the properties see it. With the overhead hold released in the cycle
+before the charge lands, a packet is chosen on an F that misses the charge.
+With a switch hold of 2 cycles, the overhead charge lands during the rebuild
+and is counted twice. The interface says that a charge lands "4 to about 8
+cycles" after its report, while the switch hold is exactly 8 cycles, so the
+text should bound the landing at 8 cycles and keep the rebuild off the shared
+multiplier, or the same double count follows.
+
+Proposed bench case: overhead reports from all four carriers in one cycle,
+followed 8 cycles later by a frame open with a pending setting on the carrier
+served last. The reference model checks FINISH after the rebuild.
+
+What was not run
+----------------
+
+The models were not run with three or four carriers, more than two streams,
+random tready on the frame ports, or configuration writes to masks and skew
+bounds at run time. The selector model with 4 packets was run once, not in
+``make model``. The models check the interface specification with the
+proposed changes above, not the RTL.

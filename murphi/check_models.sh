@@ -1,0 +1,134 @@
+#!/bin/sh
+# Model checks of the bonded ordering protocol and the carrier selector
+
+set -u
+
+messages=$1
+selector=$2
+dir=${MODEL_DIR:-build/murphi}
+threads=${MODEL_THREADS:-4}
+limit=${MODEL_TIMEOUT:-300}
+only=${MODEL_CHECKS:-all}
+
+mkdir -p "$dir"
+summary="$dir/summary.txt"
+: > "$summary"
+failed=0
+ran=0
+
+for tool in rumur gcc timeout; do
+  if ! command -v "$tool" > /dev/null; then
+    echo "model: $tool not found (rumur comes from the Debian package rumur)"
+    exit 1
+  fi
+done
+for file in "$messages" "$selector"; do
+  if [ ! -f "$file" ]; then
+    echo "model: $file not found"
+    exit 1
+  fi
+done
+
+report() {
+  printf '%-16s %-6s %12s states %6s s  %s\n' "$1" "$2" "$3" "$4" "$5" | tee -a "$summary"
+}
+
+# check NAME MODEL EXPECT [CONSTANT=VALUE ...]
+# EXPECT is pass, or a pattern (grep -E) for the error that a known fault's counterexample ends with.
+check() {
+  name=$1
+  model=$2
+  expect=$3
+  shift 3
+  case " $only " in
+    *" all "* | *" $name "*) ;;
+    *) return ;;
+  esac
+  ran=$((ran + 1))
+
+  # Variant source
+  source="$dir/$name.m"
+  cp "$model" "$source"
+  for setting in "$@"; do
+    constant=${setting%%=*}
+    value=${setting#*=}
+    if ! grep -q "^  $constant : .*;" "$source"; then
+      report "$name" FAIL - - "no constant $constant in $model"
+      failed=$((failed + 1))
+      return
+    fi
+    sed -i "s/^  $constant : .*;/  $constant : $value;/" "$source"
+  done
+
+  # Verifier
+  if ! rumur --quiet --threads "$threads" --deadlock-detection stuttering \
+       "$source" --output "$dir/$name.c" > "$dir/$name.rumur.log" 2>&1; then
+    report "$name" FAIL - - "rumur failed, see $dir/$name.rumur.log"
+    failed=$((failed + 1))
+    return
+  fi
+  if ! gcc -std=c11 -O2 -mcx16 "$dir/$name.c" -o "$dir/$name" -lpthread > "$dir/$name.gcc.log" 2>&1; then
+    report "$name" FAIL - - "gcc failed, see $dir/$name.gcc.log"
+    failed=$((failed + 1))
+    return
+  fi
+
+  # Run
+  start=$(date +%s)
+  timeout "$limit" "$dir/$name" > "$dir/$name.log" 2>&1
+  status=$?
+  seconds=$(( $(date +%s) - start ))
+  states=$(sed -n 's/^[[:space:]]*\([0-9][0-9]*\) states, [0-9]* rules fired.*/\1/p' "$dir/$name.log" | tail -n 1)
+  [ -n "$states" ] || states=-
+
+  if [ "$status" -eq 124 ]; then
+    report "$name" FAIL "$states" "$seconds" "time-out after $limit s"
+    failed=$((failed + 1))
+  else
+    message=$(grep -m 1 -A 2 "error trace for" "$dir/$name.log" | sed -n '3p' | sed -e 's/^[[:space:]]*//' -e 's/^Assertion failed: [^ ]*: //')
+    if [ "$expect" = pass ]; then
+      if [ "$status" -eq 0 ] && grep -q "No error found" "$dir/$name.log"; then
+        report "$name" ok "$states" "$seconds" "no error"
+      else
+        report "$name" FAIL "$states" "$seconds" "${message:-exit status $status}"
+        failed=$((failed + 1))
+      fi
+    elif [ "$status" -eq 1 ] && grep -q "1 error(s) found" "$dir/$name.log" \
+         && printf '%s\n' "$message" | grep -Eq "$expect"; then
+      report "$name" ok "$states" "$seconds" "counterexample: $message"
+    else
+      report "$name" FAIL "$states" "$seconds" "expected counterexample not found: ${message:-exit status $status}"
+      failed=$((failed + 1))
+    fi
+  fi
+}
+
+# Messages: ordering, masks, pauses inside packets, settings
+check order          "$messages" pass
+check order_mask     "$messages" pass MASK_STREAM1=2
+check pauses         "$messages" pass PAUSE_IN_PACKET=1 ORDER_CHECK=0
+check settings       "$messages" pass PACKETS=2 WRITES=2
+
+# Messages: faults of the interface as written, and of an earlier text
+check window         "$messages" "packet outside the reorder window" ORDER_CHECK=1 SKEW0=4 SKEW1=4
+check switch_cost    "$messages" "top costs a setting that the partition did not apply" \
+  PACKETS=2 WRITES=2 FIX_SWITCH_COST=0
+check switch_open    "$messages" "frame opened at the old setting while a setting is pending" \
+  PACKETS=2 WRITES=2 SWITCH_WAIT=0
+
+# Selector pipeline
+check selector       "$selector" pass
+
+# Selector: faults of the interface as written and of an earlier text, and the limits of the latencies
+check selector_cost  "$selector" "top costs a setting that the partition did not apply" FIX_SWITCH_COST=0
+check saturated      "$selector" "finish equals the cost-weighted outstanding bytes|finish is zero exactly" \
+  SIGNED_FINISH=0
+check early_release  "$selector" "choice on a finish time that misses a reported overhead charge" EARLY_RELEASE=1
+check switch_hold    "$selector" "finish equals the cost-weighted outstanding bytes" SWITCH_HOLD=2
+
+if [ "$ran" -eq 0 ]; then
+  echo "model: no check named in MODEL_CHECKS=$only"
+  exit 1
+fi
+echo "model: $ran checks, $failed failed (summary in $summary)"
+[ "$failed" -eq 0 ]

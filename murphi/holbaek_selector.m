@@ -1,0 +1,831 @@
+-- Holbaek-SCH carrier selector, cycle by cycle, against two carrier partitions
+
+const
+  STREAMS : 2;
+  CARRIERS : 2;
+  PACKETS : 3;
+  WRITES : 2;
+
+  PACKET_HEADER : 5;
+  FRAME_HEADER : 10;
+  DATA_FIELD : 13;
+  MIN_START : 6;
+  CLOSE_THRESHOLD : 4;
+  MULTIPLIER_STAGES : 4;
+  REBUILD_STAGES : 3;
+  SWITCH_HOLD : 8;
+  QUEUE_DEPTH : 2;
+  FIFO_DEPTH : 4;
+  SKEW : 12;
+
+  MAX_BYTES : 127;
+  MAX_FINISH : 255;
+  MAX_DELTA : 127;
+
+  -- 1 carries F below zero while a charge is in the multiplier, 0 saturates it at zero
+  SIGNED_FINISH : 1;
+
+  -- 1 releases the overhead hold one cycle before the charge lands
+  EARLY_RELEASE : 0;
+
+  -- Proposed correction to the interface: 1 applies, 0 keeps the text as written
+  FIX_SWITCH_COST : 1;
+
+type
+  stream_t : 0..STREAMS-1;
+  carrier_t : 0..CARRIERS-1;
+  bit_t : 0..1;
+  cost_t : 1..2;
+  word_bytes_t : 1..4;
+  bytes_t : 0..MAX_BYTES;
+  finish_t : -MAX_DELTA..MAX_FINISH;
+  delta_t : -MAX_DELTA..MAX_DELTA;
+  stage_t : 1..MULTIPLIER_STAGES;
+  rebuild_count_t : 0..REBUILD_STAGES;
+  queue_count_t : 0..QUEUE_DEPTH;
+  fifo_count_t : 0..FIFO_DEPTH;
+
+  word_t : record
+    bytes : word_bytes_t;
+    sop : boolean;
+    eop : boolean;
+  end;
+
+  slot_t : record
+    valid : boolean;
+    word : word_t;
+  end;
+
+  frame_t : record
+    valid : boolean;
+    bytes : bytes_t;
+    bit : bit_t;
+  end;
+
+  product_t : record
+    valid : boolean;
+    carrier : carrier_t;
+    value : finish_t;
+  end;
+
+  top_t : record
+    finish : finish_t;
+    outstanding : bytes_t;
+    cost : array [bit_t] of cost_t;
+    bit : bit_t;
+    eligible : boolean;
+    report_valid : boolean;
+    report : bytes_t;
+    report_bit : bit_t;
+    rebuild : rebuild_count_t;
+    product : finish_t;
+    delta : delta_t;
+    pending_valid : boolean;
+    pending_cost : cost_t;
+    stage_valid : boolean;
+    stage_cost : cost_t;
+    seen_valid : boolean;
+    seen_cost : cost_t;
+    written_now : boolean;
+    written_last : boolean;
+    close_ready : boolean;
+    queue_count : queue_count_t;
+    queue : array [0..QUEUE_DEPTH-1] of word_t;
+    read : slot_t;
+    present : slot_t;
+  end;
+
+  part_t : record
+    bit : bit_t;
+    pending_valid : boolean;
+    fifo_count : fifo_count_t;
+    fifo : array [0..FIFO_DEPTH-1] of word_t;
+    open : frame_t;
+    waiting : frame_t;
+    drain : frame_t;
+    close_request : boolean;
+    q_stall : boolean;
+    quiet : 0..SWITCH_HOLD;
+    carry : 0..4;
+    carry_eop : boolean;
+    phase : 0..1;
+
+    -- Outputs of the previous cycle
+    credit_valid : boolean;
+    credit : 1..2;
+    credit_bit : bit_t;
+    overhead_valid : boolean;
+    overhead : bytes_t;
+    overhead_bit : bit_t;
+    switch_valid : boolean;
+    switch_old : bytes_t;
+    modcod_valid : boolean;
+
+    -- Checker fields
+    modcod_cost : cost_t;
+    pending_cost : cost_t;
+    switch_cost : cost_t;
+    chosen : 0..PACKETS;
+    request_seen : boolean;
+  end;
+
+var
+  emitted : 0..PACKETS;
+  writes : 0..WRITES;
+  source_open : boolean;
+  select_valid : boolean;
+  select_config : boolean;
+  select_stream : stream_t;
+  select_carrier : carrier_t;
+  select_cost : cost_t;
+  select_word : word_t;
+  packet_open : boolean;
+  packet_carrier : carrier_t;
+  top : array [carrier_t] of top_t;
+  multiplier : array [stage_t] of product_t;
+  part : array [carrier_t] of part_t;
+  finished : boolean;
+
+-- Configuration
+
+function mask(s : stream_t; c : carrier_t) : boolean;
+begin
+  return s = 0 | c = 0;
+end;
+
+function initial_cost(c : carrier_t) : cost_t;
+begin
+  if c = 0 then return 1; else return 2; endif;
+end;
+
+-- Finish time expected from the partition's bytes and the top's cost table
+function ideal_finish(c : carrier_t) : 0..1000;
+var sum : 0..1000;
+var placed : bytes_t;
+begin
+  alias t : top[c] do
+    alias p : part[c] do
+      sum := 0;
+      placed := 0;
+      if p.drain.valid then
+        sum := sum + p.drain.bytes * t.cost[p.drain.bit];
+        placed := placed + p.drain.bytes;
+      endif;
+      if p.waiting.valid then
+        sum := sum + p.waiting.bytes * t.cost[p.waiting.bit];
+        placed := placed + p.waiting.bytes;
+      endif;
+      if p.open.valid then
+        sum := sum + p.open.bytes * t.cost[p.open.bit];
+        placed := placed + p.open.bytes;
+      endif;
+      if p.credit_valid then
+        sum := sum + p.credit * t.cost[p.credit_bit];
+        placed := placed + p.credit;
+      endif;
+      return sum + (t.outstanding - placed) * t.cost[t.bit];
+    endalias;
+  endalias;
+end;
+
+-- An overhead charge reported in an earlier cycle that has not landed in F
+function reported(c : carrier_t) : boolean;
+begin
+  return top[c].report_valid
+    | exists i : stage_t do multiplier[i].valid & multiplier[i].carrier = c endexists;
+end;
+
+function charge_pending(c : carrier_t) : boolean;
+begin
+  return part[c].overhead_valid | reported(c);
+end;
+
+-- F as read back and compared, never below zero
+function visible(f : finish_t) : finish_t;
+begin
+  if f < 0 then return 0; else return f; endif;
+end;
+
+function rebuild_pending(c : carrier_t) : boolean;
+begin
+  return part[c].switch_valid | top[c].rebuild > 0;
+end;
+
+-- Bytes of frames at the partition's current setting
+function current_bytes(c : carrier_t) : bytes_t;
+var sum : bytes_t;
+begin
+  sum := 0;
+  alias p : part[c] do
+    if p.drain.valid & p.drain.bit = p.bit then
+      sum := sum + p.drain.bytes;
+    endif;
+    if p.waiting.valid & p.waiting.bit = p.bit then
+      sum := sum + p.waiting.bytes;
+    endif;
+  endalias;
+  return sum;
+end;
+
+function older_credited(c : carrier_t) : boolean;
+begin
+  alias p : part[c] do
+    return (!p.drain.valid | p.drain.bit = p.bit) & (!p.waiting.valid | p.waiting.bit = p.bit);
+  endalias;
+end;
+
+procedure clear_frame(var f : frame_t);
+begin
+  f.valid := false;
+  undefine f.bytes;
+  undefine f.bit;
+end;
+
+procedure clear_slot(var s : slot_t);
+begin
+  s.valid := false;
+  undefine s.word;
+end;
+
+-- One clock edge of a partition
+procedure partition_cycle(c : carrier_t; word : slot_t; ready : boolean; modcod_valid : boolean;
+                          modcod_cost : cost_t);
+var w : word_t;
+var need : 0..9;
+var room : 0..DATA_FIELD;
+var closing : boolean;
+var switching : boolean;
+var from_fifo : boolean;
+var ahead : bytes_t;
+begin
+  alias p : part[c] do
+    p.credit_valid := false;
+    undefine p.credit;
+    undefine p.credit_bit;
+    p.overhead_valid := false;
+    undefine p.overhead;
+    undefine p.overhead_bit;
+    p.switch_valid := false;
+    undefine p.switch_old;
+    undefine p.switch_cost;
+
+    if modcod_valid then
+      p.pending_valid := true;
+      p.pending_cost := modcod_cost;
+    endif;
+
+    -- A setting switch waits for the hold and a cycle without a beat
+    switching := (p.carry > 0 | p.fifo_count > 0) & !p.open.valid & !p.waiting.valid
+                 & p.pending_valid & older_credited(c) & p.quiet = SWITCH_HOLD;
+
+    -- Drain, carrier 1 at half rate
+    if p.drain.valid & !switching then
+      if p.phase = 0 then
+        p.credit_valid := true;
+        if p.drain.bytes = 1 then
+          p.credit := 1;
+        else
+          p.credit := 2;
+        endif;
+        p.credit_bit := p.drain.bit;
+        p.drain.bytes := p.drain.bytes - p.credit;
+      endif;
+      if c = 1 then
+        p.phase := 1 - p.phase;
+      endif;
+      if p.drain.bytes = 0 then
+        clear_frame(p.drain);
+        p.phase := 0;
+      endif;
+    endif;
+
+    -- Early close, or one word a cycle into the open frame
+    closing := false;
+    if p.close_request & ready & p.fifo_count = 0 & p.carry = 0 & p.open.valid then
+      assert p.chosen = 0 "early close before every chosen packet arrived";
+      closing := true;
+    elsif p.carry > 0 | p.fifo_count > 0 then
+      from_fifo := p.carry = 0;
+      if from_fifo then
+        w := p.fifo[0];
+      else
+        w.bytes := p.carry;
+        w.sop := false;
+        w.eop := p.carry_eop;
+      endif;
+      if !p.open.valid & !p.waiting.valid & (!p.pending_valid | switching | !older_credited(c)) then
+        if switching then
+          p.switch_valid := true;
+          p.switch_old := current_bytes(c);
+          p.switch_cost := p.pending_cost;
+          p.bit := 1 - p.bit;
+          p.pending_valid := false;
+          undefine p.pending_cost;
+        endif;
+        assert !p.pending_valid "frame opened at the old setting while a setting is pending";
+        p.open.valid := true;
+        p.open.bytes := 0;
+        p.open.bit := p.bit;
+      endif;
+      if p.open.valid then
+        need := w.bytes;
+        if w.sop then
+          need := need + PACKET_HEADER;
+        endif;
+        room := DATA_FIELD - p.open.bytes;
+        if need <= room then
+          p.open.bytes := p.open.bytes + need;
+          p.carry := 0;
+          undefine p.carry_eop;
+          if w.eop then
+            p.chosen := p.chosen - 1;
+          endif;
+
+          -- A frame closes as soon as a packet ends with fewer than 6 bytes left
+          closing := p.open.bytes = DATA_FIELD | w.eop & DATA_FIELD - p.open.bytes < MIN_START;
+        else
+          p.open.bytes := DATA_FIELD;
+          p.carry := need - room;
+          p.carry_eop := w.eop;
+          closing := true;
+        endif;
+        if from_fifo then
+          for i : 0..FIFO_DEPTH-2 do
+            p.fifo[i] := p.fifo[i+1];
+          endfor;
+          p.fifo_count := p.fifo_count - 1;
+          undefine p.fifo[p.fifo_count];
+        endif;
+      endif;
+    endif;
+
+    if closing then
+      p.overhead_valid := true;
+      p.overhead := FRAME_HEADER + DATA_FIELD - p.open.bytes;
+      p.overhead_bit := p.open.bit;
+      p.open.bytes := p.open.bytes + p.overhead;
+      if p.drain.valid then
+        p.waiting := p.open;
+      else
+        p.drain := p.open;
+        p.phase := 0;
+      endif;
+      clear_frame(p.open);
+      p.quiet := 0;
+    elsif p.quiet < SWITCH_HOLD then
+      p.quiet := p.quiet + 1;
+    endif;
+    if p.waiting.valid & !p.drain.valid then
+      p.drain := p.waiting;
+      p.phase := 0;
+      clear_frame(p.waiting);
+    endif;
+
+    -- Input register
+    if word.valid then
+      assert p.fifo_count < FIFO_DEPTH "queue word into a full input FIFO";
+      p.fifo[p.fifo_count] := word.word;
+      p.fifo_count := p.fifo_count + 1;
+    endif;
+
+    ahead := 0;
+    if p.drain.valid then
+      ahead := ahead + p.drain.bytes;
+    endif;
+    if p.waiting.valid then
+      ahead := ahead + p.waiting.bytes;
+    endif;
+    p.close_request := p.open.valid & p.open.bytes > 0 & p.carry = 0 & ahead <= CLOSE_THRESHOLD;
+    p.q_stall := p.fifo_count >= 1;
+  endalias;
+end;
+
+-- One clock edge of the whole block
+procedure cycle();
+var finish : array [carrier_t] of finish_t;
+var eligible : array [carrier_t] of boolean;
+var request_in : array [carrier_t] of boolean;
+var ready_in : array [carrier_t] of boolean;
+var stall_in : array [carrier_t] of boolean;
+var present_in : array [carrier_t] of slot_t;
+var modcod_in : array [carrier_t] of boolean;
+var modcod_cost_in : array [carrier_t] of cost_t;
+var new_cost : cost_t;
+var next_eligible : array [carrier_t] of boolean;
+var charged : array [carrier_t] of 0..9;
+var change : array [carrier_t] of delta_t;
+var lowest : finish_t;
+var best : carrier_t;
+var found : boolean;
+var take : boolean;
+var loss : finish_t;
+var value : -300..300;
+var c : carrier_t;
+var held : boolean;
+var entered : boolean;
+begin
+  -- Register values during this cycle
+  for k : carrier_t do
+    finish[k] := visible(top[k].finish);
+    eligible[k] := top[k].eligible;
+    request_in[k] := part[k].close_request;
+    ready_in[k] := top[k].close_ready;
+    stall_in[k] := part[k].q_stall;
+    present_in[k] := top[k].present;
+    modcod_in[k] := part[k].modcod_valid;
+    if part[k].modcod_valid then
+      modcod_cost_in[k] := part[k].modcod_cost;
+    else
+      undefine modcod_cost_in[k];
+    endif;
+    charged[k] := 0;
+    change[k] := 0;
+    part[k].modcod_valid := false;
+    undefine part[k].modcod_cost;
+
+    -- The pending setting as the partition held it, two cycles back
+    alias t : top[k] do
+      t.seen_valid := t.stage_valid;
+      if t.stage_valid then
+        t.seen_cost := t.stage_cost;
+      else
+        undefine t.seen_cost;
+      endif;
+      t.stage_valid := t.pending_valid;
+      if t.pending_valid then
+        t.stage_cost := t.pending_cost;
+      else
+        undefine t.stage_cost;
+      endif;
+      t.written_last := t.written_now;
+      t.written_now := false;
+    endalias;
+  endfor;
+
+  -- Registered eligibility for the next cycle, from this cycle's finish times and holds
+  lowest := MAX_FINISH;
+  for k : carrier_t do
+    if finish[k] < lowest then
+      lowest := finish[k];
+    endif;
+  endfor;
+  for k : carrier_t do
+    held := part[k].overhead_valid | top[k].report_valid;
+    for i : stage_t do
+      if multiplier[i].valid & multiplier[i].carrier = k & i < MULTIPLIER_STAGES - EARLY_RELEASE then
+        held := true;
+      endif;
+    endfor;
+    next_eligible[k] := !held & !part[k].switch_valid & !request_in[k]
+                        & top[k].rebuild <= 1 & finish[k] <= lowest + SKEW;
+  endfor;
+
+  -- Select stage
+  take := false;
+  if select_valid then
+    if select_config then
+      c := select_carrier;
+      top[c].pending_valid := true;
+      top[c].pending_cost := select_cost;
+      top[c].written_now := true;
+      part[c].modcod_valid := true;
+      part[c].modcod_cost := select_cost;
+      take := true;
+    elsif select_word.sop then
+      found := false;
+      for k : carrier_t do
+        if mask(select_stream, k) & eligible[k] & top[k].queue_count < QUEUE_DEPTH then
+          if !found | finish[k] < finish[best] then
+            best := k;
+            found := true;
+          endif;
+        endif;
+      endfor;
+      if found then
+        assert !reported(best) "choice on a finish time that misses a reported overhead charge";
+        assert top[best].rebuild = 0 "choice on a finish time that misses a reported setting switch";
+        assert !part[best].request_seen "choice after close_request was seen";
+        c := best;
+        take := true;
+        charged[c] := PACKET_HEADER + select_word.bytes;
+        part[c].chosen := part[c].chosen + 1;
+        if !select_word.eop then
+          packet_open := true;
+          packet_carrier := c;
+        endif;
+      endif;
+    else
+      c := packet_carrier;
+      if top[c].queue_count < QUEUE_DEPTH then
+        take := true;
+        charged[c] := select_word.bytes;
+        if select_word.eop then
+          packet_open := false;
+          undefine packet_carrier;
+        endif;
+      endif;
+    endif;
+  endif;
+
+  for k : carrier_t do
+    alias t : top[k] do
+      alias p : part[k] do
+        -- Queue bank, read register and the flops that drive q_*
+        t.present := t.read;
+        clear_slot(t.read);
+        if !stall_in[k] & t.queue_count > 0 then
+          t.read.valid := true;
+          t.read.word := t.queue[0];
+          for i : 0..QUEUE_DEPTH-2 do
+            t.queue[i] := t.queue[i+1];
+          endfor;
+          t.queue_count := t.queue_count - 1;
+          undefine t.queue[t.queue_count];
+        endif;
+        if take & !select_config & c = k then
+          t.queue[t.queue_count] := select_word;
+          t.queue_count := t.queue_count + 1;
+        endif;
+
+        -- Charges
+        if charged[k] > 0 then
+          t.outstanding := t.outstanding + charged[k];
+          t.finish := t.finish + charged[k] * t.cost[t.bit];
+          change[k] := change[k] + charged[k] * t.cost[t.bit];
+        endif;
+
+        -- Credits
+        if p.credit_valid then
+          assert p.credit <= t.outstanding "credit for bytes never charged";
+          t.outstanding := t.outstanding - p.credit;
+          loss := p.credit * t.cost[p.credit_bit];
+          change[k] := change[k] - loss;
+          if loss > t.finish & SIGNED_FINISH = 0 then
+            t.finish := 0;
+          else
+            t.finish := t.finish - loss;
+          endif;
+        endif;
+
+        -- A charge leaving the shared multiplier lands
+        if multiplier[MULTIPLIER_STAGES].valid & multiplier[MULTIPLIER_STAGES].carrier = k then
+          t.finish := t.finish + multiplier[MULTIPLIER_STAGES].value;
+          change[k] := change[k] + multiplier[MULTIPLIER_STAGES].value;
+        endif;
+
+        -- Overhead report
+        if p.overhead_valid then
+          assert p.overhead_bit = t.bit "overhead report at a setting other than the current one";
+          assert !t.report_valid "overhead report while another waits for the multiplier";
+          t.outstanding := t.outstanding + p.overhead;
+          t.report_valid := true;
+          t.report := p.overhead;
+          t.report_bit := p.overhead_bit;
+        endif;
+
+        -- Rebuild after a setting switch
+        if t.rebuild > 0 then
+          value := t.delta + change[k];
+          if t.rebuild = 1 then
+            value := value + t.product;
+            t.finish := value;
+            undefine t.product;
+            undefine t.delta;
+          else
+            t.delta := value;
+          endif;
+          t.rebuild := t.rebuild - 1;
+        endif;
+        if p.switch_valid then
+          assert t.rebuild = 0 "setting switch during a rebuild";
+          assert p.switch_old <= t.outstanding "old-setting bytes above the outstanding bytes";
+          if FIX_SWITCH_COST = 1 then
+            assert t.seen_valid "setting switch without a pending setting";
+            new_cost := t.seen_cost;
+            if !t.written_now & !t.written_last then
+              t.pending_valid := false;
+              undefine t.pending_cost;
+            endif;
+          else
+            assert t.pending_valid "setting switch without a pending setting";
+            new_cost := t.pending_cost;
+            t.pending_valid := false;
+            undefine t.pending_cost;
+          endif;
+          assert new_cost = p.switch_cost "top costs a setting that the partition did not apply";
+          t.product := p.switch_old * t.cost[t.bit] + (t.outstanding - p.switch_old) * new_cost;
+          t.delta := 0;
+          t.rebuild := REBUILD_STAGES;
+          t.bit := 1 - t.bit;
+          t.cost[t.bit] := new_cost;
+        endif;
+
+        if t.outstanding = 0 then
+          t.finish := 0;
+        endif;
+
+        -- close_ready once every chosen word was presented in an earlier cycle
+        t.close_ready := request_in[k] & t.queue_count = 0 & !t.read.valid & !t.present.valid
+                         & !(packet_open & packet_carrier = k);
+        p.request_seen := request_in[k];
+      endalias;
+    endalias;
+  endfor;
+
+  for k : carrier_t do
+    top[k].eligible := next_eligible[k];
+  endfor;
+
+  -- Shared multiplier: one report a cycle enters, the lower carrier first
+  for i := MULTIPLIER_STAGES to 2 by -1 do
+    multiplier[i] := multiplier[i-1];
+  endfor;
+  entered := false;
+  for k : carrier_t do
+    alias t : top[k] do
+      if t.report_valid & !entered then
+        multiplier[1].valid := true;
+        multiplier[1].carrier := k;
+        multiplier[1].value := t.report * t.cost[t.report_bit];
+        t.report_valid := false;
+        undefine t.report;
+        undefine t.report_bit;
+        entered := true;
+      endif;
+    endalias;
+  endfor;
+  if !entered then
+    multiplier[1].valid := false;
+    undefine multiplier[1].carrier;
+    undefine multiplier[1].value;
+  endif;
+
+  -- Partitions
+  for k : carrier_t do
+    partition_cycle(k, present_in[k], ready_in[k], modcod_in[k], modcod_cost_in[k]);
+  endfor;
+
+  if take then
+    select_valid := false;
+    select_config := false;
+    undefine select_stream;
+    undefine select_carrier;
+    undefine select_cost;
+    undefine select_word;
+  endif;
+end;
+
+function quiet() : boolean;
+begin
+  return !select_valid & !source_open & forall k : carrier_t do
+    top[k].queue_count = 0 & !top[k].read.valid & !top[k].present.valid
+    & part[k].fifo_count = 0 & !part[k].open.valid & !part[k].waiting.valid & !part[k].drain.valid
+    & !part[k].credit_valid & !part[k].overhead_valid & !part[k].switch_valid
+    & !charge_pending(k) & !rebuild_pending(k) & top[k].outstanding = 0
+  endforall;
+end;
+
+-- Source actions: 0 idle, 1 and 2 a packet of one or two words, 3 the second word, 4 a MODCOD write
+
+ruleset action : 0..4; s : stream_t; m : carrier_t; v : cost_t do
+  rule "cycle"
+    (action = 0 -> s = 0 & m = 0 & v = 1)
+    & (action = 1 | action = 2 -> !source_open & emitted < PACKETS & m = 0 & v = 1)
+    & (action = 3 -> source_open & s = 0 & m = 0 & v = 1)
+    & (action = 4 -> !source_open & writes < WRITES & s = 0)
+  ==>
+  begin
+    cycle();
+
+    -- The source fills the select stage for the next cycle once it is free
+    if select_valid then
+      return;
+    endif;
+    if action = 1 | action = 2 then
+      emitted := emitted + 1;
+      select_valid := true;
+      select_config := false;
+      select_stream := s;
+      select_word.sop := true;
+      if action = 1 then
+        select_word.bytes := 1;
+        select_word.eop := true;
+      else
+        select_word.bytes := 4;
+        select_word.eop := false;
+        source_open := true;
+      endif;
+    elsif action = 3 then
+      select_valid := true;
+      select_config := false;
+      select_word.sop := false;
+      select_word.bytes := 1;
+      select_word.eop := true;
+      source_open := false;
+    elsif action = 4 then
+      writes := writes + 1;
+      select_valid := true;
+      select_config := true;
+      select_carrier := m;
+      select_cost := v;
+    endif;
+  end;
+endruleset;
+
+rule "finished"
+  quiet() & emitted = PACKETS
+==>
+begin
+  finished := !finished;
+end;
+
+startstate
+begin
+  emitted := 0;
+  writes := 0;
+  source_open := false;
+  select_valid := false;
+  select_config := false;
+  undefine select_stream;
+  undefine select_carrier;
+  undefine select_cost;
+  undefine select_word;
+  packet_open := false;
+  undefine packet_carrier;
+  finished := false;
+  for i : stage_t do
+    multiplier[i].valid := false;
+    undefine multiplier[i].carrier;
+    undefine multiplier[i].value;
+  endfor;
+  for k : carrier_t do
+    alias t : top[k] do
+      t.finish := 0;
+      t.outstanding := 0;
+      undefine t.cost;
+      t.cost[0] := initial_cost(k);
+      t.bit := 0;
+      t.eligible := true;
+      t.report_valid := false;
+      undefine t.report;
+      undefine t.report_bit;
+      t.rebuild := 0;
+      undefine t.product;
+      undefine t.delta;
+      t.pending_valid := false;
+      undefine t.pending_cost;
+      t.stage_valid := false;
+      undefine t.stage_cost;
+      t.seen_valid := false;
+      undefine t.seen_cost;
+      t.written_now := false;
+      t.written_last := false;
+      t.close_ready := false;
+      t.queue_count := 0;
+      undefine t.queue;
+      clear_slot(t.read);
+      clear_slot(t.present);
+    endalias;
+    alias p : part[k] do
+      p.bit := 0;
+      p.pending_valid := false;
+      p.fifo_count := 0;
+      undefine p.fifo;
+      clear_frame(p.open);
+      clear_frame(p.waiting);
+      clear_frame(p.drain);
+      p.close_request := false;
+      p.q_stall := false;
+      p.quiet := SWITCH_HOLD;
+      p.carry := 0;
+      undefine p.carry_eop;
+      p.phase := 0;
+      p.credit_valid := false;
+      undefine p.credit;
+      undefine p.credit_bit;
+      p.overhead_valid := false;
+      undefine p.overhead;
+      undefine p.overhead_bit;
+      p.switch_valid := false;
+      undefine p.switch_old;
+      p.modcod_valid := false;
+      undefine p.modcod_cost;
+      undefine p.pending_cost;
+      undefine p.switch_cost;
+      p.chosen := 0;
+      p.request_seen := false;
+    endalias;
+  endfor;
+end;
+
+-- Properties
+
+invariant "finish equals the cost-weighted outstanding bytes"
+  forall k : carrier_t do
+    !(charge_pending(k) | rebuild_pending(k)) -> top[k].finish = ideal_finish(k)
+  endforall;
+
+invariant "finish is zero exactly when nothing is outstanding"
+  forall k : carrier_t do
+    !charge_pending(k) -> ((top[k].finish = 0) = (top[k].outstanding = 0))
+  endforall;
