@@ -129,14 +129,22 @@ module sch_config
 
   // Carrier settings
   //
-  // The pending setting is updated in the cycle that modcod_valid is seen by the partition, so that a
-  // switch in that same cycle still applies the setting the partition already had.
+  // The pending setting is updated in the cycle that modcod_valid is seen by the partition. The
+  // partition's switch reflects only writes made three or more cycles before its setting_switch, so
+  // at a switch we apply the pending setting as it stood two cycles earlier, and a write made since
+  // stays pending.
 
   logic [NUM_CARRIERS-1:0][MODCOD_BITS-1:0] active_modcod;
   logic [NUM_CARRIERS-1:0][MODCOD_BITS-1:0] pending_modcod;
   logic [NUM_CARRIERS-1:0]                  pending;
   logic [NUM_CARRIERS-1:0][COST_BITS-1:0]   staged_cost;
   logic [COST_BITS-1:0]                     modcod_cost;
+  logic [NUM_CARRIERS-1:0][COST_BITS-1:0]   latest_cost;
+  logic [NUM_CARRIERS-1:0][COST_BITS-1:0]   latest_cost_delayed;
+  logic [NUM_CARRIERS-1:0][MODCOD_BITS-1:0] pending_modcod_delayed;
+  logic [NUM_CARRIERS-1:0][MODCOD_BITS-1:0] pending_modcod_switch;
+  logic [NUM_CARRIERS-1:0]                  modcod_recent;
+  logic [NUM_CARRIERS-1:0]                  modcod_recent_delayed;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -148,7 +156,13 @@ module sch_config
         pending_modcod[c] <= RESET_MODCOD;
         pending[c] <= 1'b0;
         staged_cost[c] <= RESET_COST;
+        latest_cost[c] <= RESET_COST;
+        latest_cost_delayed[c] <= RESET_COST;
         pending_cost[c] <= RESET_COST;
+        pending_modcod_delayed[c] <= RESET_MODCOD;
+        pending_modcod_switch[c] <= RESET_MODCOD;
+        modcod_recent[c] <= 1'b0;
+        modcod_recent_delayed[c] <= 1'b0;
         skew[c] <= '1;
       end
     end else begin
@@ -163,14 +177,20 @@ module sch_config
             skew[c] <= write_value[SKEW_BITS-1:0];
           end
         end
+        latest_cost_delayed[c] <= latest_cost[c];
+        pending_cost[c] <= latest_cost_delayed[c];
+        pending_modcod_delayed[c] <= pending_modcod[c];
+        pending_modcod_switch[c] <= pending_modcod_delayed[c];
+        modcod_recent[c] <= modcod_valid[c];
+        modcod_recent_delayed[c] <= modcod_recent[c];
         if (setting_switch[c]) begin
-          active_modcod[c] <= pending_modcod[c];
+          active_modcod[c] <= pending_modcod_switch[c];
         end
         if (modcod_valid[c]) begin
           pending_modcod[c] <= modcod_value;
-          pending_cost[c] <= modcod_cost;
+          latest_cost[c] <= modcod_cost;
           pending[c] <= 1'b1;
-        end else if (setting_switch[c]) begin
+        end else if (setting_switch[c] && !modcod_recent[c] && !modcod_recent_delayed[c]) begin
           pending[c] <= 1'b0;
         end
       end
