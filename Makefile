@@ -6,11 +6,12 @@ PYTHON ?= python3
 
 export BUILD THREADS
 
-.PHONY: all test ci ci-model ci-bench ci-flow ci-early ci-floorplan model synth place signoff clean
+.PHONY: all test ci ci-model ci-bench ci-mutants ci-flow ci-early ci-layout model synth place signoff clean
 
 all: place
 
 include tools/tools.mk
+include scripts/sim_checks.mk
 include flow/carrier.mk
 include flow/top.mk
 include tb/bench.mk
@@ -22,23 +23,32 @@ ci-model:
 	$(PYTHON) -m pytest -q -p no:cacheprovider tests
 	$(PYTHON) model/gen_cases.py --check
 
-# Sign-off's lock, design, bench and mutant checks on the top level
+# Sign-off's lock, design, bench and coverage checks, and its mutants, on the top level
 ci-bench:
-	signoff run signoff/holbaek_sch.toml --only lock,design,bench,mutants --out $(BUILD)/ci/signoff_bench
+	signoff run signoff/holbaek_sch.toml --only lock,design,bench,coverage --out $(BUILD)/ci/signoff_bench
+
+ci-mutants:
+	signoff run signoff/holbaek_sch.toml --only mutants --out $(BUILD)/ci/signoff_mutants
 
 # Partition through global placement, report checks and equivalence
 ci-flow:
 	BUILD=$(BUILD) sh scripts/ci_flow_carrier.sh
 
 # Constraints of both levels before routing
-ci-early: ci-flow carrier-place top-synth
+ci-early:
 	signoff run signoff/holbaek_carrier.toml --early $(BUILD)/carrier/detail_place.def --out $(BUILD)/ci/early_carrier
 	signoff run signoff/holbaek_sch.toml --early $(BUILD)/top/synth.v --out $(BUILD)/ci/early_top
 
-# Floorplan and scan targets on the placed partition
-ci-floorplan: ci-flow check-floorplan-carrier
+# Partition placed and checked, then both levels' constraints, one step at a time
+ci-layout:
+	$(MAKE) --no-print-directory ci-flow
+	$(MAKE) --no-print-directory carrier-place top-synth
+	$(MAKE) --no-print-directory check-floorplan-carrier
+	$(MAKE) --no-print-directory ci-early
 
-ci: ci-model ci-bench ci-flow ci-early ci-floorplan
+# The four groups share no build files, so they run side by side
+ci:
+	$(MAKE) --no-print-directory -j4 ci-model ci-bench ci-mutants ci-layout
 
 test: ci
 
