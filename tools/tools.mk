@@ -9,7 +9,7 @@ KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 KIT_TECH_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
 KIT_CELL_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 KIT_TRACKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/sg13g2_stdcell/tracks.info
-kit_cell_lib = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_$(1).lib
+kit_cell_lib = $(foreach corner,$(1),$(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_$(corner).lib)
 kit_sram_lib = $(foreach macro,$(1),$(KIT)/sg13g2_sram/lib/$(macro)_$(2).lib)
 kit_sram_lef = $(foreach macro,$(1),$(KIT)/sg13g2_sram/lef/$(macro).lef)
 CORNER_SLOW := slow_1p08V_125C
@@ -25,6 +25,12 @@ SYNTH_DONT_USE := sg13g2_IOPad* sg13g2_sdf* sg13g2_dfrbp_2 sg13g2_lgcp_1 \
 SYNTH_CLOCK_GATE := sg13g2_slgcp_1
 SYNTH_CLOCK_GATE_MIN_BITS ?= 8
 SYNTH_TIE_CELLS := sg13g2_tie*
+
+# Layout hooks
+# The layout tool's own commands, which the level's scripts reach through
+# the procs of this file.
+LAYOUT_HOOKS := tools/layout_hooks.tcl
+export LAYOUT_HOOKS
 
 # Threads
 # Every tool runs at 4 threads whatever THREADS says, since a layout repeats
@@ -94,7 +100,7 @@ $(4): $(4).stamp
 	rm -f $$@
 	$$(LAYOUT_ENV) FLOW_LEVEL=$(1) FLOW_STAGE=$(2) FLOW_INPUT=$(3) FLOW_OUTPUT=$$@ \
 	    FLOW_MACROS='$$($(1)_MACROS)' FLOW_SDC='$$($(1)_SDC)' FLOW_CORNER=$(6) \
-	    FLOW_CELL_LIBS='$$(call kit_cell_lib,$$(cell_corner_$(6)))' FLOW_SRAM_CORNER=$$(sram_corner_$(6)) \
+	    FLOW_CELL_LIBS='$$(call kit_cell_lib,$$(cell_corner_$(6)))' FLOW_SRAM_CORNER='$$(sram_corner_$(6))' \
 	    $$(LAYOUT) -exit flow/$(1)/$(2).tcl > $$(BUILD)/$(1)/logs/$$(basename $$(notdir $$@)).log 2>&1 \
 	    || { tail -20 $$(BUILD)/$(1)/logs/$$(basename $$(notdir $$@)).log; exit 1; }
 	@! grep -E '$$(UNMATCHED_CONSTRAINT)' $$(BUILD)/$(1)/logs/$$(basename $$(notdir $$@)).log
@@ -109,6 +115,10 @@ cell_corner_fast := $(CORNER_FAST)
 sram_corner_slow := $(CORNER_SLOW)
 sram_corner_typ := typ_1p20V_25C
 sram_corner_fast := $(CORNER_SRAM_FAST)
+
+# Slow and fast corners in one session, for the stages that repair hold
+cell_corner_both := $(CORNER_SLOW) $(CORNER_FAST)
+sram_corner_both := $(CORNER_SLOW) $(CORNER_SRAM_FAST)
 
 LAYOUT_ENV = BUILD='$(BUILD)' THREADS='$(TOOL_THREADS)' \
     KIT_TECH_LEF='$(KIT_TECH_LEF)' KIT_CELL_LEF='$(KIT_CELL_LEF)' KIT_TRACKS='$(KIT_TRACKS)' \
@@ -163,3 +173,11 @@ endef
 EQUIVALENCE_WALL_S ?= 480
 comma := ,
 space := $(subst ,, )
+
+# Four-state simulation
+# $(call four_state_sim,FILE_LIST,TOP,SEED) compiles and runs at once, and
+# exits non-zero on $error or a failed assertion. A netlist of kit cells runs
+# with the cells' path delays and timing checks off.
+SIMULATOR ?= poppy
+four_state_sim = $(SIMULATOR) sim -f $(1) --top $(2) --seed $(3) --threads $(TOOL_THREADS)
+four_state_netlist_sim = $(call four_state_sim,$(1),$(2),$(3)) -nospecify
