@@ -329,6 +329,21 @@ def pin_centre(pin, units):
     return (x + (numbers[0] + numbers[2]) / 2 / units, y + (numbers[1] + numbers[3]) / 2 / units)
 
 
+# Orientations
+# A placed macro's edge is its master's edge turned by the DEF orientation.
+DEF_ORIENT = {'R0': 'N', 'R90': 'W', 'R180': 'S', 'R270': 'E', 'MY': 'FN', 'MX': 'FS', 'MXR90': 'FW',
+              'MYR90': 'FE'}
+EDGE_VECTORS = {'south': (0, -1), 'north': (0, 1), 'east': (1, 0), 'west': (-1, 0)}
+TURNS = {'N': lambda x, y: (x, y), 'S': lambda x, y: (-x, -y), 'W': lambda x, y: (-y, x),
+         'E': lambda x, y: (y, -x), 'FN': lambda x, y: (-x, y), 'FS': lambda x, y: (x, -y),
+         'FW': lambda x, y: (y, x), 'FE': lambda x, y: (-y, -x)}
+
+
+def turned_side(side, orient):
+    vector = TURNS[orient](*EDGE_VECTORS[side])
+    return next(name for name, edge in EDGE_VECTORS.items() if edge == vector)
+
+
 def matches(name, patterns):
     plain = name.replace('\\', '')
     return any(fnmatch.fnmatchcase(plain, pattern) for pattern in patterns)
@@ -443,10 +458,16 @@ class Check:
             for name in carriers:
                 orient = self.design['components'][name]['orient']
                 self.record(f'macros:orientation/{name}', orient == 'N', f'partition in {orient}, wanted N (R0)')
+            # A bank's pins face the channel of its pair, in one of the
+            # orientations that the settings allow (R0, pins south, alone if
+            # they name none).
+            allowed = {DEF_ORIENT[orient]: turned_side('south', DEF_ORIENT[orient])
+                       for orient in tcl_list(self.settings.get('bank_orientations', 'R0'))}
+            wanted = ', '.join(f'{orient} with pins {side}' for orient, side in allowed.items())
             for name in banks:
                 orient = self.design['components'][name]['orient']
-                self.record(f'macros:orientation/{name}', orient == 'N' and self.pins_face(name) == 'south',
-                            f'queue bank in {orient}, pins face {self.pins_face(name)}; wanted N with pins south')
+                self.record(f'macros:orientation/{name}', allowed.get(orient) == self.pins_face(name),
+                            f'queue bank in {orient}, pins face {self.pins_face(name)}; wanted {wanted}')
         else:
             buffers = self.instances(self.settings['frame_buffer_master'])
             self.record('macros:count', len(buffers) == 2, f'{len(buffers)} frame buffers')
@@ -471,14 +492,16 @@ class Check:
         component = self.design['components'][name]
         master = self.macros[component['master']]
         width, height = master['size']
-        ys = [(box[1] + box[3]) / 2 for boxes in master['boxes'].values() for box in boxes]
-        if not ys:
+        centres = [((box[0] + box[2]) / 2, (box[1] + box[3]) / 2) for boxes in master['boxes'].values()
+                   for box in boxes]
+        if not centres:
             return 'none'
-        low = sum(1 for y in ys if y < height / 2)
-        side = 'south' if low > len(ys) / 2 else 'north'
-        if component['orient'] in ('S', 'FS'):
-            side = {'south': 'north', 'north': 'south'}[side]
-        return side
+        votes = {}
+        for x, y in centres:
+            distances = {'west': x, 'east': width - x, 'south': y, 'north': height - y}
+            nearest = min(distances, key=distances.get)
+            votes[nearest] = votes.get(nearest, 0) + 1
+        return turned_side(max(votes, key=votes.get), component['orient'])
 
     def side_of(self, pin):
         x, y = pin_centre(pin, self.units)

@@ -4,7 +4,8 @@ patience = 4
 
 [files]
 synth = "build/top/synth.v"
-def = "build/top/detail_place.def"
+def = "build/top/final.def"
+gds = "build/top/final.gds"
 
 [[mode]]
 name = "func"
@@ -26,6 +27,8 @@ name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
 [[macro]]
 name = "holbaek_carrier"
 lef = "build/carrier/views/holbaek_carrier.lef"
+gds = "build/carrier/final.gds"
+report = "build/signoff_carrier/report.json"
 lib = { slow = "build/carrier/views/holbaek_carrier_slow_1p08V_125C.lib", typical = "build/carrier/views/holbaek_carrier_typ_1p20V_25C.lib", fast = "build/carrier/views/holbaek_carrier_fast_1p32V_m40C.lib" }
 
 # The grid's via rules are the kit's technology LEF's
@@ -51,3 +54,19 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# Reset
+# rst_n is released through the two-flop synchronizer in functional operation.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "asynchronous assertion, release through the two-flop synchronizer u_reset_sync"
+
+# While shifting, test_mode bypasses the synchronizer and the tester drives
+# rst_n straight to every flop, only between shifts.
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "test_mode selects rst_n past the synchronizer; the tester moves it only while the shift clock is stopped"

@@ -27,8 +27,8 @@ foreach inst [$block getInsts] {
 }
 
 # Outline
-# The core is sized at the target utilization in whole rows, with the row
-# length that keeps that utilization.
+# The core takes the whole rows that fit in the partition's height, with the
+# row length that keeps the target utilization.
 set core_area [expr {($scan_cell_area + $macro_area) / $utilization}]
 foreach library [[ord::get_db] getLibs] {
     set found [$library findSite $site]
@@ -38,8 +38,7 @@ foreach library [[ord::get_db] getLibs] {
 }
 set site_width [expr {double([$site_master getWidth]) / $dbu}]
 set row_height [expr {double([$site_master getHeight]) / $dbu}]
-set core_height [expr {sqrt($core_area / $core_aspect)}]
-set rows [expr {int(round($core_height / $row_height))}]
+set rows [expr {int(floor(($partition_height - 2 * $core_margin_y) / $row_height))}]
 set sites [expr {int(round($core_area / ($rows * $row_height) / $site_width))}]
 initialize_floorplan -site $site -rows $rows -sites $sites \
     -core_space [list $core_margin_y $core_margin_y $core_margin_x $core_margin_x]

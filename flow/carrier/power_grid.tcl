@@ -38,5 +38,3 @@ pdngen
 write_grid_checks power_grid -floorplanning
 
 write_db $::env(FLOW_OUTPUT)
-file mkdir $::env(BUILD)/carrier/views
-write_abstract_lef -bloat_occupied_layers $::env(BUILD)/carrier/views/$design.lef

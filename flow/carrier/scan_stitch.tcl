@@ -97,10 +97,10 @@ global_connect
 remove_idle_ties
 
 # Design repair
-# scan_en is held by case analysis in the functional constraints, so only
-# -case_ports gives it a buffer tree. The same pass mends slew, load and
-# fanout on every other net.
-repair_design -case_ports
+# scan_en is held by case analysis in the functional constraints, so only a
+# repair that includes such ports gives it a buffer tree. The same pass mends
+# slew, load and fanout on every other net.
+repair_with_case_ports
 
 estimate_parasitics -placement
 write_stage_checks scan_stitch

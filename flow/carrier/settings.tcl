@@ -3,10 +3,11 @@
 set design holbaek_carrier
 
 # Floorplan
-# Standard cells and macros fill 52% of the core. The core keeps the plan's
-# shape of 2,400 by 515 um.
+# Standard cells and macros fill 52% of the core. The partition is at most
+# 515 um tall, so that four of them stack as the plan's die needs, and its
+# width follows from the area.
 set utilization 0.52
-set core_aspect [expr {2400.0 / 515.0}]
+set partition_height 515.0
 set site CoreSite
 set core_margin_x 4.80
 set core_margin_y 3.78
@@ -53,6 +54,9 @@ set macro_strap_spacing 8.0
 set macro_strap_pitch 20.0
 set macro_strap_offset 4.0
 
+# Extraction rules of the kit, for estimates and extraction alike
+set extraction_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+
 # Routing layers
 # Metal1 carries the rails and cell pins, so signals start on Metal2.
 set min_routing_layer Metal2
@@ -72,3 +76,41 @@ set scan_twins {
 set clock_gate_master sg13g2_slgcp_1
 set scan_chains 2
 set scan_column_width 20.0
+
+# Clock tree
+# The trunk's buffers stand about every 300 um on the strip from the west
+# port to the core's centre, where the leaves begin. IHP's fanout limit of 8
+# binds the leaves as well. The tree is built to half of the partition's
+# skew budget of 0.2 ns, since routing and extraction add to it.
+set trunk_prefix clock_trunk
+set trunk_buffer sg13g2_buf_8
+set trunk_spacing 300.0
+set trunk_layers Metal4-Metal5
+set leaf_fanout 8
+set clock_max_skew 0.10
+
+# Hold
+# Every end is repaired to 0.03 ns at both corners, and the SRAM inputs to
+# 0.1 ns, since their hold times are long and move most with slew.
+set hold_margin 0.03
+set sram_hold_margin 0.10
+
+# Global route
+# Metal2 and Metal3 keep most of their room for pin access, as IHP needs at
+# this size. Metal4 gives up only 10%, since with 15% one upright gcell edge
+# north of the trunk stayed a track over after the input diodes went in.
+# Diodes are kept 30% under the antenna ratios.
+set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.10 Metal5 0.15 TopMetal1 0.15}
+set antenna_diode sg13g2_antennanp
+set diode_prefix input_diode
+set antenna_margin 30
+
+# Detailed route
+# It starts from a global route with no overflow and a setup WNS no worse
+# than 0.1 ns, and stops after 30 minutes.
+set route_start_wns 0.1
+set route_iterations 64
+set route_time_limit 1800
+
+# Final
+set filler_masters {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

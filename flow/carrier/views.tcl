@@ -16,5 +16,5 @@ close $copy
 
 source flow/carrier/load.tcl
 
-estimate_parasitics -placement
+extract_for_timing $extraction_rules
 write_timing_model -library_name ${design}_$::env(FLOW_CORNER) -cell_name $design $::env(FLOW_OUTPUT)

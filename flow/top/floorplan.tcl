@@ -1,4 +1,4 @@
-# Top floorplan: partitions along the east edge, queue banks in the west
+# Top floorplan: partitions along the east edge, queue banks in the north-west
 
 source flow/top/load.tcl
 
@@ -203,12 +203,21 @@ foreach c {0 1 2 3} {
 }
 
 # Queue banks
-# Each bank sits at the north of its partition's band, against the west side,
-# with its pins facing south to the capture flops.
+# The banks stack at the north end of the top region, against the west side,
+# in two pairs that face each other across a channel: the upper bank of a
+# pair has its pins south, the lower one is mirrored with its pins north, and
+# their capture flops and write logic share the channel. In bands across the
+# top region, with logic on both sides, they would leave hundreds of nets to
+# cross them on TopMetal1 alone.
+set bank_y(0) [snap_down [expr {$core_top - $bank_height}] $row_height $core_y]
+set bank_y(1) [snap_down [expr {$bank_y(0) - $bank_channel_um - $bank_height}] $row_height $core_y]
+set bank_y(2) [snap_down [expr {$bank_y(1) - $bank_pair_gap_um - $bank_height}] $row_height $core_y]
+set bank_y(3) [snap_down [expr {$bank_y(2) - $bank_channel_um - $bank_height}] $row_height $core_y]
 foreach c {0 1 2 3} {
-  set bank_y [snap_down [expr {$carrier_y($c) + $carrier_height - $bank_height}] $row_height $core_y]
-  set bank_origin($c) [list $core_x $bank_y]
-  place_macro -macro_name [$queue_bank($c) getName] -location $bank_origin($c) -orientation R0 -exact
+  set orientation [lindex $bank_orientations [expr {$c % 2}]]
+  set bank_origin($c) [list $core_x $bank_y($c)]
+  set bank_pins_north($c) [expr {$orientation eq "MX"}]
+  place_macro -macro_name [$queue_bank($c) getName] -location $bank_origin($c) -orientation $orientation -exact
 }
 
 # Bank halos
@@ -234,12 +243,17 @@ cut_rows_in {*}$region
 cut_rows
 
 # Hold cell bands
-# The bank inputs need one or two delay cells each for hold, so the rows just
-# under each bank's halo stay half free.
+# The bank inputs need one or two delay cells each for hold, so the rows of
+# the channel just beyond each bank's halo, on its pins' side, stay half free.
 foreach c {0 1 2 3} {
   lassign $bank_origin($c) x y
-  create_blockage -region [list $x [expr {$y - $bank_halo_um - $hold_band_um}] [expr {$x + $bank_width}] \
-    [expr {$y - $bank_halo_um}]] -max_density $guide_density
+  if {$bank_pins_north($c)} {
+    set band_y [expr {$y + $bank_height + $bank_halo_um}]
+  } else {
+    set band_y [expr {$y - $bank_halo_um - $hold_band_um}]
+  }
+  create_blockage -region [list $x $band_y [expr {$x + $bank_width}] [expr {$band_y + $hold_band_um}]] \
+    -max_density $guide_density
 }
 
 # Spine channel and south strip
@@ -252,10 +266,10 @@ create_blockage -region [list $carrier_x $core_y [expr {$carrier_x + $carrier_wi
   -max_density $strip_guide_density
 
 # West pins
-# Ingress and status sit between the banks of carriers 2 and 1, where the
-# parser is about as far from all four banks.
-set west_from [expr {[lindex $bank_origin(2) 1] + $bank_height + $bank_halo_um}]
-set west_to [expr {[lindex $bank_origin(1) 1] - $bank_halo_um}]
+# Ingress and status sit beside carrier 2's band, below the banks and about
+# halfway along the spine's span of the partition ports.
+set west_from $carrier_y(2)
+set west_to [expr {$bank_y(3) - $bank_halo_um}]
 set west_ports [port_names {m_status_tready m_status_tvalid m_status_tlast m_status_tdata* s_axis_tready s_axis_tvalid s_axis_tlast s_axis_tuser* s_axis_tkeep* s_axis_tdata*}]
 set row_step [lindex [dict get $track_grid $side_pin_layer Y] 1]
 place_pin_row $west_ports $side_pin_layer west $west_from $west_to $row_step

@@ -1,18 +1,89 @@
 # Libraries, design and constraints at the start of each stage
 
 source flow/top/settings.tcl
+source $::env(LAYOUT_HOOKS)
 set_thread_count $::env(THREADS)
 set reports $::env(BUILD)/top/reports
 file mkdir $reports
 
-# Slow corner
-foreach liberty $::env(KIT_SLOW_LIBS) {
-  read_liberty $liberty
+# Corners
+# Stages up to placement time the slow corner alone. From the clock tree on,
+# hold is repaired at the fast corner too, so both are loaded.
+if {$::env(FLOW_CORNER) eq "both"} {
+  set corners {slow fast}
+  define_corners {*}$corners
+} else {
+  set corners slow
 }
-foreach macro $::env(FLOW_MACROS) {
-  read_liberty $::env(KIT_SRAM_DIR)/lib/${macro}_$::env(CORNER_SLOW).lib
+foreach corner $corners {
+  if {$corner eq "slow"} {
+    set cell_libs $::env(KIT_SLOW_LIBS)
+    set sram_corner $::env(CORNER_SLOW)
+    set carrier_lib $::env(CARRIER_SLOW_LIB)
+  } else {
+    set cell_libs $::env(KIT_FAST_LIBS)
+    set sram_corner $::env(CORNER_SRAM_FAST)
+    set carrier_lib $::env(CARRIER_FAST_LIB)
+  }
+  set corner_option [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+  foreach liberty $cell_libs {
+    read_liberty {*}$corner_option $liberty
+  }
+  foreach macro $::env(FLOW_MACROS) {
+    read_liberty {*}$corner_option $::env(KIT_SRAM_DIR)/lib/${macro}_$sram_corner.lib
+  }
+  read_liberty {*}$corner_option $carrier_lib
+  set carrier_view($corner) $carrier_lib
 }
-read_liberty $::env(CARRIER_SLOW_LIB)
+
+# Partition insertion
+# A partition's timing view gives its clock insertion as the clock tree path
+# of its clock pin, as a table over the pin's input slew or as one value. The
+# placed partition's view gives none.
+proc view_insertion {liberty {slew 0.0}} {
+  set file [open $liberty]
+  set text [read $file]
+  close $file
+  set start [string first {pin("clk")} $text]
+  if {$start < 0} {
+    set start [string first {pin(clk)} $text]
+  }
+  if {$start < 0} {
+    error "$liberty: no clk pin"
+  }
+  set end [string first "pin(" $text [expr {$start + 4}]]
+  set pin_text [string range $text $start [expr {$end < 0 ? "end" : $end}]]
+  set times {}
+  foreach kind {min max} {
+    set pattern "timing_type : ${kind}_clock_tree_path;\\s*cell_rise\\((\\w+)\\)\\s*.\\s*values\\(\"(\[^\"]+)\""
+    if {![regexp $pattern $pin_text -> template values]} {
+      error "$liberty: the clk pin has no ${kind}_clock_tree_path"
+    }
+    set values [split [string map {" " ""} $values] ,]
+    if {$template eq "scalar"} {
+      lappend times [lindex $values 0]
+      continue
+    }
+    if {![regexp "lu_table_template\\($template\\)\\s*.\\s*variable_1 : input_net_transition;\\s*index_1\\(\"(\[^\"]+)\"" \
+        $text -> index]} {
+      error "$liberty: template $template is not indexed by input transition alone"
+    }
+    set index [split [string map {" " ""} $index] ,]
+    set last [expr {[llength $index] - 1}]
+    set at [expr {min(max($slew, [lindex $index 0]), [lindex $index $last])}]
+    for {set i 0} {$i < $last - 1 && $at > [lindex $index [expr {$i + 1}]]} {incr i} {}
+    set x0 [lindex $index $i]
+    set x1 [lindex $index [expr {$i + 1}]]
+    set y0 [lindex $values $i]
+    set y1 [lindex $values [expr {$i + 1}]]
+    lappend times [expr {$y0 + ($y1 - $y0) * ($at - $x0) / ($x1 - $x0)}]
+  }
+  return $times
+}
+foreach corner $corners {
+  set carrier_insertion($corner) [view_insertion $carrier_view($corner)]
+}
+set carrier_insertion_ns [lindex $carrier_insertion(slow) 1]
 
 # Netlist or checkpoint
 if {[file extension $::env(FLOW_INPUT)] eq ".v"} {
@@ -31,10 +102,33 @@ set block [ord::get_db_block]
 
 # Constraints and wire estimates
 # Top wires run far, so their estimate takes the middle layers that the
-# router gives long nets.
+# router gives long nets. Behind the tree, estimates follow the extraction
+# rules instead, which read the top's long wires slower than those layers'
+# values do, so that repairs aim at what extraction will find.
 read_sdc $::env(FLOW_SDC)
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
 set_wire_rc -signal -layers {Metal3 Metal4}
 set_wire_rc -clock -layers {Metal4 Metal5}
+if {$::env(FLOW_CORNER) eq "both"} {
+  estimate_by_rules $::env(EXTRACTION_RULES)
+}
+
+# Worst slack of a corner over all path groups
+proc corner_slack {corner side} {
+  with_output_to_variable text [list report_checks -path_delay $side -scenes $corner -format slack_only]
+  set slacks {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^\S.*\s(-?[0-9.]+)$} $line -> slack]} {
+      lappend slacks $slack
+    }
+  }
+  if {![llength $slacks]} {
+    error "no $side slack in the $corner corner"
+  }
+  return [tcl::mathfunc::min {*}$slacks]
+}
 
 # Stage checks
 # A stage fails on an unconstrained endpoint, an unconnected supply pin or an

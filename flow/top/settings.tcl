@@ -12,6 +12,9 @@ set north_margin_um 10
 set core_margin_um 5
 set spine_width_um 60
 set bank_halo_um 10
+set bank_channel_um 80
+set bank_pair_gap_um 20
+set bank_orientations {R0 MX}
 set hold_band_um 15
 set guide_density 50
 set strip_guide_density 10
@@ -49,6 +52,39 @@ set chain_column_um 100
 set placement_density 0.55
 set min_routing_layer Metal2
 set max_routing_layer TopMetal2
-# The partitions' clock insertion as their views count it, none while the
-# views come from the placed partition before its tree
-set carrier_insertion_ns 0.0
+
+# Clock tree
+# The trunk runs in the middle of the spine channel, with a repeater at most
+# every trunk_stage_um, and a hub halfway between the two middle ports that
+# drives the port drivers and the top's leaves.
+set trunk_cell sg13g2_buf_16
+set port_cell sg13g2_buf_16
+set delay_cell sg13g2_buf_4
+set clock_gate_cell sg13g2_slgcp_1
+set trunk_stage_um 600
+set port_driver_gap_um 4
+set hub_offset_um 12
+set trunk_width_factor 2
+set trunk_spacing_factor 2
+set leaf_cells {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set leaf_cluster_size 8
+set leaf_cluster_diameter_um 80
+set leaf_max_skew_ns 0.08
+set balance_tolerance_ns 0.04
+set balance_rounds 6
+set hold_margin_ns 0.1
+set max_hold_area_pct 10
+set max_port_arrival_ns 2.0
+set max_port_spread_ns 0.25
+set window_margin_ns 0.1
+set max_insertion_ns 5.1
+
+# Routing
+set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+set antenna_cell sg13g2_antennanp
+set antenna_ratio_margin 30
+set layer_adjustments {Metal2 0.4 Metal3 0.3 Metal4 0.15 Metal5 0.15 TopMetal1 0.15 TopMetal2 0.15}
+set reroute_rounds 3
+set routed_repair_rounds 3
+set routed_hold_margin_ns 0.02
+

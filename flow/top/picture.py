@@ -1,0 +1,36 @@
+"""Draws the whole top as a PNG from its GDS, with the kit's layer colours."""
+
+import argparse
+
+import klayout.db as db
+import klayout.lay as lay
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument('--gds', required=True)
+    parser.add_argument('--layers', required=True, help="the kit's layer properties")
+    parser.add_argument('--out', required=True)
+    parser.add_argument('--width', type=int, default=3000)
+    args = parser.parse_args()
+
+    view = lay.LayoutView()
+    view.load_layout(args.gds, True)
+    view.load_layer_props(args.layers)
+    layout = view.cellview(0).layout()
+    box = layout.top_cell().dbbox()
+    height = int(args.width * box.height() / box.width())
+
+    # Cells are drawn as outlines below the macros' own level, which keeps
+    # the picture readable at the die's size.
+    view.max_hier_levels = 2
+    view.set_config('background-color', '#ffffff')
+    view.set_config('grid-visible', 'false')
+    view.set_config('text-visible', 'false')
+    view.zoom_box(box)
+    view.save_image(args.out, args.width, height)
+    print(f'wrote {args.out}: {args.width} x {height} pixels')
+
+
+if __name__ == '__main__':
+    main()
