@@ -29,7 +29,7 @@ foreach inst [$block getInsts] {
 # Outline
 # The core takes the whole rows that fit in the partition's height, with the
 # row length that keeps the target utilization.
-set core_area [expr {($scan_cell_area + $macro_area) / $utilization}]
+set core_area [expr {($scan_cell_area * $layout_growth + $macro_area) / $utilization}]
 foreach library [[ord::get_db] getLibs] {
     set found [$library findSite $site]
     if {$found ne "NULL"} {
