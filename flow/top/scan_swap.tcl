@@ -44,10 +44,54 @@ foreach inst [$block getInsts] {
   [$scan_flop findITerm SCE] connect $scan_enable
   incr swapped
 }
+
+# Clock gates
+# Gates that synthesis inferred have their test enable tied low. In shift
+# every gate must pass the clock, so each takes scan_en.
+set gates 0
+set gates_moved 0
+set idle_ties {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $clock_gate_cell} {
+    continue
+  }
+  incr gates
+  set test_enable [$inst findITerm SCE]
+  set old_net [$test_enable getNet]
+  if {$old_net ne $scan_enable} {
+    $test_enable disconnect
+    $test_enable connect $scan_enable
+    incr gates_moved
+    if {$old_net ne "NULL"} {
+      lappend idle_ties $old_net
+    }
+  }
+}
+
+# Ties that now drive nothing
+foreach net [lsort -unique $idle_ties] {
+  set sinks 0
+  set ties {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend ties [$iterm getInst]
+    } else {
+      incr sinks
+    }
+  }
+  if {$sinks == 0 && [llength [$net getBTerms]] == 0} {
+    foreach inst $ties {
+      odb::dbInst_destroy $inst
+    }
+    odb::dbNet_destroy $net
+  }
+}
 global_connect
 
 set report [open $reports/scan_swap.txt w]
 puts $report "scan flops $swapped"
+puts $report "clock gates $gates"
+puts $report "clock gates tied to scan_en $gates_moved"
 puts $report "synchronizer [lmap inst $synchronizer {$inst getName}]"
 close $report
 
