@@ -52,5 +52,22 @@ ci:
 
 test: ci
 
+# Every level from a clean checkout to GDS, then sign-off and the project's own
+# checks. A level's sign-off verdict does not stop the next level or the
+# checks; the target fails at the end if any of them failed.
+SIGNOFF_OUT_CARRIER := $(BUILD)/signoff_carrier
+SIGNOFF_OUT_TOP := $(BUILD)/signoff_top
+
+signoff:
+	$(MAKE) --no-print-directory carrier-final carrier-gds carrier-views carrier-picture
+	@failed=; \
+	signoff run signoff/holbaek_carrier.toml --out $(SIGNOFF_OUT_CARRIER) || failed="$$failed holbaek_carrier"; \
+	$(MAKE) --no-print-directory top-final top-gds || exit 1; \
+	signoff run signoff/holbaek_sch.toml --out $(SIGNOFF_OUT_TOP) || failed="$$failed holbaek_sch"; \
+	$(MAKE) --no-print-directory checks-sim || failed="$$failed checks-sim"; \
+	$(MAKE) --no-print-directory checks-clock || failed="$$failed checks-clock"; \
+	$(MAKE) --no-print-directory latency || failed="$$failed latency"; \
+	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi
+
 clean:
 	rm -rf $(BUILD)/*
