@@ -429,6 +429,18 @@ module sch_finish
   logic [NUM_CARRIERS-1:0]                   within_skew;
   logic [NUM_CARRIERS-1:0]                   held;
 
+  // A carrier that asked for an early close stays held until its frame's overhead report, since
+  // close_request falls as soon as the partition starts closing, several cycles before the close.
+  logic [NUM_CARRIERS-1:0]                   close_hold;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      close_hold <= '0;
+    end else begin
+      close_hold <= (close_hold | close_request) & ~overhead_valid;
+    end
+  end
+
   always_comb begin
     lowest_finish = '0;
     for (int i = 0; i < NUM_CARRIERS; i++) begin
@@ -440,7 +452,8 @@ module sch_finish
     for (int c = 0; c < NUM_CARRIERS; c++) begin
       finish_limit[c] = LIMIT_BITS'(lowest_finish) + (LIMIT_BITS'(skew[c]) << FINISH_FRACTION_BITS);
       within_skew[c] = LIMIT_BITS'(finish_time[c]) <= finish_limit[c];
-      held[c] = overhead_valid[c] | overhead_open[c] | setting_switch[c] | rebuild_busy[c] | close_request[c];
+      held[c] = overhead_valid[c] | overhead_open[c] | setting_switch[c] | rebuild_busy[c] | close_request[c]
+                | close_hold[c];
     end
   end
 
