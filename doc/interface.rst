@@ -149,9 +149,20 @@ exact. F[c] also stops at 2^28 - 1, which no W reaches at a cost below 0x1000.
 
 At every frame close, the carrier reports the frame's header and padding bytes
 on ``overhead_*``. W[c] takes them at once, and F[c] takes them at the frame's
-cost through a short multiplier pipeline. Carrier c is not eligible from the
-cycle after the report until the charge has landed. The four carriers share
-one multiplier, so a charge lands 4 to about 8 cycles after its report.
+cost through a multiplier pipeline. The four carriers share one multiplier
+with the rebuild after a setting switch (see Settings and ModCod changes). It
+starts one job a cycle, overhead charges ahead of rebuilds and the lower
+carrier first. A charge reported in cycle r lands in F[c] at the end of cycle
+r+4 when the multiplier is free, and at the end of cycle r+8 at the latest,
+when the charges of the three lower carriers and the second job of a rebuild
+go first. The bound of 8 cycles is part of this specification. It lands every
+charge before the earliest ``setting_switch`` that can follow its report.
+Carrier c is not eligible from cycle r+1 until the charge has landed. A
+carrier that raised ``close_request`` stays ineligible from then until the
+charge of that frame has landed, because ``close_request`` falls as soon as the
+partition starts to close, several cycles before the report. After a frame that
+closes as usual, the carrier can still be chosen up to cycle r, on an F[c]
+without the charge (see Reorder window).
 
 A carrier is active when the mask of some stream below ``NUM_STREAMS`` holds
 it. Carrier c is eligible when it is active, when no overhead charge, rebuild
@@ -195,7 +206,8 @@ for both (at most 8 cycles and one beat), which leaves a gap of at least one
 cycle on ``m_frame_*`` at every switch. On applying it, the partition toggles
 its setting bit and pulses ``setting_switch`` with ``switch_old_bytes``, the
 bytes of frames at the previous setting that are not yet credited. After a
-switch, MODCOD[12:8] keeps the last pending ModCod and MODCOD[15] is clear.
+switch, MODCOD[12:8] keeps the last pending ModCod, and MODCOD[15] is clear
+unless a later write is pending (see below).
 
 The top then keeps the old cost for credits and overhead whose setting bit is
 the old one, charges new bytes at the new cost, and rebuilds F[c]:
@@ -205,7 +217,18 @@ the old one, charges new bytes at the new cost, and rebuilds F[c]:
 where old is ``switch_old_bytes`` and W'[c] is W[c] after the charges and
 credits of the switch cycle. Charges and credits of the cycles that the rebuild
 takes are added to the result, each at its own cost. The carrier is not
-eligible during the rebuild.
+eligible during the rebuild. The rebuild takes two jobs on the shared
+multiplier and, when the multiplier is free, is complete at the end of cycle
+S+5 for a ``setting_switch`` in cycle S. A rebuild never starts while an
+overhead charge of its own carrier is on its way, so that it counts the charge
+once.
+
+A MODCOD write can cross a switch. The partition takes a ModCod as pending two
+cycles after its ``modcod_valid``, so a ``setting_switch`` in cycle S applies
+the last write whose ``modcod_valid`` came in cycle S-3 or earlier. The top
+applies the same write, which is its own pending setting (ModCod and cost) as
+it stood in cycle S-2. A write whose ``modcod_valid`` comes in cycle S-2, S-1
+or S stays pending at both ends and applies at a later frame.
 
 Early close
 -----------
@@ -478,9 +501,12 @@ that stream                       word reaches the select stage after the
 a sequence read and a packet      a read after the packet's first word sees the
 of that stream                    incremented value
 a MODCOD write and a frame        the setting applies at the first frame that
-close                             opens after the partition has seen
+close                             opens two or more cycles after
                                   ``modcod_valid``; a frame that is already
                                   open keeps its setting
+a MODCOD write and a              the switch applies the write only when
+``setting_switch``                ``modcod_valid`` came three or more cycles
+                                  before it
 two MODCOD writes before the      only the later one is applied
 switch
 a queue write and a read of one   the read is started in the cycle after the
@@ -496,10 +522,54 @@ Reorder window
 --------------
 
 Each stream's packets can leave on different carriers, so they reach the
-receiver out of order by up to the finish-time difference that the skew bounds
-allow. The receiver keeps up to 64 packets per stream. With every active
-carrier's skew bound at most 64 cycles, a packet reaches the receiver before
-packet n+64 of its stream, where n is its own sequence number. With bounds of
-two frame times or more, a stream of very short packets can exceed that
-window while its fastest carrier is held by an overhead charge or an early
-close, so the bounds must be chosen for the receiver's window.
+receiver out of order. The skew bound limits how far a carrier's F may run
+ahead of the others when it takes a packet, but the packet's own bytes then
+take their time at that carrier's cost, and every shorter packet that a faster
+carrier sends meanwhile overtakes it. No count of packets holds for every mix
+of lengths and rates, so the window is given in time. A packet that is
+overtaken by later packets of its stream reaches the receiver at most
+
+    T = skew[c] + (B + 10 n + 9 + H) · cost[c]/4 + D
+
+cycles after the first of those later packets, where:
+
+* c is the packet's carrier, and cost[c] is in cycles per word;
+* B is the packet's charged bytes, its payload plus 5;
+* n is the number of frames that carry part of the packet, each adding its
+  10-byte baseband header (1 unless the packet is fragmented);
+* 9 bytes are one word's charge, by which F[c] can pass the skew bound because
+  eligibility lags F by one cycle;
+* H is the header and padding of the frame ahead of the packet on c, counted
+  only when that frame's overhead charge had not landed at the packet's
+  choice. Only a frame that closes as usual allows this, up to the cycle of
+  ``overhead_valid``, so H is at most 15 bytes (10 of header and at most 5 of
+  padding);
+* D = 14 cycles is the delay from the choice of a packet's last word to the
+  first beat of its frame on ``m_frameC_*`` when c was idle, so that the frame
+  closes early. It is made up of 4 cycles to ``q_*``, 2 to pack the word and
+  raise ``close_request``, 4 for the handshake up to the close, and 4 from the
+  close to the first beat (CRC-8, beat FIFO and output register). A packet of
+  two or more words takes 1 to 3 cycles less after its last word.
+
+A pause of the source inside a packet holds the early close of the frame that
+the packet is in, so it adds its length to the wait of every packet in that
+frame. A setting switch on c during the wait adds its gap on ``m_frameC_*``.
+The bound takes each cost as the exact rate of its modulator. A modulator
+slower than its cost, or a faster one on another carrier, lengthens the wait by
+the difference.
+
+Example. Carriers 0 to 2 run at full rate (2.0 cycles a word) and carrier 3 at
+ModCod 1 and 16.0 cycles a word (0x0400), all with skew bounds of 64 cycles,
+and one stream is masked to all four. A 1,500-byte packet of that stream that
+opens a frame on the idle carrier 3 is charged 1,505 bytes and spans 5 frames
+of 374 data bytes (4 x 374 + 9). Its T is 64 + (1,505 + 50 + 9) x 4 + 14 =
+6,334 cycles (47 us).
+
+The receiver must buffer, for each stream, every packet that the other
+carriers in the stream's mask can deliver within T, taken for the slowest
+carrier in the mask and the longest packet the stream sends. In the example,
+the three full-rate carriers deliver up to 3 x 2 x 6,334 = 38,004 bytes in
+that time, which can be as many as 6,334 one-byte packets (6 bytes each). The
+receiver orders a stream by its 16-bit sequence numbers, so fewer than 32,768
+of its packets may arrive within T, which limits the cost of a carrier that
+takes long packets.

@@ -440,6 +440,11 @@ four levels of fanout 8, with their spans                         0.90 ns
 **pin to any sink**                                       5.1 ns  **2.50 ns**
 ============================================  ==========  ======  ===========
 
+The south strip's 515 um comes from the earlier floorplan, which had a
+1,170 um top region. In the layout the clock pin is about 870 um east of the
+spine's middle. The routed tree measured 3.02 ns of insertion at the slow
+corner (``first_pass``), inside this estimate.
+
 The ports nearer the pin are delayed to carrier 0's arrival, and a tree
 builder's detours add more, so we plan for about 3.5 ns. The two budgets add
 up to 4.4 ns and leave 0.7 ns under the limit for the top's own sinks, which
@@ -558,61 +563,77 @@ at -55 C, the only fast views that the kit has for them.
 Floorplan
 ---------
 
-The die is a rectangle about 1.5 wide to 1 tall. The four partitions stack
+The die is a rectangle about 1.6 wide to 1 tall. The four partitions stack
 north to south along the east side, carrier 0 northmost. Each takes its feeds
 from the top on its west side and drives its frame stream straight out of the
-east edge. The top logic and the queue banks sit in the west.
+east edge. The top logic fills the region west of the partitions, and its four
+queue banks are stacked in the north-west corner.
 
 Outline
 ~~~~~~~
 
-The partition outline is set at RTL freeze so that cells and macros fill 52%
-of the core. We keep its height at 515 um, so that the stack of four, the
-channels and the south strip fill the die height, and compute its width from
-the synthesized area.
+The partition outline is set so that cells and macros fill 52% of the core
+after routing. We keep the partition 515 um tall at most, so that the stack of
+four, the channels and the south strip fill the die height, and compute its
+width from the area. The floorplan script counts the synthesized cells at
+their scan flops' size, and adds the 12% that the first full pass grew from
+the scan netlist to the routed layout (clock tree, hold cells, repair buffers
+and input diodes took 52.0% at the floorplan to 55.8% routed).
 
 =================================================  ===========================
 Partition area                                     Value
 =================================================  ===========================
 macros, from the kit's LEF views                   2 x 93,180.5 + 57,520.6 =
                                                    243,882 um2
-standard cells, 15,000 x 22 um2 (*estimate*)       330,000 um2
-core at 52%                                        1,103,600 um2
-width at a height of 515 um                        2,143 um
-the first outline, 2,400 x 515 um, would give      46.4%
+standard cells with scan flops, at the floorplan   379,981 um2
+the same with 12% for layout growth                425,578 um2
+core at 52%                                        1,287,423 um2
+rows of 3.78 um in 515 um less margins             134 (506.52 um)
+core width, whole sites of 0.48 um                 2,541.6 um
+partition outline with margins                     2,551.2 x 514.08 um
+routed utilization (sign-off, ``first_pass``)      52.2%
 =================================================  ===========================
 
-The 22 um2 a cell takes a fifth of the cells as scan flops (sg13g2_sdfrbp_1,
-68.9 um2) and the rest at about 10 um2. At RTL freeze the synthesized area
-replaces it.
+Before the first full pass the outline came from an estimate of 15,000 cells
+at 22 um2 (2,143 x 515 um). The first synthesized outline, at 52% of the
+placed area without growth, routed at 55.8%.
 
 Die
 ~~~
 
+The layout scripts place the partitions from their abstract, so the die width
+follows the partition width.
+
 ==============  =======================  ====================================
 Object          Size                     Place
 ==============  =======================  ====================================
-die             about 3,345 x 2,230 um   1.5 wide to 1 tall
-partition       2,143 x 515 um           east side, carrier 0 northmost
-                (*estimate*)
-channels        30 um                    between partitions, plain, no cells
+die             900 + partition width    3,481.2 x 2,209.96 um
+                + 30 um by 2,209.96 um
+partition       2,551.2 x 514.08 um      east side, carrier 0 northmost; the
+                                         515 um height rounds down to whole
+                                         rows
+channels        30.24 um                 between partitions, plain, no cells
 east strip      30 um wide               top-owned, between the partitions
                                          and the east edge, for the 104
                                          ``m_frame*`` port buffers and their
                                          antenna diodes
-south strip     50 um tall               top-owned, under carrier 3, for the
-                                         clock root buffer and trunk
-north margin    30 um                    above carrier 0
-top region      about 1,170 um wide      west of the partitions, full height,
-                (*estimate*)             with the spine channel along its
-                                         east side
+south strip     52.92 um tall            top-owned, under carrier 3, kept at
+                                         10% density for the clock root
+                                         buffer and trunk
+north margin    10 um                    above carrier 0, plain, no cells
+top region      900 um wide              west of the partitions, full height
+spine channel   60 um wide               east edge of the top region, full
+                                         height, kept at 50% density for the
+                                         clock trunk's repeaters and hold
+                                         cells
 ==============  =======================  ====================================
 
-The height is 50 + 4 x 515 + 3 x 30 + 30 = 2,230 um. The first estimate, a
-900 um top region beside a 2,400 um partition, would have left 5 um at each
-side of a 3,340 um die. With the derived width the top region takes what the
-partition gives back, and its cells and banks fill about 27% of it
-(4 x 96,266.6 um2 of banks and 308,000 um2 of cells over 1,170 x 2,230 um).
+The height is 52.92 + 4 x 514.08 + 3 x 30.24 + 10 = 2,209.96 um, where the
+strip and the channels are 50 and 30 um rounded up to the 3.78 um row grid.
+The top region is 900 um wide in the layout settings. Its banks and routed
+cells fill about 52% of it (4 x 96,266.6 um2 of banks and 640,915 um2 of cells
+over 900 x 2,210 um, from the ``first_pass`` run).
+
 
 Macros
 ~~~~~~
@@ -632,9 +653,11 @@ that uses them.
      - Orientation
    * - queue bank c (top)
      - 702.83 x 136.97
-     - in carrier c's band, against the west side, with its capture flops and
-       write logic in the rows below its pins
-     - R0, pins south
+     - north-west corner of the top region, against the west side, stacked
+       from the north edge in order 0 to 3. Banks 0 and 1 face each other
+       across an 80 um channel that holds their capture flops and write
+       logic, as do banks 2 and 3, with 20 um between the pairs.
+     - banks 0 and 2 R0, pins south; banks 1 and 3 MX (DEF FS), pins north
    * - north frame buffer
      - 784.48 x 118.78
      - partition's north edge, east of the tag log
@@ -651,15 +674,25 @@ that uses them.
 Stacking the frame buffers one above the other gives the packer and the drain
 equal wires to both. The band between them is 277 um tall (515 - 2 x 118.78).
 
+The queue banks block Metal1 to Metal4, so in bands across the top region,
+with logic on both sides, they would leave hundreds of nets to cross them on
+TopMetal1 alone. In the corner, each bank's pins face its capture flops, so
+the SRAM read stays a short wire (see SRAM clocks). The long run to a
+partition starts at those flops, which have the whole cycle up to the
+partition's input register (see Partition boundary), about 1.9 mm for
+carrier 3 (*estimate*). Each bank has a 10 um halo, and the 15 um of rows
+beyond it on the pins' side are kept half free for the hold cells of the
+bank's inputs.
+
 Pins
 ~~~~
 
 =====  ========================================  ==========================
 Edge   Top pins                                  Partition pins
 =====  ========================================  ==========================
-west   ``s_axis_*``, ``m_status_*`` (56)         ``clk`` near the middle,
-                                                 ``rst_n``, ``q_*``,
-                                                 ``credit*``,
+west   ``s_axis_*``, ``m_status_*`` (56), from   ``clk`` near the middle,
+       the foot of carrier 2 up to the lower     ``rst_n``, ``q_*``,
+       banks' halo                               ``credit*``,
                                                  ``overhead_*``,
                                                  ``modcod_*``,
                                                  ``setting_switch``,
@@ -668,9 +701,10 @@ west   ``s_axis_*``, ``m_status_*`` (56)         ``clk`` near the middle,
                                                  scan (154 in all)
 east   ``m_frame0_*`` to ``m_frame3_*``, each    ``m_frame_*`` (26)
        in line with its partition (104)
-south  ``clk`` at the centre, ``rst_n``,
+south  ``clk`` at the centre; ``rst_n``,
        ``scan_en``, ``test_mode``, ``scan_in``,
-       ``scan_out`` (24)
+       ``scan_out`` under the east half of the
+       top region, west of the spine (24)
 =====  ========================================  ==========================
 
 The partitions route on Metal1 to Metal5 and TopMetal1. The top adds

@@ -16,6 +16,7 @@ COUNTER_MASK = 0xFFFFFFFF
 @dataclass
 class SentFrame:
     frame: object
+    closed: int = 0
     beats: list = field(default_factory=list)
 
     @property
@@ -87,7 +88,7 @@ class Carrier:
         self.log.close(frame.modcod)
         self.overhead = (frame.overhead, frame.setting)
         self.last_overhead = self.cycle
-        self.outgoing.append([frame, 0, SentFrame(frame)])
+        self.outgoing.append([frame, 0, SentFrame(frame, self.cycle)])
         self.uncredited[frame.setting] += len(frame.data)
 
     # one cycle, in the order the block calls them

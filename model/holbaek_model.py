@@ -50,6 +50,7 @@ class Accepted:
     sequence: int
     carrier: int
     payload: bytearray = field(default_factory=bytearray)
+    cycle: int = 0
 
 
 def data_beats(stream, payload, config_flag=False):
@@ -228,7 +229,7 @@ class Holbaek:
             if first:
                 stream = packet["stream"]
                 packet["tag"] = make_tag(stream, self.sequence[stream])
-                self.accepted.append(Accepted(stream, self.sequence[stream], carrier))
+                self.accepted.append(Accepted(stream, self.sequence[stream], carrier, cycle=self.cycle))
                 self.sequence[stream] = (self.sequence[stream] + 1) & 0xFFFF
                 self.packets[stream] += 1
                 self.descriptors[carrier] += 1

@@ -1,5 +1,6 @@
-"""Receiver: packets back from one carrier's frames, and per-stream order."""
+"""Receiver: packets back from one carrier's frames, per-stream order and the wait bound."""
 
+import math
 from dataclasses import dataclass
 
 from .frames import (
@@ -16,7 +17,11 @@ from .frames import (
 )
 
 NUM_STREAMS = 32
-REORDER_WINDOW = 64
+
+# Reorder window terms: one word's charge past the skew bound, and the RTL's
+# choice-to-first-beat delay on an idle carrier, which is longer than the model's
+LAG_BYTES = 9
+IDLE_CLOSE_CYCLES = 14
 
 
 class FrameError(ValueError):
@@ -30,6 +35,16 @@ class Packet:
     payload: bytes
     frame: int = 0
     end: int = 0
+    first_frame: int = 0
+    carrier: int | None = None
+    wait: int = 0
+
+
+def wait_limit(skew, cost, charged_bytes, frames=1, unlanded=0):
+    """Longest wait of an overtaken packet after the first later packet of its
+    stream arrives, in cycles, for a cost in u8.6 cycles per word."""
+    counted = charged_bytes + HEADER_BYTES * frames + LAG_BYTES + unlanded
+    return skew + math.ceil(counted * cost / 256) + IDLE_CLOSE_CYCLES
 
 
 def frames_from_beats(beats):
@@ -97,15 +112,16 @@ class CarrierReceiver:
     finish().
     """
 
-    def __init__(self, num_streams=NUM_STREAMS):
+    def __init__(self, num_streams=NUM_STREAMS, carrier=None):
         self.num_streams = num_streams
+        self.carrier = carrier
         self.partial = None
         self.may_end = False
         self.frames = 0
 
     def _complete(self, packets, end):
-        stream, sequence, payload = self.partial
-        packets.append(Packet(stream, sequence, bytes(payload), self.frames, end))
+        stream, sequence, payload, first_frame = self.partial
+        packets.append(Packet(stream, sequence, bytes(payload), self.frames, end, first_frame, self.carrier))
         self.partial = None
         self.may_end = False
 
@@ -151,10 +167,11 @@ class CarrierReceiver:
             if more and (end != len(field) or len(field) != capacity):
                 raise FrameError("more = 1 on a segment that does not fill the data field")
             if more:
-                self.partial = [stream, tag & 0xFFFF, bytearray(field[start:end])]
+                self.partial = [stream, tag & 0xFFFF, bytearray(field[start:end]), self.frames]
                 self.may_end = False
             else:
-                packets.append(Packet(stream, tag & 0xFFFF, bytes(field[start:end]), self.frames, HEADER_BYTES + end))
+                packets.append(Packet(stream, tag & 0xFFFF, bytes(field[start:end]), self.frames, HEADER_BYTES + end,
+                                      self.frames, self.carrier))
             position = end
 
         self.frames += 1
@@ -176,27 +193,46 @@ class CarrierReceiver:
 
 
 class StreamOrder:
-    """Restores each stream's order and checks the reorder window."""
+    """Restores each stream's order and measures how long each packet kept the
+    packets that overtook it waiting. A window, when given, also limits how far
+    ahead of the expected sequence number a packet may arrive."""
 
-    def __init__(self, num_streams=NUM_STREAMS, window=REORDER_WINDOW):
+    def __init__(self, num_streams=NUM_STREAMS, window=None):
         self.window = window
         self.expected = [0] * num_streams
         self.held = [dict() for _ in range(num_streams)]
+        self.arrival = [dict() for _ in range(num_streams)]
         self.released = [[] for _ in range(num_streams)]
 
-    def add(self, packet):
+    def add(self, packet, cycle=None, limit=None):
         stream = packet.stream
         offset = (packet.sequence - self.expected[stream]) & 0xFFFF
         if packet.sequence in self.held[stream]:
             raise FrameError(f"stream {stream} sequence {packet.sequence} received twice")
-        if offset >= self.window:
+        if self.window is not None and offset >= self.window:
             raise FrameError(
                 f"stream {stream} sequence {packet.sequence} outside the window at {self.expected[stream]}"
             )
+
+        # every packet that overtook this one is still held, since this one blocks it
+        if cycle is not None:
+            later = [
+                self.arrival[stream][sequence]
+                for sequence in self.held[stream]
+                if (sequence - self.expected[stream]) & 0xFFFF > offset
+            ]
+            packet.wait = cycle - min(later) if later else 0
+            if limit is not None and packet.wait > limit:
+                raise FrameError(
+                    f"stream {stream} sequence {packet.sequence} waited {packet.wait} cycles, limit {limit}"
+                )
+            self.arrival[stream][packet.sequence] = cycle
+
         self.held[stream][packet.sequence] = packet
         released = []
         while self.expected[stream] in self.held[stream]:
             released.append(self.held[stream].pop(self.expected[stream]))
+            self.arrival[stream].pop(self.expected[stream], None)
             self.expected[stream] = (self.expected[stream] + 1) & 0xFFFF
         self.released[stream] += released
         return released

@@ -21,7 +21,7 @@ from model.frames import (
 )
 from model.gen_cases import case_files
 from model.holbaek_model import Beat, Holbaek, config_beats, data_beats
-from model.receiver import CarrierReceiver, FrameError, Packet, StreamOrder, frames_from_beats
+from model.receiver import CarrierReceiver, FrameError, Packet, StreamOrder, frames_from_beats, wait_limit
 from model.selector import Selector
 from model.taglog import SLOTS
 
@@ -298,7 +298,7 @@ def test_receiver_rejects_unfinished_packet():
 
 
 def test_stream_order_window():
-    order = StreamOrder()
+    order = StreamOrder(window=64)
     assert order.add(Packet(1, 63, b"")) == []
     with pytest.raises(FrameError, match="outside the window"):
         order.add(Packet(1, 64, b""))
@@ -308,6 +308,25 @@ def test_stream_order_window():
     assert [p.sequence for p in released[-1]] == list(range(62, 64))
     with pytest.raises(FrameError, match="outside the window"):
         order.add(Packet(1, 5, b""))
+
+
+def test_stream_order_wait():
+    order = StreamOrder()
+    order.add(Packet(2, 2, b""), cycle=100)
+    order.add(Packet(2, 1, b""), cycle=120)
+    late = Packet(2, 0, b"")
+    assert [p.sequence for p in order.add(late, cycle=250, limit=150)] == [0, 1, 2]
+    assert late.wait == 150
+    assert order.released[2][1].wait == 20
+    order.add(Packet(2, 4, b""), cycle=300)
+    with pytest.raises(FrameError, match="waited 51 cycles, limit 50"):
+        order.add(Packet(2, 3, b""), cycle=351, limit=50)
+
+
+def test_wait_limit_example():
+    # Reorder window example: 1,500 bytes at ModCod 1 and 16 cycles a word, skew 64
+    assert wait_limit(64, 0x0400, 1505, frames=5) == 6334
+    assert wait_limit(64, 0x0400, 1505, frames=5, unlanded=383) == 6334 + 1532
 
 
 # selector
@@ -593,13 +612,35 @@ def run_traffic(model, rng, packets, streams=16):
 def arrivals(model):
     events = []
     for c in range(4):
-        receiver = CarrierReceiver()
+        receiver = CarrierReceiver(carrier=c)
         sent = model.carriers[c].sent
         for entry in sent:
             for packet in receiver.take(entry.frame.data, entry.frame.modcod):
                 events.append((sent[packet.frame].byte_cycle(packet.end - 1), packet))
         events += [(model.cycle, packet) for packet in receiver.finish()]
     return sorted(events, key=lambda event: event[0])
+
+
+def reorder_limit(model, packet):
+    """T of the Reorder window for a received packet, with the overhead of frames
+    ahead of it that closed in or after the cycle of its choice."""
+    accepted = next(a for a in model.accepted if (a.stream, a.sequence) == (packet.stream, packet.sequence))
+    carrier = packet.carrier
+    sent = model.carriers[carrier].sent
+    unlanded = sum(entry.frame.overhead for entry in sent[:packet.first_frame] if entry.closed >= accepted.cycle)
+    cost = model.selector.cost[carrier][sent[packet.first_frame].frame.setting]
+    frames = packet.frame - packet.first_frame + 1
+    return wait_limit(model.selector.skew[carrier], cost, len(packet.payload) + 5, frames, unlanded)
+
+
+def check_reorder_waits(model):
+    order = StreamOrder()
+    waits = []
+    for cycle, packet in arrivals(model):
+        order.add(packet, cycle, reorder_limit(model, packet))
+        waits.append(packet.wait)
+    assert order.waiting() == 0
+    return waits
 
 
 def test_block_random_traffic():
@@ -727,11 +768,7 @@ def test_early_close_waits_for_the_whole_packet():
     assert receive(frames)[0].payload == payload
 
 
-@pytest.mark.xfail(
-    strict=True,
-    reason="two frame times of skew let one stream's one-byte packets overtake by more than 64",
-)
-def test_reorder_window_with_two_frame_skew():
+def two_frame_skew_run():
     rng = random.Random(3)
     rates = [(1, 1), (1, 2), (1, 3), (1, 4)]
     modcods = [1, 4, 7, 10]
@@ -748,7 +785,48 @@ def test_reorder_window_with_two_frame_skew():
     for _ in range(1500):
         model.send(data_beats(0, rng.randbytes(1)))
     model.run()
-    order = StreamOrder()
+    return model
+
+
+def test_reorder_wait_with_two_frame_skew():
+    waits = check_reorder_waits(two_frame_skew_run())
+    assert max(waits) > 0
+
+
+def test_reorder_wait_behind_a_long_packet():
+    model = Holbaek(ready=[paced(1, 1), paced(1, 8), None, None])
+    model.send(config_beats([
+        config.write(config.MASK + 0, 0b0011),
+        config.write(config.MASK + 1, 0b0001),
+        config.write(config.modcod_address(0), 10),
+        config.write(config.cost_address(1), 0x0400),
+        config.write(config.modcod_address(1), 1),
+        config.write(config.skew_address(0), 64),
+        config.write(config.skew_address(1), 64),
+    ]))
+    model.send([None] * 20)
+
+    # a packet of stream 1 opens a frame on carrier 0 just before the long packet,
+    # which goes to the idle carrier 1 and is overtaken by the one-byte packets after it
+    model.send(data_beats(1, bytes(1)))
+    model.send(data_beats(0, random.Random(15).randbytes(1500)))
+    for index in range(3000):
+        model.send(data_beats(0, bytes([index & 0xFF])))
+    model.run()
+    long_packet = model.accepted[1]
+    assert (long_packet.stream, long_packet.sequence, long_packet.carrier) == (0, 0, 1)
+    waits = check_reorder_waits(model)
+    overtaken_by = sum(1 for a in model.accepted[2:] if a.carrier == 0)
+    assert max(waits) > 5000 and overtaken_by > 64
+
+
+@pytest.mark.xfail(
+    strict=True,
+    reason="two frame times of skew let one stream's one-byte packets overtake by more than 64",
+)
+def test_reorder_window_with_two_frame_skew():
+    model = two_frame_skew_run()
+    order = StreamOrder(window=64)
     for _, packet in arrivals(model):
         order.add(packet)
 
