@@ -153,7 +153,7 @@ addresses and three carrier registers, and end with a read of
 Results
 -------
 
-The suite holds 76 tests and runs in about three seconds.
+The suite holds 80 tests and runs in about three seconds.
 
 =============================================  ======  ==========================
 Tests                                          Result  Note
@@ -161,12 +161,14 @@ Tests                                          Result  Note
 worked example, round trip at all 24 ModCods   pass
 CRC-8 by hand, by division and the vectors     pass
 receiver field checks on valid and corrupted   pass    24 corrupted inputs
-frames and beats, reorder window checks
+frames and beats, reorder wait checks
 selector, tag log, configuration, ingress      pass
 block runs: random traffic, ModCod switches    pass
 under load, setting guards, reset in traffic,
 early close
-reorder window with two frame times of skew    miss    kept as an expected
+reorder wait against the time bound, worked   pass
+example, long packet on a slow carrier
+64-packet window with two frame times of skew  miss    kept as an expected
                                                        failure
 =============================================  ======  ==========================
 
@@ -175,8 +177,10 @@ the vectors with one deliberate fault (73 faults in all, each caught by at
 least one test). ``gen_cases.py --check`` was seen to fail on a changed and on
 a missing vector file.
 
-The reorder window miss is a weakness of the specification's claim, seen in
-the model. One stream masked to all four carriers sends 1,500 one-byte packets.
+The 64-packet window miss is a weakness of an earlier claim of the
+specification, seen in the model and kept as a test. The specification now
+gives the window in time (*Holbaek-SCH interface*, Reorder window), and the
+receiver checks every packet's wait against that bound. One stream masked to all four carriers sends 1,500 one-byte packets.
 The carriers run ModCods 1, 4, 7 and 10 with drains of 1, 1/2, 1/3 and 1/4 beat
 per cycle, costs matched to them, and skew bounds of two frame times. When the
 fastest carrier is held by an overhead charge or an early close, packets go to

@@ -443,6 +443,13 @@ Proposed bench case: overhead reports from all four carriers in one cycle,
 followed 8 cycles later by a frame open with a pending setting on the carrier
 served last. The reference model checks FINISH after the rebuild.
 
+The RTL as built differs from the selector model here. Its rebuild runs as two
+jobs on the shared multiplier, complete 5 cycles after the switch when the
+multiplier is free, and never starts while an overhead charge of its own
+carrier is on its way, so a charge is counted once. Every charge lands within
+8 cycles of its report. The interface states both rules as requirements. The
+models were not run with this arrangement.
+
 What was not run
 ----------------
 
