@@ -117,3 +117,10 @@ test-floorplan-check:
 synth: top-synth
 place: top-place
 test: test-floorplan-check
+
+# The README's small picture, without the top supply straps, which would hide
+# the floorplan at this size
+.PHONY: doc-picture
+doc-picture: $(TOP)/final.gds
+	$(LAYOUT_PYTHON) flow/top/picture.py --gds $(TOP)/final.gds --layers $(KIT_LAYER_PROPERTIES) --out doc/layout.png \
+	    --width 640 --hide TopMetal1 TopMetal2 TopVia1 TopVia2

@@ -12,6 +12,7 @@ def main():
     parser.add_argument('--layers', required=True, help="the kit's layer properties")
     parser.add_argument('--out', required=True)
     parser.add_argument('--width', type=int, default=3000)
+    parser.add_argument('--hide', nargs='*', default=[], help='layer names left out, such as the supply straps')
     args = parser.parse_args()
 
     view = lay.LayoutView()
@@ -27,8 +28,15 @@ def main():
     view.set_config('background-color', '#ffffff')
     view.set_config('grid-visible', 'false')
     view.set_config('text-visible', 'false')
+    hidden = set(args.hide)
+    layer = view.begin_layers()
+    while not layer.at_end():
+        name = layer.current().name.split('.')[0]
+        if name in hidden:
+            layer.current().visible = False
+        layer.next()
     view.zoom_box(box)
-    view.save_image(args.out, args.width, height)
+    view.save_image_with_options(args.out, args.width, height, 0, 3, 0, box, False)
     print(f'wrote {args.out}: {args.width} x {height} pixels')
 
 
