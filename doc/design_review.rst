@@ -8,8 +8,9 @@ Where the 5-byte packet header of *Holbaek-SCH interface* changes a figure of a
 case, the figure is given for the header as it now stands.
 
 Names in code font, such as ``workload``, are runs of the top-level
-testbench. The result column is filled in from those runs and from the flow's
-checks, none of which has been run yet.
+testbench. The result column gives the outcome of those runs and of the
+flow's checks in the ``first_pass`` run (``runs/first_pass.rst``), where all
+twelve bench runs passed in sign-off's bench check at both levels.
 
 Plan findings
 -------------
@@ -33,7 +34,7 @@ Plan findings
      - Counter and mask are read and written back in the select stage, where
        configuration writes also land.
      - ``back_to_back``
-     - not run yet
+     - pass
    * - R2
      - Every ready input was to end at a flop, and the kit has no enable
        flop. A sender that learns tready a cycle late sends a beat twice when
@@ -43,7 +44,7 @@ Plan findings
        or load select and the read pointer), within its edge's port budget.
      - ``random_ready``, with random tready on the four frame ports and the
        status port and a scoreboard that counts every beat once
-     - not run yet
+     - pass
    * - R3
      - F left out a frame's header and padding. A one-byte packet on an idle
        carrier closes a padded 8/9 frame of 890 beats, about 880 of them
@@ -56,7 +57,7 @@ Plan findings
        every byte sent.
      - ``sparse``, with short packets on carriers at very different ModCods
        and the receiver model checking the reorder window
-     - not run yet
+     - pass
    * - R4
      - Charges counted words and credits counted bytes. A 13-byte packet was
        charged 5 words and credited 4.25, so F crept up by 0.75 word for each
@@ -68,7 +69,7 @@ Plan findings
        the outstanding bytes W[c] and clears F[c] when W[c] reaches zero.
      - ``odd_lengths``, with odd-length packets on one carrier over many
        frames and an assertion that F and W return to zero when it empties
-     - not run yet
+     - pass
    * - R5
      - F was to be cleared from the partition's idle flag, which lags the
        charge by about six cycles, so F was wiped while the first words were
@@ -78,7 +79,7 @@ Plan findings
        W[c].
      - ``odd_lengths``, and an assertion that F[c] is zero only when W[c] is
        zero (with a cost above zero)
-     - not run yet
+     - pass
    * - R6
      - Cost took effect at once while ModCod took effect at the next frame.
        After a fade from cost 3 to 6, credits took off 6 per word for words
@@ -91,7 +92,7 @@ Plan findings
        while the carrier is ineligible.
      - ``config_change``, with a ModCod and cost change on one carrier under
        full load and the receiver model checking the reorder window across it
-     - not run yet
+     - pass
    * - R7
      - Eligibility was taken against the lowest F of all carriers. With
        carriers 2 and 3 idle, a stream masked to carriers 0 and 1 was held to
@@ -101,7 +102,7 @@ Plan findings
        stream's mask holds. The specification states that a skew bound under
        two frame times throttles its carrier.
      - ``two_carriers``, with masks on two carriers only at full ingress rate
-     - not run yet
+     - pass
    * - R8
      - The 256x16 tag log holds 128 tags, while one 8/9 frame can start 294
        one-byte packets.
@@ -112,7 +113,7 @@ Plan findings
        overwritten.
      - ``taglog``, reading the log back after frames of one-byte packets and
        after frames of long packets
-     - not run yet
+     - pass
    * - R9
      - A 32-bit tag and the 80-bit header made one-word packets need 2.05
        words a cycle of drain, more than four 16-bit carriers give, and the
@@ -125,7 +126,7 @@ Plan findings
        packet mix with 10% margin.
      - ``workload`` (figure ``ingress_words_per_cycle``) and
        ``full_rate_small``
-     - not run yet
+     - pass
    * - R10
      - The skew split of 0.25 + 0.25 + 0.2 ns used the whole 0.7 ns before
        the allowed 0.25 ns port spread and an optional 0.2 ns early SRAM clock
@@ -136,7 +137,7 @@ Plan findings
        with 0.2 ns kept as margin.
      - the flat clock arrival table at both corners after the first full
        pass (``scripts/clock_arrival.py``, run by ``make signoff``)
-     - not run yet
+     - pass: skew 0.203 ns slow and 0.098 ns fast, port spread 0.002 ns
    * - R11
      - The descriptor FIFO was not part of tready, so a run of two-word
        packets could overflow it while the bank was nearly empty.
@@ -145,7 +146,7 @@ Plan findings
        packets fill the bank.
      - ``stalled_carrier``, with back-to-back short packets into a stalled
        carrier
-     - not run yet
+     - pass
    * - R12
      - The clock pin at the centre of the south edge lay under carrier 3, and
        the east edge had no top-owned room for the 104 frame port buffers and
@@ -156,7 +157,7 @@ Plan findings
        buffers.
      - the floorplan check in CI (``scripts/check_floorplan.py``, keep-outs
        and pin sides) and the early sign-off run in CI
-     - not run yet
+     - pass: floorplan check and early sign-off in CI
    * - R13
      - The insertion figure of about 3.5 ns was not derived. A 5.4 mm path on
        thin metal with stock buffer spacing could reach 3.8 to 4.9 ns against
@@ -168,7 +169,7 @@ Plan findings
        partition trunk from its west port to its centre.
      - the flat clock arrival table at both corners after the first full
        pass (``scripts/clock_arrival.py``, run by ``make signoff``)
-     - not run yet
+     - pass: 3.02 ns slow, 1.30 ns fast
 
 Hold into the SRAM inputs was noted and is not a fault. It takes one or two
 delay cells per input, well inside the hold buffer limit (*Holbaek-SCH plan*,
@@ -201,30 +202,32 @@ Each row gives the outcome that the specification now fixes.
      - the receiver model in every bench run, and the model's test that two
        packet sequences collide without the segment field
      - the specification's fix
-     - not run yet
+     - pass
    * - The modulator was not told which ModCod a frame uses.
      - ``m_frameC_tuser`` carries the frame's ModCod, constant over the frame.
      - ``config_change``
      - the specification's fix
-     - not run yet
+     - pass
    * - After a ModCod change, credits for the old frame were taken off at the
        new cost.
      - ``credit_setting`` and ``overhead_setting`` carry the frame's setting
        bit, and the top keeps one cost for each setting bit.
      - ``config_change`` and the selector model
      - the specification's fix
-     - not run yet
+     - pass
    * - An early close delayed packets that were chosen without counting its
        padding.
      - The ``close_request`` and ``close_ready`` handshake makes the carrier
        ineligible and lets every packet already chosen join the frame before
-       it closes.
+       it closes. The top holds the carrier from ``close_request`` until the
+       frame's charge lands, since the request falls several cycles before
+       the close (found by a probe after the first pass, fixed in 74f5714).
      - ``sparse`` and the message model
      - the specification's fix
-     - not run yet
+     - pass
    * - The tag log needed two writes per tag, while tags can come every cycle.
      - Both entries of a slot are written in one cycle through the two ports,
        and read-back uses port B only in cycles without a tag write.
      - ``taglog``
      - the specification's fix
-     - not run yet
+     - pass
