@@ -10,8 +10,8 @@ modulator front ends. It runs on one clock and has one reset.
 
 Ports and registers are specified in *Holbaek-SCH interface*, and the
 floorplan and clocking in *Holbaek-SCH plan*. These notes give what the chip
-receives and what it must provide. None of the hand-off views has been built
-yet, and the make targets that write them are not in place.
+receives and what it must provide. ``make handoff`` builds both levels and
+gathers the views below in ``build/handoff``.
 
 Hand-off views
 --------------
@@ -28,40 +28,40 @@ Hand-off views
      - partition
      - outline, pins on the west and east edges, obstructions on Metal1 to
        Metal5 and TopMetal1, TopMetal1 supply pins
-     - not built yet
+     - ``holbaek_carrier.lef``, written with the final layout
    * - Liberty timing model
      - partition
      - one file per corner (slow, typical, fast), with the clock insertion
        from the clock port to the registers in every arc
-     - not built yet
+     - ``holbaek_carrier_<corner>.lib``, each in a session of its own
    * - port budgets
      - partition
      - constraints that hold the partition to the budgets below, in both
        modes
-     - not built yet
+     - the partition's SDC of each mode, and its sign-off configuration
    * - assembled GDS
      - top
      - the top with the four partitions and all 16 SRAMs merged
-     - not built yet
+     - ``holbaek_sch.gds``, merged from the partition's GDS and the kit's cells and SRAMs
    * - netlists
      - both
      - synthesized and routed, with scan stitched in the routed one
-     - not built yet
+     - ``<level>.v`` from the final layout; the synthesized netlist stays in the build folder
    * - SPEF
      - both
      - extracted parasitics per level, at the slow (max RC) and fast (min RC)
        corners
-     - not built yet
+     - ``<level>.spef``, one file per level, since the kit's extraction rules hold one RC corner
    * - SDC
      - both
      - one file per mode, ``func`` and ``shift``
-     - not built yet
+     - ``<level>_func.sdc`` and ``<level>_shift.sdc``
    * - flat clock arrival table
      - both
      - the clock arrival at each of the 4 partition clock ports and the 24
        SRAM clock pins, at the slow and the fast corner, with the port spread
        and the skew over all sinks
-     - not built yet
+     - ``runs/clock_arrival.csv``, written by ``make checks-clock``
 
 The partition's Liberty model is written one corner at a time, from
 constraints that put no driving cell on the clock port, so that the port's
@@ -114,24 +114,25 @@ scan outputs low until then. No chain crosses a partition boundary, since each
 partition stitches its own two chains between its west-edge scan pins, and the
 top routes them to the south pins.
 
-=====  ==========================  =======================
-Chain  Pins                        Flops
-=====  ==========================  =======================
-0, 1   ``scan_in[1:0]``,           the top's own
+=====  ==========================  ================  ======
+Chain  Pins                        Flops             Length
+=====  ==========================  ================  ======
+0, 1   ``scan_in[1:0]``,           the top's own     3,058
        ``scan_out[1:0]``
-2, 3   ``scan_in[3:2]``,           ``u_carrier0``
+2, 3   ``scan_in[3:2]``,           ``u_carrier0``    2,291
        ``scan_out[3:2]``
-4, 5   ``scan_in[5:4]``,           ``u_carrier1``
+4, 5   ``scan_in[5:4]``,           ``u_carrier1``    2,291
        ``scan_out[5:4]``
-6, 7   ``scan_in[7:6]``,           ``u_carrier2``
+6, 7   ``scan_in[7:6]``,           ``u_carrier2``    2,291
        ``scan_out[7:6]``
-8, 9   ``scan_in[9:8]``,           ``u_carrier3``
+8, 9   ``scan_in[9:8]``,           ``u_carrier3``    2,291
        ``scan_out[9:8]``
-=====  ==========================  =======================
+=====  ==========================  ================  ======
 
 Every flop is on a chain but the two of the reset synchronizer. The clock
 gates take ``scan_en`` as their test enable, so every gated register shifts.
-The chain lengths are known once the chains are stitched.
+The lengths are those of the ``first_pass`` run, where the scan shift
+simulation flushed every chain.
 
 Reset
 -----
@@ -258,11 +259,11 @@ What the chip must provide
      - Configuration packets on the ingress stream and a reader of the status
        stream (*Holbaek-SCH interface*, Configuration).
 
-Not built yet
--------------
+Parasitics
+----------
 
-The hand-off views, the make targets that write them and the checks
-``scripts/clock_arrival.py`` and ``scripts/check_floorplan.py`` are not built
-yet, and no layout has been run, so no figure in these notes has been
-measured. The partition budgets above and the chain lengths wait for the first
-full pass.
+The SPEF of each level comes from the kit's single set of extraction rules, so
+the slow and fast timing corners differ only in their cell libraries and the
+derates. Sign-off extracts its own parasitics for each corner. The top's SPEF
+holds the top's wiring only: a flat analysis reads the partition's SPEF for
+each of the four copies, as ``make flat-timing`` does.

@@ -88,7 +88,8 @@ and 0.99% of the top's. The channels between partitions are 30.24 um, and the
 routed partition fills 52.23% of its core.
 
 The scan shift simulation flushed all 10 chains (24,444 flops) and compared
-896 bits on each, with no difference. The four-state reset check passed on the
+896 bits on each partition chain and 129 on each top chain, with no
+difference. The four-state reset check passed on the
 RTL of both levels, the partition's synthesized and stitched netlists, and the
 top's stitched netlist with the partitions linked in. The IR split summed to
 0.054% on VDD and 0.058% on VSS against 3%, and the worst grid segment carried

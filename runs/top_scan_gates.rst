@@ -23,5 +23,6 @@ top chains (2)             fail         pass
 =========================  ===========  ===========
 
 The shift simulation after the fix flushed 10 chains with 24,444 flops and
-compared 896 bits on each, with no difference (``first_pass``). Sign-off
+compared 896 bits on each partition chain and 129 on each top chain, with no
+difference (``first_pass``). Sign-off
 does not trace chains, so only this simulation shows such a fault.
