@@ -84,6 +84,7 @@ module holbaek_tb;
   // Clock
   logic clk = 1'b0;
   logic rst_n = 1'b1;
+  logic test_mode = 1'b0;
 
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
@@ -113,7 +114,7 @@ module holbaek_tb;
     .clk             (clk),
     .rst_n           (rst_n),
     .scan_en         (1'b0),
-    .test_mode       (1'b0),
+    .test_mode       (test_mode),
     .scan_in         ({SCAN_CHAINS{1'b0}}),
     .scan_out        (scan_out),
     .s_axis_tdata    (s_axis_tdata),
@@ -281,6 +282,7 @@ module holbaek_tb;
     bit hole;
     bit [31:0] value;
     bit [31:0] care;
+    int probe;
   endclass
 
   typedef struct packed {
@@ -358,6 +360,7 @@ module holbaek_tb;
   bit          frame_hold [CARRIERS];
   logic [23:0] frame_held [CARRIERS];
   longint      frame_beats [CARRIERS];
+  longint      credited_bytes [CARRIERS];
   longint      last_frame_beat = 0;
 
   // Receivers
@@ -381,6 +384,29 @@ module holbaek_tb;
   int          frame_tag_modcod [CARRIERS][$];
   longint      frame_end [CARRIERS][$];
   int          frame_fill [CARRIERS][$];
+  longint      frame_start [CARRIERS];
+  longint      previous_frame_start [CARRIERS];
+  int unsigned frames_more [CARRIERS];
+
+  // Register reads that a case judges itself
+  bit          probing = 1'b0;
+  bit [31:0]   probe_value [$];
+  longint      probe_cycle [$];
+
+  // The frame opened after a MODCOD write under load must carry it
+  bit          watch_writes = 1'b0;
+  bit          watch_on [CARRIERS];
+  int          watch_modcod [CARRIERS];
+  longint      watch_cycle [CARRIERS];
+  int          watch_frames [CARRIERS];
+
+  // Arrivals of one stream for the reorder wait
+  int          wait_stream = -1;
+  longint      wait_arrival [int];
+  int          wait_carrier [int];
+  int          wait_bytes [int];
+  longint      wait_accept [int];
+  longint      last_data_accept = -1;
 
   // Watchdog
   longint cycle_limit = 400000;
@@ -441,6 +467,11 @@ module holbaek_tb;
       frame_end[c].delete();
       frame_fill[c].delete();
       frame_hold[c] = 1'b0;
+      frame_start[c] = 0;
+      previous_frame_start[c] = 0;
+      frames_more[c] = 0;
+      watch_on[c] = 1'b0;
+      watch_frames[c] = 0;
       for (int s = 0; s < 32; s++) begin
         last_sequence[c][s] = -1;
         carrier_packets[c][s] = 0;
@@ -473,10 +504,15 @@ module holbaek_tb;
     receiver_reset();
   endtask
 
+  // In test mode rst_n reaches the flops directly
+  function automatic bit block_in_reset();
+    return test_mode ? !rst_n : (!rst_n || !reset_stage2);
+  endfunction
+
   // Port rules around reset
   task automatic check_reset_ports();
     if (!reset_seen) return;
-    if (!rst_n || !reset_stage2) begin
+    if (block_in_reset()) begin
       if (s_axis_tready !== 1'b0) report_error("s_axis_tready is not low while the block is in reset");
       if (m_status_tvalid !== 1'b0) report_error("m_status_tvalid is not low while the block is in reset");
       for (int c = 0; c < CARRIERS; c++) begin
@@ -533,6 +569,12 @@ module holbaek_tb;
             pending_cost[c].push_back(model_cost_staged[c]);
             frames_pending[c] = 0;
             modcod_written[c] = data & 'h1F;
+            if (watch_writes) begin
+              watch_on[c] = 1'b1;
+              watch_modcod[c] = data & 'h1F;
+              watch_cycle[c] = cycle;
+              watch_frames[c] = 0;
+            end
           end
         end
         1: model_cost_staged[c] = data & 'h3FFF;
@@ -604,6 +646,12 @@ module holbaek_tb;
     reply.hole = 1'b0;
     reply.value = 0;
     reply.care = 32'hFFFF_FFFF;
+    reply.probe = -1;
+    if (probing) begin
+      reply.probe = probe_cycle.size();
+      probe_cycle.push_back(cycle);
+      probe_value.push_back(32'h0);
+    end
     if (address >= 'h1000 && address < 'h1000 + 'h400 * CARRIERS) begin
       c = (address - 'h1000) / 'h400;
       if (carrier_register(c, (address - 'h1000) % 'h400, reply.value, reply.care) && !settled) reply.care = 0;
@@ -694,6 +742,7 @@ module holbaek_tb;
         ingress_packet.window = window_on;
         ingress_packet.complete = 1'b0;
         ingress_packet.accepted_cycle = cycle;
+        last_data_accept = cycle;
         key = stream * 65536 + model_sequence[stream];
         expected[key] = ingress_packet;
         if (window_on) window_member[key] = 1'b1;
@@ -782,6 +831,10 @@ module holbaek_tb;
       report_error($sformatf("reply header %02x %02x, expected %02x %02x for address 0x%04x",
                              status_bytes[0], status_bytes[1], first, reply.address[7:0], reply.address));
     end
+    if (reply.probe >= 0) begin
+      probe_value[reply.probe] = value;
+      return;
+    end
     if (reply.hole && value !== 32'h0) begin
       report_error($sformatf("reply to unmapped address 0x%04x holds 0x%08x", reply.address, value));
     end
@@ -850,7 +903,9 @@ module holbaek_tb;
       end
       last_frame_beat = cycle;
       frame_beats[c]++;
+      credited_bytes[c] += frame_tkeep[c][1] ? 2 : 1;
       if (frame_data[c].size() == 0) begin
+        frame_start[c] = cycle;
         frame_modcod[c] = frame_tuser[c];
       end else if (frame_tuser[c] != frame_modcod[c]) begin
         report_error($sformatf("m_frame%0d_tuser changed from %0d to %0d inside a frame", c, frame_modcod[c], frame_tuser[c]));
@@ -910,6 +965,27 @@ module holbaek_tb;
     end
   endtask
 
+  // In frames with little padding, a frame opens no earlier than 12 beats before the first beat
+  // of the frame ahead of it, and a write reaches the partition well within 20 cycles of its
+  // acceptance. So once the frame ahead started 32 cycles after the write, this frame opened
+  // after the partition saw it.
+  localparam int WATCH_MARGIN = 32;
+
+  task automatic check_modcod_watch(int c, int modcod);
+    if (watch_on[c]) begin
+      if (modcod == watch_modcod[c]) begin
+        $display("carrier %0d: ModCod %0d from frame %0d after its write at cycle %0d", c, modcod, watch_frames[c] + 1, watch_cycle[c]);
+        watch_on[c] = 1'b0;
+      end else if (previous_frame_start[c] >= watch_cycle[c] + WATCH_MARGIN) begin
+        report_error($sformatf("carrier %0d frame %0d after the MODCOD write at cycle %0d carries ModCod %0d, expected %0d (the frame ahead started at cycle %0d)",
+                               c, watch_frames[c] + 1, watch_cycle[c], modcod, watch_modcod[c], previous_frame_start[c]));
+        watch_on[c] = 1'b0;
+      end
+      watch_frames[c]++;
+    end
+    previous_frame_start[c] = frame_when[c][0];
+  endtask
+
   // Scoreboard
   task automatic deliver(int c, int stream, int sequence_number, longint when);
     int key = stream * 65536 + sequence_number;
@@ -944,6 +1020,12 @@ module holbaek_tb;
     end
     if (window_member.exists(key)) arrival[key] = when;
     if (stall_carrier.exists(key)) stall_carrier[key] = c;
+    if (stream == wait_stream) begin
+      wait_arrival[sequence_number] = when;
+      wait_carrier[sequence_number] = c;
+      wait_bytes[sequence_number] = packet.payload.size() + 5;
+      wait_accept[sequence_number] = packet.accepted_cycle;
+    end
     expected.delete(key);
     delivered++;
   endtask
@@ -992,6 +1074,7 @@ module holbaek_tb;
       return;
     end
     check_frame_modcod(c, modcod);
+    check_modcod_watch(c, modcod);
     capacity = data_capacity(modcod);
 
     // Baseband header
@@ -1086,6 +1169,7 @@ module holbaek_tb;
       append_fragment(c, 15 + position, length);
       position += 5 + length;
       if (more) begin
+        frames_more[c]++;
         if (position != data_length || data_length != capacity) begin
           report_error($sformatf("carrier %0d more = 1 on a segment that does not fill its frame (stream %0d sequence %0d)",
                                  c, stream, sequence_number));
@@ -1153,7 +1237,7 @@ module holbaek_tb;
   always @(posedge clk) begin
     cycle++;
     check_reset_ports();
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       ingress_step();
       status_step();
       for (int c = 0; c < CARRIERS; c++) begin
@@ -1405,9 +1489,22 @@ module holbaek_tb;
       ready_accumulator[c] = 0;
       ready_modcod[c] = 7;
       frame_beats[c] = 0;
+      credited_bytes[c] = 0;
     end
     for (int m = 0; m < 32; m++) modcod_rate[m] = 65536;
     #1;
+    // From a random start the synchronizer's output may already be low, and
+    // registers modelled with an asynchronous reset then see no falling edge.
+    // The first reset is therefore taken in test mode, where rst_n reaches
+    // every register directly, and test mode ends while rst_n is still low.
+    test_mode = 1'b1;
+    fork
+      begin
+        @(negedge rst_n);
+        #(period_ns * 0.1);
+        test_mode = 1'b0;
+      end
+    join_none
     apply_reset(5);
     wait_cycles(4);
   endtask
@@ -1672,6 +1769,8 @@ module holbaek_tb;
 
     // Two streams alternating
     for (int i = 0; i < 300; i++) queue_packet(i % 2, random_range(1, 4));
+    wait_settled();
+    case_reorder_wait();
     audit();
   endtask
 
@@ -1764,6 +1863,8 @@ module holbaek_tb;
       $display("carrier %0d: %0d ModCod switches, now at ModCod %0d", c, switches[c], model_modcod_active[c]);
     end
     if (switches[1] < 2 || switches[2] < 2) report_error("carriers 1 and 2 did not take every ModCod written under load");
+    case_two_writes();
+    audit();
   endtask
 
   // 5. Two active carriers at full ingress rate
@@ -1800,6 +1901,8 @@ module holbaek_tb;
     for (int c = 2; c < CARRIERS; c++) begin
       if (frame_beats[c] != 0) report_error($sformatf("carrier %0d sent %0d beats with no stream mapped to it", c, frame_beats[c]));
     end
+    case_write_under_load();
+    audit();
   endtask
 
   // 6. Sparse short packets closing padded frames
@@ -1820,6 +1923,10 @@ module holbaek_tb;
       queue_packet(random_range(0, 2), random_range(1, 24),
                    (pick < 70) ? random_range(5, 40) : ((pick < 88) ? random_range(100, 400) : 0));
     end
+    audit();
+    case_idle_charges();
+    case_four_closes();
+    case_late_charge();
     audit();
   endtask
 
@@ -2059,6 +2166,9 @@ module holbaek_tb;
     send_plan();
     reset_traffic(20);
     audit();
+
+    case_pulse_resets();
+    audit();
   endtask
 
   // 10. Odd-length packets on one carrier
@@ -2107,6 +2217,7 @@ module holbaek_tb;
       if (phase == 0) queue_config(commands);
     end
     if (carrier_frames[2] < 10) report_error($sformatf("odd lengths filled only %0d frames", carrier_frames[2]));
+    case_long_counts();
     audit();
   endtask
 
@@ -2191,6 +2302,753 @@ module holbaek_tb;
     if (measured_accepted < measured_valid) report_error("ingress took fewer than one word per cycle with 5-byte packets");
     audit();
     report_stalls();
+  endtask
+
+  // Case helpers
+
+  localparam longint FINISH_LIMIT = (64'd1 << 28) - 1;
+
+  function automatic longint finish_of(longint bytes, longint cost);
+    longint value = bytes * cost;
+    return (value > FINISH_LIMIT) ? FINISH_LIMIT : value;
+  endfunction
+
+  // Cycles for a byte count at a cost in cycles per word (u8.6), rounded up
+  function automatic longint byte_cycles(longint bytes, longint cost);
+    return (bytes * cost + 255) / 256;
+  endfunction
+
+  // A stalled output that starts again counts as progress for wait_settled
+  task automatic set_ready(bit [3:0] carriers, int mode);
+    for (int c = 0; c < CARRIERS; c++) if (carriers[c]) ready_mode[c] = mode;
+    if (mode != READY_STALL) last_frame_beat = cycle;
+  endtask
+
+  task automatic send_commands(bit [31:0] commands[$]);
+    queue_config(commands);
+    wait_sent();
+  endtask
+
+  // Reads whose values the case judges, with the cycle each command was taken
+  task automatic probe_reads(int addresses[$]);
+    bit [31:0] commands[$];
+    probe_value.delete();
+    probe_cycle.delete();
+    foreach (addresses[i]) commands.push_back(command_read(addresses[i]));
+    probing = 1'b1;
+    queue_config(commands);
+    wait_sent();
+    probing = 1'b0;
+    wait_replies();
+    if (probe_value.size() != addresses.size()) begin
+      report_error($sformatf("%0d of %0d reads were taken", probe_value.size(), addresses.size()));
+    end
+  endtask
+
+  // F of a carrier with its output stalled, where every outstanding byte is at one cost
+  task automatic check_finish_stalled(int c, int cost, int least, string what);
+    int addresses[$] = '{address_outstanding(c), address_finish(c), address_outstanding(c)};
+    longint outstanding;
+    longint finish;
+    probe_reads(addresses);
+    if (probe_value.size() != 3) return;
+    outstanding = probe_value[0][15:0];
+    finish = probe_value[1][27:0];
+    if (probe_value[2][15:0] != outstanding) begin
+      report_error($sformatf("%s: carrier %0d OUTSTD moved from %0d to %0d with its output stalled",
+                             what, c, outstanding, probe_value[2][15:0]));
+    end else if (finish != finish_of(outstanding, cost)) begin
+      report_error($sformatf("%s: carrier %0d FINISH 0x%07x, expected 0x%07x (OUTSTD %0d at cost 0x%04x)",
+                             what, c, finish, finish_of(outstanding, cost), outstanding, cost));
+    end
+    if (outstanding < least) begin
+      report_error($sformatf("%s: carrier %0d OUTSTD %0d, below the %0d bytes of its closed frame", what, c, outstanding, least));
+    end
+  endtask
+
+  // Streams 20 to 23, each on one carrier
+  localparam int CASE_STREAM = 20;
+
+  task automatic map_case_streams(int first);
+    bit [31:0] commands[$];
+    for (int c = 0; c < CARRIERS; c++) commands.push_back(command_write(address_mask(first + c), 1 << c));
+    send_commands(commands);
+  endtask
+
+  // Saturated F: one-byte packets on idle carriers, whose frames close early. First with the
+  // outputs stalled, where F must equal W at the new cost, then while a frame drains, where its
+  // header is credited before the overhead charge lands.
+  task automatic case_idle_charges();
+    bit [31:0] commands[$];
+    int lengths[$] = '{1, 1, 3, 7, 2, 5};
+    int costs[CARRIERS] = '{'h3FFF, 'h0155, 'h2AAA, 'h1555};
+    int modcods[CARRIERS] = '{1, 2, 3, 4};
+    window_on = 1'b0;
+    map_case_streams(CASE_STREAM);
+
+    // Settings of their own, with skew bounds that a stalled carrier does not reach
+    for (int c = 0; c < CARRIERS; c++) begin
+      commands.push_back(command_write(address_cost(c), costs[c]));
+      commands.push_back(command_write(address_modcod(c), modcods[c]));
+      commands.push_back(command_write(address_skew(c), 'hFFFF));
+    end
+    send_commands(commands);
+
+    // Every frame opens at a new setting and closes early at once
+    set_ready(4'hF, READY_STALL);
+    wait_cycles(2);
+    foreach (lengths[i]) for (int c = 0; c < CARRIERS; c++) queue_packet(CASE_STREAM + c, lengths[i]);
+    wait_sent();
+    wait_cycles(100);
+    for (int c = 0; c < CARRIERS; c++) check_finish_stalled(c, costs[c], frame_bytes(modcods[c]), "stalled after one-byte packets");
+    set_ready(4'hF, READY_ALWAYS);
+    wait_settled();
+
+    for (int c = 0; c < CARRIERS; c++) read_while_draining(c, costs[c]);
+  endtask
+
+  // The overhead charge lands at most 8 cycles after its report, which comes before the
+  // frame's first beat, and a command is taken at least a cycle before it is carried out
+  localparam int LANDED_AFTER_FIRST_BEAT = 8;
+
+  // A one-byte packet, then OUTSTD and FINISH in turn until its frame has drained
+  task automatic read_while_draining(int c, int cost);
+    bit [31:0] commands[$];
+    int reads = 2 * (frame_bytes(model_modcod_active[c]) / 24 + 10) + 1;
+    longint start;
+    for (int i = 0; i < reads; i++) commands.push_back(command_read((i % 2) ? address_finish(c) : address_outstanding(c)));
+    probe_value.delete();
+    probe_cycle.delete();
+    start = cycle;
+    probing = 1'b1;
+    queue_packet(CASE_STREAM + c, 1);
+    queue_config(commands);
+    wait_sent();
+    probing = 1'b0;
+    wait_replies();
+    wait_settled();
+    judge_drain_reads(c, cost, start, reads, $sformatf("carrier %0d drain", c));
+  endtask
+
+  // Between two reads of W, F lies within their values at the cost once the charge has landed,
+  // and is never zero while W is not. Before the close, W and F hold the packet's charge alone.
+  task automatic judge_drain_reads(int c, int cost, longint start, int reads, string what);
+    longint w_before;
+    longint w_after;
+    longint finish;
+    longint first_beat = frame_start[c];
+    int charged = 0;
+    int landed = 0;
+    int pending = 0;
+    if (first_beat <= start || probe_value.size() != reads) begin
+      report_error($sformatf("%s: no frame or too few reads while draining", what));
+      return;
+    end
+    for (int i = 1; i + 1 < reads; i += 2) begin
+      w_before = probe_value[i - 1][15:0];
+      finish = probe_value[i][27:0];
+      w_after = probe_value[i + 1][15:0];
+      if (w_before == 6 && w_after == 6) begin
+        charged++;
+        if (finish != finish_of(6, cost)) begin
+          report_error($sformatf("%s: FINISH 0x%07x after a one-byte packet, expected 0x%07x", what, finish, finish_of(6, cost)));
+        end
+      end else if (w_before >= w_after && probe_cycle[i - 1] >= first_beat) begin
+        if (finish > finish_of(w_before, cost)) begin
+          report_error($sformatf("%s: FINISH 0x%07x at cycle %0d, above OUTSTD %0d at cost 0x%04x read before it",
+                                 what, finish, probe_cycle[i], w_before, cost));
+        end
+        if (probe_cycle[i] >= first_beat + LANDED_AFTER_FIRST_BEAT) begin
+          if (w_after > 0) landed++;
+          if (w_after > 0 && finish == 0) begin
+            report_error($sformatf("%s: FINISH 0 at cycle %0d with OUTSTD %0d after the overhead charge landed",
+                                   what, probe_cycle[i], w_after));
+          end else if (finish < finish_of(w_after, cost)) begin
+            report_error($sformatf("%s: FINISH 0x%07x at cycle %0d, below OUTSTD %0d at cost 0x%04x read after it",
+                                   what, finish, probe_cycle[i], w_after, cost));
+          end
+        end else if (finish < finish_of(w_after, cost)) begin
+          pending++;
+        end
+      end
+    end
+    $display("%s: first beat at cycle %0d, %0d reads of the charge alone, %0d before the charge landed, %0d after",
+             what, first_beat, charged, pending, landed);
+    if (landed == 0) report_error($sformatf("%s: no read fell in the drain after the overhead charge landed", what));
+    if (probe_value[reads - 1][15:0] != 0) report_error($sformatf("%s: the reads ended before the frame drained", what));
+  endtask
+
+  // The charge served last while the frame's header is already credited: carriers 0 to 2
+  // close their second frames early in one cycle as below, and carrier 3, idle with its output
+  // running, closes a one-byte frame around that cycle and is read while it drains. With the
+  // packet taken 122 cycles after the outputs start, its report falls in that same cycle.
+  localparam int LATE_CHARGE_FIRST = 118;
+  localparam int LATE_CHARGE_TRIALS = 10;
+
+  task automatic case_late_charge();
+    bit [31:0] commands[$];
+    int cost = 'h0300;
+    int reads = 2 * (frame_bytes(1) / 24 + 10) + 1;
+    longint start;
+    commands.push_back(command_write(address_cost(3), cost));
+    commands.push_back(command_write(address_modcod(3), 1));
+    send_commands(commands);
+    queue_packet(CASE_STREAM + 3, 1);
+    wait_settled();
+
+    for (int trial = 0; trial < LATE_CHARGE_TRIALS; trial++) begin
+      set_ready(4'h7, READY_STALL);
+      wait_cycles(2);
+      for (int c = 0; c < 3; c++) queue_packet(CASE_STREAM + c, 1);
+      wait_sent();
+      wait_cycles(60);
+      for (int c = 0; c < 3; c++) queue_packet(CASE_STREAM + c, 1);
+      wait_sent();
+      wait_cycles(30);
+      set_ready(4'h7, READY_ALWAYS);
+      wait_cycles(LATE_CHARGE_FIRST + trial);
+
+      commands.delete();
+      for (int i = 0; i < reads; i++) commands.push_back(command_read((i % 2) ? address_finish(3) : address_outstanding(3)));
+      probe_value.delete();
+      probe_cycle.delete();
+      start = cycle;
+      probing = 1'b1;
+      queue_packet(CASE_STREAM + 3, 1);
+      queue_config(commands);
+      wait_sent();
+      probing = 1'b0;
+      wait_replies();
+      wait_settled();
+      judge_drain_reads(3, cost, start, reads, $sformatf("late charge, trial %0d", trial));
+    end
+  endtask
+
+  // Overhead reports of all four carriers in one cycle. Each carrier holds a frame closed early
+  // behind its stalled output and a second one open, and all four outputs start in the same
+  // cycle. Carriers 0 to 2 then close their second frames early, all in one cycle, while a
+  // long packet fills carrier 3's second frame to close it in that cycle too. Its continuation
+  // opens the next frame when the guard after the report ends, at a new setting, so the
+  // rebuild follows the charge that the shared multiplier serves last.
+  // With the packet taken 35 cycles after the outputs start, carrier 3 closes with the others
+  localparam int FOUR_CLOSES_FIRST = 29;
+  localparam int FOUR_CLOSES_TRIALS = 12;
+  localparam int FOUR_CLOSES_LENGTH = 563;
+
+  task automatic case_four_closes();
+    bit [31:0] commands[$];
+    int costs[CARRIERS] = '{'h0100, 'h0140, 'h0180, 'h01C0};
+    int other_cost = 'h0260;
+    int old_cost;
+    int new_cost;
+    int frames [CARRIERS];
+    longint credit_base [CARRIERS];
+    longint credited [CARRIERS];
+    longint outstanding [CARRIERS];
+    longint finish [CARRIERS];
+    longint ends [CARRIERS];
+    longint outputs_start;
+    longint old_bytes;
+    longint new_bytes;
+    longint expected_outstanding;
+    longint expected_finish;
+    int addresses[$];
+    int offset;
+    for (int c = 0; c < CARRIERS; c++) begin
+      commands.push_back(command_write(address_cost(c), costs[c]));
+      commands.push_back(command_write(address_modcod(c), 1));
+    end
+    send_commands(commands);
+    old_cost = costs[3];
+
+    for (int trial = 0; trial < FOUR_CLOSES_TRIALS; trial++) begin
+      offset = FOUR_CLOSES_FIRST + trial;
+      new_cost = (old_cost == costs[3]) ? other_cost : costs[3];
+      for (int c = 0; c < CARRIERS; c++) begin
+        frames[c] = carrier_frames[c];
+        credit_base[c] = credited_bytes[c];
+      end
+
+      // A frame closed early on each stalled carrier, a second one open behind it, and a new
+      // setting pending on carrier 3
+      set_ready(4'hF, READY_STALL);
+      wait_cycles(2);
+      for (int c = 0; c < CARRIERS; c++) queue_packet(CASE_STREAM + c, 1);
+      wait_sent();
+      wait_cycles(60);
+      for (int c = 0; c < CARRIERS; c++) queue_packet(CASE_STREAM + c, 1);
+      wait_sent();
+      wait_cycles(30);
+      commands.delete();
+      commands.push_back(command_write(address_cost(3), new_cost));
+      commands.push_back(command_write(address_modcod(3), 1));
+      send_commands(commands);
+      wait_cycles(20);
+
+      set_ready(4'hF, READY_ALWAYS);
+      outputs_start = cycle;
+      wait_cycles(offset);
+      queue_packet(CASE_STREAM + 3, FOUR_CLOSES_LENGTH);
+      wait_sent();
+      while (cycle < outputs_start + 300) @(posedge clk);
+
+      set_ready(4'hF, READY_STALL);
+      wait_cycles(40);
+      addresses.delete();
+      for (int c = 0; c < CARRIERS; c++) begin
+        credited[c] = credited_bytes[c] - credit_base[c];
+        addresses.push_back(address_outstanding(c));
+        addresses.push_back(address_finish(c));
+      end
+      probe_reads(addresses);
+      for (int c = 0; c < CARRIERS; c++) begin
+        outstanding[c] = probe_value[2 * c][15:0];
+        finish[c] = probe_value[2 * c + 1][27:0];
+      end
+      set_ready(4'hF, READY_ALWAYS);
+      wait_settled();
+
+      // The second frames drained in step; carrier 3 pauses for its switch, so it is left out
+      for (int c = 0; c < 3; c++) begin
+        ends[c] = (carrier_frames[c] >= frames[c] + 2) ? frame_end[c][frames[c] + 1] : -1;
+        if (ends[c] != ends[0]) report_error($sformatf("four closes, trial %0d: carrier %0d second frame ended at cycle %0d, carrier 0 at %0d",
+                                                       trial, c, ends[c], ends[0]));
+      end
+
+      for (int c = 0; c < 3; c++) begin
+        expected_outstanding = 2 * frame_bytes(1) - credited[c];
+        if (outstanding[c] != expected_outstanding || finish[c] != finish_of(expected_outstanding, costs[c])) begin
+          report_error($sformatf("four closes, trial %0d: carrier %0d OUTSTD %0d FINISH 0x%07x, expected %0d and 0x%07x",
+                                 trial, c, outstanding[c], finish[c], expected_outstanding, finish_of(expected_outstanding, costs[c])));
+        end
+      end
+
+      // Carrier 3: the first two frames at the old setting, the rest of the long packet at the new one
+      old_bytes = 2 * frame_bytes(1) - credited[3];
+      new_bytes = outstanding[3] - old_bytes;
+      expected_finish = finish_of(old_bytes, old_cost) + finish_of(new_bytes, new_cost);
+      // The long packet leaves 368 bytes in the second frame, behind the one-byte packet
+      if (new_bytes != FOUR_CLOSES_LENGTH + 5 - (data_capacity(1) - 6) && new_bytes != FOUR_CLOSES_LENGTH + 5
+          && new_bytes != frame_bytes(1)) begin
+        report_error($sformatf("four closes, trial %0d: carrier 3 OUTSTD %0d, with %0d bytes of its first two frames outstanding",
+                               trial, outstanding[3], old_bytes));
+      end else if (finish[3] != expected_finish) begin
+        report_error($sformatf("four closes, trial %0d (long packet %0d cycles after the outputs started): carrier 3 FINISH 0x%07x, expected 0x%07x (%0d bytes at cost 0x%04x, %0d at 0x%04x)",
+                               trial, offset, finish[3], expected_finish, old_bytes, old_cost, new_bytes, new_cost));
+      end
+      old_cost = new_cost;
+    end
+    $display("four closes: %0d trials", FOUR_CLOSES_TRIALS);
+  endtask
+
+  // Two MODCOD writes to one carrier around its next frame open. The frame takes the setting
+  // before both writes, the first or the second, and the top must cost it the same way.
+  localparam int TWO_WRITES_STREAM = 8;
+  localparam int TWO_WRITES_MARGIN = 16;
+
+  function automatic int trial_cost(int modcod, bit second);
+    return 'h0C0 + 'h40 * modcod + (second ? 'h10 : 0);
+  endfunction
+
+  task automatic case_two_writes();
+    bit [31:0] commands[$];
+    int trial = 0;
+    int offsets[$];
+    window_on = 1'b0;
+    for (int c = 0; c < CARRIERS; c++) begin
+      commands.push_back(command_write(address_mask(TWO_WRITES_STREAM + c), 1 << c));
+      commands.push_back(command_write(address_skew(c), 'hFFFF));
+    end
+    send_commands(commands);
+    for (int d = -6; d <= 10; d++) offsets.push_back(d);
+    offsets.push_back(-24);
+    offsets.push_back(24);
+    for (int consecutive = 0; consecutive < 2; consecutive++) begin
+      foreach (offsets[i]) begin
+        two_writes_trial(trial % CARRIERS, consecutive, offsets[i], trial);
+        trial++;
+      end
+    end
+  endtask
+
+  // A positive offset sends the packet first and the writes that many cycles later
+  task automatic two_writes_trial(int c, bit consecutive, int offset, int trial);
+    bit [31:0] commands[$];
+    int choices[$];
+    int addresses[$];
+    int modcod_before = model_modcod_active[c];
+    int cost_before = model_cost_active[c];
+    int first;
+    int second;
+    int cost_first;
+    int cost_second;
+    int modcod;
+    int cost;
+    int frames = carrier_frames[c];
+    int stream = TWO_WRITES_STREAM + c;
+    bit [31:0] read_modcod;
+    bit [31:0] read_cost;
+    longint read_outstanding;
+    longint read_finish;
+    longint start;
+    string what;
+
+    for (int m = 1; m <= 4; m++) if (m != modcod_before) choices.push_back(m);
+    first = choices[trial % 3];
+    second = choices[(trial + 1) % 3];
+    cost_first = trial_cost(first, 1'b0);
+    cost_second = consecutive ? cost_first : trial_cost(second, 1'b1);
+    what = $sformatf("two writes, trial %0d (carrier %0d, ModCod %0d then %0d and %0d, %s, offset %0d)",
+                     trial, c, modcod_before, first, second, consecutive ? "consecutive" : "with a COST between", offset);
+
+    commands.push_back(command_write(address_cost(c), cost_first));
+    commands.push_back(command_write(address_modcod(c), first));
+    if (!consecutive) commands.push_back(command_write(address_cost(c), cost_second));
+    commands.push_back(command_write(address_modcod(c), second));
+
+    set_ready(1 << c, READY_STALL);
+    wait_cycles(2);
+    if (offset >= 0) begin
+      queue_packet(stream, 1);
+      queue_config(commands, offset);
+    end else begin
+      queue_config(commands);
+      queue_packet(stream, 1, -offset);
+    end
+    wait_sent();
+    wait_cycles(80);
+    addresses = '{address_modcod(c), address_cost(c), address_outstanding(c), address_finish(c)};
+    probe_reads(addresses);
+    read_modcod = probe_value[0];
+    read_cost = probe_value[1];
+    read_outstanding = probe_value[2][15:0];
+    read_finish = probe_value[3][27:0];
+
+    // A second frame queues behind the first, and the first one's last beat is held while
+    // the second one's beats wait behind it
+    queue_packet(stream, 1);
+    wait_sent();
+    ready_mode[c] = READY_RATE;
+    ready_rate[c] = 32768;
+    start = cycle;
+    while (!(carrier_frames[c] > frames && frame_data[c].size() > 0) && cycle - start < 4000) @(posedge clk);
+    set_ready(1 << c, READY_STALL);
+    wait_cycles(30);
+    check_finish_stalled(c, cost_second, 0, $sformatf("%s, in its second frame", what));
+    set_ready(1 << c, READY_ALWAYS);
+    wait_settled();
+
+    if (carrier_frames[c] != frames + 2) begin
+      report_error($sformatf("%s: %0d frames, expected 2", what, carrier_frames[c] - frames));
+      return;
+    end
+    modcod = frame_tag_modcod[c][frames];
+    if (modcod == modcod_before) cost = cost_before;
+    else if (modcod == first) cost = cost_first;
+    else cost = cost_second;
+    if (modcod != modcod_before && modcod != first && modcod != second) begin
+      report_error($sformatf("%s: first frame at ModCod %0d", what, modcod));
+    end else if (offset <= -TWO_WRITES_MARGIN && modcod != second) begin
+      report_error($sformatf("%s: first frame at ModCod %0d, both writes came well ahead of it", what, modcod));
+    end else if (offset >= TWO_WRITES_MARGIN && modcod != modcod_before) begin
+      report_error($sformatf("%s: first frame at ModCod %0d, it opened well ahead of the writes", what, modcod));
+    end
+    if (frame_tag_modcod[c][frames + 1] != second) begin
+      report_error($sformatf("%s: second frame at ModCod %0d", what, frame_tag_modcod[c][frames + 1]));
+    end
+    if (read_modcod[4:0] != modcod || read_modcod[12:8] != second || read_modcod[15] != (modcod != second)) begin
+      report_error($sformatf("%s: MODCOD read 0x%04x with the first frame at ModCod %0d", what, read_modcod[15:0], modcod));
+    end
+    if (read_cost[13:0] != cost_second || read_cost[29:16] != cost) begin
+      report_error($sformatf("%s: COST read 0x%08x, expected staged 0x%04x and active 0x%04x", what, read_cost, cost_second, cost));
+    end
+    if (read_outstanding != frame_bytes(modcod) || read_finish != finish_of(frame_bytes(modcod), cost)) begin
+      report_error($sformatf("%s: OUTSTD %0d FINISH 0x%07x with the first frame stalled, expected %0d and 0x%07x",
+                             what, read_outstanding, read_finish, frame_bytes(modcod), finish_of(frame_bytes(modcod), cost)));
+    end
+    $display("%s: first frame at ModCod %0d", what, modcod);
+  endtask
+
+  // A MODCOD write to each loaded carrier under packets longer than any frame, so that every
+  // frame ends with more = 1 and the next one opens at once
+  task automatic case_write_under_load();
+    bit [31:0] commands[$];
+    int frames [2];
+    int more [2];
+    window_on = 1'b0;
+    for (int c = 0; c < 2; c++) begin
+      frames[c] = carrier_frames[c];
+      more[c] = frames_more[c];
+    end
+    watch_writes = 1'b1;
+    for (int i = 0; i < 28; i++) begin
+      queue_packet(2 + 3 * (i % 10), 2000);
+      commands.delete();
+      case (i)
+        6: commands.push_back(command_write(address_modcod(0), 9));
+        11: commands.push_back(command_write(address_modcod(1), 8));
+        17: commands.push_back(command_write(address_modcod(0), 7));
+        22: commands.push_back(command_write(address_modcod(1), 10));
+        default: ;
+      endcase
+      if (commands.size() > 0) queue_config(commands);
+    end
+    wait_settled();
+    watch_writes = 1'b0;
+    for (int c = 0; c < 2; c++) begin
+      $display("write under load: carrier %0d sent %0d frames, %0d ending with more = 1", c,
+               carrier_frames[c] - frames[c], frames_more[c] - more[c]);
+      if (watch_on[c]) report_error($sformatf("carrier %0d never applied the ModCod %0d written at cycle %0d", c, watch_modcod[c], watch_cycle[c]));
+      if (2 * (frames_more[c] - more[c]) < carrier_frames[c] - frames[c]) begin
+        report_error($sformatf("carrier %0d: fewer than half its frames under load ended with more = 1", c));
+      end
+    end
+  endtask
+
+  // Reorder wait in time: a long packet on a slow carrier, overtaken by one-word packets of its
+  // stream on a fast one. A packet overtaken by later ones of its stream must arrive at most
+  // skew + (B + 10) x cost / 4 + D cycles after the first of them, B being its charged bytes
+  // and cost in cycles a word. D is measured here on the idle carriers, from a one-byte
+  // packet's acceptance to its arrival less its 16 bytes at the carrier's cost.
+  localparam int WAIT_STREAM = 12;
+  localparam int WAIT_IDLE_STREAM = 15;
+  localparam int WAIT_ONE_STREAM = 16;
+
+  task automatic case_reorder_wait();
+    bit [31:0] commands[$];
+    int modcods[3] = '{10, 1, 10};
+    int costs [3];
+    int delay = 0;
+    int measured;
+    int first;
+    real rate;
+    window_on = 1'b0;
+
+    // Carriers 0 and 2 fast at 8/9, carrier 1 slow at 1/4, with modulators at those rates
+    for (int c = 0; c < 3; c++) begin
+      rate = 2.0 * spectral_efficiency(modcods[c]) / 2.5;
+      ready_mode[c] = READY_RATE;
+      ready_rate[c] = int'(rate / 2.0 * 65536.0);
+      costs[c] = cost_for_rate(real'(ready_rate[c]) * 2.0 / 65536.0);
+      commands.push_back(command_write(address_cost(c), costs[c]));
+      commands.push_back(command_write(address_modcod(c), modcods[c]));
+      commands.push_back(command_write(address_skew(c), WINDOW_SKEW));
+    end
+    for (int s = 0; s < NUM_STREAMS; s++) begin
+      if (s >= WAIT_ONE_STREAM && s < WAIT_ONE_STREAM + 3) commands.push_back(command_write(address_mask(s), 1 << (s - WAIT_ONE_STREAM)));
+      else commands.push_back(command_write(address_mask(s), 4'h0));
+    end
+    send_commands(commands);
+
+    // D, from the second round, once every setting applies
+    for (int round = 0; round < 2; round++) begin
+      for (int c = 0; c < 3; c++) begin
+        wait_stream = WAIT_ONE_STREAM + c;
+        wait_arrival.delete();
+        first = model_sequence[wait_stream];
+        queue_packet(wait_stream, 1);
+        wait_settled();
+        measured = int'(wait_arrival[first] - wait_accept[first] - byte_cycles(16, costs[c]));
+        if (round == 1) begin
+          $display("reorder wait: carrier %0d at ModCod %0d, cost 0x%04x, one-byte packet %0d cycles from acceptance to arrival, D %0d",
+                   c, modcods[c], costs[c], wait_arrival[first] - wait_accept[first], measured);
+          if (measured > delay) delay = measured;
+        end
+      end
+    end
+    wait_stream = -1;
+
+    // As the protocol models propose: the fast carrier 0 closes a frame early just ahead of
+    // the long packet's choice, so the long packet goes to the slow carrier 1
+    commands.delete();
+    for (int c = 0; c < 3; c++) commands.push_back(command_write(address_mask(WAIT_ONE_STREAM + c), 4'h0));
+    commands.push_back(command_write(address_mask(WAIT_STREAM), 4'h3));
+    send_commands(commands);
+    reorder_trial(WAIT_STREAM, 1'b1, delay, costs);
+
+    // With the fast carrier 2 idle, the long packet takes the slow carrier 1 on the tie, and
+    // the first one-word packet after it leaves at once
+    commands.delete();
+    commands.push_back(command_write(address_mask(WAIT_STREAM), 4'h0));
+    commands.push_back(command_write(address_mask(WAIT_IDLE_STREAM), 4'h6));
+    send_commands(commands);
+    reorder_trial(WAIT_IDLE_STREAM, 1'b0, delay, costs);
+    case_pause(delay, costs);
+  endtask
+
+  task automatic reorder_trial(int stream, bit lead, int delay, int costs[3]);
+    int first;
+    int last;
+    int long_packet;
+    int over;
+    int count;
+    int most = 0;
+    int overtaken = 0;
+    int carrier;
+    longint waited;
+    longint bound;
+    longint worst = -1000000;
+    string worst_text = "none";
+
+    wait_stream = stream;
+    wait_arrival.delete();
+    wait_carrier.delete();
+    wait_bytes.delete();
+    first = model_sequence[stream];
+    long_packet = first + lead;
+    if (lead) queue_packet(stream, 1);
+    queue_packet(stream, 1500, lead ? 6 : 0);
+    for (int i = 0; i < 300; i++) queue_packet(stream, random_range(1, 4), random_range(0, 12));
+    wait_settled();
+    wait_stream = -1;
+    last = model_sequence[stream];
+
+    for (int n = first; n < last; n++) begin
+      if (!wait_arrival.exists(n)) continue;
+      over = -1;
+      count = 0;
+      for (int m = n + 1; m < last; m++) begin
+        if (wait_arrival.exists(m) && wait_arrival[m] < wait_arrival[n]) begin
+          count++;
+          if (over < 0 || wait_arrival[m] < wait_arrival[over]) over = m;
+        end
+      end
+      if (count == 0) continue;
+      overtaken++;
+      if (count > most) most = count;
+      carrier = wait_carrier[n];
+      waited = wait_arrival[n] - wait_arrival[over];
+      bound = WINDOW_SKEW + byte_cycles(wait_bytes[n] + 10, costs[carrier]) + delay;
+      if (waited - bound > worst) begin
+        worst = waited - bound;
+        worst_text = $sformatf("sequence %0d on carrier %0d, %0d bytes, taken at cycle %0d, arrived at %0d, %0d cycles after sequence %0d (taken at %0d), bound %0d",
+                               n, carrier, wait_bytes[n], wait_accept[n], wait_arrival[n], waited, over, wait_accept[over], bound);
+      end
+      if (waited > bound) begin
+        report_error($sformatf("reorder wait: stream %0d sequence %0d (%0d bytes on carrier %0d) arrived at cycle %0d, %0d cycles after sequence %0d, bound %0d (skew %0d + %0d bytes at cost 0x%04x + D %0d)",
+                               stream, n, wait_bytes[n], carrier, wait_arrival[n], waited, over, bound, WINDOW_SKEW,
+                               wait_bytes[n] + 10, costs[carrier], delay));
+      end
+    end
+    $display("reorder wait, stream %0d: %0d of %0d packets overtaken, the most by %0d packets; closest to the bound: %s",
+             stream, overtaken, last - first, most, worst_text);
+    if (!wait_arrival.exists(long_packet) || wait_carrier[long_packet] != 1 || wait_bytes[long_packet] != 1505) begin
+      report_error($sformatf("reorder wait, stream %0d: the long packet did not go to the slow carrier", stream));
+    end else if (overtaken == 0) begin
+      report_error($sformatf("reorder wait, stream %0d: no packet was overtaken", stream));
+    end
+  endtask
+
+  // A pause inside a packet holds the early close: a one-byte packet in carrier 0's open frame,
+  // the next packet on carrier 2, then a two-word packet chosen for carrier 0 that pauses for
+  // 1,000 cycles after its first word. The frame must close after that last word, and the first
+  // packet then arrives within the usual delay of it.
+  localparam int PAUSE_STREAM = 19;
+  localparam int PAUSE_CYCLES = 1000;
+
+  task automatic case_pause(int delay, int costs[3]);
+    bit [31:0] commands[$];
+    int first;
+    longint last_word;
+    longint late;
+    commands.push_back(command_write(address_mask(WAIT_IDLE_STREAM), 4'h0));
+    commands.push_back(command_write(address_mask(PAUSE_STREAM), 4'h5));
+    send_commands(commands);
+
+    wait_stream = PAUSE_STREAM;
+    wait_arrival.delete();
+    wait_carrier.delete();
+    first = model_sequence[PAUSE_STREAM];
+    queue_packet(PAUSE_STREAM, 1);
+    queue_packet(PAUSE_STREAM, 8);
+    queue_beat(random32(), 4'hF, {1'b0, 5'(PAUSE_STREAM)}, 1'b0, 1'b0, 0);
+    queue_beat(random32(), 4'h1, {1'b0, 5'(PAUSE_STREAM)}, 1'b1, 1'b0, PAUSE_CYCLES);
+    wait_sent();
+    last_word = cycle;
+    wait_settled();
+    wait_stream = -1;
+
+    if (!wait_arrival.exists(first) || !wait_arrival.exists(first + 1) || !wait_arrival.exists(first + 2)) return;
+    if (wait_carrier[first] != 0 || wait_carrier[first + 1] != 2 || wait_carrier[first + 2] != 0) begin
+      report_error($sformatf("pause: packets went to carriers %0d, %0d and %0d, expected 0, 2 and 0",
+                             wait_carrier[first], wait_carrier[first + 1], wait_carrier[first + 2]));
+      return;
+    end
+    late = wait_arrival[first] - last_word;
+    $display("pause: sequence %0d arrived %0d cycles after sequence %0d and %0d cycles after the paused packet's last word",
+             first, wait_arrival[first] - wait_arrival[first + 1], first + 1, late);
+    if (late < 0) begin
+      report_error($sformatf("pause: carrier 0 sent sequence %0d at cycle %0d, before the paused packet's last word at cycle %0d",
+                             first, wait_arrival[first], last_word));
+    end else if (late > delay + byte_cycles(16, costs[0])) begin
+      report_error($sformatf("pause: sequence %0d arrived %0d cycles after the paused packet's last word, beyond D %0d and its 16 bytes",
+                             first, late, delay));
+    end
+  endtask
+
+  // Byte counters past 32 KB: each carrier packs 36,000 bytes of stream 0, steered to it by a
+  // mask write ahead of each packet. The counter rows are read through an OR over the streams,
+  // in which stream 0 passes every stage.
+  task automatic case_long_counts();
+    bit [31:0] commands[$];
+    for (int i = 0; i < 24; i++) begin
+      for (int c = 0; c < CARRIERS; c++) begin
+        commands.delete();
+        commands.push_back(command_write(address_mask(0), 1 << c));
+        queue_config(commands);
+        queue_packet(0, 1500);
+      end
+    end
+    wait_settled();
+  endtask
+
+  // Reset pulse in test mode, between two clock edges. The block leaves reset at once, so a
+  // flop that rst_n does not clear shows its state from before.
+  task automatic pulse_reset();
+    test_mode = 1'b1;
+    #(period_ns * 0.3);
+    rst_n = 1'b0;
+    bench_reset();
+    #(period_ns * 0.3);
+    rst_n = 1'b1;
+    wait_cycles(3);
+    test_mode = 1'b0;
+  endtask
+
+  // Each trial has a setting switch and a queue word in flight on every carrier, and the pulse
+  // falls a cycle later than in the trial before. After it, F must match W at fresh settings.
+  localparam int PULSE_TRIALS = 12;
+  localparam int PULSE_STREAM = 24;
+
+  task automatic case_pulse_resets();
+    int costs[CARRIERS] = '{'h0C0, 'h140, 'h1C0, 'h240};
+    for (int trial = 0; trial < PULSE_TRIALS; trial++) begin
+      apply_reset(3);
+      wait_cycles(4);
+      plan_defaults();
+      for (int s = 0; s < NUM_STREAMS; s++) plan_mask[s] = 4'h0;
+      for (int c = 0; c < CARRIERS; c++) begin
+        plan_modcod[c] = 1;
+        plan_mask[PULSE_STREAM + c] = 1 << c;
+      end
+      send_plan();
+      last_data_accept = -1;
+      for (int c = 0; c < CARRIERS; c++) queue_packet(PULSE_STREAM + c, 1);
+      while (last_data_accept < 0) @(posedge clk);
+      wait_cycles(trial);
+      pulse_reset();
+
+      for (int c = 0; c < CARRIERS; c++) plan_cost[c] = costs[c];
+      send_plan();
+      set_ready(4'hF, READY_STALL);
+      wait_cycles(2);
+      for (int c = 0; c < CARRIERS; c++) queue_packet(PULSE_STREAM + c, 1);
+      wait_sent();
+      wait_cycles(80);
+      for (int c = 0; c < CARRIERS; c++) check_finish_stalled(c, costs[c], frame_bytes(1), $sformatf("pulse %0d cycles after the packets", trial));
+      set_ready(4'hF, READY_ALWAYS);
+      wait_settled();
+    end
   endtask
 
   // Run
