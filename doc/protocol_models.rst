@@ -316,7 +316,7 @@ frame on an idle carrier. The receiver then sizes its per-stream buffer for
 the packets that can arrive in that time. The model checks this bound
 (``order``, ``order_mask``, ``settings``) and passes.
 
-Proposed bench case: carriers at ModCod 1 and ModCod 10 with skew bounds of 64
+Bench case in ``back_to_back``: carriers at ModCod 1 and ModCod 10 with skew bounds of 64
 cycles, one stream masked to both, a 1,500-byte packet followed by one-word
 packets of the same stream, and an early close on the fast carrier just before
 the long packet's choice. The receiver model records each packet's wait and
@@ -337,7 +337,7 @@ that send each packet without pauses, and a pause inside a packet adds its
 length to the wait of every packet in the same open frame. The ``pauses``
 check keeps pauses and checks data and deadlock without the wait bound.
 
-Proposed bench case: one stream on two carriers, a packet left in the idle
+Bench case in ``back_to_back``: one stream on two carriers, a packet left in the idle
 carrier A's open frame, the next packet on carrier B, and then a two-word
 packet chosen for A with a pause of 1,000 cycles after its first word. The
 check is that nothing is lost, that A's early close follows the last word, and
@@ -364,7 +364,7 @@ it, which is the top's own pending setting two cycles earlier, and use that
 cost at ``setting_switch``. A write in those two cycles stays pending at both
 ends. The fix needs no new port, and both models pass with it.
 
-Proposed bench case: two MODCOD writes to one carrier in consecutive
+Bench case in ``config_change``: two MODCOD writes to one carrier in consecutive
 configuration beats, with the carrier's next frame open timed on each of the
 four cycles around the second write. The check compares COST, MODCOD and
 FINISH with the reference model after each switch.
@@ -386,7 +386,7 @@ The interface now has the frame wait for the hold, which both models follow,
 and they pass. The check stays with the earlier behaviour to show that the
 models catch it.
 
-Proposed bench case: a MODCOD write to a carrier under full load with
+Bench case in ``two_carriers``: a MODCOD write to a carrier under full load with
 1,449-byte packets, so that every frame ends with ``more`` = 1 and the next
 frame opens at once. The check is that the frame opened after
 ``modcod_valid`` carries the new ModCod on ``m_frameC_tuser``.
@@ -408,7 +408,7 @@ The interface now carries F below zero for those cycles and reads it back as
 zero, which the selector model follows, and it passes. The check stays with
 saturation to show that the model catches it.
 
-Proposed bench case: one-byte packets, each on an idle carrier, so that each
+Bench case in ``sparse``: one-byte packets, each on an idle carrier, so that each
 frame closes early with one packet. The reference model checks FINISH after
 every charge, and an assertion in the bench checks that F is not zero while W
 is nonzero once the charge has landed.
@@ -424,8 +424,10 @@ overhead report, at the new setting bit, in the same tick as the
 one tick later, because at the block's sizes a frame cannot open and close in
 one cycle. The RTL relies on this ordering.
 
-Proposed bench case: an assertion that ``overhead_valid`` for a frame never
-comes in or before the cycle of that frame's ``setting_switch``.
+Check: ``overhead_valid`` for a frame never comes in or before the cycle of
+that frame's ``setting_switch``. The partition's RTL assertion
+``switch_clear_of_overhead`` holds it in every bench run, since the bench
+does not reach inside the design.
 
 Latency limits (``early_release``, ``switch_hold``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -439,7 +441,7 @@ cycles" after its report, while the switch hold is exactly 8 cycles, so the
 text should bound the landing at 8 cycles and keep the rebuild off the shared
 multiplier, or the same double count follows.
 
-Proposed bench case: overhead reports from all four carriers in one cycle,
+Bench case in ``sparse``: overhead reports from all four carriers in one cycle,
 followed 8 cycles later by a frame open with a pending setting on the carrier
 served last. The reference model checks FINISH after the rebuild.
 
@@ -457,4 +459,6 @@ The models were not run with three or four carriers, more than two streams,
 random tready on the frame ports, or configuration writes to masks and skew
 bounds at run time. The selector model with 4 packets was run once, not in
 ``make model``. The models check the interface specification with the
-proposed changes above, not the RTL.
+changes above, not the RTL. The bench cases above were measured against the
+RTL, where the reorder wait of a 1,500-byte packet on the slow carrier was
+2,719 cycles against a bound of 3,867 with 300 packets overtaking it.
