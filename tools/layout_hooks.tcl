@@ -27,9 +27,9 @@ proc count_wiring_faults {} {
 }
 
 # Setup and hold repair on a routed design, each round routed and extracted
-# again
-proc repair_routed_design {rules rounds hold_margin} {
-  repair_routed_timing -rounds $rounds -hold_margin $hold_margin \
+# again, to the given setup and hold margins
+proc repair_routed_design {rules rounds hold_margin {setup_margin 0.0}} {
+  repair_routed_timing -rounds $rounds -hold_margin $hold_margin -setup_margin $setup_margin \
     -extract_args [list -ext_model_file $rules]
 }
 
