@@ -15,16 +15,18 @@ foreach corner $corners {
 }
 
 # Timing repair on the routed design
-# Only where extraction shows a miss: each round reroutes and extracts again.
+# Where extraction shows a miss or setup under the margin: each round reroutes
+# and extracts again.
 set missed 0
 foreach corner $corners {
-  if {[corner_slack $corner max] < 0 || [corner_slack $corner min] < 0} {
+  if {[corner_slack $corner max] < $routed_setup_margin_ns || [corner_slack $corner min] < 0} {
     set missed 1
   }
 }
 if {$missed} {
   unset_case_analysis [get_ports scan_en]
-  repair_routed_design $::env(EXTRACTION_RULES) $routed_repair_rounds $routed_hold_margin_ns
+  repair_routed_design $::env(EXTRACTION_RULES) $routed_repair_rounds $routed_hold_margin_ns \
+    $routed_setup_margin_ns
   set_case_analysis 0 [get_ports scan_en]
   extract_for_timing $::env(EXTRACTION_RULES)
 }
