@@ -5,8 +5,8 @@ One row for each run that reached a stage worth recording. Slack figures are
 at the slow corner (1.08 V, 125 C) in functional mode, hold at the fast
 corner unless stated. Ovfl is the global router's last overflow in tracks,
 and DRC the sign-off count. Records of the runs that decided something are in
-this folder: ``sizing.rst``, ``partition_outline.rst``, ``first_pass.rst`` and
-``top_scan_gates.rst``. ``signoff.csv`` holds the main figures of the last
+this folder: ``sizing.rst``, ``partition_outline.rst``, ``first_pass.rst``,
+``top_scan_gates.rst`` and ``freeze.rst``. ``signoff.csv`` holds the main figures of the last
 recorded sign-off of each level.
 
 ==========  ================  ==========  ==============  =======  =======  ========  =====  ===========  ==============
@@ -17,4 +17,6 @@ outline     carrier           610f755     sign-off        +1.046   0.000    +0.0
 first_pass  carrier           ee272b6     sign-off        +0.760   0.000    +0.103    3      0            cells 428,538
 first_pass  top               ee272b6     sign-off        +0.130   0.000    +0.090    2      0            cells 640,915
 first_pass  flat              ee272b6     flat timing     +0.057   0.000    +0.036    n/a    n/a          n/a
+freeze      carrier           ce30f5b     sign-off        +0.760   0.000    +0.103    3      0            cells 428,538
+freeze      flat              8bdcf19     flat timing     -0.005   -0.005   +0.080    n/a    n/a          n/a
 ==========  ================  ==========  ==============  =======  =======  ========  =====  ===========  ==============

@@ -8,23 +8,23 @@ holbaek_carrier,excepted_endpoints,0
 holbaek_carrier,exceptions,4
 holbaek_carrier,hold_slack_ns,0.102846
 holbaek_carrier,period_ns,7.44
-holbaek_carrier,power_mw,10.6619
+holbaek_carrier,power_mw,10.6622
 holbaek_carrier,setup_slack_ns,0.760386
 holbaek_carrier,synth_cells,13471
 holbaek_carrier,timed_endpoints,24910
 holbaek_carrier,wire_length_um,1.61429e+06
 holbaek_sch,bench_cycles,19926
 holbaek_sch,bench_ingress_words_per_cycle,1
-holbaek_sch,cell_area_um2,640915
+holbaek_sch,cell_area_um2,638451
 holbaek_sch,core_area_um2,7.62268e+06
 holbaek_sch,die_area_um2,7.69331e+06
-holbaek_sch,excepted_endpoints,6038
+holbaek_sch,excepted_endpoints,6046
 holbaek_sch,exceptions,8
-holbaek_sch,hold_slack_ns,0.090029
+holbaek_sch,hold_slack_ns,0.094766
 holbaek_sch,max_delays_ns,12
 holbaek_sch,period_ns,7.44
-holbaek_sch,power_mw,67.5397
-holbaek_sch,setup_slack_ns,0.129639
-holbaek_sch,synth_cells,22778
-holbaek_sch,timed_endpoints,32073
-holbaek_sch,wire_length_um,2.43053e+06
+holbaek_sch,power_mw,67.5205
+holbaek_sch,setup_slack_ns,0.084498
+holbaek_sch,synth_cells,22923
+holbaek_sch,timed_endpoints,32097
+holbaek_sch,wire_length_um,2.326e+06
