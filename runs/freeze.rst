@@ -28,8 +28,8 @@ synthesized cells         13,471         22,923
 placed cells              18,703         31,385
 utilization               52.2%          (82% with
                                          partitions)
-setup WNS, slow           +0.760 ns      see below
-hold WNS, fast            +0.103 ns      see below
+setup WNS, slow           +0.760 ns      +0.102 ns
+hold WNS, fast            +0.103 ns      +0.095 ns
 clock insertion, slow     1.90 ns        2.81 ns
 static IR drop            0.049%         0.056%
 DRC, LVS                  clean          clean
@@ -37,9 +37,12 @@ lines, branches covered   100%, 100%     100%, 99.8%
 mutants killed            86.7%          96.7%
 ========================  =============  =============
 
-The top's first run at the freeze read +0.084 ns setup and +0.095 ns hold in
-sign-off. The table below gives the top after the routed repair; its sign-off
-figures stand in ``signoff.csv``.
+The top's figures are those after the routed repair, which took its sign-off
+setup slack from +0.084 to +0.102 ns with hold unchanged at +0.095 ns. They
+stand in ``signoff.csv``. The IR split summed to 0.054% on VDD and 0.058% on
+VSS, and the worst grid segment carried 26% of its DC current limit. The scan
+shift simulation flushed all 10 chains and the four-state reset check passed
+on every netlist.
 
 Flat timing
 -----------

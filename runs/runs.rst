@@ -18,5 +18,6 @@ first_pass  carrier           ee272b6     sign-off        +0.760   0.000    +0.1
 first_pass  top               ee272b6     sign-off        +0.130   0.000    +0.090    2      0            cells 640,915
 first_pass  flat              ee272b6     flat timing     +0.057   0.000    +0.036    n/a    n/a          n/a
 freeze      carrier           ce30f5b     sign-off        +0.760   0.000    +0.103    3      0            cells 428,538
+freeze      top               8bdcf19     sign-off        +0.102   0.000    +0.095    2      0            cells 638,469
 freeze      flat              8bdcf19     flat timing     -0.005   -0.005   +0.080    n/a    n/a          n/a
 ==========  ================  ==========  ==============  =======  =======  ========  =====  ===========  ==============

@@ -15,7 +15,7 @@ holbaek_carrier,timed_endpoints,24910
 holbaek_carrier,wire_length_um,1.61429e+06
 holbaek_sch,bench_cycles,19926
 holbaek_sch,bench_ingress_words_per_cycle,1
-holbaek_sch,cell_area_um2,638451
+holbaek_sch,cell_area_um2,638469
 holbaek_sch,core_area_um2,7.62268e+06
 holbaek_sch,die_area_um2,7.69331e+06
 holbaek_sch,excepted_endpoints,6046
@@ -23,8 +23,8 @@ holbaek_sch,exceptions,8
 holbaek_sch,hold_slack_ns,0.094766
 holbaek_sch,max_delays_ns,12
 holbaek_sch,period_ns,7.44
-holbaek_sch,power_mw,67.5205
-holbaek_sch,setup_slack_ns,0.084498
+holbaek_sch,power_mw,67.5198
+holbaek_sch,setup_slack_ns,0.101884
 holbaek_sch,synth_cells,22923
 holbaek_sch,timed_endpoints,32097
-holbaek_sch,wire_length_um,2.326e+06
+holbaek_sch,wire_length_um,2.32612e+06
