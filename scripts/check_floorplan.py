@@ -15,7 +15,8 @@ UTILIZATION_TOLERANCE = 0.02
 CLOCK_PIN_TOLERANCE = 5.0
 
 REQUIRED_SETTINGS = {
-    'top': ['design', 'east_strip_um', 'south_strip_um', 'max_channel_um', 'spine_width_um',
+    'top': ['design', 'die_aspect', 'die_aspect_tolerance', 'east_strip_um', 'south_strip_um',
+            'max_channel_um', 'spine_width_um',
             'bank_halo_um', 'carrier_master', 'bank_master', 'west_pins', 'south_pins',
             'east_pins', 'scan_chains', 'scan_twins', 'min_routing_layer', 'max_routing_layer'],
     'carrier': ['design', 'utilization', 'frame_buffer_master', 'macro_halo_x', 'macro_halo_y',
@@ -427,6 +428,7 @@ class Check:
         self.check_utilization()
         self.check_halos()
         if self.level == 'top':
+            self.check_aspect()
             self.check_strips()
         self.check_scan()
         return self.results
@@ -622,6 +624,13 @@ class Check:
                    and blockage['box'][0] <= box[0] + 0.01 and blockage['box'][1] <= box[1] + 0.01
                    and blockage['box'][2] >= box[2] - 0.01 and blockage['box'][3] >= box[3] - 0.01
                    for blockage in self.design['blockages'])
+
+    def check_aspect(self):
+        width, height = self.die[2] - self.die[0], self.die[3] - self.die[1]
+        target, tolerance = float(self.settings['die_aspect']), float(self.settings['die_aspect_tolerance'])
+        aspect = width / height
+        self.record('floorplan:aspect', abs(aspect - target) <= tolerance,
+                    f'die {width:.2f} x {height:.2f} um, {aspect:.3f} : 1, planned {target:g} within {tolerance:g}')
 
     def check_strips(self):
         carriers = self.carrier_order()

@@ -23,3 +23,10 @@ name = "scan_clk"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.22]
+
+# Outline fixed at RTL freeze: 52% utilization after routing gives a die of
+# 2,551.2 x 514.08 um (1,311,521 um2); the goals hold that area to 1%
+[[goal]]
+figure = "die_area_um2"
+min = 1298000
+max = 1325000

@@ -60,3 +60,9 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_ingress_words_per_cycle"
 min = 1.0
+
+# Outline at RTL freeze: partitions at their 52% outline and the top region
+# beside them; the die may not grow past this
+[[goal]]
+figure = "die_area_um2"
+max = 7800000

@@ -38,7 +38,7 @@ foreach library [[ord::get_db] getLibs] {
 }
 set site_width [expr {double([$site_master getWidth]) / $dbu}]
 set row_height [expr {double([$site_master getHeight]) / $dbu}]
-set rows [expr {int(floor(($partition_height - 2 * $core_margin_y) / $row_height))}]
+set rows [expr {int(floor(($partition_height - 2 * $core_margin_y) / $row_height + 1e-6))}]
 set sites [expr {int(round($core_area / ($rows * $row_height) / $site_width))}]
 initialize_floorplan -site $site -rows $rows -sites $sites \
     -core_space [list $core_margin_y $core_margin_y $core_margin_x $core_margin_x]

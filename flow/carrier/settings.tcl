@@ -3,9 +3,9 @@
 set design holbaek_carrier
 
 # Floorplan
-# Standard cells and macros fill 52% of the core. The partition is at most
-# 515 um tall, so that four of them stack as the plan's die needs, and its
-# width follows from the area.
+# Standard cells and macros fill 52% of the core. The partition is 140 rows
+# (529.2 um) tall, which with the 900 um top region gives the die its 1.5 : 1
+# outline, and its width follows from the area.
 set utilization 0.52
 
 # The first full pass grew the cell area by 12% from the scan netlist to the
@@ -13,7 +13,7 @@ set utilization 0.52
 # at the floorplan became 55.8% routed), so the outline leaves that room and
 # the routed partition lands at 52%.
 set layout_growth 1.12
-set partition_height 515.0
+set partition_height 529.2
 set site CoreSite
 set core_margin_x 4.80
 set core_margin_y 3.78

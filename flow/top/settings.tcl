@@ -3,6 +3,10 @@
 set design holbaek_sch
 
 # Floorplan
+# The outline is 1.5 wide to 1 tall within 0.03, which the partition's
+# height and the top region's width set between them.
+set die_aspect 1.5
+set die_aspect_tolerance 0.03
 set top_region_um 900
 set east_strip_um 30
 set south_strip_um 50

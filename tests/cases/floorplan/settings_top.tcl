@@ -1,6 +1,8 @@
 # Top settings of the floorplan check's test case
 
 set design holbaek_sch
+set die_aspect 1.73
+set die_aspect_tolerance 0.03
 set east_strip_um 30
 set south_strip_um 10
 set max_channel_um 40

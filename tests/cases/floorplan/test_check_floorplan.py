@@ -58,6 +58,12 @@ def main():
         code, out = run(stray)
         cases.append(('an unparsed line fails', code == 1 and 'unparsed line in NETS' in out))
 
+        # The case's die is 1.727 : 1, so a plan of 1.5 : 1 must fail it.
+        flat = rewrite(SETTINGS, folder, 'flat.tcl', 'set die_aspect 1.73\n', 'set die_aspect 1.5\n')
+        code, out = run(good, flat)
+        cases.append(('a die off its aspect fails', code == 1 and 'FAIL top:floorplan:aspect' in out
+                      and out.count('FAIL') == 1))
+
         short = rewrite(SETTINGS, folder, 'short.tcl', 'set spine_width_um 10\n', '')
         code, out = run(good, short)
         cases.append(('a missing setting fails', code == 1 and 'missing spine_width_um' in out))
