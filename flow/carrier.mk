@@ -27,7 +27,9 @@ $(eval $(call layout_stage,carrier,detail_place,$(CARRIER)/scan_stitch.odb,$(CAR
 $(eval $(call layout_run,carrier,cts,$(CARRIER)/detail_place.odb,$(CARRIER)/cts.odb,$(CARRIER_FLOW),both))
 $(eval $(call layout_run,carrier,global_route,$(CARRIER)/cts.odb,$(CARRIER)/global_route.odb,$(CARRIER_FLOW),both))
 $(eval $(call layout_run,carrier,route,$(CARRIER)/global_route.odb,$(CARRIER)/route.odb,$(CARRIER_FLOW),both))
-$(eval $(call layout_run,carrier,final,$(CARRIER)/route.odb,$(CARRIER)/final.odb,$(CARRIER_FLOW),both))
+# The final timing and the views read OpenROAD's extraction of the layout.
+EXTRACTION_FLOW := flow/extracted.tcl flow/extract_rc.tcl
+$(eval $(call layout_run,carrier,final,$(CARRIER)/route.odb,$(CARRIER)/final.odb,$(CARRIER_FLOW) $(EXTRACTION_FLOW),both))
 
 $(CARRIER)/final.def $(CARRIER)/final.v: $(CARRIER)/final.odb
 	@test -s $@
@@ -90,7 +92,7 @@ carrier-gds: $(CARRIER)/final.gds
 CARRIER_VIEW_CORNERS := slow typ fast
 CARRIER_VIEWS := $(foreach corner,$(CARRIER_VIEW_CORNERS),$(CARRIER)/views/holbaek_carrier_$(cell_corner_$(corner)).lib)
 
-$(foreach corner,$(CARRIER_VIEW_CORNERS),$(eval $(call layout_run,carrier,views,$(CARRIER)/final.odb,$(CARRIER)/views/holbaek_carrier_$(cell_corner_$(corner)).lib,$(CARRIER_FLOW),$(corner))))
+$(foreach corner,$(CARRIER_VIEW_CORNERS),$(eval $(call layout_run,carrier,views,$(CARRIER)/final.odb,$(CARRIER)/views/holbaek_carrier_$(cell_corner_$(corner)).lib,$(CARRIER_FLOW) $(EXTRACTION_FLOW),$(corner))))
 
 $(CARRIER)/views/holbaek_carrier.lef: $(CARRIER)/final.odb
 	@test -s $@

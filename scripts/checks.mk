@@ -91,3 +91,26 @@ test-checks-clock:
 	FLAT_TIMER='$(FLAT_TIMER)' python3 -m pytest -q tests/test_checks_clock.py
 
 test: test-checks-clock
+
+# Timing correlation of the routed top
+# The router's extraction, the final stage's parasitics and sign-off's
+# Liberty against the parasitics that sign-off extracted, on the worst
+# endpoints at the slow corner. The table reads the top's last sign-off run.
+CORRELATION := $(BUILD)/correlation
+CORRELATION_ENV = THREADS='$(TOOL_THREADS)' LAYOUT_HOOKS='$(LAYOUT_HOOKS)' EXTRACTION_RULES='$(EXTRACTION_RULES)' \
+    CORRELATION_OUT='$(CORRELATION)' CORRELATION_PATHS=2000 \
+    CORRELATION_DB='$(TOP)/final.odb' CORRELATION_SDC=$(top_SDC) \
+    CORRELATION_SPEF='$(TOP_PARASITICS)/$(CORNER_SLOW).spef' \
+    CORRELATION_STAGE_SPEF='$(TOP)/extracted/final_slow.spef' \
+    CORRELATION_KIT_LIB='$(call kit_cell_lib,$(CORNER_SLOW))' \
+    CORRELATION_SIGNOFF_LIB='$(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$(CORNER_SLOW).lib' \
+    CORRELATION_MACRO_LIBS='$(call kit_sram_lib,$(top_MACROS),$(CORNER_SLOW)) $(CARRIER_SLOW_LIB)'
+
+.PHONY: correlation
+correlation:
+	@mkdir -p $(CORRELATION)
+	@for column in router stage extracted signoff_library; do \
+	  $(CORRELATION_ENV) CORRELATION_COLUMN=$$column $(LAYOUT) -exit scripts/correlation.tcl \
+	    > $(CORRELATION)/$$column.log 2>&1 || { tail -20 $(CORRELATION)/$$column.log; exit 1; }; \
+	done
+	python3 scripts/correlation.py --folder $(CORRELATION)

@@ -1,6 +1,7 @@
 # Carrier partition: fillers, final database, netlist and abstract, sign-off reports
 
 source flow/carrier/load.tcl
+source flow/extracted.tcl
 
 # Fillers
 # Plain fillers only: the kit's decap cells break Metal1 spacing (M1.b).
@@ -22,7 +23,9 @@ set antennas [check_antennas -report_file $reports/final_antennas.rpt]
 set wiring [count_wiring_faults]
 
 # Timing on extracted wires
-extract_for_timing $extraction_rules
+set extraction_lefs [list $::env(KIT_CELL_LEF) {*}[lmap macro $::env(FLOW_MACROS) {
+    string cat $::env(KIT_SRAM_DIR)/lef/$macro.lef}]]
+read_extracted_parasitics final $extraction_lefs
 write_clock_report final_clock
 write_stage_checks final
 write_hold_report final_hold

@@ -63,6 +63,10 @@ set macro_strap_offset 4.0
 # Extraction rules of the kit, for estimates and extraction alike
 set extraction_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 
+# Sign-off reads the slow corner at the rules' capacitance plus 12% and the
+# fast corner at minus 12%, its maximum and minimum RC.
+set rc_corner_scale {slow 1.12 fast 0.88 typ 1}
+
 # Routing layers
 # Metal1 carries the rails and cell pins, so signals start on Metal2.
 set min_routing_layer Metal2

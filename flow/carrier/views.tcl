@@ -15,6 +15,9 @@ close $source
 close $copy
 
 source flow/carrier/load.tcl
+source flow/extracted.tcl
 
-extract_for_timing $extraction_rules
+set extraction_lefs [list $::env(KIT_CELL_LEF) {*}[lmap macro $::env(FLOW_MACROS) {
+    string cat $::env(KIT_SRAM_DIR)/lef/$macro.lef}]]
+read_extracted_parasitics view_$::env(FLOW_CORNER) $extraction_lefs
 write_timing_model -library_name ${design}_$::env(FLOW_CORNER) -cell_name $design $::env(FLOW_OUTPUT)

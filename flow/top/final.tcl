@@ -4,9 +4,12 @@ set clock_tree_built 1
 source flow/top/load.tcl
 source flow/top/clock_report.tcl
 source flow/top/reroute.tcl
+source flow/extracted.tcl
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
-extract_for_timing $::env(EXTRACTION_RULES)
+set extraction_lefs [list $::env(KIT_CELL_LEF) {*}[lmap macro $::env(FLOW_MACROS) {
+  string cat $::env(KIT_SRAM_DIR)/lef/$macro.lef}] $::env(CARRIER_LEF)]
+read_extracted_parasitics start $extraction_lefs
 
 set summary [open $reports/final_summary.txt w]
 foreach corner $corners {
@@ -15,29 +18,48 @@ foreach corner $corners {
 }
 
 # Timing repair on the routed design
-# Where extraction shows a miss or setup under the margin: each round reroutes
-# and extracts again.
-set missed 0
-foreach corner $corners {
-  if {[corner_slack $corner max] < $routed_setup_margin_ns || [corner_slack $corner min] < 0} {
-    set missed 1
+# The router's repair extracts with its own engine, so each round repairs to
+# a margin over that engine and is then judged on the extracted parasitics.
+# The first margin is the gap between the two extractions on the worst
+# path, and a round that still misses adds its miss to the margin.
+proc extracted_misses {} {
+  global corners
+  set setup_miss 0.0
+  set hold_miss 0.0
+  foreach corner $corners {
+    set setup_miss [expr {max($setup_miss, -[corner_slack $corner max])}]
+    set hold_miss [expr {max($hold_miss, -[corner_slack $corner min])}]
   }
+  return [list $setup_miss $hold_miss]
 }
-if {$missed} {
+lassign [extracted_misses] setup_miss hold_miss
+set extracted_setup [corner_slack slow max]
+extract_for_timing $::env(EXTRACTION_RULES)
+set setup_margin [expr {max(0.0, [corner_slack slow max] - $extracted_setup) + $routed_margin_step_ns}]
+set hold_margin $routed_hold_margin_ns
+set round 0
+while {($setup_miss > 0 || $hold_miss > 0) && $round < $routed_eco_rounds} {
+  incr round
+  if {$hold_miss > 0} {
+    set hold_margin [expr {$hold_margin + $hold_miss + $routed_margin_step_ns}]
+  }
+  puts $summary [format "repair round %d: setup margin %.3f ns, hold margin %.3f ns" $round $setup_margin $hold_margin]
   unset_case_analysis [get_ports scan_en]
-  repair_routed_design $::env(EXTRACTION_RULES) $routed_repair_rounds $routed_hold_margin_ns \
-    $routed_setup_margin_ns
+  repair_routed_design $::env(EXTRACTION_RULES) $routed_repair_rounds $hold_margin $setup_margin
   set_case_analysis 0 [get_ports scan_en]
-  extract_for_timing $::env(EXTRACTION_RULES)
+  read_extracted_parasitics round$round $extraction_lefs
+  lassign [extracted_misses] setup_miss hold_miss
+  puts $summary [format "repair round %d: extracted setup miss %.3f ns, hold miss %.3f ns" $round $setup_miss $hold_miss]
+  set setup_margin [expr {$setup_margin + $setup_miss + $routed_margin_step_ns}]
 }
-puts $summary "timing repair on the routed design: [expr {$missed ? "run" : "not needed"}]"
+puts $summary "timing repair rounds on the routed design: $round"
 
 # Router check
 # A marker left by the router, or one that a repair brought, goes by
 # rerouting the nets that it names.
 set route_args [list -output_drc $reports/final_route_drc.rpt -verbose 1]
 set markers [reroute_marked $reports/final_drc.rpt $reroute_rounds $route_args]
-extract_for_timing $::env(EXTRACTION_RULES)
+read_extracted_parasitics final $extraction_lefs
 set antenna_nets [check_antennas -report_file $reports/final_antennas.txt]
 set wiring_faults [count_wiring_faults]
 

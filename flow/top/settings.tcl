@@ -91,9 +91,10 @@ set layer_adjustments {Metal2 0.4 Metal3 0.3 Metal4 0.15 Metal5 0.15 TopMetal1 0
 set reroute_rounds 3
 set routed_repair_rounds 3
 set routed_hold_margin_ns 0.02
-# Flat timing read 0.11 ns less setup slack on top-internal paths than the
-# top's own sign-off, and that 0.19 ns less than this stage's extraction
-# (first full pass at the frozen RTL), so the routed top is repaired to this
-# margin.
-set routed_setup_margin_ns 0.25
+set routed_eco_rounds 3
+set routed_margin_step_ns 0.02
 
+# Extraction
+# Sign-off reads the slow corner at the rules' capacitance plus 12% and the
+# fast corner at minus 12%, its maximum and minimum RC.
+set rc_corner_scale {slow 1.12 fast 0.88 typ 1}
