@@ -36,8 +36,8 @@ ci-flow:
 
 # Constraints of both levels before routing
 ci-early:
-	signoff run signoff/holbaek_carrier.toml --early $(BUILD)/carrier/detail_place.def --out $(BUILD)/ci/early_carrier
-	signoff run signoff/holbaek_sch.toml --early $(BUILD)/top/synth.v --out $(BUILD)/ci/early_top
+	signoff run signoff/holbaek_carrier.toml -D build=$(BUILD) --early $(BUILD)/carrier/detail_place.def --out $(BUILD)/ci/early_carrier
+	signoff run signoff/holbaek_sch.toml -D build=$(BUILD) --early $(BUILD)/top/synth.v --out $(BUILD)/ci/early_top
 
 # Partition placed and checked, then both levels' constraints, one step at a time
 ci-layout:
@@ -61,9 +61,9 @@ SIGNOFF_OUT_TOP := $(BUILD)/signoff_top
 signoff:
 	$(MAKE) --no-print-directory carrier-final carrier-gds carrier-views carrier-picture
 	@failed=; \
-	signoff run signoff/holbaek_carrier.toml --out $(SIGNOFF_OUT_CARRIER) || failed="$$failed holbaek_carrier"; \
+	signoff run signoff/holbaek_carrier.toml -D build=$(BUILD) --out $(SIGNOFF_OUT_CARRIER) || failed="$$failed holbaek_carrier"; \
 	$(MAKE) --no-print-directory top-final top-gds || exit 1; \
-	signoff run signoff/holbaek_sch.toml --out $(SIGNOFF_OUT_TOP) || failed="$$failed holbaek_sch"; \
+	signoff run signoff/holbaek_sch.toml -D build=$(BUILD) --out $(SIGNOFF_OUT_TOP) || failed="$$failed holbaek_sch"; \
 	$(MAKE) --no-print-directory checks-sim || failed="$$failed checks-sim"; \
 	$(MAKE) --no-print-directory checks-clock || failed="$$failed checks-clock"; \
 	$(MAKE) --no-print-directory latency || failed="$$failed latency"; \

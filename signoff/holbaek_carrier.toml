@@ -2,10 +2,14 @@ include = "signoff/holbaek_carrier.limits.toml"
 design = "designs/holbaek_carrier.json"
 patience = 3
 
+# Build folder of the layouts and views that sign-off reads
+[vars]
+build = "build"
+
 [files]
-synth = "build/carrier/synth.v"
-def = "build/carrier/final.def"
-gds = "build/carrier/final.gds"
+synth = "$build/carrier/synth.v"
+def = "$build/carrier/final.def"
+gds = "$build/carrier/final.gds"
 
 [[mode]]
 name = "func"

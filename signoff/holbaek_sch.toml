@@ -2,10 +2,14 @@ include = "signoff/holbaek_sch.limits.toml"
 design = "designs/holbaek_sch.json"
 patience = 4
 
+# Build folder of the layouts and views that sign-off reads
+[vars]
+build = "build"
+
 [files]
-synth = "build/top/synth.v"
-def = "build/top/final.def"
-gds = "build/top/final.gds"
+synth = "$build/top/synth.v"
+def = "$build/top/final.def"
+gds = "$build/top/final.gds"
 
 [[mode]]
 name = "func"
@@ -26,10 +30,10 @@ name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
 
 [[macro]]
 name = "holbaek_carrier"
-lef = "build/carrier/views/holbaek_carrier.lef"
-gds = "build/carrier/final.gds"
-report = "build/signoff_carrier/report.json"
-lib = { slow = "build/carrier/views/holbaek_carrier_slow_1p08V_125C.lib", typical = "build/carrier/views/holbaek_carrier_typ_1p20V_25C.lib", fast = "build/carrier/views/holbaek_carrier_fast_1p32V_m40C.lib" }
+lef = "$build/carrier/views/holbaek_carrier.lef"
+gds = "$build/carrier/final.gds"
+report = "$build/signoff_carrier/report.json"
+lib = { slow = "$build/carrier/views/holbaek_carrier_slow_1p08V_125C.lib", typical = "$build/carrier/views/holbaek_carrier_typ_1p20V_25C.lib", fast = "$build/carrier/views/holbaek_carrier_fast_1p32V_m40C.lib" }
 
 # The grid's via rules are the kit's technology LEF's
 [platform]
