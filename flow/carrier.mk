@@ -114,8 +114,3 @@ $(CARRIER)/carrier.png: $(CARRIER)/carrier.png.stamp
 
 .PHONY: carrier-picture
 carrier-picture: $(CARRIER)/carrier.png
-
-# Extracted parasitics for hand-off
-# The kit's extraction rules hold one RC corner, so one file serves every
-# timing corner.
-$(eval $(call layout_run,carrier,parasitics,$(CARRIER)/final.odb,$(CARRIER)/holbaek_carrier.spef,$(CARRIER_FLOW),slow))

@@ -125,24 +125,29 @@ doc-picture: $(TOP)/final.gds
 	$(LAYOUT_PYTHON) flow/top/picture.py --gds $(TOP)/final.gds --layers $(KIT_LAYER_PROPERTIES) --out doc/layout.png \
 	    --width 640 --hide TopMetal1 TopMetal2 TopVia1 TopVia2
 
-# Extracted parasitics for hand-off
-$(eval $(call layout_run,top,parasitics,$(TOP)/final.odb,$(TOP)/holbaek_sch.spef,$(TOP_FLOW),slow))
-
 # Hand-off views of both levels, gathered in one folder
+# The SPEF files are the final stages' extractions: the rules' nominal values
+# for the typical corner and the scaled copies for the slow and fast ones.
 HANDOFF := $(BUILD)/handoff
+spef_corners := typ slow fast
+spef_name_typ := final.spef
+spef_name_slow := final_slow.spef
+spef_name_fast := final_fast.spef
 
 .PHONY: handoff
 handoff: $(CARRIER)/views/holbaek_carrier.lef $(CARRIER_VIEWS) $(CARRIER)/final.gds $(CARRIER)/final.v \
-    $(CARRIER)/holbaek_carrier.spef $(TOP)/final.gds $(TOP)/final.v $(TOP)/holbaek_sch.spef
+    $(TOP)/final.gds $(TOP)/final.v
 	@rm -rf $(HANDOFF)
 	@mkdir -p $(HANDOFF)/holbaek_carrier $(HANDOFF)/holbaek_sch
 	cp $(CARRIER)/views/holbaek_carrier.lef $(CARRIER_VIEWS) $(HANDOFF)/holbaek_carrier/
 	cp $(CARRIER)/final.gds $(HANDOFF)/holbaek_carrier/holbaek_carrier.gds
 	cp $(CARRIER)/final.v $(HANDOFF)/holbaek_carrier/holbaek_carrier.v
-	cp $(CARRIER)/holbaek_carrier.spef $(HANDOFF)/holbaek_carrier/
+	$(foreach corner,$(spef_corners),cp $(CARRIER)/extracted/$(spef_name_$(corner)) \
+	    $(HANDOFF)/holbaek_carrier/holbaek_carrier_$(cell_corner_$(corner)).spef;)
 	cp constraints/holbaek_carrier_func.sdc constraints/holbaek_carrier_shift.sdc $(HANDOFF)/holbaek_carrier/
 	cp $(TOP)/final.gds $(HANDOFF)/holbaek_sch/holbaek_sch.gds
 	cp $(TOP)/final.v $(HANDOFF)/holbaek_sch/holbaek_sch.v
-	cp $(TOP)/holbaek_sch.spef $(HANDOFF)/holbaek_sch/
+	$(foreach corner,$(spef_corners),cp $(TOP)/extracted/$(spef_name_$(corner)) \
+	    $(HANDOFF)/holbaek_sch/holbaek_sch_$(cell_corner_$(corner)).spef;)
 	cp constraints/holbaek_sch_func.sdc constraints/holbaek_sch_shift.sdc $(HANDOFF)/holbaek_sch/
 	@ls -R $(HANDOFF)
