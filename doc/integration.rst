@@ -199,33 +199,102 @@ the select of the output register and read pointer.
 Partition
 ~~~~~~~~~
 
-These budgets are the starting split and are not locked. After the first full
-pass they are set again from flat timing, so that each boundary path's slack
-is divided between the two levels.
+The table gives the budgets of the partition's constraints by port group.
+The time inside is the 7.44 ns period less the budget and the 0.22 ns setup
+uncertainty. In the ``shift`` mode every port gets 10 ns of the 40 ns period,
+which leaves 29.78 ns inside. ``scan_en`` and ``test_mode`` are held by case
+analysis in each mode and have no budget.
 
-=========================================  =====  =======  ===========
-Ports                                      Dir    Delay    Time inside
-=========================================  =====  =======  ===========
-``q_*``, ``modcod_*``, ``cfg_rd_valid``,   in     3.0 ns   4.22 ns
-``cfg_rd_addr``, ``close_ready``,
-``rst_n``
-``credit``, ``credit_setting``,            out    5.0 ns   2.22 ns
-``overhead_*``, ``setting_switch``,
-``switch_old_bytes``
-``q_stall``, ``close_request``,            out    4.0 ns   3.22 ns
-``cfg_rd_ack``, ``cfg_rd_data``
-``m_frame_tready``                         in     3.95 ns  3.27 ns
-``m_frame_*`` outputs                      out    3.6 ns   3.62 ns
-``scan_in``, ``scan_out`` (``shift``)      both   10 ns    29.78 ns
-=========================================  =====  =======  ===========
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 12 12 10 24
 
-The accounting outputs leave the partition with the least time because they
-feed the top's finish-time loop, which needs most of its cycle. They come
-from flops beside the west edge, so 2.22 ns covers the clock-to-output and
-the pin wire with more than 1.5 ns to spare. On the east ports the partition's
-budgets are the top's plus about 0.25 ns for the east strip's buffers. The
-minimum delay is zero on every partition port, and hold across the boundary is
-met flat.
+   * - Ports
+     - Dir
+     - Budget (``func``)
+     - Time inside
+     - ``shift``
+     - Flat slack
+   * - ``q_valid``, ``q_data``, ``q_nbytes``, ``q_sop``, ``q_eop``,
+       ``q_tag``
+     - in
+     - 4.0 ns
+     - 3.22 ns
+     - 10 ns
+     - see Release figures
+   * - ``modcod_valid``, ``modcod_value``, ``cfg_rd_valid``,
+       ``cfg_rd_addr``, ``close_ready``
+     - in
+     - 4.0 ns
+     - 3.22 ns
+     - 10 ns
+     - see Release figures
+   * - ``rst_n``
+     - in
+     - 3.0 ns
+     - 4.22 ns
+     - 10 ns
+     - see Release figures
+   * - ``credit``, ``credit_setting``, ``overhead_valid``,
+       ``overhead_bytes``, ``overhead_setting``, ``setting_switch``,
+       ``switch_old_bytes``
+     - out
+     - 4.0 ns
+     - 3.22 ns
+     - 10 ns
+     - see Release figures
+   * - ``q_stall``
+     - out
+     - 3.5 ns
+     - 3.72 ns
+     - 10 ns
+     - see Release figures
+   * - ``close_request``, ``cfg_rd_ack``, ``cfg_rd_data``
+     - out
+     - 3.0 ns
+     - 4.22 ns
+     - 10 ns
+     - see Release figures
+   * - ``scan_in``
+     - in
+     - 3.0 ns
+     - 4.22 ns
+     - 10 ns
+     - see Release figures
+   * - ``scan_out``
+     - out
+     - 3.0 ns
+     - 4.22 ns
+     - 10 ns
+     - see Release figures
+   * - ``m_frame_tdata``, ``m_frame_tkeep``, ``m_frame_tuser``,
+       ``m_frame_tlast``, ``m_frame_tvalid``
+     - out
+     - 3.55 ns
+     - 3.67 ns
+     - 10 ns
+     - see Release figures
+   * - ``m_frame_tready``
+     - in
+     - 3.9 ns
+     - 3.32 ns
+     - 10 ns
+     - see Release figures
+
+On the loop outputs the top takes 4.0 ns, for up to 1.5 mm of wire to the
+selector and the last charge select and add of the finish-time loop, and the
+partition keeps 3.22 ns for flops that sit at its west edge. The queue inputs
+split the period the same way, with 4.0 ns for the capture flops under the
+queue bank and their buffered wire, and 3.22 ns for the partition's input
+register at its west edge. The specification lets us rebudget the partition's
+ports from flat timing. These values have stood since the partition's
+constraints were first written, because the ``freeze`` run's flat timing met
+every path across the boundary, by 0.148 ns in setup at the slow corner and
+0.103 ns in hold at the fast one.
+
+On the east ports each budget is the top's plus 0.2 ns for the east strip's
+port buffer and wire. The minimum delay is zero on every partition port, and
+hold across the boundary is met flat.
 
 What the chip must provide
 --------------------------
