@@ -16,6 +16,11 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
+# Transition
+# The kit allows 2.5 ns. We hold every net to 1.0 ns, so that repair buffers
+# a weak gate that drives a long wire before it reaches a critical path.
+set_max_transition 1.0 [current_design]
+
 # Drive and load
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
