@@ -114,3 +114,51 @@ correlation:
 	    > $(CORRELATION)/$$column.log 2>&1 || { tail -20 $(CORRELATION)/$$column.log; exit 1; }; \
 	done
 	python3 scripts/correlation.py --folder $(CORRELATION)
+
+# Partition model against flat timing on the boundary
+# The top is timed with the partition's Liberty model in every copy and then
+# flat, one corner a session, and the worst slack of each port group of each
+# copy is compared. Setup is timed at the slow corner, hold at both.
+BOUNDARY_OUT ?= $(BUILD)/boundary_timing
+BOUNDARY_LIMIT ?= 0.030
+BOUNDARY_TIMEOUT ?= 600
+BOUNDARY_ENV = THREADS='$(TOOL_THREADS)' BOUNDARY_SDC='$(top_SDC)' \
+    BOUNDARY_TOP='$(top_TOP)' BOUNDARY_TOP_NETLIST='$(TOP_FINAL_NETLIST)' \
+    BOUNDARY_PARTITION='$(carrier_TOP)' BOUNDARY_PARTITION_NETLIST='$(CARRIER_FINAL_NETLIST)' \
+    BOUNDARY_INSTANCES='$(CARRIER_INSTANCES)'
+BOUNDARY_slow = BOUNDARY_CORNER='$(CORNER_SLOW)' BOUNDARY_CHECKS='setup hold' BOUNDARY_MODEL='$(CARRIER_SLOW_LIB)' \
+    BOUNDARY_TOP_SPEF='$(TOP_PARASITICS)/$(CORNER_SLOW).spef' \
+    BOUNDARY_PARTITION_SPEF='$(CARRIER_PARASITICS)/$(CORNER_SLOW).spef'
+BOUNDARY_fast = BOUNDARY_CORNER='$(CORNER_FAST)' BOUNDARY_CHECKS='hold' BOUNDARY_MODEL='$(CARRIER_FAST_LIB)' \
+    BOUNDARY_TOP_SPEF='$(TOP_PARASITICS)/$(CORNER_FAST).spef' \
+    BOUNDARY_PARTITION_SPEF='$(CARRIER_PARASITICS)/$(CORNER_FAST).spef'
+BOUNDARY_LIBERTY_model_slow = $(call kit_cell_lib,$(CORNER_SLOW)) $(call kit_sram_lib,$(top_MACROS),$(CORNER_SLOW))
+BOUNDARY_LIBERTY_model_fast = $(call kit_cell_lib,$(CORNER_FAST)) $(call kit_sram_lib,$(top_MACROS),$(CORNER_SRAM_FAST))
+BOUNDARY_LIBERTY_flat_slow = $(call kit_cell_lib,$(CORNER_SLOW)) $(call kit_sram_lib,$(FLAT_MACROS),$(CORNER_SLOW))
+BOUNDARY_LIBERTY_flat_fast = $(call kit_cell_lib,$(CORNER_FAST)) $(call kit_sram_lib,$(FLAT_MACROS),$(CORNER_SRAM_FAST))
+
+# $(1) model or flat, $(2) slow or fast
+define boundary_session
+	@rm -rf $(BOUNDARY_OUT)/$(1)/$(2)
+	@mkdir -p $(BOUNDARY_OUT)/$(1)/$(2)
+	@echo "boundary timing: $(1) view, $(2) corner"
+	@$(BOUNDARY_ENV) $(BOUNDARY_$(2)) BOUNDARY_VIEW=$(1) BOUNDARY_LIBERTY='$(BOUNDARY_LIBERTY_$(1)_$(2))' \
+	    BOUNDARY_OUT='$(BOUNDARY_OUT)/$(1)/$(2)' timeout $(BOUNDARY_TIMEOUT) $(LAYOUT) -exit scripts/boundary_timing.tcl \
+	    > $(BOUNDARY_OUT)/$(1)/$(2)/session.log 2>&1 || { tail -20 $(BOUNDARY_OUT)/$(1)/$(2)/session.log; exit 1; }
+endef
+
+.PHONY: boundary-timing test-boundary-compare
+boundary-timing:
+	$(call boundary_session,model,slow)
+	$(call boundary_session,flat,slow)
+	$(call boundary_session,model,fast)
+	$(call boundary_session,flat,fast)
+	@python3 scripts/boundary_compare.py --limit $(BOUNDARY_LIMIT) --table $(BOUNDARY_OUT)/comparison.tsv \
+	    --pair $(CORNER_SLOW) $(BOUNDARY_OUT)/model/slow/boundary.tsv $(BOUNDARY_OUT)/flat/slow/boundary.tsv \
+	    --pair $(CORNER_FAST) $(BOUNDARY_OUT)/model/fast/boundary.tsv $(BOUNDARY_OUT)/flat/fast/boundary.tsv \
+	    > $(BOUNDARY_OUT)/comparison.txt; status=$$?; cat $(BOUNDARY_OUT)/comparison.txt; exit $$status
+
+test-boundary-compare:
+	python3 tests/cases/boundary/test_boundary_compare.py
+
+test: test-boundary-compare
