@@ -64,6 +64,7 @@ signoff:
 	signoff run signoff/holbaek_carrier.toml -D build=$(BUILD) --out $(SIGNOFF_OUT_CARRIER) || failed="$$failed holbaek_carrier"; \
 	$(MAKE) --no-print-directory top-final top-gds || exit 1; \
 	signoff run signoff/holbaek_sch.toml -D build=$(BUILD) --out $(SIGNOFF_OUT_TOP) || failed="$$failed holbaek_sch"; \
+	$(MAKE) --no-print-directory check-floorplan || failed="$$failed check-floorplan"; \
 	$(MAKE) --no-print-directory checks-sim || failed="$$failed checks-sim"; \
 	$(MAKE) --no-print-directory checks-clock || failed="$$failed checks-clock"; \
 	$(MAKE) --no-print-directory latency || failed="$$failed latency"; \
