@@ -162,3 +162,8 @@ test-boundary-compare:
 	python3 tests/cases/boundary/test_boundary_compare.py
 
 test: test-boundary-compare
+
+# Clock insertion carried by the partition's timing view of each corner
+.PHONY: view-insertion
+view-insertion:
+	python3 scripts/view_insertion.py $(foreach corner,slow typ fast,$(corner)=$(CARRIER)/views/holbaek_carrier_$(cell_corner_$(corner)).lib)
