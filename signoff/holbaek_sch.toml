@@ -74,3 +74,12 @@ scheme = "other"
 from = ["rst_n"]
 modes = ["shift"]
 reason = "test_mode selects rst_n past the synchronizer; the tester moves it only while the shift clock is stopped"
+
+# Mutants
+# The queue bank's q_sop stuck at 1 (sch_bank, bit 4 of output_meta) changes no output while
+# scan_en is low. The packer reads q_sop only as start = head_sop & ~in_packet, and only in a cycle
+# in which its input FIFO offers a word. The bank sends each packet's words in order and in_packet
+# clears only with the word that ends a packet, so a word offered outside a packet is always a
+# first word, whose q_sop is 1 already, and inside a packet start is 0 whatever q_sop holds.
+# Bit 31 of a per-stream packet counter (car_counters, packets_held) also survives, because only
+# 2^31 packets of one stream reach it and the carrier counters have no write.

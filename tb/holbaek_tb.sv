@@ -274,6 +274,7 @@ module holbaek_tb;
     bit window;
     bit complete;
     longint accepted_cycle;
+    longint last_word_cycle;
     logic [7:0] payload[$];
   endclass
 
@@ -385,6 +386,7 @@ module holbaek_tb;
   longint      frame_end [CARRIERS][$];
   int          frame_fill [CARRIERS][$];
   longint      frame_start [CARRIERS];
+  longint      frame_offered [CARRIERS];
   longint      previous_frame_start [CARRIERS];
   int unsigned frames_more [CARRIERS];
 
@@ -406,6 +408,8 @@ module holbaek_tb;
   int          wait_carrier [int];
   int          wait_bytes [int];
   longint      wait_accept [int];
+  longint      wait_last_word [int];
+  longint      wait_offered [int];
   longint      last_data_accept = -1;
 
   // Watchdog
@@ -468,6 +472,7 @@ module holbaek_tb;
       frame_fill[c].delete();
       frame_hold[c] = 1'b0;
       frame_start[c] = 0;
+      frame_offered[c] = 0;
       previous_frame_start[c] = 0;
       frames_more[c] = 0;
       watch_on[c] = 1'b0;
@@ -759,7 +764,10 @@ module holbaek_tb;
         for (int i = 0; i < carried_bytes(beat.keep, beat.last); i++) begin
           ingress_packet.payload.push_back(beat.data[8*i +: 8]);
         end
-        if (beat.last) ingress_packet.complete = 1'b1;
+        if (beat.last) begin
+          ingress_packet.complete = 1'b1;
+          ingress_packet.last_word_cycle = cycle;
+        end
       end
     end
     if (beat.last) ingress_in_packet = 1'b0;
@@ -890,6 +898,7 @@ module holbaek_tb;
   endtask
 
   task automatic frame_step(int c);
+    if (frame_tvalid[c] && !frame_hold[c] && frame_data[c].size() == 0) frame_offered[c] = cycle;
     if (frame_hold[c]) begin
       if (frame_tvalid[c] !== 1'b1 ||
           {frame_tdata[c], frame_tkeep[c], frame_tuser[c], frame_tlast[c]} !== frame_held[c]) begin
@@ -1025,6 +1034,8 @@ module holbaek_tb;
       wait_carrier[sequence_number] = c;
       wait_bytes[sequence_number] = packet.payload.size() + 5;
       wait_accept[sequence_number] = packet.accepted_cycle;
+      wait_last_word[sequence_number] = packet.last_word_cycle;
+      wait_offered[sequence_number] = frame_offered[c];
     end
     expected.delete(key);
     delivered++;
@@ -2807,19 +2818,47 @@ module holbaek_tb;
 
   // Reorder wait in time: a long packet on a slow carrier, overtaken by one-word packets of its
   // stream on a fast one. A packet overtaken by later ones of its stream must arrive at most
-  // skew + (B + 10) x cost / 4 + D cycles after the first of them, B being its charged bytes
-  // and cost in cycles a word. D is measured here on the idle carriers, from a one-byte
-  // packet's acceptance to its arrival less its 16 bytes at the carrier's cost.
+  // skew + (B + 10) x cost / 4 + D cycles after the first of them, B being its charged bytes,
+  // cost in cycles a word and D the early close delay of 14 cycles. The byte term counts one
+  // frame header and leaves out the word of eligibility lag and the overhead of a frame ahead,
+  // so it is tighter than the bound needs, and these trials still meet it.
   localparam int WAIT_STREAM = 12;
   localparam int WAIT_IDLE_STREAM = 15;
   localparam int WAIT_ONE_STREAM = 16;
+  localparam int EARLY_CLOSE_DELAY = 14;
+
+  // The select stage takes a word two cycles after the pins do (ingress register and parse), as
+  // long as nothing holds ingress
+  localparam int SELECT_AFTER_ACCEPT = 2;
+
+  // D runs from the choice of a packet's last word to the cycle in which the first beat of its
+  // frame is offered, which the modulator's tready does not move. One word takes D exactly, and
+  // a packet of two words 1 to 3 cycles less.
+  task automatic check_close_delay(int c, int sequence_number, int words, string what);
+    longint taken;
+    longint delay;
+    if (!wait_offered.exists(sequence_number)) begin
+      report_error($sformatf("%s: stream %0d sequence %0d never arrived", what, wait_stream, sequence_number));
+      return;
+    end
+    taken = wait_last_word[sequence_number] + SELECT_AFTER_ACCEPT;
+    delay = wait_offered[sequence_number] - taken;
+    $display("%s: carrier %0d, first beat offered %0d cycles after the choice of the last word at cycle %0d",
+             what, c, delay, taken);
+    if (words == 1 && delay != EARLY_CLOSE_DELAY) begin
+      report_error($sformatf("%s: carrier %0d offered the frame %0d cycles after the choice of the packet's word, D is %0d",
+                             what, c, delay, EARLY_CLOSE_DELAY));
+    end else if (words > 1 && (delay < EARLY_CLOSE_DELAY - 3 || delay > EARLY_CLOSE_DELAY - 1)) begin
+      report_error($sformatf("%s: carrier %0d offered the frame %0d cycles after the choice of the packet's last word, expected %0d to %0d",
+                             what, c, delay, EARLY_CLOSE_DELAY - 3, EARLY_CLOSE_DELAY - 1));
+    end
+  endtask
 
   task automatic case_reorder_wait();
     bit [31:0] commands[$];
     int modcods[3] = '{10, 1, 10};
+    int two_words[3] = '{5, 7, 8};
     int costs [3];
-    int delay = 0;
-    int measured;
     int first;
     real rate;
     window_on = 1'b0;
@@ -2840,20 +2879,19 @@ module holbaek_tb;
     end
     send_commands(commands);
 
-    // D, from the second round, once every setting applies
+    // D on each idle carrier, from the second round, once every setting applies
     for (int round = 0; round < 2; round++) begin
       for (int c = 0; c < 3; c++) begin
         wait_stream = WAIT_ONE_STREAM + c;
-        wait_arrival.delete();
+        wait_offered.delete();
         first = model_sequence[wait_stream];
         queue_packet(wait_stream, 1);
         wait_settled();
-        measured = int'(wait_arrival[first] - wait_accept[first] - byte_cycles(16, costs[c]));
-        if (round == 1) begin
-          $display("reorder wait: carrier %0d at ModCod %0d, cost 0x%04x, one-byte packet %0d cycles from acceptance to arrival, D %0d",
-                   c, modcods[c], costs[c], wait_arrival[first] - wait_accept[first], measured);
-          if (measured > delay) delay = measured;
-        end
+        if (round == 1) check_close_delay(c, first, 1, "early close, one word");
+        first = model_sequence[wait_stream];
+        queue_packet(wait_stream, two_words[c]);
+        wait_settled();
+        if (round == 1) check_close_delay(c, first, 2, "early close, two words");
       end
     end
     wait_stream = -1;
@@ -2864,7 +2902,7 @@ module holbaek_tb;
     for (int c = 0; c < 3; c++) commands.push_back(command_write(address_mask(WAIT_ONE_STREAM + c), 4'h0));
     commands.push_back(command_write(address_mask(WAIT_STREAM), 4'h3));
     send_commands(commands);
-    reorder_trial(WAIT_STREAM, 1'b1, delay, costs);
+    reorder_trial(WAIT_STREAM, 1'b1, costs);
 
     // With the fast carrier 2 idle, the long packet takes the slow carrier 1 on the tie, and
     // the first one-word packet after it leaves at once
@@ -2872,11 +2910,11 @@ module holbaek_tb;
     commands.push_back(command_write(address_mask(WAIT_STREAM), 4'h0));
     commands.push_back(command_write(address_mask(WAIT_IDLE_STREAM), 4'h6));
     send_commands(commands);
-    reorder_trial(WAIT_IDLE_STREAM, 1'b0, delay, costs);
-    case_pause(delay, costs);
+    reorder_trial(WAIT_IDLE_STREAM, 1'b0, costs);
+    case_pause();
   endtask
 
-  task automatic reorder_trial(int stream, bit lead, int delay, int costs[3]);
+  task automatic reorder_trial(int stream, bit lead, int costs[3]);
     int first;
     int last;
     int long_packet;
@@ -2918,7 +2956,7 @@ module holbaek_tb;
       if (count > most) most = count;
       carrier = wait_carrier[n];
       waited = wait_arrival[n] - wait_arrival[over];
-      bound = WINDOW_SKEW + byte_cycles(wait_bytes[n] + 10, costs[carrier]) + delay;
+      bound = WINDOW_SKEW + byte_cycles(wait_bytes[n] + 10, costs[carrier]) + EARLY_CLOSE_DELAY;
       if (waited - bound > worst) begin
         worst = waited - bound;
         worst_text = $sformatf("sequence %0d on carrier %0d, %0d bytes, taken at cycle %0d, arrived at %0d, %0d cycles after sequence %0d (taken at %0d), bound %0d",
@@ -2927,7 +2965,7 @@ module holbaek_tb;
       if (waited > bound) begin
         report_error($sformatf("reorder wait: stream %0d sequence %0d (%0d bytes on carrier %0d) arrived at cycle %0d, %0d cycles after sequence %0d, bound %0d (skew %0d + %0d bytes at cost 0x%04x + D %0d)",
                                stream, n, wait_bytes[n], carrier, wait_arrival[n], waited, over, bound, WINDOW_SKEW,
-                               wait_bytes[n] + 10, costs[carrier], delay));
+                               wait_bytes[n] + 10, costs[carrier], EARLY_CLOSE_DELAY));
       end
     end
     $display("reorder wait, stream %0d: %0d of %0d packets overtaken, the most by %0d packets; closest to the bound: %s",
@@ -2941,16 +2979,14 @@ module holbaek_tb;
 
   // A pause inside a packet holds the early close: a one-byte packet in carrier 0's open frame,
   // the next packet on carrier 2, then a two-word packet chosen for carrier 0 that pauses for
-  // 1,000 cycles after its first word. The frame must close after that last word, and the first
-  // packet then arrives within the usual delay of it.
+  // 1,000 cycles after its first word. The frame must hold both packets of carrier 0 and be
+  // offered within D of the choice of the paused packet's last word.
   localparam int PAUSE_STREAM = 19;
   localparam int PAUSE_CYCLES = 1000;
 
-  task automatic case_pause(int delay, int costs[3]);
+  task automatic case_pause();
     bit [31:0] commands[$];
     int first;
-    longint last_word;
-    longint late;
     commands.push_back(command_write(address_mask(WAIT_IDLE_STREAM), 4'h0));
     commands.push_back(command_write(address_mask(PAUSE_STREAM), 4'h5));
     send_commands(commands);
@@ -2958,32 +2994,29 @@ module holbaek_tb;
     wait_stream = PAUSE_STREAM;
     wait_arrival.delete();
     wait_carrier.delete();
+    wait_offered.delete();
     first = model_sequence[PAUSE_STREAM];
     queue_packet(PAUSE_STREAM, 1);
     queue_packet(PAUSE_STREAM, 8);
     queue_beat(random32(), 4'hF, {1'b0, 5'(PAUSE_STREAM)}, 1'b0, 1'b0, 0);
     queue_beat(random32(), 4'h1, {1'b0, 5'(PAUSE_STREAM)}, 1'b1, 1'b0, PAUSE_CYCLES);
-    wait_sent();
-    last_word = cycle;
     wait_settled();
-    wait_stream = -1;
 
-    if (!wait_arrival.exists(first) || !wait_arrival.exists(first + 1) || !wait_arrival.exists(first + 2)) return;
-    if (wait_carrier[first] != 0 || wait_carrier[first + 1] != 2 || wait_carrier[first + 2] != 0) begin
+    if (!wait_arrival.exists(first) || !wait_arrival.exists(first + 1) || !wait_arrival.exists(first + 2)) begin
+      report_error("pause: a packet of the case never arrived");
+    end else if (wait_carrier[first] != 0 || wait_carrier[first + 1] != 2 || wait_carrier[first + 2] != 0) begin
       report_error($sformatf("pause: packets went to carriers %0d, %0d and %0d, expected 0, 2 and 0",
                              wait_carrier[first], wait_carrier[first + 1], wait_carrier[first + 2]));
-      return;
+    end else begin
+      $display("pause: sequence %0d arrived %0d cycles after sequence %0d and %0d cycles after the paused packet's last word",
+               first, wait_arrival[first] - wait_arrival[first + 1], first + 1, wait_arrival[first] - wait_last_word[first + 2]);
+      if (wait_offered[first] != wait_offered[first + 2]) begin
+        report_error($sformatf("pause: carrier 0 offered sequence %0d in a frame at cycle %0d, ahead of the paused packet's frame at cycle %0d",
+                               first, wait_offered[first], wait_offered[first + 2]));
+      end
+      check_close_delay(0, first + 2, 2, "pause");
     end
-    late = wait_arrival[first] - last_word;
-    $display("pause: sequence %0d arrived %0d cycles after sequence %0d and %0d cycles after the paused packet's last word",
-             first, wait_arrival[first] - wait_arrival[first + 1], first + 1, late);
-    if (late < 0) begin
-      report_error($sformatf("pause: carrier 0 sent sequence %0d at cycle %0d, before the paused packet's last word at cycle %0d",
-                             first, wait_arrival[first], last_word));
-    end else if (late > delay + byte_cycles(16, costs[0])) begin
-      report_error($sformatf("pause: sequence %0d arrived %0d cycles after the paused packet's last word, beyond D %0d and its 16 bytes",
-                             first, late, delay));
-    end
+    wait_stream = -1;
   endtask
 
   // Byte counters past 32 KB: each carrier packs 36,000 bytes of stream 0, steered to it by a
