@@ -6,13 +6,17 @@ at different rates. The selector charges every packet to the carrier with the
 lowest finish time F, the partitions pack packets into frames and report
 credits, overhead and setting switches back, and the receiver restores each
 stream's order from the sequence numbers. We model-checked this protocol with
-rumur in two small Murphi models, written from the Holbaek-SCH interface
-specification before the selector's RTL was final.
+rumur in three small Murphi models. The first two were written from the
+Holbaek-SCH interface specification before the selector's RTL was final, and
+the third follows the top's finish-time loop as built.
 
 ``murphi/holbaek_messages.m`` holds the messages between the streams, the
 selector, two carriers and the receiver. ``murphi/holbaek_selector.m`` holds
 the selector pipeline cycle by cycle, with two carrier partitions as its
-environment. Both are checked at the smallest size at which requests collide.
+environment. ``murphi/holbaek_finish.m`` holds the finish-time loop of the RTL
+cycle by cycle, with the multiplier that overhead charges and rebuilds share,
+against the same kind of partitions. All three are checked at the smallest
+size at which requests collide.
 
 Running the models
 ------------------
@@ -23,11 +27,16 @@ or runs past 300 seconds. Each check compiles a copy of a model with some
 constants changed, in ``build/murphi/``, and writes its log and a line of
 ``build/murphi/summary.txt``. A check marked *pass* must end with no error.
 A check marked *counterexample* runs the interface as written where we propose
-a change, an earlier text of it, or a latency beyond the chosen one, and must
-end with the counterexample recorded below. It fails when that counterexample
+a change, an earlier text of it, a latency beyond the chosen one, or the RTL as
+built where we propose a change to it, and must end with the counterexample
+recorded below. It fails when that counterexample
 is no longer found, so a changed model cannot hide a fault that the
-specification still has. ``MODEL_CHECKS`` runs a subset by name, and
-``MESSAGES_MODEL`` and ``SELECTOR_MODEL`` point at other model files.
+specification still has. The checks named ``fault_*`` inject a fault into the
+finish-time model and must end with the error that the fault causes, so every
+run shows again that the model's properties catch it. ``MODEL_CHECKS`` runs a
+subset by name, for example ``make model MODEL_CHECKS="finish fault_dropped"``,
+and ``MESSAGES_MODEL``, ``SELECTOR_MODEL`` and ``FINISH_MODEL`` point at other
+model files.
 
 The verifiers are generated with stuttering deadlock detection and compiled
 with ``gcc -std=c11 -O2 -mcx16``. Fields that carry no information in a state
@@ -188,6 +197,152 @@ The selector model leaves out frame contents, the receiver and sequence
 numbers, random tready on the frame ports, mask and skew writes, the reply
 FIFO, and carriers 2 and 3.
 
+Finish-time model
+-----------------
+
+The finish-time model follows the top's RTL register by register where F and
+W are kept. It holds F, W, the cost register of each setting bit and the
+active bit of each carrier, the eligibility register and the close hold, and
+one multiplier for both carriers with its three stages (operand, product and
+adjustment), its request flags (``overhead_pending`` and ``rebuild_request``
+per carrier), the old bytes that a waiting rebuild tracks against the
+credits, and the rebuild state (active, second job, live, carrier, snapshot
+of F). The job choice is the RTL's. Overhead charges go ahead of rebuilds,
+the lower carrier first, and no job starts in the cycle of a rebuild's second
+job. A rebuild starts only when no overhead charge of its carrier is open.
+A job started in cycle s lands in F at the end of cycle s+3. A rebuild's
+first job costs W minus the old bytes at the new cost, and its second job
+costs the old bytes at the old cost and takes off the snapshot. F may be
+below zero only while a charge of its carrier is on its way, and it is
+compared as the RTL compares it, where a negative F orders above every other.
+The pending cost follows the configuration block, two registers behind the
+latest MODCOD write. The queue bank, ``close_ready`` and ``q_stall`` are as
+in the selector model.
+
+The partitions are those of the selector model with three changes, each
+toward the RTL. ``close_request`` falls in the cycle after the partition
+decides to close, and ``overhead_valid`` follows one cycle later, so the close
+hold has a cycle to cover. A new frame opens only after the report. A ModCod
+is registered at the partition's input and becomes pending in the cycle after
+that, so a switch in cycle S applies the writes whose ``modcod_valid`` came
+in cycle S-3 or earlier.
+
+=========================  =================================================
+Item                       Model
+=========================  =================================================
+streams                    2 (stream 0 on both carriers, stream 1 on carrier 0)
+carriers                   2, carrier 1 drains at half rate
+packets                    3 in all, of one word (1 byte) or two (4 and 1)
+MODCOD writes              2, cost 1 or 2 per byte
+baseband header            10 bytes
+data field                 13 bytes
+multiplier                 shared, one job a cycle, 3 stages, a charge
+                           lands 4 to 6 cycles after its report
+rebuild                    two jobs, complete 5 cycles after
+                           ``setting_switch`` when the multiplier is free
+switch hold                9 cycles from ``overhead_valid`` to
+                           ``setting_switch``
+close to report            1 cycle, first credit in the cycle after the report
+queue bank, input FIFO     2 words, 4 words
+early close threshold      4 bytes ahead
+skew                       24
+F, W                       8 bits with a deficit down to -127, 7 bits
+=========================  =================================================
+
+The skew bound is wider than in the selector model. At 12 the model never
+chooses a carrier in the cycle of its own overhead report, and at 24 it does,
+for 8 % more states.
+
+The finish-time model checks:
+
+* Data. Whenever no rebuild is pending, F plus the overhead charges in flight
+  equals the cost-weighted outstanding bytes, computed from the partition's
+  frames and credits and the top's cost table. A lost or doubled charge, or a
+  rebuild at a wrong cost, breaks this in the cycle it happens. F is zero
+  whenever W is zero, and F is below zero only while a charge is on its way.
+  At a rebuild's start, the old bytes that the top tracked equal the bytes
+  that the partition still holds at the old setting. The top costs a new
+  setting exactly as the partition applied it, and W never underflows.
+* Order. A first word never goes to a carrier whose overhead charge or
+  rebuild was reported in an earlier cycle and has not landed, nor to a
+  carrier between ``close_request`` and the landing of that frame's charge.
+  Every carrier that competes for a first word has an F that includes every
+  charge and rebuild reported in an earlier cycle. A carrier never reports
+  an overhead while its previous charge waits for the multiplier. Every charge
+  lands within 6 cycles of its report, and every rebuild ends within 16
+  cycles of its ``setting_switch``.
+* Ownership. The multiplier starts one job a cycle, and an early close
+  happens only after every packet chosen for the carrier has reached the
+  partition. A packet's later words go to the carrier of its first word by
+  construction, as in the selector model.
+* No deadlock, as in the other models.
+
+The longest waits are tight. With the landing bound at 5 cycles the model
+finds a charge that lands after 6 (``finish_landing``). Both carriers report
+in the cycle in which carrier 1's rebuild starts, the rebuild's second job
+holds both charges for a cycle, and carrier 0's charge goes first. With the
+rebuild bound at 15 cycles the model finds a rebuild that ends after 16
+(``finish_rebuild``). Carrier 1 switches while carrier 0's rebuild runs, and
+then two of carrier 1's own 13-byte frames close and report in turn, and the
+rebuild waits for each charge to land.
+
+To see that the properties catch faults in the multiplier, six faults can be
+injected with the constant ``FAULT``, and each has its own check.
+
+==================  =====  ==================================================  ===========================
+Check               FAULT  Fault                                               Caught by
+==================  =====  ==================================================  ===========================
+``fault_old_cost``  1      the rebuild's second job costs the old bytes at     data
+                           the new cost
+``fault_dropped``   2      an overhead charge that meets the rebuild's second  data
+                           job is dropped
+``fault_early``     3      a rebuild starts while its carrier's charge is      data
+                           open
+``fault_hold``      4      no close hold after ``close_request`` falls         order (close hold)
+``fault_snapshot``  5      the snapshot of F is taken one cycle late           data
+``fault_stuck``     6      the rebuild stays busy after its second job         deadlock
+==================  =====  ==================================================  ===========================
+
+The model reaches a deficit in F, a rebuild that starts in the cycle of its
+carrier's overhead report, a charge held by a rebuild's second job, a rebuild
+that waits for its own carrier's charge, a choice in the cycle of the chosen
+carrier's report and in the cycle of its switch, and a rebuild of old bytes
+whose cost differs from the new one. We confirmed each by a probe that fails
+when it is reached. The model never reaches a rebuild that is dropped because
+its carrier empties or switches again, a second switch of a carrier while its
+rebuild waits or starts, or two charges of one carrier in flight at once. The
+RTL's drop of a rebuild (``rebuild_live``) is therefore not checked, and the
+model passes as well when a rebuild is never dropped. At the block's sizes a
+carrier cannot empty during its rebuild, since it holds its open frame's bytes
+until that frame closes, and the next frame of a carrier closes at least 94
+cycles after the previous one. A second switch during a rebuild is possible
+with four carriers, when the other three keep the multiplier busy for about
+15 cycles and the frame that opened at the first switch closes early at once.
+We reviewed that path in the RTL instead. A rebuild sets F from W, the old
+bytes and the costs alone and keeps only what F took after its snapshot, so
+the second rebuild makes up for whatever the first one left, and the carrier
+stays held until the last rebuild ends.
+
+The finish-time model leaves out carriers 2 and 3, a cost of zero, the upper
+limit of F and the lower limit of its deficit, mask and skew writes, the
+descriptor FIFO, the configuration's pending flag and read-back, reset, and
+tready on the frame ports. Its partitions credit a frame from the cycle
+after its report, where the RTL's partition sends the first beat 3 cycles
+after ``overhead_valid`` and credits it one cycle later, and they close an
+early-closed frame as soon as ``close_ready`` is seen, without the RTL's four
+cycles of ``close_request``. Its frames are 23 bytes, so a carrier reports
+every few cycles. This is what lets a rebuild wait 16 cycles for its own
+carrier's charges, and what lets a frame close while its carrier's rebuild
+runs (see the counterexample below).
+
+With four carriers the worst landing follows from the same arbitration. A
+rebuild that starts in the report cycle takes the multiplier for its second
+job in the next cycle, the three lower carriers' charges go in the three
+cycles after, and the charge starts in cycle r+5 and lands at the end of
+cycle r+8. No rebuild can start while a charge waits, so this is the
+interface's bound of 8 cycles exactly. The model checks the two-carrier form
+of this argument (6 cycles), not the four-carrier one.
+
 Decisions
 ---------
 
@@ -233,6 +388,29 @@ Where the interface leaves a choice open, the models decide as follows.
   choice-to-close delay of an idle carrier (4 ticks), which is 40 ticks. The
   longest wait found is 33 ticks.
 
+The finish-time model follows the RTL where the interface is silent, and its
+partitions decide as follows.
+
+* A frame's header may be credited from the cycle after its overhead report.
+  The interface allows header credits before the charge lands and sets no
+  earliest cycle for them. The RTL's partition credits the first beat 4
+  cycles after ``overhead_valid``.
+* A rebuild may start in the cycle of its own carrier's ``overhead_valid``.
+  That report is not yet "on its way" in the sense of Settings and ModCod
+  changes, because W takes its bytes at the end of the cycle, after the
+  rebuild's snapshot. The charge then lands after the rebuild and is counted
+  once. The interface does not say which way this cycle goes.
+* A carrier can be chosen in the cycle of its own ``setting_switch``, as in the
+  cycle of its own overhead report. The word is charged at the old cost, and
+  the rebuild costs it again at the new one. The interface states the
+  exception for the overhead report only.
+* A negative F orders above every other F in the comparisons, as the RTL's
+  unsigned comparators see it, while the interface only says that it reads
+  back as 0. Such a carrier is held, so the choice is the same either way.
+* A rebuild has no bound of its own. It waits for the charges of its own
+  carrier and for every other job, and it ends within 16 cycles of its switch
+  in the model. At the block's sizes only the other carriers' jobs delay it.
+
 Results
 -------
 
@@ -257,10 +435,41 @@ early_release   selector, overhead hold one cycle short         counterexample  
 switch_hold     selector, switch hold of 2 cycles               counterexample  about 10^5  1 s
 ==============  ==============================================  ==============  ==========  ======
 
-Compiling the twelve verifiers takes most of the 8.5 minutes that ``make model``
-runs. The selector model with 4 packets was run once by hand and passed with
+Compiling these twelve verifiers takes most of the 8.5 minutes that they run.
+The selector model with 4 packets was run once by hand and passed with
 21,114,309 states in 218 s, which is too close to the limit on a loaded
 machine to be part of ``make model``.
+
+The finish-time checks were run on their own with ``make model
+MODEL_CHECKS=...`` on 4 threads, and took 3 minutes 40 seconds together,
+compiling included. The table gives rumur's closing line of each. A full
+``make model`` of all 22 checks then took 12 minutes on a machine that was
+busy with other jobs (load average near 19 on 15 cores), and every check
+passed, with the same state counts for the checks marked *pass*.
+
+==============  ===========================================  ==============  =========  ===========  ======
+Check           Configuration                                Result          States     Rules fired  Time
+==============  ===========================================  ==============  =========  ===========  ======
+finish          landing within 6 cycles, rebuild within 16   pass            3,715,855  6,561,017    42 s
+finish_built    as built (``FIX_DEFICIT`` = 0)               counterexample  1,808,516  3,080,643    19 s
+finish_landing  landing within 5 cycles                      counterexample  510,934    835,363      5 s
+finish_rebuild  rebuild within 15 cycles                     counterexample  1,789,432  2,964,405    20 s
+fault_old_cost  ``FAULT`` = 1                                counterexample  1,556,949  2,619,810    16 s
+fault_dropped   ``FAULT`` = 2                                counterexample  190,528    285,861      2 s
+fault_early     ``FAULT`` = 3                                counterexample  761,036    1,291,318    8 s
+fault_hold      ``FAULT`` = 4                                counterexample  86,787     124,226      1 s
+fault_snapshot  ``FAULT`` = 5                                counterexample  262,719    408,916      2 s
+fault_stuck     ``FAULT`` = 6                                counterexample  1,282,762  2,061,405    14 s
+==============  ===========================================  ==============  =========  ===========  ======
+
+The counterexamples end with these errors. ``finish_built``, ``fault_old_cost``
+and ``fault_snapshot`` break "finish plus the charges in flight equals the
+cost-weighted outstanding bytes", ``fault_dropped`` and ``fault_early`` break
+"finish equals the cost-weighted outstanding bytes", ``finish_landing`` and
+``finish_rebuild`` break their bounds, ``fault_hold`` is a choice between
+``close_request`` and the landing of its frame's charge, and ``fault_stuck``
+is a deadlock. The counts of a counterexample run vary from run to run, as
+above.
 
 To see ``make model`` fail on a bad input, we ran it on copies of both models
 in which a credit is dropped: the message model sends no credit for the last
@@ -270,6 +479,15 @@ beat of a frame, and the selector model does not take a 1-byte credit off W.
 check reported that F no longer equals the cost-weighted outstanding bytes.
 With a time limit of 3 seconds, the ``selector`` check was reported as a
 time-out and ``make model`` failed as well.
+
+The ``fault_*`` checks show in every run that the finish-time model's
+properties catch its injected faults. To see ``make model`` itself fail on
+that model, we ran the ``finish`` check on a copy of it with ``FAULT`` set to
+2. It reported that F no longer equals the cost-weighted outstanding bytes
+and ``make model`` exited with an error. With a time limit of 3 seconds the
+``finish`` check was reported as a time-out, and with ``FINISH_MODEL``
+pointing at a missing file ``make model`` stopped before any check. Both
+failed as well.
 
 Counterexamples
 ---------------
@@ -450,7 +668,57 @@ jobs on the shared multiplier, complete 5 cycles after the switch when the
 multiplier is free, and never starts while an overhead charge of its own
 carrier is on its way, so a charge is counted once. Every charge lands within
 8 cycles of its report. The interface states both rules as requirements. The
-models were not run with this arrangement.
+finish-time model checks this arrangement with two carriers, where the latest
+landing is 6 cycles after the report (see Finish-time model).
+
+Deficit lost while a rebuild job lands (``finish_built``, RTL as built)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top lets F go below zero while an overhead charge of the carrier is on
+its way (``overhead_waiting``), but not in a cycle in which any job of the
+carrier is in the multiplier's adjustment stage. That exception is meant for
+the cycle in which the charge itself lands. It also covers a rebuild job that
+lands while the charge is still behind it in the multiplier, and F is then
+set to zero instead of going below it. The finish-time model finds this
+trace, in which cycles count from the start state and each event is given in
+the cycle in which the top sees it.
+
+* A MODCOD write for carrier 1 (cost 1) is at the select stage in cycle 2,
+  and one for carrier 0 (cost 1) in cycle 7. Carrier 0 takes 16 bytes in
+  cycles 3 to 6, closes a full frame and reports it in cycle 10, and keeps
+  3 bytes of the last packet for the next frame.
+* Carrier 1 takes a one-byte packet in cycle 11, switches in cycle 16, and
+  rebuilds in cycles 17 to 21. Its new frame closes early, and its charge,
+  reported in cycle 19, starts in cycle 20.
+* Carrier 0 switches in cycle 19 with 7 old bytes, and its new frame holds
+  the 3-byte continuation and closes early. Its rebuild waits for carrier 1's
+  charge and rebuild and starts in cycle 22, with F = 6, W = 6 and 3 old bytes.
+  The jobs land in cycles 25 (+3) and 26 (-3).
+* Carrier 0 reports the new frame in cycle 24 with 20 bytes of header and
+  padding. The charge starts in cycle 25 and would land in cycle 28, and the
+  frame's header is credited from cycle 25.
+* In cycle 26, F = 4, the rebuild's second job adds -3 and a credit of 2
+  bytes takes 2, so F should become -1 with 20 still to come. The second job
+  is in the adjustment stage, so F is set to 0. From the landing on, F is 1
+  above the cost-weighted outstanding bytes until W returns to zero.
+
+The block does not reach this. A rebuild never starts while its carrier's
+charge is open, so its jobs land at most 4 cycles after the report of any
+frame that closes during it. F goes below zero only when more bytes of that
+frame have been credited than it holds data, and the partition credits a
+frame's first beat 4 cycles after ``overhead_valid``. A frame holds at least
+6 data bytes (a packet header and one byte) unless it starts with a
+continuation, which follows a full frame and cannot close early until that
+frame has drained to 64 beats. Two bytes of credit by the fourth cycle never
+exceed 6, so no bench run can show the fault, and the check keeps it instead.
+
+This is a fault in the RTL, latent at the block's sizes, which rests on
+partition latencies and frame sizes that the interface does not state as
+rules. We propose to allow the deficit while an overhead charge of the carrier
+stays on its way after the cycle, that is, while ``overhead_pending`` is set or
+an overhead job of the carrier is in the operand or product stage. The
+finish-time model with this change (``FIX_DEFICIT`` = 1) passes, and the
+``finish_built`` check runs the RTL as built.
 
 What was not run
 ----------------
@@ -458,7 +726,13 @@ What was not run
 The models were not run with three or four carriers, more than two streams,
 random tready on the frame ports, or configuration writes to masks and skew
 bounds at run time. The selector model with 4 packets was run once, not in
-``make model``. The models check the interface specification with the
-changes above, not the RTL. The bench cases above were measured against the
-RTL, where the reorder wait of a 1,500-byte packet on the slow carrier was
-2,719 cycles against a bound of 3,867 with 300 packets overtaking it.
+``make model``. The message and selector models check the interface
+specification with the changes above, not the RTL. The finish-time model
+checks the top's finish-time loop as built, with the correction proposed in
+Counterexamples, against partitions that follow the interface, not the
+partition's RTL.
+It was not run with four carriers, so the bound of 8 cycles on a charge's
+landing rests on the argument in Finish-time model. The bench cases above
+were measured against the RTL, where the reorder wait of a 1,500-byte packet
+on the slow carrier was 2,719 cycles against a bound of 3,867 with 300
+packets overtaking it.

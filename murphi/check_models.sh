@@ -1,10 +1,11 @@
 #!/bin/sh
-# Model checks of the bonded ordering protocol and the carrier selector
+# Model checks of the bonded ordering protocol, the carrier selector and the finish-time loop
 
 set -u
 
 messages=$1
 selector=$2
+finish=$3
 dir=${MODEL_DIR:-build/murphi}
 threads=${MODEL_THREADS:-4}
 limit=${MODEL_TIMEOUT:-300}
@@ -22,7 +23,7 @@ for tool in rumur gcc timeout; do
     exit 1
   fi
 done
-for file in "$messages" "$selector"; do
+for file in "$messages" "$selector" "$finish"; do
   if [ ! -f "$file" ]; then
     echo "model: $file not found"
     exit 1
@@ -125,6 +126,22 @@ check saturated      "$selector" "finish equals the cost-weighted outstanding by
   SIGNED_FINISH=0
 check early_release  "$selector" "choice on a finish time that misses a reported overhead charge" EARLY_RELEASE=1
 check switch_hold    "$selector" "finish equals the cost-weighted outstanding bytes" SWITCH_HOLD=2
+
+# Finish-time loop as built, with the deficit correction, at the tightest landing and rebuild bounds
+check finish         "$finish" pass LANDING_BOUND=6 REBUILD_BOUND=16
+
+# Finish-time loop: the RTL without the correction, and the bounds one cycle short
+check finish_built   "$finish" "the cost-weighted outstanding bytes" FIX_DEFICIT=0
+check finish_landing "$finish" "overhead charge lands later than the bound" LANDING_BOUND=5
+check finish_rebuild "$finish" "rebuild ends later than the bound" REBUILD_BOUND=15
+
+# Finish-time loop: injected faults
+check fault_old_cost "$finish" "the cost-weighted outstanding bytes|choice among finish times" FAULT=1
+check fault_dropped  "$finish" "the cost-weighted outstanding bytes|choice among finish times" FAULT=2
+check fault_early    "$finish" "the cost-weighted outstanding bytes|choice among finish times" FAULT=3
+check fault_hold     "$finish" "choice between close_request and the landing" FAULT=4
+check fault_snapshot "$finish" "the cost-weighted outstanding bytes|choice among finish times" FAULT=5
+check fault_stuck    "$finish" "deadlock" FAULT=6
 
 if [ "$ran" -eq 0 ]; then
   echo "model: no check named in MODEL_CHECKS=$only"
