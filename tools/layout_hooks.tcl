@@ -27,10 +27,11 @@ proc count_wiring_faults {} {
 }
 
 # Setup and hold repair on a routed design, each round routed and extracted
-# again, to the given setup and hold margins
-proc repair_routed_design {rules rounds hold_margin {setup_margin 0.0}} {
+# again, to the given setup and hold margins; slew and capacitance repair
+# takes the given options
+proc repair_routed_design {rules rounds hold_margin {setup_margin 0.0} {design_args {}}} {
   repair_routed_timing -rounds $rounds -hold_margin $hold_margin -setup_margin $setup_margin \
-    -extract_args [list -ext_model_file $rules]
+    -extract_args [list -ext_model_file $rules] -design_args $design_args
 }
 
 # Options that stop a detailed route after so many seconds, with its
@@ -59,7 +60,7 @@ proc count_route_violations {report} {
 }
 
 # Repair of slew, load and fanout that also buffers the nets of ports held by
-# case analysis, such as a scan enable
-proc repair_with_case_ports {} {
-  repair_design -case_ports
+# case analysis, such as a scan enable, with the given options
+proc repair_with_case_ports {args} {
+  repair_design -case_ports {*}$args
 }
