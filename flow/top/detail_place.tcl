@@ -27,7 +27,7 @@ foreach blockage [$block getBlockages] {
 # Port buffers
 buffer_ports
 estimate_parasitics -placement
-repair_design
+repair_with_case_ports -slew_margin $design_slew_margin_pct -cap_margin $design_cap_margin_pct
 
 # Timing repair
 repair_timing -setup

@@ -32,24 +32,38 @@ proc extracted_misses {} {
   }
   return [list $setup_miss $hold_miss]
 }
+
+# Pins over a slew, capacitance or fanout limit, with the scan enable free so
+# that its tree counts as well
+proc limit_violations {} {
+  unset_case_analysis [get_ports scan_en]
+  with_output_to_variable text {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+  set_case_analysis 0 [get_ports scan_en]
+  return [regexp -all -line {\(VIOLATED\)} $text]
+}
 lassign [extracted_misses] setup_miss hold_miss
+set limit_misses [limit_violations]
+puts $summary "extracted, before repair: $limit_misses pins over a slew, load or fanout limit"
 set extracted_setup [corner_slack slow max]
 extract_for_timing $::env(EXTRACTION_RULES)
 set setup_margin [expr {max(0.0, [corner_slack slow max] - $extracted_setup) + $routed_margin_step_ns}]
 set hold_margin $routed_hold_margin_ns
 set round 0
-while {($setup_miss > 0 || $hold_miss > 0) && $round < $routed_eco_rounds} {
+set design_args [list -slew_margin $design_slew_margin_pct -cap_margin $design_cap_margin_pct]
+while {($setup_miss > 0 || $hold_miss > 0 || $limit_misses > 0) && $round < $routed_eco_rounds} {
   incr round
   if {$hold_miss > 0} {
     set hold_margin [expr {$hold_margin + $hold_miss + $routed_margin_step_ns}]
   }
   puts $summary [format "repair round %d: setup margin %.3f ns, hold margin %.3f ns" $round $setup_margin $hold_margin]
   unset_case_analysis [get_ports scan_en]
-  repair_routed_design $::env(EXTRACTION_RULES) $routed_repair_rounds $hold_margin $setup_margin
+  repair_routed_design $::env(EXTRACTION_RULES) $routed_repair_rounds $hold_margin $setup_margin $design_args
   set_case_analysis 0 [get_ports scan_en]
   read_extracted_parasitics round$round $extraction_lefs
   lassign [extracted_misses] setup_miss hold_miss
-  puts $summary [format "repair round %d: extracted setup miss %.3f ns, hold miss %.3f ns" $round $setup_miss $hold_miss]
+  set limit_misses [limit_violations]
+  puts $summary [format "repair round %d: extracted setup miss %.3f ns, hold miss %.3f ns, %d pins over a limit" \
+    $round $setup_miss $hold_miss $limit_misses]
   set setup_margin [expr {$setup_margin + $setup_miss + $routed_margin_step_ns}]
 }
 puts $summary "timing repair rounds on the routed design: $round"
@@ -60,6 +74,7 @@ puts $summary "timing repair rounds on the routed design: $round"
 set route_args [list -output_drc $reports/final_route_drc.rpt -verbose 1]
 set markers [reroute_marked $reports/final_drc.rpt $reroute_rounds $route_args]
 read_extracted_parasitics final $extraction_lefs
+puts $summary "pins over a slew, load or fanout limit: [limit_violations]"
 set antenna_nets [check_antennas -report_file $reports/final_antennas.txt]
 set wiring_faults [count_wiring_faults]
 

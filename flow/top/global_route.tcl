@@ -109,7 +109,7 @@ foreach corner $corners {
 
 # Repair on global routes
 global_route -start_incremental
-repair_design
+repair_with_case_ports -slew_margin $design_slew_margin_pct -cap_margin $design_cap_margin_pct
 repair_timing -setup -skip_pin_swap
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin_ns -max_buffer_percent $max_hold_area_pct

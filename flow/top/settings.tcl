@@ -54,6 +54,13 @@ set chain_column_um 100
 
 # Placement
 set placement_density 0.55
+
+# Slew and load repair
+# Repairs keep this share of each limit in hand, since routing and
+# sign-off's 12% more capacitance at the slow corner add to what placement
+# sees. The scan enable is buffered too, though the functional mode holds it.
+set design_slew_margin_pct 15
+set design_cap_margin_pct 10
 set min_routing_layer Metal2
 set max_routing_layer TopMetal2
 
