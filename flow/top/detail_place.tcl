@@ -24,6 +24,12 @@ foreach blockage [$block getBlockages] {
   }
 }
 
+# Tie cells
+# Each flop without a reset has its reset pin tied high. One tie cell for many
+# such pins became a tree of one-drive buffers that sign-off read at 1.19 ns,
+# over the 1.0 ns limit, so every tied pin gets a tie cell of its own beside it.
+repair_tie_fanout -separation 1
+
 # Port buffers
 buffer_ports
 estimate_parasitics -placement
