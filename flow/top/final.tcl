@@ -50,6 +50,17 @@ set setup_margin [expr {max(0.0, [corner_slack slow max] - $extracted_setup) + $
 set hold_margin $routed_hold_margin_ns
 set round 0
 set design_args [list -slew_margin $design_slew_margin_pct -cap_margin $design_cap_margin_pct]
+
+# The router's repair mends slews only where its own extraction breaks a
+# limit, and that extraction reads slews lower than OpenROAD's. Its rounds
+# therefore run under a transition limit tighter than the SDC's.
+set file [open $::env(FLOW_SDC)]
+set sdc_text [read $file]
+close $file
+if {![regexp -line {^set_max_transition\s+(\S+)\s+\[current_design\]} $sdc_text -> sdc_transition]} {
+  error "$::env(FLOW_SDC) sets no transition limit on the design"
+}
+set repair_transition [expr {$sdc_transition * (1.0 - $routed_slew_margin_pct / 100.0)}]
 while {($setup_miss > 0 || $hold_miss > 0 || $limit_misses > 0) && $round < $routed_eco_rounds} {
   incr round
   if {$hold_miss > 0} {
@@ -57,7 +68,9 @@ while {($setup_miss > 0 || $hold_miss > 0 || $limit_misses > 0) && $round < $rou
   }
   puts $summary [format "repair round %d: setup margin %.3f ns, hold margin %.3f ns" $round $setup_margin $hold_margin]
   unset_case_analysis [get_ports scan_en]
+  set_max_transition $repair_transition [current_design]
   repair_routed_design $::env(EXTRACTION_RULES) $routed_repair_rounds $hold_margin $setup_margin $design_args
+  set_max_transition $sdc_transition [current_design]
   set_case_analysis 0 [get_ports scan_en]
   read_extracted_parasitics round$round $extraction_lefs
   lassign [extracted_misses] setup_miss hold_miss

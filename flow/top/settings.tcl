@@ -100,6 +100,7 @@ set routed_repair_rounds 3
 set routed_hold_margin_ns 0.02
 set routed_eco_rounds 3
 set routed_margin_step_ns 0.02
+set routed_slew_margin_pct 20
 
 # Extraction
 # Sign-off reads the slow corner at the rules' capacitance plus 12% and the
