@@ -25,9 +25,37 @@ foreach blockage [$block getBlockages] {
 }
 
 # Tie cells
-# Each flop without a reset has its reset pin tied high. One tie cell for many
-# such pins became a tree of one-drive buffers that sign-off read at 1.19 ns,
-# over the 1.0 ns limit, so every tied pin gets a tie cell of its own beside it.
+# Each flop without a reset has its reset pin tied high. Timing-driven
+# placement fans one tie cell out to many such pins through trees of
+# one-drive buffers, which the layout tool's timer takes as constant and
+# sign-off read at up to 1.77 ns, over the 1.0 ns limit. The buffers go, and
+# every tied pin gets a tie cell of its own beside it.
+set tie_buffers {}
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_tie* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set pending [list $inst]
+  while {[llength $pending]} {
+    set driver [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$driver getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      foreach load [[$iterm getNet] getITerms] {
+        set cell [$load getInst]
+        if {[$load isInputSignal] && [string match sg13g2_buf_* [[$cell getMaster] getName]]} {
+          lappend tie_buffers [$cell getName]
+          lappend pending $cell
+        }
+      }
+    }
+  }
+}
+if {[llength $tie_buffers]} {
+  remove_buffers {*}[lsort -unique $tie_buffers]
+}
 repair_tie_fanout -separation 1
 
 # Port buffers
