@@ -142,10 +142,14 @@ outstanding bytes W[c]. Each cycle:
 * F[c] is set to zero in every cycle where W[c] becomes zero.
 
 Because charges and credits are exact multiples of 1/256 cycle, F[c] is the
-cost-weighted sum of the bytes still to be sent. A frame's header bytes can be
-credited before its overhead charge lands. F[c] is then carried negative
-inside the selector for those few cycles and reads back as 0, so the sum stays
-exact. F[c] also stops at 2^28 - 1, which no W reaches at a cost below 0x1000.
+cost-weighted sum of the bytes still to be sent. The top takes a frame's
+credits from the cycle after its overhead report, so the frame's header can be
+credited before its charge lands. F[c] is then carried negative inside the
+selector for those few cycles and reads back as 0, so the sum stays exact. A
+negative F[c] orders above every other F. It is never taken as the lowest F of
+the active carriers unless all of them are negative, and the carrier is held
+until the charge lands, so it is not chosen. F[c] also stops at 2^28 - 1,
+which no W reaches at a cost below 0x1000.
 
 At every frame close, the carrier reports the frame's header and padding bytes
 on ``overhead_*``. W[c] takes them at once, and F[c] takes them at the frame's
@@ -163,6 +167,34 @@ charge of that frame has landed, because ``close_request`` falls as soon as the
 partition starts to close, several cycles before the report. After a frame that
 closes as usual, the carrier can still be chosen up to cycle r, on an F[c]
 without the charge (see Reorder window).
+
+When only two carriers report, a charge lands by the end of cycle r+6. The
+protocol models check that form of the bound, and the bound for four carriers
+follows from the same arbitration (see Protocol models, Finish-time model).
+The top holds one report per carrier, so a carrier may report again only after
+its previous charge has started. Its frames take over 40 cycles to fill, and a
+frame behind a closed one cannot close early while the closed one has more
+than 64 beats to send, so this holds.
+
+The top keeps F[c] below zero only in cycles in which no multiplier job of
+carrier c lands. When a rebuild job of c lands while the charge of c is still
+behind it in the multiplier, a negative F[c] is set to zero instead, and F[c]
+then stays too high until W[c] returns to zero. The top relies on two
+properties of the partition to keep this out of reach:
+
+* the first credit of a frame comes no earlier than 4 cycles after its
+  ``overhead_valid`` (see Credits);
+* a frame holds at least 6 data bytes unless it starts with a continuation,
+  and such a frame cannot close early before the frame ahead of it has drained
+  to 64 beats (see Frame closes).
+
+A rebuild never starts while its carrier's charge is on its way, so its jobs
+land at most 4 cycles after the report of any frame that closes during it. By
+then that frame has been credited 2 bytes at most, which its own data bytes,
+or the frame ahead of a continuation, still cover, so F[c] is not below zero.
+A partition that credits earlier or sends shorter frames needs the top to keep
+the deficit in those cycles as well (see Protocol models, Deficit lost while a
+rebuild job lands).
 
 A carrier is active when the mask of some stream below ``NUM_STREAMS`` holds
 it. Carrier c is eligible when it is active, when no overhead charge, rebuild
@@ -217,11 +249,35 @@ the old one, charges new bytes at the new cost, and rebuilds F[c]:
 where old is ``switch_old_bytes`` and W'[c] is W[c] after the charges and
 credits of the switch cycle. Charges and credits of the cycles that the rebuild
 takes are added to the result, each at its own cost. The carrier is not
-eligible during the rebuild. The rebuild takes two jobs on the shared
-multiplier and, when the multiplier is free, is complete at the end of cycle
-S+5 for a ``setting_switch`` in cycle S. A rebuild never starts while an
-overhead charge of its own carrier is on its way, so that it counts the charge
-once.
+eligible during the rebuild. Eligibility is registered, so the carrier can
+still be chosen in cycle S itself. That word is charged at the old cost and
+counts in W'[c], so the rebuild costs it again at the new one. The rebuild
+takes two jobs on the shared multiplier and, when the multiplier is free, is
+complete at the end of cycle S+5 for a ``setting_switch`` in cycle S. A
+rebuild never starts while an overhead charge of its own carrier is on its
+way, so that it counts the charge once. A charge is on its way from the cycle
+after its ``overhead_valid`` until it lands, so a rebuild may start in the
+cycle of its own carrier's ``overhead_valid``. It then reads W[c] before the
+report's bytes are added, and the charge starts after the rebuild's second
+job, so the charge is counted once.
+
+A rebuild has no bound of its own. It waits while another carrier's rebuild
+runs, in every cycle in which an overhead charge starts, and until the charges
+of its own carrier have landed. Among waiting rebuilds the lower carrier goes
+first. The carrier stays held until its rebuild ends, so a long wait delays
+only that carrier's packets. With two carriers a rebuild ends within 16 cycles
+of its switch (see Protocol models, Finish-time model). With four, the three
+other rebuilds alone take 15 cycles, and no bound is stated.
+
+A running rebuild is dropped when W[c] returns to zero, since F[c] is then
+exact, or when the carrier switches again. A switch while the rebuild waits
+replaces it, and one in the cycle in which it starts lets it land. After a
+second switch the next rebuild sets F[c] from W[c], the old bytes and the
+costs alone, and keeps only what F[c] took after it started. A held carrier
+takes no new packet, so these cases need the frame opened at the switch to
+fill during the rebuild with packets chosen before it, and W[c] holds that
+frame's bytes meanwhile. Filling a frame takes over 40 cycles (at most 9 bytes
+a cycle), so the cases are rare, and no bench case reaches them.
 
 A MODCOD write can cross a switch. The partition takes a ModCod as pending two
 cycles after its ``modcod_valid``, so a ``setting_switch`` in cycle S applies
@@ -328,13 +384,20 @@ in it, or by an early close. At the close the partition pulses
 setting bit. Closed frames are sent in order. A partition holds two frame
 buffers: one fills while the other drains.
 
+A frame holds at least 6 data bytes unless it starts with a continuation. A
+frame that starts with a continuation follows a full frame, and it can close
+early only once that frame has drained to 64 beats. The top relies on both
+(see Carrier choice).
+
 Credits
 ~~~~~~~
 
 ``credit`` gives, one cycle after each beat moves on ``m_frame_*``, the bytes
 that the beat carried (2, or 1 on a last beat with ``tkeep`` = 01), and
 ``credit_setting`` gives that frame's setting bit. Every byte of the frame
-(header, data and padding) is credited once.
+(header, data and padding) is credited once. The first beat of a frame is
+offered 3 cycles after its ``overhead_valid`` at the earliest, so its first
+credit comes 4 cycles after it. The top relies on this (see Carrier choice).
 
 Carrier partition ports
 -----------------------
@@ -513,6 +576,15 @@ a queue write and a read of one   the read is started in the cycle after the
 bank address                      write, never in the same cycle
 an overhead charge and credits    both land; the charge adds in the cycle its
                                   pipeline ends, credits in their own cycle
+a frame's credits and its         credits may come from the cycle after the
+overhead charge                   report, and F[c] may be below zero until the
+                                  charge lands
+an overhead report and a          the rebuild may start in the report's cycle,
+rebuild of the same carrier       and the charge starts after its second job
+an overhead charge and the        the charge starts a cycle later
+second job of a rebuild
+a choice of a carrier and its     the word is charged at the old cost, and the
+``setting_switch``                rebuild costs it again at the new one
 a tag write and a tag-log read    the read waits for a cycle without a tag write
 a counter update and its read     the read returns the value before the update
                                   of the same cycle

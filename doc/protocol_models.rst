@@ -314,11 +314,13 @@ rebuild waits or starts, or two charges of one carrier in flight at once. The
 RTL's drop of a rebuild (``rebuild_live``) is therefore not checked, and the
 model passes as well when a rebuild is never dropped. At the block's sizes a
 carrier cannot empty during its rebuild, since it holds its open frame's bytes
-until that frame closes, and the next frame of a carrier closes at least 94
-cycles after the previous one. A second switch during a rebuild is possible
-with four carriers, when the other three keep the multiplier busy for about
-15 cycles and the frame that opened at the first switch closes early at once.
-We reviewed that path in the RTL instead. A rebuild sets F from W, the old
+until that frame closes, and the next frame of a carrier closes about 42
+cycles after the previous one at the least (one-word packets fill a frame at
+9 bytes a cycle). A second switch during a rebuild is not reachable either: a
+held carrier takes no new packet, so after an early close it has no data to
+open another frame, and a frame that opened at the switch fills only with
+packets chosen before it, which takes over 40 cycles. We reviewed that path in
+the RTL instead. A rebuild sets F from W, the old
 bytes and the costs alone and keeps only what F took after its snapshot, so
 the second rebuild makes up for whatever the first one left, and the carrier
 stays held until the last rebuild ends.
@@ -405,8 +407,11 @@ partitions decide as follows.
   the rebuild costs it again at the new one. The interface states the
   exception for the overhead report only.
 * A negative F orders above every other F in the comparisons, as the RTL's
-  unsigned comparators see it, while the interface only says that it reads
-  back as 0. Such a carrier is held, so the choice is the same either way.
+  unsigned comparators see it, while the interface only said that it reads
+  back as 0. The RTL leaves a negative F out of the lowest F of the active
+  carriers. Comparing it as zero instead would pull the skew reference down
+  to zero and could throttle the other carriers, so the interface now states
+  the RTL's order.
 * A rebuild has no bound of its own. It waits for the charges of its own
   carrier and for every other job, and it ends within 16 cycles of its switch
   in the model. At the block's sizes only the other carriers' jobs delay it.

@@ -1875,6 +1875,8 @@ module holbaek_tb;
     end
     if (switches[1] < 2 || switches[2] < 2) report_error("carriers 1 and 2 did not take every ModCod written under load");
     case_two_writes();
+    case_four_switches();
+    case_double_switch();
     audit();
   endtask
 
@@ -2778,6 +2780,217 @@ module holbaek_tb;
                              what, read_outstanding, read_finish, frame_bytes(modcod), finish_of(frame_bytes(modcod), cost)));
     end
     $display("%s: first frame at ModCod %0d", what, modcod);
+  endtask
+
+  // Setting switches on all four carriers within a few cycles. Each idle carrier takes a new
+  // setting, written in consecutive configuration beats, and then a one-byte packet, in carrier
+  // order on consecutive cycles. The four rebuilds queue for the shared multiplier behind each
+  // other and behind the early-close charges, the last one for about 15 cycles, and carrier 3's
+  // frame closes early while its rebuild still waits. Later trials add a second packet for
+  // carrier 3, taken 1 to 8 cycles after its first one. Up to 6 cycles later it is still chosen
+  // before the hold, at 6 in the switch cycle itself, and from 7 on it waits for the rebuild to
+  // end and opens a frame of its own. At 4, carrier 3's rebuild starts in the cycle of its own
+  // overhead report and its charge waits behind the rebuild's second job.
+  // The outputs are stalled, so W holds each whole frame and F must equal W at the new cost.
+  localparam int FOUR_SWITCH_TRIALS = 12;
+  localparam int FOUR_SWITCH_PLAIN = 4;
+  localparam int FOUR_SWITCH_SETTLE = 100;
+
+  task automatic case_four_switches();
+    bit [31:0] commands[$];
+    int addresses[$];
+    int choices[$];
+    int modcods [CARRIERS];
+    int costs [CARRIERS];
+    int sequences [CARRIERS + 1];
+    int frames [CARRIERS];
+    longint accepted [CARRIERS + 1];
+    int key;
+    int later;
+    bit [31:0] read_modcod;
+    bit [31:0] read_cost;
+    longint outstanding;
+    longint finish;
+    longint held;
+    int own_frame = 0;
+    string what;
+    window_on = 1'b0;
+    map_case_streams(CASE_STREAM);
+
+    for (int trial = 0; trial < FOUR_SWITCH_TRIALS; trial++) begin
+      later = (trial < FOUR_SWITCH_PLAIN) ? 0 : trial - FOUR_SWITCH_PLAIN + 1;
+      what = (later == 0) ? $sformatf("four switches, trial %0d", trial)
+                          : $sformatf("four switches, trial %0d (second packet of carrier 3 %0d cycles later)", trial, later);
+      wait_settled();
+
+      // New ModCod and cost on every carrier, the costs first
+      commands.delete();
+      for (int c = 0; c < CARRIERS; c++) begin
+        choices.delete();
+        for (int m = 1; m <= 4; m++) if (m != model_modcod_active[c]) choices.push_back(m);
+        modcods[c] = choices[(trial + c) % 3];
+        costs[c] = 'h0A0 + 'h28 * ((3 * trial + 5 * c) % 13);
+        if (costs[c] == model_cost_active[c]) costs[c] += 'h08;
+        commands.push_back(command_write(address_cost(c), costs[c]));
+        frames[c] = carrier_frames[c];
+        sequences[c] = model_sequence[CASE_STREAM + c];
+      end
+      sequences[CARRIERS] = model_sequence[CASE_STREAM + 3] + 1;
+      for (int c = 0; c < CARRIERS; c++) commands.push_back(command_write(address_modcod(c), modcods[c]));
+
+      set_ready(4'hF, READY_STALL);
+      wait_cycles(2);
+      queue_config(commands);
+      for (int c = 0; c < CARRIERS; c++) queue_packet(CASE_STREAM + c, 1);
+      if (later > 0) queue_packet(CASE_STREAM + 3, 1, later - 1);
+      wait_sent();
+
+      // The packets must have gone in back to back, or the switches do not meet
+      for (int p = 0; p < CARRIERS + (later > 0); p++) begin
+        key = (CASE_STREAM + ((p < CARRIERS) ? p : 3)) * 65536 + sequences[p];
+        accepted[p] = expected.exists(key) ? expected[key].accepted_cycle : -1;
+      end
+      for (int c = 1; c < CARRIERS; c++) begin
+        if (accepted[c] != accepted[0] + c) begin
+          report_error($sformatf("%s: carrier %0d's packet taken at cycle %0d, carrier 0's at %0d", what, c, accepted[c], accepted[0]));
+        end
+      end
+      if (later > 0 && accepted[CARRIERS] != accepted[3] + later) begin
+        report_error($sformatf("%s: carrier 3's second packet taken at cycle %0d, its first at %0d", what, accepted[CARRIERS], accepted[3]));
+      end
+
+      wait_cycles(FOUR_SWITCH_SETTLE);
+      addresses.delete();
+      for (int c = 0; c < CARRIERS; c++) begin
+        addresses.push_back(address_modcod(c));
+        addresses.push_back(address_cost(c));
+        addresses.push_back(address_outstanding(c));
+        addresses.push_back(address_finish(c));
+      end
+      probe_reads(addresses);
+      set_ready(4'hF, READY_ALWAYS);
+      wait_settled();
+      if (probe_value.size() != addresses.size()) continue;
+
+      // Carrier 3's second packet is in its first frame when it was chosen before the hold, and
+      // opens a frame of its own when it waited for the rebuild to end
+      for (int c = 0; c < CARRIERS; c++) begin
+        read_modcod = probe_value[4 * c];
+        read_cost = probe_value[4 * c + 1];
+        outstanding = probe_value[4 * c + 2][15:0];
+        finish = probe_value[4 * c + 3][27:0];
+        held = frame_bytes(modcods[c]);
+        if (c == 3 && later > 0 && carrier_frames[c] == frames[c] + 2) begin
+          held += 6;
+          own_frame++;
+        end else if (carrier_frames[c] != frames[c] + 1) begin
+          report_error($sformatf("%s: carrier %0d sent %0d frames, expected 1", what, c, carrier_frames[c] - frames[c]));
+        end
+        if (read_modcod[4:0] != modcods[c] || read_modcod[15] || read_cost[29:16] != costs[c]) begin
+          report_error($sformatf("%s: carrier %0d MODCOD 0x%04x COST 0x%08x, expected ModCod %0d at cost 0x%04x applied",
+                                 what, c, read_modcod[15:0], read_cost, modcods[c], costs[c]));
+        end
+        if (outstanding != held || finish != finish_of(held, costs[c])) begin
+          report_error($sformatf("%s: carrier %0d OUTSTD %0d FINISH 0x%07x with its output stalled, expected %0d and 0x%07x (ModCod %0d, cost 0x%04x)",
+                                 what, c, outstanding, finish, held, finish_of(held, costs[c]), modcods[c], costs[c]));
+        end
+      end
+    end
+    $display("four switches: %0d trials, carrier 3's second packet in a frame of its own in %0d of %0d",
+             FOUR_SWITCH_TRIALS, own_frame, FOUR_SWITCH_TRIALS - FOUR_SWITCH_PLAIN);
+    if (own_frame == 0 || own_frame == FOUR_SWITCH_TRIALS - FOUR_SWITCH_PLAIN) begin
+      report_error("four switches: carrier 3's second packets fell all before or all after its hold");
+    end
+  endtask
+
+  // Two settings in quick succession on one loaded carrier. Packets longer than the frame follow
+  // each other, with a MODCOD write after the second packet and another one or two packets later,
+  // so the first setting holds for only two frames and the second rebuild starts with frames of
+  // the first setting still outstanding. Once the second setting's first frame is on the output,
+  // every byte held is at that setting, and with the output stalled F must equal W at its cost.
+  localparam int DOUBLE_SWITCH_TRIALS = 6;
+  localparam int DOUBLE_SWITCH_PACKETS = 9;
+  localparam int DOUBLE_SWITCH_LENGTH = 700;
+
+  task automatic case_double_switch();
+    for (int trial = 0; trial < DOUBLE_SWITCH_TRIALS; trial++) begin
+      double_switch_trial(trial % CARRIERS, 1 + trial % 2, trial);
+    end
+  endtask
+
+  task automatic double_switch_trial(int c, int apart, int trial);
+    bit [31:0] commands[$];
+    int choices[$];
+    int stream = CASE_STREAM + c;
+    int frames = carrier_frames[c];
+    int modcod_before = model_modcod_active[c];
+    int first;
+    int second;
+    int cost_first;
+    int cost_second;
+    int modcod;
+    int stage = 0;
+    int at_first = 0;
+    int at_second = 0;
+    bit in_order = 1'b1;
+    longint start;
+    string what;
+    string order = "";
+
+    for (int m = 1; m <= 4; m++) if (m != modcod_before) choices.push_back(m);
+    first = choices[trial % 3];
+    second = choices[(trial + 1) % 3];
+    cost_first = 'h0C0 + 'h40 * first;
+    cost_second = 'h0D0 + 'h40 * second;
+    what = $sformatf("double switch, trial %0d (carrier %0d, ModCod %0d then %0d and %0d, writes %0d packets apart)",
+                     trial, c, modcod_before, first, second, apart);
+
+    window_on = 1'b0;
+    for (int i = 0; i < DOUBLE_SWITCH_PACKETS; i++) begin
+      queue_packet(stream, DOUBLE_SWITCH_LENGTH);
+      commands.delete();
+      if (i == 1) begin
+        commands.push_back(command_write(address_cost(c), cost_first));
+        commands.push_back(command_write(address_modcod(c), first));
+      end else if (i == 1 + apart) begin
+        commands.push_back(command_write(address_cost(c), cost_second));
+        commands.push_back(command_write(address_modcod(c), second));
+      end
+      if (commands.size() > 0) queue_config(commands);
+    end
+    wait_sent();
+
+    // Stall in the second setting's first frame, or a later one
+    start = cycle;
+    while (!(frame_data[c].size() > 0 && frame_modcod[c] == second) && cycle - start < 20000) @(posedge clk);
+    if (frame_data[c].size() == 0 || frame_modcod[c] != second) begin
+      report_error($sformatf("%s: no frame at ModCod %0d came", what, second));
+    end else begin
+      set_ready(1 << c, READY_STALL);
+      wait_cycles(300);
+      check_finish_stalled(c, cost_second, 0, what);
+      set_ready(1 << c, READY_ALWAYS);
+    end
+    wait_settled();
+
+    // Frames at the old setting, then the first, then the second
+    for (int f = frames; f < carrier_frames[c]; f++) begin
+      modcod = frame_tag_modcod[c][f];
+      order = {order, $sformatf(" %0d", modcod)};
+      if (modcod == first && stage <= 1) begin
+        stage = 1;
+        at_first++;
+      end else if (modcod == second) begin
+        stage = 2;
+        at_second++;
+      end else if (modcod != modcod_before || stage > 0) begin
+        in_order = 1'b0;
+      end
+    end
+    $display("%s: frames at ModCod%s", what, order);
+    if (!in_order) report_error($sformatf("%s: frames out of setting order:%s", what, order));
+    if (at_first == 0) report_error($sformatf("%s: the first setting was never applied", what));
+    if (at_second == 0) report_error($sformatf("%s: the second setting was never applied", what));
   endtask
 
   // A MODCOD write to each loaded carrier under packets longer than any frame, so that every
