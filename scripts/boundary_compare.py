@@ -183,14 +183,21 @@ def main():
     print()
     for note in notes:
         print(note)
-    flagged = [row for row in rows if row[8]]
+    # A model that reads less slack than flat timing is safe for the chip, so
+    # only optimistic and untimed rows fail; pessimistic ones are counted.
+    failed = [row for row in rows if row[8] in ('optimistic', 'untimed')]
+    pessimistic = [row for row in rows if row[8] == 'pessimistic']
     print(f'Difference is model slack less flat slack, worst over the copies; '
           f'copy diff is the largest of one copy.')
-    if flagged:
-        print(f'boundary comparison: {len(flagged)} of {len(rows)} rows differ by more than '
-              f'{args.limit * 1000:.0f} ps or are untimed')
+    if pessimistic:
+        print(f'boundary comparison: {len(pessimistic)} of {len(rows)} rows read more than '
+              f'{args.limit * 1000:.0f} ps less slack in the model than flat')
+    if failed:
+        print(f'boundary comparison: {len(failed)} of {len(rows)} rows read more than '
+              f'{args.limit * 1000:.0f} ps more slack in the model than flat, or are untimed')
         return 1
-    print(f'boundary comparison: all {len(rows)} rows within {args.limit * 1000:.0f} ps')
+    print(f'boundary comparison: no row reads more than {args.limit * 1000:.0f} ps more slack '
+          f'in the model than flat')
     return 0
 
 

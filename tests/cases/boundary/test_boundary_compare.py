@@ -34,7 +34,7 @@ def cases():
     found = []
 
     code, out = run()
-    found.append(('the good pair passes', code == 0 and 'all 20 rows within 30 ps' in out))
+    found.append(('the good pair passes', code == 0 and 'no row reads more than 30 ps more slack' in out))
 
     with tempfile.TemporaryDirectory() as folder:
         no_stall = rewrite(MODEL, folder, 'no_stall.tsv', keep=lambda line: '\tstall\t' not in line)
@@ -74,8 +74,14 @@ def cases():
         # The flat stall path is made 50 ps worse, which leaves the model optimistic.
         slower = rewrite(FLAT, folder, 'slower.tsv', old='\t1.4157\t', new='\t1.3657\t')
         code, out = run(flat=slower)
-        found.append(('a difference over 30 ps is flagged', code == 1 and 'optimistic' in out
-                      and '1 of 20 rows differ' in out))
+        found.append(('an optimistic difference over 30 ps fails', code == 1 and 'optimistic' in out
+                      and '1 of 20 rows read more than 30 ps more slack' in out))
+
+        # The same path 50 ps better flat leaves the model pessimistic, which passes with a count.
+        faster = rewrite(FLAT, folder, 'faster.tsv', old='\t1.4157\t', new='\t1.4657\t')
+        code, out = run(flat=faster)
+        found.append(('a pessimistic difference passes and is counted', code == 0 and 'pessimistic' in out
+                      and '1 of 20 rows read more than 30 ps less slack' in out))
 
         untimed = rewrite(MODEL, folder, 'untimed.tsv', old='\t1.4151\t', new='\tnone\t')
         code, out = run(model=untimed)
