@@ -1,30 +1,30 @@
 name,figure,value
 holbaek_carrier,bench_cycles,19926
 holbaek_carrier,bench_ingress_words_per_cycle,1
-holbaek_carrier,cell_area_um2,428538
-holbaek_carrier,core_area_um2,1.28737e+06
-holbaek_carrier,die_area_um2,1.31152e+06
+holbaek_carrier,cell_area_um2,429360
+holbaek_carrier,core_area_um2,1.28749e+06
+holbaek_carrier,die_area_um2,1.31123e+06
 holbaek_carrier,excepted_endpoints,0
 holbaek_carrier,exceptions,4
-holbaek_carrier,hold_slack_ns,0.102846
+holbaek_carrier,hold_slack_ns,0.086179
 holbaek_carrier,period_ns,7.44
-holbaek_carrier,power_mw,10.6622
-holbaek_carrier,setup_slack_ns,0.760386
+holbaek_carrier,power_mw,10.2809
+holbaek_carrier,setup_slack_ns,1.32672
 holbaek_carrier,synth_cells,13471
 holbaek_carrier,timed_endpoints,24910
-holbaek_carrier,wire_length_um,1.61429e+06
+holbaek_carrier,wire_length_um,1.55724e+06
 holbaek_sch,bench_cycles,19926
 holbaek_sch,bench_ingress_words_per_cycle,1
-holbaek_sch,cell_area_um2,638469
-holbaek_sch,core_area_um2,7.62268e+06
-holbaek_sch,die_area_um2,7.69331e+06
+holbaek_sch,cell_area_um2,661857
+holbaek_sch,core_area_um2,7.66687e+06
+holbaek_sch,die_area_um2,7.73711e+06
 holbaek_sch,excepted_endpoints,6046
 holbaek_sch,exceptions,8
-holbaek_sch,hold_slack_ns,0.094766
+holbaek_sch,hold_slack_ns,0.099115
 holbaek_sch,max_delays_ns,12
 holbaek_sch,period_ns,7.44
-holbaek_sch,power_mw,67.5198
-holbaek_sch,setup_slack_ns,0.101884
+holbaek_sch,power_mw,65.836
+holbaek_sch,setup_slack_ns,0.403543
 holbaek_sch,synth_cells,22923
 holbaek_sch,timed_endpoints,32097
-holbaek_sch,wire_length_um,2.32612e+06
+holbaek_sch,wire_length_um,2.25754e+06
