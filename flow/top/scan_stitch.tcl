@@ -69,6 +69,27 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set ordered [lsort -integer -index 2 $keyed]
   set ordered [lsort -integer -index 1 $ordered]
 
+  # Chain end on a reset flop
+  # A flop without a reset has its reset pin tied high, and its output is
+  # unknown after reset. The reset flop nearest the end of the order moves
+  # to the end, so that scan_out is known from reset on.
+  for {set last [expr {[llength $ordered] - 1}]} {$last >= 0} {incr last -1} {
+    set reset_net [[[lindex $ordered $last 0] findITerm RESET_B] getNet]
+    set tied 0
+    foreach iterm [$reset_net getITerms] {
+      if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+        set tied 1
+      }
+    }
+    if {!$tied} {
+      break
+    }
+  }
+  if {$last < 0} {
+    error "scan chain $chain has no flop with a reset to end on"
+  }
+  set ordered [concat [lreplace $ordered $last $last] [list [lindex $ordered $last]]]
+
   # Links
   set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
   if {$previous eq "NULL"} {
