@@ -36,6 +36,32 @@ proc sweep_net {net} {
   }
 }
 
+# Whether a flop's reset pin is tied, behind any buffers that placement put
+# on the tie
+proc reset_tied {inst} {
+  set net [[$inst findITerm RESET_B] getNet]
+  while {$net ne "NULL"} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match sg13g2_tie* $master]} {
+      return 1
+    }
+    if {![string match sg13g2_buf_* $master]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+
 # Scan flops by place
 set flops {}
 foreach inst [$block getInsts] {
@@ -74,14 +100,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   # unknown after reset. The reset flop nearest the end of the order moves
   # to the end, so that scan_out is known from reset on.
   for {set last [expr {[llength $ordered] - 1}]} {$last >= 0} {incr last -1} {
-    set reset_net [[[lindex $ordered $last 0] findITerm RESET_B] getNet]
-    set tied 0
-    foreach iterm [$reset_net getITerms] {
-      if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
-        set tied 1
-      }
-    }
-    if {!$tied} {
+    if {![reset_tied [lindex $ordered $last 0]]} {
       break
     }
   }
