@@ -6,18 +6,32 @@ at the slow corner (1.08 V, 125 C) in functional mode, hold at the fast
 corner unless stated. Ovfl is the global router's last overflow in tracks,
 and DRC the sign-off count. Records of the runs that decided something are in
 this folder: ``sizing.rst``, ``partition_outline.rst``, ``first_pass.rst``,
-``top_scan_gates.rst`` and ``freeze.rst``. ``signoff.csv`` holds the main figures of the last
+``top_scan_gates.rst``, ``freeze.rst``, ``correlation.rst``, ``closure.rst``
+and ``release_1_0.rst``. ``signoff.csv`` holds the main figures of the last
 recorded sign-off of each level.
 
-==========  ================  ==========  ==============  =======  =======  ========  =====  ===========  ==============
-Run         Level             Commit      Stage reached   WNS ns   TNS ns   Hold ns   Ovfl   DRC          Area um2
-==========  ================  ==========  ==============  =======  =======  ========  =====  ===========  ==============
-sizing      both              982d98c     synthesis       n/a      n/a      n/a       n/a    n/a          see sizing.rst
-outline     carrier           610f755     sign-off        +1.046   0.000    +0.097    n/a    0            die 1,222,688
-first_pass  carrier           ee272b6     sign-off        +0.760   0.000    +0.103    3      0            cells 428,538
-first_pass  top               ee272b6     sign-off        +0.130   0.000    +0.090    2      0            cells 640,915
-first_pass  flat              ee272b6     flat timing     +0.057   0.000    +0.036    n/a    n/a          n/a
-freeze      carrier           ce30f5b     sign-off        +0.760   0.000    +0.103    3      0            cells 428,538
-freeze      top               8bdcf19     sign-off        +0.102   0.000    +0.095    2      0            cells 638,469
-freeze      flat              8bdcf19     flat timing     -0.005   -0.005   +0.080    n/a    n/a          n/a
-==========  ================  ==========  ==============  =======  =======  ========  =====  ===========  ==============
+============  ================  ==========  ==============  =======  =======  ========  =====  ===========  ==============
+Run           Level             Commit      Stage reached   WNS ns   TNS ns   Hold ns   Ovfl   DRC          Area um2
+============  ================  ==========  ==============  =======  =======  ========  =====  ===========  ==============
+sizing        both              982d98c     synthesis       n/a      n/a      n/a       n/a    n/a          see sizing.rst
+outline       carrier           610f755     sign-off        +1.046   0.000    +0.097    n/a    0            die 1,222,688
+first_pass    carrier           ee272b6     sign-off        +0.760   0.000    +0.103    3      0            cells 428,538
+first_pass    top               ee272b6     sign-off        +0.130   0.000    +0.090    2      0            cells 640,915
+first_pass    flat              ee272b6     flat timing     +0.057   0.000    +0.036    n/a    n/a          n/a
+freeze        carrier           ce30f5b     sign-off        +0.760   0.000    +0.103    3      0            cells 428,538
+freeze        top               8bdcf19     sign-off        +0.102   0.000    +0.095    2      0            cells 638,469
+freeze        flat              8bdcf19     flat timing     -0.005   -0.005   +0.080    n/a    n/a          n/a
+aspect        carrier           7854264     sign-off        +0.391   0.000    +0.107    n/a    0            die 1,311,231
+extraction    top               29c31f7     final stage     +0.010   0.000    +0.090    n/a    n/a          cells 638,623
+slew          carrier           da6427d     sign-off        +1.327   0.000    +0.086    n/a    0            cells 429,360
+slew          top               da6427d     sign-off fail   n/a      n/a      n/a       n/a    n/a          38 slew pins
+limits        top               fd32e56     sign-off fail   n/a      n/a      n/a       n/a    n/a          9 slew pins
+ties          top               8493eb7     final stage     +0.090   0.000    +0.090    n/a    n/a          49 slew pins
+tight         top               af166d0     sign-off fail   +0.240   0.000    +0.090    n/a    n/a          31 slew pins
+candidate     carrier           1510b22     sign-off        +1.327   0.000    +0.086    n/a    0            cells 429,360
+candidate     top               1510b22     sign-off        +0.404   0.000    +0.099    n/a    0            cells 661,857
+candidate     flat              1510b22     flat timing     +0.306   0.000    +0.058    n/a    n/a          n/a
+release_1_0   carrier           d0c7af9     sign-off        +1.327   0.000    +0.086    n/a    0            cells 429,360
+release_1_0   top               d0c7af9     sign-off        +0.438   0.000    +0.098    n/a    0            cells 660,390
+release_1_0   flat              d0c7af9     flat timing     +0.282   0.000    +0.069    n/a    n/a          n/a
+============  ================  ==========  ==============  =======  =======  ========  =====  ===========  ==============
