@@ -231,3 +231,102 @@ Each row gives the outcome that the specification now fixes.
      - ``taglog``
      - the specification's fix
      - pass
+
+Implementation review
+---------------------
+
+After both levels passed sign-off at the RTL freeze, the landed design was
+reviewed against the specification in the same way: each fault below came
+with its failing case or figure. The result column gives the outcome in the
+release run (``runs/release_1_0.rst``), and the closure runs that led to it
+are in ``runs/closure.rst`` and ``runs/correlation.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 16 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - I1
+     - The die was 3,481.2 x 2,209.96 um, 1.575 : 1, where the specification
+       asks for about 1.5 : 1, and the plan restated it as about 1.6.
+     - serious
+     - The partition is 140 rows (529.2 um) tall at the same 52% area, and
+       the die 3,407.76 x 2,270.44 um (1.501 : 1). The plan derives it.
+     - the floorplan check's ``floorplan:aspect`` (1.50 within 0.03), and
+       sign-off's die area goals
+     - pass
+   * - I2
+     - Flat timing missed setup by 0.005 ns on a top path that the final
+       stage read at +0.29 ns and the top's sign-off at +0.102 ns. A fixed
+       0.25 ns repair margin hid the gap.
+     - serious
+     - The stages time on OpenROAD's extraction, scaled to sign-off's RC
+       corners, and the routed repair is judged on it each round. The
+       remaining 0.1 ns is the kit's later Liberty revision, which the
+       project keeps and sign-off does not read.
+     - ``make correlation`` and flat timing in ``make signoff``
+     - pass: flat +0.282 ns, the stage equal to sign-off's parasitics
+   * - I3
+     - One-drive gates drove long wires on the worst paths (an xnor2_1 at
+       1.73 ns of slew, an a221oi_1 at 1.35 ns), and 770 top nets were over
+       1.0 ns at the slow corner.
+     - serious
+     - Every SDC holds transitions to 1.0 ns. Repairs keep 15% of it in hand
+       and buffer the scan enable's tree, which case analysis had hidden.
+     - sign-off's electrical check
+     - pass
+   * - I4
+     - The partition's timing views came from the router's nominal
+       extraction, so the model read boundary setup up to 0.19 ns better
+       than flat timing at the slow corner, and hold up to 0.08 ns better at
+       the fast one.
+     - serious
+     - The views are written from OpenROAD's extraction at each corner's
+       scale.
+     - ``make boundary-timing`` (model against flat, by port group)
+     - pass on the partition's own groups (within 2 ps); chip-port rows
+       listed in the README
+   * - I5
+     - The bench measured the early close delay D as 15 cycles, against the
+       14 that the interface states, and used the looser figure.
+     - minor
+     - The design takes 14 cycles. The bench counted from the pins, two
+       cycles before the choice, and now checks 14 exactly.
+     - ``back_to_back``, which fails on an RTL copy with one more flop in the
+       ``close_ready`` path
+     - pass
+   * - I6
+     - The selector model checked the rebuild of F off the shared
+       multiplier, which the RTL shares with overhead charges.
+     - serious
+     - A finish-time model follows ``sch_finish`` cycle by cycle. It found a
+       latent fault: a rebuild job that lands while the carrier's charge is
+       in the product stage drops the deficit allowance. The partition's
+       credit latency and least frame size keep it out of reach, and the
+       interface states both as rules that the top relies on.
+     - ``make model`` (the ``finish`` checks; ``finish_built`` keeps the
+       counterexample) and ``config_change``
+     - open, listed in the README
+   * - I7
+     - Two mutants survived: ``q_sop`` stuck at 1 and bit 31 of a per-stream
+       packet counter.
+     - minor
+     - The ``q_sop`` argument stands beside the mutants configuration. The
+       counter's bit needs 2^31 packets, the counters have no write and the
+       bench may not reach inside the design.
+     - sign-off's mutants check
+     - open, listed in the README
+   * - I8
+     - The integration notes' partition budgets (3.0, 5.0, 4.0, 3.95 and
+       3.6 ns) did not match the partition's SDC, and a pending row called
+       the locked cell count wrong although both levels pass it.
+     - minor
+     - One budget table that matches the SDC, with the flat slack of each
+       group, and the plan gives the measured sizes. The row is gone.
+     - review of the documents against ``constraints/``
+     - pass

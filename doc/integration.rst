@@ -26,8 +26,10 @@ Hand-off views
      - State
    * - abstract LEF
      - partition
-     - outline, pins on the west and east edges, obstructions on Metal1 to
-       Metal5 and TopMetal1, TopMetal1 supply pins
+     - 2,477.76 x 529.2 um, signal pins on Metal3 on the west and east edges,
+       one obstruction over the whole partition on each of Metal1 to Metal5
+       and TopMetal1, and the vertical TopMetal1 straps as ``VDD`` and ``VSS``
+       pins
      - ``holbaek_carrier.lef``, written with the final layout
    * - Liberty timing model
      - partition
@@ -49,9 +51,10 @@ Hand-off views
      - ``<level>.v`` from the final layout; the synthesized netlist stays in the build folder
    * - SPEF
      - both
-     - extracted parasitics per level, at the slow (max RC) and fast (min RC)
-       corners
-     - ``<level>.spef``, one file per level, since the kit's extraction rules hold one RC corner
+     - extracted parasitics per level and corner: typical at the rules'
+       nominal values, slow at 1.12 times their capacitance (max RC), fast at
+       0.88 times (min RC)
+     - ``<level>_<corner>.spef``, from the final stage's extraction
    * - SDC
      - both
      - one file per mode, ``func`` and ``shift``
@@ -65,7 +68,24 @@ Hand-off views
 
 The partition's Liberty model is written one corner at a time, from
 constraints that put no driving cell on the clock port, so that the port's
-drive is not counted into the insertion a second time.
+drive is not counted into the insertion a second time. Each corner's view
+carries the partition's own clock tree as the ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs of its ``clk`` pin. At a port slew of 0.05 ns
+they give (``make view-insertion``, ``release_1_0`` run):
+
+======================  ==========  ==========
+Corner                  Earliest    Latest
+======================  ==========  ==========
+slow (1.08 V, 125 C)    1.904 ns    2.063 ns
+typical (1.2 V, 25 C)   1.197 ns    1.302 ns
+fast (1.32 V, -40 C)    0.800 ns    0.881 ns
+======================  ==========  ==========
+
+The abstract is not checked against the layout on its own. The top's
+sign-off DRC and LVS run on the assembled GDS, in which each copy is the
+partition's own layout, so a pin or an obstruction of the abstract that
+disagreed with the layout would show there as a short, an open or a spacing
+error.
 
 The flat clock arrival table is written by ``scripts/clock_arrival.py``, which
 ``make signoff`` runs on the flat timing of both levels with extracted
@@ -214,27 +234,27 @@ analysis in each mode and have no budget.
      - Budget (``func``)
      - Time inside
      - ``shift``
-     - Flat slack
+     - Flat slack, ns (setup slow, hold fast)
    * - ``q_valid``, ``q_data``, ``q_nbytes``, ``q_sop``, ``q_eop``,
        ``q_tag``
      - in
      - 4.0 ns
      - 3.22 ns
      - 10 ns
-     - see Release figures
+     - +3.248, +0.316
    * - ``modcod_valid``, ``modcod_value``, ``cfg_rd_valid``,
        ``cfg_rd_addr``, ``close_ready``
      - in
      - 4.0 ns
      - 3.22 ns
      - 10 ns
-     - see Release figures
+     - +2.264, +0.239
    * - ``rst_n``
      - in
      - 3.0 ns
      - 4.22 ns
      - 10 ns
-     - see Release figures
+     - +0.919, +0.813
    * - ``credit``, ``credit_setting``, ``overhead_valid``,
        ``overhead_bytes``, ``overhead_setting``, ``setting_switch``,
        ``switch_old_bytes``
@@ -242,44 +262,48 @@ analysis in each mode and have no budget.
      - 4.0 ns
      - 3.22 ns
      - 10 ns
-     - see Release figures
+     - +0.283, +0.319
    * - ``q_stall``
      - out
      - 3.5 ns
      - 3.72 ns
      - 10 ns
-     - see Release figures
+     - +1.865, +0.532
    * - ``close_request``, ``cfg_rd_ack``, ``cfg_rd_data``
      - out
      - 3.0 ns
      - 4.22 ns
      - 10 ns
-     - see Release figures
+     - +2.179, +0.302
    * - ``scan_in``
      - in
      - 3.0 ns
      - 4.22 ns
      - 10 ns
-     - see Release figures
+     - +3.160, +0.124
    * - ``scan_out``
      - out
      - 3.0 ns
      - 4.22 ns
      - 10 ns
-     - see Release figures
+     - +3.020, +0.309
    * - ``m_frame_tdata``, ``m_frame_tkeep``, ``m_frame_tuser``,
        ``m_frame_tlast``, ``m_frame_tvalid``
      - out
      - 3.55 ns
      - 3.67 ns
      - 10 ns
-     - see Release figures
+     - +1.977, +0.331
    * - ``m_frame_tready``
      - in
      - 3.9 ns
      - 3.32 ns
      - 10 ns
-     - see Release figures
+     - +1.405, +0.094
+
+The flat slack is the worst over the four copies in the release run
+(``make boundary-timing``, ``release_1_0``), setup at the slow corner and hold
+at the fast one.
 
 On the loop outputs the top takes 4.0 ns, for up to 1.5 mm of wire to the
 selector and the last charge select and add of the finish-time loop, and the
@@ -327,12 +351,107 @@ What the chip must provide
    * - configuration
      - Configuration packets on the ingress stream and a reader of the status
        stream (*Holbaek-SCH interface*, Configuration).
+   * - supply
+     - ``VDD`` at 1.2 V and ``VSS`` on the top's horizontal TopMetal2 straps,
+       fed along their whole length. The block takes 3% of the chip's static
+       drop budget from those straps to the cells (1.0% in a partition and
+       2.0% in the top). Its measured drop assumes the straps are held at
+       the supply everywhere, so the chip's grid and pads must deliver that
+       at the straps.
+
+Release figures
+---------------
+
+These come from the release run (``release_1_0``, commit d0c7af9), with both
+levels flat and their extracted parasitics.
+
+Clock arrival
+~~~~~~~~~~~~~
+
+The full table of arrivals at the four partition clock ports and the 24 SRAM
+clock pins, earliest and latest at each corner, is ``runs/clock_arrival.csv``
+(``scripts/clock_arrival.py``).
+
+===========================================  =============  =============
+Figure                                       Slow           Fast
+===========================================  =============  =============
+partition clock ports                        0.910 to       0.392 to
+                                             0.912 ns       0.394 ns
+port spread                                  0.002 ns       0.002 ns
+queue bank clock pins                        2.932 to       1.253 to
+                                             2.969 ns       1.264 ns
+partition SRAM clock pins                    2.830 to       1.189 to
+                                             2.862 ns       1.210 ns
+insertion, pin to the latest sink            3.183 ns       1.361 ns
+skew over all flops and SRAM clock pins      0.179 ns       0.088 ns
+===========================================  =============  =============
+
+A partition port's arrival plus the partition's own insertion from its view
+(1.904 to 2.063 ns at the slow corner) puts the partitions' sinks at about
+2.81 to 2.98 ns, inside the window of the top's own sinks, whose latest is
+3.183 ns.
+
+Partition model against flat timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make boundary-timing`` times the boundary paths of every copy twice, once
+with the Liberty model and once flat, and gives the worst slack of each port
+group. Slack is in ns, and the difference is the model's less flat timing.
+
+========  ====  ===========  ===========  ===========  ===========  ===========  ===========
+Group     Dir   Setup model  Setup flat   Setup diff   Hold model   Hold flat    Hold diff
+========  ====  ===========  ===========  ===========  ===========  ===========  ===========
+queue     in    3.248        3.248        0.000        0.315        0.316        -0.000
+control   in    2.114        2.264        -0.150       0.239        0.239        -0.000
+reset     in    0.920        0.919        0.000        0.813        0.813        -0.000
+loop      out   0.283        0.283        0.000        0.319        0.319        -0.000
+stall     out   1.863        1.865        -0.001       0.531        0.532        -0.001
+reply     out   2.114        2.179        -0.064       0.302        0.302        -0.000
+frame     out   2.016        1.977        0.039        0.309        0.331        -0.022
+frame     in    1.359        1.405        -0.047       0.114        0.094        0.020
+scan      in    3.113        3.160        -0.047       0.144        0.124        0.020
+scan      out   3.060        3.020        0.040        0.286        0.309        -0.023
+========  ====  ===========  ===========  ===========  ===========  ===========  ===========
+
+On the partition's own groups the model agrees with flat timing within 2 ps,
+with two exceptions that are pessimistic in the model. The control and reply
+rows hold the loop from ``close_request`` out of a copy and back into its
+``close_ready``, and flat timing gives that loop common clock credit down to
+the copy's own tree (0.237 ns), where the model can give it only down to the
+``clk`` pin. The frame and scan rows run to or from the top's ports, whose
+budgets count from the mean clock arrival at the registers. In the flat
+session that mean takes in the partitions' registers and lies 0.040 ns
+earlier at the slow corner and 0.020 ns at the fast one, which moves those
+rows by the same amount while their data arrivals agree.
 
 Parasitics
 ----------
 
-The SPEF of each level comes from the kit's single set of extraction rules, so
-the slow and fast timing corners differ only in their cell libraries and the
-derates. Sign-off extracts its own parasitics for each corner. The top's SPEF
-holds the top's wiring only: a flat analysis reads the partition's SPEF for
-each of the four copies, as ``make flat-timing`` does.
+The final stage of each level extracts its routed layout with OpenROAD on the
+kit's rules, which hold one RC corner, and writes the slow and fast corners
+with the capacitance scaled as sign-off reads them. The top's SPEF holds the
+top's wiring only, with each partition as a macro. A flat analysis reads the
+partition's SPEF for each of the four copies, as ``make flat-timing`` does.
+
+Known limitations
+-----------------
+
+* The block's IR drop was measured with its TopMetal2 straps fed along their
+  whole length, as the project has no pad plan. A chip that feeds them from a
+  few points adds the straps' own drop, which the chip's analysis must take.
+* The SRAMs' BIST ports are tied inactive, so the chip has no memory test
+  access to any of the 16 SRAMs.
+* The timing views hold the partition's clock tree as arcs of the ``clk`` pin.
+  A path that leaves a copy and comes back into the same copy, such as
+  ``close_request`` to ``close_ready``, gets common clock credit only down to
+  the ``clk`` pin in the model, so the model reads it up to 0.15 ns more
+  pessimistic than flat timing.
+* Sign-off reads the open flow's copy of the standard-cell Liberty (revision
+  0.1.3), and the project times with the kit's own (revision 0.1.4), which is
+  about 0.1 to 0.3 ns slower on the block's longest paths. The project's
+  figures are the stricter ones.
+* The finish-time model found a latent fault in the top that the partition's
+  credit latency and least frame size keep out of reach (*Holbaek-SCH
+  interface*, Carrier choice). A partition built with a shorter credit latency
+  or smaller frames would need the top's RTL changed first.
+

@@ -810,26 +810,31 @@ IR drop per rail                   3%              1.0% + 2.0%     split in
 Measured figures
 ----------------
 
-The measured column is filled from one named run, given in the last column,
-and is brought forward whole when a later run replaces it. The ``freeze`` run
-used the outline fixed at RTL freeze (2,551.2 x 514.08 um partitions, die
-3,481.2 x 2,209.96 um), not the floorplan above. The SRAM read path slack is
-not among its recorded figures.
+The measured column comes from the release run (``release_1_0``, commit
+d0c7af9), which rebuilt both levels from a clean checkout at the floorplan
+above.
 
-=====================================  ==========  ==============  ========
+=====================================  ==========  ==============  ===========
 Figure                                 Estimate    Measured        Run
-=====================================  ==========  ==============  ========
-cells, partition                       15,000      13,471          freeze
-cells, top                             14,000      22,923          freeze
-partition outline at 52%               2,143 x     2,551.2 x       freeze
-                                       515 um      514.08 um,
-                                                   52.2% routed
-insertion, slow corner                 2.7 ns      3.06 ns         freeze
-skew, flat over both levels            0.5 ns      0.154 ns slow,  freeze
-                                                   0.098 ns fast
-port arrival spread, each corner       0.1 ns      0.002 ns        freeze
-hold cell area, partition and top      up to 2.7%  1.60%, 0.96%    freeze
-static IR drop, partition and top      1.0%, 2.0%  0.049%, 0.056%  freeze
-``ingress_words_per_cycle``            1.0         1.0             freeze
-SRAM read path slack, slow corner      1.24 ns     not recorded    freeze
-=====================================  ==========  ==============  ========
+=====================================  ==========  ==============  ===========
+cells, partition                       15,000      13,471          release_1_0
+cells, top                             14,000      22,923          release_1_0
+partition outline at 52%               2,143 x     2,477.76 x      release_1_0
+                                       515 um      529.2 um,
+                                                   52.29% routed
+die                                    about       3,407.76 x      release_1_0
+                                       1.5 : 1     2,270.44 um,
+                                                   1.501 : 1
+insertion, slow corner                 2.7 ns      3.183 ns        release_1_0
+skew, flat over both levels            0.5 ns      0.179 ns slow,  release_1_0
+                                                   0.088 ns fast
+port arrival spread, each corner       0.1 ns      0.002 ns        release_1_0
+hold cell area, partition and top      up to 2.7%  1.59%, 1.00%    release_1_0
+static IR drop, partition and top      1.0%, 2.0%  0.051%, 0.083%  release_1_0
+``ingress_words_per_cycle``            1.0         1.0             release_1_0
+SRAM read path slack, slow corner      1.24 ns     0.474 ns        release_1_0
+=====================================  ==========  ==============  ===========
+
+The queue banks' read path, from a bank's clock pin to the ``q_data``
+capture flops, has 0.47 ns at the slow corner on sign-off's parasitics,
+against the 1.24 ns estimate. It meets, and it is not the top's worst path.
