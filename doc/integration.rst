@@ -93,6 +93,33 @@ parasitics. The sign-off command counts skew over one level's own registers
 only, so this table is where skew across the hierarchy and the spread of the
 partition clock ports are measured. A sink with no arrival fails the table.
 
+Pin map
+-------
+
+The block's pins, as placed in the release run's layout. Positions are in um
+from the die's south-west corner (3,407.76 x 2,270.44 um), along the edge.
+
+=====  ==========================  ======  =====  ==========================
+Edge   Pins                        Layer   Count  Position
+=====  ==========================  ======  =====  ==========================
+west   ``s_axis_*``                Metal3  45     y = 802.6 to 1,501.1
+west   ``m_status_*``              Metal3  11     y = 627.9 to 786.7
+east   ``m_frame0_*``              Metal3  26     y = 1,955.9 to 2,077.7
+east   ``m_frame1_*``              Metal3  26     y = 1,396.5 to 1,518.3
+east   ``m_frame2_*``              Metal3  26     y = 837.1 to 958.9
+east   ``m_frame3_*``              Metal3  26     y = 277.6 to 399.4
+south  ``clk``                     Metal2  1      x = 1,703.5, the middle
+south  ``rst_n``, ``test_mode``,   Metal2  3      x = 466.1 to 498.7
+       ``scan_en``
+south  ``scan_in[9:0]``,           Metal2  20     x = 514.6 to 823.7
+       ``scan_out[9:0]``
+=====  ==========================  ======  =====  ==========================
+
+Each ``m_frameC_*`` group lies in line with partition C, whose outline spans
+y = 1,731.24 to 2,260.44 (carrier 0), 1,171.8 to 1,701.0, 612.36 to 1,141.56
+and 52.92 to 582.12 um (carrier 3). The supply pins are the top's horizontal
+TopMetal2 straps over the whole die.
+
 Placing the partitions
 ----------------------
 
