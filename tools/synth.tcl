@@ -41,11 +41,18 @@ set_clock_gating -cells $env(SYNTH_CLOCK_GATE) -min_bits $env(SYNTH_CLOCK_GATE_M
 # Constraints
 read_sdc -read_dir $env(SYNTH_SDC_DIR) $env(SYNTH_SDC)
 
-synthesize -stages $out/hints
+# A functional ECO builds its operators as the released synthesis did, so
+# that its netlist differs from that one only around the change.
+set like {}
+if {[info exists env(SYNTH_LIKE)] && $env(SYNTH_LIKE) ne ""} {
+    set like [list -like $env(SYNTH_LIKE)]
+}
+synthesize -stages $out/hints {*}$like
 write_hints $out/hints
 
 # Results
 report_results > $out/reports/synth_results.txt
+report_choices > $out/reports/synth_choices.txt
 report_cell_usage > $out/reports/synth_cells.txt
 report_checks -path_count 20 > $out/reports/synth_paths.txt
 report_estimate -path_count 4 > $out/reports/synth_estimate.txt
