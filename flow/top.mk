@@ -118,12 +118,12 @@ synth: top-synth
 place: top-place
 test: test-floorplan-check
 
-# The README's small picture, without the top supply straps, which would hide
-# the floorplan at this size
+# The README's small picture, drawn as a floorplan, because at this size the
+# supply grid would hide the top's own cells
 .PHONY: doc-picture
 doc-picture: $(TOP)/final.gds
 	$(LAYOUT_PYTHON) flow/top/picture.py --gds $(TOP)/final.gds --layers $(KIT_LAYER_PROPERTIES) --out doc/layout.png \
-	    --width 640 --hide TopMetal1 TopMetal2 TopVia1 TopVia2
+	    --width 640 --floorplan
 
 # Hand-off views of both levels, gathered in one folder
 # The SPEF files are the final stages' extractions: the rules' nominal values
