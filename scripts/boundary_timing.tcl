@@ -1,5 +1,6 @@
-# Worst slack across the partition boundary by port group at one corner,
-# with the partition's timing model in each copy or with both levels flat
+# Worst slack across the partition boundary by port group in one mode and
+# corner, with the partition's timing model in each copy or with both levels
+# flat
 
 proc setting {name} {
     if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
@@ -147,6 +148,49 @@ proc unannotated_drivers {} {
     return $count
 }
 
+# Reference register that the model view's port budgets counted from
+proc model_reference {table mode corner} {
+    set file [open [readable $table]]
+    set lines [split [read $file] \n]
+    close $file
+    set found {}
+    foreach line $lines {
+        if {[regexp {^# (\S+) (.*)$} $line -> name value]} {
+            dict lappend found $name $value
+        }
+    }
+    foreach {name expected} [list view model mode $mode corner $corner complete 1] {
+        if {![dict exists $found $name] || [dict get $found $name] ne [list $expected]} {
+            error "$table is no finished model table of $mode at $corner"
+        }
+    }
+    if {![dict exists $found reference_pin] || [llength [dict get $found reference_pin]] != 1} {
+        error "$table has no single reference_pin line"
+    }
+    set pin [lindex [dict get $found reference_pin] 0]
+    if {$pin eq "none"} {
+        error "the model view counted its port budgets from no register"
+    }
+    return $pin
+}
+
+# Copy of the constraints whose port budgets count from the given register
+proc pinned_constraints {source pin target} {
+    set file [open $source]
+    set text [read $file]
+    close $file
+    set escaped [string map {\\ \\\\ & \\&} $pin]
+    set words "\[list -clock \\1 -reference_pin \[get_pins {$escaped}\]\]"
+    set count [regsub -all {\[at_mean_arrival\s+([^\s\]]+)\]} $text $words text]
+    if {!$count} {
+        error "$source sets no port budget from the mean clock arrival"
+    }
+    set file [open $target w]
+    puts -nonewline $file $text
+    close $file
+    return $target
+}
+
 proc worst_path {pins side} {
     set worst {}
     set worst_slack 1e30
@@ -212,22 +256,39 @@ proc run_session {} {
     if {$view eq "flat"} {
         set partition_spef [readable [setting BOUNDARY_PARTITION_SPEF]]
     }
+    # Port budgets
+    # The SDC counts them from the register nearest the mean clock arrival.
+    # The flat view also sees the partitions' registers, whose earlier clock
+    # moves that mean, so it reads a copy of the SDC that names the model
+    # view's register instead. Both views then share one reference.
+    set mode [setting BOUNDARY_MODE]
+    set corner [setting BOUNDARY_CORNER]
+    set sdc [readable [setting BOUNDARY_SDC]]
+    set imposed ""
+    if {$view eq "flat"} {
+        set imposed [model_reference [setting BOUNDARY_REFERENCE] $mode $corner]
+        set sdc [pinned_constraints $sdc $imposed $out/pinned.sdc]
+    }
     read_parasitics $view $top_spef $partition_spef $instances
     set ::clock_tree_built 1
-    read_sdc [readable [setting BOUNDARY_SDC]]
+    read_sdc $sdc
     set_propagated_clock [all_clocks]
     set_operating_conditions -analysis_type on_chip_variation
     read_parasitics $view $top_spef $partition_spef $instances
     write_sdc $out/constraints.sdc
 
-    # Port budgets count from the register nearest the mean clock arrival,
-    # and the two views see different registers, so the reference pin and
-    # its arrival are kept with the slacks.
     set file [open $out/constraints.sdc]
     set text [read $file]
     close $file
+    set references [lsort -unique [regexp -all -inline -- {-reference_pin \[get_pins \{[^\}]+\}\]} $text]]
     set reference none
+    if {[llength $references] > 1} {
+        error "the constraints count the port budgets from [llength $references] registers"
+    }
     regexp -- {-reference_pin \[get_pins \{([^\}]+)\}\]} $text -> reference
+    if {$imposed ne "" && $reference ne $imposed} {
+        error "the flat view counts the port budgets from $reference, not from $imposed"
+    }
     set reference_late none
     set reference_early none
     if {$reference ne "none"} {
@@ -235,15 +296,24 @@ proc run_session {} {
         set reference_early [ns [get_property [get_pins $reference] arrival_min_rise]]
     }
 
+    # Mean register clock arrival that each view would count from
+    set clocks [get_clocks *]
+    if {[llength $clocks] != 1} {
+        error "the $mode constraints define [llength $clocks] clocks, expected one"
+    }
+    set mean_arrival [ns [mean_clock_arrival [get_name [lindex $clocks 0]]]]
+
     set unannotated [unannotated_drivers]
 
     # Slack of each copy's groups
     set table [open $out/boundary.tsv w]
     puts $table "# view $view"
-    puts $table "# corner [setting BOUNDARY_CORNER]"
+    puts $table "# mode $mode"
+    puts $table "# corner $corner"
     puts $table "# unannotated_drivers $unannotated"
     puts $table "# reference_pin $reference"
     puts $table "# reference_arrival_ns $reference_early $reference_late"
+    puts $table "# mean_clock_arrival_ns $mean_arrival"
     if {$view eq "model"} {
         foreach instance $instances {
             set clock_pin [get_pins $instance/clk]

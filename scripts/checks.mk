@@ -117,45 +117,87 @@ correlation:
 
 # Partition model against flat timing on the boundary
 # The top is timed with the partition's Liberty model in every copy and then
-# flat, one corner a session, and the worst slack of each port group of each
-# copy is compared. Setup is timed at the slow corner, hold at both.
+# flat, one mode and corner a session, and the worst slack of each port group
+# of each copy is compared. Setup is timed at the slow and typical corners,
+# hold at all three. The flat session counts the port budgets from the
+# register that the model session found nearest the mean clock arrival (see
+# boundary_timing.tcl), so it runs second.
 BOUNDARY_OUT ?= $(BUILD)/boundary_timing
 BOUNDARY_LIMIT ?= 0.030
 BOUNDARY_TIMEOUT ?= 600
-BOUNDARY_ENV = THREADS='$(TOOL_THREADS)' BOUNDARY_SDC='$(top_SDC)' \
+CARRIER_TYP_LIB ?= $(BUILD)/carrier/views/holbaek_carrier_$(cell_corner_typ).lib
+BOUNDARY_ENV = THREADS='$(TOOL_THREADS)' \
     BOUNDARY_TOP='$(top_TOP)' BOUNDARY_TOP_NETLIST='$(TOP_FINAL_NETLIST)' \
     BOUNDARY_PARTITION='$(carrier_TOP)' BOUNDARY_PARTITION_NETLIST='$(CARRIER_FINAL_NETLIST)' \
     BOUNDARY_INSTANCES='$(CARRIER_INSTANCES)'
-BOUNDARY_slow = BOUNDARY_CORNER='$(CORNER_SLOW)' BOUNDARY_CHECKS='setup hold' BOUNDARY_MODEL='$(CARRIER_SLOW_LIB)' \
-    BOUNDARY_TOP_SPEF='$(TOP_PARASITICS)/$(CORNER_SLOW).spef' \
-    BOUNDARY_PARTITION_SPEF='$(CARRIER_PARASITICS)/$(CORNER_SLOW).spef'
-BOUNDARY_fast = BOUNDARY_CORNER='$(CORNER_FAST)' BOUNDARY_CHECKS='hold' BOUNDARY_MODEL='$(CARRIER_FAST_LIB)' \
-    BOUNDARY_TOP_SPEF='$(TOP_PARASITICS)/$(CORNER_FAST).spef' \
-    BOUNDARY_PARTITION_SPEF='$(CARRIER_PARASITICS)/$(CORNER_FAST).spef'
-BOUNDARY_LIBERTY_model_slow = $(call kit_cell_lib,$(CORNER_SLOW)) $(call kit_sram_lib,$(top_MACROS),$(CORNER_SLOW))
-BOUNDARY_LIBERTY_model_fast = $(call kit_cell_lib,$(CORNER_FAST)) $(call kit_sram_lib,$(top_MACROS),$(CORNER_SRAM_FAST))
-BOUNDARY_LIBERTY_flat_slow = $(call kit_cell_lib,$(CORNER_SLOW)) $(call kit_sram_lib,$(FLAT_MACROS),$(CORNER_SLOW))
-BOUNDARY_LIBERTY_flat_fast = $(call kit_cell_lib,$(CORNER_FAST)) $(call kit_sram_lib,$(FLAT_MACROS),$(CORNER_SRAM_FAST))
+BOUNDARY_SDC_func = $(top_SDC)
+BOUNDARY_SDC_shift = constraints/holbaek_sch_shift.sdc
+BOUNDARY_CHECKS_slow = setup hold
+BOUNDARY_CHECKS_typ = setup hold
+BOUNDARY_CHECKS_fast = hold
+BOUNDARY_MODEL_slow = $(CARRIER_SLOW_LIB)
+BOUNDARY_MODEL_typ = $(CARRIER_TYP_LIB)
+BOUNDARY_MODEL_fast = $(CARRIER_FAST_LIB)
+BOUNDARY_MACROS_model = $(top_MACROS)
+BOUNDARY_MACROS_flat = $(FLAT_MACROS)
 
-# $(1) model or flat, $(2) slow or fast
+# Layout of the model and of the flat netlist
+# The views are written from the partition's final layout in the flow's
+# folder, while the flat view reads the netlist and parasitics that sign-off
+# extracted. Once the flow rebuilds the partition the two differ, and the
+# comparison would measure the change of layout, so the check stops unless
+# every view was written from the current final layout and that layout is
+# the one sign-off read.
+BOUNDARY_PARTITION_LAYOUT ?= $(CARRIER_SIGNOFF)/layout/final.def
+BOUNDARY_VIEW_SOURCE ?= $(BUILD)/carrier/final.odb
+
+# $(1) model or flat, $(2) func or shift, $(3) slow, typ or fast
 define boundary_session
-	@rm -rf $(BOUNDARY_OUT)/$(1)/$(2)
-	@mkdir -p $(BOUNDARY_OUT)/$(1)/$(2)
-	@echo "boundary timing: $(1) view, $(2) corner"
-	@$(BOUNDARY_ENV) $(BOUNDARY_$(2)) BOUNDARY_VIEW=$(1) BOUNDARY_LIBERTY='$(BOUNDARY_LIBERTY_$(1)_$(2))' \
-	    BOUNDARY_OUT='$(BOUNDARY_OUT)/$(1)/$(2)' timeout $(BOUNDARY_TIMEOUT) $(LAYOUT) -exit scripts/boundary_timing.tcl \
-	    > $(BOUNDARY_OUT)/$(1)/$(2)/session.log 2>&1 || { tail -20 $(BOUNDARY_OUT)/$(1)/$(2)/session.log; exit 1; }
+	@rm -rf $(BOUNDARY_OUT)/$(2)/$(3)/$(1)
+	@mkdir -p $(BOUNDARY_OUT)/$(2)/$(3)/$(1)
+	@echo "boundary timing: $(1) view, $(2) mode, $(3) corner"
+	@$(BOUNDARY_ENV) BOUNDARY_VIEW=$(1) BOUNDARY_MODE=$(2) BOUNDARY_SDC='$(BOUNDARY_SDC_$(2))' \
+	    BOUNDARY_CORNER='$(cell_corner_$(3))' BOUNDARY_CHECKS='$(BOUNDARY_CHECKS_$(3))' \
+	    BOUNDARY_MODEL='$(BOUNDARY_MODEL_$(3))' \
+	    BOUNDARY_LIBERTY='$(call kit_cell_lib,$(cell_corner_$(3))) $(call kit_sram_lib,$(BOUNDARY_MACROS_$(1)),$(sram_corner_$(3)))' \
+	    BOUNDARY_TOP_SPEF='$(TOP_PARASITICS)/$(cell_corner_$(3)).spef' \
+	    BOUNDARY_PARTITION_SPEF='$(CARRIER_PARASITICS)/$(cell_corner_$(3)).spef' \
+	    BOUNDARY_REFERENCE='$(BOUNDARY_OUT)/$(2)/$(3)/model/boundary.tsv' \
+	    BOUNDARY_OUT='$(BOUNDARY_OUT)/$(2)/$(3)/$(1)' timeout $(BOUNDARY_TIMEOUT) $(LAYOUT) -exit scripts/boundary_timing.tcl \
+	    > $(BOUNDARY_OUT)/$(2)/$(3)/$(1)/session.log 2>&1 || { tail -20 $(BOUNDARY_OUT)/$(2)/$(3)/$(1)/session.log; exit 1; }
 endef
+
+# While shifting, rst_n reaches the partitions straight from its pin, and the
+# shift constraints drop hold from that pin, so neither view times the reset
+# group's hold in that mode.
+BOUNDARY_UNTIMED := --untimed shift reset in hold
+
+boundary_pair = --pair $(1) $(cell_corner_$(2)) $(foreach view,model flat,$(BOUNDARY_OUT)/$(1)/$(2)/$(view)/boundary.tsv)
 
 .PHONY: boundary-timing test-boundary-compare
 boundary-timing:
-	$(call boundary_session,model,slow)
-	$(call boundary_session,flat,slow)
-	$(call boundary_session,model,fast)
-	$(call boundary_session,flat,fast)
-	@python3 scripts/boundary_compare.py --limit $(BOUNDARY_LIMIT) --table $(BOUNDARY_OUT)/comparison.tsv \
-	    --pair $(CORNER_SLOW) $(BOUNDARY_OUT)/model/slow/boundary.tsv $(BOUNDARY_OUT)/flat/slow/boundary.tsv \
-	    --pair $(CORNER_FAST) $(BOUNDARY_OUT)/model/fast/boundary.tsv $(BOUNDARY_OUT)/flat/fast/boundary.tsv \
+	@cmp -s '$(CARRIER_FINAL_DEF)' '$(BOUNDARY_PARTITION_LAYOUT)' || { echo "Error: boundary timing:" \
+	    "the views' layout $(CARRIER_FINAL_DEF) is not $(BOUNDARY_PARTITION_LAYOUT)"; exit 2; }
+	@test -s '$(BOUNDARY_VIEW_SOURCE)' || { echo "Error: boundary timing: no $(BOUNDARY_VIEW_SOURCE)"; exit 2; }
+	@layout=$$(sha256sum < '$(BOUNDARY_VIEW_SOURCE)' | cut -c1-64); \
+	for view in $(CARRIER_SLOW_LIB) $(CARRIER_TYP_LIB) $(CARRIER_FAST_LIB); do \
+	  grep -q "^$$layout " $$view.stamp 2>/dev/null || { echo "Error: boundary timing:" \
+	    "$$view was not written from $(BOUNDARY_VIEW_SOURCE)"; exit 2; }; \
+	done
+	$(call boundary_session,model,func,slow)
+	$(call boundary_session,flat,func,slow)
+	$(call boundary_session,model,func,typ)
+	$(call boundary_session,flat,func,typ)
+	$(call boundary_session,model,func,fast)
+	$(call boundary_session,flat,func,fast)
+	$(call boundary_session,model,shift,slow)
+	$(call boundary_session,flat,shift,slow)
+	$(call boundary_session,model,shift,typ)
+	$(call boundary_session,flat,shift,typ)
+	$(call boundary_session,model,shift,fast)
+	$(call boundary_session,flat,shift,fast)
+	@python3 scripts/boundary_compare.py --limit $(BOUNDARY_LIMIT) --table $(BOUNDARY_OUT)/comparison.tsv $(BOUNDARY_UNTIMED) \
+	    $(foreach mode,func shift,$(foreach corner,slow typ fast,$(call boundary_pair,$(mode),$(corner)))) \
 	    > $(BOUNDARY_OUT)/comparison.txt; status=$$?; cat $(BOUNDARY_OUT)/comparison.txt; exit $$status
 
 test-boundary-compare:
