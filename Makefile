@@ -14,6 +14,7 @@ include tools/tools.mk
 include scripts/sim_checks.mk
 include flow/carrier.mk
 include flow/top.mk
+include flow/eco.mk
 include tb/bench.mk
 include murphi/model.mk
 include scripts/checks.mk
@@ -52,9 +53,10 @@ ci:
 
 test: ci
 
-# Every level from a clean checkout to GDS, then sign-off and the project's own
-# checks. A level's sign-off verdict does not stop the next level or the
-# checks; the target fails at the end if any of them failed.
+# Every level of release 1.0 from a clean checkout to GDS, then sign-off and
+# the project's own checks, then the functional ECO on the routed top with its
+# own sign-off and checks. A level's sign-off verdict does not stop the next
+# level or the checks; the target fails at the end if any of them failed.
 SIGNOFF_OUT_CARRIER := $(BUILD)/signoff_carrier
 SIGNOFF_OUT_TOP := $(BUILD)/signoff_top
 
@@ -68,6 +70,9 @@ signoff:
 	$(MAKE) --no-print-directory checks-sim || failed="$$failed checks-sim"; \
 	$(MAKE) --no-print-directory checks-clock || failed="$$failed checks-clock"; \
 	$(MAKE) --no-print-directory latency || failed="$$failed latency"; \
+	$(MAKE) --no-print-directory eco-final eco-gds || exit 1; \
+	signoff run signoff/holbaek_sch_eco.toml -D build=$(BUILD) --out $(SIGNOFF_OUT_ECO) || failed="$$failed holbaek_sch_eco"; \
+	$(MAKE) --no-print-directory eco-checks || failed="$$failed eco-checks"; \
 	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi
 
 clean:
