@@ -181,3 +181,10 @@ space := $(subst ,, )
 SIMULATOR ?= poppy
 four_state_sim = $(SIMULATOR) sim -f $(1) --top $(2) --seed $(3) --threads $(TOOL_THREADS)
 four_state_netlist_sim = $(call four_state_sim,$(1),$(2),$(3)) -nospecify
+
+# Compiled simulation
+# The testbench and the latency test build on Verilator's command line, which
+# the simulator's verilate command takes with the same options and makes the
+# same kind of binary. Sign-off runs the bench in Verilator, and
+# BENCH_COMPILER=verilator builds both there with the same options.
+BENCH_COMPILER ?= $(SIMULATOR) verilate
