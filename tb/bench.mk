@@ -23,18 +23,26 @@ KIT_MODELS := $(SRAM_MODELS)/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
 BENCH_FILES := tb/holbaek_tb.sv
 BENCH_BINARY := $(BENCH_DIR)/obj/Vholbaek_tb
 
-VERILATOR ?= verilator
-VERILATOR_FLAGS := --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style \
-                   --timescale 1ns/1ps -DFUNCTIONAL
+# Compiled build options. Sign-off builds the bench in its own simulator, so
+# the sources must stay clean for both.
+BENCH_FLAGS := --binary --timing -j $(TOOL_THREADS) -Wno-fatal -Wno-lint -Wno-style \
+               --timescale 1ns/1ps -DFUNCTIONAL
 
 .PHONY: bench bench-build bench-four-state latency
 
-# A build cut short leaves precompiled headers that the next one cannot read
-$(BENCH_BINARY): $(RTL_FILES) $(BENCH_FILES)
+# The stamp holds the sources' checksums and the build command, so that a
+# change of simulator or options rebuilds the binary as well
+$(BENCH_DIR)/build.stamp: $(RTL_FILES) $(KIT_MODELS) $(BENCH_FILES) FORCE
+	$(call content_stamp,$@,$(filter-out FORCE,$^),$(BENCH_COMPILER) $(BENCH_FLAGS))
+
+# A build cut short leaves files that the next one cannot read, so every
+# build starts from an empty folder
+$(BENCH_BINARY): $(BENCH_DIR)/build.stamp
 	@test -n "$(RTL_FILES)" || { echo "no design sources in designs/holbaek_sch.json"; exit 1; }
+	@test -n "$(BENCH_COMPILER)" || { echo "BENCH_COMPILER is not defined (tools/tools.mk)"; exit 1; }
 	@rm -rf $(BENCH_DIR)/obj
 	@mkdir -p $(BENCH_DIR)
-	$(VERILATOR) $(VERILATOR_FLAGS) --top-module holbaek_tb --Mdir $(BENCH_DIR)/obj \
+	$(BENCH_COMPILER) $(BENCH_FLAGS) --top-module holbaek_tb --Mdir $(BENCH_DIR)/obj \
 	  $(RTL_FILES) $(KIT_MODELS) $(BENCH_FILES) > $(BENCH_DIR)/build.log 2>&1 \
 	  || { tail -40 $(BENCH_DIR)/build.log; exit 1; }
 
@@ -89,11 +97,15 @@ LATENCY_DIR := $(BUILD)/latency
 LATENCY_LIMIT ?= 11
 LATENCY_BINARY := $(LATENCY_DIR)/obj/Vlatency_tb
 
-$(LATENCY_BINARY): $(RTL_FILES) tests/latency/latency_tb.sv
+$(LATENCY_DIR)/build.stamp: $(RTL_FILES) $(KIT_MODELS) tests/latency/latency_tb.sv FORCE
+	$(call content_stamp,$@,$(filter-out FORCE,$^),$(BENCH_COMPILER) $(BENCH_FLAGS))
+
+$(LATENCY_BINARY): $(LATENCY_DIR)/build.stamp
 	@test -n "$(RTL_FILES)" || { echo "no design sources in designs/holbaek_sch.json"; exit 1; }
+	@test -n "$(BENCH_COMPILER)" || { echo "BENCH_COMPILER is not defined (tools/tools.mk)"; exit 1; }
 	@rm -rf $(LATENCY_DIR)/obj
 	@mkdir -p $(LATENCY_DIR)
-	$(VERILATOR) $(VERILATOR_FLAGS) --top-module latency_tb --Mdir $(LATENCY_DIR)/obj \
+	$(BENCH_COMPILER) $(BENCH_FLAGS) --top-module latency_tb --Mdir $(LATENCY_DIR)/obj \
 	  $(RTL_FILES) $(KIT_MODELS) tests/latency/latency_tb.sv > $(LATENCY_DIR)/build.log 2>&1 \
 	  || { tail -40 $(LATENCY_DIR)/build.log; exit 1; }
 
