@@ -91,3 +91,18 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 what = "unread_input"
 names = ["test_mode"]
 reason = "the partition has no reset synchronizer to bypass: its rst_n comes from the top's synchronizer, whose bypass test_mode selects in the top, and the partition's port list in the interface specification keeps the port unread"
+
+# Mutants
+# The tag log's open_tags[12] stuck at 0 (car_taglog) changes no output while scan_en is low.
+# open_tags counts the tags of the open frame and clears at every close. The packer starts a
+# packet only with at least 6 bytes of the data field left, and the packet's first chunk holds
+# its 5-byte header and at least one payload byte, so a frame of at most 1,769 data bytes holds
+# at most 294 tags. The count stays below 2^9, and bits 9 to 15 are always 0.
+# The packer's start stuck at 1 as the condition of the packet_stream load (car_packer) changes
+# no output of holbaek_sch while scan_en is low. packet_stream is read only as the stream of a
+# counter update for a chunk that starts no packet, and with the mutant it is loaded from
+# head_tag on every chunk. Such a chunk belongs to the packet in progress, and the top's queue
+# bank drives every word of a packet with that packet's tag (its descriptor's, or the open
+# packet's until its last word is written), so the load repeats the stream that the start
+# loaded. Only a q_tag that changes inside a packet would show it in SPKTS and SBYTES, and the
+# partition's port list leaves q_tag open there, but no input of holbaek_sch produces one.

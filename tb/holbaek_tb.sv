@@ -1940,6 +1940,7 @@ module holbaek_tb;
     case_idle_charges();
     case_four_closes();
     case_late_charge();
+    case_close_at_crossing();
     audit();
   endtask
 
@@ -2537,6 +2538,116 @@ module holbaek_tb;
     end
   endtask
 
+  // A frame that fills in the cycle in which the frame ahead drains to 64 beats closes as usual.
+  // Carrier 0 sends a full frame A, and a second full frame B fills behind it one cycle later in
+  // each trial, across the cycle in which A reaches 64 beats. One-word probes of a stream masked
+  // to carriers 0 and 1 follow B's packet. Both carriers are free (cost 0), so carrier 0 takes
+  // every probe while it is eligible. Carrier 1's output is stalled behind a full frame, so it
+  // never asks for an early close and takes every probe that carrier 0 cannot.
+  // B fills when its last word is packed, 5 cycles after its choice (4 to q_*, 1 to pack). A
+  // frame that fills drops close_request, so a request for B is raised in that cycle at the
+  // latest and holds carrier 0 from the next. A hold that starts later comes from B's overhead
+  // report alone and lasts exactly the charge's 5 cycles, from the cycle after the report to the
+  // cycle after the landing at the end of the report's fourth cycle, since eligibility lags F.
+  localparam int CROSSING_PROBE_STREAM = 26;
+  localparam int CROSSING_FIRST_GAP = 36;
+  localparam int CROSSING_TRIALS = 12;
+  localparam int CROSSING_PROBES = 18;
+  localparam int PACK_AFTER_CHOICE = 5;
+  localparam int CHARGE_HOLD = 5;
+
+  task automatic case_close_at_crossing();
+    bit [31:0] commands[$];
+    int frame_packet = data_capacity(1) - 5;
+    int first_probe [CROSSING_TRIALS];
+    longint filled [CROSSING_TRIALS];
+    int frames;
+    int key;
+    int probe;
+    int hold_start;
+    int hold_end;
+    int requested = 0;
+    int charge_only = 0;
+    longint start;
+    string pattern;
+
+    commands.push_back(command_write(address_cost(0), 0));
+    commands.push_back(command_write(address_modcod(0), 1));
+    commands.push_back(command_write(address_cost(1), 0));
+    commands.push_back(command_write(address_modcod(1), 10));
+    commands.push_back(command_write(address_mask(CROSSING_PROBE_STREAM), 4'h3));
+    send_commands(commands);
+    queue_packet(CASE_STREAM, 1);
+    queue_packet(CASE_STREAM + 1, 1);
+    wait_settled();
+
+    // Carrier 1 holds a closed frame with its output stalled
+    set_ready(4'h2, READY_STALL);
+    queue_packet(CASE_STREAM + 1, data_capacity(10) - 5);
+    wait_sent();
+    wait_cycles(40);
+
+    wait_stream = CROSSING_PROBE_STREAM;
+    wait_carrier.delete();
+    wait_accept.delete();
+    for (int trial = 0; trial < CROSSING_TRIALS; trial++) begin
+      frames = carrier_frames[0];
+      queue_packet(CASE_STREAM, frame_packet);
+      queue_packet(CASE_STREAM, frame_packet, CROSSING_FIRST_GAP + trial);
+      first_probe[trial] = model_sequence[CROSSING_PROBE_STREAM];
+      for (int i = 0; i < CROSSING_PROBES; i++) queue_packet(CROSSING_PROBE_STREAM, 1);
+      wait_sent();
+      key = CASE_STREAM * 65536 + model_sequence[CASE_STREAM] - 1;
+      filled[trial] = expected[key].last_word_cycle + SELECT_AFTER_ACCEPT + PACK_AFTER_CHOICE;
+
+      // A, B and a frame of the probes that carrier 0 took
+      start = cycle;
+      while (carrier_frames[0] < frames + 3 && cycle - start < 4000) @(posedge clk);
+      if (carrier_frames[0] < frames + 3) report_error($sformatf("fill at the crossing, trial %0d: carrier 0 sent %0d of 3 frames",
+                                                                 trial, carrier_frames[0] - frames));
+      wait_cycles(20);
+    end
+    set_ready(4'h2, READY_ALWAYS);
+    wait_settled();
+    wait_stream = -1;
+
+    for (int trial = 0; trial < CROSSING_TRIALS; trial++) begin
+      pattern = "";
+      hold_start = -1;
+      hold_end = -1;
+      for (int i = 0; i < CROSSING_PROBES; i++) begin
+        probe = first_probe[trial] + i;
+        if (!wait_carrier.exists(probe)) begin
+          pattern = {pattern, "-"};
+          continue;
+        end
+        pattern = {pattern, $sformatf("%0d", wait_carrier[probe])};
+        if (wait_carrier[probe] == 1 && (hold_start < 0 || hold_end == i - 1)) begin
+          if (hold_start < 0) hold_start = i;
+          hold_end = i;
+        end
+      end
+      $display("fill at the crossing, trial %0d (gap %0d): probes %s", trial, CROSSING_FIRST_GAP + trial, pattern);
+      if (hold_start < 0 || hold_end == CROSSING_PROBES - 1) begin
+        report_error($sformatf("fill at the crossing, trial %0d: the probes %s show no whole hold of carrier 0", trial, pattern));
+        continue;
+      end
+      hold_start = wait_accept[first_probe[trial] + hold_start] + SELECT_AFTER_ACCEPT - filled[trial];
+      hold_end = wait_accept[first_probe[trial] + hold_end] + SELECT_AFTER_ACCEPT - filled[trial];
+      if (hold_start <= 1) begin
+        requested++;
+      end else begin
+        charge_only++;
+        if (hold_end - hold_start + 1 != CHARGE_HOLD) begin
+          report_error($sformatf("fill at the crossing, trial %0d: carrier 0 held for %0d cycles from %0d cycles after B filled, expected the charge's %0d",
+                                 trial, hold_end - hold_start + 1, hold_start, CHARGE_HOLD));
+        end
+      end
+    end
+    $display("fill at the crossing: %0d trials with a request for B, %0d with its overhead charge alone", requested, charge_only);
+    if (requested == 0 || charge_only == 0) report_error("fill at the crossing: the trials do not reach across the crossing");
+  endtask
+
   // Overhead reports of all four carriers in one cycle. Each carrier holds a frame closed early
   // behind its stalled output and a second one open, and all four outputs start in the same
   // cycle. Carriers 0 to 2 then close their second frames early, all in one cycle, while a
@@ -3067,6 +3178,36 @@ module holbaek_tb;
     end
   endtask
 
+  // Back-to-back packets into an idle carrier, taken before the early close holds it, so that
+  // they share one frame. Its first beat comes within D of the choice of the last word.
+  task automatic check_burst_delay(int c, int lengths[$]);
+    int first;
+    int last;
+    longint delay;
+    string what = "burst of";
+    foreach (lengths[i]) what = {what, $sformatf(" %0d", lengths[i])};
+    what = {what, $sformatf(" bytes on carrier %0d", c)};
+    wait_stream = WAIT_ONE_STREAM + c;
+    wait_offered.delete();
+    first = model_sequence[wait_stream];
+    foreach (lengths[i]) queue_packet(wait_stream, lengths[i]);
+    wait_settled();
+    last = model_sequence[wait_stream] - 1;
+    wait_stream = -1;
+    if (!wait_offered.exists(first) || !wait_offered.exists(last)) begin
+      report_error($sformatf("%s: a packet never arrived", what));
+    end else if (wait_offered[first] != wait_offered[last]) begin
+      report_error($sformatf("%s: the packets took more than one frame", what));
+    end else begin
+      delay = wait_offered[last] - (wait_last_word[last] + SELECT_AFTER_ACCEPT);
+      $display("%s: first beat offered %0d cycles after the choice of the last word", what, delay);
+      if (delay > EARLY_CLOSE_DELAY) begin
+        report_error($sformatf("%s: first beat offered %0d cycles after the choice of the last word, D is %0d",
+                               what, delay, EARLY_CLOSE_DELAY));
+      end
+    end
+  endtask
+
   task automatic case_reorder_wait();
     bit [31:0] commands[$];
     int modcods[3] = '{10, 1, 10};
@@ -3108,6 +3249,13 @@ module holbaek_tb;
       end
     end
     wait_stream = -1;
+
+    // In each burst a header falls at lane 7, which splits its word, and the packer then runs a
+    // word behind the queue up to the end of the burst
+    check_burst_delay(0, '{2, 8, 8, 8});
+    check_burst_delay(0, '{2, 6, 5, 8});
+    check_burst_delay(0, '{2, 8, 6, 5});
+    check_burst_delay(0, '{1, 1, 6, 8, 8});
 
     // As the protocol models propose: the fast carrier 0 closes a frame early just ahead of
     // the long packet's choice, so the long packet goes to the slow carrier 1
@@ -3234,9 +3382,21 @@ module holbaek_tb;
 
   // Byte counters past 32 KB: each carrier packs 36,000 bytes of stream 0, steered to it by a
   // mask write ahead of each packet. The counter rows are read through an OR over the streams,
-  // in which stream 0 passes every stage.
+  // in which stream 0 passes every stage. Stream 20 first takes carrier 0's row past 128 KB, so
+  // a high bit of one row that leaks into another's update shows in stream 0's count.
+  localparam int LONG_COUNT_STREAM = 20;
+  localparam int LONG_COUNT_PACKETS = 88;
+
   task automatic case_long_counts();
     bit [31:0] commands[$];
+    commands.push_back(command_write(address_mask(LONG_COUNT_STREAM), 4'h1));
+    queue_config(commands);
+    for (int i = 0; i < LONG_COUNT_PACKETS; i++) queue_packet(LONG_COUNT_STREAM, 1500);
+    wait_settled(100000);
+    if (carrier_bytes[0][LONG_COUNT_STREAM] < 32'h2_0000) begin
+      report_error($sformatf("long counts: stream %0d packed only %0d bytes on carrier 0", LONG_COUNT_STREAM,
+                             carrier_bytes[0][LONG_COUNT_STREAM]));
+    end
     for (int i = 0; i < 24; i++) begin
       for (int c = 0; c < CARRIERS; c++) begin
         commands.delete();
