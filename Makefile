@@ -16,13 +16,17 @@ include flow/carrier.mk
 include flow/top.mk
 include flow/eco.mk
 include tb/bench.mk
+include tb/finish.mk
 include murphi/model.mk
 include scripts/checks.mk
 
-# Python checks and the model's vectors
+# Python checks, the model's vectors, and the finish-time unit testbench on
+# the ECO's patched RTL and on the 1.0 RTL, where its counterexample must fail
 ci-model:
 	$(PYTHON) -m pytest -q -p no:cacheprovider tests
 	$(PYTHON) model/gen_cases.py --check
+	$(MAKE) --no-print-directory eco-rtl
+	$(MAKE) --no-print-directory finish-bench finish-bench-frozen
 
 # Sign-off's lock, design, bench and coverage checks, and its mutants, on the top level
 ci-bench:

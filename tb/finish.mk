@@ -1,0 +1,65 @@
+# Unit testbench of the finish-time loop (sch_finish)
+
+FINISH_DIR := $(BUILD)/finish_bench
+FINISH_RTL ?= $(BUILD)/eco/rtl/top/sch_finish.sv
+FINISH_FROZEN_RTL := rtl/top/sch_finish.sv
+FINISH_BENCH_FILES := tb/finish/finish_tb.sv
+FINISH_SEED ?= 1
+FINISH_RANDOM_SEEDS ?= 1 2 3 4 5 6 7 8
+FINISH_CASES := deficit_rebuild deficit_below_zero two_charges second_switch rebuild_drop \
+                deficit_during_rebuild random_reach $(addprefix random:,$(FINISH_RANDOM_SEEDS)) \
+                $(addprefix random_unguarded:,$(FINISH_RANDOM_SEEDS))
+
+.PHONY: finish-bench finish-bench-frozen
+
+# The package beside the unit, so that a patched copy of the RTL brings its own
+finish_package = $(dir $(1))../common/holbaek_pkg.sv
+
+# Every case on FINISH_RTL. A case passes when the simulator exits 0 and the
+# last line of its log is BENCH PASS. A random case is named random:SEED.
+finish-bench:
+	@test -n "$(call four_state_sim,x,y,z)" || { echo "four_state_sim is not defined (tools/tools.mk)"; exit 1; }
+	@test -f $(FINISH_RTL) || { echo "$(FINISH_RTL) does not exist (make eco-rtl makes the patched copy)"; exit 1; }
+	@test -f $(call finish_package,$(FINISH_RTL)) || { echo "no package beside $(FINISH_RTL)"; exit 1; }
+	@mkdir -p $(FINISH_DIR)
+	@printf '%s\n' $(call finish_package,$(FINISH_RTL)) $(FINISH_RTL) $(FINISH_BENCH_FILES) > $(FINISH_DIR)/unit.f
+	@echo "unit under test: $(FINISH_RTL)"
+	@pass=0; fail=0; total=0; \
+	for run in $(FINISH_CASES); do \
+	  test=$${run%%:*}; seed=$${run#*:}; \
+	  if [ "$$seed" = "$$run" ]; then seed=$(FINISH_SEED); fi; \
+	  log=$(FINISH_DIR)/$$(echo $$run | tr : _).log; \
+	  t0=$$(date +%s.%N); \
+	  $(call four_state_sim,$(FINISH_DIR)/unit.f,finish_tb,$$seed) +test=$$test +seed=$$seed > $$log 2>&1; \
+	  status=$$?; \
+	  seconds=$$(awk -v a=$$t0 -v b=$$(date +%s.%N) 'BEGIN { printf "%.2f", b - a }'); \
+	  total=$$(awk -v a=$$total -v b=$$seconds 'BEGIN { printf "%.2f", a + b }'); \
+	  if [ $$status -eq 0 ] && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; then \
+	    pass=$$((pass + 1)); verdict=pass; \
+	  else \
+	    fail=$$((fail + 1)); verdict=FAIL; \
+	  fi; \
+	  printf "%-24s %-4s %6s s\n" $$run $$verdict $$seconds; \
+	  if [ $$verdict = FAIL ]; then grep -m 3 -E "cycle [0-9]+ .*(read|bench fault|watchdog|did not)" $$log | sed 's/^ERROR: [^ ]* /    /'; fi; \
+	done; \
+	echo "all cases $$total s, logs in $(FINISH_DIR)"; \
+	echo "$$pass passed, $$fail failed"; \
+	test $$fail -eq 0
+
+# The bench seen to fail on a bad input: the counterexample on the frozen RTL
+# must end in BENCH FAIL with an F mismatch
+finish-bench-frozen:
+	@test -n "$(call four_state_sim,x,y,z)" || { echo "four_state_sim is not defined (tools/tools.mk)"; exit 1; }
+	@mkdir -p $(FINISH_DIR)
+	@printf '%s\n' $(call finish_package,$(FINISH_FROZEN_RTL)) $(FINISH_FROZEN_RTL) $(FINISH_BENCH_FILES) > $(FINISH_DIR)/frozen.f
+	@log=$(FINISH_DIR)/deficit_rebuild_frozen.log; \
+	$(call four_state_sim,$(FINISH_DIR)/frozen.f,finish_tb,$(FINISH_SEED)) +test=deficit_rebuild +seed=$(FINISH_SEED) > $$log 2>&1; \
+	status=$$?; \
+	grep -E "cycle [0-9]+ carrier [0-9]+ F read [0-9]+ expected" $$log | sed 's/^ERROR: [^ ]* //'; \
+	if [ $$status -ne 0 ] && [ "$$(tail -n 1 $$log)" = "BENCH FAIL" ] \
+	   && grep -qE "cycle [0-9]+ carrier [0-9]+ F read [0-9]+ expected" $$log; then \
+	  echo "deficit_rebuild fails on $(FINISH_FROZEN_RTL) as it must"; \
+	else \
+	  echo "deficit_rebuild did not fail on $(FINISH_FROZEN_RTL) with an F mismatch (exit $$status, log $$log)"; \
+	  exit 1; \
+	fi
