@@ -311,7 +311,7 @@ are in ``runs/closure.rst`` and ``runs/correlation.rst``.
        interface states both as rules that the top relies on.
      - ``make model`` (the ``finish`` checks; ``finish_built`` keeps the
        counterexample) and ``config_change``
-     - open, listed in the README
+     - open in 1.0, fixed by the 1.1 ECO (E1 below)
    * - I7
      - Two mutants survived: ``q_sop`` stuck at 1 and bit 31 of a per-stream
        packet counter.
@@ -329,4 +329,111 @@ are in ``runs/closure.rst`` and ``runs/correlation.rst``.
      - One budget table that matches the SDC, with the flat slack of each
        group, and the plan gives the measured sizes. The row is gone.
      - review of the documents against ``constraints/``
+     - pass
+
+ECO review (release 1.1)
+------------------------
+
+Before the ECO's patch was written, the proposed rule was worked through the
+requirements and the interface by a reviewer who had no part in it: the
+finish-time model's counterexample, F carried below zero, the drop of a
+rebuild, a second switch while a rebuild waits, two charges of one carrier
+in flight, and the cases around them. That rule let F go below zero while an
+overhead charge of the carrier is pending or in the multiplier's operand or
+product stage. The cases were run on the frozen module and the proposed one
+side by side, and on copies of the finish-time model (E1, E2). The unit
+testbench of the finish-time loop then found E3, which widened the rule, and
+the widened rule went to a second reviewer in the same way (E4 to E6). The
+result column gives the outcome in the release 1.1 run
+(``runs/release_1_1.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 16 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - E1
+     - Four carriers, 6-byte frames, credits from the cycle after each
+       report. Carrier 2 switches with W = 6 and F = 768 (cost 128), reports
+       20 bytes of overhead in cycle 12 while its rebuild starts, and is
+       credited 2 bytes a cycle from cycle 13. In cycle 16 the rebuild's
+       second job lands with the charge in the operand stage, and the sum is
+       -256. The 1.0 top stores 0, and at W = 2 it reads 512 where 256 is
+       exact.
+     - serious once the 4-cycle credit rule is dropped, latent in 1.0
+     - The ECO: the deficit is kept while the charge is pending or in the
+       operand or product stage, whatever lands. ``a_deficit_kept`` asserts
+       that no negative sum is dropped while bytes remain.
+     - ``deficit_rebuild`` of the finish-time unit testbench (fails on the
+       1.0 RTL), ``make model`` (``finish``)
+     - pass
+   * - E2
+     - A frame credited 2 bytes in the cycle of its own ``overhead_valid``,
+       with W = 1 and F = 128. No charge is pending yet, so both the 1.0 top
+       and the ECO store 0, and F reads 128 high until W drains.
+     - none under the interface, which credits a frame only from the cycle
+       after its report
+     - The interface keeps that rule as the one the top relies on (Carrier
+       choice). Adding ``overhead_valid`` to the allowance would cover it, at
+       the cost of a partition input in the loop, and is not done.
+     - ``a_deficit_kept``, which fails on such a credit
+     - no fix needed
+   * - E3
+     - Carrier 0 switches to a cost 64 times higher while its rebuild waits
+       for its own charge. The frame opened at the switch (6 data bytes) is
+       credited at the new cost while the rebuild runs, after its charge has
+       landed, and F as held, which still costs those bytes at the old cost,
+       falls below zero in cycle 20 with no charge on its way. The rule of E1
+       stores 0, and the rebuild, which adds back what F took after its
+       snapshot, ends with F high by the lost part of the credit.
+     - serious under the interface's own rules
+     - The deficit is also kept while a live rebuild of the carrier runs,
+       from the cycle of its snapshot. Keeping it while the rebuild still
+       waits was tried first and failed, because the snapshot reads F clamped
+       at zero.
+     - ``deficit_during_rebuild`` of the unit testbench
+     - pass
+   * - E4
+     - The unit testbench's random runs held back every credit that could
+       take F below zero outside a charge's flight, so a rule without the
+       snapshot cycle's term, and one that kept the deficit through a dropped
+       rebuild, both passed all of its cases. Run without that guard, the
+       first loses a deficit on carrier 3 in cycle 623 of seed 1 (F reads
+       37,712 where 13,524 is exact), and the second takes a negative
+       snapshot on carrier 1 and reads 64 where 512 is exact in cycle 17,863
+       of seed 4.
+     - serious for the bench, none for the patch, which has both terms
+     - Eight random runs without the guard (``random_unguarded``), and the
+       assertion ``a_snapshot_not_negative``, which fires on the second
+       variant.
+     - ``random_unguarded`` 1 to 8 of the unit testbench, which fail on both
+       variants
+     - pass
+   * - E5
+     - The interface said that F goes below zero only while a charge is on
+       its way, and the finish-time model's invariant said the same, while
+       the widened rule also allows it during a live rebuild.
+     - minor, documents and model
+     - The interface (Carrier choice) states the rebuild window, and the
+       model's invariant allows a deficit while a charge is on its way or a
+       rebuild runs, as the RTL's assertion does. The model does not reach a
+       deficit during a rebuild, which the protocol models document says.
+     - ``make model`` (``finish``)
+     - pass
+   * - E6
+     - Carriers 0 and 1 report again while their first charges are still in
+       the multiplier. Their second charges go ahead of carrier 3's, which
+       lands at r+9, beyond the bound of 8 cycles that the interface gave
+       for every charge.
+     - minor, every carrier stays held until its own charge lands, and the
+       partition's 40-cycle frame fill keeps one charge per carrier
+     - The interface states that a carrier may have two charges in flight
+       only if it reports again early, that they land in report order, and
+       that a higher carrier's charge can then land after r+8.
+     - ``two_charges`` of the unit testbench
      - pass

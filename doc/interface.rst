@@ -176,25 +176,29 @@ its previous charge has started. Its frames take over 40 cycles to fill, and a
 frame behind a closed one cannot close early while the closed one has more
 than 64 beats to send, so this holds.
 
-The top keeps F[c] below zero only in cycles in which no multiplier job of
-carrier c lands. When a rebuild job of c lands while the charge of c is still
-behind it in the multiplier, a negative F[c] is set to zero instead, and F[c]
-then stays too high until W[c] returns to zero. The top relies on two
-properties of the partition to keep this out of reach:
+A carrier that does report again while its first charge is still in the
+multiplier has two charges in flight. They land in the order of the reports,
+each at its own frame's cost, and the carrier is not eligible until the later
+one has landed. The later charge goes ahead of the higher carriers' charges
+like any other, so one of those can then land after cycle r+8.
 
-* the first credit of a frame comes no earlier than 4 cycles after its
-  ``overhead_valid`` (see Credits);
-* a frame holds at least 6 data bytes unless it starts with a continuation,
-  and such a frame cannot close early before the frame ahead of it has drained
-  to 64 beats (see Frame closes).
+The top keeps F[c] below zero while an overhead charge of carrier c is on its
+way, that is while the charge is pending or in the multiplier's operand or
+product stage. This holds in a cycle in which a rebuild job of c lands ahead
+of the charge as well. F[c] may also go below zero while a live rebuild of c
+runs, from the cycle of its snapshot until its second job lands, because the
+rebuild adds back everything that F[c] took after the snapshot, credits at the
+new cost included. The carrier is held in both cases. Outside them a clamp to
+zero loses nothing, and the snapshot never reads a negative F[c]. The one rule that the top relies on here is that a
+frame is credited only from the cycle after its ``overhead_valid`` (see
+Credits). A credit in the report's own cycle would find no charge on its way,
+and a negative F[c] would be set to zero.
 
-A rebuild never starts while its carrier's charge is on its way, so its jobs
-land at most 4 cycles after the report of any frame that closes during it. By
-then that frame has been credited 2 bytes at most, which its own data bytes,
-or the frame ahead of a continuation, still cover, so F[c] is not below zero.
-A partition that credits earlier or sends shorter frames needs the top to keep
-the deficit in those cycles as well (see Protocol models, Deficit lost while a
-rebuild job lands).
+Release 1.0 set a negative F[c] to zero in any cycle in which a multiplier job
+of c landed, and relied on the partition's credit latency and least frame size
+to keep that out of reach (see Protocol models, Deficit lost while a rebuild
+job lands). Release 1.1 keeps the deficit in those cycles, so neither property
+is needed. The partition still has both, and they remain as margin.
 
 A carrier is active when the mask of some stream below ``NUM_STREAMS`` holds
 it. Carrier c is eligible when it is active, when no overhead charge, rebuild
@@ -277,7 +281,14 @@ costs alone, and keeps only what F[c] took after it started. A held carrier
 takes no new packet, so these cases need the frame opened at the switch to
 fill during the rebuild with packets chosen before it, and W[c] holds that
 frame's bytes meanwhile. Filling a frame takes over 40 cycles (at most 9 bytes
-a cycle), so the cases are rare, and no bench case reaches them.
+a cycle), so the cases are rare in the block. Only the unit testbench of the
+finish-time loop reaches them, with frames that close and drain within a few
+cycles.
+
+When W[c] returns to zero while the rebuild still waits, F[c] is zero from
+that cycle. It stays zero while the carrier is held and takes no bytes, and it
+is exact once the rebuild has ended, whether the rebuild runs on a carrier
+with nothing outstanding or is dropped.
 
 A MODCOD write can cross a switch. The partition takes a ModCod as pending two
 cycles after its ``modcod_valid``, so a ``setting_switch`` in cycle S applies
@@ -386,8 +397,8 @@ buffers: one fills while the other drains.
 
 A frame holds at least 6 data bytes unless it starts with a continuation. A
 frame that starts with a continuation follows a full frame, and it can close
-early only once that frame has drained to 64 beats. The top relies on both
-(see Carrier choice).
+early only once that frame has drained to 64 beats. Release 1.0 of the top
+relied on both. Release 1.1 does not (see Carrier choice).
 
 Credits
 ~~~~~~~
@@ -397,7 +408,9 @@ that the beat carried (2, or 1 on a last beat with ``tkeep`` = 01), and
 ``credit_setting`` gives that frame's setting bit. Every byte of the frame
 (header, data and padding) is credited once. The first beat of a frame is
 offered 3 cycles after its ``overhead_valid`` at the earliest, so its first
-credit comes 4 cycles after it. The top relies on this (see Carrier choice).
+credit comes 4 cycles after it. The top relies only on the first credit coming
+after the cycle of ``overhead_valid`` (see Carrier choice). Release 1.0 relied
+on the 4 cycles.
 
 Carrier partition ports
 -----------------------

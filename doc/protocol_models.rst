@@ -717,13 +717,29 @@ continuation, which follows a full frame and cannot close early until that
 frame has drained to 64 beats. Two bytes of credit by the fourth cycle never
 exceed 6, so no bench run can show the fault, and the check keeps it instead.
 
-This is a fault in the RTL, latent at the block's sizes, which rests on
-partition latencies and frame sizes that the interface does not state as
-rules. We propose to allow the deficit while an overhead charge of the carrier
-stays on its way after the cycle, that is, while ``overhead_pending`` is set or
-an overhead job of the carrier is in the operand or product stage. The
-finish-time model with this change (``FIX_DEFICIT`` = 1) passes, and the
-``finish_built`` check runs the RTL as built.
+This is a fault in the 1.0 RTL, latent at the block's sizes, which rests on
+partition latencies and frame sizes that the 1.0 interface stated as rules.
+The first correction allowed the deficit while an overhead charge of the
+carrier stays on its way after the cycle, that is, while ``overhead_pending``
+is set or an overhead job of the carrier is in the operand or product stage
+(``FIX_DEFICIT`` = 1). The finish-time model passes with it.
+
+The unit testbench of the finish-time loop (``tb/finish``) then showed a
+second way to lose a deficit, which the model does not reach. While a rebuild
+of carrier c runs, F[c] still costs the data of the frame opened at the
+switch at the old cost, so a credit at a much higher new cost can take F[c]
+below zero after that frame's charge has landed. The rebuild adds back what
+F[c] took since its snapshot, so a clamp there leaves F[c] high by the lost
+part of the credit once the rebuild ends (case ``deficit_during_rebuild``).
+Release 1.1 therefore keeps the deficit also while a live rebuild of the
+carrier runs, from the cycle of its snapshot (``FIX_DEFICIT`` = 2, the
+default). The model does not tell this rule from the first. Both
+give the same 3,715,855 states, because no frame of the model is credited at
+a new cost while its carrier's rebuild runs. Outside that window a clamp loses nothing, since the next rebuild
+takes F[c] anew from the bytes, and the snapshot, which is taken from the
+read-back value, then never holds a negative F. Keeping the deficit while the
+rebuild still waits was tried first and failed in the testbench, for that
+reason. The ``finish_built`` check runs the 1.0 RTL (``FIX_DEFICIT`` = 0).
 
 What was not run
 ----------------
@@ -733,9 +749,10 @@ random tready on the frame ports, or configuration writes to masks and skew
 bounds at run time. The selector model with 4 packets was run once, not in
 ``make model``. The message and selector models check the interface
 specification with the changes above, not the RTL. The finish-time model
-checks the top's finish-time loop as built, with the correction proposed in
-Counterexamples, against partitions that follow the interface, not the
-partition's RTL.
+checks the top's finish-time loop of release 1.1, and that of 1.0 in
+``finish_built``, against partitions that follow the interface, not the
+partition's RTL. It does not reach a deficit during a rebuild, which only the
+unit testbench covers.
 It was not run with four carriers, so the bound of 8 cycles on a charge's
 landing rests on the argument in Finish-time model. The bench cases above
 were measured against the RTL, where the reorder wait of a 1,500-byte packet

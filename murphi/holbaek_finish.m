@@ -26,9 +26,11 @@ const
   -- Latest end of a rebuild, in cycles after its setting_switch, or 0 to leave it unchecked
   REBUILD_BOUND : 0;
 
-  -- Proposed correction to the RTL: 1 lets F go below zero while a charge stays on its way,
-  -- 0 keeps the RTL, which sets F to zero in any cycle in which a job of its carrier lands
-  FIX_DEFICIT : 1;
+  -- Deficit rule: 2 lets F go below zero while a charge stays on its way or a live rebuild of
+  -- the carrier runs, from the cycle of its snapshot (the 1.1 ECO), 1 only while a charge stays
+  -- on its way, 0 keeps the 1.0 RTL, which sets F to zero in any cycle in which a job of its
+  -- carrier lands
+  FIX_DEFICIT : 2;
 
   -- Injected faults: 0 none, 1 old bytes rebuilt at the new cost, 2 a charge that meets the
   -- rebuild's second job is dropped, 3 a rebuild that does not wait for its carrier's charge,
@@ -656,7 +658,10 @@ begin
     else
       land[k] := 0;
     endif;
-    if FIX_DEFICIT = 1 then
+    if FIX_DEFICIT = 2 then
+      deficit[k] := top[k].overhead_pending | job_of(operand, OVERHEAD_JOB, k) | job_of(product, OVERHEAD_JOB, k)
+                    | rebuild_start & rebuild_pick = k | rebuild_active & rebuild_live & rebuild_carrier = k;
+    elsif FIX_DEFICIT = 1 then
       deficit[k] := top[k].overhead_pending | job_of(operand, OVERHEAD_JOB, k) | job_of(product, OVERHEAD_JOB, k);
     else
       deficit[k] := open_in[k] & !(adjust.valid & adjust.carrier = k);
@@ -1070,7 +1075,7 @@ invariant "finish is zero whenever nothing is outstanding"
     top[k].outstanding = 0 -> top[k].finish = 0
   endforall;
 
-invariant "finish is below zero only while a charge is on its way"
+invariant "finish is below zero only while a charge is on its way or a rebuild runs"
   forall k : carrier_t do
-    top[k].finish < 0 -> overhead_open(k)
+    top[k].finish < 0 -> overhead_open(k) | rebuild_busy(k)
   endforall;
