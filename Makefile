@@ -6,7 +6,7 @@ PYTHON ?= python3
 
 export BUILD THREADS
 
-.PHONY: all test ci ci-model ci-bench ci-mutants ci-flow ci-early ci-layout model synth place signoff clean
+.PHONY: all test ci ci-model ci-bench ci-bench-eco ci-mutants ci-flow ci-early ci-layout model synth place signoff clean
 
 all: place
 
@@ -15,6 +15,7 @@ include scripts/sim_checks.mk
 include flow/carrier.mk
 include flow/top.mk
 include flow/eco.mk
+include flow/handoff.mk
 include tb/bench.mk
 include tb/finish.mk
 include murphi/model.mk
@@ -35,6 +36,11 @@ ci-bench:
 ci-mutants:
 	signoff run signoff/holbaek_sch.toml --only mutants --out $(BUILD)/ci/signoff_mutants
 
+# Sign-off's lock, design and bench checks on the ECO's patched RTL
+ci-bench-eco:
+	$(MAKE) --no-print-directory eco-rtl
+	signoff run signoff/holbaek_sch_eco.toml --only lock,design,bench --out $(BUILD)/ci/signoff_bench_eco
+
 # Partition through global placement, report checks and equivalence
 ci-flow:
 	BUILD=$(BUILD) sh scripts/ci_flow_carrier.sh
@@ -51,9 +57,11 @@ ci-layout:
 	$(MAKE) --no-print-directory check-floorplan-carrier
 	$(MAKE) --no-print-directory ci-early
 
-# The four groups share no build files, so they run side by side
+# The groups share no build files, so they run side by side once the ECO's
+# patched copy of the RTL is made
 ci:
-	$(MAKE) --no-print-directory -j4 ci-model ci-bench ci-mutants ci-layout
+	$(MAKE) --no-print-directory eco-rtl
+	$(MAKE) --no-print-directory -j5 ci-model ci-bench ci-bench-eco ci-mutants ci-layout
 
 test: ci
 

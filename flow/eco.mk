@@ -65,6 +65,9 @@ $(eval $(call layout_stage_both,eco,final,$(ECO)/route.odb,$(ECO_FLOW)))
 $(ECO)/final.def $(ECO)/final.v: $(ECO)/final.odb
 	@test -s $@
 
+# Equivalence of the ECO's netlist with the patched RTL, scan held off
+$(eval $(call equivalence_rule,eco,$(ECO)/final.v,scan_out,scan_en: 0,rst_n: 0))
+
 # Assembled GDS, streamed as the top's
 $(ECO)/final.gds.stamp: $(ECO)/final.def flow/top/stream_gds.py $(TOP_GDS_LEF) $(TOP_GDS_CELLS) FORCE
 	$(call content_stamp,$@,$(filter-out FORCE,$^),$(LAYOUT_PYTHON))
@@ -75,7 +78,7 @@ $(ECO)/final.gds: $(ECO)/final.gds.stamp
 	    --lef $(TOP_GDS_LEF) --gds $(TOP_GDS_CELLS) --out $@ > $(ECO)/logs/final_gds.log 2>&1 \
 	    || { tail -20 $(ECO)/logs/final_gds.log; exit 1; }
 
-.PHONY: eco-rtl eco-synth eco-edits eco-patch eco-route eco-final eco-gds
+.PHONY: eco-rtl eco-synth eco-edits eco-patch eco-route eco-final eco-gds eco-equivalence
 eco-rtl: $(ECO)/rtl/patched
 eco-synth: $(ECO)/synth.v
 eco-edits: $(ECO)/edits.tcl
@@ -83,6 +86,7 @@ eco-patch: $(ECO)/patch.odb
 eco-route: $(ECO)/route.odb
 eco-final: $(ECO)/final.odb $(ECO)/final.def $(ECO)/final.v
 eco-gds: $(ECO)/final.gds
+eco-equivalence: $(ECO)/equivalence/pass
 
 # Own checks on the ECO layout
 # The checks of the release run again with the ECO's netlist, layout, RTL and
@@ -95,6 +99,7 @@ ECO_CHECK_VARS = TOP_SIGNOFF=$(SIGNOFF_OUT_ECO) SIGNOFF_TOP=$(SIGNOFF_OUT_ECO) \
 .PHONY: eco-checks
 eco-checks: $(ECO)/rtl/patched
 	@failed=; \
+	$(MAKE) --no-print-directory eco-equivalence || failed="$$failed eco-equivalence"; \
 	$(MAKE) --no-print-directory checks-clock $(ECO_CHECK_VARS) || failed="$$failed checks-clock"; \
 	$(MAKE) --no-print-directory checks-sim $(ECO_CHECK_VARS) || failed="$$failed checks-sim"; \
 	$(MAKE) --no-print-directory latency RTL_FILES='$(eco_RTL)' LATENCY_DIR=$(BUILD)/latency_eco || failed="$$failed latency"; \

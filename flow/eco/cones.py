@@ -418,6 +418,7 @@ class Signatures:
         self.keys = keys
         self.memo = {}
         self.leaves = {}
+        self.visiting = set()
 
     def function(self, master, pin):
         if (master, pin) not in Signatures.compiled:
@@ -455,11 +456,14 @@ class Signatures:
             elif kind == 'tie1':
                 result = SIGNATURE_MASK
             else:
-                self.memo[net] = 0
+                if net in self.visiting:
+                    raise SystemExit('combinational loop through %s' % net)
+                self.visiting.add(net)
                 inputs, evaluate_cell = self.function(master, pin)
                 values = [self.value(connections[input_pin]) if input_pin in connections else 0
                           for input_pin in inputs]
                 result = evaluate_cell(*values) & SIGNATURE_MASK
+                self.visiting.discard(net)
         self.memo[net] = result
         return result
 
@@ -596,18 +600,15 @@ def main():
         name, pin = after.driver[net]
         master, pins = after.instances[name]
         kind = after.kind(name)
+        inputs = [(input_pin, input_net) for input_pin, input_net in sorted(pins.items())
+                  if after.direction(master, input_pin) == 'input']
         if kind == 'buffer':
-            inputs = [input_net for input_pin, input_net in pins.items()
-                      if after.direction(master, input_pin) == 'input']
-            return materialize(inputs[0])
-        counter[0] += 1
-        cell_name = '%scell_%d' % (arguments.prefix, counter[0])
-        net_name = '%snet_%d' % (arguments.prefix, counter[0])
-        made[key] = net_name
-        new_cells.append((cell_name, master, name))
-        for input_pin, input_net in sorted(pins.items()):
-            if after.direction(master, input_pin) != 'input':
-                continue
+            return materialize(inputs[0][1])
+
+        # The inputs come first. An inverter pair has the key of its input,
+        # so a cone below may already have made this function.
+        sources = []
+        for input_pin, input_net in inputs:
             source, constant = materialize(input_net)
             if constant is not None:
                 counter[0] += 1
@@ -616,6 +617,15 @@ def main():
                 new_cells.append((tie_name, 'sg13g2_tielo' if constant == '0' else 'sg13g2_tiehi', 'constant'))
                 connections.append((tie_name, 'L_LO' if constant == '0' else 'L_HI', tie_net))
                 source = tie_net
+            sources.append((input_pin, source))
+        if key in made:
+            return made[key], None
+        counter[0] += 1
+        cell_name = '%scell_%d' % (arguments.prefix, counter[0])
+        net_name = '%snet_%d' % (arguments.prefix, counter[0])
+        made[key] = net_name
+        new_cells.append((cell_name, master, name))
+        for input_pin, source in sources:
             connections.append((cell_name, input_pin, source))
         connections.append((cell_name, pin, net_name))
         return net_name, None
@@ -822,6 +832,47 @@ def main():
             connections.append((tie_name, 'L_LO' if constant == '0' else 'L_HI', tie_net))
             source = tie_net
         reconnect.append((name, layout_pin(pin), source))
+
+    # Check of the edits
+    # The layout netlist with the edits applied must give every changed
+    # endpoint the patched netlist's function and every other endpoint its
+    # released one, on the same random values, and hold no combinational loop.
+    patched = Netlist.__new__(Netlist)
+    patched.cells = cells
+    patched.ports = layout.ports
+    patched.buses = layout.buses
+    patched.alias = layout.alias
+    patched.instances = {name: (master, dict(pins)) for name, (master, pins) in layout.instances.items()}
+    for cell_name, master, origin in new_cells:
+        patched.instances[cell_name] = (master, {})
+    for cell_name, pin, net in connections:
+        patched.instances[cell_name][1][pin] = net
+    for name, pin, net in reconnect + load_moves:
+        patched.instances[name][1][pin] = net
+    patched.index()
+    patched_values = Signatures(patched, keys)
+    patched_values.leaves = layout_values.leaves
+    changed_set = set(changed)
+
+    def layout_net_before(end):
+        name, pin = end
+        return pin if name == 'port' else layout.instances[name][1][pin]
+
+    wrong_after_patch = []
+    for end, net in after_ends.items():
+        name, pin = end
+        if name == 'port':
+            layout_net = pin
+        elif name in patched.instances and pin in patched.instances[name][1]:
+            layout_net = patched.instances[name][1][pin]
+        else:
+            continue
+        expected = after_ends_values[end] if end in changed_set else layout_values.value(layout_net_before(end))
+        if patched_values.value(layout_net) != expected:
+            wrong_after_patch.append(end)
+    if wrong_after_patch:
+        raise SystemExit('%d endpoints differ from the patched netlist after the edits, such as %s/%s'
+                         % ((len(wrong_after_patch),) + wrong_after_patch[0]))
 
     # Edits for the layout script
     def tcl(word):

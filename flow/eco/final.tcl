@@ -6,13 +6,13 @@ source flow/top/clock_report.tcl
 source flow/top/reroute.tcl
 source flow/extracted.tcl
 source flow/eco/settings.tcl
+source flow/eco/released.tcl
 set reports $::env(BUILD)/eco/reports
 
-# The released cells are held by dont_touch through every repair, so that
-# only new cells are sized and only new buffers go in.
-set file [open $::env(BUILD)/eco/released_cells.txt]
-set released_insts [split [string trim [read $file]] "\n"]
-close $file
+# The released cells are locked and held by dont_touch through every repair,
+# so that only new cells are sized or moved and only new buffers go in.
+set released [read_released_cells $::env(BUILD)/eco/released_cells.txt]
+set released_insts [dict keys $released]
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
 set extraction_lefs [list $::env(KIT_CELL_LEF) {*}[lmap macro $::env(FLOW_MACROS) {
@@ -80,7 +80,9 @@ while {($setup_miss > 0 || $hold_miss > 0 || $limit_misses > 0) && $round < $eco
   unset_case_analysis [get_ports scan_en]
   set_max_transition $repair_transition [current_design]
   set_dont_touch [get_cells $released_insts]
+  lock_released $released 1
   repair_routed_design $::env(EXTRACTION_RULES) $routed_repair_rounds $hold_margin $setup_margin $design_args
+  lock_released $released 0
   unset_dont_touch [get_cells $released_insts]
   set_max_transition $sdc_transition [current_design]
   set_case_analysis 0 [get_ports scan_en]
@@ -148,18 +150,19 @@ check_stage final 1
 
 # Cells of the ECO against the released layout
 set new_cells 0
-set name_set [dict create]
-foreach name $released_insts {
-  dict set name_set $name 1
-}
 foreach inst [$block getInsts] {
-  if {![dict exists $name_set [$inst getName]] && [[$inst getMaster] getName] ni $fill_cells} {
+  if {![dict exists $released [$inst getName]] && [[$inst getMaster] getName] ni $fill_cells} {
     incr new_cells
   }
 }
+lassign [released_changes $released] missing moved resized
 set file [open $reports/final_summary.txt a]
 puts $file "cells not in the released layout, fillers aside: $new_cells"
+puts $file "released cells kept by the patch: removed $missing, moved $moved, resized $resized"
 close $file
+if {$missing || $moved || $resized} {
+  error "final: repairs changed released cells ($missing removed, $moved moved, $resized resized)"
+}
 
 # Outputs
 # The netlist leaves out the filler cells, which have no logic.

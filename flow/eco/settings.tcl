@@ -1,7 +1,9 @@
 # Settings of the functional ECO on the routed top
 
-# New cells go near the pins that they join, and legalisation may move them
-# this far while every released cell stays where it is.
+# New cells start at the centre of the cells that they join, and
+# timing-driven placement spreads them among the released cells, which stay
+# locked, at the top's density. Legalisation may move them this far.
+set eco_placement_density 0.55
 set eco_max_displacement_um 200
 
 # Repair of the new logic before routing aims at the loop's released slack,

@@ -1,0 +1,30 @@
+# Hand-off views of release 1.1, gathered in one folder
+# The partition's views are those of release 1.0, and the top's come from the
+# ECO's layout. The SPEF files are the final stages' extractions: the rules'
+# nominal values for the typical corner and the scaled copies for the slow and
+# fast ones. A checksum list goes with them, so that a hand-off can be held
+# against an earlier one.
+HANDOFF := $(BUILD)/handoff
+spef_corners := typ slow fast
+spef_name_typ := final.spef
+spef_name_slow := final_slow.spef
+spef_name_fast := final_fast.spef
+
+.PHONY: handoff
+handoff: $(CARRIER)/views/holbaek_carrier.lef $(CARRIER_VIEWS) $(CARRIER)/final.gds $(CARRIER)/final.v \
+    $(ECO)/final.gds $(ECO)/final.v
+	@rm -rf $(HANDOFF)
+	@mkdir -p $(HANDOFF)/holbaek_carrier $(HANDOFF)/holbaek_sch
+	cp $(CARRIER)/views/holbaek_carrier.lef $(CARRIER_VIEWS) $(HANDOFF)/holbaek_carrier/
+	cp $(CARRIER)/final.gds $(HANDOFF)/holbaek_carrier/holbaek_carrier.gds
+	cp $(CARRIER)/final.v $(HANDOFF)/holbaek_carrier/holbaek_carrier.v
+	$(foreach corner,$(spef_corners),cp $(CARRIER)/extracted/$(spef_name_$(corner)) \
+	    $(HANDOFF)/holbaek_carrier/holbaek_carrier_$(cell_corner_$(corner)).spef;)
+	cp constraints/holbaek_carrier_func.sdc constraints/holbaek_carrier_shift.sdc $(HANDOFF)/holbaek_carrier/
+	cp $(ECO)/final.gds $(HANDOFF)/holbaek_sch/holbaek_sch.gds
+	cp $(ECO)/final.v $(HANDOFF)/holbaek_sch/holbaek_sch.v
+	$(foreach corner,$(spef_corners),cp $(ECO)/extracted/$(spef_name_$(corner)) \
+	    $(HANDOFF)/holbaek_sch/holbaek_sch_$(cell_corner_$(corner)).spef;)
+	cp constraints/holbaek_sch_func.sdc constraints/holbaek_sch_shift.sdc $(HANDOFF)/holbaek_sch/
+	cd $(HANDOFF) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
+	@cat $(HANDOFF)/SHA256SUMS
