@@ -2,8 +2,9 @@
 # The partition's views are those of release 1.0, and the top's come from the
 # ECO's layout. The SPEF files are the final stages' extractions: the rules'
 # nominal values for the typical corner and the scaled copies for the slow and
-# fast ones. A checksum list goes with them, so that a hand-off can be held
-# against an earlier one.
+# fast ones. Checksum lists go with them: SHA256SUMS of the files, and
+# CONTENT_SUMS without the dates that the GDS and SPEF writers stamp in, so
+# that a hand-off can be held against an earlier one.
 HANDOFF := $(BUILD)/handoff
 spef_corners := typ slow fast
 spef_name_typ := final.spef
@@ -26,5 +27,13 @@ handoff: $(CARRIER)/views/holbaek_carrier.lef $(CARRIER_VIEWS) $(CARRIER)/final.
 	$(foreach corner,$(spef_corners),cp $(ECO)/extracted/$(spef_name_$(corner)) \
 	    $(HANDOFF)/holbaek_sch/holbaek_sch_$(cell_corner_$(corner)).spef;)
 	cp constraints/holbaek_sch_func.sdc constraints/holbaek_sch_shift.sdc $(HANDOFF)/holbaek_sch/
-	cd $(HANDOFF) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
-	@cat $(HANDOFF)/SHA256SUMS
+	cd $(HANDOFF) && find . -type f ! -name SHA256SUMS ! -name CONTENT_SUMS | sort | xargs sha256sum > SHA256SUMS
+	python3 scripts/view_sums.py $(HANDOFF) > $(HANDOFF)/CONTENT_SUMS
+	@cat $(HANDOFF)/CONTENT_SUMS
+
+# The partition's views against those of an earlier hand-off, such as release
+# 1.0's (HANDOFF_REFERENCE=FOLDER), dates aside
+.PHONY: handoff-compare
+handoff-compare:
+	@test -n "$(HANDOFF_REFERENCE)" || { echo "HANDOFF_REFERENCE names no earlier hand-off"; exit 1; }
+	python3 scripts/view_sums.py $(HANDOFF)/holbaek_carrier --compare $(HANDOFF_REFERENCE)/holbaek_carrier
