@@ -79,7 +79,7 @@ bench-four-state: $(BENCH_DIR)/bench.f
 	@test -n "$(call four_state_sim,x,y,z)" || { echo "four_state_sim is not defined (tools/tools.mk)"; exit 1; }
 	@pass=0; fail=0; \
 	for run in $(BENCH_RUNS); do \
-	  $(call four_state_sim,$(BENCH_DIR)/bench.f,holbaek_tb,$(BENCH_SEED)) +test=$$run +period_ns=$(BENCH_PERIOD) \
+	  $(call four_state_sim,$(BENCH_DIR)/bench.f,holbaek_tb,$(BENCH_SEED)) +test=$$run +seed=$(BENCH_SEED) +period_ns=$(BENCH_PERIOD) \
 	    > $(BENCH_DIR)/$$run.four_state.log 2>&1; \
 	  status=$$?; \
 	  if [ $$status -eq 0 ] && grep -q "^BENCH PASS" $(BENCH_DIR)/$$run.four_state.log \

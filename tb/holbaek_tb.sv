@@ -1620,6 +1620,8 @@ module holbaek_tb;
     int frames;
     int smallest;
     real ratio;
+    int stream;
+    int length;
 
     start_run();
     plan_defaults();
@@ -1665,7 +1667,12 @@ module holbaek_tb;
     send_plan();
 
     // Warm-up, while every carrier takes its first setting
-    for (int i = 0; i < 8; i++) queue_packet(random_stream(), mixed_length());
+    for (int i = 0; i < 8; i++) begin
+      // Each value is drawn in its own statement, since simulators evaluate arguments in different orders
+      length = mixed_length();
+      stream = random_stream();
+      queue_packet(stream, length);
+    end
 
     // Measured window
     measured_valid = 0;
@@ -1693,6 +1700,9 @@ module holbaek_tb;
     int percent [CARRIERS];
     real rate;
     bit [31:0] commands[$];
+    int stream;
+    int length;
+    int gap;
     start_run();
     plan_defaults();
     plan_modcod[0] = 6;
@@ -1721,8 +1731,10 @@ module holbaek_tb;
     end
     send_plan();
     for (int i = 0; i < 360; i++) begin
-      queue_packet(random_stream(), chance(60) ? random_range(1, 64) : random_range(65, 400),
-                   chance(30) ? random_range(1, 5) : 0, OPTION_USER_NOISE | OPTION_INNER_GAPS);
+      gap = chance(30) ? random_range(1, 5) : 0;
+      length = chance(60) ? random_range(1, 64) : random_range(65, 400);
+      stream = random_stream();
+      queue_packet(stream, length, gap, OPTION_USER_NOISE | OPTION_INNER_GAPS);
       if (i % 25 == 24) begin
         commands.delete();
         commands.push_back(command_read(ADDRESS_DROPPED));
@@ -1740,6 +1752,8 @@ module holbaek_tb;
   task automatic test_back_to_back();
     bit [31:0] commands[$];
     bit [3:0] masks[$] = '{4'h2, 4'h0, 4'h8, 4'h1, 4'h0, 4'hC, 4'h4, 4'h0, 4'hF, 4'h2};
+    int stream;
+    int length;
     start_run();
     plan_defaults();
     plan_full_rate(7, 7, 7, 7);
@@ -1769,7 +1783,11 @@ module holbaek_tb;
       queue_config(commands);
       queue_packet(6, random_range(1, 8));
       queue_packet(6, random_range(1, 4));
-      for (int k = 0; k < 8; k++) queue_packet(random_range(0, 1), random_range(1, 4));
+      for (int k = 0; k < 8; k++) begin
+        length = random_range(1, 4);
+        stream = random_range(0, 1);
+        queue_packet(stream, length);
+      end
     end
 
     // From idle every F is zero, so back-to-back packets take the carriers of their mask in order
@@ -1921,6 +1939,9 @@ module holbaek_tb;
   // 6. Sparse short packets closing padded frames
   task automatic test_sparse();
     int pick;
+    int stream;
+    int length;
+    int gap;
     start_run();
     plan_defaults();
     plan_full_rate(1, 22, 2, 27);
@@ -1933,8 +1954,10 @@ module holbaek_tb;
     // Three streams, so that each has packets 64 apart
     for (int i = 0; i < 260; i++) begin
       pick = random_range(0, 99);
-      queue_packet(random_range(0, 2), random_range(1, 24),
-                   (pick < 70) ? random_range(5, 40) : ((pick < 88) ? random_range(100, 400) : 0));
+      gap = (pick < 70) ? random_range(5, 40) : ((pick < 88) ? random_range(100, 400) : 0);
+      length = random_range(1, 24);
+      stream = random_range(0, 2);
+      queue_packet(stream, length, gap);
     end
     audit();
     case_idle_charges();
@@ -2000,6 +2023,12 @@ module holbaek_tb;
   task automatic test_bad_inputs();
     bit [31:0] commands[$];
     int pick;
+    int stream;
+    int length;
+    int carrier;
+    int modcod;
+    int unsigned address;
+    int unsigned data;
     start_run();
     run_model_commands();
     plan_defaults();
@@ -2010,17 +2039,33 @@ module holbaek_tb;
     for (int i = 0; i < 300; i++) begin
       pick = random_range(0, 99);
       if (pick < 45) begin
-        queue_packet(mapped_stream(), random_range(1, 200), 0, OPTION_HOLES | OPTION_USER_NOISE);
+        length = random_range(1, 200);
+        stream = mapped_stream();
+        queue_packet(stream, length, 0, OPTION_HOLES | OPTION_USER_NOISE);
       end else if (pick < 70) begin
-        queue_packet(dropped_stream(), random_range(1, 200), 0, OPTION_HOLES);
+        length = random_range(1, 200);
+        stream = dropped_stream();
+        queue_packet(stream, length, 0, OPTION_HOLES);
       end else if (pick < 80) begin
         // dropped one-word packets back to back
-        for (int k = 0; k < 12; k++) queue_packet(chance(50) ? dropped_stream() : mapped_stream(), random_range(1, 4));
+        for (int k = 0; k < 12; k++) begin
+          length = random_range(1, 4);
+          stream = chance(50) ? dropped_stream() : mapped_stream();
+          queue_packet(stream, length);
+        end
       end else begin
         commands.delete();
         case (random_range(0, 8))
-          0: commands.push_back({2'b11, 14'(random32()), 16'(random32())});
-          1: commands.push_back({2'b00, 14'(random32()), 16'(random32())});
+          0: begin
+            address = random32();
+            data = random32();
+            commands.push_back({2'b11, 14'(address), 16'(data)});
+          end
+          1: begin
+            address = random32();
+            data = random32();
+            commands.push_back({2'b00, 14'(address), 16'(data)});
+          end
           2: commands.push_back(command_write(ADDRESS_ID, 'h1234));
           3: commands.push_back(command_write(address_finish(random_range(0, 3)), 5));
           4: commands.push_back(command_write(address_carrier(random_range(0, 3), CARRIER_FRAMES), 1));
@@ -2029,7 +2074,9 @@ module holbaek_tb;
             commands.push_back(command_write(address_modcod(random_range(0, 3)), 11));
             commands.push_back(command_write(address_modcod(random_range(0, 3)), 17));
             commands.push_back(command_write(address_modcod(random_range(0, 3)), 23));
-            commands.push_back(command_write(address_modcod(random_range(0, 3)), random_range(28, 31)));
+            modcod = random_range(28, 31);
+            carrier = random_range(0, 3);
+            commands.push_back(command_write(address_modcod(carrier), modcod));
           end
           6: begin
             commands.push_back(command_write('h0005, 1));
@@ -2086,7 +2133,11 @@ module holbaek_tb;
     wait_settled();
     measured_valid = 0;
     measured_accepted = 0;
-    for (int i = 0; i < 200; i++) queue_packet(dropped_stream(), random_range(1, 12), 0, OPTION_MEASURED | OPTION_HOLES);
+    for (int i = 0; i < 200; i++) begin
+      length = random_range(1, 12);
+      stream = dropped_stream();
+      queue_packet(stream, length, 0, OPTION_MEASURED | OPTION_HOLES);
+    end
     wait_sent();
     $display("dropped packets: %0d words in %0d cycles", measured_accepted, measured_valid);
     if (measured_accepted < measured_valid) report_error("ingress took dropped packets at less than one word a cycle");
@@ -2129,8 +2180,14 @@ module holbaek_tb;
   endtask
 
   task automatic reset_traffic(int packets);
+    int stream;
+    int length;
+    int gap;
     for (int i = 0; i < packets; i++) begin
-      queue_packet(random_stream(), chance(30) ? random_range(1, 60) : random_range(200, 1500), chance(20) ? random_range(1, 4) : 0);
+      gap = chance(20) ? random_range(1, 4) : 0;
+      length = chance(30) ? random_range(1, 60) : random_range(200, 1500);
+      stream = random_stream();
+      queue_packet(stream, length, gap);
       if (i % 10 == 5) begin
         bit [31:0] commands[$];
         commands.push_back(command_read(address_sequence(random_stream())));
@@ -2190,6 +2247,9 @@ module holbaek_tb;
     int lengths[$] = '{1, 3, 5, 7, 9, 11, 13, 15, 17, 21, 33, 63, 65, 127, 255, 257, 511, 999};
     bit [31:0] commands[$];
     real rate = 1.4;
+    int stream;
+    int length;
+    int gap;
     start_run();
     plan_defaults();
     plan_modcod[2] = 3;
@@ -2201,7 +2261,10 @@ module holbaek_tb;
     send_plan();
     for (int phase = 0; phase < 2; phase++) begin
       for (int i = 0; i < 70; i++) begin
-        queue_packet(random_stream(), lengths[random_range(0, lengths.size() - 1)], chance(20) ? random_range(1, 30) : 0);
+        gap = chance(20) ? random_range(1, 30) : 0;
+        length = lengths[random_range(0, lengths.size() - 1)];
+        stream = random_stream();
+        queue_packet(stream, length, gap);
         if (i % 20 == 10) begin
           commands.delete();
           commands.push_back(command_read(address_finish(2)));
@@ -2250,6 +2313,8 @@ module holbaek_tb;
   task automatic test_stalled_carrier();
     bit [31:0] commands[$];
     int longest;
+    int stream;
+    int length;
     start_run();
     plan_defaults();
     plan_full_rate(16, 9, 12, 7);
@@ -2259,7 +2324,11 @@ module holbaek_tb;
 
     // Short packets fill the descriptor FIFO
     ready_mode[3] = READY_STALL;
-    for (int i = 0; i < 700; i++) queue_packet(chance(80) ? random_range(0, 3) : random_range(4, NUM_STREAMS - 1), random_range(1, 5));
+    for (int i = 0; i < 700; i++) begin
+      length = random_range(1, 5);
+      stream = chance(80) ? random_range(0, 3) : random_range(4, NUM_STREAMS - 1);
+      queue_packet(stream, length);
+    end
     wait_stall("carrier 3 with short packets");
     ready_mode[3] = READY_ALWAYS;
     wait_settled();
@@ -2281,7 +2350,11 @@ module holbaek_tb;
     queue_config(commands);
     wait_sent();
     ready_mode[3] = READY_STALL;
-    for (int i = 0; i < 900; i++) queue_packet(random_stream(), random_range(5, 64));
+    for (int i = 0; i < 900; i++) begin
+      length = random_range(5, 64);
+      stream = random_stream();
+      queue_packet(stream, length);
+    end
     longest = 0;
     while ((send_queue.size() > 0 || s_axis_tvalid) && stall_run < 500) begin
       @(posedge clk);
@@ -3284,6 +3357,8 @@ module holbaek_tb;
     int most = 0;
     int overtaken = 0;
     int carrier;
+    int length;
+    int gap;
     longint waited;
     longint bound;
     longint worst = -1000000;
@@ -3297,7 +3372,11 @@ module holbaek_tb;
     long_packet = first + lead;
     if (lead) queue_packet(stream, 1);
     queue_packet(stream, 1500, lead ? 6 : 0);
-    for (int i = 0; i < 300; i++) queue_packet(stream, random_range(1, 4), random_range(0, 12));
+    for (int i = 0; i < 300; i++) begin
+      gap = random_range(0, 12);
+      length = random_range(1, 4);
+      queue_packet(stream, length, gap);
+    end
     wait_settled();
     wait_stream = -1;
     last = model_sequence[stream];
