@@ -1,4 +1,4 @@
-include = "signoff/holbaek_sch.limits.toml"
+include = ["signoff/holbaek_sch.limits.toml", "signoff/holbaek_sch_eco.frozen.toml"]
 name = "holbaek_sch_eco"
 design = "designs/holbaek_sch_eco.json"
 patience = 4
@@ -14,12 +14,12 @@ synth = "$build/eco/synth.v"
 def = "$build/eco/final.def"
 gds = "$build/eco/final.gds"
 
-# What the ECO keeps from the release 1.0 layout
-[frozen]
-start = "$build/top/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["FILLER*"]
-reason = "the ECO removes the released cells that only fed the old finish-time cones, and takes the fill out and puts it back around the new cells"
+# What the ECO keeps of the release 1.0 layout stands in
+# signoff/holbaek_sch_eco.frozen.toml, which the ECO's patch stage writes with
+# the released cells that it removed. The committed copy must equal it.
+[[rebuilt]]
+committed = "signoff/holbaek_sch_eco.frozen.toml"
+built = "$build/eco/frozen.toml"
 
 [[mode]]
 name = "func"
@@ -86,6 +86,10 @@ modes = ["shift"]
 reason = "test_mode selects rst_n past the synchronizer; the tester moves it only while the shift clock is stopped"
 
 # Cell changes of the ECO
+# No released cell moves or changes size. The ECO may remove no more than the
+# released fan-in cones of the 116 registers whose next state the patch
+# changes, 4,520 cells (flow/eco/cones.py's report), and may add those cones
+# once over with as many cells again for the repair of the new logic.
 [[goal]]
 figure = "cells_moved"
 max = 0
@@ -93,3 +97,11 @@ max = 0
 [[goal]]
 figure = "cells_resized"
 max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 4520
+
+[[goal]]
+figure = "cells_added"
+max = 9040

@@ -386,9 +386,11 @@ class Structure:
 # Every register, macro and port output takes the same random bits in each
 # netlist, drawn from its name, and each net's signature is its value under
 # them. Some patterns draw inputs at 1 with a probability of a quarter or
-# three quarters, so that rarer conditions show too. Two nets with the same
-# signature are taken to carry the same function; the equivalence check of
-# the ECO netlist proves it afterwards.
+# three quarters, so that rarer conditions show too. Signatures find the
+# endpoints that changed and check the edits, but a layout net is reused for
+# a new function only where its structure is the same. Equal signatures are
+# no proof: at the first ECO run, 838 nets reused on their signatures alone
+# left 12 bits of the finish time wrong for input values with few bits set.
 
 SIGNATURE_BLOCKS = (0.5, 0.25, 0.75, 0.5)
 RECTIFICATION_TRIALS = 400
@@ -468,11 +470,6 @@ class Signatures:
         return result
 
 
-def balanced(signature):
-    ones = bin(signature).count('1')
-    return 16 <= ones <= SIGNATURE_BITS - 16
-
-
 # Endpoints
 # Data inputs of registers, clock gates, macros and black boxes, and output
 # ports. Clock pins are left out, since the ECO changes no clock.
@@ -548,8 +545,6 @@ def main():
     # is taken first, then a buffered copy, and a port's own net last.
     layout_by_key = {}
     rank = {}
-    layout_by_value = {}
-    value_rank = {}
     for net in set(layout.driver) | set(layout.loads):
         net = layout.resolve(net)
         key = layout_keys.key(net)
@@ -565,20 +560,15 @@ def main():
         if key not in layout_by_key or (order, net) < rank[key]:
             layout_by_key[key] = net
             rank[key] = (order, net)
-        signature = layout_values.value(net)
-        if balanced(signature) and (signature not in layout_by_value or (order, net) < value_rank[signature]):
-            layout_by_value[signature] = net
-            value_rank[signature] = (order, net)
 
     # Cone of each changed endpoint, built from layout nets where the layout
-    # already has the function, and from copies of the new netlist's cells
-    # elsewhere
+    # already has the same structure, and from copies of the new netlist's
+    # cells elsewhere
     new_cells = []
     connections = []
     counter = [0]
     made = {}
     reused = [0]
-    matched = [0]
 
     def materialize(net):
         net = after.resolve(net)
@@ -589,10 +579,6 @@ def main():
         if key in layout_by_key:
             reused[0] += 1
             return layout_by_key[key], None
-        signature = after_values.value(net)
-        if balanced(signature) and signature in layout_by_value:
-            matched[0] += 1
-            return layout_by_value[signature], None
         if key in made:
             return made[key], None
         if kind_of_key in ('output', 'port', 'undriven', 'loop'):
@@ -833,6 +819,13 @@ def main():
             source = tie_net
         reconnect.append((name, layout_pin(pin), source))
 
+    # Size of the released cones, which bounds what the ECO may remove
+    released_cone = set()
+    for net in fan_in(layout, layout_ends.values()):
+        driver = layout.driver.get(net)
+        if driver is not None and driver[0] != 'port' and layout.kind(driver[0]) not in ('sequential', 'box', 'none'):
+            released_cone.add(driver[0])
+
     # Check of the edits
     # The layout netlist with the edits applied must give every changed
     # endpoint the patched netlist's function and every other endpoint its
@@ -903,8 +896,9 @@ def main():
             file.write('  discarded, since endpoints stayed wrong: %s to %s\n' % (old_net, new_net))
         file.write('changed endpoints left to their cones: %d\n' % len(wrong))
         file.write('endpoints reconnected: %d\n' % len(reconnect))
+        file.write('released cells in the fan-in cones of the changed endpoints: %d\n' % len(released_cone))
         file.write('cells added: %d\n' % len(new_cells))
-        file.write('layout nets reused by structure: %d, by simulation: %d\n' % (reused[0], matched[0]))
+        file.write('layout nets reused by structure: %d\n' % reused[0])
         file.write('endpoints only in the patched netlist: %d, only in the released one: %d\n'
                    % (len(added), len(removed)))
         for name, pin, net in reconnect:
