@@ -129,24 +129,25 @@ LAYOUT_ENV = BUILD='$(BUILD)' THREADS='$(TOOL_THREADS)' \
 
 # Equivalence of a layout netlist with the RTL
 # $(1) level, $(2) netlist, $(3) outputs that only the layout has, $(4)
-# inputs held in functional mode and $(5) the reset, both as name: value
-# pairs. Both designs start from two clocks of reset. Where the reference's
+# inputs held at constants and $(5) the reset, both as name: value pairs, and
+# $(6) a suffix of the check's folder, for a second check of the same level.
+# Both designs start from two clocks of reset. Where the reference's
 # findings name an unknown or undriven value, any value of it may pass, as in
 # sign-off's own RTL check; otherwise the netlist must agree with every value
 # that it could take. The checker refuses inputs in its own folder and paths
 # through links, so it runs in the real folder with its inputs one below.
 define equivalence_rule
-$$(BUILD)/$(1)/equivalence/pass: $(2) $$(BUILD)/$(1)/synth.v tools/remove_outputs.py
-	rm -rf $$(BUILD)/$(1)/equivalence
-	mkdir -p $$(BUILD)/$(1)/equivalence/in
+$$(BUILD)/$(1)/equivalence$(6)/pass: $(2) $$(BUILD)/$(1)/synth.v tools/remove_outputs.py
+	rm -rf $$(BUILD)/$(1)/equivalence$(6)
+	mkdir -p $$(BUILD)/$(1)/equivalence$(6)/in
 	$$(SYNTHESIS) ref --top $$($(1)_TOP) --threads $$(TOOL_THREADS) \
 	    --lib $$(call kit_cell_lib,$$(CORNER_SLOW)) $$(addprefix --lib ,$$(call kit_sram_lib,$$($(1)_MACROS),$$(CORNER_SLOW))) \
 	    $$(addprefix --blackbox ,$$($(1)_BLACKBOXES)) $$(addprefix --remove-port ,$(3)) \
-	    --findings $$(BUILD)/$(1)/equivalence/in/ref.findings \
-	    -o $$(BUILD)/$(1)/equivalence/in/ref.v $$($(1)_RTL) > $$(BUILD)/$(1)/equivalence/ref.log 2>&1 \
-	    || { tail -20 $$(BUILD)/$(1)/equivalence/ref.log; exit 1; }
-	python3 tools/remove_outputs.py $(2) $$(BUILD)/$(1)/equivalence/in/net.v $$($(1)_TOP) $(3)
-	cp -r $$(BUILD)/$(1)/hints $$(BUILD)/$(1)/equivalence/in/hints
+	    --findings $$(BUILD)/$(1)/equivalence$(6)/in/ref.findings \
+	    -o $$(BUILD)/$(1)/equivalence$(6)/in/ref.v $$($(1)_RTL) > $$(BUILD)/$(1)/equivalence$(6)/ref.log 2>&1 \
+	    || { tail -20 $$(BUILD)/$(1)/equivalence$(6)/ref.log; exit 1; }
+	python3 tools/remove_outputs.py $(2) $$(BUILD)/$(1)/equivalence$(6)/in/net.v $$($(1)_TOP) $(3)
+	cp -r $$(BUILD)/$(1)/hints $$(BUILD)/$(1)/equivalence$(6)/in/hints
 	{ echo "input_paths:"; \
 	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
 	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
@@ -154,7 +155,7 @@ $$(BUILD)/$(1)/equivalence/pass: $(2) $$(BUILD)/$(1)/synth.v tools/remove_output
 	  echo "verilog_design2_top: '$$($(1)_TOP)'"; \
 	  echo "liberty_files: [$$(subst $$(space),$$(comma) ,$$(strip $$(call kit_cell_lib,$$(CORNER_SLOW)) $$(call kit_sram_lib,$$($(1)_MACROS),$$(CORNER_SLOW))))]"; \
 	  echo "mode: replace"; \
-	  if grep -qE '^(x|undriven|full_case|parallel_case) ' $$(BUILD)/$(1)/equivalence/in/ref.findings; \
+	  if grep -qE '^(x|undriven|full_case|parallel_case) ' $$(BUILD)/$(1)/equivalence$(6)/in/ref.findings; \
 	  then echo "golden_x: dont_care"; else echo "golden_x: free"; fi; \
 	  echo "coarse_cells: true"; \
 	  echo "clock: ['clk']"; \
@@ -164,8 +165,8 @@ $$(BUILD)/$(1)/equivalence/pass: $(2) $$(BUILD)/$(1)/synth.v tools/remove_output
 	  echo "hints: ['in/hints']"; \
 	  echo "report_json: 'report.json'"; \
 	  echo "threads: $$(TOOL_THREADS)"; \
-	  echo "budget_wall_s: $$(EQUIVALENCE_WALL_S)"; } > $$(BUILD)/$(1)/equivalence/job.yaml
-	cd "$$$$(realpath $$(BUILD)/$(1)/equivalence)" && $$(EQUIVALENCE) --config job.yaml > check.log 2>&1 \
+	  echo "budget_wall_s: $$(EQUIVALENCE_WALL_S)"; } > $$(BUILD)/$(1)/equivalence$(6)/job.yaml
+	cd "$$$$(realpath $$(BUILD)/$(1)/equivalence$(6))" && $$(EQUIVALENCE) --config job.yaml > check.log 2>&1 \
 	    || { tail -20 check.log; exit 1; }
 	touch $$@
 endef
