@@ -66,7 +66,14 @@ $(ECO)/final.def $(ECO)/final.v: $(ECO)/final.odb
 	@test -s $@
 
 # Equivalence of the ECO's netlist with the patched RTL, scan held off
-$(eval $(call equivalence_rule,eco,$(ECO)/final.v,scan_out,scan_en: 0,rst_n: 0))
+# test_mode is held as well, once at 0 and once at 1, so that the registers'
+# reset comes from the synchronizer or from rst_n alone. Through the bypass
+# multiplexer the checker wants a reference register of the same polarity for
+# each flip-flop on that reset, and the preset registers are stored inverted,
+# because synthesis uses no flip-flop with a set pin.
+$(eval $(call equivalence_rule,eco,$(ECO)/final.v,scan_out,scan_en: 0$(comma) test_mode: 0,rst_n: 0))
+
+$(eval $(call equivalence_rule,eco,$(ECO)/final.v,scan_out,scan_en: 0$(comma) test_mode: 1,rst_n: 0,_test_mode))
 
 # Assembled GDS, streamed as the top's
 $(ECO)/final.gds.stamp: $(ECO)/final.def flow/top/stream_gds.py $(TOP_GDS_LEF) $(TOP_GDS_CELLS) FORCE
@@ -86,7 +93,7 @@ eco-patch: $(ECO)/patch.odb
 eco-route: $(ECO)/route.odb
 eco-final: $(ECO)/final.odb $(ECO)/final.def $(ECO)/final.v
 eco-gds: $(ECO)/final.gds
-eco-equivalence: $(ECO)/equivalence/pass
+eco-equivalence: $(ECO)/equivalence/pass $(ECO)/equivalence_test_mode/pass
 
 # Own checks on the ECO layout
 # The checks of the release run again with the ECO's netlist, layout, RTL and
