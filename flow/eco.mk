@@ -85,6 +85,13 @@ $(ECO)/final.gds: $(ECO)/final.gds.stamp
 	    --lef $(TOP_GDS_LEF) --gds $(TOP_GDS_CELLS) --out $@ > $(ECO)/logs/final_gds.log 2>&1 \
 	    || { tail -20 $(ECO)/logs/final_gds.log; exit 1; }
 
+# The README's small picture of the release layout, drawn as a floorplan,
+# because at this size the supply grid would hide the top's own cells
+.PHONY: doc-picture
+doc-picture: $(ECO)/final.gds
+	$(LAYOUT_PYTHON) flow/top/picture.py --gds $(ECO)/final.gds --layers $(KIT_LAYER_PROPERTIES) --out doc/layout.png \
+	    --width 640 --floorplan
+
 .PHONY: eco-rtl eco-synth eco-edits eco-patch eco-route eco-final eco-gds eco-equivalence
 eco-rtl: $(ECO)/rtl/patched
 eco-synth: $(ECO)/synth.v

@@ -117,10 +117,3 @@ test-floorplan-check:
 synth: top-synth
 place: top-place
 test: test-floorplan-check
-
-# The README's small picture, drawn as a floorplan, because at this size the
-# supply grid would hide the top's own cells
-.PHONY: doc-picture
-doc-picture: $(TOP)/final.gds
-	$(LAYOUT_PYTHON) flow/top/picture.py --gds $(TOP)/final.gds --layers $(KIT_LAYER_PROPERTIES) --out doc/layout.png \
-	    --width 640 --floorplan
