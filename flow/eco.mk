@@ -110,13 +110,17 @@ ECO_CHECK_VARS = TOP_SIGNOFF=$(SIGNOFF_OUT_ECO) SIGNOFF_TOP=$(SIGNOFF_OUT_ECO) \
     TOP_FINAL_DEF=$(ECO)/final.def TOP_SCAN_NETLIST=$(ECO)/final.v SIM_RTL=$(ECO)/rtl \
     CHECKS_CLOCK=$(BUILD)/checks_clock_eco SIM_CHECKS=$(BUILD)/checks_sim_eco
 
+# The patched copy of the whole design, partition sources included, as
+# sign-off reads it
+ECO_DESIGN_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('designs/holbaek_sch_eco.json'))['files']))")
+
 .PHONY: eco-checks
 eco-checks: $(ECO)/rtl/patched
 	@failed=; \
 	$(MAKE) --no-print-directory eco-equivalence || failed="$$failed eco-equivalence"; \
 	$(MAKE) --no-print-directory checks-clock $(ECO_CHECK_VARS) || failed="$$failed checks-clock"; \
 	$(MAKE) --no-print-directory checks-sim $(ECO_CHECK_VARS) || failed="$$failed checks-sim"; \
-	$(MAKE) --no-print-directory latency RTL_FILES='$(eco_RTL)' LATENCY_DIR=$(BUILD)/latency_eco || failed="$$failed latency"; \
+	$(MAKE) --no-print-directory latency RTL_FILES='$(ECO_DESIGN_FILES)' LATENCY_DIR=$(BUILD)/latency_eco || failed="$$failed latency"; \
 	$(MAKE) --no-print-directory finish-bench || failed="$$failed finish-bench"; \
 	$(MAKE) --no-print-directory finish-bench-frozen || failed="$$failed finish-bench-frozen"; \
 	if [ -n "$$failed" ]; then echo "eco-checks failed:$$failed"; exit 1; fi
