@@ -11,7 +11,32 @@ modulator front ends. It runs on one clock and has one reset.
 Ports and registers are specified in *Holbaek-SCH interface*, and the
 floorplan and clocking in *Holbaek-SCH plan*. These notes give what the chip
 receives and what it must provide. ``make handoff`` builds both levels and
-gathers the views below in ``build/handoff``.
+the ECO, and gathers the views below in ``build/handoff``.
+
+Release 1.1
+-----------
+
+Release 1.1 changes the top's finish-time unit (``sch_finish``) and nothing
+else. In 1.0 a rebuild job that landed while the same carrier's overhead
+charge was still in the multiplier set a negative finish time to zero, and
+the carrier's F then read up to one byte's cost high until it drained. The
+partition's credit latency and least frame size kept that out of the block's
+reach. Release 1.1 keeps the deficit in those cycles, so the top no longer
+needs either partition behaviour (*Holbaek-SCH interface*, Carrier choice).
+The change is a functional ECO on the routed 1.0 top: the patched RTL's new
+logic was placed and routed around the released cells, none of which moved
+or changed size, and ports, pins, outline, partitions and clock tree are
+those of 1.0.
+
+For the integrator:
+
+* The partition is unchanged. Its abstract, timing views, netlist, GDS, SPEF
+  and SDC are those of 1.0, and ``make handoff-compare`` holds them against
+  a 1.0 hand-off, dates aside.
+* The top's netlist, SPEF, and assembled GDS are new and replace 1.0's. Its
+  SDC, pin map and port budgets are unchanged.
+* The flat clock arrival table (``runs/clock_arrival.csv``) comes from the
+  1.1 layout.
 
 Hand-off views
 --------------
@@ -389,8 +414,11 @@ What the chip must provide
 Release figures
 ---------------
 
-These come from the release run (``release_1_0``, commit d0c7af9), with both
-levels flat and their extracted parasitics.
+These come from the release runs, with both levels flat and their extracted
+parasitics. The clock figures are those of release 1.1 (``release_1_1``,
+commit 447021b, the ECO top) where the table gives two, and otherwise of
+release 1.0 (``release_1_0``, commit d0c7af9), since the ECO changed no clock
+cell. The boundary table is release 1.0's.
 
 Clock arrival
 ~~~~~~~~~~~~~
@@ -409,8 +437,10 @@ queue bank clock pins                        2.932 to       1.253 to
                                              2.969 ns       1.264 ns
 partition SRAM clock pins                    2.830 to       1.189 to
                                              2.862 ns       1.210 ns
-insertion, pin to the latest sink            3.183 ns       1.361 ns
-skew over all flops and SRAM clock pins      0.179 ns       0.088 ns
+insertion, pin to the latest sink, 1.1       3.191 ns       1.364 ns
+insertion, pin to the latest sink, 1.0       3.183 ns       1.361 ns
+skew over all sinks, 1.1                     0.185 ns       0.092 ns
+skew over all sinks, 1.0                     0.179 ns       0.088 ns
 ===========================================  =============  =============
 
 A partition port's arrival plus the partition's own insertion from its view
@@ -477,8 +507,8 @@ Known limitations
   0.1.3), and the project times with the kit's own (revision 0.1.4), which is
   about 0.1 to 0.3 ns slower on the block's longest paths. The project's
   figures are the stricter ones.
-* The finish-time model found a latent fault in the top that the partition's
-  credit latency and least frame size keep out of reach (*Holbaek-SCH
-  interface*, Carrier choice). A partition built with a shorter credit latency
-  or smaller frames would need the top's RTL changed first.
+* The top relies on one partition behaviour in its finish-time loop: a frame
+  is credited only from the cycle after its ``overhead_valid`` (*Holbaek-SCH
+  interface*, Carrier choice). A partition that credited in the report's own
+  cycle would leave a carrier's finish time one credit high until it drained.
 
