@@ -445,26 +445,24 @@ The selector model with 4 packets was run once by hand and passed with
 21,114,309 states in 218 s, which is too close to the limit on a loaded
 machine to be part of ``make model``.
 
-The finish-time checks were run on their own with ``make model
-MODEL_CHECKS=...`` on 4 threads, and took 3 minutes 40 seconds together,
-compiling included. The table gives rumur's closing line of each. A full
-``make model`` of all 22 checks then took 12 minutes on a machine that was
-busy with other jobs (load average near 19 on 15 cores), and every check
-passed, with the same state counts for the checks marked *pass*.
+The table gives rumur's closing line of each finish-time check in the
+release 1.1 run (``release_1_1``), in which a full ``make model`` of all 22
+checks took 19 minutes on 4 threads, beside the release's layout and
+sign-off jobs, and every check passed. Each check took under a minute.
 
 ==============  ===========================================  ==============  =========  ===========  ======
 Check           Configuration                                Result          States     Rules fired  Time
 ==============  ===========================================  ==============  =========  ===========  ======
-finish          landing within 6 cycles, rebuild within 16   pass            3,715,855  6,561,017    42 s
-finish_built    as built (``FIX_DEFICIT`` = 0)               counterexample  1,808,516  3,080,643    19 s
-finish_landing  landing within 5 cycles                      counterexample  510,934    835,363      5 s
-finish_rebuild  rebuild within 15 cycles                     counterexample  1,789,432  2,964,405    20 s
-fault_old_cost  ``FAULT`` = 1                                counterexample  1,556,949  2,619,810    16 s
-fault_dropped   ``FAULT`` = 2                                counterexample  190,528    285,861      2 s
-fault_early     ``FAULT`` = 3                                counterexample  761,036    1,291,318    8 s
-fault_hold      ``FAULT`` = 4                                counterexample  86,787     124,226      1 s
-fault_snapshot  ``FAULT`` = 5                                counterexample  262,719    408,916      2 s
-fault_stuck     ``FAULT`` = 6                                counterexample  1,282,762  2,061,405    14 s
+finish          landing within 6 cycles, rebuild within 16   pass            3,715,855  6,561,017    54 s
+finish_built    as built in 1.0 (``FIX_DEFICIT`` = 0)        counterexample  1,858,379  3,192,032    25 s
+finish_landing  landing within 5 cycles                      counterexample  514,304    832,299      5 s
+finish_rebuild  rebuild within 15 cycles                     counterexample  1,717,915  2,941,794    22 s
+fault_old_cost  ``FAULT`` = 1                                counterexample  1,577,655  2,538,502    20 s
+fault_dropped   ``FAULT`` = 2                                counterexample  175,033    264,058      2 s
+fault_early     ``FAULT`` = 3                                counterexample  85,293     119,732      1 s
+fault_hold      ``FAULT`` = 4                                counterexample  108,981    148,061      1 s
+fault_snapshot  ``FAULT`` = 5                                counterexample  156,845    225,856      2 s
+fault_stuck     ``FAULT`` = 6                                counterexample  1,841,392  3,100,638    27 s
 ==============  ===========================================  ==============  =========  ===========  ======
 
 The counterexamples end with these errors. ``finish_built``, ``fault_old_cost``
