@@ -23,7 +23,7 @@ Figure                  partition       top
 ======================  ==============  ==============
 setup slack, slow       +1.327 ns       +0.438 ns
 hold slack, fast        +0.086 ns       +0.098 ns
-clock latency           2.004 ns        2.898 ns
+clock latency           2.004 ns        2.950 ns
 die area                1,311,231 um2   7,737,115 um2
 synthesized cells       13,471          22,923
 cell area               429,360 um2     660,390 um2
@@ -110,3 +110,13 @@ Gate-level simulation of the new ``config_change`` cases ran only inside
 sign-off's ``gatesim`` check. The typical corner was not compared in
 ``make boundary-timing``, and the stricter antenna deck of the kit was not
 run on the assembled GDS. ``make model`` ran outside this release run.
+
+Correction
+----------
+
+An earlier copy of this record gave the top's clock latency as 2.898 ns.
+That was the candidate layout's figure (1510b22), taken before the scan
+stitch of 20cccef changed the end of chain 1 and with it the top's tree.
+The release layout gives 2.950 ns, and the 1.1 release run, which rebuilds
+the 1.0 top from the same sources, gave 2.950 ns again. The ``record`` check
+did not catch it, since ``runs/signoff.csv`` holds no clock latency.

@@ -6,9 +6,10 @@ at the slow corner (1.08 V, 125 C) in functional mode, hold at the fast
 corner unless stated. Ovfl is the global router's last overflow in tracks,
 and DRC the sign-off count. Records of the runs that decided something are in
 this folder: ``sizing.rst``, ``partition_outline.rst``, ``first_pass.rst``,
-``top_scan_gates.rst``, ``freeze.rst``, ``correlation.rst``, ``closure.rst``
-and ``release_1_0.rst``. ``signoff.csv`` holds the main figures of the last
-recorded sign-off of each level.
+``top_scan_gates.rst``, ``freeze.rst``, ``correlation.rst``, ``closure.rst``,
+``release_1_0.rst``, ``eco_1_1.rst`` and ``release_1_1.rst``. ``signoff.csv``
+holds the main figures of the last recorded sign-off of each level and of the
+ECO top.
 
 ============  ================  ==========  ==============  =======  =======  ========  =====  ===========  ==============
 Run           Level             Commit      Stage reached   WNS ns   TNS ns   Hold ns   Ovfl   DRC          Area um2
@@ -34,4 +35,11 @@ candidate     flat              1510b22     flat timing     +0.306   0.000    +0
 release_1_0   carrier           d0c7af9     sign-off        +1.327   0.000    +0.086    n/a    0            cells 429,360
 release_1_0   top               d0c7af9     sign-off        +0.438   0.000    +0.098    n/a    0            cells 660,390
 release_1_0   flat              d0c7af9     flat timing     +0.282   0.000    +0.069    n/a    n/a          n/a
+eco_first     top ECO           a8cac70     sign-off fail   +0.335   0.000    +0.098    n/a    n/a          12 registers
+eco_1_1       top ECO           7fd7ff8     sign-off        +0.280   0.000    +0.097    n/a    0            cells 690,109
+eco_1_1       flat              7fd7ff8     flat timing     +0.172   0.000    +0.075    n/a    n/a          n/a
+release_1_1   carrier           447021b     sign-off        +1.327   0.000    +0.086    n/a    0            cells 429,360
+release_1_1   top 1.0           447021b     sign-off        +0.438   0.000    +0.098    n/a    0            cells 660,390
+release_1_1   top ECO           447021b     sign-off        +0.280   0.000    +0.097    n/a    0            cells 690,109
+release_1_1   flat ECO          447021b     flat timing     +0.172   0.000    +0.075    n/a    n/a          n/a
 ============  ================  ==========  ==============  =======  =======  ========  =====  ===========  ==============
