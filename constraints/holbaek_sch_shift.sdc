@@ -47,8 +47,13 @@ set_output_delay {*}$outside -min 0.0 $functional_outputs
 
 # South: reset
 # With test_mode high, rst_n bypasses the synchronizer and reaches every flop
-# of both levels directly. The tester moves it only between shifts, so we bound
-# the reset tree to the scan pins' share of the period and drop its hold check.
-set_max_delay 10.0 -ignore_clock_latency -from [get_ports rst_n]
-# Hold on rst_n is settled by the tester, which never moves it beside a shift edge.
-set_false_path -hold -from [get_ports rst_n]
+# of both levels directly. The tester drives it at the scan pins' strobe, so it
+# takes their budget, and recovery and removal are timed at every flop. This is
+# the budget that each partition's own shift constraints give its rst_n port,
+# and a clocked check is one that the partitions' timing views carry in full.
+set_input_delay {*}$outside -max 10.0 [get_ports rst_n]
+set_input_delay {*}$outside -min 0.0 [get_ports rst_n]
+# The synchronizer's own two flops release nothing while shifting, because
+# test_mode passes rst_n around them, so their removal is not timed in this
+# mode. The flat timing check shows that no path leaves them here.
+set_false_path -hold -from [get_ports rst_n] -to [get_pins {u_reset_sync.stage*/RESET_B}]

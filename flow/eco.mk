@@ -104,7 +104,8 @@ eco-equivalence: $(ECO)/equivalence/pass $(ECO)/equivalence_test_mode/pass
 
 # Own checks on the ECO layout
 # The checks of the release run again with the ECO's netlist, layout, RTL and
-# sign-off folder in place of the released top's.
+# sign-off folder in place of the released top's. The partition's timing views
+# are compared with flat timing on this top, the one that is handed off.
 SIGNOFF_OUT_ECO := $(BUILD)/signoff_eco
 ECO_CHECK_VARS = TOP_SIGNOFF=$(SIGNOFF_OUT_ECO) SIGNOFF_TOP=$(SIGNOFF_OUT_ECO) \
     TOP_FINAL_DEF=$(ECO)/final.def TOP_SCAN_NETLIST=$(ECO)/final.v SIM_RTL=$(ECO)/rtl \
@@ -123,4 +124,5 @@ eco-checks: $(ECO)/rtl/patched
 	$(MAKE) --no-print-directory latency RTL_FILES='$(ECO_DESIGN_FILES)' LATENCY_DIR=$(BUILD)/latency_eco || failed="$$failed latency"; \
 	$(MAKE) --no-print-directory finish-bench || failed="$$failed finish-bench"; \
 	$(MAKE) --no-print-directory finish-bench-frozen || failed="$$failed finish-bench-frozen"; \
+	$(MAKE) --no-print-directory boundary-timing || failed="$$failed boundary-timing"; \
 	if [ -n "$$failed" ]; then echo "eco-checks failed:$$failed"; exit 1; fi

@@ -121,13 +121,15 @@ correlation:
 # of each copy is compared. Setup is timed at the slow and typical corners,
 # hold at all three. The flat session counts the port budgets from the
 # register that the model session found nearest the mean clock arrival (see
-# boundary_timing.tcl), so it runs second.
+# boundary_timing.tcl), so it runs second. The top is the ECO's, the one that
+# is handed off, unless BOUNDARY_SIGNOFF names another top's sign-off folder.
 BOUNDARY_OUT ?= $(BUILD)/boundary_timing
+BOUNDARY_SIGNOFF ?= $(SIGNOFF_OUT_ECO)
 BOUNDARY_LIMIT ?= 0.030
 BOUNDARY_TIMEOUT ?= 600
 CARRIER_TYP_LIB ?= $(BUILD)/carrier/views/holbaek_carrier_$(cell_corner_typ).lib
 BOUNDARY_ENV = THREADS='$(TOOL_THREADS)' \
-    BOUNDARY_TOP='$(top_TOP)' BOUNDARY_TOP_NETLIST='$(TOP_FINAL_NETLIST)' \
+    BOUNDARY_TOP='$(top_TOP)' BOUNDARY_TOP_NETLIST='$(BOUNDARY_SIGNOFF)/layout/final.v' \
     BOUNDARY_PARTITION='$(carrier_TOP)' BOUNDARY_PARTITION_NETLIST='$(CARRIER_FINAL_NETLIST)' \
     BOUNDARY_INSTANCES='$(CARRIER_INSTANCES)'
 BOUNDARY_SDC_func = $(top_SDC)
@@ -160,17 +162,12 @@ define boundary_session
 	    BOUNDARY_CORNER='$(cell_corner_$(3))' BOUNDARY_CHECKS='$(BOUNDARY_CHECKS_$(3))' \
 	    BOUNDARY_MODEL='$(BOUNDARY_MODEL_$(3))' \
 	    BOUNDARY_LIBERTY='$(call kit_cell_lib,$(cell_corner_$(3))) $(call kit_sram_lib,$(BOUNDARY_MACROS_$(1)),$(sram_corner_$(3)))' \
-	    BOUNDARY_TOP_SPEF='$(TOP_PARASITICS)/$(cell_corner_$(3)).spef' \
+	    BOUNDARY_TOP_SPEF='$(BOUNDARY_SIGNOFF)/parasitics/$(cell_corner_$(3)).spef' \
 	    BOUNDARY_PARTITION_SPEF='$(CARRIER_PARASITICS)/$(cell_corner_$(3)).spef' \
 	    BOUNDARY_REFERENCE='$(BOUNDARY_OUT)/$(2)/$(3)/model/boundary.tsv' \
 	    BOUNDARY_OUT='$(BOUNDARY_OUT)/$(2)/$(3)/$(1)' timeout $(BOUNDARY_TIMEOUT) $(LAYOUT) -exit scripts/boundary_timing.tcl \
 	    > $(BOUNDARY_OUT)/$(2)/$(3)/$(1)/session.log 2>&1 || { tail -20 $(BOUNDARY_OUT)/$(2)/$(3)/$(1)/session.log; exit 1; }
 endef
-
-# While shifting, rst_n reaches the partitions straight from its pin, and the
-# shift constraints drop hold from that pin, so neither view times the reset
-# group's hold in that mode.
-BOUNDARY_UNTIMED := --untimed shift reset in hold
 
 boundary_pair = --pair $(1) $(cell_corner_$(2)) $(foreach view,model flat,$(BOUNDARY_OUT)/$(1)/$(2)/$(view)/boundary.tsv)
 
@@ -196,7 +193,7 @@ boundary-timing:
 	$(call boundary_session,flat,shift,typ)
 	$(call boundary_session,model,shift,fast)
 	$(call boundary_session,flat,shift,fast)
-	@python3 scripts/boundary_compare.py --limit $(BOUNDARY_LIMIT) --table $(BOUNDARY_OUT)/comparison.tsv $(BOUNDARY_UNTIMED) \
+	@python3 scripts/boundary_compare.py --limit $(BOUNDARY_LIMIT) --table $(BOUNDARY_OUT)/comparison.tsv \
 	    $(foreach mode,func shift,$(foreach corner,slow typ fast,$(call boundary_pair,$(mode),$(corner)))) \
 	    > $(BOUNDARY_OUT)/comparison.txt; status=$$?; cat $(BOUNDARY_OUT)/comparison.txt; exit $$status
 

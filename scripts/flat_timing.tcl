@@ -104,6 +104,10 @@ proc run_check {} {
                 lappend failures "$mode/$corner($role): [dict get $summary $key] $what (see $folder)"
             }
         }
+        if {$mode eq "shift" && [dict get $summary synchronizer_paths] != 0} {
+            lappend failures "$mode/$corner($role): [dict get $summary synchronizer_paths] paths leave the reset\
+                synchronizer while shifting, where its removal exception takes it as unread"
+        }
         # The specification times both levels with 5% OCV.
         foreach {key wanted} {early_cell 0.95 early_net 0.95 late_cell 1.05 late_net 1.05} {
             set value [dict get $summary derate_$key]

@@ -53,6 +53,12 @@ modes = ["shift"]
 input_pct = [0.0, 25.0]
 output_pct = [0.0, 25.0]
 
+# The tester drives rst_n at the scan pins' strobe while shifting.
+[[timing.port]]
+name = "rst_n"
+modes = ["shift"]
+input_pct = [0.0, 25.0]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -61,19 +67,13 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 
 # Reset
 # rst_n is released through the two-flop synchronizer in functional operation.
+# While shifting, test_mode passes it around the synchronizer and the shift
+# constraints time it at the scan pins' strobe, so it is no crossing there.
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
 reason = "asynchronous assertion, release through the two-flop synchronizer u_reset_sync"
-
-# While shifting, test_mode bypasses the synchronizer and the tester drives
-# rst_n straight to every flop, only between shifts.
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-modes = ["shift"]
-reason = "test_mode selects rst_n past the synchronizer; the tester moves it only while the shift clock is stopped"
 
 # Mutants
 # The queue bank's q_sop stuck at 1 (sch_bank, bit 4 of output_meta) changes no output while

@@ -7,14 +7,17 @@ import sys
 import tempfile
 
 HERE = os.path.dirname(os.path.abspath(__file__))
-# The tables were written by scripts/boundary_timing.tcl on the release
-# layouts and cut to the copy u_carrier1.
+# The tables were written by scripts/boundary_timing.tcl on the ECO top's
+# layout and cut to the copy u_carrier1, one pair for each mode and corner.
+# The pair marked 1_1 is the shift mode at the slow corner under release
+# 1.1's shift constraints, which ignored the clock latency on rst_n.
 COMPARE = os.path.join(HERE, '..', '..', '..', 'scripts', 'boundary_compare.py')
-MODEL = os.path.join(HERE, 'model_slow.tsv')
-FLAT = os.path.join(HERE, 'flat_slow.tsv')
-SHIFT_MODEL = os.path.join(HERE, 'model_shift_slow.tsv')
-SHIFT_FLAT = os.path.join(HERE, 'flat_shift_slow.tsv')
-CORNER = 'slow_1p08V_125C'
+CORNERS = {'slow': 'slow_1p08V_125C', 'typ': 'typ_1p20V_25C', 'fast': 'fast_1p32V_m40C'}
+MODEL = os.path.join(HERE, 'model_func_slow.tsv')
+FLAT = os.path.join(HERE, 'flat_func_slow.tsv')
+SHIFT_MODEL = os.path.join(HERE, 'model_shift_slow_1_1.tsv')
+SHIFT_FLAT = os.path.join(HERE, 'flat_shift_slow_1_1.tsv')
+CORNER = CORNERS['slow']
 RESET_HOLD = ['--untimed', 'shift', 'reset', 'in', 'hold']
 
 
@@ -38,9 +41,15 @@ def rewrite(source, folder, name, keep=lambda line: True, old=None, new=None):
 def cases():
     found = []
 
+    for mode in ('func', 'shift'):
+        for name, corner in CORNERS.items():
+            code, out = run(os.path.join(HERE, f'model_{mode}_{name}.tsv'), os.path.join(HERE, f'flat_{mode}_{name}.tsv'),
+                            corner, mode)
+            found.append((f'the {mode} pair at the {name} corner passes',
+                          code == 0 and 'no row reads more than 30 ps more slack' in out))
+
     code, out = run()
-    found.append(('the good pair passes', code == 0 and 'no row reads more than 30 ps more slack' in out))
-    found.append(('the shift of the mean arrival is reported', '-0.0435 ns that the shared reference' in out))
+    found.append(('the shift of the mean arrival is reported', '-0.0510 ns that the shared reference' in out))
 
     with tempfile.TemporaryDirectory() as folder:
         no_stall = rewrite(MODEL, folder, 'no_stall.tsv', keep=lambda line: '\tstall\t' not in line)
@@ -56,7 +65,7 @@ def cases():
         code, out = run(model=stray)
         found.append(('a stray line fails', code == 2 and "unparsed line 'slack met'" in out))
 
-        word = rewrite(FLAT, folder, 'word.tsv', old='\t1.8645\t', new='\tmet\t')
+        word = rewrite(FLAT, folder, 'word.tsv', old='\t1.8660\t', new='\tmet\t')
         code, out = run(flat=word)
         found.append(('a slack that is no number fails', code == 2 and "slack 'met' is no number" in out))
 
@@ -82,13 +91,13 @@ def cases():
 
         # The flat view counts from a register of a partition, as it did when
         # it took the mean arrival over its own registers.
-        own = rewrite(FLAT, folder, 'own.tsv', old='# reference_pin u_queue.g_bank[3].u_bank.g_descriptor[0].entry_end[1]',
+        own = rewrite(FLAT, folder, 'own.tsv', old='# reference_pin u_ingress.pin_beat[22]',
                       new='# reference_pin u_carrier2/u_counters.g_stream[14].row_packets[23]')
         code, out = run(flat=own)
         found.append(('a flat table on its own reference fails', code == 2 and 'the flat view from u_carrier2/' in out))
 
-        unreferenced = rewrite(MODEL, folder, 'unreferenced.tsv', old='# reference_pin u_queue.g_bank[3].u_bank.'
-                               'g_descriptor[0].entry_end[1]$_DFF_P_/CLK', new='# reference_pin none')
+        unreferenced = rewrite(MODEL, folder, 'unreferenced.tsv', old='# reference_pin u_ingress.pin_beat[22]$_DFF_P_/CLK',
+                               new='# reference_pin none')
         code, out = run(model=unreferenced)
         found.append(('budgets from no register fail', code == 2 and 'count from no register' in out))
 
@@ -97,7 +106,7 @@ def cases():
         found.append(('a table without the mean arrival fails', code == 2 and 'mean_clock_arrival_ns' in out))
 
         # The flat stall path is made 50 ps worse, which leaves the model optimistic.
-        slower = rewrite(FLAT, folder, 'slower.tsv', old='\t1.8645\t', new='\t1.8145\t')
+        slower = rewrite(FLAT, folder, 'slower.tsv', old='\t1.8660\t', new='\t1.8160\t')
         code, out = run(flat=slower)
         found.append(('an optimistic difference over 30 ps fails', code == 1 and 'optimistic' in out
                       and '1 of 20 rows read more than 30 ps more slack' in out))
@@ -105,18 +114,18 @@ def cases():
         # The same path 50 ps better flat leaves the model pessimistic, which
         # passes with a count. The pair already has one such row, the control
         # inputs' loop, which flat timing gives common clock credit inside the copy.
-        faster = rewrite(FLAT, folder, 'faster.tsv', old='\t1.8645\t', new='\t1.9145\t')
+        faster = rewrite(FLAT, folder, 'faster.tsv', old='\t1.8660\t', new='\t1.9160\t')
         code, out = run(flat=faster)
         found.append(('a pessimistic difference passes and is counted', code == 0 and 'pessimistic' in out
                       and '2 of 20 rows read more than 30 ps less slack' in out))
 
-        untimed = rewrite(MODEL, folder, 'untimed.tsv', old='\t1.8634\t', new='\tnone\t')
+        untimed = rewrite(MODEL, folder, 'untimed.tsv', old='\t1.8649\t', new='\tnone\t')
         code, out = run(model=untimed)
         found.append(('an untimed group is flagged', code == 1 and 'untimed' in out))
 
-        # While shifting, the model reads the reset group's recovery with the
-        # partition's clock insertion inside its arc, which the constraint's
-        # ignored clock latency can't take out.
+        # Under 1.1's shift constraints the model read the reset group's
+        # recovery with the partition's clock insertion inside its arc, which
+        # the constraint's ignored clock latency could not take out.
         code, out = run(SHIFT_MODEL, SHIFT_FLAT, mode='shift', options=RESET_HOLD)
         found.append(('the shift reset setup fails as optimistic', code == 1 and 'optimistic' in out
                       and '1 of 20 rows read more than 30 ps more slack' in out
@@ -126,7 +135,7 @@ def cases():
         found.append(('an unlisted row untimed in both views fails', code == 1
                       and '2 of 20 rows read more than 30 ps more slack' in out))
 
-        met_model = rewrite(SHIFT_MODEL, folder, 'met_model.tsv', old='\t5.8597\t', new='\t4.0422\t')
+        met_model = rewrite(SHIFT_MODEL, folder, 'met_model.tsv', old='\t5.8406\t', new='\t4.0231\t')
         code, out = run(met_model, SHIFT_FLAT, mode='shift', options=RESET_HOLD)
         found.append(('a listed row untimed in both views passes', code == 0 and 'as listed' in out))
 
