@@ -4,7 +4,12 @@ BENCH_DIR := $(BUILD)/bench
 BENCH_SEED ?= 1
 BENCH_PERIOD ?= 7.44
 BENCH_RUNS := workload random_ready back_to_back config_change two_carriers sparse \
-              taglog bad_inputs reset odd_lengths stalled_carrier full_rate_small
+              taglog bad_inputs reset odd_lengths stalled_carrier full_rate_small \
+              burst_sweep_full
+
+# A run's plusargs are +test=NAME, but for the burst sweep's full form. Its short form runs
+# inside back_to_back.
+bench_args = case $(1) in burst_sweep_full) echo "+test=burst_sweep +sweep=full" ;; *) echo "+test=$(1)" ;; esac
 
 # Design sources, in the order of the design's own list
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('designs/holbaek_sch.json'))['files']))")
@@ -54,7 +59,7 @@ bench: $(BENCH_BINARY)
 	@pass=0; fail=0; total=0; \
 	for run in $(BENCH_RUNS); do \
 	  t0=$$(date +%s.%N); \
-	  $(BENCH_BINARY) +test=$$run +seed=$(BENCH_SEED) +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/$$run.log 2>&1; \
+	  $(BENCH_BINARY) $$($(call bench_args,$$run)) +seed=$(BENCH_SEED) +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/$$run.log 2>&1; \
 	  seconds=$$(awk -v a=$$t0 -v b=$$(date +%s.%N) 'BEGIN { printf "%.2f", b - a }'); \
 	  total=$$(awk -v a=$$total -v b=$$seconds 'BEGIN { printf "%.2f", a + b }'); \
 	  if [ "$$(grep -v "^- " $(BENCH_DIR)/$$run.log | tail -n 1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $(BENCH_DIR)/$$run.log; then \
@@ -79,7 +84,7 @@ bench-four-state: $(BENCH_DIR)/bench.f
 	@test -n "$(call four_state_sim,x,y,z)" || { echo "four_state_sim is not defined (tools/tools.mk)"; exit 1; }
 	@pass=0; fail=0; \
 	for run in $(BENCH_RUNS); do \
-	  $(call four_state_sim,$(BENCH_DIR)/bench.f,holbaek_tb,$(BENCH_SEED)) +test=$$run +seed=$(BENCH_SEED) +period_ns=$(BENCH_PERIOD) \
+	  $(call four_state_sim,$(BENCH_DIR)/bench.f,holbaek_tb,$(BENCH_SEED)) $$($(call bench_args,$$run)) +seed=$(BENCH_SEED) +period_ns=$(BENCH_PERIOD) \
 	    > $(BENCH_DIR)/$$run.four_state.log 2>&1; \
 	  status=$$?; \
 	  if [ $$status -eq 0 ] && grep -q "^BENCH PASS" $(BENCH_DIR)/$$run.four_state.log \

@@ -412,6 +412,12 @@ module holbaek_tb;
   longint      wait_offered [int];
   longint      last_data_accept = -1;
 
+  // Arrivals of the burst sweep's streams
+  bit          sweep_on = 1'b0;
+  longint      sweep_offered [int];
+  longint      sweep_last_word [int];
+  longint      sweep_accepted [int];
+
   // Watchdog
   longint cycle_limit = 400000;
   longint last_progress = 0;
@@ -1036,6 +1042,11 @@ module holbaek_tb;
       wait_accept[sequence_number] = packet.accepted_cycle;
       wait_last_word[sequence_number] = packet.last_word_cycle;
       wait_offered[sequence_number] = frame_offered[c];
+    end
+    if (sweep_on) begin
+      sweep_offered[key] = frame_offered[c];
+      sweep_last_word[key] = packet.last_word_cycle;
+      sweep_accepted[key] = packet.accepted_cycle;
     end
     expected.delete(key);
     delivered++;
@@ -1801,6 +1812,10 @@ module holbaek_tb;
     wait_settled();
     case_reorder_wait();
     audit();
+
+    // Sign-off takes twelve runs at most, so the burst sweep's short form runs here, on the
+    // settled block, and only its full form has a run of its own
+    burst_sweep("short");
   endtask
 
   task automatic expect_carriers(int stream, bit [3:0] mask);
@@ -3216,21 +3231,24 @@ module holbaek_tb;
   // Reorder wait in time: a long packet on a slow carrier, overtaken by one-word packets of its
   // stream on a fast one. A packet overtaken by later ones of its stream must arrive at most
   // skew + (B + 10) x cost / 4 + D cycles after the first of them, B being its charged bytes,
-  // cost in cycles a word and D the early close delay of 14 cycles. The byte term counts one
+  // cost in cycles a word and D the early close delay of 15 cycles. The byte term counts one
   // frame header and leaves out the word of eligibility lag and the overhead of a frame ahead,
   // so it is tighter than the bound needs, and these trials still meet it.
   localparam int WAIT_STREAM = 12;
   localparam int WAIT_IDLE_STREAM = 15;
   localparam int WAIT_ONE_STREAM = 16;
-  localparam int EARLY_CLOSE_DELAY = 14;
+  localparam int EARLY_CLOSE_DELAY = 15;
+
+  // A lone one-word packet closes its frame in a fixed time, one cycle short of D
+  localparam int ONE_WORD_CLOSE_DELAY = 14;
 
   // The select stage takes a word two cycles after the pins do (ingress register and parse), as
   // long as nothing holds ingress
   localparam int SELECT_AFTER_ACCEPT = 2;
 
   // D runs from the choice of a packet's last word to the cycle in which the first beat of its
-  // frame is offered, which the modulator's tready does not move. One word takes D exactly, and
-  // a packet of two words 1 to 3 cycles less.
+  // frame is offered, which the modulator's tready does not move. A lone word takes 14 cycles
+  // exactly, and a packet of two words 1 to 3 cycles less.
   task automatic check_close_delay(int c, int sequence_number, int words, string what);
     longint taken;
     longint delay;
@@ -3242,12 +3260,12 @@ module holbaek_tb;
     delay = wait_offered[sequence_number] - taken;
     $display("%s: carrier %0d, first beat offered %0d cycles after the choice of the last word at cycle %0d",
              what, c, delay, taken);
-    if (words == 1 && delay != EARLY_CLOSE_DELAY) begin
-      report_error($sformatf("%s: carrier %0d offered the frame %0d cycles after the choice of the packet's word, D is %0d",
-                             what, c, delay, EARLY_CLOSE_DELAY));
-    end else if (words > 1 && (delay < EARLY_CLOSE_DELAY - 3 || delay > EARLY_CLOSE_DELAY - 1)) begin
+    if (words == 1 && delay != ONE_WORD_CLOSE_DELAY) begin
+      report_error($sformatf("%s: carrier %0d offered the frame %0d cycles after the choice of the packet's word, expected %0d",
+                             what, c, delay, ONE_WORD_CLOSE_DELAY));
+    end else if (words > 1 && (delay < ONE_WORD_CLOSE_DELAY - 3 || delay > ONE_WORD_CLOSE_DELAY - 1)) begin
       report_error($sformatf("%s: carrier %0d offered the frame %0d cycles after the choice of the packet's last word, expected %0d to %0d",
-                             what, c, delay, EARLY_CLOSE_DELAY - 3, EARLY_CLOSE_DELAY - 1));
+                             what, c, delay, ONE_WORD_CLOSE_DELAY - 3, ONE_WORD_CLOSE_DELAY - 1));
     end
   endtask
 
@@ -3329,6 +3347,12 @@ module holbaek_tb;
     check_burst_delay(0, '{2, 6, 5, 8});
     check_burst_delay(0, '{2, 8, 6, 5});
     check_burst_delay(0, '{1, 1, 6, 8, 8});
+
+    // A header at lane 7 splits the tag and costs the packer a cycle, and a segment field at
+    // lane 7 takes two patch writes. The close waits for every queued patch and the last partial
+    // word, so these two bursts take D, one cycle more than a lone word.
+    check_burst_delay(0, '{2, 11, 4, 4});
+    check_burst_delay(0, '{7, 6, 4, 4});
 
     // As the protocol models propose: the fast carrier 0 closes a frame early just ahead of
     // the long packet's choice, so the long packet goes to the slow carrier 1
@@ -3536,31 +3560,344 @@ module holbaek_tb;
     end
   endtask
 
+  // Burst sweep
+  //
+  // Bursts of back-to-back packets of one stream into an idle carrier, each measured as
+  // check_burst_delay does. Streams 8 to 11 are masked to carriers 0 to 3 alone, and the bursts
+  // take the carriers in turn, so that three frames drain while the next burst goes in. A burst
+  // shares one frame only while its first words reach the select stage within 7 cycles of the
+  // first one, since the carrier is held from close_request on. Every packet but the last
+  // therefore fits in 6 words, and the last one may be as long as the frame allows.
+  //
+  // An idle carrier opens the frame at position 0, so the first packet's header is always at
+  // lane 0 and the other lanes are reached through a lead-in of packets ahead of the measured
+  // one. The packer sees a packet through its header lane, its byte count and the state that
+  // the packets ahead of it left behind (its backlog and the segment patches waiting for the
+  // write port). That state is fixed by the lead-in, so the sweep sends:
+  //
+  //   * every lead-in of up to 2 words (25), each followed by a packet of 1 to 32 bytes, which
+  //     gives every header lane with every length and tkeep ending (both forms)
+  //   * every lead-in of 3 words, each followed by every length (full form)
+  //   * every lead-in of 1 to 6 words, which is every burst that can share a frame, followed
+  //     by a last packet of 1 to 32 bytes in turn (full form)
+  //   * random bursts from the same space, drawn with the run's seed
+  //   * the bursts that take D in the full form (short form)
+  //   * bursts that leave 0 to 17 bytes of the data field, at each of the 10 short frame sizes
+  //     (full form)
+  //
+  // The run counts the (header lane, length) pairs it has sent and fails when a last packet's
+  // pair, or in the full form a pair that a shared frame allows ahead of it, is missing.
+  //
+  // The packer sees the ModCod only through the frame's data size. Below 18 bytes of space it
+  // stops writing two-word segments with the header, and below 9 it cuts chunks at the frame's
+  // end. ModCods of one frame size are alike in the partition but for tuser, and the drain's
+  // first beat does not depend on the frame size. The other bursts end at least 280 bytes short
+  // of the smallest data field, so they run at ModCod 1, whose frames drain fastest.
+  localparam int SWEEP_STREAM = 8;
+  localparam int SWEEP_WAIT = 4000;
+  localparam int SWEEP_FIRST_WORDS = 7;
+  localparam int SWEEP_LONGEST = 32;
+  localparam int SWEEP_RANDOM_SHORT = 300;
+  localparam int SWEEP_RANDOM_FULL = 5000;
+  localparam int SWEEP_FRAME_END = 18;
+
+  int     sweep_lengths [CARRIERS][$];
+  int     sweep_first [CARRIERS];
+  bit     sweep_busy [CARRIERS];
+  int     sweep_carrier_next = 0;
+  int     sweep_bursts = 0;
+  int     sweep_worst = -1;
+  string  sweep_worst_text = "none";
+  int     sweep_worst_count = 0;
+  int     sweep_histogram [int];
+  int     sweep_sizes [int];
+  bit     sweep_last_seen [8][SWEEP_LONGEST + 1];
+  bit     sweep_inner_seen [8][4 * (SWEEP_FIRST_WORDS - 1) + 1];
+
+  // Lead-ins, each length in five bits from the low end, shortest first
+  longint lead_code [$];
+  int     lead_count [$];
+  int     lead_words [$];
+
+  function automatic int packet_words(int length);
+    return (length + 3) / 4;
+  endfunction
+
+  function automatic string burst_text(int lengths[$]);
+    string text = "";
+    string lanes = "";
+    int lane = 0;
+    foreach (lengths[i]) begin
+      text = {text, (i == 0) ? "" : ", ", $sformatf("%0d", lengths[i])};
+      lanes = {lanes, (i == 0) ? "" : " ", $sformatf("%0d", lane)};
+      lane = (lane + 5 + lengths[i]) % 8;
+    end
+    return {"'{", text, "} (header lanes ", lanes, ")"};
+  endfunction
+
+  task automatic list_lead_ins(int most_words);
+    lead_code = '{0};
+    lead_count = '{0};
+    lead_words = '{0};
+    for (int i = 0; i < lead_code.size(); i++) begin
+      for (int n = 1; n <= 4 * (most_words - lead_words[i]); n++) begin
+        lead_code.push_back(lead_code[i] | (longint'(n) << (5 * lead_count[i])));
+        lead_count.push_back(lead_count[i] + 1);
+        lead_words.push_back(lead_words[i] + packet_words(n));
+      end
+    end
+  endtask
+
+  function automatic void lead_in_burst(int index, int last, ref int lengths[$]);
+    lengths.delete();
+    for (int i = 0; i < lead_count[index]; i++) lengths.push_back(int'((lead_code[index] >> (5 * i)) & 31));
+    lengths.push_back(last);
+  endfunction
+
+  task automatic sweep_collect(int c);
+    int stream = SWEEP_STREAM + c;
+    int count = sweep_lengths[c].size();
+    int keys [$];
+    int words = 0;
+    int lane = 0;
+    bit arrived;
+    bit one_frame = 1'b1;
+    longint start = cycle;
+    longint delay;
+    string what;
+    foreach (sweep_lengths[c][i]) begin
+      keys.push_back(stream * 65536 + (sweep_first[c] + i) % 65536);
+      words += packet_words(sweep_lengths[c][i]);
+    end
+    what = $sformatf("burst %s on carrier %0d", burst_text(sweep_lengths[c]), c);
+    do begin
+      arrived = 1'b1;
+      foreach (keys[i]) if (!sweep_offered.exists(keys[i])) arrived = 1'b0;
+      if (!arrived) begin
+        @(posedge clk);
+        if (cycle - start > SWEEP_WAIT) begin
+          report_error($sformatf("%s: a packet never arrived", what));
+          break;
+        end
+      end
+    end while (!arrived);
+    sweep_busy[c] = 1'b0;
+
+    if (arrived) begin
+      foreach (keys[i]) if (sweep_offered[keys[i]] != sweep_offered[keys[0]]) one_frame = 1'b0;
+      delay = sweep_offered[keys[count - 1]] - (sweep_last_word[keys[count - 1]] + SELECT_AFTER_ACCEPT);
+      if (!one_frame) begin
+        report_error($sformatf("%s: the packets took more than one frame", what));
+      end else if (sweep_last_word[keys[count - 1]] - sweep_accepted[keys[0]] != words - 1) begin
+        report_error($sformatf("%s: its %0d words took %0d cycles at the pins", what, words,
+                               sweep_last_word[keys[count - 1]] - sweep_accepted[keys[0]] + 1));
+      end else begin
+        sweep_bursts++;
+        sweep_histogram[int'(delay)] = sweep_histogram.exists(int'(delay)) ? sweep_histogram[int'(delay)] + 1 : 1;
+        sweep_sizes[count] = sweep_sizes.exists(count) ? sweep_sizes[count] + 1 : 1;
+        foreach (sweep_lengths[c][i]) begin
+          if (i == count - 1 && sweep_lengths[c][i] <= SWEEP_LONGEST) sweep_last_seen[lane][sweep_lengths[c][i]] = 1'b1;
+          if (i < count - 1) sweep_inner_seen[lane][sweep_lengths[c][i]] = 1'b1;
+          lane = (lane + 5 + sweep_lengths[c][i]) % 8;
+        end
+        if (delay > sweep_worst) begin
+          sweep_worst = delay;
+          sweep_worst_count = 0;
+          sweep_worst_text = what;
+        end
+        if (delay == sweep_worst) begin
+          sweep_worst_count++;
+          if (sweep_worst_count <= 8) $display("burst sweep: %0d cycles for %s", delay, what);
+        end
+        if (delay > EARLY_CLOSE_DELAY) begin
+          report_error($sformatf("%s: first beat offered %0d cycles after the choice of the last word, D is %0d",
+                                 what, delay, EARLY_CLOSE_DELAY));
+        end
+      end
+    end
+
+    foreach (keys[i]) begin
+      sweep_offered.delete(keys[i]);
+      sweep_last_word.delete(keys[i]);
+      sweep_accepted.delete(keys[i]);
+    end
+  endtask
+
+  // A carrier takes its next burst once every packet of its last one has been delivered, that
+  // is once its frame has left
+  task automatic sweep_send(int lengths[$]);
+    int c = sweep_carrier_next;
+    sweep_carrier_next = (c + 1) % CARRIERS;
+    if (sweep_busy[c]) sweep_collect(c);
+    sweep_lengths[c] = lengths;
+    sweep_first[c] = model_sequence[SWEEP_STREAM + c];
+    sweep_busy[c] = 1'b1;
+    foreach (lengths[i]) queue_packet(SWEEP_STREAM + c, lengths[i]);
+  endtask
+
+  task automatic sweep_finish();
+    for (int c = 0; c < CARRIERS; c++) if (sweep_busy[c]) sweep_collect(c);
+    sweep_carrier_next = 0;
+  endtask
+
+  // The first frame after a MODCOD write waits for the switch, so it is not measured
+  task automatic sweep_modcods(int modcods[CARRIERS]);
+    bit [31:0] commands[$];
+    for (int c = 0; c < CARRIERS; c++) commands.push_back(command_write(address_modcod(c), modcods[c]));
+    send_commands(commands);
+    sweep_on = 1'b0;
+    for (int c = 0; c < CARRIERS; c++) queue_packet(SWEEP_STREAM + c, 1);
+    wait_settled();
+    sweep_on = 1'b1;
+  endtask
+
+  // Random lead-in of up to 6 words and a last packet of 1 to 32 bytes
+  task automatic sweep_random(int bursts);
+    int lengths [$];
+    int room;
+    int words;
+    for (int n = 0; n < bursts; n++) begin
+      lengths.delete();
+      room = random_range(0, SWEEP_FIRST_WORDS - 1);
+      while (room > 0) begin
+        words = chance(75) ? 1 : random_range(1, room);
+        lengths.push_back(random_range(4 * words - 3, 4 * words));
+        room -= words;
+      end
+      lengths.push_back(random_range(1, SWEEP_LONGEST));
+      sweep_send(lengths);
+    end
+  endtask
+
+  // Lead-ins that put the last packet's header at lane 0 and at lane 7, then a last packet that
+  // leaves 0 to 17 bytes of the data field
+  task automatic sweep_frame_ends(int modcods[CARRIERS]);
+    int lead_ins[2][$] = '{'{}, '{2}};
+    int lengths [$];
+    int used;
+    sweep_modcods(modcods);
+    foreach (lead_ins[k]) begin
+      used = 0;
+      foreach (lead_ins[k][i]) used += 5 + lead_ins[k][i];
+      for (int room = 0; room < SWEEP_FRAME_END; room++) begin
+        for (int c = 0; c < CARRIERS; c++) begin
+          lengths = lead_ins[k];
+          lengths.push_back(data_capacity(modcods[c]) - used - 5 - room);
+          sweep_send(lengths);
+        end
+      end
+    end
+    sweep_finish();
+  endtask
+
+  task automatic test_burst_sweep();
+    string mode = "short";
+    void'($value$plusargs("sweep=%s", mode));
+    if (mode != "short" && mode != "full") begin
+      report_error($sformatf("unknown sweep '%s', expected short or full", mode));
+      return;
+    end
+    start_run();
+    burst_sweep(mode);
+  endtask
+
+  task automatic burst_sweep(string mode);
+    int lengths [$];
+    int reached [8][4 * (SWEEP_FIRST_WORDS - 1) + 1];
+    int lane;
+    int last_pairs = 0;
+    int inner_pairs = 0;
+    int inner_reachable = 0;
+    int reaching_d[$][$] = '{'{7, 11, 8}, '{1, 1, 11, 8}, '{2, 11, 4, 4}, '{2, 11, 4, 12}, '{7, 6, 4, 4},
+                             '{7, 6, 8, 9}, '{7, 7, 7, 16}, '{2, 4, 2, 4, 7, 24}};
+    int frame_sizes[3][CARRIERS] = '{'{1, 2, 3, 4}, '{5, 6, 7, 8}, '{9, 10, 1, 2}};
+    cycle_limit = 64'd1 << 40;
+    plan_defaults();
+    for (int s = 0; s < 32; s++) plan_mask[s] = 4'h0;
+    for (int c = 0; c < CARRIERS; c++) begin
+      plan_modcod[c] = 1;
+      plan_mask[SWEEP_STREAM + c] = 1 << c;
+    end
+    send_plan();
+    for (int c = 0; c < CARRIERS; c++) queue_packet(SWEEP_STREAM + c, 1);
+    wait_settled();
+    sweep_on = 1'b1;
+
+    // Every header lane with every length
+    list_lead_ins(2);
+    for (int i = 0; i < lead_code.size(); i++) begin
+      for (int last = 1; last <= SWEEP_LONGEST; last++) begin
+        lead_in_burst(i, last, lengths);
+        sweep_send(lengths);
+      end
+    end
+
+    // Bursts that take D, so that the short form meets it exactly
+    if (mode == "short") begin
+      foreach (reaching_d[k]) sweep_send(reaching_d[k]);
+      sweep_random(SWEEP_RANDOM_SHORT);
+    end else begin
+      list_lead_ins(3);
+      for (int i = 0; i < lead_code.size(); i++) begin
+        if (lead_words[i] <= 2) continue;
+        for (int last = 1; last <= SWEEP_LONGEST; last++) begin
+          lead_in_burst(i, last, lengths);
+          sweep_send(lengths);
+        end
+      end
+      list_lead_ins(SWEEP_FIRST_WORDS - 1);
+      for (int i = 1; i < lead_code.size(); i++) begin
+        lead_in_burst(i, 1 + i % SWEEP_LONGEST, lengths);
+        sweep_send(lengths);
+      end
+      sweep_random(SWEEP_RANDOM_FULL);
+    end
+    sweep_finish();
+
+    // Every packet but the last of every burst that can share a frame
+    list_lead_ins(SWEEP_FIRST_WORDS - 1);
+    for (int i = 0; i < lead_code.size(); i++) begin
+      lane = 0;
+      lead_in_burst(i, 1, lengths);
+      for (int k = 0; k < lead_count[i]; k++) begin
+        reached[lane][lengths[k]] = 1;
+        lane = (lane + 5 + lengths[k]) % 8;
+      end
+    end
+    for (int l = 0; l < 8; l++) begin
+      for (int n = 1; n <= SWEEP_LONGEST; n++) last_pairs += sweep_last_seen[l][n];
+      for (int n = 1; n <= 4 * (SWEEP_FIRST_WORDS - 1); n++) begin
+        inner_reachable += reached[l][n];
+        inner_pairs += sweep_inner_seen[l][n];
+      end
+    end
+    $display("burst sweep: last packets cover %0d of %0d (header lane, length) pairs, packets ahead of them %0d of the %0d that a shared frame allows",
+             last_pairs, 8 * SWEEP_LONGEST, inner_pairs, inner_reachable);
+    if (last_pairs != 8 * SWEEP_LONGEST) report_error("burst sweep: a last packet's header lane and length was never sent");
+    if (mode == "full" && inner_pairs != inner_reachable) report_error("burst sweep: a lead-in packet's header lane and length was never sent");
+
+    if (mode == "full") begin
+      foreach (frame_sizes[k]) sweep_frame_ends(frame_sizes[k]);
+    end
+    sweep_on = 1'b0;
+
+    foreach (sweep_sizes[n]) $display("burst sweep: %0d bursts of %0d packets", sweep_sizes[n], n);
+    foreach (sweep_histogram[d]) $display("burst sweep: %0d bursts at %0d cycles", sweep_histogram[d], d);
+    $display("burst sweep (%s): %0d bursts, largest delay %0d cycles in %0d bursts, first %s", mode, sweep_bursts,
+             sweep_worst, sweep_worst_count, sweep_worst_text);
+    if (sweep_worst != EARLY_CLOSE_DELAY) begin
+      report_error($sformatf("burst sweep: the largest delay is %0d cycles, D is %0d", sweep_worst, EARLY_CLOSE_DELAY));
+    end
+    audit();
+  endtask
+
   // Run
-  initial begin
-    void'($value$plusargs("test=%s", test_name));
-    void'($value$plusargs("seed=%d", seed));
-    random_state = 32'h2545_f491 ^ (seed * 32'h9E37_79B9);
-    port_random_state = 32'h6c07_8965 ^ (seed * 32'h85EB_CA6B);
-    if (random_state == 0) random_state = 1;
-    if (port_random_state == 0) port_random_state = 1;
-    $display("test %s, seed %0d, clock period %0.3f ns", test_name, seed, period_ns);
-    check_crc_vectors();
-    case (test_name)
-      "workload": test_workload();
-      "random_ready": test_random_ready();
-      "back_to_back": test_back_to_back();
-      "config_change": test_config_change();
-      "two_carriers": test_two_carriers();
-      "sparse": test_sparse();
-      "taglog": test_taglog();
-      "bad_inputs": test_bad_inputs();
-      "reset": test_reset();
-      "odd_lengths": test_odd_lengths();
-      "stalled_carrier": test_stalled_carrier();
-      "full_rate_small": test_full_rate_small();
-      default: report_error($sformatf("unknown run '%s'", test_name));
-    endcase
+  // Every run starts from an initial block of its own. The simulator inlines
+  // a run's tasks into the block that calls them, and with all runs in one
+  // block the C++ compiler took over 20 minutes on that one routine.
+  bit run_ready;
+
+  task automatic end_run();
     check_window();
     $display("delivered %0d packets, %0d lost to resets, %0d cycles", delivered, lost_at_reset, cycle);
     $display("FIGURE cycles %0d", cycle);
@@ -3571,6 +3908,126 @@ module holbaek_tb;
       $error("bench run %s failed", test_name);
     end
     $finish;
+  endtask
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    random_state = 32'h2545_f491 ^ (seed * 32'h9E37_79B9);
+    port_random_state = 32'h6c07_8965 ^ (seed * 32'h85EB_CA6B);
+    if (random_state == 0) random_state = 1;
+    if (port_random_state == 0) port_random_state = 1;
+    $display("test %s, seed %0d, clock period %0.3f ns", test_name, seed, period_ns);
+    check_crc_vectors();
+    if (!(test_name inside {"workload", "random_ready", "back_to_back", "config_change", "two_carriers", "sparse", "taglog", "bad_inputs", "reset", "odd_lengths", "stalled_carrier", "full_rate_small", "burst_sweep"})) begin
+      report_error($sformatf("unknown run '%s'", test_name));
+      end_run();
+    end
+    run_ready = 1'b1;
+  end
+
+  initial begin
+    wait (run_ready);
+    if (test_name == "workload") begin
+      test_workload();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (run_ready);
+    if (test_name == "random_ready") begin
+      test_random_ready();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (run_ready);
+    if (test_name == "back_to_back") begin
+      test_back_to_back();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (run_ready);
+    if (test_name == "config_change") begin
+      test_config_change();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (run_ready);
+    if (test_name == "two_carriers") begin
+      test_two_carriers();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (run_ready);
+    if (test_name == "sparse") begin
+      test_sparse();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (run_ready);
+    if (test_name == "taglog") begin
+      test_taglog();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (run_ready);
+    if (test_name == "bad_inputs") begin
+      test_bad_inputs();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (run_ready);
+    if (test_name == "reset") begin
+      test_reset();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (run_ready);
+    if (test_name == "odd_lengths") begin
+      test_odd_lengths();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (run_ready);
+    if (test_name == "stalled_carrier") begin
+      test_stalled_carrier();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (run_ready);
+    if (test_name == "full_rate_small") begin
+      test_full_rate_small();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (run_ready);
+    if (test_name == "burst_sweep") begin
+      test_burst_sweep();
+      end_run();
+    end
   end
 
   // Cycle limit
