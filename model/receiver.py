@@ -19,9 +19,10 @@ from .frames import (
 NUM_STREAMS = 32
 
 # Reorder window terms: one word's charge past the skew bound, and the RTL's
-# choice-to-first-beat delay on an idle carrier, which is longer than the model's
+# choice-to-first-beat delay on an idle carrier (D), which is longer than the
+# model's. A burst whose header splits the packer's word takes its 15 cycles.
 LAG_BYTES = 9
-IDLE_CLOSE_CYCLES = 14
+IDLE_CLOSE_CYCLES = 15
 
 
 class FrameError(ValueError):

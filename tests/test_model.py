@@ -325,8 +325,8 @@ def test_stream_order_wait():
 
 def test_wait_limit_example():
     # Reorder window example: 1,500 bytes at ModCod 1 and 16 cycles a word, skew 64
-    assert wait_limit(64, 0x0400, 1505, frames=5) == 6334
-    assert wait_limit(64, 0x0400, 1505, frames=5, unlanded=383) == 6334 + 1532
+    assert wait_limit(64, 0x0400, 1505, frames=5) == 6335
+    assert wait_limit(64, 0x0400, 1505, frames=5, unlanded=383) == 6335 + 1532
 
 
 # selector
