@@ -30,6 +30,7 @@ FLAT_ENV = THREADS='$(TOOL_THREADS)' \
     FLAT_TOP='$(top_TOP)' FLAT_TOP_NETLIST='$(TOP_FINAL_NETLIST)' \
     FLAT_PARTITION='$(carrier_TOP)' FLAT_PARTITION_NETLIST='$(CARRIER_FINAL_NETLIST)' \
     FLAT_PARTITION_INSTANCES='$(CARRIER_INSTANCES)' FLAT_PARTITION_CLOCK_PORT=clk \
+    FLAT_SYNCHRONIZER='u_reset_sync.stage2*/CLK' \
     FLAT_SDC_FUNC=constraints/holbaek_sch_func.sdc FLAT_SDC_SHIFT=constraints/holbaek_sch_shift.sdc \
     FLAT_CORNER_SLOW='$(CORNER_SLOW)' FLAT_CORNER_FAST='$(CORNER_FAST)' \
     FLAT_LIBERTY_SLOW='$(call kit_cell_lib,$(CORNER_SLOW)) $(call kit_sram_lib,$(FLAT_MACROS),$(CORNER_SLOW))' \

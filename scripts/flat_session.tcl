@@ -274,9 +274,9 @@ proc run_session {} {
     # The shift constraints drop the removal check at the synchronizer's two
     # flops on the grounds that nothing reads them while shifting, which holds
     # only while no path leaves the second stage in that mode.
-    set synchronizer [get_pins -quiet {u_reset_sync.stage2*/CLK}]
+    set synchronizer [get_pins -quiet [setting FLAT_SYNCHRONIZER]]
     if {[llength $synchronizer] != 1} {
-        error "found [llength $synchronizer] clock pins of the reset synchronizer's second stage, expected 1"
+        error "found [llength $synchronizer] clock pins of the reset synchronizer's last stage, expected 1"
     }
     set leaving [find_timing_paths -from $synchronizer -path_delay min_max -group_path_count 10 -endpoint_path_count 1]
     puts $summary "synchronizer_paths [llength $leaving]"

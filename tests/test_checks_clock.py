@@ -114,6 +114,17 @@ def test_flat_timing_fails_without_derates(tmp_path):
     assert 'FAIL func/' not in out
 
 
+def test_flat_timing_fails_on_a_path_out_of_the_synchronizer(tmp_path):
+    # The launch register drives every copy, so as the synchronizer's last
+    # stage it breaks the shift constraints' removal exception.
+    settings = flat_case.write_case(str(tmp_path))
+    settings['FLAT_SYNCHRONIZER'] = 'u_launch/CLK'
+    code, out = flat(settings)
+    assert code == 1, out
+    assert out.count('paths leave the reset synchronizer while shifting') == 2
+    assert 'FAIL func/' not in out
+
+
 def test_flat_timing_fails_on_a_missing_partition_copy(tmp_path):
     settings = flat_case.write_case(str(tmp_path))
     settings['FLAT_PARTITION_INSTANCES'] += ' u_carrier4'

@@ -25,6 +25,8 @@ def top_netlist():
     lines += [f'  wire answer{index};' for index in range(len(INSTANCES))]
     lines.append('  sg13g2_buf_8 u_root (.A(clk), .X(clk_root));')
     lines.append("  sg13g2_dfrbpq_1 u_launch (.CLK(clk_root), .D(d_in), .RESET_B(1'b1), .Q(launch));")
+    # Last stage of a reset synchronizer, which drives nothing in this case
+    lines.append("  sg13g2_dfrbpq_1 u_sync (.CLK(clk_root), .D(d_in), .RESET_B(1'b1), .Q());")
     for index, instance in enumerate(INSTANCES):
         lines.append(f'  case_carrier {instance} (.clk(clk_root), .d(launch), .q(answer{index}));')
         lines.append(f"  sg13g2_dfrbpq_1 u_capture{index} (.CLK(clk_root), .D(answer{index}), "
@@ -61,9 +63,9 @@ def top_nets():
     count = len(INSTANCES)
     return [
         ('clk', 'clk', ['u_root:A'], 20.0, 0.005),
-        ('clk_root', 'u_root:X', ['u_launch:CLK'] + [f'u_capture{index}:CLK' for index in range(count)]
+        ('clk_root', 'u_root:X', ['u_launch:CLK', 'u_sync:CLK'] + [f'u_capture{index}:CLK' for index in range(count)]
          + [f'{instance}:clk' for instance in INSTANCES], 100.0, 0.040),
-        ('d_in', 'd_in', ['u_launch:D'], 20.0, 0.003),
+        ('d_in', 'd_in', ['u_launch:D', 'u_sync:D'], 20.0, 0.003),
         ('launch', 'u_launch:Q', [f'{instance}:d' for instance in INSTANCES], 300.0, 0.030),
     ] + [(f'answer{index}', f'{instance}:q', [f'u_capture{index}:D'], 150.0, 0.010)
          for index, instance in enumerate(INSTANCES)] + [
@@ -110,6 +112,7 @@ def write_case(folder, bad=False, drop_top_net=None, drop_partition_net=None):
         'FLAT_PARTITION': 'case_carrier',
         'FLAT_PARTITION_INSTANCES': ' '.join(INSTANCES),
         'FLAT_PARTITION_CLOCK_PORT': 'clk',
+        'FLAT_SYNCHRONIZER': 'u_sync/CLK',
         'FLAT_TOP_NETLIST': os.path.join(folder, 'top.v'),
         'FLAT_PARTITION_NETLIST': os.path.join(folder, 'carrier.v'),
         'FLAT_SDC_FUNC': os.path.join(HERE, 'flat_func.sdc'),
