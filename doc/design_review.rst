@@ -299,7 +299,7 @@ are in ``runs/closure.rst`` and ``runs/correlation.rst``.
        cycles before the choice, and now checks 14 exactly.
      - ``back_to_back``, which fails on an RTL copy with one more flop in the
        ``close_ready`` path
-     - pass
+     - pass for a lone one-word packet; a burst takes up to 15 (V2)
    * - I6
      - The selector model checked the rebuild of F off the shared
        multiplier, which the RTL shares with overhead charges.
@@ -436,4 +436,56 @@ result column gives the outcome in the release 1.1 run
        only if it reports again early, that they land in report order, and
        that a higher carrier's charge can then land after r+8.
      - ``two_charges`` of the unit testbench
+     - pass
+
+Hand-off review (release 1.2)
+-----------------------------
+
+The 1.1 hand-off was read as chip integration reads it, and a probe of the
+partition's early close went beside it. Neither finding changes the
+architecture or a layout: V1 is a constraint of the top, and V2 corrects a
+figure of the interface to what the partition does. The result column gives
+the outcome in the release 1.2 run (``runs/release_1_2.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 16 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - V1
+     - While shifting, the partition's timing view read the reset group's
+       recovery 1.817 ns more slack than flat timing at the slow corner
+       (1.141 ns typical), and neither view timed removal. The top bounded
+       ``rst_n`` with ``set_max_delay -ignore_clock_latency``, which drops
+       the clock insertion that the view's recovery arc carries inside it.
+     - serious, a view that is optimistic on one arc can't be handed off
+     - The top's shift constraints time ``rst_n`` against the shift clock
+       with the scan pins' 10 ns budget, as the partition's own constraints
+       do, so recovery and removal are clocked checks in both views. The
+       synchronizer's two flops, unread while ``test_mode`` bypasses them,
+       leave the removal check, and the flat timing check fails if a path
+       leaves them while shifting.
+     - ``make boundary-timing`` on the ECO top, both modes, three corners;
+       it fails under 1.1's shift constraints
+     - pass
+   * - V2
+     - Bursts of back-to-back short packets into an idle carrier, with a
+       header at lane 7 or lane 4 of the packer's word, offered their frame's
+       first beat 15 cycles after the choice of the last word, one more than
+       the D of 14 that the interface stated (for example 2, 11, 4 and 4
+       bytes, and 7, 6, 4 and 4 bytes). The receiver sizes its buffer from
+       T, which counts D.
+     - serious, T was one cycle short
+     - The sweep found no delay above 15 over 25,056 bursts, so the bound
+       is fixed. The interface states D = 15 with the split header's cycle
+       in its derivation, and the example's T is 6,335 cycles. The bench
+       checks 15 as the bound of every burst and as the sweep's largest
+       delay, and keeps 14 exactly for a lone one-word packet.
+     - ``back_to_back`` (both patterns and the short sweep), the
+       ``burst_sweep`` run of ``make bench`` (whole sweep)
      - pass

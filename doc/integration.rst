@@ -13,6 +13,40 @@ floorplan and clocking in *Holbaek-SCH plan*. These notes give what the chip
 receives and what it must provide. ``make handoff`` builds both levels and
 the ECO, and gathers the views below in ``build/handoff``.
 
+Release 1.2
+-----------
+
+Release 1.2 changes no layout, netlist or timing view. It corrects the top's
+shift-mode constraint on ``rst_n`` and the reorder bound D of the interface.
+
+While shifting, ``test_mode`` passes ``rst_n`` around the reset synchronizer
+to every flop of both levels. The top's shift constraints of 1.0 and 1.1
+bounded that path with ``set_max_delay 10.0 -ignore_clock_latency`` and no
+hold check. The partition's timing view, like any clock-relative model,
+carries the partition's clock insertion inside its ``rst_n`` recovery and
+removal arcs, so with the clock latency ignored the model read the reset
+group's recovery 1.817 ns optimistic at the slow corner (1.141 ns typical)
+against flat timing, and neither view timed removal. In 1.2 the top times
+``rst_n`` in the ``shift`` mode as the tester drives it, at the scan pins'
+strobe with their 10 ns budget, which is also the budget of the partition's
+own ``rst_n`` port. Recovery and removal are then clocked checks at every
+flop, and the model agrees with flat timing on them.
+
+For the integrator:
+
+* The partition's abstract, timing views, netlist, GDS, SPEF and SDC are
+  those of 1.0 and 1.1. No arc of the Liberty views changed, and
+  ``make handoff-compare`` holds all eleven partition views against the 1.1
+  hand-off, dates aside.
+* The top's netlist, SPEF and GDS are those of 1.1. Its ``shift`` SDC is new
+  (``rst_n`` budget), and its ``func`` SDC is unchanged.
+* A chip that times the partition's view must constrain ``rst_n`` against the
+  clock, as the top does, in both modes. A ``set_max_delay`` with
+  ``-ignore_clock_latency`` onto the partition's ``rst_n`` reads the view
+  optimistic by the partition's insertion (1.9 to 2.1 ns at the slow corner).
+* D is 15 cycles, not 14 (*Holbaek-SCH interface*, Reorder window), and the
+  receiver's reorder buffer grows by one cycle's delivery.
+
 Release 1.1
 -----------
 
@@ -261,6 +295,7 @@ outputs
 ``m_frameC_*`` outputs                 east   3.35 ns        3.87 ns
 ``m_frameC_tready``                    east   3.7 ns         3.52 ns
 ``scan_in``, ``scan_out`` (``shift``)  south  10 ns (25%)    29.78 ns
+``rst_n`` (``shift``)                  south  10 ns (25%)    29.78 ns
 =====================================  =====  =============  ===========
 
 The time inside is the period less the delay and the 0.22 ns setup
@@ -293,20 +328,20 @@ analysis in each mode and have no budget.
      - 4.0 ns
      - 3.22 ns
      - 10 ns
-     - +3.248, +0.316
+     - +3.183, +0.318
    * - ``modcod_valid``, ``modcod_value``, ``cfg_rd_valid``,
        ``cfg_rd_addr``, ``close_ready``
      - in
      - 4.0 ns
      - 3.22 ns
      - 10 ns
-     - +2.264, +0.239
+     - +2.052, +0.241
    * - ``rst_n``
      - in
      - 3.0 ns
      - 4.22 ns
      - 10 ns
-     - +0.919, +0.813
+     - +0.877, +0.858
    * - ``credit``, ``credit_setting``, ``overhead_valid``,
        ``overhead_bytes``, ``overhead_setting``, ``setting_switch``,
        ``switch_old_bytes``
@@ -314,48 +349,50 @@ analysis in each mode and have no budget.
      - 4.0 ns
      - 3.22 ns
      - 10 ns
-     - +0.283, +0.319
+     - +0.466, +0.316
    * - ``q_stall``
      - out
      - 3.5 ns
      - 3.72 ns
      - 10 ns
-     - +1.865, +0.532
+     - +1.866, +0.529
    * - ``close_request``, ``cfg_rd_ack``, ``cfg_rd_data``
      - out
      - 3.0 ns
      - 4.22 ns
      - 10 ns
-     - +2.179, +0.302
+     - +1.917, +0.297
    * - ``scan_in``
      - in
      - 3.0 ns
      - 4.22 ns
      - 10 ns
-     - +3.160, +0.124
+     - +3.118, +0.146
    * - ``scan_out``
      - out
      - 3.0 ns
      - 4.22 ns
      - 10 ns
-     - +3.020, +0.309
+     - +2.716, +0.274
    * - ``m_frame_tdata``, ``m_frame_tkeep``, ``m_frame_tuser``,
        ``m_frame_tlast``, ``m_frame_tvalid``
      - out
      - 3.55 ns
      - 3.67 ns
      - 10 ns
-     - +1.977, +0.331
+     - +2.030, +0.303
    * - ``m_frame_tready``
      - in
      - 3.9 ns
      - 3.32 ns
      - 10 ns
-     - +1.405, +0.094
+     - +1.352, +0.115
 
-The flat slack is the worst over the four copies in the release run
-(``make boundary-timing``, ``release_1_0``), setup at the slow corner and hold
-at the fast one.
+The flat slack is the worst over the four copies on the ECO top in the
+release run (``make boundary-timing``, ``release_1_2``), setup at the slow
+corner and hold at the fast one, both in the ``func`` mode. In the ``shift``
+mode ``rst_n`` has +23.340 ns of setup at the slow corner and +0.811 ns of
+hold at the fast one.
 
 On the loop outputs the top takes 4.0 ns, for up to 1.5 mm of wire to the
 selector and the last charge select and add of the finish-time loop, and the
@@ -393,7 +430,8 @@ What the chip must provide
        while shifting.
    * - reset
      - ``rst_n``, asynchronous and active low, with ``clk`` running for the
-       release.
+       release. While shifting, the tester drives ``rst_n`` at the scan pins'
+       strobe, within the 10 ns budget of the ``shift`` mode.
    * - SRAM BIST
      - Nothing. The BIST inputs of all 16 SRAMs are held inactive inside the
        block, so the chip has no memory BIST access to them.
@@ -418,7 +456,7 @@ These come from the release runs, with both levels flat and their extracted
 parasitics. The clock figures are those of release 1.1 (``release_1_1``,
 commit 447021b, the ECO top) where the table gives two, and otherwise of
 release 1.0 (``release_1_0``, commit d0c7af9), since the ECO changed no clock
-cell. The boundary table is release 1.0's.
+cell. The boundary table is release 1.2's, on the ECO top.
 
 Clock arrival
 ~~~~~~~~~~~~~
@@ -451,35 +489,46 @@ A partition port's arrival plus the partition's own insertion from its view
 Partition model against flat timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make boundary-timing`` times the boundary paths of every copy twice, once
-with the Liberty model and once flat, and gives the worst slack of each port
-group. Slack is in ns, and the difference is the model's less flat timing.
+``make boundary-timing`` times the boundary paths of every copy of the ECO
+top twice, once with the Liberty model and once flat, in both modes and at
+the slow, typical and fast corners, and gives the worst slack of each port
+group. It fails when the model reads more than 30 ps more slack than flat
+timing, or when one view times a check that the other does not. The table
+is the ``func`` mode, setup at the slow corner and hold at the fast one.
+Slack is in ns, and the difference is the model's less flat timing.
 
 ========  ====  ===========  ===========  ===========  ===========  ===========  ===========
 Group     Dir   Setup model  Setup flat   Setup diff   Hold model   Hold flat    Hold diff
 ========  ====  ===========  ===========  ===========  ===========  ===========  ===========
-queue     in    3.248        3.248        0.000        0.315        0.316        -0.000
-control   in    2.114        2.264        -0.150       0.239        0.239        -0.000
-reset     in    0.920        0.919        0.000        0.813        0.813        -0.000
-loop      out   0.283        0.283        0.000        0.319        0.319        -0.000
-stall     out   1.863        1.865        -0.001       0.531        0.532        -0.001
-reply     out   2.114        2.179        -0.064       0.302        0.302        -0.000
-frame     out   2.016        1.977        0.039        0.309        0.331        -0.022
-frame     in    1.359        1.405        -0.047       0.114        0.094        0.020
-scan      in    3.113        3.160        -0.047       0.144        0.124        0.020
-scan      out   3.060        3.020        0.040        0.286        0.309        -0.023
+queue     in    3.183        3.183        0.000        0.318        0.318        -0.000
+control   in    1.902        2.052        -0.150       0.241        0.241        -0.000
+reset     in    0.877        0.877        0.000        0.858        0.858        0.000
+loop      out   0.466        0.466        0.000        0.315        0.316        -0.001
+stall     out   1.865        1.866        -0.001       0.529        0.529        -0.001
+reply     out   1.902        1.917        -0.014       0.296        0.297        -0.000
+frame     out   2.029        2.030        -0.001       0.303        0.303        0.000
+frame     in    1.352        1.352        0.000        0.115        0.115        -0.000
+scan      in    3.118        3.118        0.000        0.146        0.146        0.000
+scan      out   2.715        2.716        -0.001       0.274        0.274        -0.001
 ========  ====  ===========  ===========  ===========  ===========  ===========  ===========
 
-On the partition's own groups the model agrees with flat timing within 2 ps,
-with two exceptions that are pessimistic in the model. The control and reply
-rows hold the loop from ``close_request`` out of a copy and back into its
-``close_ready``, and flat timing gives that loop common clock credit down to
-the copy's own tree (0.237 ns), where the model can give it only down to the
-``clk`` pin. The frame and scan rows run to or from the top's ports, whose
-budgets count from the mean clock arrival at the registers. In the flat
-session that mean takes in the partitions' registers and lies 0.040 ns
-earlier at the slow corner and 0.020 ns at the fast one, which moves those
-rows by the same amount while their data arrivals agree.
+Every row of both modes at every corner agrees within 1 ps, with one
+exception, pessimistic in the model. The control and reply rows hold the loop
+from ``close_request`` out of a copy and back into its ``close_ready``, and
+flat timing gives that loop common clock credit down to the copy's own tree,
+where the model can give it only down to the ``clk`` pin. The model reads it
+0.150 ns short at the slow corner and 0.098 ns at the typical one (up to
+0.048 ns on the reply row of one copy). In the ``shift`` mode the reset group
+reads +23.341 ns of setup in the model and +23.340 ns flat at the slow corner,
+and +0.811 ns of hold in both at the fast one.
+
+Under 1.1's shift constraints the same comparison fails on the ECO top: the
+reset group's setup reads 5.841 ns in the model and 4.023 ns flat (1.817 ns
+optimistic), and its hold is untimed in both views. The frame and scan rows,
+which run to or from the top's ports, count their budgets in both views from
+the register that the model session finds nearest the mean clock arrival,
+so the 0.051 ns that the partitions' registers move the mean flat stays out
+of the rows.
 
 Parasitics
 ----------

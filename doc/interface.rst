@@ -629,12 +629,20 @@ cycles after the first of those later packets, where:
   choice. Only a frame that closes as usual allows this, up to the cycle of
   ``overhead_valid``, so H is at most 15 bytes (10 of header and at most 5 of
   padding);
-* D = 14 cycles is the delay from the choice of a packet's last word to the
+* D = 15 cycles is the delay from the choice of a packet's last word to the
   first beat of its frame on ``m_frameC_*`` when c was idle, so that the frame
   closes early. It is made up of 4 cycles to ``q_*``, 2 to pack the word and
-  raise ``close_request``, 4 for the handshake up to the close, and 4 from the
-  close to the first beat (CRC-8, beat FIFO and output register). A packet of
-  two or more words takes 1 to 3 cycles less after its last word.
+  raise ``close_request``, 4 for the handshake up to the close, 1 for a packet
+  header split across two words of the packer, and 4 from the close to the
+  first beat (CRC-8, beat FIFO and output register). A lone one-word packet
+  takes 14 cycles, and a lone packet of two or more words 1 to 3 cycles less
+  after its last word. The split header's cycle comes with a burst of
+  back-to-back packets, all chosen before the early close holds c. A header at
+  lane 7 of the packer's 64-bit word takes a second cycle to place the tag of
+  a packet of 4 bytes or more, and one at lane 4 puts its segment field across
+  two words, so that a patch of the field takes two writes. Patches wait while
+  whole words take the write port, and the frame closes only once they and the
+  last partial word are written.
 
 A pause of the source inside a packet holds the early close of the frame that
 the packet is in, so it adds its length to the wait of every packet in that
@@ -647,14 +655,14 @@ Example. Carriers 0 to 2 run at full rate (2.0 cycles a word) and carrier 3 at
 ModCod 1 and 16.0 cycles a word (0x0400), all with skew bounds of 64 cycles,
 and one stream is masked to all four. A 1,500-byte packet of that stream that
 opens a frame on the idle carrier 3 is charged 1,505 bytes and spans 5 frames
-of 374 data bytes (4 x 374 + 9). Its T is 64 + (1,505 + 50 + 9) x 4 + 14 =
-6,334 cycles (47 us).
+of 374 data bytes (4 x 374 + 9). Its T is 64 + (1,505 + 50 + 9) x 4 + 15 =
+6,335 cycles (47 us).
 
 The receiver must buffer, for each stream, every packet that the other
 carriers in the stream's mask can deliver within T, taken for the slowest
 carrier in the mask and the longest packet the stream sends. In the example,
-the three full-rate carriers deliver up to 3 x 2 x 6,334 = 38,004 bytes in
-that time, which can be as many as 6,334 one-byte packets (6 bytes each). The
+the three full-rate carriers deliver up to 3 x 2 x 6,335 = 38,010 bytes in
+that time, which can be as many as 6,335 one-byte packets (6 bytes each). The
 receiver orders a stream by its 16-bit sequence numbers, so fewer than 32,768
 of its packets may arrive within T, which limits the cost of a carrier that
 takes long packets.
