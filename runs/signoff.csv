@@ -18,28 +18,28 @@ holbaek_sch,bench_ingress_words_per_cycle,1
 holbaek_sch,cell_area_um2,661857
 holbaek_sch,core_area_um2,7.66687e+06
 holbaek_sch,die_area_um2,7.73711e+06
-holbaek_sch,excepted_endpoints,6046
-holbaek_sch,exceptions,8
-holbaek_sch,hold_slack_ns,0.099115
-holbaek_sch,max_delays_ns,12
+holbaek_sch,excepted_endpoints,8
+holbaek_sch,exceptions,7
+holbaek_sch,hold_slack_ns,0.098053
+holbaek_sch,max_delays_ns,2
 holbaek_sch,period_ns,7.44
 holbaek_sch,power_mw,65.836
-holbaek_sch,setup_slack_ns,0.403543
+holbaek_sch,setup_slack_ns,0.438487
 holbaek_sch,synth_cells,22923
-holbaek_sch,timed_endpoints,32097
+holbaek_sch,timed_endpoints,32093
 holbaek_sch,wire_length_um,2.25754e+06
 holbaek_sch_eco,bench_cycles,19926
 holbaek_sch_eco,bench_ingress_words_per_cycle,1
 holbaek_sch_eco,cell_area_um2,690109
 holbaek_sch_eco,core_area_um2,7.66687e+06
 holbaek_sch_eco,die_area_um2,7.73711e+06
-holbaek_sch_eco,excepted_endpoints,6046
-holbaek_sch_eco,exceptions,8
+holbaek_sch_eco,excepted_endpoints,8
+holbaek_sch_eco,exceptions,7
 holbaek_sch_eco,hold_slack_ns,0.097462
-holbaek_sch_eco,max_delays_ns,12
+holbaek_sch_eco,max_delays_ns,2
 holbaek_sch_eco,period_ns,7.44
 holbaek_sch_eco,power_mw,66.5269
 holbaek_sch_eco,setup_slack_ns,0.279981
 holbaek_sch_eco,synth_cells,22945
-holbaek_sch_eco,timed_endpoints,32097
+holbaek_sch_eco,timed_endpoints,32093
 holbaek_sch_eco,wire_length_um,2.36667e+06
