@@ -456,7 +456,8 @@ These come from the release runs, with both levels flat and their extracted
 parasitics. The clock figures are those of release 1.1 (``release_1_1``,
 commit 447021b, the ECO top) where the table gives two, and otherwise of
 release 1.0 (``release_1_0``, commit d0c7af9), since the ECO changed no clock
-cell. The boundary table is release 1.2's, on the ECO top.
+cell. The release 1.2 run (``release_1_2``, commit 4d52a1d) rebuilt the same
+layouts and gave the same clock figures. The boundary table is release 1.2's, on the ECO top.
 
 Clock arrival
 ~~~~~~~~~~~~~

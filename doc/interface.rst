@@ -306,8 +306,9 @@ byte and the frames ahead of it have at most 64 beats left to send. From the
 next cycle the top makes the carrier ineligible, so no new packet is chosen
 for it. The top raises ``close_ready`` once every word of every packet already
 chosen for the carrier has been presented on ``q_*``. The partition closes the
-frame when ``close_ready`` is high and it has packed every word it received,
-and drops ``close_request``. A frame that fills up before that closes as usual
+frame when ``close_ready`` is high and it has packed every word it received
+and written every one of them to the frame buffer, the last partial word and
+any patch of a segment field included, and drops ``close_request``. A frame that fills up before that closes as usual
 and also drops ``close_request``. ``close_ready`` falls when ``close_request``
 falls.
 

@@ -1,4 +1,4 @@
-# Hand-off views of release 1.1, gathered in one folder
+# Hand-off views, gathered in one folder
 # The partition's views are those of release 1.0, and the top's come from the
 # ECO's layout. The SPEF files are the final stages' extractions: the rules'
 # nominal values for the typical corner and the scaled copies for the slow and

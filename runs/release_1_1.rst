@@ -6,8 +6,9 @@ fresh clone of commit 447021b, with an empty build folder, by ``make
 signoff``. It then ran ``signoff run --release`` on the ECO configuration
 with its own output folder, ``make handoff``, ``make handoff-compare``
 against a hand-off of release 1.0 (commit d0c7af9, built from its own fresh
-clone), ``make boundary-timing`` and ``make model``. The commit is tagged
-``v1.1``. Later commits change documents and records only.
+clone), ``make boundary-timing`` and ``make model``. A tag ``v1.1`` was set
+in the working checkout but did not land, so the release is named by its
+commit. Later commits change documents and records only.
 
 Sign-off
 --------

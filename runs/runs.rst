@@ -42,4 +42,8 @@ release_1_1   carrier           447021b     sign-off        +1.327   0.000    +0
 release_1_1   top 1.0           447021b     sign-off        +0.438   0.000    +0.098    n/a    0            cells 660,390
 release_1_1   top ECO           447021b     sign-off        +0.280   0.000    +0.097    n/a    0            cells 690,109
 release_1_1   flat ECO          447021b     flat timing     +0.172   0.000    +0.075    n/a    n/a          n/a
+release_1_2   carrier           4d52a1d     sign-off        +1.327   0.000    +0.086    n/a    0            cells 429,360
+release_1_2   top 1.0           4d52a1d     sign-off        +0.438   0.000    +0.098    n/a    0            cells 660,390
+release_1_2   top ECO           4d52a1d     sign-off        +0.280   0.000    +0.097    n/a    0            cells 690,109
+release_1_2   flat ECO          4d52a1d     flat timing     +0.172   0.000    +0.075    n/a    n/a          n/a
 ============  ================  ==========  ==============  =======  =======  ========  =====  ===========  ==============
