@@ -125,7 +125,8 @@ LAYOUT_ENV = BUILD='$(BUILD)' THREADS='$(TOOL_THREADS)' \
     KIT_SLOW_LIBS='$(call kit_cell_lib,$(CORNER_SLOW))' \
     KIT_FAST_LIBS='$(call kit_cell_lib,$(CORNER_FAST))' \
     KIT_SRAM_DIR='$(KIT)/sg13g2_sram' \
-    CORNER_SLOW='$(CORNER_SLOW)' CORNER_SRAM_FAST='$(CORNER_SRAM_FAST)' CORNER_FAST='$(CORNER_FAST)'
+    CORNER_SLOW='$(CORNER_SLOW)' CORNER_SRAM_FAST='$(CORNER_SRAM_FAST)' CORNER_FAST='$(CORNER_FAST)' \
+    $(if $(FLOW_RELEASE),FLOW_RELEASE='$(FLOW_RELEASE)')
 
 # Equivalence of a layout netlist with the RTL
 # $(1) level, $(2) netlist, $(3) outputs that only the layout has, $(4)
