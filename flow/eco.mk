@@ -10,12 +10,12 @@ ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 
 # Patched copy of the RTL
 eco_TOP := $(top_TOP)
-eco_RTL := $(patsubst rtl/%,$(ECO)/rtl/%,$(top_RTL))
+eco_RTL := $(patsubst rtl/%,$(ECO)/rtl/%,$(top_SOURCES))
 eco_SDC := $(top_SDC)
 eco_MACROS := $(top_MACROS)
 eco_BLACKBOXES := $(top_BLACKBOXES)
 
-$(ECO)/rtl.stamp: $(top_RTL) $(ECO_PATCHES) FORCE
+$(ECO)/rtl.stamp: $(top_SOURCES) $(ECO_PATCHES) FORCE
 	$(call content_stamp,$@,$(filter-out FORCE,$^),$(ECO_PATCHES))
 
 $(ECO)/rtl/patched: $(ECO)/rtl.stamp

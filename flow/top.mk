@@ -3,10 +3,11 @@
 TOP := $(BUILD)/top
 
 top_TOP := holbaek_sch
-top_RTL := rtl/common/holbaek_pkg.sv \
+top_SOURCES := rtl/common/holbaek_pkg.sv \
     $(filter-out rtl/common/holbaek_pkg.sv,$(sort $(wildcard rtl/common/*.sv))) \
     rtl/carrier/holbaek_carrier.sv \
     $(sort $(wildcard rtl/top/*.sv))
+top_RTL ?= $(top_SOURCES)
 top_SDC := constraints/holbaek_sch_func.sdc
 top_MACROS := RM_IHPSG13_2P_256x32_c2_bm_bist
 top_BLACKBOXES := holbaek_carrier
@@ -23,7 +24,8 @@ CARRIER_GDS ?= $(BUILD)/carrier/final.gds
 export CARRIER_LEF CARRIER_SLOW_LIB CARRIER_FAST_LIB
 
 # Layout stages, each from the checkpoint before it
-TOP_FLOW := flow/top/settings.tcl flow/top/load.tcl $(LAYOUT_HOOKS) $(top_SDC) $(CARRIER_LEF) $(CARRIER_SLOW_LIB)
+TOP_FLOW := flow/top/settings.tcl flow/top/load.tcl $(LAYOUT_HOOKS) $(top_SDC) $(CARRIER_LEF) $(CARRIER_SLOW_LIB) \
+    $(if $(FLOW_RELEASE),flow/top/$(FLOW_RELEASE).tcl)
 
 $(eval $(call layout_stage,top,floorplan,$(TOP)/synth.v,$(TOP_FLOW)))
 $(eval $(call layout_stage,top,power_grid,$(TOP)/floorplan.odb,$(TOP_FLOW)))
@@ -77,6 +79,16 @@ $(TOP)/top.png.stamp: $(TOP)/final.gds flow/top/picture.py $(KIT_LAYER_PROPERTIE
 $(TOP)/top.png: $(TOP)/top.png.stamp
 	$(LAYOUT_PYTHON) flow/top/picture.py --gds $(TOP)/final.gds --layers $(KIT_LAYER_PROPERTIES) --out $@ \
 	    > $(TOP)/logs/picture.log 2>&1 || { tail -20 $(TOP)/logs/picture.log; exit 1; }
+
+# Equivalence of the routed netlist with the RTL, scan held off
+# As for the ECO, test_mode is held once at 0 and once at 1, so that the
+# registers' reset comes from the synchronizer or from rst_n alone.
+$(eval $(call equivalence_rule,top,$(TOP)/final.v,scan_out,scan_en: 0$(comma) test_mode: 0,rst_n: 0))
+
+$(eval $(call equivalence_rule,top,$(TOP)/final.v,scan_out,scan_en: 0$(comma) test_mode: 1,rst_n: 0,_test_mode))
+
+.PHONY: top-equivalence
+top-equivalence: $(TOP)/equivalence/pass $(TOP)/equivalence_test_mode/pass
 
 # Floorplan and scan check of both placed levels
 FLOORPLAN_CHECK := python3 scripts/check_floorplan.py

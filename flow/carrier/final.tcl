@@ -3,6 +3,25 @@
 source flow/carrier/load.tcl
 source flow/extracted.tcl
 
+# Constant nets
+# The timer holds scan_en by case analysis, so no repair before this one sees
+# its routed tree. With routed_constant_repair, one round of the router's
+# repair mends it on the routed design, with scan_en free and the transition
+# limit held a margin under the SDC's, and routes what it changed.
+if {$routed_constant_repair} {
+    set file [open $::env(FLOW_SDC)]
+    set sdc_text [read $file]
+    close $file
+    if {![regexp -line {^set_max_transition\s+(\S+)\s+\[current_design\]} $sdc_text -> sdc_transition]} {
+        error "$::env(FLOW_SDC) sets no transition limit on the design"
+    }
+    unset_case_analysis [get_ports scan_en]
+    set_max_transition [expr {$sdc_transition * (1.0 - $routed_slew_margin_pct / 100.0)}] [current_design]
+    repair_routed_design $extraction_rules 1 $hold_margin
+    set_max_transition $sdc_transition [current_design]
+    set_case_analysis 0 [get_ports scan_en]
+}
+
 # Fillers
 # Plain fillers only: the kit's decap cells break Metal1 spacing (M1.b).
 filler_placement $filler_masters

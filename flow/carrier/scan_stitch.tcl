@@ -100,7 +100,7 @@ remove_idle_ties
 # scan_en is held by case analysis in the functional constraints, so only a
 # repair that includes such ports gives it a buffer tree. The same pass mends
 # slew, load and fanout on every other net.
-repair_with_case_ports
+repair_with_case_ports {*}$scan_enable_repair
 
 estimate_parasitics -placement
 write_stage_checks scan_stitch

@@ -85,6 +85,8 @@ set scan_twins {
 }
 set clock_gate_master sg13g2_slgcp_1
 set scan_chains 2
+set scan_enable_repair {}
+set tie_per_pin 0
 set scan_column_width 20.0
 
 # Clock tree
@@ -124,3 +126,9 @@ set route_time_limit 1800
 
 # Final
 set filler_masters {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Final
+# Release 1.0 ends with the route. A later release may repair the scan
+# enable's routed tree, held under the SDC's transition limit by this margin.
+set routed_constant_repair 0
+set routed_slew_margin_pct 20

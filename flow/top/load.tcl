@@ -1,6 +1,11 @@
 # Libraries, design and constraints at the start of each stage
 
 source flow/top/settings.tcl
+
+# Settings of a later release over those of release 1.0
+if {[info exists ::env(FLOW_RELEASE)]} {
+    source flow/top/$::env(FLOW_RELEASE).tcl
+}
 source $::env(LAYOUT_HOOKS)
 set_thread_count $::env(THREADS)
 set reports $::env(BUILD)/top/reports
