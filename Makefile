@@ -6,7 +6,7 @@ PYTHON ?= python3
 
 export BUILD THREADS
 
-.PHONY: all test ci ci-model ci-bench ci-bench-eco ci-mutants ci-flow ci-early ci-layout model synth place signoff clean
+.PHONY: all test ci ci-model ci-bench ci-bench-eco ci-bench-1.3 ci-mutants ci-flow ci-early ci-layout model synth place signoff signoff-1.2 clean
 
 all: place
 
@@ -17,9 +17,12 @@ include flow/top.mk
 include flow/eco.mk
 include flow/handoff.mk
 include tb/bench.mk
+include scripts/lockstep/lockstep.mk
 include tb/finish.mk
 include murphi/model.mk
 include scripts/checks.mk
+include flow/release_1_3.mk
+include scripts/power.mk
 
 # Python checks, the model's vectors, and the finish-time unit testbench on
 # the ECO's patched RTL and on the 1.0 RTL, where its counterexample must fail
@@ -41,6 +44,11 @@ ci-bench-eco:
 	$(MAKE) --no-print-directory eco-rtl
 	signoff run signoff/holbaek_sch_eco.toml --only lock,design,bench --out $(BUILD)/ci/signoff_bench_eco
 
+# Sign-off's lock, design and bench checks on release 1.3's patched RTL
+ci-bench-1.3:
+	$(MAKE) --no-print-directory release-1.3-rtl
+	signoff run signoff/holbaek_sch_1_3.toml --only lock,design,bench --out $(BUILD)/ci/signoff_bench_1_3
+
 # Partition through global placement, report checks and equivalence
 ci-flow:
 	BUILD=$(BUILD) sh scripts/ci_flow_carrier.sh
@@ -57,22 +65,27 @@ ci-layout:
 	$(MAKE) --no-print-directory check-floorplan-carrier
 	$(MAKE) --no-print-directory ci-early
 
-# The groups share no build files, so they run side by side once the ECO's
-# patched copy of the RTL is made
+# The groups share no build files, so they run side by side once the
+# patched copies of the RTL are made
 ci:
-	$(MAKE) --no-print-directory eco-rtl
-	$(MAKE) --no-print-directory -j5 ci-model ci-bench ci-bench-eco ci-mutants ci-layout
+	$(MAKE) --no-print-directory eco-rtl release-1.3-rtl
+	$(MAKE) --no-print-directory -j6 ci-model ci-bench ci-bench-eco ci-bench-1.3 ci-mutants ci-layout
 
 test: ci
 
-# Every level of release 1.0 from a clean checkout to GDS, then sign-off and
-# the project's own checks, then the functional ECO on the routed top with its
-# own sign-off and checks. A level's sign-off verdict does not stop the next
-# level or the checks; the target fails at the end if any of them failed.
+# Release 1.3 from a clean checkout, every level to GDS with its sign-off and
+# the project's checks (flow/release_1_3.mk)
+signoff: signoff-1.3
+
+# Release 1.2: every level of release 1.0 from a clean checkout to GDS, then
+# sign-off and the project's own checks, then the functional ECO on the routed
+# top with its own sign-off and checks. A level's sign-off verdict does not
+# stop the next level or the checks; the target fails at the end if any of
+# them failed.
 SIGNOFF_OUT_CARRIER := $(BUILD)/signoff_carrier
 SIGNOFF_OUT_TOP := $(BUILD)/signoff_top
 
-signoff:
+signoff-1.2:
 	$(MAKE) --no-print-directory carrier-final carrier-gds carrier-views carrier-picture
 	@failed=; \
 	signoff run signoff/holbaek_carrier.toml -D build=$(BUILD) --out $(SIGNOFF_OUT_CARRIER) || failed="$$failed holbaek_carrier"; \
@@ -85,7 +98,7 @@ signoff:
 	$(MAKE) --no-print-directory eco-final eco-gds || exit 1; \
 	signoff run signoff/holbaek_sch_eco.toml -D build=$(BUILD) --out $(SIGNOFF_OUT_ECO) || failed="$$failed holbaek_sch_eco"; \
 	$(MAKE) --no-print-directory eco-checks || failed="$$failed eco-checks"; \
-	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi
+	if [ -n "$$failed" ]; then echo "make signoff-1.2 failed:$$failed"; exit 1; fi
 
 clean:
 	rm -rf $(BUILD)/*
