@@ -9,9 +9,10 @@ set scan_enable_repair {-slew_margin 20}
 
 # Ties
 # With the layout changed, the routed tree on the tie cell of the reset pins
-# of flops without a reset read up to 1.29 ns at sign-off. Each tied pin gets
-# its own tie cell, as at the top.
-set tie_per_pin 1
+# of flops without a reset read up to 1.29 ns at sign-off. A tie cell of its
+# own for each of the 1,864 pins put the partition 0.99 points over its 52%
+# utilization, so the pins share a tie cell by eight within 40 um squares.
+set tie_cluster_fanout 8
 
 # Final
 set routed_constant_repair 1

@@ -86,7 +86,8 @@ set scan_twins {
 set clock_gate_master sg13g2_slgcp_1
 set scan_chains 2
 set scan_enable_repair {}
-set tie_per_pin 0
+set tie_cluster_fanout 0
+set tie_cluster_um 40.0
 set scan_column_width 20.0
 
 # Clock tree
