@@ -13,6 +13,20 @@ holbaek_carrier,setup_slack_ns,1.32672
 holbaek_carrier,synth_cells,13471
 holbaek_carrier,timed_endpoints,24910
 holbaek_carrier,wire_length_um,1.55724e+06
+holbaek_carrier_1_3,bench_cycles,19926
+holbaek_carrier_1_3,bench_ingress_words_per_cycle,1
+holbaek_carrier_1_3,cell_area_um2,431851
+holbaek_carrier_1_3,core_area_um2,1.28749e+06
+holbaek_carrier_1_3,die_area_um2,1.31123e+06
+holbaek_carrier_1_3,excepted_endpoints,0
+holbaek_carrier_1_3,exceptions,4
+holbaek_carrier_1_3,hold_slack_ns,0.093048
+holbaek_carrier_1_3,period_ns,7.44
+holbaek_carrier_1_3,power_mw,8.1267
+holbaek_carrier_1_3,setup_slack_ns,1.31281
+holbaek_carrier_1_3,synth_cells,13398
+holbaek_carrier_1_3,timed_endpoints,24942
+holbaek_carrier_1_3,wire_length_um,1.44577e+06
 holbaek_sch,bench_cycles,19926
 holbaek_sch,bench_ingress_words_per_cycle,1
 holbaek_sch,cell_area_um2,661857
@@ -28,6 +42,21 @@ holbaek_sch,setup_slack_ns,0.438487
 holbaek_sch,synth_cells,22923
 holbaek_sch,timed_endpoints,32093
 holbaek_sch,wire_length_um,2.25754e+06
+holbaek_sch_1_3,bench_cycles,19926
+holbaek_sch_1_3,bench_ingress_words_per_cycle,1
+holbaek_sch_1_3,cell_area_um2,668055
+holbaek_sch_1_3,core_area_um2,7.66687e+06
+holbaek_sch_1_3,die_area_um2,7.73711e+06
+holbaek_sch_1_3,excepted_endpoints,8
+holbaek_sch_1_3,exceptions,7
+holbaek_sch_1_3,hold_slack_ns,0.111134
+holbaek_sch_1_3,max_delays_ns,2
+holbaek_sch_1_3,period_ns,7.44
+holbaek_sch_1_3,power_mw,52.7351
+holbaek_sch_1_3,setup_slack_ns,0.381154
+holbaek_sch_1_3,synth_cells,22779
+holbaek_sch_1_3,timed_endpoints,32165
+holbaek_sch_1_3,wire_length_um,2.40924e+06
 holbaek_sch_eco,bench_cycles,19926
 holbaek_sch_eco,bench_ingress_words_per_cycle,1
 holbaek_sch_eco,cell_area_um2,690109
