@@ -489,3 +489,88 @@ the outcome in the release 1.2 run (``runs/release_1_2.rst``).
      - ``back_to_back`` (both patterns and the short sweep), the
        ``burst_sweep`` run of ``make bench`` (whole sweep)
      - pass
+
+Power and hand-off review (release 1.3)
+---------------------------------------
+
+Release 1.3 puts clock gates in front of registers that loaded in every cycle
+(``runs/power_1_3.rst``) and hands off plain constraints. Each change was
+worked through the specification for a case in which an output could differ,
+a timing check could be lost, or an integrator's tool could read the views
+differently from sign-off. The result column gives the outcome in the release
+1.3 run (``runs/release_1_3.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 16 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - P1
+     - The partition's input word now loads only with ``q_valid``, and the
+       top's queue outputs hold while ``q_valid`` is low. If the partition
+       read any ``q_`` input without ``q_valid``, or the head of its empty
+       input FIFO without ``head_valid``, a frame would change.
+     - serious if so
+     - None needed: the lockstep run compares every output of the top and
+       of each partition in every cycle of every bench run, and no output
+       differs. The gate's enable comes from the ``q_valid`` port, so its
+       timing is held by the port's 4.0 ns budget like the flop it replaced.
+     - ``make lockstep``, sign-off's slack check (gating checks)
+     - pass
+   * - P2
+     - The frame buffer, tag log and queue bank read captures now load only
+       in the cycle after a read. They rely on the macro holding its output
+       until its next read, which the kit's model does. A macro whose output
+       moved after a write would leave a stale word in the capture flops.
+     - serious if so
+     - The wrappers drive REN low on every write, so no write moves the
+       output in the model. The holding output is the kit model's and the
+       datasheet's behaviour, and the lockstep run shows the captures equal
+       in every cycle with that model.
+     - ``make lockstep``
+     - pass, on the kit's model only
+   * - P3
+     - The new gates add loads to ``scan_en``, whose tree is built at the
+       scan stage and held constant by every later repair. Routed, it read
+       1.183 ns at a gate's test enable against the 1.0 ns limit, and once
+       built with margin, a tie net of reset pins read 1.29 ns.
+     - serious, sign-off's electrical check failed
+     - In release 1.3 the partition keeps the placement off its tie nets and
+       then shares the tied pins out to tie cells by eight within 40 um
+       squares, builds the scan enable tree with a 20% slew margin, and mends
+       it once more on the routed layout with ``scan_en`` free. A tie cell
+       for every pin was tried first and put the partition 0.99 points over
+       its 52% utilization.
+     - sign-off's electrical check at the partition
+     - pass
+   * - P4
+     - The first 1.3 top was built with release 1.2's partition abstract,
+       because the first make exported its partition views to the release's
+       make. Sign-off found 662 nets open at the partition's pins and 324
+       shorts against its obstruction, where the flow's own checks were
+       clean.
+     - serious, the layout did not fit its partition
+     - The release's make names the release's partition views itself.
+     - sign-off's routing check at the top, ``make boundary-timing``
+     - pass
+   * - V3
+     - The hand-off constraints sourced sign-off's helper from an absolute
+       path of the build machine and took every port budget from its
+       ``at_mean_arrival``, which picks a different register clock pin at
+       each corner. An integrator's timing tool can't read them, and where
+       the helper happens to exist without the built clock tree it times
+       from the ideal edge, up to 0.25 ns optimistic on the partition.
+     - serious, the hand-off can't be timed as signed off
+     - ``make handoff`` writes one plain SDC per level, mode and corner,
+       with each budget's ``-reference_pin`` spelled out as sign-off's
+       session found it on the final layout.
+     - ``make handoff-timing``: OpenSTA from the hand-off folder alone, any
+       ``source`` from outside it an error, every worst slack within 5 ps of
+       sign-off's; the 1.2 constraints fail every session
+       (``tests/test_handoff_sdc.py`` on a small case)
+     - pass
