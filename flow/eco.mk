@@ -86,10 +86,13 @@ $(ECO)/final.gds: $(ECO)/final.gds.stamp
 	    || { tail -20 $(ECO)/logs/final_gds.log; exit 1; }
 
 # The README's small picture of the release layout, drawn as a floorplan,
-# because at this size the supply grid would hide the top's own cells
+# because at this size the supply grid would hide the top's own cells. It is
+# release 1.3's top (make release-1.3-top-gds makes its GDS).
+DOC_PICTURE_GDS ?= $(BUILD)/release_1_3/top/final.gds
+
 .PHONY: doc-picture
-doc-picture: $(ECO)/final.gds
-	$(LAYOUT_PYTHON) flow/top/picture.py --gds $(ECO)/final.gds --layers $(KIT_LAYER_PROPERTIES) --out doc/layout.png \
+doc-picture: $(DOC_PICTURE_GDS)
+	$(LAYOUT_PYTHON) flow/top/picture.py --gds $(DOC_PICTURE_GDS) --layers $(KIT_LAYER_PROPERTIES) --out doc/layout.png \
 	    --width 640 --floorplan
 
 .PHONY: eco-rtl eco-synth eco-edits eco-patch eco-route eco-final eco-gds eco-equivalence
