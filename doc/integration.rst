@@ -13,6 +13,43 @@ floorplan and clocking in *Holbaek-SCH plan*. These notes give what the chip
 receives and what it must provide. ``make handoff`` builds both levels and
 the ECO, and gathers the views below in ``build/handoff``.
 
+Release 1.3
+-----------
+
+Release 1.3 lowers the block's power at the workload from 66.53 to 52.74 mW
+and the partition's own from 10.28 to 8.13 mW, with clock gates in front of
+registers that took their clock in every cycle (``runs/power_1_3.rst``).
+Every output of the top and of each partition is the same as in release 1.1
+in every cycle of the bench's runs, so the interface does not change. Both
+levels are new layouts in the same outlines and floorplan.
+
+For the integrator:
+
+* Every hand-off view is new, and ``make handoff-compare`` against the 1.2
+  hand-off lists all fifteen partition views as changed. The abstract keeps
+  the outline and every pin's side and layer, but the partition's pins moved
+  along its edges, and the top's ``m_frame`` pins moved with them by 3.3 um
+  (Pin map).
+* The partition's clock insertion, midway between early and late at its
+  registers, is 2.061 ns at the slow corner, 1.288 ns typical and 0.864 ns
+  fast (1.2: 2.004, 1.254 and 0.839 ns). Its timing views carry it, and the
+  top balances its own sinks to them.
+* The partition draws 8.13 mW at the workload (typical corner), of which
+  2.67 mW is in its clock network and 1.31 mW in its frame buffers. The four
+  queue SRAMs and the top's own logic draw 20.23 mW.
+* The constraints are now plain SDC, one file for each level, mode and
+  corner (``holbaek_carrier_func_slow_1p08V_125C.sdc`` and so on). Each port
+  budget names its reference register clock pin, which sign-off's session
+  found nearest the mean clock arrival at that corner. Read the file of the
+  corner that is timed, with propagated clocks and recovery and removal
+  checks turned on. They were timed in OpenSTA from the hand-off folder alone
+  against sign-off (``make handoff-timing``), with the open flow's copy of
+  the cell library that sign-off reads; the kit's own copy moves the worst
+  slack by up to 0.11 ns.
+* The partition's chains hold 2,293 and 2,292 flops, three more than in
+  1.2 (the read flags behind the new read-capture gates), and the top's
+  3,060 each. The table under Scan gives the first pass's counts.
+
 Release 1.2
 -----------
 
@@ -163,10 +200,10 @@ Edge   Pins                        Layer   Count  Position
 =====  ==========================  ======  =====  ==========================
 west   ``s_axis_*``                Metal3  45     y = 802.6 to 1,501.1
 west   ``m_status_*``              Metal3  11     y = 627.9 to 786.7
-east   ``m_frame0_*``              Metal3  26     y = 1,955.9 to 2,077.7
-east   ``m_frame1_*``              Metal3  26     y = 1,396.5 to 1,518.3
-east   ``m_frame2_*``              Metal3  26     y = 837.1 to 958.9
-east   ``m_frame3_*``              Metal3  26     y = 277.6 to 399.4
+east   ``m_frame0_*``              Metal3  26     y = 1,952.6 to 2,074.4
+east   ``m_frame1_*``              Metal3  26     y = 1,393.1 to 1,514.9
+east   ``m_frame2_*``              Metal3  26     y = 833.7 to 955.5
+east   ``m_frame3_*``              Metal3  26     y = 274.3 to 396.1
 south  ``clk``                     Metal2  1      x = 1,703.5, the middle
 south  ``rst_n``, ``test_mode``,   Metal2  3      x = 466.1 to 498.7
        ``scan_en``

@@ -46,4 +46,26 @@ release_1_2   carrier           4d52a1d     sign-off        +1.327   0.000    +0
 release_1_2   top 1.0           4d52a1d     sign-off        +0.438   0.000    +0.098    n/a    0            cells 660,390
 release_1_2   top ECO           4d52a1d     sign-off        +0.280   0.000    +0.097    n/a    0            cells 690,109
 release_1_2   flat ECO          4d52a1d     flat timing     +0.172   0.000    +0.075    n/a    n/a          n/a
+rebuild_1_2   carrier           342e0a9     sign-off        +1.327   0.000    +0.086    n/a    0            cells 429,360
+rebuild_1_2   top ECO           342e0a9     sign-off        +0.280   0.000    +0.097    n/a    0            cells 690,109
+power_a1      carrier 1.3       see note    power only      n/a      n/a      n/a       n/a    n/a          8.168 mW
+power_a2      top 1.3           see note    power only      n/a      n/a      n/a       n/a    n/a          19.551 mW own
+first_1_3     carrier 1.3       see note    sign-off fail   +1.297   0.000    +0.100    n/a    0            17 slew pins
+first_1_3     top 1.3           see note    sign-off fail   n/a      n/a      n/a       n/a    n/a          662 opens
+pertie_1_3    carrier 1.3       bef6f25     sign-off        +1.338   0.000    +0.118    n/a    0            util 52.99%
+pertie_1_3    top 1.3           bef6f25     sign-off        +0.222   0.000    +0.108    n/a    0            51.787 mW
+cluster_1_3   carrier 1.3       26506c1     sign-off        +1.313   0.000    +0.093    n/a    0            cells 431,851
+cluster_1_3   top 1.3           26506c1     sign-off        +0.381   0.000    +0.111    n/a    0            cells 668,055
+cluster_1_3   flat 1.3          26506c1     flat timing     +0.307   0.000    +0.072    n/a    n/a          n/a
+release_1_3   carrier 1.3       90cb288     sign-off        +1.313   0.000    +0.093    n/a    0            cells 431,851
+release_1_3   top 1.3           90cb288     sign-off        +0.381   0.000    +0.111    n/a    0            52.735 mW
+release_1_3   flat 1.3          90cb288     flat timing     +0.307   0.000    +0.072    n/a    n/a          n/a
 ============  ================  ==========  ==============  =======  =======  ========  =====  ===========  ==============
+
+The runs ``power_a1``, ``power_a2`` and ``first_1_3`` were built from the
+patches that landed in bef6f25 with release 1.0's layout settings, before the
+release's own settings landed, and ``first_1_3``'s top against release 1.2's
+partition views. ``pertie_1_3`` gave every tied pin its own tie cell: both
+levels signed off, but the partition's utilization failed the channel check.
+``cluster_1_3`` is the release's content in the working build, and
+``release_1_3`` the release run. ``runs/power_1_3.rst`` records them.
