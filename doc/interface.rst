@@ -455,7 +455,9 @@ m_frame_tvalid         out    1
 m_frame_tready         in     1
 =====================  =====  =====  ============================================
 
-There is one ``q_valid`` word per cycle at most. ``q_stall`` rises when the
+There is one ``q_valid`` word per cycle at most. The partition reads the other
+``q_`` inputs only in a cycle with ``q_valid``, and from release 1.3 the top
+holds them between words. ``q_stall`` rises when the
 partition's 16-word input FIFO has fewer than 8 free words. In a cycle where the top
 sees ``q_stall`` high it starts no bank read. Words already started still
 arrive, at most 3 of them, and are accepted. The top issues one read-back
