@@ -2406,6 +2406,102 @@ module holbaek_tb;
     report_stalls();
   endtask
 
+  // Frame counts and the whole frame table of every carrier, once the carriers are empty. An
+  // entry that no frame has filled since reset must read 0 in every bit.
+  task automatic check_frame_table(string what);
+    int addresses[$];
+    int offsets[$];
+    bit [31:0] value;
+    bit [31:0] care;
+    int frame_ago;
+    offsets.push_back(CARRIER_FRAMES);
+    offsets.push_back(CARRIER_LOG_LOST);
+    for (int a = CARRIER_FRAME_A; a < CARRIER_FRAME_A + 8; a++) offsets.push_back(a);
+    for (int c = 0; c < CARRIERS; c++) foreach (offsets[i]) addresses.push_back(address_carrier(c, offsets[i]));
+    probe_reads(addresses);
+    if (probe_value.size() != addresses.size()) return;
+
+    foreach (addresses[i]) begin
+      int c = i / offsets.size();
+      int a = offsets[i % offsets.size()];
+      void'(carrier_register(c, a, value, care));
+      frame_ago = (a - CARRIER_FRAME_A) / 2;
+      if (a >= CARRIER_FRAME_A && frame_ago >= carrier_frames[c]) begin
+        value = 32'h0;
+        care = 32'hFFFF_FFFF;
+      end
+      if (((probe_value[i] ^ value) & care) != 32'h0) begin
+        report_error($sformatf("%s: carrier %0d register 0x%03x reads 0x%08x, expected 0x%08x (compared bits 0x%08x)",
+                               what, c, a, probe_value[i], value, care));
+      end
+    end
+  endtask
+
+  // 13. Frame table across a reset in mid-traffic
+  localparam int TABLE_RESET_PACKETS = 160;
+  localparam int TABLE_RESET_LENGTH = 300;
+  localparam int TABLE_RESET_DELAY = 40;
+
+  task automatic test_taglog_reset();
+    bit [31:0] commands[$];
+    int frames_before [CARRIERS];
+    int first;
+    start_run();
+    plan_defaults();
+    plan_full_rate(1, 1, 1, 1);
+    for (int s = 0; s < NUM_STREAMS; s++) plan_mask[s] = 4'h1 << (s % CARRIERS);
+    send_plan();
+
+    // Frames of a few tags each, so that every table entry holds a first slot other than 0
+    for (int i = 0; i < TABLE_RESET_PACKETS; i++) queue_packet(i % NUM_STREAMS, random_range(1, 120));
+    wait_settled();
+    for (int c = 0; c < CARRIERS; c++) begin
+      frames_before[c] = carrier_frames[c];
+      if (carrier_frames[c] < 5) begin
+        report_error($sformatf("carrier %0d closed %0d frames, fewer than 5", c, carrier_frames[c]));
+        continue;
+      end
+      for (int f = 0; f < 4; f++) begin
+        first = frame_first_tag[c][carrier_frames[c] - 1 - f] % LOG_SLOTS;
+        if (first == 0) report_error($sformatf("carrier %0d frame %0d ago starts at slot 0 before the reset", c, f));
+      end
+      $display("carrier %0d: %0d frames, newest first slots %0d %0d %0d %0d", c, carrier_frames[c],
+               frame_first_tag[c][carrier_frames[c] - 1] % LOG_SLOTS, frame_first_tag[c][carrier_frames[c] - 2] % LOG_SLOTS,
+               frame_first_tag[c][carrier_frames[c] - 3] % LOG_SLOTS, frame_first_tag[c][carrier_frames[c] - 4] % LOG_SLOTS);
+    end
+    check_frame_table("before the reset");
+
+    // A packet shorter than the data field on each carrier and a read behind them, with the
+    // reset while the first packet is taken in. Each frame waits for its packet's last word, so
+    // no frame closes before the reset and the table still holds the entries read above.
+    last_data_accept = -1;
+    for (int c = 0; c < CARRIERS; c++) queue_packet(c, TABLE_RESET_LENGTH);
+    commands.push_back(command_read(address_carrier(0, CARRIER_FRAME_A)));
+    queue_config(commands);
+    while (last_data_accept < 0) @(posedge clk);
+    wait_cycles(TABLE_RESET_DELAY);
+    for (int c = 0; c < CARRIERS; c++) begin
+      if (carrier_frames[c] != frames_before[c] || frame_data[c].size() > 0) begin
+        report_error($sformatf("carrier %0d sent a frame before the reset", c));
+      end
+    end
+    if (send_queue.size() == 0) report_error("traffic ended before the reset");
+    apply_reset(3);
+
+    // Masks are 0 after reset, so no frame closes before these reads
+    check_frame_table("after the reset");
+
+    // One frame a carrier, the newest entry from slot 0 and the other three still 0
+    send_plan();
+    for (int c = 0; c < CARRIERS; c++) queue_packet(c, 5);
+    wait_settled();
+    for (int c = 0; c < CARRIERS; c++) begin
+      if (carrier_frames[c] != 1) report_error($sformatf("carrier %0d closed %0d frames after the reset, expected 1", c, carrier_frames[c]));
+    end
+    check_frame_table("one frame after the reset");
+    audit();
+  endtask
+
   // Case helpers
 
   localparam longint FINISH_LIMIT = (64'd1 << 28) - 1;
@@ -3919,7 +4015,7 @@ module holbaek_tb;
     if (port_random_state == 0) port_random_state = 1;
     $display("test %s, seed %0d, clock period %0.3f ns", test_name, seed, period_ns);
     check_crc_vectors();
-    if (!(test_name inside {"workload", "random_ready", "back_to_back", "config_change", "two_carriers", "sparse", "taglog", "bad_inputs", "reset", "odd_lengths", "stalled_carrier", "full_rate_small", "burst_sweep"})) begin
+    if (!(test_name inside {"workload", "random_ready", "back_to_back", "config_change", "two_carriers", "sparse", "taglog", "bad_inputs", "reset", "odd_lengths", "stalled_carrier", "full_rate_small", "burst_sweep", "taglog_reset"})) begin
       report_error($sformatf("unknown run '%s'", test_name));
       end_run();
     end
@@ -4026,6 +4122,14 @@ module holbaek_tb;
     wait (run_ready);
     if (test_name == "burst_sweep") begin
       test_burst_sweep();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (run_ready);
+    if (test_name == "taglog_reset") begin
+      test_taglog_reset();
       end_run();
     end
   end
