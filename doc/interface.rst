@@ -81,11 +81,17 @@ With ``tuser[5]`` = 0 the packet is data for stream ``tuser[4:0]``. With
 Every beat but the last carries four bytes. The last beat carries the bytes of
 lanes 0 to k, where k is the highest set bit of ``tkeep``. A beat whose
 ``tkeep`` is not 1111 (a beat before the last) or not one of 0001, 0011, 0111
-and 1111 (the last beat) is a keep error. It is counted in ``KEEP_ERRORS`` and
-is carried as the rule above says: four bytes before the last beat, lanes 0 to
-k on the last beat (one byte when ``tkeep`` is 0000). Bytes in holes are carried
-as they arrive. A packet can have any length from one byte. Keep errors are
-counted in every packet, configuration and dropped packets included.
+and 1111 (the last beat) is a keep error. It is carried as the rule above says:
+four bytes before the last beat, lanes 0 to k on the last beat (one byte when
+``tkeep`` is 0000). Bytes in holes are carried as they arrive. A packet can
+have any length from one byte.
+
+``KEEP_ERRORS`` counts the packets that hold at least one keep error,
+configuration and dropped packets included. A packet counts once, when its
+first beat with a keep error is accepted, so a read later in the same
+configuration packet sees the count. A packet with three bad beats adds 1.
+Releases 1.0 to 1.3 and the release 1.4 base layout count beats instead, and
+the same packet adds 3 there.
 
 A data packet is dropped, whole and at full rate, when its stream ID is
 ``NUM_STREAMS`` or more or when its stream's carrier mask is zero. Dropped
@@ -495,10 +501,10 @@ Top registers
 ============  ==============  ====  ======================================  ===========
 Address       Name            Acc.  Fields                                  Reset
 ============  ==============  ====  ======================================  ===========
-0x0000        ID              R     0x48420001                              0x48420001
+0x0000        ID              R     [31:8] 0x484200, [7:0] revision         0x48420002
 0x0001        STREAMS         R     ``NUM_STREAMS``                         32
 0x0002        DROPPED         R     dropped data packets                    0
-0x0003        KEEP_ERRORS     R     beats with a keep error                 0
+0x0003        KEEP_ERRORS     R     packets with a keep error               0
 0x0004        CONFIG_ERRORS   R     configuration errors                    0
 0x0010 + 4c   MODCOD          RW    write [4:0] ModCod (commits the         0x0707
                                     staged cost); read [4:0] active
@@ -516,6 +522,11 @@ Address       Name            Acc.  Fields                                  Rese
 
 Counters are 32 bits and wrap. Reads of carrier registers (below) go to
 partition c and reply when it answers.
+
+The low byte of ``ID`` is the block's revision field. It is 0x02 in release
+1.4, which reads ``ID`` as 0x48420002. Releases 1.0 to 1.3 and the release 1.4
+base layout have revision 0x01 and read 0x48420001, and their ``KEEP_ERRORS``
+counts beats (see Ingress).
 
 Carrier registers
 ~~~~~~~~~~~~~~~~~
@@ -541,11 +552,13 @@ frame count). Both entries of a slot are written in the same cycle through the
 two ports of the log memory, so a tag can be logged every cycle and the log
 never stalls the packer. A frame is marked overwritten once any of its slots
 has been taken by a later tag. A frame with no tags gives the slot that the
-next tag will take and is never marked overwritten. The frame byte of an entry
-is the number of the frame the tag was packed in, counted from 0 after reset.
-An entry not written since reset reads an undefined value. Carrier addresses
-that hold no register read as 0. Counter read-back can miss an update still in
-the counter pipeline (up to 3 cycles old).
+next tag will take and is never marked overwritten. Reset clears the frame
+table, so FRAMEA and FRAMEB of frame f ago read 0 until f + 1 frames have
+closed after reset. The frame byte of an entry is the number of the frame the
+tag was packed in, counted from 0 after reset. An entry not written since
+reset reads an undefined value. Carrier addresses that hold no register read
+as 0. Counter read-back can miss an update still in the counter pipeline (up
+to 3 cycles old).
 
 Resets
 ------

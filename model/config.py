@@ -5,7 +5,12 @@ OP_WRITE = 1
 OP_READ = 2
 OP_RESERVED = 3
 
-ID_VALUE = 0x48420001
+# The low byte of ID is the revision field. Revision 0x01 (releases 1.0 to 1.3
+# and the release 1.4 base layout) counts KEEP_ERRORS by beat, and revision
+# 0x02 (release 1.4) by packet.
+ID_PREFIX = 0x48420000
+REVISION_1_3 = 0x01
+REVISION_1_4 = 0x02
 MODCOD_RESET = 7
 
 # top registers

@@ -81,9 +81,11 @@ def beat_bytes(beat):
 class Holbaek:
     """Cycle-stepped transaction model of the block, with a shorter pipeline than the RTL."""
 
-    def __init__(self, num_streams=NUM_STREAMS, ready=None):
+    def __init__(self, num_streams=NUM_STREAMS, ready=None, revision=config.REVISION_1_3):
         self.num_streams = num_streams
         self.ready = list(ready) if ready else [None] * CARRIERS
+        self.revision = revision
+        self.keep_errors_by_packet = revision >= config.REVISION_1_4
         self.reset()
 
     def reset(self):
@@ -119,7 +121,7 @@ class Holbaek:
         name, index = register
         selector = self.selector
         if name == "ID":
-            value = config.ID_VALUE
+            value = config.ID_PREFIX | self.revision
         elif name == "STREAMS":
             value = self.num_streams
         elif name == "DROPPED":
@@ -214,7 +216,11 @@ class Holbaek:
         # beat accepted
         self.ingress.popleft()
         if keep_error(beat):
-            self.keep_errors += 1
+            if not self.keep_errors_by_packet:
+                self.keep_errors += 1
+            elif not packet.get("keep_error"):
+                packet["keep_error"] = True
+                self.keep_errors += 1
         taken = beat_bytes(beat)
         if packet["kind"] == "config":
             if beat.keep != 0b1111:
