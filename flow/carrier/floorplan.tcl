@@ -182,44 +182,49 @@ create_blockage -region [list $core_left [expr {$trunk_y - $trunk_half_width}] \
     -max_density $trunk_density
 
 # Pins
-place_pin -pin_name clk -layer $clock_pin_layer -location [list 0 [expr {$die_height / 2}]] \
-    -force_to_die_boundary
-set west_bottom [expr {$core_bottom + $west_pin_margin}]
-set west_top [expr {$log_y - $macro_halo_y}]
+# A release that holds its pins takes them from its pin table instead.
+if {[info exists pin_table]} {
+    source flow/held_pins.tcl
+} else {
+    place_pin -pin_name clk -layer $clock_pin_layer -location [list 0 [expr {$die_height / 2}]] \
+        -force_to_die_boundary
+    set west_bottom [expr {$core_bottom + $west_pin_margin}]
+    set west_top [expr {$log_y - $macro_halo_y}]
 
-# Each scan chain's ports share the half of the west edge where the chain
-# runs, south for chain 0 and north for chain 1.
-set scan_pins {}
-set half [expr {($west_top - $west_bottom) / $scan_chains}]
-for {set chain 0} {$chain < $scan_chains} {incr chain} {
-    set chain_pins [list scan_in\[$chain\] scan_out\[$chain\]]
-    set low [expr {$west_bottom + $chain * $half}]
-    set_io_pin_constraint -pin_names $chain_pins -region left:$low-[expr {$low + $half}]
-    lappend scan_pins {*}$chain_pins
-}
-
-set west_pins {}
-set east_pins_found {}
-foreach bterm [$block getBTerms] {
-    set name [$bterm getName]
-    if {$name eq "clk" || $name in $scan_pins || [$bterm getSigType] in {POWER GROUND}} {
-        continue
+    # Each scan chain's ports share the half of the west edge where the chain
+    # runs, south for chain 0 and north for chain 1.
+    set scan_pins {}
+    set half [expr {($west_top - $west_bottom) / $scan_chains}]
+    for {set chain 0} {$chain < $scan_chains} {incr chain} {
+        set chain_pins [list scan_in\[$chain\] scan_out\[$chain\]]
+        set low [expr {$west_bottom + $chain * $half}]
+        set_io_pin_constraint -pin_names $chain_pins -region left:$low-[expr {$low + $half}]
+        lappend scan_pins {*}$chain_pins
     }
-    set east 0
-    foreach pattern $east_pins {
-        if {[string match $pattern $name]} {
-            set east 1
+
+    set west_pins {}
+    set east_pins_found {}
+    foreach bterm [$block getBTerms] {
+        set name [$bterm getName]
+        if {$name eq "clk" || $name in $scan_pins || [$bterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set east 0
+        foreach pattern $east_pins {
+            if {[string match $pattern $name]} {
+                set east 1
+            }
+        }
+        if {$east} {
+            lappend east_pins_found $name
+        } else {
+            lappend west_pins $name
         }
     }
-    if {$east} {
-        lappend east_pins_found $name
-    } else {
-        lappend west_pins $name
-    }
+    set_io_pin_constraint -pin_names $west_pins -region left:$west_bottom-$west_top
+    set_io_pin_constraint -pin_names $east_pins_found -region right:*
+    place_pins -hor_layers [list $west_pin_layer $east_pin_layer] -ver_layers Metal2
 }
-set_io_pin_constraint -pin_names $west_pins -region left:$west_bottom-$west_top
-set_io_pin_constraint -pin_names $east_pins_found -region right:*
-place_pins -hor_layers [list $west_pin_layer $east_pin_layer] -ver_layers Metal2
 
 # Floorplan report
 set report [open $reports/floorplan.txt w]

@@ -265,40 +265,46 @@ create_blockage -region [list $spine_x $core_y $carrier_x $core_top] -max_densit
 create_blockage -region [list $carrier_x $core_y [expr {$carrier_x + $carrier_width}] $carrier_y(3)] \
   -max_density $strip_guide_density
 
-# West pins
-# Ingress and status sit beside carrier 2's band, below the banks and about
-# halfway along the spine's span of the partition ports.
-set west_from $carrier_y(2)
-set west_to [expr {$bank_y(3) - $bank_halo_um}]
-set west_ports [port_names {m_status_tready m_status_tvalid m_status_tlast m_status_tdata* s_axis_tready s_axis_tvalid s_axis_tlast s_axis_tuser* s_axis_tkeep* s_axis_tdata*}]
-set row_step [lindex [dict get $track_grid $side_pin_layer Y] 1]
-place_pin_row $west_ports $side_pin_layer west $west_from $west_to $row_step
+# Pins
+# A release that holds its pins takes them from its pin table instead.
+if {[info exists pin_table]} {
+  source flow/held_pins.tcl
+} else {
+  # West pins
+  # Ingress and status sit beside carrier 2's band, below the banks and about
+  # halfway along the spine's span of the partition ports.
+  set west_from $carrier_y(2)
+  set west_to [expr {$bank_y(3) - $bank_halo_um}]
+  set west_ports [port_names {m_status_tready m_status_tvalid m_status_tlast m_status_tdata* s_axis_tready s_axis_tvalid s_axis_tlast s_axis_tuser* s_axis_tkeep* s_axis_tdata*}]
+  set row_step [lindex [dict get $track_grid $side_pin_layer Y] 1]
+  place_pin_row $west_ports $side_pin_layer west $west_from $west_to $row_step
 
-# East pins
-# Each frame port lines up with its partition's pin, so the strip buffers sit
-# on a straight wire.
-foreach c {0 1 2 3} {
-  foreach port [port_names "m_frame${c}_*"] {
-    set inner [string map [list "m_frame${c}_" "m_frame_"] $port]
-    set iterm [$carrier($c) findITerm $inner]
-    set box [$iterm getBBox]
-    set y [snap_down [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]] $row_step 0]
-    place_pin -pin_name $port -layer $side_pin_layer -location [list $die_width $y] -pin_size {1.0 0.26} -force_to_die_boundary
+  # East pins
+  # Each frame port lines up with its partition's pin, so the strip buffers sit
+  # on a straight wire.
+  foreach c {0 1 2 3} {
+    foreach port [port_names "m_frame${c}_*"] {
+      set inner [string map [list "m_frame${c}_" "m_frame_"] $port]
+      set iterm [$carrier($c) findITerm $inner]
+      set box [$iterm getBBox]
+      set y [snap_down [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]] $row_step 0]
+      place_pin -pin_name $port -layer $side_pin_layer -location [list $die_width $y] -pin_size {1.0 0.26} -force_to_die_boundary
+    }
   }
-}
 
-# South pins
-# The clock enters at the middle of the south edge. Reset, test and scan pins
-# sit under the east half of the top region, near the partitions' west edges,
-# where four of the five chains and the reset fan-out go.
-set column_step [lindex [dict get $track_grid $south_pin_layer X] 1]
-place_pin -pin_name clk -layer $south_pin_layer -location [list [snap_down [expr {$die_width / 2}] $column_step 0] 0] \
-  -pin_size {0.26 1.0} -force_to_die_boundary
-set south_ports [port_names {rst_n test_mode scan_en}]
-foreach scan_input [port_names scan_in*] scan_output [port_names scan_out*] {
-  lappend south_ports $scan_input $scan_output
+  # South pins
+  # The clock enters at the middle of the south edge. Reset, test and scan pins
+  # sit under the east half of the top region, near the partitions' west edges,
+  # where four of the five chains and the reset fan-out go.
+  set column_step [lindex [dict get $track_grid $south_pin_layer X] 1]
+  place_pin -pin_name clk -layer $south_pin_layer -location [list [snap_down [expr {$die_width / 2}] $column_step 0] 0] \
+    -pin_size {0.26 1.0} -force_to_die_boundary
+  set south_ports [port_names {rst_n test_mode scan_en}]
+  foreach scan_input [port_names scan_in*] scan_output [port_names scan_out*] {
+    lappend south_ports $scan_input $scan_output
+  }
+  place_pin_row $south_ports $south_pin_layer south [expr {$carrier_x / 2}] $spine_x $column_step
 }
-place_pin_row $south_ports $south_pin_layer south [expr {$carrier_x / 2}] $spine_x $column_step
 
 # Report
 set report [open $reports/floorplan.txt w]
