@@ -107,8 +107,3 @@ reason = "the partition has no reset synchronizer to bypass: its rst_n comes fro
 # packet's until its last word is written), so the load repeats the stream that the start
 # loaded. Only a q_tag that changes inside a packet would show it in SPKTS and SBYTES, and the
 # partition's port list leaves q_tag open there, but no input of holbaek_sch produces one.
-# The tag log's table_first without its reset (car_taglog, "never reset") survives in release
-# 1.3's draw of mutants. Read-back returns an entry's first index beside its valid bit, and the
-# mutant keeps the index from before a reset until the entry's frame closes, so no bench run
-# checks the first index of an entry read in that window. The bench is locked, so no run was
-# added for it.
