@@ -38,6 +38,19 @@ set_design_rules -same_polarity
 # of the layout flow ties to scan_en.
 set_clock_gating -cells $env(SYNTH_CLOCK_GATE) -min_bits $env(SYNTH_CLOCK_GATE_MIN_BITS)
 
+# Kept instances
+# Cells that a metal-only change may reconnect stay as written, also those
+# whose outputs nothing reads. A pattern that names no cell stops the run.
+if {[info exists env(SYNTH_KEEP_INSTANCES)]} {
+    foreach pattern $env(SYNTH_KEEP_INSTANCES) {
+        set kept [get_cells -quiet $pattern]
+        if {[llength $kept] == 0} {
+            error "SYNTH_KEEP_INSTANCES: no cell matches $pattern"
+        }
+        set_dont_touch $kept
+    }
+}
+
 # Constraints
 read_sdc -read_dir $env(SYNTH_SDC_DIR) $env(SYNTH_SDC)
 

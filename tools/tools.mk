@@ -49,17 +49,20 @@ FORCE:
 
 # Content stamp
 # The stamp is rewritten only when the inputs' content or the settings
-# change, so that make redoes a step on content, not on dates.
+# change, so that make redoes a step on content, not on dates. The new
+# stamp is written under the shell's process number, because two makes
+# that share a build folder may stamp the same step at once.
 define content_stamp
 	@mkdir -p $(dir $(1))
-	@{ sha256sum $(2); echo '$(subst ','"'"',$(3))'; } > $(1).new
-	@cmp -s $(1).new $(1) || mv $(1).new $(1)
-	@rm -f $(1).new
+	@{ sha256sum $(2); echo '$(subst ','"'"',$(3))'; } > $(1).new.$$$$ \
+	    && { cmp -s $(1).new.$$$$ $(1) || mv $(1).new.$$$$ $(1); }; status=$$?; rm -f $(1).new.$$$$; exit $$status
 endef
 
 # Synthesis of one level
 # $(1) is the level (its folder under BUILD). The level's make include sets
-# $(1)_TOP, $(1)_RTL, $(1)_SDC, $(1)_MACROS and $(1)_BLACKBOXES.
+# $(1)_TOP, $(1)_RTL, $(1)_SDC, $(1)_MACROS and $(1)_BLACKBOXES, and may set
+# $(1)_KEEP_INSTANCES, patterns of flat instance names that synthesis keeps
+# as written (empty by default).
 define synthesis_rule
 $(1)_SYNTH_ENV = SYNTH_TOP='$$($(1)_TOP)' \
     SYNTH_OUT='$$(BUILD)/$(1)' \
@@ -73,7 +76,8 @@ $(1)_SYNTH_ENV = SYNTH_TOP='$$($(1)_TOP)' \
     SYNTH_CLOCK_GATE='$$(SYNTH_CLOCK_GATE)' \
     SYNTH_CLOCK_GATE_MIN_BITS='$$(SYNTH_CLOCK_GATE_MIN_BITS)' \
     SYNTH_TIE_CELLS='$$(SYNTH_TIE_CELLS)' \
-    SYNTH_THREADS='$$(TOOL_THREADS)'
+    SYNTH_THREADS='$$(TOOL_THREADS)' \
+    $$(if $$($(1)_KEEP_INSTANCES),SYNTH_KEEP_INSTANCES='$$($(1)_KEEP_INSTANCES)')
 
 $$(BUILD)/$(1)/synth.stamp: $$($(1)_RTL) $$($(1)_SDC) tools/synth.tcl FORCE
 	$$(call content_stamp,$$@,$$(filter-out FORCE,$$^),$$($(1)_SYNTH_ENV))
