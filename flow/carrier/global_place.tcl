@@ -71,6 +71,11 @@ foreach entry $tie_nets {
 }
 remove_idle_ties
 
+# Spare cells, in a release that sets their pitch
+if {[info exists spare_pitch_um]} {
+    source flow/spares.tcl
+}
+
 estimate_parasitics -placement
 write_stage_checks global_place
 report_design_area > $reports/global_place_area.txt

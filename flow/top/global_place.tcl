@@ -5,6 +5,11 @@ source flow/top/load.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 global_placement -density $placement_density -timing_driven -routability_driven
 
+# Spare cells, in a release that sets their pitch
+if {[info exists spare_pitch_um]} {
+  source flow/spares.tcl
+}
+
 check_stage global_place 0
 
 write_db $::env(FLOW_OUTPUT)
