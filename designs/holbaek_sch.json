@@ -58,7 +58,6 @@
       "+test=two_carriers +seed=1",
       "+test=sparse +seed=1",
       "+test=taglog +seed=1",
-      "+test=taglog_reset +seed=1",
       "+test=bad_inputs +seed=1",
       "+test=reset +seed=1",
       "+test=odd_lengths +seed=1",

@@ -5,7 +5,7 @@ BENCH_SEED ?= 1
 BENCH_PERIOD ?= 7.44
 BENCH_RUNS := workload random_ready back_to_back config_change two_carriers sparse \
               taglog bad_inputs reset odd_lengths stalled_carrier full_rate_small \
-              burst_sweep_full taglog_reset
+              burst_sweep_full
 
 # A run's plusargs are +test=NAME, but for the burst sweep's full form. Its short form runs
 # inside back_to_back.

@@ -4074,6 +4074,10 @@ module holbaek_tb;
     wait (run_ready);
     if (test_name == "taglog") begin
       test_taglog();
+      // The frame table after a reset follows in the same run, because
+      // sign-off takes twelve runs at most.
+      check_window();
+      test_taglog_reset();
       end_run();
     end
   end
