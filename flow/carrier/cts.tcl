@@ -57,6 +57,78 @@ write_stage_checks cts_tree
 # Setup repair
 repair_timing -setup
 
+# Area recovery
+# With recover_setup_margin set, the setup slack beyond that margin goes back
+# into area, before hold repair so that the hold cells see the final sizes.
+# The cells on paths from the data inputs and to the outputs keep their
+# sizes, because the partition's port budgets leave the top's finish-time
+# loop and credit paths less slack than the margin, and the top reads the
+# partition's own delays on them.
+if {[info exists recover_setup_margin]} {
+    proc port_path_cells {block inputs} {
+        set cells [dict create]
+        set pending {}
+        foreach bterm [$block getBTerms] {
+            set name [$bterm getName]
+            if {[$bterm getSigType] in {POWER GROUND} || [$bterm getNet] eq "NULL"} {
+                continue
+            }
+            if {[$bterm getIoType] eq "OUTPUT"} {
+                lappend pending [list [$bterm getNet] back]
+                continue
+            }
+            foreach pattern $inputs {
+                if {[string match $pattern $name]} {
+                    lappend pending [list [$bterm getNet] forward]
+                    break
+                }
+            }
+        }
+        set seen [dict create]
+        while {[llength $pending]} {
+            lassign [lindex $pending end] net direction
+            set pending [lrange $pending 0 end-1]
+            if {[dict exists $seen $direction,[$net getName]]} {
+                continue
+            }
+            dict set seen $direction,[$net getName] 1
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                set master [$inst getMaster]
+                if {($direction eq "back") != [$iterm isOutputSignal]} {
+                    continue
+                }
+                dict set cells [$inst getName] $inst
+                if {[$master isBlock] || [$master isSequential]} {
+                    continue
+                }
+                foreach other [$inst getITerms] {
+                    if {[$other getNet] eq "NULL" || [$other isOutputSignal] == ($direction eq "back")} {
+                        continue
+                    }
+                    if {[$other getSigType] in {POWER GROUND}} {
+                        continue
+                    }
+                    lappend pending [list [$other getNet] $direction]
+                }
+            }
+        }
+        return [dict values $cells]
+    }
+    set boundary_cells {}
+    if {[info exists recover_keep_inputs]} {
+        set boundary_cells [port_path_cells $block $recover_keep_inputs]
+    }
+    foreach inst $boundary_cells {
+        $inst setDoNotTouch 1
+    }
+    repair_timing -recover_power 100 -setup_margin $recover_setup_margin
+    foreach inst $boundary_cells {
+        $inst setDoNotTouch 0
+    }
+    puts "area recovery: [llength $boundary_cells] cells on port paths kept"
+}
+
 # Hold repair
 set hold_area [repair_hold]
 
