@@ -14,7 +14,7 @@ $(eval $(call synthesis_rule,carrier))
 
 # Layout stages, each from the checkpoint before it
 CARRIER_FLOW := flow/carrier/settings.tcl flow/carrier/load.tcl $(carrier_SDC) $(LAYOUT_HOOKS) \
-    $(if $(FLOW_RELEASE),flow/carrier/$(FLOW_RELEASE).tcl)
+    $(if $(FLOW_RELEASE),flow/carrier/$(FLOW_RELEASE).tcl) $(FLOW_RELEASE_INPUTS)
 
 $(eval $(call layout_stage,carrier,floorplan,$(CARRIER)/synth.v,$(CARRIER_FLOW)))
 $(eval $(call layout_stage,carrier,power_grid,$(CARRIER)/floorplan.odb,$(CARRIER_FLOW)))
@@ -60,8 +60,12 @@ $(CARRIER)/scan_stitch.v: $(CARRIER)/scan_stitch.odb
 
 $(eval $(call equivalence_rule,carrier,$(CARRIER)/scan_stitch.v,scan_out,scan_en: 0,rst_n: 0))
 
-.PHONY: carrier-equivalence
+# Equivalence of the routed netlist with the RTL
+$(eval $(call equivalence_rule,carrier,$(CARRIER)/final.v,scan_out,scan_en: 0,rst_n: 0,_final))
+
+.PHONY: carrier-equivalence carrier-equivalence-final
 carrier-equivalence: $(CARRIER)/equivalence/pass
+carrier-equivalence-final: $(CARRIER)/equivalence_final/pass
 
 # GDS
 # The final DEF is streamed with the kit's cell and SRAM layouts merged in.

@@ -25,7 +25,7 @@ export CARRIER_LEF CARRIER_SLOW_LIB CARRIER_FAST_LIB
 
 # Layout stages, each from the checkpoint before it
 TOP_FLOW := flow/top/settings.tcl flow/top/load.tcl $(LAYOUT_HOOKS) $(top_SDC) $(CARRIER_LEF) $(CARRIER_SLOW_LIB) \
-    $(if $(FLOW_RELEASE),flow/top/$(FLOW_RELEASE).tcl)
+    $(if $(FLOW_RELEASE),flow/top/$(FLOW_RELEASE).tcl) $(FLOW_RELEASE_INPUTS)
 
 $(eval $(call layout_stage,top,floorplan,$(TOP)/synth.v,$(TOP_FLOW)))
 $(eval $(call layout_stage,top,power_grid,$(TOP)/floorplan.odb,$(TOP_FLOW)))

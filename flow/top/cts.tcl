@@ -278,7 +278,13 @@ report_worst_slack -max > $reports/cts_summary_before_repair.txt
 report_worst_slack -min >> $reports/cts_summary_before_repair.txt
 
 # Setup repair
-repair_timing -setup -skip_pin_swap
+# A release may repair to a setup margin, so that the routed and extracted
+# design keeps some of it.
+set setup_repair_args {}
+if {[info exists setup_repair_margin_ns]} {
+  set setup_repair_args [list -setup_margin $setup_repair_margin_ns]
+}
+repair_timing -setup -skip_pin_swap {*}$setup_repair_args
 
 # Hold repair
 # Scan enable is left free here so that the shift mode's hold paths along the

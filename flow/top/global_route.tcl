@@ -110,7 +110,11 @@ foreach corner $corners {
 # Repair on global routes
 global_route -start_incremental
 repair_with_case_ports -slew_margin $design_slew_margin_pct -cap_margin $design_cap_margin_pct
-repair_timing -setup -skip_pin_swap
+set setup_repair_args {}
+if {[info exists setup_repair_margin_ns]} {
+  set setup_repair_args [list -setup_margin $setup_repair_margin_ns]
+}
+repair_timing -setup -skip_pin_swap {*}$setup_repair_args
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin_ns -max_buffer_percent $max_hold_area_pct
 set_case_analysis 0 [get_ports scan_en]

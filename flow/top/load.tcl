@@ -105,6 +105,31 @@ if {[file extension $::env(FLOW_INPUT)] eq ".v"} {
 }
 set block [ord::get_db_block]
 
+# Kept cells
+# A release may name cells that a later metal-only change reconnects. They
+# and the nets they drive are kept from every repair, tie fix and buffer, and
+# the stage stops unless the pattern finds exactly the number that the
+# settings give.
+if {[info exists kept_instances]} {
+  set kept {}
+  foreach inst [$block getInsts] {
+    if {[string match $kept_instances [$inst getName]]} {
+      lappend kept $inst
+    }
+  }
+  if {[llength $kept] != $kept_instance_count} {
+    error "kept cells: $kept_instances matches [llength $kept] cells, not $kept_instance_count"
+  }
+  foreach inst $kept {
+    $inst setDoNotTouch 1
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        [$iterm getNet] setDoNotTouch 1
+      }
+    }
+  }
+}
+
 # Constraints and wire estimates
 # Top wires run far, so their estimate takes the middle layers that the
 # router gives long nets. Behind the tree, estimates follow the extraction
