@@ -64,3 +64,9 @@ proc count_route_violations {report} {
 proc repair_with_case_ports {args} {
   repair_design -case_ports {*}$args
 }
+
+# Options of a detailed route that adds no cell, for a metal-only change:
+# antennas are cured by metal bridges alone
+proc metal_only_route_options {} {
+  return [list -bridge_antennas]
+}
