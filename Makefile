@@ -6,7 +6,7 @@ PYTHON ?= python3
 
 export BUILD THREADS
 
-.PHONY: all test ci ci-model ci-bench ci-bench-eco ci-bench-1.3 ci-mutants ci-flow ci-early ci-layout model synth place signoff signoff-1.2 clean
+.PHONY: all test ci ci-model ci-bench ci-bench-eco ci-bench-1.3 ci-bench-1.4 ci-mutants ci-flow ci-early ci-layout model synth place signoff signoff-1.2 clean
 
 all: place
 
@@ -21,7 +21,10 @@ include scripts/lockstep/lockstep.mk
 include tb/finish.mk
 include murphi/model.mk
 include scripts/checks.mk
+include flow/pins.mk
+include flow/spares.mk
 include flow/release_1_3.mk
+include flow/release_1_4.mk
 include scripts/power.mk
 
 # Python checks, the model's vectors, and the finish-time unit testbench on
@@ -49,27 +52,35 @@ ci-bench-1.3:
 	$(MAKE) --no-print-directory release-1.3-rtl
 	signoff run signoff/holbaek_sch_1_3.toml --only lock,design,bench --out $(BUILD)/ci/signoff_bench_1_3
 
-# Partition through global placement, report checks and equivalence
-ci-flow:
-	BUILD=$(BUILD) sh scripts/ci_flow_carrier.sh
+# Sign-off's lock, design and bench checks on release 1.4's base, with the
+# bench as it stands, and on the 1.4 top's changed RTL with its patched bench
+ci-bench-1.4:
+	$(MAKE) --no-print-directory release-1.4-rtl release-1.4-change-rtl release-1.4-change-bench
+	signoff run signoff/holbaek_sch_1_4_base.toml --only lock,design,bench --out $(BUILD)/ci/signoff_bench_1_4_base
+	signoff run signoff/holbaek_sch_1_4.toml --only lock,design,bench --out $(BUILD)/ci/signoff_bench_1_4
 
-# Constraints of both levels before routing
+# The partition of the release that make signoff builds, through global
+# placement, with its report checks and equivalence
+ci-flow:
+	BUILD=$(BUILD) RELEASE_PREFIX=release-1.4- RELEASE_BUILD=$(RELEASE_1_4) sh scripts/ci_flow_carrier.sh
+
+# Constraints of both levels of that release before routing
 ci-early:
-	signoff run signoff/holbaek_carrier.toml -D build=$(BUILD) --early $(BUILD)/carrier/detail_place.def --out $(BUILD)/ci/early_carrier
-	signoff run signoff/holbaek_sch.toml -D build=$(BUILD) --early $(BUILD)/top/synth.v --out $(BUILD)/ci/early_top
+	signoff run signoff/holbaek_carrier_1_4.toml -D build=$(RELEASE_1_4) --early $(RELEASE_1_4)/carrier/detail_place.def --out $(BUILD)/ci/early_carrier
+	signoff run signoff/holbaek_sch_1_4_base.toml -D build=$(RELEASE_1_4) --early $(RELEASE_1_4)/top/synth.v --out $(BUILD)/ci/early_top
 
 # Partition placed and checked, then both levels' constraints, one step at a time
 ci-layout:
 	$(MAKE) --no-print-directory ci-flow
-	$(MAKE) --no-print-directory carrier-place top-synth
-	$(MAKE) --no-print-directory check-floorplan-carrier
+	$(MAKE) --no-print-directory release-1.4-carrier-place release-1.4-top-synth
+	$(MAKE) --no-print-directory release-1.4-check-floorplan-carrier
 	$(MAKE) --no-print-directory ci-early
 
 # The groups share no build files, so they run side by side once the
 # patched copies of the RTL are made
 ci:
-	$(MAKE) --no-print-directory eco-rtl release-1.3-rtl
-	$(MAKE) --no-print-directory -j6 ci-model ci-bench ci-bench-eco ci-bench-1.3 ci-mutants ci-layout
+	$(MAKE) --no-print-directory eco-rtl release-1.3-rtl release-1.4-rtl
+	$(MAKE) --no-print-directory -j7 ci-model ci-bench ci-bench-eco ci-bench-1.3 ci-bench-1.4 ci-mutants ci-layout
 
 test: ci
 

@@ -3,11 +3,15 @@
 set -eu
 cd "$(dirname "$0")/.."
 BUILD=${BUILD:-build}
-REPORTS=$BUILD/carrier/reports
+
+# The release that make signoff builds, as its make prefix and build folder
+RELEASE_PREFIX=${RELEASE_PREFIX:-}
+RELEASE_BUILD=${RELEASE_BUILD:-$BUILD}
+REPORTS=$RELEASE_BUILD/carrier/reports
 started=$(date +%s)
 
 # Layout through global placement and the scan chains
-make --no-print-directory BUILD="$BUILD" carrier-scan-stitch
+make --no-print-directory BUILD="$BUILD" "${RELEASE_PREFIX}carrier-scan-stitch"
 
 # Report checks
 # Every line of a report is a name and its values. A line of another form, a
@@ -44,6 +48,6 @@ expect scan_swap.txt plain_flops 0
 expect scan_stitch.txt chains 2
 
 # Equivalence of the stitched netlist with the RTL
-make --no-print-directory BUILD="$BUILD" carrier-equivalence
+make --no-print-directory BUILD="$BUILD" "${RELEASE_PREFIX}carrier-equivalence"
 
 echo "ci_flow_carrier: passed in $(( $(date +%s) - started )) s"
