@@ -807,6 +807,375 @@ IR drop per rail                   3%              1.0% + 2.0%     split in
                                                                    full
 =================================  ==============  ==============  ==========
 
+Spare cells
+-----------
+
+From release 1.4 both levels carry spare cells, so that a later fix can be
+made by a metal-only change of the routed layout. The spares are built with
+the base layout, placed in groups on a grid over each level's placeable area,
+and left idle with their inputs tied and their outputs open. A metal-only
+change joins a spare's pins to the design's nets and leaves every base layer
+as it is.
+
+Group
+~~~~~
+
+Every group holds the same cells. The kinds follow from the fixes that a
+metal-only change in this design has to make. The kit has no full or half
+adder, so a counter bit is a flop, an XOR for its sum and an AND for its
+carry. An equality compare takes an XNOR a bit and a NAND or NOR tree. The
+change of ``KEEP_ERRORS`` from beats to packets, the first use of the spares,
+needs one flop and five gates. Written with two AND and two NOR gates it
+needs more of those kinds than a group holds, but the same function fits one
+group's stock: the clock gate's enable as a mux that selects the tie-low
+input once the packet is counted, and the flag's next state as an AND of an
+inverted NOR and a NAND (see Metal-only change of the base top).
+
+======================  ======================  =====  ==========  ================================
+Kind                    Cell                    Count  Area, um2   Fixes it serves
+======================  ======================  =====  ==========  ================================
+flop                    sg13g2_sdfrbpq_1        1      63.50       register with reset and scan,
+                                                                   counter bit
+xor                     sg13g2_xor2_1           1      14.52       counter sum, inequality bit
+xnor                    sg13g2_xnor2_1          1      14.52       equality bit
+and                     sg13g2_and2_1           1      9.07        counter carry, enable
+nand                    sg13g2_nand2_1          1      7.26        compare tree, general logic
+nor                     sg13g2_nor2_1           1      7.26        compare tree, general logic
+mux                     sg13g2_mux2_1           1      18.14       2:1 select
+delay                   sg13g2_dlygate4sd3_1    1      16.33       hold or delay buffer
+inverter                sg13g2_inv_1            1      5.44        polarity, and with nand an AND
+diode                   sg13g2_antennanp        2      10.89       antenna repair of new nets
+tie                     sg13g2_tielo            2      14.52       input ties of the group
+**group**                                       13     **181.45**
+======================  ======================  =====  ==========  ================================
+
+The 16 tied inputs of a group (the flop's D and every gate input) share two
+tie cells, eight pins each, because the kit's Liberty sets a fanout limit of 8.
+A fix that needs more than one group's cells of a kind, such as a
+compare of more than one bit, takes them from neighbouring groups.
+
+Spare flops are ordinary sinks of the clock tree. A flop marked dont_touch
+would stop the tree builder, and a leaf of this kit is full at 8 loads, so a
+flop that joined the tree only in the metal-only change could break the
+leaf's fanout or its skew with no buffer left to add. Each spare flop
+therefore takes the level's clock, reset and scan enable when it is built, is
+stitched into the scan chains like every other flop, and has only D tied. A
+metal-only change joins only its D and Q. Q stays on its chain, so the new
+logic must tolerate the flop's value in shift.
+
+Spacing and timing
+~~~~~~~~~~~~~~~~~~
+
+Every register of a level must have each kind of spare within the level's
+spare distance, measured as the Manhattan distance between cell centres.
+Two kinds of path must time at that distance at the slow corner.
+
+A new path, where the change's cone starts at a register within the
+distance, runs through up to three gates of one group and ends at the
+group's flop, takes about 2.6 ns at 400 um (*estimate*), against the 7.22 ns
+of the cycle less the setup uncertainty. Every such path meets with the
+level's slack to spare at either distance.
+
+A detour, where a spare gate is put into an existing path, adds the gate
+and up to twice the distance of wire. The added delay below was timed at the
+slow corner from the kit's Liberty, for a sg13g2_nand2_1 driving the detour
+into a spare gate whose output runs back to a sg13g2_sdfrbpq_1, with
+0.2 fF/um for a Metal2 or Metal3 wire and its neighbours (*estimate*). The
+wire's resistance adds under 0.01 ns at 400 um.
+
+==========  ========  ========  ========  ========  ========
+Spare gate  0 um      100 um    200 um    300 um    400 um
+==========  ========  ========  ========  ========  ========
+inv_1       0.06 ns   0.39 ns   0.71 ns   1.03 ns   1.34 ns
+nand2_1     0.08 ns   0.43 ns   0.75 ns   1.07 ns   1.38 ns
+and2_1      0.11 ns   0.41 ns   0.67 ns   0.92 ns   1.16 ns
+mux2_1      0.24 ns   0.53 ns   0.81 ns   1.07 ns   1.32 ns
+xor2_1      0.20 ns   0.57 ns   0.96 ns   1.35 ns   1.74 ns
+==========  ========  ========  ========  ========  ========
+
+The worst setup paths of both levels at release 1.3 are SRAM reads into
+their capture flops at the SRAMs' pins, which no detour joins. The spares'
+distance is therefore set per level against the worst slack of the paths
+that a spare gate can join.
+
+=================================  ======================  ======================
+Figure                             Partition               Top
+=================================  ======================  ======================
+worst setup slack at release 1.3,  +1.313 ns, frame        +0.381 ns, queue bank
+slow corner                        buffer read             read
+worst slack of a path that a       +1.41 ns                +0.511 ns, finish-time
+spare gate can join                                        loop
+spare distance (check limit)       400 um                  200 um
+groups                             14, by recovered area   52, on a grid of 179 x
+                                                           188 um over the top
+                                                           region and its spine
+placement                          two rows of seven, on   5 columns, 12 rows,
+                                   a grid of 352.6 x       points in a queue bank
+                                   262.8 um                moved to its channel
+farthest register                  303 um                  188 um
+detour at the distance             1.16 to 1.74 ns         0.67 to 0.96 ns
+detour that fits the worst         every kind within       inv_1 137 um, nand2_1
+joinable path                      400 um, except xor2_1   123 um, and2_1 134 um,
+                                   (about 315 um)          mux2_1 93 um, xor2_1
+                                                           84 um
+=================================  ======================  ======================
+
+In the partition a detour through one spare gate fits the worst joinable
+path for every register within the distance, but for an XOR farther than
+about 315 um. In the top the finish-time loop takes a detour only from a
+group near it, at the distances in the table. The top's distance is set so
+that a detour fits every path with 1.0 ns of slack or more, and a new path,
+which starts and ends at registers, fits everywhere.
+
+Share of cell area and power
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The partition's outline stays as it is, and its utilization stays under the
+52.5% that its check allows. At release 1.3 it reads 52.4844%, which leaves
+200 um2. Its spares are paid for by the repair-buffer area that the
+partition recovers in release 1.4 (``runs/area_1_4.rst``), so the partition
+gets one group for each 181.45 um2 recovered, rounded down, and keeps at
+least 0.05 points (about 640 um2) under the check, measured on the routed
+partition with its spares in place. The recovery freed 2,701 um2, which
+gives 14 groups.
+
+======================================  ==============  ==============
+Figure                                  Partition       Top
+======================================  ==============  ==============
+groups                                  14              52
+spare area                              2,540 um2       9,435 um2
+cell area at release 1.3                431,851 um2     668,055 um2
+spare share of cell area                0.59%           1.41%
+spare flops, all instances              56              52
+spare flop power, at 8 uW a flop        0.45 mW         0.42 mW
+======================================  ==============  ==============
+
+A spare flop runs at the full clock rate, and with its share of the tree it
+draws about 8 uW. The 108 spare flops of the block add about 0.86 mW to the
+52.74 mW of release 1.3 at the workload, which stays under the 56.5 mW goal.
+The tied gates and diodes draw leakage only.
+
+The partition cannot take what the top's spacing would give it, about 28
+groups (5,080 um2). Its smaller set cannot take:
+
+- an XOR detour into a path within 0.45 ns of the partition's worst
+  joinable slack for a register more than about 300 um from a group;
+- a counter of more than one bit, or a compare of more than one bit, in one
+  place, since the next group is 263 to 353 um away;
+- a change that needs more than 14 flops, or more than 14 cells of any
+  one kind, in the partition.
+
+Place
+~~~~~
+
+Spares are placed after global placement, before the scan chains are
+stitched, so that the chains and the clock tree find the spare flops as they
+find any other. A group's cells sit side by side in two rows at the legal
+place nearest its grid point, and are fixed there, so that the detailed
+placer moves the base's cells around them. Groups stay out of the macros and
+their halos, the hold cell bands, the partition's clock trunk strip, and in
+the top the channels between partitions, the north margin, the east strip,
+the spine channel, the south strip and the queue banks' halos. A grid point
+that falls in such an area moves to the nearest legal place within one
+pitch. A point whose place comes within half a pitch of another group is
+dropped, which in the top leaves one group in each queue bank channel for
+each column.
+
+Ties and repair
+~~~~~~~~~~~~~~~
+
+Every gate input and every spare flop's D is tied low by the group's own tie
+cells, and every output is left open. The tie cells, their nets and the
+spare gates are dont_touch, so the tie clusters of the placement stage,
+design repair, the clock tree builder and hold repair leave them alone. The
+spare flops themselves are not dont_touch (see Group). The diodes are placed
+unconnected. A metal-only change joins a diode to any new net that the
+antenna check finds over its ratio, since no diode can be added later.
+
+Hold cells
+~~~~~~~~~~
+
+The hold cell share counts only the cells that hold repair added. Idle
+spares, whose inputs are on spare tie nets and whose outputs are open, are
+left out of the share's cell area, and an idle spare delay cell is counted
+apart from the hold cells. A spare delay cell that a metal-only change has
+taken counts as a hold cell, and so does any delay cell that is not on a
+spare tie net, whatever its name.
+
+Hand-off
+~~~~~~~~
+
+The hand-off gives each level's spare list from its final layout, one row a
+spare cell.
+
+==========  ==========================================================
+Column      Content
+==========  ==========================================================
+instance    instance name, ``spare_GROUP_KIND`` with an index where a
+            kind appears twice in a group
+group       group number
+kind        kind of the Group table
+master      kit cell
+x_um, y_um  placement origin in the level's coordinates
+orient      placement orientation
+state       ``idle``, or ``used`` once a metal-only change has taken it
+==========  ==========================================================
+
+Revision cells
+--------------
+
+The low byte of ``ID`` becomes the block's revision field. It is drawn by a
+new wrapper, ``hb_revision``, which holds one pair of kit cells per bit: a
+tie-high (``sg13g2_tiehi``) and a tie-low (``sg13g2_tielo``), placed side by
+side, with fixed instance names (``g_bit[i].g_cells.u_high`` and
+``g_bit[i].g_cells.u_low`` under ``u_config.u_revision``). A parameter of the
+wrapper chooses the cell that drives each bit, and the other cell's output is
+left open. ``sch_config`` reads
+``ID`` as ``{24'h484200, revision}``, and the base sets the revision to 0x01,
+so the base reads 0x48420001 exactly as releases 1.0 to 1.3 do.
+
+Both cells of every bit must survive synthesis and layout. Synthesis gets a
+list of instance patterns that it must not touch (empty for the earlier
+releases, so they synthesize as before), which keeps the unloaded cell and
+stops the tie value from being folded into the read-back mux. The layout sets
+``dont_touch`` on the same 16 instances and the nets they drive, so that
+neither the tie-cell repair nor any other repair moves, shares or removes
+them, and the stage stops when the pattern finds any other number of cells.
+Because the cells are kit cells behind a wrapper, the read-back logic sees
+eight ordinary nets and builds the same mux input for every bit.
+
+A metal-only change of a bit moves its net from one cell's output to the
+other's. Revision 0x02 swaps bits 0 and 1 (bit 0 from tie-high to tie-low,
+bit 1 from tie-low to tie-high). In the RTL it is only the wrapper's parameter,
+so the changed netlist differs from the base in the two bit nets alone.
+
+New ``KEEP_ERRORS`` logic
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``KEEP_ERRORS`` will count packets that hold at least one keep error, once per
+packet, at the packet's first beat with a keep error. The change sits in
+``sch_select``, where the per-beat event ``keep_error_seen`` (``beat_taken``
+and ``beat_keep_error``) is formed, and it changes only the enable of the
+counter's existing clock gate (``u_config.u_keep_error_gate``), not the
+counter.
+
+One register, ``keep_error_counted``, holds a counted keep error until a first
+beat is at the select stage. A packet has already been counted when the flag
+is set and the select stage does not hold a first beat (``beat_valid`` and
+``beat_first``, both ingress registers). The gate's enable becomes the old
+event without the already counted case, and the flag loads the old event or
+the already counted case. The new logic therefore reads two ingress registers,
+the old enable net and its own register, and needs no clear at a packet's last
+beat, which would need ``beat_taken`` (an unnamed net in the netlist).
+
+In spare cells that is one scan flop (D and Q only, clocked by ``clk``) and
+four two-input gates (two NAND, one AND, one XNOR). Because a first beat
+disregards the flag, the count is right from the first packet after reset
+whatever the flag powers up as, but the spare flop should still have its reset
+pin on the top's synchronized reset so that equivalence can pair it with the
+RTL register.
+
+Held pins
+---------
+
+From release 1.4 every pin of both levels keeps the shape, layer and place
+that it has in release 1.3's final layout, so that a chip routed to the
+block's pins can take any later release. Each level's pins stand in a pin
+table, generated from release 1.3's final DEF and committed with its
+generator. The table holds the die, and for every pin its direction, status
+and shapes, the supply straps included.
+
+A release that holds its pins names its level's table in its layout
+settings. The floorplan then places every signal pin from the table in
+place of the partition's pin placer and the top's computed pins, with the
+status that release 1.3 gave it (PLACED for the partition's signal pins but
+``clk``, FIXED for the rest). The stage stops when a terminal of the netlist
+is missing from the table, when the table names a terminal that the netlist
+lacks, when a direction differs, or when the die is not the table's. The
+outlines of both levels therefore stay those of release 1.3, 2,477.76 x
+529.2 um for the partition and 3,407.76 x 2,270.44 um for the top. The
+supply pins are the power grid's straps, and stay in place as long as the
+grid's settings and the outline do.
+
+Sign-off's frozen check keeps every signal pin's shapes and the order of
+pins along each edge against a pins-only DEF that the build writes from the
+table, so it needs no release 1.3 layout. It does not look at supply pins,
+so the project's own comparison of each final DEF with its table, supply
+pins included, runs with the release's checks. A new or renamed port is an
+interface change and needs a new table.
+
+Metal-only change of the base top
+---------------------------------
+
+Release 1.4's top is made from the routed base top by changing wires only.
+The base carries spare groups at both levels (a scan flop with reset, xor2,
+xnor2, and2, nand2, nor2, mux2, an inverter, a delay cell and two antenna
+diodes, each group with its own tie-low cells) and the revision cells
+behind ``hb_revision``. Every cell of the base stays where it is, at its
+size, and only Metal1 and the layers above it, with their vias, change. The
+partition's layout is not touched, so the 1.4 top reads the base's
+partition build and timing views.
+
+Mapping the new logic
+~~~~~~~~~~~~~~~~~~~~~
+
+The change's RTL patch goes onto the base's RTL, and the patched RTL is
+synthesized with the base synthesis's choices of operators and the same
+kept revision cells. The mapping first checks that the routed base has the
+base synthesis's function at every endpoint, with scan held off. A revision
+bit is a scope with one tie-high and one tie-low cell, and its swap trades
+the two cells' nets. The endpoints that still differ from the changed
+netlist, and the new registers, define the new logic. Each such cone is
+walked back until a net of the layout carries the same function, found by
+structure or else by simulation signature and the same support. Reuse by
+signature is no proof, so the equivalence checker proves the result.
+
+The cone is expressed in the spare kinds twice, as synthesis built it and as
+rebuilt from its truth table where it has six leaves or fewer, and the form
+with fewer gates is kept. Only the free spares within a distance of the
+change count at first, and the distance doubles until they suffice. Each
+gate then takes the nearest free spare of its kind, and a new register a
+free spare flop whose clock and reset carry the register's own. The edits
+are written as connect and disconnect commands only, and the tool simulates
+the edited netlist against the changed one before writing them. It reports
+every spare used and the distance from each of its pins to the pins that it
+joins.
+
+For the keep-error change this takes one spare flop and about six gates
+(and2, nand2 and inverters) from groups around ``sch_select`` and the
+counter's clock gate, and no spare for the two revision bits.
+
+Routing, antennas and hold
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The edits are applied inside an incremental global route on the routed base,
+and every net whose pins changed loses its wires. Detailed routing wires
+those nets and may move other wires aside on any routing layer, but no cell
+moves, so the front-end layers and the fill stay as they are. The router
+cures antennas with metal bridges, which add no cell. A net still over the
+ratio takes the free spare diode nearest its gates and is routed again. No
+repair runs: an endpoint that misses hold after the change takes a free
+spare delay cell in front of it, and a setup miss is mended only by another
+choice of spares. The final stage extracts the layout, times it at both
+corners and proves its netlist equal to the changed RTL with scan held off,
+once with ``test_mode`` at 0 and once at 1. Sign-off's ``frozen`` check
+compares the layout with the routed base's DEF, keeping ``base_layers``,
+``ports``, ``pins``, ``pin_order`` and ``outline``. The change needs no
+exception there.
+
+Limits of the spares
+~~~~~~~~~~~~~~~~~~~~
+
+A group holds one cell of each kind and the groups stand about 180 um
+apart, so a second cell of one kind comes from a neighbouring group, with a
+wire of that length. Spare flops are sinks of the clock port's tree on the
+block's common reset, so a new register behind a clock gate, on another
+reset or resetting to 1 cannot be made. The groups have no tie-high cell
+and no buffer but the delay cell. Logic inside the partition cannot change.
+A cone whose structure the layout's repairs changed beyond what signatures
+find is copied as synthesis built it, which can need more spares than lie
+near the change.
+
 Measured figures
 ----------------
 
