@@ -84,9 +84,10 @@ ci:
 
 test: ci
 
-# Release 1.3 from a clean checkout, every level to GDS with its sign-off and
-# the project's checks (flow/release_1_3.mk)
-signoff: signoff-1.3
+# Release 1.4 from a clean checkout: the base of both levels and the 1.4 top,
+# each to GDS with its sign-off, and the project's checks (flow/release_1_4.mk).
+# Release 1.3 stays buildable and signed off by make signoff-1.3.
+signoff: signoff-1.4
 
 # Release 1.2: every level of release 1.0 from a clean checkout to GDS, then
 # sign-off and the project's own checks, then the functional ECO on the routed

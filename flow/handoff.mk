@@ -1,8 +1,9 @@
 # Hand-off views, gathered in one folder
 # By default the partition's views are those of release 1.0 and the top's come
 # from the ECO's layout, as release 1.2 hands them off (make handoff-1.2).
-# Release 1.3's hand-off (make handoff) points the same rules at its own
-# layouts (flow/release_1_3.mk). The SPEF files are the final stages' extractions: the rules'
+# Release 1.3's hand-off (make handoff-1.3) and release 1.4's (make handoff)
+# point the same rules at their own layouts (flow/release_1_3.mk,
+# flow/release_1_4.mk). The SPEF files are the final stages' extractions: the rules'
 # nominal values for the typical corner and the scaled copies for the slow and
 # fast ones. Checksum lists go with them: SHA256SUMS of the files, and
 # CONTENT_SUMS without the dates that the GDS and SPEF writers stamp in, so
@@ -90,8 +91,13 @@ handoff_level_sdc = $(foreach mode,$(handoff_modes),$(foreach corner,slow typ fa
 .PHONY: handoff-views handoff-sdc
 handoff-sdc: $(call handoff_level_sdc,CARRIER) $(call handoff_level_sdc,TOP)
 
+# Spare lists, for a release whose levels hold spare cells
+HANDOFF_CARRIER_SPARES ?=
+HANDOFF_TOP_SPARES ?=
+
 handoff-views: $(HANDOFF_PARTITION_LEF) $(HANDOFF_PARTITION_VIEWS) $(HANDOFF_CARRIER_LEVEL)/final.gds $(HANDOFF_CARRIER_NETLIST) \
-    $(HANDOFF_TOP_LEVEL)/final.gds $(HANDOFF_TOP_NETLIST) $(call handoff_level_sdc,CARRIER) $(call handoff_level_sdc,TOP)
+    $(HANDOFF_TOP_LEVEL)/final.gds $(HANDOFF_TOP_NETLIST) $(call handoff_level_sdc,CARRIER) $(call handoff_level_sdc,TOP) \
+    $(HANDOFF_CARRIER_SPARES) $(HANDOFF_TOP_SPARES)
 	@rm -rf $(HANDOFF)
 	@mkdir -p $(HANDOFF)/holbaek_carrier $(HANDOFF)/holbaek_sch
 	cp $(HANDOFF_PARTITION_LEF) $(HANDOFF_PARTITION_VIEWS) $(HANDOFF)/holbaek_carrier/
@@ -105,6 +111,8 @@ handoff-views: $(HANDOFF_PARTITION_LEF) $(HANDOFF_PARTITION_VIEWS) $(HANDOFF_CAR
 	$(foreach corner,$(spef_corners),cp $(HANDOFF_TOP_SPEF_$(corner)) \
 	    $(HANDOFF)/holbaek_sch/holbaek_sch_$(cell_corner_$(corner)).spef;)
 	cp $(call handoff_level_sdc,TOP) $(HANDOFF)/holbaek_sch/
+	$(if $(HANDOFF_CARRIER_SPARES),cp $(HANDOFF_CARRIER_SPARES) $(HANDOFF)/holbaek_carrier/holbaek_carrier_spares.csv)
+	$(if $(HANDOFF_TOP_SPARES),cp $(HANDOFF_TOP_SPARES) $(HANDOFF)/holbaek_sch/holbaek_sch_spares.csv)
 	cd $(HANDOFF) && find . -type f ! -name SHA256SUMS ! -name CONTENT_SUMS | sort | xargs sha256sum > SHA256SUMS
 	python3 scripts/view_sums.py $(HANDOFF) > $(HANDOFF)/CONTENT_SUMS
 	@cat $(HANDOFF)/CONTENT_SUMS

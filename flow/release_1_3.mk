@@ -88,14 +88,14 @@ release-1.3-checks: $(RELEASE_1_3)/rtl/patched
 RELEASE_1_3_HANDOFF = HANDOFF_TOP_LEVEL=$(RELEASE_1_3)/top \
     HANDOFF_SIGNOFF_CARRIER=$(SIGNOFF_1_3_CARRIER) HANDOFF_SIGNOFF_TOP=$(SIGNOFF_1_3_TOP)
 
-.PHONY: handoff handoff-timing handoff-compare
-handoff: $(RELEASE_1_3)/rtl/patched
+.PHONY: handoff-1.3 handoff-timing-1.3 handoff-compare-1.3
+handoff-1.3: $(RELEASE_1_3)/rtl/patched
 	$(RELEASE_1_3_MAKE) handoff-views $(RELEASE_1_3_HANDOFF)
 
-handoff-timing: $(RELEASE_1_3)/rtl/patched
+handoff-timing-1.3: $(RELEASE_1_3)/rtl/patched
 	$(RELEASE_1_3_MAKE) handoff-views-timing $(RELEASE_1_3_HANDOFF)
 
-handoff-compare: $(RELEASE_1_3)/rtl/patched
+handoff-compare-1.3: $(RELEASE_1_3)/rtl/patched
 	$(RELEASE_1_3_MAKE) handoff-views-compare $(RELEASE_1_3_HANDOFF)
 
 # Hand-off of release 1.2, in $(BUILD)/handoff

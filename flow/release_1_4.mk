@@ -168,3 +168,25 @@ release-1.4-checks: $(RELEASE_1_4)/rtl/patched
 	$(MAKE) --no-print-directory power-breakdown POWER_SIGNOFF=$(SIGNOFF_1_4_TOP) \
 	    POWER_PARTITION_SIGNOFF=$(SIGNOFF_1_4_CARRIER) POWER_OUT=$(RELEASE_1_4)/power || failed="$$failed power-breakdown"; \
 	if [ -n "$$failed" ]; then echo "release-1.4-checks failed:$$failed"; exit 1; fi
+
+# Hand-off of release 1.4
+# The views of the base's partition and of the 1.4 top, with each level's
+# spare list, in $(RELEASE_1_4)/handoff, their timing from that folder alone
+# against the release's sign-off, and the partition's views against an
+# earlier hand-off (HANDOFF_REFERENCE).
+$(METAL_ECO)/spares.csv: $(METAL_ECO)/final.def scripts/spare_list.py scripts/layout_reader.py
+	python3 scripts/spare_list.py --def $(METAL_ECO)/final.def --lef $(CHECKS_LEF) --csv $@
+
+RELEASE_1_4_HANDOFF = HANDOFF_TOP_LEVEL=$(RELEASE_1_4)/change \
+    HANDOFF_SIGNOFF_CARRIER=$(SIGNOFF_1_4_CARRIER) HANDOFF_SIGNOFF_TOP=$(SIGNOFF_1_4_TOP) \
+    HANDOFF_CARRIER_SPARES=$(RELEASE_1_4)/carrier/spares.csv HANDOFF_TOP_SPARES=$(RELEASE_1_4)/change/spares.csv
+
+.PHONY: handoff handoff-timing handoff-compare
+handoff: $(RELEASE_1_4)/rtl/patched
+	$(RELEASE_1_4_MAKE) handoff-views $(RELEASE_1_4_HANDOFF)
+
+handoff-timing: $(RELEASE_1_4)/rtl/patched
+	$(RELEASE_1_4_MAKE) handoff-views-timing $(RELEASE_1_4_HANDOFF)
+
+handoff-compare: $(RELEASE_1_4)/rtl/patched
+	$(RELEASE_1_4_MAKE) handoff-views-compare $(RELEASE_1_4_HANDOFF)
