@@ -27,9 +27,11 @@ For the integrator:
 
 * Every hand-off view is new, and ``make handoff-compare`` against the 1.2
   hand-off lists all fifteen partition views as changed. The abstract keeps
-  the outline and every pin's side and layer, but the partition's pins moved
-  along its edges, and the top's ``m_frame`` pins moved with them by 3.3 um
-  (Pin map).
+  the outline and every pin's side and layer, but 174 of the partition's 182
+  pins moved along its edges, by up to 142.8 um, and all 104 of the top's
+  ``m_frame`` pins moved with them, by up to 50.4 um (Pin map). An earlier
+  form of these notes gave 3.3 um, which was wrong. Release 1.4 holds every
+  pin where release 1.3 placed it.
 * The partition's clock insertion, midway between early and late at its
   registers, is 2.061 ns at the slow corner, 1.288 ns typical and 0.864 ns
   fast (1.2: 2.004, 1.254 and 0.839 ns). Its timing views carry it, and the

@@ -107,6 +107,12 @@ reason = "the partition has no reset synchronizer to bypass: its rst_n comes fro
 # packet's until its last word is written), so the load repeats the stream that the start
 # loaded. Only a q_tag that changes inside a packet would show it in SPKTS and SBYTES, and the
 # partition's port list leaves q_tag open there, but no input of holbaek_sch produces one.
+# The frame buffer's read_issued without its reset (car_buffer, "never reset") survives in
+# release 1.4's draw. read_issued clocks the read capture in the cycle after a read, and the
+# mutant can clock it once more in the first cycle after a reset. The macro changes its output
+# only on a read (a write leaves it as it was, since the wrapper never reads and writes in one
+# cycle), so that extra capture takes the word that the capture already holds, and no output
+# changes.
 
 # Pins held from release 1.3
 # Every pin keeps the shape, layer and place that it has in release 1.3. The
