@@ -112,9 +112,11 @@ METAL_ECO_SIGNOFF_BUILD := $(BUILD)
 include flow/metal_eco.mk
 
 # Sign-off of release 1.4
-# The partition, the base top and the 1.4 top are built and signed off in
-# turn, and then the project's checks run on the release's layouts. A verdict
-# does not stop what follows; the target fails at the end if anything failed.
+# The partition is built and signed off while the base top and the 1.4 top
+# are built on its views, and the two tops are signed off side by side once
+# the partition's report, which both read, is written. The project's checks
+# then run on the release's layouts. A verdict does not stop what follows;
+# the target fails at the end if anything failed.
 SIGNOFF_1_4_CARRIER := $(RELEASE_1_4)/signoff_carrier
 SIGNOFF_1_4_BASE := $(RELEASE_1_4)/signoff_base
 SIGNOFF_1_4_TOP := $(RELEASE_1_4)/signoff_top
@@ -122,16 +124,20 @@ SIGNOFF_1_4_TOP := $(RELEASE_1_4)/signoff_top
 .PHONY: signoff-1.4
 signoff-1.4: $(RELEASE_1_4)/rtl/patched
 	$(RELEASE_1_4_MAKE) carrier-final carrier-gds carrier-views carrier-picture pins-start
+	$(MAKE) --no-print-directory release-1.4-change-rtl release-1.4-change-bench
 	@failed=; \
 	signoff run signoff/holbaek_carrier_1_4.toml -D build=$(RELEASE_1_4) --out $(SIGNOFF_1_4_CARRIER) \
-	    || failed="$$failed holbaek_carrier_1_4"; \
-	$(RELEASE_1_4_MAKE) top-final top-gds || exit 1; \
+	    > $(RELEASE_1_4)/signoff_carrier.log 2>&1 & carrier=$$!; \
+	$(RELEASE_1_4_MAKE) top-final top-gds metal-eco-final metal-eco-gds || { wait $$carrier; exit 1; }; \
+	wait $$carrier || failed="$$failed holbaek_carrier_1_4"; \
+	cat $(RELEASE_1_4)/signoff_carrier.log; \
 	signoff run signoff/holbaek_sch_1_4_base.toml -D build=$(RELEASE_1_4) --out $(SIGNOFF_1_4_BASE) \
-	    || failed="$$failed holbaek_sch_1_4_base"; \
-	$(MAKE) --no-print-directory release-1.4-change-rtl release-1.4-change-bench || exit 1; \
-	$(RELEASE_1_4_MAKE) metal-eco-final metal-eco-gds || exit 1; \
+	    > $(RELEASE_1_4)/signoff_base.log 2>&1 & base=$$!; \
 	signoff run signoff/holbaek_sch_1_4.toml -D build=$(RELEASE_1_4) --out $(SIGNOFF_1_4_TOP) \
-	    || failed="$$failed holbaek_sch_1_4"; \
+	    > $(RELEASE_1_4)/signoff_top.log 2>&1 & top=$$!; \
+	wait $$base || failed="$$failed holbaek_sch_1_4_base"; \
+	wait $$top || failed="$$failed holbaek_sch_1_4"; \
+	cat $(RELEASE_1_4)/signoff_base.log $(RELEASE_1_4)/signoff_top.log; \
 	$(MAKE) --no-print-directory release-1.4-checks || failed="$$failed release-1.4-checks"; \
 	if [ -n "$$failed" ]; then echo "make signoff-1.4 failed:$$failed"; exit 1; fi
 
