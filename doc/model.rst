@@ -90,6 +90,13 @@ Where the specification leaves a choice, the model takes the following one.
 * A configuration beat whose ``tkeep`` is not 1111 counts once in
   ``CONFIG_ERRORS`` and, when it is also a keep error by the ingress rule, once
   in ``KEEP_ERRORS``. Keep errors in dropped packets are counted.
+* The model takes the block's revision (``Holbaek(..., revision=...)``). At
+  0x01, the default, it is releases 1.0 to 1.3 and the release 1.4 base:
+  ``KEEP_ERRORS`` counts beats. At 0x02 it is the release 1.4 top:
+  ``KEEP_ERRORS`` counts a packet once, at its first beat with a keep error,
+  so a configuration packet's keep errors then count once in
+  ``KEEP_ERRORS`` and once a beat in ``CONFIG_ERRORS``. ``ID`` reads
+  0x484200 followed by the revision byte.
 * A MODCOD write with an invalid ModCod leaves the pending setting and the
   staged cost as they were. After a switch, MODCOD reads keep the last pending
   ModCod in [12:8] with [15] clear.
