@@ -27,6 +27,20 @@ holbaek_carrier_1_3,setup_slack_ns,1.31281
 holbaek_carrier_1_3,synth_cells,13398
 holbaek_carrier_1_3,timed_endpoints,24942
 holbaek_carrier_1_3,wire_length_um,1.44577e+06
+holbaek_carrier_1_4,bench_cycles,19926
+holbaek_carrier_1_4,bench_ingress_words_per_cycle,1
+holbaek_carrier_1_4,cell_area_um2,428565
+holbaek_carrier_1_4,core_area_um2,1.28749e+06
+holbaek_carrier_1_4,die_area_um2,1.31123e+06
+holbaek_carrier_1_4,excepted_endpoints,0
+holbaek_carrier_1_4,exceptions,4
+holbaek_carrier_1_4,hold_slack_ns,0.091544
+holbaek_carrier_1_4,period_ns,7.44
+holbaek_carrier_1_4,power_mw,8.3136
+holbaek_carrier_1_4,setup_slack_ns,1.18561
+holbaek_carrier_1_4,synth_cells,13398
+holbaek_carrier_1_4,timed_endpoints,24998
+holbaek_carrier_1_4,wire_length_um,1.44692e+06
 holbaek_sch,bench_cycles,19926
 holbaek_sch,bench_ingress_words_per_cycle,1
 holbaek_sch,cell_area_um2,661857
@@ -57,6 +71,36 @@ holbaek_sch_1_3,setup_slack_ns,0.381154
 holbaek_sch_1_3,synth_cells,22779
 holbaek_sch_1_3,timed_endpoints,32165
 holbaek_sch_1_3,wire_length_um,2.40924e+06
+holbaek_sch_1_4,bench_cycles,19926
+holbaek_sch_1_4,bench_ingress_words_per_cycle,1
+holbaek_sch_1_4,cell_area_um2,681004
+holbaek_sch_1_4,core_area_um2,7.66687e+06
+holbaek_sch_1_4,die_area_um2,7.73711e+06
+holbaek_sch_1_4,excepted_endpoints,8
+holbaek_sch_1_4,exceptions,7
+holbaek_sch_1_4,hold_slack_ns,0.110144
+holbaek_sch_1_4,max_delays_ns,2
+holbaek_sch_1_4,period_ns,7.44
+holbaek_sch_1_4,power_mw,53.6595
+holbaek_sch_1_4,setup_slack_ns,0.361996
+holbaek_sch_1_4,synth_cells,22800
+holbaek_sch_1_4,timed_endpoints,32375
+holbaek_sch_1_4,wire_length_um,2.43048e+06
+holbaek_sch_1_4_base,bench_cycles,19926
+holbaek_sch_1_4_base,bench_ingress_words_per_cycle,1
+holbaek_sch_1_4_base,cell_area_um2,681004
+holbaek_sch_1_4_base,core_area_um2,7.66687e+06
+holbaek_sch_1_4_base,die_area_um2,7.73711e+06
+holbaek_sch_1_4_base,excepted_endpoints,8
+holbaek_sch_1_4_base,exceptions,7
+holbaek_sch_1_4_base,hold_slack_ns,0.110144
+holbaek_sch_1_4_base,max_delays_ns,2
+holbaek_sch_1_4_base,period_ns,7.44
+holbaek_sch_1_4_base,power_mw,53.6588
+holbaek_sch_1_4_base,setup_slack_ns,0.362092
+holbaek_sch_1_4_base,synth_cells,22731
+holbaek_sch_1_4_base,timed_endpoints,32373
+holbaek_sch_1_4_base,wire_length_um,2.42315e+06
 holbaek_sch_eco,bench_cycles,19926
 holbaek_sch_eco,bench_ingress_words_per_cycle,1
 holbaek_sch_eco,cell_area_um2,690109
