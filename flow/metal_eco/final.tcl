@@ -111,9 +111,9 @@ foreach delay $delays_taken {
 set markers [reroute_marked $reports/final_drc.rpt $reroute_rounds $route_args]
 set antenna_nets [cure_antennas_with_spares $reports/final $route_args]
 set markers [lindex [check_markers $reports/final_drc.rpt] 0]
-if {[llength $diodes_taken]} {
-  read_extracted_parasitics final $extraction_lefs
-}
+
+# Parasitics of the final layout, which the hand-off takes, and its timing
+read_extracted_parasitics final $extraction_lefs
 set wiring_faults [count_wiring_faults]
 
 # Reports
