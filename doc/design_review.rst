@@ -574,3 +574,102 @@ differently from sign-off. The result column gives the outcome in the release
        sign-off's; the 1.2 constraints fail every session
        (``tests/test_handoff_sdc.py`` on a small case)
      - pass
+
+Metal-only readiness review (release 1.4)
+-----------------------------------------
+
+Release 1.4 adds spare cells and revision cells to both levels, holds every
+pin at its release 1.3 place, and makes the 1.4 top from the routed base top
+by a metal-only change (*Holbaek-SCH plan*, Spare cells, Revision cells, Held
+pins and Metal-only change of the base top). The plan was read once before
+the layout work by working cases through it against release 1.3's layouts,
+sign-off reports and the kit's views. The result column gives the outcome in
+the release 1.4 run (``runs/release_1_4.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 16 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - S1
+     - The top's grid of 5 columns at 168 um covered only 840 um of the top
+       region and stopped short of the spine channel. In release 1.3's top,
+       221 flops sit in the spine channel, up to x = 889 um, and 13 of them
+       lay more than the 200 um spare distance from a group
+       (``u_queue.g_bank[1].u_bank.output_meta[8]`` at 221 um).
+     - serious
+     - The grid spans the top region and its spine, 0 to 900 um, at about
+       179 by 188 um, and the plan's farthest register is 184 um.
+     - ``make release-1.4-check-spares`` on both final layouts
+     - pass, 187 um at most in the top
+   * - S2
+     - The partition was planned with about 260 um2 of room under its 52%
+       check. Its release 1.3 DEF reads 52.4844%, 200 um2 under 52.5%, and
+       a spare set sized to the recovered area alone left about 340 um2,
+       which a few hold cells would use up.
+     - serious
+     - The figure is corrected, the group count is set from the routed
+       partition with its spares in place, and the partition keeps at least
+       0.05 points (about 640 um2) under the check.
+     - the utilization check of ``make signoff`` (``channels``),
+       ``runs/area_1_4.rst``
+     - pass, 52.23% with 14 groups
+   * - S3
+     - The spacing was timed against each level's worst setup path, which
+       is an SRAM read into its capture flop that no detour ever joins. The
+       top's finish-time loop has 0.511 ns, in which an inverter detour fits
+       up to about 137 um, so the plan's "no detour at any distance" was
+       wrong.
+     - minor
+     - Distances are set against the worst slack of the paths that a spare
+       gate can join, with a distance for each gate kind in the finish-time
+       loop.
+     - the plan's spacing table; the 1.4 top's timing after the change
+     - pass, new paths +1.17 ns
+   * - S4
+     - The change's gates as first listed (two AND and two NOR gates and an
+       inverter) need more of two kinds than one group holds, while the
+       plan called the change one group.
+     - minor
+     - The plan states the one-group form (a mux for the clock gate's
+       enable, and an AND of an inverted NOR and a NAND for the flag), and
+       the mapping may take a kind from a neighbouring group. The run record
+       lists every spare used and its group.
+     - ``runs/eco_1_4.rst``
+     - one flop and six gates from three groups
+   * - S5
+     - The plan named the revision cells ``g_bit[i].u_high``, the RTL
+       ``g_bit[i].g_cells.u_high``. Layout keep lists written from the plan
+       would have missed them, and the top's tie repair would have replaced
+       the revision ties.
+     - minor
+     - One name in the plan and the RTL. The layout keeps every instance
+       under ``u_config.u_revision`` and stops unless it finds exactly 16.
+     - the top's floorplan stage (kept cells), seen stopping on a count of 15
+     - pass; stops at a count of 15
+   * - S6
+     - The plan described the held-pin check but no run that shows it
+       failing.
+     - minor
+     - Sign-off's frozen check was run against a pins-only DEF with one
+       signal pin moved by one track, and the project's pin table check
+       against a supply strap shortened by one track. Both failed.
+     - ``runs/held_pins_1_4.rst``
+     - fail seen, as intended
+   * - S7
+     - A first RTL form of the per-packet count counted a packet twice when
+       its first beat had a keep error, the select stage then sat empty for
+       a cycle, and a later beat had another keep error. A formal probe
+       found it in six steps, and the bench's runs never drove the case.
+     - serious
+     - The flag holds until a first beat reaches the select stage. The 1.4
+       top's bench patch drives bad beats with idle cycles between them, in
+       data, configuration and dropped packets, and two planted forms of the
+       double count fail it.
+     - ``bad_inputs`` in the 1.4 top's bench
+     - pass on the 1.4 top; two planted forms fail

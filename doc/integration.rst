@@ -10,8 +10,45 @@ modulator front ends. It runs on one clock and has one reset.
 
 Ports and registers are specified in *Holbaek-SCH interface*, and the
 floorplan and clocking in *Holbaek-SCH plan*. These notes give what the chip
-receives and what it must provide. ``make handoff`` builds both levels and
-the ECO, and gathers the views below in ``build/handoff``.
+receives and what it must provide. ``make handoff`` gathers release 1.4's
+views below in ``build/release_1_4/handoff``.
+
+Release 1.4
+-----------
+
+Release 1.4 changes two registers and nothing else that the chip sees at
+the ports. ``KEEP_ERRORS`` counts packets that hold at least one keep error,
+once per packet, where releases 1.0 to 1.3 count beats, and ``ID`` reads
+0x48420002 (*Holbaek-SCH interface*, Ingress and Top registers). The low
+byte of ``ID`` is now the block's revision field, drawn by revision cells
+that a later change can move in metal only.
+
+For the integrator:
+
+* Every pin of both levels has the shape, layer and place that it has in
+  release 1.3, so a chip routed to the 1.3 block's pins, supply straps
+  included, takes the 1.4 block unchanged. The pin map below holds for both
+  releases. From 1.4 on, both levels place their pins from committed tables
+  (``flow/pins/``) and the build stops when a port is missing from them.
+* Both levels hold spare cells for later metal-only changes: 14 groups in
+  the partition and 52 in the top, each a scan flop, an XOR, XNOR, AND,
+  NAND, NOR, mux, inverter, delay cell and two antenna diodes. The hand-off
+  gives each level's spare list (``holbaek_carrier_spares.csv``,
+  ``holbaek_sch_spares.csv``: instance, group, kind, cell, place in um,
+  orientation and whether a change has taken it). A spare flop is clocked,
+  reset and on its scan chain; a change joins only its D and Q. The top's
+  list shows the seven spares that release 1.4's change took.
+* The 1.4 top is the routed base top changed in metal only: every cell of
+  the base is where it was, at its size, and only Metal1 and the layers
+  above it changed, on 18 nets (``runs/eco_1_4.rst``).
+* The partition is a new layout in the same outline, with the spares in it.
+  Its clock insertion, midway between early and late at its registers, is
+  2.082 ns at the slow corner, 1.307 ns typical and 0.880 ns fast (1.3:
+  2.061, 1.288 and 0.864 ns). It draws 8.31 mW at the workload (1.3:
+  8.13 mW), and the block 53.66 mW (1.3: 52.74 mW); the spares draw 0.92 mW of it.
+* The hand-off views are new at both levels, and ``make handoff-compare``
+  against release 1.3's hand-off lists every partition view as changed
+  (``runs/release_1_4.rst``).
 
 Release 1.3
 -----------

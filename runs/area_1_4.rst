@@ -212,16 +212,70 @@ partition would then read about 52.1%. A tree as large as release 1.3's
 at 52.57%, over the bound. The recovered area does not cover that case, so
 the layout with spares must be checked for it.
 
+The partition with its spares
+-----------------------------
+
+Two things changed once the spares went in. First, step 2 had taken setup
+slack back from the partition's register-to-output paths (1.438 to 1.121 ns
+at the final stage), and a base top built on those views read its credit and
+overhead outputs up to 0.35 ns later than release 1.3's (``switch_old_bytes``
+by 0.53 ns), on the top's finish-time loop. The recovery now keeps every
+cell on a path from a data input or to an output at its size
+(``recover_keep_inputs``, 494 cells), and the top's worst slack moved off the
+partition's ports.
+
+Second, the clock tree's form follows the placement. With 13 groups in one
+row along the middle of the core the tree came out in its buffer form
+(20,648 um2 against 12,431 um2 without spares) and the partition read
+52.61%, over the check. We placed the groups in other patterns in trial
+folders under ``/var/cache/holbaek/work`` (``sp13``, ``sp16``, ``tb`` to
+``th``), each a whole partition build of about a minute and a half:
+
+================================  ======  ============  ===========
+Spares                            Groups  Clock tree    Utilization
+================================  ======  ============  ===========
+none (``ta``)                     0       12,431 um2    51.82%
+one row, middle (``sp13``)        13      20,648 um2    52.61%
+one row, middle (``sp16``)        16      19,038 um2    52.53%
+one row, lower quarter (``tc``)   13      12,931 um2    52.00%
+one row, upper quarter (``te``)   13      17,803 um2    n/a
+two rows of six (``tf``)          12      13,113 um2    51.98%
+two rows of eight (``tg``)        16      17,899 um2    52.44%
+two rows of seven (``th``)        14      15,565 um2    52.23%
+================================  ======  ============  ===========
+
+One row in the lower quarter would leave registers at the top edge about
+490 um from a group, over the plan's 400 um. Two rows of seven take the 14
+groups that the recovered 2,701 um2 pays for (2,540 um2) and keep 0.27
+points under the check, more than the plan's 0.05. The partition of the
+release's settings (folder ``base1``, the same settings as the release run)
+reads:
+
+=======================  ===================
+Figure                   Release 1.4 settings
+=======================  ===================
+standard cells           428,565 um2
+spare cells              2,540 um2 (14 groups)
+clock tree               15,565 um2
+utilization              52.23%
+hold cell share          1.62%
+farthest register        303 um from a spare of each kind
+sign-off                 SIGNOFF PASS, 30 passed
+setup, hold              +1.186 ns, +0.092 ns
+power at the workload    8.314 mW
+=======================  ===================
+
+The tree's form remains a matter of the placement, so the figure holds for
+this layout only. Any change of the partition's settings or netlist must be
+checked against the utilization again.
+
 What was not run
 ----------------
 
-The whole sign-off was not run, and neither were its groups that read only
-the RTL, the constraints and the bench. The top was not built on the new
-partition, so the flat and boundary timing, the hold share at the top, the
-channels and the hand-off were not checked. The slack given back in step 2
-includes the partition's register-to-output paths, whose worst slack at the
-final stage fell from 1.438 to 1.121 ns, and the top's flat timing has to
-see them again.
+The steps themselves were judged on partition layouts and sign-off groups
+only. The whole sign-off, the top on the new partition, flat and boundary
+timing, the hold share at the top, the channels and the hand-off ran in the
+release run (``runs/release_1_4.rst``).
 
 Two figures moved the wrong way. The hold cells grew by 268 um2 on average,
 and by 1,002 um2 on one draw (``n_K_0.551``), where 152 scan inputs needed
