@@ -45,7 +45,8 @@ For the integrator:
   Its clock insertion, midway between early and late at its registers, is
   2.082 ns at the slow corner, 1.307 ns typical and 0.880 ns fast (1.3:
   2.061, 1.288 and 0.864 ns). It draws 8.31 mW at the workload (1.3:
-  8.13 mW), and the block 53.66 mW (1.3: 52.74 mW); the spares draw 0.92 mW of it.
+  8.13 mW), and the block 53.66 mW (1.3: 52.74 mW), of which the spares draw
+  0.92 mW.
 * The hand-off views are new at both levels, and ``make handoff-compare``
   against release 1.3's hand-off lists every partition view as changed
   (``runs/release_1_4.rst``).
