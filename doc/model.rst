@@ -173,7 +173,7 @@ selector, tag log, configuration, ingress      pass
 block runs: random traffic, ModCod switches    pass
 under load, setting guards, reset in traffic,
 early close
-reorder wait against the time bound,          pass
+reorder wait against the time bound,           pass
 worked example, long packet on a slow carrier
 64-packet window with two frame times of skew  miss    kept as an expected
                                                        failure
