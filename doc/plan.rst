@@ -912,7 +912,7 @@ groups                             14, by recovered area   52, on a grid of 179 
 placement                          two rows of seven, on   5 columns, 12 rows,
                                    a grid of 352.6 x       points in a queue bank
                                    262.8 um                moved to its channel
-farthest register                  303 um                  188 um
+farthest register, release 1.4     303 um                  187 um
 detour at the distance             1.16 to 1.74 ns         0.67 to 0.96 ns
 detour that fits the worst         every kind within       inv_1 137 um, nand2_1
 joinable path                      400 um, except xor2_1   123 um, and2_1 134 um,

@@ -7,7 +7,9 @@ corner unless stated. Ovfl is the global router's last overflow in tracks,
 and DRC the sign-off count. Records of the runs that decided something are in
 this folder: ``sizing.rst``, ``partition_outline.rst``, ``first_pass.rst``,
 ``top_scan_gates.rst``, ``freeze.rst``, ``correlation.rst``, ``closure.rst``,
-``release_1_0.rst``, ``eco_1_1.rst`` and ``release_1_1.rst``. ``signoff.csv``
+``release_1_0.rst``, ``eco_1_1.rst``, ``release_1_1.rst`` and the later
+releases' records, the last of them ``area_1_4.rst``, ``held_pins_1_4.rst``,
+``eco_1_4.rst`` and ``release_1_4.rst``. ``signoff.csv``
 holds the main figures of the last recorded sign-off of each level and of the
 ECO top.
 
@@ -60,6 +62,15 @@ cluster_1_3   flat 1.3          26506c1     flat timing     +0.307   0.000    +0
 release_1_3   carrier 1.3       90cb288     sign-off        +1.313   0.000    +0.093    n/a    0            cells 431,851
 release_1_3   top 1.3           90cb288     sign-off        +0.381   0.000    +0.111    n/a    0            52.735 mW
 release_1_3   flat 1.3          90cb288     flat timing     +0.307   0.000    +0.072    n/a    n/a          n/a
+area_1_4      carrier 1.4       6678f05     sign-off part   +1.150   0.000    +0.111    n/a    0            cells 423,329
+lead_1_4      top base          a157ef5     final stage     +0.110   0.000    +0.090    n/a    n/a          cells 681,004
+base1_1_4     carrier 1.4       a157ef5     sign-off        +1.186   0.000    +0.092    n/a    0            cells 428,565
+base1_1_4     top base          a157ef5     sign-off part   +0.362   0.000    +0.110    n/a    n/a          53.659 mW
+base1_1_4     top 1.4           a157ef5     sign-off part   +0.362   0.000    +0.110    n/a    n/a          53.660 mW
+release_1_4   carrier 1.4       7c6804b     sign-off        +1.186   0.000    +0.092    n/a    0            cells 428,565
+release_1_4   top base          7c6804b     sign-off        +0.362   0.000    +0.110    n/a    0            53.659 mW
+release_1_4   top 1.4           7c6804b     sign-off        +0.362   0.000    +0.110    n/a    0            53.660 mW
+release_1_4   flat 1.4          7c6804b     flat timing     +0.116   0.000    +0.044    n/a    n/a          n/a
 ============  ================  ==========  ==============  =======  =======  ========  =====  ===========  ==============
 
 The runs ``power_a1``, ``power_a2`` and ``first_1_3`` were built from the
@@ -69,3 +80,17 @@ partition views. ``pertie_1_3`` gave every tied pin its own tie cell: both
 levels signed off, but the partition's utilization failed the channel check.
 ``cluster_1_3`` is the release's content in the working build, and
 ``release_1_3`` the release run. ``runs/power_1_3.rst`` records them.
+
+``area_1_4`` is the partition of ``runs/area_1_4.rst`` without spares,
+judged by sign-off's groups. ``lead_1_4`` was the first base top, whose
+final stage read 0.11 ns on the queue banks' write pointer paths, and
+``base1_1_4`` the release's settings in a work folder outside the
+checkout: the partition signed off, and the two tops were judged by the
+groups that give the recorded figures (size, placement, routing, slack,
+exceptions, constrained, power, bench). Their power check saw the
+partition's power only through Liberty there, because the partition's
+report named no layout file under the checkout, so the recorded
+``power_mw`` of both tops is the top's own figure (20.404 and 20.405 mW)
+plus four times the partition's (8.314 mW), as sign-off adds them in a
+run from the checkout. ``release_1_4`` is the release run
+(``runs/release_1_4.rst``).
