@@ -21,7 +21,8 @@ threads) and ended without a failure::
 
 Every level's run passed ``lock`` and ``record``, and the base levels passed
 ``frozen`` against the pins-only DEFs written from the pin tables.
-``signoff run --release`` on the 1.4 top, in its own folder, @RELEASE@. The
+``signoff run --release`` on the 1.4 top, in its own folder, gave SIGNOFF PASS,
+32 passed, in 10 min 49 s. The
 goal ``power_mw`` passed at 53.660 mW against 56.5 mW.
 
 ========================  ===========  ===========  ===========  ==============
