@@ -24,6 +24,8 @@ FLAT_TIMER ?= $(LAYOUT)
 FLAT_TIMEOUT ?= 1200
 CARRIER_INSTANCES := u_carrier0 u_carrier1 u_carrier2 u_carrier3
 FLAT_MACROS = $(top_MACROS) $(carrier_MACROS)
+FLAT_SDC_FUNC ?= constraints/holbaek_sch_func.sdc
+FLAT_SDC_SHIFT ?= constraints/holbaek_sch_shift.sdc
 
 FLAT_ENV = THREADS='$(TOOL_THREADS)' \
     FLAT_OUT='$(CHECKS_CLOCK)/flat' FLAT_TIMEOUT='$(FLAT_TIMEOUT)' \
@@ -31,7 +33,7 @@ FLAT_ENV = THREADS='$(TOOL_THREADS)' \
     FLAT_PARTITION='$(carrier_TOP)' FLAT_PARTITION_NETLIST='$(CARRIER_FINAL_NETLIST)' \
     FLAT_PARTITION_INSTANCES='$(CARRIER_INSTANCES)' FLAT_PARTITION_CLOCK_PORT=clk \
     FLAT_SYNCHRONIZER='u_reset_sync.stage2*/CLK' \
-    FLAT_SDC_FUNC=constraints/holbaek_sch_func.sdc FLAT_SDC_SHIFT=constraints/holbaek_sch_shift.sdc \
+    FLAT_SDC_FUNC='$(FLAT_SDC_FUNC)' FLAT_SDC_SHIFT='$(FLAT_SDC_SHIFT)' \
     FLAT_CORNER_SLOW='$(CORNER_SLOW)' FLAT_CORNER_FAST='$(CORNER_FAST)' \
     FLAT_LIBERTY_SLOW='$(call kit_cell_lib,$(CORNER_SLOW)) $(call kit_sram_lib,$(FLAT_MACROS),$(CORNER_SLOW))' \
     FLAT_LIBERTY_FAST='$(call kit_cell_lib,$(CORNER_FAST)) $(call kit_sram_lib,$(FLAT_MACROS),$(CORNER_SRAM_FAST))' \

@@ -44,7 +44,50 @@ keep_net_layers [concat $trunk_nets [list $tap_net]] $trunk_layers
 # Leaves
 # The tree builder starts at the port, keeps the trunk that it finds under
 # dont_touch and balances the branches behind the clock gates with the rest.
-clock_tree_synthesis -sink_clustering_size $leaf_fanout {*}[tree_skew_options $clock_max_skew]
+# A release may plan the tree: a list of builder options to try in turn
+# (clock_tree_forms), each with the plan's cells, and the range of the tree's
+# cell area that the plan allows (clock_tree_area_um2). The first build inside
+# the range stays, and the stage stops when none is.
+proc tree_cells {block} {
+    set cells {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {![$iterm isOutputSignal] || [$master isBlock] || [$master isSequential]
+                    || [$inst isDoNotTouch] || [string match *slgcp* [$master getName]]} {
+                continue
+            }
+            dict set cells [$inst getName] [expr {[$master getWidth] * [$master getHeight] / 1e6}]
+        }
+    }
+    return $cells
+}
+
+if {![info exists clock_tree_forms]} {
+    set clock_tree_forms [list {}]
+}
+set form_report [open $reports/cts_tree_form.txt w]
+set kept 0
+foreach form $clock_tree_forms {
+    clock_tree_synthesis -sink_clustering_size $leaf_fanout {*}[tree_skew_options $clock_max_skew] {*}$form
+    set cells [tree_cells $block]
+    set area [tcl::mathop::+ 0.0 {*}[dict values $cells]]
+    puts $form_report [format "options {%s}: %d cells, %.0f um2" $form [dict size $cells] $area]
+    if {![info exists clock_tree_area_um2]
+            || ($area >= [lindex $clock_tree_area_um2 0] && $area <= [lindex $clock_tree_area_um2 1])} {
+        set kept 1
+        puts $form_report "kept"
+        break
+    }
+}
+close $form_report
+if {!$kept} {
+    error "no tree of the plan's forms has a cell area within $clock_tree_area_um2 um2"
+}
 
 # Constraints on the tree
 # The port budgets now count from the tree's mean arrival.

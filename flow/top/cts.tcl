@@ -261,6 +261,11 @@ for {set round 0} {$round <= $balance_rounds} {incr round} {
   detailed_placement
 }
 close $balance_report
+
+# Capture offset of the queue banks, in a release that plans one
+if {[info exists capture_offset_ns]} {
+  source flow/top/clock_offsets.tcl
+}
 foreach inst $trunk_cells {
   set_dont_touch [$inst getName]
 }

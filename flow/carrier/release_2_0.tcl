@@ -1,0 +1,18 @@
+# Release 2.0 settings of the carrier partition (153.6 MHz grade), over those
+# of release 1.4
+
+source flow/carrier/release_1_4.tcl
+
+# Clock tree
+# The plan's tree is the builder's small form: sinks in clusters of eight
+# under sg13g2_inv_4 and inverters above them, about 1,000 cells and 13,000 to
+# 15,000 um2. The builder takes that form on most placements and a buffer form
+# of about 19,000 to 21,000 um2 on some, and which one changes with the option
+# set, so the forms are tried in turn and the first inside the plan's range
+# stays (see the plan, Clock tree of the grade).
+set clock_tree_forms {
+    {-buf_list {sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}}
+    {-sink_clustering_buffer sg13g2_inv_4}
+    {-sink_clustering_buffer sg13g2_inv_4 -tree_buf sg13g2_inv_8}
+}
+set clock_tree_area_um2 {11000 16500}
