@@ -108,11 +108,16 @@ reason = "the partition has no reset synchronizer to bypass: its rst_n comes fro
 # loaded. Only a q_tag that changes inside a packet would show it in SPKTS and SBYTES, and the
 # partition's port list leaves q_tag open there, but no input of holbaek_sch produces one.
 # The frame buffer's read_issued without its reset (car_buffer, "never reset") survives in
-# release 1.4's draw. read_issued clocks the read capture in the cycle after a read, and the
-# mutant can clock it once more in the first cycle after a reset. The macro changes its output
-# only on a read (a write leaves it as it was, since the wrapper never reads and writes in one
-# cycle), so that extra capture takes the word that the capture already holds, and no output
-# changes.
+# release 1.4's draw. A reset that starts in the cycle after a read leaves the mutant's
+# read_issued set, so its capture flops, which have no reset, take the new word at every edge
+# of the reset and at the first edge after it, where the design keeps the older word. The
+# difference stays in the capture only until that buffer's next read is captured. After a
+# reset the drain is idle, and every word that it sends was read after the reset, at least four
+# cycles before its first data beat (word 0 at the take, each later word at the start of the
+# word before it), while a capture follows its read by three cycles. The read-back, credit and
+# control outputs have no path from the capture, so no output changes. The unit test
+# tests/units/car_buffer_reset_tb.sv (make unit-read-issued) shows the capture differing and
+# no partition output differing over 16 resets after a read.
 
 # Pins held from release 1.3
 # Every pin keeps the shape, layer and place that it has in release 1.3. The
