@@ -322,6 +322,19 @@ proc run_session {} {
     }
     close $paths
 
+    # Every setup endpoint under a slack, for planning
+    if {[info exists ::env(FLAT_ENDPOINT_SLACK_NS)] && "setup" in [setting FLAT_CHECKS]} {
+        set limit [setting FLAT_ENDPOINT_SLACK_NS]
+        set table [open $out/endpoints.tsv w]
+        puts $table [join {slack_ns startpoint endpoint} \t]
+        foreach path [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 \
+                -slack_max $limit -sort_by_slack] {
+            puts $table [join [list [ns [get_property $path slack]] \
+                [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]] \t]
+        }
+        close $table
+    }
+
     # Clock arrivals
     set clocks [all_clocks]
     if {[llength $clocks] != 1} {
