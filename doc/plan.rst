@@ -1207,3 +1207,260 @@ SRAM read path slack, slow corner      1.24 ns     0.474 ns        release_1_0
 The queue banks' read path, from a bank's clock pin to the ``q_data``
 capture flops, has 0.47 ns at the slow corner on sign-off's parasitics,
 against the 1.24 ns estimate. It meets, and it is not the top's worst path.
+
+153.6 MHz grade
+---------------
+
+Release 2.0 builds both levels again for a 6.51 ns clock, a quarter of the
+614.4 MS/s DAC clock of the faster modulator back ends. It keeps release
+1.4's outlines, pins, function and every cycle figure of the interface, so
+that a chip can take either grade. The 0.93 ns comes from the clock plan,
+from placement, and from logic restructured inside its own cycles. Every
+limit but the period stays as it is, and the I/O budgets keep their absolute
+values, so the time left inside shrinks to 3.29 ns on the west edge, 2.94 ns
+for the ``m_frame*`` outputs and 2.59 ns for ``m_frame*_tready``.
+
+Deficits
+~~~~~~~~
+
+Flat timing is the target. It reads the kit's own Liberty, about 0.16 ns
+slower on the worst path than sign-off's copy. We timed release 1.4's routed
+layouts flat with the grade's constraints (run ``grade-deficits`` in
+*Holbaek-SCH runs*). The worst setup slack is -0.814 ns, and 25 groups of
+paths miss. Each group below is named by its start and end registers.
+
+========================================================  =========  ========  ============
+Group (start to end)                                      Worst      Failing   Plan
+========================================================  =========  ========  ============
+bank ``write_pointer`` to ``u_finish.outstanding``        -0.814 ns  35        loop, accept
+partition ``overhead_bytes`` to ``finish_time``           -0.667 ns  29        loop
+partition ``credit`` to ``finish_time``                   -0.662 ns  29        loop
+``finish_time`` to ``eligible``                           -0.661 ns  4         loop
+``write_pointer`` to descriptor clock gates               -0.655 ns  51        accept
+``outstanding`` to ``finish_time``                        -0.643 ns  44        loop
+partition ``credit_setting`` to ``finish_time``,          -0.567 ns  62        loop
+``old_bytes``
+bank ``B_DOUT`` to ``q_data``                             -0.536 ns  70        bank read
+``operand_cost`` to ``product``                           -0.526 ns  8         multiplier
+``beat_table_index`` to descriptor ``entry_tag``          -0.457 ns  29        accept
+``beat_data`` to ``u_config.reply_value``                 -0.455 ns  48        accept
+``write_pointer`` to stream clock gates                   -0.440 ns  30        accept
+``write_pointer`` to ``write_pointer``                    -0.420 ns  9         accept
+``product_kind``, ``operand_valid`` to operands           -0.334 ns  19        multiplier
+``rebuild_snapshot`` to ``adjust``                        -0.328 ns  8         multiplier
+partition ``q_stall`` to ``read_pointer``                 -0.312 ns  3         accept
+``beat_table_index`` to ``stream_packets``                -0.304 ns  95        accept
+``write_pointer`` to ``descriptor_write``, ingress        -0.275 ns  35        accept
+registers and ``s_axis_tready``
+``finish_time`` to ``descriptor_write``, ``beat_data``    -0.032 ns  3         accept
+to ``word_mask``
+``u_config`` counters                                     -0.006 ns  1         placement
+========================================================  =========  ========  ============
+
+Three causes account for nearly all of it. The queue banks' capture flops
+sit away from the pins behind a repair buffer, and their clock gate's branch
+comes 0.38 ns before the macro's clock. The finish-time loop and the
+partitions' loop ports carry about 4 ns of logic after their late inputs.
+The bank's room test and the accept decision that it feeds reach every
+enable of the select stage.
+
+Queue bank read
+~~~~~~~~~~~~~~~
+
+The worst bank read of release 1.4 (bank 2, ``B_DOUT[24]``) breaks down as
+follows at the slow corner with the 5% late derate.
+
+=======================================================  ========  ========
+Part                                                     1.4       Grade
+=======================================================  ========  ========
+period less setup uncertainty                            6.29 ns   6.29 ns
+clock to ``B_DOUT`` (0.07 ns clock slew, 27 fF)          5.61 ns   5.61 ns
+output load and wire (repair buffer sg13g2_buf_1)        0.52 ns   0.05 ns
+capture setup (0.54 ns data slew, 0.30 ns at 0.13 ns)    0.48 ns   0.30 ns
+macro clock after capture clock                          0.38 ns   -0.15 ns
+clock reconvergence credit (not counted for the grade)   -0.26 ns  0 ns
+**slack**                                                -0.45 ns  +0.48 ns
+=======================================================  ========  ========
+
+The read closes without a change of structure. The 32 capture flops of each
+bank are placed in the row under the bank's ``B_DOUT`` pins, in pin order, so
+that each pin drives one flop over less than 20 um with no buffer. The flops'
+clock gate and its branch are held 0.15 ns after the macro's clock pins. The
+bank's input flops (address, write enable and data) keep their normal
+arrival, so the macro sees its inputs 0.15 ns later than now, against about
+5 ns of setup slack, and gains 0.15 ns of hold, which saves delay cells.
+The capture flops' hold against the macro's fast clock to output (over 1 ns
+at the fast corner) loses 0.15 ns, which it has.
+
+Finish-time loop
+~~~~~~~~~~~~~~~~
+
+The loop's three one-cycle paths (F to F, F to eligibility, and the
+partitions' credit and overhead ports into F) miss by up to 0.67 ns, and the
+bank's room test enters them at the choice. Skew can't help the loop itself.
+``sch_finish`` keeps its name, ports and registers and is restructured
+inside the cycle.
+
+- Every outcome of a carrier's update is built from registers in parallel,
+  for no credit, one and two credited bytes at each setting's cost, with the
+  overhead bytes, the clamp and the zero test of the outstanding count. The
+  late inputs (``credit``, ``credit_setting``, ``overhead_valid``, the
+  choice and the bank's room) only select among them.
+- Eligibility compares each carrier with every active one directly,
+  F[c] at most F[i] plus skew[c] for every active i, which is the same test as
+  against the lowest active F and needs no selection of that F.
+- The overhead multiplier's operands are selected one stage earlier where
+  the register set allows it.
+
+The restructured unit is proved equal to release 1.4's by the equivalence
+checker, and the unit testbench runs unchanged on it.
+
+Accept and queue paths
+~~~~~~~~~~~~~~~~~~~~~~
+
+A bank's room for a first word and for a following word is derived from its
+registered pointers by equality tests rather than a subtraction and compare.
+Every consumer of the accept decision (descriptor FIFO clock gates, stream
+counter clock gates, write pointers, skid buffer, ``s_axis_tready``) builds
+both outcomes and takes the decision last. The ingress stage decodes the
+stream index one-hot for the stream table and the descriptor tag, and the
+configuration decoder decodes the read address ahead of the reply mux. The
+registered ``q_stall`` from a partition selects the read pointer's next value
+last.
+
+Partition ports
+~~~~~~~~~~~~~~~
+
+The partition's port budgets were set from flat timing at 7.44 ns. At
+release 1.4 the loop outputs left the partition 1.6 to 1.75 ns after its
+mean clock arrival, and the top used the rest and more. The grade's budgets
+come from that reading, with the top's side shortened by the late selects
+above.
+
+==========================================  ========  ========  ==========================
+Ports                                       1.4       Grade     1.4 flat reading at 6.51 ns
+==========================================  ========  ========  ==========================
+``q_*``, settings, read requests,           4.0 ns    4.0 ns    top side 0.5 to 2.6 ns,
+``close_ready`` (inputs)                                        slack +2.0 ns or more
+``rst_n`` (input)                           3.0 ns    3.0 ns    top side 2.95 ns, slack
+                                                                +0.46 ns
+``credit``, ``overhead_*``,                 4.0 ns    4.2 ns    partition side 1.6 to
+``credit_setting``, ``setting_switch``,                         1.75 ns, slack to -0.67 ns
+``switch_old_bytes`` (outputs)
+``q_stall`` (output)                        3.5 ns    4.2 ns    partition side 1.73 ns,
+                                                                slack -0.31 ns
+``close_request``, ``cfg_rd_*`` (outputs)   3.0 ns    3.0 ns    slack +1.0 ns or more
+``m_frame_tready`` (input)                  3.9 ns    3.9 ns    chip budget plus the strip
+``m_frame_*`` (outputs)                     3.55 ns   3.55 ns   chip budget plus the strip
+==========================================  ========  ========  ==========================
+
+The loop outputs keep their cells at size in the partition's area recovery,
+as in release 1.4.
+
+Reset distribution
+~~~~~~~~~~~~~~~~~~
+
+The synchronizer's second stage drove the four partitions' ``rst_n`` ports
+through a chain of eleven repair buffers (2.95 ns to carrier 0). The grade
+plans it like the clock trunk, from the synchronizer in the south strip up
+the spine with sg13g2_buf_16 repeaters and one driver beside each
+partition's port. The block still leaves reset on the second rising edge
+after ``rst_n`` rises, since the synchronizer and its two stages are
+unchanged.
+
+Groups within 1 ns
+~~~~~~~~~~~~~~~~~~
+
+These groups pass at 6.51 ns by less than 1 ns in the same reading. None
+needs a change of logic.
+
+==================================================  ========  ===============================
+Group                                               Slack     Cause and plan
+==================================================  ========  ===============================
+partition read-back address to ``cfg_rd_data``      +0.134    32-stream counter mux; kept
+                                                              at size
+partition input stage to packer, store, tag log     +0.134    ``read_select`` fan-out of the
+                                                              input FIFO; placement
+partition counters                                  +0.208    29-bit increments; none
+partition header CRC                                +0.268    none
+partition packer to drain, tag log                  +0.297    none
+``rst_n`` recovery, synchronizer to partitions      +0.463    planned distribution above
+``m_status_tready`` to ``u_config``                 +0.469    west budget; none
+partition settings to ``u_finish``                  +0.475    late select in the loop
+``m_frame_tready`` to partition drain               +0.585    chip budget; none
+``u_config`` to ``u_finish``                        +0.676    none
+==================================================  ========  ===============================
+
+Clock tree of the grade
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each level's tree is fixed by the plan, and the flow builds it with the tree
+builder's choices held to the plan's cells and targets.
+
+The top keeps release 1.4's trunk. A sg13g2_buf_16 root beside the pin drives
+the south strip on Metal5 and the spine on TopMetal1 with sg13g2_buf_16
+repeaters every 600 um on a double-width, double-spacing rule, to a hub wire
+with one sg13g2_buf_16 driver beside each partition's clock port and one
+beside the root of the top's leaves. The builder makes the leaves from
+sg13g2_buf_4, sg13g2_buf_8 and sg13g2_buf_16 in clusters of eight within
+80 um, to a skew of 0.08 ns. Chains of sg13g2_buf_4 in front of the port
+drivers or the leaf root then balance the top's mean arrival with the
+partitions'. Last, delay cells go in front of each queue bank's read data
+clock gate until its capture flops lie 0.15 ns after the bank's ``B_CLK``
+(see Queue bank read).
+
+The partition keeps its trunk of sg13g2_buf_8 every 300 um from the west
+port to the centre. Its leaves are the builder's small form, sinks in
+clusters of eight under sg13g2_inv_4 with inverters and buffers up to
+sg13g2_buf_8 above them. On the same netlist the builder sometimes takes a
+buffer form instead, about 6,000 um2 larger, which would put the partition
+over its utilization. Which placement gives which form changes with the
+option set and not in step between them, so the flow tries three option sets
+in turn (the plan's cell list, then the sg13g2_inv_4 leaf driver with the
+library's cells, then that driver with sg13g2_inv_8 in the tree) and keeps
+the first tree whose cell area lies in the plan's range. The stage stops when
+none does.
+
+=====================================  =====================  ==================
+Sinks                                  Target arrival, slow   Figure (1.4 flat)
+=====================================  =====================  ==================
+partition clock ports                  0.8 to 1.2 ns, spread  0.92 ns, spread
+                                       under 0.1 ns           0.002 ns
+partition flops, frame buffers and     port plus 1.8 to       3.27 ns latest
+tag log                                2.2 ns
+top flops and queue bank clock pins    within 0.1 ns of the   inside
+                                       partitions' window
+queue bank capture flops               bank ``B_CLK`` plus    0.38 ns before
+                                       0.15 ns                ``B_CLK``
+spare flops                            as ordinary flops      inside
+=====================================  =====================  ==================
+
+The partition's tree is held to 900 to 1,150 cells, 11,000 to 16,500 um2 and
+1.8 to 2.2 ns of insertion at the slow corner. Insertion from the pin stays
+under 3.5 ns against the 5.1 ns limit, and skew over every sink, the 16 SRAM
+clock pins and the spare flops included, under 0.4 ns against 0.7 ns; the
+capture offset counts in it. Hold is repaired to 0.1 ns in the top and to
+0.03 ns in the partition (0.1 ns at its SRAM inputs) at both corners with
+OCV, which at release 1.4 left +0.044 ns of flat hold at the fast corner.
+
+Spares at 6.51 ns
+~~~~~~~~~~~~~~~~~
+
+Spare groups and their kinds stay as in release 1.4. The partition's 14
+groups are set by the area it can pay for, 303 um from the farthest register.
+At 6.51 ns the partition's worst path that a spare gate can join has about
++0.48 ns, and a one-gate detour fits it only within 75 to 125 um (see
+Spacing and timing), which would need about 75 groups. The partition's set
+therefore can't take a detour into these paths beyond about 100 um of a
+group: the read-back mux (+0.13 ns in the deficit reading), the input FIFO's
+read select into the packer, store and tag log (+0.13 to +0.15 ns), the
+stream counters (+0.21 ns), the header CRC (+0.27 ns), the packer's and tag
+log's counters (+0.30 to +0.32 ns) and the store's write path (+0.47 ns). Such
+a change is made in all layers. A new path from a register to a spare flop,
+and a detour into any path with 1.16 ns of slack or more, fit anywhere. The
+top keeps its rule that a detour fits every path with 1.0 ns of slack or
+more within its 200 um distance.
+
+No cycle is added. The latency stays at 9 of the 11 allowed cycles, D stays
+15, and the charge, credit, close and reset timings stay as they are. Time
+figures follow the clock: one word per cycle is 4.9 Gb/s.
