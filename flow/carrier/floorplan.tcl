@@ -40,6 +40,10 @@ set site_width [expr {double([$site_master getWidth]) / $dbu}]
 set row_height [expr {double([$site_master getHeight]) / $dbu}]
 set rows [expr {int(floor(($partition_height - 2 * $core_margin_y) / $row_height + 1e-6))}]
 set sites [expr {int(round($core_area / ($rows * $row_height) / $site_width))}]
+# A release that keeps an earlier outline names its row length.
+if {[info exists core_sites]} {
+    set sites $core_sites
+}
 initialize_floorplan -site $site -rows $rows -sites $sites \
     -core_space [list $core_margin_y $core_margin_y $core_margin_x $core_margin_x]
 

@@ -3,6 +3,12 @@
 
 source flow/carrier/release_1_4.tcl
 
+# Floorplan
+# The grade keeps release 1.4's outline, 2,477.76 by 529.2 um: rows of 5,142
+# sites between the 4.8 um margins. Synthesis at 6.51 ns gives a larger
+# netlist, which at the 52% rule alone would widen the partition by 4.3 um.
+set core_sites 5142
+
 # Clock tree
 # The plan's tree is the builder's small form: sinks in clusters of eight
 # under sg13g2_inv_4 and inverters above them, about 1,000 cells and 13,000 to
