@@ -6,7 +6,7 @@ PYTHON ?= python3
 
 export BUILD THREADS
 
-.PHONY: all test ci ci-model ci-bench ci-bench-eco ci-bench-1.3 ci-bench-1.4 ci-mutants ci-flow ci-early ci-layout model synth place signoff signoff-1.2 clean
+.PHONY: all test ci ci-model ci-bench ci-bench-eco ci-bench-1.3 ci-bench-1.4 ci-bench-2.0 ci-equivalence-2.0 ci-mutants ci-flow ci-early ci-layout model synth place signoff signoff-1.2 clean
 
 all: place
 
@@ -61,35 +61,48 @@ ci-bench-1.4:
 	signoff run signoff/holbaek_sch_1_4_base.toml --only lock,design,bench --out $(BUILD)/ci/signoff_bench_1_4_base
 	signoff run signoff/holbaek_sch_1_4.toml --only lock,design,bench --out $(BUILD)/ci/signoff_bench_1_4
 
+# Sign-off's lock, design and bench checks on the 153.6 MHz grade's RTL, with
+# the locked bench and the grade's patches
+ci-bench-2.0:
+	$(MAKE) --no-print-directory release-2.0-rtl release-2.0-bench
+	signoff run signoff/holbaek_sch_153.toml --only lock,design,bench --out $(BUILD)/ci/signoff_bench_2_0
+
+# The grade's synthesized top against release 1.4's RTL
+ci-equivalence-2.0:
+	$(MAKE) --no-print-directory release-2.0-equivalence-1.4
+
 # The partition of the release that make signoff builds, through global
 # placement, with its report checks and equivalence
 ci-flow:
-	BUILD=$(BUILD) RELEASE_PREFIX=release-1.4- RELEASE_BUILD=$(RELEASE_1_4) sh scripts/ci_flow_carrier.sh
+	BUILD=$(BUILD) RELEASE_PREFIX=release-2.0- RELEASE_BUILD=$(RELEASE_2_0) sh scripts/ci_flow_carrier.sh
 
 # Constraints of both levels of that release before routing
 ci-early:
-	signoff run signoff/holbaek_carrier_1_4.toml -D build=$(RELEASE_1_4) --early $(RELEASE_1_4)/carrier/detail_place.def --out $(BUILD)/ci/early_carrier
-	signoff run signoff/holbaek_sch_1_4_base.toml -D build=$(RELEASE_1_4) --early $(RELEASE_1_4)/top/synth.v --out $(BUILD)/ci/early_top
+	signoff run signoff/holbaek_carrier_153.toml -D build=$(RELEASE_2_0) --early $(RELEASE_2_0)/carrier/detail_place.def --out $(BUILD)/ci/early_carrier
+	signoff run signoff/holbaek_sch_153.toml -D build=$(RELEASE_2_0) --early $(RELEASE_2_0)/top/synth.v --out $(BUILD)/ci/early_top
 
-# Partition placed and checked, then both levels' constraints, one step at a time
+# Partition placed and checked, then both levels' constraints and the grade's
+# proof against release 1.4, one step at a time
 ci-layout:
 	$(MAKE) --no-print-directory ci-flow
-	$(MAKE) --no-print-directory release-1.4-carrier-place release-1.4-top-synth
-	$(MAKE) --no-print-directory release-1.4-check-floorplan-carrier
+	$(MAKE) --no-print-directory release-2.0-carrier-place release-2.0-top-synth
+	$(MAKE) --no-print-directory release-2.0-check-floorplan-carrier
 	$(MAKE) --no-print-directory ci-early
+	$(MAKE) --no-print-directory ci-equivalence-2.0
 
 # The groups share no build files, so they run side by side once the
 # patched copies of the RTL are made
 ci:
-	$(MAKE) --no-print-directory eco-rtl release-1.3-rtl release-1.4-rtl
-	$(MAKE) --no-print-directory -j7 ci-model ci-bench ci-bench-eco ci-bench-1.3 ci-bench-1.4 ci-mutants ci-layout
+	$(MAKE) --no-print-directory eco-rtl release-1.3-rtl release-1.4-rtl release-2.0-rtl release-1.4-change-rtl
+	$(MAKE) --no-print-directory -j8 ci-model ci-bench ci-bench-eco ci-bench-1.3 ci-bench-1.4 ci-bench-2.0 ci-mutants ci-layout
 
 test: ci
 
-# Release 1.4 from a clean checkout: the base of both levels and the 1.4 top,
-# each to GDS with its sign-off, and the project's checks (flow/release_1_4.mk).
-# Release 1.3 stays buildable and signed off by make signoff-1.3.
-signoff: signoff-1.4
+# Release 2.0, the 153.6 MHz grade, from a clean checkout: both levels to GDS,
+# each with its sign-off, and the project's checks (flow/release_2_0.mk).
+# Releases 1.3 and 1.4 stay buildable and signed off by make signoff-1.3 and
+# make signoff-1.4.
+signoff: signoff-2.0
 
 # Release 1.2: every level of release 1.0 from a clean checkout to GDS, then
 # sign-off and the project's own checks, then the functional ECO on the routed
