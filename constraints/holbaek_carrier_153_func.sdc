@@ -35,11 +35,11 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # West, queue words
-# These are launched by the top's capture flops under the queue bank, up to
-# 0.9 mm from the west edge. That takes 0.5 ns of clock-to-output and 1.2 ns
-# of buffered wire at the slow corner, and 0.5 ns is kept for the top's tree
-# and OCV. The partition's side is its input register at the west edge, under
-# 1 ns, so 4.0 ns leaves both sides over 1.5 ns of margin.
+# These are launched by the top's capture flops under the queue banks. At
+# release 1.4 they reached the ports 0.5 to 1.2 ns after the partition's mean
+# clock arrival (flat), and the input register takes under 1 ns of the
+# partition's 2.29 ns, so 4.0 ns leaves 2.8 ns of margin on the top's side and
+# over 1.2 ns on the partition's at 6.51 ns.
 set queue_inputs [get_ports {q_valid q_data[*] q_nbytes[*] q_sop q_eop q_tag[*]}]
 set_input_delay {*}$outside -max 4.0 $queue_inputs
 set_input_delay {*}$outside -min 0.0 $queue_inputs

@@ -673,3 +673,116 @@ the release 1.4 run (``runs/release_1_4.rst``).
        double count fail it.
      - ``bad_inputs`` in the 1.4 top's bench
      - pass on the 1.4 top; two planted forms fail
+
+153.6 MHz grade review (release 2.0)
+------------------------------------
+
+Release 2.0 builds both levels for 6.51 ns (*Holbaek-SCH plan*, 153.6 MHz
+grade). The grade's plan, its constraints and the layout scripts that carry
+out its clock plan were read once by working cases through them against the
+kit's Liberty and LEF views, before the top's layout work. The result column
+gives the outcome in the grade's work runs (``runs/release_2_0.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 16 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - G1
+     - The plan's targets summed to more than the 0.7 ns skew limit once the
+       capture offset sat on top of the top's sinks (ports 1.1 to 1.2 ns,
+       partition insertion 1.8 to 2.2 ns, capture flops 0.15 ns after their
+       bank gave 0.85 ns), and the skew budget had no share for the offset.
+     - serious
+     - The skew table gains a 0.15 ns share for the offset and keeps 0.05 ns
+       of margin. The partition's skew inside stays 0.2 ns. The top's final
+       stage holds its sinks within 0.1 ns before and 0.25 ns after the
+       partitions' window.
+     - the top's final stage tree check and the flat clock arrival check
+     - routed top 0.40 ns from the first to the last sink
+   * - G2
+     - The capture offset loop accepted any overshoot and passed silently
+       when its rounds ran out with the offset still short.
+     - minor
+     - The offset must lie within 0.07 ns either way, and the stage stops on
+       an overshoot or at the round limit.
+     - the top's tree stage (``cts_offsets.txt``)
+     - four banks within 0.05 ns
+   * - G3
+     - The partition had about 360 um2 of room under the utilization check
+       at release 1.4, and the grade's netlist is larger (4.3 um of width at
+       52%), so it could land over the check.
+     - serious
+     - The grade keeps 1.4's outline and measures the routed utilization in
+       sign-off's placement check. Spare groups shrink before the check is
+       traded.
+     - sign-off's placement check of the partition
+     - see ``runs/release_2_0.rst``
+   * - G4
+     - The multiplier group (``operand_cost`` to ``product``, -0.526 ns)
+       starts at the operand register, which the planned fix does not
+       touch.
+     - serious
+     - The multiplier meets 5.51 ns alone in synthesis, and missed at 1.4
+       only because synthesis relaxed it against a 7.44 ns clock. The grade
+       synthesizes at 6.51 ns and keeps the register set.
+     - sign-off's slack and the flat timing check
+     - see ``runs/release_2_0.rst``
+   * - G5
+     - The top's side of the loop ports and ``q_stall`` was not shown to fit
+       the 4.2 ns budgets (5.2 to 5.35 ns used at 1.4 on ``credit``).
+     - serious
+     - The credit terms of F are built from registers and the credit selects
+       late, and the partition's outputs keep their cells at size. The fit
+       is shown by the flat boundary paths.
+     - the flat timing check's boundary paths and ``make boundary-timing``
+     - see ``runs/release_2_0.rst``
+   * - G6
+     - The pairwise eligibility test, read as signed, would let a carrier in
+       deficit (F below zero) make another carrier ineligible.
+     - minor
+     - Not a fault of the RTL, which compares the finish-time registers as
+       unsigned values, so a deficit orders above every F as at release 1.4.
+       The plan now says so.
+     - the equivalence proof of the grade's top against 1.4's RTL
+     - see ``runs/release_2_0.rst``
+   * - G7
+     - The spares section took +0.48 ns as the partition's worst joinable
+       slack, while the flat reading gives +0.13 ns, and said a 1.16 ns path
+       takes a detour anywhere, while an XOR at 303 um costs 1.35 ns.
+     - minor
+     - A table of the distance at which each kind fits, by slack, and the
+       limits restated from it.
+     - the plan, Spares at 6.51 ns
+     - text
+   * - G8
+     - The bank read section claimed a hold gain at the bank's inputs, which
+       nothing moves, and left out the hold cost on the capture clock gate's
+       enable.
+     - minor
+     - Text corrected, and hold repair pads the enable where needed.
+     - the flat hold check
+     - see ``runs/release_2_0.rst``
+   * - G9
+     - If a later tree build stacked on the one before, the partition's
+       fallback forms would count the first form's area again and never
+       succeed.
+     - serious if so
+     - A run on the placement where the first form comes out large showed
+       the second build replacing the first (18,198 um2, then 14,842 um2).
+       The stage also holds the tree's cell count to 900 to 1,150.
+     - ``runs/clock_tree_2_0.rst``
+     - pass
+   * - G10
+     - The partition constraints' queue comment and the integration notes
+       still gave 7.44 ns figures.
+     - minor
+     - Comment rewritten for 6.51 ns, and the integration notes gain the
+       grade's section.
+     - review of the text
+     - text

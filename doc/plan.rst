@@ -1286,11 +1286,12 @@ The read closes without a change of structure. The 32 capture flops of each
 bank are placed in the row under the bank's ``B_DOUT`` pins, in pin order, so
 that each pin drives one flop over less than 20 um with no buffer. The flops'
 clock gate and its branch are held 0.15 ns after the macro's clock pins. The
-bank's input flops (address, write enable and data) keep their normal
-arrival, so the macro sees its inputs 0.15 ns later than now, against about
-5 ns of setup slack, and gains 0.15 ns of hold, which saves delay cells.
-The capture flops' hold against the macro's fast clock to output (over 1 ns
-at the fast corner) loses 0.15 ns, which it has.
+bank's clock pins and input flops keep their arrival, so the bank's own
+setup and hold are as in release 1.4. The capture flops' hold against the
+macro's clock to output (1.87 ns at least at the fast corner) loses 0.15 ns,
+which it has. The delay cells in front of the clock gate move its clock
+later than its enable's launch, which costs the enable up to 0.1 ns of hold
+for each cell at the fast corner, and hold repair pads it where needed.
 
 Finish-time loop
 ~~~~~~~~~~~~~~~~
@@ -1308,7 +1309,10 @@ inside the cycle.
   choice and the bank's room) only select among them.
 - Eligibility compares each carrier with every active one directly,
   F[c] at most F[i] plus skew[c] for every active i, which is the same test as
-  against the lowest active F and needs no selection of that F.
+  against the lowest active F and needs no selection of that F. Both sides
+  are compared as unsigned values of the finish-time register, whose top bit
+  marks a deficit, so a carrier in deficit orders above every other one and
+  never limits another's eligibility, as in release 1.4.
 - The overhead multiplier's operands are selected one stage earlier where
   the register set allows it.
 
@@ -1435,31 +1439,62 @@ queue bank capture flops               bank ``B_CLK`` plus    0.38 ns before
 spare flops                            as ordinary flops      inside
 =====================================  =====================  ==================
 
-The partition's tree is held to 900 to 1,150 cells, 11,000 to 16,500 um2 and
-1.8 to 2.2 ns of insertion at the slow corner. Insertion from the pin stays
-under 3.5 ns against the 5.1 ns limit, and skew over every sink, the 16 SRAM
-clock pins and the spare flops included, under 0.4 ns against 0.7 ns; the
-capture offset counts in it. Hold is repaired to 0.1 ns in the top and to
+The partition's tree is held to 900 to 1,150 cells and 11,000 to 16,500 um2,
+and its insertion is planned at 1.8 to 2.2 ns at the slow corner with 0.2 ns
+of skew inside. Insertion from the pin stays under 3.5 ns against the 5.1 ns
+limit. The skew budget of release 1.4 gains a share for the capture offset,
+which sits on top of the top's sinks after the window.
+
+==============================================  =======
+Share                                           Budget
+==============================================  =======
+inside a partition, flops and SRAM clock pins   0.2 ns
+spread of the four port arrivals                0.1 ns
+top sinks before the window                     0.1 ns
+top sinks after the window                      0.1 ns
+capture offset of the queue banks               0.15 ns
+margin for corner tracking between the trees    0.05 ns
+**total**                                       0.7 ns
+==============================================  =======
+
+The flow's final stage holds the top's sinks within 0.1 ns before the
+partitions' window and 0.25 ns after it, and the flat clock arrival check
+holds the whole to 0.7 ns. Hold is repaired to 0.1 ns in the top and to
 0.03 ns in the partition (0.1 ns at its SRAM inputs) at both corners with
 OCV, which at release 1.4 left +0.044 ns of flat hold at the fast corner.
 
 Spares at 6.51 ns
 ~~~~~~~~~~~~~~~~~
 
-Spare groups and their kinds stay as in release 1.4. The partition's 14
-groups are set by the area it can pay for, 303 um from the farthest register.
-At 6.51 ns the partition's worst path that a spare gate can join has about
-+0.48 ns, and a one-gate detour fits it only within 75 to 125 um (see
-Spacing and timing), which would need about 75 groups. The partition's set
-therefore can't take a detour into these paths beyond about 100 um of a
-group: the read-back mux (+0.13 ns in the deficit reading), the input FIFO's
-read select into the packer, store and tag log (+0.13 to +0.15 ns), the
-stream counters (+0.21 ns), the header CRC (+0.27 ns), the packer's and tag
-log's counters (+0.30 to +0.32 ns) and the store's write path (+0.47 ns). Such
-a change is made in all layers. A new path from a register to a spare flop,
-and a detour into any path with 1.16 ns of slack or more, fit anywhere. The
-top keeps its rule that a detour fits every path with 1.0 ns of slack or
-more within its 200 um distance.
+Spare groups and their kinds stay as in release 1.4, 14 in the partition,
+set by the area it can pay for, and 52 in the top. A detour through a spare
+gate fits a path when the path's slack covers the gate and twice the wire to
+it. From the detour table (see Spacing and timing) that gives the distance
+at which each kind still fits.
+
+========  =======  =======  =======  =======  =======
+Slack     inv_1    nand2_1  and2_1   mux2_1   xor2_1
+========  =======  =======  =======  =======  =======
+0.25 ns   57 um    48 um    46 um    3 um     13 um
+0.5 ns    134 um   121 um   134 um   89 um    81 um
+0.75 ns   212 um   200 um   232 um   178 um   146 um
+1.0 ns    290 um   278 um   333 um   273 um   210 um
+1.35 ns   400 um   390 um   400 um   400 um   300 um
+========  =======  =======  =======  =======  =======
+
+The partition's farthest register is 303 um from a group, so a detour of
+every kind fits anywhere only into a path with 1.35 ns of slack or more. In
+the deficit reading the partition's paths within 1 ns of the period are the
+read-back mux (+0.13 ns), the input FIFO's read select into the packer,
+store and tag log (+0.13 to +0.15 ns), the stream counters (+0.21 ns), the
+header CRC (+0.27 ns), the packer's and tag log's counters (+0.30 to
++0.32 ns) and the store's write path (+0.47 ns). A detour into them fits only
+within the distances above, which at +0.13 ns is an inverter or gate within
+about 20 um and no multiplexer or XOR at all. Such a change is made in all
+layers. The about 75 groups that 100 um spacing would take do not fit the
+partition's area. A new path from a register to a spare flop fits anywhere.
+The top keeps its rule that a detour fits every path with 1.0 ns of slack or
+more within its 200 um distance (0.96 ns for an XOR at 200 um).
 
 No cycle is added. The latency stays at 9 of the 11 allowed cycles, D stays
 15, and the charge, credit, close and reset timings stay as they are. Time

@@ -187,12 +187,12 @@ RELEASE_1_4_HANDOFF = HANDOFF_TOP_LEVEL=$(RELEASE_1_4)/change \
     HANDOFF_SIGNOFF_CARRIER=$(SIGNOFF_1_4_CARRIER) HANDOFF_SIGNOFF_TOP=$(SIGNOFF_1_4_TOP) \
     HANDOFF_CARRIER_SPARES=$(RELEASE_1_4)/carrier/spares.csv HANDOFF_TOP_SPARES=$(RELEASE_1_4)/change/spares.csv
 
-.PHONY: handoff handoff-timing handoff-compare
-handoff: $(RELEASE_1_4)/rtl/patched
+.PHONY: handoff-1.4 handoff-timing-1.4 handoff-compare-1.4
+handoff-1.4: $(RELEASE_1_4)/rtl/patched
 	$(RELEASE_1_4_MAKE) handoff-views $(RELEASE_1_4_HANDOFF)
 
-handoff-timing: $(RELEASE_1_4)/rtl/patched
+handoff-timing-1.4: $(RELEASE_1_4)/rtl/patched
 	$(RELEASE_1_4_MAKE) handoff-views-timing $(RELEASE_1_4_HANDOFF)
 
-handoff-compare: $(RELEASE_1_4)/rtl/patched
+handoff-compare-1.4: $(RELEASE_1_4)/rtl/patched
 	$(RELEASE_1_4_MAKE) handoff-views-compare $(RELEASE_1_4_HANDOFF)

@@ -152,3 +152,24 @@ release-2.0-checks: $(RELEASE_2_0)/rtl/patched
 	$(MAKE) --no-print-directory power-breakdown POWER_SIGNOFF=$(SIGNOFF_2_0_TOP) \
 	    POWER_PARTITION_SIGNOFF=$(SIGNOFF_2_0_CARRIER) POWER_OUT=$(RELEASE_2_0)/power || failed="$$failed power-breakdown"; \
 	if [ -n "$$failed" ]; then echo "release-2.0-checks failed:$$failed"; exit 1; fi
+
+# Hand-off of release 2.0
+# Both levels' views at 6.51 ns with each level's spare list in
+# $(RELEASE_2_0)/handoff, their timing from that folder alone against the
+# grade's sign-off, and the partition's views against release 1.4's hand-off
+# (HANDOFF_REFERENCE).
+RELEASE_2_0_HANDOFF = HANDOFF_TOP_LEVEL=$(RELEASE_2_0)/top \
+    HANDOFF_CARRIER_SDC_func=constraints/holbaek_carrier_153_func.sdc \
+    HANDOFF_TOP_SDC_func=constraints/holbaek_sch_153_func.sdc \
+    HANDOFF_SIGNOFF_CARRIER=$(SIGNOFF_2_0_CARRIER) HANDOFF_SIGNOFF_TOP=$(SIGNOFF_2_0_TOP) \
+    HANDOFF_CARRIER_SPARES=$(RELEASE_2_0)/carrier/spares.csv HANDOFF_TOP_SPARES=$(RELEASE_2_0)/top/spares.csv
+
+.PHONY: handoff handoff-timing handoff-compare
+handoff: $(RELEASE_2_0)/rtl/patched
+	$(RELEASE_2_0_MAKE) handoff-views $(RELEASE_2_0_HANDOFF)
+
+handoff-timing: $(RELEASE_2_0)/rtl/patched
+	$(RELEASE_2_0_MAKE) handoff-views-timing $(RELEASE_2_0_HANDOFF)
+
+handoff-compare: $(RELEASE_2_0)/rtl/patched
+	$(RELEASE_2_0_MAKE) handoff-views-compare $(RELEASE_2_0_HANDOFF)

@@ -61,6 +61,12 @@ The grade's own partition build kept the first set: 1,016 cells, 13,490 um2,
 insertion 1.94 to 2.04 ns at the slow corner after the tree and 2.06 ns
 routed (``build/release_2_0/carrier/reports/cts_tree_form.txt``).
 
+On the 0.546 placement, where the plan's cells give the large form, the
+flow's own sequence built it (1,029 cells, 18,198 um2) and then replaced it
+with the second set's tree (1,072 cells, 14,842 um2), which it kept. Each
+build replaces the one before rather than adding to it. The stage also holds
+the tree's cell count to 900 to 1,150 since this run.
+
 A placement on which all three sets give the large form would stop the
 stage. None of the eleven placements tried did so, but this rests on the
 sweep, not on a property of the builder.

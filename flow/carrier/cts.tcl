@@ -45,9 +45,10 @@ keep_net_layers [concat $trunk_nets [list $tap_net]] $trunk_layers
 # The tree builder starts at the port, keeps the trunk that it finds under
 # dont_touch and balances the branches behind the clock gates with the rest.
 # A release may plan the tree: a list of builder options to try in turn
-# (clock_tree_forms), each with the plan's cells, and the range of the tree's
-# cell area that the plan allows (clock_tree_area_um2). The first build inside
-# the range stays, and the stage stops when none is.
+# (clock_tree_forms), each with the plan's cells, and the ranges of the tree's
+# cell area and cell count that the plan allows (clock_tree_area_um2,
+# clock_tree_cells). Each build replaces the one before, the first inside both
+# ranges stays, and the stage stops when none is.
 proc tree_cells {block} {
     set cells {}
     foreach net [$block getNets] {
@@ -77,8 +78,10 @@ foreach form $clock_tree_forms {
     set cells [tree_cells $block]
     set area [tcl::mathop::+ 0.0 {*}[dict values $cells]]
     puts $form_report [format "options {%s}: %d cells, %.0f um2" $form [dict size $cells] $area]
+    set count [dict size $cells]
     if {![info exists clock_tree_area_um2]
-            || ($area >= [lindex $clock_tree_area_um2 0] && $area <= [lindex $clock_tree_area_um2 1])} {
+            || ($area >= [lindex $clock_tree_area_um2 0] && $area <= [lindex $clock_tree_area_um2 1]
+                && $count >= [lindex $clock_tree_cells 0] && $count <= [lindex $clock_tree_cells 1])} {
         set kept 1
         puts $form_report "kept"
         break
@@ -86,7 +89,7 @@ foreach form $clock_tree_forms {
 }
 close $form_report
 if {!$kept} {
-    error "no tree of the plan's forms has a cell area within $clock_tree_area_um2 um2"
+    error "no tree of the plan's forms has $clock_tree_cells cells and $clock_tree_area_um2 um2"
 }
 
 # Constraints on the tree

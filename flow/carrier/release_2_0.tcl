@@ -9,6 +9,11 @@ source flow/carrier/release_1_4.tcl
 # netlist, which at the 52% rule alone would widen the partition by 4.3 um.
 set core_sites 5142
 
+# Pins
+# The partition's pin placer follows the netlist, so with the grade's netlist
+# it moved 171 pins. Every pin is placed from the committed pin table instead.
+set pin_table flow/pins/holbaek_carrier.csv
+
 # Clock tree
 # The plan's tree is the builder's small form: sinks in clusters of eight
 # under sg13g2_inv_4 and inverters above them, about 1,000 cells and 13,000 to
@@ -22,3 +27,4 @@ set clock_tree_forms {
     {-sink_clustering_buffer sg13g2_inv_4 -tree_buf sg13g2_inv_8}
 }
 set clock_tree_area_um2 {11000 16500}
+set clock_tree_cells {900 1150}

@@ -2,8 +2,10 @@
 #
 # A bank's read data flops sit behind one clock gate. Delay cells go in front
 # of that gate until the flops' mean arrival lies the planned offset after the
-# bank's B_CLK at the slow corner, so that the read gets the offset as setup
-# time. Each round measures again, since a cell's delay depends on its place.
+# bank's B_CLK at the slow corner, within the tolerance either way, so that
+# the read gets the offset as setup time. Each round measures again, since a
+# cell's delay depends on its place. The stage stops when the offset is
+# overshot or still short after the last round.
 
 proc driver_inst {iterm} {
   set net [$iterm getNet]
@@ -72,8 +74,13 @@ foreach bank [$block getInsts] {
     set short [expr {$macro_time + $capture_offset_ns - $capture_time}]
     puts $offset_report [format "%s round %d: B_CLK %.3f ns, capture mean %.3f ns, short of the offset by %.3f ns" \
       [$bank getName] $round $macro_time $capture_time $short]
-    if {$short <= $capture_offset_tolerance_ns || $round == $capture_offset_rounds} {
+    if {abs($short) <= $capture_offset_tolerance_ns} {
       break
+    }
+    if {$short < 0 || $round == $capture_offset_rounds} {
+      close $offset_report
+      error [format "%s: capture clock %.3f ns off the planned offset after %d delay cells" \
+        [$bank getName] [expr {-$short}] $round]
     }
 
     # One delay cell in front of the gate

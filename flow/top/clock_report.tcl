@@ -105,7 +105,11 @@ proc tree_faults {} {
     if {$spread > $max_port_spread_ns} {
       lappend faults [format "%s: port spread %.3f ns" $corner $spread]
     }
-    if {$before > $window_margin_ns || $after > $window_margin_ns} {
+    set margin_after $window_margin_ns
+    if {[info exists ::window_margin_after_ns]} {
+      set margin_after $::window_margin_after_ns
+    }
+    if {$before > $window_margin_ns || $after > $margin_after} {
       lappend faults [format "%s: top sinks %.3f ns before and %.3f ns after the partitions' window" $corner $before $after]
     }
     if {$insertion > $max_insertion_ns} {

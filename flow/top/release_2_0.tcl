@@ -9,5 +9,9 @@ source flow/top/release_1_4.tcl
 # read takes as setup time (see the plan, Queue bank read).
 set capture_row_gap_um 11.0
 set capture_offset_ns 0.15
-set capture_offset_tolerance_ns 0.05
+set capture_offset_tolerance_ns 0.07
 set capture_offset_rounds 4
+# The capture flops are the top's latest sinks by that offset, so the top's
+# sinks may end up to 0.25 ns after the partitions' window, against 0.1 ns
+# before it. Skew over every sink stays under the plan's 0.4 ns.
+set window_margin_after_ns 0.25
