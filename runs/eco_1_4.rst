@@ -8,9 +8,14 @@ release 1.3's function, 52 spare groups and the eight revision bits behind
 once from spare cells. No cell is added, removed, moved or resized, and the
 partition's layout and views are the base's.
 
-The figures below are the release run's (``release_1_4``, commit 7948ef0,
+The figures below are those of the first release run (commit 7948ef0,
 ``runs/release_1_4.rst``), where the stage ran inside ``make signoff`` on
-the base that signed off there. The trial runs before it are listed under
+the base that signed off there. Release 1.4 is commit 7c6804b, whose run
+(``release_1_4``) repeated the stage on the same base. The spare list of
+that run's change (which spare takes which gate and its distance, 206.9 um
+the longest) was compared with the table below and is the same; its timing
+figures were not compared line by line, so the slack figures below name the
+7948ef0 run. The trial runs before it are listed under
 Runs. The release's spares, edits and timing came out equal to those of the
 trial ``trial_1_4``, whose base was built from the same settings.
 
