@@ -119,7 +119,7 @@ signoff-2.0: $(RELEASE_2_0)/rtl/patched
 	@failed=; \
 	signoff run signoff/holbaek_carrier_153.toml -D build=$(RELEASE_2_0) --out $(SIGNOFF_2_0_CARRIER) \
 	    > $(RELEASE_2_0)/signoff_carrier.log 2>&1 & carrier=$$!; \
-	$(RELEASE_2_0_MAKE) top-final top-gds top-picture || { wait $$carrier; exit 1; }; \
+	$(RELEASE_2_0_MAKE) top-final top-gds || { wait $$carrier; exit 1; }; \
 	wait $$carrier || failed="$$failed holbaek_carrier_153"; \
 	cat $(RELEASE_2_0)/signoff_carrier.log; \
 	signoff run signoff/holbaek_sch_153.toml -D build=$(RELEASE_2_0) --out $(SIGNOFF_2_0_TOP) \

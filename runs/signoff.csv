@@ -13,6 +13,20 @@ holbaek_carrier,setup_slack_ns,1.32672
 holbaek_carrier,synth_cells,13471
 holbaek_carrier,timed_endpoints,24910
 holbaek_carrier,wire_length_um,1.55724e+06
+holbaek_carrier_153,bench_cycles,19926
+holbaek_carrier_153,bench_ingress_words_per_cycle,1
+holbaek_carrier_153,cell_area_um2,428699
+holbaek_carrier_153,core_area_um2,1.28749e+06
+holbaek_carrier_153,die_area_um2,1.31123e+06
+holbaek_carrier_153,excepted_endpoints,0
+holbaek_carrier_153,exceptions,4
+holbaek_carrier_153,hold_slack_ns,0.071492
+holbaek_carrier_153,period_ns,6.51
+holbaek_carrier_153,power_mw,9.49038
+holbaek_carrier_153,setup_slack_ns,0.302772
+holbaek_carrier_153,synth_cells,13484
+holbaek_carrier_153,timed_endpoints,24998
+holbaek_carrier_153,wire_length_um,1.51186e+06
 holbaek_carrier_1_3,bench_cycles,19926
 holbaek_carrier_1_3,bench_ingress_words_per_cycle,1
 holbaek_carrier_1_3,cell_area_um2,431851
@@ -56,6 +70,21 @@ holbaek_sch,setup_slack_ns,0.438487
 holbaek_sch,synth_cells,22923
 holbaek_sch,timed_endpoints,32093
 holbaek_sch,wire_length_um,2.25754e+06
+holbaek_sch_153,bench_cycles,19926
+holbaek_sch_153,bench_ingress_words_per_cycle,1
+holbaek_sch_153,cell_area_um2,749278
+holbaek_sch_153,core_area_um2,7.66687e+06
+holbaek_sch_153,die_area_um2,7.73711e+06
+holbaek_sch_153,excepted_endpoints,8
+holbaek_sch_153,exceptions,7
+holbaek_sch_153,hold_slack_ns,0.108056
+holbaek_sch_153,max_delays_ns,2
+holbaek_sch_153,period_ns,6.51
+holbaek_sch_153,power_mw,62.6379
+holbaek_sch_153,setup_slack_ns,0.202125
+holbaek_sch_153,synth_cells,23547
+holbaek_sch_153,timed_endpoints,32379
+holbaek_sch_153,wire_length_um,2.59613e+06
 holbaek_sch_1_3,bench_cycles,19926
 holbaek_sch_1_3,bench_ingress_words_per_cycle,1
 holbaek_sch_1_3,cell_area_um2,668055
