@@ -84,6 +84,8 @@ release-2.0-%: $(RELEASE_2_0)/rtl/patched
 # for the grade's synthesized top, at test_mode 0 and 1. The grade's netlist
 # is proved equal to the grade's RTL by the layout checks, so this proof
 # carries the grade's RTL over to 1.4's wherever the registers correspond.
+# The grade's netlist is held as it is while the reference RTL is named,
+# since a make with the reference's file list would synthesize it again.
 RELEASE_2_0_REFERENCE := $(RELEASE_2_0)/reference_1_4
 
 $(RELEASE_2_0_REFERENCE)/patched: $(RELEASE_1_4_CHANGE)/rtl/patched grade_153/rtl/top/sch_config.sv
@@ -102,7 +104,8 @@ release_2_0_reference = $(patsubst rtl/%,$(RELEASE_2_0_REFERENCE)/%,$(1))
 .PHONY: release-2.0-equivalence-1.4
 release-2.0-equivalence-1.4: $(RELEASE_2_0)/rtl/patched $(RELEASE_2_0_REFERENCE)/patched
 	$(RELEASE_2_0_MAKE) top-synth
-	$(RELEASE_2_0_MAKE) top_RTL='$(call release_2_0_reference,$(top_SOURCES) $(RELEASE_1_4_NEW_RTL))' \
+	$(RELEASE_2_0_MAKE) -o $(RELEASE_2_0)/top/synth.v -o $(RELEASE_2_0)/top/synth.stamp \
+	    top_RTL='$(call release_2_0_reference,$(top_SOURCES) $(RELEASE_1_4_NEW_RTL))' \
 	    $(RELEASE_2_0)/top/equivalence_reference_1_4/pass $(RELEASE_2_0)/top/equivalence_reference_1_4_test_mode/pass
 
 # Sign-off of release 2.0

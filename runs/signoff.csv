@@ -82,7 +82,7 @@ holbaek_sch_153,max_delays_ns,2
 holbaek_sch_153,period_ns,6.51
 holbaek_sch_153,power_mw,62.6379
 holbaek_sch_153,setup_slack_ns,0.202125
-holbaek_sch_153,synth_cells,23547
+holbaek_sch_153,synth_cells,27810
 holbaek_sch_153,timed_endpoints,32379
 holbaek_sch_153,wire_length_um,2.59613e+06
 holbaek_sch_1_3,bench_cycles,19926
