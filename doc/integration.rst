@@ -617,6 +617,39 @@ with the capacitance scaled as sign-off reads them. The top's SPEF holds the
 top's wiring only, with each partition as a macro. A flat analysis reads the
 partition's SPEF for each of the four copies, as ``make flat-timing`` does.
 
+153.6 MHz grade
+---------------
+
+Release 2.0 is the block for a 6.51 ns clock, a quarter of a 614.4 MS/s DAC
+clock. It drops into the place of release 1.4: the outline, every pin and
+supply strap, the function and every cycle figure are the same, and only
+the figures in time below differ. ``ID`` reads 0x48420101, whose second
+byte (0x01) marks the grade (*Holbaek-SCH interface*, Top registers). The
+hand-off holds the same views, written at 6.51 ns.
+
+==========================================  ==========  ==========  ==========
+Figure                                      1.4         2.0         Unit
+==========================================  ==========  ==========  ==========
+clock period                                7.44        6.51        ns
+time inside, west ports (3.0 ns outside)    4.22        3.29        ns
+time inside, ``m_frameC_*`` outputs         3.87        2.94        ns
+time inside, ``m_frameC_tready``            3.52        2.59        ns
+partition budget, ``credit``,               4.0         4.2         ns
+``overhead_*``, ``credit_setting``,
+``setting_switch``, ``switch_old_bytes``
+partition budget, ``q_stall``               3.5         4.2         ns
+other partition budgets                     as 1.4      as 1.4      ns
+partition clock ports, slow (flat)          0.92        0.92        ns
+insertion to the latest sink, slow          3.27        3.41        ns
+skew over all sinks, slow                   0.19        0.31        ns
+block power at the workload                 53.66       62.64       mW
+partition power, its own run                8.31        9.49        mW
+==========================================  ==========  ==========  ==========
+
+The latest sinks of the grade are the queue banks' read data flops, which
+are clocked 0.15 ns after their bank by plan. One word per cycle is
+4.9 Gb/s at 153.6 MHz.
+
 Known limitations
 -----------------
 

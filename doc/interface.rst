@@ -8,7 +8,9 @@ This document specifies what is seen at the ports and in the registers of the
 top level ``holbaek_sch`` and of the carrier partition ``holbaek_carrier``. The
 testbench and the reference model are written from it.
 
-All logic runs on ``clk`` (7.44 ns). Every stream follows AXI4-Stream rules: a
+All logic runs on ``clk``, 7.44 ns in the 134.4 MHz grade and 6.51 ns in the
+153.6 MHz grade (release 2.0). Every figure below in cycles holds for both
+grades, and a figure in time follows the clock. Every stream follows AXI4-Stream rules: a
 beat moves on a rising edge where ``tvalid`` and ``tready`` are both high, and a
 sender that raises ``tvalid`` keeps the beat unchanged until it moves. In every
 multi-byte lane, ``tdata[7:0]`` is the earliest byte. Multi-byte fields inside
@@ -41,7 +43,7 @@ Top-level ports
 ===================  =====  =====  ==============================================
 Port                 Dir    Width  Description
 ===================  =====  =====  ==============================================
-clk                  in     1      functional clock, 134.4 MHz; scan shift clock
+clk                  in     1      functional clock, 134.4 or 153.6 MHz; scan shift clock
 rst_n                in     1      asynchronous reset, active low
 scan_en              in     1      scan shift enable, 0 in functional mode
 test_mode            in     1      bypasses the reset synchronizer, 0 in
@@ -501,7 +503,8 @@ Top registers
 ============  ==============  ====  ======================================  ===========
 Address       Name            Acc.  Fields                                  Reset
 ============  ==============  ====  ======================================  ===========
-0x0000        ID              R     [31:8] 0x484200, [7:0] revision         0x48420002
+0x0000        ID              R     [31:16] 0x4842, [15:8] grade, [7:0]     0x48420101
+                                    revision
 0x0001        STREAMS         R     ``NUM_STREAMS``                         32
 0x0002        DROPPED         R     dropped data packets                    0
 0x0003        KEEP_ERRORS     R     packets with a keep error               0
@@ -523,8 +526,11 @@ Address       Name            Acc.  Fields                                  Rese
 Counters are 32 bits and wrap. Reads of carrier registers (below) go to
 partition c and reply when it answers.
 
-The low byte of ``ID`` is the block's revision field. It is 0x02 in release
-1.4, which reads ``ID`` as 0x48420002. Releases 1.0 to 1.3 and the release 1.4
+The second byte of ``ID`` is the clock grade, 0x00 for 134.4 MHz and 0x01
+for 153.6 MHz, and the low byte is the block's revision field. A metal-only
+revision of either grade changes only the low byte, so the two grades never
+read alike. Release 2.0, the 153.6 MHz grade, reads 0x48420101. Release 1.4
+reads 0x48420002. Releases 1.0 to 1.3 and the release 1.4
 base layout have revision 0x01 and read 0x48420001, and their ``KEEP_ERRORS``
 counts beats (see Ingress).
 

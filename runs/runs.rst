@@ -9,7 +9,8 @@ this folder: ``sizing.rst``, ``partition_outline.rst``, ``first_pass.rst``,
 ``top_scan_gates.rst``, ``freeze.rst``, ``correlation.rst``, ``closure.rst``,
 ``release_1_0.rst``, ``eco_1_1.rst``, ``release_1_1.rst`` and the later
 releases' records, the last of them ``area_1_4.rst``, ``held_pins_1_4.rst``,
-``eco_1_4.rst`` and ``release_1_4.rst``. ``signoff.csv``
+``eco_1_4.rst`` and ``release_1_4.rst``, and for the 153.6 MHz grade
+``clock_tree_2_0.rst`` and ``release_2_0.rst``. ``signoff.csv``
 holds the main figures of the last recorded sign-off of each level and of the
 ECO top.
 
@@ -71,6 +72,13 @@ release_1_4   carrier 1.4       7c6804b     sign-off        +1.186   0.000    +0
 release_1_4   top base          7c6804b     sign-off        +0.362   0.000    +0.110    n/a    0            53.659 mW
 release_1_4   top 1.4           7c6804b     sign-off        +0.362   0.000    +0.110    n/a    0            53.660 mW
 release_1_4   flat 1.4          7c6804b     flat timing     +0.116   0.000    +0.044    n/a    n/a          n/a
+deficit_2_0   flat 1.4 @6.51    7c6804b     flat timing     -0.814   n/a      n/a       n/a    n/a          25 groups miss
+grade_work    carrier 2.0       c5457df     sign-off        +0.303   0.000    +0.071    n/a    0            9.490 mW
+grade_work    top 2.0           c5457df     sign-off        +0.202   0.000    +0.108    n/a    0            62.638 mW
+grade_work    flat 2.0          c5457df     flat timing     +0.060   0.000    +0.050    n/a    n/a          n/a
+release_2_0   carrier 2.0       c5457df     sign-off        +0.303   0.000    +0.071    n/a    0            9.490 mW
+release_2_0   top 2.0           20bd405     sign-off        +0.202   0.000    +0.108    n/a    0            62.638 mW
+release_2_0   flat 2.0          c5457df     flat timing     +0.060   0.000    +0.050    n/a    n/a          n/a
 ============  ================  ==========  ==============  =======  =======  ========  =====  ===========  ==============
 
 The runs ``power_a1``, ``power_a2`` and ``first_1_3`` were built from the
@@ -94,3 +102,9 @@ report named no layout file under the checkout, so the recorded
 plus four times the partition's (8.314 mW), as sign-off adds them in a
 run from the checkout. ``release_1_4`` is the release run
 (``runs/release_1_4.rst``).
+
+``deficit_2_0`` is release 1.4's routed layouts timed flat at 6.51 ns, the
+start of the 153.6 MHz grade's plan. ``grade_work`` is the grade built in
+the work folder, whose sign-off wrote the grade's record rows, and
+``release_2_0`` the grade's release run (``runs/release_2_0.rst``). The
+partition clock tree sweep is in ``runs/clock_tree_2_0.rst``.
