@@ -88,7 +88,7 @@ $(ECO)/final.gds: $(ECO)/final.gds.stamp
 # The README's small picture of the release layout, drawn as a floorplan,
 # because at this size the supply grid would hide the top's own cells. It is
 # release 1.4's top (make release-1.4-metal-eco-gds makes its GDS).
-DOC_PICTURE_GDS ?= $(BUILD)/release_1_4/change/final.gds
+DOC_PICTURE_GDS ?= $(BUILD)/release_2_0/top/final.gds
 
 .PHONY: doc-picture
 doc-picture: $(DOC_PICTURE_GDS)
