@@ -1365,12 +1365,14 @@ Reset distribution
 ~~~~~~~~~~~~~~~~~~
 
 The synchronizer's second stage drove the four partitions' ``rst_n`` ports
-through a chain of eleven repair buffers (2.95 ns to carrier 0). The grade
-plans it like the clock trunk, from the synchronizer in the south strip up
-the spine with sg13g2_buf_16 repeaters and one driver beside each
-partition's port. The block still leaves reset on the second rising edge
-after ``rst_n`` rises, since the synchronizer and its two stages are
-unchanged.
+through a chain of eleven repair buffers (2.95 ns to carrier 0). A planned
+distribution like the clock trunk, from the synchronizer in the south strip
+up the spine with sg13g2_buf_16 repeaters and one driver beside each
+partition's port, is the intended form, but release 2.0 does not build it:
+the repair's buffer tree stays, and the grade's flat recovery slack from the
+synchronizer into the partitions is +0.600 ns (release run). The block
+still leaves reset on the second rising edge after ``rst_n`` rises, since
+the synchronizer and its two stages are unchanged.
 
 Groups within 1 ns
 ~~~~~~~~~~~~~~~~~~
