@@ -35,6 +35,7 @@ module sch_config
   input  logic [NUM_CARRIERS-1:0][COST_BITS-1:0]        active_cost,
   output logic [NUM_CARRIERS-1:0][COST_BITS-1:0]        pending_cost,
   output logic [NUM_CARRIERS-1:0][SKEW_BITS-1:0]        skew,
+  output logic [NUM_CARRIERS-1:0][OUTSTANDING_BITS-1:0] pending_data,
 
   // Partitions
   input  logic [NUM_CARRIERS-1:0]                       setting_switch,
@@ -58,7 +59,7 @@ module sch_config
   // ID: 'H', 'B', clock grade (0x00 for 134.4 MHz, 0x01 for 153.6 MHz), revision
   localparam logic [7:0] ID_GRADE = 8'h01;
   localparam logic [23:0] ID_PREFIX = {16'h4842, ID_GRADE};
-  localparam logic [7:0] REVISION = 8'h01;
+  localparam logic [7:0] REVISION = 8'h03;
   localparam logic [MODCOD_BITS-1:0] RESET_MODCOD = 5'd7;
   localparam logic [COST_BITS-1:0] RESET_COST = 14'h0080;
 
@@ -66,6 +67,23 @@ module sch_config
     case (value)
       5'd0, 5'd11, 5'd17, 5'd23, 5'd28, 5'd29, 5'd30, 5'd31: return 1'b0;
       default: return 1'b1;
+    endcase
+  endfunction
+
+  // Data field in bytes by ModCod, car_frame_size's frame less its 10-byte header
+  function automatic logic [OUTSTANDING_BITS-1:0] data_field(input logic [MODCOD_BITS-1:0] value);
+    case (value)
+      5'd1: return 16'd374;
+      5'd2: return 16'd644;
+      5'd3: return 16'd779;
+      5'd4: return 16'd869;
+      5'd5, 5'd12: return 16'd1184;
+      5'd6, 5'd13, 5'd18: return 16'd1319;
+      5'd7, 5'd14, 5'd19, 5'd24: return 16'd1454;
+      5'd8, 5'd20, 5'd25: return 16'd1544;
+      5'd9, 5'd15, 5'd21, 5'd26: return 16'd1634;
+      5'd10, 5'd16, 5'd22, 5'd27: return 16'd1769;
+      default: return '0;
     endcase
   endfunction
 
@@ -261,6 +279,13 @@ module sch_config
         pending_cost[c] <= latest_cost_delayed[c];
         pending_modcod_switch[c] <= pending_modcod_delayed[c];
       end
+    end
+  end
+
+  // The data field of the setting that a switch applies, beside its cost
+  always_comb begin
+    for (int c = 0; c < NUM_CARRIERS; c++) begin
+      pending_data[c] = data_field(pending_modcod_switch[c]);
     end
   end
 

@@ -33,10 +33,12 @@ module sch_finish
   input  logic [NUM_CARRIERS-1:0]                       setting_switch,
   input  logic [NUM_CARRIERS-1:0][OLD_BYTES_BITS-1:0]   switch_old_bytes,
   input  logic [NUM_CARRIERS-1:0]                       close_request,
+  output logic [NUM_CARRIERS-1:0]                       close_granted,
 
   // Settings
   input  logic [NUM_CARRIERS-1:0][COST_BITS-1:0]        pending_cost,
   input  logic [NUM_CARRIERS-1:0][SKEW_BITS-1:0]        skew,
+  input  logic [NUM_CARRIERS-1:0][OUTSTANDING_BITS-1:0] pending_data,
 
   // Read-back
   output logic [NUM_CARRIERS-1:0][FINISH_BITS-1:0]      finish,
@@ -58,6 +60,18 @@ module sch_finish
   localparam logic [COST_BITS+3:0] RESET_COST_X9 = 18'h00480;
   localparam logic signed [SUM_BITS-1:0] FINISH_LIMIT = SUM_BITS'({FINISH_BITS{1'b1}});
   localparam logic signed [SUM_BITS-1:0] DEFICIT_LIMIT = -(SUM_BITS'(1) <<< FINISH_BITS);
+  localparam int DATA_BITS = 13;
+  localparam int ROOM_BITS = 15;
+
+  // Data field of the reset setting, ModCod 7 in short frames
+  localparam logic [DATA_BITS-1:0] RESET_DATA = 13'd1454;
+  localparam logic [DATA_BITS-1:0] FRAME_HEADER_BYTES = 13'd10;
+
+  // A queue bank holds 1,024 bytes. A 1,500-byte packet is charged 1,505, and 80 more cover the
+  // end gap of up to 5 bytes in each of the 6 frames it can touch, its last word's spare bytes and
+  // the words charged in the five cycles between the sample of W and the choice.
+  localparam logic [ROOM_BITS-1:0] BANK_BYTES = 15'd1024;
+  localparam logic [ROOM_BITS-1:0] LONG_PACKET_BYTES = 15'd1585;
 
   function automatic logic [STATE_BITS-1:0] clamp_finish(input logic signed [SUM_BITS-1:0] value,
                                                          input logic allow_deficit);
@@ -78,6 +92,7 @@ module sch_finish
 
   logic [NUM_CARRIERS-1:0]                     active_setting;
   logic [NUM_CARRIERS-1:0][1:0][COST_BITS-1:0] setting_cost;
+  logic [NUM_CARRIERS-1:0][1:0][DATA_BITS-1:0] setting_data;
   logic [NUM_CARRIERS-1:0][COST_BITS-1:0]      cost_x1;
   logic [NUM_CARRIERS-1:0][COST_BITS+1:0]      cost_x3;
   logic [NUM_CARRIERS-1:0][COST_BITS+2:0]      cost_x7;
@@ -102,6 +117,8 @@ module sch_finish
         active_setting[c] <= 1'b0;
         setting_cost[c][0] <= RESET_COST;
         setting_cost[c][1] <= RESET_COST;
+        setting_data[c][0] <= RESET_DATA;
+        setting_data[c][1] <= RESET_DATA;
         cost_x1[c] <= RESET_COST;
         cost_x3[c] <= RESET_COST_X3;
         cost_x7[c] <= RESET_COST_X7;
@@ -112,6 +129,7 @@ module sch_finish
         if (setting_switch[c]) begin
           active_setting[c] <= ~active_setting[c];
           setting_cost[c][~active_setting[c]] <= pending_cost[c];
+          setting_data[c][~active_setting[c]] <= pending_data[c][DATA_BITS-1:0];
           cost_x1[c] <= pending_cost[c];
           cost_x3[c] <= pending_x3[c];
           cost_x7[c] <= pending_x7[c];
@@ -433,25 +451,58 @@ module sch_finish
   // Eligibility, one cycle behind F
 
   logic [NUM_CARRIERS-1:0]                   eligible;
+  logic [NUM_CARRIERS-1:0]                   roomy;
   logic [NUM_CARRIERS-1:0][NUM_CARRIERS-1:0] within_pair;
   logic [NUM_CARRIERS-1:0]                   within_skew;
   logic [NUM_CARRIERS-1:0]                   held;
 
-  // A carrier that asked for an early close stays held until its frame's overhead report, since
-  // close_request falls as soon as the partition starts closing, several cycles before the close.
-  logic [NUM_CARRIERS-1:0]                   close_hold;
+  // Early close grants
+  //
+  // A carrier that asks for an early close is held from its grant until its frame's overhead report,
+  // since close_request falls as soon as the partition starts closing, several cycles before the
+  // close. While a word waits at the select stage, we grant no early close while every other active
+  // carrier is held, and make one grant a cycle. Carriers that the lowest-F choice fills in step ask
+  // in step, and would otherwise all be held at once with every stream waiting. A carrier kept
+  // waiting stays eligible, and the packets chosen for it meanwhile join its frame.
+  logic [NUM_CARRIERS-1:0] close_hold;
+  logic [NUM_CARRIERS-1:0] busy;
+  logic [NUM_CARRIERS-1:0] close_defer;
+  logic [NUM_CARRIERS-1:0] close_grant;
+  logic [NUM_CARRIERS-1:0] other_active;
+  logic                    grant_taken;
+
+  always_comb begin
+    for (int c = 0; c < NUM_CARRIERS; c++) begin
+      busy[c] = overhead_valid[c] | overhead_open[c] | setting_switch[c] | rebuild_busy[c] | close_hold[c];
+    end
+
+    for (int c = 0; c < NUM_CARRIERS; c++) begin
+      other_active = carrier_active;
+      other_active[c] = 1'b0;
+      close_defer[c] = (|other_active) & ~|(other_active & ~busy);
+    end
+
+    grant_taken = 1'b0;
+    for (int c = 0; c < NUM_CARRIERS; c++) begin
+      close_grant[c] = close_request[c] & ~close_hold[c] & (~word_valid | (~close_defer[c] & ~grant_taken));
+      grant_taken = grant_taken | close_grant[c];
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       close_hold <= '0;
     end else begin
-      close_hold <= (close_hold | close_request) & ~overhead_valid;
+      close_hold <= (close_hold | close_grant) & ~overhead_valid;
     end
   end
+
+  assign close_granted = close_request & (close_hold | close_grant);
 
   // F[c] is within the skew of the lowest active F when it is within it of every active F, so we
   // compare against each carrier in parallel and need no search for the lowest. Without an active
   // carrier within_skew is set where the search would compare against zero, but eligible is clear.
+  //
   always_comb begin
     for (int c = 0; c < NUM_CARRIERS; c++) begin
       for (int i = 0; i < NUM_CARRIERS; i++) begin
@@ -463,8 +514,151 @@ module sch_finish
         end
       end
       within_skew[c] = &(within_pair[c] | ~carrier_active);
-      held[c] = overhead_valid[c] | overhead_open[c] | setting_switch[c] | rebuild_busy[c] | close_request[c]
-                | close_hold[c];
+      held[c] = busy[c] | close_grant[c];
+    end
+  end
+
+  // Room for a long packet
+  //
+  // A first word prefers a carrier that can take a 1,500-byte packet without a later word waiting
+  // for its queue bank, which would hold every stream. The partition stops taking words while both
+  // of its frame buffers hold closed frames, until the older one is sent. We count the bytes of
+  // closed frames not yet sent from the overhead reports, at each frame's full length, and the
+  // credits. What W holds beyond them is in the open frame, the partition's input, the bank or on
+  // its way there. With no closed frame the partition can fill two frames before it stops, with
+  // one closed frame one, and with two none. Where the frame being sent ends before the bank would
+  // fill at one word a cycle, one frame more opens in time. Its sending time is bounded from the
+  // cost's leading one, so a carrier is never taken as faster than it is. The open frame's data
+  // field is the smaller one of the active and the pending setting.
+  //
+  // The room changes slowly, so one two-stage pipeline works it out for each carrier in turn. A
+  // choice reads W as it was up to five cycles before, which the margin in LONG_PACKET_BYTES
+  // covers.
+  logic [NUM_CARRIERS-1:0][ROOM_BITS-1:0]  closed_bytes;
+  logic [NUM_CARRIERS-1:0][DATA_BITS-1:0]  newest_frame;
+  logic [NUM_CARRIERS-1:0][DATA_BITS-1:0]  frame_length;
+  logic [CARRIER_BITS-1:0]                 room_turn;
+
+  // First stage, for the carrier whose turn it is
+  logic [ROOM_BITS-1:0]                    turn_closed;
+  logic [DATA_BITS-1:0]                    turn_open_data;
+  logic [ROOM_BITS:0]                      unclosed;
+  logic [ROOM_BITS:0]                      older_left;
+  logic [ROOM_BITS:0]                      stop_capacity;
+  logic [ROOM_BITS:0]                      fill_room;
+  logic [ROOM_BITS-1:0]                    sending;
+  logic [3:0]                              cost_order;
+
+  // Second stage
+  logic [CARRIER_BITS-1:0]                 room_carrier;
+  logic [ROOM_BITS-1:0]                    fill_room_q;
+  logic [ROOM_BITS-1:0]                    sending_q;
+  logic                                    none_closed_q;
+  logic [DATA_BITS-1:0]                    open_data_q;
+  logic [3:0]                              cost_order_q;
+  logic [ROOM_BITS+5:0]                    fill_sent;
+  logic [ROOM_BITS+6:0]                    sent_margin;
+  logic [ROOM_BITS:0]                      room;
+
+  logic [NUM_CARRIERS-1:0][ROOM_BITS-1:0]  room_q;
+  logic [NUM_CARRIERS-1:0][NUM_CARRIERS-1:0] room_order;
+  logic [NUM_CARRIERS-1:0][NUM_CARRIERS-1:0] more_room;
+
+  always_comb begin
+    for (int c = 0; c < NUM_CARRIERS; c++) begin
+      frame_length[c] = setting_data[c][overhead_setting[c]] + FRAME_HEADER_BYTES;
+    end
+
+    turn_closed = closed_bytes[room_turn];
+    if (pending_data[room_turn][DATA_BITS-1:0] < setting_data[room_turn][active_setting[room_turn]]) begin
+      turn_open_data = pending_data[room_turn][DATA_BITS-1:0];
+    end else begin
+      turn_open_data = setting_data[room_turn][active_setting[room_turn]];
+    end
+
+    // What W holds beyond the closed frames, the bytes left in the frame being sent, and the room
+    // until the partition stops. Each difference is taken once and its sign bit decides.
+    unclosed = (ROOM_BITS + 1)'(outstanding[room_turn]) - (ROOM_BITS + 1)'(turn_closed);
+    if (unclosed[ROOM_BITS]) begin
+      unclosed = '0;
+    end
+    older_left = (ROOM_BITS + 1)'(turn_closed) - (ROOM_BITS + 1)'(newest_frame[room_turn]);
+    if (older_left[ROOM_BITS] || older_left == '0) begin
+      sending = turn_closed;
+      stop_capacity = (ROOM_BITS + 1)'(BANK_BYTES) + (ROOM_BITS + 1)'(turn_open_data);
+    end else begin
+      sending = older_left[ROOM_BITS-1:0];
+      stop_capacity = (ROOM_BITS + 1)'(BANK_BYTES);
+    end
+    fill_room = stop_capacity - unclosed;
+    if (fill_room[ROOM_BITS]) begin
+      fill_room = '0;
+    end
+
+    cost_order = '0;
+    for (int k = 0; k < COST_BITS; k++) begin
+      if (cost_x1[room_turn][k]) begin
+        cost_order = 4'(k + 1);
+      end
+    end
+
+    // The carrier sends at least 256 / 2^(k+1) bytes a cycle at a cost below 2^(k+1), so while
+    // the bank fills, fill_room / 4 cycles, it sends at least 64 fill_room / 2^(k+1) bytes.
+    fill_sent = (ROOM_BITS + 6)'(fill_room_q) << 6;
+    sent_margin = (ROOM_BITS + 7)'(fill_sent >> cost_order_q) - (ROOM_BITS + 7)'(sending_q);
+    if (fill_room_q == '0) begin
+      room = '0;
+    end else if (none_closed_q || !sent_margin[ROOM_BITS+6]) begin
+      room = (ROOM_BITS + 1)'(fill_room_q) + (ROOM_BITS + 1)'(open_data_q);
+    end else begin
+      room = (ROOM_BITS + 1)'(fill_room_q);
+    end
+  end
+
+  // Pairwise order of the room in steps of 32 bytes, most room first, ties to the lower carrier
+  always_comb begin
+    for (int i = 0; i < NUM_CARRIERS; i++) begin
+      room_order[i][i] = 1'b1;
+      for (int j = i + 1; j < NUM_CARRIERS; j++) begin
+        room_order[i][j] = room_q[i][ROOM_BITS-1:5] >= room_q[j][ROOM_BITS-1:5];
+        room_order[j][i] = !room_order[i][j];
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      closed_bytes <= '0;
+      newest_frame <= '0;
+      room_turn <= '0;
+      room_carrier <= '0;
+      fill_room_q <= '0;
+      sending_q <= '0;
+      none_closed_q <= 1'b1;
+      open_data_q <= '0;
+      cost_order_q <= '0;
+      room_q <= '0;
+      roomy <= '0;
+      more_room <= '0;
+    end else begin
+      for (int c = 0; c < NUM_CARRIERS; c++) begin
+        closed_bytes[c] <= closed_bytes[c] + (overhead_valid[c] ? ROOM_BITS'(frame_length[c]) : '0) - ROOM_BITS'(credit[c]);
+        if (overhead_valid[c]) begin
+          newest_frame[c] <= frame_length[c];
+        end
+      end
+
+      room_turn <= room_turn + 1'b1;
+      room_carrier <= room_turn;
+      fill_room_q <= fill_room[ROOM_BITS-1:0];
+      sending_q <= sending;
+      none_closed_q <= turn_closed == '0;
+      open_data_q <= turn_open_data;
+      cost_order_q <= cost_order;
+
+      room_q[room_carrier] <= room[ROOM_BITS] ? '1 : room[ROOM_BITS-1:0];
+      roomy[room_carrier] <= room >= (ROOM_BITS + 1)'(LONG_PACKET_BYTES);
+      more_room <= room_order;
     end
   end
 
@@ -478,16 +672,24 @@ module sch_finish
 
   // Choice and acceptance
 
-  logic [NUM_CARRIERS-1:0] candidate;
-  logic [NUM_CARRIERS-1:0] winner;
-  logic [NUM_CARRIERS-1:0] charged;
+  logic [NUM_CARRIERS-1:0]                   candidate;
+  logic [NUM_CARRIERS-1:0][NUM_CARRIERS-1:0] rank;
+  logic [NUM_CARRIERS-1:0]                   winner;
+  logic [NUM_CARRIERS-1:0]                   charged;
 
-  // A carrier whose bank or descriptor FIFO is full is passed over, so that one
-  // stalled partition does not hold every stream while others have room.
+  // A carrier whose bank or descriptor FIFO is full is passed over, so that one stalled partition
+  // does not hold every stream while others have room. Among the rest, carriers with room for a
+  // long packet come first, by F. Without one, the carrier with the most room comes first. The
+  // room terms are registered, so the order adds one gate after F's comparators.
   always_comb begin
     candidate = word_mask & eligible & room_first;
     for (int i = 0; i < NUM_CARRIERS; i++) begin
-      winner[i] = candidate[i] & (&(prefer[i] | ~candidate));
+      for (int j = 0; j < NUM_CARRIERS; j++) begin
+        rank[i][j] = (roomy[i] & ~roomy[j]) | (roomy[i] & roomy[j] & prefer[i][j]) | (~roomy[i] & ~roomy[j] & more_room[i][j]);
+      end
+    end
+    for (int i = 0; i < NUM_CARRIERS; i++) begin
+      winner[i] = candidate[i] & (&(rank[i] | ~candidate));
       if (word_first) begin
         charged[i] = word_valid & winner[i] & room_first[i];
       end else begin
@@ -496,7 +698,7 @@ module sch_finish
     end
   end
 
-  // A nonempty candidate set always has exactly one winner, since prefer is a strict order, so we
+  // A nonempty candidate set always has exactly one winner, since rank is a strict order, so we
   // accept a first word on any candidate and keep F's comparators off the accept output.
   assign word_accept = word_valid & (word_first ? |candidate : |(word_carrier & room_word));
   assign word_target = word_first ? winner : word_carrier;
@@ -610,6 +812,10 @@ module sch_finish
 
     a_old_bytes_bounded: assert property (@(posedge clk) disable iff (!rst_n)
       setting_switch[c] |-> OUTSTANDING_BITS'(switch_old_bytes[c]) <= outstanding_next[c]);
+
+    // Every byte of a closed frame was charged, as data before the close or as its overhead
+    a_closed_within_outstanding: assert property (@(posedge clk) disable iff (!rst_n)
+      ROOM_BITS'(closed_bytes[c]) <= outstanding[c]);
   end
 
 endmodule

@@ -172,11 +172,13 @@ module holbaek_sch
   logic [NUM_CARRIERS-1:0]                        setting_switch;
   logic [NUM_CARRIERS-1:0][OLD_BYTES_BITS-1:0]    switch_old_bytes;
   logic [NUM_CARRIERS-1:0]                        close_request;
+  logic [NUM_CARRIERS-1:0]                        close_granted;
   logic [NUM_CARRIERS-1:0]                        close_ready;
   logic [NUM_CARRIERS-1:0]                        room_first;
   logic [NUM_CARRIERS-1:0]                        room_word;
   logic [NUM_CARRIERS-1:0][COST_BITS-1:0]         pending_cost;
   logic [NUM_CARRIERS-1:0][SKEW_BITS-1:0]         skew;
+  logic [NUM_CARRIERS-1:0][OUTSTANDING_BITS-1:0]  pending_data;
   logic [NUM_CARRIERS-1:0][FINISH_BITS-1:0]       finish;
   logic [NUM_CARRIERS-1:0][OUTSTANDING_BITS-1:0]  outstanding;
   logic [NUM_CARRIERS-1:0][COST_BITS-1:0]         active_cost;
@@ -202,8 +204,10 @@ module holbaek_sch
     .setting_switch(setting_switch),
     .switch_old_bytes(switch_old_bytes),
     .close_request(close_request),
+    .close_granted(close_granted),
     .pending_cost(pending_cost),
     .skew(skew),
+    .pending_data(pending_data),
     .finish(finish),
     .outstanding(outstanding),
     .active_cost(active_cost)
@@ -240,7 +244,7 @@ module holbaek_sch
     .q_eop(q_eop),
     .q_tag(q_tag),
     .q_stall(q_stall),
-    .close_request(close_request),
+    .close_request(close_granted),
     .close_ready(close_ready)
   );
 
@@ -274,6 +278,7 @@ module holbaek_sch
     .active_cost(active_cost),
     .pending_cost(pending_cost),
     .skew(skew),
+    .pending_data(pending_data),
     .setting_switch(setting_switch),
     .modcod_valid(modcod_valid),
     .modcod_value(modcod_value),

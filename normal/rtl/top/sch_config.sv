@@ -35,6 +35,7 @@ module sch_config
   input  logic [NUM_CARRIERS-1:0][COST_BITS-1:0]        active_cost,
   output logic [NUM_CARRIERS-1:0][COST_BITS-1:0]        pending_cost,
   output logic [NUM_CARRIERS-1:0][SKEW_BITS-1:0]        skew,
+  output logic [NUM_CARRIERS-1:0][OUTSTANDING_BITS-1:0] pending_data,
 
   // Partitions
   input  logic [NUM_CARRIERS-1:0]                       setting_switch,
@@ -69,6 +70,36 @@ module sch_config
       6'd0, 6'd11, 6'd17, 6'd23, 6'd28, 6'd29, 6'd30, 6'd31: return 1'b0;
       6'd32, 6'd61, 6'd62, 6'd63: return 1'b0;
       default: return 1'b1;
+    endcase
+  endfunction
+
+  // Data field in bytes by ModCod, car_frame_size's frame less its 10-byte header
+  function automatic logic [OUTSTANDING_BITS-1:0] data_field(input logic [FORMAT_BITS-1:0] value);
+    case (value)
+      // Short frames
+      6'd1: return 16'd374;
+      6'd2: return 16'd644;
+      6'd3: return 16'd779;
+      6'd4: return 16'd869;
+      6'd5, 6'd12: return 16'd1184;
+      6'd6, 6'd13, 6'd18: return 16'd1319;
+      6'd7, 6'd14, 6'd19, 6'd24: return 16'd1454;
+      6'd8, 6'd20, 6'd25: return 16'd1544;
+      6'd9, 6'd15, 6'd21, 6'd26: return 16'd1634;
+      6'd10, 6'd16, 6'd22, 6'd27: return 16'd1769;
+      // Normal frames
+      6'd33: return 16'd1991;
+      6'd34: return 16'd2666;
+      6'd35: return 16'd3206;
+      6'd36: return 16'd4016;
+      6'd37, 6'd44: return 16'd4826;
+      6'd38, 6'd45, 6'd50: return 16'd5370;
+      6'd39, 6'd46, 6'd51, 6'd56: return 16'd6041;
+      6'd40, 6'd52, 6'd57: return 16'd6446;
+      6'd41, 6'd47, 6'd53, 6'd58: return 16'd6720;
+      6'd42, 6'd48, 6'd54, 6'd59: return 16'd7174;
+      6'd43, 6'd49, 6'd55, 6'd60: return 16'd7264;
+      default: return '0;
     endcase
   endfunction
 
@@ -264,6 +295,13 @@ module sch_config
         pending_cost[c] <= latest_cost_delayed[c];
         pending_modcod_switch[c] <= pending_modcod_delayed[c];
       end
+    end
+  end
+
+  // The data field of the setting that a switch applies, beside its cost
+  always_comb begin
+    for (int c = 0; c < NUM_CARRIERS; c++) begin
+      pending_data[c] = data_field(pending_modcod_switch[c]);
     end
   end
 
