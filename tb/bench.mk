@@ -7,6 +7,10 @@ BENCH_RUNS := workload random_ready back_to_back config_change two_carriers spar
               taglog bad_inputs reset odd_lengths stalled_carrier full_rate_small \
               burst_sweep_full
 
+# Runs that only releases from 2.1 on pass, since they measure ingress where
+# the earlier selector held every carrier at once or let a long packet fill a bank
+THROUGHPUT_RUNS := close_in_step long_on_small_storage
+
 # A run's plusargs are +test=NAME, but for the burst sweep's full form. Its short form runs
 # inside back_to_back.
 bench_args = case $(1) in burst_sweep_full) echo "+test=burst_sweep +sweep=full" ;; *) echo "+test=$(1)" ;; esac

@@ -16,6 +16,7 @@ module holbaek_tb;
   localparam int READY_RATE = 2;
   localparam int READY_STALL = 3;
   localparam int READY_BY_MODCOD = 4;
+  localparam int READY_COST = 5;
 
   // Ingress packet kinds
   localparam int KIND_DROPPED = 0;
@@ -355,6 +356,7 @@ module holbaek_tb;
   int          ready_mode [CARRIERS];
   int          ready_percent [CARRIERS];
   int unsigned ready_rate [CARRIERS];
+  int unsigned ready_cost [CARRIERS];
   int unsigned ready_accumulator [CARRIERS];
   int unsigned modcod_rate [32];
   int          ready_modcod [CARRIERS];
@@ -893,6 +895,12 @@ module holbaek_tb;
       READY_ALWAYS: ready = 1'b1;
       READY_RANDOM: ready = port_chance(ready_percent[c]);
       READY_STALL: ready = 1'b0;
+      // Two-byte beats at 256/cost bytes a cycle, with no rounding of the rate
+      READY_COST: begin
+        ready_accumulator[c] += 128;
+        ready = ready_accumulator[c] >= ready_cost[c];
+        if (ready) ready_accumulator[c] -= ready_cost[c];
+      end
       default: begin
         rate = (ready_mode[c] == READY_RATE) ? ready_rate[c] : modcod_rate[ready_modcod[c]];
         ready_accumulator[c] += rate;
@@ -3987,6 +3995,150 @@ module holbaek_tb;
     audit();
   endtask
 
+  // Ingress throughput with every carrier draining
+
+  // Frames of a carrier at one setting
+  function automatic int frames_at(int c, int setting);
+    int count = 0;
+    foreach (frame_tag_modcod[c][f]) if (frame_tag_modcod[c][f] == setting) count++;
+    return count;
+  endfunction
+
+  // Each case starts from reset, and the stall list holds only its own holds
+  task automatic start_throughput_case();
+    start_run();
+    stall_starts.delete();
+    stall_lengths.delete();
+    stall_keys.delete();
+    stall_last_keys.delete();
+    stall_carrier.delete();
+    recent_keys.delete();
+    stall_run = 0;
+  endtask
+
+  // Cost and ModCod of every carrier and every stream's mask in one configuration packet. SKEW
+  // is not written, so every bound stays at its reset value.
+  task automatic send_settings(int settings[CARRIERS], int costs[CARRIERS]);
+    bit [31:0] commands[$];
+    for (int c = 0; c < CARRIERS; c++) begin
+      commands.push_back(command_write(address_cost(c), costs[c]));
+      commands.push_back(command_write(address_modcod(c), settings[c]));
+    end
+    for (int s = 0; s < NUM_STREAMS; s++) commands.push_back(command_write(address_mask(s), 4'hF));
+    queue_config(commands);
+    wait_sent();
+  endtask
+
+  // Lengths of the long-packet mix
+  function automatic int storage_length();
+    int pick = random_range(0, 99);
+    if (pick < 50) return random_range(5, 64);
+    if (pick < 85) return random_range(65, 512);
+    return random_range(513, 1500);
+  endfunction
+
+  // Packets back to back on random streams, of one length or of the long-packet mix (length 0).
+  // The queue is kept a few beats ahead so that tvalid never falls, and the window counts
+  // cycles, not packets. The first frames open at the new settings, so every carrier must have
+  // sent a frame at its setting before the window opens.
+  task automatic measure_ingress(string name, int settings[CARRIERS], int length, int warm_up, int window);
+    longint valid = 0;
+    longint accepted = 0;
+    real ratio;
+    int stream;
+    int packet_length;
+
+    for (int cycles = 0; cycles < warm_up + window; cycles++) begin
+      while (send_queue.size() < 4) begin
+        packet_length = (length > 0) ? length : storage_length();
+        stream = random_stream();
+        queue_packet(stream, packet_length, 0, (cycles >= warm_up) ? OPTION_MEASURED : 0);
+      end
+      if (cycles == warm_up) begin
+        for (int c = 0; c < CARRIERS; c++) begin
+          if (frames_at(c, settings[c]) == 0) begin
+            report_error($sformatf("%s: carrier %0d sent no frame at its setting 0x%02x in the warm-up", name, c, settings[c]));
+          end
+        end
+      end
+      @(posedge clk);
+      if (cycles >= warm_up && s_axis_tvalid) begin
+        valid++;
+        if (s_axis_tready) accepted++;
+      end
+    end
+    wait_sent();
+
+    ratio = (valid > 0) ? real'(accepted) / real'(valid) : 0.0;
+    $display("FIGURE ingress_words_per_cycle_%s %0.4f", name, ratio);
+    $display("%s: %0d words accepted in %0d cycles with tvalid high, after %0d cycles of warm-up", name, accepted, valid, warm_up);
+    if (valid != window) report_error($sformatf("%s: tvalid was high in %0d of the %0d cycles of the window", name, valid, window));
+    if (accepted < valid) report_error($sformatf("%s: ingress took no word in %0d cycles with tvalid high", name, valid - accepted));
+    audit();
+    report_stalls();
+  endtask
+
+  // 14. Every carrier at one ModCod and full modulator rate, with packets too short to fill a
+  // frame before the one ahead of it has left. All four frames then close early together,
+  // once a frame time.
+  task automatic test_close_in_step();
+    close_in_step_case("one_byte_modcod_1", 1, 1, 4000, 20000);
+
+    // The other cases count their warm-up and window in frame times. The first frames open at the
+    // new setting and close early at once, so after two frame times the four carriers close in
+    // step. Their holds came back every one or two frame times, so six frame times show several.
+    close_in_step_case("seven_bytes_modcod_1", 1, 7, 2 * full_rate_frame_time(1), 6 * full_rate_frame_time(1));
+    close_in_step_case("two_bytes_modcod_10", 10, 2, 2 * full_rate_frame_time(10), 6 * full_rate_frame_time(10));
+    close_in_step_case("two_bytes_modcod_5", 5, 2, 2 * full_rate_frame_time(5), 6 * full_rate_frame_time(5));
+  endtask
+
+  // Cycles to send one frame at full modulator rate
+  function automatic int full_rate_frame_time(int setting);
+    return frame_bytes(setting) / 2;
+  endfunction
+
+  task automatic close_in_step_case(string name, int setting, int length, int warm_up, int window);
+    int settings[CARRIERS];
+    int costs[CARRIERS];
+    start_throughput_case();
+    for (int c = 0; c < CARRIERS; c++) begin
+      settings[c] = setting;
+      costs[c] = 'h80;
+    end
+    $display("%s: %0d-byte packets, every carrier at 0x%02x and cost 0x0080, frame time %0d cycles", name, length, setting, full_rate_frame_time(setting));
+    send_settings(settings, costs);
+    measure_ingress(name, settings, length, warm_up, window);
+  endtask
+
+  // 15. Long packets with each modulator at exactly its carrier's cost. The carrier with the
+  // least storage in time must not hold ingress while its bank fills.
+  task automatic test_long_on_small_storage();
+    int settings[CARRIERS];
+    int costs[CARRIERS];
+
+    settings = '{10, 10, 1, 10};
+    costs = '{241, 178, 195, 235};
+    long_on_small_storage_case("modcods_10_10_1_10", settings, costs);
+
+    settings = '{4, 9, 2, 3};
+    costs = '{221, 137, 320, 294};
+    long_on_small_storage_case("modcods_4_9_2_3", settings, costs);
+  endtask
+
+  task automatic long_on_small_storage_case(string name, int settings[CARRIERS], int costs[CARRIERS]);
+    real drained = 0.0;
+    start_throughput_case();
+    for (int c = 0; c < CARRIERS; c++) begin
+      ready_mode[c] = READY_COST;
+      ready_cost[c] = costs[c];
+      drained += 256.0 / costs[c];
+      $display("%s: carrier %0d at 0x%02x, cost %0d, %0.3f bytes a cycle", name, c, settings[c], costs[c], 256.0 / costs[c]);
+    end
+    $display("%s: %0.3f bytes a cycle drained", name, drained);
+    send_settings(settings, costs);
+    measure_ingress(name, settings, 0, 6000, 30000);
+  endtask
+
   // Run
   // Every run starts from an initial block of its own. The simulator inlines
   // a run's tasks into the block that calls them, and with all runs in one
@@ -4015,7 +4167,8 @@ module holbaek_tb;
     if (port_random_state == 0) port_random_state = 1;
     $display("test %s, seed %0d, clock period %0.3f ns", test_name, seed, period_ns);
     check_crc_vectors();
-    if (!(test_name inside {"workload", "random_ready", "back_to_back", "config_change", "two_carriers", "sparse", "taglog", "bad_inputs", "reset", "odd_lengths", "stalled_carrier", "full_rate_small", "burst_sweep", "taglog_reset"})) begin
+    if (!(test_name inside {"workload", "random_ready", "back_to_back", "config_change", "two_carriers", "sparse", "taglog", "bad_inputs", "reset", "odd_lengths", "stalled_carrier", "full_rate_small", "burst_sweep", "taglog_reset",
+                         "close_in_step", "long_on_small_storage"})) begin
       report_error($sformatf("unknown run '%s'", test_name));
       end_run();
     end
@@ -4134,6 +4287,22 @@ module holbaek_tb;
     wait (run_ready);
     if (test_name == "taglog_reset") begin
       test_taglog_reset();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (run_ready);
+    if (test_name == "close_in_step") begin
+      test_close_in_step();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (run_ready);
+    if (test_name == "long_on_small_storage") begin
+      test_long_on_small_storage();
       end_run();
     end
   end

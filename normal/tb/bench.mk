@@ -22,7 +22,7 @@ NORMAL_BENCH_FILES := normal/tb/holbaek_tb.sv
 NORMAL_BENCH_RUNS := $(BENCH_RUNS) taglog_reset \
                      normal_frames normal_full_field normal_fragments normal_type_switch normal_early_close \
                      normal_reset normal_mixed normal_config normal_workload \
-                     normal_unequal_frames
+                     normal_unequal_frames close_in_step long_on_small_storage
 
 .PHONY: normal-bench normal-bench-build normal-bench-2.0
 
@@ -68,6 +68,11 @@ normal-bench-build: $(NORMAL_BENCH_DIR)/obj/Vholbaek_tb
 
 normal-bench: $(NORMAL_BENCH_DIR)/obj/Vholbaek_tb
 	$(call normal_bench_runs,$(NORMAL_BENCH_DIR),$(NORMAL_BENCH_RUNS))
+
+# The two throughput runs alone, for CI
+.PHONY: normal-bench-throughput
+normal-bench-throughput: $(NORMAL_BENCH_DIR)/obj/Vholbaek_tb
+	$(call normal_bench_runs,$(NORMAL_BENCH_DIR),$(THROUGHPUT_RUNS))
 
 # Release 2.0's bench, changed only in the expected ID and the width of tuser, with every
 # carrier at short frames
