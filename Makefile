@@ -6,7 +6,7 @@ PYTHON ?= python3
 
 export BUILD THREADS
 
-.PHONY: all test ci ci-model ci-bench-normal ci-bench-normal-2.0 ci-mutants-normal ci-layout-normal ci-bench ci-bench-eco ci-bench-1.3 ci-bench-1.4 ci-bench-2.0 ci-equivalence-2.0 ci-mutants ci-flow ci-early ci-layout model synth place signoff signoff-1.2 clean
+.PHONY: all test ci ci-throughput ci-model ci-bench-normal ci-bench-normal-2.0 ci-mutants-normal ci-layout-normal ci-bench ci-bench-eco ci-bench-1.3 ci-bench-1.4 ci-bench-2.1 ci-mutants ci-flow ci-early ci-layout model synth place signoff signoff-1.2 clean
 
 all: place
 
@@ -25,7 +25,7 @@ include flow/pins.mk
 include flow/spares.mk
 include flow/release_1_3.mk
 include flow/release_1_4.mk
-include flow/release_2_0.mk
+include flow/release_2_1.mk
 include flow/normal.mk
 include normal/tb/bench.mk
 include tests/units/units.mk
@@ -65,34 +65,30 @@ ci-bench-1.4:
 	signoff run signoff/holbaek_sch_1_4_base.toml --only lock,design,bench --out $(BUILD)/ci/signoff_bench_1_4_base
 	signoff run signoff/holbaek_sch_1_4.toml --only lock,design,bench --out $(BUILD)/ci/signoff_bench_1_4
 
-# Sign-off's lock, design and bench checks on the 153.6 MHz grade's RTL, with
-# release 1.0's bench and the grade's patches
-ci-bench-2.0:
-	$(MAKE) --no-print-directory release-2.0-rtl release-2.0-bench
-	signoff run signoff/holbaek_sch_153.toml --only lock,design,bench --out $(BUILD)/ci/signoff_bench_2_0
+# Sign-off's lock, design and bench checks on release 2.1's RTL of the
+# 153.6 MHz grade, with release 1.0's bench and the grade's patches
+ci-bench-2.1:
+	$(MAKE) --no-print-directory release-2.1-153-rtl release-2.1-153-bench
+	signoff run signoff/holbaek_sch_153.toml -D build=$(RELEASE_2_1_153) --only lock,design,bench \
+	    --out $(BUILD)/ci/signoff_bench_2_1_153
 
-# The grade's synthesized top against release 1.4's RTL
-ci-equivalence-2.0:
-	$(MAKE) --no-print-directory release-2.0-equivalence-1.4
-
-# The partition of the release that make signoff builds, through global
-# placement, with its report checks and equivalence
+# The partition of release 2.1's 153.6 MHz grade, through global placement,
+# with its report checks and equivalence
 ci-flow:
-	BUILD=$(BUILD) RELEASE_PREFIX=release-2.0- RELEASE_BUILD=$(RELEASE_2_0) sh scripts/ci_flow_carrier.sh
+	BUILD=$(BUILD) RELEASE_PREFIX=release-2.1-153- RELEASE_BUILD=$(RELEASE_2_1_153) sh scripts/ci_flow_carrier.sh
 
-# Constraints of both levels of that release before routing
+# Constraints of both levels of that grade before routing
 ci-early:
-	signoff run signoff/holbaek_carrier_153.toml -D build=$(RELEASE_2_0) --early $(RELEASE_2_0)/carrier/detail_place.def --out $(BUILD)/ci/early_carrier
-	signoff run signoff/holbaek_sch_153.toml -D build=$(RELEASE_2_0) --early $(RELEASE_2_0)/top/synth.v --out $(BUILD)/ci/early_top
+	signoff run signoff/holbaek_carrier_153.toml -D build=$(RELEASE_2_1_153) --early $(RELEASE_2_1_153)/carrier/detail_place.def --out $(BUILD)/ci/early_carrier
+	signoff run signoff/holbaek_sch_153.toml -D build=$(RELEASE_2_1_153) --early $(RELEASE_2_1_153)/top/synth.v --out $(BUILD)/ci/early_top
 
-# Partition placed and checked, then both levels' constraints and the grade's
-# proof against release 1.4, one step at a time
+# Partition placed and checked, then both levels' constraints, one step at a
+# time
 ci-layout:
 	$(MAKE) --no-print-directory ci-flow
-	$(MAKE) --no-print-directory release-2.0-carrier-place release-2.0-top-synth
-	$(MAKE) --no-print-directory release-2.0-check-floorplan-carrier
+	$(MAKE) --no-print-directory release-2.1-153-carrier-place release-2.1-153-top-synth
+	$(MAKE) --no-print-directory release-2.1-153-check-floorplan-carrier
 	$(MAKE) --no-print-directory ci-early
-	$(MAKE) --no-print-directory ci-equivalence-2.0
 
 # The normal-frame derivative's checks: sign-off's lock, design, bench and
 # coverage checks on the top, release 2.0's bench on the derivative's RTL,
@@ -111,21 +107,27 @@ ci-mutants-normal:
 ci-layout-normal:
 	$(MAKE) --no-print-directory ci-normal
 
+# The two throughput runs on the derivative and on release 2.1's 153.6 MHz
+# grade, which sign-off's twelve runs leave out
+ci-throughput:
+	$(MAKE) --no-print-directory normal-bench-throughput
+	$(MAKE) --no-print-directory bench-2.1-153-throughput
+
 # The groups share no build files, so they run side by side once the
-# patched copies of the RTL are made. Releases 1.x and 2.0 keep their groups
-# (ci-bench, ci-bench-2.0, ci-layout and the rest), which their release runs
-# call; CI runs the derivative's.
+# patched copies of the RTL and the benches are made. Releases 1.x and 2.1
+# keep their groups (ci-bench, ci-bench-2.1, ci-layout and the rest), which
+# their release runs call; CI runs the derivative's and the throughput runs.
 ci:
-	$(MAKE) --no-print-directory eco-rtl release-2.0-rtl release-2.0-bench
-	$(MAKE) --no-print-directory -j8 ci-model ci-bench-normal ci-bench-normal-2.0 ci-mutants-normal ci-layout-normal
+	$(MAKE) --no-print-directory eco-rtl release-2.0-bench release-2.1-153-rtl release-2.1-153-bench
+	$(MAKE) --no-print-directory -j8 ci-model ci-bench-normal ci-bench-normal-2.0 ci-mutants-normal ci-layout-normal ci-throughput
 
 test: ci
 
-# Release 2.0, the 153.6 MHz grade, from a clean checkout: both levels to GDS,
-# each with its sign-off, and the project's checks (flow/release_2_0.mk).
-# Releases 1.3 and 1.4 stay buildable and signed off by make signoff-1.3 and
-# make signoff-1.4.
-signoff: signoff-2.0
+# Release 2.1, both clock grades from a clean checkout: both levels of each
+# grade to GDS, each with its sign-off, and the project's checks
+# (flow/release_2_1.mk). Releases 1.3 and 1.4 stay buildable and signed off
+# by make signoff-1.3 and make signoff-1.4.
+signoff: signoff-2.1
 
 # Release 1.2: every level of release 1.0 from a clean checkout to GDS, then
 # sign-off and the project's own checks, then the functional ECO on the routed

@@ -1,32 +1,32 @@
 {
   "top": "holbaek_sch",
   "files": [
-    "build/release_2_0/rtl/common/holbaek_pkg.sv",
-    "build/release_2_0/rtl/common/hb_clock_gate.sv",
-    "build/release_2_0/rtl/common/hb_reset_sync.sv",
-    "build/release_2_0/rtl/common/hb_sram_1p_256x64.sv",
-    "build/release_2_0/rtl/common/hb_sram_2p_256x16.sv",
-    "build/release_2_0/rtl/common/hb_sram_2p_256x32.sv",
-    "build/release_2_0/rtl/common/hb_revision.sv",
-    "build/release_2_0/rtl/carrier/car_buffer.sv",
-    "build/release_2_0/rtl/carrier/car_counters.sv",
-    "build/release_2_0/rtl/carrier/car_drain.sv",
-    "build/release_2_0/rtl/carrier/car_frame_size.sv",
-    "build/release_2_0/rtl/carrier/car_header.sv",
-    "build/release_2_0/rtl/carrier/car_input.sv",
-    "build/release_2_0/rtl/carrier/car_packer.sv",
-    "build/release_2_0/rtl/carrier/car_readback.sv",
-    "build/release_2_0/rtl/carrier/car_setting.sv",
-    "build/release_2_0/rtl/carrier/car_store.sv",
-    "build/release_2_0/rtl/carrier/car_taglog.sv",
-    "build/release_2_0/rtl/carrier/holbaek_carrier.sv",
-    "build/release_2_0/rtl/top/holbaek_sch.sv",
-    "build/release_2_0/rtl/top/sch_bank.sv",
-    "build/release_2_0/rtl/top/sch_config.sv",
-    "build/release_2_0/rtl/top/sch_finish.sv",
-    "build/release_2_0/rtl/top/sch_ingress.sv",
-    "build/release_2_0/rtl/top/sch_queue.sv",
-    "build/release_2_0/rtl/top/sch_select.sv"
+    "build/release_2_1_153/rtl/common/holbaek_pkg.sv",
+    "build/release_2_1_153/rtl/common/hb_clock_gate.sv",
+    "build/release_2_1_153/rtl/common/hb_reset_sync.sv",
+    "build/release_2_1_153/rtl/common/hb_sram_1p_256x64.sv",
+    "build/release_2_1_153/rtl/common/hb_sram_2p_256x16.sv",
+    "build/release_2_1_153/rtl/common/hb_sram_2p_256x32.sv",
+    "build/release_2_1_153/rtl/common/hb_revision.sv",
+    "build/release_2_1_153/rtl/carrier/car_buffer.sv",
+    "build/release_2_1_153/rtl/carrier/car_counters.sv",
+    "build/release_2_1_153/rtl/carrier/car_drain.sv",
+    "build/release_2_1_153/rtl/carrier/car_frame_size.sv",
+    "build/release_2_1_153/rtl/carrier/car_header.sv",
+    "build/release_2_1_153/rtl/carrier/car_input.sv",
+    "build/release_2_1_153/rtl/carrier/car_packer.sv",
+    "build/release_2_1_153/rtl/carrier/car_readback.sv",
+    "build/release_2_1_153/rtl/carrier/car_setting.sv",
+    "build/release_2_1_153/rtl/carrier/car_store.sv",
+    "build/release_2_1_153/rtl/carrier/car_taglog.sv",
+    "build/release_2_1_153/rtl/carrier/holbaek_carrier.sv",
+    "build/release_2_1_153/rtl/top/holbaek_sch.sv",
+    "build/release_2_1_153/rtl/top/sch_bank.sv",
+    "build/release_2_1_153/rtl/top/sch_config.sv",
+    "build/release_2_1_153/rtl/top/sch_finish.sv",
+    "build/release_2_1_153/rtl/top/sch_ingress.sv",
+    "build/release_2_1_153/rtl/top/sch_queue.sv",
+    "build/release_2_1_153/rtl/top/sch_select.sv"
   ],
   "inc": [],
   "clocks": [
@@ -44,7 +44,7 @@
   "bench": {
     "top": "holbaek_tb",
     "files": [
-      "build/release_2_0/tb/holbaek_tb.sv"
+      "build/release_2_1_153/tb/holbaek_tb.sv"
     ],
     "inc": [],
     "data": [
@@ -76,7 +76,7 @@
   ],
   "platform": "ihp-sg13g2",
   "flow": {
-    "config": "flow/release_2_0.mk",
+    "config": "flow/release_2_1.mk",
     "sdc": [
       "constraints/holbaek_sch_153_func.sdc"
     ]

@@ -87,8 +87,9 @@ $(ECO)/final.gds: $(ECO)/final.gds.stamp
 
 # The README's small picture of the release layout, drawn as a floorplan,
 # because at this size the supply grid would hide the top's own cells. It is
-# release 1.4's top (make release-1.4-metal-eco-gds makes its GDS).
-DOC_PICTURE_GDS ?= $(BUILD)/release_2_0/top/final.gds
+# the top of release 2.1's 153.6 MHz grade (make release-2.1-153-top-gds
+# makes its GDS).
+DOC_PICTURE_GDS ?= $(BUILD)/release_2_1_153/top/final.gds
 
 .PHONY: doc-picture
 DOC_PICTURE_OUT ?= doc/layout.png
@@ -111,9 +112,10 @@ eco-equivalence: $(ECO)/equivalence/pass $(ECO)/equivalence_test_mode/pass
 # sign-off folder in place of the released top's. The partition's timing views
 # are compared with flat timing on this top, the one that is handed off.
 SIGNOFF_OUT_ECO := $(BUILD)/signoff_eco
+ECO_CHECKS_CLOCK := $(BUILD)/checks_clock_eco
 ECO_CHECK_VARS = TOP_SIGNOFF=$(SIGNOFF_OUT_ECO) SIGNOFF_TOP=$(SIGNOFF_OUT_ECO) \
     TOP_FINAL_DEF=$(ECO)/final.def TOP_SCAN_NETLIST=$(ECO)/final.v SIM_RTL=$(ECO)/rtl \
-    CHECKS_CLOCK=$(BUILD)/checks_clock_eco SIM_CHECKS=$(BUILD)/checks_sim_eco
+    CHECKS_CLOCK=$(ECO_CHECKS_CLOCK) SIM_CHECKS=$(BUILD)/checks_sim_eco
 
 # The patched copy of the whole design, partition sources included, as
 # sign-off reads it

@@ -1,9 +1,10 @@
 # Hand-off views, gathered in one folder
 # By default the partition's views are those of release 1.0 and the top's come
 # from the ECO's layout, as release 1.2 hands them off (make handoff-1.2).
-# Release 1.3's hand-off (make handoff-1.3) and release 1.4's (make handoff)
-# point the same rules at their own layouts (flow/release_1_3.mk,
-# flow/release_1_4.mk). The SPEF files are the final stages' extractions: the rules'
+# The hand-offs of releases 1.3, 1.4 and 2.1 (make handoff-1.3, handoff-1.4,
+# handoff-2.1-153 and handoff-2.1-134) point the same rules at their own
+# layouts (flow/release_1_3.mk, flow/release_1_4.mk, flow/release_2_1.mk).
+# The SPEF files are the final stages' extractions: the rules'
 # nominal values for the typical corner and the scaled copies for the slow and
 # fast ones. Checksum lists go with them: SHA256SUMS of the files, and
 # CONTENT_SUMS without the dates that the GDS and SPEF writers stamp in, so
@@ -95,9 +96,21 @@ handoff-sdc: $(call handoff_level_sdc,CARRIER) $(call handoff_level_sdc,TOP)
 HANDOFF_CARRIER_SPARES ?=
 HANDOFF_TOP_SPARES ?=
 
+# Flat clock arrival table
+# The table that checks-clock wrote on the handed-off top. A table older than
+# that top's routed layout was timed on an earlier layout, so the hand-off
+# stops there rather than carry it.
+HANDOFF_CLOCK_ARRIVAL ?= $(ECO_CHECKS_CLOCK)/clock_arrival.csv
+HANDOFF_TOP_ROUTED ?= $(HANDOFF_TOP_LEVEL)/final.def
+
 handoff-views: $(HANDOFF_PARTITION_LEF) $(HANDOFF_PARTITION_VIEWS) $(HANDOFF_CARRIER_LEVEL)/final.gds $(HANDOFF_CARRIER_NETLIST) \
     $(HANDOFF_TOP_LEVEL)/final.gds $(HANDOFF_TOP_NETLIST) $(call handoff_level_sdc,CARRIER) $(call handoff_level_sdc,TOP) \
     $(HANDOFF_CARRIER_SPARES) $(HANDOFF_TOP_SPARES)
+	@test -s '$(HANDOFF_CLOCK_ARRIVAL)' || { echo "Error: hand-off: no clock arrival table" \
+	    "'$(HANDOFF_CLOCK_ARRIVAL)'; make checks-clock writes it"; exit 1; }
+	@test -s '$(HANDOFF_TOP_ROUTED)' || { echo "Error: hand-off: no routed top '$(HANDOFF_TOP_ROUTED)'"; exit 1; }
+	@test '$(HANDOFF_CLOCK_ARRIVAL)' -nt '$(HANDOFF_TOP_ROUTED)' || { echo "Error: hand-off:" \
+	    "$(HANDOFF_CLOCK_ARRIVAL) is older than the routed top $(HANDOFF_TOP_ROUTED)"; exit 1; }
 	@rm -rf $(HANDOFF)
 	@mkdir -p $(HANDOFF)/holbaek_carrier $(HANDOFF)/holbaek_sch
 	cp $(HANDOFF_PARTITION_LEF) $(HANDOFF_PARTITION_VIEWS) $(HANDOFF)/holbaek_carrier/
@@ -113,6 +126,7 @@ handoff-views: $(HANDOFF_PARTITION_LEF) $(HANDOFF_PARTITION_VIEWS) $(HANDOFF_CAR
 	cp $(call handoff_level_sdc,TOP) $(HANDOFF)/holbaek_sch/
 	$(if $(HANDOFF_CARRIER_SPARES),cp $(HANDOFF_CARRIER_SPARES) $(HANDOFF)/holbaek_carrier/holbaek_carrier_spares.csv)
 	$(if $(HANDOFF_TOP_SPARES),cp $(HANDOFF_TOP_SPARES) $(HANDOFF)/holbaek_sch/holbaek_sch_spares.csv)
+	cp $(HANDOFF_CLOCK_ARRIVAL) $(HANDOFF)/clock_arrival.csv
 	cd $(HANDOFF) && find . -type f ! -name SHA256SUMS ! -name CONTENT_SUMS | sort | xargs sha256sum > SHA256SUMS
 	python3 scripts/view_sums.py $(HANDOFF) > $(HANDOFF)/CONTENT_SUMS
 	@cat $(HANDOFF)/CONTENT_SUMS

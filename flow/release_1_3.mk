@@ -86,7 +86,8 @@ release-1.3-checks: $(RELEASE_1_3)/rtl/patched
 # their timing from that folder alone against the release's sign-off, and
 # the partition's views against an earlier hand-off (HANDOFF_REFERENCE).
 RELEASE_1_3_HANDOFF = HANDOFF_TOP_LEVEL=$(RELEASE_1_3)/top \
-    HANDOFF_SIGNOFF_CARRIER=$(SIGNOFF_1_3_CARRIER) HANDOFF_SIGNOFF_TOP=$(SIGNOFF_1_3_TOP)
+    HANDOFF_SIGNOFF_CARRIER=$(SIGNOFF_1_3_CARRIER) HANDOFF_SIGNOFF_TOP=$(SIGNOFF_1_3_TOP) \
+    HANDOFF_CLOCK_ARRIVAL=$(RELEASE_1_3)/checks_clock/clock_arrival.csv
 
 .PHONY: handoff-1.3 handoff-timing-1.3 handoff-compare-1.3
 handoff-1.3: $(RELEASE_1_3)/rtl/patched

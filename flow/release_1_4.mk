@@ -147,9 +147,10 @@ signoff-1.4: $(RELEASE_1_4)/rtl/patched
 # 1.4 top: equivalence of its netlist with the changed RTL, and the release
 # 1.0 checks with its netlist, layout, RTL and sign-off folder, boundary
 # timing and the power breakdown.
+RELEASE_1_4_CHECKS_CLOCK := $(RELEASE_1_4)/checks_clock_change
 RELEASE_1_4_TOP_VARS = TOP_SIGNOFF=$(SIGNOFF_1_4_TOP) SIGNOFF_TOP=$(SIGNOFF_1_4_TOP) \
     TOP_FINAL_DEF=$(RELEASE_1_4)/change/final.def TOP_SCAN_NETLIST=$(RELEASE_1_4)/change/final.v \
-    SIM_RTL=$(RELEASE_1_4)/change/rtl CHECKS_CLOCK=$(RELEASE_1_4)/checks_clock_change \
+    SIM_RTL=$(RELEASE_1_4)/change/rtl CHECKS_CLOCK=$(RELEASE_1_4_CHECKS_CLOCK) \
     SIM_CHECKS=$(RELEASE_1_4)/checks_sim_change
 RELEASE_1_4_BASE_VARS = TOP_SIGNOFF=$(SIGNOFF_1_4_BASE) SIGNOFF_TOP=$(SIGNOFF_1_4_BASE)
 RELEASE_1_4_CHANGE_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('designs/holbaek_sch_1_4.json'))['files']))")
@@ -185,7 +186,8 @@ $(METAL_ECO)/spares.csv: $(METAL_ECO)/final.def scripts/spare_list.py scripts/la
 
 RELEASE_1_4_HANDOFF = HANDOFF_TOP_LEVEL=$(RELEASE_1_4)/change \
     HANDOFF_SIGNOFF_CARRIER=$(SIGNOFF_1_4_CARRIER) HANDOFF_SIGNOFF_TOP=$(SIGNOFF_1_4_TOP) \
-    HANDOFF_CARRIER_SPARES=$(RELEASE_1_4)/carrier/spares.csv HANDOFF_TOP_SPARES=$(RELEASE_1_4)/change/spares.csv
+    HANDOFF_CARRIER_SPARES=$(RELEASE_1_4)/carrier/spares.csv HANDOFF_TOP_SPARES=$(RELEASE_1_4)/change/spares.csv \
+    HANDOFF_CLOCK_ARRIVAL=$(RELEASE_1_4_CHECKS_CLOCK)/clock_arrival.csv
 
 .PHONY: handoff-1.4 handoff-timing-1.4 handoff-compare-1.4
 handoff-1.4: $(RELEASE_1_4)/rtl/patched

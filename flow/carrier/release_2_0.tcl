@@ -1,5 +1,5 @@
-# Release 2.0 settings of the carrier partition (153.6 MHz grade), over those
-# of release 1.4
+# Release 2.0 settings of the carrier partition, over those of release 1.4,
+# made for the 153.6 MHz grade and read by both grades of release 2.1
 
 source flow/carrier/release_1_4.tcl
 

@@ -1,5 +1,5 @@
-# Release 2.0 settings of the top level (153.6 MHz grade), over those of
-# release 1.4
+# Release 2.0 settings of the top level, over those of release 1.4, made for
+# the 153.6 MHz grade and read by both grades of release 2.1
 
 source flow/top/release_1_4.tcl
 
