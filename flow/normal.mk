@@ -40,7 +40,7 @@ NORMAL_SETTINGS ?= normal
 NORMAL_INPUTS := $(RELEASE_1_4_INPUTS) flow/carrier/release_1_4.tcl flow/top/release_1_4.tcl \
     flow/carrier/release_1_3.tcl flow/top/release_1_3.tcl
 NORMAL_CARRIER_INPUTS := flow/pins/holbaek_carrier_normal.csv flow/carrier/pin_plan.tcl
-NORMAL_TOP_INPUTS := flow/pins/holbaek_sch_normal.csv flow/top/reset_tree.tcl
+NORMAL_TOP_INPUTS := flow/pins/holbaek_sch_normal.csv flow/top/reset_tree.tcl flow/top/capture_rows.tcl
 NORMAL_CARRIER_SDC := constraints/holbaek_carrier_normal_func.sdc
 NORMAL_TOP_SDC := constraints/holbaek_sch_normal_func.sdc
 NORMAL_SIM_SRAM_MODELS := $(addprefix $(KIT)/sg13g2_sram/verilog/,$(NORMAL_FRAME_BUFFER).v \

@@ -9,6 +9,13 @@ source flow/top/release_1_4.tcl
 set top_region_um 800
 set pin_table flow/pins/holbaek_sch_normal.csv
 
+# Queue bank capture flops
+# The read data flops go in the row at each bank's pins, as in release 2.0,
+# with no capture offset. Left to the placer, a flop can land across its bank
+# from the row, and the clock branch that reaches it then routes round the
+# bank at three times its estimated length.
+set capture_row_gap_um 11.0
+
 # Spare cells
 # A finer grid than release 1.4's over the west region and the spine. The
 # 800 um region leaves no rows east of the banks but the spine, whose
@@ -31,10 +38,3 @@ set reset_trunk_offset_um 15
 set reset_port_gap_um 6
 set reset_tree_cells {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set reset_tree_fanout 8
-
-# Clock tree
-# As in release 2.0's plan, the top's sinks may end up to 0.25 ns after the
-# partitions' window. The first routed top put its latest sinks 0.167 ns
-# after it at the slow corner, while the skew over every sink stayed at
-# 0.42 ns against the 0.7 ns limit.
-set window_margin_after_ns 0.25
