@@ -122,7 +122,11 @@ For the integrator:
   ``-ignore_clock_latency`` onto the partition's ``rst_n`` reads the view
   optimistic by the partition's insertion (1.9 to 2.1 ns at the slow corner).
 * D is 15 cycles, not 14 (*Holbaek-SCH interface*, Reorder window), and the
-  receiver's reorder buffer grows by one cycle's delivery.
+  receiver's reorder buffer grows by one cycle's delivery. The bound also
+  holds J, the wait for packets that join the packet's frame before the early
+  close holds its carrier, and the buffer must cover it too. J reaches about
+  442 cycles at rate 8/9 in short frames and 1,816 at rate 9/10 in normal
+  frames.
 
 Release 1.1
 -----------

@@ -247,10 +247,11 @@ setting within 8 cycles after an ``overhead_valid``, and applies it only in a
 cycle in which its frame-stream output register is empty, so that no credit
 comes in the switch cycle. A frame that could take the pending setting waits
 for both (at most 8 cycles and one beat), which leaves a gap of at least one
-cycle on ``m_frame_*`` at every switch. On applying it, the partition toggles
-its setting bit and pulses ``setting_switch`` with ``switch_old_bytes``, the
-bytes of frames at the previous setting that are not yet credited. After a
-switch, MODCOD[12:8] keeps the last pending ModCod, and MODCOD[15] is clear
+cycle on ``m_frame_*`` at every switch. The gap can fall between two beats of
+the frame ahead. On applying it, the partition toggles its setting bit and
+pulses ``setting_switch`` with ``switch_old_bytes``, the bytes of frames at
+the previous setting that are not yet credited. After a switch,
+MODCOD[12:8] keeps the last pending ModCod, and MODCOD[15] is clear
 unless a later write is pending (see below).
 
 The top then keeps the old cost for credits and overhead whose setting bit is
@@ -495,7 +496,8 @@ hold no register. Every address from 0x1000 to 0x1FFF is a carrier address
 and replies with first byte ``{10, address[13:8]}``. Replies leave in command order. Writes
 send no reply. A reserved operation, a write to an address that holds no
 writable register, an invalid ModCod and a configuration beat whose ``tkeep``
-is not 1111 are counted in ``CONFIG_ERRORS`` and otherwise ignored.
+is not 1111 are counted in ``CONFIG_ERRORS`` and otherwise ignored. A beat
+counts once, however many of these it holds.
 
 Top registers
 ~~~~~~~~~~~~~
@@ -515,7 +517,7 @@ Address       Name            Acc.  Fields                                  Rese
                                     [15] pending
 0x0011 + 4c   COST            RW    write [13:0] staged cost; read          0x00800080
                                     [13:0] staged, [29:16] active
-0x0012 + 4c   SKEW            RW    [15:0] skew bound in cycles, at once    0xFFFF
+0x0012 + 4c   SKEW            RW    [15:0] skew bound in cycles             0xFFFF
 0x0013 + 4c   FINISH          R     [27:0] F[c]                             0
 0x0030 + c    OUTSTD          R     [15:0] W[c]                             0
 0x0100 + s    MASK            RW    [3:0] carrier mask of stream s          0
@@ -523,8 +525,12 @@ Address       Name            Acc.  Fields                                  Rese
 0x0300 + s    PKTS            R     accepted packets of stream s            0
 ============  ==============  ====  ======================================  ===========
 
-Counters are 32 bits and wrap. Reads of carrier registers (below) go to
-partition c and reply when it answers.
+Counters are 32 bits and wrap. Bits outside the listed fields read 0. A SKEW
+write applies to packets whose first word reaches the select stage two or
+more cycles after the write, so the packet right behind it may be chosen on
+the old bound. Reads of carrier registers (below) go to partition c and reply
+when it answers. The value is the partition's when it answers, so it can
+count packets accepted after the read command.
 
 The second byte of ``ID`` is the clock grade, 0x00 for 134.4 MHz and 0x01
 for 153.6 MHz, and the low byte is the block's revision field. A metal-only
@@ -552,7 +558,8 @@ a             Name       Fields
 0x201 + 2f    FRAMEB     [15:0] tags in the frame, [20:16] ModCod
 ============  =========  ====================================================
 
-The tag log is a ring of 128 tag slots. Slot k holds entries 2k
+The tag log is a ring of 128 tag slots. After reset the first tag takes
+slot 0. Slot k holds entries 2k
 (``tag[23:8]``) and 2k+1 (``{tag[7:0], frame[7:0]}``, the low byte of the
 frame count). Both entries of a slot are written in the same cycle through the
 two ports of the log memory, so a tag can be logged every cycle and the log
@@ -578,7 +585,7 @@ logic leaves reset on the second rising edge after ``rst_n`` rises.
 
 While in reset, ``s_axis_tready``, ``m_status_tvalid`` and every
 ``m_frameC_tvalid`` are low, so no port accepts or offers a transfer. In the
-first cycle after reset ends, ``s_axis_tready`` may rise, and a beat offered
+first cycle after reset ends, ``s_axis_tready`` rises, and a beat offered
 then is taken exactly as in any other cycle.
 
 In test mode the synchronizer is bypassed and ``rst_n`` acts directly.
@@ -598,10 +605,17 @@ that stream                       word reaches the select stage after the
                                   write; the ingress order decides
 a sequence read and a packet      a read after the packet's first word sees the
 of that stream                    incremented value
+a top counter read and the        the read sees all their updates
+packets and commands ahead of it
 a MODCOD write and a frame        the setting applies at the first frame that
 close                             opens two or more cycles after
                                   ``modcod_valid``; a frame that is already
-                                  open keeps its setting
+                                  open keeps its setting. At the top's ports,
+                                  the first frame opened by a packet behind
+                                  the write takes it when the switch's
+                                  conditions hold, and so can the frame of a
+                                  packet whose first word was accepted one or
+                                  two cycles before the write
 a MODCOD write and a              the switch applies the write only when
 ``setting_switch``                ``modcod_valid`` came three or more cycles
                                   before it
@@ -636,7 +650,7 @@ carrier sends meanwhile overtakes it. No count of packets holds for every mix
 of lengths and rates, so the window is given in time. A packet that is
 overtaken by later packets of its stream reaches the receiver at most
 
-    T = skew[c] + (B + 10 n + 9 + H) · cost[c]/4 + D
+    T = skew[c] + (B + 10 n + 9 + H) · cost[c]/4 + D + J
 
 cycles after the first of those later packets, where:
 
@@ -664,27 +678,34 @@ cycles after the first of those later packets, where:
   a packet of 4 bytes or more, and one at lane 4 puts its segment field across
   two words, so that a patch of the field takes two writes. Patches wait while
   whole words take the write port, and the frame closes only once they and the
-  last partial word are written.
+  last partial word are written;
+* J is the time from the choice of the packet's last word to the choice of
+  the last word of the last packet that joins its frame before the early
+  close holds c. The frame closes only after that word. J is at most the
+  ingress time of the rest of a data field at 4 bytes a cycle, about 442
+  cycles at rate 8/9 (1,769 bytes), plus any pause of the source inside those
+  packets.
 
-A pause of the source inside a packet holds the early close of the frame that
-the packet is in, so it adds its length to the wait of every packet in that
-frame. A setting switch on c during the wait adds its gap on ``m_frameC_*``.
-The bound takes each cost as the exact rate of its modulator. A modulator
-slower than its cost, or a faster one on another carrier, lengthens the wait by
-the difference.
+A packet reaches the receiver with the beat that carries its last byte, and T
+counts from the earliest of the later packets to arrive. A setting switch on
+c during the wait adds its gap on ``m_frameC_*``. The bound takes each cost as
+the exact rate of its modulator. A modulator slower than its cost, or a faster
+one on another carrier, lengthens the wait by the difference.
 
 Example. Carriers 0 to 2 run at full rate (2.0 cycles a word) and carrier 3 at
 ModCod 1 and 16.0 cycles a word (0x0400), all with skew bounds of 64 cycles,
 and one stream is masked to all four. A 1,500-byte packet of that stream that
 opens a frame on the idle carrier 3 is charged 1,505 bytes and spans 5 frames
-of 374 data bytes (4 x 374 + 9). Its T is 64 + (1,505 + 50 + 9) x 4 + 15 =
-6,335 cycles (47 us).
+of 374 data bytes (4 x 374 + 9). Packets that join its last frame can fill
+the other 365 bytes of that data field, which take about 91 cycles of
+ingress. Its T is 64 + (1,505 + 50 + 9) x 4 + 15 + 91 = 6,426 cycles
+(48 us).
 
 The receiver must buffer, for each stream, every packet that the other
 carriers in the stream's mask can deliver within T, taken for the slowest
 carrier in the mask and the longest packet the stream sends. In the example,
-the three full-rate carriers deliver up to 3 x 2 x 6,335 = 38,010 bytes in
-that time, which can be as many as 6,335 one-byte packets (6 bytes each). The
+the three full-rate carriers deliver up to 3 x 2 x 6,426 = 38,556 bytes in
+that time, which can be as many as 6,426 one-byte packets (6 bytes each). The
 receiver orders a stream by its 16-bit sequence numbers, so fewer than 32,768
 of its packets may arrive within T, which limits the cost of a carrier that
 takes long packets.
@@ -829,5 +850,7 @@ condition is open.
 Every cycle figure stays: at most 11 cycles (9 used) from a packet's first
 word to its first frame buffer write, D = 15 in the reorder window, and the
 first beat of a frame 3 cycles after its ``overhead_valid`` at the earliest.
+J in the reorder window grows with the data field, to about 1,816 cycles at
+rate 9/10 in normal frames (7,264 bytes).
 The frame buffers are read in two cycles inside the partition, which no port
 shows.
