@@ -2733,9 +2733,15 @@ module holbaek_tb;
   // A frame that fills in the cycle in which the frame ahead drains to 64 beats closes as usual.
   // Carrier 0 sends a full frame A, and a second full frame B fills behind it one cycle later in
   // each trial, across the cycle in which A reaches 64 beats. One-word probes of a stream masked
-  // to carriers 0 and 1 follow B's packet. Both carriers are free (cost 0), so carrier 0 takes
-  // every probe while it is eligible. Carrier 1's output is stalled behind a full frame, so it
-  // never asks for an early close and takes every probe that carrier 0 cannot.
+  // to carriers 0 and 1 follow B's packet. Carrier 0 takes every probe while it is eligible, and
+  // carrier 1 takes every probe that carrier 0 cannot.
+  // Carrier 1's output is stalled behind two full frames of 1,779 bytes, so it never asks for an
+  // early close. At cost 0x100 the top allows its older frame 3,558 cycles, while its bank would
+  // fill in 256, so its room is the bank's 1,024 bytes at most and never that of a long packet
+  // (1,585). Carrier 0 (cost 0) has at least 1,024 + 374 bytes less the probes it holds, since A
+  // ends in time. It comes first by room, and by F too (0 against about 3,600 cycles, within a
+  // skew bound of 0xFFFF). While both of its frames wait, carrier 1 takes only some 26 of the 85
+  // probes that the trials give it, so it is drained and filled again ahead of each trial.
   // B fills when its last word is packed, 5 cycles after its choice (4 to q_*, 1 to pack). A
   // frame that fills drops close_request, so a request for B is raised in that cycle at the
   // latest and holds carrier 0 from the next. A hold that starts later comes from B's overhead
@@ -2765,24 +2771,27 @@ module holbaek_tb;
 
     commands.push_back(command_write(address_cost(0), 0));
     commands.push_back(command_write(address_modcod(0), 1));
-    commands.push_back(command_write(address_cost(1), 0));
+    commands.push_back(command_write(address_cost(1), 'h0100));
     commands.push_back(command_write(address_modcod(1), 10));
+    commands.push_back(command_write(address_skew(1), 'hFFFF));
     commands.push_back(command_write(address_mask(CROSSING_PROBE_STREAM), 4'h3));
     send_commands(commands);
     queue_packet(CASE_STREAM, 1);
     queue_packet(CASE_STREAM + 1, 1);
     wait_settled();
 
-    // Carrier 1 holds a closed frame with its output stalled
-    set_ready(4'h2, READY_STALL);
-    queue_packet(CASE_STREAM + 1, data_capacity(10) - 5);
-    wait_sent();
-    wait_cycles(40);
-
     wait_stream = CROSSING_PROBE_STREAM;
     wait_carrier.delete();
     wait_accept.delete();
     for (int trial = 0; trial < CROSSING_TRIALS; trial++) begin
+      // Carrier 1 holds two closed frames with its output stalled
+      set_ready(4'h2, READY_ALWAYS);
+      wait_settled();
+      set_ready(4'h2, READY_STALL);
+      for (int f = 0; f < 2; f++) queue_packet(CASE_STREAM + 1, data_capacity(10) - 5);
+      wait_sent();
+      wait_cycles(40);
+
       frames = carrier_frames[0];
       queue_packet(CASE_STREAM, frame_packet);
       queue_packet(CASE_STREAM, frame_packet, CROSSING_FIRST_GAP + trial);
