@@ -460,33 +460,33 @@ module sch_finish
   //
   // A carrier that asks for an early close is held from its grant until its frame's overhead report,
   // since close_request falls as soon as the partition starts closing, several cycles before the
-  // close. While a word waits at the select stage, we grant no early close while every other active
-  // carrier is held, and make one grant a cycle. Carriers that the lowest-F choice fills in step ask
-  // in step, and would otherwise all be held at once with every stream waiting. A carrier kept
-  // waiting stays eligible, and the packets chosen for it meanwhile join its frame.
+  // close. Carriers that the lowest-F choice fills alike run dry alike and ask in step, and holding
+  // every one of them would stop every stream. So we grant every request at once, but where two or
+  // more carriers are active and the grants would leave all of them held, the highest active carrier
+  // among those asking waits. It stays eligible, its frame takes the packets chosen for it
+  // meanwhile, and it is granted once another active carrier is free.
   logic [NUM_CARRIERS-1:0] close_hold;
   logic [NUM_CARRIERS-1:0] busy;
-  logic [NUM_CARRIERS-1:0] close_defer;
+  logic [NUM_CARRIERS-1:0] asking;
+  logic [NUM_CARRIERS-1:0] close_wait;
   logic [NUM_CARRIERS-1:0] close_grant;
-  logic [NUM_CARRIERS-1:0] other_active;
-  logic                    grant_taken;
 
   always_comb begin
     for (int c = 0; c < NUM_CARRIERS; c++) begin
       busy[c] = overhead_valid[c] | overhead_open[c] | setting_switch[c] | rebuild_busy[c] | close_hold[c];
     end
+    asking = close_request & ~close_hold;
 
-    for (int c = 0; c < NUM_CARRIERS; c++) begin
-      other_active = carrier_active;
-      other_active[c] = 1'b0;
-      close_defer[c] = (|other_active) & ~|(other_active & ~busy);
+    close_wait = '0;
+    if ((carrier_active & ~busy & ~asking) == '0 && (carrier_active & (carrier_active - 1'b1)) != '0) begin
+      for (int c = 0; c < NUM_CARRIERS; c++) begin
+        if (asking[c] && carrier_active[c]) begin
+          close_wait = '0;
+          close_wait[c] = 1'b1;
+        end
+      end
     end
-
-    grant_taken = 1'b0;
-    for (int c = 0; c < NUM_CARRIERS; c++) begin
-      close_grant[c] = close_request[c] & ~close_hold[c] & (~word_valid | (~close_defer[c] & ~grant_taken));
-      grant_taken = grant_taken | close_grant[c];
-    end
+    close_grant = asking & ~close_wait;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -528,8 +528,8 @@ module sch_finish
   // its way there. With no closed frame the partition can fill two frames before it stops, with
   // one closed frame one, and with two none. Where the frame being sent ends before the bank would
   // fill at one word a cycle, one frame more opens in time. Its sending time is bounded from the
-  // cost's leading one, so a carrier is never taken as faster than it is. The open frame's data
-  // field is the smaller one of the active and the pending setting.
+  // cost's two leading bits, so a carrier is never taken as faster than it is. The open frame's
+  // data field is the smaller one of the active and the pending setting.
   //
   // The room changes slowly, so one two-stage pipeline works it out for each carrier in turn. A
   // choice reads W as it was up to five cycles before, which the margin in LONG_PACKET_BYTES
@@ -548,6 +548,7 @@ module sch_finish
   logic [ROOM_BITS:0]                      fill_room;
   logic [ROOM_BITS-1:0]                    sending;
   logic [3:0]                              cost_order;
+  logic                                    cost_low_half;
 
   // Second stage
   logic [CARRIER_BITS-1:0]                 room_carrier;
@@ -556,6 +557,8 @@ module sch_finish
   logic                                    none_closed_q;
   logic [DATA_BITS-1:0]                    open_data_q;
   logic [3:0]                              cost_order_q;
+  logic                                    cost_low_half_q;
+  logic [ROOM_BITS+4:0]                    fill_times_21;
   logic [ROOM_BITS+5:0]                    fill_sent;
   logic [ROOM_BITS+6:0]                    sent_margin;
   logic [ROOM_BITS:0]                      room;
@@ -596,16 +599,25 @@ module sch_finish
     end
 
     cost_order = '0;
+    cost_low_half = 1'b0;
     for (int k = 0; k < COST_BITS; k++) begin
       if (cost_x1[room_turn][k]) begin
         cost_order = 4'(k + 1);
+        cost_low_half = (k > 0) && !cost_x1[room_turn][(k > 0) ? k - 1 : 0];
       end
     end
 
-    // The carrier sends at least 256 / 2^(k+1) bytes a cycle at a cost below 2^(k+1), so while
-    // the bank fills, fill_room / 4 cycles, it sends at least 64 fill_room / 2^(k+1) bytes.
-    fill_sent = (ROOM_BITS + 6)'(fill_room_q) << 6;
-    sent_margin = (ROOM_BITS + 7)'(fill_sent >> cost_order_q) - (ROOM_BITS + 7)'(sending_q);
+    // With its leading one in bit k, a cost is below 3 x 2^(k-1) when the next bit is clear and
+    // below 2^(k+1) otherwise, so the carrier sends at least 256 over that bound bytes a cycle. While
+    // the bank fills, fill_room / 4 cycles, it sends at least 21 fill_room / 2^(k-1) bytes in the
+    // first case (21 for 64 / 3) and 64 fill_room / 2^(k+1) in the second.
+    fill_times_21 = (ROOM_BITS + 5)'(fill_room_q) * 5'd21;
+    if (cost_low_half_q) begin
+      fill_sent = (ROOM_BITS + 6)'(fill_times_21 >> (cost_order_q - 4'd2));
+    end else begin
+      fill_sent = ((ROOM_BITS + 6)'(fill_room_q) << 6) >> cost_order_q;
+    end
+    sent_margin = (ROOM_BITS + 7)'(fill_sent) - (ROOM_BITS + 7)'(sending_q);
     if (fill_room_q == '0) begin
       room = '0;
     end else if (none_closed_q || !sent_margin[ROOM_BITS+6]) begin
@@ -615,12 +627,12 @@ module sch_finish
     end
   end
 
-  // Pairwise order of the room in steps of 32 bytes, most room first, ties to the lower carrier
+  // Pairwise order of the room, most room first, ties to the lower carrier
   always_comb begin
     for (int i = 0; i < NUM_CARRIERS; i++) begin
       room_order[i][i] = 1'b1;
       for (int j = i + 1; j < NUM_CARRIERS; j++) begin
-        room_order[i][j] = room_q[i][ROOM_BITS-1:5] >= room_q[j][ROOM_BITS-1:5];
+        room_order[i][j] = room_q[i] >= room_q[j];
         room_order[j][i] = !room_order[i][j];
       end
     end
@@ -637,6 +649,7 @@ module sch_finish
       none_closed_q <= 1'b1;
       open_data_q <= '0;
       cost_order_q <= '0;
+      cost_low_half_q <= 1'b0;
       room_q <= '0;
       roomy <= '0;
       more_room <= '0;
@@ -655,6 +668,7 @@ module sch_finish
       none_closed_q <= turn_closed == '0;
       open_data_q <= turn_open_data;
       cost_order_q <= cost_order;
+      cost_low_half_q <= cost_low_half;
 
       room_q[room_carrier] <= room[ROOM_BITS] ? '1 : room[ROOM_BITS-1:0];
       roomy[room_carrier] <= room >= (ROOM_BITS + 1)'(LONG_PACKET_BYTES);
