@@ -78,6 +78,7 @@ module holbaek_sch
   logic                   beat_taken;
   logic                   parse_load;
   logic [STREAM_BITS-1:0] parse_stream;
+  logic                   ingress_busy;
 
   sch_ingress u_ingress (
     .clk(clk),
@@ -100,7 +101,8 @@ module holbaek_sch
     .beat_keep_full(beat_keep_full),
     .beat_taken(beat_taken),
     .parse_load(parse_load),
-    .parse_stream(parse_stream)
+    .parse_stream(parse_stream),
+    .ingress_busy(ingress_busy)
   );
 
   // Select stage
@@ -187,6 +189,7 @@ module holbaek_sch
     .clk(clk),
     .rst_n(reset_n),
     .word_valid(word_valid),
+    .ingress_busy(ingress_busy),
     .word_first(beat_first),
     .word_lane(beat_lane),
     .word_mask(word_mask),

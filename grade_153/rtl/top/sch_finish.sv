@@ -13,6 +13,7 @@ module sch_finish
 
   // Word at the select stage
   input  logic                                          word_valid,
+  input  logic                                          ingress_busy,
   input  logic                                          word_first,
   input  logic [1:0]                                    word_lane,
   input  logic [NUM_CARRIERS-1:0]                       word_mask,
@@ -461,10 +462,12 @@ module sch_finish
   // A carrier that asks for an early close is held from its grant until its frame's overhead report,
   // since close_request falls as soon as the partition starts closing, several cycles before the
   // close. Carriers that the lowest-F choice fills alike run dry alike and ask in step, and holding
-  // every one of them would stop every stream. So we grant every request at once, but where two or
-  // more carriers are active and the grants would leave all of them held, the highest active carrier
-  // among those asking waits. It stays eligible, its frame takes the packets chosen for it
-  // meanwhile, and it is granted once another active carrier is free.
+  // every one of them would stop every stream. So we grant every request at once, but while a word
+  // is at the select stage or behind it in ingress, where two or more carriers are active and the
+  // grants would leave all of them held, the highest active carrier among those asking waits. It
+  // stays eligible, its frame takes the packets chosen for it meanwhile, and it is granted once
+  // another active carrier is free or ingress is empty. With ingress empty nothing waits, so a lone
+  // burst's frame closes as soon as before.
   logic [NUM_CARRIERS-1:0] close_hold;
   logic [NUM_CARRIERS-1:0] busy;
   logic [NUM_CARRIERS-1:0] asking;
@@ -478,7 +481,8 @@ module sch_finish
     asking = close_request & ~close_hold;
 
     close_wait = '0;
-    if ((carrier_active & ~busy & ~asking) == '0 && (carrier_active & (carrier_active - 1'b1)) != '0) begin
+    if ((word_valid || ingress_busy) && (carrier_active & ~busy & ~asking) == '0
+        && (carrier_active & (carrier_active - 1'b1)) != '0) begin
       for (int c = 0; c < NUM_CARRIERS; c++) begin
         if (asking[c] && carrier_active[c]) begin
           close_wait = '0;

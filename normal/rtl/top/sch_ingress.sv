@@ -33,7 +33,10 @@ module sch_ingress
 
   // Beat that loads into the parse register
   output logic                   parse_load,
-  output logic [STREAM_BITS-1:0] parse_stream
+  output logic [STREAM_BITS-1:0] parse_stream,
+
+  // A beat in the ingress register or the skid buffer
+  output logic                   ingress_busy
 );
 
   localparam int RAW_BITS = 32 + 4 + 6 + 1;
@@ -75,6 +78,7 @@ module sch_ingress
   logic [RAW_BITS-1:0] source_beat;
 
   assign source_valid = (skid_count != 2'd0) | pin_valid;
+  assign ingress_busy = source_valid;
   assign source_beat = (skid_count != 2'd0) ? skid_beat[skid_head] : pin_beat;
   assign parse_load = source_valid & (~beat_valid | beat_taken);
   assign skid_pop = (skid_count != 2'd0) & parse_load;
