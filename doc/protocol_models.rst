@@ -197,6 +197,43 @@ The selector model leaves out frame contents, the receiver and sequence
 numbers, random tready on the frame ports, mask and skew writes, the reply
 FIFO, and carriers 2 and 3.
 
+Early close grants
+~~~~~~~~~~~~~~~~~~
+
+The releases after 1.x grant an early close before they hold the carrier.
+With ``EARLY_GRANT`` = 1 a carrier asks while its ``close_request`` is up and
+not yet granted, and the top grants every carrier that asks, except in one
+case. While a data word is at the select stage or a beat is behind it in
+ingress, and neither carrier is free (free meaning neither asking nor held by
+an overhead report or its charge, a setting switch or its rebuild, or an
+earlier grant), the higher carrier that asks waits. With two carriers, a
+request waits while a word is in ingress and the other carrier is held, and
+of two requests in step carrier 0 is granted and carrier 1 waits. A grant
+stands until the frame's overhead report. The carrier is held from its grant,
+``close_ready`` follows the grant instead of the request, and a carrier whose
+request waits can still be chosen, so its packets join the frame.
+
+The model has no ingress register, so a beat behind the select stage is an
+input of the cycle rule, free to be high in any cycle while the source has
+more to send. Both carriers are always active in the model, so the case of a
+lone active carrier does not arise.
+
+The checks are those of the selector model, with the choice rule now "never
+chosen in the cycle after its early close was granted". Four covers must be
+hit, or the check fails: a request that waits, a request that waits with a
+beat in ingress and no word at the select stage, two requests in step of
+which carrier 1 waits, and a carrier chosen while its request waits. They are
+what tell a grant that waits from one that is given at once, which no other
+property of the model does: with two carriers, a grant at once only delays
+the waiting word. The check ``grant_hold`` leaves the grant out of the hold
+(``GRANT_FAULT`` = 1) and must end with a choice after the grant.
+
+The preference for carriers with room for a long packet is left out. The room
+is worked out from W, the bytes of closed frames and the data fields of
+frames of over 1,000 bytes, and the model has neither bank sizes nor frames
+long enough for it to mean anything. The unit testbench of the finish-time
+loop and the Python model check it instead.
+
 Finish-time model
 -----------------
 
@@ -438,7 +475,13 @@ selector_cost   selector, top's pending setting as written      counterexample  
 saturated       selector, F saturating at zero (earlier text)   counterexample  about 10^5  1 s
 early_release   selector, overhead hold one cycle short         counterexample  about 10^4  0 s
 switch_hold     selector, switch hold of 2 cycles               counterexample  about 10^5  1 s
+selector_grant  selector with early close grants                pass            2,664,643   52 s
+grant_hold      selector with grants, grant out of the hold     counterexample  about 10^4  0 s
 ==============  ==============================================  ==============  ==========  ======
+
+The two grant checks came later than the others. Their figures are from a
+later run of the whole set on 4 threads, in which every pass check above
+found the same number of states as in the table.
 
 Compiling these twelve verifiers takes most of the 8.5 minutes that they run.
 The selector model with 4 packets was run once by hand and passed with

@@ -5,7 +5,7 @@ from dataclasses import dataclass, field
 
 from . import config
 from .carrier import COUNTER_MASK, Carrier
-from .frames import PACKET_HEADER_BYTES, SHORT, make_tag, valid_setting
+from .frames import PACKET_HEADER_BYTES, SHORT, data_capacity, make_tag, valid_setting
 from .selector import CARRIERS, COST_RESET, Selector
 
 NUM_STREAMS = 32
@@ -83,10 +83,14 @@ class Holbaek:
 
     normal_frames=True gives the normal-frame derivative (release 3.0): the frame
     type in MODCOD [5] and [13], FRAMEB [21] and tuser [5], and its ID.
+    grant_rules gives the selector of the releases after 1.x (early close grants,
+    room for a long packet); it follows normal_frames unless given, since the
+    grades share 1.4's revision field.
     """
 
-    def __init__(self, num_streams=NUM_STREAMS, ready=None, revision=None, normal_frames=False):
+    def __init__(self, num_streams=NUM_STREAMS, ready=None, revision=None, normal_frames=False, grant_rules=None):
         self.num_streams = num_streams
+        self.grant_rules = normal_frames if grant_rules is None else grant_rules
         self.ready = list(ready) if ready else [None] * CARRIERS
         self.normal_frames = normal_frames
         if revision is None:
@@ -97,7 +101,8 @@ class Holbaek:
 
     def reset(self):
         self.cycle = 0
-        self.selector = Selector()
+        self.selector = Selector(grant_rules=self.grant_rules)
+        self.word_valid = False
         self.carriers = [Carrier(c, self.num_streams, self.ready[c]) for c in range(CARRIERS)]
         self.banks = [deque() for _ in range(CARRIERS)]
         self.descriptors = [0] * CARRIERS
@@ -199,7 +204,11 @@ class Holbaek:
             self.config_errors += 1
 
     # ingress and select stage
+    def _bank_room(self, carrier):
+        return len(self.banks[carrier]) < BANK_WORDS and self.descriptors[carrier] < DESCRIPTOR_DEPTH
+
     def _ingress(self, charges):
+        self.word_valid = False
         if not self.ingress:
             return
 
@@ -216,14 +225,20 @@ class Holbaek:
             elif stream >= self.num_streams or self.masks[stream] == 0:
                 packet = {"kind": "drop"}
             else:
-                carrier = self.selector.choose(self.masks[stream])
+                self.word_valid = True
+                if self.grant_rules:
+                    room = [self._bank_room(c) for c in range(CARRIERS)]
+                    carrier = self.selector.choose(self.masks[stream], room)
+                else:
+                    carrier = self.selector.choose(self.masks[stream])
                 if carrier is None:
                     return
-                if len(self.banks[carrier]) >= BANK_WORDS or self.descriptors[carrier] >= DESCRIPTOR_DEPTH:
+                if not self._bank_room(carrier):
                     return
                 packet = {"kind": "data", "stream": stream, "carrier": carrier}
         else:
             packet = self.packet
+            self.word_valid = packet["kind"] == "data"
             if packet["kind"] == "data" and len(self.banks[packet["carrier"]]) >= BANK_WORDS:
                 return
 
@@ -259,6 +274,13 @@ class Holbaek:
             self.banks[carrier].append(Word(taken, first, beat.last, packet["tag"], self.cycle))
         self.packet = None if beat.last else packet
 
+    def _pending_data(self, carrier):
+        if self.pending[carrier] is not None:
+            modcod, _, frame_type = self.pending[carrier]
+        else:
+            modcod, frame_type = self.active_modcod[carrier], self.active_type[carrier]
+        return data_capacity(modcod, frame_type)
+
     def _in_progress(self, carrier):
         return self.packet is not None and self.packet["kind"] == "data" and self.packet["carrier"] == carrier
 
@@ -279,7 +301,8 @@ class Holbaek:
             word = carrier.pack(self.banks[c])
             if word is not None and word.eop:
                 self.descriptors[c] -= 1
-            close_ready = self.selector.closing[c] and not self.banks[c] and not self._in_progress(c)
+            close_held = self.selector.close_granted[c] if self.grant_rules else self.selector.closing[c]
+            close_ready = close_held and not self.banks[c] and not self._in_progress(c)
             carrier.early_close(close_ready)
             if carrier.overhead is not None:
                 overheads[c] = carrier.overhead
@@ -288,11 +311,15 @@ class Holbaek:
                 self.active_modcod[c] = modcod
                 self.active_type[c] = frame_type
                 self.pending[c] = None
-                switches[c] = (carrier.switch, cost)
+                switches[c] = (carrier.switch, cost, data_capacity(modcod, frame_type))
                 self.switches.append((self.cycle, c, modcod, cost, carrier.switch))
 
+        # The model has no ingress register, so a valid beat queued behind the one at the select
+        # stage stands for a beat in ingress
+        ingress_busy = len(self.ingress) > 1 and self.ingress[1] is not None
         self.selector.closing = [carrier.close_request for carrier in self.carriers]
-        self.selector.step(charges, credits, overheads, switches)
+        self.selector.pending_data = [self._pending_data(c) for c in range(CARRIERS)]
+        self.selector.step(charges, credits, overheads, switches, word_valid=self.word_valid, ingress_busy=ingress_busy)
         self.cycle += 1
 
     def idle(self):

@@ -87,8 +87,12 @@ check() {
     failed=$((failed + 1))
   else
     message=$(grep -m 1 -A 2 "error trace for" "$dir/$name.log" | sed -n '3p' | sed -e 's/^[[:space:]]*//' -e 's/^Assertion failed: [^ ]*: //')
+    unhit=$(sed -n 's/^[[:space:]]*cover "\(.*\)" not hit$/\1/p' "$dir/$name.log" | head -n 1)
     if [ "$expect" = pass ]; then
-      if [ "$status" -eq 0 ] && grep -q "No error found" "$dir/$name.log"; then
+      if [ -n "$unhit" ]; then
+        report "$name" FAIL "$states" "$seconds" "cover never hit: $unhit"
+        failed=$((failed + 1))
+      elif [ "$status" -eq 0 ] && grep -q "No error found" "$dir/$name.log"; then
         report "$name" ok "$states" "$seconds" "no error"
       else
         report "$name" FAIL "$states" "$seconds" "${message:-exit status $status}"
@@ -117,8 +121,9 @@ check switch_cost    "$messages" "top costs a setting that the partition did not
 check switch_open    "$messages" "frame opened at the old setting while a setting is pending" \
   PACKETS=2 WRITES=2 SWITCH_WAIT=0
 
-# Selector pipeline
+# Selector pipeline, with the 1.x early close and with grants
 check selector       "$selector" pass
+check selector_grant "$selector" pass EARLY_GRANT=1
 
 # Selector: faults of the interface as written and of an earlier text, and the limits of the latencies
 check selector_cost  "$selector" "top costs a setting that the partition did not apply" FIX_SWITCH_COST=0
@@ -126,6 +131,9 @@ check saturated      "$selector" "finish equals the cost-weighted outstanding by
   SIGNED_FINISH=0
 check early_release  "$selector" "choice on a finish time that misses a reported overhead charge" EARLY_RELEASE=1
 check switch_hold    "$selector" "finish equals the cost-weighted outstanding bytes" SWITCH_HOLD=2
+
+# Selector with grants: injected fault
+check grant_hold     "$selector" "choice after an early close was granted" EARLY_GRANT=1 GRANT_FAULT=1
 
 # Finish-time loop as built, with the deficit correction, at the tightest landing and rebuild bounds
 check finish         "$finish" pass LANDING_BOUND=6 REBUILD_BOUND=16

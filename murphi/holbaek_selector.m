@@ -31,6 +31,12 @@ const
   -- Proposed correction to the interface: 1 applies, 0 keeps the text as written
   FIX_SWITCH_COST : 1;
 
+  -- 1 grants early closes as the releases after 1.x do, 0 holds a carrier from its close_request
+  EARLY_GRANT : 0;
+
+  -- Injected fault of the grants: 1 leaves the grant out of the hold
+  GRANT_FAULT : 0;
+
 type
   stream_t : 0..STREAMS-1;
   carrier_t : 0..CARRIERS-1;
@@ -89,6 +95,7 @@ type
     written_now : boolean;
     written_last : boolean;
     close_ready : boolean;
+    granted : boolean;
     queue_count : queue_count_t;
     queue : array [0..QUEUE_DEPTH-1] of word_t;
     read : slot_t;
@@ -209,6 +216,13 @@ end;
 function rebuild_pending(c : carrier_t) : boolean;
 begin
   return part[c].switch_valid | top[c].rebuild > 0;
+end;
+
+-- Held for an early close grant: an overhead report or its charge, a switch or its rebuild, or an
+-- early close granted in an earlier cycle
+function grant_held(c : carrier_t) : boolean;
+begin
+  return charge_pending(c) | rebuild_pending(c) | top[c].granted;
 end;
 
 -- Bytes of frames at the partition's current setting
@@ -401,7 +415,7 @@ begin
 end;
 
 -- One clock edge of the whole block
-procedure cycle();
+procedure cycle(ingress_in : boolean);
 var finish : array [carrier_t] of finish_t;
 var eligible : array [carrier_t] of boolean;
 var request_in : array [carrier_t] of boolean;
@@ -423,6 +437,15 @@ var value : -300..300;
 var c : carrier_t;
 var held : boolean;
 var entered : boolean;
+var grant_in : array [carrier_t] of boolean;
+var inflow : boolean;
+var blocked : boolean;
+var waiter : carrier_t;
+var asking : boolean;
+var deferred : boolean;
+var ingress_wait : boolean;
+var one_of_two : boolean;
+var ungranted_choice : boolean;
 begin
   -- Register values during this cycle
   for k : carrier_t do
@@ -462,6 +485,31 @@ begin
     endalias;
   endfor;
 
+  -- Early close grants. While a data word is at the select stage or in ingress and no carrier is
+  -- free (neither held nor asking), the higher carrier that asks waits and the other is granted.
+  -- Both carriers are active, since stream 0 maps to both.
+  inflow := select_valid & !select_config | ingress_in;
+  blocked := inflow & forall k : carrier_t do grant_held(k) | request_in[k] & !top[k].granted endforall;
+  asking := false;
+  deferred := false;
+  ingress_wait := false;
+  one_of_two := false;
+  ungranted_choice := false;
+  for k : carrier_t do
+    if request_in[k] & !top[k].granted then
+      waiter := k;
+      asking := true;
+    endif;
+  endfor;
+  for k : carrier_t do
+    grant_in[k] := request_in[k] & (EARLY_GRANT = 0 | top[k].granted | !(blocked & asking & k = waiter));
+  endfor;
+  if EARLY_GRANT = 1 & blocked & asking then
+    deferred := true;
+    ingress_wait := !(select_valid & !select_config);
+    one_of_two := exists k : carrier_t do k != waiter & request_in[k] & !top[k].granted endexists;
+  endif;
+
   -- Registered eligibility for the next cycle, from this cycle's finish times and holds
   lowest := MAX_FINISH;
   for k : carrier_t do
@@ -476,7 +524,7 @@ begin
         held := true;
       endif;
     endfor;
-    next_eligible[k] := !held & !part[k].switch_valid & !request_in[k]
+    next_eligible[k] := !held & !part[k].switch_valid & (!grant_in[k] | GRANT_FAULT = 1)
                         & top[k].rebuild <= 1 & finish[k] <= lowest + SKEW;
   endfor;
 
@@ -504,7 +552,9 @@ begin
       if found then
         assert !reported(best) "choice on a finish time that misses a reported overhead charge";
         assert top[best].rebuild = 0 "choice on a finish time that misses a reported setting switch";
-        assert !part[best].request_seen "choice after close_request was seen";
+        assert EARLY_GRANT = 1 | !part[best].request_seen "choice after close_request was seen";
+        assert EARLY_GRANT = 0 | !part[best].request_seen "choice after an early close was granted";
+        ungranted_choice := request_in[best] & !grant_in[best];
         c := best;
         take := true;
         charged[c] := PACKET_HEADER + select_word.bytes;
@@ -625,9 +675,10 @@ begin
         endif;
 
         -- close_ready once every chosen word was presented in an earlier cycle
-        t.close_ready := request_in[k] & t.queue_count = 0 & !t.read.valid & !t.present.valid
+        t.close_ready := grant_in[k] & t.queue_count = 0 & !t.read.valid & !t.present.valid
                          & !(packet_open & packet_carrier = k);
-        p.request_seen := request_in[k];
+        p.request_seen := grant_in[k];
+        t.granted := EARLY_GRANT = 1 & grant_in[k] & !p.overhead_valid;
       endalias;
     endalias;
   endfor;
@@ -665,6 +716,12 @@ begin
     partition_cycle(k, present_in[k], ready_in[k], modcod_in[k], modcod_cost_in[k]);
   endfor;
 
+  -- Reached in every cycle without grants, so that a cover that is never hit fails the check
+  cover "early close deferred while a word waits" EARLY_GRANT = 0 | deferred;
+  cover "early close deferred with ingress busy and no word at the select stage" EARLY_GRANT = 0 | ingress_wait;
+  cover "one of two requests in step granted, the higher one waits" EARLY_GRANT = 0 | one_of_two;
+  cover "carrier chosen while its early close waits" EARLY_GRANT = 0 | ungranted_choice;
+
   if take then
     select_valid := false;
     select_config := false;
@@ -685,17 +742,19 @@ begin
   endforall;
 end;
 
--- Source actions: 0 idle, 1 and 2 a packet of one or two words, 3 the second word, 4 a MODCOD write
+-- Source actions: 0 idle, 1 and 2 a packet of one or two words, 3 the second word, 4 a MODCOD write.
+-- With grants, b is a beat in ingress behind the select stage, while the source has more to send.
 
-ruleset action : 0..4; s : stream_t; m : carrier_t; v : cost_t do
+ruleset action : 0..4; s : stream_t; m : carrier_t; v : cost_t; b : boolean do
   rule "cycle"
-    (action = 0 -> s = 0 & m = 0 & v = 1)
+    (b -> EARLY_GRANT = 1 & (source_open | emitted < PACKETS | writes < WRITES))
+    & (action = 0 -> s = 0 & m = 0 & v = 1)
     & (action = 1 | action = 2 -> !source_open & emitted < PACKETS & m = 0 & v = 1)
     & (action = 3 -> source_open & s = 0 & m = 0 & v = 1)
     & (action = 4 -> !source_open & writes < WRITES & s = 0)
   ==>
   begin
-    cycle();
+    cycle(b);
 
     -- The source fills the select stage for the next cycle once it is free
     if select_valid then
@@ -781,6 +840,7 @@ begin
       t.written_now := false;
       t.written_last := false;
       t.close_ready := false;
+      t.granted := false;
       t.queue_count := 0;
       undefine t.queue;
       clear_slot(t.read);

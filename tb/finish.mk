@@ -6,11 +6,23 @@ FINISH_FROZEN_RTL := rtl/top/sch_finish.sv
 FINISH_BENCH_FILES := tb/finish/finish_tb.sv
 FINISH_SEED ?= 1
 FINISH_RANDOM_SEEDS ?= 1 2 3 4 5 6 7 8
-FINISH_CASES := deficit_rebuild deficit_below_zero two_charges second_switch rebuild_drop \
-                deficit_during_rebuild random_reach $(addprefix random:,$(FINISH_RANDOM_SEEDS)) \
+FINISH_GRADE_RTL = $(RELEASE_2_1_153)/rtl/top/sch_finish.sv
+
+# Selector rules of the unit under test. The releases after 1.x grant early
+# closes (close_granted) and prefer carriers with room for a long packet; the
+# 1.x RTL holds a carrier from its close_request. Another copy of the new RTL
+# is run with FINISH_SELECTOR=grant.
+FINISH_GRANT_RTL = normal/rtl/top/sch_finish.sv grade_153/rtl/top/sch_finish.sv $(FINISH_GRADE_RTL)
+FINISH_SELECTOR ?= $(if $(filter $(FINISH_GRANT_RTL),$(FINISH_RTL)),grant,request)
+finish_defines = $(if $(filter grant,$(1)),+define+FINISH_GRANT_RULES)
+
+FINISH_GRANT_CASES := grant_in_step grant_deferral room_choice
+FINISH_CASES = deficit_rebuild deficit_below_zero two_charges second_switch rebuild_drop \
+                deficit_during_rebuild $(if $(filter grant,$(FINISH_SELECTOR)),$(FINISH_GRANT_CASES)) \
+                random_reach $(addprefix random:,$(FINISH_RANDOM_SEEDS)) \
                 $(addprefix random_unguarded:,$(FINISH_RANDOM_SEEDS))
 
-.PHONY: finish-bench finish-bench-frozen
+.PHONY: finish-bench finish-bench-frozen finish-bench-grade
 
 # The package beside the unit, so that a patched copy of the RTL brings its own
 finish_package = $(dir $(1))../common/holbaek_pkg.sv
@@ -21,9 +33,15 @@ finish-bench:
 	@test -n "$(call four_state_sim,x,y,z)" || { echo "four_state_sim is not defined (tools/tools.mk)"; exit 1; }
 	@test -f $(FINISH_RTL) || { echo "$(FINISH_RTL) does not exist (make eco-rtl makes the patched copy)"; exit 1; }
 	@test -f $(call finish_package,$(FINISH_RTL)) || { echo "no package beside $(FINISH_RTL)"; exit 1; }
+	@case "$(FINISH_SELECTOR)" in \
+	  grant) grep -q close_granted $(FINISH_RTL) || { echo "$(FINISH_RTL) has no close_granted port for FINISH_SELECTOR=grant"; exit 1; } ;; \
+	  request) ! grep -q close_granted $(FINISH_RTL) || { echo "$(FINISH_RTL) grants early closes: run it with FINISH_SELECTOR=grant"; exit 1; } ;; \
+	  *) echo "FINISH_SELECTOR must be grant or request, not $(FINISH_SELECTOR)"; exit 1 ;; \
+	esac
 	@mkdir -p $(FINISH_DIR)
-	@printf '%s\n' $(call finish_package,$(FINISH_RTL)) $(FINISH_RTL) $(FINISH_BENCH_FILES) > $(FINISH_DIR)/unit.f
-	@echo "unit under test: $(FINISH_RTL)"
+	@printf '%s\n' $(call finish_defines,$(FINISH_SELECTOR)) $(call finish_package,$(FINISH_RTL)) $(FINISH_RTL) \
+	    $(FINISH_BENCH_FILES) > $(FINISH_DIR)/unit.f
+	@echo "unit under test: $(FINISH_RTL), selector rules: $(FINISH_SELECTOR)"
 	@pass=0; fail=0; total=0; \
 	for run in $(FINISH_CASES); do \
 	  test=$${run%%:*}; seed=$${run#*:}; \
@@ -63,3 +81,7 @@ finish-bench-frozen:
 	  echo "deficit_rebuild did not fail on $(FINISH_FROZEN_RTL) with an F mismatch (exit $$status, log $$log)"; \
 	  exit 1; \
 	fi
+
+# The grade's copy of the RTL, as make release-2.1-153-rtl writes it
+finish-bench-grade: release-2.1-153-rtl
+	$(MAKE) --no-print-directory finish-bench FINISH_RTL=$(FINISH_GRADE_RTL)

@@ -1,3 +1,4 @@
+import re
 import shutil
 import subprocess
 import sys
@@ -34,7 +35,7 @@ def compare(tmp_path, *grades):
 
 def test_set_id_writes_the_grade_byte(tmp_path):
     output = grade_copy(tmp_path / "slow", "00")
-    assert "ID 0x48420001" in output
+    assert "ID 0x48420003" in output
     assert "localparam logic [7:0] ID_GRADE = 8'h00;" in (tmp_path / "slow" / "top" / "sch_config.sv").read_text()
 
 
@@ -60,7 +61,10 @@ def test_another_changed_line_fails(tmp_path):
     grade_copy(tmp_path / "fast", "01")
     grade_copy(tmp_path / "slow", "00")
     config = tmp_path / "slow" / "top" / "sch_config.sv"
-    config.write_text(config.read_text().replace("REVISION = 8'h01;", "REVISION = 8'h02;"))
+    text = config.read_text()
+    changed = re.sub(r"REVISION = 8'h[0-9A-Fa-f]{2};", "REVISION = 8'hEE;", text)
+    assert changed != text
+    config.write_text(changed)
     status, output = compare(tmp_path, "01", "00")
     assert status == 1
     assert "REVISION" in output

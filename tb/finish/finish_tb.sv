@@ -9,11 +9,30 @@ module finish_tb;
   localparam int WORD_WAIT_LIMIT = 2000;
   localparam int RANDOM_CYCLES = 24000;
   localparam longint FINISH_MAX = (64'd1 << FINISH_BITS) - 1;
+  localparam int CLOSE_WAIT_LIMIT = 60;
+
+  // Room for a long packet, from the interface
+  localparam int RESET_DATA = 1454;
+  localparam int FRAME_HEADER_BYTES = 10;
+  localparam int BANK_BYTES = 1024;
+  localparam int LONG_PACKET_BYTES = 1585;
+  localparam int EARLY_CLOSE_QUEUE = 128;
+
+  // Selector rules of the unit: with FINISH_GRANT_RULES it grants early closes on close_granted and
+  // prefers carriers with room for a long packet, as the releases after 1.x do
+`ifdef FINISH_GRANT_RULES
+  localparam bit GRANT_RULES = 1'b1;
+`else
+  localparam bit GRANT_RULES = 1'b0;
+`endif
 
   // Named checks
   localparam int CHECK_EXACT = 0;
   localparam int CHECK_ZERO = 1;
   localparam int CHECK_MODEL = 2;
+  localparam int CHECK_GRANTED = 3;
+  localparam int CHECK_NOT_GRANTED = 4;
+  localparam int CHECK_TAKEN = 5;
 
   typedef struct {
     int setting;
@@ -41,6 +60,7 @@ module finish_tb;
   // Unit ports
 
   logic                                          word_valid;
+  logic                                          ingress_busy;
   logic                                          word_first;
   logic [1:0]                                    word_lane;
   logic [CARRIERS-1:0]                           word_mask;
@@ -58,6 +78,8 @@ module finish_tb;
   logic [CARRIERS-1:0]                           setting_switch;
   logic [CARRIERS-1:0][OLD_BYTES_BITS-1:0]       switch_old_bytes;
   logic [CARRIERS-1:0]                           close_request;
+  logic [CARRIERS-1:0]                           close_granted;
+  logic [CARRIERS-1:0][OUTSTANDING_BITS-1:0]     pending_data;
   logic [CARRIERS-1:0][COST_BITS-1:0]            pending_cost;
   logic [CARRIERS-1:0][SKEW_BITS-1:0]            skew;
   logic [CARRIERS-1:0][FINISH_BITS-1:0]          finish;
@@ -85,6 +107,11 @@ module finish_tb;
     .setting_switch(setting_switch),
     .switch_old_bytes(switch_old_bytes),
     .close_request(close_request),
+`ifdef FINISH_GRANT_RULES
+    .ingress_busy(ingress_busy),
+    .close_granted(close_granted),
+    .pending_data(pending_data),
+`endif
     .pending_cost(pending_cost),
     .skew(skew),
     .finish(finish),
@@ -95,6 +122,7 @@ module finish_tb;
   // Run state
 
   string test;
+  int case_offset;
   int unsigned seed;
   int trace_carrier;
   int max_errors;
@@ -123,6 +151,16 @@ module finish_tb;
   int       outstanding_ref [CARRIERS];
   charge_t  charges [CARRIERS][$];
   bit       became_zero [CARRIERS];
+
+  // Room for a long packet: data fields of the setting bits, bytes of closed frames not yet sent
+  // (Q), the newest closed frame's length, and the last two rooms worked out with their cycles
+  int       data_field [CARRIERS][2];
+  int       queue_bytes [CARRIERS];
+  int       newest_frame [CARRIERS];
+  int       room_value [CARRIERS][2];
+  int       room_cycle [CARRIERS][2];
+  string    room_why [CARRIERS][2];
+  bit       room_trace;
 
   // F as the top holds it, without the clamp at zero, to tell where a deficit falls outside the
   // cycles in which the top keeps it. Only a diagnostic: the checks use the reference above.
@@ -159,6 +197,21 @@ module finish_tb;
   bit       same_cycle_credit [CARRIERS];
 
   named_t   named [$];
+  named_t   named_now [$];
+
+  // Early close grants and the eligibility that the next cycle's choice reads
+  bit       granted [CARRIERS];
+  int       close_wait [CARRIERS];
+  int       charge_quiet [CARRIERS];
+  bit       deficit_open [CARRIERS];
+  bit       eligible_sure [CARRIERS];
+  bit       eligible_maybe [CARRIERS];
+  bit       long_room [CARRIERS];
+  int       order_room [CARRIERS];
+  string    eligible_why [CARRIERS];
+  bit       long_known;
+  logic [CARRIERS-1:0] last_active;
+  int       active_change;
 
   // Random partition behaviour
   bit       random_mode;
@@ -183,6 +236,27 @@ module finish_tb;
   int cover_word_at_switch;
   int window_cycles;
   int window_followed;
+
+  // Coverage of the selector rules
+  int cover_choice_exact;
+  int cover_choice_open;
+  int cover_long_over_lower;
+  int cover_fallback;
+  int cover_tie_long;
+  int cover_tie_fallback;
+  int cover_refused;
+  int cover_ungranted_chosen;
+  int cover_grant_now;
+  int cover_grant_word;
+  int cover_grant_alone;
+  int cover_deferred;
+  int cover_grant_open;
+  int cover_ingress_wait;
+  int cover_all_but_one;
+  int cover_room_over_lower;
+  int cover_two_frames;
+  int cover_rate_narrow;
+  int cover_rate_wide;
 
   // Random numbers, xorshift so that a seed gives the same run on every simulator
 
@@ -270,6 +344,338 @@ module finish_tb;
     return sum;
   endfunction
 
+  // Room for a long packet
+  // The bytes that a carrier sends at least while its bank fills at one word a cycle, from the two
+  // leading bits of its cost: below 1.5 x 2^k LSBs a word where bit k-1 is clear, else below 2^(k+1)
+  function automatic longint fill_sent(int base, int cost_value);
+    int k = -1;
+    for (int b = 0; b < 32; b++) if ((cost_value >> b) & 1) k = b;
+    if (k < 0) return 64 * longint'(base);
+    if (k >= 1 && ((cost_value >> (k - 1)) & 1) == 0) return (21 * longint'(base)) >> (k - 1);
+    return (64 * longint'(base)) >> (k + 1);
+  endfunction
+
+  function automatic int room_of(int w, int q, int newest, int active_data, int next_data, int cost_value,
+                                 output string why);
+    int unsent = (w > q) ? w - q : 0;
+    int d = (active_data < next_data) ? active_data : next_data;
+    int base;
+    int left;
+    bit two = q > newest;
+    longint sent;
+    if (two) begin
+      base = BANK_BYTES - unsent;
+      left = q - newest;
+    end else begin
+      base = BANK_BYTES + d - unsent;
+      left = q;
+    end
+    sent = (base > 0) ? fill_sent(base, cost_value) : 0;
+    why = $sformatf("W %0d Q %0d newest %0d D %0d cost %h: %s, base %0d, left %0d, sent while filling %0d",
+                    w, q, newest, d, cost_value, two ? "two frames" : "one frame or none", base, left, sent);
+    if (base <= 0) return 0;
+    if (q == 0 || left <= sent) return base + d;
+    return base;
+  endfunction
+
+  // One carrier a cycle, from the figures that the cycle starts with
+  function automatic void work_out_room(int t);
+    int c = (t - 1) % CARRIERS;
+    int value;
+    string why;
+    int cost_value = cost[c][setting[c]];
+    value = room_of(outstanding_ref[c], queue_bytes[c], newest_frame[c], data_field[c][setting[c]],
+                    int'(pending_data[c]), cost_value, why);
+    if (queue_bytes[c] > newest_frame[c] && value > 0) cover_two_frames++;
+    if (queue_bytes[c] > 0 && cost_value > 1) begin
+      int k = 0;
+      for (int b = 0; b < 32; b++) if ((cost_value >> b) & 1) k = b;
+      if ((cost_value >> (k - 1)) & 1) cover_rate_wide++;
+      else cover_rate_narrow++;
+    end
+    room_value[c][1] = room_value[c][0];
+    room_cycle[c][1] = room_cycle[c][0];
+    room_why[c][1] = room_why[c][0];
+    room_value[c][0] = value;
+    room_cycle[c][0] = t;
+    room_why[c][0] = why;
+    if (room_trace) $display("cycle %0d: carrier %0d room %0d (%s)", t, c, value, why);
+  endfunction
+
+  // The newest room of carrier c worked out by cycle t, -1 if none
+  function automatic int room_by(int c, int t, output string why);
+    for (int i = 0; i < 2; i++) begin
+      if (room_cycle[c][i] >= 0 && room_cycle[c][i] <= t) begin
+        why = room_why[c][i];
+        return room_value[c][i];
+      end
+    end
+    why = "none worked out";
+    return -1;
+  endfunction
+
+  // Holds and eligibility
+  // A carrier is held in cycle t by its overhead report in t, by a charge reported before t that has
+  // not landed, by a setting switch or its rebuild, and by an early close granted (a close_request
+  // on the 1.x rules) whose report has not come. The interface leaves the landing of a charge open
+  // from r+4 and the end of a rebuild open after S+4, so in those cycles the hold may go either way:
+  // 0 not held, 1 held, 2 either.
+
+  function automatic int held_state(int c, int t, bit granted_before);
+    int state = 0;
+    if (overhead_valid[c] || setting_switch[c] || granted_before) return 1;
+    if (last_switch[c] >= 0 && t >= last_switch[c] && t <= last_switch[c] + 4) return 1;
+    for (int k = 0; k < charges[c].size(); k++) begin
+      if (charges[c][k].report >= t) continue;
+      if (t <= charges[c][k].report + 3) return 1;
+      state = 2;
+    end
+    if (t <= charge_quiet[c]) state = 2;
+    if (rebuild_waiting[c] || window[c] || (rebuild_start[c] >= 0 && t <= rebuild_start[c] + 8)) state = 2;
+    if (last_switch[c] >= 0 && t <= last_switch[c] + 8) state = 2;
+    return state;
+  endfunction
+
+  // F[c] against the lowest F of the active carriers plus skew[c]: 0 above, 1 within, 2 either. A
+  // negative F orders above every other and stays out of the lowest F, and a read-back of zero
+  // may hide one while a charge may be on its way or a rebuild may run.
+  function automatic int finish_state(int c);
+    longint low_min;
+    longint high_min;
+    longint bound = longint'(skew[c]) << 8;
+    if (deficit_open[c]) return 2;
+    low_min = longint'(finish[c]);
+    high_min = longint'(finish[c]);
+    for (int other = 0; other < CARRIERS; other++) begin
+      if (other == c || !carrier_active[other]) continue;
+      if (deficit_open[other]) begin
+        low_min = 0;
+      end else if (longint'(finish[other]) < high_min) begin
+        high_min = longint'(finish[other]);
+        if (high_min < low_min) low_min = high_min;
+      end
+    end
+    if (longint'(finish[c]) <= low_min + bound) return 1;
+    if (longint'(finish[c]) > high_min + bound) return 0;
+    return 2;
+  endfunction
+
+  // Eligibility and room for a long packet for the next cycle, registered from this one
+  function automatic void predict_eligibility(int t);
+    bit steady = t > active_change + 1;
+    for (int c = 0; c < CARRIERS; c++) begin
+      int held = held_state(c, t, granted[c]);
+      int level = $isunknown(finish) ? 2 : finish_state(c);
+      eligible_sure[c] = steady && carrier_active[c] && held == 0 && level == 1;
+      eligible_maybe[c] = held != 1 && (!steady || (carrier_active[c] && level != 0));
+      eligible_why[c] = $sformatf("in cycle %0d hold %0d, skew bound %0d (skew %0d, F %0d %0d %0d %0d, deficit open %b%b%b%b, active %b)",
+                                  t, held, level, skew[c], finish[0], finish[1], finish[2], finish[3],
+                                  deficit_open[0], deficit_open[1], deficit_open[2], deficit_open[3], carrier_active);
+    end
+    long_known = !$isunknown(outstanding);
+  endfunction
+
+  // Carrier x goes ahead of carrier c whatever deficits the read-back hides
+  function automatic bit surely_ahead(int x, int c);
+    if (deficit_open[x]) return 0;
+    if (x < c) return finish[x] <= finish[c];
+    return finish[x] < finish[c];
+  endfunction
+
+  function automatic bit exact_ahead(int x, int c);
+    if (finish[x] != finish[c]) return finish[x] < finish[c];
+    return x < c;
+  endfunction
+
+  // Carrier x has more room than carrier c in the most-room order, ties to the lower carrier
+  function automatic bit room_ahead(int x, int c);
+    if (order_room[x] != order_room[c]) return order_room[x] > order_room[c];
+    return x < c;
+  endfunction
+
+  // The first word's choice among the eligible carriers in the mask with bank room: those with room
+  // for a long packet first, by the lowest F, ties to the lower carrier. Without one, on the new
+  // rules the one with the most room, and on the 1.x rules the lowest F.
+  function automatic void check_rule_choice(int t);
+    bit sure [CARRIERS];
+    bit maybe [CARRIERS];
+    bit any_sure = 0;
+    bit exact = long_known && !$isunknown(finish);
+    int c = -1;
+    int expected = -1;
+    bit expected_long;
+    string long_why [CARRIERS];
+    string order_why [CARRIERS];
+
+    for (int x = 0; x < CARRIERS; x++) begin
+      bit offered = word_mask[x] && room_first[x];
+      sure[x] = offered && eligible_sure[x];
+      maybe[x] = offered && eligible_maybe[x];
+      if (sure[x]) any_sure = 1;
+      if (maybe[x] != sure[x] || (sure[x] && deficit_open[x])) exact = 0;
+      long_room[x] = 1;
+      order_room[x] = 0;
+      if (GRANT_RULES) begin
+        int room = room_by(x, t - 2, long_why[x]);
+        order_room[x] = room_by(x, t - 3, order_why[x]);
+        long_room[x] = room >= LONG_PACKET_BYTES;
+        if (maybe[x] && (room < 0 || order_room[x] < 0)) return;
+      end
+    end
+    if (!long_known) return;
+
+    // Expected carrier, where nothing is left open
+    if (exact) begin
+      for (int pass = 0; pass < 2 && expected < 0; pass++) begin
+        for (int x = 0; x < CARRIERS; x++) begin
+          if (!sure[x] || (pass == 0 && !long_room[x])) continue;
+          if (expected < 0) expected = x;
+          else if (GRANT_RULES && pass == 1 && room_ahead(x, expected)) expected = x;
+          else if ((!GRANT_RULES || pass == 0) && exact_ahead(x, expected)) expected = x;
+        end
+        expected_long = pass == 0;
+      end
+    end
+
+    if (word_accept !== 1'b1) begin
+      if (any_sure) begin
+        fail($sformatf("cycle %0d first word refused while carrier(s) %s of mask %b are eligible with room",
+                       t, carrier_list(sure), word_mask));
+      end
+      if (exact) cover_refused++;
+      return;
+    end
+    for (int x = 0; x < CARRIERS; x++) if (word_target[x]) c = x;
+    if (c < 0 || !$onehot(word_target)) return;
+
+    if (!maybe[c]) begin
+      fail($sformatf("cycle %0d first word taken by carrier %0d, which is held or above its skew bound (%s)",
+                     t, c, eligible_why[c]));
+    end
+    for (int x = 0; x < CARRIERS; x++) begin
+      if (x == c || !sure[x]) continue;
+      if (long_room[c] && long_room[x] && surely_ahead(x, c)) begin
+        fail($sformatf("cycle %0d first word taken by carrier %0d (F %0d), carrier %0d (F %0d) is eligible with room for a long packet and goes first",
+                       t, c, finish[c], x, finish[x]));
+      end
+      if (!long_room[c] && long_room[x]) begin
+        fail($sformatf("cycle %0d first word taken by carrier %0d, which has no room for a long packet (%s), carrier %0d has (%s)",
+                       t, c, long_why[c], x, long_why[x]));
+      end
+      if (!long_room[c] && !long_room[x] && !GRANT_RULES && surely_ahead(x, c)) begin
+        fail($sformatf("cycle %0d first word taken by carrier %0d (F %0d), carrier %0d (F %0d) is eligible and goes first",
+                       t, c, finish[c], x, finish[x]));
+      end
+      if (!long_room[c] && !long_room[x] && GRANT_RULES && room_ahead(x, c)) begin
+        fail($sformatf("cycle %0d first word taken by carrier %0d with room %0d (%s), carrier %0d has more room, %0d (%s)",
+                       t, c, order_room[c], order_why[c], x, order_room[x], order_why[x]));
+      end
+    end
+
+    if (!exact) begin
+      cover_choice_open++;
+      return;
+    end
+    cover_choice_exact++;
+    if (c != expected) begin
+      fail($sformatf("cycle %0d first word taken by carrier %0d, the rules give %s", t, c,
+                     (expected < 0) ? "none" : $sformatf("carrier %0d", expected)));
+    end
+    for (int x = 0; x < CARRIERS; x++) begin
+      if (x == expected || !sure[x]) continue;
+      if (expected_long && !long_room[x] && finish[x] < finish[expected]) cover_long_over_lower++;
+      if (!expected_long && GRANT_RULES && finish[x] < finish[expected]) cover_room_over_lower++;
+      if (expected_long && finish[x] == finish[expected] && long_room[x]) cover_tie_long++;
+      if (!expected_long && !GRANT_RULES && finish[x] == finish[expected]) cover_tie_fallback++;
+      if (!expected_long && GRANT_RULES && order_room[x] == order_room[expected]) cover_tie_fallback++;
+    end
+    if (!expected_long) cover_fallback++;
+    if (GRANT_RULES && close_request[c] && !granted[c]) cover_ungranted_chosen++;
+  endfunction
+
+  function automatic string carrier_list(bit flags [CARRIERS]);
+    string list = "";
+    for (int x = 0; x < CARRIERS; x++) if (flags[x]) list = {list, (list == "") ? "" : ",", $sformatf("%0d", x)};
+    return list;
+  endfunction
+
+  // Early close grants. A carrier asks while its close_request is up and not yet granted. While a
+  // word is at the select stage or in ingress, two or more carriers are active and none of them is
+  // free (neither held nor asking), the highest active carrier that asks waits and the others are
+  // granted. Otherwise every carrier that asks is granted. A grant stands until the frame's
+  // overhead report. Holds that the interface leaves open make the wait open (2).
+  function automatic void check_grants(int t);
+    bit earlier [CARRIERS];
+    bit inflow = word_valid === 1'b1 || ingress_busy === 1'b1;
+    int active = 0;
+    int blocked;
+    int waiter = -1;
+    int given = 0;
+    for (int c = 0; c < CARRIERS; c++) begin
+      earlier[c] = granted[c];
+      if (carrier_active[c]) active++;
+      if (carrier_active[c] && close_request[c] && !earlier[c]) waiter = c;
+    end
+    if ($isunknown(ingress_busy)) fail($sformatf("cycle %0d ingress_busy unknown", t));
+
+    blocked = (inflow && active >= 2) ? 1 : 0;
+    for (int c = 0; c < CARRIERS && blocked != 0; c++) begin
+      int held;
+      if (!carrier_active[c] || (close_request[c] && !earlier[c])) continue;
+      held = held_state(c, t, earlier[c]);
+      if (held == 0) blocked = 0;
+      else if (held == 2) blocked = 2;
+    end
+
+    for (int c = 0; c < CARRIERS; c++) begin
+      int expected;
+      string why;
+      if ($isunknown(close_granted[c])) begin
+        fail($sformatf("cycle %0d close_granted[%0d] unknown", t, c));
+        continue;
+      end
+      if (!close_request[c]) begin
+        expected = 0;
+        why = "no request";
+      end else if (earlier[c]) begin
+        expected = 1;
+        why = "granted earlier";
+      end else if (c != waiter) begin
+        expected = 1;
+        why = "not the highest active carrier asking";
+      end else if (!inflow) begin
+        expected = 1;
+        why = "no word at the select stage or in ingress";
+      end else if (active < 2) begin
+        expected = 1;
+        why = "the only active carrier";
+        cover_grant_alone++;
+      end else if (blocked == 0) begin
+        expected = 1;
+        why = "another active carrier is free";
+        cover_grant_word++;
+      end else if (blocked == 1) begin
+        expected = 0;
+        why = "every other active carrier is held or asking";
+        cover_deferred++;
+        if (word_valid !== 1'b1) cover_ingress_wait++;
+      end else begin
+        expected = 2;
+        cover_grant_open++;
+      end
+      if (expected != 2 && close_granted[c] !== 1'(expected)) begin
+        fail($sformatf("cycle %0d close_granted[%0d] %b, expected %0d (%s; word %b, ingress %b, active %b, request %b)",
+                       t, c, close_granted[c], expected, why, word_valid, ingress_busy, carrier_active, close_request));
+      end
+      if (close_granted[c] === 1'b1 && close_request[c] && !earlier[c]) begin
+        granted[c] = 1;
+        cover_grant_now++;
+        given++;
+      end
+    end
+    if (blocked == 1 && waiter >= 0 && given >= 2) cover_all_but_one++;
+  endfunction
+
   // Shared multiplier
   // One job starts a cycle. A rebuild's second job takes its cycle, overhead charges go ahead of
   // rebuilds and the lower carrier first, and a rebuild waits while another one runs and while a
@@ -318,6 +724,10 @@ module finish_tb;
     pending[c] = 1;
   endtask
 
+  task automatic stage_data(int c, int bytes);
+    pending_data[c] = OUTSTANDING_BITS'(bytes);
+  endtask
+
   task automatic offer_first(logic [CARRIERS-1:0] mask, int bytes, int expected = -1);
     if (word_held) stimulus_fault("a first word while another word waits");
     word_valid = 1'b1;
@@ -341,7 +751,13 @@ module finish_tb;
     expect_carrier = expected;
   endtask
 
+  // On the new rules a frame is exactly its data field and header long, so the overhead is what
+  // the data leaves of it
   task automatic report(int c, int data, int overhead);
+    if (GRANT_RULES) begin
+      if (data > data_field[c][setting[c]]) data = data_field[c][setting[c]];
+      overhead = data_field[c][setting[c]] + FRAME_HEADER_BYTES - data;
+    end
     overhead_valid[c] = 1'b1;
     overhead_bytes[c] = OVERHEAD_BITS'(overhead);
     overhead_setting[c] = 1'(setting[c]);
@@ -373,7 +789,7 @@ module finish_tb;
 
   task automatic drain(int c, int from, int every = 1);
     drain_on[c] = 1;
-    drain_from[c] = from;
+    drain_from[c] = from + case_offset;
     drain_every[c] = every;
   endtask
 
@@ -382,7 +798,30 @@ module finish_tb;
   endtask
 
   task automatic expect_at(int t, int c, int kind);
-    named.push_back('{t, c, kind});
+    named.push_back('{t + case_offset, c, kind});
+  endtask
+
+  task automatic expect_grant(int t, int c, bit value);
+    named_now.push_back('{t + case_offset, c, value ? CHECK_GRANTED : CHECK_NOT_GRANTED});
+  endtask
+
+  task automatic expect_taken(int t, int c);
+    named_now.push_back('{t + case_offset, c, CHECK_TAKEN});
+  endtask
+
+  // Early close of carrier c from this cycle, kept up for hold cycles after its grant
+  task automatic request_close(int c, int hold = 2);
+    closing[c] = hold + 2;
+    close_wait[c] = 0;
+  endtask
+
+  task automatic finish_closes();
+    bit busy;
+    do begin
+      busy = 0;
+      for (int c = 0; c < CARRIERS; c++) if (closing[c] != 0) busy = 1;
+      if (busy) step();
+    end while (busy && !finished);
   endtask
 
   // Whether a credit can come for carrier c in this cycle
@@ -422,6 +861,7 @@ module finish_tb;
 
   task automatic background();
     if (random_mode) random_partitions();
+    else for (int c = 0; c < CARRIERS; c++) if (closing[c] != 0) advance_close(c);
     for (int c = 0; c < CARRIERS; c++) begin
       if (drain_on[c] && cycle >= drain_from[c] && (cycle - drain_from[c]) % drain_every[c] == 0
           && credit_ready(c)) begin
@@ -453,7 +893,8 @@ module finish_tb;
                        cycle, c, last_switch[c]));
       end
       if (close_from[c] >= 0 && cycle > close_from[c] && (close_report[c] < 0 || cycle <= close_report[c] + 4)) begin
-        fail($sformatf("cycle %0d carrier %0d chosen after its close_request of cycle %0d", cycle, c, close_from[c]));
+        fail($sformatf("cycle %0d carrier %0d chosen after its %s of cycle %0d", cycle, c,
+                       GRANT_RULES ? "close grant" : "close_request", close_from[c]));
       end
     end else begin
       if (word_target !== word_carrier || !room_word[c]) begin
@@ -471,6 +912,7 @@ module finish_tb;
       previous[c] = outstanding_ref[c];
       became_zero[c] = 0;
     end
+    work_out_room(t);
 
     // Setting switches
     for (int c = 0; c < CARRIERS; c++) begin
@@ -510,19 +952,29 @@ module finish_tb;
       end
       setting[c] ^= 1;
       cost[c][setting[c]] = int'(pending_cost[c]);
+      data_field[c][setting[c]] = int'(pending_data[c]);
       pending[c] = 0;
       last_switch[c] = t;
       window[c] = 1;
       window_end[c] = -1;
     end
 
-    // Close requests
+    // Close requests, and their grants on the new rules
+    if (carrier_active !== last_active) active_change = t;
+    last_active = carrier_active;
+    if (GRANT_RULES) check_grants(t);
     for (int c = 0; c < CARRIERS; c++) begin
+      bit holds = GRANT_RULES ? close_request[c] && close_granted[c] === 1'b1 : close_request[c];
       if (close_report[c] >= 0 && t > close_report[c] + 4) begin
         close_from[c] = -1;
         close_report[c] = -1;
       end
-      if (close_request[c] && close_from[c] < 0) close_from[c] = t;
+      if (GRANT_RULES && holds && close_report[c] >= 0) begin
+        close_from[c] = -1;
+        close_report[c] = -1;
+      end
+      if (holds && close_from[c] < 0) close_from[c] = t;
+      if (!GRANT_RULES && close_request[c]) granted[c] = 1;
       if (close_request[c] && overhead_valid[c]) stimulus_fault($sformatf("carrier %0d close_request in its report cycle", c));
     end
 
@@ -543,11 +995,14 @@ module finish_tb;
         end
       end
       frames[c].push_back('{setting[c], report_data[c] + int'(overhead_bytes[c]), t});
+      newest_frame[c] = data_field[c][overhead_setting[c]] + FRAME_HEADER_BYTES;
+      queue_bytes[c] += newest_frame[c];
       open_bytes[c] -= report_data[c];
       outstanding_ref[c] += int'(overhead_bytes[c]);
       charges[c].push_back('{t, longint'(overhead_bytes[c]) * cost[c][setting[c]], -1, -1});
       last_report[c] = t;
       if (close_from[c] >= 0 && close_report[c] < 0) close_report[c] = t;
+      granted[c] = 0;
     end
 
     // Credits
@@ -566,9 +1021,18 @@ module finish_tb;
       end
       frames[c][0].left -= int'(credit[c]);
       outstanding_ref[c] -= int'(credit[c]);
+      queue_bytes[c] -= int'(credit[c]);
       held[c] -= longint'(credit[c]) * cost[c][frames[c][0].setting];
       if (rebuild_waiting[c] && frames[c][0].setting != setting[c]) tracked_old[c] -= int'(credit[c]);
       if (frames[c][0].left == 0) void'(frames[c].pop_front());
+    end
+
+    // The top's Q holds whole frames, so on the new rules it must match the frames the bench sent
+    for (int c = 0; c < CARRIERS; c++) begin
+      if (GRANT_RULES && queue_bytes[c] != old_bytes(c)) begin
+        stimulus_fault($sformatf("carrier %0d frames of %0d bytes, Q %0d", c, old_bytes(c), queue_bytes[c]));
+        queue_bytes[c] = old_bytes(c);
+      end
     end
 
     // Word at the select stage
@@ -577,6 +1041,7 @@ module finish_tb;
     if (word_valid === 1'b1 && word_accept === 1'b1) begin
       int c = -1;
       int bytes;
+      if (word_first === 1'b1) check_rule_choice(t);
       for (int k = 0; k < CARRIERS; k++) if (word_target[k]) c = k;
       if (!word_first) c = packet_carrier;
       if (c >= 0) begin
@@ -591,6 +1056,7 @@ module finish_tb;
       end
       word_held = 0;
     end else if (word_held) begin
+      if (word_first === 1'b1 && word_valid === 1'b1) check_rule_choice(t);
       word_wait++;
       if (word_wait > WORD_WAIT_LIMIT) begin
         fail($sformatf("cycle %0d a word has waited %0d cycles at the select stage", t, word_wait));
@@ -657,11 +1123,53 @@ module finish_tb;
       while (charges[c].size() > 0 && t >= landing_deadline(charges[c][0]) && charges[c][0].land >= 0
              && charges[c][0].land <= t) begin
         void'(charges[c].pop_front());
+        charge_quiet[c] = t + 1;
       end
     end
+
+    // Named checks of grants and takes in this cycle
+    for (int i = 0; i < named_now.size(); i++) begin
+      int c = named_now[i].carrier;
+      if (named_now[i].cycle != t) continue;
+      case (named_now[i].kind)
+        CHECK_GRANTED, CHECK_NOT_GRANTED: begin
+          logic expected = named_now[i].kind == CHECK_GRANTED;
+          if (close_granted[c] !== expected) begin
+            fail($sformatf("cycle %0d carrier %0d named check: close_granted %b, the case needs %b", t, c,
+                           close_granted[c], expected));
+          end else begin
+            $display("cycle %0d: carrier %0d close_granted %b", t, c, expected);
+          end
+        end
+        default: begin
+          if (taken_carrier != c) begin
+            fail($sformatf("cycle %0d named check: word taken by carrier %0d, the case needs carrier %0d", t,
+                           taken_carrier, c));
+          end else begin
+            $display("cycle %0d: word taken by carrier %0d", t, c);
+          end
+        end
+      endcase
+    end
+
+    predict_eligibility(t);
   endfunction
 
   // Read-back after the cycle
+
+  // Whether a read-back of zero may hide a negative F: the exact value less the charges that may
+  // not have landed is below zero, or a rebuild may run
+  function automatic bit deficit_possible(int c, longint read);
+    longint unlanded = 0;
+    if (read > 0 || became_zero[c]) return 0;
+    if (window[c] || rebuild_waiting[c]) return 1;
+    for (int k = 0; k < charges[c].size(); k++) begin
+      if (charges[c][k].land < 0 || cycle < landing_deadline(charges[c][k])) begin
+        unlanded += charges[c][k].amount;
+      end
+    end
+    return exact_finish(c) - unlanded < 0;
+  endfunction
 
   function automatic void check_outputs();
     int t = cycle;
@@ -685,6 +1193,7 @@ module finish_tb;
         continue;
       end
       read = longint'(finish[c]);
+      deficit_open[c] = deficit_possible(c, read);
       if (int'(outstanding[c]) != outstanding_ref[c]) begin
         fail($sformatf("cycle %0d carrier %0d W read %0d expected %0d", t, c, outstanding[c], outstanding_ref[c]));
       end
@@ -778,9 +1287,14 @@ module finish_tb;
     arbitrate(cycle);
   endtask
 
+  // Case cycles count from case_offset, where a case runs after the frames were narrowed
   task automatic run_to(int t);
-    while (cycle < t && !finished) step();
+    while (cycle < t + case_offset && !finished) step();
   endtask
+
+  function automatic int now();
+    return cycle - case_offset;
+  endfunction
 
   // Random partitions
   // Each partition keeps the message rules of the interface but credits a frame from the cycle after
@@ -858,24 +1372,72 @@ module finish_tb;
     return after >= 0;
   endfunction
 
+  // Data fields: mostly narrow, so that frames drain within a few cycles as the finish-time mix
+  // needs, and now and then those of short-frame ModCods, which give room for a long packet
+  function automatic int random_data();
+    if (chance(88)) return pick(13, 20);
+    case (pick(0, 4))
+      0: return 374;
+      1: return 644;
+      2: return 1184;
+      3: return 1454;
+      default: return 1769;
+    endcase
+  endfunction
+
+  // On the new rules a frame of a short-frame ModCod closes early only while the frames ahead of it
+  // have at most 64 beats to send, and otherwise only once it is full, so that Q stays within two
+  // frames. Narrow frames close at any time, as on the 1.x rules.
+  function automatic bit queue_allows(int c, bit early);
+    if (!GRANT_RULES || settling || data_field[c][setting[c]] <= 60) return 1;
+    if (!early && open_bytes[c] >= data_field[c][setting[c]]) return 1;
+    return old_bytes(c) <= EARLY_CLOSE_QUEUE;
+  endfunction
+
+  // Early close: close_request for a few cycles, one cycle without it, then the report. On the new
+  // rules the request stays up until it is granted, and a request that waits too long is dropped
+  // as when the frame fills up and closes as usual.
+  task automatic advance_close(int c);
+    if (closing[c] > 2) begin
+      close_request[c] = 1'b1;
+      if (!GRANT_RULES || granted[c]) begin
+        closing[c]--;
+      end else if (++close_wait[c] > CLOSE_WAIT_LIMIT) begin
+        close_request[c] = 1'b0;
+        closing[c] = 1;
+      end
+    end else if (closing[c] == 2) begin
+      closing[c]--;
+    end else if (closing[c] == 1) begin
+      if (report_allowed(c) && reach_allows(c, open_bytes[c])) begin
+        report(c, open_bytes[c], pick((23 - open_bytes[c] > 10) ? 23 - open_bytes[c] : 10, 48));
+        closing[c] = 0;
+      end
+    end
+  endtask
+
   task automatic random_partitions();
-    // Phases: busy traffic, a trickle in which carriers run nearly empty, and storms of setting
-    // switches on every carrier at once, which queue the rebuilds behind each other
+    // Phases: busy traffic, a trickle in which carriers run nearly empty, storms of setting
+    // switches on every carrier at once, which queue the rebuilds behind each other, and on the new
+    // rules storms of early closes under busy traffic, which defer grants
     if (!settling) begin
       if (phase_left == 0) begin
-        phase_kind = pick(0, 2);
+        phase_kind = pick(0, GRANT_RULES ? 3 : 2);
         phase_left = pick(80, 300);
         for (int c = 0; c < CARRIERS; c++) begin
           drain_rate[c] = (phase_kind == 2) ? 100 : pick(30, 100);
           same_cycle_credit[c] = report_cycle_credits && chance(50);
-          if (phase_kind == 2 && !pending[c]) stage_cost(c, random_cost());
+          if (phase_kind == 2 && !pending[c]) begin
+            stage_cost(c, random_cost());
+            if (GRANT_RULES) stage_data(c, pick(13, 20));
+          end
         end
       end
       phase_left--;
     end
 
     // Words
-    if (!word_held && !settling && chance(phase_kind == 0 ? 60 : phase_kind == 1 ? 5 : 25)) begin
+    if (!word_held && !settling && chance((phase_kind == 0 || phase_kind == 3) ? 60 : phase_kind == 1 ? 5 : 25)) begin
       if (packet_words_left > 0) begin
         packet_words_left--;
         offer_later(packet_words_left == 0 ? pick(1, 4) : 4);
@@ -891,34 +1453,37 @@ module finish_tb;
         room_word[c] = chance(95);
         if (chance(1)) skew[c] = chance(50) ? 16'hFFFF : SKEW_BITS'(pick(0, 40));
       end
+      if (GRANT_RULES) ingress_busy = chance((phase_kind == 0 || phase_kind == 3) ? 40 : 10);
+
+      // A short skew bound would hold a carrier with full-size frames for hundreds of cycles
+      if (GRANT_RULES) begin
+        for (int c = 0; c < CARRIERS; c++) begin
+          if (data_field[c][0] > 60 || data_field[c][1] > 60 || pending_data[c] > 60) skew[c] = '1;
+        end
+      end
     end
 
     for (int c = 0; c < CARRIERS; c++) begin
       bit storm = phase_kind == 2;
 
-      if (!pending[c] && !settling && chance(storm ? 30 : 3)) stage_cost(c, random_cost());
+      if (!pending[c] && !settling && chance(storm ? 30 : 3)) begin
+        stage_cost(c, random_cost());
+        if (GRANT_RULES) stage_data(c, storm ? pick(13, 20) : random_data());
+      end
 
       if (!settling && closing[c] == 0 && switch_allowed(c) && chance(storm ? 80 : 20)) begin
         if (rebuild_running(c, cycle) && cycle != rebuild_start[c]) quiet_until = cycle + 24;
         switch_setting(c);
       end
 
-      // Early close: close_request for a few cycles, one cycle without it, then the report
       if (closing[c] == 0 && !settling && open_bytes[c] > 0 && reach_allows(c, open_bytes[c]) && !setting_switch[c]
-          && chance(4)) begin
+          && queue_allows(c, 1) && chance(phase_kind == 3 ? 25 : 4)) begin
         closing[c] = pick(3, 6);
+        close_wait[c] = 0;
       end
-      if (closing[c] > 2) begin
-        close_request[c] = 1'b1;
-        closing[c]--;
-      end else if (closing[c] == 2) begin
-        closing[c]--;
-      end else if (closing[c] == 1) begin
-        if (report_allowed(c) && reach_allows(c, open_bytes[c])) begin
-          report(c, open_bytes[c], pick((23 - open_bytes[c] > 10) ? 23 - open_bytes[c] : 10, 48));
-          closing[c] = 0;
-        end
-      end else if (report_allowed(c) && reach_allows(c, open_bytes[c])
+      if (closing[c] != 0) begin
+        advance_close(c);
+      end else if (report_allowed(c) && reach_allows(c, open_bytes[c]) && queue_allows(c, 0)
                    && chance(settling ? 50 : (storm && cycle == last_switch[c] + 1) ? 80 : 3)) begin
         // In a storm the frame opened at the switch closes at once, small, and often keeps bytes
         // for the next frame, so that the carrier can empty or switch again during its rebuild
@@ -946,6 +1511,7 @@ module finish_tb;
     end
     room_first = '1;
     room_word = '1;
+    ingress_busy = 1'b0;
     skew = '{default: '1};
     random_mode = 1;
     settling = 1;
@@ -1103,7 +1669,7 @@ module finish_tb;
     settle();
 
     // Second switch in the cycle in which the first rebuild starts, which lets it land
-    base = cycle + 10;
+    base = now() + 10;
     costs = '{'h80, 'h40, 'hC0, 'h200};
     setup_three_rebuilds(base, costs, 3, 9, 14, 4);
     run_to(base + 21); report(3, 9, 14); drain(3, base + 21);
@@ -1119,9 +1685,11 @@ module finish_tb;
     int base;
     int costs [CARRIERS];
 
-    // Carrier 3 empties while its rebuild runs
+    // Carrier 3 empties while its rebuild runs. On the new rules the data fields of the settings
+    // that the switches apply keep each frame as long as on the 1.x rules.
     base = 2;
     costs = '{'h40, 'hC0, 'h100, 'h180};
+    stage_data(3, 15);
     setup_three_rebuilds(base, costs, 2, 9, 14, 8);
     run_to(base + 21); report(3, 9, 16); drain(3, base + 21);
     expect_at(base + 37, 3, CHECK_ZERO);
@@ -1131,8 +1699,9 @@ module finish_tb;
     settle();
 
     // Carrier 3 switches again while its rebuild runs
-    base = cycle + 10;
+    base = now() + 10;
     costs = '{'h80, 'h40, 'hC0, 'h200};
+    stage_data(3, 13);
     setup_three_rebuilds(base, costs, 3, 9, 14, 4);
     run_to(base + 21); report(3, 9, 14); drain(3, base + 21);
     run_to(base + 28); stage_cost(3, 'h60);
@@ -1142,8 +1711,9 @@ module finish_tb;
     settle();
 
     // Carrier 3 empties while its rebuild still waits; F stays at zero until the rebuild is over
-    base = cycle + 10;
+    base = now() + 10;
     costs = '{'h100, 'h80, 'h40, 'hC0};
+    stage_data(3, 9);
     for (int c = 0; c < CARRIERS; c++) stage_cost(c, costs[c]);
     for (int c = 0; c < 3; c++) begin
       run_to(base + 1 + c);
@@ -1167,6 +1737,7 @@ module finish_tb;
   // falls below zero in cycle 20, with no charge on its way, and the rebuild must keep that deficit.
   task automatic case_deficit_during_rebuild();
     stage_cost(0, 'h2000);
+    stage_data(0, 8);
     run_to(2);  offer_first(4'b0001, 1, 0);
     run_to(3);  offer_first(4'b0001, 1, 0);
     run_to(4);  offer_first(4'b0010, 4, 1);
@@ -1175,6 +1746,261 @@ module finish_tb;
     expect_at(22, 0, CHECK_EXACT);
     expect_at(23, 0, CHECK_EXACT);
     run_to(30);
+    settle();
+  endtask
+
+  // Cases of the new selector rules
+
+  task automatic open_frames(int base);
+    for (int c = 0; c < CARRIERS; c++) begin
+      run_to(base + c);
+      offer_first(CARRIERS'(1) << c, 4, c);
+    end
+  endtask
+
+  // The cases of the finish-time loop and the random runs use frames of a few bytes that drain
+  // within a few cycles. On the new rules a frame is as long as its setting's data field, so two
+  // switches of every carrier first load a data field of 13 bytes into both setting bits, and the
+  // case's cycles then count from the end of this.
+  task automatic narrow_frames();
+    for (int c = 0; c < CARRIERS; c++) begin
+      stage_cost(c, 'h80);
+      stage_data(c, 13);
+    end
+    open_frames(2);
+    run_to(8);
+    for (int c = 0; c < CARRIERS; c++) switch_setting(c);
+    run_to(10);
+    for (int c = 0; c < CARRIERS; c++) begin
+      report(c, open_bytes[c], 0);
+      drain(c, 11);
+      stage_cost(c, 'h80);
+    end
+    open_frames(60);
+    run_to(70);
+    for (int c = 0; c < CARRIERS; c++) switch_setting(c);
+    run_to(72);
+    for (int c = 0; c < CARRIERS; c++) report(c, open_bytes[c], 0);
+    settle();
+    for (int c = 0; c < CARRIERS; c++) begin
+      if (data_field[c][0] != 13 || data_field[c][1] != 13 || setting[c] != 0) begin
+        fail($sformatf("carrier %0d data fields %0d and %0d after narrowing", c, data_field[c][0], data_field[c][1]));
+      end
+    end
+    case_offset = cycle - 1;
+    $display("cycle %0d: data fields narrowed to 13 bytes, case cycles count from here", cycle);
+  endtask
+
+  // Credits that bring Q of each carrier down to its target (-1 leaves it)
+  task automatic credit_down(int target [CARRIERS]);
+    bit busy;
+    do begin
+      busy = 0;
+      for (int c = 0; c < CARRIERS; c++) begin
+        int amount;
+        if (target[c] < 0 || queue_bytes[c] <= target[c]) continue;
+        amount = queue_bytes[c] - target[c];
+        if (amount > 2) amount = 2;
+        if (amount > frames[c][0].left) amount = frames[c][0].left;
+        credit[c] = 2'(amount);
+        credit_setting[c] = 1'(frames[c][0].setting);
+        busy = 1;
+      end
+      if (busy) step();
+    end while (busy && !finished);
+  endtask
+
+  task automatic case_grant_in_step();
+    int base;
+
+    // All but one: four requests in step while a word for carrier 3 waits behind a full bank.
+    // Carriers 0 to 2 are granted at once and carrier 3 waits, since every other active carrier
+    // is then held. The word goes to carrier 3, whose request is granted once the word has gone.
+    open_frames(2);
+    run_to(8);  room_first[3] = 1'b0; offer_first(4'b1000, 2);
+    run_to(10);
+    for (int c = 0; c < CARRIERS; c++) request_close(c);
+    for (int c = 0; c < 3; c++) expect_grant(10, c, 1);
+    for (int t = 10; t <= 12; t++) expect_grant(t, 3, 0);
+    expect_taken(12, 3);
+    expect_grant(13, 3, 1);
+    run_to(12); room_first[3] = 1'b1;
+    finish_closes();
+    settle();
+
+    // The same with ingress busy and no word at the select stage
+    base = now() + 4;
+    open_frames(base);
+    run_to(base + 6); ingress_busy = 1'b1;
+    for (int c = 0; c < CARRIERS; c++) request_close(c);
+    for (int c = 0; c < 3; c++) expect_grant(base + 6, c, 1);
+    expect_grant(base + 6, 3, 0);
+    expect_grant(base + 7, 3, 0);
+    expect_grant(base + 8, 3, 1);
+    run_to(base + 8); ingress_busy = 1'b0;
+    finish_closes();
+    settle();
+
+    // Requests of carriers 1 to 3 in one cycle, a word waiting for carrier 0, which stays free:
+    // every request is granted at once
+    base = now() + 4;
+    open_frames(base);
+    run_to(base + 6); room_first[0] = 1'b0; offer_first(4'b0001, 1);
+    run_to(base + 8);
+    for (int c = 1; c < CARRIERS; c++) begin
+      request_close(c);
+      expect_grant(base + 8, c, 1);
+    end
+    expect_taken(base + 10, 0);
+    run_to(base + 10); room_first[0] = 1'b1;
+    finish_closes();
+    settle();
+
+    // No word and ingress empty: four requests in step are all granted at once
+    base = now() + 4;
+    open_frames(base);
+    run_to(base + 8);
+    for (int c = 0; c < CARRIERS; c++) begin
+      request_close(c);
+      expect_grant(base + 8, c, 1);
+    end
+    finish_closes();
+    settle();
+  endtask
+
+  task automatic case_grant_deferral();
+    int base;
+
+    // Every other carrier held for its own reason: carrier 0 by a grant, 1 by its overhead report
+    // and then its charge, 2 by its setting switch and rebuild
+    stage_cost(2, 'h100);
+    open_frames(2);
+    run_to(9);  request_close(0);
+    expect_grant(9, 0, 1);
+    run_to(11); switch_setting(2);
+    run_to(12); report(1, 9, 14); room_first[3] = 1'b0; offer_first(4'b1000, 1); request_close(3);
+    for (int t = 12; t <= 15; t++) expect_grant(t, 3, 0);
+    expect_taken(15, 3);
+    expect_grant(16, 3, 1);
+    run_to(15); room_first[3] = 1'b1;
+    finish_closes();
+    settle();
+
+    // Two active carriers: carrier 3 waits while carrier 0 reports and its charge is on its way,
+    // and is granted at once while carrier 0 is free
+    base = now() + 2;
+    run_to(base); carrier_active = 4'b1001;
+    run_to(base + 3); offer_first(4'b0001, 4, 0);
+    run_to(base + 4); offer_first(4'b1000, 4, 3);
+    run_to(base + 6); report(0, 9, 14); room_first[3] = 1'b0; offer_first(4'b1000, 1); request_close(3);
+    for (int t = base + 6; t <= base + 9; t++) expect_grant(t, 3, 0);
+    expect_taken(base + 9, 3);
+    expect_grant(base + 10, 3, 1);
+    run_to(base + 9); room_first[3] = 1'b1;
+    finish_closes();
+    base = now() + 12;
+    run_to(base); offer_first(4'b1000, 4, 3);
+    run_to(base + 2); room_first[3] = 1'b0; offer_first(4'b1000, 1); request_close(3);
+    expect_grant(base + 2, 3, 1);
+    run_to(base + 3); room_first[3] = 1'b1;
+    finish_closes();
+    run_to(now() + 16);
+    if (word_held) fail($sformatf("cycle %0d the word for carrier 3 still waits after its frame closed", cycle));
+    settle();
+
+    // One active carrier: its request is granted at once with a word waiting for it
+    base = now() + 2;
+    run_to(base); carrier_active = 4'b0100;
+    run_to(base + 3); offer_first(4'b0100, 4, 2);
+    run_to(base + 5); room_first[2] = 1'b0; offer_first(4'b0100, 1); request_close(2);
+    expect_grant(base + 5, 2, 1);
+    run_to(base + 6); room_first[2] = 1'b1;
+    finish_closes();
+    run_to(now() + 16);
+    if (word_held) fail($sformatf("cycle %0d the word for carrier 2 still waits after its frame closed", cycle));
+    settle();
+    carrier_active = '1;
+
+    // No word waiting: carrier 3's request is granted while all others are held by grants
+    base = now() + 4;
+    open_frames(base);
+    run_to(base + 6);
+    for (int c = 0; c < 3; c++) begin
+      request_close(c);
+      expect_grant(base + 6, c, 1);
+    end
+    run_to(base + 7); request_close(3);
+    expect_grant(base + 7, 3, 1);
+    run_to(base + 8); offer_first(4'b1111, 1);
+    finish_closes();
+    settle();
+  endtask
+
+  // Room for a long packet, at the reset data field of 1,454 bytes and cost 0x80. The data field of
+  // the pending setting sets D, and each word comes at least 10 cycles after the figures settle.
+  task automatic case_room_choice();
+    int target [CARRIERS];
+    int base;
+    room_trace = 1;
+
+    // Open frames of 9, 9, 6 and 0 bytes, so F of carrier 2 is below those of 0 and 1
+    run_to(2);  offer_first(4'b0001, 4, 0);
+    run_to(3);  offer_first(4'b0010, 4, 1);
+    run_to(4);  offer_first(4'b0100, 1, 2);
+
+    // Only carrier 1 has room for a long packet (3,923), and goes ahead of carrier 2's lower F
+    run_to(6);  stage_data(0, 100); stage_data(1, 1454); stage_data(2, 100); stage_data(3, 100);
+    run_to(16); offer_first(4'b0111, 1, 1);
+
+    // No room for a long packet: the most room, carrier 0's 1,255 over carrier 2's 1,218 and lower F
+    run_to(18); stage_data(0, 120);
+    run_to(28); offer_first(4'b0101, 1, 0);
+
+    // Rooms of 1,209 and 1,212 in one 32-byte step: the most room at full precision, carrier 2
+    run_to(30); stage_data(0, 100); stage_data(2, 97);
+    run_to(40); offer_first(4'b0101, 1, 2);
+
+    // Equal rooms of 1,224: the lower carrier, 2, over carrier 3's lower F
+    run_to(42); stage_data(2, 106); stage_data(3, 100);
+    run_to(52); offer_first(4'b1100, 1, 2);
+
+    // Room for a long packet on 0 and 1 at equal F: the lower carrier
+    run_to(54); stage_data(0, 1454);
+    run_to(64); offer_first(4'b0011, 1, 0);
+
+    // Carrier 0 closes a frame (1,464 bytes) at cost 0x80 and carrier 1 one at cost 0xC0, with D of
+    // 374, and carrier 3 keeps a room of 1,524 without room for a long packet. Each frame is
+    // credited down to the bytes that its carrier sends while the bank fills from a base of 1,398:
+    // 21 x 1,398 / 64 = 458 at 0x80 (bit 6 clear) and 64 x 1,398 / 256 = 349 at 0xC0.
+    run_to(66); report(0, open_bytes[0], 0); stage_cost(1, 'hC0); stage_data(0, 374); stage_data(3, 250);
+    run_to(67); switch_setting(1);
+    run_to(74); report(1, open_bytes[1], 0); stage_data(1, 374);
+    run_to(75);
+    target = '{458, 349, -1, -1};
+    credit_down(target);
+    base = now() + 10;
+
+    // Bytes left equal to the bound: room 1,772 for a long packet. One word later the base is
+    // 1,392, the bound 456 or 348, and the base alone is less room than carrier 3's.
+    run_to(base);      offer_first(4'b1001, 1, 0);
+    run_to(base + 10); offer_first(4'b1001, 1, 3);
+    run_to(base + 20); offer_first(4'b1010, 1, 1);
+    run_to(base + 30); offer_first(4'b1010, 1, 3);
+
+    // Two closed frames on carrier 2: the base is 1,024 less U, and the bytes left in the frame
+    // being sent are Q less the newest frame. At 336 left, 21 x 1,024 / 64, the room is 2,478;
+    // one word later the bound is 334 and the room is the base, 1,018, below carrier 3's 1,512.
+    run_to(base + 32); stage_data(2, 1454); report(2, open_bytes[2], 0);
+    run_to(base + 40); offer_first(4'b0100, 4, 2);
+    run_to(base + 42); report(2, open_bytes[2], 0);
+    run_to(base + 43);
+    target = '{-1, -1, 1800, -1};
+    credit_down(target);
+    base = now() + 10;
+    run_to(base);      offer_first(4'b1100, 1, 2);
+    run_to(base + 10); offer_first(4'b1100, 1, 3);
+    run_to(base + 20);
+    room_trace = 0;
     settle();
   endtask
 
@@ -1195,6 +2021,16 @@ module finish_tb;
     if (cover_deficit == 0 || cover_two_charges == 0 || cover_replace == 0 || cover_drop_switch == 0
         || cover_drop_empty == 0) begin
       fail("random run did not reach every behaviour it is meant to mix");
+    end
+    // On the new rules room for a long packet needs a short-frame data field, which the random
+    // partitions give now and then, so a tie may fall in either branch
+    if (cover_choice_exact == 0 || (GRANT_RULES ? cover_tie_long + cover_tie_fallback : cover_tie_long) == 0) begin
+      fail("random run did not reach a choice with one carrier to take and a tie");
+    end
+    if (GRANT_RULES && (cover_long_over_lower == 0 || cover_fallback == 0 || cover_room_over_lower == 0
+                        || cover_deferred == 0 || cover_ingress_wait == 0
+                        || cover_grant_word == 0)) begin
+      fail("random run did not reach every case of the selector rules");
     end
   endtask
 
@@ -1244,7 +2080,28 @@ module finish_tb;
       same_cycle_credit[c] = 0;
       drain_rate[c] = 100;
       closing[c] = 0;
+      granted[c] = 0;
+      close_wait[c] = 0;
+      charge_quiet[c] = -100;
+      deficit_open[c] = 0;
+      eligible_sure[c] = 0;
+      eligible_maybe[c] = 1;
+      long_room[c] = 1;
+      order_room[c] = 0;
+      data_field[c][0] = RESET_DATA;
+      data_field[c][1] = RESET_DATA;
+      queue_bytes[c] = 0;
+      newest_frame[c] = 0;
+      for (int i = 0; i < 2; i++) begin
+        room_value[c][i] = -1;
+        room_cycle[c][i] = -1;
+        room_why[c][i] = "";
+      end
     end
+    case_offset = 0;
+    room_trace = $test$plusargs("room_trace");
+    long_known = 0;
+    active_change = -100;
     busy_until = -100;
     second_job = -100;
     phase_kind = 0;
@@ -1259,6 +2116,9 @@ module finish_tb;
     room_first = '1;
     room_word = '1;
     carrier_active = '1;
+    last_active = '1;
+    ingress_busy = 1'b0;
+    pending_data = '{default: OUTSTANDING_BITS'(RESET_DATA)};
     skew = '{default: '1};
     pending_cost = '{default: COST_BITS'('h80)};
     clear_inputs();
@@ -1269,6 +2129,7 @@ module finish_tb;
     arbitrate(cycle);
 
     $display("case %s, seed %0d", test, seed);
+    if (GRANT_RULES && test != "grant_in_step" && test != "grant_deferral" && test != "room_choice") narrow_frames();
     case (test)
       "deficit_rebuild":    case_deficit_rebuild();
       "deficit_below_zero": case_deficit_below_zero();
@@ -1276,6 +2137,9 @@ module finish_tb;
       "second_switch":      case_second_switch();
       "rebuild_drop":       case_rebuild_drop();
       "deficit_during_rebuild": case_deficit_during_rebuild();
+      "grant_in_step":      if (GRANT_RULES) case_grant_in_step(); else fail("grant_in_step needs the new selector rules");
+      "grant_deferral":     if (GRANT_RULES) case_grant_deferral(); else fail("grant_deferral needs the new selector rules");
+      "room_choice":        if (GRANT_RULES) case_room_choice(); else fail("room_choice needs the new selector rules");
       "random":             case_random();
       "random_reach":       case_random();
       "random_unguarded":   case_random();
@@ -1284,6 +2148,16 @@ module finish_tb;
 
     $display("%0d cycles, F followed the modelled job order in %0d of %0d rebuild window cycles", cycle,
              window_followed, window_cycles);
+    $display("choice: %0d first words with one carrier to take, %0d open, %0d refused, %0d long over a lower F,",
+             cover_choice_exact, cover_choice_open, cover_refused, cover_long_over_lower);
+    $display("choice: %0d without room for a long packet, %0d ties with room, %0d ties without, %0d to an ungranted request",
+             cover_fallback, cover_tie_long, cover_tie_fallback, cover_ungranted_chosen);
+    if (GRANT_RULES) begin
+      $display("grants: %0d in all, %0d with a word waiting and a free carrier, %0d alone, %0d deferred, %0d all-but-one, %0d open",
+               cover_grant_now, cover_grant_word, cover_grant_alone, cover_deferred, cover_all_but_one, cover_grant_open);
+      $display("grants: %0d waits with ingress busy and no word; rooms: %0d two-frame, %0d rate bound at bit k-1 clear, %0d set, %0d most room over a lower F",
+               cover_ingress_wait, cover_two_frames, cover_rate_narrow, cover_rate_wide, cover_room_over_lower);
+    end
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
     $finish;

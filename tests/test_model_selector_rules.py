@@ -1,0 +1,203 @@
+from model import config
+from model.holbaek_model import Holbaek, config_beats, data_beats
+from model.selector import LONG_PACKET_BYTES, Selector, fill_sent, room_for
+
+
+def loaded_selector(mask=0b1111, charges=None):
+    selector = Selector(grant_rules=True)
+    selector.set_masks([mask])
+    selector.step(charges=charges or {c: 9 for c in range(4) if (mask >> c) & 1})
+    return selector
+
+
+def request(selector, carriers, word_valid, ingress_busy=False, **events):
+    selector.closing = [c in carriers for c in range(4)]
+    selector.step(word_valid=word_valid, ingress_busy=ingress_busy, **events)
+
+
+# early close grants
+def test_all_but_one_granted_in_step_while_a_word_waits():
+    selector = loaded_selector()
+    request(selector, {0, 1, 2, 3}, True)
+    assert selector.close_granted == [True, True, True, False]
+    assert selector.eligible[3]
+    assert selector.choose(0b1000) == 3
+
+    request(selector, {0, 1, 2, 3}, True)
+    assert selector.close_granted == [True, True, True, False]
+
+    # the word has gone and ingress is empty
+    request(selector, {0, 1, 2, 3}, False)
+    assert selector.close_granted == [True, True, True, True]
+    assert not any(selector.eligible)
+
+
+def test_ingress_busy_holds_the_wait_without_a_word():
+    selector = loaded_selector()
+    request(selector, {0, 1, 2, 3}, False, ingress_busy=True)
+    assert selector.close_granted == [True, True, True, False]
+    request(selector, {3}, False)
+    assert selector.close_granted[3]
+
+
+def test_held_carriers_count_as_busy():
+    selector = loaded_selector()
+
+    # carrier 1 reports, carrier 2 switches, carrier 0 asks as well
+    request(selector, {0, 3}, True, overheads={1: (1454 + 10 - 9, 0)}, switches={2: (0, 0x80)})
+    assert selector.close_granted == [True, False, False, False]
+    request(selector, {0, 3}, True)
+    assert selector.close_granted == [True, False, False, False]
+    request(selector, {0, 3}, False)
+    assert selector.close_granted == [True, False, False, True]
+
+
+def test_free_carrier_lets_every_request_through():
+    selector = loaded_selector()
+    request(selector, {1, 2, 3}, True)
+    assert selector.close_granted == [False, True, True, True]
+    assert selector.eligible[0]
+
+
+def test_lone_carrier_granted_with_a_word_waiting():
+    selector = loaded_selector(mask=0b0001)
+    request(selector, {0}, True)
+    assert selector.close_granted[0]
+    assert not selector.eligible[0]
+
+
+def test_no_word_and_ingress_empty_grants_all():
+    selector = loaded_selector()
+    request(selector, {0, 1, 2, 3}, False)
+    assert selector.close_granted == [True] * 4
+
+
+def test_grant_stands_until_the_overhead_report():
+    selector = loaded_selector()
+    request(selector, {0}, True)
+    assert selector.close_granted[0]
+
+    # the partition drops its request as it starts to close
+    request(selector, set(), False)
+    assert selector.close_granted[0] is False
+    assert not selector.eligible[0]
+
+    request(selector, set(), False, overheads={0: (1454 + 10 - 9, 0)})
+    assert not selector.granted[0]
+    for _ in range(selector.overhead_latency):
+        assert not selector.eligible[0]
+        request(selector, set(), False)
+    assert selector.eligible[0]
+
+
+# room for a long packet
+def test_fill_sent_takes_two_leading_bits():
+    assert fill_sent(1398, 0x80) == 458
+    assert fill_sent(1398, 0xC0) == 349
+    assert fill_sent(1024, 0x80) == 336
+    assert fill_sent(10, 0) == 640
+    assert fill_sent(10, 1) == 320
+
+
+def test_room_branches():
+    # no closed frame: base 1,024 + D - U, and the data field on top
+    assert room_for(9, 0, 0, 1454, 1454, 0x80) == 1024 + 1454 - 9 + 1454
+    assert room_for(9, 0, 0, 1454, 100, 0x80) == 1024 + 100 - 9 + 100
+
+    # one closed frame: the data field only while the bytes left are within the bound
+    assert room_for(458, 458, 1464, 1454, 374, 0x80) == 1398 + 374
+    assert room_for(464, 458, 1464, 1454, 374, 0x80) == 1392
+    assert room_for(349, 349, 1464, 1454, 374, 0xC0) == 1398 + 374
+    assert room_for(350, 350, 1464, 1454, 374, 0xC0) == 1398
+
+    # two closed frames: base 1,024 - U, bytes left less the newest frame
+    assert room_for(1800, 1800, 1464, 1454, 1454, 0x80) == 1024 + 1454
+    assert room_for(1806, 1800, 1464, 1454, 1454, 0x80) == 1018
+
+    # a full bank
+    assert room_for(4000, 1464, 1464, 1454, 1454, 0x80) == 0
+
+
+def test_q_follows_frames_and_switches():
+    selector = loaded_selector(mask=0b0001)
+    selector.step(overheads={0: (1454 + 10 - 9, 0)})
+    assert selector.closed[0] == 1464
+    selector.step(credits={0: (2, 0)})
+    assert selector.closed[0] == 1462
+    selector.pending_data = [374, 1454, 1454, 1454]
+    selector.step(charges={0: 6}, switches={0: (1462, 0x80)})
+    assert selector.data_field[0] == [1454, 374]
+
+
+def settled(selector, cycles=8):
+    for _ in range(cycles):
+        selector.step()
+
+
+def test_room_for_a_long_packet_goes_first():
+    selector = loaded_selector(charges={0: 9, 1: 9, 2: 6})
+    selector.pending_data = [100, 1454, 100, 1454]
+    settled(selector)
+    assert [selector.long_room(c) for c in range(4)] == [False, True, False, True]
+    assert selector.choose(0b0111) == 1
+
+    # without room for a long packet in the mask, the most room, not the lowest F
+    selector.pending_data = [120, 1454, 100, 1454]
+    settled(selector)
+    assert selector.choose(0b0101) == 0
+
+    # a carrier with room for a long packet but a full bank is passed over
+    assert selector.choose(0b0111, room=[True, False, True, True]) == 0
+
+
+def test_room_ties_and_full_precision():
+    selector = loaded_selector(charges={0: 15, 1: 15, 2: 7})
+    selector.pending_data = [100, 1454, 97, 1454]
+    settled(selector)
+    assert selector.room(0, selector.cycle) == 1209
+    assert selector.room(2, selector.cycle) == 1211
+    assert selector.choose(0b0101) == 2
+    selector.pending_data = [100, 1454, 96, 1454]
+    settled(selector)
+    assert selector.choose(0b0101) == 0
+    selector.pending_data = [1454, 1454, 103, 1454]
+    settled(selector)
+    assert selector.choose(0b0011) == 0
+
+
+def test_room_applies_two_cycles_after_its_turn():
+    selector = loaded_selector(charges={0: 9, 1: 9})
+    selector.pending_data = [100, 100, 1454, 1454]
+    settled(selector)
+    assert selector.choose(0b0011) == 0
+    selector.pending_data = [100, 1454, 1454, 1454]
+    while selector.cycle % 4 != 1:
+        selector.step()
+    selector.step()
+    assert selector.choose(0b0011) == 0
+    selector.step()
+    assert selector.room(1, selector.cycle - 2) >= LONG_PACKET_BYTES
+    assert selector.choose(0b0011) == 1
+
+
+# the model's rule sets
+def test_rule_sets_of_the_releases():
+    assert Holbaek(normal_frames=True).selector.grant_rules
+    assert not Holbaek().selector.grant_rules
+    assert not Holbaek(revision=config.REVISION_1_4).selector.grant_rules
+    assert Holbaek(revision=config.REVISION_1_4, grant_rules=True).selector.grant_rules
+
+
+def test_derivative_closes_on_the_grant():
+    model = Holbaek(normal_frames=True)
+    model.send(config_beats([config.write(config.MASK, 0b0100)]))
+    model.send(data_beats(0, bytes(range(40))))
+    grants = 0
+    for _ in range(2000):
+        model.step()
+        grants += model.selector.close_granted[2]
+        if model.idle():
+            break
+    assert model.idle()
+    assert grants > 0
+    assert len(model.frames(2)) == 1
