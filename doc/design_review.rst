@@ -483,7 +483,7 @@ the outcome in the release 1.2 run (``runs/release_1_2.rst``).
      - serious, T was one cycle short
      - The sweep found no delay above 15 over 25,056 bursts, so the bound
        is fixed. The interface states D = 15 with the split header's cycle
-       in its derivation, and the example's T is 6,335 cycles. The bench
+       in its derivation, and the example's T counts it. The bench
        checks 15 as the bound of every burst and as the sweep's largest
        delay, and keeps 14 exactly for a lone one-word packet.
      - ``back_to_back`` (both patterns and the short sweep), the
@@ -880,3 +880,79 @@ first pass (``runs/first_pass_3_0.rst``).
      - Figures added; the 0.3 ns allowance covers the longer trunk.
      - the floorplan check and the clock report
      - text
+
+Throughput review (release 2.1)
+-------------------------------
+
+The selector's two throughput rules (*Holbaek-SCH plan*, Throughput) were
+read against the requirements and the plan alone, with concrete cases worked
+through them. This review came after the rules' first form was written and
+simulated, not before. The result column gives the outcome in release 2.1's
+runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 16 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - T1
+     - Grants were held back only while a word waited at the select stage,
+       so in a cycle without one all four carriers could be granted at
+       once, and a word one cycle behind waited for the first charge.
+     - serious
+     - The wait also applies while a word is behind the select stage in the
+       ingress register or skid buffer. A gap in the source of three cycles
+       or more is stated as a limit of the claim.
+     - ``close_in_step``, ``back_to_back``
+     - pass
+   * - T2
+     - Masks that split the carriers into groups ({0, 1} and {2, 3}) let
+       both carriers of one group be held while the other group is free, and
+       a word of the first group stops ingress.
+     - serious
+     - None. The claim is stated for masks that hold every active carrier,
+       and the case is a known weakness.
+     - none
+     - open
+   * - T3
+     - A carrier that is free when another is granted can be held in the
+       next cycle by a full frame's overhead report or a setting switch,
+       so that all are held for up to 8 cycles.
+     - minor
+     - None. Stated as a limit of the claim.
+     - none
+     - open
+   * - T4
+     - The room order can take a carrier other than the lowest-F one, which
+       the requirements' earliest-carrier choice does not name, and puts a
+       packet up to the skew bound later than the lowest F would.
+     - serious
+     - The choice stays among eligible carriers, so the reorder window's
+       skew term bounds it; the plan states the departure.
+     - the bench's reorder checks in every run
+     - pass
+   * - T5
+     - The room is up to five cycles old at a choice, and one-word packets
+       in those cycles can follow it to one carrier.
+     - minor
+     - The long-packet margin holds five words (47 bytes); stated.
+     - ``long_on_small_storage``
+     - pass
+   * - T6
+     - The gate that the room order adds after F's comparators was not
+       budgeted in the loop, which had missed by 0.67 ns at 6.51 ns before
+       its restructure.
+     - minor
+     - The loop's slack is given from both grades' routed layouts.
+     - flat timing at both grades
+     - see runs
+
+Noted and not a fault: with one active carrier, or with ingress empty, no
+request waits. The plan states the longest wait, that the waiting
+carrier's modulator can idle meanwhile, and that the most-room choice is
+among the eligible carriers in the word's mask, ties to the lower carrier.

@@ -170,11 +170,11 @@ when the charges of the three lower carriers and the second job of a rebuild
 go first. The bound of 8 cycles is part of this specification. It lands every
 charge before the earliest ``setting_switch`` that can follow its report.
 Carrier c is not eligible from cycle r+1 until the charge has landed. A
-carrier that raised ``close_request`` stays ineligible from then until the
-charge of that frame has landed, because ``close_request`` falls as soon as the
-partition starts to close, several cycles before the report. After a frame that
-closes as usual, the carrier can still be chosen up to cycle r, on an F[c]
-without the charge (see Reorder window).
+carrier whose early close is granted (see Early close) stays ineligible from
+then until the charge of that frame has landed, because ``close_request`` falls
+as soon as the partition starts to close, several cycles before the report.
+After a frame that closes as usual, the carrier can still be chosen up to
+cycle r, on an F[c] without the charge (see Reorder window).
 
 When only two carriers report, a charge lands by the end of cycle r+6. The
 protocol models check that form of the bound, and the bound for four carriers
@@ -210,17 +210,60 @@ is needed. The partition still has both, and they remain as margin.
 
 A carrier is active when the mask of some stream below ``NUM_STREAMS`` holds
 it. Carrier c is eligible when it is active, when no overhead charge, rebuild
-or early close holds it, and when F[c] is at most the lowest F of the active
-carriers plus skew[c]. Eligibility is registered, so it lags one cycle.
+or granted early close holds it, and when F[c] is at most the lowest F of the
+active carriers plus skew[c]. Eligibility is registered, so it lags one cycle.
 
-A data packet whose first word is at the select stage takes, among the
+A data packet whose first word is at the select stage takes one of the
 eligible carriers in its stream's mask whose queue bank and descriptor FIFO
-both have room, the one with the lowest F as updated in the previous cycle.
-Ties go to the lower carrier number. The choice holds for the whole packet.
-When no carrier in the mask qualifies, the packet waits with
-``s_axis_tready`` low. Passing over a full bank keeps one stalled partition
-(both frame buffers busy) from holding every stream: with 5-byte packets its
-16 descriptors fill in 32 cycles.
+both have room. Carriers with room for a long packet (below) come first, and
+among them the one with the lowest F as updated in the previous cycle. When
+none of them has that room, the one with the most room is taken. Ties go to
+the lower carrier number. The choice holds for the whole packet. When no
+carrier in the mask qualifies, the packet waits with ``s_axis_tready`` low.
+Passing over a full bank keeps one stalled partition (both frame buffers
+busy) from holding every stream: with 5-byte packets its 16 descriptors fill
+in 32 cycles.
+
+Room for a long packet
+~~~~~~~~~~~~~~~~~~~~~~
+
+A later word of a packet waits when its carrier's queue bank is full, and
+with it every stream. A partition stops taking words while both of its frame
+buffers hold closed frames, until the older one has been sent. The top
+therefore works out, for each carrier, the bytes that it can still take
+before the bank would fill, from these figures:
+
+* Q[c], the bytes of closed frames not yet sent: each frame adds its Kbch/8
+  bytes at its ``overhead_valid``, at the ModCod of the setting bit that
+  ``overhead_setting`` gives, and credits take their bytes off;
+* U[c] = W[c] - Q[c], what W[c] holds outside closed frames (0 if negative);
+* D, the data field of the open frame, the smaller of those of the active
+  and the pending setting;
+* the bytes left in the frame being sent: Q[c], or with two closed frames
+  Q[c] less the newest frame's Kbch/8;
+* a rate bound from the active cost: with its leading one in bit k, the
+  cost is below 3 x 2^(k-1) LSBs a word when bit k-1 is clear (k of 1 or
+  more), and below 2^(k+1) otherwise, so the carrier sends at least 256
+  over that bound bytes a cycle.
+
+With two closed frames the base is 1,024 - U[c], and otherwise 1,024 + D -
+U[c]. If the base is 0 or less, room[c] is 0. Otherwise room[c] is the base
+plus D when no frame is closed, or when the bytes left in the frame being
+sent are at most what the carrier sends at the bound while the bank fills at
+one word a cycle, base / 4 cycles, and the base alone if not. That amount is
+taken as floor(21 x base / 2^(k-1)) in the first case, 21 standing for 64/3,
+and floor(64 x base / 2^(k+1)) in the second (64 x base at cost 0).
+
+Carrier c has room for a long packet when room[c] is at least 1,585 bytes:
+a 1,500-byte packet is charged 1,505 bytes, up to 5 bytes of end gap fall
+in each of the 6 frames that it can touch, its last word has up to 3 spare
+bytes, and up to five words are charged between the figures and the choice.
+The most-room order compares room[c] in full. The top works the
+room out for one carrier a cycle, in the order 0, 1, 2, 3, from W[c] and
+Q[c] of that cycle. It applies to choices from two cycles later, and the
+most-room order from three. A packet of up to 1,500 bytes placed on a
+carrier with room for a long packet never waits for its bank while the
+carrier's modulator takes data at its cost.
 
 A skew bound shorter than two frame times of its carrier throttles that
 carrier, because its F rises by a whole frame's overhead at each early close.
@@ -311,10 +354,21 @@ Early close
 
 A frame also closes early, padded, when the drain would otherwise idle. The
 partition raises ``close_request`` when its open frame holds at least one data
-byte and the frames ahead of it have at most 64 beats left to send. From the
-next cycle the top makes the carrier ineligible, so no new packet is chosen
-for it. The top raises ``close_ready`` once every word of every packet already
-chosen for the carrier has been presented on ``q_*``. The partition closes the
+byte and the frames ahead of it have at most 64 beats left to send. The top
+grants every request in the cycle in which it sees it, unless a word is at
+the select stage or behind it in the ingress register or skid buffer, two or
+more carriers are active, and the grants would leave all of them held, by an
+overhead report or charge, a setting switch or rebuild, an early close
+granted before, or these grants. Then the highest active carrier among those
+asking waits, and is granted in the first cycle in which another active
+carrier is neither held nor asking, or in which ingress holds no word. A
+carrier waiting for its grant stays eligible, and the packets chosen for it
+join its frame. Carriers that the lowest-F choice fills alike run dry alike
+and ask in step, and holding every one of them would stop every stream.
+
+From the cycle after the grant the top makes the carrier ineligible, so no new
+packet is chosen for it. The top raises ``close_ready`` once every word of
+every packet chosen for the carrier has been presented on ``q_*``. The partition closes the
 frame when ``close_ready`` is high and it has packed every word it received
 and written every one of them to the frame buffer, the last partial word and
 any patch of a segment field included, and drops ``close_request``. A frame that fills up before that closes as usual
@@ -650,7 +704,7 @@ carrier sends meanwhile overtakes it. No count of packets holds for every mix
 of lengths and rates, so the window is given in time. A packet that is
 overtaken by later packets of its stream reaches the receiver at most
 
-    T = skew[c] + (B + 10 n + 9 + H) · cost[c]/4 + D + J
+    T = skew[c] + (B + 10 n + 9 + H) · cost[c]/4 + D + J + G
 
 cycles after the first of those later packets, where:
 
@@ -684,7 +738,12 @@ cycles after the first of those later packets, where:
   close holds c. The frame closes only after that word. J is at most the
   ingress time of the rest of a data field at 4 bytes a cycle, about 442
   cycles at rate 8/9 (1,769 bytes), plus any pause of the source inside those
-  packets.
+  packets;
+* G is the wait for the grant of that early close (see Early close), which
+  waits only while ingress holds a word and every other active carrier is
+  held or asking. It ends with the first of those holds to end, so it is at
+  most the hold of another carrier, that carrier's own J plus 20 cycles, and
+  D holds as given for a frame that asks with ingress empty.
 
 A packet reaches the receiver with the beat that carries its last byte, and T
 counts from the earliest of the later packets to arrive. A setting switch on
@@ -692,20 +751,22 @@ c during the wait adds its gap on ``m_frameC_*``. The bound takes each cost as
 the exact rate of its modulator. A modulator slower than its cost, or a faster
 one on another carrier, lengthens the wait by the difference.
 
-Example. Carriers 0 to 2 run at full rate (2.0 cycles a word) and carrier 3 at
-ModCod 1 and 16.0 cycles a word (0x0400), all with skew bounds of 64 cycles,
-and one stream is masked to all four. A 1,500-byte packet of that stream that
-opens a frame on the idle carrier 3 is charged 1,505 bytes and spans 5 frames
-of 374 data bytes (4 x 374 + 9). Packets that join its last frame can fill
-the other 365 bytes of that data field, which take about 91 cycles of
-ingress. Its T is 64 + (1,505 + 50 + 9) x 4 + 15 + 91 = 6,426 cycles
-(48 us).
+Example. Carriers 0 to 2 run at full rate (2.0 cycles a word) at rate 8/9
+and carrier 3 at ModCod 1 and 16.0 cycles a word (0x0400), all with skew
+bounds of 64 cycles, and one stream is masked to all four. A 1,500-byte
+packet of that stream that opens a frame on the idle carrier 3 is charged
+1,505 bytes and spans 5 frames of 374 data bytes (4 x 374 + 9). Packets that
+join its last frame can fill the other 365 bytes of that data field, which
+take about 91 cycles of ingress. If the other three carriers are all held
+when that frame asks to close, its grant waits at most 442 + 20 = 462
+cycles. Its T is 64 + (1,505 + 50 + 9) x 4 + 15 + 91 + 462 = 6,888 cycles
+(51 us).
 
 The receiver must buffer, for each stream, every packet that the other
 carriers in the stream's mask can deliver within T, taken for the slowest
 carrier in the mask and the longest packet the stream sends. In the example,
-the three full-rate carriers deliver up to 3 x 2 x 6,426 = 38,556 bytes in
-that time, which can be as many as 6,426 one-byte packets (6 bytes each). The
+the three full-rate carriers deliver up to 3 x 2 x 6,888 = 41,328 bytes in
+that time, which can be as many as 6,888 one-byte packets (6 bytes each). The
 receiver orders a stream by its 16-bit sequence numbers, so fewer than 32,768
 of its packets may arrive within T, which limits the cost of a carrier that
 takes long packets.
@@ -834,23 +895,17 @@ tags from its 129th tag on, and ``LOGLOST`` counts each such write. A normal
 9/10 frame of one-byte packets holds 1,210 tags. FRAMEB ``[15:0]`` counts a
 frame's tags up to 65,535, which no frame reaches.
 
-Ingress sustains one word per cycle at normal frames when the carriers'
-frame times (frame bytes over the modulator's rate) are about equal, and the
-drain rates cover the offered bytes with their overhead by 10%. With unequal
-frame times, F levels the carriers below the longer frame times, so those
-close every frame early and pad, while a carrier with the shortest frame
-time fills both frame buffers and its queue bank. A packet already placed on
-that carrier then holds ``s_axis_tready`` low until a buffer frees. A mix
-with frame times of 3,959 to 6,175 cycles took 0.9975 words a cycle
-(bench run ``normal_unequal_frames``). The short-frame workload meets one
-word per cycle with unequal rates, and a short frame takes about a quarter
-of a normal frame's time. Whether a change of the selector can lift the
-condition is open.
+Ingress sustains one word per cycle at normal frames on the same terms as at
+short ones, whatever the carriers' frame types and frame times (see
+Throughput in *Holbaek-SCH plan*). The room for a long packet counts each
+carrier's own data field, so a carrier with short frames is kept less full
+than one with normal frames.
 
 Every cycle figure stays: at most 11 cycles (9 used) from a packet's first
 word to its first frame buffer write, D = 15 in the reorder window, and the
 first beat of a frame 3 cycles after its ``overhead_valid`` at the earliest.
 J in the reorder window grows with the data field, to about 1,816 cycles at
-rate 9/10 in normal frames (7,264 bytes).
+rate 9/10 in normal frames (7,264 bytes), and G with the J of the other
+carriers.
 The frame buffers are read in two cycles inside the partition, which no port
 shows.

@@ -198,9 +198,11 @@ Finish-time loop
 
 The selector keeps a finish time F[c] and the outstanding bytes W[c] for each
 carrier, updated every cycle by the rules of *Holbaek-SCH interface*, section
-Carrier choice. A packet whose first word is at the select stage takes the
-eligible carrier in its stream's mask with the lowest F from the previous
-cycle, so back-to-back one-word packets each see the charge of the one before.
+Carrier choice. A packet whose first word is at the select stage takes, of the
+eligible carriers in its stream's mask with room for a long packet, the one
+with the lowest F from the previous cycle, so back-to-back one-word packets
+each see the charge of the one before. Without such a carrier it takes the
+one with the most room (see Throughput).
 
 Units
 ~~~~~
@@ -315,14 +317,15 @@ Eligibility
 A carrier is active when the mask of some stream below ``NUM_STREAMS`` holds
 it, and the lowest F is taken over the active carriers only. Carrier c is
 eligible when F[c] is at most that lowest F plus skew[c] and no overhead
-charge, rebuild or early close holds it. Eligibility is registered, so it lags
+charge, rebuild or granted early close holds it. Eligibility is registered, so it lags
 one cycle, while the choice always uses F from the previous cycle.
 
 The loop from F through the four-way minimum, the comparison against the
 eligible set, the choice, the charge select and the adders back to F is the
 top's hardest path, and it must close in one cycle. Credits enter at the final
 adders, late in it, and the eligibility compare sits outside it behind its own
-register.
+register. The room for a long packet and its order are worked out behind
+registers too, one carrier a cycle, and add one gate after F's comparators.
 
 Configuration and the setting switch
 ------------------------------------
@@ -350,20 +353,24 @@ LSBs, so F[c] = 1,300 cycles. Before the fix, crediting the 2,000 old bytes at
 the new cost would have taken off 1,000 cycles too many.
 
 A mask write takes effect at the stream's next packet, and a skew write at
-once.
+packets whose first word reaches the select stage two or more cycles after
+it, because eligibility is registered.
 
 Throughput
 ----------
 
 Ingress sustains one word per cycle (32 bits at 134.4 MHz, 4.3 Gb/s) for any
-packet mix whose bytes, with their overhead, the four carriers can drain. At
-full modulator rate each carrier takes 2 bytes per cycle, so the four take 8.
+mix of packets up to 1,500 bytes whose bytes, with their overhead, the four
+carriers can drain. At full modulator rate each carrier takes 2 bytes per
+cycle, so the four take 8.
 
 A packet of L bytes enters in ceil(L/4) cycles and puts L + 5 bytes into a
-frame. Each frame adds its 10-byte header and at most 5 bytes of padding while
-traffic is sustained, because a new packet starts whenever 6 bytes are left.
-The overhead factor is largest for the smallest frame, 384 / (384 - 15) =
-1.041 at ModCod 1, and 1,779 / 1,764 = 1.009 at rate 8/9.
+frame. A frame that fills adds its 10-byte header and at most 5 bytes of
+padding, because a new packet starts whenever 6 bytes are left. The overhead
+factor is largest for the smallest frame, 384 / (384 - 15) = 1.041 at ModCod
+1, and 1,779 / 1,764 = 1.009 at rate 8/9. A frame closes early, padded, only
+when its carrier has sent everything ahead of it, so that padding takes drain
+time that the mix left over at that moment.
 
 =======  ======  ==============  ====================  ===================
 L bytes  Cycles  Bytes a cycle   With ModCod 1 frames  With 8/9 frames
@@ -386,12 +393,58 @@ need more than 8 bytes a cycle and cannot be sustained alone, although a mix
 that holds them can be, as long as its average stays under 8. Packets of 1
 and 2 bytes happen to fit.
 
-The claim also assumes that the streams' masks let the selector use all four
-carriers, and that no skew bound throttles a carrier. The workload's
+Drain to spare is not enough by itself, because the select stage takes one
+word a cycle in ingress order and stops every stream when it cannot place
+one. Two rules of the selector keep it placing words:
+
+* Carriers that the lowest-F choice fills alike run dry alike and ask for
+  early closes within a few cycles of each other, and each is held from the
+  grant of its early close until its overhead charge lands, with the charges
+  queued on the one multiplier. While words are in ingress, an early close
+  is not granted where that would leave every active carrier held
+  (*Holbaek-SCH interface*, Early close), so they are never all held for it
+  at once. The carrier that waits
+  stays eligible, and its frame takes the packets chosen for it meanwhile.
+* A later word waits for its own queue bank, and with it every stream. By F
+  alone the choice would keep a carrier whose frame buffers and bank hold the
+  fewest cycles of its traffic as full in time as the others, and a long
+  packet placed on it would fill its bank. A first word therefore prefers
+  carriers with room for a 1,500-byte packet, worked out from W, the closed
+  frames not yet sent and a lower bound of the carrier's rate, and without
+  one takes the carrier with the most room (*Holbaek-SCH interface*, Room
+  for a long packet).
+
+Every request is granted at once unless a word is at the select stage or
+behind it in ingress, two or more carriers are active, and the grants would
+leave all of them held. Then the highest active carrier among those asking
+waits, so with one active carrier, or with ingress empty, nothing waits. The
+wait ends when another active carrier is free, at most the rest of that
+carrier's hold, and the waiting carrier's modulator idles meanwhile unless
+its frame takes packets. The most-room choice is among the eligible carriers in the
+word's mask whose bank has room, ties to the lower carrier. A choice by room
+can take a carrier whose F is up to its skew bound above the lowest, which
+the skew term of the reorder window covers, and so departs from a plain
+earliest-finish choice. The room is up to five cycles old when a choice
+reads it, which its margin of 47 bytes (five words) covers.
+
+The claim also assumes that every stream's mask holds every active carrier,
+that no skew bound throttles a carrier and that each modulator takes data at
+the rate its cost gives. Masks that split the carriers into groups can still
+see every carrier of one group held while another group is free. A carrier
+that is free when another is granted can be held in the next cycle by a full
+frame's report or a setting switch, so that all are held for up to that
+charge's 8 cycles. After a pause of the source of three cycles or more,
+carriers that all asked during it are all granted, and the first words after
+it can wait for the first charge to land. A packet longer than 1,500 bytes
+can still fill its bank when no carrier has room for it. The workload's
 modulators take data at unequal rates, derived from its packet mix so that
 their sum covers the offered bytes with overhead by at least 10%. The run
 ``full_rate_small`` offers 5-byte packets with all four modulators at full
-rate.
+rate. The run ``close_in_step`` offers packets of 1, 2 and 7 bytes in every
+cycle with all four carriers at one ModCod (1, 5 or 10, and at normal frames
+4 or 9 with 5-byte packets in the derivative), and ``long_on_small_storage``
+a mix of 5 to 1,500 bytes to carriers at unequal rates and frame sizes. Each
+prints its words per cycle and fails below one.
 
 Clocking
 --------
@@ -1933,6 +1986,14 @@ The partition's tree is built with one option set, fixed at the cause of
 release 2.0's two tree forms (see *Holbaek-SCH runs*, partition clock tree
 cause). The retry list of release 2.0 stays only as a listed fallback.
 
+The top's sinks are held within 0.1 ns of the partitions' window on both
+sides, as in release 1.4's budget (see Skew), since the derivative has no
+capture offset at its queue banks. Each bank's 32 read-data flops stand in
+the row at the bank's pins, as in release 2.0. Left to the placer, a flop
+can land across its bank from that row, and the clock branch that reaches
+it then routes round the bank, which blocks Metal1 to Metal4, at about three
+times its estimated length.
+
 Reset leaves the synchronizer in the south strip and is distributed as
 planned: a trunk of sg13g2_buf_16 repeaters up the spine, one driver beside
 each partition's ``rst_n`` port, and a buffer tree over the top's own flops,
@@ -1947,12 +2008,15 @@ against 50 pJ for a 256x64 one at the typical corner). It has no goal.
 Derivative RTL freeze
 ~~~~~~~~~~~~~~~~~~~~~
 
-The derivative's RTL is frozen at commit 329f7dd (``normal/rtl``), after its
-first full pass at both levels (*Holbaek-SCH runs*, first pass of the
-normal-frame derivative), which called for no further RTL change. Its
-synthesis gives 13,812 cells in the partition and 26,901 in the top at
-7.44 ns. The floorplan sets the partition's row length from them: 6,589
-sites between the 4.8 um margins.
+The derivative's RTL was frozen at commit 329f7dd (``normal/rtl``), after
+its first full pass at both levels (*Holbaek-SCH runs*, first pass of the
+normal-frame derivative). Release 2.1's selector rules (see Throughput)
+change the top's ``sch_finish``, ``sch_config``, ``sch_ingress`` and wiring
+at d847347, and leave the partition as it was. The partition synthesizes to
+13,815 cells and the top to 27,932 at 7.44 ns (13,812 and 26,901 at the
+freeze). The floorplan sets the partition's row length from the partition's
+count: 6,589 sites between the 4.8 um margins, so the outlines stay as
+below.
 
 =================================  ==============================================
 Outline                            At the freeze
