@@ -16,6 +16,11 @@ FINISH_GRANT_RTL = normal/rtl/top/sch_finish.sv grade_153/rtl/top/sch_finish.sv 
 FINISH_SELECTOR ?= $(if $(filter $(FINISH_GRANT_RTL),$(FINISH_RTL)),grant,request)
 finish_defines = $(if $(filter grant,$(1)),+define+FINISH_GRANT_RULES)
 
+# A unit with the grant rules gates its rarely loading registers. The kit's
+# clock gate cell leaves its output unknown where its timing checks are not
+# simulated, so the unit takes a plain latch and AND in place of the wrapper.
+FINISH_CLOCK_GATE := tb/finish/clock_gate.sv
+
 FINISH_GRANT_CASES := grant_in_step grant_deferral room_choice
 FINISH_CASES = deficit_rebuild deficit_below_zero two_charges second_switch rebuild_drop \
                 deficit_during_rebuild $(if $(filter grant,$(FINISH_SELECTOR)),$(FINISH_GRANT_CASES)) \
@@ -39,8 +44,9 @@ finish-bench:
 	  *) echo "FINISH_SELECTOR must be grant or request, not $(FINISH_SELECTOR)"; exit 1 ;; \
 	esac
 	@mkdir -p $(FINISH_DIR)
-	@printf '%s\n' $(call finish_defines,$(FINISH_SELECTOR)) $(call finish_package,$(FINISH_RTL)) $(FINISH_RTL) \
-	    $(FINISH_BENCH_FILES) > $(FINISH_DIR)/unit.f
+	@printf '%s\n' $(call finish_defines,$(FINISH_SELECTOR)) $(call finish_package,$(FINISH_RTL)) \
+	    $(if $(filter grant,$(FINISH_SELECTOR)),$(FINISH_CLOCK_GATE)) \
+	    $(FINISH_RTL) $(FINISH_BENCH_FILES) > $(FINISH_DIR)/unit.f
 	@echo "unit under test: $(FINISH_RTL), selector rules: $(FINISH_SELECTOR)"
 	@pass=0; fail=0; total=0; \
 	for run in $(FINISH_CASES); do \

@@ -54,7 +54,9 @@ module finish_tb;
   } named_t;
 
   logic clk = 1'b0;
-  logic rst_n = 1'b0;
+  // Reset starts high and falls at once, so that registers whose gated clock does not run in reset
+  // see its edge
+  logic rst_n = 1'b1;
   always #3.72 clk = ~clk;
 
   // Unit ports
@@ -108,6 +110,7 @@ module finish_tb;
     .switch_old_bytes(switch_old_bytes),
     .close_request(close_request),
 `ifdef FINISH_GRANT_RULES
+    .scan_en(1'b0),
     .ingress_busy(ingress_busy),
     .close_granted(close_granted),
     .pending_data(pending_data),
@@ -2122,6 +2125,7 @@ module finish_tb;
     skew = '{default: '1};
     pending_cost = '{default: COST_BITS'('h80)};
     clear_inputs();
+    #1 rst_n = 1'b0;
 
     repeat (3) @(negedge clk);
     rst_n = 1'b1;

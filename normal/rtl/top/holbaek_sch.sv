@@ -188,6 +188,7 @@ module holbaek_sch
   sch_finish u_finish (
     .clk(clk),
     .rst_n(reset_n),
+    .scan_en(scan_en),
     .word_valid(word_valid),
     .ingress_busy(ingress_busy),
     .word_first(beat_first),

@@ -10,6 +10,7 @@ module sch_finish
 (
   input  logic                                          clk,
   input  logic                                          rst_n,
+  input  logic                                          scan_en,
 
   // Word at the select stage
   input  logic                                          word_valid,
@@ -93,7 +94,7 @@ module sch_finish
 
   logic [NUM_CARRIERS-1:0]                     active_setting;
   logic [NUM_CARRIERS-1:0][1:0][COST_BITS-1:0] setting_cost;
-  logic [NUM_CARRIERS-1:0][1:0][DATA_BITS-1:0] setting_data;
+  wire [NUM_CARRIERS-1:0][1:0][DATA_BITS-1:0] setting_data;
   logic [NUM_CARRIERS-1:0][COST_BITS-1:0]      cost_x1;
   logic [NUM_CARRIERS-1:0][COST_BITS+1:0]      cost_x3;
   logic [NUM_CARRIERS-1:0][COST_BITS+2:0]      cost_x7;
@@ -118,8 +119,6 @@ module sch_finish
         active_setting[c] <= 1'b0;
         setting_cost[c][0] <= RESET_COST;
         setting_cost[c][1] <= RESET_COST;
-        setting_data[c][0] <= RESET_DATA;
-        setting_data[c][1] <= RESET_DATA;
         cost_x1[c] <= RESET_COST;
         cost_x3[c] <= RESET_COST_X3;
         cost_x7[c] <= RESET_COST_X7;
@@ -130,7 +129,6 @@ module sch_finish
         if (setting_switch[c]) begin
           active_setting[c] <= ~active_setting[c];
           setting_cost[c][~active_setting[c]] <= pending_cost[c];
-          setting_data[c][~active_setting[c]] <= pending_data[c][DATA_BITS-1:0];
           cost_x1[c] <= pending_cost[c];
           cost_x3[c] <= pending_x3[c];
           cost_x7[c] <= pending_x7[c];
@@ -452,7 +450,7 @@ module sch_finish
   // Eligibility, one cycle behind F
 
   logic [NUM_CARRIERS-1:0]                   eligible;
-  logic [NUM_CARRIERS-1:0]                   roomy;
+  wire [NUM_CARRIERS-1:0]                    roomy;
   logic [NUM_CARRIERS-1:0][NUM_CARRIERS-1:0] within_pair;
   logic [NUM_CARRIERS-1:0]                   within_skew;
   logic [NUM_CARRIERS-1:0]                   held;
@@ -539,7 +537,7 @@ module sch_finish
   // choice reads W as it was up to five cycles before, which the margin in LONG_PACKET_BYTES
   // covers.
   logic [NUM_CARRIERS-1:0][ROOM_BITS-1:0]  closed_bytes;
-  logic [NUM_CARRIERS-1:0][DATA_BITS-1:0]  newest_frame;
+  wire [NUM_CARRIERS-1:0][DATA_BITS-1:0]   newest_frame;
   logic [NUM_CARRIERS-1:0][DATA_BITS-1:0]  frame_length;
   logic [CARRIER_BITS-1:0]                 room_turn;
 
@@ -567,7 +565,7 @@ module sch_finish
   logic [ROOM_BITS+6:0]                    sent_margin;
   logic [ROOM_BITS:0]                      room;
 
-  logic [NUM_CARRIERS-1:0][ROOM_BITS-1:0]  room_q;
+  wire [NUM_CARRIERS-1:0][ROOM_BITS-1:0]   room_q;
   logic [NUM_CARRIERS-1:0][NUM_CARRIERS-1:0] room_order;
   logic [NUM_CARRIERS-1:0][NUM_CARRIERS-1:0] more_room;
 
@@ -631,6 +629,75 @@ module sch_finish
     end
   end
 
+  // Registers of one carrier that load rarely, each group behind its own gate: the data fields at
+  // a setting switch, the newest frame's length at an overhead report, and the room in the
+  // carrier's turn.
+  logic [NUM_CARRIERS-1:0] setting_clock;
+  logic [NUM_CARRIERS-1:0] frame_clock;
+  logic [NUM_CARRIERS-1:0] room_clock;
+
+  for (genvar c = 0; c < NUM_CARRIERS; c++) begin : g_rare
+    hb_clock_gate u_setting_gate (
+      .clk(clk),
+      .enable(setting_switch[c]),
+      .scan_en(scan_en),
+      .gated_clk(setting_clock[c])
+    );
+
+    hb_clock_gate u_frame_gate (
+      .clk(clk),
+      .enable(overhead_valid[c]),
+      .scan_en(scan_en),
+      .gated_clk(frame_clock[c])
+    );
+
+    hb_clock_gate u_room_gate (
+      .clk(clk),
+      .enable(room_carrier == CARRIER_BITS'(c)),
+      .scan_en(scan_en),
+      .gated_clk(room_clock[c])
+    );
+
+    // Each gated group is a register of its own, so that no variable is written from more than one
+    // process
+    logic [1:0][DATA_BITS-1:0] data_held;
+    logic [DATA_BITS-1:0]      newest_held;
+    logic [ROOM_BITS-1:0]      room_held;
+    logic                      roomy_held;
+
+    always_ff @(posedge setting_clock[c] or negedge rst_n) begin
+      if (!rst_n) begin
+        data_held[0] <= RESET_DATA;
+        data_held[1] <= RESET_DATA;
+      end else begin
+        data_held[~active_setting[c]] <= pending_data[c][DATA_BITS-1:0];
+      end
+    end
+
+    always_ff @(posedge frame_clock[c] or negedge rst_n) begin
+      if (!rst_n) begin
+        newest_held <= '0;
+      end else begin
+        newest_held <= frame_length[c];
+      end
+    end
+
+    always_ff @(posedge room_clock[c] or negedge rst_n) begin
+      if (!rst_n) begin
+        room_held <= '0;
+        roomy_held <= 1'b0;
+      end else begin
+        room_held <= room[ROOM_BITS] ? '1 : room[ROOM_BITS-1:0];
+        roomy_held <= room >= (ROOM_BITS + 1)'(LONG_PACKET_BYTES);
+      end
+    end
+
+    assign setting_data[c] = data_held;
+    assign newest_frame[c] = newest_held;
+    assign room_q[c] = room_held;
+    assign roomy[c] = roomy_held;
+  end
+
   // Pairwise order of the room, most room first, ties to the lower carrier
   always_comb begin
     for (int i = 0; i < NUM_CARRIERS; i++) begin
@@ -645,7 +712,6 @@ module sch_finish
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       closed_bytes <= '0;
-      newest_frame <= '0;
       room_turn <= '0;
       room_carrier <= '0;
       fill_room_q <= '0;
@@ -654,15 +720,10 @@ module sch_finish
       open_data_q <= '0;
       cost_order_q <= '0;
       cost_low_half_q <= 1'b0;
-      room_q <= '0;
-      roomy <= '0;
       more_room <= '0;
     end else begin
       for (int c = 0; c < NUM_CARRIERS; c++) begin
         closed_bytes[c] <= closed_bytes[c] + (overhead_valid[c] ? ROOM_BITS'(frame_length[c]) : '0) - ROOM_BITS'(credit[c]);
-        if (overhead_valid[c]) begin
-          newest_frame[c] <= frame_length[c];
-        end
       end
 
       room_turn <= room_turn + 1'b1;
@@ -674,8 +735,6 @@ module sch_finish
       cost_order_q <= cost_order;
       cost_low_half_q <= cost_low_half;
 
-      room_q[room_carrier] <= room[ROOM_BITS] ? '1 : room[ROOM_BITS-1:0];
-      roomy[room_carrier] <= room >= (ROOM_BITS + 1)'(LONG_PACKET_BYTES);
       more_room <= room_order;
     end
   end
