@@ -200,13 +200,18 @@ set other(leaves) ports
 set stage_delay_ns 0.1
 set chain_count 0
 set changed 0
+
+# A release that sees routing move the top's leaves late against the ports
+# aims the top's mean early by that much (balance_target_ns below zero).
+set target_ns [expr {[info exists balance_target_ns] ? $balance_target_ns : 0.0}]
 set balance_report [open $reports/cts_balance.txt w]
+puts $balance_report [format "aim: lead of the top's mean %.3f ns" $target_ns]
 for {set round 0} {$round <= $balance_rounds} {incr round} {
   estimate_parasitics -placement
   set measured [measure_tree slow]
-  set lead [dict get $measured lead]
-  puts $balance_report [format "round %d: lead of the top's mean %.3f ns, ports %s, top mean %.3f ns" $round $lead \
-    [join [lmap time [dict get $measured ports] {format %.3f $time}] " "] [dict get $measured top_mean]]
+  set lead [expr {[dict get $measured lead] - $target_ns}]
+  puts $balance_report [format "round %d: lead of the top's mean %.3f ns, ports %s, top mean %.3f ns" $round \
+    [dict get $measured lead] [join [lmap time [dict get $measured ports] {format %.3f $time}] " "] [dict get $measured top_mean]]
   if {$changed > 0 && abs($previous_lead - $lead) > 0.01} {
     set stage_delay_ns [expr {abs($previous_lead - $lead) / $changed}]
   }

@@ -16,6 +16,13 @@ set pin_table flow/pins/holbaek_sch_normal.csv
 # bank at three times its estimated length.
 set capture_row_gap_um 11.0
 
+# Clock tree balance
+# The balance reads placement estimates. In the routed derivative top the top's
+# mean came 0.056 ns later against the partitions' than those estimates gave,
+# which put the latest top sinks 0.112 ns after the partitions' window, so the
+# balance aims the top's mean 0.06 ns early.
+set balance_target_ns -0.06
+
 # Spare cells
 # A finer grid than release 1.4's over the west region and the spine. The
 # 800 um region leaves no rows east of the banks but the spine, whose

@@ -160,6 +160,11 @@ set reset_port_buffer [insert_buffer -buffer_cell sg13g2_buf_4 -net $reset_port_
   -location [list [expr {double($sync_x) / $dbu - 10.0}] [expr {double($strip_y) / $dbu}]] \
   -buffer_name reset_port_buffer -net_name reset_port_net]
 
+# The timing repair later in the stage removes buffers it can do without, and
+# took this one out of one build, so it is kept like the rest of the tree.
+set_dont_touch reset_port_buffer
+set_dont_touch reset_port_net
+
 # Trunk
 # From the synchronizer west to the spine, then north to carrier 0's port,
 # with a repeater at most every reset_stage_um on each leg.
