@@ -154,16 +154,19 @@ foreach inst [$block getInsts] {
 # Port buffer
 # The reset port drives the synchronizer and the test-mode bypass through a
 # buffer of its own beside them, as every other input port does. The port
-# buffering later in the stage left this port without one.
-set reset_port_net [[[$block findBTerm rst_n] getNet] getName]
-set reset_port_buffer [insert_buffer -buffer_cell sg13g2_buf_4 -net $reset_port_net \
-  -location [list [expr {double($sync_x) / $dbu - 10.0}] [expr {double($strip_y) / $dbu}]] \
-  -buffer_name reset_port_buffer -net_name reset_port_net]
-
-# The timing repair later in the stage removes buffers it can do without, and
-# took this one out of one build, so it is kept like the rest of the tree.
-set_dont_touch reset_port_buffer
-set_dont_touch reset_port_net
+# buffering later in the stage leaves this port alone, and its timing repair
+# took out a buffer that the tool had inserted, so the buffer is built here
+# and kept with the rest of the distribution.
+set reset_port_net [[$block findBTerm rst_n] getNet]
+set reset_port_loads [$reset_port_net getITerms]
+set reset_port_buffer [reset_cell reset_port_buffer sg13g2_buf_4 [expr {$sync_x - round(10.0 * $dbu)}] $strip_y]
+set reset_port_buffered [reset_net reset_port_net]
+foreach iterm $reset_port_loads {
+  $iterm disconnect
+  $iterm connect $reset_port_buffered
+}
+[$reset_port_buffer findITerm A] connect $reset_port_net
+[$reset_port_buffer findITerm X] connect $reset_port_buffered
 
 # Trunk
 # From the synchronizer west to the spine, then north to carrier 0's port,
@@ -176,8 +179,8 @@ foreach inst $partitions {
 set ports [lsort -integer -index 2 $ports]
 set top_y [lindex $ports end 2]
 set stage [expr {round($reset_stage_um * $dbu)}]
-set cells {}
-set nets [list $root_net]
+set cells [list $reset_port_buffer]
+set nets [list $root_net $reset_port_buffered]
 set taps {}
 set previous_net $root_net
 set index 0
