@@ -172,6 +172,10 @@ module latency_tb;
 
   initial begin
     void'($value$plusargs("limit=%d", limit));
+
+    // The synchronizer must have let reset go before the reset below, so that its output falls then
+    // and resets registers whose gated clocks do not run in reset
+    repeat (4) @(posedge clk);
     #1;
     rst_n = 1'b0;
     repeat (5) @(posedge clk);
