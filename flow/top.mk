@@ -46,7 +46,8 @@ TOP_FLOW_BOTH := $(TOP_FLOW) $(CARRIER_FAST_LIB)
 $(eval $(call layout_stage_both,top,cts,$(TOP)/detail_place.odb,$(TOP_FLOW_BOTH) flow/top/clock_report.tcl))
 $(eval $(call layout_stage_both,top,global_route,$(TOP)/cts.odb,$(TOP_FLOW_BOTH)))
 $(eval $(call layout_stage_both,top,route,$(TOP)/global_route.odb,$(TOP_FLOW_BOTH) flow/top/reroute.tcl))
-$(eval $(call layout_stage_both,top,final,$(TOP)/route.odb,$(TOP_FLOW_BOTH) flow/top/clock_report.tcl flow/top/reroute.tcl $(EXTRACTION_FLOW)))
+$(eval $(call layout_stage_both,top,final,$(TOP)/route.odb,$(TOP_FLOW_BOTH) flow/top/clock_report.tcl flow/top/reroute.tcl \
+    flow/top/sizing_eco.tcl $(EXTRACTION_FLOW)))
 
 $(TOP)/final.def $(TOP)/final.v: $(TOP)/final.odb
 	@test -s $@

@@ -81,6 +81,31 @@ while {($setup_miss > 0 || $hold_miss > 0 || $limit_misses > 0) && $round < $rou
 }
 puts $summary "timing repair rounds on the routed design: $round"
 
+# Sizing of the last setup misses
+# Only a design that still misses after the repair rounds goes through it.
+source flow/top/sizing_eco.tcl
+set sizing_round 0
+set sizing_args [list -output_drc $reports/final_sizing_drc.rpt -verbose 1]
+set sizing_listing [open $reports/final_sizing.txt w]
+puts $sizing_listing "# instance, cell before, cell after, of each cell that the sizing rounds resized"
+while {$setup_miss > 0 && $sizing_round < $routed_sizing_rounds} {
+  incr sizing_round
+  set resized [size_missing_paths $routed_sizing_target_ns $routed_sizing_paths $sizing_args $sizing_listing]
+  read_extracted_parasitics sizing$sizing_round $extraction_lefs
+  lassign [extracted_misses] setup_miss hold_miss
+  puts $summary [format "sizing round %d: %d cells resized, extracted setup miss %.3f ns, hold miss %.3f ns" \
+    $sizing_round $resized $setup_miss $hold_miss]
+  if {$hold_miss > 0} {
+    close $sizing_listing
+    error "final: sizing round $sizing_round left a hold miss of $hold_miss ns"
+  }
+  if {$resized == 0} {
+    break
+  }
+}
+close $sizing_listing
+puts $summary "sizing rounds on the routed design: $sizing_round"
+
 # Router check
 # A marker left by the router, or one that a repair brought, goes by
 # rerouting the nets that it names.
