@@ -10,8 +10,36 @@ modulator front ends. It runs on one clock and has one reset.
 
 Ports and registers are specified in *Holbaek-SCH interface*, and the
 floorplan and clocking in *Holbaek-SCH plan*. These notes give what the chip
-receives and what it must provide. ``make handoff`` gathers release 1.4's
-views below in ``build/release_1_4/handoff``.
+receives and what it must provide. ``make handoff-2.1-153`` and ``make
+handoff-2.1-134`` gather release 2.1's views below for each clock grade in
+``build/release_2_1_153/handoff`` and ``build/release_2_1_134/handoff``.
+
+Release 2.1
+-----------
+
+Release 2.1 builds both clock grades from one RTL. Its selector keeps
+ingress at one word per cycle in two cases where releases 1.4 and 2.0 held
+``s_axis_tready`` low while the carriers had drain to spare (*Holbaek-SCH
+interface*, Early close and Room for a long packet). No port, pin, register
+address or cycle figure of the interface changes, and ``ID`` reads
+0x48420003 at 134.4 MHz and 0x48420103 at 153.6 MHz.
+
+For the integrator:
+
+* The reorder bound T gains G, the wait of an early close for its grant
+  while every other active carrier is held and a word is in ingress, at most
+  another carrier's J plus 20 cycles (*Holbaek-SCH interface*, Reorder
+  window). The receiver's reorder buffer must cover it, with J.
+* A first word can go to a carrier whose F is up to its skew bound above
+  the lowest, where the lowest-F carrier lacks room for a 1,500-byte
+  packet. The skew bound limits this as before.
+* Both grades are new layouts in release 1.4's outlines, with every pin and
+  supply strap of the pin tables, so a chip routed to 1.4 or 2.0 takes
+  either grade of 2.1. The 134.4 MHz grade replaces release 1.4's
+  metal-only top.
+* ``make handoff-2.1-153`` and ``make handoff-2.1-134`` gather each grade's
+  views in its build folder, with the flat clock arrival table of that
+  layout as ``clock_arrival.csv`` (see Clock arrival).
 
 Release 1.4
 -----------
@@ -150,8 +178,7 @@ For the integrator:
   a 1.0 hand-off, dates aside.
 * The top's netlist, SPEF, and assembled GDS are new and replace 1.0's. Its
   SDC, pin map and port budgets are unchanged.
-* The flat clock arrival table (``runs/clock_arrival.csv``) comes from the
-  1.1 layout.
+* The flat clock arrival table came from the 1.1 layout.
 
 Hand-off views
 --------------
@@ -204,7 +231,8 @@ Hand-off views
      - the clock arrival at each of the 4 partition clock ports and the 24
        SRAM clock pins, at the slow and the fast corner, with the port spread
        and the skew over all sinks
-     - ``runs/clock_arrival.csv``, written by ``make checks-clock``
+     - ``clock_arrival.csv``, written by ``make checks-clock`` on the layout
+       that is handed off
 
 The partition's Liberty model is written one corner at a time, from
 constraints that put no driving cell on the clock port, so that the port's
@@ -534,39 +562,34 @@ Release figures
 ---------------
 
 These come from the release runs, with both levels flat and their extracted
-parasitics. The clock figures are those of release 1.1 (``release_1_1``,
-commit 447021b, the ECO top) where the table gives two, and otherwise of
-release 1.0 (``release_1_0``, commit d0c7af9), since the ECO changed no clock
-cell. The release 1.2 run (``release_1_2``, commit 4d52a1d) rebuilt the same
-layouts and gave the same clock figures. The boundary table is release 1.2's, on the ECO top.
+parasitics. The clock figures are those of release 2.1's two grades
+(``release_2_1``, the layouts of 3dde2df), the layouts that
+their hand-offs carry. The boundary table is release 1.2's, on the ECO top.
 
 Clock arrival
 ~~~~~~~~~~~~~
 
 The full table of arrivals at the four partition clock ports and the 24 SRAM
-clock pins, earliest and latest at each corner, is ``runs/clock_arrival.csv``
-(``scripts/clock_arrival.py``).
+clock pins, earliest, latest and midway at each corner, is
+``clock_arrival.csv`` in each grade's hand-off (``scripts/clock_arrival.py``).
+Its midway figures, in ns from the clock pin:
 
-===========================================  =============  =============
-Figure                                       Slow           Fast
-===========================================  =============  =============
-partition clock ports                        0.910 to       0.392 to
-                                             0.912 ns       0.394 ns
-port spread                                  0.002 ns       0.002 ns
-queue bank clock pins                        2.932 to       1.253 to
-                                             2.969 ns       1.264 ns
-partition SRAM clock pins                    2.830 to       1.189 to
-                                             2.862 ns       1.210 ns
-insertion, pin to the latest sink, 1.1       3.191 ns       1.364 ns
-insertion, pin to the latest sink, 1.0       3.183 ns       1.361 ns
-skew over all sinks, 1.1                     0.185 ns       0.092 ns
-skew over all sinks, 1.0                     0.179 ns       0.088 ns
-===========================================  =============  =============
+===========================================  ============  ============  ============  ============
+Figure                                       153.6 slow    153.6 fast    134.4 slow    134.4 fast
+===========================================  ============  ============  ============  ============
+partition clock ports                        0.912 to      0.393 to      0.911 to      0.393 to
+                                             0.914         0.395         0.913         0.395
+port spread                                  0.002         0.002         0.002         0.002
+queue bank clock pins                        3.025 to      1.301 to      3.015 to      1.261 to
+                                             3.162         1.352         3.130         1.314
+partition SRAM clock pins                    2.913 to      1.193 to      2.860 to      1.170 to
+                                             2.995         1.227         2.891         1.190
+insertion, pin to the latest sink            3.426         1.482         3.406         1.443
+skew over all sinks                          0.327         0.197         0.385         0.187
+===========================================  ============  ============  ============  ============
 
-A partition port's arrival plus the partition's own insertion from its view
-(1.904 to 2.063 ns at the slow corner) puts the partitions' sinks at about
-2.81 to 2.98 ns, inside the window of the top's own sinks, whose latest is
-3.183 ns.
+The queue banks' read data flops are clocked 0.15 ns after their bank in
+both grades, as release 2.0 planned, so the latest sinks are those flops.
 
 Partition model against flat timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -680,9 +703,9 @@ Known limitations
 Normal-frame derivative
 -----------------------
 
-The derivative (release 3.0, first pass) takes the same place in a chip at
+The derivative (release 3.0) takes the same place in a chip at
 134.4 MHz, on a larger outline: a die of 4,002.48 x 2,663.56 um with
-partitions of 3,172.32 x 627.48 um. Its first pass has no hand-off yet, so
+partitions of 3,172.32 x 627.48 um. It has no hand-off yet, so
 these notes cover what differs at the pins.
 
 * ``m_frameC_tuser`` is 6 bits, ``[5]`` = 1 for a normal frame. Note that
@@ -693,8 +716,9 @@ these notes cover what differs at the pins.
 * ``ID`` reads 0x484E0001, with the variant byte 0x4E.
 * A normal frame takes about four times as long to send as a short one, so
   a carrier's skew bound covers two of its frames only up to a cost of about
-  18 cycles a word, and ingress holds one word per cycle only when the
-  carriers' frame times are about equal (*Holbaek-SCH interface*,
-  Normal-frame derivative).
-* The clock reaches the four partition ports at 1.05 ns (slow) and 0.46 ns
-  (fast) after ``clk``, and the latest sink at 3.57 ns.
+  18 cycles a word. Ingress holds one word per cycle at normal frames on
+  the same terms as at short ones, whatever the carriers' frame times
+  (*Holbaek-SCH interface*, Normal-frame derivative).
+* The clock reaches the four partition ports at 1.04 ns (slow) and 0.46 ns
+  (fast) after ``clk``, and the latest sink at 3.56 ns (slow) and 1.51 ns
+  (fast), in the layout of ``normal_3``.

@@ -87,6 +87,23 @@ normal_1      top 3.0           e706046     sign-off        +0.587   0.000    +0
 normal_1      flat 3.0          e706046     flat timing     +0.474   0.000    +0.026    n/a    n/a          n/a
 normal_2      carrier 3.0       baceed2     sign-off        +1.131   0.000    +0.067    0      0            cells 443,075
 normal_2      top 3.0           baceed2     sign-off        +0.587   0.000    +0.106    932    0            cells 738,410
+release_2_1   carrier 153       d847347     sign-off        +0.303   0.000    +0.071    n/a    0            9.160 mW
+release_2_1   carrier 134       d847347     sign-off        +1.074   0.000    +0.097    n/a    0            7.904 mW
+release_2_1   top 153 first     d847347     sign-off fail   +0.247   0.000    +0.109    n/a    0            65.184 mW
+release_2_1   top 134 first     d847347     sign-off        +0.341   0.000    +0.098    n/a    0            56.046 mW
+release_2_1   top 153           eae215b     sign-off fail   +0.108   0.000    +0.093    n/a    0            64.051 mW
+release_2_1   top 134           eae215b     sign-off fail   +0.146   0.000    +0.041    n/a    0            55.076 mW
+release_2_1   flat 153          eae215b     flat timing     -0.005   -0.005   +0.035    n/a    n/a          n/a
+release_2_1   flat 134          eae215b     flat timing     +0.040   0.000    +0.018    n/a    n/a          n/a
+release_2_1   carrier 153       eae215b     sign-off        +0.303   0.000    +0.071    n/a    0            9.160 mW
+release_2_1   carrier 134       eae215b     sign-off        +1.074   0.000    +0.097    n/a    0            7.904 mW
+release_2_1   top 153           3dde2df     sign-off        +0.205   0.000    +0.093    n/a    0            64.052 mW
+release_2_1   top 134           3dde2df     sign-off        +0.146   0.000    +0.041    n/a    0            55.076 mW
+release_2_1   flat 153          3dde2df     flat timing     +0.087   0.000    +0.035    n/a    n/a          n/a
+release_2_1   flat 134          3dde2df     flat timing     +0.040   0.000    +0.018    n/a    n/a          n/a
+normal_3      carrier 3.0       eae215b     sign-off        +1.131   0.000    +0.067    n/a    0            5.909 mW
+normal_3      top 3.0           3dde2df     sign-off        +0.219   0.000    +0.094    n/a    0            45.765 mW
+normal_3      flat 3.0          3dde2df     flat timing     +0.085   0.000    +0.026    n/a    n/a          n/a
 ============  ================  ==========  ==============  =======  =======  ========  =====  ===========  ==============
 
 The runs ``power_a1``, ``power_a2`` and ``first_1_3`` were built from the
@@ -131,3 +148,12 @@ bench of e706046 (``runs/first_pass_3_0.rst``). The top's overflow is its
 global router's last figure, which detailed routing cleared.
 ``normal_2`` is ``make normal-signoff`` from a fresh clone of baceed2 with
 an empty build folder, equal to ``normal_1``.
+``release_2_1`` is release 2.1's selector laid out again in every delivered
+build (``runs/release_2_1.rst``): both grades' partitions at d847347, both
+grades' tops first at d847347, where the 153.6 MHz top missed its power goal,
+and then at eae215b with the room's registers gated and the flow of
+1ff2c59, where both tops passed every check but ``levels``, whose partition
+reports predated the top's RTL. The partitions were signed off again at
+eae215b, and the tops in full at 3dde2df, whose final stage sized the
+153.6 MHz top's last flat miss away; the 134.4 MHz top's layout is the same
+as at eae215b. ``normal_3`` is the derivative at the same RTL and flow.

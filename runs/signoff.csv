@@ -13,6 +13,20 @@ holbaek_carrier,setup_slack_ns,1.32672
 holbaek_carrier,synth_cells,13471
 holbaek_carrier,timed_endpoints,24910
 holbaek_carrier,wire_length_um,1.55724e+06
+holbaek_carrier_134,bench_cycles,19926
+holbaek_carrier_134,bench_ingress_words_per_cycle,1
+holbaek_carrier_134,cell_area_um2,425700
+holbaek_carrier_134,core_area_um2,1.28749e+06
+holbaek_carrier_134,die_area_um2,1.31123e+06
+holbaek_carrier_134,excepted_endpoints,0
+holbaek_carrier_134,exceptions,4
+holbaek_carrier_134,hold_slack_ns,0.097461
+holbaek_carrier_134,period_ns,7.44
+holbaek_carrier_134,power_mw,7.90407
+holbaek_carrier_134,setup_slack_ns,1.07392
+holbaek_carrier_134,synth_cells,13398
+holbaek_carrier_134,timed_endpoints,24998
+holbaek_carrier_134,wire_length_um,1.45822e+06
 holbaek_carrier_153,bench_cycles,19926
 holbaek_carrier_153,bench_ingress_words_per_cycle,1
 holbaek_carrier_153,cell_area_um2,428699
@@ -22,7 +36,7 @@ holbaek_carrier_153,excepted_endpoints,0
 holbaek_carrier_153,exceptions,4
 holbaek_carrier_153,hold_slack_ns,0.071492
 holbaek_carrier_153,period_ns,6.51
-holbaek_carrier_153,power_mw,9.49038
+holbaek_carrier_153,power_mw,9.16009
 holbaek_carrier_153,setup_slack_ns,0.302772
 holbaek_carrier_153,synth_cells,13484
 holbaek_carrier_153,timed_endpoints,24998
@@ -85,21 +99,36 @@ holbaek_sch,setup_slack_ns,0.438487
 holbaek_sch,synth_cells,22923
 holbaek_sch,timed_endpoints,32093
 holbaek_sch,wire_length_um,2.25754e+06
+holbaek_sch_134,bench_cycles,19926
+holbaek_sch_134,bench_ingress_words_per_cycle,1
+holbaek_sch_134,cell_area_um2,775681
+holbaek_sch_134,core_area_um2,7.66687e+06
+holbaek_sch_134,die_area_um2,7.73711e+06
+holbaek_sch_134,excepted_endpoints,8
+holbaek_sch_134,exceptions,7
+holbaek_sch_134,hold_slack_ns,0.040782
+holbaek_sch_134,max_delays_ns,2
+holbaek_sch_134,period_ns,7.44
+holbaek_sch_134,power_mw,55.0762
+holbaek_sch_134,setup_slack_ns,0.146193
+holbaek_sch_134,synth_cells,29217
+holbaek_sch_134,timed_endpoints,34479
+holbaek_sch_134,wire_length_um,2.69594e+06
 holbaek_sch_153,bench_cycles,19926
 holbaek_sch_153,bench_ingress_words_per_cycle,1
-holbaek_sch_153,cell_area_um2,749278
+holbaek_sch_153,cell_area_um2,807983
 holbaek_sch_153,core_area_um2,7.66687e+06
 holbaek_sch_153,die_area_um2,7.73711e+06
 holbaek_sch_153,excepted_endpoints,8
 holbaek_sch_153,exceptions,7
-holbaek_sch_153,hold_slack_ns,0.108056
+holbaek_sch_153,hold_slack_ns,0.09266
 holbaek_sch_153,max_delays_ns,2
 holbaek_sch_153,period_ns,6.51
-holbaek_sch_153,power_mw,62.6379
-holbaek_sch_153,setup_slack_ns,0.202125
-holbaek_sch_153,synth_cells,27810
-holbaek_sch_153,timed_endpoints,32379
-holbaek_sch_153,wire_length_um,2.59613e+06
+holbaek_sch_153,power_mw,64.0522
+holbaek_sch_153,setup_slack_ns,0.205161
+holbaek_sch_153,synth_cells,30807
+holbaek_sch_153,timed_endpoints,34479
+holbaek_sch_153,wire_length_um,2.81601e+06
 holbaek_sch_1_3,bench_cycles,19926
 holbaek_sch_1_3,bench_ingress_words_per_cycle,1
 holbaek_sch_1_3,cell_area_um2,668055
@@ -162,16 +191,16 @@ holbaek_sch_eco,timed_endpoints,32093
 holbaek_sch_eco,wire_length_um,2.36667e+06
 holbaek_sch_normal,bench_cycles,33209
 holbaek_sch_normal,bench_ingress_words_per_cycle,1
-holbaek_sch_normal,cell_area_um2,738414
+holbaek_sch_normal,cell_area_um2,793470
 holbaek_sch_normal,core_area_um2,1.05783e+07
 holbaek_sch_normal,die_area_um2,1.06608e+07
 holbaek_sch_normal,excepted_endpoints,8
 holbaek_sch_normal,exceptions,7
-holbaek_sch_normal,hold_slack_ns,0.106365
+holbaek_sch_normal,hold_slack_ns,0.093801
 holbaek_sch_normal,max_delays_ns,2
 holbaek_sch_normal,period_ns,7.44
-holbaek_sch_normal,power_mw,43.1242
-holbaek_sch_normal,setup_slack_ns,0.587246
-holbaek_sch_normal,synth_cells,26901
-holbaek_sch_normal,timed_endpoints,32681
-holbaek_sch_normal,wire_length_um,2.72226e+06
+holbaek_sch_normal,power_mw,45.7652
+holbaek_sch_normal,setup_slack_ns,0.21874
+holbaek_sch_normal,synth_cells,29899
+holbaek_sch_normal,timed_endpoints,34789
+holbaek_sch_normal,wire_length_um,2.90592e+06
