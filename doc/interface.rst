@@ -155,8 +155,8 @@ credits from the cycle after its overhead report, so the frame's header can be
 credited before its charge lands. F[c] is then carried negative inside the
 selector for those few cycles and reads back as 0, so the sum stays exact. A
 negative F[c] orders above every other F. It is never taken as the lowest F of
-the active carriers unless all of them are negative, and the carrier is held
-until the charge lands, so it is not chosen. F[c] also stops at 2^28 - 1,
+the active carriers unless all of them are negative, and while another carrier
+is active its carrier is above its skew bound, so it is not chosen. F[c] also stops at 2^28 - 1,
 which no W reaches at a cost below 0x1000.
 
 At every frame close, the carrier reports the frame's header and padding bytes
@@ -169,12 +169,13 @@ r+4 when the multiplier is free, and at the end of cycle r+8 at the latest,
 when the charges of the three lower carriers and the second job of a rebuild
 go first. The bound of 8 cycles is part of this specification. It lands every
 charge before the earliest ``setting_switch`` that can follow its report.
-Carrier c is not eligible from cycle r+1 until the charge has landed. A
-carrier whose early close is granted (see Early close) stays ineligible from
-then until the charge of that frame has landed, because ``close_request`` falls
-as soon as the partition starts to close, several cycles before the report.
-After a frame that closes as usual, the carrier can still be chosen up to
-cycle r, on an F[c] without the charge (see Reorder window).
+A frame that closes as usual holds nothing. Its carrier can be chosen on an
+F[c] without the charge until the charge lands, which the reorder window
+allows for (see Reorder window). A carrier whose early close is granted (see
+Early close) is not eligible from the cycle after the grant until the charge
+of that frame has landed, because ``close_request`` falls as soon as the
+partition starts to close, several cycles before the report, and the padding
+can be most of a data field.
 
 When only two carriers report, a charge lands by the end of cycle r+6. The
 protocol models check that form of the bound, and the bound for four carriers
@@ -186,8 +187,8 @@ than 64 beats to send, so this holds.
 
 A carrier that does report again while its first charge is still in the
 multiplier has two charges in flight. They land in the order of the reports,
-each at its own frame's cost, and the carrier is not eligible until the later
-one has landed. The later charge goes ahead of the higher carriers' charges
+each at its own frame's cost. A carrier that the first one's early close holds
+is not eligible until the later one has landed. The later charge goes ahead of the higher carriers' charges
 like any other, so one of those can then land after cycle r+8.
 
 The top keeps F[c] below zero while an overhead charge of carrier c is on its
@@ -196,7 +197,8 @@ product stage. This holds in a cycle in which a rebuild job of c lands ahead
 of the charge as well. F[c] may also go below zero while a live rebuild of c
 runs, from the cycle of its snapshot until its second job lands, because the
 rebuild adds back everything that F[c] took after the snapshot, credits at the
-new cost included. The carrier is held in both cases. Outside them a clamp to
+new cost included. In the first case the carrier is above its skew bound while
+another carrier is active, and in the second the rebuild holds it. Outside them a clamp to
 zero loses nothing, and the snapshot never reads a negative F[c]. The one rule that the top relies on here is that a
 frame is credited only from the cycle after its ``overhead_valid`` (see
 Credits). A credit in the report's own cycle would find no charge on its way,
@@ -209,8 +211,8 @@ job lands). Release 1.1 keeps the deficit in those cycles, so neither property
 is needed. The partition still has both, and they remain as margin.
 
 A carrier is active when the mask of some stream below ``NUM_STREAMS`` holds
-it. Carrier c is eligible when it is active, when no overhead charge, rebuild
-or granted early close holds it, and when F[c] is at most the lowest F of the
+it. Carrier c is eligible when it is active, when no setting switch, rebuild
+or early close granted to it holds it, and when F[c] is at most the lowest F of the
 active carriers plus skew[c]. Eligibility is registered, so it lags one cycle.
 
 A data packet whose first word is at the select stage takes one of the
@@ -354,17 +356,32 @@ Early close
 
 A frame also closes early, padded, when the drain would otherwise idle. The
 partition raises ``close_request`` when its open frame holds at least one data
-byte and the frames ahead of it have at most 64 beats left to send. The top
-grants every request in the cycle in which it sees it, unless a word is at
-the select stage or behind it in the ingress register or skid buffer, two or
-more carriers are active, and the grants would leave all of them held, by an
-overhead report or charge, a setting switch or rebuild, an early close
-granted before, or these grants. Then the highest active carrier among those
-asking waits, and is granted in the first cycle in which another active
-carrier is neither held nor asking, or in which ingress holds no word. A
-carrier waiting for its grant stays eligible, and the packets chosen for it
-join its frame. Carriers that the lowest-F choice fills alike run dry alike
-and ask in step, and holding every one of them would stop every stream.
+byte and the frames ahead of it have at most 64 beats left to send. Carriers
+that the lowest-F choice fills alike run dry alike and ask in step, so the
+top keeps one carrier that can take the next first word while words arrive.
+
+A carrier can take a first word when it is active, when no setting switch,
+rebuild or early close granted before holds it, and when its queue bank and
+descriptor FIFO have room. Its setting is pending from the cycle after its
+``modcod_valid`` until the setting switch that applies it. While a word is at
+the select stage or behind it in the ingress register or skid buffer and two
+or more carriers are active, the top looks at the carriers that do not ask
+and those that ask, in this order:
+
+1. If a carrier that does not ask can take a first word, has room for a long
+   packet (see Room for a long packet) and no pending setting, every request
+   is granted.
+2. Otherwise, if an asking carrier can take a first word and has room for a
+   long packet, the highest of those waits.
+3. Otherwise, if a carrier that does not ask can take a first word and has no
+   pending setting, every request is granted.
+4. Otherwise the highest asking carrier that can take a first word waits, if
+   there is one.
+
+Every other request is granted in the cycle in which the top sees it, and
+with ingress empty or one carrier active every request is. The waiting
+carrier is granted in the first cycle in which these rules no longer hold it.
+It stays eligible meanwhile, and the packets chosen for it join its frame.
 
 From the cycle after the grant the top makes the carrier ineligible, so no new
 packet is chosen for it. The top raises ``close_ready`` once every word of
@@ -716,8 +733,8 @@ cycles after the first of those later packets, where:
   eligibility lags F by one cycle;
 * H is the header and padding of the frame ahead of the packet on c, counted
   only when that frame's overhead charge had not landed at the packet's
-  choice. Only a frame that closes as usual allows this, up to the cycle of
-  ``overhead_valid``, so H is at most 15 bytes (10 of header and at most 5 of
+  choice. Only a frame that closes as usual allows this, until its charge
+  lands, so H is at most 15 bytes (10 of header and at most 5 of
   padding);
 * D = 15 cycles is the delay from the choice of a packet's last word to the
   first beat of its frame on ``m_frameC_*`` when c was idle, so that the frame
@@ -740,10 +757,14 @@ cycles after the first of those later packets, where:
   cycles at rate 8/9 (1,769 bytes), plus any pause of the source inside those
   packets;
 * G is the wait for the grant of that early close (see Early close), which
-  waits only while ingress holds a word and every other active carrier is
-  held or asking. It ends with the first of those holds to end, so it is at
-  most the hold of another carrier, that carrier's own J plus 20 cycles, and
-  D holds as given for a frame that asks with ingress empty.
+  waits only while ingress holds a word. It ends once another carrier
+  qualifies, or once c's frame fills and closes as usual. Meanwhile every
+  other carrier that can take a first word asks and is held, has a pending
+  setting, or lacks the room that c has, so c takes the first words of the
+  streams whose masks hold it, unless a carrier with a pending setting comes
+  first. With every stream's mask holding c, G is at most the ingress time
+  of c's data field, about 442 cycles at rate 8/9, plus 20, and D holds as
+  given for a frame that asks with ingress empty.
 
 A packet reaches the receiver with the beat that carries its last byte, and T
 counts from the earliest of the later packets to arrive. A setting switch on

@@ -316,8 +316,8 @@ Eligibility
 
 A carrier is active when the mask of some stream below ``NUM_STREAMS`` holds
 it, and the lowest F is taken over the active carriers only. Carrier c is
-eligible when F[c] is at most that lowest F plus skew[c] and no overhead
-charge, rebuild or granted early close holds it. Eligibility is registered, so it lags
+eligible when F[c] is at most that lowest F plus skew[c] and no setting
+switch, rebuild or early close granted to it holds it. Eligibility is registered, so it lags
 one cycle, while the choice always uses F from the previous cycle.
 
 The loop from F through the four-way minimum, the comparison against the
@@ -395,56 +395,59 @@ and 2 bytes happen to fit.
 
 Drain to spare is not enough by itself, because the select stage takes one
 word a cycle in ingress order and stops every stream when it cannot place
-one. Two rules of the selector keep it placing words:
+one. The selector therefore makes sure that the next first word always finds
+a carrier that can take it, and one with room for a 1,500-byte packet
+wherever a carrier has that room:
 
+* A frame that fills holds nothing. Its header and padding, at most 15
+  bytes, reach F a few cycles after its report, and the reorder window
+  counts them (*Holbaek-SCH interface*, Reorder window). Only a granted
+  early close, whose padding can be most of a data field, holds its carrier
+  until its charge lands, and a setting switch holds it while F is rebuilt.
 * Carriers that the lowest-F choice fills alike run dry alike and ask for
-  early closes within a few cycles of each other, and each is held from the
-  grant of its early close until its overhead charge lands, with the charges
-  queued on the one multiplier. While words are in ingress, an early close
-  is not granted where that would leave every active carrier held
-  (*Holbaek-SCH interface*, Early close), so they are never all held for it
-  at once. The carrier that waits
-  stays eligible, and its frame takes the packets chosen for it meanwhile.
-* A later word waits for its own queue bank, and with it every stream. By F
-  alone the choice would keep a carrier whose frame buffers and bank hold the
-  fewest cycles of its traffic as full in time as the others, and a long
-  packet placed on it would fill its bank. A first word therefore prefers
-  carriers with room for a 1,500-byte packet, worked out from W, the closed
-  frames not yet sent and a lower bound of the carrier's rate, and without
-  one takes the carrier with the most room (*Holbaek-SCH interface*, Room
-  for a long packet).
+  early closes within a few cycles of each other. A grant never leaves the
+  carriers without one that can take the next first word: one that is held
+  by nothing, has room in its bank and descriptor FIFO and no pending
+  setting, and has room for a long packet where any carrier has it. Where
+  the grants would leave none, one asking carrier that could be that
+  carrier waits (*Holbaek-SCH interface*, Early close). It stays eligible,
+  and its frame takes the packets chosen for it meanwhile. A carrier with a
+  pending setting does not count, since its next frame can open at the new
+  setting and hold it for the rebuild.
+* A later word waits for its own queue bank, and with it every stream. A
+  first word therefore prefers carriers with room for a long packet, worked
+  out from W, the closed frames not yet sent and a lower bound of the
+  carrier's rate, and without one takes the carrier with the most room
+  (*Holbaek-SCH interface*, Room for a long packet). Because the grants
+  keep such a carrier free, a packet of up to 1,500 bytes finds one
+  whenever any carrier has that room.
 
-Every request is granted at once unless a word is at the select stage or
-behind it in ingress, two or more carriers are active, and the grants would
-leave all of them held. Then the highest active carrier among those asking
-waits, so with one active carrier, or with ingress empty, nothing waits. The
-wait ends when another active carrier is free, at most the rest of that
-carrier's hold, and the waiting carrier's modulator idles meanwhile unless
-its frame takes packets. The most-room choice is among the eligible carriers in the
-word's mask whose bank has room, ties to the lower carrier. A choice by room
-can take a carrier whose F is up to its skew bound above the lowest, which
-the skew term of the reorder window covers, and so departs from a plain
+The wait applies while a word is at the select stage or behind it in
+ingress, and with ingress empty only while another carrier is held or asks,
+so that the carriers that ask in step during a pause of the source are not
+all held when it resumes. A wait with ingress empty ends when the other
+holds do, so no frame stays open for good. With one active carrier nothing
+waits. The most-room choice is among the eligible carriers in the word's
+mask whose bank has room, ties to the lower carrier. A choice by room can
+take a carrier whose F is up to its skew bound above the lowest, which the
+skew term of the reorder window covers, and so departs from a plain
 earliest-finish choice. The room is up to five cycles old when a choice
 reads it, which its margin of 47 bytes (five words) covers.
 
-The claim also assumes that every stream's mask holds every active carrier,
-that no skew bound throttles a carrier and that each modulator takes data at
-the rate its cost gives. Masks that split the carriers into groups can still
-see every carrier of one group held while another group is free. A carrier
-that is free when another is granted can be held in the next cycle by a full
-frame's report or a setting switch, so that all are held for up to that
-charge's 8 cycles. After a pause of the source of three cycles or more,
-carriers that all asked during it are all granted, and the first words after
-it can wait for the first charge to land. A packet longer than 1,500 bytes
-can still fill its bank when no carrier has room for it. The workload's
-modulators take data at unequal rates, derived from its packet mix so that
-their sum covers the offered bytes with overhead by at least 10%. The run
-``full_rate_small`` offers 5-byte packets with all four modulators at full
-rate. The run ``close_in_step`` offers packets of 1, 2 and 7 bytes in every
-cycle with all four carriers at one ModCod (1, 5 or 10, and at normal frames
-4 or 9 with 5-byte packets in the derivative), and ``long_on_small_storage``
-a mix of 5 to 1,500 bytes to carriers at unequal rates and frame sizes. Each
-prints its words per cycle and fails below one.
+The claim assumes that every stream's mask holds every active carrier, that
+no skew bound throttles a carrier and that each modulator takes data at the
+rate its cost gives. Masks that split the carriers into groups can still see
+every carrier of one group held while another group is free. A packet longer
+than 1,500 bytes can still fill its bank when no carrier has room for it.
+The workload's modulators take data at unequal rates, derived from its
+packet mix so that their sum covers the offered bytes with overhead by at
+least 10%. The run ``full_rate_small`` offers 5-byte packets with all four
+modulators at full rate. The run ``close_in_step`` offers packets of 1, 2
+and 7 bytes in every cycle with all four carriers at one ModCod (1, 5 or 10,
+and at normal frames 4 or 9 with 5-byte packets in the derivative), and
+``long_on_small_storage`` a mix of 5 to 1,500 bytes to carriers at unequal
+rates and frame sizes. @NEWRUNS@ Each prints its words per cycle and fails
+below one.
 
 Clocking
 --------

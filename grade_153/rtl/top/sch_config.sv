@@ -36,6 +36,7 @@ module sch_config
   output logic [NUM_CARRIERS-1:0][COST_BITS-1:0]        pending_cost,
   output logic [NUM_CARRIERS-1:0][SKEW_BITS-1:0]        skew,
   output logic [NUM_CARRIERS-1:0][OUTSTANDING_BITS-1:0] pending_data,
+  output logic [NUM_CARRIERS-1:0]                       setting_pending,
 
   // Partitions
   input  logic [NUM_CARRIERS-1:0]                       setting_switch,
@@ -204,6 +205,8 @@ module sch_config
       end
     end
   end
+
+  assign setting_pending = pending;
 
   // Registers of one carrier that load rarely, each group behind its own gate
   // The delayed copies of the latest setting change only in the cycle after the setting did, so

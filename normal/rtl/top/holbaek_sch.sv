@@ -181,6 +181,7 @@ module holbaek_sch
   logic [NUM_CARRIERS-1:0][COST_BITS-1:0]         pending_cost;
   logic [NUM_CARRIERS-1:0][SKEW_BITS-1:0]         skew;
   logic [NUM_CARRIERS-1:0][OUTSTANDING_BITS-1:0]  pending_data;
+  logic [NUM_CARRIERS-1:0]                        setting_pending;
   logic [NUM_CARRIERS-1:0][FINISH_BITS-1:0]       finish;
   logic [NUM_CARRIERS-1:0][OUTSTANDING_BITS-1:0]  outstanding;
   logic [NUM_CARRIERS-1:0][COST_BITS-1:0]         active_cost;
@@ -212,6 +213,7 @@ module holbaek_sch
     .pending_cost(pending_cost),
     .skew(skew),
     .pending_data(pending_data),
+    .setting_pending(setting_pending),
     .finish(finish),
     .outstanding(outstanding),
     .active_cost(active_cost)
@@ -283,6 +285,7 @@ module holbaek_sch
     .pending_cost(pending_cost),
     .skew(skew),
     .pending_data(pending_data),
+    .setting_pending(setting_pending),
     .setting_switch(setting_switch),
     .modcod_valid(modcod_valid),
     .modcod_value(modcod_value),

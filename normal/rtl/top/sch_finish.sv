@@ -41,6 +41,7 @@ module sch_finish
   input  logic [NUM_CARRIERS-1:0][COST_BITS-1:0]        pending_cost,
   input  logic [NUM_CARRIERS-1:0][SKEW_BITS-1:0]        skew,
   input  logic [NUM_CARRIERS-1:0][OUTSTANDING_BITS-1:0] pending_data,
+  input  logic [NUM_CARRIERS-1:0]                       setting_pending,
 
   // Read-back
   output logic [NUM_CARRIERS-1:0][FINISH_BITS-1:0]      finish,
@@ -457,36 +458,64 @@ module sch_finish
 
   // Early close grants
   //
-  // A carrier that asks for an early close is held from its grant until its frame's overhead report,
-  // since close_request falls as soon as the partition starts closing, several cycles before the
-  // close. Carriers that the lowest-F choice fills alike run dry alike and ask in step, and holding
-  // every one of them would stop every stream. So we grant every request at once, but while a word
-  // is at the select stage or behind it in ingress, where two or more carriers are active and the
-  // grants would leave all of them held, the highest active carrier among those asking waits. It
-  // stays eligible, its frame takes the packets chosen for it meanwhile, and it is granted once
-  // another active carrier is free or ingress is empty. With ingress empty nothing waits, so a lone
-  // burst's frame closes as soon as before.
+  // A carrier whose early close is granted is held from the grant until its frame's charge has
+  // landed, since close_request falls as soon as the partition starts closing and the padding can
+  // be most of a frame. A full frame's charge holds nothing: its header and padding are at most
+  // 15 bytes, which the reorder window counts. Carriers that the lowest-F choice fills alike run
+  // dry alike and ask in step, so we keep one active carrier that can take the next first word.
+  // Such a carrier is held by nothing, has room in its bank and descriptor FIFO and no setting
+  // that could switch, and preferably room for a long packet. Where the grants would leave none, the highest asking carrier that could be
+  // one waits. It stays eligible, its frame takes the packets chosen for it meanwhile, and it is
+  // granted once another carrier qualifies, or once ingress is empty and no other carrier is held
+  // or asking. Carriers that ask in step during a pause of the source are then not all held when
+  // it resumes.
   logic [NUM_CARRIERS-1:0] close_hold;
+  logic [NUM_CARRIERS-1:0] closing_charge;
   logic [NUM_CARRIERS-1:0] busy;
   logic [NUM_CARRIERS-1:0] asking;
+  logic [NUM_CARRIERS-1:0] can_first;
+  logic [NUM_CARRIERS-1:0] good;
+  logic [NUM_CARRIERS-1:0] steady;
+  logic [NUM_CARRIERS-1:0] wait_from;
+  logic [NUM_CARRIERS-1:0] wait_pick;
   logic [NUM_CARRIERS-1:0] close_wait;
   logic [NUM_CARRIERS-1:0] close_grant;
 
   always_comb begin
     for (int c = 0; c < NUM_CARRIERS; c++) begin
-      busy[c] = overhead_valid[c] | overhead_open[c] | setting_switch[c] | rebuild_busy[c] | close_hold[c];
+      busy[c] = (closing_charge[c] & overhead_open[c]) | setting_switch[c] | rebuild_busy[c] | close_hold[c];
     end
     asking = close_request & ~close_hold;
+    can_first = carrier_active & ~busy & room_first;
+    good = can_first & roomy;
+    steady = ~setting_pending;
 
-    close_wait = '0;
-    if ((word_valid || ingress_busy) && (carrier_active & ~busy & ~asking) == '0
-        && (carrier_active & (carrier_active - 1'b1)) != '0) begin
-      for (int c = 0; c < NUM_CARRIERS; c++) begin
-        if (asking[c] && carrier_active[c]) begin
-          close_wait = '0;
-          close_wait[c] = 1'b1;
-        end
+    // Carriers that could be kept, the ones with room for a long packet first
+    if ((good & steady & ~asking) != '0) begin
+      wait_from = '0;
+    end else if ((good & asking) != '0) begin
+      wait_from = good & asking;
+    end else if ((can_first & steady & ~asking) != '0) begin
+      wait_from = '0;
+    end else begin
+      wait_from = can_first & asking;
+    end
+
+    wait_pick = '0;
+    for (int c = 0; c < NUM_CARRIERS; c++) begin
+      if (wait_from[c]) begin
+        wait_pick = '0;
+        wait_pick[c] = 1'b1;
       end
+    end
+
+    // With ingress empty a carrier waits only for holds that end by themselves, so that its
+    // frame cannot stay open for good
+    if ((word_valid || ingress_busy || (carrier_active & (busy | asking) & ~wait_pick) != '0)
+        && (carrier_active & (carrier_active - 1'b1)) != '0) begin
+      close_wait = wait_pick;
+    end else begin
+      close_wait = '0;
     end
     close_grant = asking & ~close_wait;
   end
@@ -494,8 +523,10 @@ module sch_finish
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       close_hold <= '0;
+      closing_charge <= '0;
     end else begin
       close_hold <= (close_hold | close_grant) & ~overhead_valid;
+      closing_charge <= (overhead_valid & close_hold) | (closing_charge & overhead_open);
     end
   end
 
