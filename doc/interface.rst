@@ -738,7 +738,7 @@ cycles after the first of those later packets, where:
   padding);
 * D = 15 cycles is the delay from the choice of a packet's last word to the
   first beat of its frame on ``m_frameC_*`` when c was idle, so that the frame
-  closes early. It is made up of 4 cycles to ``q_*``, 2 to pack the word and
+  closes early, and its early close was granted at once. It is made up of 4 cycles to ``q_*``, 2 to pack the word and
   raise ``close_request``, 4 for the handshake up to the close, 1 for a packet
   header split across two words of the packer, and 4 from the close to the
   first beat (CRC-8, beat FIFO and output register). A lone one-word packet
@@ -756,15 +756,17 @@ cycles after the first of those later packets, where:
   ingress time of the rest of a data field at 4 bytes a cycle, about 442
   cycles at rate 8/9 (1,769 bytes), plus any pause of the source inside those
   packets;
-* G is the wait for the grant of that early close (see Early close), which
-  waits only while ingress holds a word. It ends once another carrier
-  qualifies, or once c's frame fills and closes as usual. Meanwhile every
-  other carrier that can take a first word asks and is held, has a pending
-  setting, or lacks the room that c has, so c takes the first words of the
-  streams whose masks hold it, unless a carrier with a pending setting comes
-  first. With every stream's mask holding c, G is at most the ingress time
-  of c's data field, about 442 cycles at rate 8/9, plus 20, and D holds as
-  given for a frame that asks with ingress empty.
+* G is the wait for the grant of that early close (see Early close). While
+  ingress holds a word it ends once another carrier qualifies, or once c's
+  frame fills and closes as usual. Meanwhile every other carrier that can
+  take a first word asks and is held, has a pending setting, or lacks the
+  room that c has, so c takes the first words of the streams whose masks
+  hold it, unless a carrier with a pending setting comes first. With every
+  stream's mask holding c, G is then at most the ingress time of c's data
+  field, about 442 cycles at rate 8/9, plus 20. With ingress empty, c waits
+  only while another carrier is held or asks, so G is at most 14 cycles for
+  each other active carrier: 5 from its grant to its close and 9 from its
+  report to the cycle after its charge lands.
 
 A packet reaches the receiver with the beat that carries its last byte, and T
 counts from the earliest of the later packets to arrive. A setting switch on

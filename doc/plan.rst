@@ -426,7 +426,9 @@ The wait applies while a word is at the select stage or behind it in
 ingress, and with ingress empty only while another carrier is held or asks,
 so that the carriers that ask in step during a pause of the source are not
 all held when it resumes. A wait with ingress empty ends when the other
-holds do, so no frame stays open for good. With one active carrier nothing
+holds do, so no frame stays open for good, and it adds at most 14 cycles for
+each other carrier to the delay of the frame (*Holbaek-SCH interface*,
+Reorder window). With one active carrier nothing
 waits. The most-room choice is among the eligible carriers in the word's
 mask whose bank has room, ties to the lower carrier. A choice by room can
 take a carrier whose F is up to its skew bound above the lowest, which the
