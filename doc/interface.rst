@@ -3,13 +3,14 @@ Holbaek-SCH interface
 
 Holbaek-SCH takes bonded packet streams on one 32-bit AXI4-Stream, gives every
 packet a sequence number for its stream, sends it to the carrier that will
-finish it first, and packs it there into DVB-S2 short-FECFRAME baseband frames.
+finish it first among those with room for a long packet, and packs it there
+into DVB-S2 short-FECFRAME baseband frames.
 This document specifies what is seen at the ports and in the registers of the
 top level ``holbaek_sch`` and of the carrier partition ``holbaek_carrier``. The
 testbench and the reference model are written from it.
 
 All logic runs on ``clk``, 7.44 ns in the 134.4 MHz grade and 6.51 ns in the
-153.6 MHz grade (release 2.0). Every figure below in cycles holds for both
+153.6 MHz grade. Every figure below in cycles holds for both
 grades, and a figure in time follows the clock. Every stream follows AXI4-Stream rules: a
 beat moves on a rising edge where ``tvalid`` and ``tready`` are both high, and a
 sender that raises ``tvalid`` keeps the beat unchanged until it moves. In every
@@ -576,8 +577,8 @@ Top registers
 ============  ==============  ====  ======================================  ===========
 Address       Name            Acc.  Fields                                  Reset
 ============  ==============  ====  ======================================  ===========
-0x0000        ID              R     [31:16] 0x4842, [15:8] grade, [7:0]     0x48420101
-                                    revision
+0x0000        ID              R     [31:16] 0x4842, [15:8] grade, [7:0]     0x48420103 (153.6 MHz),
+                                    revision                                0x48420003 (134.4 MHz)
 0x0001        STREAMS         R     ``NUM_STREAMS``                         32
 0x0002        DROPPED         R     dropped data packets                    0
 0x0003        KEEP_ERRORS     R     packets with a keep error               0
@@ -606,8 +607,8 @@ count packets accepted after the read command.
 The second byte of ``ID`` is the clock grade, 0x00 for 134.4 MHz and 0x01
 for 153.6 MHz, and the low byte is the block's revision field. A metal-only
 revision of either grade changes only the low byte, so the two grades never
-read alike. Release 2.0, the 153.6 MHz grade, reads 0x48420101. Release 1.4
-reads 0x48420002. Releases 1.0 to 1.3 and the release 1.4
+read alike. Release 2.1 reads 0x48420103 at 153.6 MHz and 0x48420003 at
+134.4 MHz. Releases 1.0 to 1.3 and the release 1.4
 base layout have revision 0x01 and read 0x48420001, and their ``KEEP_ERRORS``
 counts beats (see Ingress).
 
@@ -800,7 +801,7 @@ Normal-frame derivative
 Release 3.0 is a derivative at 134.4 MHz whose carriers pack short or normal
 FECFRAMEs (16,200 or 64,800 bits), as each carrier's setting says. Every
 section above holds for it with the changes below. With every carrier at
-short frames it behaves as release 2.0 does at 134.4 MHz, but for ``ID`` and
+short frames it behaves as release 2.1 does at 134.4 MHz, but for ``ID`` and
 the width of ``m_frameC_tuser``.
 
 Frame type
