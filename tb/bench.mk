@@ -7,9 +7,12 @@ BENCH_RUNS := workload random_ready back_to_back config_change two_carriers spar
               taglog bad_inputs reset odd_lengths stalled_carrier full_rate_small \
               burst_sweep_full
 
-# Runs that only releases from 2.1 on pass, since they measure ingress where
-# the earlier selector held every carrier at once or let a long packet fill a bank
-THROUGHPUT_RUNS := close_in_step long_on_small_storage
+# Runs that measure ingress at one word a cycle with every carrier draining. The first two
+# pass only from release 2.1 on, since they measure ingress where the earlier selector held
+# every carrier at once or let a long packet fill a bank. close_beside_full measures it beside
+# early closes of carriers at unequal frame times, and long_after_held with long packets that
+# come while carriers are held.
+THROUGHPUT_RUNS := close_in_step long_on_small_storage close_beside_full long_after_held
 
 # A run's plusargs are +test=NAME, but for the burst sweep's full form. Its short form runs
 # inside back_to_back.

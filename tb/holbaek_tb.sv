@@ -4046,20 +4046,29 @@ module holbaek_tb;
     return random_range(513, 1500);
   endfunction
 
-  // Packets back to back on random streams, of one length or of the long-packet mix (length 0).
+  // Lengths of the rare-long mix: one or two bytes, and with a chance of 1.8% 100 to 1,500 bytes
+  localparam int LENGTH_STORAGE = 0;
+  localparam int LENGTH_RARE_LONG = -1;
+
+  function automatic int rare_long_length();
+    if (random32() % 1000 < 18) return random_range(100, 1500);
+    return random_range(1, 2);
+  endfunction
+
+  // Packets back to back on random streams, of one length, of the long-packet mix
+  // (LENGTH_STORAGE) or of the rare-long mix (LENGTH_RARE_LONG).
   // The queue is kept a few beats ahead so that tvalid never falls, and the window counts
   // cycles, not packets. The first frames open at the new settings, so every carrier must have
   // sent a frame at its setting before the window opens.
   task automatic measure_ingress(string name, int settings[CARRIERS], int length, int warm_up, int window);
     longint valid = 0;
     longint accepted = 0;
-    real ratio;
     int stream;
     int packet_length;
 
     for (int cycles = 0; cycles < warm_up + window; cycles++) begin
       while (send_queue.size() < 4) begin
-        packet_length = (length > 0) ? length : storage_length();
+        packet_length = (length > 0) ? length : ((length == LENGTH_RARE_LONG) ? rare_long_length() : storage_length());
         stream = random_stream();
         queue_packet(stream, packet_length, 0, (cycles >= warm_up) ? OPTION_MEASURED : 0);
       end
@@ -4077,7 +4086,12 @@ module holbaek_tb;
       end
     end
     wait_sent();
+    judge_ingress(name, valid, accepted, warm_up, window);
+  endtask
 
+  // A case's figure and verdict, then the audit and the holds that it saw
+  task automatic judge_ingress(string name, longint valid, longint accepted, int warm_up, longint window);
+    real ratio;
     ratio = (valid > 0) ? real'(accepted) / real'(valid) : 0.0;
     $display("FIGURE ingress_words_per_cycle_%s %0.4f", name, ratio);
     $display("%s: %0d words accepted in %0d cycles with tvalid high, after %0d cycles of warm-up", name, accepted, valid, warm_up);
@@ -4148,6 +4162,118 @@ module holbaek_tb;
     measure_ingress(name, settings, 0, 6000, 30000);
   endtask
 
+  // 16. Two-byte packets in every cycle with every modulator at full rate and the carriers at
+  // ModCods 1, 10, 27 and 1, whose frames run dry at different times. Early closes are then
+  // granted while the other carriers are held or cannot take a word, and ingress must not wait.
+  task automatic test_close_beside_full();
+    int settings[CARRIERS];
+    int costs[CARRIERS];
+    start_throughput_case();
+    settings = '{1, 10, 27, 1};
+    costs = '{'h80, 'h80, 'h80, 'h80};
+    $display("two_bytes_modcods_1_10_27_1: 2-byte packets, carriers at ModCods 1, 10, 27 and 1 and cost 0x0080");
+    send_settings(settings, costs);
+    measure_ingress("two_bytes_modcods_1_10_27_1", settings, 2, 4000, 20000);
+  endtask
+
+  // 17. Packets of one or two bytes back to back with every carrier at one ModCod and full
+  // modulator rate, and now and then one of 100 to 1,500 bytes. A long packet that comes while the
+  // other carriers are held goes to the only eligible carrier, which may have no room for it, and
+  // its bank must not hold ingress. The random cases draw from fixed seeds of the stimulus
+  // generator, so they send the same packets at every +seed. The directed cases send a long packet
+  // to one carrier and a second one while the other three carriers' early closes are granted.
+  localparam int LONG_AFTER_HELD_SEEDS[3] = '{2, 8, 13};
+
+  task automatic test_long_after_held();
+    // Eight cases of 4,000 to 44,000 cycles each, which pass the usual limit
+    cycle_limit = 1000000;
+    foreach (LONG_AFTER_HELD_SEEDS[k]) begin
+      long_after_held_case($sformatf("modcod_1_seed_%0d", LONG_AFTER_HELD_SEEDS[k]), 1, LONG_AFTER_HELD_SEEDS[k]);
+      long_after_held_case($sformatf("modcod_2_seed_%0d", LONG_AFTER_HELD_SEEDS[k]), 2, LONG_AFTER_HELD_SEEDS[k]);
+    end
+    long_after_held_directed("directed_modcod_1", 1, 1500, 1300);
+    long_after_held_directed("directed_modcod_2", 2, 1500, 1500);
+  endtask
+
+  // The bench's stimulus generator from a seed of its own, as the run's +seed sets it
+  task automatic reseed(int unsigned case_seed);
+    random_state = 32'h2545_f491 ^ (case_seed * 32'h9E37_79B9);
+    if (random_state == 0) random_state = 1;
+  endtask
+
+  task automatic long_after_held_case(string name, int setting, int unsigned case_seed);
+    int settings[CARRIERS];
+    int costs[CARRIERS];
+    start_throughput_case();
+    for (int c = 0; c < CARRIERS; c++) begin
+      settings[c] = setting;
+      costs[c] = 'h80;
+    end
+    $display("%s: packets of 1 or 2 bytes and 1.8%% of 100 to 1,500 bytes, every carrier at 0x%02x and cost 0x0080, seed %0d",
+             name, setting, case_seed);
+    send_settings(settings, costs);
+    reseed(case_seed);
+    measure_ingress(name, settings, LENGTH_RARE_LONG, 4000, 40000);
+  endtask
+
+  // The directed cases start from idle carriers: after the warm-up the source pauses until every
+  // packet has left. The first long packet then takes carrier 0, the other three run dry while it
+  // comes in, and the two-byte packets behind it make all three ask to close at once. The second
+  // long packet goes out in the first cycle in which three partitions raise close_request, which
+  // the case watches only for that timing, or 2,000 cycles after the first if none does. The
+  // window counts every beat from the first long packet to 1,500 cycles after the second.
+  task automatic long_after_held_directed(string name, int setting, int first_length, int second_length);
+    int settings[CARRIERS];
+    int costs[CARRIERS];
+    longint valid_before;
+    longint accepted_before;
+    longint first_cycle;
+    int warm_up = 4000;
+    int after = 0;
+    bit sent = 1'b0;
+
+    start_throughput_case();
+    for (int c = 0; c < CARRIERS; c++) begin
+      settings[c] = setting;
+      costs[c] = 'h80;
+    end
+    $display("%s: two-byte packets, a %0d-byte packet, and a %0d-byte packet once three carriers ask to close, every carrier at 0x%02x and cost 0x0080",
+             name, first_length, second_length, setting);
+    send_settings(settings, costs);
+
+    for (int cycles = 0; cycles < warm_up; cycles++) begin
+      while (send_queue.size() < 2) queue_packet(random_stream(), 2);
+      @(posedge clk);
+    end
+    for (int c = 0; c < CARRIERS; c++) begin
+      if (frames_at(c, settings[c]) == 0) begin
+        report_error($sformatf("%s: carrier %0d sent no frame at its setting 0x%02x in the warm-up", name, c, settings[c]));
+      end
+    end
+    wait_settled();
+
+    // The ingress driver counts the measured beats
+    valid_before = measured_valid;
+    accepted_before = measured_accepted;
+    queue_packet(random_stream(), first_length, 0, OPTION_MEASURED);
+    first_cycle = cycle;
+    while (after < 1500) begin
+      if (!sent && cycle - first_cycle > first_length / 4
+          && ($countones(dut.close_request) >= CARRIERS - 1 || cycle - first_cycle > 2000)) begin
+        $display("%s: %0d-byte packet queued at cycle %0d, %0d cycles after the first, with close_request %b",
+                 name, second_length, cycle, cycle - first_cycle, dut.close_request);
+        queue_packet(random_stream(), second_length, 0, OPTION_MEASURED);
+        sent = 1'b1;
+      end
+      while (send_queue.size() < 2) queue_packet(random_stream(), 2, 0, OPTION_MEASURED);
+      @(posedge clk);
+      if (sent) after++;
+    end
+    wait_sent();
+    judge_ingress(name, measured_valid - valid_before, measured_accepted - accepted_before, warm_up,
+                  measured_valid - valid_before);
+  endtask
+
   // Run
   // Every run starts from an initial block of its own. The simulator inlines
   // a run's tasks into the block that calls them, and with all runs in one
@@ -4177,7 +4303,8 @@ module holbaek_tb;
     $display("test %s, seed %0d, clock period %0.3f ns", test_name, seed, period_ns);
     check_crc_vectors();
     if (!(test_name inside {"workload", "random_ready", "back_to_back", "config_change", "two_carriers", "sparse", "taglog", "bad_inputs", "reset", "odd_lengths", "stalled_carrier", "full_rate_small", "burst_sweep", "taglog_reset",
-                         "close_in_step", "long_on_small_storage"})) begin
+                         "close_in_step", "long_on_small_storage",
+                         "close_beside_full", "long_after_held"})) begin
       report_error($sformatf("unknown run '%s'", test_name));
       end_run();
     end
@@ -4312,6 +4439,22 @@ module holbaek_tb;
     wait (run_ready);
     if (test_name == "long_on_small_storage") begin
       test_long_on_small_storage();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (run_ready);
+    if (test_name == "close_beside_full") begin
+      test_close_beside_full();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (run_ready);
+    if (test_name == "long_after_held") begin
+      test_long_after_held();
       end_run();
     end
   end

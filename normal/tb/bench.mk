@@ -22,7 +22,8 @@ NORMAL_BENCH_FILES := normal/tb/holbaek_tb.sv
 NORMAL_BENCH_RUNS := $(BENCH_RUNS) taglog_reset \
                      normal_frames normal_full_field normal_fragments normal_type_switch normal_early_close \
                      normal_reset normal_mixed normal_config normal_workload \
-                     normal_unequal_frames close_in_step long_on_small_storage
+                     normal_unequal_frames close_in_step long_on_small_storage \
+                     close_beside_full long_after_held
 
 .PHONY: normal-bench normal-bench-build normal-bench-2.0
 
@@ -69,7 +70,7 @@ normal-bench-build: $(NORMAL_BENCH_DIR)/obj/Vholbaek_tb
 normal-bench: $(NORMAL_BENCH_DIR)/obj/Vholbaek_tb
 	$(call normal_bench_runs,$(NORMAL_BENCH_DIR),$(NORMAL_BENCH_RUNS))
 
-# The two throughput runs alone, for CI
+# The throughput runs alone, for CI
 .PHONY: normal-bench-throughput
 normal-bench-throughput: $(NORMAL_BENCH_DIR)/obj/Vholbaek_tb
 	$(call normal_bench_runs,$(NORMAL_BENCH_DIR),$(THROUGHPUT_RUNS))
