@@ -455,6 +455,8 @@ module sch_finish
   logic [NUM_CARRIERS-1:0][NUM_CARRIERS-1:0] within_pair;
   logic [NUM_CARRIERS-1:0]                   within_skew;
   logic [NUM_CARRIERS-1:0]                   held;
+  logic [NUM_CARRIERS-1:0][ROOM_BITS-1:0]    closed_bytes;
+  wire [NUM_CARRIERS-1:0][DATA_BITS-1:0]     newest_frame;
 
   // Early close grants
   //
@@ -463,8 +465,10 @@ module sch_finish
   // be most of a frame. A full frame's charge holds nothing: its header and padding are at most
   // 15 bytes, which the reorder window counts. Carriers that the lowest-F choice fills alike run
   // dry alike and ask in step, so we keep one active carrier that can take the next first word.
-  // Such a carrier is held by nothing, has room in its bank and descriptor FIFO and no setting
-  // that could switch, and preferably room for a long packet. Where the grants would leave none, the highest asking carrier that could be
+  // Such a carrier is held by nothing, has room in its bank and descriptor FIFO, a partition that
+  // is taking words and no setting that could switch, and preferably room for a long packet. A
+  // partition with two closed frames takes no word, so its FIFO fills within a few packets even
+  // where it has room at the grant. Where the grants would leave none, the highest asking carrier that could be
   // one waits. It stays eligible, its frame takes the packets chosen for it meanwhile, and it is
   // granted once another carrier qualifies, or once ingress is empty and no other carrier is held
   // or asking. Carriers that ask in step during a pause of the source are then not all held when
@@ -473,6 +477,7 @@ module sch_finish
   logic [NUM_CARRIERS-1:0] closing_charge;
   logic [NUM_CARRIERS-1:0] busy;
   logic [NUM_CARRIERS-1:0] asking;
+  logic [NUM_CARRIERS-1:0] two_closed;
   logic [NUM_CARRIERS-1:0] can_first;
   logic [NUM_CARRIERS-1:0] good;
   logic [NUM_CARRIERS-1:0] steady;
@@ -486,7 +491,10 @@ module sch_finish
       busy[c] = (closing_charge[c] & overhead_open[c]) | setting_switch[c] | rebuild_busy[c] | close_hold[c];
     end
     asking = close_request & ~close_hold;
-    can_first = carrier_active & ~busy & room_first;
+    for (int c = 0; c < NUM_CARRIERS; c++) begin
+      two_closed[c] = closed_bytes[c] > ROOM_BITS'(newest_frame[c]);
+    end
+    can_first = carrier_active & ~busy & room_first & ~two_closed;
     good = can_first & roomy;
     steady = ~setting_pending;
 
@@ -567,8 +575,6 @@ module sch_finish
   // The room changes slowly, so one two-stage pipeline works it out for each carrier in turn. A
   // choice reads W as it was up to five cycles before, which the margin in LONG_PACKET_BYTES
   // covers.
-  logic [NUM_CARRIERS-1:0][ROOM_BITS-1:0]  closed_bytes;
-  wire [NUM_CARRIERS-1:0][DATA_BITS-1:0]   newest_frame;
   logic [NUM_CARRIERS-1:0][DATA_BITS-1:0]  frame_length;
   logic [CARRIER_BITS-1:0]                 room_turn;
 
