@@ -17,22 +17,25 @@ handoff-2.1-134`` gather release 2.1's views below for each clock grade in
 Release 2.1
 -----------
 
-Release 2.1 builds both clock grades from one RTL. Its selector keeps
-ingress at one word per cycle in two cases where releases 1.4 and 2.0 held
-``s_axis_tready`` low while the carriers had drain to spare (*Holbaek-SCH
-interface*, Early close and Room for a long packet). No port, pin, register
-address or cycle figure of the interface changes, and ``ID`` reads
-0x48420003 at 134.4 MHz and 0x48420103 at 153.6 MHz.
+Release 2.1 builds both clock grades from one RTL. Its selector grants early
+closes so that one carrier that can take the next first word stays free,
+preferably one with room for a 1,500-byte packet, and a frame that fills
+does not hold its carrier (*Holbaek-SCH interface*, Finish times and Early
+close). No port, pin or register address of the interface changes, and
+``ID`` reads 0x48420003 at 134.4 MHz and 0x48420103 at 153.6 MHz.
 
 For the integrator:
 
-* The reorder bound T gains G, the wait of an early close for its grant
-  while every other active carrier is held and a word is in ingress, at most
-  another carrier's J plus 20 cycles (*Holbaek-SCH interface*, Reorder
-  window). The receiver's reorder buffer must cover it, with J.
+* The reorder bound T holds G, the wait of an early close for its grant
+  (*Holbaek-SCH interface*, Reorder window). While a word is in ingress G is
+  at most the ingress time of the carrier's data field plus 20 cycles, and
+  with ingress empty at most 14 cycles for each other active carrier, so D
+  = 15 cycles holds for a frame whose early close is granted at once. The
+  receiver's reorder buffer must cover G, with J.
 * A first word can go to a carrier whose F is up to its skew bound above
   the lowest, where the lowest-F carrier lacks room for a 1,500-byte
-  packet. The skew bound limits this as before.
+  packet, or to a carrier whose filled frame's charge of at most 15 bytes
+  has not landed yet (H). The skew bound limits this as before.
 * Both grades are new layouts in release 1.4's outlines, with every pin and
   supply strap of the pin tables, so a chip routed to 1.4 or 2.0 takes
   either grade of 2.1. The 134.4 MHz grade replaces release 1.4's

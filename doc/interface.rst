@@ -362,8 +362,11 @@ that the lowest-F choice fills alike run dry alike and ask in step, so the
 top keeps one carrier that can take the next first word while words arrive.
 
 A carrier can take a first word when it is active, when no setting switch,
-rebuild or early close granted before holds it, and when its queue bank and
-descriptor FIFO have room. Its setting is pending from the cycle after its
+rebuild or early close granted before holds it, when its queue bank and
+descriptor FIFO have room, and when Q[c] is at most the Kbch/8 of its newest
+closed frame (see Room for a long packet). A partition whose two frame
+buffers both hold closed frames takes no word, so its FIFO fills within a few
+packets. Its setting is pending from the cycle after its
 ``modcod_valid`` until the setting switch that applies it. While a word is at
 the select stage or behind it in the ingress register or skid buffer and two
 or more carriers are active, the top looks at the carriers that do not ask
