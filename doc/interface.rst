@@ -368,8 +368,9 @@ closed frame (see Room for a long packet). A partition whose two frame
 buffers both hold closed frames takes no word, so its FIFO fills within a few
 packets. Its setting is pending from the cycle after its
 ``modcod_valid`` until the setting switch that applies it. While a word is at
-the select stage or behind it in the ingress register or skid buffer and two
-or more carriers are active, the top looks at the carriers that do not ask
+the select stage or behind it in the ingress register or skid buffer
+(configuration words included) and two or more carriers are active, the top
+looks at the carriers that do not ask
 and those that ask, in this order:
 
 1. If a carrier that does not ask can take a first word, has room for a long
@@ -383,7 +384,10 @@ and those that ask, in this order:
    there is one.
 
 Every other request is granted in the cycle in which the top sees it, and
-with ingress empty or one carrier active every request is. The waiting
+with one carrier active every request is. With ingress empty the rules hold
+a carrier only while another active carrier is held or asks, so that the
+carriers that ask during a pause of the source are not all held when it
+resumes, and no frame waits once the other holds have ended. The waiting
 carrier is granted in the first cycle in which these rules no longer hold it.
 It stays eligible meanwhile, and the packets chosen for it join its frame.
 
@@ -767,7 +771,9 @@ cycles after the first of those later packets, where:
   room that c has, so c takes the first words of the streams whose masks
   hold it, unless a carrier with a pending setting comes first. With every
   stream's mask holding c, G is then at most the ingress time of c's data
-  field, about 442 cycles at rate 8/9, plus 20. With ingress empty, c waits
+  field, about 442 cycles at rate 8/9, plus 20, and configuration words in
+  ingress, which take no room in c's frame, add their own ingress time. With
+  ingress empty, c waits
   only while another carrier is held or asks, so G is at most 14 cycles for
   each other active carrier: 5 from its grant to its close and 9 from its
   report to the cycle after its charge lands.
