@@ -2684,10 +2684,16 @@ module holbaek_tb;
     if (probe_value[reads - 1][15:0] != 0) report_error($sformatf("%s: the reads ended before the frame drained", what));
   endtask
 
-  // The charge served last while the frame's header is already credited: carriers 0 to 2
-  // close their second frames early in one cycle as below, and carrier 3, idle with its output
+  // The charge served last while the frame's header is already credited. Carriers 0 and 1 close
+  // their second frames early in one cycle as below, and carrier 3, idle with its output
   // running, closes a one-byte frame around that cycle and is read while it drains. With the
-  // packet taken 122 cycles after the outputs start, its report falls in that same cycle.
+  // packet taken 122 cycles after the outputs start, its report falls in that same cycle, and
+  // the multiplier serves its charge after the other two.
+  // Carrier 2 stays idle. The top grants no early close that would leave no carrier able to take
+  // the next first word, and the reads behind the packet keep ingress busy, so without a free
+  // carrier one of the three requests would wait until the reads had gone. Carrier 2, free and
+  // with room for a long packet, lets every request be granted at once, which carrier 3 shows
+  // by offering its frame 14 cycles after the choice of its word.
   localparam int LATE_CHARGE_FIRST = 118;
   localparam int LATE_CHARGE_TRIALS = 10;
 
@@ -2695,6 +2701,7 @@ module holbaek_tb;
     bit [31:0] commands[$];
     int cost = 'h0300;
     int reads = 2 * (frame_bytes(1) / 24 + 10) + 1;
+    int sequence_number;
     longint start;
     commands.push_back(command_write(address_cost(3), cost));
     commands.push_back(command_write(address_modcod(3), 1));
@@ -2703,15 +2710,15 @@ module holbaek_tb;
     wait_settled();
 
     for (int trial = 0; trial < LATE_CHARGE_TRIALS; trial++) begin
-      set_ready(4'h7, READY_STALL);
+      set_ready(4'h3, READY_STALL);
       wait_cycles(2);
-      for (int c = 0; c < 3; c++) queue_packet(CASE_STREAM + c, 1);
+      for (int c = 0; c < 2; c++) queue_packet(CASE_STREAM + c, 1);
       wait_sent();
       wait_cycles(60);
-      for (int c = 0; c < 3; c++) queue_packet(CASE_STREAM + c, 1);
+      for (int c = 0; c < 2; c++) queue_packet(CASE_STREAM + c, 1);
       wait_sent();
       wait_cycles(30);
-      set_ready(4'h7, READY_ALWAYS);
+      set_ready(4'h3, READY_ALWAYS);
       wait_cycles(LATE_CHARGE_FIRST + trial);
 
       commands.delete();
@@ -2720,12 +2727,17 @@ module holbaek_tb;
       probe_cycle.delete();
       start = cycle;
       probing = 1'b1;
+      wait_stream = CASE_STREAM + 3;
+      wait_offered.delete();
+      sequence_number = model_sequence[wait_stream];
       queue_packet(CASE_STREAM + 3, 1);
       queue_config(commands);
       wait_sent();
       probing = 1'b0;
       wait_replies();
       wait_settled();
+      check_close_delay(3, sequence_number, 1, $sformatf("late charge, trial %0d", trial));
+      wait_stream = -1;
       judge_drain_reads(3, cost, start, reads, $sformatf("late charge, trial %0d", trial));
     end
   endtask
