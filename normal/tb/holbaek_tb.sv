@@ -2950,33 +2950,52 @@ module holbaek_tb;
   // fill in 256, so its room is the bank's 1,024 bytes at most and never that of a long packet
   // (1,585). Carrier 0 (cost 0) has at least 1,024 + 374 bytes less the probes it holds, since A
   // ends in time. It comes first by room, and by F too (0 against about 3,600 cycles, within a
-  // skew bound of 0xFFFF). While both of its frames wait, carrier 1 takes only some 26 of the 85
-  // probes that the trials give it, so it is drained and filled again ahead of each trial.
-  // B fills when its last word is packed, 5 cycles after its choice (4 to q_*, 1 to pack). A
-  // frame that fills drops close_request, so a request for B is raised in that cycle at the
-  // latest and holds carrier 0 from the next. A hold that starts later comes from B's overhead
-  // report alone and lasts exactly the charge's 5 cycles, from the cycle after the report to the
-  // cycle after the landing at the end of the report's fourth cycle, since eligibility lags F.
+  // skew bound of 0xFFFF). While both of its frames wait, carrier 1 takes only some 26 of the
+  // probes that a trial with a hold can give it, so it is drained and filled again ahead of each
+  // trial.
+  // B fills when its last word is packed, 5 cycles after its choice (4 to q_*, 1 to pack), and a
+  // frame that fills drops close_request. Where A reaches 64 beats first, B asks, and carriers 2
+  // and 3, idle with room for a long packet, let the top grant the request at once. The grant
+  // holds carrier 0 from the next cycle until B's overhead charge has landed. So the hold starts
+  // by the cycle after B fills and a fixed time after the beat of A that leaves 64 to send on
+  // m_frame0, and it ends a fixed time after B fills. The report comes no earlier than the fill,
+  // the charge lands at the end of the fourth cycle after the report at the earliest, and
+  // eligibility lags F, so the hold lasts at least until the fifth cycle after B fills. Where B
+  // fills first, it never asks, and a frame that fills holds nothing, so carrier 0 takes every
+  // probe through the cycles of its charge. The trials with a hold give the lag of the grant
+  // behind A's beat, and every trial without one must have filled B before that lag had passed.
   localparam int CROSSING_PROBE_STREAM = 26;
   localparam int CROSSING_FIRST_GAP = 36;
   localparam int CROSSING_TRIALS = 12;
   localparam int CROSSING_PROBES = 18;
+  localparam int CROSSING_AHEAD_BEATS = 64;
   localparam int PACK_AFTER_CHOICE = 5;
-  localparam int CHARGE_HOLD = 5;
+  localparam int CHARGE_LANDED = 5;
 
   task automatic case_close_at_crossing();
     bit [31:0] commands[$];
     int frame_packet = data_capacity(1) - 5;
     int first_probe [CROSSING_TRIALS];
     longint filled [CROSSING_TRIALS];
+    longint ahead_low [CROSSING_TRIALS];
+    int hold_start [CROSSING_TRIALS];
+    int hold_end [CROSSING_TRIALS];
+    bit held [CROSSING_TRIALS];
+    bit judged [CROSSING_TRIALS];
     int frames;
     int key;
     int probe;
-    int hold_start;
-    int hold_end;
+    int first_held;
+    int last_held;
+    int runs;
+    bit missing;
+    int lag;
+    int grant_lag = -1;
+    int held_until = -1;
     int requested = 0;
-    int charge_only = 0;
+    int unrequested = 0;
     longint start;
+    longint chosen;
     string pattern;
 
     commands.push_back(command_write(address_cost(0), 0));
@@ -3007,7 +3026,19 @@ module holbaek_tb;
       queue_packet(CASE_STREAM, frame_packet, CROSSING_FIRST_GAP + trial);
       first_probe[trial] = model_sequence[CROSSING_PROBE_STREAM];
       for (int i = 0; i < CROSSING_PROBES; i++) queue_packet(CROSSING_PROBE_STREAM, 1);
-      wait_sent();
+
+      // The beat of A that leaves 64 to send, sampled once the cycle's monitors have run
+      ahead_low[trial] = -1;
+      start = cycle;
+      while (send_queue.size() > 0 || s_axis_tvalid || send_idle > 0 || ahead_low[trial] < 0) begin
+        @(negedge clk);
+        if (ahead_low[trial] < 0 && carrier_frames[0] == frames
+            && frame_data[0].size() >= frame_bytes(1) - 2 * CROSSING_AHEAD_BEATS) begin
+          ahead_low[trial] = cycle;
+        end
+        if (cycle - start > 4000) break;
+      end
+      if (ahead_low[trial] < 0) report_error($sformatf("fill at the crossing, trial %0d: A never drained to %0d beats", trial, CROSSING_AHEAD_BEATS));
       key = CASE_STREAM * 65536 + model_sequence[CASE_STREAM] - 1;
       filled[trial] = expected[key].last_word_cycle + SELECT_AFTER_ACCEPT + PACK_AFTER_CHOICE;
 
@@ -3022,41 +3053,81 @@ module holbaek_tb;
     wait_settled();
     wait_stream = -1;
 
+    // Probes in order, with the hold as the cycles of choice of the probes on carrier 1
     for (int trial = 0; trial < CROSSING_TRIALS; trial++) begin
       pattern = "";
-      hold_start = -1;
-      hold_end = -1;
+      first_held = -1;
+      last_held = -1;
+      runs = 0;
+      missing = 1'b0;
       for (int i = 0; i < CROSSING_PROBES; i++) begin
         probe = first_probe[trial] + i;
         if (!wait_carrier.exists(probe)) begin
           pattern = {pattern, "-"};
+          missing = 1'b1;
           continue;
         end
         pattern = {pattern, $sformatf("%0d", wait_carrier[probe])};
-        if (wait_carrier[probe] == 1 && (hold_start < 0 || hold_end == i - 1)) begin
-          if (hold_start < 0) hold_start = i;
-          hold_end = i;
+        if (wait_carrier[probe] == 1) begin
+          if (last_held < 0 || last_held != i - 1) runs++;
+          if (first_held < 0) first_held = i;
+          last_held = i;
         end
       end
-      $display("fill at the crossing, trial %0d (gap %0d): probes %s", trial, CROSSING_FIRST_GAP + trial, pattern);
-      if (hold_start < 0 || hold_end == CROSSING_PROBES - 1) begin
-        report_error($sformatf("fill at the crossing, trial %0d: the probes %s show no whole hold of carrier 0", trial, pattern));
-        continue;
-      end
-      hold_start = wait_accept[first_probe[trial] + hold_start] + SELECT_AFTER_ACCEPT - filled[trial];
-      hold_end = wait_accept[first_probe[trial] + hold_end] + SELECT_AFTER_ACCEPT - filled[trial];
-      if (hold_start <= 1) begin
+      $display("fill at the crossing, trial %0d (gap %0d): B filled %0d cycles after A drained to %0d beats, probes %s",
+               trial, CROSSING_FIRST_GAP + trial, filled[trial] - ahead_low[trial], CROSSING_AHEAD_BEATS, pattern);
+      held[trial] = runs > 0;
+      judged[trial] = !missing && runs <= 1 && last_held != CROSSING_PROBES - 1;
+      if (!judged[trial]) begin
+        report_error($sformatf("fill at the crossing, trial %0d: the probes %s show neither one whole hold of carrier 0 nor none",
+                               trial, pattern));
+      end else if (held[trial]) begin
         requested++;
-      end else begin
-        charge_only++;
-        if (hold_end - hold_start + 1 != CHARGE_HOLD) begin
-          report_error($sformatf("fill at the crossing, trial %0d: carrier 0 held for %0d cycles from %0d cycles after B filled, expected the charge's %0d",
-                                 trial, hold_end - hold_start + 1, hold_start, CHARGE_HOLD));
+        hold_start[trial] = wait_accept[first_probe[trial] + first_held] + SELECT_AFTER_ACCEPT - filled[trial];
+        hold_end[trial] = wait_accept[first_probe[trial] + last_held] + SELECT_AFTER_ACCEPT - filled[trial];
+        lag = filled[trial] + hold_start[trial] - 1 - ahead_low[trial];
+        if (hold_start[trial] > 1) begin
+          report_error($sformatf("fill at the crossing, trial %0d: carrier 0 held from %0d cycles after B filled, when no request for B was left to grant",
+                                 trial, hold_start[trial]));
+        end else if (hold_end[trial] < CHARGE_LANDED) begin
+          report_error($sformatf("fill at the crossing, trial %0d: carrier 0 eligible again %0d cycles after B filled, before its charge could land",
+                                 trial, hold_end[trial] + 1));
+        end else if (grant_lag < 0) begin
+          grant_lag = lag;
+          held_until = hold_end[trial];
+        end else if (lag != grant_lag || hold_end[trial] != held_until) begin
+          report_error($sformatf("fill at the crossing, trial %0d: B granted %0d cycles after A drained to %0d beats and carrier 0 held until %0d cycles after B filled, where the first trial with a hold gives %0d and %0d",
+                                 trial, lag, CROSSING_AHEAD_BEATS, hold_end[trial], grant_lag, held_until));
         end
+      end else begin
+        unrequested++;
       end
     end
-    $display("fill at the crossing: %0d trials with a request for B, %0d with its overhead charge alone", requested, charge_only);
-    if (requested == 0 || charge_only == 0) report_error("fill at the crossing: the trials do not reach across the crossing");
+
+    // Trials without a hold: B filled before a request was granted in the trials with one, and
+    // carrier 0 took a probe in every cycle until the charge had landed there
+    for (int trial = 0; trial < CROSSING_TRIALS && grant_lag >= 0; trial++) begin
+      if (!judged[trial] || held[trial]) continue;
+      if (filled[trial] - ahead_low[trial] >= grant_lag) begin
+        report_error($sformatf("fill at the crossing, trial %0d: B filled %0d cycles after A drained to %0d beats, not before the grant %0d cycles after it in the trials with a hold, but carrier 0 was never held",
+                               trial, filled[trial] - ahead_low[trial], CROSSING_AHEAD_BEATS, grant_lag));
+      end
+      chosen = wait_accept[first_probe[trial]] + SELECT_AFTER_ACCEPT;
+      for (int i = 1; i < CROSSING_PROBES; i++) begin
+        if (wait_accept[first_probe[trial] + i] + SELECT_AFTER_ACCEPT != chosen + i) begin
+          report_error($sformatf("fill at the crossing, trial %0d: probe %0d chosen %0d cycles after the first, not back to back",
+                                 trial, i, wait_accept[first_probe[trial] + i] + SELECT_AFTER_ACCEPT - chosen));
+          break;
+        end
+      end
+      if (chosen - filled[trial] > 1 || chosen + CROSSING_PROBES - 1 - filled[trial] < held_until) begin
+        report_error($sformatf("fill at the crossing, trial %0d: the probes were chosen from %0d to %0d cycles after B filled, not across its charge",
+                               trial, chosen - filled[trial], chosen + CROSSING_PROBES - 1 - filled[trial]));
+      end
+    end
+    $display("fill at the crossing: %0d trials with a request for B, granted %0d cycles after A drained to %0d beats, %0d without",
+             requested, grant_lag, CROSSING_AHEAD_BEATS, unrequested);
+    if (requested == 0 || unrequested == 0) report_error("fill at the crossing: the trials do not reach across the crossing");
   endtask
 
   // Overhead reports of all four carriers in one cycle. Each carrier holds a frame closed early
