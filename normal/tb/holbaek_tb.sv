@@ -3987,6 +3987,17 @@ module holbaek_tb;
   // end. ModCods of one frame size are alike in the partition but for tuser, and the drain's
   // first beat does not depend on the frame size. The other bursts end at least 280 bytes short
   // of the smallest data field, so they run at ModCod 1, whose frames drain fastest.
+  //
+  // D holds for a frame whose early close is granted at once. Bursts of the carriers in turn
+  // close their frames within a few cycles of each other, and with ingress empty a request waits
+  // while another carrier is held or asks, at most 14 cycles for each such carrier (5 from its
+  // grant to its close and 9 from its report to the cycle after its charge lands). So each burst
+  // counts the other carriers closing a frame between the choice of its last word and its first
+  // beat, as the ports show them. A carrier counts as closing from the choice of its burst's
+  // first word until 6 cycles after its frame's first beat is offered, since that beat comes 3
+  // cycles after the report at the earliest and the charge lands within 8, so it can be asking
+  // or held only then. The burst then meets D plus 14 cycles for each of them, and the bursts
+  // that no other carrier can have delayed must reach D itself.
   localparam int SWEEP_STREAM = 8;
   localparam int SWEEP_WAIT = 4000;
   localparam int SWEEP_FIRST_WORDS = 7;
@@ -3994,6 +4005,8 @@ module holbaek_tb;
   localparam int SWEEP_RANDOM_SHORT = 300;
   localparam int SWEEP_RANDOM_FULL = 5000;
   localparam int SWEEP_FRAME_END = 18;
+  localparam int GRANT_WAIT_EACH = 14;
+  localparam int CHARGE_AFTER_OFFER = 6;
 
   int     sweep_lengths [CARRIERS][$];
   int     sweep_first [CARRIERS];
@@ -4004,6 +4017,11 @@ module holbaek_tb;
   string  sweep_worst_text = "none";
   int     sweep_worst_count = 0;
   int     sweep_histogram [int];
+  int     sweep_others_histogram [int];
+  int     sweep_wait_worst = 0;
+  string  sweep_wait_text = "none";
+  longint sweep_span_start [CARRIERS][$];
+  longint sweep_span_end [CARRIERS][$];
   int     sweep_sizes [int];
   bit     sweep_last_seen [8][SWEEP_LONGEST + 1];
   bit     sweep_inner_seen [8][4 * (SWEEP_FIRST_WORDS - 1) + 1];
@@ -4048,6 +4066,49 @@ module holbaek_tb;
     lengths.push_back(last);
   endfunction
 
+  // Other carriers closing a frame of their bursts between two cycles
+  function automatic int sweep_others(int c, longint taken, longint offered);
+    int count = 0;
+    int key;
+    bit closing;
+    longint start;
+    for (int d = 0; d < CARRIERS; d++) begin
+      if (d == c) continue;
+      closing = 1'b0;
+
+      // Bursts already collected, newest first
+      for (int i = sweep_span_start[d].size() - 1; i >= 0; i--) begin
+        if (sweep_span_end[d][i] < taken) break;
+        if (sweep_span_start[d][i] <= offered) begin
+          closing = 1'b1;
+          break;
+        end
+      end
+
+      // The burst in flight, closing until further notice while its frame has not been offered
+      if (!closing && sweep_busy[d]) begin
+        key = (SWEEP_STREAM + d) * 65536 + sweep_first[d];
+        start = -1;
+        if (sweep_accepted.exists(key)) begin
+          start = sweep_accepted[key] + SELECT_AFTER_ACCEPT;
+        end else if (expected.exists(key)) begin
+          start = expected[key].accepted_cycle + SELECT_AFTER_ACCEPT;
+        end
+        if (start >= 0 && start <= offered) begin
+          if (sweep_offered.exists(key)) begin
+            closing = sweep_offered[key] + CHARGE_AFTER_OFFER >= taken;
+          end else if (frame_offered[d] >= start) begin
+            closing = frame_offered[d] + CHARGE_AFTER_OFFER >= taken;
+          end else begin
+            closing = 1'b1;
+          end
+        end
+      end
+      if (closing) count++;
+    end
+    return count;
+  endfunction
+
   task automatic sweep_collect(int c);
     int stream = SWEEP_STREAM + c;
     int count = sweep_lengths[c].size();
@@ -4058,6 +4119,8 @@ module holbaek_tb;
     bit one_frame = 1'b1;
     longint start = cycle;
     longint delay;
+    longint taken;
+    int others;
     string what;
     foreach (sweep_lengths[c][i]) begin
       keys.push_back(stream * 65536 + (sweep_first[c] + i) % 65536);
@@ -4079,7 +4142,11 @@ module holbaek_tb;
 
     if (arrived) begin
       foreach (keys[i]) if (sweep_offered[keys[i]] != sweep_offered[keys[0]]) one_frame = 1'b0;
-      delay = sweep_offered[keys[count - 1]] - (sweep_last_word[keys[count - 1]] + SELECT_AFTER_ACCEPT);
+      taken = sweep_last_word[keys[count - 1]] + SELECT_AFTER_ACCEPT;
+      delay = sweep_offered[keys[count - 1]] - taken;
+      others = sweep_others(c, taken, sweep_offered[keys[count - 1]]);
+      sweep_span_start[c].push_back(sweep_accepted[keys[0]] + SELECT_AFTER_ACCEPT);
+      sweep_span_end[c].push_back(sweep_offered[keys[0]] + CHARGE_AFTER_OFFER);
       if (!one_frame) begin
         report_error($sformatf("%s: the packets took more than one frame", what));
       end else if (sweep_last_word[keys[count - 1]] - sweep_accepted[keys[0]] != words - 1) begin
@@ -4088,24 +4155,30 @@ module holbaek_tb;
       end else begin
         sweep_bursts++;
         sweep_histogram[int'(delay)] = sweep_histogram.exists(int'(delay)) ? sweep_histogram[int'(delay)] + 1 : 1;
+        sweep_others_histogram[others] = sweep_others_histogram.exists(others) ? sweep_others_histogram[others] + 1 : 1;
         sweep_sizes[count] = sweep_sizes.exists(count) ? sweep_sizes[count] + 1 : 1;
         foreach (sweep_lengths[c][i]) begin
           if (i == count - 1 && sweep_lengths[c][i] <= SWEEP_LONGEST) sweep_last_seen[lane][sweep_lengths[c][i]] = 1'b1;
           if (i < count - 1) sweep_inner_seen[lane][sweep_lengths[c][i]] = 1'b1;
           lane = (lane + 5 + sweep_lengths[c][i]) % 8;
         end
-        if (delay > sweep_worst) begin
-          sweep_worst = delay;
-          sweep_worst_count = 0;
-          sweep_worst_text = what;
+        if (others == 0) begin
+          if (delay > sweep_worst) begin
+            sweep_worst = delay;
+            sweep_worst_count = 0;
+            sweep_worst_text = what;
+          end
+          if (delay == sweep_worst) begin
+            sweep_worst_count++;
+            if (sweep_worst_count <= 8) $display("burst sweep: %0d cycles for %s", delay, what);
+          end
+        end else if (delay - EARLY_CLOSE_DELAY > sweep_wait_worst) begin
+          sweep_wait_worst = delay - EARLY_CLOSE_DELAY;
+          sweep_wait_text = $sformatf("%s with %0d other carriers closing", what, others);
         end
-        if (delay == sweep_worst) begin
-          sweep_worst_count++;
-          if (sweep_worst_count <= 8) $display("burst sweep: %0d cycles for %s", delay, what);
-        end
-        if (delay > EARLY_CLOSE_DELAY) begin
-          report_error($sformatf("%s: first beat offered %0d cycles after the choice of the last word, D is %0d",
-                                 what, delay, EARLY_CLOSE_DELAY));
+        if (delay > EARLY_CLOSE_DELAY + GRANT_WAIT_EACH * others) begin
+          report_error($sformatf("%s: first beat offered %0d cycles after the choice of the last word, D is %0d and %0d other carriers closing allow %0d more",
+                                 what, delay, EARLY_CLOSE_DELAY, others, GRANT_WAIT_EACH * others));
         end
       end
     end
@@ -4212,6 +4285,8 @@ module holbaek_tb;
     for (int c = 0; c < CARRIERS; c++) begin
       plan_modcod[c] = 1;
       plan_mask[SWEEP_STREAM + c] = 1 << c;
+      sweep_span_start[c].delete();
+      sweep_span_end[c].delete();
     end
     send_plan();
     for (int c = 0; c < CARRIERS; c++) queue_packet(SWEEP_STREAM + c, 1);
@@ -4283,10 +4358,12 @@ module holbaek_tb;
 
     foreach (sweep_sizes[n]) $display("burst sweep: %0d bursts of %0d packets", sweep_sizes[n], n);
     foreach (sweep_histogram[d]) $display("burst sweep: %0d bursts at %0d cycles", sweep_histogram[d], d);
-    $display("burst sweep (%s): %0d bursts, largest delay %0d cycles in %0d bursts, first %s", mode, sweep_bursts,
-             sweep_worst, sweep_worst_count, sweep_worst_text);
+    foreach (sweep_others_histogram[n]) $display("burst sweep: %0d bursts with %0d other carriers closing", sweep_others_histogram[n], n);
+    $display("burst sweep: largest delay beyond D %0d cycles, first %s", sweep_wait_worst, sweep_wait_text);
+    $display("burst sweep (%s): %0d bursts, largest delay with no other carrier closing %0d cycles in %0d bursts, first %s", mode,
+             sweep_bursts, sweep_worst, sweep_worst_count, sweep_worst_text);
     if (sweep_worst != EARLY_CLOSE_DELAY) begin
-      report_error($sformatf("burst sweep: the largest delay is %0d cycles, D is %0d", sweep_worst, EARLY_CLOSE_DELAY));
+      report_error($sformatf("burst sweep: the largest delay with no other carrier closing is %0d cycles, D is %0d", sweep_worst, EARLY_CLOSE_DELAY));
     end
     audit();
   endtask
