@@ -3022,25 +3022,33 @@ module holbaek_tb;
       wait_cycles(40);
 
       frames = carrier_frames[0];
+      key = CASE_STREAM * 65536 + (model_sequence[CASE_STREAM] + 1) % 65536;
       queue_packet(CASE_STREAM, frame_packet);
       queue_packet(CASE_STREAM, frame_packet, CROSSING_FIRST_GAP + trial);
       first_probe[trial] = model_sequence[CROSSING_PROBE_STREAM];
       for (int i = 0; i < CROSSING_PROBES; i++) queue_packet(CROSSING_PROBE_STREAM, 1);
 
-      // The beat of A that leaves 64 to send, sampled once the cycle's monitors have run
+      // The beat of A that leaves 64 to send and the fill of B, sampled once the cycle's monitors
+      // have run
       ahead_low[trial] = -1;
+      filled[trial] = -1;
       start = cycle;
-      while (send_queue.size() > 0 || s_axis_tvalid || send_idle > 0 || ahead_low[trial] < 0) begin
+      while (send_queue.size() > 0 || s_axis_tvalid || send_idle > 0 || ahead_low[trial] < 0 || filled[trial] < 0) begin
         @(negedge clk);
         if (ahead_low[trial] < 0 && carrier_frames[0] == frames
             && frame_data[0].size() >= frame_bytes(1) - 2 * CROSSING_AHEAD_BEATS) begin
           ahead_low[trial] = cycle;
         end
+        if (filled[trial] < 0 && expected.exists(key) && expected[key].complete) begin
+          filled[trial] = expected[key].last_word_cycle + SELECT_AFTER_ACCEPT + PACK_AFTER_CHOICE;
+        end
         if (cycle - start > 4000) break;
       end
-      if (ahead_low[trial] < 0) report_error($sformatf("fill at the crossing, trial %0d: A never drained to %0d beats", trial, CROSSING_AHEAD_BEATS));
-      key = CASE_STREAM * 65536 + model_sequence[CASE_STREAM] - 1;
-      filled[trial] = expected[key].last_word_cycle + SELECT_AFTER_ACCEPT + PACK_AFTER_CHOICE;
+      if (ahead_low[trial] < 0 || filled[trial] < 0) begin
+        report_error($sformatf("fill at the crossing, trial %0d: %s", trial,
+                               (ahead_low[trial] < 0) ? $sformatf("A never drained to %0d beats", CROSSING_AHEAD_BEATS)
+                                                      : "B's last word was never taken"));
+      end
 
       // A, B and a frame of the probes that carrier 0 took
       start = cycle;
@@ -3078,7 +3086,9 @@ module holbaek_tb;
                trial, CROSSING_FIRST_GAP + trial, filled[trial] - ahead_low[trial], CROSSING_AHEAD_BEATS, pattern);
       held[trial] = runs > 0;
       judged[trial] = !missing && runs <= 1 && last_held != CROSSING_PROBES - 1;
-      if (!judged[trial]) begin
+      if (ahead_low[trial] < 0 || filled[trial] < 0) begin
+        judged[trial] = 1'b0;
+      end else if (!judged[trial]) begin
         report_error($sformatf("fill at the crossing, trial %0d: the probes %s show neither one whole hold of carrier 0 nor none",
                                trial, pattern));
       end else if (held[trial]) begin
