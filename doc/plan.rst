@@ -1509,16 +1509,18 @@ which sits on top of the top's sinks after the window.
 Share                                           Budget
 ==============================================  =======
 inside a partition, flops and SRAM clock pins   0.2 ns
-spread of the four port arrivals                0.1 ns
+spread of the four port arrivals                0.05 ns
 top sinks before the window                     0.1 ns
-top sinks after the window                      0.1 ns
+top sinks after the window                      0.15 ns
 capture offset of the queue banks               0.15 ns
 margin for corner tracking between the trees    0.05 ns
 **total**                                       0.7 ns
 ==============================================  =======
 
-The flow's final stage holds the top's sinks within 0.1 ns before the
-partitions' window and 0.25 ns after it, and the flat clock arrival check
+The four ports land within a few ps of each other in every layout, so half
+of their share goes to the top's sinks after the window. The flow's final
+stage holds the top's sinks within 0.1 ns before the partitions' window and
+0.3 ns after it, and the flat clock arrival check
 holds the whole to 0.7 ns. Hold is repaired to 0.1 ns in the top and to
 0.03 ns in the partition (0.1 ns at its SRAM inputs) at both corners with
 OCV, which at release 1.4 left +0.044 ns of flat hold at the fast corner.

@@ -12,6 +12,7 @@ set capture_offset_ns 0.15
 set capture_offset_tolerance_ns 0.07
 set capture_offset_rounds 4
 # The capture flops are the top's latest sinks by that offset, so the top's
-# sinks may end up to 0.25 ns after the partitions' window, against 0.1 ns
-# before it. Skew over every sink stays under the plan's 0.4 ns.
-set window_margin_after_ns 0.25
+# sinks may end up to 0.3 ns after the partitions' window, against 0.1 ns
+# before it. The ports land within a few ps of each other, so half of their
+# 0.1 ns share of the skew budget goes to the sinks after the window.
+set window_margin_after_ns 0.3
