@@ -90,17 +90,33 @@ set sizing_listing [open $reports/final_sizing.txt w]
 puts $sizing_listing "# instance, cell before, cell after, of each cell that the sizing rounds resized"
 while {$setup_miss > 0 && $sizing_round < $routed_sizing_rounds} {
   incr sizing_round
-  set resized [size_missing_paths $routed_sizing_target_ns $routed_sizing_paths $sizing_args $sizing_listing]
+  set before_miss $setup_miss
+  set undo [size_missing_paths $routed_sizing_target_ns $routed_sizing_paths $sizing_args $sizing_listing]
+  set resized [expr {[llength $undo] / 2}]
+  if {$resized == 0} {
+    puts $summary "sizing round $sizing_round: no cell to resize"
+    break
+  }
   read_extracted_parasitics sizing$sizing_round $extraction_lefs
   lassign [extracted_misses] setup_miss hold_miss
   puts $summary [format "sizing round %d: %d cells resized, extracted setup miss %.3f ns, hold miss %.3f ns" \
     $sizing_round $resized $setup_miss $hold_miss]
+  if {$setup_miss > $before_miss} {
+    puts $sizing_listing "# round $sizing_round undone"
+    resize_and_route $undo $sizing_args
+    read_extracted_parasitics sizing${sizing_round}_undone $extraction_lefs
+    lassign [extracted_misses] setup_miss hold_miss
+    puts $summary [format "sizing round %d undone: extracted setup miss %.3f ns, hold miss %.3f ns" \
+      $sizing_round $setup_miss $hold_miss]
+    if {$hold_miss > 0} {
+      close $sizing_listing
+      error "final: undoing sizing round $sizing_round left a hold miss of $hold_miss ns"
+    }
+    break
+  }
   if {$hold_miss > 0} {
     close $sizing_listing
     error "final: sizing round $sizing_round left a hold miss of $hold_miss ns"
-  }
-  if {$resized == 0} {
-    break
   }
 }
 close $sizing_listing

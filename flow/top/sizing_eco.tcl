@@ -7,7 +7,8 @@
 # gives every cell on them that the library has in a stronger drive the next
 # drive up, legalizes the resized cells with every other cell held in place,
 # routes again the nets that touch them and extracts again. A round that
-# finds no cell to resize ends the step, and so does a hold miss.
+# finds no cell to resize ends the step, and so does a hold miss. A round that
+# leaves the miss larger is undone, and ends the step.
 
 # Rounds, the slack that the resized paths aim at, and how many of the worst
 # paths each round takes
@@ -51,36 +52,43 @@ proc cells_on_missing_paths {target_ns path_count} {
   return [lsort -unique $names]
 }
 
-# One round: resizes the cells, each listed on the open channel with its old
-# and new cell, legalizes and routes them again; returns the number of cells
-# resized
-proc size_missing_paths {target_ns path_count route_args listing} {
-  global block fill_cells
-  set resized {}
-  foreach name [cells_on_missing_paths $target_ns $path_count] {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL" || [$inst isDoNotTouch] || [[$inst getMaster] isBlock]} {
+# A cell whose input a partition drives stays as it is: a stronger cell loads
+# the partition's output pin, whose delay in the partition's view grows with
+# the load, and with many paths from one pin that costs more than it gains.
+proc driven_by_block {inst} {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal]} {
       continue
     }
-    set stronger [stronger_master [[$inst getMaster] getName]]
-    if {$stronger eq ""} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
       continue
     }
-    puts $listing "$name [[$inst getMaster] getName] $stronger"
-    replace_cell $name $stronger
-    lappend resized $inst
+    foreach driver [$net getITerms] {
+      if {[$driver isOutputSignal] && [[[$driver getInst] getMaster] isBlock]} {
+        return 1
+      }
+    }
   }
-  if {![llength $resized]} {
-    return 0
+  return 0
+}
+
+# Gives each listed instance its listed cell, legalizes the changed cells with
+# every other cell held in place and routes their nets again
+proc resize_and_route {changes route_args} {
+  global block fill_cells
+  set changed {}
+  foreach {name master} $changes {
+    replace_cell $name $master
+    lappend changed [$block findInst $name]
   }
 
-  # Only the resized cells move: fillers come out, every other cell is held
-  # in place while the placer makes the resized ones legal, and the fillers
-  # go back.
+  # Fillers come out, every other cell is held in place while the placer
+  # makes the changed ones legal, and the fillers go back.
   remove_fillers
   set held {}
   foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $resized $inst] < 0} {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $changed $inst] < 0} {
       $inst setPlacementStatus LOCKED
       lappend held $inst
     }
@@ -93,9 +101,9 @@ proc size_missing_paths {target_ns path_count route_args listing} {
   global_connect
   check_placement -verbose
 
-  # The nets of the resized cells lose their wires and are routed again.
+  # The nets of the changed cells lose their wires and are routed again.
   global_route -start_incremental
-  foreach inst $resized {
+  foreach inst $changed {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
@@ -105,5 +113,30 @@ proc size_missing_paths {target_ns path_count route_args listing} {
   }
   global_route -end_incremental
   detailed_route {*}$route_args
-  return [llength $resized]
+}
+
+# One round: resizes the cells, each listed on the open channel with its old
+# and new cell, and routes them again; returns the instances with their old
+# cells, for an undo
+proc size_missing_paths {target_ns path_count route_args listing} {
+  global block
+  set changes {}
+  set undo {}
+  foreach name [cells_on_missing_paths $target_ns $path_count] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [$inst isDoNotTouch] || [[$inst getMaster] isBlock] || [driven_by_block $inst]} {
+      continue
+    }
+    set stronger [stronger_master [[$inst getMaster] getName]]
+    if {$stronger eq ""} {
+      continue
+    }
+    puts $listing "$name [[$inst getMaster] getName] $stronger"
+    lappend changes $name $stronger
+    lappend undo $name [[$inst getMaster] getName]
+  }
+  if {[llength $changes]} {
+    resize_and_route $changes $route_args
+  }
+  return $undo
 }
