@@ -4335,6 +4335,20 @@ module holbaek_tb;
   // 16. Two-byte packets in every cycle with every modulator at full rate and the carriers at
   // ModCods 1, 10, 27 and 1, whose frames run dry at different times. Early closes are then
   // granted while the other carriers are held or cannot take a word, and ingress must not wait.
+  // The shorter sub-cases that follow put ModCods 1, 1, 10 and 27 on the carriers in every
+  // order, and a few other mixes of short and long frames, with 2-byte and with 1-byte packets.
+  //
+  // Every sub-case stays within the drain as the plan's throughput table works it out. A 2-byte
+  // packet takes one cycle and puts 7 bytes into a frame, and a 1-byte packet 6. The overhead of
+  // a full frame is at most 15 bytes, so ModCod 1's frame of 384 bytes, the smallest here, gives
+  // the largest factor, 384 / 369 = 1.041. That makes 7 x 384 / 369 = 7.28 and 6 x 384 / 369 =
+  // 6.24 bytes a cycle against the 8 that four carriers at full rate drain (the table rounds the
+  // factor first and shows 7.29). Without ModCod 1 the smallest frame is ModCod 2's, and
+  // 7 x 654 / 639 = 7.16. close_beside_full_case works the figure out for each sub-case and
+  // refuses one that reaches 8.
+  localparam int CLOSE_BESIDE_FULL_MIXES[5][CARRIERS] = '{'{1, 2, 10, 27}, '{1, 5, 9, 27}, '{2, 2, 27, 27},
+                                                         '{27, 1, 1, 1}, '{1, 27, 27, 27}};
+
   task automatic test_close_beside_full();
     int settings[CARRIERS];
     int costs[CARRIERS];
@@ -4344,6 +4358,56 @@ module holbaek_tb;
     $display("two_bytes_modcods_1_10_27_1: 2-byte packets, carriers at ModCods 1, 10, 27 and 1 and cost 0x0080");
     send_settings(settings, costs);
     measure_ingress("two_bytes_modcods_1_10_27_1", settings, 2, 4000, 20000);
+
+    // Thirty-four cases of about 17,000 cycles each, which pass the usual limit
+    cycle_limit = 1000000;
+    for (int length = 2; length >= 1; length--) begin
+      for (int ten = 0; ten < CARRIERS; ten++) begin
+        for (int long_frame = 0; long_frame < CARRIERS; long_frame++) begin
+          if (long_frame == ten) continue;
+
+          // The first sub-case already runs 1, 10, 27, 1 with 2-byte packets over a longer window
+          if (length == 2 && ten == 1 && long_frame == 2) continue;
+
+          for (int c = 0; c < CARRIERS; c++) settings[c] = (c == ten) ? 10 : ((c == long_frame) ? 27 : 1);
+          close_beside_full_case(settings, length);
+        end
+      end
+      foreach (CLOSE_BESIDE_FULL_MIXES[m]) begin
+        for (int c = 0; c < CARRIERS; c++) settings[c] = CLOSE_BESIDE_FULL_MIXES[m][c];
+        close_beside_full_case(settings, length);
+      end
+    end
+  endtask
+
+  // Bytes a cycle that packets of one length need with their headers and the overhead of the
+  // smallest frame among the settings, at one packet a cycle or one word a cycle
+  function automatic real drain_needed(int length, int settings[CARRIERS]);
+    real factor = 1.0;
+    real frame;
+    for (int c = 0; c < CARRIERS; c++) begin
+      frame = frame_bytes(settings[c]);
+      if (frame / (frame - 15.0) > factor) factor = frame / (frame - 15.0);
+    end
+    return real'(length + 5) / real'((length + 3) / 4) * factor;
+  endfunction
+
+  task automatic close_beside_full_case(int settings[CARRIERS], int length);
+    int costs[CARRIERS];
+    string name;
+    real needed;
+
+    start_throughput_case();
+    costs = '{'h80, 'h80, 'h80, 'h80};
+    name = $sformatf("modcods_%0d_%0d_%0d_%0d", settings[0], settings[1], settings[2], settings[3]);
+    if (length == 1) name = {"one_byte_", name};
+    else name = {"two_bytes_", name};
+    needed = drain_needed(length, settings);
+    $display("%s: %0d-byte packets, carriers at ModCods %0d, %0d, %0d and %0d and cost 0x0080, %0.2f bytes a cycle with overhead against 8",
+             name, length, settings[0], settings[1], settings[2], settings[3], needed);
+    if (needed >= 8.0) report_error($sformatf("%s: %0.2f bytes a cycle with overhead is more than four carriers drain", name, needed));
+    send_settings(settings, costs);
+    measure_ingress(name, settings, length, 3000, 10000);
   endtask
 
   // 17. Packets of one or two bytes back to back with every carrier at one ModCod and full
@@ -4354,15 +4418,41 @@ module holbaek_tb;
   // to one carrier and a second one while the other three carriers' early closes are granted.
   localparam int LONG_AFTER_HELD_SEEDS[3] = '{2, 8, 13};
 
+  // Larger frames at every carrier, and a mix of three carriers at ModCod 1 beside one at
+  // ModCod 2, over shorter windows. The mix's seeds are ones at which the selector of release 2.1
+  // as signed off held ingress.
+  localparam int LONG_AFTER_HELD_LARGE_SEEDS[3] = '{2, 8, 13};
+  localparam int LONG_AFTER_HELD_MIX[CARRIERS] = '{1, 1, 1, 2};
+  localparam int LONG_AFTER_HELD_MIX_SEEDS[3] = '{2, 3, 5};
+  localparam int LONG_AFTER_HELD_SHORT_WINDOW = 20000;
+
   task automatic test_long_after_held();
-    // Eight cases of 4,000 to 44,000 cycles each, which pass the usual limit
-    cycle_limit = 1000000;
+    int settings[CARRIERS];
+    string carriers;
+
+    // Seventeen cases of 4,000 to 44,000 cycles each, which pass the usual limit
+    cycle_limit = 2000000;
     foreach (LONG_AFTER_HELD_SEEDS[k]) begin
       long_after_held_case($sformatf("modcod_1_seed_%0d", LONG_AFTER_HELD_SEEDS[k]), 1, LONG_AFTER_HELD_SEEDS[k]);
       long_after_held_case($sformatf("modcod_2_seed_%0d", LONG_AFTER_HELD_SEEDS[k]), 2, LONG_AFTER_HELD_SEEDS[k]);
     end
     long_after_held_directed("directed_modcod_1", 1, 1500, 1300);
     long_after_held_directed("directed_modcod_2", 2, 1500, 1500);
+
+    foreach (LONG_AFTER_HELD_LARGE_SEEDS[k]) begin
+      long_after_held_case($sformatf("modcod_5_seed_%0d", LONG_AFTER_HELD_LARGE_SEEDS[k]), 5, LONG_AFTER_HELD_LARGE_SEEDS[k],
+                           LONG_AFTER_HELD_SHORT_WINDOW);
+      long_after_held_case($sformatf("modcod_10_seed_%0d", LONG_AFTER_HELD_LARGE_SEEDS[k]), 10, LONG_AFTER_HELD_LARGE_SEEDS[k],
+                           LONG_AFTER_HELD_SHORT_WINDOW);
+    end
+
+    for (int c = 0; c < CARRIERS; c++) settings[c] = LONG_AFTER_HELD_MIX[c];
+    carriers = $sformatf("carriers at ModCods %0d, %0d, %0d and %0d", settings[0], settings[1], settings[2], settings[3]);
+    foreach (LONG_AFTER_HELD_MIX_SEEDS[k]) begin
+      long_after_held_mix($sformatf("modcods_%0d_%0d_%0d_%0d_seed_%0d", settings[0], settings[1], settings[2], settings[3],
+                                    LONG_AFTER_HELD_MIX_SEEDS[k]),
+                          settings, carriers, LONG_AFTER_HELD_MIX_SEEDS[k], LONG_AFTER_HELD_SHORT_WINDOW);
+    end
   endtask
 
   // The bench's stimulus generator from a seed of its own, as the run's +seed sets it
@@ -4371,19 +4461,21 @@ module holbaek_tb;
     if (random_state == 0) random_state = 1;
   endtask
 
-  task automatic long_after_held_case(string name, int setting, int unsigned case_seed);
+  task automatic long_after_held_case(string name, int setting, int unsigned case_seed, int window = 40000);
     int settings[CARRIERS];
+    for (int c = 0; c < CARRIERS; c++) settings[c] = setting;
+    long_after_held_mix(name, settings, $sformatf("every carrier at 0x%02x", setting), case_seed, window);
+  endtask
+
+  task automatic long_after_held_mix(string name, int settings[CARRIERS], string carriers, int unsigned case_seed, int window);
     int costs[CARRIERS];
     start_throughput_case();
-    for (int c = 0; c < CARRIERS; c++) begin
-      settings[c] = setting;
-      costs[c] = 'h80;
-    end
-    $display("%s: packets of 1 or 2 bytes and 1.8%% of 100 to 1,500 bytes, every carrier at 0x%02x and cost 0x0080, seed %0d",
-             name, setting, case_seed);
+    for (int c = 0; c < CARRIERS; c++) costs[c] = 'h80;
+    $display("%s: packets of 1 or 2 bytes and 1.8%% of 100 to 1,500 bytes, %s and cost 0x0080, seed %0d",
+             name, carriers, case_seed);
     send_settings(settings, costs);
     reseed(case_seed);
-    measure_ingress(name, settings, LENGTH_RARE_LONG, 4000, 40000);
+    measure_ingress(name, settings, LENGTH_RARE_LONG, 4000, window);
   endtask
 
   // The directed cases start from idle carriers: after the warm-up the source pauses until every
