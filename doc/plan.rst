@@ -448,8 +448,14 @@ modulators at full rate. The run ``close_in_step`` offers packets of 1, 2
 and 7 bytes in every cycle with all four carriers at one ModCod (1, 5 or 10,
 and at normal frames 4 or 9 with 5-byte packets in the derivative), and
 ``long_on_small_storage`` a mix of 5 to 1,500 bytes to carriers at unequal
-rates and frame sizes. @NEWRUNS@ Each prints its words per cycle and fails
-below one.
+rates and frame sizes. ``close_beside_full`` offers packets of 2 bytes, and
+of 1 byte, in every cycle with all four modulators at full rate and the
+carriers at unequal frame sizes: ModCods 1, 1, 10 and 27 in every order, and
+five other mixes of short and long frames. ``long_after_held`` offers packets
+of 1 and 2 bytes with 1.8% of 100 to 1,500 bytes, with every carrier at ModCod
+1, 2, 5 or 10, or three carriers at ModCod 1 beside one at ModCod 2, and sends
+a long packet while three carriers' early closes are granted. Each prints its
+words per cycle and fails below one.
 
 Clocking
 --------
