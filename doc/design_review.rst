@@ -906,8 +906,8 @@ runs.
        once, and a word one cycle behind waited for the first charge.
      - serious
      - The wait also applies while a word is behind the select stage in the
-       ingress register or skid buffer. A gap in the source of three cycles
-       or more is stated as a limit of the claim.
+       ingress register or skid buffer, and with ingress empty while another
+       carrier is held or asks.
      - ``close_in_step``, ``back_to_back``
      - pass
    * - T2
@@ -924,9 +924,10 @@ runs.
        next cycle by a full frame's overhead report or a setting switch,
        so that all are held for up to 8 cycles.
      - minor
-     - None. Stated as a limit of the claim.
-     - none
-     - open
+     - A frame that fills holds nothing, and a carrier with a pending
+       setting does not count as the free one.
+     - ``close_beside_full``
+     - pass
    * - T4
      - The room order can take a carrier other than the lowest-F one, which
        the requirements' earliest-carrier choice does not name, and puts a
@@ -951,8 +952,39 @@ runs.
      - The loop's slack is given from both grades' routed layouts.
      - flat timing at both grades
      - see runs
+   * - T7
+     - A carrier with room in its bank and descriptor FIFO counted as free
+       where its partition held two closed frames and took no word, so its
+       FIFO filled a few packets after the grant.
+     - serious
+     - A carrier counts only with at most one closed frame by the room's
+       count.
+     - ``close_beside_full``
+     - pass
+   * - T8
+     - The grant kept a free carrier but not one with room for a long
+       packet, so a long packet went to a carrier whose bank it filled.
+     - serious
+     - The grant keeps a carrier with room for a long packet where any
+       carrier has it.
+     - ``long_after_held``
+     - pass
+   * - T9
+     - A wait with ingress empty delays a burst's last frame behind the
+       other carriers' holds, beyond D.
+     - minor
+     - D holds for a frame whose early close is granted at once, and G is
+       at most 14 cycles for each other carrier with ingress empty.
+     - ``back_to_back``
+     - pass
+   * - T10
+     - Configuration words count as words in ingress, so a run of commands
+       holds a waiting carrier's early close for its ingress time.
+     - minor
+     - None. G states it.
+     - none
+     - open
 
-Noted and not a fault: with one active carrier, or with ingress empty, no
-request waits. The plan states the longest wait, that the waiting
+Noted and not a fault: with one active carrier no request waits. The plan states the longest wait, that the waiting
 carrier's modulator can idle meanwhile, and that the most-room choice is
 among the eligible carriers in the word's mask, ties to the lower carrier.
