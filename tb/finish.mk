@@ -10,11 +10,16 @@ FINISH_GRADE_RTL = $(RELEASE_2_1_153)/rtl/top/sch_finish.sv
 
 # Selector rules of the unit under test. The releases after 1.x grant early
 # closes (close_granted) and prefer carriers with room for a long packet; the
-# 1.x RTL holds a carrier from its close_request. Another copy of the new RTL
-# is run with FINISH_SELECTOR=grant.
+# 1.x RTL holds a carrier from its close_request. Release 2.1 (eae215b) held a
+# carrier for every overhead charge and deferred a grant only where every
+# other active carrier would be held (FINISH_SELECTOR=grant_2_1). The RTL after
+# it holds a carrier only for its granted early close, until that frame's
+# charge lands, and keeps a carrier that can take the next first word by four
+# rules that read setting_pending (FINISH_SELECTOR=grant). Another copy of the
+# new RTL is run with FINISH_SELECTOR=grant.
 FINISH_GRANT_RTL = normal/rtl/top/sch_finish.sv grade_153/rtl/top/sch_finish.sv $(FINISH_GRADE_RTL)
 FINISH_SELECTOR ?= $(if $(filter $(FINISH_GRANT_RTL),$(FINISH_RTL)),grant,request)
-finish_defines = $(if $(filter grant,$(1)),+define+FINISH_GRANT_RULES)
+finish_defines = $(if $(filter grant grant_2_1,$(1)),+define+FINISH_GRANT_RULES) $(if $(filter grant_2_1,$(1)),+define+FINISH_GRANT_2_1)
 
 # A unit with the grant rules gates its rarely loading registers. The kit's
 # clock gate cell leaves its output unknown where its timing checks are not
@@ -22,12 +27,14 @@ finish_defines = $(if $(filter grant,$(1)),+define+FINISH_GRANT_RULES)
 FINISH_CLOCK_GATE := tb/finish/clock_gate.sv
 
 FINISH_GRANT_CASES := grant_in_step grant_deferral room_choice
+FINISH_KEEP_CASES := grant_rules frame_hold
 FINISH_CASES = deficit_rebuild deficit_below_zero two_charges second_switch rebuild_drop \
-                deficit_during_rebuild $(if $(filter grant,$(FINISH_SELECTOR)),$(FINISH_GRANT_CASES)) \
+                deficit_during_rebuild $(if $(filter grant grant_2_1,$(FINISH_SELECTOR)),$(FINISH_GRANT_CASES)) \
+                $(if $(filter grant,$(FINISH_SELECTOR)),$(FINISH_KEEP_CASES)) \
                 random_reach $(addprefix random:,$(FINISH_RANDOM_SEEDS)) \
                 $(addprefix random_unguarded:,$(FINISH_RANDOM_SEEDS))
 
-.PHONY: finish-bench finish-bench-frozen finish-bench-grade
+.PHONY: finish-bench finish-bench-frozen finish-bench-grade finish-bench-2.1
 
 # The package beside the unit, so that a patched copy of the RTL brings its own
 finish_package = $(dir $(1))../common/holbaek_pkg.sv
@@ -39,13 +46,16 @@ finish-bench:
 	@test -f $(FINISH_RTL) || { echo "$(FINISH_RTL) does not exist (make eco-rtl makes the patched copy)"; exit 1; }
 	@test -f $(call finish_package,$(FINISH_RTL)) || { echo "no package beside $(FINISH_RTL)"; exit 1; }
 	@case "$(FINISH_SELECTOR)" in \
-	  grant) grep -q close_granted $(FINISH_RTL) || { echo "$(FINISH_RTL) has no close_granted port for FINISH_SELECTOR=grant"; exit 1; } ;; \
+	  grant) grep -q close_granted $(FINISH_RTL) || { echo "$(FINISH_RTL) has no close_granted port for FINISH_SELECTOR=grant"; exit 1; }; \
+	         grep -q setting_pending $(FINISH_RTL) || { echo "$(FINISH_RTL) has no setting_pending port: run release 2.1's RTL with FINISH_SELECTOR=grant_2_1"; exit 1; } ;; \
+	  grant_2_1) grep -q close_granted $(FINISH_RTL) || { echo "$(FINISH_RTL) has no close_granted port for FINISH_SELECTOR=grant_2_1"; exit 1; }; \
+	         ! grep -q setting_pending $(FINISH_RTL) || { echo "$(FINISH_RTL) reads setting_pending: run it with FINISH_SELECTOR=grant"; exit 1; } ;; \
 	  request) ! grep -q close_granted $(FINISH_RTL) || { echo "$(FINISH_RTL) grants early closes: run it with FINISH_SELECTOR=grant"; exit 1; } ;; \
-	  *) echo "FINISH_SELECTOR must be grant or request, not $(FINISH_SELECTOR)"; exit 1 ;; \
+	  *) echo "FINISH_SELECTOR must be grant, grant_2_1 or request, not $(FINISH_SELECTOR)"; exit 1 ;; \
 	esac
 	@mkdir -p $(FINISH_DIR)
 	@printf '%s\n' $(call finish_defines,$(FINISH_SELECTOR)) $(call finish_package,$(FINISH_RTL)) \
-	    $(if $(filter grant,$(FINISH_SELECTOR)),$(FINISH_CLOCK_GATE)) \
+	    $(if $(filter grant grant_2_1,$(FINISH_SELECTOR)),$(FINISH_CLOCK_GATE)) \
 	    $(FINISH_RTL) $(FINISH_BENCH_FILES) > $(FINISH_DIR)/unit.f
 	@echo "unit under test: $(FINISH_RTL), selector rules: $(FINISH_SELECTOR)"
 	@pass=0; fail=0; total=0; \
@@ -91,3 +101,13 @@ finish-bench-frozen:
 # The grade's copy of the RTL, as make release-2.1-153-rtl writes it
 finish-bench-grade: release-2.1-153-rtl
 	$(MAKE) --no-print-directory finish-bench FINISH_RTL=$(FINISH_GRADE_RTL)
+
+# Release 2.1's unit (commit eae215b, the RTL both grades and the derivative
+# were signed off with) on its own rules, taken from git into the build folder
+FINISH_2_1_COMMIT := eae215b
+FINISH_2_1_DIR := $(BUILD)/finish_2_1
+finish-bench-2.1:
+	@mkdir -p $(FINISH_2_1_DIR)/rtl/top $(FINISH_2_1_DIR)/rtl/common
+	@git show $(FINISH_2_1_COMMIT):grade_153/rtl/top/sch_finish.sv > $(FINISH_2_1_DIR)/rtl/top/sch_finish.sv
+	@git show $(FINISH_2_1_COMMIT):normal/rtl/common/holbaek_pkg.sv > $(FINISH_2_1_DIR)/rtl/common/holbaek_pkg.sv
+	$(MAKE) --no-print-directory finish-bench FINISH_RTL=$(FINISH_2_1_DIR)/rtl/top/sch_finish.sv FINISH_SELECTOR=grant_2_1

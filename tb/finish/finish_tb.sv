@@ -5,11 +5,19 @@ module finish_tb;
   import holbaek_pkg::*;
 
   localparam int CARRIERS = NUM_CARRIERS;
-  localparam int WATCHDOG_CYCLES = 40000;
+  localparam int WATCHDOG_MARGIN = 16000;
   localparam int WORD_WAIT_LIMIT = 2000;
   localparam int RANDOM_CYCLES = 24000;
+  // The rules after 2.1 have more cases to reach, each rarer, so their random runs are longer
+  localparam int RANDOM_CYCLES_KEEP = 60000;
   localparam longint FINISH_MAX = (64'd1 << FINISH_BITS) - 1;
   localparam int CLOSE_WAIT_LIMIT = 60;
+  // Share of narrow data fields in the random runs on the rules after 2.1, which need carriers with
+  // room for a long packet more often to reach each grant rule
+  localparam int RANDOM_NARROW_KEEP = 85;
+  // Share of cycles with room in a carrier's bank and descriptor FIFO in the storms of early closes
+  // on the rules after 2.1
+  localparam int ROOM_FIRST_STORM_KEEP = 70;
 
   // Room for a long packet, from the interface
   localparam int RESET_DATA = 1454;
@@ -19,11 +27,21 @@ module finish_tb;
   localparam int EARLY_CLOSE_QUEUE = 128;
 
   // Selector rules of the unit: with FINISH_GRANT_RULES it grants early closes on close_granted and
-  // prefers carriers with room for a long packet, as the releases after 1.x do
+  // prefers carriers with room for a long packet, as the releases after 1.x do. Release 2.1's rules
+  // (FINISH_GRANT_2_1 as well) hold a carrier for every overhead charge and defer a grant only where
+  // every other active carrier would be held. The rules after it (KEEP_RULES) hold a carrier only
+  // for an early close granted to it, until that frame's charge lands, and keep a carrier that can
+  // take the next first word by the four rules of the interface's Early close.
 `ifdef FINISH_GRANT_RULES
   localparam bit GRANT_RULES = 1'b1;
+`ifdef FINISH_GRANT_2_1
+  localparam bit KEEP_RULES = 1'b0;
+`else
+  localparam bit KEEP_RULES = 1'b1;
+`endif
 `else
   localparam bit GRANT_RULES = 1'b0;
+  localparam bit KEEP_RULES = 1'b0;
 `endif
 
   // Named checks
@@ -40,11 +58,16 @@ module finish_tb;
     int report;
   } frame_t;
 
+  // hold: whether the charge holds its carrier until it lands, 0 no, 1 yes, 2 either (on the rules
+  // after 2.1 a charge holds when its frame's early close was granted, or when it follows such a
+  // charge that may still be on its way); granted: its frame's early close was granted
   typedef struct {
     int     report;
     longint amount;
     int     start;
     int     land;
+    int     hold;
+    bit     granted;
   } charge_t;
 
   typedef struct {
@@ -84,6 +107,7 @@ module finish_tb;
   logic [CARRIERS-1:0][OUTSTANDING_BITS-1:0]     pending_data;
   logic [CARRIERS-1:0][COST_BITS-1:0]            pending_cost;
   logic [CARRIERS-1:0][SKEW_BITS-1:0]            skew;
+  logic [CARRIERS-1:0]                           setting_pending;
   logic [CARRIERS-1:0][FINISH_BITS-1:0]          finish;
   logic [CARRIERS-1:0][OUTSTANDING_BITS-1:0]     outstanding;
   logic [CARRIERS-1:0][COST_BITS-1:0]            active_cost;
@@ -114,6 +138,9 @@ module finish_tb;
     .ingress_busy(ingress_busy),
     .close_granted(close_granted),
     .pending_data(pending_data),
+`ifndef FINISH_GRANT_2_1
+    .setting_pending(setting_pending),
+`endif
 `endif
     .pending_cost(pending_cost),
     .skew(skew),
@@ -125,6 +152,10 @@ module finish_tb;
   // Run state
 
   string test;
+  string plant;
+  bit keep_rules;
+  int narrow_share;
+  int random_cycles;
   int case_offset;
   int unsigned seed;
   int trace_carrier;
@@ -220,6 +251,8 @@ module finish_tb;
   bit       random_mode;
   bit       settling;
   int       drain_rate [CARRIERS];
+  int       stage_rate [CARRIERS];
+  int       switch_rate [CARRIERS];
   int       closing [CARRIERS];
   int       phase_kind;
   int       phase_left;
@@ -260,6 +293,17 @@ module finish_tb;
   int cover_two_frames;
   int cover_rate_narrow;
   int cover_rate_wide;
+
+  // Coverage of the rules after 2.1
+  int cover_chain;
+  int cover_full_chosen;
+  int cover_rule [5];
+  int cover_waiter_not_highest;
+  int cover_pending_blocks;
+  int cover_room_first_blocks;
+  int cover_empty_wait;
+  int cover_empty_grant;
+  int cover_rule_open;
 
   // Random numbers, xorshift so that a seed gives the same run on every simulator
 
@@ -318,8 +362,12 @@ module finish_tb;
     return sum;
   endfunction
 
+  // A charge lands by r+8, or later where the lower carriers' second charges go ahead of it. The
+  // modelled order tells the later landing once the charge starts; until then, a charge that has
+  // not started lands in a cycle after the current one's next three at the earliest.
   function automatic int landing_deadline(charge_t charge);
     if (charge.land > charge.report + 8) return charge.land;
+    if (charge.start < 0 && cycle + 4 > charge.report + 8) return cycle + 4;
     return charge.report + 8;
   endfunction
 
@@ -418,19 +466,33 @@ module finish_tb;
   endfunction
 
   // Holds and eligibility
-  // A carrier is held in cycle t by its overhead report in t, by a charge reported before t that has
-  // not landed, by a setting switch or its rebuild, and by an early close granted (a close_request
-  // on the 1.x rules) whose report has not come. The interface leaves the landing of a charge open
-  // from r+4 and the end of a rebuild open after S+4, so in those cycles the hold may go either way:
-  // 0 not held, 1 held, 2 either.
+  // A carrier is held in cycle t by a setting switch or its rebuild, and by an early close granted
+  // (a close_request on the 1.x rules) whose report has not come. Up to release 2.1 it is also held
+  // by its overhead report in t and by a charge reported before t that has not landed. After 2.1 a
+  // frame that closes as usual holds nothing: only the charge of a frame whose early close was
+  // granted holds, from its report (the grant's own hold) until it lands, and so does a later
+  // charge of the carrier reported while that one is still on its way. The interface leaves the
+  // landing of a charge open from r+4 and the end of a rebuild open after S+4, so in those cycles
+  // the hold may go either way: 0 not held, 1 held, 2 either.
 
   function automatic int held_state(int c, int t, bit granted_before);
     int state = 0;
-    if (overhead_valid[c] || setting_switch[c] || granted_before) return 1;
+    if (setting_switch[c] || granted_before) return 1;
+    if (overhead_valid[c] && (!keep_rules || plant == "full_hold")) return 1;
     if (last_switch[c] >= 0 && t >= last_switch[c] && t <= last_switch[c] + 4) return 1;
     for (int k = 0; k < charges[c].size(); k++) begin
-      if (charges[c][k].report >= t) continue;
-      if (t <= charges[c][k].report + 3) return 1;
+      int hold = keep_rules ? charges[c][k].hold : 1;
+      if (plant == "full_hold") hold = 1;
+      if (hold == 0 || charges[c][k].report > t) continue;
+      if (charges[c][k].report == t) begin
+        // The report of a granted frame is still held by its grant; a full frame's report by an
+        // earlier charge that may be on its way, whose own state counts below
+        if (keep_rules && (charges[c][k].granted || plant == "full_hold")) return 1;
+        continue;
+      end
+      // The charge lands at the end of r+4 at the earliest, so on the rules after 2.1, which the
+      // bench checks to the cycle, a charge that holds still holds in r+4
+      if (t <= charges[c][k].report + (keep_rules ? 4 : 3) && hold == 1) return 1;
       state = 2;
     end
     if (t <= charge_quiet[c]) state = 2;
@@ -602,7 +664,7 @@ module finish_tb;
     return list;
   endfunction
 
-  // Early close grants. A carrier asks while its close_request is up and not yet granted. While a
+  // Early close grants on release 2.1's rules. A carrier asks while its close_request is up and not yet granted. While a
   // word is at the select stage or in ingress, two or more carriers are active and none of them is
   // free (neither held nor asking), the highest active carrier that asks waits and the others are
   // granted. Otherwise every carrier that asks is granted. A grant stands until the frame's
@@ -677,6 +739,178 @@ module finish_tb;
       end
     end
     if (blocked == 1 && waiter >= 0 && given >= 2) cover_all_but_one++;
+  endfunction
+
+  // Early close grants after release 2.1 (interface, Early close). A carrier asks while its
+  // close_request is up and not yet granted. It can take a first word when it is active, held by no
+  // setting switch, rebuild or early close granted before (nor by the charge of that frame), and
+  // its bank and descriptor FIFO have room (room_first). It has room for a long packet by the room
+  // that the choice reads, worked out by cycle t-2, and its setting is pending on setting_pending,
+  // which the bench drives from its own pending settings. Rules 1 to 4 give the set whose highest
+  // carrier waits. The wait applies while a word is at the select stage or in ingress, with ingress
+  // empty only while another active carrier is held or asking, and never with fewer than two active
+  // carriers. Every other request is granted, and a grant stands until the frame's report.
+
+  function automatic logic [CARRIERS-1:0] keep_wait(logic [CARRIERS-1:0] busy, logic [CARRIERS-1:0] roomy,
+                                                    logic [CARRIERS-1:0] asking, bit inflow, output int rule);
+    logic [CARRIERS-1:0] can_first;
+    logic [CARRIERS-1:0] good;
+    logic [CARRIERS-1:0] steady;
+    logic [CARRIERS-1:0] from;
+    logic [CARRIERS-1:0] pick;
+    int active;
+    can_first = carrier_active & ~busy & ((plant == "no_room_first") ? '1 : room_first);
+    good = can_first & ((plant == "no_roomy") ? '1 : roomy);
+    steady = (plant == "no_pending") ? '1 : ~setting_pending;
+    if ((good & steady & ~asking) != '0) begin
+      rule = 1;
+      from = '0;
+    end else if (plant == "rule_order" && (can_first & steady & ~asking) != '0) begin
+      rule = 3;
+      from = '0;
+    end else if ((good & asking) != '0) begin
+      rule = 2;
+      from = good & asking;
+    end else if ((can_first & steady & ~asking) != '0) begin
+      rule = 3;
+      from = '0;
+    end else begin
+      rule = 4;
+      from = can_first & asking;
+    end
+    pick = '0;
+    for (int c = 0; c < CARRIERS; c++) begin
+      if (from[c] && (plant != "lowest_waiter" || pick == '0)) pick = CARRIERS'(1) << c;
+    end
+    active = 0;
+    for (int c = 0; c < CARRIERS; c++) if (carrier_active[c]) active++;
+    if (active < 2) return '0;
+    if (!inflow && (plant == "empty_grants" || (carrier_active & (busy | asking) & ~pick) == '0)) return '0;
+    return pick;
+  endfunction
+
+  function automatic void check_grants_keep(int t);
+    bit earlier [CARRIERS];
+    bit inflow = word_valid === 1'b1 || ingress_busy === 1'b1;
+    logic [CARRIERS-1:0] asking;
+    logic [CARRIERS-1:0] busy_known;
+    logic [CARRIERS-1:0] roomy_known;
+    logic [CARRIERS-1:0] grant_all;
+    logic [CARRIERS-1:0] grant_any;
+    logic [CARRIERS-1:0] first_wait;
+    logic [CARRIERS-1:0] can_first;
+    int open_bits [$];
+    int first_rule;
+    bit rule_same;
+    int active = 0;
+    int given = 0;
+    int highest = -1;
+    string why;
+
+    if ($isunknown(ingress_busy)) fail($sformatf("cycle %0d ingress_busy unknown", t));
+    if ($isunknown(setting_pending)) fail($sformatf("cycle %0d setting_pending unknown", t));
+    asking = '0;
+    busy_known = '0;
+    roomy_known = '0;
+    for (int c = 0; c < CARRIERS; c++) begin
+      int held;
+      int room;
+      string room_why;
+      earlier[c] = granted[c];
+      asking[c] = close_request[c] && !earlier[c];
+      if (carrier_active[c]) active++;
+      if (carrier_active[c] && asking[c]) highest = c;
+      held = held_state(c, t, earlier[c]);
+      if (held == 1) busy_known[c] = 1'b1;
+      else if (held == 2) open_bits.push_back(c);
+      room = room_by(c, t - 2, room_why);
+      if (room < 0) open_bits.push_back(CARRIERS + c);
+      else roomy_known[c] = room >= LONG_PACKET_BYTES;
+    end
+
+    // Every resolution of the open holds and rooms
+    grant_all = '1;
+    grant_any = '0;
+    first_rule = -1;
+    first_wait = '0;
+    rule_same = 1;
+    for (int m = 0; m < (1 << open_bits.size()); m++) begin
+      logic [CARRIERS-1:0] busy;
+      logic [CARRIERS-1:0] roomy;
+      logic [CARRIERS-1:0] wait_now;
+      logic [CARRIERS-1:0] grants;
+      int rule;
+      busy = busy_known;
+      roomy = roomy_known;
+      for (int i = 0; i < open_bits.size(); i++) begin
+        if (((m >> i) & 1) == 0) continue;
+        if (open_bits[i] < CARRIERS) busy[open_bits[i]] = 1'b1;
+        else roomy[open_bits[i] - CARRIERS] = 1'b1;
+      end
+      wait_now = keep_wait(busy, roomy, asking, inflow, rule);
+      grants = asking & ~wait_now;
+      grant_all &= grants;
+      grant_any |= grants;
+      if (m == 0) begin
+        first_rule = rule;
+        first_wait = wait_now;
+      end else if (rule != first_rule || wait_now != first_wait) begin
+        rule_same = 0;
+      end
+    end
+    why = $sformatf("rule %0d, wait %b; word %b, ingress %b, active %b, request %b, earlier grants %b, held %b (open %0d), room for a long packet %b, room_first %b, pending %b",
+                    first_rule, first_wait, word_valid, ingress_busy, carrier_active, close_request, asking ^ close_request,
+                    busy_known, open_bits.size(), roomy_known, room_first, setting_pending);
+
+    for (int c = 0; c < CARRIERS; c++) begin
+      int expected;
+      if ($isunknown(close_granted[c])) begin
+        fail($sformatf("cycle %0d close_granted[%0d] unknown", t, c));
+        continue;
+      end
+      if (!close_request[c]) expected = 0;
+      else if (earlier[c]) expected = 1;
+      else if (grant_all[c] == grant_any[c]) expected = grant_any[c];
+      else expected = 2;
+      if (expected != 2 && close_granted[c] !== 1'(expected)) begin
+        fail($sformatf("cycle %0d close_granted[%0d] %b, expected %0d (%s)", t, c, close_granted[c], expected, why));
+      end
+      if (close_granted[c] === 1'b1 && asking[c]) begin
+        granted[c] = 1;
+        cover_grant_now++;
+        given++;
+      end
+    end
+
+    // Coverage, where every resolution gives the same rule and wait
+    if ((asking & carrier_active) == '0) return;
+    if (!rule_same) begin
+      cover_rule_open++;
+      cover_grant_open++;
+      return;
+    end
+    if (active < 2) begin
+      if (inflow) cover_grant_alone++;
+      return;
+    end
+    can_first = carrier_active & ~busy_known & room_first;
+    if (inflow) cover_rule[first_rule]++;
+    if (first_rule != 1 && (can_first & roomy_known & ~asking & setting_pending) != '0) cover_pending_blocks++;
+    if (first_rule != 1 && (carrier_active & ~busy_known & roomy_known & ~asking & ~setting_pending & ~room_first) != '0) begin
+      cover_room_first_blocks++;
+    end
+    if (first_wait != '0) begin
+      cover_deferred++;
+      if (!inflow) cover_empty_wait++;
+      else if (word_valid !== 1'b1) cover_ingress_wait++;
+      if (!first_wait[highest]) cover_waiter_not_highest++;
+      if (given >= 2) cover_all_but_one++;
+    end else if (inflow) begin
+      cover_grant_word++;
+    end else if (open_bits.size() == 0) begin
+      int rule;
+      if (keep_wait(busy_known, roomy_known, asking, 1'b1, rule) != '0) cover_empty_grant++;
+    end
   endfunction
 
   // Shared multiplier
@@ -885,11 +1119,16 @@ module finish_tb;
         fail($sformatf("cycle %0d first word taken by carrier %0d outside mask %b, room %b or active %b",
                        cycle, c, word_mask, room_first, carrier_active));
       end
+      // After 2.1 only a charge that holds for certain keeps its carrier out; a full frame's charge
+      // does not, and a choice of its carrier on F without the charge is counted
       for (int k = 0; k < charges[c].size(); k++) begin
-        if (cycle >= charges[c][k].report + 1 && cycle <= charges[c][k].report + 4) begin
-          fail($sformatf("cycle %0d carrier %0d chosen while its charge of cycle %0d is on its way",
-                         cycle, c, charges[c][k].report));
+        if (cycle < charges[c][k].report + 1 || cycle > charges[c][k].report + 4) continue;
+        if (keep_rules && charges[c][k].hold != 1) begin
+          if (charges[c][k].hold == 0) cover_full_chosen++;
+          continue;
         end
+        fail($sformatf("cycle %0d carrier %0d chosen while its %scharge of cycle %0d is on its way",
+                       cycle, c, keep_rules ? "held " : "", charges[c][k].report));
       end
       if (last_switch[c] >= 0 && cycle >= last_switch[c] + 1 && cycle <= last_switch[c] + 5) begin
         fail($sformatf("cycle %0d carrier %0d chosen during its rebuild (switch in cycle %0d)",
@@ -965,7 +1204,8 @@ module finish_tb;
     // Close requests, and their grants on the new rules
     if (carrier_active !== last_active) active_change = t;
     last_active = carrier_active;
-    if (GRANT_RULES) check_grants(t);
+    if (GRANT_RULES && keep_rules) check_grants_keep(t);
+    else if (GRANT_RULES) check_grants(t);
     for (int c = 0; c < CARRIERS; c++) begin
       bit holds = GRANT_RULES ? close_request[c] && close_granted[c] === 1'b1 : close_request[c];
       if (close_report[c] >= 0 && t > close_report[c] + 4) begin
@@ -983,6 +1223,7 @@ module finish_tb;
 
     // Overhead reports
     for (int c = 0; c < CARRIERS; c++) begin
+      int hold;
       if (!overhead_valid[c]) continue;
       if (t <= last_switch[c]) stimulus_fault($sformatf("carrier %0d report in its switch cycle", c));
       if (report_data[c] < 1 || report_data[c] > open_bytes[c]) stimulus_fault($sformatf("carrier %0d frame data", c));
@@ -1002,7 +1243,22 @@ module finish_tb;
       queue_bytes[c] += newest_frame[c];
       open_bytes[c] -= report_data[c];
       outstanding_ref[c] += int'(overhead_bytes[c]);
-      charges[c].push_back('{t, longint'(overhead_bytes[c]) * cost[c][setting[c]], -1, -1});
+
+      // After 2.1 the charge holds when the frame's early close was granted. A later charge holds
+      // as long as the one ahead of it, since the hold lasts while a charge of the carrier is on its
+      // way: for certain when that one holds for certain and cannot have landed (reported within 4
+      // cycles of it), and otherwise perhaps.
+      hold = 1;
+      if (keep_rules) begin
+        hold = granted[c] ? 1 : 0;
+        if (!granted[c] && charges[c].size() > 0 && charges[c][$].hold != 0) begin
+          hold = (charges[c][$].hold == 1 && t <= charges[c][$].report + 4) ? 1 : 2;
+          cover_chain++;
+          $display("cycle %0d: carrier %0d reports a full frame while the held charge of cycle %0d may be on its way (hold %0d)",
+                   t, c, charges[c][$].report, hold);
+        end
+      end
+      charges[c].push_back('{t, longint'(overhead_bytes[c]) * cost[c][setting[c]], -1, -1, hold, granted[c]});
       last_report[c] = t;
       if (close_from[c] >= 0 && close_report[c] < 0) close_report[c] = t;
       granted[c] = 0;
@@ -1125,8 +1381,8 @@ module finish_tb;
     for (int c = 0; c < CARRIERS; c++) begin
       while (charges[c].size() > 0 && t >= landing_deadline(charges[c][0]) && charges[c][0].land >= 0
              && charges[c][0].land <= t) begin
+        if (!keep_rules || charges[c][0].hold != 0 || plant == "full_hold") charge_quiet[c] = t + 1;
         void'(charges[c].pop_front());
-        charge_quiet[c] = t + 1;
       end
     end
 
@@ -1273,16 +1529,23 @@ module finish_tb;
     end
   endfunction
 
+  // The setting of a carrier is pending from the cycle after its MODCOD write, which stage_cost
+  // stands for, until the switch that applies it, the switch's cycle included
+  task automatic drive_setting_pending();
+    for (int c = 0; c < CARRIERS; c++) setting_pending[c] = pending[c];
+  endtask
+
   task automatic step();
     background();
+    drive_setting_pending();
     #1;
     account();
     @(posedge clk);
     #1;
     check_outputs();
     cycle++;
-    if (cycle > WATCHDOG_CYCLES) begin
-      fail($sformatf("watchdog: the case has run %0d cycles", WATCHDOG_CYCLES));
+    if (cycle > random_cycles + WATCHDOG_MARGIN) begin
+      fail($sformatf("watchdog: the case has run %0d cycles", random_cycles + WATCHDOG_MARGIN));
       finished = 1;
     end
     @(negedge clk);
@@ -1378,7 +1641,7 @@ module finish_tb;
   // Data fields: mostly narrow, so that frames drain within a few cycles as the finish-time mix
   // needs, and now and then those of short-frame ModCods, which give room for a long packet
   function automatic int random_data();
-    if (chance(88)) return pick(13, 20);
+    if (chance(keep_rules ? narrow_share : 88)) return pick(13, 20);
     case (pick(0, 4))
       0: return 374;
       1: return 644;
@@ -1429,6 +1692,15 @@ module finish_tb;
         phase_left = pick(80, 300);
         for (int c = 0; c < CARRIERS; c++) begin
           drain_rate[c] = (phase_kind == 2) ? 100 : pick(30, 100);
+          // On the rules after 2.1 a pending setting keeps a free carrier from counting in rules
+          // 1 and 3, so each phase stages settings at its own rate and keeps some pending for long
+          if (keep_rules) begin
+            stage_rate[c] = pick(0, 2) == 0 ? 15 : 3;
+            switch_rate[c] = (phase_kind == 2) ? 80 : pick(0, 3) == 0 ? 1 : 20;
+          end else begin
+            stage_rate[c] = 3;
+            switch_rate[c] = 20;
+          end
           same_cycle_credit[c] = report_cycle_credits && chance(50);
           if (phase_kind == 2 && !pending[c]) begin
             stage_cost(c, random_cost());
@@ -1452,7 +1724,9 @@ module finish_tb;
     end
     if (!settling) begin
       for (int c = 0; c < CARRIERS; c++) begin
-        room_first[c] = chance(92);
+        // In storms of early closes on the rules after 2.1 a full bank or FIFO is more common, so
+        // that a free carrier without room_first keeps rules 1 and 3 from applying
+        room_first[c] = chance((keep_rules && phase_kind == 3) ? ROOM_FIRST_STORM_KEEP : 92);
         room_word[c] = chance(95);
         if (chance(1)) skew[c] = chance(50) ? 16'hFFFF : SKEW_BITS'(pick(0, 40));
       end
@@ -1469,12 +1743,12 @@ module finish_tb;
     for (int c = 0; c < CARRIERS; c++) begin
       bit storm = phase_kind == 2;
 
-      if (!pending[c] && !settling && chance(storm ? 30 : 3)) begin
+      if (!pending[c] && !settling && chance(storm ? 30 : stage_rate[c])) begin
         stage_cost(c, random_cost());
         if (GRANT_RULES) stage_data(c, storm ? pick(13, 20) : random_data());
       end
 
-      if (!settling && closing[c] == 0 && switch_allowed(c) && chance(storm ? 80 : 20)) begin
+      if (!settling && closing[c] == 0 && switch_allowed(c) && chance(storm ? 80 : switch_rate[c])) begin
         if (rebuild_running(c, cycle) && cycle != rebuild_start[c]) quiet_until = cycle + 24;
         switch_setting(c);
       end
@@ -1939,6 +2213,320 @@ module finish_tb;
     settle();
   endtask
 
+  // Cases of the grant rules after 2.1. Each runs at the reset data field of 1,454 bytes, so that
+  // every carrier has room for a long packet unless the data field of its pending setting is set
+  // to 100 bytes, and frames closed early are charged 1,445 bytes or more. The multiplier is free,
+  // so a charge reported in r lands at the end of r+4, and a carrier that it holds can take the
+  // next first word, or count as such for the rules, from r+5 (eligible from r+6).
+
+  task automatic expect_grants(int from, int to, int c, bit value);
+    for (int t = from; t <= to; t++) expect_grant(t, c, value);
+  endtask
+
+  task automatic case_grant_in_step_keep();
+    int base;
+
+    // Four requests in step while ingress is busy, carrier 3 without room for a long packet.
+    // Rule 2: the highest of the asking carriers that can take a first word and have that room,
+    // carrier 2, waits, and carriers 0, 1 and 3 are granted at once. With ingress empty from
+    // base+10 carrier 2 still waits, while the others are held by their grants and then by their
+    // charges, reported in base+12. Carrier 0's lands at the end of base+16, which frees it for
+    // rule 1, and carrier 2 is granted in base+17.
+    base = now() + 4;
+    stage_data(3, 100);
+    open_frames(base);
+    run_to(base + 8); ingress_busy = 1'b1;
+    for (int c = 0; c < CARRIERS; c++) request_close(c);
+    for (int c = 0; c < CARRIERS; c++) if (c != 2) expect_grant(base + 8, c, 1);
+    expect_grants(base + 8, base + 16, 2, 0);
+    expect_grant(base + 17, 2, 1);
+    run_to(base + 10); ingress_busy = 1'b0;
+    finish_closes();
+    stage_data(3, RESET_DATA);
+    settle();
+
+    // The same with a word at the select stage for carrier 3, whose bank is full: carrier 3 can
+    // take no first word, so it is granted and carrier 2 waits. The word then waits until carrier
+    // 3's charge, reported in base+12 and third in the multiplier, lands at the end of base+18.
+    base = now() + 4;
+    open_frames(base);
+    run_to(base + 8); room_first[3] = 1'b0; offer_first(4'b1000, 2);
+    for (int c = 0; c < CARRIERS; c++) request_close(c);
+    for (int c = 0; c < CARRIERS; c++) if (c != 2) expect_grant(base + 8, c, 1);
+    expect_grants(base + 8, base + 16, 2, 0);
+    expect_grant(base + 17, 2, 1);
+    expect_taken(base + 19, -1);
+    expect_taken(base + 20, 3);
+    run_to(base + 9); room_first[3] = 1'b1;
+    finish_closes();
+    settle();
+
+    // No word and ingress empty: four requests in step. The other carriers ask, so carrier 3
+    // waits (rule 2), and then they are held, so it waits until carrier 0's charge has landed:
+    // carriers that ask in step during a pause of the source are not all held when it resumes.
+    base = now() + 4;
+    open_frames(base);
+    run_to(base + 8);
+    for (int c = 0; c < CARRIERS; c++) request_close(c);
+    for (int c = 0; c < 3; c++) expect_grant(base + 8, c, 1);
+    expect_grants(base + 8, base + 16, 3, 0);
+    expect_grant(base + 17, 3, 1);
+    finish_closes();
+    settle();
+
+    // Requests of carriers 1 to 3 while a word waits for carrier 0, whose bank is full. Carrier 0
+    // is free but can take no first word, so carrier 3 waits (rule 2). Once carrier 0's bank has
+    // room it takes the word and counts for rule 1, and carrier 3 is granted in the same cycle.
+    base = now() + 4;
+    open_frames(base);
+    run_to(base + 6); room_first[0] = 1'b0; offer_first(4'b0001, 1);
+    run_to(base + 8);
+    for (int c = 1; c < CARRIERS; c++) request_close(c);
+    expect_grant(base + 8, 1, 1);
+    expect_grant(base + 8, 2, 1);
+    expect_grants(base + 8, base + 9, 3, 0);
+    expect_grant(base + 10, 3, 1);
+    expect_taken(base + 10, 0);
+    run_to(base + 10); room_first[0] = 1'b1;
+    finish_closes();
+    settle();
+  endtask
+
+  task automatic case_grant_deferral_keep();
+    int base;
+
+    // A full frame holds nothing. Carrier 0 is held by its grant and carrier 2 by its setting
+    // switch, and carrier 1 reports a frame that closes as usual in the cycle in which carrier 3
+    // asks with a word waiting for it behind a full bank. Carrier 1 can still take the next first
+    // word, so carrier 3 is granted at once (rule 1), and its word waits for its charge.
+    stage_cost(2, 'h100);
+    open_frames(2);
+    run_to(9);  request_close(0);
+    expect_grant(9, 0, 1);
+    run_to(11); switch_setting(2);
+    run_to(12); report(1, 9, 14); room_first[3] = 1'b0; offer_first(4'b1000, 1); request_close(3);
+    expect_grant(12, 3, 1);
+    run_to(13); room_first[3] = 1'b1;
+    finish_closes();
+    run_to(30);
+    if (word_held) fail($sformatf("cycle %0d the word for carrier 3 still waits 14 cycles after its report", cycle));
+    settle();
+
+    // Two active carriers: carrier 3 asks with a word waiting for it while carrier 0 reports a
+    // full frame, and is granted at once
+    base = now() + 2;
+    run_to(base); carrier_active = 4'b1001;
+    run_to(base + 3); offer_first(4'b0001, 4, 0);
+    run_to(base + 4); offer_first(4'b1000, 4, 3);
+    run_to(base + 6); report(0, 9, 14); room_first[3] = 1'b0; offer_first(4'b1000, 1); request_close(3);
+    expect_grant(base + 6, 3, 1);
+    run_to(base + 7); room_first[3] = 1'b1;
+    finish_closes();
+    run_to(now() + 16);
+    if (word_held) fail($sformatf("cycle %0d the word for carrier 3 still waits after its frame closed", cycle));
+    settle();
+
+    // Two active carriers: carrier 0 is granted, and carrier 3 asks while ingress is busy. It waits
+    // (rule 2) while carrier 0's grant and then its charge hold it, and is granted once the charge,
+    // reported in base+5, has landed.
+    base = now() + 2;
+    run_to(base); offer_first(4'b0001, 4, 0);
+    run_to(base + 1); offer_first(4'b1000, 4, 3);
+    run_to(base + 3); request_close(0);
+    expect_grant(base + 3, 0, 1);
+    run_to(base + 5); ingress_busy = 1'b1; request_close(3);
+    expect_grants(base + 5, base + 11, 3, 0);
+    expect_grant(base + 12, 3, 1);
+    run_to(base + 14); ingress_busy = 1'b0;
+    finish_closes();
+    settle();
+
+    // One active carrier: its request is granted at once with a word waiting for it
+    base = now() + 2;
+    run_to(base); carrier_active = 4'b0100;
+    run_to(base + 3); offer_first(4'b0100, 4, 2);
+    run_to(base + 5); room_first[2] = 1'b0; offer_first(4'b0100, 1); request_close(2);
+    expect_grant(base + 5, 2, 1);
+    run_to(base + 6); room_first[2] = 1'b1;
+    finish_closes();
+    run_to(now() + 16);
+    if (word_held) fail($sformatf("cycle %0d the word for carrier 2 still waits after its frame closed", cycle));
+    settle();
+
+    // One active carrier with room in its bank while ingress is busy, which beside another active
+    // carrier would make it wait (rule 2): granted at once
+    base = now() + 2;
+    run_to(base); offer_first(4'b0100, 4, 2);
+    run_to(base + 2); ingress_busy = 1'b1; request_close(2);
+    expect_grant(base + 2, 2, 1);
+    run_to(base + 3); ingress_busy = 1'b0;
+    finish_closes();
+    settle();
+    carrier_active = '1;
+
+    // No word and ingress empty: carriers 0 to 2 ask in step while carrier 3 can take a first
+    // word, and are granted (rule 1). Carrier 3 asks a cycle later and waits while they are held,
+    // takes the word that comes meanwhile into its frame, and is granted once carrier 0's charge,
+    // reported in base+10, has landed.
+    base = now() + 4;
+    open_frames(base);
+    run_to(base + 6);
+    for (int c = 0; c < 3; c++) begin
+      request_close(c);
+      expect_grant(base + 6, c, 1);
+    end
+    run_to(base + 7); request_close(3);
+    expect_grants(base + 7, base + 14, 3, 0);
+    expect_grant(base + 15, 3, 1);
+    expect_taken(base + 8, 3);
+    run_to(base + 8); offer_first(4'b1111, 1);
+    finish_closes();
+    settle();
+  endtask
+
+  // The four rules in turn, with pending settings, rooms and full banks
+  task automatic case_grant_rules();
+    int base;
+
+    // A pending setting keeps a free carrier from rule 1: carrier 3 could take the next first word
+    // but for its pending setting, so carrier 2 waits (rule 2), and is granted once carrier 0's
+    // charge has landed (rule 1). Carrier 3's switch then applies the setting.
+    base = now() + 4;
+    stage_cost(3, 'h80);
+    open_frames(base);
+    run_to(base + 8); ingress_busy = 1'b1;
+    for (int c = 0; c < 3; c++) request_close(c);
+    expect_grant(base + 8, 0, 1);
+    expect_grant(base + 8, 1, 1);
+    expect_grants(base + 8, base + 16, 2, 0);
+    expect_grant(base + 17, 2, 1);
+    run_to(base + 10); ingress_busy = 1'b0;
+    run_to(base + 20); switch_setting(3);
+    finish_closes();
+    settle();
+
+    // The same without the pending setting: every request is granted at once (rule 1)
+    base = now() + 4;
+    open_frames(base);
+    run_to(base + 8); ingress_busy = 1'b1;
+    for (int c = 0; c < 3; c++) begin
+      request_close(c);
+      expect_grant(base + 8, c, 1);
+    end
+    run_to(base + 10); ingress_busy = 1'b0;
+    finish_closes();
+    settle();
+
+    // No carrier has room for a long packet. Carrier 3 does not ask and can take a first word, so
+    // every request is granted (rule 3).
+    base = now() + 4;
+    for (int c = 0; c < CARRIERS; c++) stage_data(c, 100);
+    open_frames(base);
+    run_to(base + 10); ingress_busy = 1'b1;
+    for (int c = 0; c < 3; c++) begin
+      request_close(c);
+      expect_grant(base + 10, c, 1);
+    end
+    run_to(base + 12); ingress_busy = 1'b0;
+    finish_closes();
+    settle();
+
+    // Rule 4: all four ask and carrier 3's bank is full, so the highest of those that can take a
+    // first word, carrier 2, waits, and carrier 3 is granted. Carrier 0 frees it once its charge
+    // has landed (rule 3).
+    base = now() + 4;
+    open_frames(base);
+    run_to(base + 10); ingress_busy = 1'b1; room_first[3] = 1'b0;
+    for (int c = 0; c < CARRIERS; c++) request_close(c);
+    for (int c = 0; c < CARRIERS; c++) if (c != 2) expect_grant(base + 10, c, 1);
+    expect_grants(base + 10, base + 18, 2, 0);
+    expect_grant(base + 19, 2, 1);
+    run_to(base + 12); ingress_busy = 1'b0; room_first[3] = 1'b1;
+    finish_closes();
+    settle();
+
+    // Rule 4 with no carrier that can take a first word: every bank full, every request granted
+    base = now() + 4;
+    open_frames(base);
+    run_to(base + 10); ingress_busy = 1'b1; room_first = '0;
+    for (int c = 0; c < CARRIERS; c++) begin
+      request_close(c);
+      expect_grant(base + 10, c, 1);
+    end
+    run_to(base + 11); ingress_busy = 1'b0; room_first = '1;
+    finish_closes();
+    settle();
+
+    // Rule 2 ahead of rule 3: only carrier 1 has room for a long packet. Carrier 3 does not ask
+    // and can take a first word, but without that room, so carrier 1 waits, below the highest
+    // asking carrier 2. With ingress empty it waits while carriers 0 and 2 are held, until the
+    // later of their charges has landed at the end of base+19.
+    base = now() + 4;
+    stage_data(1, RESET_DATA);
+    open_frames(base);
+    run_to(base + 10); ingress_busy = 1'b1;
+    for (int c = 0; c < 3; c++) request_close(c);
+    expect_grant(base + 10, 0, 1);
+    expect_grant(base + 10, 2, 1);
+    expect_grants(base + 10, base + 19, 1, 0);
+    expect_grant(base + 20, 1, 1);
+    run_to(base + 12); ingress_busy = 1'b0;
+    finish_closes();
+    for (int c = 0; c < CARRIERS; c++) stage_data(c, RESET_DATA);
+    settle();
+
+    // With ingress empty and no other carrier held or asking, a request that a word would hold is
+    // granted: carrier 3 asks while carriers 0 to 2 have full banks, and waits while ingress is
+    // busy (rule 2), but not once it is empty
+    base = now() + 4;
+    open_frames(base);
+    run_to(base + 10); ingress_busy = 1'b1; room_first = 4'b1000; request_close(3);
+    expect_grant(base + 10, 3, 0);
+    expect_grant(base + 11, 3, 1);
+    run_to(base + 11); ingress_busy = 1'b0;
+    run_to(base + 12); room_first = '1;
+    finish_closes();
+    settle();
+  endtask
+
+  // Holds of the rules after 2.1: a frame that closes as usual holds nothing, a granted early
+  // close holds until its charge lands, and a later charge reported while that one is on its way
+  // holds until it has landed too.
+  task automatic case_frame_hold();
+    int base;
+
+    // Carrier 0 reports a full frame in base+8 and takes first words from base+9 on
+    base = now() + 4;
+    open_frames(base);
+    run_to(base + 8);  report(0, 9, 0);
+    run_to(base + 9);  offer_first(4'b0001, 1, 0);
+    run_to(base + 10); offer_first(4'b0001, 1, 0);
+    run_to(base + 12); offer_first(4'b0001, 1, 0);
+
+    // Carrier 1 is granted in base+16 and reports in base+20. Its charge lands at the end of
+    // base+24, so a word waiting for it from base+17 goes in base+26.
+    run_to(base + 16); request_close(1);
+    expect_grant(base + 16, 1, 1);
+    run_to(base + 17); offer_first(4'b0010, 1);
+    expect_taken(base + 25, -1);
+    expect_taken(base + 26, 1);
+    finish_closes();
+    run_to(base + 27);
+
+    // Carrier 2 is granted in base+30, reports 6 of its 9 bytes in base+33 and the other 3 in a
+    // full frame in base+35, while the first charge is on its way. The second charge lands at the
+    // end of base+39, so a word waiting for carrier 2 from base+31 goes in base+41.
+    run_to(base + 30); close_request[2] = 1'b1;
+    expect_grant(base + 30, 2, 1);
+    run_to(base + 31); offer_first(4'b0100, 1);
+    run_to(base + 33); report(2, 6, 0);
+    run_to(base + 35); report(2, 3, 0);
+    expect_taken(base + 40, -1);
+    expect_taken(base + 41, 2);
+    run_to(base + 44);
+    settle();
+  endtask
+
   // Room for a long packet, at the reset data field of 1,454 bytes and cost 0x80. The data field of
   // the pending setting sets D, and each word comes at least 10 cycles after the figures settle.
   task automatic case_room_choice();
@@ -2009,8 +2597,9 @@ module finish_tb;
 
   task automatic case_random();
     int length;
+    string missing;
     random_mode = 1;
-    length = RANDOM_CYCLES;
+    length = random_cycles;
     run_to(length);
     settle();
     $display("coverage: %0d deficit cycles, %0d rebuild jobs landing in a deficit, %0d second reports in flight,",
@@ -2021,34 +2610,64 @@ module finish_tb;
              cover_empty_waiting, cover_late_landing, cover_past_bound, cover_word_at_switch);
     $display("coverage: %0d deficits outside a charge's flight", cover_unkept_deficit);
     if (finished || within_reach) return;
-    if (cover_deficit == 0 || cover_two_charges == 0 || cover_replace == 0 || cover_drop_switch == 0
-        || cover_drop_empty == 0) begin
-      fail("random run did not reach every behaviour it is meant to mix");
-    end
+    missing = "";
+    if (cover_deficit == 0) missing = {missing, " deficit"};
+    if (cover_two_charges == 0) missing = {missing, " two-charges"};
+    if (cover_replace == 0) missing = {missing, " switch-while-waiting"};
+    if (cover_drop_switch == 0) missing = {missing, " switch-while-running"};
+    if (cover_drop_empty == 0) missing = {missing, " drop-on-empty"};
+    if (missing != "") fail({"random run did not reach every behaviour it is meant to mix:", missing});
     // On the new rules room for a long packet needs a short-frame data field, which the random
     // partitions give now and then, so a tie may fall in either branch
     if (cover_choice_exact == 0 || (GRANT_RULES ? cover_tie_long + cover_tie_fallback : cover_tie_long) == 0) begin
       fail("random run did not reach a choice with one carrier to take and a tie");
     end
-    if (GRANT_RULES && (cover_long_over_lower == 0 || cover_fallback == 0 || cover_room_over_lower == 0
-                        || cover_deferred == 0 || cover_ingress_wait == 0
-                        || cover_grant_word == 0)) begin
-      fail("random run did not reach every case of the selector rules");
+    missing = "";
+    if (GRANT_RULES) begin
+      if (cover_long_over_lower == 0) missing = {missing, " long-over-lower-F"};
+      if (cover_fallback == 0) missing = {missing, " fallback"};
+      if (cover_room_over_lower == 0) missing = {missing, " room-over-lower-F"};
+      if (cover_deferred == 0) missing = {missing, " deferred"};
+      if (cover_ingress_wait == 0) missing = {missing, " ingress-wait"};
+      if (cover_grant_word == 0) missing = {missing, " grant-with-word"};
     end
+    if (missing != "") fail({"random run did not reach every case of the selector rules:", missing});
+    missing = "";
+    if (keep_rules) begin
+      for (int r = 1; r <= 4; r++) if (cover_rule[r] == 0) missing = {missing, $sformatf(" rule-%0d", r)};
+      if (cover_waiter_not_highest == 0) missing = {missing, " waiter-not-highest"};
+      if (cover_empty_wait == 0) missing = {missing, " wait-with-ingress-empty"};
+      if (cover_empty_grant == 0) missing = {missing, " grant-with-ingress-empty"};
+      if (cover_pending_blocks == 0) missing = {missing, " pending-blocks-rule-1"};
+      if (cover_room_first_blocks == 0) missing = {missing, " room-first-blocks-rule-1"};
+      if (cover_full_chosen == 0) missing = {missing, " chosen-during-full-frame-charge"};
+      if (cover_chain == 0) missing = {missing, " charge-behind-held-charge"};
+    end
+    if (missing != "") fail({"random run did not reach every case of the grant rules after 2.1:", missing});
   endtask
 
   // Run
 
   // A case that stops stepping is caught by time as well
   initial begin
-    #(2.0 * WATCHDOG_CYCLES * 7.44);
-    $error("watchdog: no end after %0d cycle times", 2 * WATCHDOG_CYCLES);
+    int limit;
+    if (!$value$plusargs("random_cycles=%d", limit)) limit = KEEP_RULES ? RANDOM_CYCLES_KEEP : RANDOM_CYCLES;
+    limit = 2 * (limit + WATCHDOG_MARGIN);
+    #(limit * 7.44);
+    $error("watchdog: no end after %0d cycle times", limit);
     $display("BENCH FAIL");
     $finish;
   end
 
   initial begin
     if (!$value$plusargs("test=%s", test)) test = "random";
+    // +plant=NAME puts a known fault into the bench's own model of the rules after 2.1, so that a
+    // run shows the checks catching it (make finish-bench-planted)
+    if (!$value$plusargs("plant=%s", plant)) plant = "";
+    keep_rules = KEEP_RULES && plant != "old_rules";
+    if (!$value$plusargs("narrow=%d", narrow_share)) narrow_share = RANDOM_NARROW_KEEP;
+    if (!$value$plusargs("random_cycles=%d", random_cycles)) random_cycles = keep_rules ? RANDOM_CYCLES_KEEP : RANDOM_CYCLES;
+    if (plant != "") $display("planted fault in the bench's model: %s", plant);
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("trace=%d", trace_carrier)) trace_carrier = -1;
     if (!$value$plusargs("max_errors=%d", max_errors)) max_errors = 12;
@@ -2082,6 +2701,8 @@ module finish_tb;
       drain_on[c] = 0;
       same_cycle_credit[c] = 0;
       drain_rate[c] = 100;
+      stage_rate[c] = 3;
+      switch_rate[c] = 20;
       closing[c] = 0;
       granted[c] = 0;
       close_wait[c] = 0;
@@ -2122,6 +2743,7 @@ module finish_tb;
     last_active = '1;
     ingress_busy = 1'b0;
     pending_data = '{default: OUTSTANDING_BITS'(RESET_DATA)};
+    setting_pending = '0;
     skew = '{default: '1};
     pending_cost = '{default: COST_BITS'('h80)};
     clear_inputs();
@@ -2133,7 +2755,8 @@ module finish_tb;
     arbitrate(cycle);
 
     $display("case %s, seed %0d", test, seed);
-    if (GRANT_RULES && test != "grant_in_step" && test != "grant_deferral" && test != "room_choice") narrow_frames();
+    if (GRANT_RULES && test != "grant_in_step" && test != "grant_deferral" && test != "room_choice"
+        && test != "grant_rules" && test != "frame_hold") narrow_frames();
     case (test)
       "deficit_rebuild":    case_deficit_rebuild();
       "deficit_below_zero": case_deficit_below_zero();
@@ -2141,8 +2764,12 @@ module finish_tb;
       "second_switch":      case_second_switch();
       "rebuild_drop":       case_rebuild_drop();
       "deficit_during_rebuild": case_deficit_during_rebuild();
-      "grant_in_step":      if (GRANT_RULES) case_grant_in_step(); else fail("grant_in_step needs the new selector rules");
-      "grant_deferral":     if (GRANT_RULES) case_grant_deferral(); else fail("grant_deferral needs the new selector rules");
+      "grant_in_step":      if (keep_rules) case_grant_in_step_keep(); else if (GRANT_RULES) case_grant_in_step();
+                            else fail("grant_in_step needs the new selector rules");
+      "grant_deferral":     if (keep_rules) case_grant_deferral_keep(); else if (GRANT_RULES) case_grant_deferral();
+                            else fail("grant_deferral needs the new selector rules");
+      "grant_rules":        if (keep_rules) case_grant_rules(); else fail("grant_rules needs the grant rules after 2.1");
+      "frame_hold":         if (keep_rules) case_frame_hold(); else fail("frame_hold needs the grant rules after 2.1");
       "room_choice":        if (GRANT_RULES) case_room_choice(); else fail("room_choice needs the new selector rules");
       "random":             case_random();
       "random_reach":       case_random();
@@ -2161,6 +2788,13 @@ module finish_tb;
                cover_grant_now, cover_grant_word, cover_grant_alone, cover_deferred, cover_all_but_one, cover_grant_open);
       $display("grants: %0d waits with ingress busy and no word; rooms: %0d two-frame, %0d rate bound at bit k-1 clear, %0d set, %0d most room over a lower F",
                cover_ingress_wait, cover_two_frames, cover_rate_narrow, cover_rate_wide, cover_room_over_lower);
+    end
+    if (keep_rules) begin
+      $display("rules: decided by rule 1 %0d, 2 %0d, 3 %0d, 4 %0d times, %0d open; %0d waits of a carrier below the highest asking, %0d with ingress empty, %0d grants with ingress empty that a word would have held",
+               cover_rule[1], cover_rule[2], cover_rule[3], cover_rule[4], cover_rule_open, cover_waiter_not_highest,
+               cover_empty_wait, cover_empty_grant);
+      $display("rules: %0d where a pending setting and %0d where room_first kept a free carrier from rule 1; %0d choices during a full frame's charge, %0d charges behind a held one",
+               cover_pending_blocks, cover_room_first_blocks, cover_full_chosen, cover_chain);
     end
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
