@@ -33,7 +33,8 @@ include scripts/power.mk
 
 # Python checks, the model's vectors, and the finish-time unit testbench on
 # the ECO's patched RTL, on the 1.0 RTL, where its counterexample must fail,
-# and on the derivative's and the grade's RTL
+# and on the derivative's and the grade's RTL, where faults planted in its
+# model of the grant rules and mutants of the RTL's rules must fail
 ci-model:
 	$(PYTHON) -m pytest -q -p no:cacheprovider tests
 	$(PYTHON) model/gen_cases.py --check
@@ -41,6 +42,7 @@ ci-model:
 	$(MAKE) --no-print-directory finish-bench finish-bench-frozen
 	$(MAKE) --no-print-directory finish-bench FINISH_RTL=normal/rtl/top/sch_finish.sv
 	$(MAKE) --no-print-directory finish-bench-grade
+	$(MAKE) --no-print-directory finish-bench-planted finish-bench-mutants
 
 # Sign-off's lock, design, bench and coverage checks, and its mutants, on the top level
 ci-bench:

@@ -34,7 +34,7 @@ FINISH_CASES = deficit_rebuild deficit_below_zero two_charges second_switch rebu
                 random_reach $(addprefix random:,$(FINISH_RANDOM_SEEDS)) \
                 $(addprefix random_unguarded:,$(FINISH_RANDOM_SEEDS))
 
-.PHONY: finish-bench finish-bench-frozen finish-bench-grade finish-bench-2.1
+.PHONY: finish-bench finish-bench-frozen finish-bench-grade finish-bench-2.1 finish-bench-planted finish-bench-mutants
 
 # The package beside the unit, so that a patched copy of the RTL brings its own
 finish_package = $(dir $(1))../common/holbaek_pkg.sv
@@ -111,3 +111,79 @@ finish-bench-2.1:
 	@git show $(FINISH_2_1_COMMIT):grade_153/rtl/top/sch_finish.sv > $(FINISH_2_1_DIR)/rtl/top/sch_finish.sv
 	@git show $(FINISH_2_1_COMMIT):normal/rtl/common/holbaek_pkg.sv > $(FINISH_2_1_DIR)/rtl/common/holbaek_pkg.sv
 	$(MAKE) --no-print-directory finish-bench FINISH_RTL=$(FINISH_2_1_DIR)/rtl/top/sch_finish.sv FINISH_SELECTOR=grant_2_1
+
+# The bench seen to fail on a bad input: each known fault planted in the
+# bench's own model of the rules after 2.1 (+plant=NAME) must end in BENCH
+# FAIL, its first error a check's (not a bench fault, the watchdog or a
+# coverage shortfall), on the derivative's RTL, in the case named after it. A
+# plant that passes means that no check tells the fault from the rules.
+FINISH_PLANT_RTL ?= normal/rtl/top/sch_finish.sv
+FINISH_PLANTS ?= full_hold:frame_hold old_rules:grant_in_step \
+                 lowest_waiter:grant_rules no_pending:grant_rules no_roomy:grant_rules \
+                 no_room_first:grant_in_step rule_order:grant_rules empty_grants:grant_in_step
+finish-bench-planted:
+	@test -n "$(call four_state_sim,x,y,z)" || { echo "four_state_sim is not defined (tools/tools.mk)"; exit 1; }
+	@mkdir -p $(FINISH_DIR)
+	@printf '%s\n' $(call finish_defines,grant) $(call finish_package,$(FINISH_PLANT_RTL)) $(FINISH_CLOCK_GATE) \
+	    $(FINISH_PLANT_RTL) $(FINISH_BENCH_FILES) > $(FINISH_DIR)/planted.f
+	@echo "unit under test: $(FINISH_PLANT_RTL), selector rules: grant, one planted fault a run"
+	@caught=0; missed=0; \
+	for run in $(FINISH_PLANTS); do \
+	  plant=$${run%%:*}; test=$${run#*:}; \
+	  log=$(FINISH_DIR)/planted_$$plant.log; \
+	  $(call four_state_sim,$(FINISH_DIR)/planted.f,finish_tb,$(FINISH_SEED)) +test=$$test +seed=$(FINISH_SEED) +plant=$$plant > $$log 2>&1; \
+	  status=$$?; \
+	  first=$$(grep -m 1 "^ERROR: " $$log | sed 's/^ERROR: [^ ]* //'); \
+	  if [ $$status -ne 0 ] && [ "$$(tail -n 1 $$log)" = "BENCH FAIL" ] && [ -n "$$first" ] \
+	     && ! printf '%s\n' "$$first" | grep -qE "bench fault|watchdog|did not reach"; then \
+	    caught=$$((caught + 1)); printf "%-14s %-15s caught: %s\n" $$plant $$test "$$first"; \
+	  else \
+	    missed=$$((missed + 1)); printf "%-14s %-15s NOT CAUGHT (exit $$status, log $$log)\n" $$plant $$test; \
+	  fi; \
+	done; \
+	echo "$$caught planted faults caught, $$missed missed"; \
+	test $$missed -eq 0
+
+# The bench seen to fail on bad RTL: each mutant of the grant rules and holds
+# of the RTL after 2.1 (tb/finish/mutants.py, copies in the build folder) must
+# fail at least one of FINISH_MUTANT_CASES, with a check's error first. The
+# cases of a mutant run side by side.
+FINISH_MUTANT_RTL ?= normal/rtl/top/sch_finish.sv
+FINISH_MUTANT_CASES ?= grant_in_step grant_deferral grant_rules frame_hold random:1
+FINISH_MUTANT_DIR := $(BUILD)/finish_mutants
+finish-bench-mutants:
+	@test -n "$(call four_state_sim,x,y,z)" || { echo "four_state_sim is not defined (tools/tools.mk)"; exit 1; }
+	@mkdir -p $(FINISH_MUTANT_DIR)
+	@$(PYTHON) tb/finish/mutants.py $(FINISH_MUTANT_RTL) $(FINISH_MUTANT_DIR) > $(FINISH_MUTANT_DIR)/list.txt
+	@echo "mutants of $(FINISH_MUTANT_RTL), cases $(FINISH_MUTANT_CASES)"
+	@caught=0; missed=0; \
+	while read -r name what; do \
+	  dir=$(FINISH_MUTANT_DIR)/$$name; \
+	  printf '%s\n' $(call finish_defines,grant) $$dir/rtl/common/holbaek_pkg.sv $(FINISH_CLOCK_GATE) \
+	      $$dir/rtl/top/sch_finish.sv $(FINISH_BENCH_FILES) > $$dir/unit.f; \
+	  for run in $(FINISH_MUTANT_CASES); do \
+	    test=$${run%%:*}; seed=$${run#*:}; \
+	    if [ "$$seed" = "$$run" ]; then seed=$(FINISH_SEED); fi; \
+	    $(call four_state_sim,$$dir/unit.f,finish_tb,$$seed) +test=$$test +seed=$$seed \
+	        > $$dir/$$(echo $$run | tr : _).log 2>&1 & \
+	  done; \
+	  wait; \
+	  by=; \
+	  for run in $(FINISH_MUTANT_CASES); do \
+	    log=$$dir/$$(echo $$run | tr : _).log; \
+	    first=$$(grep -m 1 "^ERROR: " $$log | sed 's/^ERROR: [^ ]* //'); \
+	    if [ "$$(tail -n 1 $$log)" = "BENCH FAIL" ] && [ -n "$$first" ] \
+	       && ! printf '%s\n' "$$first" | grep -qE "bench fault|watchdog|did not reach"; then \
+	      by="$$by $$run"; \
+	      [ -n "$$message" ] || message="$$first"; \
+	    fi; \
+	  done; \
+	  if [ -n "$$by" ]; then \
+	    caught=$$((caught + 1)); printf "%-26s caught by%s\n    %s\n" $$name "$$by" "$$message"; \
+	  else \
+	    missed=$$((missed + 1)); printf "%-26s NOT CAUGHT (%s), logs in %s\n" $$name "$$what" $$dir; \
+	  fi; \
+	  message=; \
+	done < $(FINISH_MUTANT_DIR)/list.txt; \
+	echo "$$caught mutants caught, $$missed missed"; \
+	test $$missed -eq 0

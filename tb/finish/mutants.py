@@ -1,0 +1,84 @@
+"""Mutants of the finish-time unit's grant rules and holds, for make finish-bench-mutants.
+
+Each mutant is a copy of the unit with one edit that breaks a rule of the interface's Early close or
+Finish times as they stand after release 2.1. The unit testbench must fail on every one of them.
+The copies go into the build folder; the RTL itself is never touched.
+
+    python3 tb/finish/mutants.py RTL OUT_DIR
+
+writes OUT_DIR/NAME/rtl/top/sch_finish.sv and the package beside it for each mutant, and prints
+one line per mutant: its name and what it breaks.
+"""
+
+import shutil
+import sys
+from pathlib import Path
+
+RULES_2_3 = (
+    "    end else if ((good & asking) != '0) begin\n"
+    "      wait_from = good & asking;\n"
+    "    end else if ((can_first & steady & ~asking) != '0) begin\n"
+    "      wait_from = '0;\n"
+)
+RULES_3_2 = (
+    "    end else if ((can_first & steady & ~asking) != '0) begin\n"
+    "      wait_from = '0;\n"
+    "    end else if ((good & asking) != '0) begin\n"
+    "      wait_from = good & asking;\n"
+)
+
+MUTANTS = [
+    ("full_frame_holds", "every overhead charge holds its carrier, as in release 2.1",
+     "busy[c] = (closing_charge[c] & overhead_open[c]) |",
+     "busy[c] = overhead_valid[c] | overhead_open[c] |"),
+    ("grant_hold_ends_at_report", "a granted early close holds only until its report, not until its charge lands",
+     "busy[c] = (closing_charge[c] & overhead_open[c]) |",
+     "busy[c] ="),
+    ("no_chain", "a later charge reported while the granted frame's charge is on its way does not hold",
+     "closing_charge <= (overhead_valid & close_hold) | (closing_charge & overhead_open);",
+     "closing_charge <= (overhead_valid & close_hold) | (closing_charge & overhead_open & ~overhead_valid);"),
+    ("lowest_waiter", "the lowest carrier of the rule's set waits instead of the highest",
+     "      if (wait_from[c]) begin",
+     "      if (wait_from[c] && wait_pick == '0) begin"),
+    ("pending_ignored", "a carrier with a pending setting counts for rules 1 and 3",
+     "steady = ~setting_pending;",
+     "steady = '1;"),
+    ("roomy_ignored", "room for a long packet plays no part in rules 1 and 2",
+     "good = can_first & roomy;",
+     "good = can_first;"),
+    ("room_first_ignored", "a carrier whose bank or descriptor FIFO is full can take a first word",
+     "can_first = carrier_active & ~busy & room_first;",
+     "can_first = carrier_active & ~busy;"),
+    ("rules_2_3_swapped", "rule 3 goes ahead of rule 2",
+     RULES_2_3, RULES_3_2),
+    ("empty_grants_all", "with ingress empty every request is granted",
+     "(word_valid || ingress_busy || (carrier_active & (busy | asking) & ~wait_pick) != '0)",
+     "(word_valid || ingress_busy)"),
+    ("empty_counts_waiter", "with ingress empty the waiting carrier's own request counts as another asking",
+     "(carrier_active & (busy | asking) & ~wait_pick) != '0)",
+     "(carrier_active & (busy | asking)) != '0)"),
+    ("lone_carrier_waits", "a wait applies with one active carrier",
+     "        && (carrier_active & (carrier_active - 1'b1)) != '0) begin\n      close_wait = wait_pick;",
+     "        ) begin\n      close_wait = wait_pick;"),
+]
+
+
+def main():
+    rtl = Path(sys.argv[1])
+    out = Path(sys.argv[2])
+    source = rtl.read_text()
+    package = rtl.parent.parent / "common" / "holbaek_pkg.sv"
+    for name, what, old, new in MUTANTS:
+        if source.count(old) != 1:
+            sys.exit(f"mutant {name}: the text it edits occurs {source.count(old)} times in {rtl}, not once")
+        top = out / name / "rtl" / "top"
+        common = out / name / "rtl" / "common"
+        top.mkdir(parents=True, exist_ok=True)
+        common.mkdir(parents=True, exist_ok=True)
+        (top / "sch_finish.sv").write_text(source.replace(old, new))
+        shutil.copyfile(package, common / "holbaek_pkg.sv")
+        print(f"{name} {what}")
+
+
+if __name__ == "__main__":
+    main()
