@@ -53,7 +53,10 @@ What is abstracted
 
 The carrier choice and the early close are modelled at transaction level. The
 model steps one cycle at a time, but with a shorter pipeline than the RTL, so
-the choice and the frame close points can differ from the RTL.
+the choice and the frame close points can differ from the RTL. The selector's
+rules are those of a release (``model/selector.py``, ``SELECTOR_RULES``): the
+1.x rules by default, the rules after release 2.1 with ``grant_rules`` or in
+the derivative, and release 2.1's own with ``selector_rules="grant_2_1"``.
 A testbench should therefore check each carrier's frames through the receiver
 and the order through the reorder window, and not expect the model's choice
 for a given packet.
@@ -65,7 +68,11 @@ RTL timing                             Model
 frame buffer write                     it is accepted
 registered eligibility, one cycle      eligibility is evaluated from F of the
 behind F                               previous cycle, as the choice is
-overhead multiplier pipeline           3 cycles, carrier held meanwhile
+overhead multiplier pipeline           3 cycles; every charge holds its
+                                       carrier meanwhile on the 1.x rules and
+                                       release 2.1's, and after 2.1 only the
+                                       charge of a granted early close and a
+                                       charge reported behind it do
 F rebuild at a setting switch          at once, carrier held for 2 cycles
 ``q_stall`` and the input FIFO         not modelled; the packer takes at most
                                        one word per cycle when a frame buffer

@@ -6,7 +6,7 @@ from dataclasses import dataclass, field
 from . import config
 from .carrier import COUNTER_MASK, Carrier
 from .frames import PACKET_HEADER_BYTES, SHORT, data_capacity, make_tag, valid_setting
-from .selector import CARRIERS, COST_RESET, Selector
+from .selector import CARRIERS, COST_RESET, GRANT_RULES, REQUEST_RULES, Selector
 
 NUM_STREAMS = 32
 BANK_WORDS = 256
@@ -84,13 +84,20 @@ class Holbaek:
     normal_frames=True gives the normal-frame derivative (release 3.0): the frame
     type in MODCOD [5] and [13], FRAMEB [21] and tuser [5], and its ID.
     grant_rules gives the selector of the releases after 1.x (early close grants,
-    room for a long packet); it follows normal_frames unless given, since the
-    grades share 1.4's revision field.
+    room for a long packet) as the RTL now has it, after release 2.1; it follows
+    normal_frames unless given, since the grades share 1.4's revision field.
+    selector_rules names a release's rules instead (model.selector.SELECTOR_RULES):
+    GRANT_RULES_2_1 gives release 2.1's and the derivative's as signed off.
     """
 
-    def __init__(self, num_streams=NUM_STREAMS, ready=None, revision=None, normal_frames=False, grant_rules=None):
+    def __init__(self, num_streams=NUM_STREAMS, ready=None, revision=None, normal_frames=False, grant_rules=None,
+                 selector_rules=None):
         self.num_streams = num_streams
-        self.grant_rules = normal_frames if grant_rules is None else grant_rules
+        if selector_rules is None:
+            with_grants = normal_frames if grant_rules is None else grant_rules
+            selector_rules = GRANT_RULES if with_grants else REQUEST_RULES
+        self.selector_rules = selector_rules
+        self.grant_rules = selector_rules != REQUEST_RULES
         self.ready = list(ready) if ready else [None] * CARRIERS
         self.normal_frames = normal_frames
         if revision is None:
@@ -101,7 +108,7 @@ class Holbaek:
 
     def reset(self):
         self.cycle = 0
-        self.selector = Selector(grant_rules=self.grant_rules)
+        self.selector = Selector(rules=self.selector_rules)
         self.word_valid = False
         self.carriers = [Carrier(c, self.num_streams, self.ready[c]) for c in range(CARRIERS)]
         self.banks = [deque() for _ in range(CARRIERS)]
@@ -319,6 +326,8 @@ class Holbaek:
         ingress_busy = len(self.ingress) > 1 and self.ingress[1] is not None
         self.selector.closing = [carrier.close_request for carrier in self.carriers]
         self.selector.pending_data = [self._pending_data(c) for c in range(CARRIERS)]
+        self.selector.room_first = [self._bank_room(c) for c in range(CARRIERS)]
+        self.selector.setting_pending = [self.pending[c] is not None for c in range(CARRIERS)]
         self.selector.step(charges, credits, overheads, switches, word_valid=self.word_valid, ingress_busy=ingress_busy)
         self.cycle += 1
 

@@ -15,6 +15,13 @@ BANK_BYTES = 1024
 LONG_PACKET_BYTES = 1585
 
 
+# Selector rules of the releases (Selector(rules=...), Holbaek(selector_rules=...))
+REQUEST_RULES = "request"      # 1.x: a close_request holds its carrier at once
+GRANT_RULES_2_1 = "grant_2_1"  # release 2.1 and the derivative as signed off (eae215b)
+GRANT_RULES = "grant"          # the RTL after 2.1 (57ab820)
+SELECTOR_RULES = (REQUEST_RULES, GRANT_RULES_2_1, GRANT_RULES)
+
+
 class ModelError(RuntimeError):
     pass
 
@@ -51,14 +58,27 @@ def room_for(outstanding, closed, newest, active_data, pending_data, cost):
 class Selector:
     """F is kept in units of 1/256 cycle, so a byte at cost k (u8.6 per word) adds k.
 
-    With grant_rules, as in every release after 1.x, an early close holds its carrier only once it
-    is granted (close_granted), and a first word prefers carriers with room for a long packet,
-    worked out from W, the bytes of closed frames (Q) and the data fields. Without it a close
-    request holds its carrier at once. Frames must be exactly their data field and header long.
+    rules picks the selector rules of a release (SELECTOR_RULES); grant_rules=True stands for the
+    newest, GRANT_RULES. On the 1.x rules (REQUEST_RULES) a close request holds its carrier at
+    once, and every overhead charge holds its carrier until it lands. In every release after 1.x an
+    early close holds its carrier only once it is granted (close_granted), and a first word prefers
+    carriers with room for a long packet, worked out from W, the bytes of closed frames (Q) and the
+    data fields. Frames must then be exactly their data field and header long. Release 2.1
+    (GRANT_RULES_2_1) still holds a carrier for every overhead charge and defers a grant only where
+    every other active carrier would be held. After it (GRANT_RULES) a frame that closes as usual
+    holds nothing, a granted early close holds until its frame's charge lands, and the grants keep a
+    carrier that can take the next first word by the four rules of the interface's Early close.
     """
 
-    def __init__(self, overhead_latency=OVERHEAD_LATENCY, rebuild_cycles=REBUILD_CYCLES, grant_rules=False):
-        self.grant_rules = grant_rules
+    def __init__(self, overhead_latency=OVERHEAD_LATENCY, rebuild_cycles=REBUILD_CYCLES, grant_rules=False,
+                 rules=None):
+        if rules is None:
+            rules = GRANT_RULES if grant_rules else REQUEST_RULES
+        if rules not in SELECTOR_RULES:
+            raise ValueError(f"selector rules {rules!r}, not one of {SELECTOR_RULES}")
+        self.rules = rules
+        self.grant_rules = rules != REQUEST_RULES
+        self.keep_rules = rules == GRANT_RULES
         self.overhead_latency = overhead_latency
         self.rebuild_cycles = rebuild_cycles
         self.finish = [0] * CARRIERS
@@ -80,6 +100,12 @@ class Selector:
         self.newest = [0] * CARRIERS
         self.rooms = [[] for _ in range(CARRIERS)]
 
+        # Inputs of the grant rules after 2.1, which the block sets before each step: the bank and
+        # descriptor FIFO room of each carrier, and its pending setting
+        self.room_first = [True] * CARRIERS
+        self.setting_pending = [False] * CARRIERS
+        self.grant_rule = None
+
     def set_masks(self, masks):
         self.active = [any((mask >> c) & 1 for mask in masks) for c in range(CARRIERS)]
 
@@ -88,8 +114,15 @@ class Selector:
         return min(finishes) if finishes else None
 
     def held(self, carrier):
+        """Held by a setting switch or its rebuild, an early close (granted, on the releases after
+        1.x) and an overhead charge on its way: any charge up to release 2.1, after it only the
+        charge of a granted early close and one reported while that one was on its way."""
         close = self.granted[carrier] if self.grant_rules else self.closing[carrier]
-        return bool(self.overhead_pipe[carrier]) or self.rebuild_left[carrier] > 0 or close
+        if self.keep_rules:
+            charge = any(entry[2] for entry in self.overhead_pipe[carrier])
+        else:
+            charge = bool(self.overhead_pipe[carrier])
+        return charge or self.rebuild_left[carrier] > 0 or close
 
     def evaluate(self):
         lowest = self.lowest_active()
@@ -136,21 +169,59 @@ class Selector:
     def grant(self, word_valid, ingress_busy=False):
         """Early close grants of this cycle, after its reports, switches and landings.
 
-        A carrier asks while its request is up and not yet granted. While a word is at the select
-        stage or in ingress, two or more carriers are active and none of them is free (neither held
-        nor asking), the highest active carrier that asks waits, so that the word keeps a carrier to
-        go to. Every other request is granted, and a grant stands until the frame's overhead report.
+        A carrier asks while its request is up and not yet granted. Release 2.1: while a word is at
+        the select stage or in ingress, two or more carriers are active and none of them is free
+        (neither held nor asking), the highest active carrier that asks waits, so that the word
+        keeps a carrier to go to. After 2.1 the waiting carrier comes from the four rules
+        (waiting_carrier). Every other request is granted, and a grant stands until the frame's
+        overhead report.
         """
         busy = [self.held(c) for c in range(CARRIERS)]
         asking = [self.closing[c] and not self.granted[c] for c in range(CARRIERS)]
         active = [c for c in range(CARRIERS) if self.active[c]]
         waiting = None
-        if (word_valid or ingress_busy) and len(active) >= 2 and all(busy[c] or asking[c] for c in active):
+        if self.keep_rules:
+            waiting = self.waiting_carrier(busy, asking, word_valid or ingress_busy)
+        elif (word_valid or ingress_busy) and len(active) >= 2 and all(busy[c] or asking[c] for c in active):
             waiting = max((c for c in active if asking[c]), default=None)
         for c in range(CARRIERS):
             if asking[c] and c != waiting:
                 self.granted[c] = True
         self.close_granted = [self.closing[c] and self.granted[c] for c in range(CARRIERS)]
+
+    def waiting_carrier(self, busy, asking, inflow):
+        """The carrier whose early close waits after release 2.1, or None (interface, Early close).
+
+        A carrier can take a first word when it is active, not held by a setting switch, rebuild or
+        early close granted before, and its bank and descriptor FIFO have room. In order: (1) if a
+        carrier that does not ask can take a first word, has room for a long packet and no pending
+        setting, nothing waits; (2) else if an asking carrier can take a first word and has room
+        for a long packet, the highest of those waits; (3) else if a carrier that does not ask can
+        take a first word and has no pending setting, nothing waits; (4) else the highest asking
+        carrier that can take a first word waits, if any. The wait applies while a word is at the
+        select stage or in ingress, with ingress empty only while another active carrier is held or
+        asking, and never with fewer than two active carriers. grant_rule keeps the rule that
+        decided, for the tests.
+        """
+        can_first = [self.active[c] and not busy[c] and self.room_first[c] for c in range(CARRIERS)]
+        good = [can_first[c] and self.long_room(c) for c in range(CARRIERS)]
+        steady = [not pending for pending in self.setting_pending]
+        carriers = range(CARRIERS)
+        if any(good[c] and steady[c] and not asking[c] for c in carriers):
+            self.grant_rule, candidates = 1, []
+        elif any(good[c] and asking[c] for c in carriers):
+            self.grant_rule, candidates = 2, [c for c in carriers if good[c] and asking[c]]
+        elif any(can_first[c] and steady[c] and not asking[c] for c in carriers):
+            self.grant_rule, candidates = 3, []
+        else:
+            self.grant_rule, candidates = 4, [c for c in carriers if can_first[c] and asking[c]]
+        waiting = max(candidates, default=None)
+        if sum(self.active) < 2 or waiting is None:
+            return None
+        others = any(self.active[c] and (busy[c] or asking[c]) for c in carriers if c != waiting)
+        if not inflow and not others:
+            return None
+        return waiting
 
     def step(self, charges=None, credits=None, overheads=None, switches=None, word_valid=False, ingress_busy=False):
         """One cycle: charges[c] bytes, credits[c] = (bytes, setting bit),
@@ -167,6 +238,10 @@ class Selector:
         for c in range(CARRIERS):
             if self.rebuild_left[c]:
                 self.rebuild_left[c] -= 1
+
+            # After 2.1 a charge holds when its frame's early close was granted, or when it is
+            # reported while a charge that holds is on its way, up to the cycle in which it lands
+            holding = any(entry[2] for entry in self.overhead_pipe[c])
 
             # overhead charges landing
             landed = 0
@@ -188,7 +263,8 @@ class Selector:
             self.finish[c] = clamp_finish(self.finish[c] + units)
             self.closed[c] -= credited
             if overhead:
-                self.overhead_pipe[c].append([self.overhead_latency, overhead * self.cost[c][overhead_bit]])
+                holds = not self.keep_rules or self.granted[c] or holding
+                self.overhead_pipe[c].append([self.overhead_latency, overhead * self.cost[c][overhead_bit], holds])
                 self.granted[c] = False
                 self.newest[c] = self.data_field[c][overhead_bit] + FRAME_HEADER_BYTES
                 self.closed[c] += self.newest[c]

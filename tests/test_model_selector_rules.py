@@ -1,10 +1,15 @@
+import pytest
+
 from model import config
 from model.holbaek_model import Holbaek, config_beats, data_beats
-from model.selector import LONG_PACKET_BYTES, Selector, fill_sent, room_for
+from model.selector import (GRANT_RULES, GRANT_RULES_2_1, LONG_PACKET_BYTES, OVERHEAD_LATENCY, REQUEST_RULES,
+                            Selector, fill_sent, room_for)
+
+FULL_FRAME = 1454 + 10 - 9
 
 
-def loaded_selector(mask=0b1111, charges=None):
-    selector = Selector(grant_rules=True)
+def loaded_selector(mask=0b1111, charges=None, rules=GRANT_RULES):
+    selector = Selector(rules=rules)
     selector.set_masks([mask])
     selector.step(charges=charges or {c: 9 for c in range(4) if (mask >> c) & 1})
     return selector
@@ -15,9 +20,167 @@ def request(selector, carriers, word_valid, ingress_busy=False, **events):
     selector.step(word_valid=word_valid, ingress_busy=ingress_busy, **events)
 
 
-# early close grants
-def test_all_but_one_granted_in_step_while_a_word_waits():
-    selector = loaded_selector()
+def settled(selector, cycles=8):
+    for _ in range(cycles):
+        selector.step()
+
+
+def roomy_selector(short=(), mask=0b1111):
+    """Carriers with 9 bytes each and their rooms worked out; those in short have a pending data
+    field of 100 bytes and so no room for a long packet."""
+    selector = loaded_selector(mask)
+    selector.pending_data = [100 if c in short else 1454 for c in range(4)]
+    settled(selector)
+    assert [selector.long_room(c) for c in range(4)] == [c not in short for c in range(4)]
+    return selector
+
+
+# early close grants after release 2.1: the four rules of the interface's Early close
+def test_rule_2_the_highest_asking_carrier_with_room_for_a_long_packet_waits():
+    selector = roomy_selector(short={3})
+    request(selector, {0, 1, 2, 3}, False, ingress_busy=True)
+    assert selector.grant_rule == 2
+    assert selector.close_granted == [True, True, False, True]
+    assert selector.eligible[2] and not selector.eligible[3]
+    assert selector.choose(0b1111) == 2
+
+    # with ingress empty it waits while the others are held
+    for _ in range(4):
+        request(selector, {2}, False)
+        assert not selector.close_granted[2]
+
+
+def test_rule_1_a_free_carrier_with_room_lets_every_request_through():
+    selector = roomy_selector()
+    request(selector, {0, 1, 2}, True)
+    assert selector.grant_rule == 1
+    assert selector.close_granted == [True, True, True, False]
+
+
+def test_a_pending_setting_keeps_a_free_carrier_from_rule_1():
+    selector = roomy_selector()
+    selector.setting_pending = [False, False, False, True]
+    request(selector, {0, 1, 2}, True)
+    assert selector.grant_rule == 2
+    assert selector.close_granted == [True, True, False, False]
+
+
+def test_a_full_bank_keeps_a_free_carrier_from_rule_1():
+    selector = roomy_selector()
+    selector.room_first = [True, True, True, False]
+    request(selector, {0, 1, 2}, True)
+    assert selector.grant_rule == 2
+    assert selector.close_granted == [True, True, False, False]
+
+
+def test_rule_3_a_free_carrier_without_room_for_a_long_packet():
+    selector = roomy_selector(short={0, 1, 2, 3})
+    request(selector, {0, 1, 2}, True)
+    assert selector.grant_rule == 3
+    assert selector.close_granted == [True, True, True, False]
+
+
+def test_rule_2_goes_ahead_of_rule_3():
+    selector = roomy_selector(short={0, 2, 3})
+    request(selector, {0, 1, 2}, True)
+    assert selector.grant_rule == 2
+    assert selector.close_granted == [True, False, True, False]
+
+
+def test_rule_4_the_highest_that_can_take_a_first_word_waits():
+    selector = roomy_selector(short={0, 1, 2, 3})
+    selector.room_first = [True, True, True, False]
+    request(selector, {0, 1, 2, 3}, True)
+    assert selector.grant_rule == 4
+    assert selector.close_granted == [True, True, False, True]
+
+
+def test_rule_4_with_no_carrier_that_can_take_a_first_word_grants_all():
+    selector = roomy_selector(short={0, 1, 2, 3})
+    selector.room_first = [False] * 4
+    request(selector, {0, 1, 2, 3}, True)
+    assert selector.grant_rule == 4
+    assert selector.close_granted == [True] * 4
+
+
+def test_ingress_empty_waits_only_while_another_carrier_is_held_or_asks():
+    # four in step with ingress empty: the others ask, so carrier 3 waits
+    selector = roomy_selector()
+    request(selector, {0, 1, 2, 3}, False)
+    assert selector.close_granted == [True, True, True, False]
+
+    # a lone request that a word would hold is granted with ingress empty
+    selector = roomy_selector()
+    selector.room_first = [False, False, False, True]
+    request(selector, {3}, False, ingress_busy=True)
+    assert selector.grant_rule == 2
+    assert not selector.close_granted[3]
+    request(selector, {3}, False)
+    assert selector.close_granted[3]
+
+
+def test_lone_active_carrier_never_waits():
+    selector = roomy_selector(mask=0b0100)
+    request(selector, {2}, True)
+    assert selector.close_granted[2]
+
+
+def test_a_full_frame_holds_nothing():
+    selector = roomy_selector()
+    request(selector, {0}, True, overheads={1: (FULL_FRAME, 0)})
+    assert selector.close_granted[0]
+    assert selector.eligible[1]
+    assert selector.choose(0b0010) == 1
+
+
+def test_a_granted_close_holds_until_its_charge_lands():
+    selector = roomy_selector()
+    request(selector, {0}, True)
+    assert selector.close_granted[0] and not selector.eligible[0]
+    request(selector, set(), False)
+    request(selector, set(), False, overheads={0: (FULL_FRAME, 0)})
+    assert not selector.granted[0]
+    for _ in range(OVERHEAD_LATENCY):
+        assert not selector.eligible[0]
+        request(selector, set(), False)
+    assert selector.eligible[0]
+
+
+def test_a_later_charge_behind_a_held_one_holds_until_it_lands():
+    selector = roomy_selector()
+    request(selector, {0}, True)
+
+    # the granted frame closes with 9 bytes and leaves 9 for a full frame two cycles later
+    request(selector, set(), False, overheads={0: (FULL_FRAME, 0)}, charges={0: 9})
+    request(selector, set(), False)
+    request(selector, set(), False, overheads={0: (FULL_FRAME, 0)})
+    for _ in range(OVERHEAD_LATENCY):
+        assert not selector.eligible[0]
+        request(selector, set(), False)
+    assert selector.eligible[0]
+
+    # a full frame's charge reported once the held one has landed holds nothing
+    request(selector, set(), False, overheads={0: (FULL_FRAME, 0)}, charges={0: 9})
+    assert selector.eligible[0]
+
+
+def test_the_block_passes_room_and_pending_settings_to_the_grants():
+    model = Holbaek(normal_frames=True)
+    model.send(config_beats([config.write(config.MASK, 0b0011), config.write(config.modcod_address(1), 4)]))
+    for _ in range(4):
+        model.step()
+    assert model.selector.setting_pending == [False, True, False, False]
+    assert model.selector.room_first == [True] * 4
+
+    # a full bank or descriptor FIFO of carrier 2
+    model._bank_room = lambda carrier: carrier != 2
+    model.step()
+    assert model.selector.room_first == [True, True, False, True]
+
+
+# early close grants of release 2.1
+def test_2_1_all_but_one_granted_in_step_while_a_word_waits():
+    selector = loaded_selector(rules=GRANT_RULES_2_1)
     request(selector, {0, 1, 2, 3}, True)
     assert selector.close_granted == [True, True, True, False]
     assert selector.eligible[3]
@@ -32,16 +195,16 @@ def test_all_but_one_granted_in_step_while_a_word_waits():
     assert not any(selector.eligible)
 
 
-def test_ingress_busy_holds_the_wait_without_a_word():
-    selector = loaded_selector()
+def test_2_1_ingress_busy_holds_the_wait_without_a_word():
+    selector = loaded_selector(rules=GRANT_RULES_2_1)
     request(selector, {0, 1, 2, 3}, False, ingress_busy=True)
     assert selector.close_granted == [True, True, True, False]
     request(selector, {3}, False)
     assert selector.close_granted[3]
 
 
-def test_held_carriers_count_as_busy():
-    selector = loaded_selector()
+def test_2_1_held_carriers_count_as_busy():
+    selector = loaded_selector(rules=GRANT_RULES_2_1)
 
     # carrier 1 reports, carrier 2 switches, carrier 0 asks as well
     request(selector, {0, 3}, True, overheads={1: (1454 + 10 - 9, 0)}, switches={2: (0, 0x80)})
@@ -52,28 +215,28 @@ def test_held_carriers_count_as_busy():
     assert selector.close_granted == [True, False, False, True]
 
 
-def test_free_carrier_lets_every_request_through():
-    selector = loaded_selector()
+def test_2_1_free_carrier_lets_every_request_through():
+    selector = loaded_selector(rules=GRANT_RULES_2_1)
     request(selector, {1, 2, 3}, True)
     assert selector.close_granted == [False, True, True, True]
     assert selector.eligible[0]
 
 
-def test_lone_carrier_granted_with_a_word_waiting():
-    selector = loaded_selector(mask=0b0001)
+def test_2_1_lone_carrier_granted_with_a_word_waiting():
+    selector = loaded_selector(mask=0b0001, rules=GRANT_RULES_2_1)
     request(selector, {0}, True)
     assert selector.close_granted[0]
     assert not selector.eligible[0]
 
 
-def test_no_word_and_ingress_empty_grants_all():
-    selector = loaded_selector()
+def test_2_1_no_word_and_ingress_empty_grants_all():
+    selector = loaded_selector(rules=GRANT_RULES_2_1)
     request(selector, {0, 1, 2, 3}, False)
     assert selector.close_granted == [True] * 4
 
 
-def test_grant_stands_until_the_overhead_report():
-    selector = loaded_selector()
+def test_2_1_grant_stands_until_the_overhead_report():
+    selector = loaded_selector(rules=GRANT_RULES_2_1)
     request(selector, {0}, True)
     assert selector.close_granted[0]
 
@@ -82,7 +245,7 @@ def test_grant_stands_until_the_overhead_report():
     assert selector.close_granted[0] is False
     assert not selector.eligible[0]
 
-    request(selector, set(), False, overheads={0: (1454 + 10 - 9, 0)})
+    request(selector, set(), False, overheads={0: (FULL_FRAME, 0)})
     assert not selector.granted[0]
     for _ in range(selector.overhead_latency):
         assert not selector.eligible[0]
@@ -127,11 +290,6 @@ def test_q_follows_frames_and_switches():
     selector.pending_data = [374, 1454, 1454, 1454]
     selector.step(charges={0: 6}, switches={0: (1462, 0x80)})
     assert selector.data_field[0] == [1454, 374]
-
-
-def settled(selector, cycles=8):
-    for _ in range(cycles):
-        selector.step()
 
 
 def test_room_for_a_long_packet_goes_first():
@@ -182,14 +340,32 @@ def test_room_applies_two_cycles_after_its_turn():
 
 # the model's rule sets
 def test_rule_sets_of_the_releases():
-    assert Holbaek(normal_frames=True).selector.grant_rules
-    assert not Holbaek().selector.grant_rules
-    assert not Holbaek(revision=config.REVISION_1_4).selector.grant_rules
-    assert Holbaek(revision=config.REVISION_1_4, grant_rules=True).selector.grant_rules
+    assert Holbaek(normal_frames=True).selector.rules == GRANT_RULES
+    assert Holbaek().selector.rules == REQUEST_RULES
+    assert Holbaek(revision=config.REVISION_1_4).selector.rules == REQUEST_RULES
+    assert Holbaek(revision=config.REVISION_1_4, grant_rules=True).selector.rules == GRANT_RULES
+    release_2_1 = Holbaek(revision=config.REVISION_1_4, selector_rules=GRANT_RULES_2_1)
+    assert release_2_1.grant_rules and release_2_1.selector.rules == GRANT_RULES_2_1
+    assert Holbaek(normal_frames=True, selector_rules=GRANT_RULES_2_1).selector.rules == GRANT_RULES_2_1
+    assert Selector(grant_rules=True).keep_rules and not Selector(rules=GRANT_RULES_2_1).keep_rules
+    with pytest.raises(ValueError):
+        Selector(rules="2.2")
 
 
-def test_derivative_closes_on_the_grant():
-    model = Holbaek(normal_frames=True)
+# a full frame's charge holds its carrier on the older rules
+@pytest.mark.parametrize("rules", [REQUEST_RULES, GRANT_RULES_2_1])
+def test_older_rules_hold_for_every_charge(rules):
+    selector = loaded_selector(rules=rules)
+    selector.step(overheads={1: (FULL_FRAME, 0)})
+    for _ in range(OVERHEAD_LATENCY):
+        assert not selector.eligible[1]
+        selector.step()
+    assert selector.eligible[1]
+
+
+@pytest.mark.parametrize("rules", [GRANT_RULES, GRANT_RULES_2_1])
+def test_derivative_closes_on_the_grant(rules):
+    model = Holbaek(normal_frames=True, selector_rules=rules)
     model.send(config_beats([config.write(config.MASK, 0b0100)]))
     model.send(data_beats(0, bytes(range(40))))
     grants = 0
