@@ -187,7 +187,8 @@ The selector model checks:
 * W never underflows, and a credit never exceeds W.
 * The stale-choice rule. A choice never uses an F that misses an overhead
   charge or a rebuild reported in an earlier cycle, and a carrier is never
-  chosen in the cycle after ``close_request`` was seen.
+  chosen in the cycle after ``close_request`` was seen. The grant rules
+  change this rule (below).
 * An early close happens only after every packet chosen for the carrier has
   reached the partition.
 * The top costs a new setting exactly as the partition applied it.
@@ -201,9 +202,9 @@ Early close grants
 ~~~~~~~~~~~~~~~~~~
 
 The releases after 1.x grant an early close before they hold the carrier.
-With ``EARLY_GRANT`` = 1 a carrier asks while its ``close_request`` is up and
-not yet granted, and the top grants every carrier that asks, except in one
-case. While a data word is at the select stage or a beat is behind it in
+With ``EARLY_GRANT`` = 1, release 2.1's rules, a carrier asks while its
+``close_request`` is up and not yet granted, and the top grants every carrier
+that asks, except in one case. While a data word is at the select stage or a beat is behind it in
 ingress, and neither carrier is free (free meaning neither asking nor held by
 an overhead report or its charge, a setting switch or its rebuild, or an
 earlier grant), the higher carrier that asks waits. With two carriers, a
@@ -233,6 +234,60 @@ is worked out from W, the bytes of closed frames and the data fields of
 frames of over 1,000 bytes, and the model has neither bank sizes nor frames
 long enough for it to mean anything. The unit testbench of the finish-time
 loop and the Python model check it instead.
+
+Grant rules after release 2.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With ``EARLY_GRANT`` = 2 the model takes the rules of the RTL after release
+2.1 (*Holbaek-SCH interface*, Finish times and Early close). A frame that
+closes as usual holds nothing, so its carrier stays eligible, and can be
+chosen, while its overhead charge is on its way. F then orders as in the
+RTL: a negative F orders above every other one, where release 2.1's model
+compares the read-back value, which is never below zero. A carrier whose early
+close is granted is held from the grant until the charge of that frame has
+landed, and until a later charge of the carrier has landed if one is reported
+while that one is on its way. The grant follows the interface's four rules. A
+carrier can take a first word when no setting switch, rebuild, earlier grant
+or granted frame's charge holds it and its queue bank has room; the model has
+no descriptor FIFO. Its setting is pending from the cycle after
+``modcod_valid`` until the switch that applies it. Room for a long packet is
+a second input of the cycle rule, one bit a carrier, free in every cycle, and
+a first word takes the carriers that have it first, by F. The wait applies
+while a word is in ingress, and with ingress empty only while the other
+carrier is held or asks.
+
+The stale-choice rule becomes: never chosen in the cycle after its early
+close was granted, and never while the charge of a granted early close is on
+its way (a choice on an F without a full frame's charge is allowed, and the
+reorder window counts that charge). Twelve covers must be hit: the four of
+release 2.1's rules, a grant by rule 1 and by rule 3, a wait by rule 2 and by
+rule 4, a pending setting that keeps the free carrier from rule 1, the lower
+asking carrier waiting where the higher one is outside the rule's set, a wait
+with ingress empty, a grant with ingress empty that a word would have held,
+and a choice of a carrier while its full frame's charge is on its way. Of two
+requests in step, the cover now needs both carriers in the rule's set and
+carrier 1 waiting.
+
+The check ``selector_keep`` runs with 2 packets (503,891 states). At 3
+packets the model was run once by hand and passed, every cover hit, with
+8,886,728 states in 753 s on 4 threads, well past the limit of ``make
+model``. The checks ``keep_grant_hold`` (``GRANT_FAULT`` = 1) and
+``keep_charge_hold`` (``GRANT_FAULT`` = 2, the granted frame's charge left out
+of the hold) must end with a choice after the grant and a choice while that
+charge is on its way. The covers were seen to fail once each on a copy of the
+model with a fault planted by hand: every charge holding its carrier (the
+choice during a full frame's charge is never hit), no pending setting (the
+pending setting cover), every request granted with ingress empty, as the
+interface's Early close reads in one sentence (the wait with ingress empty),
+and the lowest carrier of the rule's set waiting (the requests in step).
+
+A later charge reported while a granted frame's charge is on its way does not
+arise in this model: a partition closes early only with no word behind the
+frame, and the carrier takes none from its grant on. The unit testbench and
+the Python model check that hold instead. The message model still holds a
+carrier for every overhead charge, so its reorder window check does not cover
+a packet chosen on an F without a full frame's charge (the H term of the
+interface's Reorder window).
 
 Finish-time model
 -----------------
@@ -460,30 +515,39 @@ The figures are from one ``make model`` run on 4 threads. A counterexample run
 stops at its first error, and with 4 threads its state count varies from run
 to run, so only its order of magnitude is given.
 
-==============  ==============================================  ==============  ==========  ======
-Check           Configuration                                   Result          States      Time
-==============  ==============================================  ==============  ==========  ======
-order           messages, stream 1 on both carriers             pass            6,259,359   34 s
-order_mask      messages, stream 1 on carrier 1 only            pass            2,165,978   12 s
-pauses          messages, source pauses inside packets          pass            9,501,911   59 s
-settings        messages, 2 packets a stream, 2 MODCOD writes   pass            11,175,281  73 s
-window          messages, 64-packet window as written           counterexample  about 10^5  1 s
-switch_cost     messages, top's pending setting as written      counterexample  about 10^3  0 s
-switch_open     messages, switch in the hold (earlier text)     counterexample  about 10^4  0 s
-selector        selector                                        pass            2,451,653   21 s
-selector_cost   selector, top's pending setting as written      counterexample  about 10^4  1 s
-saturated       selector, F saturating at zero (earlier text)   counterexample  about 10^5  1 s
-early_release   selector, overhead hold one cycle short         counterexample  about 10^4  0 s
-switch_hold     selector, switch hold of 2 cycles               counterexample  about 10^5  1 s
-selector_grant  selector with early close grants                pass            2,664,643   52 s
-grant_hold      selector with grants, grant out of the hold     counterexample  about 10^4  0 s
-==============  ==============================================  ==============  ==========  ======
+==================  ==============================================  ==============  ==========  ======
+Check               Configuration                                   Result          States      Time
+==================  ==============================================  ==============  ==========  ======
+order               messages, stream 1 on both carriers             pass            6,259,359   34 s
+order_mask          messages, stream 1 on carrier 1 only            pass            2,165,978   12 s
+pauses              messages, source pauses inside packets          pass            9,501,911   59 s
+settings            messages, 2 packets a stream, 2 MODCOD writes   pass            11,175,281  73 s
+window              messages, 64-packet window as written           counterexample  about 10^5  1 s
+switch_cost         messages, top's pending setting as written      counterexample  about 10^3  0 s
+switch_open         messages, switch in the hold (earlier text)     counterexample  about 10^4  0 s
+selector            selector                                        pass            2,451,653   21 s
+selector_cost       selector, top's pending setting as written      counterexample  about 10^4  1 s
+saturated           selector, F saturating at zero (earlier text)   counterexample  about 10^5  1 s
+early_release       selector, overhead hold one cycle short         counterexample  about 10^4  0 s
+switch_hold         selector, switch hold of 2 cycles               counterexample  about 10^5  1 s
+selector_grant      selector with early close grants                pass            2,664,643   52 s
+grant_hold          selector with grants, grant out of the hold     counterexample  about 10^4  0 s
+selector_keep       selector, grant rules after 2.1, 2 packets      pass            503,891     38 s
+keep_grant_hold     after 2.1, grant out of the hold                counterexample  about 10^4  1 s
+keep_charge_hold    after 2.1, granted charge out of the hold       counterexample  about 10^5  10 s
+keep_release        after 2.1, charge hold one cycle short          counterexample  about 10^5  19 s
+==================  ==============================================  ==============  ==========  ======
 
 The two grant checks came later than the others. Their figures are from a
 later run of the whole set on 4 threads, in which every pass check above
-found the same number of states as in the table.
+found the same number of states as in the table. The four checks of the grant
+rules after 2.1 came later still. Their figures are from a ``make model`` run
+of all 28 checks but ``keep_release``, which ran alone, in 21 minutes on 4
+threads, in which every other pass check, the finish-time checks below
+included, found the same number of states as in the tables.
 
-Compiling these twelve verifiers takes most of the 8.5 minutes that they run.
+Compiling these twelve verifiers takes most of the 8.5 minutes that they run,
+and compiling the sixteen of the set as it now stands most of its 21 minutes.
 The selector model with 4 packets was run once by hand and passed with
 21,114,309 states in 218 s, which is too close to the limit on a loaded
 machine to be part of ``make model``.

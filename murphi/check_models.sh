@@ -135,6 +135,14 @@ check switch_hold    "$selector" "finish equals the cost-weighted outstanding by
 # Selector with grants: injected fault
 check grant_hold     "$selector" "choice after an early close was granted" EARLY_GRANT=1 GRANT_FAULT=1
 
+# Selector with the grant rules after 2.1 (2 packets, see doc/protocol_models.rst), and injected
+# faults: the grant and then the granted frame's charge left out of the hold, and that hold one
+# cycle short
+check selector_keep  "$selector" pass EARLY_GRANT=2 PACKETS=2
+check keep_grant_hold "$selector" "choice after an early close was granted" EARLY_GRANT=2 GRANT_FAULT=1
+check keep_charge_hold "$selector" "choice while the charge of a granted early close is on its way" EARLY_GRANT=2 GRANT_FAULT=2
+check keep_release   "$selector" "choice while the charge of a granted early close is on its way" EARLY_GRANT=2 EARLY_RELEASE=1
+
 # Finish-time loop as built, with the deficit correction, at the tightest landing and rebuild bounds
 check finish         "$finish" pass LANDING_BOUND=6 REBUILD_BOUND=16
 

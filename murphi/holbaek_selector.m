@@ -31,10 +31,13 @@ const
   -- Proposed correction to the interface: 1 applies, 0 keeps the text as written
   FIX_SWITCH_COST : 1;
 
-  -- 1 grants early closes as the releases after 1.x do, 0 holds a carrier from its close_request
+  -- Early close: 0 holds a carrier from its close_request (1.x), 1 grants early closes as release
+  -- 2.1 does, 2 grants them by the rules after 2.1 (a full frame holds nothing, a granted early close
+  -- holds until its frame's charge lands, and the four rules of the interface's Early close)
   EARLY_GRANT : 0;
 
-  -- Injected fault of the grants: 1 leaves the grant out of the hold
+  -- Injected fault of the grants: 1 leaves the grant out of the hold, 2 leaves the charge of a
+  -- granted early close out of it (with EARLY_GRANT = 2)
   GRANT_FAULT : 0;
 
 type
@@ -45,6 +48,7 @@ type
   word_bytes_t : 1..4;
   bytes_t : 0..MAX_BYTES;
   finish_t : -MAX_DELTA..MAX_FINISH;
+  order_t : 0..2*MAX_FINISH+1;
   delta_t : -MAX_DELTA..MAX_DELTA;
   stage_t : 1..MULTIPLIER_STAGES;
   rebuild_count_t : 0..REBUILD_STAGES;
@@ -96,6 +100,8 @@ type
     written_last : boolean;
     close_ready : boolean;
     granted : boolean;
+    close_charge : boolean;
+    setting_pending : boolean;
     queue_count : queue_count_t;
     queue : array [0..QUEUE_DEPTH-1] of word_t;
     read : slot_t;
@@ -223,6 +229,35 @@ end;
 function grant_held(c : carrier_t) : boolean;
 begin
   return charge_pending(c) | rebuild_pending(c) | top[c].granted;
+end;
+
+-- An overhead charge of the carrier in the multiplier's report register or stages, up to the stage
+-- before the last one with EARLY_RELEASE
+function charge_in_flight(c : carrier_t) : boolean;
+begin
+  return top[c].report_valid
+    | exists i : stage_t do
+        multiplier[i].valid & multiplier[i].carrier = c & i < MULTIPLIER_STAGES - EARLY_RELEASE
+      endexists;
+end;
+
+-- After 2.1 only a granted early close's charge holds: from the report, while the grant still
+-- stands, until that charge and any charge of the carrier reported while it was on its way land
+function close_charge_held(c : carrier_t) : boolean;
+begin
+  return part[c].overhead_valid & top[c].granted | top[c].close_charge & charge_in_flight(c);
+end;
+
+-- Held after 2.1: a granted early close or its charge, a switch or its rebuild
+function keep_held(c : carrier_t) : boolean;
+begin
+  return (close_charge_held(c) & GRANT_FAULT != 2) | rebuild_pending(c) | top[c].granted;
+end;
+
+-- F in the order of the RTL, where a negative F orders above every other one
+function order(f : finish_t) : order_t;
+begin
+  if f < 0 then return 2 * (MAX_FINISH + 1) + f; else return f; endif;
 end;
 
 -- Bytes of frames at the partition's current setting
@@ -415,7 +450,7 @@ begin
 end;
 
 -- One clock edge of the whole block
-procedure cycle(ingress_in : boolean);
+procedure cycle(ingress_in : boolean; roomy_in : 0..3);
 var finish : array [carrier_t] of finish_t;
 var eligible : array [carrier_t] of boolean;
 var request_in : array [carrier_t] of boolean;
@@ -446,6 +481,22 @@ var deferred : boolean;
 var ingress_wait : boolean;
 var one_of_two : boolean;
 var ungranted_choice : boolean;
+var roomy : array [carrier_t] of boolean;
+var busy : array [carrier_t] of boolean;
+var can_first : array [carrier_t] of boolean;
+var good : array [carrier_t] of boolean;
+var steady : array [carrier_t] of boolean;
+var wait_from : array [carrier_t] of boolean;
+var grant_rule : 1..4;
+var others : boolean;
+var keep_wait : boolean;
+var key : array [carrier_t] of order_t;
+var lowest_key : order_t;
+var full_choice : boolean;
+var pending_blocks : boolean;
+var empty_wait : boolean;
+var empty_grant : boolean;
+var lower_waits : boolean;
 begin
   -- Register values during this cycle
   for k : carrier_t do
@@ -485,9 +536,10 @@ begin
     endalias;
   endfor;
 
-  -- Early close grants. While a data word is at the select stage or in ingress and no carrier is
-  -- free (neither held nor asking), the higher carrier that asks waits and the other is granted.
-  -- Both carriers are active, since stream 0 maps to both.
+  -- Early close grants. Release 2.1: while a data word is at the select stage or in ingress and no
+  -- carrier is free (neither held nor asking), the higher carrier that asks waits and the other is
+  -- granted. After 2.1 the four rules below pick the waiting carrier. Both carriers are active,
+  -- since stream 0 maps to both.
   inflow := select_valid & !select_config | ingress_in;
   blocked := inflow & forall k : carrier_t do grant_held(k) | request_in[k] & !top[k].granted endforall;
   asking := false;
@@ -495,6 +547,7 @@ begin
   ingress_wait := false;
   one_of_two := false;
   ungranted_choice := false;
+  full_choice := false;
   for k : carrier_t do
     if request_in[k] & !top[k].granted then
       waiter := k;
@@ -510,22 +563,95 @@ begin
     one_of_two := exists k : carrier_t do k != waiter & request_in[k] & !top[k].granted endexists;
   endif;
 
-  -- Registered eligibility for the next cycle, from this cycle's finish times and holds
-  lowest := MAX_FINISH;
+  -- After 2.1. A carrier can take a first word when no switch, rebuild, earlier grant or granted
+  -- frame's charge holds it and its queue bank has room. Room for a long packet is an input of the
+  -- cycle, free in every cycle, since the model has no frames long enough to work it out. In order:
+  -- (1) a carrier that does not ask can take a first word, has that room and no pending setting:
+  -- nothing waits; (2) else the highest asking carrier that can take a first word and has that
+  -- room waits; (3) else a carrier that does not ask can take a first word and has no pending
+  -- setting: nothing waits; (4) else the highest asking carrier that can take a first word waits.
+  -- The wait applies while a word is in ingress, with ingress empty only while the other carrier
+  -- is held or asks.
+  pending_blocks := false;
+  lower_waits := false;
+  empty_wait := false;
+  empty_grant := false;
   for k : carrier_t do
+    roomy[k] := (roomy_in / (k + 1)) % 2 = 1;
+    busy[k] := keep_held(k);
+    can_first[k] := !busy[k] & top[k].queue_count < QUEUE_DEPTH;
+    good[k] := can_first[k] & roomy[k];
+    steady[k] := !top[k].setting_pending;
+  endfor;
+  if EARLY_GRANT = 2 then
+    if exists k : carrier_t do good[k] & steady[k] & !(request_in[k] & !top[k].granted) endexists then
+      grant_rule := 1;
+      for k : carrier_t do wait_from[k] := false; endfor;
+    elsif exists k : carrier_t do good[k] & request_in[k] & !top[k].granted endexists then
+      grant_rule := 2;
+      for k : carrier_t do wait_from[k] := good[k] & request_in[k] & !top[k].granted; endfor;
+    elsif exists k : carrier_t do can_first[k] & steady[k] & !(request_in[k] & !top[k].granted) endexists then
+      grant_rule := 3;
+      for k : carrier_t do wait_from[k] := false; endfor;
+    else
+      grant_rule := 4;
+      for k : carrier_t do wait_from[k] := can_first[k] & request_in[k] & !top[k].granted; endfor;
+    endif;
+    keep_wait := false;
+    for k : carrier_t do
+      if wait_from[k] then
+        waiter := k;
+        keep_wait := true;
+      endif;
+    endfor;
+    if keep_wait then
+      others := exists k : carrier_t do k != waiter & (busy[k] | request_in[k] & !top[k].granted) endexists;
+      if !inflow & !others then
+        keep_wait := false;
+        empty_grant := true;
+      endif;
+    endif;
+    for k : carrier_t do
+      grant_in[k] := request_in[k] & (top[k].granted | !(keep_wait & k = waiter));
+    endfor;
+    if keep_wait then
+      deferred := true;
+      ingress_wait := inflow & !(select_valid & !select_config);
+      empty_wait := !inflow;
+      one_of_two := forall k : carrier_t do wait_from[k] endforall & waiter = CARRIERS - 1;
+      lower_waits := waiter = 0 & request_in[1] & !top[1].granted;
+    endif;
+    pending_blocks := grant_rule != 1 & (exists k : carrier_t do
+                        good[k] & !steady[k] & !(request_in[k] & !top[k].granted) endexists)
+                      & (exists k : carrier_t do request_in[k] & !top[k].granted endexists);
+  else
+    grant_rule := 1;
+  endif;
+
+  -- Registered eligibility for the next cycle, from this cycle's finish times and holds. After 2.1
+  -- F orders as in the RTL, a negative F above every other one, since a carrier with a full
+  -- frame's charge on its way is not held and its F can be below zero.
+  lowest := MAX_FINISH;
+  lowest_key := 2 * MAX_FINISH + 1;
+  for k : carrier_t do
+    key[k] := order(top[k].finish);
     if finish[k] < lowest then
       lowest := finish[k];
     endif;
+    if key[k] < lowest_key then
+      lowest_key := key[k];
+    endif;
   endfor;
   for k : carrier_t do
-    held := part[k].overhead_valid | top[k].report_valid;
-    for i : stage_t do
-      if multiplier[i].valid & multiplier[i].carrier = k & i < MULTIPLIER_STAGES - EARLY_RELEASE then
-        held := true;
-      endif;
-    endfor;
-    next_eligible[k] := !held & !part[k].switch_valid & (!grant_in[k] | GRANT_FAULT = 1)
-                        & top[k].rebuild <= 1 & finish[k] <= lowest + SKEW;
+    if EARLY_GRANT = 2 then
+      held := close_charge_held(k) & GRANT_FAULT != 2;
+      next_eligible[k] := !held & !part[k].switch_valid & (!grant_in[k] | GRANT_FAULT = 1)
+                          & top[k].rebuild <= 1 & key[k] <= lowest_key + SKEW;
+    else
+      held := part[k].overhead_valid | charge_in_flight(k);
+      next_eligible[k] := !held & !part[k].switch_valid & (!grant_in[k] | GRANT_FAULT = 1)
+                          & top[k].rebuild <= 1 & finish[k] <= lowest + SKEW;
+    endif;
   endfor;
 
   -- Select stage
@@ -540,21 +666,31 @@ begin
       part[c].modcod_cost := select_cost;
       take := true;
     elsif select_word.sop then
+      -- After 2.1 carriers with room for a long packet come first; the most-room order among the
+      -- others is left out, so they go by F as well
       found := false;
       for k : carrier_t do
         if mask(select_stream, k) & eligible[k] & top[k].queue_count < QUEUE_DEPTH then
-          if !found | finish[k] < finish[best] then
+          if EARLY_GRANT = 2 then
+            if !found | roomy[k] & !roomy[best] | roomy[k] = roomy[best] & key[k] < key[best] then
+              best := k;
+              found := true;
+            endif;
+          elsif !found | finish[k] < finish[best] then
             best := k;
             found := true;
           endif;
         endif;
       endfor;
       if found then
-        assert !reported(best) "choice on a finish time that misses a reported overhead charge";
+        assert EARLY_GRANT = 2 | !reported(best) "choice on a finish time that misses a reported overhead charge";
+        assert EARLY_GRANT < 2 | !(top[best].close_charge & reported(best))
+          "choice while the charge of a granted early close is on its way";
         assert top[best].rebuild = 0 "choice on a finish time that misses a reported setting switch";
-        assert EARLY_GRANT = 1 | !part[best].request_seen "choice after close_request was seen";
+        assert EARLY_GRANT != 0 | !part[best].request_seen "choice after close_request was seen";
         assert EARLY_GRANT = 0 | !part[best].request_seen "choice after an early close was granted";
         ungranted_choice := request_in[best] & !grant_in[best];
+        full_choice := EARLY_GRANT = 2 & reported(best) & !top[best].close_charge;
         c := best;
         take := true;
         charged[c] := PACKET_HEADER + select_word.bytes;
@@ -678,7 +814,13 @@ begin
         t.close_ready := grant_in[k] & t.queue_count = 0 & !t.read.valid & !t.present.valid
                          & !(packet_open & packet_carrier = k);
         p.request_seen := grant_in[k];
-        t.granted := EARLY_GRANT = 1 & grant_in[k] & !p.overhead_valid;
+
+        -- After 2.1 the granted frame's report starts the hold of its charge, which lasts while a
+        -- charge of the carrier is on its way, and the setting is pending from the cycle after
+        -- modcod_valid until the switch that applies it
+        t.close_charge := t.close_charge | EARLY_GRANT = 2 & p.overhead_valid & t.granted;
+        t.setting_pending := EARLY_GRANT = 2 & (modcod_in[k] | t.setting_pending & t.pending_valid);
+        t.granted := EARLY_GRANT >= 1 & grant_in[k] & !p.overhead_valid;
       endalias;
     endalias;
   endfor;
@@ -711,6 +853,11 @@ begin
     undefine multiplier[1].value;
   endif;
 
+  -- The hold of a granted frame's charge ends once no charge of the carrier is on its way
+  for k : carrier_t do
+    top[k].close_charge := top[k].close_charge & reported(k);
+  endfor;
+
   -- Partitions
   for k : carrier_t do
     partition_cycle(k, present_in[k], ready_in[k], modcod_in[k], modcod_cost_in[k]);
@@ -721,6 +868,15 @@ begin
   cover "early close deferred with ingress busy and no word at the select stage" EARLY_GRANT = 0 | ingress_wait;
   cover "one of two requests in step granted, the higher one waits" EARLY_GRANT = 0 | one_of_two;
   cover "carrier chosen while its early close waits" EARLY_GRANT = 0 | ungranted_choice;
+  cover "after 2.1: a request granted by rule 1" EARLY_GRANT < 2 | asking & !deferred & grant_rule = 1;
+  cover "after 2.1: early close deferred by rule 2" EARLY_GRANT < 2 | deferred & grant_rule = 2;
+  cover "after 2.1: a request granted by rule 3" EARLY_GRANT < 2 | asking & !deferred & grant_rule = 3;
+  cover "after 2.1: early close deferred by rule 4" EARLY_GRANT < 2 | deferred & grant_rule = 4;
+  cover "after 2.1: a pending setting keeps a free carrier from rule 1" EARLY_GRANT < 2 | pending_blocks;
+  cover "after 2.1: the lower asking carrier waits, the higher one being outside the rule's set" EARLY_GRANT < 2 | lower_waits;
+  cover "after 2.1: early close deferred with ingress empty" EARLY_GRANT < 2 | empty_wait;
+  cover "after 2.1: request granted with ingress empty that a word would hold" EARLY_GRANT < 2 | empty_grant;
+  cover "after 2.1: carrier chosen while its full frame's charge is on its way" EARLY_GRANT < 2 | full_choice;
 
   if take then
     select_valid := false;
@@ -744,17 +900,19 @@ end;
 
 -- Source actions: 0 idle, 1 and 2 a packet of one or two words, 3 the second word, 4 a MODCOD write.
 -- With grants, b is a beat in ingress behind the select stage, while the source has more to send.
+-- After 2.1, bit k of r says that carrier k has room for a long packet in this cycle.
 
-ruleset action : 0..4; s : stream_t; m : carrier_t; v : cost_t; b : boolean do
+ruleset action : 0..4; s : stream_t; m : carrier_t; v : cost_t; b : boolean; r : 0..3 do
   rule "cycle"
-    (b -> EARLY_GRANT = 1 & (source_open | emitted < PACKETS | writes < WRITES))
+    (b -> EARLY_GRANT >= 1 & (source_open | emitted < PACKETS | writes < WRITES))
+    & (r != 0 -> EARLY_GRANT = 2)
     & (action = 0 -> s = 0 & m = 0 & v = 1)
     & (action = 1 | action = 2 -> !source_open & emitted < PACKETS & m = 0 & v = 1)
     & (action = 3 -> source_open & s = 0 & m = 0 & v = 1)
     & (action = 4 -> !source_open & writes < WRITES & s = 0)
   ==>
   begin
-    cycle(b);
+    cycle(b, r);
 
     -- The source fills the select stage for the next cycle once it is free
     if select_valid then
@@ -841,6 +999,8 @@ begin
       t.written_last := false;
       t.close_ready := false;
       t.granted := false;
+      t.close_charge := false;
+      t.setting_pending := false;
       t.queue_count := 0;
       undefine t.queue;
       clear_slot(t.read);
