@@ -454,7 +454,10 @@ carriers at unequal frame sizes: ModCods 1, 1, 10 and 27 in every order, and
 five other mixes of short and long frames. ``long_after_held`` offers packets
 of 1 and 2 bytes with 1.8% of 100 to 1,500 bytes, with every carrier at ModCod
 1, 2, 5 or 10, or three carriers at ModCod 1 beside one at ModCod 2, and sends
-a long packet while three carriers' early closes are granted. Each prints its
+a long packet while three carriers' early closes hold them. It times that
+packet from the ports alone: a first trial finds the first beat of the
+earliest closed frame on ``m_frameC_*``, and eight more repeat the traffic
+with the packet at offsets from 18 to 4 cycles ahead of it. Each run prints its
 words per cycle and fails below one.
 
 Clocking

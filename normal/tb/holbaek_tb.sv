@@ -5432,29 +5432,47 @@ module holbaek_tb;
     measure_ingress(name, settings, LENGTH_RARE_LONG, 4000, window);
   endtask
 
-  // The directed cases start from idle carriers: after the warm-up the source pauses until every
-  // packet has left. The first long packet then takes carrier 0, the other three run dry while it
-  // comes in, and the two-byte packets behind it make all three ask to close at once. The second
-  // long packet goes out in the first cycle in which three partitions raise close_request, which
-  // the case watches only for that timing, or 2,000 cycles after the first if none does. The
-  // window counts every beat from the first long packet to 1,500 cycles after the second.
+  // The directed cases start from idle carriers: after the warm-up, and after every trial, the
+  // source pauses until every packet has left. A trial's first long packet takes one carrier, the
+  // other three run dry while it comes in, and the two-byte packets behind it make all three ask
+  // to close at once. The second long packet must reach the select stage while those early
+  // closes hold the three carriers, a window of only a few cycles.
+  //
+  // The bench sees only the ports, and the hold is over before the first beat of a closed frame
+  // leaves on m_frameC_*, so we time the second packet from an earlier trial. A timing trial
+  // sends no second packet and notes when the earliest of the three closed frames begins. The
+  // earliest counts because the selector may keep one of the three waiting, and its frame then
+  // closes later. The trials after it repeat the same traffic and queue the second packet at
+  // offsets from 18 to 4 cycles ahead of that beat, so that some of them fall into the hold even
+  // if the grant moves by a few cycles. On the selector of release 2.1 as signed off, a packet
+  // queued 8 to 13 cycles ahead of the beat held ingress for 35 to 38 cycles at ModCod 1, and one
+  // queued 3 to 13 cycles ahead held it for 69 to 76 cycles at ModCod 2. The window counts every
+  // beat of every trial from its first long packet to DIRECTED_TAIL cycles after its second.
+  localparam int DIRECTED_TRIALS = 8;
+  localparam int DIRECTED_FIRST_OFFSET = -18;
+  localparam int DIRECTED_STEP = 2;
+  localparam int DIRECTED_TAIL = 600;
+  localparam int DIRECTED_CLOSE_LIMIT = 2000;
+
   task automatic long_after_held_directed(string name, int setting, int first_length, int second_length);
     int settings[CARRIERS];
     int costs[CARRIERS];
     longint valid_before;
     longint accepted_before;
-    longint first_cycle;
     int warm_up = 4000;
-    int after = 0;
-    bit sent = 1'b0;
+    int close_beat;
+    int trial_beat;
+    int send_at;
+    string beats;
+    longint missed;
 
     start_throughput_case();
     for (int c = 0; c < CARRIERS; c++) begin
       settings[c] = setting;
       costs[c] = 'h80;
     end
-    $display("%s: two-byte packets, a %0d-byte packet, and a %0d-byte packet once three carriers ask to close, every carrier at 0x%02x and cost 0x0080",
-             name, first_length, second_length, setting);
+    $display("%s: two-byte packets, a %0d-byte packet, and a %0d-byte packet as three carriers close early, in %0d trials, every carrier at 0x%02x and cost 0x0080",
+             name, first_length, second_length, DIRECTED_TRIALS, setting);
     send_settings(settings, costs);
 
     for (int cycles = 0; cycles < warm_up; cycles++) begin
@@ -5471,23 +5489,81 @@ module holbaek_tb;
     // The ingress driver counts the measured beats
     valid_before = measured_valid;
     accepted_before = measured_accepted;
+
+    // Timing trial
+    directed_trial(first_length, 0, 0, close_beat, beats, missed);
+    if (close_beat < 0) begin
+      report_error($sformatf("%s: three other carriers did not close early within %0d cycles of the first long packet",
+                             name, DIRECTED_CLOSE_LIMIT));
+    end else begin
+      $display("%s: timing trial, closed frames began%s cycles after the first long packet", name, beats);
+
+      // Second packet at each offset
+      for (int t = 0; t < DIRECTED_TRIALS; t++) begin
+        send_at = close_beat + DIRECTED_FIRST_OFFSET + t * DIRECTED_STEP;
+        directed_trial(first_length, second_length, send_at, trial_beat, beats, missed);
+        $display("%s: trial %0d, second packet queued at %0d, %0d cycles ahead of the timing trial's first closed frame, closed frames began%s, %0d cycles without a word",
+                 name, t + 1, send_at, close_beat - send_at, beats, missed);
+      end
+    end
+
+    judge_ingress(name, measured_valid - valid_before, measured_accepted - accepted_before, warm_up,
+                  measured_valid - valid_before);
+  endtask
+
+  // One trial from idle carriers, with cycles counted from the first long packet. close_beat is
+  // the first beat of the earliest frame that another carrier begins once that packet has gone
+  // in, or -1 when fewer than three carriers began one. A trial without a second packet ends as
+  // soon as three have.
+  task automatic directed_trial(int first_length, int second_length, int send_at, output int close_beat,
+                                output string beats, output longint missed);
+    longint first_cycle;
+    longint began[CARRIERS];
+    longint missed_before;
+    int closed = 0;
+    int after = 0;
+    bit sent = 1'b0;
+    bit done = 1'b0;
+
+    missed_before = measured_valid - measured_accepted;
+    for (int c = 0; c < CARRIERS; c++) began[c] = -1;
     queue_packet(random_stream(), first_length, 0, OPTION_MEASURED);
     first_cycle = cycle;
-    while (after < 1500) begin
-      if (!sent && cycle - first_cycle > first_length / 4
-          && ($countones(dut.close_request) >= CARRIERS - 1 || cycle - first_cycle > 2000)) begin
-        $display("%s: %0d-byte packet queued at cycle %0d, %0d cycles after the first, with close_request %b",
-                 name, second_length, cycle, cycle - first_cycle, dut.close_request);
+
+    while (!done) begin
+      if (second_length > 0 && !sent && cycle - first_cycle >= send_at) begin
         queue_packet(random_stream(), second_length, 0, OPTION_MEASURED);
         sent = 1'b1;
       end
       while (send_queue.size() < 2) queue_packet(random_stream(), 2, 0, OPTION_MEASURED);
       @(posedge clk);
       if (sent) after++;
+
+      // First frame of each carrier after the first long packet
+      closed = 0;
+      for (int c = 0; c < CARRIERS; c++) begin
+        if (began[c] < 0 && frame_data[c].size() > 0 && frame_start[c] > first_cycle) began[c] = frame_start[c];
+        if (began[c] > first_cycle + first_length / 4) closed++;
+      end
+
+      if (second_length > 0) done = after >= DIRECTED_TAIL;
+      else done = closed >= CARRIERS - 1 || cycle - first_cycle > DIRECTED_CLOSE_LIMIT;
     end
+
+    close_beat = -1;
+    beats = "";
+    if (closed >= CARRIERS - 1) begin
+      for (int c = 0; c < CARRIERS; c++) begin
+        if (began[c] > first_cycle + first_length / 4) begin
+          beats = {beats, $sformatf(" %0d", began[c] - first_cycle)};
+          if (close_beat < 0 || began[c] - first_cycle < close_beat) close_beat = began[c] - first_cycle;
+        end
+      end
+    end
+
     wait_sent();
-    judge_ingress(name, measured_valid - valid_before, measured_accepted - accepted_before, warm_up,
-                  measured_valid - valid_before);
+    wait_settled();
+    missed = measured_valid - measured_accepted - missed_before;
   endtask
 
   // Run
