@@ -301,6 +301,9 @@ module finish_tb;
   int cover_waiter_not_highest;
   int cover_pending_blocks;
   int cover_room_first_blocks;
+  int cover_two_closed_free;
+  int cover_two_closed_asking;
+  int last_rule;
   int cover_empty_wait;
   int cover_empty_grant;
   int cover_rule_open;
@@ -743,23 +746,34 @@ module finish_tb;
 
   // Early close grants after release 2.1 (interface, Early close). A carrier asks while its
   // close_request is up and not yet granted. It can take a first word when it is active, held by no
-  // setting switch, rebuild or early close granted before (nor by the charge of that frame), and
-  // its bank and descriptor FIFO have room (room_first). It has room for a long packet by the room
-  // that the choice reads, worked out by cycle t-2, and its setting is pending on setting_pending,
-  // which the bench drives from its own pending settings. Rules 1 to 4 give the set whose highest
-  // carrier waits. The wait applies while a word is at the select stage or in ingress, with ingress
-  // empty only while another active carrier is held or asking, and never with fewer than two active
-  // carriers. Every other request is granted, and a grant stands until the frame's report.
+  // setting switch, rebuild or early close granted before (nor by the charge of that frame), its
+  // bank and descriptor FIFO have room (room_first), and Q is at most the length of its newest
+  // closed frame as the cycle starts, since a partition with two closed frames takes no word. Q
+  // and that length come from the bench's own reports and credits. It has room for a long packet
+  // by the room that the choice reads, worked out by cycle t-2, and its setting is pending on
+  // setting_pending, which the bench drives from its own pending settings. Rules 1 to 4 give the
+  // set whose highest carrier waits. The wait applies while a word is at the select stage or in
+  // ingress, with ingress empty only while another active carrier is held or asking, and never with
+  // fewer than two active carriers. Every other request is granted, and a grant stands until the
+  // frame's report.
+
+  function automatic logic [CARRIERS-1:0] two_closed_now();
+    logic [CARRIERS-1:0] two;
+    for (int c = 0; c < CARRIERS; c++) two[c] = queue_bytes[c] > newest_frame[c];
+    return two;
+  endfunction
 
   function automatic logic [CARRIERS-1:0] keep_wait(logic [CARRIERS-1:0] busy, logic [CARRIERS-1:0] roomy,
-                                                    logic [CARRIERS-1:0] asking, bit inflow, output int rule);
+                                                    logic [CARRIERS-1:0] asking, logic [CARRIERS-1:0] two_closed,
+                                                    bit inflow, output int rule);
     logic [CARRIERS-1:0] can_first;
     logic [CARRIERS-1:0] good;
     logic [CARRIERS-1:0] steady;
     logic [CARRIERS-1:0] from;
     logic [CARRIERS-1:0] pick;
     int active;
-    can_first = carrier_active & ~busy & ((plant == "no_room_first") ? '1 : room_first);
+    can_first = carrier_active & ~busy & ((plant == "no_room_first") ? '1 : room_first)
+              & ~((plant == "no_two_closed") ? '0 : two_closed);
     good = can_first & ((plant == "no_roomy") ? '1 : roomy);
     steady = (plant == "no_pending") ? '1 : ~setting_pending;
     if ((good & steady & ~asking) != '0) begin
@@ -799,6 +813,7 @@ module finish_tb;
     logic [CARRIERS-1:0] grant_any;
     logic [CARRIERS-1:0] first_wait;
     logic [CARRIERS-1:0] can_first;
+    logic [CARRIERS-1:0] two_closed;
     int open_bits [$];
     int first_rule;
     bit rule_same;
@@ -812,6 +827,7 @@ module finish_tb;
     asking = '0;
     busy_known = '0;
     roomy_known = '0;
+    two_closed = two_closed_now();
     for (int c = 0; c < CARRIERS; c++) begin
       int held;
       int room;
@@ -847,7 +863,7 @@ module finish_tb;
         if (open_bits[i] < CARRIERS) busy[open_bits[i]] = 1'b1;
         else roomy[open_bits[i] - CARRIERS] = 1'b1;
       end
-      wait_now = keep_wait(busy, roomy, asking, inflow, rule);
+      wait_now = keep_wait(busy, roomy, asking, two_closed, inflow, rule);
       grants = asking & ~wait_now;
       grant_all &= grants;
       grant_any |= grants;
@@ -858,9 +874,9 @@ module finish_tb;
         rule_same = 0;
       end
     end
-    why = $sformatf("rule %0d, wait %b; word %b, ingress %b, active %b, request %b, earlier grants %b, held %b (open %0d), room for a long packet %b, room_first %b, pending %b",
+    why = $sformatf("rule %0d, wait %b; word %b, ingress %b, active %b, request %b, earlier grants %b, held %b (open %0d), room for a long packet %b, room_first %b, pending %b, two closed frames %b",
                     first_rule, first_wait, word_valid, ingress_busy, carrier_active, close_request, asking ^ close_request,
-                    busy_known, open_bits.size(), roomy_known, room_first, setting_pending);
+                    busy_known, open_bits.size(), roomy_known, room_first, setting_pending, two_closed);
 
     for (int c = 0; c < CARRIERS; c++) begin
       int expected;
@@ -883,6 +899,7 @@ module finish_tb;
     end
 
     // Coverage, where every resolution gives the same rule and wait
+    last_rule = rule_same ? first_rule : -1;
     if ((asking & carrier_active) == '0) return;
     if (!rule_same) begin
       cover_rule_open++;
@@ -893,11 +910,22 @@ module finish_tb;
       if (inflow) cover_grant_alone++;
       return;
     end
-    can_first = carrier_active & ~busy_known & room_first;
+    can_first = carrier_active & ~busy_known & room_first & ~two_closed;
     if (inflow) cover_rule[first_rule]++;
     if (first_rule != 1 && (can_first & roomy_known & ~asking & setting_pending) != '0) cover_pending_blocks++;
     if (first_rule != 1 && (carrier_active & ~busy_known & roomy_known & ~asking & ~setting_pending & ~room_first) != '0) begin
       cover_room_first_blocks++;
+    end
+
+    // Two closed frames that change the rule or the wait, on a free carrier or an asking one
+    if (inflow && open_bits.size() == 0) begin
+      int rule;
+      logic [CARRIERS-1:0] wait_open;
+      wait_open = keep_wait(busy_known, roomy_known, asking, '0, inflow, rule);
+      if (rule != first_rule || wait_open != first_wait) begin
+        if ((carrier_active & ~busy_known & room_first & two_closed & ~asking) != '0) cover_two_closed_free++;
+        else cover_two_closed_asking++;
+      end
     end
     if (first_wait != '0) begin
       cover_deferred++;
@@ -909,7 +937,7 @@ module finish_tb;
       cover_grant_word++;
     end else if (open_bits.size() == 0) begin
       int rule;
-      if (keep_wait(busy_known, roomy_known, asking, 1'b1, rule) != '0) cover_empty_grant++;
+      if (keep_wait(busy_known, roomy_known, asking, two_closed, 1'b1, rule) != '0) cover_empty_grant++;
     end
   endfunction
 
@@ -2219,6 +2247,11 @@ module finish_tb;
   // so a charge reported in r lands at the end of r+4, and a carrier that it holds can take the
   // next first word, or count as such for the rules, from r+5 (eligible from r+6).
 
+  // The rule that decided in the cycle just run, as the grant model saw it
+  function automatic void check_rule(int rule);
+    if (last_rule != rule) fail($sformatf("cycle %0d grant decided by rule %0d, the case needs rule %0d", cycle - 1, last_rule, rule));
+  endfunction
+
   task automatic expect_grants(int from, int to, int c, bit value);
     for (int t = from; t <= to; t++) expect_grant(t, c, value);
   endtask
@@ -2487,6 +2520,53 @@ module finish_tb;
     run_to(base + 12); room_first = '1;
     finish_closes();
     settle();
+
+    // Two closed frames keep a free carrier from rule 1. With carriers 2 and 3 active, carrier 3
+    // holds two closed frames, 10 bytes of the older one left, and keeps room for a long packet
+    // (2,478). Carrier 2 asks while ingress is busy and waits (rule 2) until credits in base+4 to
+    // base+8 have brought Q down to the newest frame.
+    two_closed_wait(2, 1);
+
+    // The same without room for a long packet: rule 4 until Q is down, then rule 3
+    for (int c = 2; c < CARRIERS; c++) stage_data(c, 100);
+    two_closed_wait(4, 3);
+    for (int c = 2; c < CARRIERS; c++) stage_data(c, RESET_DATA);
+    settle();
+  endtask
+
+  // Carrier 3 closes a frame with 4 of its 9 bytes, which is credited down to its last 10 bytes,
+  // and a second frame with the other 5, so that Q is 1,474 against a newest frame of 1,464.
+  // Carrier 2 asks from base, with ingress busy, and is granted in the cycle after the last of the
+  // older frame's credits. The grant model must decide by rule_during while it waits and by
+  // rule_after once it is granted.
+  task automatic two_closed_wait(int rule_during, int rule_after);
+    int base;
+    int target [CARRIERS];
+    carrier_active = 4'b1100;
+    base = now() + 2;
+    run_to(base);     offer_first(4'b0100, 4, 2);
+    run_to(base + 1); offer_first(4'b1000, 4, 3);
+    run_to(base + 3); report(3, 4, 0);
+    run_to(base + 4);
+    target = '{-1, -1, -1, 10};
+    credit_down(target);
+    report(3, 5, 0);
+    base = now() + 4;
+    run_to(base); ingress_busy = 1'b1; request_close(2);
+    drain(3, base + 4);
+    expect_grants(base, base + 8, 2, 0);
+    expect_grant(base + 9, 2, 1);
+    run_to(base + 9); stop_drain(3);
+    if (queue_bytes[3] != newest_frame[3]) begin
+      fail($sformatf("cycle %0d carrier 3 Q %0d after the older frame's credits, newest frame %0d", cycle,
+                     queue_bytes[3], newest_frame[3]));
+    end
+    check_rule(rule_during);
+    run_to(base + 10); ingress_busy = 1'b0;
+    check_rule(rule_after);
+    finish_closes();
+    settle();
+    carrier_active = '1;
   endtask
 
   // Holds of the rules after 2.1: a frame that closes as usual holds nothing, a granted early
@@ -2640,6 +2720,8 @@ module finish_tb;
       if (cover_empty_grant == 0) missing = {missing, " grant-with-ingress-empty"};
       if (cover_pending_blocks == 0) missing = {missing, " pending-blocks-rule-1"};
       if (cover_room_first_blocks == 0) missing = {missing, " room-first-blocks-rule-1"};
+      if (cover_two_closed_free == 0) missing = {missing, " two-closed-frames-keep-a-free-carrier"};
+      if (cover_two_closed_asking == 0) missing = {missing, " two-closed-frames-keep-an-asking-carrier"};
       if (cover_full_chosen == 0) missing = {missing, " chosen-during-full-frame-charge"};
       if (cover_chain == 0) missing = {missing, " charge-behind-held-charge"};
     end
@@ -2795,6 +2877,8 @@ module finish_tb;
                cover_empty_wait, cover_empty_grant);
       $display("rules: %0d where a pending setting and %0d where room_first kept a free carrier from rule 1; %0d choices during a full frame's charge, %0d charges behind a held one",
                cover_pending_blocks, cover_room_first_blocks, cover_full_chosen, cover_chain);
+      $display("rules: %0d decisions that two closed frames changed on a free carrier, %0d on asking carriers only",
+               cover_two_closed_free, cover_two_closed_asking);
     end
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
