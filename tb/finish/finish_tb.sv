@@ -1781,8 +1781,11 @@ module finish_tb;
         switch_setting(c);
       end
 
+      // No early close starts in a storm of switches on the rules after 2.1. There a request can
+      // wait for many cycles, and a carrier that asks does not switch, so early closes would thin
+      // out the second switches during a waiting rebuild that the storms are for.
       if (closing[c] == 0 && !settling && open_bytes[c] > 0 && reach_allows(c, open_bytes[c]) && !setting_switch[c]
-          && queue_allows(c, 1) && chance(phase_kind == 3 ? 25 : 4)) begin
+          && queue_allows(c, 1) && chance(phase_kind == 3 ? 25 : (storm && keep_rules) ? 0 : 4)) begin
         closing[c] = pick(3, 6);
         close_wait[c] = 0;
       end
