@@ -120,7 +120,8 @@ finish-bench-2.1:
 FINISH_PLANT_RTL ?= normal/rtl/top/sch_finish.sv
 FINISH_PLANTS ?= full_hold:frame_hold old_rules:grant_in_step \
                  lowest_waiter:grant_rules no_pending:grant_rules no_roomy:grant_rules \
-                 no_room_first:grant_in_step rule_order:grant_rules empty_grants:grant_in_step
+                 no_room_first:grant_in_step rule_order:grant_rules empty_grants:grant_in_step \
+                 no_two_closed:grant_rules
 finish-bench-planted:
 	@test -n "$(call four_state_sim,x,y,z)" || { echo "four_state_sim is not defined (tools/tools.mk)"; exit 1; }
 	@mkdir -p $(FINISH_DIR)
