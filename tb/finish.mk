@@ -148,7 +148,9 @@ finish-bench-planted:
 # The bench seen to fail on bad RTL: each mutant of the grant rules and holds
 # of the RTL after 2.1 (tb/finish/mutants.py, copies in the build folder) must
 # fail at least one of FINISH_MUTANT_CASES, with a check's error first. The
-# cases of a mutant run side by side.
+# cases of a mutant run side by side. The same cases must first pass on the
+# unmutated RTL, since a case that fails there would count every mutant as
+# caught.
 FINISH_MUTANT_RTL ?= normal/rtl/top/sch_finish.sv
 FINISH_MUTANT_CASES ?= grant_in_step grant_deferral grant_rules frame_hold random:1
 FINISH_MUTANT_DIR := $(BUILD)/finish_mutants
@@ -156,6 +158,9 @@ finish-bench-mutants:
 	@test -n "$(call four_state_sim,x,y,z)" || { echo "four_state_sim is not defined (tools/tools.mk)"; exit 1; }
 	@mkdir -p $(FINISH_MUTANT_DIR)
 	@$(PYTHON) tb/finish/mutants.py $(FINISH_MUTANT_RTL) $(FINISH_MUTANT_DIR) > $(FINISH_MUTANT_DIR)/list.txt
+	@$(MAKE) --no-print-directory finish-bench FINISH_RTL=$(FINISH_MUTANT_RTL) FINISH_SELECTOR=grant \
+	    FINISH_CASES="$(FINISH_MUTANT_CASES)" FINISH_DIR=$(FINISH_MUTANT_DIR)/unmutated \
+	    || { echo "the mutants' cases fail on the unmutated $(FINISH_MUTANT_RTL)"; exit 1; }
 	@echo "mutants of $(FINISH_MUTANT_RTL), cases $(FINISH_MUTANT_CASES)"
 	@caught=0; missed=0; \
 	while read -r name what; do \
