@@ -18,7 +18,7 @@ LONG_PACKET_BYTES = 1585
 # Selector rules of the releases (Selector(rules=...), Holbaek(selector_rules=...))
 REQUEST_RULES = "request"      # 1.x: a close_request holds its carrier at once
 GRANT_RULES_2_1 = "grant_2_1"  # release 2.1 and the derivative as signed off (eae215b)
-GRANT_RULES = "grant"          # the RTL after 2.1 (57ab820)
+GRANT_RULES = "grant"          # the RTL after 2.1 (57ab820, b471f98)
 SELECTOR_RULES = (REQUEST_RULES, GRANT_RULES_2_1, GRANT_RULES)
 
 
@@ -67,7 +67,8 @@ class Selector:
     (GRANT_RULES_2_1) still holds a carrier for every overhead charge and defers a grant only where
     every other active carrier would be held. After it (GRANT_RULES) a frame that closes as usual
     holds nothing, a granted early close holds until its frame's charge lands, and the grants keep a
-    carrier that can take the next first word by the four rules of the interface's Early close.
+    carrier that can take the next first word by the four rules of the interface's Early close. A
+    carrier with two closed frames by Q cannot take that word.
     """
 
     def __init__(self, overhead_latency=OVERHEAD_LATENCY, rebuild_cycles=REBUILD_CYCLES, grant_rules=False,
@@ -98,6 +99,7 @@ class Selector:
         self.pending_data = [RESET_DATA] * CARRIERS
         self.closed = [0] * CARRIERS
         self.newest = [0] * CARRIERS
+        self.two_closed = [False] * CARRIERS
         self.rooms = [[] for _ in range(CARRIERS)]
 
         # Inputs of the grant rules after 2.1, which the block sets before each step: the bank and
@@ -193,17 +195,20 @@ class Selector:
         """The carrier whose early close waits after release 2.1, or None (interface, Early close).
 
         A carrier can take a first word when it is active, not held by a setting switch, rebuild or
-        early close granted before, and its bank and descriptor FIFO have room. In order: (1) if a
-        carrier that does not ask can take a first word, has room for a long packet and no pending
-        setting, nothing waits; (2) else if an asking carrier can take a first word and has room
-        for a long packet, the highest of those waits; (3) else if a carrier that does not ask can
-        take a first word and has no pending setting, nothing waits; (4) else the highest asking
-        carrier that can take a first word waits, if any. The wait applies while a word is at the
+        early close granted before, its bank and descriptor FIFO have room, and Q is at most the
+        length of its newest closed frame as the cycle starts (two_closed), since a partition whose
+        frame buffers both hold closed frames takes no word. In order: (1) if a carrier that does
+        not ask can take a first word, has room for a long packet and no pending setting, nothing
+        waits; (2) else if an asking carrier can take a first word and has room for a long packet,
+        the highest of those waits; (3) else if a carrier that does not ask can take a first word
+        and has no pending setting, nothing waits; (4) else the highest asking carrier that can
+        take a first word waits, if any. The wait applies while a word is at the
         select stage or in ingress, with ingress empty only while another active carrier is held or
         asking, and never with fewer than two active carriers. grant_rule keeps the rule that
         decided, for the tests.
         """
-        can_first = [self.active[c] and not busy[c] and self.room_first[c] for c in range(CARRIERS)]
+        can_first = [self.active[c] and not busy[c] and self.room_first[c] and not self.two_closed[c]
+                     for c in range(CARRIERS)]
         good = [can_first[c] and self.long_room(c) for c in range(CARRIERS)]
         steady = [not pending for pending in self.setting_pending]
         carriers = range(CARRIERS)
@@ -235,6 +240,9 @@ class Selector:
         switches = switches or {}
         if self.grant_rules:
             self.work_out_room()
+
+        # Q against the newest frame as the cycle starts, as the top registers both
+        self.two_closed = [self.closed[c] > self.newest[c] for c in range(CARRIERS)]
         for c in range(CARRIERS):
             if self.rebuild_left[c]:
                 self.rebuild_left[c] -= 1

@@ -1,6 +1,10 @@
+import random
+
 import pytest
 
 from model import config
+from model.carrier import paced
+from model.frames import SHORT, setting_code
 from model.holbaek_model import Holbaek, config_beats, data_beats
 from model.selector import (GRANT_RULES, GRANT_RULES_2_1, LONG_PACKET_BYTES, OVERHEAD_LATENCY, REQUEST_RULES,
                             Selector, fill_sent, room_for)
@@ -162,6 +166,91 @@ def test_a_later_charge_behind_a_held_one_holds_until_it_lands():
     # a full frame's charge reported once the held one has landed holds nothing
     request(selector, set(), False, overheads={0: (FULL_FRAME, 0)}, charges={0: 9})
     assert selector.eligible[0]
+
+
+# a carrier with two closed frames by Q cannot take the next first word
+def two_closed_selector(short=(), left=10):
+    """Carrier 3 with two closed frames, left bytes of the older one not yet credited; the others
+    as in roomy_selector. Q is the older frame's left bytes and the newest frame's 1,464."""
+    selector = roomy_selector(short)
+    selector.step(overheads={3: (FULL_FRAME, 0)})
+    selector.step(credits={3: (1464 - left, 0)}, charges={3: 5})
+    selector.step(overheads={3: (1459, 0)})
+    settled(selector)
+    assert selector.closed[3] == left + 1464 and selector.newest[3] == 1464
+    return selector
+
+
+def test_two_closed_frames_keep_a_free_carrier_from_rule_1():
+    selector = two_closed_selector()
+    assert selector.long_room(3)
+    request(selector, {0, 1, 2}, False, ingress_busy=True)
+    assert selector.grant_rule == 2
+    assert selector.close_granted == [True, True, False, False]
+
+    # the credit that takes Q down to the newest frame counts from the next cycle
+    request(selector, {2}, False, ingress_busy=True, credits={3: (10, 0)})
+    assert selector.two_closed[3] and not selector.close_granted[2]
+    request(selector, {2}, False, ingress_busy=True)
+    assert not selector.two_closed[3]
+    assert selector.grant_rule == 1
+    assert selector.close_granted[2]
+
+
+def test_two_closed_frames_keep_a_free_carrier_from_rule_3():
+    selector = two_closed_selector(short={0, 1, 2, 3})
+    request(selector, {0, 1, 2}, True)
+    assert selector.grant_rule == 4
+    assert selector.close_granted == [True, True, False, False]
+
+
+def test_an_asking_carrier_with_two_closed_frames_does_not_wait():
+    selector = two_closed_selector()
+    request(selector, {0, 1, 2, 3}, True)
+    assert selector.grant_rule == 2
+    assert selector.close_granted == [True, True, False, True]
+
+
+def test_q_at_the_newest_frame_is_one_closed_frame():
+    selector = two_closed_selector(left=0)
+    assert not selector.two_closed[3]
+    request(selector, {0, 1, 2}, True)
+    assert selector.grant_rule == 1
+    assert selector.close_granted == [True, True, True, False]
+
+
+def test_the_block_counts_q_from_the_partitions_closed_frames():
+    model = Holbaek(normal_frames=True, ready=[paced(1, 4), None, None, None])
+    model.send(config_beats([config.write(config.MASK, 0b0011),
+                             config.write(config.modcod_address(0), setting_code(1, SHORT)),
+                             config.write(config.modcod_address(1), setting_code(1, SHORT))]))
+    generator = random.Random(3)
+    for _ in range(60):
+        model.send(data_beats(0, bytes(generator.randrange(256) for _ in range(generator.randrange(40, 300)))))
+
+    # Q is what the closed frames hold and the credit on its way, the grants read it in the next
+    # cycle, and two closed frames in one cycle count as such in the next
+    selector = model.selector
+    two_frames = 0
+    before = [(0, 0, False)] * 4
+    for _ in range(20000):
+        model.step()
+        for c, carrier in enumerate(model.carriers):
+            closed, newest, held_two = before[c]
+            assert selector.two_closed[c] == (closed > newest)
+            if held_two:
+                assert selector.two_closed[c]
+                two_frames += 1
+            unsent = sum(len(frame.data) - sent for frame, sent, _ in carrier.outgoing)
+            on_its_way = carrier.credit[0] if carrier.credit else 0
+            assert selector.closed[c] == unsent + on_its_way
+            if carrier.outgoing:
+                assert selector.newest[c] == len(carrier.outgoing[-1][0].data)
+            before[c] = (selector.closed[c], selector.newest[c], len(carrier.outgoing) == 2)
+        if model.idle():
+            break
+    assert model.idle()
+    assert two_frames > 100
 
 
 def test_the_block_passes_room_and_pending_settings_to_the_grants():
