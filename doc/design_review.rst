@@ -959,7 +959,8 @@ runs.
      - serious
      - A carrier counts only with at most one closed frame by the room's
        count.
-     - ``close_beside_full``
+     - ``close_beside_full``; the finish unit bench's ``grant_rules`` case
+       and random runs
      - pass
    * - T8
      - The grant kept a free carrier but not one with room for a long
