@@ -367,10 +367,10 @@ descriptor FIFO have room, and when Q[c] is at most the Kbch/8 of its newest
 closed frame (see Room for a long packet). A partition whose two frame
 buffers both hold closed frames takes no word, so its FIFO fills within a few
 packets. Its setting is pending from the cycle after its
-``modcod_valid`` until the setting switch that applies it. While a word is at
-the select stage or behind it in the ingress register or skid buffer
-(configuration words included) and two or more carriers are active, the top
-looks at the carriers that do not ask
+``modcod_valid`` until the setting switch that applies it. While a data word
+is at the select stage, or any word (configuration words included) is behind
+it in the ingress register or skid buffer, and two or more carriers are
+active, the top looks at the carriers that do not ask
 and those that ask, in this order:
 
 1. If a carrier that does not ask can take a first word, has room for a long
