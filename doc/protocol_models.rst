@@ -185,6 +185,10 @@ The selector model checks:
   in the partition's frames and credits and the top's cost table.
 * F is zero exactly when W is zero whenever no overhead charge is pending.
 * W never underflows, and a credit never exceeds W.
+* Q, the top's count of the bytes of closed frames not yet credited, equals
+  what the partition's closed frames hold, counting the credit and the
+  report that the top takes in the current cycle, and a credit never
+  exceeds Q.
 * The stale-choice rule. A choice never uses an F that misses an overhead
   charge or a rebuild reported in an earlier cycle, and a carrier is never
   chosen in the cycle after ``close_request`` was seen. The grant rules
@@ -248,8 +252,12 @@ close is granted is held from the grant until the charge of that frame has
 landed, and until a later charge of the carrier has landed if one is reported
 while that one is on its way. The grant follows the interface's four rules. A
 carrier can take a first word when no setting switch, rebuild, earlier grant
-or granted frame's charge holds it and its queue bank has room; the model has
-no descriptor FIFO. Its setting is pending from the cycle after
+or granted frame's charge holds it, its queue bank has room and Q is at most
+the length of its newest closed frame, so that a partition whose two frame
+buffers both hold closed frames does not count; the model has no descriptor
+FIFO. Every frame of the model is one data field and header long, 23 bytes,
+so that length is a constant once a frame has closed. Q is the top's register
+as the cycle starts. Its setting is pending from the cycle after
 ``modcod_valid`` until the switch that applies it. Room for a long packet is
 a second input of the cycle rule, one bit a carrier, free in every cycle, and
 a first word takes the carriers that have it first, by F. The wait applies
@@ -268,18 +276,41 @@ and a choice of a carrier while its full frame's charge is on its way. Of two
 requests in step, the cover now needs both carriers in the rule's set and
 carrier 1 waiting.
 
-The check ``selector_keep`` runs with 2 packets (503,891 states). At 3
-packets the model was run once by hand and passed, every cover hit, with
-8,886,728 states in 753 s on 4 threads, well past the limit of ``make
-model``. The checks ``keep_grant_hold`` (``GRANT_FAULT`` = 1) and
-``keep_charge_hold`` (``GRANT_FAULT`` = 2, the granted frame's charge left out
-of the hold) must end with a choice after the grant and a choice while that
-charge is on its way. The covers were seen to fail once each on a copy of the
-model with a fault planted by hand: every charge holding its carrier (the
-choice during a full frame's charge is never hit), no pending setting (the
-pending setting cover), every request granted with ingress empty, as the
-interface's Early close reads in one sentence (the wait with ingress empty),
-and the lowest carrier of the rule's set waiting (the requests in step).
+The check ``selector_keep`` runs with 2 packets (503,891 states, the same
+count with the two-closed-frames condition as without it). At 3 packets and 2
+MODCOD writes the model, still without that condition, was run once by hand
+and passed, every cover hit, with 8,886,728 states in 753 s on 4 threads, well
+past the limit of ``make model``. The checks ``keep_grant_hold``
+(``GRANT_FAULT`` = 1) and ``keep_charge_hold`` (``GRANT_FAULT`` = 2, the
+granted frame's charge left out of the hold) must end with a choice after the
+grant and a choice while that charge is on its way. The covers were seen to
+fail once each on a copy of the model with a fault planted by hand: every
+charge holding its carrier (the choice during a full frame's charge is never
+hit), no pending setting (the pending setting cover), every request granted
+with ingress empty, as the interface's Early close reads in one sentence (the
+wait with ingress empty), and the lowest carrier of the rule's set waiting
+(the requests in step).
+
+Two closed frames on one carrier while the other asks take three packets, two
+for the frames and one for the request, so the check ``selector_keep`` at 2
+packets never meets the condition and does not require its cover. The check
+``selector_frames`` runs with 3 packets and one MODCOD write (1,166,128
+states, 93 s) and requires the thirteen covers, the twelve above and a wait
+that the condition causes: a free carrier without a pending setting, held by
+nothing and with queue room, is kept out of rule 1 by two closed frames, or
+out of rule 3 where rule 4 decides. The check ``keep_two_closed``
+(``GRANT_FAULT`` = 3) counts such a carrier as one that can take a first word
+and must end with that cover, and only that one, never hit. On the model
+without the fault the same check was seen to fail, with the cover hit. Beyond
+the count of Q, the model checks the condition through that cover alone. No
+other property tells a grant beside a carrier with two closed frames from one
+beside a free carrier, because the harm, a queue bank that fills while the
+other carrier is held, needs more packets than the model holds. An asking
+carrier with two closed frames does not arise either: such a partition has no
+open frame, so it raises no ``close_request``. The unit testbench of the
+finish-time loop and the Python model check the condition on asking carriers
+as well. The invariant on Q was seen to fail on a copy of the model in which
+the top adds the report's overhead bytes to Q instead of the frame's length.
 
 A later charge reported while a granted frame's charge is on its way does not
 arise in this model: a partition closes early only with no word behind the
@@ -536,6 +567,8 @@ selector_keep       selector, grant rules after 2.1, 2 packets      pass        
 keep_grant_hold     after 2.1, grant out of the hold                counterexample  about 10^4  1 s
 keep_charge_hold    after 2.1, granted charge out of the hold       counterexample  about 10^5  10 s
 keep_release        after 2.1, charge hold one cycle short          counterexample  about 10^5  19 s
+selector_frames     after 2.1, 3 packets, 1 MODCOD write            pass            1,166,128   93 s
+keep_two_closed     after 2.1, two closed frames not counted        cover unhit     1,166,237   90 s
 ==================  ==============================================  ==============  ==========  ======
 
 The two grant checks came later than the others. Their figures are from a
@@ -544,7 +577,11 @@ found the same number of states as in the table. The four checks of the grant
 rules after 2.1 came later still. Their figures are from a ``make model`` run
 of all 28 checks but ``keep_release``, which ran alone, in 21 minutes on 4
 threads, in which every other pass check, the finish-time checks below
-included, found the same number of states as in the tables.
+included, found the same number of states as in the tables. The two checks of
+the two-closed-frames condition came last, with the invariant on Q. Their
+figures are from a ``make model`` run of all 30 checks in 29 minutes on 4
+threads, in which every other pass check again found the same number of
+states as in the tables.
 
 Compiling these twelve verifiers takes most of the 8.5 minutes that they run,
 and compiling the sixteen of the set as it now stands most of its 21 minutes.

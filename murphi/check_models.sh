@@ -35,7 +35,8 @@ report() {
 }
 
 # check NAME MODEL EXPECT [CONSTANT=VALUE ...]
-# EXPECT is pass, or a pattern (grep -E) for the error that a known fault's counterexample ends with.
+# EXPECT is pass, a pattern (grep -E) for the error that a known fault's counterexample ends with,
+# or uncovered:COVER for a known fault that leaves the named cover, and only that one, never hit.
 check() {
   name=$1
   model=$2
@@ -88,7 +89,17 @@ check() {
   else
     message=$(grep -m 1 -A 2 "error trace for" "$dir/$name.log" | sed -n '3p' | sed -e 's/^[[:space:]]*//' -e 's/^Assertion failed: [^ ]*: //')
     unhit=$(sed -n 's/^[[:space:]]*cover "\(.*\)" not hit$/\1/p' "$dir/$name.log" | head -n 1)
-    if [ "$expect" = pass ]; then
+    unhit_count=$(grep -c '^[[:space:]]*cover ".*" not hit$' "$dir/$name.log")
+    if [ "${expect#uncovered:}" != "$expect" ]; then
+      cover=${expect#uncovered:}
+      if [ "$status" -eq 1 ] && ! grep -q "error trace for" "$dir/$name.log" \
+         && grep -qF "cover \"$cover\" not hit" "$dir/$name.log" && [ "$unhit_count" -eq 1 ]; then
+        report "$name" ok "$states" "$seconds" "cover never hit: $cover"
+      else
+        report "$name" FAIL "$states" "$seconds" "expected only the cover \"$cover\" unhit: ${message:-${unhit:-exit status $status}}"
+        failed=$((failed + 1))
+      fi
+    elif [ "$expect" = pass ]; then
       if [ -n "$unhit" ]; then
         report "$name" FAIL "$states" "$seconds" "cover never hit: $unhit"
         failed=$((failed + 1))
@@ -142,6 +153,13 @@ check selector_keep  "$selector" pass EARLY_GRANT=2 PACKETS=2
 check keep_grant_hold "$selector" "choice after an early close was granted" EARLY_GRANT=2 GRANT_FAULT=1
 check keep_charge_hold "$selector" "choice while the charge of a granted early close is on its way" EARLY_GRANT=2 GRANT_FAULT=2
 check keep_release   "$selector" "choice while the charge of a granted early close is on its way" EARLY_GRANT=2 EARLY_RELEASE=1
+
+# Selector with the grant rules after 2.1 at 3 packets and one MODCOD write, where one carrier can
+# hold two closed frames while the other asks, and the fault that counts such a carrier as one that
+# can take a first word, which leaves the cover of that condition unhit
+check selector_frames "$selector" pass EARLY_GRANT=2 PACKETS=3 WRITES=1
+check keep_two_closed "$selector" "uncovered:after 2.1: two closed frames keep a free carrier from rules 1 and 3" \
+  EARLY_GRANT=2 PACKETS=3 WRITES=1 GRANT_FAULT=3
 
 # Finish-time loop as built, with the deficit correction, at the tightest landing and rebuild bounds
 check finish         "$finish" pass LANDING_BOUND=6 REBUILD_BOUND=16

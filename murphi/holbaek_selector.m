@@ -37,7 +37,8 @@ const
   EARLY_GRANT : 0;
 
   -- Injected fault of the grants: 1 leaves the grant out of the hold, 2 leaves the charge of a
-  -- granted early close out of it (with EARLY_GRANT = 2)
+  -- granted early close out of it, 3 counts a carrier with two closed frames as one that can take
+  -- a first word (2 and 3 with EARLY_GRANT = 2)
   GRANT_FAULT : 0;
 
 type
@@ -102,6 +103,7 @@ type
     granted : boolean;
     close_charge : boolean;
     setting_pending : boolean;
+    closed : bytes_t;
     queue_count : queue_count_t;
     queue : array [0..QUEUE_DEPTH-1] of word_t;
     read : slot_t;
@@ -258,6 +260,36 @@ end;
 function order(f : finish_t) : order_t;
 begin
   if f < 0 then return 2 * (MAX_FINISH + 1) + f; else return f; endif;
+end;
+
+-- Q above the newest closed frame's length. Every frame of the model is a whole data field and
+-- header long, so that length is a constant once a frame has closed, and Q is 0 before.
+function two_closed(c : carrier_t) : boolean;
+begin
+  return top[c].closed > FRAME_HEADER + DATA_FIELD;
+end;
+
+-- Q as the partition's frames give it: the closed frames not yet credited, and the credit and the
+-- report of the previous cycle, which the top takes in this one
+function closed_in_partition(c : carrier_t) : 0..200;
+var sum : 0..200;
+begin
+  alias p : part[c] do
+    sum := 0;
+    if p.drain.valid then
+      sum := sum + p.drain.bytes;
+    endif;
+    if p.waiting.valid then
+      sum := sum + p.waiting.bytes;
+    endif;
+    if p.credit_valid then
+      sum := sum + p.credit;
+    endif;
+    if p.overhead_valid then
+      sum := sum - (FRAME_HEADER + DATA_FIELD);
+    endif;
+    return sum;
+  endalias;
 end;
 
 -- Bytes of frames at the partition's current setting
@@ -497,6 +529,7 @@ var pending_blocks : boolean;
 var empty_wait : boolean;
 var empty_grant : boolean;
 var lower_waits : boolean;
+var two_closed_blocks : boolean;
 begin
   -- Register values during this cycle
   for k : carrier_t do
@@ -564,8 +597,9 @@ begin
   endif;
 
   -- After 2.1. A carrier can take a first word when no switch, rebuild, earlier grant or granted
-  -- frame's charge holds it and its queue bank has room. Room for a long packet is an input of the
-  -- cycle, free in every cycle, since the model has no frames long enough to work it out. In order:
+  -- frame's charge holds it, its queue bank has room and Q, as the cycle starts, holds no more than
+  -- its newest closed frame. Room for a long packet is an input of the cycle, free in every cycle,
+  -- since the model has no frames long enough to work it out. In order:
   -- (1) a carrier that does not ask can take a first word, has that room and no pending setting:
   -- nothing waits; (2) else the highest asking carrier that can take a first word and has that
   -- room waits; (3) else a carrier that does not ask can take a first word and has no pending
@@ -574,12 +608,13 @@ begin
   -- is held or asks.
   pending_blocks := false;
   lower_waits := false;
+  two_closed_blocks := false;
   empty_wait := false;
   empty_grant := false;
   for k : carrier_t do
     roomy[k] := (roomy_in / (k + 1)) % 2 = 1;
     busy[k] := keep_held(k);
-    can_first[k] := !busy[k] & top[k].queue_count < QUEUE_DEPTH;
+    can_first[k] := !busy[k] & top[k].queue_count < QUEUE_DEPTH & (!two_closed(k) | GRANT_FAULT = 3);
     good[k] := can_first[k] & roomy[k];
     steady[k] := !top[k].setting_pending;
   endfor;
@@ -621,6 +656,12 @@ begin
       one_of_two := forall k : carrier_t do wait_from[k] endforall & waiter = CARRIERS - 1;
       lower_waits := waiter = 0 & request_in[1] & !top[1].granted;
     endif;
+    -- A free carrier that two closed frames keep out of rule 1, or out of rule 3 where rule 4
+    -- decides, so that a carrier waits that would otherwise be granted
+    two_closed_blocks := keep_wait & exists k : carrier_t do
+                           two_closed(k) & !busy[k] & top[k].queue_count < QUEUE_DEPTH & steady[k]
+                           & !(request_in[k] & !top[k].granted) & (roomy[k] | grant_rule = 4)
+                         endexists;
     pending_blocks := grant_rule != 1 & (exists k : carrier_t do
                         good[k] & !steady[k] & !(request_in[k] & !top[k].granted) endexists)
                       & (exists k : carrier_t do request_in[k] & !top[k].granted endexists);
@@ -743,7 +784,9 @@ begin
         -- Credits
         if p.credit_valid then
           assert p.credit <= t.outstanding "credit for bytes never charged";
+          assert p.credit <= t.closed "credit for bytes of no closed frame";
           t.outstanding := t.outstanding - p.credit;
+          t.closed := t.closed - p.credit;
           loss := p.credit * t.cost[p.credit_bit];
           change[k] := change[k] - loss;
           if loss > t.finish & SIGNED_FINISH = 0 then
@@ -764,6 +807,7 @@ begin
           assert p.overhead_bit = t.bit "overhead report at a setting other than the current one";
           assert !t.report_valid "overhead report while another waits for the multiplier";
           t.outstanding := t.outstanding + p.overhead;
+          t.closed := t.closed + FRAME_HEADER + DATA_FIELD;
           t.report_valid := true;
           t.report := p.overhead;
           t.report_bit := p.overhead_bit;
@@ -877,6 +921,9 @@ begin
   cover "after 2.1: early close deferred with ingress empty" EARLY_GRANT < 2 | empty_wait;
   cover "after 2.1: request granted with ingress empty that a word would hold" EARLY_GRANT < 2 | empty_grant;
   cover "after 2.1: carrier chosen while its full frame's charge is on its way" EARLY_GRANT < 2 | full_choice;
+
+  -- Two closed frames on one carrier and a request of the other take three packets
+  cover "after 2.1: two closed frames keep a free carrier from rules 1 and 3" EARLY_GRANT < 2 | PACKETS < 3 | two_closed_blocks;
 
   if take then
     select_valid := false;
@@ -1001,6 +1048,7 @@ begin
       t.granted := false;
       t.close_charge := false;
       t.setting_pending := false;
+      t.closed := 0;
       t.queue_count := 0;
       undefine t.queue;
       clear_slot(t.read);
@@ -1043,6 +1091,11 @@ end;
 invariant "finish equals the cost-weighted outstanding bytes"
   forall k : carrier_t do
     !(charge_pending(k) | rebuild_pending(k)) -> top[k].finish = ideal_finish(k)
+  endforall;
+
+invariant "Q counts the closed frames not yet credited"
+  forall k : carrier_t do
+    top[k].closed = closed_in_partition(k)
   endforall;
 
 invariant "finish is zero exactly when nothing is outstanding"
