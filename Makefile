@@ -110,7 +110,7 @@ ci-mutants-normal:
 ci-layout-normal:
 	$(MAKE) --no-print-directory ci-normal
 
-# The two throughput runs on the derivative and on release 2.1's 153.6 MHz
+# The four throughput runs on the derivative and on release 2.1's 153.6 MHz
 # grade, which sign-off's twelve runs leave out
 ci-throughput:
 	$(MAKE) --no-print-directory normal-bench-throughput

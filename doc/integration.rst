@@ -566,7 +566,7 @@ Release figures
 
 These come from the release runs, with both levels flat and their extracted
 parasitics. The clock figures are those of release 2.1's two grades
-(``release_2_1``, the layouts of 3dde2df), the layouts that
+(``grants_2_1``, the layouts of 91af174), the layouts that
 their hand-offs carry. The boundary table is release 1.2's, on the ECO top.
 
 Clock arrival
@@ -580,15 +580,15 @@ Its midway figures, in ns from the clock pin:
 ===========================================  ============  ============  ============  ============
 Figure                                       153.6 slow    153.6 fast    134.4 slow    134.4 fast
 ===========================================  ============  ============  ============  ============
-partition clock ports                        0.912 to      0.393 to      0.911 to      0.393 to
-                                             0.914         0.395         0.913         0.395
+partition clock ports                        0.913 to      0.394 to      0.917 to      0.395 to
+                                             0.915         0.396         0.918         0.397
 port spread                                  0.002         0.002         0.002         0.002
-queue bank clock pins                        3.025 to      1.301 to      3.015 to      1.261 to
-                                             3.162         1.352         3.130         1.314
-partition SRAM clock pins                    2.913 to      1.193 to      2.860 to      1.170 to
-                                             2.995         1.227         2.891         1.190
-insertion, pin to the latest sink            3.426         1.482         3.406         1.443
-skew over all sinks                          0.327         0.197         0.385         0.187
+queue bank clock pins                        3.069 to      1.312 to      3.071 to      1.291 to
+                                             3.152         1.337         3.082         1.302
+partition SRAM clock pins                    2.914 to      1.194 to      2.866 to      1.172 to
+                                             2.996         1.228         2.896         1.192
+insertion, pin to the latest sink            3.534         1.528         3.421         1.490
+skew over all sinks                          0.426         0.241         0.392         0.228
 ===========================================  ============  ============  ============  ============
 
 The queue banks' read data flops are clocked 0.15 ns after their bank in
