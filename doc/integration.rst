@@ -722,6 +722,6 @@ these notes cover what differs at the pins.
   18 cycles a word. Ingress holds one word per cycle at normal frames on
   the same terms as at short ones, whatever the carriers' frame times
   (*Holbaek-SCH interface*, Normal-frame derivative).
-* The clock reaches the four partition ports at 1.04 ns (slow) and 0.46 ns
-  (fast) after ``clk``, and the latest sink at 3.56 ns (slow) and 1.51 ns
-  (fast), in the layout of ``normal_3``.
+* The clock reaches the four partition ports at 1.05 ns (slow) and 0.46 ns
+  (fast) after ``clk``, and the latest sink at 3.60 ns (slow) and 1.53 ns
+  (fast), in the layout of ``grants_2_1``.
