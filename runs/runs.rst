@@ -104,6 +104,18 @@ release_2_1   flat 134          3dde2df     flat timing     +0.040   0.000    +0
 normal_3      carrier 3.0       eae215b     sign-off        +1.131   0.000    +0.067    n/a    0            5.909 mW
 normal_3      top 3.0           3dde2df     sign-off        +0.219   0.000    +0.094    n/a    0            45.765 mW
 normal_3      flat 3.0          3dde2df     flat timing     +0.085   0.000    +0.026    n/a    n/a          n/a
+grants_2_1    carrier 153       301fb58     sign-off        +0.303   0.000    +0.071    n/a    0            9.160 mW
+grants_2_1    carrier 134       301fb58     sign-off        +1.074   0.000    +0.097    n/a    0            7.904 mW
+grants_2_1    carrier 3.0       301fb58     sign-off        +1.131   0.000    +0.067    n/a    0            5.909 mW
+grants_2_1    top 153 first     301fb58     sign-off fail   +0.161   0.000    +0.090    n/a    0            63.361 mW
+grants_2_1    top 134 first     301fb58     sign-off fail   +0.372   0.000    +0.085    n/a    0            55.603 mW
+grants_2_1    top 3.0 first     301fb58     sign-off fail   +0.260   0.000    +0.096    n/a    0            45.621 mW
+grants_2_1    top 3.0           301fb58     sign-off        +0.260   0.000    +0.096    n/a    0            45.621 mW
+grants_2_1    top 153           301fb58     sign-off        +0.161   0.000    +0.090    n/a    0            63.361 mW
+grants_2_1    top 134           301fb58     sign-off        +0.372   0.000    +0.085    n/a    0            55.603 mW
+grants_2_1    flat 153          301fb58     flat timing     +0.039   0.000    +0.042    n/a    n/a          n/a
+grants_2_1    flat 134          301fb58     flat timing     +0.300   0.000    +0.062    n/a    n/a          n/a
+grants_2_1    flat 3.0          301fb58     flat timing     +0.104   0.000    +0.005    n/a    n/a          n/a
 ============  ================  ==========  ==============  =======  =======  ========  =====  ===========  ==============
 
 The runs ``power_a1``, ``power_a2`` and ``first_1_3`` were built from the
@@ -157,3 +169,9 @@ reports predated the top's RTL. The partitions were signed off again at
 eae215b, and the tops in full at 3dde2df, whose final stage sized the
 153.6 MHz top's last flat miss away; the 134.4 MHz top's layout is the same
 as at eae215b. ``normal_3`` is the derivative at the same RTL and flow.
+``grants_2_1`` is every delivered build laid out again with the early close
+grants that keep a carrier for the next first word (``runs/grants_2_1.rst``):
+tops from the RTL of b471f98 and the flow of 91af174, partitions unchanged,
+every level signed off with the benches of 301fb58. The tops' first full
+runs failed only ``record``, on figures that the change moved, which were
+recorded again before the second full runs.
