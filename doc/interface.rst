@@ -383,6 +383,17 @@ and those that ask, in this order:
 4. Otherwise the highest asking carrier that can take a first word waits, if
    there is one.
 
+In rules 2 and 4 an asking carrier waits only while the select stage can
+choose it for the words that wait. It must be eligible, and the stream of the
+data word at the select stage must hold it in its mask. While a configuration
+word is at the select stage, or no word is, the stream of the last data word
+there counts. A wait also ends after L[c] cycles, where L[c] is the data field
+of the carrier's active setting in bytes, divided by 4 and rounded down, plus
+20. That is the ingress time of the data field at one word a cycle with 20
+cycles of margin, so every wait ends for every mask and skew setting. L[c] is
+113 cycles at ModCod 1 (374 bytes), 237 at ModCod 4 (869 bytes) and 462 at
+rate 8/9 (1,769 bytes).
+
 Every other request is granted in the cycle in which the top sees it, and
 with one carrier active every request is. With ingress empty the rules hold
 a carrier only while another active carrier is held or asks, so that the
@@ -764,19 +775,19 @@ cycles after the first of those later packets, where:
   ingress time of the rest of a data field at 4 bytes a cycle, about 442
   cycles at rate 8/9 (1,769 bytes), plus any pause of the source inside those
   packets;
-* G is the wait for the grant of that early close (see Early close). While
-  ingress holds a word it ends once another carrier qualifies, or once c's
-  frame fills and closes as usual. Meanwhile every other carrier that can
-  take a first word asks and is held, has a pending setting, or lacks the
-  room that c has, so c takes the first words of the streams whose masks
-  hold it, unless a carrier with a pending setting comes first. With every
-  stream's mask holding c, G is then at most the ingress time of c's data
-  field, about 442 cycles at rate 8/9, plus 20, and configuration words in
-  ingress, which take no room in c's frame, add their own ingress time. With
-  ingress empty, c waits
-  only while another carrier is held or asks, so G is at most 14 cycles for
-  each other active carrier: 5 from its grant to its close and 9 from its
-  report to the cycle after its charge lands.
+* G is the wait for the grant of that early close (see Early close). It is
+  at most L[c], the ingress time of c's data field plus 20 cycles (462 at
+  rate 8/9), for every mask and skew setting. It ends sooner once another
+  carrier qualifies, once c's frame fills and closes as usual, or once the
+  select stage can no longer choose c for the words that wait, because c has
+  left its skew bound or a word of a stream whose mask leaves c out has come.
+  While c waits, every other carrier that can take a first word asks and is
+  held, has a pending setting, or lacks the room that c has, so c takes the
+  first words that wait unless a carrier with a pending setting or with two
+  closed frames comes first. With ingress empty, c waits only while another
+  carrier is held or asks, so G is then at most 14 cycles for each other
+  active carrier: 5 from its grant to its close and 9 from its report to the
+  cycle after its charge lands.
 
 A packet reaches the receiver with the beat that carries its last byte, and T
 counts from the earliest of the later packets to arrive. A setting switch on
@@ -791,15 +802,15 @@ packet of that stream that opens a frame on the idle carrier 3 is charged
 1,505 bytes and spans 5 frames of 374 data bytes (4 x 374 + 9). Packets that
 join its last frame can fill the other 365 bytes of that data field, which
 take about 91 cycles of ingress. If the other three carriers are all held
-when that frame asks to close, its grant waits at most 442 + 20 = 462
-cycles. Its T is 64 + (1,505 + 50 + 9) x 4 + 15 + 91 + 462 = 6,888 cycles
-(51 us).
+when that frame asks to close, its grant waits at most L[3] = 93 + 20 = 113
+cycles. Its T is 64 + (1,505 + 50 + 9) x 4 + 15 + 91 + 113 = 6,539 cycles
+(49 us).
 
 The receiver must buffer, for each stream, every packet that the other
 carriers in the stream's mask can deliver within T, taken for the slowest
 carrier in the mask and the longest packet the stream sends. In the example,
-the three full-rate carriers deliver up to 3 x 2 x 6,888 = 41,328 bytes in
-that time, which can be as many as 6,888 one-byte packets (6 bytes each). The
+the three full-rate carriers deliver up to 3 x 2 x 6,539 = 39,234 bytes in
+that time, which can be as many as 6,539 one-byte packets (6 bytes each). The
 receiver orders a stream by its 16-bit sequence numbers, so fewer than 32,768
 of its packets may arrive within T, which limits the cost of a carrier that
 takes long packets.
@@ -938,7 +949,7 @@ Every cycle figure stays: at most 11 cycles (9 used) from a packet's first
 word to its first frame buffer write, D = 15 in the reorder window, and the
 first beat of a frame 3 cycles after its ``overhead_valid`` at the earliest.
 J in the reorder window grows with the data field, to about 1,816 cycles at
-rate 9/10 in normal frames (7,264 bytes), and G with the J of the other
-carriers.
+rate 9/10 in normal frames (7,264 bytes), and L[c] with the data field, to
+1,836 cycles there.
 The frame buffers are read in two cycles inside the partition, which no port
 shows.

@@ -473,6 +473,12 @@ module sch_finish
   // granted once another carrier qualifies, or once ingress is empty and no other carrier is held
   // or asking. Carriers that ask in step during a pause of the source are then not all held when
   // it resumes.
+  //
+  // A carrier waits only while the select stage can choose it for the words that wait: it must be
+  // eligible, and the stream of the data word at the select stage, or of the last one while a
+  // configuration word is there, must hold it in its mask. Otherwise nothing fills its frame and
+  // the wait would last as long as the source sends. No wait outlasts the ingress time of the
+  // carrier's data field plus 20 cycles, which bounds it for every mask and skew setting.
   logic [NUM_CARRIERS-1:0] close_hold;
   logic [NUM_CARRIERS-1:0] closing_charge;
   logic [NUM_CARRIERS-1:0] busy;
@@ -481,6 +487,10 @@ module sch_finish
   logic [NUM_CARRIERS-1:0] can_first;
   logic [NUM_CARRIERS-1:0] good;
   logic [NUM_CARRIERS-1:0] steady;
+  logic [NUM_CARRIERS-1:0] wait_mask;
+  logic [NUM_CARRIERS-1:0] selectable;
+  logic [NUM_CARRIERS-1:0] wait_over;
+  logic [NUM_CARRIERS-1:0] waitable;
   logic [NUM_CARRIERS-1:0] wait_from;
   logic [NUM_CARRIERS-1:0] wait_pick;
   logic [NUM_CARRIERS-1:0] close_wait;
@@ -497,16 +507,18 @@ module sch_finish
     can_first = carrier_active & ~busy & room_first & ~two_closed;
     good = can_first & roomy;
     steady = ~setting_pending;
+    selectable = eligible & (word_valid ? word_mask : wait_mask);
+    waitable = selectable & ~wait_over;
 
     // Carriers that could be kept, the ones with room for a long packet first
     if ((good & steady & ~asking) != '0) begin
       wait_from = '0;
-    end else if ((good & asking) != '0) begin
-      wait_from = good & asking;
+    end else if ((good & asking & waitable) != '0) begin
+      wait_from = good & asking & waitable;
     end else if ((can_first & steady & ~asking) != '0) begin
       wait_from = '0;
     end else begin
-      wait_from = can_first & asking;
+      wait_from = can_first & asking & waitable;
     end
 
     wait_pick = '0;
@@ -535,6 +547,50 @@ module sch_finish
     end else begin
       close_hold <= (close_hold | close_grant) & ~overhead_valid;
       closing_charge <= (overhead_valid & close_hold) | (closing_charge & overhead_open);
+    end
+  end
+
+  // Wait limit
+  //
+  // One count serves every carrier, since one carrier waits at a time. It restarts whenever the
+  // waiting carrier changes, and every cycle in which an asking carrier does not wait grants it, so
+  // a wait is one unbroken run of cycles.
+  localparam int WAIT_BITS = 11;
+  localparam logic [WAIT_BITS-1:0] WAIT_EXTRA = 11'd20;
+
+  logic [NUM_CARRIERS-1:0]                wait_last;
+  logic [WAIT_BITS-1:0]                   wait_cycles;
+  logic [WAIT_BITS-1:0]                   wait_count;
+  logic [NUM_CARRIERS-1:0][WAIT_BITS-1:0] wait_limit;
+
+  always_comb begin
+    for (int c = 0; c < NUM_CARRIERS; c++) begin
+      wait_limit[c] = WAIT_BITS'(setting_data[c][active_setting[c]] >> 2) + WAIT_EXTRA;
+    end
+    wait_count = wait_cycles + 1'b1;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wait_mask <= '0;
+      wait_last <= '0;
+      wait_cycles <= '0;
+      wait_over <= '0;
+    end else begin
+      if (word_valid) begin
+        wait_mask <= word_mask;
+      end
+      wait_last <= close_wait;
+      if (close_wait == '0) begin
+        wait_cycles <= '0;
+      end else if (close_wait == wait_last) begin
+        wait_cycles <= wait_count;
+      end else begin
+        wait_cycles <= WAIT_BITS'(1);
+      end
+      for (int c = 0; c < NUM_CARRIERS; c++) begin
+        wait_over[c] <= close_wait[c] & wait_last[c] & (wait_count >= wait_limit[c]);
+      end
     end
   end
 
@@ -920,6 +976,9 @@ module sch_finish
     // The snapshot reads F clamped at zero, so F must not be below zero when it is taken
     a_snapshot_not_negative: assert property (@(posedge clk) disable iff (!rst_n)
       (rebuild_start && rebuild_pick == CARRIER_BITS'(c)) |-> !finish_time[c][FINISH_BITS]);
+
+    a_wait_bounded: assert property (@(posedge clk) disable iff (!rst_n)
+      (close_wait[c] & wait_last[c]) |-> wait_cycles < wait_limit[c]);
 
     a_overhead_not_overwritten: assert property (@(posedge clk) disable iff (!rst_n)
       overhead_valid[c] |-> !overhead_pending[c]);
