@@ -383,16 +383,23 @@ and those that ask, in this order:
 4. Otherwise the highest asking carrier that can take a first word waits, if
    there is one.
 
-In rules 2 and 4 an asking carrier waits only while the select stage can
-choose it for the words that wait. It must be eligible, and the stream of the
-data word at the select stage must hold it in its mask. While a configuration
-word is at the select stage, or no word is, the stream of the last data word
-there counts. A wait also ends after L[c] cycles, where L[c] is the data field
-of the carrier's active setting in bytes, divided by 4 and rounded down, plus
-20. That is the ingress time of the data field at one word a cycle with 20
-cycles of margin, so every wait ends for every mask and skew setting. L[c] is
-113 cycles at ModCod 1 (374 bytes), 237 at ModCod 4 (869 bytes) and 462 at
-rate 8/9 (1,769 bytes).
+Rules 2 and 4 take only asking carriers that the select stage can choose for
+the words that wait. Such a carrier is eligible, and the stream of the data
+word at the select stage holds it in its mask. While a configuration word or
+a word of a dropped packet is at the select stage, or no word is, the stream
+of the last data word that was not dropped counts. The rules are applied
+every cycle, so the waiting carrier changes when a higher one starts to ask
+and qualifies, and the one that stops waiting is granted at once.
+
+A wait also ends after L[c] counted cycles, where L[c] is the data field of
+the carrier's active setting in bytes, divided by 4 and rounded down, plus
+20. A cycle counts when the word at the select stage is one that the waiting
+carrier could take: a first word of a stream whose mask holds it, or a later
+word of a packet on it. The later words of a packet on another carrier,
+configuration words and dropped words do not count, so the tail of a long
+packet on another carrier cannot use up the wait. L[c] is 113 at ModCod 1
+(374 bytes), 237 at ModCod 4 (869 bytes) and 462 at rate 8/9 (1,769 bytes).
+The count starts again when the waiting carrier changes.
 
 Every other request is granted in the cycle in which the top sees it, and
 with one carrier active every request is. With ingress empty the rules hold
@@ -775,19 +782,24 @@ cycles after the first of those later packets, where:
   ingress time of the rest of a data field at 4 bytes a cycle, about 442
   cycles at rate 8/9 (1,769 bytes), plus any pause of the source inside those
   packets;
-* G is the wait for the grant of that early close (see Early close). It is
-  at most L[c], the ingress time of c's data field plus 20 cycles (462 at
-  rate 8/9), for every mask and skew setting. It ends sooner once another
+* G is the wait for the grant of that early close (see Early close). While
+  ingress holds a word, G is at most L[c] counted cycles (462 at rate 8/9)
+  plus the ingress time of the words that do not count: the rest of the
+  packet in flight when c starts to wait (375 cycles for 1,500 bytes), the
+  later words of packets that a carrier with a pending setting or with two
+  closed frames takes ahead of c, configuration words and dropped words.
+  This holds for every mask and skew setting. G ends sooner once another
   carrier qualifies, once c's frame fills and closes as usual, or once the
-  select stage can no longer choose c for the words that wait, because c has
-  left its skew bound or a word of a stream whose mask leaves c out has come.
-  While c waits, every other carrier that can take a first word asks and is
-  held, has a pending setting, or lacks the room that c has, so c takes the
-  first words that wait unless a carrier with a pending setting or with two
-  closed frames comes first. With ingress empty, c waits only while another
-  carrier is held or asks, so G is then at most 14 cycles for each other
-  active carrier: 5 from its grant to its close and 9 from its report to the
-  cycle after its charge lands.
+  select stage can no longer choose c, because c has left its skew bound or
+  a word of a stream whose mask leaves c out has come. While c waits, every
+  other carrier that can take a first word asks and is held, has a pending
+  setting, or lacks the room that c has, so c takes the first words that
+  wait unless a carrier with a pending setting or with two closed frames
+  comes first. With ingress empty, c waits only while another carrier is
+  held or asks. Each of them asks once at most, so G is then at most 14
+  cycles for each other active carrier (5 from its grant to its close and 9
+  from its report to the cycle after its charge lands), and the few cycles
+  of a rebuild that holds one.
 
 A packet reaches the receiver with the beat that carries its last byte, and T
 counts from the earliest of the later packets to arrive. A setting switch on
@@ -802,15 +814,17 @@ packet of that stream that opens a frame on the idle carrier 3 is charged
 1,505 bytes and spans 5 frames of 374 data bytes (4 x 374 + 9). Packets that
 join its last frame can fill the other 365 bytes of that data field, which
 take about 91 cycles of ingress. If the other three carriers are all held
-when that frame asks to close, its grant waits at most L[3] = 93 + 20 = 113
-cycles. Its T is 64 + (1,505 + 50 + 9) x 4 + 15 + 91 + 113 = 6,539 cycles
-(49 us).
+when that frame asks to close, and no configuration word or pending setting
+comes meanwhile, its grant waits at most L[3] = 93 + 20 = 113 counted cycles
+and the 375 cycles of a 1,500-byte packet in flight on another carrier, 488
+in all. Its T is 64 + (1,505 + 50 + 9) x 4 + 15 + 91 + 488 = 6,914 cycles
+(51 us).
 
 The receiver must buffer, for each stream, every packet that the other
 carriers in the stream's mask can deliver within T, taken for the slowest
 carrier in the mask and the longest packet the stream sends. In the example,
-the three full-rate carriers deliver up to 3 x 2 x 6,539 = 39,234 bytes in
-that time, which can be as many as 6,539 one-byte packets (6 bytes each). The
+the three full-rate carriers deliver up to 3 x 2 x 6,914 = 41,484 bytes in
+that time, which can be as many as 6,914 one-byte packets (6 bytes each). The
 receiver orders a stream by its 16-bit sequence numbers, so fewer than 32,768
 of its packets may arrive within T, which limits the cost of a carrier that
 takes long packets.

@@ -414,6 +414,15 @@ wherever a carrier has that room:
   and its frame takes the packets chosen for it meanwhile. A carrier with a
   pending setting does not count, since its next frame can open at the new
   setting and hold it for the rebuild.
+* A carrier waits only while the select stage can choose it: it is
+  eligible, and the stream of the data word at the select stage holds it in
+  its mask. Keeping a carrier open that the waiting words cannot reach helps
+  ingress no more than a grant does, and nothing would fill its frame. A
+  wait also ends after L[c] cycles in which the word at the select stage is
+  one that the carrier could take, L[c] being its data field in words plus
+  20. The tail of a long packet on another carrier does not count, so it
+  cannot end a wait that the next first word needs, and the delay that a
+  wait adds to a frame has a bound for every mask and skew setting.
 * A later word waits for its own queue bank, and with it every stream. A
   first word therefore prefers carriers with room for a long packet, worked
   out from W, the closed frames not yet sent and a lower bound of the
@@ -422,8 +431,8 @@ wherever a carrier has that room:
   keep such a carrier free, a packet of up to 1,500 bytes finds one
   whenever any carrier has that room.
 
-The wait applies while a word is at the select stage or behind it in
-ingress, and with ingress empty only while another carrier is held or asks,
+The wait applies while a data word is at the select stage or any word is
+behind it in ingress, and otherwise only while another carrier is held or asks,
 so that the carriers that ask in step during a pause of the source are not
 all held when it resumes. A wait with ingress empty ends when the other
 holds do, so no frame stays open for good, and it adds at most 14 cycles for

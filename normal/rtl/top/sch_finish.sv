@@ -477,8 +477,9 @@ module sch_finish
   // A carrier waits only while the select stage can choose it for the words that wait: it must be
   // eligible, and the stream of the data word at the select stage, or of the last one while a
   // configuration word is there, must hold it in its mask. Otherwise nothing fills its frame and
-  // the wait would last as long as the source sends. No wait outlasts the ingress time of the
-  // carrier's data field plus 20 cycles, which bounds it for every mask and skew setting.
+  // the wait would last as long as the source sends. A wait also ends once the carrier has had as
+  // many words that it could take as its data field holds, plus 20, which bounds it for every
+  // mask and skew setting.
   logic [NUM_CARRIERS-1:0] close_hold;
   logic [NUM_CARRIERS-1:0] closing_charge;
   logic [NUM_CARRIERS-1:0] busy;
@@ -552,6 +553,10 @@ module sch_finish
 
   // Wait limit
   //
+  // The count takes the cycles in which the word at the select stage is one that the waiting
+  // carrier could take: a first word of a stream whose mask holds it, or a later word of its own
+  // packet. Later words of another carrier's packet and configuration words do not count, since a
+  // long packet's tail would otherwise use up the wait of a carrier that the next first word needs.
   // One count serves every carrier, since one carrier waits at a time. It restarts whenever the
   // waiting carrier changes, and every cycle in which an asking carrier does not wait grants it, so
   // a wait is one unbroken run of cycles.
@@ -562,12 +567,16 @@ module sch_finish
   logic [WAIT_BITS-1:0]                   wait_cycles;
   logic [WAIT_BITS-1:0]                   wait_count;
   logic [NUM_CARRIERS-1:0][WAIT_BITS-1:0] wait_limit;
+  logic [NUM_CARRIERS-1:0]                within_reach;
+  logic                                   wait_counted;
 
   always_comb begin
     for (int c = 0; c < NUM_CARRIERS; c++) begin
       wait_limit[c] = WAIT_BITS'(setting_data[c][active_setting[c]] >> 2) + WAIT_EXTRA;
     end
-    wait_count = wait_cycles + 1'b1;
+    within_reach = word_valid ? (word_first ? word_mask : word_carrier) : '0;
+    wait_counted = (close_wait & within_reach) != '0;
+    wait_count = wait_cycles + WAIT_BITS'(wait_counted);
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -586,7 +595,7 @@ module sch_finish
       end else if (close_wait == wait_last) begin
         wait_cycles <= wait_count;
       end else begin
-        wait_cycles <= WAIT_BITS'(1);
+        wait_cycles <= WAIT_BITS'(wait_counted);
       end
       for (int c = 0; c < NUM_CARRIERS; c++) begin
         wait_over[c] <= close_wait[c] & wait_last[c] & (wait_count >= wait_limit[c]);
