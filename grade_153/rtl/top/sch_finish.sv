@@ -480,10 +480,14 @@ module sch_finish
   // the wait would last as long as the source sends. A wait also ends once the carrier has had as
   // many words that it could take as its data field holds, plus 20, which bounds it for every
   // mask and skew setting.
+  localparam int REQUEST_PATTERNS = 1 << NUM_CARRIERS;
+
   logic [NUM_CARRIERS-1:0] close_hold;
   logic [NUM_CARRIERS-1:0] closing_charge;
+  logic [NUM_CARRIERS-1:0] busy_before;
   logic [NUM_CARRIERS-1:0] busy;
   logic [NUM_CARRIERS-1:0] asking;
+  logic [NUM_CARRIERS-1:0] request_pattern;
   logic [NUM_CARRIERS-1:0] two_closed;
   logic [NUM_CARRIERS-1:0] can_first;
   logic [NUM_CARRIERS-1:0] good;
@@ -492,48 +496,67 @@ module sch_finish
   logic [NUM_CARRIERS-1:0] selectable;
   logic [NUM_CARRIERS-1:0] wait_over;
   logic [NUM_CARRIERS-1:0] waitable;
+  logic [NUM_CARRIERS-1:0] pattern_asking;
   logic [NUM_CARRIERS-1:0] wait_from;
+  logic [NUM_CARRIERS-1:0] pattern_pick;
+  logic [REQUEST_PATTERNS-1:0][NUM_CARRIERS-1:0] pick_table;
+  logic [REQUEST_PATTERNS-1:0]                   others_table;
   logic [NUM_CARRIERS-1:0] wait_pick;
+  logic                    others_held;
   logic [NUM_CARRIERS-1:0] close_wait;
   logic [NUM_CARRIERS-1:0] close_grant;
 
+  // The requests and setting switches come late from the partitions, and close_granted goes back
+  // to them in the same cycle. We therefore work out the wait for every pattern of requests from
+  // registers alone, and the late inputs only pick one. A carrier that switches its setting has a
+  // pending setting and cannot be kept, so for the rules it counts as not asking, and its hold
+  // joins the others after the pick.
   always_comb begin
     for (int c = 0; c < NUM_CARRIERS; c++) begin
-      busy[c] = (closing_charge[c] & overhead_open[c]) | setting_switch[c] | rebuild_busy[c] | close_hold[c];
+      busy_before[c] = (closing_charge[c] & overhead_open[c]) | rebuild_busy[c] | close_hold[c];
+      busy[c] = busy_before[c] | setting_switch[c];
     end
     asking = close_request & ~close_hold;
     for (int c = 0; c < NUM_CARRIERS; c++) begin
       two_closed[c] = closed_bytes[c] > ROOM_BITS'(newest_frame[c]);
     end
-    can_first = carrier_active & ~busy & room_first & ~two_closed;
+    can_first = carrier_active & ~busy_before & room_first & ~two_closed;
     good = can_first & roomy;
     steady = ~setting_pending;
     selectable = eligible & (word_valid ? word_mask : wait_mask);
     waitable = selectable & ~wait_over;
 
     // Carriers that could be kept, the ones with room for a long packet first
-    if ((good & steady & ~asking) != '0) begin
-      wait_from = '0;
-    end else if ((good & asking & waitable) != '0) begin
-      wait_from = good & asking & waitable;
-    end else if ((can_first & steady & ~asking) != '0) begin
-      wait_from = '0;
-    end else begin
-      wait_from = can_first & asking & waitable;
+    for (int r = 0; r < REQUEST_PATTERNS; r++) begin
+      pattern_asking = NUM_CARRIERS'(r) & ~close_hold;
+      if ((good & steady & ~pattern_asking) != '0) begin
+        wait_from = '0;
+      end else if ((good & pattern_asking & waitable) != '0) begin
+        wait_from = good & pattern_asking & waitable;
+      end else if ((can_first & steady & ~pattern_asking) != '0) begin
+        wait_from = '0;
+      end else begin
+        wait_from = can_first & pattern_asking & waitable;
+      end
+
+      pattern_pick = '0;
+      for (int c = 0; c < NUM_CARRIERS; c++) begin
+        if (wait_from[c]) begin
+          pattern_pick = '0;
+          pattern_pick[c] = 1'b1;
+        end
+      end
+      pick_table[r] = pattern_pick;
+      others_table[r] = (carrier_active & (busy_before | pattern_asking) & ~pattern_pick) != '0;
     end
 
-    wait_pick = '0;
-    for (int c = 0; c < NUM_CARRIERS; c++) begin
-      if (wait_from[c]) begin
-        wait_pick = '0;
-        wait_pick[c] = 1'b1;
-      end
-    end
+    request_pattern = close_request & ~setting_switch;
+    wait_pick = pick_table[request_pattern];
+    others_held = others_table[request_pattern] | ((carrier_active & setting_switch) != '0);
 
     // With ingress empty a carrier waits only for holds that end by themselves, so that its
     // frame cannot stay open for good
-    if ((word_valid || ingress_busy || (carrier_active & (busy | asking) & ~wait_pick) != '0)
-        && (carrier_active & (carrier_active - 1'b1)) != '0) begin
+    if ((word_valid || ingress_busy || others_held) && (carrier_active & (carrier_active - 1'b1)) != '0) begin
       close_wait = wait_pick;
     end else begin
       close_wait = '0;
@@ -569,14 +592,18 @@ module sch_finish
   logic [NUM_CARRIERS-1:0][WAIT_BITS-1:0] wait_limit;
   logic [NUM_CARRIERS-1:0]                within_reach;
   logic                                   wait_counted;
+  logic [NUM_CARRIERS-1:0]                limit_reached;
 
+  // The count goes on from the carrier that waited in the last cycle, so the sum and the limit
+  // come from registers, and close_wait only selects.
   always_comb begin
-    for (int c = 0; c < NUM_CARRIERS; c++) begin
-      wait_limit[c] = WAIT_BITS'(setting_data[c][active_setting[c]] >> 2) + WAIT_EXTRA;
-    end
     within_reach = word_valid ? (word_first ? word_mask : word_carrier) : '0;
     wait_counted = (close_wait & within_reach) != '0;
-    wait_count = wait_cycles + WAIT_BITS'(wait_counted);
+    wait_count = wait_cycles + WAIT_BITS'((wait_last & within_reach) != '0);
+    for (int c = 0; c < NUM_CARRIERS; c++) begin
+      wait_limit[c] = WAIT_BITS'(setting_data[c][active_setting[c]] >> 2) + WAIT_EXTRA;
+      limit_reached[c] = wait_count >= wait_limit[c];
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -590,16 +617,12 @@ module sch_finish
         wait_mask <= word_mask;
       end
       wait_last <= close_wait;
-      if (close_wait == '0) begin
-        wait_cycles <= '0;
-      end else if (close_wait == wait_last) begin
+      if ((close_wait & wait_last) != '0) begin
         wait_cycles <= wait_count;
       end else begin
         wait_cycles <= WAIT_BITS'(wait_counted);
       end
-      for (int c = 0; c < NUM_CARRIERS; c++) begin
-        wait_over[c] <= close_wait[c] & wait_last[c] & (wait_count >= wait_limit[c]);
-      end
+      wait_over <= close_wait & wait_last & limit_reached;
     end
   end
 
