@@ -14,6 +14,13 @@ BENCH_RUNS := workload random_ready back_to_back config_change two_carriers spar
 # come while carriers are held.
 THROUGHPUT_RUNS := close_in_step long_on_small_storage close_beside_full long_after_held
 
+# Runs of the early close grant: a carrier waits only while the select stage can choose it, and
+# never longer than L[c]. They pass only from the selector that states that rule (release 2.1
+# after its delivery, and the derivative). lone_beside_group times a lone packet of one stream
+# group while another group loads its own carrier, and above_skew_bound the frames of a slow
+# carrier above its skew bound.
+GRANT_RUNS := lone_beside_group above_skew_bound
+
 # A run's plusargs are +test=NAME, but for the burst sweep's full form. Its short form runs
 # inside back_to_back.
 bench_args = case $(1) in burst_sweep_full) echo "+test=burst_sweep +sweep=full" ;; *) echo "+test=$(1)" ;; esac

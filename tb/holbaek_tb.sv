@@ -4612,6 +4612,273 @@ module holbaek_tb;
     missed = measured_valid - measured_accepted - missed_before;
   endtask
 
+  // Early close grants that the select stage cannot serve
+
+  // A setting as the new runs print it
+  function automatic string grant_setting_text(int setting);
+    return $sformatf("modcod %0d", setting);
+  endfunction
+
+  // 18. A lone packet of one stream group while another group loads its own carrier. Stream A
+  // is masked to carrier 0 alone and stream B to carrier 1 alone, so these two carriers are the
+  // active ones. B's 64-byte packets come back to back, faster than carrier 1 drains at 2 bytes
+  // a cycle, so that B's words always wait in ingress. A's 33-byte packet opens a frame on the
+  // idle carrier 0, which asks to close early once the packet is packed. Carrier 1 then asks too
+  // or cannot take a first word with room for a long packet, so rule 2 or 4 of the early close
+  // grant would keep carrier 0 waiting for words. The selector of release 2.1 as delivered kept
+  // it waiting while B was offered, and A's frame never left.
+  //
+  // The limit, from the interface: carrier 0 waits only while the select stage can choose it,
+  // and the data words there are B's, whose mask leaves carrier 0 out (Early close), so its
+  // early close is granted at once. Its frame's first beat then comes at most D = 15 cycles after
+  // the choice of A's last word (Reorder window, D). That choice comes SELECT_AFTER_ACCEPT = 2
+  // cycles after the word's transfer at the pins (ingress register and parse), since the words
+  // ahead of it are A's own and go to carrier 0's empty bank. The rule reads eligibility, which
+  // is registered and lags by one cycle (Carrier choice), so one cycle more is allowed:
+  // 2 + 15 + 1 = 18 cycles from the transfer of A's last word to the first beat of its frame
+  // on m_frame0_*. The modulators' tready stays high, so the beat is taken when offered.
+  localparam int LONE_STREAM = 6;
+  localparam int GROUP_STREAM = 11;
+  localparam int LONE_LENGTH = 33;
+  localparam int GROUP_LENGTH = 64;
+  localparam int LONE_LOAD = 3000;
+  localparam int LONE_TIMEOUT = 8000;
+  localparam int ELIGIBLE_LAG = 1;
+  localparam int LONE_DELAY_LIMIT = SELECT_AFTER_ACCEPT + EARLY_CLOSE_DELAY + ELIGIBLE_LAG;
+  localparam int LONE_SETTINGS[3] = '{1, 2, 10};
+
+  task automatic test_lone_beside_group();
+    foreach (LONE_SETTINGS[k]) lone_beside_group_case(LONE_SETTINGS[k]);
+  endtask
+
+  // Every carrier at one setting and cost 0x0080, stream A on carrier 0, stream B on carrier 1
+  // and every other stream unmapped. One packet on each of A and B opens the first frames at the
+  // new setting.
+  task automatic lone_beside_group_case(int setting);
+    bit [31:0] commands[$];
+    string name;
+    int sequence_number;
+    int key;
+    longint queued;
+    longint last_word = -1;
+    longint delay = -1;
+    longint low_valid = 0;
+    longint held = 0;
+    bit seen = 1'b0;
+
+    name = $sformatf("lone_beside_group %s", grant_setting_text(setting));
+    start_throughput_case();
+    for (int c = 0; c < CARRIERS; c++) begin
+      commands.push_back(command_write(address_cost(c), 'h80));
+      commands.push_back(command_write(address_modcod(c), setting));
+    end
+    for (int s = 0; s < NUM_STREAMS; s++) commands.push_back(command_write(address_mask(s), 4'h0));
+    commands.push_back(command_write(address_mask(LONE_STREAM), 4'h1));
+    commands.push_back(command_write(address_mask(GROUP_STREAM), 4'h2));
+    queue_config(commands);
+    queue_packet(LONE_STREAM, 1);
+    queue_packet(GROUP_STREAM, 1);
+    wait_settled();
+    for (int c = 0; c < 2; c++) begin
+      if (frames_at(c, setting) == 0) report_error($sformatf("%s: carrier %0d sent no frame at its setting", name, c));
+    end
+    $display("%s: stream %0d on carrier 0, stream %0d on carrier 1, every carrier at cost 0x0080, %0d-byte packets of stream %0d back to back",
+             name, LONE_STREAM, GROUP_STREAM, GROUP_LENGTH, GROUP_STREAM);
+
+    // B alone, then A's packet behind B's, and B again
+    for (int cycles = 0; cycles < LONE_LOAD; cycles++) begin
+      while (send_queue.size() < 4) queue_packet(GROUP_STREAM, GROUP_LENGTH);
+      @(posedge clk);
+      if (cycles > 0 && !s_axis_tvalid) low_valid++;
+      if (s_axis_tvalid && !s_axis_tready) held++;
+    end
+    sequence_number = model_sequence[LONE_STREAM];
+    key = LONE_STREAM * 65536 + sequence_number;
+    queue_packet(LONE_STREAM, LONE_LENGTH);
+    queued = cycle;
+    while (!seen) begin
+      while (send_queue.size() < 4) queue_packet(GROUP_STREAM, GROUP_LENGTH);
+      @(posedge clk);
+      if (!s_axis_tvalid) low_valid++;
+      if (s_axis_tvalid && !s_axis_tready) held++;
+      if (last_word < 0 && expected.exists(key) && expected[key].complete) last_word = expected[key].last_word_cycle;
+      if (last_word >= 0) begin
+        // Carrier 0 carries stream A alone, so its next frame is A's
+        if (frame_offered[0] > last_word) begin
+          seen = 1'b1;
+          delay = frame_offered[0] - last_word;
+        end else if (cycle - last_word >= LONE_TIMEOUT) begin
+          break;
+        end
+      end else if (cycle - queued >= LONE_TIMEOUT) begin
+        break;
+      end
+    end
+    $display("%s: stream %0d held ingress in %0d of %0d cycles", name, GROUP_STREAM, held, cycle - queued + LONE_LOAD);
+    if (low_valid > 0) report_error($sformatf("%s: s_axis_tvalid was low in %0d cycles while stream %0d was offered", name, low_valid, GROUP_STREAM));
+
+    // The source stops, and every packet must come out
+    wait_settled();
+    if (last_word < 0) begin
+      report_error($sformatf("%s: the last word of stream %0d's packet was not taken within %0d cycles", name, LONE_STREAM, LONE_TIMEOUT));
+    end else if (!seen) begin
+      $display("%s: no first beat within %0d cycles after the last word", name, LONE_TIMEOUT);
+      report_error($sformatf("%s: no frame began on m_frame0 within %0d cycles of the last word of stream %0d's %0d-byte packet (cycle %0d) while stream %0d was offered, limit %0d",
+                             name, LONE_TIMEOUT, LONE_STREAM, LONE_LENGTH, last_word, GROUP_STREAM, LONE_DELAY_LIMIT));
+    end else begin
+      $display("%s: first beat %0d cycles after the last word", name, delay);
+      if (delay > LONE_DELAY_LIMIT) begin
+        report_error($sformatf("%s: the first beat of stream %0d's frame came %0d cycles after its last word, limit %0d (2 to the select stage + D %0d + 1 of eligibility lag)",
+                               name, LONE_STREAM, delay, LONE_DELAY_LIMIT, EARLY_CLOSE_DELAY));
+      end
+    end
+    if (carrier_packets[0][LONE_STREAM] != 2) begin
+      report_error($sformatf("%s: carrier 0 carried %0d packets of stream %0d, expected 2", name, carrier_packets[0][LONE_STREAM], LONE_STREAM));
+    end
+    audit();
+  endtask
+
+  // 19. A slow carrier above its skew bound beside a full-rate one, with every stream masked to
+  // both. Carrier 0 runs at cost 0x0400 (16 cycles a word) and its modulator takes one beat in
+  // eight, exactly that rate; carrier 1 runs at ModCod 1, cost 0x0080 and full rate. Packets of
+  // 1 to 64 bytes come back to back on streams 0 to 7. Carrier 0 is eligible only near the end
+  // of each frame that it sends, so its open frame takes a packet or two and then sits above the
+  // skew bound while it asks to close. Carrier 1 cannot take a first word with room for a long
+  // packet meanwhile, so rule 2 or 4 keeps carrier 0 waiting. The selector of release 2.1 as
+  // delivered let it wait for as long as the source sent, and carrier 0 idled with a frame of
+  // data behind the one it had sent.
+  //
+  // The bound, from the interface, for each frame after the first that begins while the source
+  // offers, from the previous frame's last beat to its own first beat (both taken on m_frame0):
+  // - The open frame asks to close once it holds a data byte and the frame ahead has at most 64
+  //   beats left (Early close). Here it holds one before the frame ahead ends: carrier 0 is
+  //   eligible while its F, 4 cycles a byte, is at most carrier 1's F plus the skew bound
+  //   (Carrier choice), and carrier 1 holds ingress with a bank of up to 1,024 bytes at half a
+  //   cycle a byte, so carrier 0 turns eligible while the frame ahead still has bytes to send.
+  //   It then takes the next first word, as the one carrier with room for a long packet (Room
+  //   for a long packet). So the request is up by the frame ahead's last beat, and the bound
+  //   counts from there. A frame that stayed empty past that beat would need its first packet's
+  //   wait at the select stage added, which the interface does not bound; the check below would
+  //   then fail, and the log shows the gap.
+  // - G: the wait for the grant is at most L[0] cycles, the data field in bytes / 4 + 20 (237 at
+  //   ModCod 4, 462 at ModCod 10), and ends at once when carrier 0 is above its skew bound, since
+  //   the select stage can no longer choose it (Early close, Reorder window). One cycle more for
+  //   registered eligibility, as in run 18.
+  // - D = 15 cycles from the grant, which comes no earlier than the choice of the frame's last
+  //   word, to the cycle in which its first beat is offered (Reorder window, D).
+  // - The drain's own latency: the modulator takes one beat in eight, so an offered beat is
+  //   taken up to SKEW_DRAIN = 7 cycles later.
+  // bound = L[0] + 1 + D + 7: 260 cycles at ModCod 4 and 485 at ModCod 10.
+  localparam int SKEW_STREAMS = 8;
+  localparam int SKEW_SLOW_COST = 'h400;
+  localparam int SKEW_DRAIN = 7;
+  localparam int SKEW_AFTER_STOP = 100000;
+
+  // Setting of carrier 0, skew bound, stimulus seed and window of each sub-case. The first
+  // window holds 12 frames of carrier 0, and the shorter ones that follow 4 or 5 each.
+  localparam int SKEW_CASES[4][4] = '{'{4, 245, 1, 40000}, '{10, 245, 2, 28000}, '{4, 10, 3, 16000}, '{4, 32, 4, 16000}};
+
+  // The longest wait of an early close (Early close)
+  function automatic int wait_limit_of(int setting);
+    return data_capacity(setting) / 4 + 20;
+  endfunction
+
+  task automatic test_above_skew_bound();
+    // Four cases of 20,000 to 45,000 cycles each, which pass the usual limit
+    cycle_limit = 1000000;
+    foreach (SKEW_CASES[k]) above_skew_bound_case(SKEW_CASES[k][0], SKEW_CASES[k][1], SKEW_CASES[k][2], SKEW_CASES[k][3]);
+  endtask
+
+  task automatic above_skew_bound_case(int setting, int skew, int unsigned case_seed, int window);
+    bit [31:0] commands[$];
+    string name;
+    int bound;
+    int began = 0;
+    int late = 0;
+    longint start;
+    longint last_start;
+    longint gap;
+    longint largest = -1;
+    longint low_valid = 0;
+    bit open_gap_reported = 1'b0;
+    bit open_gap;
+    string open_text = "";
+
+    name = $sformatf("above_skew_bound %s skew %0d", grant_setting_text(setting), skew);
+    bound = wait_limit_of(setting) + ELIGIBLE_LAG + EARLY_CLOSE_DELAY + SKEW_DRAIN;
+    start_throughput_case();
+    ready_mode[0] = READY_COST;
+    ready_cost[0] = SKEW_SLOW_COST;
+    commands.push_back(command_write(address_cost(0), SKEW_SLOW_COST));
+    commands.push_back(command_write(address_modcod(0), setting));
+    commands.push_back(command_write(address_skew(0), skew));
+    commands.push_back(command_write(address_cost(1), 'h80));
+    commands.push_back(command_write(address_modcod(1), 1));
+    commands.push_back(command_write(address_skew(1), 'hFFFF));
+    for (int s = 0; s < NUM_STREAMS; s++) commands.push_back(command_write(address_mask(s), (s < SKEW_STREAMS) ? 4'h3 : 4'h0));
+    send_commands(commands);
+    wait_settled();
+    $display("%s: carrier 0 at cost 0x%04x with its modulator at one beat in eight, carrier 1 at ModCod 1 and cost 0x0080, packets of 1 to 64 bytes on streams 0 to %0d, seed %0d, bound %0d cycles (L[0] %0d + 1 + D %0d + %0d)",
+             name, SKEW_SLOW_COST, SKEW_STREAMS - 1, case_seed, bound, wait_limit_of(setting), EARLY_CLOSE_DELAY, SKEW_DRAIN);
+
+    reseed(case_seed);
+    start = cycle;
+    last_start = frame_start[0];
+    for (int cycles = 0; cycles < window; cycles++) begin
+      while (send_queue.size() < 4) queue_packet(random_range(0, SKEW_STREAMS - 1), random_range(1, 64));
+      @(posedge clk);
+      if (cycles > 0 && !s_axis_tvalid) low_valid++;
+
+      // A frame that began on carrier 0, and its gap behind the frame ahead
+      if (frame_start[0] != last_start) begin
+        last_start = frame_start[0];
+        began++;
+        if (frame_end[0].size() > 0 && frame_end[0][$] > start) begin
+          gap = frame_start[0] - frame_end[0][$];
+          if (gap > largest) largest = gap;
+          if (gap > bound) begin
+            late++;
+            report_error($sformatf("%s: carrier 0's frame %0d began %0d cycles after the frame ahead ended at cycle %0d, bound %0d",
+                                   name, began, gap, frame_end[0][$], bound));
+          end
+        end
+        open_gap_reported = 1'b0;
+      end
+
+      // A frame ahead that ended with none begun behind it
+      if (!open_gap_reported && frame_end[0].size() > 0 && frame_end[0][$] > start && frame_start[0] < frame_end[0][$] &&
+          cycle - frame_end[0][$] > bound) begin
+        open_gap_reported = 1'b1;
+        late++;
+        report_error($sformatf("%s: no frame began on carrier 0 within %0d cycles after the frame ahead ended at cycle %0d, while the source offered",
+                               name, bound, frame_end[0][$]));
+      end
+    end
+    if (low_valid > 0) report_error($sformatf("%s: s_axis_tvalid was low in %0d cycles of the window", name, low_valid));
+
+    // A gap still open when the source stops counts up to that cycle
+    open_gap = frame_end[0].size() > 0 && frame_end[0][$] > start && frame_start[0] < frame_end[0][$];
+    if (open_gap && cycle - frame_end[0][$] > largest) largest = cycle - frame_end[0][$];
+    if (open_gap) open_text = " (still open when the source stopped)";
+    $display("%s: %0d frames began on carrier 0 in %0d cycles, largest gap %0d cycles%s, %0d over the bound of %0d",
+             name, began, window, largest, open_text, late, bound);
+    if (began < 2) report_error($sformatf("%s: carrier 0 began %0d frames in %0d cycles", name, began, window));
+
+    // The source stops. A frame still missing behind the last one that ended shows how long
+    // carrier 0 idled.
+    if (open_gap) begin
+      while (frame_start[0] < frame_end[0][$] && cycle - frame_end[0][$] < SKEW_AFTER_STOP) @(posedge clk);
+      if (frame_start[0] > frame_end[0][$]) begin
+        $display("%s: carrier 0's next frame began %0d cycles after the frame ahead ended at cycle %0d, %0d cycles after the source stopped",
+                 name, frame_start[0] - frame_end[0][$], frame_end[0][$], frame_start[0] - (start + window));
+      end
+    end
+
+    // Every packet must come out
+    wait_settled();
+    audit();
+  endtask
+
   // Run
   // Every run starts from an initial block of its own. The simulator inlines
   // a run's tasks into the block that calls them, and with all runs in one
@@ -4642,7 +4909,7 @@ module holbaek_tb;
     check_crc_vectors();
     if (!(test_name inside {"workload", "random_ready", "back_to_back", "config_change", "two_carriers", "sparse", "taglog", "bad_inputs", "reset", "odd_lengths", "stalled_carrier", "full_rate_small", "burst_sweep", "taglog_reset",
                          "close_in_step", "long_on_small_storage",
-                         "close_beside_full", "long_after_held"})) begin
+                         "close_beside_full", "long_after_held", "lone_beside_group", "above_skew_bound"})) begin
       report_error($sformatf("unknown run '%s'", test_name));
       end_run();
     end
@@ -4793,6 +5060,22 @@ module holbaek_tb;
     wait (run_ready);
     if (test_name == "long_after_held") begin
       test_long_after_held();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (run_ready);
+    if (test_name == "lone_beside_group") begin
+      test_lone_beside_group();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (run_ready);
+    if (test_name == "above_skew_bound") begin
+      test_above_skew_bound();
       end_run();
     end
   end

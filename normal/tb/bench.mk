@@ -23,7 +23,7 @@ NORMAL_BENCH_RUNS := $(BENCH_RUNS) taglog_reset \
                      normal_frames normal_full_field normal_fragments normal_type_switch normal_early_close \
                      normal_reset normal_mixed normal_config normal_workload \
                      normal_unequal_frames close_in_step long_on_small_storage \
-                     close_beside_full long_after_held
+                     close_beside_full long_after_held $(GRANT_RUNS)
 
 .PHONY: normal-bench normal-bench-build normal-bench-2.0
 
