@@ -989,3 +989,71 @@ runs.
 Noted and not a fault: with one active carrier no request waits. The plan states the longest wait, that the waiting
 carrier's modulator can idle meanwhile, and that the most-room choice is
 among the eligible carriers in the word's mask, ties to the lower carrier.
+
+Grant wait review (after release 2.1)
+-------------------------------------
+
+Release 2.1's grant rules let an early close wait for a carrier that the
+select stage could not choose, which simulation at the top's ports showed
+(W1). The mended rule was then read against the requirements, the plan and
+the interface alone, with concrete cases worked through it, before the
+layouts were built again (W2 to W5).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 16 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - W1
+     - The waiting carrier was picked by bank, descriptor FIFO, closed
+       frames and room alone. A carrier outside the masks of the streams
+       that offered words, or above its skew bound, waited while nothing
+       filled its frame, for as long as the source sent.
+     - serious
+     - A carrier waits only while it is eligible and the waiting word's
+       stream holds it in its mask, and for at most L[c] counted cycles.
+     - ``lone_beside_group``, ``above_skew_bound``; the finish unit bench
+     - pass
+   * - W2
+     - A limit that counts every cycle runs out while the tail of a
+       1,500-byte packet on another carrier passes (375 cycles against an
+       L of 113 at ModCod 1). The grant then leaves no carrier with room
+       for a long packet, and the next one fills a bank behind two closed
+       frames while two modulators idle.
+     - serious
+     - The limit counts only cycles whose word the waiting carrier could
+       take: a first word of a stream that holds it, or a word of its own
+       packet.
+     - ``wait_after_tail``; the finish unit bench
+     - pass
+   * - W3
+     - A dropped packet's word (mask zero) at the select stage could end a
+       wait as a word of a stream that leaves the carrier out.
+     - minor
+     - Dropped words count as configuration words do, and the last data
+       word that was not dropped stays in force (the RTL already did so,
+       the interface now says it).
+     - ``wait_after_tail``
+     - pass
+   * - W4
+     - The interface did not say whether rules 2 and 4 pick the highest
+       asking carrier before or after the test that the select stage can
+       choose it, nor whether the wait can move to another carrier.
+     - minor
+     - The rules pick among carriers that pass the test, every cycle, and
+       a carrier that stops waiting is granted at once.
+     - the finish unit bench's directed cases
+     - pass
+   * - W5
+     - The plan applied the wait while any word was at the select stage,
+       the interface only while a data word was there or any word behind
+       it.
+     - minor
+     - The plan takes the interface's wording.
+     - text
+     - text

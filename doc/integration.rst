@@ -28,10 +28,13 @@ For the integrator:
 
 * The reorder bound T holds G, the wait of an early close for its grant
   (*Holbaek-SCH interface*, Reorder window). While a word is in ingress G is
-  at most the ingress time of the carrier's data field plus 20 cycles, and
-  with ingress empty at most 14 cycles for each other active carrier, so D
-  = 15 cycles holds for a frame whose early close is granted at once. The
-  receiver's reorder buffer must cover G, with J.
+  at most L[c] cycles whose word the carrier could take (its data field in
+  words plus 20) and the ingress time of the words that do not count, such
+  as the tail of a long packet on another carrier. With ingress empty it is
+  at most 14 cycles for each other active carrier. A carrier that the select
+  stage cannot choose, because the waiting stream's mask leaves it out or it
+  is above its skew bound, is granted at once, so D = 15 cycles holds for
+  its frame. The receiver's reorder buffer must cover G, with J.
 * A first word can go to a carrier whose F is up to its skew bound above
   the lowest, where the lowest-F carrier lacks room for a 1,500-byte
   packet, or to a carrier whose filled frame's charge of at most 15 bytes

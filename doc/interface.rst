@@ -787,8 +787,9 @@ cycles after the first of those later packets, where:
   plus the ingress time of the words that do not count: the rest of the
   packet in flight when c starts to wait (375 cycles for 1,500 bytes), the
   later words of packets that a carrier with a pending setting or with two
-  closed frames takes ahead of c, configuration words and dropped words.
-  This holds for every mask and skew setting. G ends sooner once another
+  closed frames takes ahead of c, configuration words and dropped words. A
+  later word that waits at the select stage for its own carrier's bank adds
+  its wait. This holds for every mask and skew setting. G ends sooner once another
   carrier qualifies, once c's frame fills and closes as usual, or once the
   select stage can no longer choose c, because c has left its skew bound or
   a word of a stream whose mask leaves c out has come. While c waits, every
