@@ -397,10 +397,12 @@ module sch_finish
     adjust <= adjust_next;
   end
 
+  logic [NUM_CARRIERS-1:0] filled;
+
   always_comb begin
     for (int c = 0; c < NUM_CARRIERS; c++) begin
       if (adjust_valid && adjust_carrier == CARRIER_BITS'(c)
-          && (adjust_kind == JOB_OVERHEAD || (rebuild_live && outstanding[c] != '0))) begin
+          && (adjust_kind == JOB_OVERHEAD || (rebuild_live && filled[c]))) begin
         adjust_land[c] = adjust;
       end else begin
         adjust_land[c] = '0;
@@ -965,13 +967,17 @@ module sch_finish
     end
   end
 
+  // filled[c] is W[c] != 0, registered from the zero test of the uncharged outcome, so that a
+  // landing rebuild job reads it without a compare of W in front of F's adders.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       finish_time <= '0;
       outstanding <= '0;
+      filled <= '0;
     end else begin
       finish_time <= finish_next;
       outstanding <= outstanding_next;
+      filled <= charged | ~base_empty;
     end
   end
 
@@ -983,6 +989,9 @@ module sch_finish
   for (genvar c = 0; c < NUM_CARRIERS; c++) begin : g_check
     a_credit_range: assert property (@(posedge clk) disable iff (!rst_n)
       credit[c] != 2'b11);
+
+    a_filled_exact: assert property (@(posedge clk) disable iff (!rst_n)
+      filled[c] == (outstanding[c] != '0));
 
     a_outstanding_no_wrap: assert property (@(posedge clk) disable iff (!rst_n)
       !outstanding_base[c][OUTSTANDING_BITS]);
