@@ -18,8 +18,10 @@ THROUGHPUT_RUNS := close_in_step long_on_small_storage close_beside_full long_af
 # never longer than L[c]. They pass only from the selector that states that rule (release 2.1
 # after its delivery, and the derivative). lone_beside_group times a lone packet of one stream
 # group while another group loads its own carrier, and above_skew_bound the frames of a slow
-# carrier above its skew bound.
-GRANT_RUNS := lone_beside_group above_skew_bound
+# carrier above its skew bound. wait_after_tail measures ingress over a long packet that comes
+# while a carrier waits behind the tail of another long packet, and passes only once L[c]
+# counts just the cycles whose word the waiting carrier could take.
+GRANT_RUNS := lone_beside_group above_skew_bound wait_after_tail
 
 # A run's plusargs are +test=NAME, but for the burst sweep's full form. Its short form runs
 # inside back_to_back.

@@ -5839,6 +5839,184 @@ module holbaek_tb;
     audit();
   endtask
 
+  // 30. An early close that waits while the tail of a long packet on another carrier passes the
+  // select stage. Carriers 0 and 1 run at ModCod 1 and cost 0x0300 (12 cycles a word) with their
+  // modulators at one beat in six, carrier 2 at ModCod 1 and carrier 3 at ModCod 10, both at cost
+  // 0x0080 and full rate. Stream 0 is masked to all four carriers and every other stream to none.
+  // From idle carriers, packets of stream 0 come back to back:
+  // - P_a and P_b, 1,500 bytes each, go to carriers 0 and 1 in turn. Each fills two frames, and
+  //   the rest, about 757 bytes, waits in its bank behind two closed frames.
+  // - Y, 400 bytes, goes to carrier 2. Its first frame fills, and the rest opens the next one.
+  // - P, 948 to 1,040 bytes, goes to the idle carrier 3, whose early close is granted at once
+  //   because carrier 2 can still take a first word with room for a long packet. Carrier 3 is
+  //   then held until P's frame has closed, about 14 cycles after P's last word.
+  // - Q, 1,500 bytes, right behind P.
+  // Carrier 2 asks to close once the first frame of Y has 64 beats left, during P. Carriers 0 and
+  // 1 cannot take a first word and carrier 3 is held, so carrier 2 waits (rule 2 of the early
+  // close grant). P's later words go to carrier 3 and do not count towards L[2] = 113, so carrier
+  // 2 still waits when Q's first word comes, and Q goes to it, the one carrier with room for a
+  // long packet. The selector before the count was mended counted every cycle of the wait. From
+  // P = 988 bytes on, its count ran out during P's tail a few cycles before Q came, while carrier
+  // 3 was still held, so Q went to carrier 0, whose bank filled after 66 words and held ingress
+  // for over 3,000 cycles. From P = 1,028 bytes on, carrier 2's own hold had ended by then and Q
+  // went to it again.
+  //
+  // The limit: a packet of up to 1,500 bytes on a carrier with room for a long packet never
+  // waits for its bank while the modulator takes data at its cost (Room for a long packet). The
+  // source keeps tvalid high through Q, so ingress must take one word a cycle from Q's first word
+  // to its last, 1.0000 words a cycle. Nothing ahead of Q holds ingress, so its first word must
+  // also be taken in the cycle in which it is offered.
+  //
+  // Two more sub-cases put words that do not count between P and Q in place of as many words of
+  // P's tail, so that Q comes when it does at P = 988 bytes. One holds four register reads, whose
+  // replies m_status takes at once. The reply queue holds four replies, and each takes 6 cycles
+  // on m_status, so a fifth read would hold ingress and Q's words behind it. More reads would
+  // also outlast carrier 3's hold, and carrier 3 would then qualify under rule 1 and end the
+  // wait at any count. The other holds a one-beat packet of a stream whose mask is 0, which is
+  // dropped. Every carrier is at short frames.
+  localparam int TAIL_STREAM = 0;
+  localparam int TAIL_DROPPED_STREAM = 5;
+  localparam int TAIL_LONG = 1500;
+  localparam int TAIL_OPENING = 400;
+  localparam int TAIL_SHORTEST = 948;
+  localparam int TAIL_LONGEST = 1040;
+  localparam int TAIL_STEP = 4;
+  localparam int TAIL_READS = 4;
+  localparam int TAIL_READS_LENGTH = 972;
+  localparam int TAIL_DROPPED_LENGTH = 984;
+  localparam int TAIL_SETTINGS[CARRIERS] = '{1, 1, 1, 10};
+  localparam int TAIL_COSTS[CARRIERS] = '{'h300, 'h300, 'h80, 'h80};
+
+  // Carriers that P_a, P_b, Y and P must take for the case to hold
+  localparam int TAIL_PLACES[4] = '{0, 1, 2, 3};
+  localparam int TAIL_WAITING = 2;
+
+  task automatic test_wait_after_tail();
+    // Twenty-six cases of about 10,000 cycles each, and 14,000 where Q fills a bank, which pass
+    // the usual limit
+    cycle_limit = 1000000;
+    for (int length = TAIL_SHORTEST; length <= TAIL_LONGEST; length += TAIL_STEP) wait_after_tail_case(length, 0, 1'b0);
+    wait_after_tail_case(TAIL_READS_LENGTH, TAIL_READS, 1'b0);
+    wait_after_tail_case(TAIL_DROPPED_LENGTH, 0, 1'b1);
+  endtask
+
+  task automatic wait_after_tail_case(int tail_length, int reads, bit dropped);
+    bit [31:0] commands[$];
+    string name;
+    string between = "";
+    string places = "";
+    int first;
+    longint valid_before;
+
+    name = $sformatf("tail_%0d", tail_length);
+    if (reads > 0) begin
+      name = $sformatf("%s_reads_%0d", name, reads);
+      between = $sformatf(", %0d register reads before Q", reads);
+    end
+    if (dropped) begin
+      name = {name, "_dropped"};
+      between = ", a dropped one-beat packet before Q";
+    end
+    start_throughput_case();
+    for (int c = 0; c < CARRIERS; c++) begin
+      if (TAIL_COSTS[c] != 'h80) begin
+        ready_mode[c] = READY_COST;
+        ready_cost[c] = TAIL_COSTS[c];
+      end
+    end
+
+    // Settings, with streams 1 to 4 each on one carrier for a first frame at its setting
+    for (int c = 0; c < CARRIERS; c++) begin
+      commands.push_back(command_write(address_cost(c), TAIL_COSTS[c]));
+      commands.push_back(command_write(address_modcod(c), TAIL_SETTINGS[c]));
+      commands.push_back(command_write(address_skew(c), 'hFFFF));
+    end
+    for (int s = 0; s < NUM_STREAMS; s++) begin
+      if (s == TAIL_STREAM) commands.push_back(command_write(address_mask(s), 4'hF));
+      else if (s >= 1 && s <= CARRIERS) commands.push_back(command_write(address_mask(s), 4'h1 << (s - 1)));
+      else commands.push_back(command_write(address_mask(s), 4'h0));
+    end
+    send_commands(commands);
+    for (int c = 0; c < CARRIERS; c++) queue_packet(c + 1, 1);
+    wait_settled();
+    commands.delete();
+    for (int c = 0; c < CARRIERS; c++) begin
+      if (frames_at(c, TAIL_SETTINGS[c]) == 0) report_error($sformatf("wait_after_tail %s: carrier %0d sent no frame at its setting", name, c));
+      commands.push_back(command_write(address_mask(c + 1), 4'h0));
+    end
+    send_commands(commands);
+    $display("wait_after_tail %s: packets of %0d, %0d, %0d, %0d and %0d bytes%s", name, TAIL_LONG, TAIL_LONG, TAIL_OPENING, tail_length, TAIL_LONG, between);
+
+    // P_a, P_b, Y, P, the words that do not count, and Q
+    wait_stream = TAIL_STREAM;
+    wait_carrier.delete();
+    wait_accept.delete();
+    wait_last_word.delete();
+    first = model_sequence[TAIL_STREAM];
+    queue_packet(TAIL_STREAM, TAIL_LONG);
+    queue_packet(TAIL_STREAM, TAIL_LONG);
+    queue_packet(TAIL_STREAM, TAIL_OPENING);
+    queue_packet(TAIL_STREAM, tail_length);
+    commands.delete();
+    for (int i = 0; i < reads; i++) commands.push_back(command_read(address_mask(i % NUM_STREAMS)));
+    if (reads > 0) queue_config(commands);
+    if (dropped) queue_packet(TAIL_DROPPED_STREAM, 1);
+    valid_before = measured_valid;
+    queue_packet(TAIL_STREAM, TAIL_LONG, 0, OPTION_MEASURED);
+    wait_sent();
+    wait_settled();
+    wait_stream = -1;
+
+    // P_a, P_b, Y and P must have gone where the case needs them
+    for (int k = 0; k < 5; k++) begin
+      if (!wait_carrier.exists(first + k)) begin
+        report_error($sformatf("wait_after_tail %s: packet %0d of the case never arrived", name, k + 1));
+        places = {places, " -"};
+      end else begin
+        places = {places, $sformatf(" %0d", wait_carrier[first + k])};
+        if (k < 4 && wait_carrier[first + k] != TAIL_PLACES[k]) begin
+          report_error($sformatf("wait_after_tail %s: packet %0d went to carrier %0d, the case needs carrier %0d",
+                                 name, k + 1, wait_carrier[first + k], TAIL_PLACES[k]));
+        end
+      end
+    end
+    $display("wait_after_tail %s: P_a, P_b, Y, P and Q went to carriers%s", name, places);
+    if (wait_accept.exists(first + 4)) wait_after_tail_figure(name, first + 4, valid_before);
+    audit();
+    report_stalls();
+  endtask
+
+  // Q's figure and verdict, with the time between carrier 2's request and Q
+  task automatic wait_after_tail_figure(string name, int sequence_number, longint valid_before);
+    int words;
+    longint span;
+    longint first_wait;
+    longint asked;
+    longint reached;
+    real ratio;
+
+    // Carrier 2 asks once the frame ahead, sent at a beat a cycle, has 64 beats left. The port
+    // sees that frame a few cycles after the partition does, so the figure is close, not exact.
+    if (frame_end[TAIL_WAITING].size() > 2) begin
+      asked = frame_end[TAIL_WAITING][1] - 63;
+      reached = wait_accept[sequence_number] + SELECT_AFTER_ACCEPT;
+      $display("wait_after_tail %s: Q's first word reached the select stage about %0d cycles after carrier 2 asked to close, L[2] %0d, and carrier 2's next frame carried %0d of %0d data bytes",
+               name, reached - asked, wait_limit_of(TAIL_SETTINGS[TAIL_WAITING]), frame_fill[TAIL_WAITING][2],
+               data_capacity(TAIL_SETTINGS[TAIL_WAITING]));
+    end
+
+    // Words a cycle from Q's first word to its last
+    words = (TAIL_LONG + 3) / 4;
+    span = wait_last_word[sequence_number] - wait_accept[sequence_number] + 1;
+    first_wait = measured_valid - valid_before - span;
+    ratio = real'(words) / real'(span);
+    $display("FIGURE ingress_words_per_cycle_wait_after_tail_%s %0.4f", name, ratio);
+    $display("wait_after_tail %s: %0d words of Q in %0d cycles from its first word to its last, which waited %0d cycles at the port",
+             name, words, span, first_wait);
+    if (span > words) report_error($sformatf("wait_after_tail %s: ingress took no word of Q in %0d cycles with tvalid high", name, span - words));
+    if (first_wait > 0) report_error($sformatf("wait_after_tail %s: Q's first word waited %0d cycles at the port", name, first_wait));
+  endtask
+
   // Run
   // Every run starts from an initial block of its own. The simulator inlines
   // a run's tasks into the block that calls them, and with all runs in one
@@ -5871,7 +6049,8 @@ module holbaek_tb;
                          "normal_frames", "normal_full_field", "normal_fragments", "normal_type_switch", "normal_early_close",
                          "normal_reset", "normal_mixed", "normal_config", "normal_unequal_frames",
                          "normal_workload", "close_in_step", "long_on_small_storage",
-                         "close_beside_full", "long_after_held", "lone_beside_group", "above_skew_bound"})) begin
+                         "close_beside_full", "long_after_held", "lone_beside_group", "above_skew_bound",
+                         "wait_after_tail"})) begin
       report_error($sformatf("unknown run '%s'", test_name));
       end_run();
     end
@@ -6118,6 +6297,14 @@ module holbaek_tb;
     wait (run_ready);
     if (test_name == "above_skew_bound") begin
       test_above_skew_bound();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (run_ready);
+    if (test_name == "wait_after_tail") begin
+      test_wait_after_tail();
       end_run();
     end
   end
