@@ -110,8 +110,8 @@ ci-mutants-normal:
 ci-layout-normal:
 	$(MAKE) --no-print-directory ci-normal
 
-# The four throughput runs on the derivative and on release 2.1's 153.6 MHz
-# grade, which sign-off's twelve runs leave out
+# The throughput runs and the early close grant's runs on the derivative and
+# on release 2.1's 153.6 MHz grade, which sign-off's twelve runs leave out
 ci-throughput:
 	$(MAKE) --no-print-directory normal-bench-throughput
 	$(MAKE) --no-print-directory bench-2.1-153-throughput

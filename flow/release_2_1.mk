@@ -140,15 +140,15 @@ release-2.1-$(1)-rtl: $$(RELEASE_2_1_$(1))/rtl/patched
 release-2.1-$(1)-bench: $$(RELEASE_2_1_$(1))/tb/patched
 
 # The bench's runs on the grade's RTL at its period, with the throughput runs
-# (THROUGHPUT_RUNS in tb/bench.mk) and the early close grant's (GRANT_RUNS), and the
-# throughput runs alone
+# (THROUGHPUT_RUNS in tb/bench.mk) and the early close grant's (GRANT_RUNS), and
+# those two lists alone
 bench-2.1-$(1): $$(RELEASE_2_1_$(1))/rtl/patched $$(RELEASE_2_1_$(1))/tb/patched
 	$$(call release_2_1_make,$(1)) bench BENCH_FILES=$$(RELEASE_2_1_$(1))/tb/holbaek_tb.sv \
 	    BENCH_PERIOD=$$(RELEASE_2_1_$(1)_PERIOD) BENCH_RUNS='$$(BENCH_RUNS) $$(THROUGHPUT_RUNS) $$(GRANT_RUNS)'
 
 bench-2.1-$(1)-throughput: $$(RELEASE_2_1_$(1))/rtl/patched $$(RELEASE_2_1_$(1))/tb/patched
 	$$(call release_2_1_make,$(1)) bench BENCH_FILES=$$(RELEASE_2_1_$(1))/tb/holbaek_tb.sv \
-	    BENCH_PERIOD=$$(RELEASE_2_1_$(1)_PERIOD) BENCH_RUNS='$$(THROUGHPUT_RUNS)'
+	    BENCH_PERIOD=$$(RELEASE_2_1_$(1)_PERIOD) BENCH_RUNS='$$(THROUGHPUT_RUNS) $$(GRANT_RUNS)'
 
 release-2.1-$(1)-%: $$(RELEASE_2_1_$(1))/rtl/patched
 	$$(call release_2_1_make,$(1)) $$*

@@ -70,10 +70,10 @@ normal-bench-build: $(NORMAL_BENCH_DIR)/obj/Vholbaek_tb
 normal-bench: $(NORMAL_BENCH_DIR)/obj/Vholbaek_tb
 	$(call normal_bench_runs,$(NORMAL_BENCH_DIR),$(NORMAL_BENCH_RUNS))
 
-# The throughput runs alone, for CI
+# The throughput and grant runs alone, for CI
 .PHONY: normal-bench-throughput
 normal-bench-throughput: $(NORMAL_BENCH_DIR)/obj/Vholbaek_tb
-	$(call normal_bench_runs,$(NORMAL_BENCH_DIR),$(THROUGHPUT_RUNS))
+	$(call normal_bench_runs,$(NORMAL_BENCH_DIR),$(THROUGHPUT_RUNS) $(GRANT_RUNS))
 
 # Release 2.0's bench, changed only in the expected ID and the width of tuser, with every
 # carrier at short frames
