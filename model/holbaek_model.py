@@ -110,6 +110,7 @@ class Holbaek:
         self.cycle = 0
         self.selector = Selector(rules=self.selector_rules)
         self.word_valid = False
+        self.word_mask = 0
         self.carriers = [Carrier(c, self.num_streams, self.ready[c]) for c in range(CARRIERS)]
         self.banks = [deque() for _ in range(CARRIERS)]
         self.descriptors = [0] * CARRIERS
@@ -233,6 +234,7 @@ class Holbaek:
                 packet = {"kind": "drop"}
             else:
                 self.word_valid = True
+                self.word_mask = self.masks[stream]
                 if self.grant_rules:
                     room = [self._bank_room(c) for c in range(CARRIERS)]
                     carrier = self.selector.choose(self.masks[stream], room)
@@ -246,6 +248,8 @@ class Holbaek:
         else:
             packet = self.packet
             self.word_valid = packet["kind"] == "data"
+            if self.word_valid:
+                self.word_mask = self.masks[packet["stream"]]
             if packet["kind"] == "data" and len(self.banks[packet["carrier"]]) >= BANK_WORDS:
                 return
 
@@ -328,7 +332,8 @@ class Holbaek:
         self.selector.pending_data = [self._pending_data(c) for c in range(CARRIERS)]
         self.selector.room_first = [self._bank_room(c) for c in range(CARRIERS)]
         self.selector.setting_pending = [self.pending[c] is not None for c in range(CARRIERS)]
-        self.selector.step(charges, credits, overheads, switches, word_valid=self.word_valid, ingress_busy=ingress_busy)
+        self.selector.step(charges, credits, overheads, switches, word_valid=self.word_valid, ingress_busy=ingress_busy,
+                           word_mask=self.word_mask)
         self.cycle += 1
 
     def idle(self):

@@ -14,11 +14,16 @@ FRAME_HEADER_BYTES = 10
 BANK_BYTES = 1024
 LONG_PACKET_BYTES = 1585
 
+# Early close wait limit (interface, Early close): L[c] is the active data field in 4-byte words plus
+# this margin, and the RTL counts it in 11 bits
+WAIT_EXTRA = 20
+WAIT_BITS = 11
+
 
 # Selector rules of the releases (Selector(rules=...), Holbaek(selector_rules=...))
 REQUEST_RULES = "request"      # 1.x: a close_request holds its carrier at once
 GRANT_RULES_2_1 = "grant_2_1"  # release 2.1 and the derivative as signed off (eae215b)
-GRANT_RULES = "grant"          # the RTL after 2.1 (57ab820, b471f98)
+GRANT_RULES = "grant"          # the RTL after 2.1 (57ab820, b471f98, and a84dbc3's wait conditions)
 SELECTOR_RULES = (REQUEST_RULES, GRANT_RULES_2_1, GRANT_RULES)
 
 
@@ -68,7 +73,9 @@ class Selector:
     every other active carrier would be held. After it (GRANT_RULES) a frame that closes as usual
     holds nothing, a granted early close holds until its frame's charge lands, and the grants keep a
     carrier that can take the next first word by the four rules of the interface's Early close. A
-    carrier with two closed frames by Q cannot take that word.
+    carrier with two closed frames by Q cannot take that word. In rules 2 and 4 a carrier waits only
+    while the select stage can choose it (registered eligibility, and the mask of the data word at
+    the select stage, or of the last one there), and for at most L[c] cycles (wait_limit).
     """
 
     def __init__(self, overhead_latency=OVERHEAD_LATENCY, rebuild_cycles=REBUILD_CYCLES, grant_rules=False,
@@ -107,6 +114,16 @@ class Selector:
         self.room_first = [True] * CARRIERS
         self.setting_pending = [False] * CARRIERS
         self.grant_rule = None
+
+        # Wait conditions after a84dbc3: the mask of the last data word at the select stage, which
+        # counts while a configuration word or no word is there (reset to no carrier, as the RTL's
+        # wait_mask), the carrier that waited in the previous cycle, the cycles of its unbroken
+        # wait, and wait_over, registered once a wait has lasted L[c] cycles
+        self.word_mask = 0
+        self.wait_mask = 0
+        self.wait_last = None
+        self.wait_cycles = 0
+        self.wait_over = [False] * CARRIERS
 
     def set_masks(self, masks):
         self.active = [any((mask >> c) & 1 for mask in masks) for c in range(CARRIERS)]
@@ -168,6 +185,20 @@ class Selector:
             return min(candidates, key=lambda c: (-self.room(c, self.cycle - 3), c))
         return min(candidates, key=lambda c: (self.finish[c], c))
 
+    def wait_limit(self, carrier):
+        """L[c]: the carrier's active data field in 4-byte words, rounded down, plus 20 cycles."""
+        return (self.data_field[carrier][self.setting[carrier]] // 4 + WAIT_EXTRA) % (1 << WAIT_BITS)
+
+    def selectable(self, carrier, word_valid):
+        """The select stage can choose the carrier for the words that wait: it is eligible (as
+        registered in the previous cycle) and the mask of the data word at the select stage holds
+        it, or, with a configuration word or no word there, the mask of the last data word."""
+        mask = self.word_mask if word_valid else self.wait_mask
+        return self.eligible[carrier] and bool((mask >> carrier) & 1)
+
+    def waitable(self, carrier, word_valid):
+        return self.selectable(carrier, word_valid) and not self.wait_over[carrier]
+
     def grant(self, word_valid, ingress_busy=False):
         """Early close grants of this cycle, after its reports, switches and landings.
 
@@ -183,7 +214,9 @@ class Selector:
         active = [c for c in range(CARRIERS) if self.active[c]]
         waiting = None
         if self.keep_rules:
-            waiting = self.waiting_carrier(busy, asking, word_valid or ingress_busy)
+            waitable = [self.waitable(c, word_valid) for c in range(CARRIERS)]
+            waiting = self.waiting_carrier(busy, asking, word_valid or ingress_busy, waitable)
+            self.count_wait(waiting, word_valid)
         elif (word_valid or ingress_busy) and len(active) >= 2 and all(busy[c] or asking[c] for c in active):
             waiting = max((c for c in active if asking[c]), default=None)
         for c in range(CARRIERS):
@@ -191,7 +224,23 @@ class Selector:
                 self.granted[c] = True
         self.close_granted = [self.closing[c] and self.granted[c] for c in range(CARRIERS)]
 
-    def waiting_carrier(self, busy, asking, inflow):
+    def count_wait(self, waiting, word_valid):
+        """The registers of the wait limit and of the last data word's mask, at the end of the
+        cycle. One count serves every carrier; it restarts when the waiting carrier changes."""
+        if waiting is None:
+            cycles = 0
+        elif waiting == self.wait_last:
+            cycles = self.wait_cycles + 1
+        else:
+            cycles = 1
+        self.wait_over = [c == waiting and c == self.wait_last and self.wait_cycles + 1 >= self.wait_limit(c)
+                          for c in range(CARRIERS)]
+        self.wait_cycles = cycles % (1 << WAIT_BITS)
+        self.wait_last = waiting
+        if word_valid:
+            self.wait_mask = self.word_mask
+
+    def waiting_carrier(self, busy, asking, inflow, waitable=None):
         """The carrier whose early close waits after release 2.1, or None (interface, Early close).
 
         A carrier can take a first word when it is active, not held by a setting switch, rebuild or
@@ -202,11 +251,14 @@ class Selector:
         waits; (2) else if an asking carrier can take a first word and has room for a long packet,
         the highest of those waits; (3) else if a carrier that does not ask can take a first word
         and has no pending setting, nothing waits; (4) else the highest asking carrier that can
-        take a first word waits, if any. The wait applies while a word is at the
-        select stage or in ingress, with ingress empty only while another active carrier is held or
-        asking, and never with fewer than two active carriers. grant_rule keeps the rule that
-        decided, for the tests.
+        take a first word waits, if any. In rules 2 and 4 only carriers that are waitable count:
+        the select stage can choose them (selectable) and their wait has not lasted L[c] cycles. The
+        wait applies while a word is at the select stage or in ingress, with ingress empty only
+        while another active carrier is held or asking, and never with fewer than two active
+        carriers. grant_rule keeps the rule that decided, for the tests.
         """
+        if waitable is None:
+            waitable = [True] * CARRIERS
         can_first = [self.active[c] and not busy[c] and self.room_first[c] and not self.two_closed[c]
                      for c in range(CARRIERS)]
         good = [can_first[c] and self.long_room(c) for c in range(CARRIERS)]
@@ -214,12 +266,12 @@ class Selector:
         carriers = range(CARRIERS)
         if any(good[c] and steady[c] and not asking[c] for c in carriers):
             self.grant_rule, candidates = 1, []
-        elif any(good[c] and asking[c] for c in carriers):
-            self.grant_rule, candidates = 2, [c for c in carriers if good[c] and asking[c]]
+        elif any(good[c] and asking[c] and waitable[c] for c in carriers):
+            self.grant_rule, candidates = 2, [c for c in carriers if good[c] and asking[c] and waitable[c]]
         elif any(can_first[c] and steady[c] and not asking[c] for c in carriers):
             self.grant_rule, candidates = 3, []
         else:
-            self.grant_rule, candidates = 4, [c for c in carriers if can_first[c] and asking[c]]
+            self.grant_rule, candidates = 4, [c for c in carriers if can_first[c] and asking[c] and waitable[c]]
         waiting = max(candidates, default=None)
         if sum(self.active) < 2 or waiting is None:
             return None
@@ -228,12 +280,15 @@ class Selector:
             return None
         return waiting
 
-    def step(self, charges=None, credits=None, overheads=None, switches=None, word_valid=False, ingress_busy=False):
+    def step(self, charges=None, credits=None, overheads=None, switches=None, word_valid=False, ingress_busy=False,
+             word_mask=None):
         """One cycle: charges[c] bytes, credits[c] = (bytes, setting bit),
         overheads[c] = (bytes, setting bit), switches[c] = (old bytes, new cost[, new data field]).
         closing holds the partitions' close requests, pending_data the data fields of the pending
         settings, word_valid says that a data word was at the select stage and ingress_busy that a
-        beat was behind it."""
+        beat was behind it. word_mask is the mask of that word's stream, every carrier where it is
+        not given."""
+        self.word_mask = ((1 << CARRIERS) - 1 if word_mask is None else word_mask) if word_valid else 0
         charges = charges or {}
         credits = credits or {}
         overheads = overheads or {}

@@ -4,18 +4,20 @@ import pytest
 
 from model import config
 from model.carrier import paced
-from model.frames import SHORT, setting_code
+from model.frames import NORMAL, SHORT, data_capacity, setting_code
 from model.holbaek_model import Holbaek, config_beats, data_beats
 from model.selector import (GRANT_RULES, GRANT_RULES_2_1, LONG_PACKET_BYTES, OVERHEAD_LATENCY, REQUEST_RULES,
-                            Selector, fill_sent, room_for)
+                            WAIT_BITS, Selector, fill_sent, room_for)
 
 FULL_FRAME = 1454 + 10 - 9
 
 
 def loaded_selector(mask=0b1111, charges=None, rules=GRANT_RULES):
+    """Carriers of the mask with 9 bytes each (charges, where given), taken from data words of a
+    stream with that mask, which the select stage then keeps as the last data word's mask."""
     selector = Selector(rules=rules)
     selector.set_masks([mask])
-    selector.step(charges=charges or {c: 9 for c in range(4) if (mask >> c) & 1})
+    selector.step(charges=charges or {c: 9 for c in range(4) if (mask >> c) & 1}, word_valid=True, word_mask=mask)
     return selector
 
 
@@ -265,6 +267,260 @@ def test_the_block_passes_room_and_pending_settings_to_the_grants():
     model._bank_room = lambda carrier: carrier != 2
     model.step()
     assert model.selector.room_first == [True, True, False, True]
+
+
+# In rules 2 and 4 a carrier waits only while the select stage can choose it, and for at most L[c]
+# cycles (interface, Early close; a84dbc3). Each check takes a fault planted into the model
+# (PLANTS) and must fail with it, which test_planted_faults_are_caught shows.
+
+def plant_no_mask(selector):
+    """The wait ignores the mask of the word at the select stage."""
+    selector.selectable = lambda c, word_valid: selector.eligible[c]
+
+
+def plant_no_eligible(selector):
+    """The wait ignores eligibility."""
+    selector.selectable = lambda c, word_valid: bool(
+        ((selector.word_mask if word_valid else selector.wait_mask) >> c) & 1)
+
+
+def plant_no_limit(selector):
+    """No wait ends by the limit: L[c] is the largest count."""
+    selector.wait_limit = lambda c: (1 << WAIT_BITS) - 1
+
+
+PLANTS = {"no_mask": plant_no_mask, "no_eligible": plant_no_eligible, "no_limit": plant_no_limit}
+
+
+def two_stream_selector(plant=None):
+    """Carriers 0 and 1 active, stream A on carrier 0 and stream B on carrier 1, carrier 1 without
+    room for a long packet, so that an early close of carrier 0 falls to rule 2."""
+    selector = Selector(rules=GRANT_RULES)
+    if plant:
+        plant(selector)
+    selector.set_masks([0b0001, 0b0010])
+    selector.step(charges={0: 9}, word_valid=True, word_mask=0b0001)
+    selector.step(charges={1: 9}, word_valid=True, word_mask=0b0010)
+    selector.pending_data = [1454, 100, 1454, 1454]
+    settled(selector)
+    assert selector.long_room(0) and not selector.long_room(1)
+    return selector
+
+
+def check_mask(plant=None):
+    selector = two_stream_selector(plant)
+
+    # a word of A at the select stage: carrier 0 waits (rule 2)
+    request(selector, {0}, True, word_mask=0b0001)
+    assert selector.grant_rule == 2 and not selector.close_granted[0]
+
+    # a configuration word, or none, with ingress busy: A's mask still counts
+    request(selector, {0}, False, ingress_busy=True)
+    assert not selector.close_granted[0]
+
+    # a word of B: the select stage cannot choose carrier 0, which is granted
+    request(selector, {0}, True, word_mask=0b0010)
+    assert selector.close_granted[0]
+
+    # B's words back to back: carrier 0 is granted at once, and so after a configuration word
+    selector = two_stream_selector(plant)
+    request(selector, {0}, True, word_mask=0b0010)
+    assert selector.close_granted[0]
+    selector = two_stream_selector(plant)
+    request(selector, set(), True, word_mask=0b0010)
+    request(selector, {0}, False, ingress_busy=True)
+    assert selector.close_granted[0]
+
+
+def check_eligible(plant=None):
+    selector = two_stream_selector(plant)
+    selector.set_masks([0b0011])
+
+    # carrier 0 above its skew bound (skew 0, F above carrier 1's): not eligible, granted at once
+    selector.skew = [0, 0xFFFF, 0xFFFF, 0xFFFF]
+    selector.step(charges={0: 1}, word_valid=True, word_mask=0b0011)
+    settled(selector, 2)
+    assert not selector.eligible[0] and selector.eligible[1]
+    request(selector, {0}, True, word_mask=0b0011)
+    assert selector.close_granted[0]
+
+    # within its skew bound it waits, and once it leaves the bound it is granted in the cycle
+    # after, as eligibility is registered
+    selector = two_stream_selector(plant)
+    selector.set_masks([0b0011])
+    request(selector, {0}, True, word_mask=0b0011)
+    assert selector.eligible[0] and not selector.close_granted[0]
+    selector.skew = [0, 0xFFFF, 0xFFFF, 0xFFFF]
+    request(selector, {0}, True, word_mask=0b0011, charges={0: 1})
+    assert not selector.close_granted[0] and not selector.eligible[0]
+    request(selector, {0}, True, word_mask=0b0011)
+    assert selector.close_granted[0]
+
+
+def limit_selector(plant=None, data=None):
+    """Carriers 0 and 1 active, carrier 1's bank full, so that carrier 0 waits by rule 2 while
+    ingress is busy; data gives carrier 0 a setting of that data field first."""
+    selector = loaded_selector(mask=0b0011)
+    if plant:
+        plant(selector)
+    if data is not None:
+        selector.step(switches={0: (0, 0x80, data)})
+    settled(selector)
+    selector.room_first = [True, False, True, True]
+    return selector
+
+
+def wait_length(selector, carrier=0, most=4096):
+    """Cycles that an asking carrier waits with ingress busy before it is granted."""
+    for cycles in range(most):
+        request(selector, {carrier}, False, ingress_busy=True)
+        if selector.close_granted[carrier]:
+            return cycles
+    return most
+
+
+def check_limit(plant=None):
+    for data in (None, 374, 869, 1769, 7264):
+        selector = limit_selector(plant, data)
+        limit = (data if data is not None else 1454) // 4 + 20
+        assert selector.wait_limit(0) == limit
+        assert wait_length(selector) == limit
+
+    # one count serves every wait and restarts with it: a second wait is as long as the first
+    selector = limit_selector(plant, 374)
+    assert wait_length(selector) == 113
+    request(selector, set(), False, overheads={0: (1459, 0)})
+    settled(selector, 8)
+    selector.room_first = [True, False, True, True]
+    assert wait_length(selector) == 113
+
+
+def test_the_wait_limit_of_the_interface():
+    assert [data_capacity(1, SHORT), data_capacity(4, SHORT), data_capacity(10, SHORT),
+            data_capacity(11, NORMAL)] == [374, 869, 1769, 7264]
+    selector = Selector(rules=GRANT_RULES)
+    assert selector.wait_limit(0) == 1454 // 4 + 20
+    for data, limit in ((374, 113), (869, 237), (1769, 462), (7264, 1836)):
+        selector.data_field[0][selector.setting[0]] = data
+        assert selector.wait_limit(0) == limit
+
+
+def test_a_carrier_waits_only_while_the_words_mask_holds_it():
+    check_mask()
+
+
+def test_a_carrier_waits_only_while_it_is_eligible():
+    check_eligible()
+
+
+def test_a_wait_ends_after_its_limit():
+    check_limit()
+
+
+def test_a_wait_at_the_limit_gives_way_to_another_asking_carrier():
+    check_limit_hand_over()
+
+
+def check_limit_hand_over(plant=None):
+    # carrier 2 asks while carriers 1 and 3 have full banks and carrier 0 no room yet, and waits
+    # (rule 2) for L[2] cycles; in the cycle in which its limit grants it, carrier 0 asks with room
+    # and waits in its place, with a count of its own
+    selector = loaded_selector(mask=0b0101)
+    if plant:
+        plant(selector)
+    settled(selector)
+    selector.room_first = [False, False, True, False]
+    for _ in range(1454 // 4 + 20):
+        request(selector, {2}, False, ingress_busy=True)
+        assert selector.grant_rule == 2 and not selector.close_granted[2]
+    selector.room_first = [True, False, True, False]
+    request(selector, {0, 2}, False, ingress_busy=True)
+    assert selector.close_granted == [False, False, True, False]
+    assert selector.wait_last == 0 and selector.wait_cycles == 1
+
+
+# The two faults at the top's ports that a84dbc3 mends
+def block_wait(model, carrier, cycles):
+    """Steps the block; returns the number of the carrier's close requests and its longest wait,
+    and checks that no wait of any carrier outlasts its limit."""
+    requests = 0
+    longest = 0
+    run = [0] * 4
+    for _ in range(cycles):
+        model.step()
+        selector = model.selector
+        for c in range(4):
+            waits = selector.closing[c] and not selector.close_granted[c]
+            run[c] = run[c] + 1 if waits else 0
+            assert run[c] <= selector.wait_limit(c), f"carrier {c} waited {run[c]} cycles"
+        requests += selector.closing[carrier] and run[carrier] <= 1
+        longest = max(longest, run[carrier])
+        if model.idle():
+            break
+    return requests, longest
+
+
+def check_block_mask(plant=None):
+    """Streams A (mask 0x1) and B (mask 0x2), ModCod 1 at cost 0x0080, B back to back and carrier
+    1 too slow to keep room for a long packet. One packet of A goes to the idle carrier 0, which
+    asks to close while only B's words come."""
+    model = Holbaek(normal_frames=True, ready=[None, paced(1, 2), None, None])
+    if plant:
+        plant(model.selector)
+    commands = [config.write(config.MASK, 0b0001), config.write(config.MASK + 1, 0b0010)]
+    for c in range(2):
+        commands += [config.write(config.cost_address(c), 0x80),
+                     config.write(config.modcod_address(c), setting_code(1, SHORT))]
+    model.send(config_beats(commands))
+    model.send(data_beats(0, bytes(20)))
+    model.send(data_beats(1, bytes(20)))
+    for _ in range(400):
+        model.step()
+    for index in range(300):
+        model.send(data_beats(1, bytes(range(100))))
+        if index == 5:
+            model.send(data_beats(0, bytes(range(40))))
+    requests, longest = block_wait(model, 0, 4000)
+    # carrier 0 waits only while A's own words are at the select stage
+    assert requests > 0 and longest <= 12, f"{requests} requests, longest wait {longest} cycles"
+
+
+def check_block_eligible(plant=None):
+    """Every stream on carriers 0 and 1; carrier 0 at cost 0x0400, ModCod 4 and skew 245, carrier
+    1 at cost 0x0080 and ModCod 1, each drained at its cost. Carrier 0 leaves its skew bound with
+    an open frame and asks to close."""
+    model = Holbaek(normal_frames=True, ready=[paced(1, 16), paced(1, 2), None, None])
+    if plant:
+        plant(model.selector)
+    commands = [config.write(config.MASK, 0b0011), config.write(config.MASK + 1, 0b0011),
+                config.write(config.cost_address(0), 0x400), config.write(config.modcod_address(0), setting_code(4, SHORT)),
+                config.write(config.skew_address(0), 245),
+                config.write(config.cost_address(1), 0x80), config.write(config.modcod_address(1), setting_code(1, SHORT))]
+    model.send(config_beats(commands))
+    for index in range(400):
+        model.send(data_beats(index % 2, bytes(range(100))))
+    requests, longest = block_wait(model, 0, 60000)
+    assert model.idle()
+    assert requests > 0 and longest <= 2, f"{requests} requests, longest wait {longest} cycles"
+
+
+def test_block_a_lone_packet_of_one_stream_group_is_not_held_by_another():
+    check_block_mask()
+
+
+def test_block_a_carrier_above_its_skew_bound_does_not_wait():
+    check_block_eligible()
+
+
+@pytest.mark.parametrize("plant, checks", [
+    ("no_mask", [check_mask, check_block_mask]),
+    ("no_eligible", [check_eligible, check_block_eligible]),
+    ("no_limit", [check_limit, check_limit_hand_over]),
+])
+def test_planted_faults_are_caught(plant, checks):
+    for check in checks:
+        with pytest.raises(AssertionError):
+            check(PLANTS[plant])
 
 
 # early close grants of release 2.1
