@@ -15,8 +15,13 @@ FINISH_GRADE_RTL = $(RELEASE_2_1_153)/rtl/top/sch_finish.sv
 # other active carrier would be held (FINISH_SELECTOR=grant_2_1). The RTL after
 # it holds a carrier only for its granted early close, until that frame's
 # charge lands, and keeps a carrier that can take the next first word by four
-# rules that read setting_pending (FINISH_SELECTOR=grant). Another copy of the
-# new RTL is run with FINISH_SELECTOR=grant.
+# rules that read setting_pending. Since a84dbc3 a carrier waits by rules 2
+# and 4 only while the select stage can choose it (eligible, and held by the
+# mask of the data word at the select stage or of the last one there), and at
+# most L[c] cycles, its active data field in words plus 20. That is the only
+# grant RTL built now (normal/, grade_153/ and the grade's build copy), run
+# with FINISH_SELECTOR=grant; the rules of f921483, without those conditions,
+# are built nowhere and the bench no longer models them.
 FINISH_GRANT_RTL = normal/rtl/top/sch_finish.sv grade_153/rtl/top/sch_finish.sv $(FINISH_GRADE_RTL)
 FINISH_SELECTOR ?= $(if $(filter $(FINISH_GRANT_RTL),$(FINISH_RTL)),grant,request)
 finish_defines = $(if $(filter grant grant_2_1,$(1)),+define+FINISH_GRANT_RULES) $(if $(filter grant_2_1,$(1)),+define+FINISH_GRANT_2_1)
@@ -27,7 +32,7 @@ finish_defines = $(if $(filter grant grant_2_1,$(1)),+define+FINISH_GRANT_RULES)
 FINISH_CLOCK_GATE := tb/finish/clock_gate.sv
 
 FINISH_GRANT_CASES := grant_in_step grant_deferral room_choice
-FINISH_KEEP_CASES := grant_rules frame_hold
+FINISH_KEEP_CASES := grant_rules frame_hold wait_selectable wait_limit
 FINISH_CASES = deficit_rebuild deficit_below_zero two_charges second_switch rebuild_drop \
                 deficit_during_rebuild $(if $(filter grant grant_2_1,$(FINISH_SELECTOR)),$(FINISH_GRANT_CASES)) \
                 $(if $(filter grant,$(FINISH_SELECTOR)),$(FINISH_KEEP_CASES)) \
@@ -121,7 +126,8 @@ FINISH_PLANT_RTL ?= normal/rtl/top/sch_finish.sv
 FINISH_PLANTS ?= full_hold:frame_hold old_rules:grant_in_step \
                  lowest_waiter:grant_rules no_pending:grant_rules no_roomy:grant_rules \
                  no_room_first:grant_in_step rule_order:grant_rules empty_grants:grant_in_step \
-                 no_two_closed:grant_rules
+                 no_two_closed:grant_rules no_mask:wait_selectable no_eligible:wait_selectable \
+                 no_limit:wait_limit
 finish-bench-planted:
 	@test -n "$(call four_state_sim,x,y,z)" || { echo "four_state_sim is not defined (tools/tools.mk)"; exit 1; }
 	@mkdir -p $(FINISH_DIR)
@@ -152,7 +158,7 @@ finish-bench-planted:
 # unmutated RTL, since a case that fails there would count every mutant as
 # caught.
 FINISH_MUTANT_RTL ?= normal/rtl/top/sch_finish.sv
-FINISH_MUTANT_CASES ?= grant_in_step grant_deferral grant_rules frame_hold random:1
+FINISH_MUTANT_CASES ?= grant_in_step grant_deferral grant_rules frame_hold wait_selectable wait_limit random:1
 FINISH_MUTANT_DIR := $(BUILD)/finish_mutants
 finish-bench-mutants:
 	@test -n "$(call four_state_sim,x,y,z)" || { echo "four_state_sim is not defined (tools/tools.mk)"; exit 1; }

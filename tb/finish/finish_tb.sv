@@ -9,15 +9,17 @@ module finish_tb;
   localparam int WORD_WAIT_LIMIT = 2000;
   localparam int RANDOM_CYCLES = 24000;
   // The rules after 2.1 have more cases to reach, each rarer, so their random runs are longer
-  localparam int RANDOM_CYCLES_KEEP = 60000;
+  localparam int RANDOM_CYCLES_KEEP = 90000;
   localparam longint FINISH_MAX = (64'd1 << FINISH_BITS) - 1;
   localparam int CLOSE_WAIT_LIMIT = 60;
   // Share of narrow data fields in the random runs on the rules after 2.1, which need carriers with
   // room for a long packet more often to reach each grant rule
-  localparam int RANDOM_NARROW_KEEP = 85;
+  localparam int RANDOM_NARROW_KEEP = 75;
   // Share of cycles with room in a carrier's bank and descriptor FIFO in the storms of early closes
   // on the rules after 2.1
   localparam int ROOM_FIRST_STORM_KEEP = 70;
+  // Share of first words whose mask holds every carrier in the random runs on the rules after 2.1
+  localparam int RANDOM_WIDE_MASK_KEEP = 80;
 
   // Room for a long packet, from the interface
   localparam int RESET_DATA = 1454;
@@ -25,6 +27,11 @@ module finish_tb;
   localparam int BANK_BYTES = 1024;
   localparam int LONG_PACKET_BYTES = 1585;
   localparam int EARLY_CLOSE_QUEUE = 128;
+
+  // Early close wait limit, from the interface: L[c] is the active data field in 4-byte words plus
+  // 20 cycles, counted in 11 bits
+  localparam int WAIT_EXTRA = 20;
+  localparam int WAIT_BITS = 11;
 
   // Selector rules of the unit: with FINISH_GRANT_RULES it grants early closes on close_granted and
   // prefers carriers with room for a long packet, as the releases after 1.x do. Release 2.1's rules
@@ -247,6 +254,13 @@ module finish_tb;
   logic [CARRIERS-1:0] last_active;
   int       active_change;
 
+  // Wait conditions after a84dbc3: the mask of the last data word at the select stage, which
+  // counts while no data word is there, and the cycles that each carrier has waited without a
+  // break up to the current cycle
+  logic [CARRIERS-1:0] wait_mask_ref;
+  int       wait_run [CARRIERS];
+  int       longest_wait [CARRIERS];
+
   // Random partition behaviour
   bit       random_mode;
   bit       settling;
@@ -307,6 +321,13 @@ module finish_tb;
   int cover_empty_wait;
   int cover_empty_grant;
   int cover_rule_open;
+
+  // Coverage of the wait conditions after a84dbc3: a decision that the mask, the eligibility or
+  // the limit changed, and a wait while a configuration word or none is at the select stage
+  int cover_wait_mask;
+  int cover_wait_eligible;
+  int cover_wait_limit;
+  int cover_wait_kept_mask;
 
   // Random numbers, xorshift so that a seed gives the same run on every simulator
 
@@ -763,9 +784,32 @@ module finish_tb;
     return two;
   endfunction
 
+  // In rules 2 and 4 only a carrier that the select stage can choose waits: it is eligible, as
+  // registered (eligible, one resolution of the bench's prediction), and the mask of the data word
+  // at the select stage holds it, or the mask of the last one while none is there. A carrier that
+  // has waited L[c] cycles no longer waits (wait_over).
+  function automatic logic [CARRIERS-1:0] selectable_now(logic [CARRIERS-1:0] eligible);
+    logic [CARRIERS-1:0] mask = (word_valid === 1'b1) ? word_mask : wait_mask_ref;
+    if (plant == "no_mask") return eligible;
+    if (plant == "no_eligible") return mask;
+    return eligible & mask;
+  endfunction
+
+  function automatic int wait_limit_of(int c);
+    return ((data_field[c][setting[c]] % (1 << 13)) / 4 + WAIT_EXTRA) % (1 << WAIT_BITS);
+  endfunction
+
+  function automatic logic [CARRIERS-1:0] wait_over_now();
+    logic [CARRIERS-1:0] over = '0;
+    if (plant == "no_limit") return '0;
+    for (int c = 0; c < CARRIERS; c++) over[c] = wait_run[c] >= wait_limit_of(c);
+    return over;
+  endfunction
+
   function automatic logic [CARRIERS-1:0] keep_wait(logic [CARRIERS-1:0] busy, logic [CARRIERS-1:0] roomy,
                                                     logic [CARRIERS-1:0] asking, logic [CARRIERS-1:0] two_closed,
-                                                    bit inflow, output int rule);
+                                                    bit inflow, output int rule,
+                                                    input logic [CARRIERS-1:0] waitable = '1);
     logic [CARRIERS-1:0] can_first;
     logic [CARRIERS-1:0] good;
     logic [CARRIERS-1:0] steady;
@@ -782,15 +826,15 @@ module finish_tb;
     end else if (plant == "rule_order" && (can_first & steady & ~asking) != '0) begin
       rule = 3;
       from = '0;
-    end else if ((good & asking) != '0) begin
+    end else if ((good & asking & waitable) != '0) begin
       rule = 2;
-      from = good & asking;
+      from = good & asking & waitable;
     end else if ((can_first & steady & ~asking) != '0) begin
       rule = 3;
       from = '0;
     end else begin
       rule = 4;
-      from = can_first & asking;
+      from = can_first & asking & waitable;
     end
     pick = '0;
     for (int c = 0; c < CARRIERS; c++) begin
@@ -814,6 +858,9 @@ module finish_tb;
     logic [CARRIERS-1:0] first_wait;
     logic [CARRIERS-1:0] can_first;
     logic [CARRIERS-1:0] two_closed;
+    logic [CARRIERS-1:0] eligible_known;
+    logic [CARRIERS-1:0] wait_over;
+    logic [CARRIERS-1:0] waitable_known;
     int open_bits [$];
     int first_rule;
     bit rule_same;
@@ -827,7 +874,9 @@ module finish_tb;
     asking = '0;
     busy_known = '0;
     roomy_known = '0;
+    eligible_known = '0;
     two_closed = two_closed_now();
+    wait_over = wait_over_now();
     for (int c = 0; c < CARRIERS; c++) begin
       int held;
       int room;
@@ -842,7 +891,12 @@ module finish_tb;
       room = room_by(c, t - 2, room_why);
       if (room < 0) open_bits.push_back(CARRIERS + c);
       else roomy_known[c] = room >= LONG_PACKET_BYTES;
+      // The registered eligibility, where the bench's prediction leaves it open and it matters:
+      // for an asking carrier in the mask that counts
+      if (eligible_sure[c]) eligible_known[c] = 1'b1;
+      else if (eligible_maybe[c] && asking[c]) open_bits.push_back(2 * CARRIERS + c);
     end
+    waitable_known = selectable_now(eligible_known) & ~wait_over;
 
     // Every resolution of the open holds and rooms
     grant_all = '1;
@@ -853,17 +907,20 @@ module finish_tb;
     for (int m = 0; m < (1 << open_bits.size()); m++) begin
       logic [CARRIERS-1:0] busy;
       logic [CARRIERS-1:0] roomy;
+      logic [CARRIERS-1:0] eligible;
       logic [CARRIERS-1:0] wait_now;
       logic [CARRIERS-1:0] grants;
       int rule;
       busy = busy_known;
       roomy = roomy_known;
+      eligible = eligible_known;
       for (int i = 0; i < open_bits.size(); i++) begin
         if (((m >> i) & 1) == 0) continue;
         if (open_bits[i] < CARRIERS) busy[open_bits[i]] = 1'b1;
-        else roomy[open_bits[i] - CARRIERS] = 1'b1;
+        else if (open_bits[i] < 2 * CARRIERS) roomy[open_bits[i] - CARRIERS] = 1'b1;
+        else eligible[open_bits[i] - 2 * CARRIERS] = 1'b1;
       end
-      wait_now = keep_wait(busy, roomy, asking, two_closed, inflow, rule);
+      wait_now = keep_wait(busy, roomy, asking, two_closed, inflow, rule, selectable_now(eligible) & ~wait_over);
       grants = asking & ~wait_now;
       grant_all &= grants;
       grant_any |= grants;
@@ -874,9 +931,12 @@ module finish_tb;
         rule_same = 0;
       end
     end
-    why = $sformatf("rule %0d, wait %b; word %b, ingress %b, active %b, request %b, earlier grants %b, held %b (open %0d), room for a long packet %b, room_first %b, pending %b, two closed frames %b",
+    why = $sformatf("rule %0d, wait %b; word %b, ingress %b, active %b, request %b, earlier grants %b, held %b (open %0d), room for a long packet %b, room_first %b, pending %b, two closed frames %b, mask %b (last %b), eligible %b, waited %0d %0d %0d %0d of %0d %0d %0d %0d",
                     first_rule, first_wait, word_valid, ingress_busy, carrier_active, close_request, asking ^ close_request,
-                    busy_known, open_bits.size(), roomy_known, room_first, setting_pending, two_closed);
+                    busy_known, open_bits.size(), roomy_known, room_first, setting_pending, two_closed,
+                    (word_valid === 1'b1) ? word_mask : wait_mask_ref, wait_mask_ref, eligible_known,
+                    wait_run[0], wait_run[1], wait_run[2], wait_run[3],
+                    wait_limit_of(0), wait_limit_of(1), wait_limit_of(2), wait_limit_of(3));
 
     for (int c = 0; c < CARRIERS; c++) begin
       int expected;
@@ -897,6 +957,19 @@ module finish_tb;
         given++;
       end
     end
+
+    // Waits: each one unbroken run of cycles in which a carrier asks and is not granted, never
+    // longer than L[c]. The last data word's mask is registered at the end of the cycle.
+    for (int c = 0; c < CARRIERS; c++) begin
+      if (asking[c] && close_granted[c] === 1'b0) wait_run[c]++;
+      else wait_run[c] = 0;
+      if (wait_run[c] > longest_wait[c]) longest_wait[c] = wait_run[c];
+      if (wait_run[c] > wait_limit_of(c)) begin
+        fail($sformatf("cycle %0d carrier %0d has waited %0d cycles for its early close grant, above L = %0d",
+                       t, c, wait_run[c], wait_limit_of(c)));
+      end
+    end
+    if (word_valid === 1'b1) wait_mask_ref = word_mask;
 
     // Coverage, where every resolution gives the same rule and wait
     last_rule = rule_same ? first_rule : -1;
@@ -921,12 +994,22 @@ module finish_tb;
     if (inflow && open_bits.size() == 0) begin
       int rule;
       logic [CARRIERS-1:0] wait_open;
-      wait_open = keep_wait(busy_known, roomy_known, asking, '0, inflow, rule);
+      wait_open = keep_wait(busy_known, roomy_known, asking, '0, inflow, rule, waitable_known);
       if (rule != first_rule || wait_open != first_wait) begin
         if ((carrier_active & ~busy_known & room_first & two_closed & ~asking) != '0) cover_two_closed_free++;
         else cover_two_closed_asking++;
       end
     end
+    // Decisions that the wait conditions changed: without the mask, the eligibility or the limit
+    // another carrier would have waited
+    if (open_bits.size() == 0) begin
+      int rule;
+      logic [CARRIERS-1:0] mask_now = (word_valid === 1'b1) ? word_mask : wait_mask_ref;
+      if (keep_wait(busy_known, roomy_known, asking, two_closed, inflow, rule, eligible_known & ~wait_over) != first_wait) cover_wait_mask++;
+      if (keep_wait(busy_known, roomy_known, asking, two_closed, inflow, rule, mask_now & ~wait_over) != first_wait) cover_wait_eligible++;
+      if (keep_wait(busy_known, roomy_known, asking, two_closed, inflow, rule, selectable_now(eligible_known)) != first_wait) cover_wait_limit++;
+    end
+    if (first_wait != '0 && word_valid !== 1'b1) cover_wait_kept_mask++;
     if (first_wait != '0) begin
       cover_deferred++;
       if (!inflow) cover_empty_wait++;
@@ -937,7 +1020,7 @@ module finish_tb;
       cover_grant_word++;
     end else if (open_bits.size() == 0) begin
       int rule;
-      if (keep_wait(busy_known, roomy_known, asking, two_closed, 1'b1, rule) != '0) cover_empty_grant++;
+      if (keep_wait(busy_known, roomy_known, asking, two_closed, 1'b1, rule, waitable_known) != '0) cover_empty_grant++;
     end
   endfunction
 
@@ -1746,6 +1829,10 @@ module finish_tb;
         offer_later(packet_words_left == 0 ? pick(1, 4) : 4);
       end else begin
         logic [CARRIERS-1:0] mask = CARRIERS'(pick(1, (1 << CARRIERS) - 1));
+        // After a84dbc3 a carrier waits only while the mask of the word at the select stage holds
+        // it, so the rules after 2.1 take masks of every carrier more often, which rules 2 and 4
+        // need to make a carrier wait
+        if (keep_rules && chance(RANDOM_WIDE_MASK_KEEP)) mask = '1;
         packet_words_left = pick(0, 2);
         offer_first(mask, packet_words_left == 0 ? pick(1, 4) : 4);
       end
@@ -2059,10 +2146,17 @@ module finish_tb;
 
   // Cases of the new selector rules
 
-  task automatic open_frames(int base);
+  // A first word of 4 bytes for each carrier in turn, each of a stream masked to that carrier. After
+  // a84dbc3 a carrier waits only while the mask of the last data word holds it, so with wide a
+  // one-byte word of a stream masked to every carrier follows, to the carrier that the choice gives.
+  task automatic open_frames(int base, bit wide = 0);
     for (int c = 0; c < CARRIERS; c++) begin
       run_to(base + c);
       offer_first(CARRIERS'(1) << c, 4, c);
+    end
+    if (wide) begin
+      run_to(base + CARRIERS);
+      offer_first('1, 1);
     end
   endtask
 
@@ -2270,7 +2364,7 @@ module finish_tb;
     // rule 1, and carrier 2 is granted in base+17.
     base = now() + 4;
     stage_data(3, 100);
-    open_frames(base);
+    open_frames(base, 1);
     run_to(base + 8); ingress_busy = 1'b1;
     for (int c = 0; c < CARRIERS; c++) request_close(c);
     for (int c = 0; c < CARRIERS; c++) if (c != 2) expect_grant(base + 8, c, 1);
@@ -2282,17 +2376,17 @@ module finish_tb;
     settle();
 
     // The same with a word at the select stage for carrier 3, whose bank is full: carrier 3 can
-    // take no first word, so it is granted and carrier 2 waits. The word then waits until carrier
-    // 3's charge, reported in base+12 and third in the multiplier, lands at the end of base+18.
+    // take no first word, so it is granted. Before a84dbc3 carrier 2 waited; now the word's mask
+    // leaves it out, so the select stage cannot choose it and it is granted as well. The word then
+    // waits until carrier 3's charge, reported in base+12 and third in the multiplier, lands at the
+    // end of base+18.
     base = now() + 4;
-    open_frames(base);
+    open_frames(base, 1);
     run_to(base + 8); room_first[3] = 1'b0; offer_first(4'b1000, 2);
     for (int c = 0; c < CARRIERS; c++) request_close(c);
-    for (int c = 0; c < CARRIERS; c++) if (c != 2) expect_grant(base + 8, c, 1);
-    expect_grants(base + 8, base + 16, 2, 0);
-    expect_grant(base + 17, 2, 1);
-    expect_taken(base + 19, -1);
-    expect_taken(base + 20, 3);
+    for (int c = 0; c < CARRIERS; c++) expect_grant(base + 8, c, 1);
+    expect_taken(base + 20, -1);
+    expect_taken(base + 21, 3);
     run_to(base + 9); room_first[3] = 1'b1;
     finish_closes();
     settle();
@@ -2301,7 +2395,7 @@ module finish_tb;
     // waits (rule 2), and then they are held, so it waits until carrier 0's charge has landed:
     // carriers that ask in step during a pause of the source are not all held when it resumes.
     base = now() + 4;
-    open_frames(base);
+    open_frames(base, 1);
     run_to(base + 8);
     for (int c = 0; c < CARRIERS; c++) request_close(c);
     for (int c = 0; c < 3; c++) expect_grant(base + 8, c, 1);
@@ -2311,17 +2405,15 @@ module finish_tb;
     settle();
 
     // Requests of carriers 1 to 3 while a word waits for carrier 0, whose bank is full. Carrier 0
-    // is free but can take no first word, so carrier 3 waits (rule 2). Once carrier 0's bank has
-    // room it takes the word and counts for rule 1, and carrier 3 is granted in the same cycle.
+    // is free but can take no first word. Before a84dbc3 carrier 3 waited (rule 2); now the word's
+    // mask leaves carriers 1 to 3 out, so none of them waits and all are granted at once. Once
+    // carrier 0's bank has room it takes the word.
     base = now() + 4;
-    open_frames(base);
+    open_frames(base, 1);
     run_to(base + 6); room_first[0] = 1'b0; offer_first(4'b0001, 1);
     run_to(base + 8);
     for (int c = 1; c < CARRIERS; c++) request_close(c);
-    expect_grant(base + 8, 1, 1);
-    expect_grant(base + 8, 2, 1);
-    expect_grants(base + 8, base + 9, 3, 0);
-    expect_grant(base + 10, 3, 1);
+    for (int c = 1; c < CARRIERS; c++) expect_grant(base + 8, c, 1);
     expect_taken(base + 10, 0);
     run_to(base + 10); room_first[0] = 1'b1;
     finish_closes();
@@ -2429,7 +2521,7 @@ module finish_tb;
     // charge has landed (rule 1). Carrier 3's switch then applies the setting.
     base = now() + 4;
     stage_cost(3, 'h80);
-    open_frames(base);
+    open_frames(base, 1);
     run_to(base + 8); ingress_busy = 1'b1;
     for (int c = 0; c < 3; c++) request_close(c);
     expect_grant(base + 8, 0, 1);
@@ -2443,7 +2535,7 @@ module finish_tb;
 
     // The same without the pending setting: every request is granted at once (rule 1)
     base = now() + 4;
-    open_frames(base);
+    open_frames(base, 1);
     run_to(base + 8); ingress_busy = 1'b1;
     for (int c = 0; c < 3; c++) begin
       request_close(c);
@@ -2457,7 +2549,7 @@ module finish_tb;
     // every request is granted (rule 3).
     base = now() + 4;
     for (int c = 0; c < CARRIERS; c++) stage_data(c, 100);
-    open_frames(base);
+    open_frames(base, 1);
     run_to(base + 10); ingress_busy = 1'b1;
     for (int c = 0; c < 3; c++) begin
       request_close(c);
@@ -2471,7 +2563,7 @@ module finish_tb;
     // first word, carrier 2, waits, and carrier 3 is granted. Carrier 0 frees it once its charge
     // has landed (rule 3).
     base = now() + 4;
-    open_frames(base);
+    open_frames(base, 1);
     run_to(base + 10); ingress_busy = 1'b1; room_first[3] = 1'b0;
     for (int c = 0; c < CARRIERS; c++) request_close(c);
     for (int c = 0; c < CARRIERS; c++) if (c != 2) expect_grant(base + 10, c, 1);
@@ -2483,7 +2575,7 @@ module finish_tb;
 
     // Rule 4 with no carrier that can take a first word: every bank full, every request granted
     base = now() + 4;
-    open_frames(base);
+    open_frames(base, 1);
     run_to(base + 10); ingress_busy = 1'b1; room_first = '0;
     for (int c = 0; c < CARRIERS; c++) begin
       request_close(c);
@@ -2499,7 +2591,7 @@ module finish_tb;
     // later of their charges has landed at the end of base+19.
     base = now() + 4;
     stage_data(1, RESET_DATA);
-    open_frames(base);
+    open_frames(base, 1);
     run_to(base + 10); ingress_busy = 1'b1;
     for (int c = 0; c < 3; c++) request_close(c);
     expect_grant(base + 10, 0, 1);
@@ -2515,7 +2607,7 @@ module finish_tb;
     // granted: carrier 3 asks while carriers 0 to 2 have full banks, and waits while ingress is
     // busy (rule 2), but not once it is empty
     base = now() + 4;
-    open_frames(base);
+    open_frames(base, 1);
     run_to(base + 10); ingress_busy = 1'b1; room_first = 4'b1000; request_close(3);
     expect_grant(base + 10, 3, 0);
     expect_grant(base + 11, 3, 1);
@@ -2547,8 +2639,10 @@ module finish_tb;
     int target [CARRIERS];
     carrier_active = 4'b1100;
     base = now() + 2;
-    run_to(base);     offer_first(4'b0100, 4, 2);
-    run_to(base + 1); offer_first(4'b1000, 4, 3);
+    // The second word is of a stream masked to both carriers, so that carrier 2 is in the last data
+    // word's mask (a84dbc3); carrier 2, at the lower F and with more room, takes it
+    run_to(base);     offer_first(4'b1000, 4, 3);
+    run_to(base + 1); offer_first(4'b1100, 4, 2);
     run_to(base + 3); report(3, 4, 0);
     run_to(base + 4);
     target = '{-1, -1, -1, 10};
@@ -2607,6 +2701,144 @@ module finish_tb;
     expect_taken(base + 40, -1);
     expect_taken(base + 41, 2);
     run_to(base + 44);
+    settle();
+  endtask
+
+  // Wait conditions after a84dbc3. In rules 2 and 4 a carrier waits only while the select stage
+  // can choose it for the words that wait: it must be eligible, and the mask of the data word at
+  // the select stage, or of the last one while a configuration word or none is there, must hold
+  // it. Each case runs at the reset data field of 1,454 bytes, where L = 363 + 20 = 383 cycles.
+
+  task automatic case_wait_selectable();
+    int base;
+
+    // Streams A (mask 0001) and B (mask 0010) on carriers 0 and 1, carrier 1 without room for a
+    // long packet. One packet of A is in carrier 0's frame, B's words come back to back, and
+    // carrier 0 asks: rule 2 would make it wait, but B's mask leaves it out, so it is granted at
+    // once (before a84dbc3 it waited for as long as B sent).
+    base = now() + 2;
+    run_to(base); carrier_active = 4'b0011; stage_data(1, 100);
+    run_to(base + 2); offer_first(4'b0001, 4, 0);
+    run_to(base + 3); offer_first(4'b0010, 4, 1);
+    expect_grant(base + 16, 0, 1);
+    for (int t = base + 14; t <= base + 24; t++) begin
+      run_to(t); offer_first(4'b0010, 1, 1);
+      ingress_busy = 1'b1;
+      if (t == base + 16) request_close(0);
+    end
+    run_to(base + 25); ingress_busy = 1'b0;
+    finish_closes();
+    settle();
+
+    // A word of A at the select stage: carrier 0 waits (rule 2), and keeps waiting while no word or
+    // a configuration word is there (word_mask then shows the configuration word's stream, B), as
+    // the last data word was A's. A word of B then ends the wait at once.
+    base = now() + 2;
+    run_to(base + 2); offer_first(4'b0001, 4, 0);
+    run_to(base + 3); offer_first(4'b0010, 4, 1);
+    run_to(base + 14); offer_first(4'b0001, 1, 0); ingress_busy = 1'b1; request_close(0);
+    expect_grants(base + 14, base + 17, 0, 0);
+    run_to(base + 15); word_mask = 4'b0010;
+    run_to(base + 18); offer_first(4'b0010, 1, 1);
+    expect_grant(base + 18, 0, 1);
+    run_to(base + 19); ingress_busy = 1'b0;
+    finish_closes();
+    settle();
+
+    // Every stream on carriers 0 and 1. Carrier 0 is above its skew bound (skew 0, F of 18 bytes
+    // against carrier 1's 9): not eligible, so it takes no packet and does not wait; it is granted
+    // at once (before a84dbc3 it waited while the source sent).
+    base = now() + 2;
+    run_to(base + 2); offer_first(4'b0001, 4, 0);
+    run_to(base + 3); offer_first(4'b0001, 4, 0);
+    run_to(base + 4); offer_first(4'b0010, 4, 1);
+    run_to(base + 6); skew[0] = '0;
+    run_to(base + 14); offer_first(4'b0011, 1, 1); ingress_busy = 1'b1;
+    run_to(base + 15); request_close(0);
+    expect_grant(base + 15, 0, 1);
+    run_to(base + 16); ingress_busy = 1'b0;
+    finish_closes();
+    skew[0] = '1;
+    settle();
+
+    // Within its skew bound carrier 0 waits; once it leaves the bound (skew 0 from base+17) it is
+    // granted in the cycle after, as eligibility is registered. Carrier 0 has room for a long
+    // packet and carrier 1 not, so the word of both carriers' stream goes to carrier 0.
+    base = now() + 2;
+    run_to(base + 2); offer_first(4'b0001, 4, 0);
+    run_to(base + 3); offer_first(4'b0001, 4, 0);
+    run_to(base + 4); offer_first(4'b0010, 4, 1);
+    run_to(base + 14); offer_first(4'b0011, 1, 0); ingress_busy = 1'b1;
+    run_to(base + 15); request_close(0);
+    expect_grants(base + 15, base + 17, 0, 0);
+    expect_grant(base + 18, 0, 1);
+    run_to(base + 17); skew[0] = '0;
+    run_to(base + 19); ingress_busy = 1'b0;
+    finish_closes();
+    skew[0] = '1;
+    settle();
+    stage_data(1, RESET_DATA);
+    carrier_active = '1;
+    settle();
+  endtask
+
+  // Carrier c asks from cycle from, with ingress busy, while no other carrier can take a first
+  // word (room_first), until cycle to; its request is held up by the case, past the random
+  // partitions' own limit on a wait
+  task automatic ask_until(int c, int from, int to, logic [CARRIERS-1:0] room);
+    for (int t = from; t <= to; t++) begin
+      run_to(t);
+      close_request[c] = 1'b1;
+      ingress_busy = 1'b1;
+      room_first = room;
+    end
+  endtask
+
+  // The wait limit: a carrier that the select stage can choose waits L[c] cycles and is granted in
+  // the next, at the reset data field (383) and at ModCod 1's 374 bytes (113). A second carrier that
+  // asks in the cycle of that grant waits a full L of its own, as the count restarts.
+  task automatic case_wait_limit();
+    int base;
+    int limit;
+
+    // Carrier 2 waits 383 cycles (rule 2), carriers 0, 1 and 3 with full banks
+    base = now() + 2;
+    open_frames(base, 1);
+    limit = RESET_DATA / 4 + WAIT_EXTRA;
+    expect_grants(base + 10, base + 9 + limit, 2, 0);
+    expect_grant(base + 10 + limit, 2, 1);
+    ask_until(2, base + 10, base + 10 + limit, 4'b0100);
+    request_close(2);
+
+    // In the cycle of that grant carrier 0 asks with room, and waits its own 383 cycles. Carrier 2
+    // has room in that cycle only, so that its limit alone grants it, and no room afterwards, so
+    // that it does not become free when its charge lands.
+    expect_grants(base + 10 + limit, base + 9 + 2 * limit, 0, 0);
+    expect_grant(base + 10 + 2 * limit, 0, 1);
+    ask_until(0, base + 10 + limit, base + 10 + limit, 4'b0101);
+    ask_until(0, base + 11 + limit, base + 10 + 2 * limit, 4'b0001);
+    request_close(0);
+    run_to(base + 11 + 2 * limit); ingress_busy = 1'b0; room_first = '1;
+    finish_closes();
+    settle();
+
+    // Carrier 2 at ModCod 1's data field of 374 bytes: L = 93 + 20 = 113
+    base = now() + 2;
+    stage_cost(2, 'h80); stage_data(2, 374);
+    run_to(base); offer_first(4'b0100, 4, 2);
+    run_to(base + 8); switch_setting(2);
+    run_to(base + 10); report(2, open_bytes[2], 0); drain(2, base + 11);
+    settle();
+    if (data_field[2][setting[2]] != 374) fail($sformatf("carrier 2 data field %0d, not 374", data_field[2][setting[2]]));
+    base = now() + 2;
+    open_frames(base, 1);
+    limit = 374 / 4 + WAIT_EXTRA;
+    expect_grants(base + 10, base + 9 + limit, 2, 0);
+    expect_grant(base + 10 + limit, 2, 1);
+    ask_until(2, base + 10, base + 10 + limit, 4'b0100);
+    request_close(2);
+    run_to(base + 11 + limit); ingress_busy = 1'b0; room_first = '1;
+    finish_closes();
     settle();
   endtask
 
@@ -2727,6 +2959,9 @@ module finish_tb;
       if (cover_two_closed_asking == 0) missing = {missing, " two-closed-frames-keep-an-asking-carrier"};
       if (cover_full_chosen == 0) missing = {missing, " chosen-during-full-frame-charge"};
       if (cover_chain == 0) missing = {missing, " charge-behind-held-charge"};
+      if (cover_wait_mask == 0) missing = {missing, " wait-changed-by-the-mask"};
+      if (cover_wait_eligible == 0) missing = {missing, " wait-changed-by-eligibility"};
+      if (cover_wait_kept_mask == 0) missing = {missing, " wait-on-the-last-data-words-mask"};
     end
     if (missing != "") fail({"random run did not reach every case of the grant rules after 2.1:", missing});
   endtask
@@ -2801,6 +3036,8 @@ module finish_tb;
       data_field[c][1] = RESET_DATA;
       queue_bytes[c] = 0;
       newest_frame[c] = 0;
+      wait_run[c] = 0;
+      longest_wait[c] = 0;
       for (int i = 0; i < 2; i++) begin
         room_value[c][i] = -1;
         room_cycle[c][i] = -1;
@@ -2822,6 +3059,7 @@ module finish_tb;
     expect_carrier = -1;
 
     word_mask = '0;
+    wait_mask_ref = '0;
     room_first = '1;
     room_word = '1;
     carrier_active = '1;
@@ -2841,7 +3079,7 @@ module finish_tb;
 
     $display("case %s, seed %0d", test, seed);
     if (GRANT_RULES && test != "grant_in_step" && test != "grant_deferral" && test != "room_choice"
-        && test != "grant_rules" && test != "frame_hold") narrow_frames();
+        && test != "grant_rules" && test != "frame_hold" && test != "wait_selectable" && test != "wait_limit") narrow_frames();
     case (test)
       "deficit_rebuild":    case_deficit_rebuild();
       "deficit_below_zero": case_deficit_below_zero();
@@ -2855,6 +3093,8 @@ module finish_tb;
                             else fail("grant_deferral needs the new selector rules");
       "grant_rules":        if (keep_rules) case_grant_rules(); else fail("grant_rules needs the grant rules after 2.1");
       "frame_hold":         if (keep_rules) case_frame_hold(); else fail("frame_hold needs the grant rules after 2.1");
+      "wait_selectable":    if (keep_rules) case_wait_selectable(); else fail("wait_selectable needs the grant rules after 2.1");
+      "wait_limit":         if (keep_rules) case_wait_limit(); else fail("wait_limit needs the grant rules after 2.1");
       "room_choice":        if (GRANT_RULES) case_room_choice(); else fail("room_choice needs the new selector rules");
       "random":             case_random();
       "random_reach":       case_random();
@@ -2882,6 +3122,9 @@ module finish_tb;
                cover_pending_blocks, cover_room_first_blocks, cover_full_chosen, cover_chain);
       $display("rules: %0d decisions that two closed frames changed on a free carrier, %0d on asking carriers only",
                cover_two_closed_free, cover_two_closed_asking);
+      $display("waits: %0d decisions changed by the mask, %0d by eligibility, %0d by the limit, %0d waits on the last data word's mask; longest waits %0d %0d %0d %0d",
+               cover_wait_mask, cover_wait_eligible, cover_wait_limit, cover_wait_kept_mask,
+               longest_wait[0], longest_wait[1], longest_wait[2], longest_wait[3]);
     end
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");

@@ -1,7 +1,7 @@
 """Mutants of the finish-time unit's grant rules and holds, for make finish-bench-mutants.
 
 Each mutant is a copy of the unit with one edit that breaks a rule of the interface's Early close or
-Finish times as they stand after release 2.1. The unit testbench must fail on every one of them.
+Finish times as they stand after release 2.1, with the wait conditions of a84dbc3. The unit testbench must fail on every one of them.
 The copies go into the build folder; the RTL itself is never touched.
 
     python3 tb/finish/mutants.py RTL OUT_DIR
@@ -15,16 +15,16 @@ import sys
 from pathlib import Path
 
 RULES_2_3 = (
-    "    end else if ((good & asking) != '0) begin\n"
-    "      wait_from = good & asking;\n"
+    "    end else if ((good & asking & waitable) != '0) begin\n"
+    "      wait_from = good & asking & waitable;\n"
     "    end else if ((can_first & steady & ~asking) != '0) begin\n"
     "      wait_from = '0;\n"
 )
 RULES_3_2 = (
     "    end else if ((can_first & steady & ~asking) != '0) begin\n"
     "      wait_from = '0;\n"
-    "    end else if ((good & asking) != '0) begin\n"
-    "      wait_from = good & asking;\n"
+    "    end else if ((good & asking & waitable) != '0) begin\n"
+    "      wait_from = good & asking & waitable;\n"
 )
 
 MUTANTS = [
@@ -66,6 +66,28 @@ MUTANTS = [
     ("lone_carrier_waits", "a wait applies with one active carrier",
      "        && (carrier_active & (carrier_active - 1'b1)) != '0) begin\n      close_wait = wait_pick;",
      "        ) begin\n      close_wait = wait_pick;"),
+    # The wait conditions of a84dbc3
+    ("selectable_no_mask", "a carrier outside the mask of the words that wait can wait",
+     "selectable = eligible & (word_valid ? word_mask : wait_mask);",
+     "selectable = eligible;"),
+    ("selectable_no_eligible", "a carrier that is not eligible can wait",
+     "selectable = eligible & (word_valid ? word_mask : wait_mask);",
+     "selectable = (word_valid ? word_mask : wait_mask);"),
+    ("mask_not_kept", "while no data word is at the select stage the mask on the port counts, not the last data word's",
+     "selectable = eligible & (word_valid ? word_mask : wait_mask);",
+     "selectable = eligible & word_mask;"),
+    ("wait_over_low", "no wait ends by the limit",
+     "waitable = selectable & ~wait_over;",
+     "waitable = selectable;"),
+    ("limit_far", "the limit is the data field in bytes plus 20, four times L",
+     "wait_limit[c] = WAIT_BITS'(setting_data[c][active_setting[c]] >> 2) + WAIT_EXTRA;",
+     "wait_limit[c] = WAIT_BITS'(setting_data[c][active_setting[c]]) + WAIT_EXTRA;"),
+    ("limit_one_late", "a wait ends one cycle after L",
+     "(wait_count >= wait_limit[c])",
+     "(wait_count > wait_limit[c])"),
+    ("count_not_restarted", "the count goes on when the waiting carrier changes",
+     "      end else begin\n        wait_cycles <= WAIT_BITS'(1);",
+     "      end else begin\n        wait_cycles <= wait_count;"),
 ]
 
 
