@@ -38,8 +38,15 @@ const
 
   -- Injected fault of the grants: 1 leaves the grant out of the hold, 2 leaves the charge of a
   -- granted early close out of it, 3 counts a carrier with two closed frames as one that can take
-  -- a first word (2 and 3 with EARLY_GRANT = 2)
+  -- a first word, 4 lets a carrier wait that the mask of the words that wait leaves out, 5 one
+  -- that is not eligible, 6 drops the wait limit (2 to 6 with EARLY_GRANT = 2)
   GRANT_FAULT : 0;
+
+  -- Wait limit L of an early close after 2.1 (a84dbc3), in cycles. The block's L is the data field
+  -- in words plus 20, 23 cycles at the model's 13 bytes; the model takes a smaller L so that a
+  -- wait that reaches it stays within the state space, which leaves out waits of 4 to 23 cycles
+  -- that the block's L allows and the model's cuts short.
+  WAIT_LIMIT : 3;
 
 type
   stream_t : 0..STREAMS-1;
@@ -148,6 +155,7 @@ var
   emitted : 0..PACKETS;
   writes : 0..WRITES;
   source_open : boolean;
+  source_stream : stream_t;
   select_valid : boolean;
   select_config : boolean;
   select_stream : stream_t;
@@ -161,6 +169,14 @@ var
   part : array [carrier_t] of part_t;
   finished : boolean;
 
+  -- After 2.1: the stream of the last data word at the select stage (none before the first), and
+  -- for each carrier the cycles it has waited without a break, in the grant rules (wait_run) and as
+  -- the checker counts them from the requests and grants (waited)
+  wait_valid : boolean;
+  wait_stream : stream_t;
+  wait_run : array [carrier_t] of 0..WAIT_LIMIT;
+  waited : array [carrier_t] of 0..WAIT_LIMIT+1;
+
 -- Configuration
 
 function mask(s : stream_t; c : carrier_t) : boolean;
@@ -171,6 +187,19 @@ end;
 function initial_cost(c : carrier_t) : cost_t;
 begin
   if c = 0 then return 1; else return 2; endif;
+end;
+
+-- After 2.1 (a84dbc3): the mask of the stream of the data word at the select stage, or of the last
+-- one while a configuration word or none is there, holds the carrier
+function wait_mask(c : carrier_t) : boolean;
+begin
+  if select_valid & !select_config then
+    return mask(select_stream, c);
+  elsif wait_valid then
+    return mask(wait_stream, c);
+  else
+    return false;
+  endif;
 end;
 
 -- Finish time expected from the partition's bytes and the top's cost table
@@ -530,6 +559,11 @@ var empty_wait : boolean;
 var empty_grant : boolean;
 var lower_waits : boolean;
 var two_closed_blocks : boolean;
+var selectable : array [carrier_t] of boolean;
+var waitable : array [carrier_t] of boolean;
+var mask_grant : boolean;
+var eligible_grant : boolean;
+var limit_grant : boolean;
 begin
   -- Register values during this cycle
   for k : carrier_t do
@@ -617,21 +651,44 @@ begin
     can_first[k] := !busy[k] & top[k].queue_count < QUEUE_DEPTH & (!two_closed(k) | GRANT_FAULT = 3);
     good[k] := can_first[k] & roomy[k];
     steady[k] := !top[k].setting_pending;
+
+    -- After a84dbc3 a carrier waits by rules 2 and 4 only while the select stage can choose it:
+    -- it is eligible (the registered eligibility) and the mask of the words that wait holds it,
+    -- and only until it has waited WAIT_LIMIT cycles
+    selectable[k] := (eligible[k] | GRANT_FAULT = 5) & (wait_mask(k) | GRANT_FAULT = 4);
+    waitable[k] := selectable[k] & (wait_run[k] < WAIT_LIMIT | GRANT_FAULT = 6);
   endfor;
+  mask_grant := false;
+  eligible_grant := false;
+  limit_grant := false;
   if EARLY_GRANT = 2 then
     if exists k : carrier_t do good[k] & steady[k] & !(request_in[k] & !top[k].granted) endexists then
       grant_rule := 1;
       for k : carrier_t do wait_from[k] := false; endfor;
-    elsif exists k : carrier_t do good[k] & request_in[k] & !top[k].granted endexists then
+    elsif exists k : carrier_t do good[k] & request_in[k] & !top[k].granted & waitable[k] endexists then
       grant_rule := 2;
-      for k : carrier_t do wait_from[k] := good[k] & request_in[k] & !top[k].granted; endfor;
+      for k : carrier_t do wait_from[k] := good[k] & request_in[k] & !top[k].granted & waitable[k]; endfor;
     elsif exists k : carrier_t do can_first[k] & steady[k] & !(request_in[k] & !top[k].granted) endexists then
       grant_rule := 3;
       for k : carrier_t do wait_from[k] := false; endfor;
     else
       grant_rule := 4;
-      for k : carrier_t do wait_from[k] := can_first[k] & request_in[k] & !top[k].granted; endfor;
+      for k : carrier_t do wait_from[k] := can_first[k] & request_in[k] & !top[k].granted & waitable[k]; endfor;
     endif;
+
+    -- A request that rule 2 or 4 would have kept but for one of the wait conditions
+    for k : carrier_t do
+      if !(exists j : carrier_t do wait_from[j] endexists) & grant_rule != 1 & grant_rule != 3
+         & can_first[k] & request_in[k] & !top[k].granted & (inflow | exists j : carrier_t do j != k & (busy[j] | request_in[j] & !top[j].granted) endexists) then
+        if !wait_mask(k) then
+          mask_grant := true;
+        elsif !eligible[k] then
+          eligible_grant := true;
+        elsif wait_run[k] >= WAIT_LIMIT then
+          limit_grant := true;
+        endif;
+      endif;
+    endfor;
     keep_wait := false;
     for k : carrier_t do
       if wait_from[k] then
@@ -648,6 +705,38 @@ begin
     endif;
     for k : carrier_t do
       grant_in[k] := request_in[k] & (top[k].granted | !(keep_wait & k = waiter));
+    endfor;
+
+    -- A wait lasts only while the select stage can choose the waiting carrier: it is eligible and
+    -- the mask of the stream of the data word at the select stage, or of the last data word while
+    -- none is there, holds it. Checked from the registers, not from the rules' own terms.
+    for k : carrier_t do
+      if request_in[k] & !top[k].granted & !grant_in[k] then
+        assert top[k].eligible "early close waits while its carrier is not eligible";
+        if select_valid & !select_config then
+          assert mask(select_stream, k) "early close waits while the stream at the select stage leaves its carrier out";
+        else
+          assert wait_valid & mask(wait_stream, k) "early close waits while the last data word's stream leaves its carrier out";
+        endif;
+      endif;
+    endfor;
+
+    -- The rules' count of each carrier's unbroken wait, and the checker's own, from the requests
+    for k : carrier_t do
+      if keep_wait & k = waiter then
+        if wait_run[k] < WAIT_LIMIT then
+          wait_run[k] := wait_run[k] + 1;
+        endif;
+      else
+        wait_run[k] := 0;
+      endif;
+      if request_in[k] & !top[k].granted & !grant_in[k] then
+        if waited[k] <= WAIT_LIMIT then
+          waited[k] := waited[k] + 1;
+        endif;
+      else
+        waited[k] := 0;
+      endif;
     endfor;
     if keep_wait then
       deferred := true;
@@ -925,6 +1014,16 @@ begin
   -- Two closed frames on one carrier and a request of the other take three packets
   cover "after 2.1: two closed frames keep a free carrier from rules 1 and 3" EARLY_GRANT < 2 | PACKETS < 3 | two_closed_blocks;
 
+  -- The stream of the last data word at the select stage, registered whether or not it was taken
+  if EARLY_GRANT = 2 & select_valid & !select_config then
+    wait_valid := true;
+    wait_stream := select_stream;
+  endif;
+
+  cover "after a84dbc3: a request granted that the words' mask keeps from waiting" EARLY_GRANT < 2 | mask_grant;
+  cover "after a84dbc3: a request granted that eligibility keeps from waiting" EARLY_GRANT < 2 | eligible_grant;
+  cover "after a84dbc3: a wait ended by its limit" EARLY_GRANT < 2 | limit_grant;
+
   if take then
     select_valid := false;
     select_config := false;
@@ -978,10 +1077,17 @@ ruleset action : 0..4; s : stream_t; m : carrier_t; v : cost_t; b : boolean; r :
         select_word.bytes := 4;
         select_word.eop := false;
         source_open := true;
+        if EARLY_GRANT = 2 then
+          source_stream := s;
+        endif;
       endif;
     elsif action = 3 then
       select_valid := true;
       select_config := false;
+      if EARLY_GRANT = 2 then
+        select_stream := source_stream;
+        undefine source_stream;
+      endif;
       select_word.sop := false;
       select_word.bytes := 1;
       select_word.eop := true;
@@ -1008,6 +1114,13 @@ begin
   emitted := 0;
   writes := 0;
   source_open := false;
+  undefine source_stream;
+  wait_valid := false;
+  undefine wait_stream;
+  for k : carrier_t do
+    wait_run[k] := 0;
+    waited[k] := 0;
+  endfor;
   select_valid := false;
   select_config := false;
   undefine select_stream;
@@ -1101,4 +1214,9 @@ invariant "Q counts the closed frames not yet credited"
 invariant "finish is zero exactly when nothing is outstanding"
   forall k : carrier_t do
     !charge_pending(k) -> ((top[k].finish = 0) = (top[k].outstanding = 0))
+  endforall;
+
+invariant "no early close waits longer than its limit"
+  forall k : carrier_t do
+    EARLY_GRANT < 2 | waited[k] <= WAIT_LIMIT
   endforall;
