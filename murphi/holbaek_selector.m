@@ -655,8 +655,13 @@ begin
     -- After a84dbc3 a carrier waits by rules 2 and 4 only while the select stage can choose it:
     -- it is eligible (the registered eligibility) and the mask of the words that wait holds it,
     -- and only until it has waited WAIT_LIMIT cycles
-    selectable[k] := (eligible[k] | GRANT_FAULT = 5) & (wait_mask(k) | GRANT_FAULT = 4);
-    waitable[k] := selectable[k] & (wait_run[k] < WAIT_LIMIT | GRANT_FAULT = 6);
+    if EARLY_GRANT = 2 then
+      selectable[k] := (eligible[k] | GRANT_FAULT = 5) & (wait_mask(k) | GRANT_FAULT = 4);
+      waitable[k] := selectable[k] & (wait_run[k] < WAIT_LIMIT | GRANT_FAULT = 6);
+    else
+      selectable[k] := false;
+      waitable[k] := false;
+    endif;
   endfor;
   mask_grant := false;
   eligible_grant := false;
