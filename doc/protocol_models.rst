@@ -264,23 +264,43 @@ a first word takes the carriers that have it first, by F. The wait applies
 while a word is in ingress, and with ingress empty only while the other
 carrier is held or asks.
 
+Since a84dbc3 a carrier waits by rules 2 and 4 only while the select stage
+can choose it: it is eligible, by the registered eligibility, and the stream
+of the data word at the select stage holds it in its mask, or, while a
+configuration word or no word is there, the stream of the last data word.
+The model keeps that stream in a register, and a packet's second word carries
+its first word's stream, so the mask is the model's own (stream 0 on both
+carriers, stream 1 on carrier 0) and no free input. A wait also ends after L
+cycles. The block's L is the data field in words plus 20, 23 cycles at the
+model's 13 bytes; the model takes ``WAIT_LIMIT`` = 3, so that a wait that
+reaches it stays within the state space, and leaves out waits of 4 to 23
+cycles, which the block allows and the model cuts short. In every cycle in
+which a carrier asks and is not granted, an assertion checks from the
+registers that it is eligible and that the stream at the select stage, or the
+last data word's stream, holds it, and an invariant holds each carrier's
+wait, counted from its requests and grants apart from the rules' own count,
+to at most L cycles.
+
 The stale-choice rule becomes: never chosen in the cycle after its early
 close was granted, and never while the charge of a granted early close is on
 its way (a choice on an F without a full frame's charge is allowed, and the
-reorder window counts that charge). Twelve covers must be hit: the four of
+reorder window counts that charge). Fifteen covers must be hit: the four of
 release 2.1's rules, a grant by rule 1 and by rule 3, a wait by rule 2 and by
 rule 4, a pending setting that keeps the free carrier from rule 1, the lower
 asking carrier waiting where the higher one is outside the rule's set, a wait
 with ingress empty, a grant with ingress empty that a word would have held,
-and a choice of a carrier while its full frame's charge is on its way. Of two
-requests in step, the cover now needs both carriers in the rule's set and
-carrier 1 waiting.
+a choice of a carrier while its full frame's charge is on its way, and a
+request that rule 2 or 4 would have kept waiting but that is granted because
+the mask of the words that wait leaves its carrier out, because its carrier
+is not eligible, or because its wait has reached L. Of two requests in step,
+the cover now needs both carriers in the rule's set and carrier 1 waiting.
 
-The check ``selector_keep`` runs with 2 packets (503,891 states, the same
-count with the two-closed-frames condition as without it). At 3 packets and 2
-MODCOD writes the model, still without that condition, was run once by hand
-and passed, every cover hit, with 8,886,728 states in 753 s on 4 threads, well
-past the limit of ``make model``. The checks ``keep_grant_hold``
+The check ``selector_keep`` runs with 2 packets (827,043 states with the wait
+conditions of a84dbc3, 503,891 before them, the same count with the
+two-closed-frames condition as without it). At 3 packets and 2 MODCOD writes
+the model, still without the two-closed-frames condition and the wait
+conditions, was run once by hand and passed, every cover hit, with 8,886,728
+states in 753 s on 4 threads, well past the limit of ``make model``. The checks ``keep_grant_hold``
 (``GRANT_FAULT`` = 1) and ``keep_charge_hold`` (``GRANT_FAULT`` = 2, the
 granted frame's charge left out of the hold) must end with a choice after the
 grant and a choice while that charge is on its way. The covers were seen to
@@ -289,13 +309,19 @@ charge holding its carrier (the choice during a full frame's charge is never
 hit), no pending setting (the pending setting cover), every request granted
 with ingress empty, as the interface's Early close reads in one sentence (the
 wait with ingress empty), and the lowest carrier of the rule's set waiting
-(the requests in step).
+(the requests in step). The checks ``keep_mask`` (``GRANT_FAULT`` = 4, a
+carrier waits that the mask leaves out), ``keep_eligible`` (``GRANT_FAULT`` =
+5, one that is not eligible) and ``keep_limit`` (``GRANT_FAULT`` = 6, no
+limit) run with 2 packets and must end with the assertion on the mask, the
+assertion on eligibility and the invariant on the wait's length. The three
+covers of the wait conditions were not each seen to fail on a planted fault.
 
 Two closed frames on one carrier while the other asks take three packets, two
 for the frames and one for the request, so the check ``selector_keep`` at 2
 packets never meets the condition and does not require its cover. The check
-``selector_frames`` runs with 3 packets and one MODCOD write (1,166,128
-states, 93 s) and requires the thirteen covers, the twelve above and a wait
+``selector_frames`` runs with 3 packets and one MODCOD write (1,836,483
+states, 169 s, with the wait conditions; 1,166,128 states, 93 s, before them)
+and requires the sixteen covers, the fifteen above and a wait
 that the condition causes: a free carrier without a pending setting, held by
 nothing and with queue room, is kept out of rule 1 by two closed frames, or
 out of rule 3 where rule 4 decides. The check ``keep_two_closed``
@@ -563,12 +589,15 @@ early_release       selector, overhead hold one cycle short         counterexamp
 switch_hold         selector, switch hold of 2 cycles               counterexample  about 10^5  1 s
 selector_grant      selector with early close grants                pass            2,664,643   52 s
 grant_hold          selector with grants, grant out of the hold     counterexample  about 10^4  0 s
-selector_keep       selector, grant rules after 2.1, 2 packets      pass            503,891     38 s
+selector_keep       selector, grant rules after 2.1, 2 packets      pass            827,043     77 s
 keep_grant_hold     after 2.1, grant out of the hold                counterexample  about 10^4  1 s
 keep_charge_hold    after 2.1, granted charge out of the hold       counterexample  about 10^5  10 s
 keep_release        after 2.1, charge hold one cycle short          counterexample  about 10^5  19 s
-selector_frames     after 2.1, 3 packets, 1 MODCOD write            pass            1,166,128   93 s
-keep_two_closed     after 2.1, two closed frames not counted        cover unhit     1,166,237   90 s
+selector_frames     after 2.1, 3 packets, 1 MODCOD write            pass            1,836,483   173 s
+keep_two_closed     after 2.1, two closed frames not counted        cover unhit     1,836,629   167 s
+keep_mask           after 2.1, a carrier outside the mask waits     counterexample  about 10^4  6 s
+keep_eligible       after 2.1, a carrier not eligible waits         counterexample  about 10^4  1 s
+keep_limit          after 2.1, no wait limit                        counterexample  about 10^4  8 s
 ==================  ==============================================  ==============  ==========  ======
 
 The two grant checks came later than the others. Their figures are from a
@@ -581,7 +610,13 @@ included, found the same number of states as in the tables. The two checks of
 the two-closed-frames condition came last, with the invariant on Q. Their
 figures are from a ``make model`` run of all 30 checks in 29 minutes on 4
 threads, in which every other pass check again found the same number of
-states as in the tables.
+states as in the tables. The wait conditions of a84dbc3 came after them, with
+the three checks ``keep_mask``, ``keep_eligible`` and ``keep_limit``. The
+rows of the checks with the grant rules after 2.1 are from a ``make model``
+run of all 33 checks on 4 threads, in which every other pass check again
+found the same number of states as in the tables; the wait conditions add
+64 % to ``selector_keep`` and 57 % to ``selector_frames``, which stays under
+the limit of 300 s.
 
 Compiling these twelve verifiers takes most of the 8.5 minutes that they run,
 and compiling the sixteen of the set as it now stands most of its 21 minutes.
@@ -889,7 +924,11 @@ What was not run
 The models were not run with three or four carriers, more than two streams,
 random tready on the frame ports, or configuration writes to masks and skew
 bounds at run time. The selector model with 4 packets was run once, not in
-``make model``. The message and selector models check the interface
+``make model``. The selector model checks the early close's wait limit at 3
+cycles, not at the 23 that the block's rule gives its 13-byte data field, nor
+at the 113 to 1,836 of the block's settings; the unit testbench of the
+finish-time loop runs the block's L at 1,454 and 374 bytes, and the Python
+model at every data field of the interface's examples. The message and selector models check the interface
 specification with the changes above, not the RTL. The finish-time model
 checks the top's finish-time loop of release 1.1, and that of 1.0 in
 ``finish_built``, against partitions that follow the interface, not the

@@ -38,7 +38,8 @@ module finish_tb;
   // (FINISH_GRANT_2_1 as well) hold a carrier for every overhead charge and defer a grant only where
   // every other active carrier would be held. The rules after it (KEEP_RULES) hold a carrier only
   // for an early close granted to it, until that frame's charge lands, and keep a carrier that can
-  // take the next first word by the four rules of the interface's Early close.
+  // take the next first word by the four rules of the interface's Early close, where since a84dbc3
+  // a carrier waits only while the select stage can choose it, and for at most L[c] cycles.
 `ifdef FINISH_GRANT_RULES
   localparam bit GRANT_RULES = 1'b1;
 `ifdef FINISH_GRANT_2_1
