@@ -320,7 +320,7 @@ Two closed frames on one carrier while the other asks take three packets, two
 for the frames and one for the request, so the check ``selector_keep`` at 2
 packets never meets the condition and does not require its cover. The check
 ``selector_frames`` runs with 3 packets and one MODCOD write (1,836,483
-states, 169 s, with the wait conditions; 1,166,128 states, 93 s, before them)
+states, 183 s, with the wait conditions; 1,166,128 states, 93 s, before them)
 and requires the sixteen covers, the fifteen above and a wait
 that the condition causes: a free carrier without a pending setting, held by
 nothing and with queue room, is kept out of rule 1 by two closed frames, or
@@ -589,15 +589,15 @@ early_release       selector, overhead hold one cycle short         counterexamp
 switch_hold         selector, switch hold of 2 cycles               counterexample  about 10^5  1 s
 selector_grant      selector with early close grants                pass            2,664,643   52 s
 grant_hold          selector with grants, grant out of the hold     counterexample  about 10^4  0 s
-selector_keep       selector, grant rules after 2.1, 2 packets      pass            827,043     77 s
+selector_keep       selector, grant rules after 2.1, 2 packets      pass            827,043     85 s
 keep_grant_hold     after 2.1, grant out of the hold                counterexample  about 10^4  1 s
 keep_charge_hold    after 2.1, granted charge out of the hold       counterexample  about 10^5  10 s
 keep_release        after 2.1, charge hold one cycle short          counterexample  about 10^5  19 s
-selector_frames     after 2.1, 3 packets, 1 MODCOD write            pass            1,836,483   173 s
-keep_two_closed     after 2.1, two closed frames not counted        cover unhit     1,836,629   167 s
-keep_mask           after 2.1, a carrier outside the mask waits     counterexample  about 10^4  6 s
-keep_eligible       after 2.1, a carrier not eligible waits         counterexample  about 10^4  1 s
-keep_limit          after 2.1, no wait limit                        counterexample  about 10^4  8 s
+selector_frames     after 2.1, 3 packets, 1 MODCOD write            pass            1,836,483   183 s
+keep_two_closed     after 2.1, two closed frames not counted        cover unhit     1,836,629   185 s
+keep_mask           after 2.1, a carrier outside the mask waits     counterexample  about 10^4  2 s
+keep_eligible       after 2.1, a carrier not eligible waits         counterexample  about 10^4  2 s
+keep_limit          after 2.1, no wait limit                        counterexample  about 10^4  6 s
 ==================  ==============================================  ==============  ==========  ======
 
 The two grant checks came later than the others. Their figures are from a
@@ -613,7 +613,8 @@ threads, in which every other pass check again found the same number of
 states as in the tables. The wait conditions of a84dbc3 came after them, with
 the three checks ``keep_mask``, ``keep_eligible`` and ``keep_limit``. The
 rows of the checks with the grant rules after 2.1 are from a ``make model``
-run of all 33 checks on 4 threads, in which every other pass check again
+run of all 33 checks in 33 minutes on 4 threads, beside other jobs, in
+which every other pass check again
 found the same number of states as in the tables; the wait conditions add
 64 % to ``selector_keep`` and 57 % to ``selector_frames``, which stays under
 the limit of 300 s.
