@@ -17,11 +17,13 @@ FINISH_GRADE_RTL = $(RELEASE_2_1_153)/rtl/top/sch_finish.sv
 # charge lands, and keeps a carrier that can take the next first word by four
 # rules that read setting_pending. Since a84dbc3 a carrier waits by rules 2
 # and 4 only while the select stage can choose it (eligible, and held by the
-# mask of the data word at the select stage or of the last one there), and at
-# most L[c] cycles, its active data field in words plus 20. That is the only
-# grant RTL built now (normal/, grade_153/ and the grade's build copy), run
-# with FINISH_SELECTOR=grant; the rules of f921483, without those conditions,
-# are built nowhere and the bench no longer models them.
+# mask of the data word at the select stage or of the last one there), and
+# since 6ea96f8 until L[c] cycles have counted, L[c] being its active data
+# field in words plus 20. A cycle counts only when its word at the select
+# stage is one the waiting carrier could take. That is the only grant RTL
+# built now (normal/, grade_153/ and the grade's build copy), run with
+# FINISH_SELECTOR=grant. The rules of f921483 and a84dbc3's count of every
+# cycle are built nowhere, and the bench no longer models them.
 FINISH_GRANT_RTL = normal/rtl/top/sch_finish.sv grade_153/rtl/top/sch_finish.sv $(FINISH_GRADE_RTL)
 FINISH_SELECTOR ?= $(if $(filter $(FINISH_GRANT_RTL),$(FINISH_RTL)),grant,request)
 finish_defines = $(if $(filter grant grant_2_1,$(1)),+define+FINISH_GRANT_RULES) $(if $(filter grant_2_1,$(1)),+define+FINISH_GRANT_2_1)
@@ -127,7 +129,7 @@ FINISH_PLANTS ?= full_hold:frame_hold old_rules:grant_in_step \
                  lowest_waiter:grant_rules no_pending:grant_rules no_roomy:grant_rules \
                  no_room_first:grant_in_step rule_order:grant_rules empty_grants:grant_in_step \
                  no_two_closed:grant_rules no_mask:wait_selectable no_eligible:wait_selectable \
-                 no_limit:wait_limit
+                 no_limit:wait_limit count_every_cycle:wait_limit
 finish-bench-planted:
 	@test -n "$(call four_state_sim,x,y,z)" || { echo "four_state_sim is not defined (tools/tools.mk)"; exit 1; }
 	@mkdir -p $(FINISH_DIR)

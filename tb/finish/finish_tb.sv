@@ -29,7 +29,7 @@ module finish_tb;
   localparam int EARLY_CLOSE_QUEUE = 128;
 
   // Early close wait limit, from the interface: L[c] is the active data field in 4-byte words plus
-  // 20 cycles, counted in 11 bits
+  // 20 counted cycles, counted in 11 bits
   localparam int WAIT_EXTRA = 20;
   localparam int WAIT_BITS = 11;
 
@@ -39,7 +39,8 @@ module finish_tb;
   // every other active carrier would be held. The rules after it (KEEP_RULES) hold a carrier only
   // for an early close granted to it, until that frame's charge lands, and keep a carrier that can
   // take the next first word by the four rules of the interface's Early close, where since a84dbc3
-  // a carrier waits only while the select stage can choose it, and for at most L[c] cycles.
+  // a carrier waits only while the select stage can choose it, and since 6ea96f8 for at most L[c]
+  // cycles whose word at the select stage it could take.
 `ifdef FINISH_GRANT_RULES
   localparam bit GRANT_RULES = 1'b1;
 `ifdef FINISH_GRANT_2_1
@@ -255,12 +256,14 @@ module finish_tb;
   logic [CARRIERS-1:0] last_active;
   int       active_change;
 
-  // Wait conditions after a84dbc3: the mask of the last data word at the select stage, which
-  // counts while no data word is there, and the cycles that each carrier has waited without a
-  // break up to the current cycle
+  // Wait conditions: the mask of the last data word at the select stage, which counts while no
+  // data word is there, the cycles that each carrier has waited without a break up to the current
+  // cycle, and how many of them count towards L[c]
   logic [CARRIERS-1:0] wait_mask_ref;
   int       wait_run [CARRIERS];
+  int       wait_counted [CARRIERS];
   int       longest_wait [CARRIERS];
+  int       longest_uncounted [CARRIERS];
 
   // Random partition behaviour
   bit       random_mode;
@@ -329,6 +332,8 @@ module finish_tb;
   int cover_wait_eligible;
   int cover_wait_limit;
   int cover_wait_kept_mask;
+  int cover_wait_uncounted_tail;
+  int cover_wait_uncounted_idle;
 
   // Random numbers, xorshift so that a seed gives the same run on every simulator
 
@@ -787,8 +792,8 @@ module finish_tb;
 
   // In rules 2 and 4 only a carrier that the select stage can choose waits: it is eligible, as
   // registered (eligible, one resolution of the bench's prediction), and the mask of the data word
-  // at the select stage holds it, or the mask of the last one while none is there. A carrier that
-  // has waited L[c] cycles no longer waits (wait_over).
+  // at the select stage holds it, or the mask of the last one while none is there. A carrier whose
+  // wait has counted L[c] cycles, in a run of two or more, no longer waits (wait_over).
   function automatic logic [CARRIERS-1:0] selectable_now(logic [CARRIERS-1:0] eligible);
     logic [CARRIERS-1:0] mask = (word_valid === 1'b1) ? word_mask : wait_mask_ref;
     if (plant == "no_mask") return eligible;
@@ -800,10 +805,19 @@ module finish_tb;
     return ((data_field[c][setting[c]] % (1 << 13)) / 4 + WAIT_EXTRA) % (1 << WAIT_BITS);
   endfunction
 
+  // A cycle counts towards the wait of the carriers that could take the word at the select stage:
+  // a first word's stream mask, or a later word's carrier. Cycles without a data word count for
+  // none, configuration words included.
+  function automatic logic [CARRIERS-1:0] within_reach_now();
+    if (plant == "count_every_cycle") return '1;
+    if (word_valid !== 1'b1) return '0;
+    return (word_first === 1'b1) ? word_mask : word_carrier;
+  endfunction
+
   function automatic logic [CARRIERS-1:0] wait_over_now();
     logic [CARRIERS-1:0] over = '0;
     if (plant == "no_limit") return '0;
-    for (int c = 0; c < CARRIERS; c++) over[c] = wait_run[c] >= wait_limit_of(c);
+    for (int c = 0; c < CARRIERS; c++) over[c] = wait_run[c] >= 2 && wait_counted[c] >= wait_limit_of(c);
     return over;
   endfunction
 
@@ -865,6 +879,7 @@ module finish_tb;
     int open_bits [$];
     int first_rule;
     bit rule_same;
+    logic [CARRIERS-1:0] reach;
     int active = 0;
     int given = 0;
     int highest = -1;
@@ -932,11 +947,11 @@ module finish_tb;
         rule_same = 0;
       end
     end
-    why = $sformatf("rule %0d, wait %b; word %b, ingress %b, active %b, request %b, earlier grants %b, held %b (open %0d), room for a long packet %b, room_first %b, pending %b, two closed frames %b, mask %b (last %b), eligible %b, waited %0d %0d %0d %0d of %0d %0d %0d %0d",
+    why = $sformatf("rule %0d, wait %b; word %b, ingress %b, active %b, request %b, earlier grants %b, held %b (open %0d), room for a long packet %b, room_first %b, pending %b, two closed frames %b, mask %b (last %b), eligible %b, counted %0d %0d %0d %0d of %0d %0d %0d %0d",
                     first_rule, first_wait, word_valid, ingress_busy, carrier_active, close_request, asking ^ close_request,
                     busy_known, open_bits.size(), roomy_known, room_first, setting_pending, two_closed,
                     (word_valid === 1'b1) ? word_mask : wait_mask_ref, wait_mask_ref, eligible_known,
-                    wait_run[0], wait_run[1], wait_run[2], wait_run[3],
+                    wait_counted[0], wait_counted[1], wait_counted[2], wait_counted[3],
                     wait_limit_of(0), wait_limit_of(1), wait_limit_of(2), wait_limit_of(3));
 
     for (int c = 0; c < CARRIERS; c++) begin
@@ -959,15 +974,30 @@ module finish_tb;
       end
     end
 
-    // Waits: each one unbroken run of cycles in which a carrier asks and is not granted, never
-    // longer than L[c]. The last data word's mask is registered at the end of the cycle.
+    // Waits: each one unbroken run of cycles in which a carrier asks and is not granted, with
+    // never more than L[c] counted cycles. The count starts again with each run, as one carrier
+    // waits at a time and the RTL restarts its one count when the waiting carrier changes. The last
+    // data word's mask is registered at the end of the cycle.
+    reach = within_reach_now();
     for (int c = 0; c < CARRIERS; c++) begin
-      if (asking[c] && close_granted[c] === 1'b0) wait_run[c]++;
-      else wait_run[c] = 0;
+      if (asking[c] && close_granted[c] === 1'b0) begin
+        wait_run[c]++;
+        if (reach[c]) begin
+          wait_counted[c]++;
+        end else if (word_valid === 1'b1) begin
+          cover_wait_uncounted_tail++;
+        end else begin
+          cover_wait_uncounted_idle++;
+        end
+      end else begin
+        wait_run[c] = 0;
+        wait_counted[c] = 0;
+      end
       if (wait_run[c] > longest_wait[c]) longest_wait[c] = wait_run[c];
-      if (wait_run[c] > wait_limit_of(c)) begin
-        fail($sformatf("cycle %0d carrier %0d has waited %0d cycles for its early close grant, above L = %0d",
-                       t, c, wait_run[c], wait_limit_of(c)));
+      if (wait_run[c] - wait_counted[c] > longest_uncounted[c]) longest_uncounted[c] = wait_run[c] - wait_counted[c];
+      if (wait_counted[c] > wait_limit_of(c) && wait_run[c] > 2) begin
+        fail($sformatf("cycle %0d carrier %0d has waited %0d counted cycles for its early close grant, above L = %0d",
+                       t, c, wait_counted[c], wait_limit_of(c)));
       end
     end
     if (word_valid === 1'b1) wait_mask_ref = word_mask;
@@ -2783,47 +2813,121 @@ module finish_tb;
     settle();
   endtask
 
-  // Carrier c asks from cycle from, with ingress busy, while no other carrier can take a first
-  // word (room_first), until cycle to; its request is held up by the case, past the random
-  // partitions' own limit on a wait
-  task automatic ask_until(int c, int from, int to, logic [CARRIERS-1:0] room);
-    for (int t = from; t <= to; t++) begin
+  // One cycle of a wait in case wait_limit: the word at the select stage and the carriers that
+  // could take a first word. A word of kind WORD_NONE leaves word_valid low, as a configuration
+  // word or an idle source does, with mask on the port all the same.
+  localparam int WORD_NONE = 0;
+  localparam int WORD_FIRST = 1;
+  localparam int WORD_LATER = 2;
+
+  typedef struct {
+    int kind;
+    logic [CARRIERS-1:0] mask;
+    int carrier;
+    logic [CARRIERS-1:0] room;
+  } wait_cycle_t;
+
+  function automatic void add_cycles(ref wait_cycle_t plan [$], input int kind, logic [CARRIERS-1:0] mask,
+                                     int carrier, logic [CARRIERS-1:0] room, int count);
+    for (int i = 0; i < count; i++) plan.push_back('{kind, mask, carrier, room});
+  endfunction
+
+  // Carrier c asks from cycle start, and from cycle from the plan gives a cycle each. We count the
+  // cycles whose word carrier c could take (a first word whose mask holds it, or a later word of a
+  // packet on it) and expect the grant in the cycle after the L-th, and none before. The plan's
+  // cycles run up to that grant, which the caller drives. Its request is held up past the random
+  // partitions' own limit on a wait.
+  task automatic run_wait(int c, int start, int from, wait_cycle_t plan [$], int limit, output int grant);
+    int counted = 0;
+    grant = -1;
+    for (int i = 0; i < plan.size() && grant < 0; i++) begin
+      if (plan[i].kind == WORD_FIRST ? plan[i].mask[c] : plan[i].kind == WORD_LATER && plan[i].carrier == c) counted++;
+      if (counted == limit) grant = from + i + 1;
+    end
+    if (grant < 0) begin
+      fail($sformatf("wait plan of carrier %0d counts %0d cycles, short of L = %0d", c, counted, limit));
+      return;
+    end
+    expect_grants(start, grant - 1, c, 0);
+    expect_grant(grant, c, 1);
+    for (int t = from; t < grant; t++) begin
+      wait_cycle_t step_plan = plan[t - from];
       run_to(t);
       close_request[c] = 1'b1;
       ingress_busy = 1'b1;
-      room_first = room;
+      room_first = step_plan.room;
+      word_mask = step_plan.mask;
+      case (step_plan.kind)
+        WORD_FIRST: offer_first(step_plan.mask, 1, step_plan.carrier);
+        WORD_LATER: offer_later(1, step_plan.carrier);
+        default: ;
+      endcase
     end
   endtask
 
-  // The wait limit: a carrier that the select stage can choose waits L[c] cycles and is granted in
-  // the next, at the reset data field (383) and at ModCod 1's 374 bytes (113). A second carrier that
-  // asks in the cycle of that grant waits a full L of its own, as the count restarts.
+  // The wait limit: a carrier that the select stage can choose waits until L[c] cycles whose word it
+  // could take have passed, and is granted in the next, at the reset data field (383) and at
+  // ModCod 1's 374 bytes (113). The tail of another carrier's packet and cycles without a data
+  // word do not count, even where they outlast L. A second carrier that asks in the cycle of that
+  // grant waits a full L of its own, as the count restarts.
   task automatic case_wait_limit();
     int base;
     int limit;
+    int grant;
+    int second_grant;
+    wait_cycle_t plan [$];
 
-    // Carrier 2 waits 383 cycles (rule 2), carriers 0, 1 and 3 with full banks
+    // Carrier 2 waits (rule 2), carriers 0, 1 and 3 with full banks. A packet of stream 0101 went
+    // to carrier 0 just before, and 400 one-byte later words of it pass the select stage, then 30
+    // cycles without a data word (the port's mask shows a configuration word's stream, 0010). None
+    // of these count, though they outlast L. Then a first word of stream 0101 and later words of its
+    // packet go to carrier 2, one cycle in two, with idle cycles between that do not count.
     base = now() + 2;
     open_frames(base, 1);
+    run_to(base + 9); room_first = 4'b0001; offer_first(4'b0101, 1, 0);
     limit = RESET_DATA / 4 + WAIT_EXTRA;
-    expect_grants(base + 10, base + 9 + limit, 2, 0);
-    expect_grant(base + 10 + limit, 2, 1);
-    ask_until(2, base + 10, base + 10 + limit, 4'b0100);
-    request_close(2);
+    plan = {};
+    add_cycles(plan, WORD_LATER, 4'b0101, 0, 4'b0100, 400);
+    add_cycles(plan, WORD_NONE, 4'b0010, -1, 4'b0100, 30);
+    add_cycles(plan, WORD_FIRST, 4'b0101, 2, 4'b0100, 1);
+    for (int k = 1; k < limit; k++) begin
+      add_cycles(plan, WORD_NONE, 4'b0010, -1, 4'b0100, 1);
+      add_cycles(plan, WORD_LATER, 4'b0101, 2, 4'b0100, 1);
+    end
+    run_wait(2, base + 10, base + 10, plan, limit, grant);
+    if (grant < 0) return;
 
-    // In the cycle of that grant carrier 0 asks with room, and waits its own 383 cycles. Carrier 2
-    // has room in that cycle only, so that its limit alone grants it, and no room afterwards, so
-    // that it does not become free when its charge lands.
-    expect_grants(base + 10 + limit, base + 9 + 2 * limit, 0, 0);
-    expect_grant(base + 10 + 2 * limit, 0, 1);
-    ask_until(0, base + 10 + limit, base + 10 + limit, 4'b0101);
-    ask_until(0, base + 11 + limit, base + 10 + 2 * limit, 4'b0001);
+    // In the cycle of that grant carrier 0 asks with room, and waits for 383 counted cycles of its
+    // own. The word in that cycle and the next 8 are later words of carrier 2's packet, which do not
+    // count for carrier 0; a count that went on from carrier 2's, or restarted at one, would end the
+    // wait early. Carrier 2 has room in the grant cycle only, so that its limit alone grants it, and
+    // no room afterwards, so that it does not become free when its charge lands.
+    run_to(grant);
+    close_request[2] = 1'b1;
+    close_request[0] = 1'b1;
+    ingress_busy = 1'b1;
+    room_first = 4'b0101;
+    word_mask = 4'b0101;
+    offer_later(1, 2);
+    request_close(2);
+    plan = {};
+    add_cycles(plan, WORD_LATER, 4'b0101, 2, 4'b0001, 8);
+    add_cycles(plan, WORD_NONE, 4'b0101, -1, 4'b0001, 5);
+    add_cycles(plan, WORD_FIRST, 4'b0101, 0, 4'b0001, 1);
+    add_cycles(plan, WORD_LATER, 4'b0101, 0, 4'b0001, limit - 1);
+    run_wait(0, grant, grant + 1, plan, limit, second_grant);
+    if (second_grant < 0) return;
+    run_to(second_grant);
+    close_request[0] = 1'b1;
+    ingress_busy = 1'b1;
+    room_first = 4'b0001;
     request_close(0);
-    run_to(base + 11 + 2 * limit); ingress_busy = 1'b0; room_first = '1;
+    run_to(second_grant + 1); ingress_busy = 1'b0; room_first = '1;
     finish_closes();
     settle();
 
-    // Carrier 2 at ModCod 1's data field of 374 bytes: L = 93 + 20 = 113
+    // Carrier 2 at ModCod 1's data field of 374 bytes: L = 93 + 20 = 113, with a word that counts in
+    // every cycle, so that the grant comes 113 cycles after the request
     base = now() + 2;
     stage_cost(2, 'h80); stage_data(2, 374);
     run_to(base); offer_first(4'b0100, 4, 2);
@@ -2834,11 +2938,18 @@ module finish_tb;
     base = now() + 2;
     open_frames(base, 1);
     limit = 374 / 4 + WAIT_EXTRA;
-    expect_grants(base + 10, base + 9 + limit, 2, 0);
-    expect_grant(base + 10 + limit, 2, 1);
-    ask_until(2, base + 10, base + 10 + limit, 4'b0100);
+    plan = {};
+    add_cycles(plan, WORD_FIRST, 4'b0100, 2, 4'b0100, 1);
+    add_cycles(plan, WORD_LATER, 4'b0100, 2, 4'b0100, limit - 1);
+    run_wait(2, base + 10, base + 10, plan, limit, grant);
+    if (grant < 0) return;
+    if (grant != base + 10 + limit) fail($sformatf("wait plan grants carrier 2 in cycle %0d, not %0d", grant, base + 10 + limit));
+    run_to(grant);
+    close_request[2] = 1'b1;
+    ingress_busy = 1'b1;
+    room_first = 4'b0100;
     request_close(2);
-    run_to(base + 11 + limit); ingress_busy = 1'b0; room_first = '1;
+    run_to(grant + 1); ingress_busy = 1'b0; room_first = '1;
     finish_closes();
     settle();
   endtask
@@ -2963,6 +3074,8 @@ module finish_tb;
       if (cover_wait_mask == 0) missing = {missing, " wait-changed-by-the-mask"};
       if (cover_wait_eligible == 0) missing = {missing, " wait-changed-by-eligibility"};
       if (cover_wait_kept_mask == 0) missing = {missing, " wait-on-the-last-data-words-mask"};
+      if (cover_wait_uncounted_tail == 0) missing = {missing, " uncounted-wait-cycle-with-another-carriers-word"};
+      if (cover_wait_uncounted_idle == 0) missing = {missing, " uncounted-wait-cycle-without-a-data-word"};
     end
     if (missing != "") fail({"random run did not reach every case of the grant rules after 2.1:", missing});
   endtask
@@ -3038,7 +3151,9 @@ module finish_tb;
       queue_bytes[c] = 0;
       newest_frame[c] = 0;
       wait_run[c] = 0;
+      wait_counted[c] = 0;
       longest_wait[c] = 0;
+      longest_uncounted[c] = 0;
       for (int i = 0; i < 2; i++) begin
         room_value[c][i] = -1;
         room_cycle[c][i] = -1;
@@ -3126,6 +3241,9 @@ module finish_tb;
       $display("waits: %0d decisions changed by the mask, %0d by eligibility, %0d by the limit, %0d waits on the last data word's mask; longest waits %0d %0d %0d %0d",
                cover_wait_mask, cover_wait_eligible, cover_wait_limit, cover_wait_kept_mask,
                longest_wait[0], longest_wait[1], longest_wait[2], longest_wait[3]);
+      $display("waits: %0d uncounted cycles with another carrier's later word, %0d without a data word; most uncounted in one wait %0d %0d %0d %0d",
+               cover_wait_uncounted_tail, cover_wait_uncounted_idle,
+               longest_uncounted[0], longest_uncounted[1], longest_uncounted[2], longest_uncounted[3]);
     end
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
