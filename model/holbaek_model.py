@@ -110,6 +110,8 @@ class Holbaek:
         self.cycle = 0
         self.selector = Selector(rules=self.selector_rules)
         self.word_valid = False
+        self.word_first = False
+        self.word_carrier = None
         self.word_mask = 0
         self.carriers = [Carrier(c, self.num_streams, self.ready[c]) for c in range(CARRIERS)]
         self.banks = [deque() for _ in range(CARRIERS)]
@@ -217,6 +219,8 @@ class Holbaek:
 
     def _ingress(self, charges):
         self.word_valid = False
+        self.word_first = False
+        self.word_carrier = None
         if not self.ingress:
             return
 
@@ -234,6 +238,7 @@ class Holbaek:
                 packet = {"kind": "drop"}
             else:
                 self.word_valid = True
+                self.word_first = True
                 self.word_mask = self.masks[stream]
                 if self.grant_rules:
                     room = [self._bank_room(c) for c in range(CARRIERS)]
@@ -250,6 +255,7 @@ class Holbaek:
             self.word_valid = packet["kind"] == "data"
             if self.word_valid:
                 self.word_mask = self.masks[packet["stream"]]
+                self.word_carrier = packet["carrier"]
             if packet["kind"] == "data" and len(self.banks[packet["carrier"]]) >= BANK_WORDS:
                 return
 
@@ -333,7 +339,7 @@ class Holbaek:
         self.selector.room_first = [self._bank_room(c) for c in range(CARRIERS)]
         self.selector.setting_pending = [self.pending[c] is not None for c in range(CARRIERS)]
         self.selector.step(charges, credits, overheads, switches, word_valid=self.word_valid, ingress_busy=ingress_busy,
-                           word_mask=self.word_mask)
+                           word_mask=self.word_mask, word_first=self.word_first, word_carrier=self.word_carrier)
         self.cycle += 1
 
     def idle(self):

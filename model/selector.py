@@ -15,7 +15,7 @@ BANK_BYTES = 1024
 LONG_PACKET_BYTES = 1585
 
 # Early close wait limit (interface, Early close): L[c] is the active data field in 4-byte words plus
-# this margin, and the RTL counts it in 11 bits
+# this margin, in counted cycles, and the RTL counts it in 11 bits
 WAIT_EXTRA = 20
 WAIT_BITS = 11
 
@@ -23,7 +23,7 @@ WAIT_BITS = 11
 # Selector rules of the releases (Selector(rules=...), Holbaek(selector_rules=...))
 REQUEST_RULES = "request"      # 1.x: a close_request holds its carrier at once
 GRANT_RULES_2_1 = "grant_2_1"  # release 2.1 and the derivative as signed off (eae215b)
-GRANT_RULES = "grant"          # the RTL after 2.1 (57ab820, b471f98, and a84dbc3's wait conditions)
+GRANT_RULES = "grant"          # the RTL after 2.1 (57ab820, b471f98, a84dbc3's wait conditions, 6ea96f8's count)
 SELECTOR_RULES = (REQUEST_RULES, GRANT_RULES_2_1, GRANT_RULES)
 
 
@@ -75,7 +75,9 @@ class Selector:
     carrier that can take the next first word by the four rules of the interface's Early close. A
     carrier with two closed frames by Q cannot take that word. In rules 2 and 4 a carrier waits only
     while the select stage can choose it (registered eligibility, and the mask of the data word at
-    the select stage, or of the last one there), and for at most L[c] cycles (wait_limit).
+    the select stage, or of the last one there), and until L[c] cycles (wait_limit) have counted, a
+    cycle counting only when its word at the select stage is one the carrier could take
+    (within_reach).
     """
 
     def __init__(self, overhead_latency=OVERHEAD_LATENCY, rebuild_cycles=REBUILD_CYCLES, grant_rules=False,
@@ -115,10 +117,13 @@ class Selector:
         self.setting_pending = [False] * CARRIERS
         self.grant_rule = None
 
-        # Wait conditions after a84dbc3: the mask of the last data word at the select stage, which
-        # counts while a configuration word or no word is there (reset to no carrier, as the RTL's
-        # wait_mask), the carrier that waited in the previous cycle, the cycles of its unbroken
-        # wait, and wait_over, registered once a wait has lasted L[c] cycles
+        # Wait conditions: the mask of the last data word at the select stage, which counts while a
+        # configuration word or no word is there (reset to no carrier, as the RTL's wait_mask), the
+        # carrier that waited in the previous cycle, the counted cycles of its unbroken wait, and
+        # wait_over, registered once that count has reached L[c]
+        self.word_valid = False
+        self.word_first = False
+        self.word_carrier = None
         self.word_mask = 0
         self.wait_mask = 0
         self.wait_last = None
@@ -199,6 +204,16 @@ class Selector:
     def waitable(self, carrier, word_valid):
         return self.selectable(carrier, word_valid) and not self.wait_over[carrier]
 
+    def within_reach(self, carrier):
+        """The data word at the select stage is one that the carrier could take: a first word of a
+        stream whose mask holds it, or a later word of a packet on it. Configuration words, dropped
+        words and cycles without a word are none."""
+        if not self.word_valid:
+            return False
+        if self.word_first:
+            return bool((self.word_mask >> carrier) & 1)
+        return self.word_carrier == carrier
+
     def grant(self, word_valid, ingress_busy=False):
         """Early close grants of this cycle, after its reports, switches and landings.
 
@@ -226,16 +241,17 @@ class Selector:
 
     def count_wait(self, waiting, word_valid):
         """The registers of the wait limit and of the last data word's mask, at the end of the
-        cycle. One count serves every carrier; it restarts when the waiting carrier changes."""
-        if waiting is None:
-            cycles = 0
-        elif waiting == self.wait_last:
-            cycles = self.wait_cycles + 1
+        cycle. One count serves every carrier and takes the cycles whose word the waiting carrier
+        could take. It restarts when the waiting carrier changes, and the carrier is granted in the
+        cycle after its count reaches L[c]."""
+        counted = waiting is not None and self.within_reach(waiting)
+        if waiting is not None and waiting == self.wait_last:
+            cycles = (self.wait_cycles + counted) % (1 << WAIT_BITS)
         else:
-            cycles = 1
-        self.wait_over = [c == waiting and c == self.wait_last and self.wait_cycles + 1 >= self.wait_limit(c)
+            cycles = int(counted)
+        self.wait_over = [c == waiting and c == self.wait_last and cycles >= self.wait_limit(c)
                           for c in range(CARRIERS)]
-        self.wait_cycles = cycles % (1 << WAIT_BITS)
+        self.wait_cycles = cycles
         self.wait_last = waiting
         if word_valid:
             self.wait_mask = self.word_mask
@@ -252,7 +268,7 @@ class Selector:
         the highest of those waits; (3) else if a carrier that does not ask can take a first word
         and has no pending setting, nothing waits; (4) else the highest asking carrier that can
         take a first word waits, if any. In rules 2 and 4 only carriers that are waitable count:
-        the select stage can choose them (selectable) and their wait has not lasted L[c] cycles. The
+        the select stage can choose them (selectable) and their wait has not counted L[c] cycles. The
         wait applies while a word is at the select stage or in ingress, with ingress empty only
         while another active carrier is held or asking, and never with fewer than two active
         carriers. grant_rule keeps the rule that decided, for the tests.
@@ -281,14 +297,20 @@ class Selector:
         return waiting
 
     def step(self, charges=None, credits=None, overheads=None, switches=None, word_valid=False, ingress_busy=False,
-             word_mask=None):
+             word_mask=None, word_first=True, word_carrier=None):
         """One cycle: charges[c] bytes, credits[c] = (bytes, setting bit),
         overheads[c] = (bytes, setting bit), switches[c] = (old bytes, new cost[, new data field]).
         closing holds the partitions' close requests, pending_data the data fields of the pending
         settings, word_valid says that a data word was at the select stage and ingress_busy that a
         beat was behind it. word_mask is the mask of that word's stream, every carrier where it is
-        not given."""
+        not given. word_first says that it is a packet's first word, and word_carrier gives the
+        carrier of a later word's packet."""
+        if not word_first and word_carrier is None and word_valid:
+            raise ValueError("a later word needs the carrier of its packet")
         self.word_mask = ((1 << CARRIERS) - 1 if word_mask is None else word_mask) if word_valid else 0
+        self.word_valid = word_valid
+        self.word_first = word_valid and word_first
+        self.word_carrier = word_carrier if word_valid and not word_first else None
         charges = charges or {}
         credits = credits or {}
         overheads = overheads or {}

@@ -269,9 +269,10 @@ def test_the_block_passes_room_and_pending_settings_to_the_grants():
     assert model.selector.room_first == [True, True, False, True]
 
 
-# In rules 2 and 4 a carrier waits only while the select stage can choose it, and for at most L[c]
-# cycles (interface, Early close; a84dbc3). Each check takes a fault planted into the model
-# (PLANTS) and must fail with it, which test_planted_faults_are_caught shows.
+# In rules 2 and 4 a carrier waits only while the select stage can choose it (interface, Early
+# close; a84dbc3), and until L[c] cycles whose word it could take have counted (6ea96f8). Each check
+# takes a fault planted into the model (PLANTS) and must fail with it, which
+# test_planted_faults_are_caught shows.
 
 def plant_no_mask(selector):
     """The wait ignores the mask of the word at the select stage."""
@@ -289,7 +290,18 @@ def plant_no_limit(selector):
     selector.wait_limit = lambda c: (1 << WAIT_BITS) - 1
 
 
-PLANTS = {"no_mask": plant_no_mask, "no_eligible": plant_no_eligible, "no_limit": plant_no_limit}
+def plant_count_every_cycle(selector):
+    """Every cycle of a wait counts, as in a84dbc3."""
+    selector.within_reach = lambda c: True
+
+
+def plant_count_any_word(selector):
+    """Every data word counts, the later words of another carrier's packet included."""
+    selector.within_reach = lambda c: selector.word_valid
+
+
+PLANTS = {"no_mask": plant_no_mask, "no_eligible": plant_no_eligible, "no_limit": plant_no_limit,
+          "count_every_cycle": plant_count_every_cycle, "count_any_word": plant_count_any_word}
 
 
 def two_stream_selector(plant=None):
@@ -370,13 +382,40 @@ def limit_selector(plant=None, data=None):
     return selector
 
 
-def wait_length(selector, carrier=0, most=4096):
-    """Cycles that an asking carrier waits with ingress busy before it is granted."""
+# Words at the select stage, as keyword arguments of Selector.step
+FIRST_OF_BOTH = {"word_valid": True, "word_mask": 0b0011}
+NO_WORD = {"word_valid": False}
+
+
+def later_word(carrier, mask=0b0011):
+    return {"word_valid": True, "word_first": False, "word_carrier": carrier, "word_mask": mask}
+
+
+def counts_for(selector, carrier):
+    """The word of the last step is one that the carrier could take, worked out apart from the
+    model's own within_reach so that a fault planted there shows."""
+    if not selector.word_valid:
+        return False
+    if selector.word_first:
+        return bool((selector.word_mask >> carrier) & 1)
+    return selector.word_carrier == carrier
+
+
+def wait_length(selector, carrier=0, words=None, most=4096):
+    """Cycles that an asking carrier waits with ingress busy before it is granted. words gives the
+    word of each cycle; by default a first word of a stream of carriers 0 and 1, which counts."""
+    words = iter(words) if words is not None else None
     for cycles in range(most):
-        request(selector, {carrier}, False, ingress_busy=True)
+        word = next(words) if words is not None else FIRST_OF_BOTH
+        request(selector, {carrier}, ingress_busy=True, **word)
         if selector.close_granted[carrier]:
             return cycles
     return most
+
+
+def alternating(*words):
+    while True:
+        yield from words
 
 
 def check_limit(plant=None):
@@ -386,6 +425,14 @@ def check_limit(plant=None):
         assert selector.wait_limit(0) == limit
         assert wait_length(selector) == limit
 
+    # a cycle without a data word between each two that count: the wait lasts 2 L - 1 cycles
+    selector = limit_selector(plant, 374)
+    assert wait_length(selector, words=alternating(FIRST_OF_BOTH, NO_WORD)) == 2 * 113 - 1
+
+    # later words of the waiting carrier's own packet count as its first word does
+    selector = limit_selector(plant, 374)
+    assert wait_length(selector, words=[FIRST_OF_BOTH] + [later_word(0)] * 200) == 113
+
     # one count serves every wait and restarts with it: a second wait is as long as the first
     selector = limit_selector(plant, 374)
     assert wait_length(selector) == 113
@@ -393,6 +440,30 @@ def check_limit(plant=None):
     settled(selector, 8)
     selector.room_first = [True, False, True, True]
     assert wait_length(selector) == 113
+
+
+def check_tail(plant=None):
+    """The tail of a 1,500-byte packet on carrier 1, 375 later words, passes the select stage while
+    carrier 0 waits at ModCod 1 (L = 113). None of those cycles count, so carrier 0 still waits when
+    the next first word comes and can take it, and is granted 113 counted cycles after that."""
+    selector = limit_selector(plant, 374)
+    for _ in range(375):
+        request(selector, {0}, ingress_busy=True, **later_word(1))
+        assert selector.grant_rule == 2 and not selector.close_granted[0]
+    assert selector.choose(0b0011, room=[True, False, True, True]) == 0
+    words = [FIRST_OF_BOTH] + [later_word(0)] * 200
+    assert wait_length(selector, words=words) == 113
+
+
+def check_config(plant=None):
+    """Configuration words with ingress busy (word_valid low) for three times L do not end the
+    wait, and the last data word's stream still holds the carrier; words that count then do."""
+    selector = limit_selector(plant, 374)
+    request(selector, {0}, ingress_busy=True, **FIRST_OF_BOTH)
+    for _ in range(3 * 113):
+        request(selector, {0}, False, ingress_busy=True, word_mask=0b0010)
+        assert not selector.close_granted[0]
+    assert wait_length(selector) == 112
 
 
 def test_the_wait_limit_of_the_interface():
@@ -421,38 +492,73 @@ def test_a_wait_at_the_limit_gives_way_to_another_asking_carrier():
     check_limit_hand_over()
 
 
+def test_the_tail_of_another_carriers_packet_does_not_use_up_the_wait():
+    check_tail()
+
+
+def test_configuration_words_do_not_count():
+    check_config()
+
+
 def check_limit_hand_over(plant=None):
     # carrier 2 asks while carriers 1 and 3 have full banks and carrier 0 no room yet, and waits
-    # (rule 2) for L[2] cycles; in the cycle in which its limit grants it, carrier 0 asks with room
-    # and waits in its place, with a count of its own
+    # (rule 2) for L[2] counted cycles; in the cycle in which its limit grants it, carrier 0 asks
+    # with room and waits in its place. That cycle's word, a later word of carrier 2's packet,
+    # does not count for carrier 0, whose count starts again at 0 and runs a full L of its own.
     selector = loaded_selector(mask=0b0101)
     if plant:
         plant(selector)
     settled(selector)
     selector.room_first = [False, False, True, False]
     for _ in range(1454 // 4 + 20):
-        request(selector, {2}, False, ingress_busy=True)
+        request(selector, {2}, True, ingress_busy=True, word_mask=0b0101)
         assert selector.grant_rule == 2 and not selector.close_granted[2]
     selector.room_first = [True, False, True, False]
-    request(selector, {0, 2}, False, ingress_busy=True)
+    request(selector, {0, 2}, ingress_busy=True, **later_word(2, 0b0101))
     assert selector.close_granted == [False, False, True, False]
-    assert selector.wait_last == 0 and selector.wait_cycles == 1
+    assert selector.wait_last == 0 and selector.wait_cycles == 0
+    words = [later_word(2, 0b0101)] * 20 + [{"word_valid": True, "word_mask": 0b0101}] * 400
+    assert wait_length(selector, words=words) == 20 + 1454 // 4 + 20
+
+
+def test_the_block_passes_the_words_that_the_wait_counts():
+    """The select stage shows the selector a packet's first word with its stream's mask and its
+    later words with the packet's carrier. Configuration words and the words of a dropped packet
+    (stream 1, mask 0) are no data word, and a wait counts none of them."""
+    model = Holbaek(normal_frames=True)
+    model.send(config_beats([config.write(config.MASK, 0b0011), config.write(config.MASK + 2, 0b0100)]))
+    model.send(data_beats(0, bytes(range(20))))
+    model.send(config_beats([config.write(config.MASK + 3, 0b1000)]))
+    model.send(data_beats(1, bytes(8)))
+    model.send(data_beats(2, bytes(6)))
+    words = []
+    for _ in range(40):
+        model.step()
+        selector = model.selector
+        if selector.word_valid:
+            words.append((selector.word_first, selector.word_carrier, selector.word_mask))
+    first, second = model.accepted[-2:]
+    assert model.dropped == 1 and (first.stream, second.stream) == (0, 2)
+    assert words == ([(True, None, 0b0011)] + [(False, first.carrier, 0b0011)] * 4
+                     + [(True, None, 0b0100), (False, 2, 0b0100)])
 
 
 # The two faults at the top's ports that a84dbc3 mends
 def block_wait(model, carrier, cycles):
     """Steps the block; returns the number of the carrier's close requests and its longest wait,
-    and checks that no wait of any carrier outlasts its limit."""
+    and checks that no wait of any carrier counts more cycles than its limit."""
     requests = 0
     longest = 0
     run = [0] * 4
+    counted = [0] * 4
     for _ in range(cycles):
         model.step()
         selector = model.selector
         for c in range(4):
             waits = selector.closing[c] and not selector.close_granted[c]
             run[c] = run[c] + 1 if waits else 0
-            assert run[c] <= selector.wait_limit(c), f"carrier {c} waited {run[c]} cycles"
+            counted[c] = counted[c] + counts_for(selector, c) if waits else 0
+            assert counted[c] <= selector.wait_limit(c), f"carrier {c} waited {counted[c]} counted cycles"
         requests += selector.closing[carrier] and run[carrier] <= 1
         longest = max(longest, run[carrier])
         if model.idle():
@@ -516,6 +622,8 @@ def test_block_a_carrier_above_its_skew_bound_does_not_wait():
     ("no_mask", [check_mask, check_block_mask]),
     ("no_eligible", [check_eligible, check_block_eligible]),
     ("no_limit", [check_limit, check_limit_hand_over]),
+    ("count_every_cycle", [check_limit, check_tail, check_config, check_limit_hand_over]),
+    ("count_any_word", [check_tail, check_limit_hand_over]),
 ])
 def test_planted_faults_are_caught(plant, checks):
     for check in checks:
