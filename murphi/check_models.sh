@@ -162,13 +162,21 @@ check keep_two_closed "$selector" "uncovered:after 2.1: two closed frames keep a
   EARLY_GRANT=2 PACKETS=3 WRITES=1 GRANT_FAULT=3
 
 # Selector with the grant rules after 2.1 and the wait conditions of a84dbc3 (selector_keep and
-# selector_frames check them, with a wait limit of 3 cycles), and injected faults: a carrier that
-# the mask of the words that wait leaves out may wait, one that is not eligible may wait, and the
-# wait limit dropped
+# selector_frames check them, with a wait limit of 2 counted cycles), and injected faults: a
+# carrier that the mask of the words that wait leaves out may wait, one that is not eligible may
+# wait, and the wait limit dropped
 check keep_mask      "$selector" "early close waits while the (stream at the select stage|last data word's stream) leaves its carrier out" \
   EARLY_GRANT=2 PACKETS=2 GRANT_FAULT=4
 check keep_eligible  "$selector" "early close waits while its carrier is not eligible" EARLY_GRANT=2 PACKETS=2 GRANT_FAULT=5
 check keep_limit     "$selector" "no early close waits longer than its limit" EARLY_GRANT=2 PACKETS=2 GRANT_FAULT=6
+
+# The count of 6ea96f8 (a cycle counts towards the wait limit only when its word at the select stage
+# is one the waiting carrier could take), and injected faults: every cycle counts, as in a84dbc3, and
+# every data word counts, the other carrier's later words included
+check keep_count_every "$selector" "early close wait ended by its limit before L counted cycles" \
+  EARLY_GRANT=2 PACKETS=2 GRANT_FAULT=7
+check keep_count_tail "$selector" "early close wait ended by its limit before L counted cycles" \
+  EARLY_GRANT=2 PACKETS=2 GRANT_FAULT=8
 
 # Finish-time loop as built, with the deficit correction, at the tightest landing and rebuild bounds
 check finish         "$finish" pass LANDING_BOUND=6 REBUILD_BOUND=16

@@ -39,14 +39,17 @@ const
   -- Injected fault of the grants: 1 leaves the grant out of the hold, 2 leaves the charge of a
   -- granted early close out of it, 3 counts a carrier with two closed frames as one that can take
   -- a first word, 4 lets a carrier wait that the mask of the words that wait leaves out, 5 one
-  -- that is not eligible, 6 drops the wait limit (2 to 6 with EARLY_GRANT = 2)
+  -- that is not eligible, 6 drops the wait limit, 7 counts every cycle of a wait towards it (as
+  -- a84dbc3 did), 8 counts every data word, the other carrier's later words included (2 to 8 with
+  -- EARLY_GRANT = 2)
   GRANT_FAULT : 0;
 
-  -- Wait limit L of an early close after 2.1 (a84dbc3), in cycles. The block's L is the data field
-  -- in words plus 20, 23 cycles at the model's 13 bytes; the model takes a smaller L so that a
-  -- wait that reaches it stays within the state space, which leaves out waits of 4 to 23 cycles
-  -- that the block's L allows and the model's cuts short.
-  WAIT_LIMIT : 3;
+  -- Wait limit L of an early close after 2.1, in counted cycles: since 6ea96f8 a cycle counts only
+  -- when its word at the select stage is one the waiting carrier could take. The block's L is the
+  -- data field in words plus 20, 23 at the model's 13 bytes. The model takes L = 2: with two
+  -- packets few words count, and at L = 3 no wait ends by its limit. It leaves out waits of 3 to 23
+  -- counted cycles that the block's L allows and the model's cuts short.
+  WAIT_LIMIT : 2;
 
 type
   stream_t : 0..STREAMS-1;
@@ -170,8 +173,8 @@ var
   finished : boolean;
 
   -- After 2.1: the stream of the last data word at the select stage (none before the first), and
-  -- for each carrier the cycles it has waited without a break, in the grant rules (wait_run) and as
-  -- the checker counts them from the requests and grants (waited)
+  -- for each carrier the counted cycles of its unbroken wait, in the grant rules (wait_run) and as
+  -- the checker counts them from the requests, the grants and the select stage (waited)
   wait_valid : boolean;
   wait_stream : stream_t;
   wait_run : array [carrier_t] of 0..WAIT_LIMIT;
@@ -199,6 +202,34 @@ begin
     return mask(wait_stream, c);
   else
     return false;
+  endif;
+end;
+
+-- After 6ea96f8 a cycle of a wait counts when the word at the select stage is one that the carrier
+-- could take: a first word of a stream whose mask holds it, or the later word of a packet on it.
+-- Configuration words and cycles without a word count for neither carrier.
+function counts_for(c : carrier_t) : boolean;
+begin
+  if GRANT_FAULT = 7 then
+    return true;
+  elsif !select_valid | select_config then
+    return false;
+  elsif select_word.sop then
+    return mask(select_stream, c);
+  else
+    return packet_carrier = c | GRANT_FAULT = 8;
+  endif;
+end;
+
+-- The checker's own form of the same, from the select stage's registers
+function could_take(c : carrier_t) : boolean;
+begin
+  if !select_valid | select_config then
+    return false;
+  elsif !select_word.sop then
+    return packet_carrier = c;
+  else
+    return mask(select_stream, c);
   endif;
 end;
 
@@ -564,6 +595,7 @@ var waitable : array [carrier_t] of boolean;
 var mask_grant : boolean;
 var eligible_grant : boolean;
 var limit_grant : boolean;
+var wait_tail : boolean;
 begin
   -- Register values during this cycle
   for k : carrier_t do
@@ -654,7 +686,7 @@ begin
 
     -- After a84dbc3 a carrier waits by rules 2 and 4 only while the select stage can choose it:
     -- it is eligible (the registered eligibility) and the mask of the words that wait holds it,
-    -- and only until it has waited WAIT_LIMIT cycles
+    -- and only until its wait has counted WAIT_LIMIT cycles
     if EARLY_GRANT = 2 then
       selectable[k] := (eligible[k] | GRANT_FAULT = 5) & (wait_mask(k) | GRANT_FAULT = 4);
       waitable[k] := selectable[k] & (wait_run[k] < WAIT_LIMIT | GRANT_FAULT = 6);
@@ -666,6 +698,7 @@ begin
   mask_grant := false;
   eligible_grant := false;
   limit_grant := false;
+  wait_tail := false;
   if EARLY_GRANT = 2 then
     if exists k : carrier_t do good[k] & steady[k] & !(request_in[k] & !top[k].granted) endexists then
       grant_rule := 1;
@@ -726,17 +759,28 @@ begin
       endif;
     endfor;
 
+    -- A wait that the limit ends has counted L cycles whose word its carrier could take, by the
+    -- checker's count
+    for k : carrier_t do
+      if request_in[k] & !top[k].granted & grant_in[k] & selectable[k] & !waitable[k] then
+        assert waited[k] >= WAIT_LIMIT "early close wait ended by its limit before L counted cycles";
+      endif;
+    endfor;
+
     -- The rules' count of each carrier's unbroken wait, and the checker's own, from the requests
+    if keep_wait & select_valid & !select_config then
+      wait_tail := !select_word.sop & !could_take(waiter);
+    endif;
     for k : carrier_t do
       if keep_wait & k = waiter then
-        if wait_run[k] < WAIT_LIMIT then
+        if counts_for(k) & wait_run[k] < WAIT_LIMIT then
           wait_run[k] := wait_run[k] + 1;
         endif;
       else
         wait_run[k] := 0;
       endif;
       if request_in[k] & !top[k].granted & !grant_in[k] then
-        if waited[k] <= WAIT_LIMIT then
+        if could_take(k) & waited[k] <= WAIT_LIMIT then
           waited[k] := waited[k] + 1;
         endif;
       else
@@ -1028,6 +1072,7 @@ begin
   cover "after a84dbc3: a request granted that the words' mask keeps from waiting" EARLY_GRANT < 2 | mask_grant;
   cover "after a84dbc3: a request granted that eligibility keeps from waiting" EARLY_GRANT < 2 | eligible_grant;
   cover "after a84dbc3: a wait ended by its limit" EARLY_GRANT < 2 | limit_grant;
+  cover "after 6ea96f8: a wait goes on through a later word of the other carrier's packet" EARLY_GRANT < 2 | wait_tail;
 
   if take then
     select_valid := false;
