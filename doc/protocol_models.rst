@@ -271,20 +271,27 @@ configuration word or no word is there, the stream of the last data word.
 The model keeps that stream in a register, and a packet's second word carries
 its first word's stream, so the mask is the model's own (stream 0 on both
 carriers, stream 1 on carrier 0) and no free input. A wait also ends after L
-cycles. The block's L is the data field in words plus 20, 23 cycles at the
-model's 13 bytes; the model takes ``WAIT_LIMIT`` = 3, so that a wait that
-reaches it stays within the state space, and leaves out waits of 4 to 23
-cycles, which the block allows and the model cuts short. In every cycle in
-which a carrier asks and is not granted, an assertion checks from the
-registers that it is eligible and that the stream at the select stage, or the
-last data word's stream, holds it, and an invariant holds each carrier's
-wait, counted from its requests and grants apart from the rules' own count,
-to at most L cycles.
+counted cycles. Since 6ea96f8 a cycle counts only when the word at the select
+stage is one that the waiting carrier could take: a first word of a stream
+whose mask holds it, or the second word of a packet on it. The second word of
+a packet on the other carrier, configuration words and cycles without a word
+do not count. The model's packets of one and two words give it all three. The
+block's L is the data field in words plus 20, 23 at the model's 13 bytes. The
+model takes ``WAIT_LIMIT`` = 2, because with two packets few words count and
+at 3 no wait ends by its limit, so it leaves out waits of 3 to 23 counted
+cycles, which the block allows and the model cuts short. It has no dropped
+words, which the block counts as configuration words. In every cycle in which
+a carrier asks and is not granted, an assertion checks from the registers that
+it is eligible and that the stream at the select stage, or the last data
+word's stream, holds it. An invariant holds each carrier's wait, counted from
+its requests, its grants and the select stage apart from the rules' own count,
+to at most L counted cycles, and an assertion checks that a wait which the
+limit ends has counted L cycles by that same count.
 
 The stale-choice rule becomes: never chosen in the cycle after its early
 close was granted, and never while the charge of a granted early close is on
 its way (a choice on an F without a full frame's charge is allowed, and the
-reorder window counts that charge). Fifteen covers must be hit: the four of
+reorder window counts that charge). Sixteen covers must be hit: the four of
 release 2.1's rules, a grant by rule 1 and by rule 3, a wait by rule 2 and by
 rule 4, a pending setting that keeps the free carrier from rule 1, the lower
 asking carrier waiting where the higher one is outside the rule's set, a wait
@@ -292,12 +299,15 @@ with ingress empty, a grant with ingress empty that a word would have held,
 a choice of a carrier while its full frame's charge is on its way, and a
 request that rule 2 or 4 would have kept waiting but that is granted because
 the mask of the words that wait leaves its carrier out, because its carrier
-is not eligible, or because its wait has reached L. Of two requests in step,
-the cover now needs both carriers in the rule's set and carrier 1 waiting.
+is not eligible, or because its wait has reached L, and a wait that goes on
+through the second word of a packet on the other carrier. Of two requests in
+step, the cover now needs both carriers in the rule's set and carrier 1
+waiting.
 
-The check ``selector_keep`` runs with 2 packets (827,043 states with the wait
-conditions of a84dbc3, 503,891 before them, the same count with the
-two-closed-frames condition as without it). At 3 packets and 2 MODCOD writes
+The check ``selector_keep`` runs with 2 packets (758,882 states with the count
+of 6ea96f8 and L = 2, 827,043 with the count of a84dbc3 and L = 3, 503,891
+before the wait conditions, the same count with the two-closed-frames
+condition as without it). At 3 packets and 2 MODCOD writes
 the model, still without the two-closed-frames condition and the wait
 conditions, was run once by hand and passed, every cover hit, with 8,886,728
 states in 753 s on 4 threads, well past the limit of ``make model``. The checks ``keep_grant_hold``
@@ -313,15 +323,20 @@ wait with ingress empty), and the lowest carrier of the rule's set waiting
 carrier waits that the mask leaves out), ``keep_eligible`` (``GRANT_FAULT`` =
 5, one that is not eligible) and ``keep_limit`` (``GRANT_FAULT`` = 6, no
 limit) run with 2 packets and must end with the assertion on the mask, the
-assertion on eligibility and the invariant on the wait's length. The three
-covers of the wait conditions were not each seen to fail on a planted fault.
+assertion on eligibility and the invariant on the wait's length. The checks
+``keep_count_every`` (``GRANT_FAULT`` = 7, every cycle of a wait counts, as in
+a84dbc3) and ``keep_count_tail`` (``GRANT_FAULT`` = 8, every data word counts,
+the other carrier's second words included) run with 2 packets and must end
+with the assertion on a wait that the limit ends. The four covers of the wait
+conditions were not each seen to fail on a planted fault.
 
 Two closed frames on one carrier while the other asks take three packets, two
 for the frames and one for the request, so the check ``selector_keep`` at 2
 packets never meets the condition and does not require its cover. The check
-``selector_frames`` runs with 3 packets and one MODCOD write (1,836,483
-states, 183 s, with the wait conditions; 1,166,128 states, 93 s, before them)
-and requires the sixteen covers, the fifteen above and a wait
+``selector_frames`` runs with 3 packets and one MODCOD write (1,737,193
+states, 152 s, with the count of 6ea96f8; 1,836,483 states with that of
+a84dbc3; 1,166,128 states, 93 s, before the wait conditions)
+and requires the seventeen covers, the sixteen above and a wait
 that the condition causes: a free carrier without a pending setting, held by
 nothing and with queue room, is kept out of rule 1 by two closed frames, or
 out of rule 3 where rule 4 decides. The check ``keep_two_closed``
@@ -589,15 +604,17 @@ early_release       selector, overhead hold one cycle short         counterexamp
 switch_hold         selector, switch hold of 2 cycles               counterexample  about 10^5  1 s
 selector_grant      selector with early close grants                pass            2,664,643   52 s
 grant_hold          selector with grants, grant out of the hold     counterexample  about 10^4  0 s
-selector_keep       selector, grant rules after 2.1, 2 packets      pass            827,043     85 s
-keep_grant_hold     after 2.1, grant out of the hold                counterexample  about 10^4  1 s
-keep_charge_hold    after 2.1, granted charge out of the hold       counterexample  about 10^5  10 s
-keep_release        after 2.1, charge hold one cycle short          counterexample  about 10^5  19 s
-selector_frames     after 2.1, 3 packets, 1 MODCOD write            pass            1,836,483   183 s
-keep_two_closed     after 2.1, two closed frames not counted        cover unhit     1,836,629   185 s
-keep_mask           after 2.1, a carrier outside the mask waits     counterexample  about 10^4  2 s
-keep_eligible       after 2.1, a carrier not eligible waits         counterexample  about 10^4  2 s
-keep_limit          after 2.1, no wait limit                        counterexample  about 10^4  6 s
+selector_keep       selector, grant rules after 2.1, 2 packets      pass            758,882     77 s
+keep_grant_hold     after 2.1, grant out of the hold                counterexample  about 10^4  3 s
+keep_charge_hold    after 2.1, granted charge out of the hold       counterexample  about 10^5  7 s
+keep_release        after 2.1, charge hold one cycle short          counterexample  about 10^6  88 s
+selector_frames     after 2.1, 3 packets, 1 MODCOD write            pass            1,737,193   152 s
+keep_two_closed     after 2.1, two closed frames not counted        cover unhit     1,737,346   157 s
+keep_mask           after 2.1, a carrier outside the mask waits     counterexample  about 10^4  1 s
+keep_eligible       after 2.1, a carrier not eligible waits         counterexample  about 10^4  1 s
+keep_limit          after 2.1, no wait limit                        counterexample  about 10^4  2 s
+keep_count_every    after 2.1, every cycle of a wait counts         counterexample  about 10^4  5 s
+keep_count_tail     after 2.1, every data word counts               counterexample  about 10^4  5 s
 ==================  ==============================================  ==============  ==========  ======
 
 The two grant checks came later than the others. Their figures are from a
@@ -614,10 +631,17 @@ states as in the tables. The wait conditions of a84dbc3 came after them, with
 the three checks ``keep_mask``, ``keep_eligible`` and ``keep_limit``. The
 rows of the checks with the grant rules after 2.1 are from a ``make model``
 run of all 33 checks in 33 minutes on 4 threads, beside other jobs, in
-which every other pass check again
-found the same number of states as in the tables; the wait conditions add
-64 % to ``selector_keep`` and 57 % to ``selector_frames``, which stays under
-the limit of 300 s.
+which every other pass check again found the same number of states as in the
+tables. The count of 6ea96f8 came last, with L = 2 and the checks
+``keep_count_every`` and ``keep_count_tail``. The rows of the checks with the
+grant rules after 2.1 are from a ``make model`` run of the 18 selector checks
+alone (``MODEL_CHECKS`` naming them) in 18 minutes on 4 threads, on a machine
+loaded by other jobs. In that run the pass checks ``selector`` and
+``selector_grant`` found the same number of states as in the table, in up to
+four times the time. The message and finish-time
+checks were not run again, as their models did not change. The wait
+conditions with the count of 6ea96f8 add 51 % to ``selector_keep`` and 49 %
+to ``selector_frames``, which stays under the limit of 300 s.
 
 Compiling these twelve verifiers takes most of the 8.5 minutes that they run,
 and compiling the sixteen of the set as it now stands most of its 21 minutes.
@@ -925,11 +949,15 @@ What was not run
 The models were not run with three or four carriers, more than two streams,
 random tready on the frame ports, or configuration writes to masks and skew
 bounds at run time. The selector model with 4 packets was run once, not in
-``make model``. The selector model checks the early close's wait limit at 3
-cycles, not at the 23 that the block's rule gives its 13-byte data field, nor
-at the 113 to 1,836 of the block's settings; the unit testbench of the
-finish-time loop runs the block's L at 1,454 and 374 bytes, and the Python
-model at every data field of the interface's examples. The message and selector models check the interface
+``make model``. The selector model checks the early close's wait limit at 2
+counted cycles, not at the 23 that the block's rule gives its 13-byte data
+field, nor at the 113 to 1,836 of the block's settings. It has no dropped
+words, and no tail longer than one word. The unit testbench of the finish-time
+loop runs the block's L at 1,454 and 374 bytes, behind a tail of 400 words of
+another carrier's packet, and the Python model at every data field of the
+interface's examples and behind a 375-word tail. After the count of 6ea96f8
+only the 18 selector checks were run, not the message and finish-time checks,
+whose models did not change. The message and selector models check the interface
 specification with the changes above, not the RTL. The finish-time model
 checks the top's finish-time loop of release 1.1, and that of 1.0 in
 ``finish_built``, against partitions that follow the interface, not the
