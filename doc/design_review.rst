@@ -1017,7 +1017,8 @@ layouts were built again (W2 to W5).
      - serious
      - A carrier waits only while it is eligible and the waiting word's
        stream holds it in its mask, and for at most L[c] counted cycles.
-     - ``lone_beside_group``, ``above_skew_bound``; the finish unit bench
+     - ``lone_beside_group``, ``above_skew_bound``; the finish unit
+       bench's ``wait_selectable`` and ``wait_limit``
      - pass
    * - W2
      - A limit that counts every cycle runs out while the tail of a
@@ -1029,7 +1030,7 @@ layouts were built again (W2 to W5).
      - The limit counts only cycles whose word the waiting carrier could
        take: a first word of a stream that holds it, or a word of its own
        packet.
-     - ``wait_after_tail``; the finish unit bench
+     - ``wait_after_tail``; the finish unit bench's ``wait_limit``
      - pass
    * - W3
      - A dropped packet's word (mask zero) at the select stage could end a
@@ -1047,7 +1048,8 @@ layouts were built again (W2 to W5).
      - minor
      - The rules pick among carriers that pass the test, every cycle, and
        a carrier that stops waiting is granted at once.
-     - the finish unit bench's directed cases
+     - the finish unit bench's ``grant_in_step`` and ``wait_limit``
+       (hand-over)
      - pass
    * - W5
      - The plan applied the wait while any word was at the select stage,
