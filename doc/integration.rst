@@ -569,7 +569,7 @@ Release figures
 
 These come from the release runs, with both levels flat and their extracted
 parasitics. The clock figures are those of release 2.1's two grades
-(``grants_2_1``, the layouts of 91af174), the layouts that
+(``waits_2_1``, the tops laid out from the RTL of 5d1d991), the layouts that
 their hand-offs carry. The boundary table is release 1.2's, on the ECO top.
 
 Clock arrival
@@ -583,15 +583,15 @@ Its midway figures, in ns from the clock pin:
 ===========================================  ============  ============  ============  ============
 Figure                                       153.6 slow    153.6 fast    134.4 slow    134.4 fast
 ===========================================  ============  ============  ============  ============
-partition clock ports                        0.913 to      0.394 to      0.917 to      0.395 to
-                                             0.915         0.396         0.918         0.397
+partition clock ports                        0.916 to      0.395 to      0.913 to      0.394 to
+                                             0.917         0.396         0.915         0.396
 port spread                                  0.002         0.002         0.002         0.002
-queue bank clock pins                        3.069 to      1.312 to      3.071 to      1.291 to
-                                             3.152         1.337         3.082         1.302
-partition SRAM clock pins                    2.914 to      1.194 to      2.866 to      1.172 to
-                                             2.996         1.228         2.896         1.192
-insertion, pin to the latest sink            3.534         1.528         3.421         1.490
-skew over all sinks                          0.426         0.241         0.392         0.228
+queue bank clock pins                        2.990 to      1.271 to      3.009 to      1.270 to
+                                             3.106         1.337         3.101         1.299
+partition SRAM clock pins                    2.917 to      1.195 to      2.862 to      1.171 to
+                                             2.998         1.229         2.893         1.190
+insertion, pin to the latest sink            3.403         1.468         3.390         1.475
+skew over all sinks                          0.302         0.184         0.368         0.216
 ===========================================  ============  ============  ============  ============
 
 The queue banks' read data flops are clocked 0.15 ns after their bank in
@@ -726,5 +726,5 @@ these notes cover what differs at the pins.
   the same terms as at short ones, whatever the carriers' frame times
   (*Holbaek-SCH interface*, Normal-frame derivative).
 * The clock reaches the four partition ports at 1.05 ns (slow) and 0.46 ns
-  (fast) after ``clk``, and the latest sink at 3.60 ns (slow) and 1.53 ns
-  (fast), in the layout of ``grants_2_1``.
+  (fast) after ``clk``, and the latest sink at 3.57 ns (slow) and 1.54 ns
+  (fast), in the layout of ``waits_2_1``.

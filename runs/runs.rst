@@ -116,6 +116,17 @@ grants_2_1    top 134           301fb58     sign-off        +0.372   0.000    +0
 grants_2_1    flat 153          301fb58     flat timing     +0.039   0.000    +0.042    n/a    n/a          n/a
 grants_2_1    flat 134          301fb58     flat timing     +0.300   0.000    +0.062    n/a    n/a          n/a
 grants_2_1    flat 3.0          301fb58     flat timing     +0.104   0.000    +0.005    n/a    n/a          n/a
+waits_2_1     top 153 layout   6ea96f8     final stage     -0.370   -15.986  +0.200    n/a    n/a          6,407,209
+waits_2_1     top 153 layout   b92b2cd     final stage     -0.230   -8.173   +0.280    n/a    n/a          6,467,721
+waits_2_1     carrier 153       5d1d991     sign-off        +0.303   0.000    +0.071    n/a    0            9.160 mW
+waits_2_1     carrier 134       5d1d991     sign-off        +1.074   0.000    +0.097    n/a    0            7.904 mW
+waits_2_1     carrier 3.0       5d1d991     sign-off        +1.131   0.000    +0.067    n/a    0            5.909 mW
+waits_2_1     top 153           5d1d991     sign-off        +0.258   0.000    +0.096    n/a    0            64.250 mW
+waits_2_1     top 134           5d1d991     sign-off        +0.459   0.000    +0.086    n/a    0            55.158 mW
+waits_2_1     flat 153          5d1d991     flat timing     +0.131   0.000    +0.050    n/a    n/a          n/a
+waits_2_1     flat 134          5d1d991     flat timing     +0.268   0.000    +0.057    n/a    n/a          n/a
+waits_2_1     top 3.0           5d1d991     sign-off        +0.242   0.000    +0.105    n/a    0            45.817 mW
+waits_2_1     flat 3.0          5d1d991     flat timing     +0.072   0.000    +0.026    n/a    n/a          n/a
 ============  ================  ==========  ==============  =======  =======  ========  =====  ===========  ==============
 
 The runs ``power_a1``, ``power_a2`` and ``first_1_3`` were built from the
@@ -175,3 +186,10 @@ tops from the RTL of b471f98 and the flow of 91af174, partitions unchanged,
 every level signed off with the benches of 301fb58. The tops' first full
 runs failed only ``record``, on figures that the change moved, which were
 recorded again before the second full runs.
+``waits_2_1`` is every delivered build's top laid out again with early close
+waits that the select stage can end (``runs/waits_2_1.rst``): the first two
+rows are the 153.6 MHz top's layouts at the RTL's earlier forms, whose final
+stage missed; the rest are the RTL of 5d1d991 with the flow of 91af174,
+partitions unchanged. The grades' tops were signed off again in full with
+the bench of 165b769, the others with earlier benches that differ only by
+runs that sign-off does not simulate.

@@ -101,34 +101,34 @@ holbaek_sch,timed_endpoints,32093
 holbaek_sch,wire_length_um,2.25754e+06
 holbaek_sch_134,bench_cycles,19926
 holbaek_sch_134,bench_ingress_words_per_cycle,1
-holbaek_sch_134,cell_area_um2,760551
+holbaek_sch_134,cell_area_um2,761709
 holbaek_sch_134,core_area_um2,7.66687e+06
 holbaek_sch_134,die_area_um2,7.73711e+06
 holbaek_sch_134,excepted_endpoints,8
 holbaek_sch_134,exceptions,7
-holbaek_sch_134,hold_slack_ns,0.084903
+holbaek_sch_134,hold_slack_ns,0.085832
 holbaek_sch_134,max_delays_ns,2
 holbaek_sch_134,period_ns,7.44
 holbaek_sch_134,power_mw,55.0762
-holbaek_sch_134,setup_slack_ns,0.371738
-holbaek_sch_134,synth_cells,27874
+holbaek_sch_134,setup_slack_ns,0.458728
+holbaek_sch_134,synth_cells,28337
 holbaek_sch_134,timed_endpoints,34479
-holbaek_sch_134,wire_length_um,2.69594e+06
+holbaek_sch_134,wire_length_um,2.71632e+06
 holbaek_sch_153,bench_cycles,19926
 holbaek_sch_153,bench_ingress_words_per_cycle,1
-holbaek_sch_153,cell_area_um2,770004
+holbaek_sch_153,cell_area_um2,815021
 holbaek_sch_153,core_area_um2,7.66687e+06
 holbaek_sch_153,die_area_um2,7.73711e+06
 holbaek_sch_153,excepted_endpoints,8
 holbaek_sch_153,exceptions,7
-holbaek_sch_153,hold_slack_ns,0.09266
+holbaek_sch_153,hold_slack_ns,0.095983
 holbaek_sch_153,max_delays_ns,2
 holbaek_sch_153,period_ns,6.51
 holbaek_sch_153,power_mw,64.0522
-holbaek_sch_153,setup_slack_ns,0.205161
-holbaek_sch_153,synth_cells,28571
+holbaek_sch_153,setup_slack_ns,0.257904
+holbaek_sch_153,synth_cells,31302
 holbaek_sch_153,timed_endpoints,34479
-holbaek_sch_153,wire_length_um,2.68624e+06
+holbaek_sch_153,wire_length_um,2.94462e+06
 holbaek_sch_1_3,bench_cycles,19926
 holbaek_sch_1_3,bench_ingress_words_per_cycle,1
 holbaek_sch_1_3,cell_area_um2,668055
@@ -191,16 +191,16 @@ holbaek_sch_eco,timed_endpoints,32093
 holbaek_sch_eco,wire_length_um,2.36667e+06
 holbaek_sch_normal,bench_cycles,33209
 holbaek_sch_normal,bench_ingress_words_per_cycle,1
-holbaek_sch_normal,cell_area_um2,775360
+holbaek_sch_normal,cell_area_um2,793559
 holbaek_sch_normal,core_area_um2,1.05783e+07
 holbaek_sch_normal,die_area_um2,1.06608e+07
 holbaek_sch_normal,excepted_endpoints,8
 holbaek_sch_normal,exceptions,7
-holbaek_sch_normal,hold_slack_ns,0.093801
+holbaek_sch_normal,hold_slack_ns,0.105459
 holbaek_sch_normal,max_delays_ns,2
 holbaek_sch_normal,period_ns,7.44
 holbaek_sch_normal,power_mw,45.7652
-holbaek_sch_normal,setup_slack_ns,0.21874
-holbaek_sch_normal,synth_cells,28301
+holbaek_sch_normal,setup_slack_ns,0.241856
+holbaek_sch_normal,synth_cells,28805
 holbaek_sch_normal,timed_endpoints,34789
-holbaek_sch_normal,wire_length_um,2.90592e+06
+holbaek_sch_normal,wire_length_um,2.92781e+06
