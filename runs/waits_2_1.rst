@@ -125,7 +125,16 @@ its build folder). The project's checks read the first runs.
     SIGNOFF PASS holbaek_sch_normal: 31 passed; not applicable: frozen, rebuilt, faults
 
 The derivative's partition ran with its bench as at e6913c7 (before
-``wait_after_tail``), its top with the final one.
+``wait_after_tail``), its top with the final one. The grades' tops, signed
+off again in full with the final bench:
+
+::
+
+    SIGNOFF PASS holbaek_sch_153: 32 passed; not applicable: rebuilt, faults
+    SIGNOFF PASS holbaek_sch_134: 32 passed; not applicable: rebuilt, faults
+
+``.ci/run`` from a clean clone of d2780e8 with an empty HOME passed in 19 min
+58 s beside one of those sign-off runs.
 
 =============================  ==============  ==============  ==============
 Figure                         153.6 MHz       134.4 MHz       derivative
